@@ -30,7 +30,7 @@ both are high. Thread t runs on engine t / 2, and ``THREADS`` = 2 x ``ENGINES``.
      - 6 lines
      - ``ENGINE_FIFO_LINES``
    * - Thread queue
-     - 2 records, behind one shared stage
+     - 2 records, behind two shared stages
      - 
    * - Reservation request to answer
      - at least 2 cycles
@@ -212,10 +212,13 @@ until a start beat, and turns ``ing_tkeep`` into a byte count. It keeps the conn
 number and configuration flag of the start beat and repeats them on each beat it passes on. A
 configuration beat has a count of 16.
 
-A beat goes from the port registers straight to the dispatcher when no earlier beat waits. Two
-holding registers take the beats that are still in flight when the dispatcher stops, because both
-the ready output and the inputs are registered. ``ing_tready`` stays high only while the holding
-registers have room for every beat that can still arrive, and ``block`` holds it low.
+The dispatcher takes every beat from a head register, which is loaded from the port registers, so a
+beat reaches the dispatcher one cycle after its port registers. Two spare registers behind the head
+take the beats that are still in flight when the dispatcher stops, because the ready output, the
+inputs and the head are all registered. ``ing_tready`` stays high only while the three registers
+have room for every beat that can still arrive, and ``block`` holds it low. The dispatcher's
+``in_ready`` only enables the loads of these registers, and the data that they load is chosen from
+their fill alone.
 
 The count is read from the edge of the run of ones in ``ing_tkeep``, in two levels of logic. It is
 correct only for a keep that is contiguous from lane 0, as the interface specification requires on
@@ -251,8 +254,8 @@ pta_dispatch
 
 The dispatcher writes segments and commands into the buffer, queues records to the threads and
 schedules the buffer reads. It owns the thread map, the free map and page table of the 128 buffer
-pages, the count of held and parked pages against the cap of 96, a record stage with one queue per
-thread, and the read scheduler.
+pages, the count of held and parked pages against the cap of 96, two record stages with one queue
+per thread, and the read scheduler.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +264,7 @@ thread, and the read scheduler.
    * - Module
      - Function
    * - ``pta_dispatch``
-     - Buffer writes, record stage, rebinds, and the modules below
+     - Buffer writes, record stages, rebinds, and the modules below
    * - ``pta_dispatch_map``
      - Thread map
    * - ``pta_dispatch_free``
@@ -293,19 +296,26 @@ and the owning thread frees those pages with a discard request.
 Global commands go to the configuration unit. Connection and task commands and rebind markers are
 written to line 0 of a page of their own and queued as command records of 16 bytes.
 
-Every record passes a one-record stage, which moves it into its thread queue when that queue has
-room. A queue holds two records, and the engine reads its head straight from flip-flops. A beat that
-ends a record needs only a free stage, so the thread map stays off the ingress handshake. While the
-stage waits for a full queue, the next beat that ends a record waits too, whatever its thread.
+Every record passes two stages of one record each. The first reads the thread map for the record's
+connection, and the second holds the record with its thread and moves it into its thread queue when
+that queue has room. The second stage keeps whether that queue is full in a register of its own,
+loaded from the queue's push and pop of the cycle before. A queue holds two records, and the engine
+reads its head straight from flip-flops. A beat that ends a record needs only room in the first
+stage, so the thread map stays off the ingress handshake. While the second stage waits for a full
+queue, the first stage and then the next beat that ends a record wait too, whatever their thread.
+
+The dispatcher registers ``block`` before it uses it. Beats and grants therefore stop one cycle
+after ``block`` rises, in the cycle in which the macros' BIST enable rises, and resume one cycle
+after it falls.
 
 ``in_ready`` is low in the following cases:
 
-* ``block`` is high, or a rebind is decided in this cycle,
+* ``block`` was high in the cycle before, or a rebind is decided in this cycle,
 * a packet cut by a start beat is closed, which takes a cycle of its own,
 * the beat needs a page and no page is claimed,
-* the beat ends a record and the stage is neither empty nor emptying in this cycle,
+* the beat ends a record and the first stage is neither empty nor emptying in this cycle,
 * a global command finds ``cfg_ready`` low,
-* a rebind waits for ``cfg_ready``, a page or the stage (see Rebind).
+* a rebind waits for ``cfg_ready``, its thread map read, a page or the first stage (see Rebind).
 
 Thread map
 ~~~~~~~~~~
@@ -314,6 +324,12 @@ The thread map has 256 entries of log2(``THREADS``) bits, rounded up, which is t
 or four engines and four bits for five. Entry c stores its thread XOR c mod ``THREADS``, and the
 read applies the same XOR again. Every flip-flop of the map therefore resets to zero while
 connection c starts on thread c mod ``THREADS``. An entry changes only when a rebind switches it.
+
+The map has one read port. Its address register holds the connection both as a number and decoded in
+two halves of four bits, and the decoded halves select the entry through two levels of AND-OR. The
+register takes the connection of the waiting beat whenever the first stage has room, because a
+record enters the stage only then, and keeps it while a record waits in the stage. A rebind waiting
+at the ingress reads the map with it while the stage is empty.
 
 Pages
 ~~~~~
@@ -330,7 +346,9 @@ fill is written with each line. The next-page port takes the chain entries of se
 of held units that the read scheduler writes. A link goes first, and a chain entry that meets it
 waits one cycle. This is safe because the chain entries of a segment come at least four beats apart
 and the scheduler starts no request while a chain entry waits, so its next link cannot meet the
-entry again. The read port serves the start page of a new request and the next page of a walk.
+entry again. The read port serves the start page of a new request and the next page of a walk. Its
+row is registered in the read scheduler decoded in two halves, of three and four bits, which select
+the row through two levels of AND-OR.
 
 Read scheduler
 ~~~~~~~~~~~~~~
@@ -352,15 +370,16 @@ waiting request with a grant of its own, which issues nothing. A walk that ends 
 waiting request of its engine with its last grant, so the requests of one engine follow each other
 without a gap.
 
-At most one engine is granted per cycle, and none while ``block`` is high. An engine is eligible
-while its line walk holds a credit, while its discard walk runs, or while it is idle with a waiting
-request. Each engine starts with six credits, spends one per line and gets one back with each
-``line_pop``. The grant goes first to the engine whose packet is open on the host stream, and
-otherwise round robin. The placement unit names that engine on ``chunk_engine`` once 64 bytes of
-the packet have been taken and its last beat has not, so a header record of at most 64 bytes is
-never favoured. The dispatcher registers ``chunk_engine`` once more before it uses it, and a
-favoured grant does not move the round-robin pointer. The line address and its tag leave the
-scheduler from flip-flops.
+At most one engine is granted per cycle, and none while the registered ``block`` is high. Every
+engine forms the walk, line and link that a grant of its own would produce, so the grant only loads
+the walk and selects the line and link. An engine is eligible while its line walk holds a credit,
+while its discard walk runs, or while it is idle with a waiting request. Each engine starts with six
+credits, spends one per line and gets one back with each ``line_pop``. The grant goes first to the
+engine whose packet is open on the host stream, and otherwise round robin. The placement unit names
+that engine on ``chunk_engine`` once 64 bytes of the packet have been taken and its last beat has
+not, so a header record of at most 64 bytes is never favoured. The dispatcher registers
+``chunk_engine`` once more before it uses it, and a favoured grant does not move the round-robin
+pointer. The line address and its tag leave the scheduler from flip-flops.
 
 When the next segment of a connection with held bytes is walked, its engine reads the held bytes and
 then the new segment as two consecutive line requests. The chain of a held unit therefore runs from
@@ -384,10 +403,13 @@ Rebind
 
 Every rebind waits for ``cfg_ready``, so that its completion finds room in the configuration unit. A
 rebind while another is pending completes at once with status 3, and a rebind to a thread number of
-``THREADS`` or more with status 2. Any other rebind also waits for a claimed page and a free stage,
-because ``in_ready`` does not depend on the thread map. A rebind to the current thread then
-completes at once with status 0. Otherwise the command is queued as a marker to the old thread, and
-any later record of the connection that enters the stage is noted.
+``THREADS`` or more with status 2. Any other rebind also waits for a read of the thread map, a
+claimed page and room in the first stage, because ``in_ready`` does not depend on the thread map.
+The read takes two cycles, one to load the map's address register while the first stage is empty and
+one to read the map, so such a rebind is taken at the earliest two cycles after it reaches the
+dispatcher. A rebind to the current thread then completes at once with status 0. Otherwise the
+command is queued as a marker to the old thread, and any later record of the connection that enters
+the first stage is noted.
 
 When the engine of the old thread answers with ``mk_done``, registered once, the dispatcher decides
 in one cycle in which it takes no ingress beat. It refuses with status 2 when a record was noted or
@@ -454,7 +476,7 @@ the completions given at once.
    * - ``block``
      - in
      - arbiter, BIST port
-     - No buffer access while high
+     - No beat taken and no read granted in the cycle after it is high
 
 
 pta_segbuf
@@ -853,11 +875,11 @@ the load condition of its bank, and its test enable is ``scan_en``, so every gat
    * - Unit
      - Gated banks
    * - Ingress
-     - Connection, sequence number and configuration flag of the open packet, and each of the two
-       holding registers
+     - Connection, sequence number and configuration flag of the open packet, the head register and
+       each of the two spare registers
    * - Dispatcher
      - Each thread-map entry, the fill and the next page of each page-table row, each thread-queue
-       entry, the record stage, the connection and sequence number of the open segment, the waiting
+       entry, each record stage, the connection and sequence number of the open segment, the waiting
        chain entry and the rebind fields. In the read scheduler, the request, walk and end-page
        registers of each engine, and the line address and tag.
    * - Placement

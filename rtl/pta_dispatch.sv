@@ -47,6 +47,8 @@ module pta_dispatch #(
   logic segment_discard;
   logic segment_has_page;
   logic segment_room;
+  logic segment_empty;
+  logic [10:0] segment_space;
   page_t segment_head;
   page_t segment_page;
   logic [1:0] segment_line;
@@ -57,7 +59,7 @@ module pta_dispatch #(
   // rebind in flight
   logic pending;
   logic [7:0] pending_conn;
-  logic [2:0] pending_engine;
+  logic [ENGINES-1:0] pending_engine;
   logic [3:0] pending_new;
   logic [7:0] pending_tag;
   logic refuse;
@@ -65,6 +67,10 @@ module pta_dispatch #(
   logic [ENGINES-1:0] marker_busy;
   logic decide;
   logic decide_busy;
+  logic blocked;
+  logic looked;
+  logic [3:0] looked_owner;
+  logic lookup_head;
 
   // beat decode
   logic closing;
@@ -80,12 +86,13 @@ module pta_dispatch #(
   logic dropping;
   logic too_long;
   logic writes;
+  logic filled;
   logic need_page;
   logic had_page;
   logic [10:0] bytes_before;
   logic [10:0] bytes_after;
   logic [10:0] bytes_total;
-  logic [10:0] segment_space;
+  logic [10:0] space_base;
   logic [1:0] line;
   page_t page;
   page_t head;
@@ -104,19 +111,28 @@ module pta_dispatch #(
   logic [3:0] immediate_status;
   logic start_marker;
 
+  logic [7:0] record_conn;
   logic [7:0] lookup_conn;
+  logic [15:0] lookup_low;
+  logic [15:0] lookup_high;
   logic [3:0] owner;
-  logic [THREADS-1:0] queue_full;
+  logic [THREADS-1:0] owner_select;
+  logic [THREADS-1:0] queue_full_next;
   logic stage_valid;
-  logic [3:0] stage_thread;
   seg_rec_t stage_rec;
-  logic stage_drain;
+  logic stage_moves;
   logic stage_room;
+  logic routed_valid;
+  seg_rec_t routed_rec;
+  logic [THREADS-1:0] routed_select;
+  logic routed_full;
+  logic routed_drain;
   logic map_write;
   logic segment_clk;
   logic chain_clk;
   logic pending_clk;
   logic stage_clk;
+  logic routed_clk;
 
   logic alloc_valid;
   page_t alloc_page;
@@ -127,12 +143,15 @@ module pta_dispatch #(
   page_t chain_page;
   page_t chain_value;
   logic link_write;
+  logic link_next;
+  logic link_block;
   page_t link_page;
   page_t link_value;
   logic next_write;
   page_t next_page;
   page_t next_value;
-  page_t read_page;
+  logic [7:0] read_low;
+  logic [15:0] read_high;
   logic [6:0] read_fill;
   page_t read_next;
   logic walk_free;
@@ -149,25 +168,27 @@ module pta_dispatch #(
 
   // A packet cut by a new start is closed in a cycle of its own.
   assign closing = in_valid && in_beat.sop && segment_open;
-  always_comb begin
-    decide = 1'b0;
-    decide_busy = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
-      if (pending_engine == 3'(e)) begin
-        decide = pending && marker_done[e];
-        decide_busy = marker_busy[e];
-      end
+  assign decide = pending && |(marker_done & pending_engine);
+  assign decide_busy = |(marker_busy & pending_engine);
+
+  // The block input comes from the BIST port at the west end and from the context arbiter, so it
+  // is registered here. Beats and grants stop one cycle later, with the macros' own BIST enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked <= 1'b1;
+    end else begin
+      blocked <= block;
     end
   end
 
-  assign hold = block || decide;
+  assign hold = blocked || decide;
 
-  // owning thread
-  assign lookup_conn = closing ? segment_conn : (in_beat.cfg ? cmd_conn : in_beat.conn);
-  // A record waits in the stage register until its thread queue has room. A beat that queues a
-  // record needs only a free stage, so the thread map stays off the ingress handshake.
-  assign stage_drain = stage_valid && !queue_full[stage_thread[$clog2(THREADS)-1:0]];
-  assign stage_room = !stage_valid || stage_drain;
+  // A record is looked up in the thread map in the first stage and moves into its thread queue
+  // from the second. A beat that queues a record needs only room in the first stage, so the map
+  // stays off the ingress handshake.
+  assign routed_drain = routed_valid && !routed_full;
+  assign stage_moves = stage_valid && (!routed_valid || routed_drain);
+  assign stage_room = !stage_valid || stage_moves;
 
   // segment beat arithmetic
   assign first = in_beat.sop;
@@ -175,17 +196,18 @@ module pta_dispatch #(
   assign bytes_total = bytes_before + 11'(in_beat.count);
   assign dropping = !first && segment_discard;
 
-  // A first beat never passes the limit, so the beat count is compared with the room the earlier
-  // beats left, which keeps the adder off the handshake.
-  assign segment_space = 11'(MAX_SEGMENT_BYTES) - segment_bytes;
+  // A first beat never passes the limit, so the beat count is compared with the room that the
+  // earlier beats left, kept in its own register to keep the adder off the handshake.
   assign too_long = !first && !dropping && (11'(in_beat.count) > segment_space);
   assign writes = !dropping && !too_long && (in_beat.count != 5'd0);
+  assign filled = writes || (!first && !segment_empty);
   assign had_page = !first && segment_has_page;
   assign need_page = writes && (first || !segment_room);
   assign line = need_page ? 2'd0 : segment_line;
   assign page = need_page ? alloc_page : segment_page;
   assign head = had_page ? segment_head : alloc_page;
   assign bytes_after = writes ? bytes_total : bytes_before;
+  assign space_base = first ? 11'(MAX_SEGMENT_BYTES) : segment_space;
 
   always_comb begin
     beat_ready = 1'b0;
@@ -222,7 +244,7 @@ module pta_dispatch #(
       if (in_beat.eop && (dropping || too_long)) begin
         push_rec.kind = REC_OVERLONG;
         push = 1'b1;
-      end else if (in_beat.eop && bytes_after != 11'd0) begin
+      end else if (in_beat.eop && filled) begin
         push_rec.kind = REC_SEGMENT;
         push = 1'b1;
       end
@@ -250,7 +272,7 @@ module pta_dispatch #(
       end else if (int'(cmd_thread) >= THREADS) begin
         immediate = 1'b1;
         immediate_status = 4'(CPL_REFUSED);
-      end else if (cmd_thread == owner) begin
+      end else if (cmd_thread == looked_owner) begin
         immediate = 1'b1;
       end else begin
         push_rec.kind = REC_COMMAND;
@@ -263,9 +285,9 @@ module pta_dispatch #(
         start_marker = 1'b1;
       end
       // Every rebind waits for a free completion slot, so the marker's completion finds room
-      // later. A rebind to its own thread also waits for a page and the stage, which keeps the
-      // thread map off the handshake.
-      beat_ready = cfg_ready && (pending || int'(cmd_thread) >= THREADS || (alloc_valid && stage_room));
+      // later. A rebind to its own thread also waits for its map read, a page and the stage, which
+      // keeps the thread map off the handshake.
+      beat_ready = cfg_ready && (pending || int'(cmd_thread) >= THREADS || (looked && alloc_valid && stage_room));
     end
   end
 
@@ -285,6 +307,8 @@ module pta_dispatch #(
       segment_page <= '0;
       segment_line <= '0;
       segment_bytes <= '0;
+      segment_empty <= 1'b1;
+      segment_space <= 11'(MAX_SEGMENT_BYTES);
     end else if (closing && act) begin
       segment_open <= 1'b0;
       segment_discard <= 1'b0;
@@ -292,6 +316,8 @@ module pta_dispatch #(
       segment_open <= !in_beat.eop;
       segment_discard <= !in_beat.eop && (dropping || too_long);
       segment_bytes <= bytes_after;
+      segment_empty <= !filled;
+      segment_space <= space_base - (writes ? 11'(in_beat.count) : 11'd0);
       if (first) begin
         segment_has_page <= need_page;
         segment_room <= 1'b0;
@@ -357,6 +383,16 @@ module pta_dispatch #(
       chain_write <= 1'b1;
     end else if (!link_write) begin
       chain_write <= 1'b0;
+    end
+  end
+
+  // The meeting of a link and a chain entry is flagged from the values that load both, so that
+  // the scheduler's grant starts from a flip-flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_block <= 1'b0;
+    end else begin
+      link_block <= link_next && ((transfer && extend) || (link_write && chain_write));
     end
   end
 
@@ -436,13 +472,39 @@ module pta_dispatch #(
       pending_tag <= '0;
     end else begin
       pending_conn <= cmd_conn;
-      pending_engine <= owner[3:1];
+      for (int e = 0; e < ENGINES; e++) begin
+        pending_engine[e] <= (looked_owner[3:1] == 3'(e));
+      end
       pending_new <= cmd_thread;
       pending_tag <= cmd_tag;
     end
   end
 
   assign map_write = decide && !refuse && !decide_busy;
+
+  // One registered map address serves the first record stage and, while that stage is empty, a
+  // rebind waiting at the ingress. It takes the connection of the waiting beat whenever the stage
+  // has room, because a record enters the stage only then. The map does not change while no
+  // rebind is pending, so a rebind's read stays valid until the rebind is taken.
+  assign record_conn = closing ? segment_conn : (in_beat.cfg ? cmd_conn : in_beat.conn);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_conn <= '0;
+      lookup_low <= '0;
+      lookup_high <= '0;
+      lookup_head <= 1'b0;
+    end else begin
+      if (stage_room) begin
+        lookup_conn <= record_conn;
+        for (int i = 0; i < 16; i++) begin
+          lookup_low[i] <= (record_conn[3:0] == 4'(i));
+          lookup_high[i] <= (record_conn[7:4] == 4'(i));
+        end
+      end
+      lookup_head <= in_valid && !closing && !transfer && stage_room;
+    end
+  end
 
   pta_dispatch_map #(
     .THREADS(THREADS)
@@ -454,17 +516,48 @@ module pta_dispatch #(
     .write_conn(pending_conn),
     .write_thread(pending_new),
     .read_conn(lookup_conn),
+    .read_low(lookup_low),
+    .read_high(lookup_high),
     .read_thread(owner)
   );
 
-  // thread queues, written from the stage
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      owner_select[t] = (owner == 4'(t));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      looked <= 1'b0;
+      looked_owner <= '0;
+    end else begin
+      looked <= in_valid && in_beat.cfg && rebind_cmd && !transfer && !pending && (looked || lookup_head);
+      if (lookup_head) begin
+        looked_owner <= owner;
+      end
+    end
+  end
+
+  // The second record stage keeps whether its record's queue is full in a register of its own,
+  // so that the queues, which sit near their engines, stay off the ingress handshake.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (act && push) begin
-      stage_valid <= 1'b1;
-    end else if (stage_drain) begin
-      stage_valid <= 1'b0;
+      routed_valid <= 1'b0;
+      routed_full <= 1'b0;
+    end else begin
+      routed_full <= |(queue_full_next & (stage_moves ? owner_select : routed_select));
+      if (act && push) begin
+        stage_valid <= 1'b1;
+      end else if (stage_moves) begin
+        stage_valid <= 1'b0;
+      end
+      if (stage_moves) begin
+        routed_valid <= 1'b1;
+      end else if (routed_drain) begin
+        routed_valid <= 1'b0;
+      end
     end
   end
 
@@ -477,11 +570,26 @@ module pta_dispatch #(
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_thread <= '0;
       stage_rec <= '0;
     end else begin
-      stage_thread <= owner;
       stage_rec <= push_rec;
+    end
+  end
+
+  pta_clock_gate routed_gate (
+    .clk(clk),
+    .enable(stage_moves),
+    .scan_en(scan_en),
+    .gclk(routed_clk)
+  );
+
+  always_ff @(posedge routed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      routed_rec <= '0;
+      routed_select <= '0;
+    end else begin
+      routed_rec <= stage_rec;
+      routed_select <= owner_select;
     end
   end
 
@@ -492,11 +600,11 @@ module pta_dispatch #(
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .push(stage_drain && stage_thread == 4'(t)),
-      .push_rec(stage_rec),
+      .push(routed_drain && routed_select[t]),
+      .push_rec(routed_rec),
       .pop(q_pop[t]),
       .valid(q_valid[t]),
-      .full(queue_full[t]),
+      .full_next(queue_full_next[t]),
       .head(q_rec[t])
     );
   end
@@ -525,7 +633,8 @@ module pta_dispatch #(
     .next_write(next_write),
     .next_page(next_page),
     .next_value(next_value),
-    .read_page(read_page),
+    .read_low(read_low),
+    .read_high(read_high),
     .read_fill(read_fill),
     .read_next(read_next)
   );
@@ -547,14 +656,15 @@ module pta_dispatch #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .block(block),
+    .block(blocked),
     .chunk_engine(chunk_engine),
     .rq_valid(rq_valid),
     .rq_ready(rq_ready),
     .rq(rq),
     .line_pop(line_pop),
     .page_op(page_op),
-    .read_page(read_page),
+    .read_low(read_low),
+    .read_high(read_high),
     .read_fill(read_fill),
     .read_next(read_next),
     .fill_write(fill_write),
@@ -563,7 +673,8 @@ module pta_dispatch #(
     .next_write(next_write),
     .next_page(next_page),
     .next_value(next_value),
-    .link_block(link_write && chain_write),
+    .link_block(link_block),
+    .link_next(link_next),
     .link_write(link_write),
     .link_page(link_page),
     .link_value(link_value),

@@ -8,7 +8,7 @@ module pta_dispatch_queue #(
   input  pta_pkg::seg_rec_t  push_rec,
   input  logic               pop,
   output logic               valid,
-  output logic               full,
+  output logic               full_next,
   output pta_pkg::seg_rec_t  head
 );
 
@@ -20,13 +20,15 @@ module pta_dispatch_queue #(
   logic [COUNT_BITS-1:0] used;
   logic do_pop;
   logic [COUNT_BITS-1:0] write_slot;
+  logic [COUNT_BITS-1:0] used_next;
 
   // The head is entry 0, so the engines read a record straight from flip-flops.
   assign head = entry[0];
   assign valid = (used != '0);
-  assign full = (used == COUNT_BITS'(DEPTH));
   assign do_pop = pop && valid;
   assign write_slot = used - COUNT_BITS'(do_pop);
+  assign used_next = write_slot + COUNT_BITS'(push);
+  assign full_next = (used_next == COUNT_BITS'(DEPTH));
 
   for (genvar i = 0; i < DEPTH; i++) begin : slot
     logic takes_push;
@@ -38,10 +40,12 @@ module pta_dispatch_queue #(
     assign takes_push = push && (write_slot == COUNT_BITS'(i));
     assign shifts = do_pop && (used > COUNT_BITS'(i + 1));
 
+    // A slot shifts only while the slot above it is filled, and then never takes the push, so
+    // the data select depends on the fill alone and the late pop only reaches the gate.
     if (i == DEPTH - 1) begin : tail
       assign value = push_rec;
     end else begin : inner
-      assign value = takes_push ? push_rec : entry[i + 1];
+      assign value = (used > COUNT_BITS'(i + 1)) ? entry[i + 1] : push_rec;
     end
 
     pta_clock_gate gate (
@@ -66,7 +70,7 @@ module pta_dispatch_queue #(
     if (!rst_n) begin
       used <= '0;
     end else begin
-      used <= write_slot + COUNT_BITS'(push);
+      used <= used_next;
     end
   end
 

@@ -12,17 +12,19 @@ module pta_dispatch_reserve #(
 
   localparam int INDEX_BITS = $clog2(ENGINES);
 
-  logic [6:0] reserved;
+  logic [6:0] room;
   logic [ENGINES-1:0] asked;
   logic [ENGINES-1:0][6:0] asked_pages;
+  logic [ENGINES-1:0] asked_fits;
   logic [INDEX_BITS-1:0] last;
   logic [ENGINES-1:0] serve;
   logic [INDEX_BITS-1:0] serve_index;
-  logic [6:0] serve_pages;
-  logic [7:0] level;
   logic fits;
-  logic [8:0] returned;
-  logic [8:0] returned_late;
+  logic [ENGINES-1:0][6:0] given;
+  logic [6:0] returned;
+  logic [6:0] room_kept;
+  logic [ENGINES-1:0][6:0] room_granted;
+  logic [6:0] room_next;
 
   // An engine raises a reservation for one cycle and waits for its answer, so the request is
   // kept here until its turn.
@@ -38,38 +40,56 @@ module pta_dispatch_reserve #(
         serve_index = candidate;
       end
     end
-    serve_pages = asked_pages[serve_index];
   end
 
-  assign level = 8'(reserved) + 8'(serve_pages);
-  assign fits = (level <= 8'(RESERVE_CAP_PAGES));
-
-  // Pages given back count from the next cycle, which keeps their sum off the reservation path.
+  // Pages given back are registered as they arrive and count from the next cycle, which keeps
+  // their sum off the engines' late outputs.
   always_comb begin
     returned = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (page_op[e].give_back) begin
-        returned = returned + 9'(page_op[e].pages);
+      returned = returned + given[e];
+    end
+  end
+
+  // The count is kept as the room left under the cap. Every waiting request is compared with it,
+  // and the room after each one is formed, in parallel with the round robin, which then only
+  // selects.
+  assign room_kept = room + returned;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      asked_fits[e] = (asked_pages[e] <= room);
+      room_granted[e] = room_kept - asked_pages[e];
+    end
+  end
+
+  assign fits = |(serve & asked_fits);
+
+  always_comb begin
+    room_next = fits ? 7'd0 : room_kept;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (serve[e] && asked_fits[e]) begin
+        room_next = room_next | room_granted[e];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved <= '0;
+      room <= 7'(RESERVE_CAP_PAGES);
       asked <= '0;
       asked_pages <= '0;
       last <= '0;
-      returned_late <= '0;
+      given <= '0;
       resv_ack <= '0;
       resv_ok <= '0;
     end else begin
-      returned_late <= returned;
-      reserved <= 7'((|serve && fits) ? level : 8'(reserved)) - 7'(returned_late);
+      room <= room_next;
       if (|serve) begin
         last <= serve_index;
       end
       for (int e = 0; e < ENGINES; e++) begin
+        given[e] <= page_op[e].give_back ? page_op[e].pages : 7'd0;
         if (page_op[e].reserve) begin
           asked[e] <= 1'b1;
           asked_pages[e] <= page_op[e].pages;

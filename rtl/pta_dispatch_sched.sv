@@ -11,7 +11,8 @@ module pta_dispatch_sched #(
   input  pta_pkg::read_req_t [ENGINES-1:0]    rq,
   input  logic [ENGINES-1:0]                  line_pop,
   input  pta_pkg::page_op_t [ENGINES-1:0]     page_op,
-  output pta_pkg::page_t                      read_page,
+  output logic [7:0]                          read_low,
+  output logic [15:0]                         read_high,
   input  logic [6:0]                          read_fill,
   input  pta_pkg::page_t                      read_next,
   input  logic                                fill_write,
@@ -21,6 +22,7 @@ module pta_dispatch_sched #(
   input  pta_pkg::page_t                      next_page,
   input  pta_pkg::page_t                      next_value,
   input  logic                                link_block,
+  output logic                                link_next,
   output logic                                link_write,
   output pta_pkg::page_t                      link_page,
   output pta_pkg::page_t                      link_value,
@@ -109,6 +111,9 @@ module pta_dispatch_sched #(
   logic fetch_start;
   logic [INDEX_BITS-1:0] fetch_index;
   page_t fetch_address;
+  logic [7:0] fetch_low;
+  logic [15:0] fetch_high;
+  page_t read_page;
   logic fetch_valid;
   logic fetch_for_start;
   logic [INDEX_BITS-1:0] fetch_engine;
@@ -119,28 +124,19 @@ module pta_dispatch_sched #(
   logic favoured;
 
   // granted engine
-  walk_t now;
-  step_t now_step;
-  request_t waiting_request;
-  logic [6:0] now_fill;
-  page_t now_next;
-  logic now_waiting;
-  logic now_end_valid;
-  page_t now_end_page;
+  logic [ENGINES-1:0] issues;
+  logic [ENGINES-1:0] frees;
+  logic [ENGINES-1:0] links;
+  page_t [ENGINES-1:0] link_source;
+  line_tag_t [ENGINES-1:0] line_tag;
   logic issues_line;
   logic frees_page;
   line_tag_t tag;
-  logic reads_row;
-  logic row_discard;
-  logic [5:0] row_offset;
-  logic [6:0] row_limit;
-  logic [6:0] row_line_rest;
-  logic row_last_line;
-  logic [6:0] row_rest;
-  logic [10:0] row_end;
-  logic row_fits_line;
-  logic row_ends;
-  walk_t after;
+  logic [8:0] line_address;
+  page_t free_page;
+  page_t link_target;
+  logic [ENGINES-1:0] reads_row;
+  walk_t [ENGINES-1:0] after;
   logic issue_clk;
   logic link_now;
   page_t link_from;
@@ -192,6 +188,20 @@ module pta_dispatch_sched #(
     assign eligible[e] = !block && row_ready[e] && (walk[e].active ? (walk[e].discard || has_credit[e]) : (waiting[e] && !link_block));
   end
 
+  // The table's row is registered decoded in two halves, for its wide read. Each candidate is
+  // decoded before the choice, so that no decoder follows a request that arrives late.
+  function automatic logic [7:0] page_low(page_t page);
+    for (int i = 0; i < 8; i++) begin
+      page_low[i] = (page[2:0] == 3'(i));
+    end
+  endfunction
+
+  function automatic logic [15:0] page_high(page_t page);
+    for (int i = 0; i < 16; i++) begin
+      page_high[i] = (page[6:3] == 4'(i));
+    end
+  endfunction
+
   // One table read a cycle, from a registered address. A request's start row is fetched as the
   // request is taken, so that its first grant can follow in the next cycle.
   always_comb begin
@@ -199,12 +209,16 @@ module pta_dispatch_sched #(
     fetch_start = 1'b0;
     fetch_index = '0;
     fetch_address = '0;
+    fetch_low = '0;
+    fetch_high = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (!fetch_any && rq_valid[e] && !waiting[e]) begin
         fetch_any = 1'b1;
         fetch_start = 1'b1;
         fetch_index = INDEX_BITS'(e);
         fetch_address = rq[e].start.page;
+        fetch_low = page_low(rq[e].start.page);
+        fetch_high = page_high(rq[e].start.page);
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
@@ -212,6 +226,8 @@ module pta_dispatch_sched #(
         fetch_any = 1'b1;
         fetch_index = INDEX_BITS'(e);
         fetch_address = walk[e].next;
+        fetch_low = page_low(walk[e].next);
+        fetch_high = page_high(walk[e].next);
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
@@ -220,6 +236,8 @@ module pta_dispatch_sched #(
         fetch_start = 1'b1;
         fetch_index = INDEX_BITS'(e);
         fetch_address = request[e].start.page;
+        fetch_low = page_low(request[e].start.page);
+        fetch_high = page_high(request[e].start.page);
       end
     end
   end
@@ -230,11 +248,15 @@ module pta_dispatch_sched #(
       fetch_for_start <= 1'b0;
       fetch_engine <= '0;
       read_page <= '0;
+      read_low <= '0;
+      read_high <= '0;
     end else begin
       fetch_valid <= fetch_any;
       fetch_for_start <= fetch_start;
       fetch_engine <= fetch_index;
       read_page <= fetch_address;
+      read_low <= fetch_low;
+      read_high <= fetch_high;
     end
   end
 
@@ -268,97 +290,115 @@ module pta_dispatch_sched #(
     end
   end
 
-  // state of the granted engine
+  // The next line, page free and link of every engine are formed ahead, and the grant only
+  // selects them.
+  for (genvar e = 0; e < ENGINES; e++) begin : offer
+    assign issues[e] = walk[e].active && !walk[e].discard;
+    assign frees[e] = walk[e].active && walk[e].discard;
+
+    // The chain of a held unit crosses from the last page of one line request to the first page
+    // of the next line request of the same engine, so that link is written when the next request
+    // starts. A page freed since then is not linked.
+    assign links[e] = step[e].promote && waiting[e] && !request[e].discard
+                      && ((issues[e] && walk[e].ends) || end_valid[e]);
+    assign link_source[e] = (issues[e] && walk[e].ends) ? walk[e].page : end_page[e];
+
+    always_comb begin
+      line_tag[e].thread = {3'(e), walk[e].thread};
+      line_tag[e].lo = walk[e].lane;
+      line_tag[e].hi = step[e].hi;
+      line_tag[e].page = walk[e].page;
+      line_tag[e].page_end = step[e].page_end;
+      line_tag[e].last = walk[e].ends;
+    end
+  end
+
   always_comb begin
-    now = '0;
-    now_step = '0;
-    waiting_request = '0;
-    now_fill = '0;
-    now_next = '0;
-    now_waiting = 1'b0;
-    now_end_valid = 1'b0;
-    now_end_page = '0;
+    issues_line = 1'b0;
+    frees_page = 1'b0;
+    link_now = 1'b0;
+    link_from = '0;
+    link_target = '0;
+    tag = '0;
+    line_address = '0;
+    free_page = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (grant[e]) begin
-        now = now | walk[e];
-        now_step = now_step | step[e];
-        waiting_request = waiting_request | request[e];
-        now_fill = now_fill | row_fill[e];
-        now_next = now_next | row_next[e];
-        now_waiting = now_waiting | waiting[e];
-        now_end_valid = now_end_valid | end_valid[e];
-        now_end_page = now_end_page | end_page[e];
+        issues_line = issues_line | issues[e];
+        frees_page = frees_page | frees[e];
+        link_now = link_now | links[e];
+        link_from = link_from | link_source[e];
+        link_target = link_target | request[e].start.page;
+        tag = tag | line_tag[e];
+        line_address = line_address | {walk[e].page, walk[e].line};
+        free_page = free_page | walk[e].page;
       end
     end
   end
 
-  // line of the granted walk
-  assign issues_line = any_grant && now.active && !now.discard;
-  assign frees_page = any_grant && now.active && now.discard;
+  assign link_next = link_now;
 
-  always_comb begin
-    tag.thread = {3'(grant_index), now.thread};
-    tag.lo = now.lane;
-    tag.hi = now_step.hi;
-    tag.page = now.page;
-    tag.page_end = now_step.page_end;
-    tag.last = now.ends;
-  end
-
-  // A new request and a new page take the row fetched ahead for them. The limits of the row's
+  // Every engine works out the walk that follows a grant of its own, so that the grant only loads
+  // it. A new request and a new page take the row fetched ahead for them. The limits of the row's
   // first line are chosen ahead of the row, so that only one compare and one subtract follow it.
-  assign reads_row = now_step.promote || (!now.ends && (now.discard || now.last_line));
-  assign row_discard = now_step.promote ? waiting_request.discard : now.discard;
-  assign row_offset = now_step.promote ? now_step.start_offset : 6'd0;
-  assign row_limit = now_step.promote ? now_step.start_limit : 7'd16;
-  assign row_line_rest = now_step.promote ? now_step.start_rest : 7'd16;
-  assign row_end = now_step.promote ? now_step.start_end : now_step.left;
-  assign row_fits_line = now_step.promote ? now_step.start_fits_line : now_step.fits_line;
-  assign row_last_line = (now_fill <= row_limit);
-  assign row_rest = now_fill - 7'(row_offset);
-  assign row_ends = (row_discard || row_last_line) ? (row_end <= 11'(now_fill)) : row_fits_line;
+  for (genvar e = 0; e < ENGINES; e++) begin : advance
+    logic row_discard;
+    logic [5:0] row_offset;
+    logic [6:0] row_limit;
+    logic [6:0] row_line_rest;
+    logic row_last_line;
+    logic [6:0] row_rest;
+    logic [10:0] row_end;
+    logic row_fits_line;
+    logic row_ends;
 
-  always_comb begin
-    after = now;
-    if (now_step.promote) begin
-      after.active = now_waiting;
-      after.thread = waiting_request.thread;
-      after.discard = waiting_request.discard;
-      after.page = waiting_request.start.page;
-      after.line = waiting_request.start.line;
-      after.lane = waiting_request.start.lane;
-      after.left = waiting_request.bytes;
-    end else if (now.ends) begin
-      after.active = 1'b0;
-    end else if (now.discard || now.last_line) begin
-      after.page = now.next;
-      after.line = '0;
-      after.lane = '0;
-      after.left = now_step.left;
-    end else begin
-      after.line = now.line + 2'd1;
-      after.lane = '0;
-      after.left = now_step.left;
-    end
-    if (reads_row) begin
-      after.fill = now_fill;
-      after.last_line = row_last_line;
-      after.rest = (row_discard || row_last_line) ? row_rest : row_line_rest;
-      after.ends = row_ends;
-      after.next = now_next;
-    end else begin
-      after.last_line = now_step.last_line;
-      after.rest = now_step.rest;
-      after.ends = now_step.ends;
+    assign reads_row[e] = step[e].promote || (!walk[e].ends && (walk[e].discard || walk[e].last_line));
+    assign row_discard = step[e].promote ? request[e].discard : walk[e].discard;
+    assign row_offset = step[e].promote ? step[e].start_offset : 6'd0;
+    assign row_limit = step[e].promote ? step[e].start_limit : 7'd16;
+    assign row_line_rest = step[e].promote ? step[e].start_rest : 7'd16;
+    assign row_end = step[e].promote ? step[e].start_end : step[e].left;
+    assign row_fits_line = step[e].promote ? step[e].start_fits_line : step[e].fits_line;
+    assign row_last_line = (row_fill[e] <= row_limit);
+    assign row_rest = row_fill[e] - 7'(row_offset);
+    assign row_ends = (row_discard || row_last_line) ? (row_end <= 11'(row_fill[e])) : row_fits_line;
+
+    always_comb begin
+      after[e] = walk[e];
+      if (step[e].promote) begin
+        after[e].active = waiting[e];
+        after[e].thread = request[e].thread;
+        after[e].discard = request[e].discard;
+        after[e].page = request[e].start.page;
+        after[e].line = request[e].start.line;
+        after[e].lane = request[e].start.lane;
+        after[e].left = request[e].bytes;
+      end else if (walk[e].ends) begin
+        after[e].active = 1'b0;
+      end else if (walk[e].discard || walk[e].last_line) begin
+        after[e].page = walk[e].next;
+        after[e].line = '0;
+        after[e].lane = '0;
+        after[e].left = step[e].left;
+      end else begin
+        after[e].line = walk[e].line + 2'd1;
+        after[e].lane = '0;
+        after[e].left = step[e].left;
+      end
+      if (reads_row[e]) begin
+        after[e].fill = row_fill[e];
+        after[e].last_line = row_last_line;
+        after[e].rest = (row_discard || row_last_line) ? row_rest : row_line_rest;
+        after[e].ends = row_ends;
+        after[e].next = row_next[e];
+      end else begin
+        after[e].last_line = step[e].last_line;
+        after[e].rest = step[e].rest;
+        after[e].ends = step[e].ends;
+      end
     end
   end
 
-  // The chain of a held unit crosses from the last page of one line request to the first page of
-  // the next line request of the same engine, so that link is written when the next request
-  // starts. A page freed since then is not linked.
-  assign link_now = now_step.promote && now_waiting && !waiting_request.discard
-                    && ((issues_line && now.ends) || now_end_valid);
-  assign link_from = (issues_line && now.ends) ? now.page : now_end_page;
 
   for (genvar e = 0; e < ENGINES; e++) begin : slot
     logic request_clk;
@@ -369,7 +409,7 @@ module pta_dispatch_sched #(
     page_t end_at;
     logic ends_here;
     logic freed_end;
-    logic [2:0] credit_next;
+    logic [2:0] credit_left;
     logic next_moves;
     logic next_fill_hit;
     logic next_next_hit;
@@ -421,7 +461,7 @@ module pta_dispatch_sched #(
       if (!rst_n) begin
         state <= '0;
       end else begin
-        state <= after;
+        state <= after[e];
       end
     end
 
@@ -429,7 +469,7 @@ module pta_dispatch_sched #(
 
     // Table writes after a row's fetch are copied into the held row, so that a row stays valid
     // until its walk moves on or its request is taken.
-    assign next_moves = grant[e] && reads_row;
+    assign next_moves = grant[e] && reads_row[e];
     assign next_fill_hit = fill_write && fill_page == walk[e].next;
     assign next_next_hit = next_write && next_page == walk[e].next;
     assign start_fill_hit = fill_write && fill_page == request[e].start.page;
@@ -488,9 +528,9 @@ module pta_dispatch_sched #(
     assign start_fill[e] = start_fill_held;
     assign start_next[e] = start_next_held;
 
-    assign ends_here = grant[e] && issues_line && now.ends;
+    assign ends_here = grant[e] && issues[e] && walk[e].ends;
     assign freed_end = (page_op[e].free && page_op[e].free_page == end_page[e])
-                       || (grant[e] && frees_page && now.page == end_page[e]);
+                       || (grant[e] && frees[e] && walk[e].page == end_page[e]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -513,22 +553,23 @@ module pta_dispatch_sched #(
       if (!rst_n) begin
         end_at <= '0;
       end else begin
-        end_at <= now.page;
+        end_at <= walk[e].page;
       end
     end
 
     assign end_page[e] = end_at;
 
-    // line credits, with their nonzero flag kept beside them for the grant
-    assign credit_next = credit[e] - 3'(grant[e] && issues_line) + 3'(line_pop[e]);
+    // Line credits, with their nonzero flag kept beside them for the grant. A returned credit
+    // can only set the flag, so line_pop, which arrives late from the engine, passes one gate.
+    assign credit_left = credit[e] - 3'(grant[e] && issues[e]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit[e] <= 3'(ENGINE_FIFO_LINES);
         has_credit[e] <= 1'b1;
       end else begin
-        credit[e] <= credit_next;
-        has_credit[e] <= (credit_next != 3'd0);
+        credit[e] <= credit_left + 3'(line_pop[e]);
+        has_credit[e] <= line_pop[e] || (credit_left != 3'd0);
       end
     end
   end
@@ -545,7 +586,7 @@ module pta_dispatch_sched #(
       buf_rd_addr <= '0;
       buf_rd_tag <= '0;
     end else begin
-      buf_rd_addr <= {now.page, now.line};
+      buf_rd_addr <= line_address;
       buf_rd_tag <= tag;
     end
   end
@@ -565,10 +606,10 @@ module pta_dispatch_sched #(
       end
       buf_rd_en <= issues_line;
       walk_free <= frees_page;
-      walk_free_page <= now.page;
+      walk_free_page <= free_page;
       link_write <= link_now;
       link_page <= link_from;
-      link_value <= waiting_request.start.page;
+      link_value <= link_target;
     end
   end
 

@@ -8,7 +8,8 @@ module pta_dispatch_table (
   input  logic              next_write,
   input  pta_pkg::page_t    next_page,
   input  pta_pkg::page_t    next_value,
-  input  pta_pkg::page_t    read_page,
+  input  logic [7:0]        read_low,
+  input  logic [15:0]       read_high,
   output logic [6:0]        read_fill,
   output pta_pkg::page_t    read_next
 );
@@ -88,7 +89,8 @@ module pta_dispatch_table (
     .WIDTH(6)
   ) fill_read (
     .entry(fill_table),
-    .index(read_page),
+    .low_select(read_low),
+    .high_select(read_high),
     .value(stored_fill)
   );
 
@@ -97,7 +99,8 @@ module pta_dispatch_table (
     .WIDTH($bits(page_t))
   ) next_read (
     .entry(next_table),
-    .index(read_page),
+    .low_select(read_low),
+    .high_select(read_high),
     .value(read_next)
   );
 

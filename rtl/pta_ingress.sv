@@ -37,14 +37,19 @@ module pta_ingress (
   in_beat_t beat;
 
   logic head_valid;
-  logic spare_valid;
+  logic [1:0] spare_valid;
   in_beat_t head;
-  in_beat_t spare;
+  in_beat_t spare_first;
+  in_beat_t spare_second;
   logic head_clk;
-  logic spare_clk;
+  logic first_clk;
+  logic second_clk;
+  logic head_free;
   logic head_load;
-  logic spare_load;
+  logic first_load;
+  logic second_load;
   logic pop;
+  logic [1:0] held_before;
   logic [1:0] held_next;
 
   // port registers
@@ -121,15 +126,18 @@ module pta_ingress (
     beat.count = beat.cfg ? 5'd16 : keep_count;
   end
 
-  // A beat that arrives while nothing waits goes straight on. The two registers behind it hold
-  // the beats still in flight when the dispatcher stops, because the ready output and the
-  // inputs are both registered.
-  assign in_valid = head_valid || arrive;
-  assign in_beat = head_valid ? head : beat;
-  assign pop = in_valid && in_ready;
+  // The dispatcher takes every beat from the head register. Two spare registers behind it hold
+  // the beats still in flight when the dispatcher stops, because the ready output and the inputs
+  // are both registered. Only the load enables depend on the late in_ready.
+  assign in_valid = head_valid;
+  assign in_beat = head;
+  assign pop = head_valid && in_ready;
+  assign head_free = !head_valid || pop;
 
-  assign head_load = head_valid ? (pop && (spare_valid || arrive)) : (arrive && !pop);
-  assign spare_load = arrive && head_valid && !(pop && !spare_valid);
+  assign head_load = head_free && (spare_valid[0] || arrive);
+  assign first_load = spare_valid[1] ? head_free
+                                     : (spare_valid[0] ? head_free && arrive : arrive && !head_free);
+  assign second_load = arrive && (spare_valid[1] ? head_free : spare_valid[0] && !head_free);
 
   pta_clock_gate head_gate (
     .clk(clk),
@@ -138,41 +146,63 @@ module pta_ingress (
     .gclk(head_clk)
   );
 
-  pta_clock_gate spare_gate (
+  pta_clock_gate first_gate (
     .clk(clk),
-    .enable(spare_load),
+    .enable(first_load),
     .scan_en(scan_en),
-    .gclk(spare_clk)
+    .gclk(first_clk)
+  );
+
+  pta_clock_gate second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .scan_en(scan_en),
+    .gclk(second_clk)
   );
 
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
     end else begin
-      head <= spare_valid ? spare : beat;
+      head <= spare_valid[0] ? spare_first : beat;
     end
   end
 
-  always_ff @(posedge spare_clk or negedge rst_n) begin
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      spare <= '0;
+      spare_first <= '0;
     end else begin
-      spare <= beat;
+      spare_first <= spare_valid[1] ? spare_second : beat;
     end
   end
 
-  // Ready stays high only if the beats that may still arrive find room.
-  assign held_next = 2'(head_valid) + 2'(spare_valid) + 2'(arrive) - 2'(pop);
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_second <= '0;
+    end else begin
+      spare_second <= beat;
+    end
+  end
+
+  // Ready stays high only if the beats that may still arrive find room. Both outcomes of the pop
+  // are worked out ahead, so that in_ready only selects one.
+  assign held_before = 2'(head_valid) + 2'(spare_valid[0]) + 2'(spare_valid[1]) + 2'(arrive);
+  assign held_next = held_before - 2'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      spare_valid <= '0;
       ing_tready <= 1'b0;
     end else begin
       head_valid <= (held_next != 2'd0);
-      spare_valid <= (held_next == 2'd2);
-      ing_tready <= !block && (3'(held_next) + 3'(ing_tready) + 3'd1 <= 3'd2);
+      spare_valid[0] <= (held_next >= 2'd2);
+      spare_valid[1] <= (held_next == 2'd3);
+      if (pop) begin
+        ing_tready <= !block && (3'(held_before) + 3'(ing_tready) <= 3'd3);
+      end else begin
+        ing_tready <= !block && (3'(held_before) + 3'(ing_tready) <= 3'd2);
+      end
     end
   end
 
