@@ -229,8 +229,10 @@ Ingress backpressure
 ``ing_tready`` is low while the block is in reset, during the context sweep that follows a reset,
 while ``bist_en`` is high, and while the segment buffer or a thread queue has no room for the next
 beat. It is also low while a global command or a rebind waits for room in the completion queue
-(behind a stalled descriptor channel), for one cycle while a rebind is decided, and for one cycle
-to close a packet cut by a new start. A beat that has been accepted is not lost, except by a reset.
+(behind a stalled descriptor channel), for two cycles while a rebind reads the thread map, for one
+cycle while a rebind is decided, and for one cycle to close a packet cut by a new start. A rebind
+that arrives while the record of an earlier beat still waits in the dispatcher's first record stage
+waits until that record has moved on. A beat that has been accepted is not lost, except by a reset.
 
 
 Configuration commands
