@@ -20,7 +20,11 @@ level of packets and descriptors. It knows the thread map, the park tables, the 
 the cap, the fallback rules and the reset, and keeps only the coarse timing that decides which
 records meet. It reports a decision that a small shift in timing could change, so that a case file
 never depends on one cycle. A case may accept either outcome of a rebind instead, and then the
-status is not compared. ``model/gen_cases.py`` builds the stimulus of each run for ``ENGINES`` = 3,
+status is not compared. The one exception is a record of the connection whose last beat comes
+within three cycles of the rebind. It is always counted as queued behind the marker, because the
+marker passes the second record stage and the thread queue and the engine's answer is registered
+before the decision (the unit descriptions, section Rebind of pta_dispatch), so no decision comes
+sooner than four cycles. ``model/gen_cases.py`` builds the stimulus of each run for ``ENGINES`` = 3,
 and for each run it writes one case folder ``tests/cases/NAME/`` with two files.
 ``model/test_model.py`` checks the model itself.
 
@@ -46,13 +50,19 @@ and for each run it writes one case folder ``tests/cases/NAME/`` with two files.
        high, 0 leaves them
    * - 189
      - Reset. The testbench waits until all expected output has arrived and pulses ``rst_n``.
-   * - 191:190
+   * - 190
+     - Delayed host ready control. The control of bits 188:187 acts 200 cycles after the beat is
+       first offered, whether or not the beat has been taken by then.
+   * - 191
      - 0
    * - 199:192
      - Idle cycles before the beat is offered
 
 The controls act when the beat is first offered, after its idle cycles. A host stall that must end
-without a beat of its own ends on a REG_READ of ``ID``.
+without a beat of its own ends on a REG_READ of ``ID``, or on a delayed control when the beat that
+carries it must wait at the ingress while the host is still stalled. The REG_READ commands of ``ID``
+that carry a control or fill a pause longer than 255 cycles all use tag 255, since every one of them
+expects the same completion.
 
 ``expect.memh`` starts with the number of lines M in hex, followed by M lines of 64 hex digits
 (256 bits). Bits 255:252 give the record type.
@@ -151,10 +161,11 @@ engines).
        writes between segments of a Data-In, between the two parts of a BHS and behind a placed
        chunk that ``host_tready`` stalls. Last, a task write and a Data-In behind it on connection
        20, while both host channels stall and eight CONN_INIT completions of the other engines
-       fill the descriptor path.
+       fill the descriptor path. Then the rebinds of the record stages (below).
      - Completions and status codes, command order per connection, rebind outcomes, parked
        segments of other connections kept by CONN_INIT, task write order, base address of each
-       chunk, a task lookup that waits for the task write ahead of it
+       chunk, a task lookup that waits for the task write ahead of it, the thread that owns each
+       connection after a rebind
    * - errors
      - Header and data digest errors, an AHS above 16 bytes, Data-In with an invalid task, a wrong
        tag and a range beyond the buffer, bad opcodes and registers, three over-long segments back
@@ -181,6 +192,62 @@ engines).
      - All macros written and read through the BIST port, selects 8 to 15, traffic offered
        during BIST, then a reset and traffic
      - Read data and their 4-cycle latency, ``ing_tready`` low, sweep after the reset
+
+Rebinds and the record stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of the config run puts rebinds against the two record stages and the registered
+thread map read of the dispatcher. Each rebind's status is compared exactly, and the segments around
+it are compared packet by packet against the model. Segments are cut from NOP-In PDUs of 4,000
+data bytes with both digests, so every cut that precedes a rebind falls inside the data and leaves
+nothing held, and a switched connection continues its PDU and data digest on the new thread.
+
+The thread that owns a connection is not seen at the ports, so it is read back with an ownership
+probe. A rebind to the thread that owns the connection completes at once with status 0 and changes
+nothing. Were the connection on another thread, the probe's marker would go there, and the one-beat
+segment of the connection that follows the probe would queue behind it and refuse it with status 2.
+Every probe expects status 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Connections
+     - Sequence and expected outcome
+   * - 110
+     - A 1,460-byte segment, then a rebind 0, 1, 2 and 3 idle cycles behind its last beat, to
+       another engine for even gaps and to the other thread of the same engine for odd ones, and a
+       two-beat segment right behind the rebind. The old thread walks the long segment before it
+       reaches the marker, so the short one queues behind the marker. Status 2, and the probe
+       finds the old thread.
+   * - 111
+     - The same with the two-beat segment 300 cycles after the rebind. Status 0, the new thread
+       continues the PDU, and the probe finds the new thread.
+   * - 112
+     - A rebind with nothing in flight, followed by a one-beat segment 0 and 2 idle cycles later.
+       Status 2 and the old thread. Then a rebind followed at once by a 1,460-byte segment, whose
+       record is formed about 90 cycles later. Status 0 and the new thread.
+   * - 113
+     - With ``host_tready`` low, a 1,460-byte segment stops the thread's walk and seven one-beat
+       segments fill the record path, so that the last record waits in the first record stage.
+       A rebind 0 to 3 idle cycles behind its last beat waits for that record to move on. It
+       releases the host 200 cycles after it is offered and is taken about 80 cycles after the
+       release. A two-beat segment right behind the rebind refuses it (status 2, old thread). A
+       fifth round sends that segment 1,000 cycles later and switches (status 0, new thread).
+   * - 114 and 117, 115 and 121, 118 and 119, 120 and 123
+     - Connection B fills the record path as above, and the rebind of connection A comes 0 idle
+       cycles (2 for 120) behind B's last beat, with B's next segment right behind it. A sits on
+       another engine than B (and is moved to B's thread), on B's thread, or on the other thread
+       of B's engine. Status 0. The probes find A on the new thread and B on its own.
+
+The interface specification leaves it to timing whether a record that follows a rebind is queued
+before the decision. The checks take a record as queued behind the marker when its last beat comes
+within three cycles of the rebind (see Reference model) or while the old thread still has a
+1,460-byte walk ahead of the marker. They take the decision as made when the record comes at least
+64 cycles after the model's decision, as elsewhere in the run. The completion of a rebind is
+matched by its tag, because its order against other completions is free, and the order of the
+connections against each other is not checked. How long a rebind waits at the ingress is not
+checked either. It was measured with a trace of the dispatcher while the case was written.
 
 Each counterexample of the Murphi models (see the protocol models, section Counterexamples) is a
 case of the config or order run.
@@ -520,6 +587,15 @@ lines and 96.4% of branches. The netlist runs were not run.
      - pass
      - 
 
+The rebind checks of the record stages (section Rebinds and the record stages) came later. They
+were run on the RTL of commit 4749ff2 with ``signoff run signoff/pta.toml --only
+lock,design,bench``, in which all twelve runs pass. The bench check took 101 s with the build, and
+the config run about 5 s of the 18 s that the runs take together. Mutants and coverage were not run
+again. In a copy of the dispatcher a rebind took its map read while a record still waited in the
+first stage, and so read the entry of that record's connection. The copy passed all twelve runs
+with the case files from before these checks and failed the config run at the ownership probe of
+connection 114.
+
 Of the 30 mutants drawn over all modules 25 were caught, against 26 needed, so the mutants check
 fails. Of the 20 in control logic 18 were caught, against 14 needed. Each survivor below changes
 nothing that the interface specification fixes, so no run can catch it. The draw follows the
@@ -600,4 +676,8 @@ both host channels that the bench does not make. None is covered by a run yet.
   1000.
 * The specification does not say when a hold is counted against the cap, and its table of
   requests that meet has no row for two parks on different threads at the cap.
+* The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
+  behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
+  depth a different beat waits, the outcomes stay the same, and the checks pass although the
+  rebind no longer waits in the first stage. The wait was confirmed only with a trace.
 

@@ -4,11 +4,14 @@ FLOW_RTL := rtl/pta_pkg.sv $(filter-out rtl/pta_pkg.sv,$(sort $(wildcard rtl/*.s
 FLOW_COMMON := flow/libraries.tcl constraints/pta_func.sdc
 OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_splash -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-fault flow-early FORCE
+.PHONY: synth floorplan place cts route gds signoff picture check-floorplan check-floorplan-fault flow-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_3_resized.odb
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/route/pta_final.odb
+gds: $(FLOW_DIR)/route/pta_final.gds
 
 # content stamps
 # A stage depends on the checksums of its inputs, and the checksum file is
@@ -71,6 +74,38 @@ $(FLOW_DIR)/resize.sum: $(FLOW_DIR)/5_place.odb flow/resize.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/5_3_resized.odb: $(FLOW_DIR)/resize.sum
 	$(call run_stage,5_3_resized,electrical repair and placed timing,$(OPENROAD_STAGE) flow/resize.tcl)
 	@grep -E "^(setup|hold|worst slack|tns|Design area)" $(FLOW_DIR)/logs/5_3_resized.log
+
+# clock tree
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/5_3_resized.odb flow/cts.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call run_stage,6_cts,clock tree and timing repair,$(OPENROAD_STAGE) flow/cts.tcl)
+	@grep -E "^(register clock|setup|hold|worst slack|tns|Design area)" $(FLOW_DIR)/logs/6_cts.log
+
+# routing
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.sum
+	$(call run_stage,7_1_groute,global route,QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/global_route.tcl)
+	@sed -n '/Final congestion report/,/^Total /p' $(FLOW_DIR)/logs/7_1_groute.log
+
+$(FLOW_DIR)/droute.sum: $(FLOW_DIR)/7_1_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_2_droute.odb: $(FLOW_DIR)/droute.sum
+	$(call run_stage,7_2_droute,fill and detailed route,$(OPENROAD_STAGE) flow/detail_route.tcl)
+
+$(FLOW_DIR)/finish.sum: $(FLOW_DIR)/7_2_droute.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/route/pta_final.odb: $(FLOW_DIR)/finish.sum
+	$(call run_stage,7_3_finish,final checks,$(OPENROAD_STAGE) flow/finish.tcl)
+
+$(FLOW_DIR)/route/pta_final.def: $(FLOW_DIR)/route/pta_final.odb
+
+# stream out
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/route/pta_final.def flow/gds.py
+$(FLOW_DIR)/route/pta_final.gds: $(FLOW_DIR)/gds.sum
+	$(call run_stage,8_gds,stream out,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/route/pta_final.def $@)
+	@grep -E "cuts of the signal routing|wrote" $(FLOW_DIR)/logs/8_gds.log
+
+# full sign-off
+signoff: $(FLOW_DIR)/route/pta_final.gds
+	$(SIGNOFF) run signoff/pta.toml --out build/signoff/full
 
 # placement picture, committed as runs/placement.png
 picture: $(FLOW_DIR)/5_place.def

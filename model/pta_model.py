@@ -69,6 +69,7 @@ CONTROL_HOST_DATA_STALL = 1
 CONTROL_HOST_BOTH_STALL = 2
 CONTROL_HOST_RELEASE = 3
 CONTROL_RESET = 4
+CONTROL_HOST_DELAYED = 8
 
 # a reset takes the synchronizer and the sweep before the next beat is accepted
 RESET_GAP_CYCLES = 600
@@ -80,6 +81,11 @@ WALK_OVERHEAD_CYCLES = 6
 HEADER_CYCLES = 8
 RECORD_CYCLES = 3
 MARGIN_CYCLES = 64
+
+# A marker passes the second record stage and the thread queue, and the old engine's answer is registered
+# before the decision. No rebind is therefore decided sooner than this after it is taken, and a record of
+# the connection that ends within that time is certain to be noted.
+MARKER_CYCLES = 4
 
 
 def signed(value):
@@ -450,7 +456,7 @@ class Model:
             return
 
         rebind = Rebind(conn, tag, old, new, item.time)
-        self.threads[old].queue.append(Record("marker", item.time, conn, rebind=rebind))
+        self.threads[old].queue.append(Record("marker", item.time + MARKER_CYCLES, conn, rebind=rebind))
         self.pending = rebind
         self.rebinds.append(rebind)
 
@@ -831,7 +837,7 @@ class Model:
             if rebind.tag in either_tags:
                 continue
             for time, conn, kind in self.dispatch_log:
-                if time <= rebind.dispatch_time:
+                if time < rebind.dispatch_time + MARKER_CYCLES:
                     continue
                 if kind == "rebind" or conn == rebind.conn:
                     slack = abs(time - rebind.retire_time)

@@ -187,6 +187,36 @@ class FramingTest(unittest.TestCase):
         self.assertEqual(outputs[1].info, 0x50544101)
 
 
+class RebindTest(unittest.TestCase):
+
+    def rebind_then_segment(self, idle):
+        beats = config_beats([iscsi.conn_init(1, 3, 5000, True, True)])
+        beats += config_beats([iscsi.conn_rebind(2, 3, 5)], idle=300)
+        beats += segment_beats(3, 5000, bytes(16), idle=idle)
+        model = Model(gen_cases.THREADS)
+        outputs = model.run(beats)
+        status = [out.code for out in outputs if out.kind == KIND_COMPLETION and out.flags == 2]
+        return model, status
+
+    def test_segment_within_the_marker_latency_refuses(self):
+        for idle in (0, 2):
+            model, status = self.rebind_then_segment(idle)
+            self.assertEqual(status, [2])
+            self.assertEqual(model.thread_map[3], 3)
+            self.assertEqual(model.fragile_decisions(), [])
+
+    def test_segment_near_the_decision_is_fragile(self):
+        model, status = self.rebind_then_segment(10)
+        self.assertEqual(status, [0])
+        self.assertEqual(len(model.fragile_decisions()), 1)
+
+    def test_segment_long_after_the_decision_switches(self):
+        model, status = self.rebind_then_segment(200)
+        self.assertEqual(status, [0])
+        self.assertEqual(model.thread_map[3], 5)
+        self.assertEqual(model.fragile_decisions(), [])
+
+
 class CaseFileTest(unittest.TestCase):
 
     def test_files_replay(self):

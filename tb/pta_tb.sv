@@ -14,6 +14,7 @@ module pta_tb;
   localparam int READY_LIMIT = 520;
   localparam int BIST_READY_DELAY = 3;
   localparam int BIST_RDATA_DELAY = 6;
+  localparam int HOST_CONTROL_DELAY = 200;
   localparam logic [7:0] TRAP_TAG_CHECK = 8'h5A;
   localparam int TRAP_TASK = 5;
   localparam logic [95:0] FULL_MASK = {96{1'b1}};
@@ -442,7 +443,7 @@ module pta_tb;
         return;
       end
       word = value[199:0];
-      if (value[255:200] != 0 || word[191:190] != 0) begin
+      if (value[255:200] != 0 || word[191] != 0) begin
         fatal($sformatf("%s: line %0d has bits set outside the beat fields", path, line));
         return;
       end
@@ -561,7 +562,12 @@ module pta_tb;
       ing_tvalid = 1'b0;
       repeat (int'(word[199:192])) @(negedge clk);
     end
-    apply_control(word[189:187]);
+    if (word[190]) begin
+      apply_control({word[189], 2'd0});
+      delay_host_control(word[188:187]);
+    end else begin
+      apply_control(word[189:187]);
+    end
     ing_tdata = word[127:0];
     ing_tkeep = word[143:128];
     ing_tuser = word[185:144];
@@ -577,6 +583,18 @@ module pta_tb;
         fatal($sformatf("ingress stalled: ing_tready low for %0d cycles with a beat offered", stall_limit));
       end
     end while (!taken);
+  endtask
+
+  // a delayed host control can act while its own beat still waits for ing_tready
+  task automatic delay_host_control(logic [1:0] control);
+    fork
+      begin
+        automatic logic [1:0] held = control;
+
+        repeat (HOST_CONTROL_DELAY) @(negedge clk);
+        apply_control({1'b0, held});
+      end
+    join_none
   endtask
 
   // controls of a case line, applied when its beat is first offered
