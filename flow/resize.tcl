@@ -14,8 +14,19 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # placed TNS.
 set_dont_use [concat $dont_use sg13g2_buf_1]
 
+# constant nets
+# Synthesis leaves one tie cell for each constant level, which drives every
+# unused reset pin and tied macro input across the block, and repair passes
+# over tie nets and over the scan enable nets that both modes hold by case
+# analysis. Each tie load gets a cell of its own, and the case analysis is
+# lifted while the scan enable trees are built.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 estimate_parasitics -placement
 repair_design
+read_constraints constraints/pta_func.sdc
 detailed_placement
 estimate_parasitics -placement
 puts "setup after electrical repair:"
