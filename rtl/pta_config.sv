@@ -33,7 +33,11 @@ module pta_config #(
   logic [31:0] unframed_count;
   logic [2:0] unframed_step;
   logic [2:0] unframed_step_late;
-  logic [32:0] unframed_sum;
+  logic [16:0] unframed_low_sum;
+  logic [15:0] unframed_low;
+  logic [15:0] unframed_high;
+  logic [15:0] unframed_high_next;
+  logic unframed_high_full;
 
   logic [7:0] opcode;
   logic [7:0] register;
@@ -101,13 +105,19 @@ module pta_config #(
   end
 
   // The event count is registered before the add to keep the carry chain off the input path.
-  assign unframed_sum = 33'(unframed_count) + 33'(unframed_step_late);
+  // The upper half keeps its successor and whether it is all ones in registers, so that a carry
+  // out of the lower half only selects them.
+  assign unframed_low_sum = 17'(unframed_low) + 17'(unframed_step_late);
+  assign unframed_count = {unframed_high, unframed_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scratch <= '0;
       overlong_count <= '0;
-      unframed_count <= '0;
+      unframed_low <= '0;
+      unframed_high <= '0;
+      unframed_high_next <= 16'd1;
+      unframed_high_full <= 1'b0;
       unframed_step_late <= '0;
     end else begin
       unframed_step_late <= unframed_step;
@@ -117,7 +127,18 @@ module pta_config #(
       if (overlong_event && overlong_count != '1) begin
         overlong_count <= overlong_count + 32'd1;
       end
-      unframed_count <= unframed_sum[32] ? '1 : unframed_sum[31:0];
+
+      // saturating count
+      if (!unframed_low_sum[16]) begin
+        unframed_low <= unframed_low_sum[15:0];
+      end else if (unframed_high_full) begin
+        unframed_low <= '1;
+      end else begin
+        unframed_low <= unframed_low_sum[15:0];
+        unframed_high <= unframed_high_next;
+        unframed_high_next <= unframed_high_next + 16'd1;
+        unframed_high_full <= (unframed_high_next == '1);
+      end
     end
   end
 
