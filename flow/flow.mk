@@ -77,9 +77,14 @@ $(FLOW_DIR)/5_3_resized.odb: $(FLOW_DIR)/resize.sum
 
 # clock tree
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/5_3_resized.odb flow/cts.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.sum
-	$(call run_stage,6_cts,clock tree and timing repair,$(OPENROAD_STAGE) flow/cts.tcl)
-	@grep -E "^(register clock|setup|hold|worst slack|tns|Design area)" $(FLOW_DIR)/logs/6_cts.log
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call run_stage,6_1_cts,clock tree,$(OPENROAD_STAGE) flow/cts.tcl)
+	@grep -E "early branch|^(register clock|worst slack|tns)" $(FLOW_DIR)/logs/6_1_cts.log
+
+$(FLOW_DIR)/cts_repair.sum: $(FLOW_DIR)/6_1_cts.odb flow/cts_repair.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts_repair.sum
+	$(call run_stage,6_2_cts_repair,timing repair after the tree,$(OPENROAD_STAGE) flow/cts_repair.tcl)
+	@grep -E "clock arrival|^(setup|hold|worst slack|tns|Design area)" $(FLOW_DIR)/logs/6_2_cts_repair.log
 
 # routing
 $(FLOW_DIR)/groute.sum: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
@@ -103,9 +108,15 @@ $(FLOW_DIR)/route/pta_final.gds: $(FLOW_DIR)/gds.sum
 	$(call run_stage,8_gds,stream out,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/route/pta_final.def $@)
 	@grep -E "cuts of the signal routing|wrote" $(FLOW_DIR)/logs/8_gds.log
 
-# full sign-off
+# full sign-off, then the project's own checks on the routed design
+ROUTED_CHECKS := scan-shift xcheck clock-report check-floorplan-routed
+
 signoff: $(FLOW_DIR)/route/pta_final.gds
-	$(SIGNOFF) run signoff/pta.toml --out build/signoff/full
+	@status=0; \
+	$(SIGNOFF) run signoff/pta.toml --out build/signoff/full || status=1; \
+	$(MAKE) -k $(ROUTED_CHECKS) SCAN_ODB=$(FLOW_DIR)/route/pta_final.odb CLOCK_ODB=$(FLOW_DIR)/route/pta_final.odb \
+	  XCHECK_NETLIST=$(CHECK_DIR)/scan_netlist.v || status=1; \
+	exit $$status
 
 # placement picture, committed as runs/placement.png
 picture: $(FLOW_DIR)/5_place.def

@@ -1,0 +1,49 @@
+source flow/libraries.tcl
+
+read_db $flow_dir/6_1_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/pta_func.sdc
+set_dont_use [concat $dont_use sg13g2_buf_1]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# timing repair
+# Setup repair takes the worst tenth of the failing endpoints only, which
+# bounds its run time while placement still misses by nanoseconds. Hold is
+# then repaired at both corners with a small margin.
+repair_design
+repair_timing -setup -repair_tns 10
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+file mkdir $flow_dir/reports
+report_cts -out_file $flow_dir/reports/cts.txt
+report_clock_skew -setup > $flow_dir/reports/cts_skew.txt
+report_clock_skew -hold >> $flow_dir/reports/cts_skew.txt
+report_clock_latency > $flow_dir/reports/cts_latency.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/cts_hold.txt
+puts [format "register clock arrival, slow corner mean: %.3f ns" [mean_clock_arrival core_clk slow]]
+puts [format "register clock arrival, fast corner mean: %.3f ns" [mean_clock_arrival core_clk fast]]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set pin [get_pins [$macro getName]/A_CLK]
+    puts [format "%s clock arrival: %.3f ns" [$macro getName] [get_property $pin arrival_max_rise]]
+  }
+}
+puts "setup, worst of both corners:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+puts "hold, worst of both corners:"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+write_db $flow_dir/6_cts.odb

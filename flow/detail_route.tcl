@@ -1,0 +1,40 @@
+source flow/libraries.tcl
+
+read_db $flow_dir/7_1_groute.odb
+set ::clock_tree_built 1
+read_constraints constraints/pta_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# fill
+# Filler without decap goes in ahead of the router, so that it routes against
+# complete rows. The kit's decap cells break Metal1 spacing.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# detailed route
+file mkdir $flow_dir/reports
+set route_options [list \
+  -output_drc $flow_dir/reports/droute_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+detailed_route {*}$route_options
+
+# antennas
+# Repair needs free sites for its diodes, so the filler comes out for each
+# round and goes back before the nets are routed again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route {*}$route_options
+  incr rounds
+}
+check_antennas -report_file $flow_dir/reports/droute_antennas.txt
+
+write_db $flow_dir/7_2_droute.odb

@@ -1,0 +1,111 @@
+source flow/libraries.tcl
+
+read_db $flow_dir/6_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/pta_func.sdc
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# antenna cells at the macro edges
+# The router's antenna check stops at a macro's pins, while the kit's deck
+# also follows the wire inside. A diode therefore stands beside every macro
+# input and beside every gate that a macro output drives, before the nets are
+# routed. The diodes of the macro inputs go just beyond the halo that faces
+# the core, where the nearest rows are.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set halo 40.0
+set row_height 3.78
+set diodes 0
+
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master antenna_macro_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      if {[$pin yMin] < $middle} {
+        set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {$halo + $row_height}]]}]
+      } else {
+        set y [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+      }
+      add_diode $net [$pin xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lassign [[$sink getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "antenna cells at macro edges: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# layer adjustments
+# Crowding Metal2 slows detailed routing most, so the global router keeps more
+# of it free than of the layers above. Every wire along the strip crosses the
+# band on Metal3 or Metal5, and with 0.65 on Metal2, 0.5 on Metal3 and 0.15
+# above, the band overflowed on both, so these keep more of their tracks.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+
+# global route
+# The router stops with an error when overflow remains, which fails the stage.
+file mkdir $flow_dir/reports
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $flow_dir/reports/groute_antennas.txt
+
+# congestion map
+# The map exists only in a session with the GUI, so make runs this stage with
+# an offscreen one.
+gui::dump_heatmap Routing $flow_dir/reports/congestion_map.csv
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+gui::fit
+set die [$block getDieArea]
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  -width 2400 $flow_dir/reports/congestion.png
+
+# timing at global route
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/groute_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/groute_hold.txt
+puts "setup, worst of both corners:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+puts "hold, worst of both corners:"
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $flow_dir/7_1_groute.odb
