@@ -4,6 +4,11 @@ FLOW_RTL := rtl/pta_pkg.sv $(filter-out rtl/pta_pkg.sv,$(sort $(wildcard rtl/*.s
 FLOW_COMMON := flow/libraries.tcl constraints/pta_func.sdc
 OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_splash -threads $(NUM_CORES)
 
+# Detailed routing gives the same result only at the same thread count, so it
+# has a count of its own.
+ROUTE_CORES ?= 8
+OPENROAD_ROUTE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) openroad -exit -no_splash -threads $(ROUTE_CORES)
+
 .PHONY: synth floorplan place cts route gds signoff picture check-floorplan check-floorplan-fault flow-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -94,7 +99,7 @@ $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.sum
 
 $(FLOW_DIR)/droute.sum: $(FLOW_DIR)/7_1_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/7_2_droute.odb: $(FLOW_DIR)/droute.sum
-	$(call run_stage,7_2_droute,fill and detailed route,$(OPENROAD_STAGE) flow/detail_route.tcl)
+	$(call run_stage,7_2_droute,fill and detailed route,$(OPENROAD_ROUTE) flow/detail_route.tcl)
 
 $(FLOW_DIR)/finish.sum: $(FLOW_DIR)/7_2_droute.odb flow/finish.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/route/pta_final.odb: $(FLOW_DIR)/finish.sum

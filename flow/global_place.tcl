@@ -117,13 +117,14 @@ dict for {engine box} $boxes {
   puts "engine $engine: [llength [dict get $members $engine]] cells in region $box"
 }
 
-# Cells are spread to 75% in each bin, so that a unit stays compact and the
-# band keeps room for repair and the clock tree. Placement is timing-driven and
-# keeps the repair that it makes on the way: on run 6's netlist that took the
-# repaired slack from -4.18 to -1.42 ns, for about 20 minutes of placement
-# instead of 2, while discarding the repair gave -3.40 ns. Routability-driven
-# placement stays off, because it inflates cells beside the macro rows.
-global_placement -density 0.75 -pad_left 1 -pad_right 1 -timing_driven
+# Cells are spread to 60% in each bin. At 75%, run 9 placed 0.09 ns better,
+# but after the clock tree and its repair its worst slack was -1.15 ns, against
+# -0.23 ns at 60%. Placement is timing-driven and keeps the repair that it
+# makes on the way: on run 6's netlist that took the repaired slack from -4.18
+# to -1.42 ns, for about 20 minutes of placement instead of 2, while discarding
+# the repair gave -3.40 ns. Routability-driven placement stays off, because it
+# inflates cells beside the macro rows.
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group

@@ -63,14 +63,16 @@ detailed_placement
 check_placement
 
 # layer adjustments
-# Crowding Metal2 slows detailed routing most, so the global router keeps more
-# of it free than of the layers above. Every wire along the strip crosses the
-# band on Metal3 or Metal5, and with 0.65 on Metal2, 0.5 on Metal3 and 0.15
-# above, the band overflowed on both, so these keep more of their tracks.
+# Run 9's first global route, with 30% of Metal3 and 10% of Metal5 held back,
+# overflowed on 22,370 edges, 95% of them horizontal and most between x = 1,600
+# and 2,200 um, where every wire from engines 0 and 1 to the middle of the band
+# crosses. Metal4 was 23% used. The horizontal layers therefore keep almost all
+# of their tracks, which left 886 edges after the first pass, while Metal2,
+# which crowds detailed routing most, keeps half of its tracks free.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.0
 
 # global route
 # The router stops with an error when overflow remains, which fails the stage.
