@@ -12,6 +12,7 @@ module pta_tb;
   localparam int DRAIN_IDLE_CYCLES = 6000;
   localparam int SETTLE_CYCLES = 300;
   localparam int READY_LIMIT = 520;
+  localparam int RELEASE_STAGES = 3;
   localparam int BIST_READY_DELAY = 3;
   localparam int BIST_RDATA_DELAY = 6;
   localparam int HOST_CONTROL_DELAY = 200;
@@ -161,6 +162,7 @@ module pta_tb;
   bit reset_seen;
   int reset_edges;
   longint since_release;
+  bit release_bypassed;
   bit ready_after_release;
   bit bist_after_release;
   int bist_high_edges;
@@ -941,8 +943,19 @@ module pta_tb;
     end else if (reset_seen) begin
       reset_edges = 0;
       since_release++;
-      if (since_release <= SWEEP_CYCLES && ing_tready !== 1'b0) begin
-        fail($sformatf("ing_tready high %0d cycles after reset release, inside the context sweep", since_release));
+
+      // Without test_mode the units leave reset at the third edge after the release (two synchronizer
+      // stages and the unit stage), and the 512-cycle sweep follows, so ing_tready stays low through
+      // edge 515. test_mode passes rst_n straight to the units.
+      if (since_release == 1) begin
+        release_bypassed = test_mode === 1'b1;
+      end
+      if (since_release <= SWEEP_CYCLES + (release_bypassed ? 0 : RELEASE_STAGES) && ing_tready !== 1'b0) begin
+        fail($sformatf("ing_tready high %0d cycles after reset release (test_mode %0d), inside the synchronizer and the context sweep",
+          since_release, release_bypassed));
+      end
+      if (ing_tready === 1'b1 && !ready_after_release) begin
+        $display("ing_tready high %0d cycles after reset release (test_mode %0d)", since_release, release_bypassed);
       end
       ready_after_release |= ing_tready === 1'b1;
       bist_after_release |= bist_en === 1'b1;
@@ -1765,6 +1778,7 @@ module pta_tb;
     reset_seen = 1'b0;
     reset_edges = 0;
     since_release = 0;
+    release_bypassed = 1'b0;
     bist_high_edges = 0;
     bist_low_edges = 0;
     accepted_beats = 0;
