@@ -13,6 +13,7 @@ module pta_tb;
   localparam int SETTLE_CYCLES = 300;
   localparam int READY_LIMIT = 520;
   localparam int RELEASE_STAGES = 3;
+  localparam int RESERVE_GAPS = 12;
   localparam int BIST_READY_DELAY = 3;
   localparam int BIST_RDATA_DELAY = 6;
   localparam int HOST_CONTROL_DELAY = 200;
@@ -209,6 +210,13 @@ module pta_tb;
   logic [47:0] placed_origin[256];
   bit placed_anchor[256];
   bit placed_known[256];
+
+  // reservations that meet at the cap
+  bit round_armed;
+  int round_conn[2];
+  logic [31:0] round_seq[2];
+  int round_first[2];
+  int round_refused;
 
   // bist read pipeline
   logic [63:0] bist_read_value[$];
@@ -903,6 +911,13 @@ module pta_tb;
     end else if (has_packet) begin
       chunk_was_last[conn] = 1'b0;
     end
+    // the first RAW packet of either connection of a round is the refused park
+    if (round_armed && kind == KIND_RAW && (conn == round_conn[0] || conn == round_conn[1])) begin
+      round_armed = 1'b0;
+      round_refused = conn;
+      expect_packet(KIND_RAW, conn, 8'd0, {32'd0, round_seq[conn == round_conn[1]]}, round_first[conn == round_conn[1]],
+        BHS_BYTES);
+    end
     case (kind)
       KIND_RESTART: fail($sformatf("RESTART descriptor without a reset: %s", describe(desc)));
       KIND_COMPLETION: match_completion(desc);
@@ -1471,6 +1486,135 @@ module pta_tb;
     end
   endtask
 
+  // overflow run
+  // Engine 2 leaves one page under the cap, and connections 0 (engine 0) and 2 (engine 1) each park one
+  // page, so one park is refused and goes out raw. Thread 0 must first write back connection 6, so engine 0
+  // asks several cycles after its segment arrives, and at one gap the two reservations meet. The refused
+  // engine is answered last, so round robin then favours the other one, and engine 0 starts to win one gap
+  // later when the gaps rise than when they fall.
+  task automatic reservation_round(int gap, ref logic [31:0] seq[2], output bit engine_zero_won);
+    int conns[2];
+    int first;
+    int winner;
+    int waited;
+
+    conns = '{0, 2};
+    queue_command(conn_init(conns[0], seq[0], 8'h40));
+    expect_completion_of(conns[0], 8'h40, CPL_OK, 64'd0, {64{1'b1}});
+    queue_command(conn_init(conns[1], seq[1], 8'h41));
+    expect_completion_of(conns[1], 8'h41, CPL_OK, 64'd0, {64{1'b1}});
+    queue_command(conn_init(6, 32'h0, 8'h42));
+    expect_completion_of(6, 8'h42, CPL_OK, 64'd0, {64{1'b1}});
+    drive_all();
+    drain();
+
+    for (int side = 0; side < 2; side++) begin
+      round_conn[side] = conns[side];
+      round_seq[side] = seq[side] + 32'(BHS_BYTES);
+      round_first[side] = add_pdu(8'h21, 32'(16 * gap + side), 0, 7 * gap + side);
+    end
+    queue_segment(conns[0], round_seq[0], round_first[0], BHS_BYTES, '0, 0);
+    queue_segment(conns[1], round_seq[1], round_first[1], BHS_BYTES, '0, gap);
+    round_armed = 1'b1;
+    drive_all();
+    waited = 0;
+    while (round_armed) begin
+      @(negedge clk);
+      waited++;
+      if (waited > DRAIN_IDLE_CYCLES) begin
+        fatal($sformatf("gap %0d: neither park was refused at the cap", gap));
+        return;
+      end
+    end
+    winner = round_refused == conns[0] ? 1 : 0;
+    engine_zero_won = winner == 0;
+
+    // the gap fill walks the winner's parked segment behind it
+    first = add_pdu(8'h21, 32'(16 * gap + 2), 0, 7 * gap + 2);
+    expect_pdu(conns[winner], seq[winner], first, first, 1'b0);
+    expect_pdu(conns[winner], round_seq[winner], round_first[winner], round_first[winner], 1'b0);
+    queue_segment(conns[winner], seq[winner], first, BHS_BYTES, '0, 0);
+    drive_all();
+    drain();
+    seq[0] += 32'(2 * BHS_BYTES);
+    seq[1] += 32'(2 * BHS_BYTES);
+  endtask
+
+  task automatic run_overflow();
+    logic [31:0] seq[2];
+    int first;
+    bit falling[RESERVE_GAPS];
+    bit rising[RESERVE_GAPS];
+    int turn_falling;
+    int turn_rising;
+    string trace;
+
+    run_case("overflow");
+
+    // a reset clears what the case left parked
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    watchdog_cycles = cycle + 200000;
+
+    // engine 2 parks 95 pages
+    queue_command(conn_init(4, 32'h6000_0000, 8'h30));
+    expect_completion_of(4, 8'h30, CPL_OK, 64'd0, {64{1'b1}});
+    queue_command(conn_init(5, 32'h7000_0000, 8'h31));
+    expect_completion_of(5, 8'h31, CPL_OK, 64'd0, {64{1'b1}});
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      first = add_filler(1460, 120 + entry);
+      queue_segment(4, 32'h6000_1000 + 32'(1460 * entry), first, 1460, '0, 0);
+    end
+    first = add_filler(150, 125);
+    queue_segment(5, 32'h7000_1000, first, 150, '0, 0);
+    drive_all();
+    drain();
+
+    seq = '{32'h1000_0000, 32'h2000_0000};
+    for (int gap = RESERVE_GAPS - 1; gap >= 0; gap--) begin
+      reservation_round(gap, seq, falling[gap]);
+    end
+    for (int gap = 0; gap < RESERVE_GAPS; gap++) begin
+      reservation_round(gap, seq, rising[gap]);
+    end
+
+    // engine 0 must win from one gap upwards in each sweep
+    turn_falling = RESERVE_GAPS;
+    turn_rising = RESERVE_GAPS;
+    for (int gap = RESERVE_GAPS - 1; gap >= 0 && falling[gap]; gap--) begin
+      turn_falling = gap;
+    end
+    for (int gap = RESERVE_GAPS - 1; gap >= 0 && rising[gap]; gap--) begin
+      turn_rising = gap;
+    end
+    trace = "";
+    for (int gap = 0; gap < RESERVE_GAPS; gap++) begin
+      trace = {trace, $sformatf(" %0d%0d", falling[gap], rising[gap])};
+    end
+    $display("parks at the cap, engine 0 kept its park (falling, rising) for gaps 0 to %0d:%s", RESERVE_GAPS - 1, trace);
+    for (int gap = 0; gap < RESERVE_GAPS; gap++) begin
+      if (falling[gap] != (gap >= turn_falling) || rising[gap] != (gap >= turn_rising)) begin
+        fail($sformatf("parks at the cap: the winner changes more than once over the gaps:%s", trace));
+        break;
+      end
+    end
+    if (turn_falling == 0 || turn_rising >= RESERVE_GAPS) begin
+      fail($sformatf("parks at the cap: no gap at which engine 1 asks first and one at which engine 0 does:%s", trace));
+    end else if (turn_rising != turn_falling + 1) begin
+      fail($sformatf("parks at the cap: engine 0 wins from gap %0d falling and %0d rising, expected one more rising (round robin)",
+        turn_falling, turn_rising));
+    end
+
+    // the parks of engine 2 are discarded
+    queue_command(conn_init(4, 32'h6000_0000, 8'h32));
+    expect_completion_of(4, 8'h32, CPL_OK, 64'd0, {64{1'b1}});
+    queue_command(conn_init(5, 32'h7000_0000, 8'h33));
+    expect_completion_of(5, 8'h33, CPL_OK, 64'd0, {64{1'b1}});
+    drive_all();
+    drain();
+  endtask
+
   // reset run
   task automatic run_reset();
     logic [31:0] seq;
@@ -1779,6 +1923,7 @@ module pta_tb;
     reset_edges = 0;
     since_release = 0;
     release_bypassed = 1'b0;
+    round_armed = 1'b0;
     bist_high_edges = 0;
     bist_low_edges = 0;
     accepted_beats = 0;
@@ -1840,7 +1985,8 @@ module pta_tb;
     rst_n = 1'b1;
 
     case (test_name)
-      "workload", "single", "headers", "turnaround", "split", "order", "overflow", "config", "errors": run_case(test_name);
+      "workload", "single", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+      "overflow": run_overflow();
       "backpressure": run_backpressure();
       "reset": run_reset();
       "bist": run_bist();
