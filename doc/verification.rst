@@ -98,8 +98,10 @@ Testbench runs
 The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Each run prints
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Eleven runs read their case files from
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the reset
-run follows its case with directed sequences, and the bist run is a directed sequence. Directed
-sequences form their expected output from the interface specification itself. Unless a run or a case says
+and overflow runs follow their cases with directed sequences, and the bist run is a directed
+sequence. Directed sequences form their expected output from the interface specification itself,
+and the release check and the reservation sweep also from the unit descriptions (sections Reset
+release and Reservations at the cap). Unless a run or a case says
 otherwise, ``host_tready`` and ``host_desc_tready`` are held high, and connections are bound evenly
 (16 connections give 3, 3, 3, 2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the
 engines).
@@ -147,11 +149,13 @@ engines).
        of 3, 5, 11 and 5 pages, the two threads of the engine then park one page and hold one page,
        and raw segments of odd lengths take the pages above the parked ones while ``host_tready``
        is low. Last, connections 50 and 51 park 48 pages each on threads 2 and 3, and connection
-       56 then holds one page on thread 2.
+       56 then holds one page on thread 2. After a reset, 24 rounds of two one-page parks that
+       meet at the cap (section Reservations at the cap).
      - Victim choice and ties, RAW order (held, parked, new), all accepted bytes delivered, no
        fallback at exactly 96 pages, the fallback on every engine one page later, every park table
        entry walked, and a hold past the cap that unframes the connection with the most parked
-       pages (50) while the holding connection stays framed
+       pages (50) while the holding connection stays framed. One park refused in each round, and
+       the round robin of the reservations.
    * - config
      - All commands and registers. Rebinds mid-segment, with parked or held data, with a record
        behind the marker, behind the connection's own queued segments, while another is pending,
@@ -186,7 +190,8 @@ engines).
        connections rebound, then a reset with ``test_mode`` high while every thread has a segment
        in hand and both host channels stall, traffic on every thread, and a rebind of each of the
        256 connections to its reset thread.
-     - Outputs idle in reset, ready within 520 cycles, RESTART first, sweep results, RAW before
+     - Outputs idle in reset, ``ing_tready`` low through the synchronizer, the unit stage and the
+       sweep and high within 520 cycles, RESTART first, sweep results, RAW before
        CONN_INIT, no Data-In placed before TASK_WRITE, the thread map back at its reset value
    * - bist
      - All macros written and read through the BIST port, selects 8 to 15, traffic offered
@@ -283,6 +288,43 @@ case of the config or order run.
      - order
      - Connection 5, second segments 0 to 8 cycles behind the first, alone and behind a segment of
        connection 11 on the same thread, while engine 0 alternates between connections 12 and 18.
+
+
+Reset release
+~~~~~~~~~~~~~
+
+Every run checks each release of ``rst_n``. Edges are counted from the first rising edge of
+``clk`` that samples ``rst_n`` high, which is edge 1. The unit descriptions place two synchronizer
+stages and one stage for each unit between ``rst_n`` and the units, so the units leave reset at
+edge 3, and the 512 writes of the sweep follow. ``ing_tready`` must therefore be low at every edge
+up to 515, and it must have been high by edge 522, which is the limit of 520 cycles of the
+interface specification as the testbench samples it. With ``test_mode`` high at the release,
+``rst_n`` reaches the units directly and the first limit is edge 512. On this RTL ``ing_tready`` is
+first seen high at edge 517, or at edge 514 with ``test_mode`` high, and each run prints that edge.
+
+Reservations at the cap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification leaves free which of two parks on different threads gets the last page
+under the cap. The unit descriptions (section Reservations of ``pta_dispatch``) answer reservations
+that meet in one cycle round robin over the engines, and the overflow run checks that rule at the
+ports. After its case the block is reset, and connections 4 and 5 on engine 2 park 95 pages. Each
+round then sets up connections 0 (engine 0) and 2 (engine 1) with CONN_INIT and leaves thread 0
+holding the context of connection 6, and sends one 48-byte segment of connection 0 and one of
+connection 2, the second 0 to 11 idle cycles behind the first. Both lie 48 bytes ahead of their
+connection's next byte, so each asks to park one page. One park is refused, and its connection
+becomes unframed and its segment goes out as RAW. The gap of the other connection is then filled,
+and both of its PDUs are compared. Engine 0 writes back and loads a context before it asks, so at
+one gap both reservations arrive in the same cycle.
+
+The refused engine is always answered after the other one, so round robin then favours the winner
+of that round. With the gaps falling from 11, engine 0 wins the large gaps and also the gap at which
+the two requests meet. With the gaps rising from 0, engine 1 wins the small gaps and that gap as
+well. The run checks that the winner changes once in each sweep, and that engine 0 starts to win one
+gap later in the rising sweep than in the falling one. On this RTL the requests meet at gap 4. A
+fixed order of the engines puts both changes at the same gap. The check also fails when the
+meeting gap falls outside 1 to 10, so a change in the thread control's latency shows up as a failure
+and does not leave the rule unchecked.
 
 
 Figures
@@ -536,9 +578,12 @@ State
        mutants.
 
 The results below come from ``signoff run signoff/pta.toml --only
-lock,design,bench,mutants,coverage`` (``make mutants``) on commit 3f0c272, with ``ENGINES`` = 3.
-The bench check took 57 s on a shared machine, most of it the build. Coverage came to 98.4% of
-lines and 96.4% of branches. The netlist runs were not run.
+lock,design,bench,mutants,coverage -j 4`` (the checks of ``make mutants``, with the output folder
+outside the checkout) on commit 250ac29, with ``ENGINES`` = 3. The bench check took 205 s on a
+shared machine, most of it the build, and the twelve runs took 22.7 s together (20.8 s on commit
+6e39506, before the checks of sections Reset release and Reservations at the cap). Coverage came to
+98.2% of lines (2,338 of 2,382) and 96.4% of branches (1,000 of 1,037), as before those checks.
+The netlist runs were not run.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +613,7 @@ lines and 96.4% of branches. The netlist runs were not run.
      - 
    * - overflow
      - pass
-     - 
+     - Engine 0 keeps its park from gap 4 in the falling sweep and from gap 5 in the rising one
    * - config
      - pass
      - The rebinds sent 0 to 27 idle cycles before their segment are each refused or switched,
@@ -582,27 +627,54 @@ lines and 96.4% of branches. The netlist runs were not run.
      - 
    * - reset
      - pass
-     - 
+     - ``ing_tready`` first high at edge 517 after each release, and at edge 514 with
+       ``test_mode`` high
    * - bist
      - pass
      - 
 
-The rebind checks of the record stages (section Rebinds and the record stages) came later. They
-were run on the RTL of commit 4749ff2 with ``signoff run signoff/pta.toml --only
-lock,design,bench``, in which all twelve runs pass. The bench check took 101 s with the build, and
-the config run about 5 s of the 18 s that the runs take together. Mutants and coverage were not run
-again. In a copy of the dispatcher a rebind took its map read while a record still waited in the
-first stage, and so read the entry of that record's connection. The copy passed all twelve runs
-with the case files from before these checks and failed the config run at the ownership probe of
-connection 114.
+The rebind checks of the record stages (section Rebinds and the record stages) were first run on
+the RTL of commit 4749ff2 with ``signoff run signoff/pta.toml --only lock,design,bench``, in which
+all twelve runs passed. The config run takes about 5 s of the runs' time. In a copy of the
+dispatcher a rebind took its map read while a record still waited in the first stage, and so read
+the entry of that record's connection. The copy passed all twelve runs with the case files from
+before these checks and failed the config run at the ownership probe of connection 114.
 
-Of the 30 mutants drawn over all modules 25 were caught, against 26 needed, so the mutants check
-fails. Of the 20 in control logic 18 were caught, against 14 needed. Each survivor below changes
-nothing that the interface specification fixes, so no run can catch it. The draw follows the
-netlist: on commit 6a021f7 a stuck ``line_over_room`` in the walk's output slot check survived in
-place of the reset synchronizer's mutant. It costs cycles only after a host stall timed so that
-the engine's output queue fills as the walk reaches the last line of a segment, where the
-interface specification fixes no latency.
+Of the 30 mutants drawn over all modules 26 were caught, and 26 are needed, so the mutants check
+passes with no margin. Of the 20 in control logic 19 were caught, against 14 needed. One mutant was
+proved to change no output, and three were set aside by the command's rule for macro pins (two over
+all modules and one in control logic), and replacements were drawn for all four. The draw follows
+the netlist: on commit 6a021f7 a stuck ``line_over_room`` in the walk's output slot check survived in
+place of the reset synchronizer's mutant. It costs cycles only after a host stall timed so that the
+engine's output queue fills as the walk reaches the last line of a segment, where the interface
+specification fixes no latency.
+
+Two mutants that survived on commit 6e39506 (25 of 30 and 18 of 20) are now caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Check that catches it
+   * - ``pta_reset_sync``, ``test_mode`` inverted in front of the unit stages
+     - In ``func`` the unit stages then take ``rst_n`` around the synchronizer, so the units leave
+       reset at edge 1 and ``ing_tready`` is high at edge 515. The release check (section Reset
+       release) fails in every run.
+   * - ``pta_dispatch_reserve``, round-robin pointer never moved
+     - Engine 1 is then answered before engine 0 in every meeting, so engine 0 keeps its park from
+       gap 5 in both sweeps, and the overflow run fails.
+
+Each was seen to fail on the command's mutated netlist of the run on commit 6e39506, built with the
+new testbench. With the first mutant ``ing_tready`` was high at edge 515 after every release with
+``test_mode`` low, four in the reset run, two in the overflow run and one in the turnaround run,
+and each of these runs failed. The release with ``test_mode`` high still passed. With the second
+mutant the overflow run failed with engine 0 keeping its park from gap 5 falling and rising. The
+same build with no mutant passed the overflow run. The run on commit 250ac29 then caught the two mutants in the turnaround and
+overflow runs.
+
+The five survivors below change nothing at the ports within what the interface specification
+defines.
 
 .. list-table::
    :header-rows: 1
@@ -611,31 +683,31 @@ interface specification fixes no latency.
    * - Survivor
      - Why no port shows it
    * - ``pta_dispatch_table``, next page of row 19 never reset
-     - Every next page is written before a walk follows it, and the next page of a last page is
-       read but not used.
-   * - ``pta_framer``, ``context_conn`` never reset
-     - It is compared and used only while ``context_valid`` is set, which resets, and every load
-       writes it.
-   * - ``pta_place``, task fields loaded in TASK_REQUEST as in TASK_IDLE
-     - TASK_REQUEST lasts one cycle, because the placement unit is granted at once except during
-       the sweep and BIST. No task command is in flight during the sweep, and results during BIST
-       are undefined.
-   * - ``pta_clock_gate``, inverted clock into the gate of one park table entry
-     - The entry loads on the falling edge instead of the next rising edge, from a record that does
-       not change in between, and nothing samples the entry in the cycle of the write.
-   * - ``pta_reset_sync``, ``test_mode`` inverted in front of the unit stages
-     - In ``func`` the unit stages then take ``rst_n`` around the synchronizer, so every unit
-       leaves reset two cycles earlier, all in the same cycle. Assertion is unchanged, and the
-       interface specification fixes no cycle count from the release of ``rst_n`` to the end of
-       the sweep or to the first descriptor.
-   * - ``pta_dispatch_reserve``, round-robin pointer never moved
-     - Reservations of several engines that meet in one cycle are answered in a fixed order, which
-       delays an answer by at most two cycles. At the cap the order decides which of two parks on
-       different threads is refused, and the order between connections of different threads is
-       free. In the twelve runs two engines ask in the same cycle once, and both orders serve the
-       same engine first.
-   * - ``pta_framer``, ``context_valid`` set in LOAD_WAIT before the read data
-     - LOAD_WAIT always lasts three cycles, so the flag is set before the state reads it again.
+     - After a reset the row keeps the page that it pointed to before. A walk follows a next page
+       only where a line request runs past the end of the page, and that entry is written before
+       the request is taken, as a chain entry while the segment is written or as the link of a held
+       unit when the engine's next line request starts. The stale page is never followed. The reset
+       run resets the block in mid-traffic and sends traffic again, and the mutant passes it.
+   * - ``pta_framer``, ``context_conn`` of engine 2 never reset
+     - It is compared only while ``context_valid`` is set, and that flag resets. It addresses the
+       context memory only in the write-back states, which follow a load, and it names the
+       connection of a held unit only after the walker has stored a context, which also follows a
+       load. Every load writes it.
+   * - ``pta_place``, task fields reloaded in TASK_REQUEST as in TASK_IDLE
+     - The placement unit's task request is granted in its first cycle unless the context arbiter
+       grants nothing, which happens only during the sweep and while ``bist_en`` is high. A reset
+       clears every task command and the sweep keeps ``ing_tready`` low, so no task command waits
+       during the sweep. What traffic in flight at BIST delivers is undefined, and a reset must
+       follow BIST.
+   * - ``pta_clock_gate``, inverted clock into the gate of park entry 2 of thread 0 of engine 1
+     - The entry then loads at the falling edge inside its write cycle instead of the rising edge
+       that ends it. Its data come from the record register, which changes only at rising edges, so
+       it takes the same value. Every reader of the entry is qualified by its valid bit, which is set
+       at that rising edge, or runs in a later state. The gate stays glitch-free, because the
+       inverted clock holds the gated clock low while the latch is open.
+   * - ``pta_framer``, ``context_valid`` of engine 0 set in LOAD_WAIT before the read data
+     - LOAD_WAIT is left only on ``cc_rvalid``, which always comes three cycles after the grant, and
+       the flag is read only in FINISH, so setting it two cycles early changes nothing.
 
 
 Known weaknesses
@@ -681,3 +753,14 @@ both host channels that the bench does not make. None is covered by a run yet.
   depth a different beat waits, the outcomes stay the same, and the checks pass although the
   rebind no longer waits in the first stage. The wait was confirmed only with a trace.
 
+The checks made against the mutants have these limits.
+
+* The mutants check meets its bar of 26 of 30 exactly, so one more survivor in another draw fails
+  it. None of the five survivors can be caught at the ports.
+* The release check and the reservation sweep rest on the unit descriptions. The interface
+  specification alone gives only the 520-cycle limit for the release and leaves the order of two
+  parks at the cap free, so a design with another synchronizer depth or another reservation order
+  would keep to it and still fail these checks.
+* The reservation sweep needs the two parks to meet at exactly one gap from 1 to 10. When a change
+  in the thread control moves that gap out of range, the run fails rather than passing unchecked,
+  and the gap range must then be moved.
