@@ -46,8 +46,6 @@ table).
 - Placed timing: -0.99 ns against -0.43 ns. What misses by more than 0.5 ns lies in the
   dispatcher's ingress decisions and the configuration unit (runs/placement-repair.rst).
 - Size: 83,416 logic cells against about 30,500 planned, with three engines, the fewest allowed.
-- Mutants: the bar over all modules is met with no margin (26 of 30). The five survivors change
-  nothing at the ports that the specification defines (doc/verification.rst).
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
 - Throughput: two connections of one thread that alternate segments reach about 850 ingress beats
