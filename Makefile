@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
 
 .PHONY: help cases model-check bench mutants ci engines
 
@@ -23,10 +24,10 @@ model-check:
 	$(PYTHON) model/test_model.py
 
 bench:
-	$(SIGNOFF) run signoff/pta.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/pta.toml --only lock,design,bench,mutants,coverage --out build/signoff/mutants
+	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
 # what CI runs
 ci: mutants place check-floorplan check-floorplan-fault flow-early

@@ -118,7 +118,7 @@ ROUTED_CHECKS := scan-shift xcheck clock-report check-floorplan-routed
 
 signoff: $(FLOW_DIR)/route/pta_final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/pta.toml --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(ROUTED_CHECKS) SCAN_ODB=$(FLOW_DIR)/route/pta_final.odb CLOCK_ODB=$(FLOW_DIR)/route/pta_final.odb \
 	  XCHECK_NETLIST=$(CHECK_DIR)/scan_netlist.v || status=1; \
 	exit $$status
@@ -146,4 +146,4 @@ check-floorplan-fault: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/4_pdn.def
 
 # early sign-off on the placed database
 flow-early: $(FLOW_DIR)/5_3_resized.odb
-	signoff run signoff/pta.toml --early $(FLOW_DIR)/5_3_resized.odb --out $(FLOW_DIR)/early
+	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/5_3_resized.odb --out $(FLOW_DIR)/early

@@ -1,6 +1,9 @@
 include = "signoff/pta.limits.toml"
 design = "designs/pta.json"
 
+# about 100,000 cells and 5.7 mm2 of core
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/route/pta_final.odb"
