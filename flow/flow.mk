@@ -9,13 +9,14 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_
 ROUTE_CORES ?= 8
 OPENROAD_ROUTE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) openroad -exit -no_splash -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan place cts route gds signoff picture check-floorplan check-floorplan-fault flow-early FORCE
+.PHONY: synth floorplan place cts route eco gds signoff picture check-floorplan check-floorplan-fault flow-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_3_resized.odb
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/route/pta_final.odb
+eco: $(FLOW_DIR)/7_3_eco.odb
 gds: $(FLOW_DIR)/route/pta_final.gds
 
 # content stamps
@@ -100,6 +101,12 @@ $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.sum
 $(FLOW_DIR)/droute.sum: $(FLOW_DIR)/7_1_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/7_2_droute.odb: $(FLOW_DIR)/droute.sum
 	$(call run_stage,7_2_droute,fill and detailed route,$(OPENROAD_ROUTE) flow/detail_route.tcl)
+
+# timing repair on the routed database
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/7_2_droute.odb flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco.sum
+	$(call run_stage,7_3_eco,timing repair on the routed database,$(OPENROAD_ROUTE) flow/eco.tcl)
+	@grep -E "^(eco|routed|after the eco|worst slack|tns|Design area)" $(FLOW_DIR)/logs/7_3_eco.log
 
 $(FLOW_DIR)/finish.sum: $(FLOW_DIR)/7_2_droute.odb flow/finish.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/route/pta_final.odb: $(FLOW_DIR)/finish.sum

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of ``make place`` (or of its last stage) at four threads. Slack is at the slow
-corner for setup and at the worse of the two corners for hold, with ideal clocks, after the
-electrical repair of ``flow/resize.tcl``, and from run 5 on after its bounded timing repair. No run
-has reached global routing yet, so overflow and DRC counts do not exist. Area is the standard-cell
-area of the scan-inserted netlist that the utilization rule counts, and the core area.
+Each row is one run of the flow at four threads, from synthesis to the last stage that it
+reached. Slack is at the slow corner for setup and at the worse of the two corners for hold. Up to
+run 7 it is read after the placement repair of ``flow/resize.tcl`` with ideal clocks, and from
+run 8 on after the last stage reached, with propagated clocks once the tree is built. Overflow and
+DRC counts exist only for runs that finished global and detailed routing. Area is the standard-cell
+area of the scan-inserted netlist that the utilization rule counts, and the core area, up to run 7,
+and from run 8 on the design area (cells and macros) as the last stage reports it.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +86,38 @@ area of the scan-inserted netlist that the utilization rule counts, and the core
      - not run
      - not run
      - 1.76 cells, 5.70 core
+   * - 8
+     - RTL 7bc70f7, placement repair f694803, tree stages of 8b9819f
+     - repair after the tree; global route stopped by a machine stop
+     - -0.958
+     - -24.4
+     - 0.046
+     - not finished
+     - not run
+     - 3.52 cells and macros after the tree, 61% of the core
+   * - 9a
+     - RTL 6e39506, flow 8b9819f (placement density 0.75)
+     - repair after the tree; global route probe stopped
+     - -1.147
+     - -6.39
+     - 0.046
+     - not finished
+     - not run
+     - 3.52 cells and macros after the tree, 61% of the core
+   * - 9b
+     - RTL 6e39506, flow 98ba76d (placement density 0.60)
+     - global route
+     - -1.067
+     - -102.4
+     - -0.131
+     - 0
+     - not run
+     - 3.56 cells and macros, 62% of the core
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
-the studies before them in placement-repair.rst, and the engine count in engines.rst. Run 3 was stopped in placement when run 4's RTL landed. The picture
-placement.png shows run 7 before its last repair (``make picture``, drawn by ``scripts/layout_picture.py``).
+the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
+route-first.rst, and the engine count in engines.rst. Run 9b's figures at global route are
+estimated from the global routes. Run 3 was stopped in placement when run 4's RTL landed. The picture
+placement.png shows run 9b before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).

@@ -1,0 +1,123 @@
+First routed run
+================
+
+Run 9 took commit 6e39506 (the configuration unit's unframed counter in halves) from synthesis to
+the routed layout. It was run twice from the same grid database, at a global placement density of
+0.75 (run 9a, the flow of commit 8b9819f) and of 0.60 (run 9b), both at four threads, and run 9b
+went on to routing with the flow of commit 98ba76d.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis took 327 s and gave 83,380 logic cells, 18,442 flip-flops and 820 clock gates. The
+outline came to 4,804.3 x 1,194.5 um (aspect 4.02), at 50.0% for 1.78 mm2 of cells and 1.09 mm2
+of macros, and the floorplan check passed on the placed design with 16 chains of 1,152 and 1,153
+flip-flops.
+
+Placement density
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slow corner, worst of both corners for hold
+     - Run 9a, density 0.75
+     - Run 9b, density 0.60
+   * - Global placement
+     - 1,048 s
+     - 891 s
+   * - Setup after placement repair
+     - -0.154 ns, TNS -0.49 ns
+     - -0.242 ns, TNS -0.39 ns
+   * - Hold after placement repair, ideal clocks
+     - -0.546 ns
+     - -0.535 ns
+   * - Setup right after the tree
+     - -3.311 ns
+     - -2.428 ns
+   * - Setup after the repair stage
+     - -1.147 ns, TNS -6.39 ns
+     - -0.228 ns, TNS -1.17 ns
+   * - Hold after the repair stage
+     - 0.046 ns
+     - 0.049 ns
+   * - Design area after the repair stage
+     - 3,516,001 um2, 61%
+     - 3,547,348 um2, 62%
+
+Both placements are within the target of -0.43 ns. Run 9a's worst path after the tree was the
+dispatcher's ``routed_full``, from a thread map entry through eleven stages of weak gates at
+0.5 to 0.85 ns of slew, as in run 8. At 0.60 the framing engines' walk state is worst. The flow
+now places at 0.60. A third try that also gave the end engines the corners beyond the macro rows
+stopped twice in global placement with the placer's divergence error (GPL-0307), at 0.60 and
+0.65, with engine 1's overflow held near 0.45, and was dropped.
+
+In both runs the gating check of a clock gate that placement had cloned was worst right after the
+tree (``clone_1_place.engine_port[0].port.skid_gate.gate``, -2.43 ns in run 9b, from the
+configuration unit's ``used`` register). The repair stage's electrical repair removed it.
+
+Clock tree
+----------
+
+Run 9b's tree puts the mean register arrival at 4.04 ns at the slow corner and 2.26 ns at the
+fast corner. The SRAM clock pins arrive at 3.49 to 3.62 ns, 0.42 to 0.55 ns ahead of the
+registers.
+
+Global route
+------------
+
+The first global route of run 9b, with 50% of Metal2, 30% of Metal3, 15% of Metal4 and 10% of
+Metal5 held back, was run with one congestion iteration to read the map::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          605571        318200           52.55%             1 /  3 / 472
+   Metal3         1020578        662764           64.94%             9 /  1 / 12749
+   Metal4         1039543        234398           22.55%             1 /  4 / 678
+   Metal5         1387213        690179           49.75%            12 /  0 / 8471
+
+Of the overflow, 95% was horizontal, and 96% lay between x = 1,600 and 2,200 um, over the full
+height of the band. Of that, 4,385 was on edges over the SRAMs beside the column, where the layers
+have no tracks for signals. Every wire between engines 0 and 1 and the middle of the band
+crosses that column. Ten congestion iterations with that setting did not finish in 35 minutes
+and were stopped. With 5% of Metal3 and none of Metal5 held back, the first pass left 886 edges,
+and the stage then routed without overflow in 943 s::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          605571        344237           56.85%             0 /  0 /  0
+   Metal3         1472159        827798           56.23%             0 /  0 /  0
+   Metal4         1039543        204229           19.65%             0 /  0 /  0
+   Metal5         1572936        522659           33.23%             0 /  0 /  0
+
+   setup, worst of both corners:
+   worst slack max -1.067
+   tns max -102.406
+   hold, worst of both corners:
+   worst slack min -0.131
+
+The stage placed 2,740 antenna diodes at the macro edges before routing. Its antenna repair found
+841 violations and mended them in five rounds with 824 jumpers and 264 diodes. The worst setup
+paths at global route run through engine 1's walk state into its output buffer
+(``walk.seq_high[1]`` to ``walk.out.ob[62]``, -1.07 ns). The map (congestion.png, a reduced copy
+of the stage's congestion.png made with ``magick -resize 1000x -colors 64``) still shows the
+column at x = 1,850 to 2,000 um near full.
+
+.. image:: congestion.png
+
+Project checks on the placed design and the tree
+------------------------------------------------
+
+The scan shift simulation of run 9b's placed netlist passed on all 16 chains of 1,152 and 1,153
+flip-flops (3,475 shift cycles at 20 ns, 183 s in Icarus). The four-state run of the synthesized
+netlist passed, with no control output unknown or wrong over 11 cycles in reset and 2,380 after
+release. The clock report on the repaired tree passes for clocked registers, port registers and
+macro clock pins, and fails on skew::
+
+   corner slow: registers 18442, insertion 3.677 to 4.330 ns, mean 4.036 ns
+   FAIL register skew: 0.654 ns over all registers, at most 0.4
+   PASS macro clocks: 12 clock pins, least lead 0.588 ns on the mean register (about 0.5 planned)
+   corner fast: registers 18442, insertion 2.044 to 2.592 ns, mean 2.264 ns
+   FAIL register skew: 0.548 ns over all registers, at most 0.4
+
+The registers at the ports spread by 0.07 to 0.23 ns at the slow corner, within 0.09 ns of the
+mean arrival that the port budgets count from.

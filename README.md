@@ -9,15 +9,17 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is not started.
 
-![Placement of run 7: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
+![Placement of run 9: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. The design is not signed
-off: it is placed, not yet routed, and misses setup timing by 0.99 ns at placement.
+off. Run 9 placed it within the placement target, routed it globally without overflow, and misses
+setup by 1.07 ns as estimated at global route.
 
 ## Targets and results
 
-Figures are from commit 3f0c272 and its placement, run 7, unless the source says otherwise.
+Figures are from run 9, which built commit 6e39506's RTL with the flow of commit 98ba76d, unless
+the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -28,30 +30,36 @@ Figures are from commit 3f0c272 and its placement, run 7, unless the source says
 | Testbench | every run passes | 12 of 12 runs | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit 250ac29) | mutants |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches (commit 250ac29) | coverage |
-| Size | about 30,500 cells | 83,416 logic cells | synthesis, run 7 |
-| Outline | 4:1 at 50% utilization | 4,790.9 x 1,190.7 um, 4.02:1, 50.0% (54.0% as placed) | floorplan check, run 7 |
-| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,130 to 1,131 | floorplan check, run 7 |
-| Setup at the slow corner, 8.695 ns | slack no worse than -0.43 ns after placement | -0.99 ns, TNS -54 ns | placement, run 7 |
-| Hold | met at slow and fast | -0.55 ns on SRAM inputs, clocks ideal | placement, run 7 |
-| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 7 |
-| Scan shift, four-state reset, clock report | pass | scan shift passes on all 16 chains, four-state run passes over 2,380 cycles, both twins fail; clock report not run, the flow has no clock tree yet | `make scan-shift xcheck` and twins, run 7 |
-| Routing, IR drop, DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
+| Size | about 30,500 cells | 83,380 logic cells, 18,442 flip-flops | synthesis, run 9 |
+| Outline | 4:1 at 50% utilization | 4,804.3 x 1,194.5 um, 4.02:1, 50.0% (56% as placed, 62% after the tree) | floorplan check and stages, run 9 |
+| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 9 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.242 ns, TNS -0.39 ns | placement repair, run 9 |
+| Setup after the clock tree and its repair | met | -0.228 ns, TNS -1.17 ns | tree repair, run 9 |
+| Setup at global route | met | -1.067 ns, TNS -102 ns, estimated from the global routes | global route, run 9 |
+| Hold | met at slow and fast | 0.049 ns after the tree, -0.131 ns estimated at global route | tree repair and global route, run 9 |
+| Global route overflow | none | 0 | global route, run 9 |
+| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 9 |
+| Scan shift, four-state reset, clock report | pass | see runs/route-first.rst | `make scan-shift xcheck clock-report`, run 9 |
+| Detailed routing, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not finished | |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
 --only lock,design,bench,mutants,coverage`). The runs are described in runs/ (runs.rst has the
-table).
+table, route-first.rst run 9).
 
 ## What is open
 
-- Placed timing: -0.99 ns against -0.43 ns. What misses by more than 0.5 ns lies in the
-  dispatcher's ingress decisions and the configuration unit (runs/placement-repair.rst).
-- Size: 83,416 logic cells against about 30,500 planned, with three engines, the fewest allowed.
+- Timing after routing: setup misses by 1.07 ns at global route, on the framing engines' walk
+  state into their output buffers. The estimate at global route has read about 0.6 ns worse than
+  extracted timing on this kit, which is not yet measured here.
+- Size: 83,380 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
 - Throughput: two connections of one thread that alternate segments reach about 850 ingress beats
   per 1000 cycles, found outside the bench (doc/verification.rst, known weaknesses).
-- Not done: clock tree, routing, GDS and the full sign-off in the flow, RTL freeze, and the final
-  revision.
+- Mutants: the bar over all modules is met with no margin, and five survivors remain
+  (doc/verification.rst).
+- Not done: the full sign-off of the routed design, the timing repair on the routed database
+  (``flow/eco.tcl``, written and not yet run), RTL freeze, and the final revision.
 
 Each open check stands in signoff/pending with its figure.
 
@@ -69,10 +77,14 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make bench` | lock, design and the testbench's twelve runs through `signoff` |
 | `make mutants` | the same, with mutants and coverage |
 | `make place` | synthesis, floorplan, scan replacement, grid, placement and electrical repair in build/flow |
+| `make cts` | clock tree with the SRAM early branches, and timing repair after it |
+| `make route`, `make gds` | global and detailed routing, fill and final checks, then the GDS streamed out with KLayout |
+| `make eco` | timing repair on the routed database with extracted parasitics, and the changed nets routed again |
+| `make signoff` | the GDS from a clean checkout, `signoff run signoff/pta.toml` in full, then the scan shift, four-state, clock and routed floorplan checks |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make flow-early` | `signoff run --early` on the placed design |
 | `make scan-shift`, `make xcheck` | scan shift through all chains of the placed netlist, four-state reset run of the synthesized netlist, each with a `-fault` twin that must fail |
-| `make clock-report` | skew, insertion delay and port registers on the clock-tree database |
+| `make clock-report` | skew, insertion delay and port registers on the clock-tree database (`CLOCK_ODB` names another) |
 | `make picture` | runs/placement.png from the placed design |
 | `make engines` | cell counts for three, four and five engines |
 | `make model` | the two Murphi models (outside CI) |
