@@ -31,6 +31,10 @@ log in build/flow/logs.
      - ``flow/detail_route.tcl``
      - ``7_2_droute.odb``
      - Fill, detailed routing, antenna rounds
+   * - Routed repair
+     - ``flow/eco.tcl``
+     - ``7_3_eco.odb``
+     - Extraction, setup and hold repair, changed nets routed again
    * - Finish
      - ``flow/finish.tcl``
      - ``route/pta_final.odb``, ``route/pta_final.def``
@@ -40,7 +44,7 @@ log in build/flow/logs.
      - ``route/pta_final.gds``
      - Layout of every cell and macro merged under the routed DEF
 
-``make cts``, ``make route`` and ``make gds`` build up to each of these points, and ``make signoff``
+``make cts``, ``make route``, ``make eco`` and ``make gds`` build up to each of these points, and ``make signoff``
 builds the GDS and runs every check of ``signoff run signoff/pta.toml`` into build/signoff/full.
 
 
@@ -83,13 +87,14 @@ Routing
 
 Signals are routed on Metal2 to Metal5, with Metal1 used only inside and at the cell pins, and
 TopMetal1 and TopMetal2 are left to the grid and the chip. The global router keeps 50% of Metal2,
-30% of Metal3, 15% of Metal4 and 10% of Metal5 free. Crowding on Metal2 slows detailed routing
-most, but every wire along the strip crosses the band on Metal3 or Metal5, and with 65% of Metal2,
-50% of Metal3 and 15% above kept free the band overflowed on both horizontal layers. The stage
-fails when overflow remains after the router's congestion iterations. It writes the overflow
-report, the congestion map of every routing cell (``congestion_map.csv``) and a picture of it
-(``congestion.png``). The map exists only in a session with the GUI, so make runs this stage with
-an offscreen one.
+5% of Metal3, 15% of Metal4 and none of Metal5 free. Crowding on Metal2 slows detailed routing
+most, but the band's demand is horizontal: every wire between engines 0 and 1 and the middle of the
+band crosses the column at x = 1,600 to 2,200 um, and with 30% of Metal3 and 10% of Metal5 kept
+free, run 9 overflowed there on 22,370 edges, 95% of them horizontal, while Metal4 was 23% used.
+The stage fails when overflow remains after the router's congestion iterations. It writes the
+overflow report, the congestion map of every routing cell (``congestion_map.csv``) and a picture
+of it (``congestion.png``). The map exists only in a session with the GUI, so make runs this stage
+with an offscreen one.
 
 The router's antenna check ends at a macro pin, while the kit's deck also follows the wire inside
 the macro. An antenna diode (sg13g2_antennanp) is therefore placed beside each macro input, just
@@ -101,6 +106,21 @@ Fill cells without decap (sg13g2_fill_8 down to sg13g2_fill_1) are placed before
 because the kit's decap cells break Metal1 spacing. When antenna violations remain after detailed
 routing, the fill is removed, diodes are added and the changed nets are routed again, for at most
 three rounds.
+
+
+Repair on the routed database
+-----------------------------
+
+``make eco`` repairs timing on the routed database as an engineering change. The routed nets are
+extracted with the kit's rules and both corners read the same parasitics, since the rules are
+typical. Fill is removed, the global routes are reopened incrementally, and the design is repaired
+for slew and capacitance, for setup on every failing endpoint, and for hold with
+a margin of 50 ps, without pin swaps, which would leave the wires of an unchanged cell on the wrong
+pins. Every cell that was neither added nor resized is locked while the rows are legalized, so
+only the new and resized cells move. The wires of every net with a changed, moved or removed pin
+are then deleted, those nets are routed globally and in detail again, the fill goes back, and the
+nets are extracted again for the report. The stage reads ``7_2_droute.odb`` and writes
+``7_3_eco.odb``, which the final checks do not read yet.
 
 
 Stream-out

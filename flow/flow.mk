@@ -9,7 +9,7 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_
 ROUTE_CORES ?= 8
 OPENROAD_ROUTE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) openroad -exit -no_splash -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan place cts route eco gds signoff picture check-floorplan check-floorplan-fault flow-early FORCE
+.PHONY: synth floorplan place cts route eco gds signoff picture layout-picture check-floorplan check-floorplan-fault flow-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/4_pdn.odb
@@ -133,6 +133,10 @@ signoff: $(FLOW_DIR)/route/pta_final.gds
 # placement picture, committed as runs/placement.png
 picture: $(FLOW_DIR)/5_place.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/5_place.def runs/placement.png --width 1000
+
+# picture of the streamed layout, committed as runs/layout.png
+layout-picture: $(FLOW_DIR)/route/pta_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< runs/layout.png --width 1000
 
 # floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/4_pdn.def

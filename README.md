@@ -92,13 +92,13 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make ci` | what CI runs: mutants, the flow through placement, the floorplan check and its fault case, and the early run |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
-the flow run side by side. The test command is `make ci`. Timing-driven placement made the flow
-longer: run 7 took about 7 minutes of synthesis, 35 minutes of global placement on a loaded
-machine and 5 minutes of repair, so CI from an empty build/ takes about 50 minutes, against the
-20-minute aim. `.ci/run` passed here with HOME unset on commit 9fe3dc1, with the flow stages of
-run 7 already built, in about 11 minutes: bench and coverage pass, the mutants and the early run's
-port budgets are open as signoff/pending lists them, and the floorplan check passes and catches
-its rotated macro. It has not been run from an empty build/.
+the flow run side by side. The test command is `make ci`. `.ci/run` passed here from an empty
+build/ with HOME unset on commit 8ef1564, in 35 minutes with detailed routing running on eight
+other cores: design, bench, coverage and mutants pass, the floorplan check passes and catches its
+rotated macro, and the early run's port budgets are open as signoff/pending lists them. Its
+placement repeated run 9b's figures exactly (-0.242 ns, TNS -0.390 ns, hold -0.535 ns,
+3,224,434 um2). The 20-minute aim is missed, mostly by timing-driven global placement (15
+minutes).
 
 ## Layout
 
