@@ -20,13 +20,21 @@ set route_options [list \
   -output_drc $flow_dir/reports/droute_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1]
+# A first pass of a design that does not route clean yet may stop after a
+# set number of passes (DROUTE_ITERATIONS), with its violations left for the
+# checks to count, and then skips the antenna rounds.
+set antenna_rounds 3
+if {$::env(DROUTE_ITERATIONS) ne ""} {
+  lappend route_options -droute_end_iter $::env(DROUTE_ITERATIONS)
+  set antenna_rounds 0
+}
 detailed_route {*}$route_options
 
 # antennas
 # Repair needs free sites for its diodes, so the filler comes out for each
 # round and goes back before the nets are routed again.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$rounds < $antenna_rounds && [check_antennas]} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement $fill_cells

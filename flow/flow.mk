@@ -98,9 +98,18 @@ $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.sum
 	$(call run_stage,7_1_groute,global route,QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/global_route.tcl)
 	@sed -n '/Final congestion report/,/^Total /p' $(FLOW_DIR)/logs/7_1_groute.log
 
-$(FLOW_DIR)/droute.sum: $(FLOW_DIR)/7_1_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+# DROUTE_ITERATIONS, when set, stops the router after that many passes, for a
+# first look at a design that does not route clean yet. The setting is kept in
+# a file of its own, so that a change reruns the stage.
+DROUTE_ITERATIONS ?=
+$(FLOW_DIR)/droute.settings: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@echo "DROUTE_ITERATIONS=$(DROUTE_ITERATIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/droute.sum: $(FLOW_DIR)/7_1_groute.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/droute.settings
 $(FLOW_DIR)/7_2_droute.odb: $(FLOW_DIR)/droute.sum
-	$(call run_stage,7_2_droute,fill and detailed route,$(OPENROAD_ROUTE) flow/detail_route.tcl)
+	$(call run_stage,7_2_droute,fill and detailed route,DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
 # timing repair on the routed database
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/7_2_droute.odb flow/eco.tcl $(FLOW_COMMON)
