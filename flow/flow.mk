@@ -98,8 +98,9 @@ $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.sum
 	$(call run_stage,7_1_groute,global route,QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/global_route.tcl)
 	@sed -n '/Final congestion report/,/^Total /p' $(FLOW_DIR)/logs/7_1_groute.log
 
-# DROUTE_ITERATIONS, when set, stops the router after that many passes, for a
-# first look at a design that does not route clean yet. The setting is kept in
+# DROUTE_ITERATIONS, when set, is the router's last pass (-droute_end_iter, 0
+# being its first pass and 1 its first optimization pass), for a first look at
+# a design that does not route clean yet. The setting is kept in
 # a file of its own, so that a change reruns the stage.
 DROUTE_ITERATIONS ?=
 $(FLOW_DIR)/droute.settings: FORCE

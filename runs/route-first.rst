@@ -121,3 +121,31 @@ macro clock pins, and fails on skew::
 
 The registers at the ports spread by 0.07 to 0.23 ns at the slow corner, within 0.09 ns of the
 mean arrival that the port budgets count from.
+
+Detailed route
+--------------
+
+The first detailed route of run 9b ran at eight threads with the router's default of up to 64
+passes. Its first pass took 54 minutes and left 107,169 violations::
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  14874      0   3257      0   1102      0    818
+   Recheck            164      0  10654      0   8723      0   3633      0   2878
+   Short                0    161  20072    225  32557     28   1158     46   6801
+
+Its second pass reached 20% in 11 minutes and was stopped, because at that rate the router would
+not have finished within the session. The shorts lie mostly on Metal3 and Metal2, in the column
+that the congestion map shows. Counting the nets of the repaired tree database whose pins lie on
+both sides of x = 1,950 um gave 3,987 nets across the 856 um between the macro rows there, about
+4.7 for each micrometre against 4.8 horizontal tracks for each micrometre on Metal3 and Metal5
+together. That column is where the north and south macro rows both cover the band (B0 and
+B1 above, C0 and C1 below), so every wire between engines 0 and 1 and the middle of the band
+passes through it. The global router's 0% and 5% reserves on the horizontal layers hid the
+shortage rather than solving it. The crossing nets come from the engines' walk and output
+buffers (932 traced to their drivers through repair buffers), the context arbiter, the segment
+buffer, the BIST port and the dispatcher, and about half from unnamed logic.
+
+The stage was then run again at eleven threads with ``DROUTE_ITERATIONS=1``, which skips the
+antenna rounds and stops the router after pass 1, its first optimization pass (pass 0 is the first
+routing pass), to give a routed database for the full sign-off. Its first pass ended with the same
+107,169 violations in 37 minutes.
