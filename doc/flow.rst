@@ -107,6 +107,11 @@ because the kit's decap cells break Metal1 spacing. When antenna violations rema
 routing, the fill is removed, diodes are added and the changed nets are routed again, for at most
 three rounds.
 
+``make route DROUTE_ITERATIONS=N`` stops the detailed router after its pass N (0 is the first
+routing pass, 1 the first optimization pass) and skips the antenna rounds. It serves a design that
+does not route clean yet, so that its violations, its layout and the other checks can be read. The
+setting is part of the stage's checksum.
+
 
 Repair on the routed database
 -----------------------------

@@ -116,7 +116,7 @@ dict for {macro iterms} $macro_pins {
 
   set name [regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
   set buffer [odb::dbInst_create $block $buffer_master clock_early_$name]
-  set branch [odb::dbNet_create $block clock_early_$name]
+  set branch [odb::dbNet_create $block clock_early_net_$name]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $tap_net
   [$buffer findITerm X] connect $branch

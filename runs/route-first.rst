@@ -149,3 +149,65 @@ The stage was then run again at eleven threads with ``DROUTE_ITERATIONS=1``, whi
 antenna rounds and stops the router after pass 1, its first optimization pass (pass 0 is the first
 routing pass), to give a routed database for the full sign-off. Its first pass ended with the same
 107,169 violations in 37 minutes.
+
+After the second pass 43,028 violations remained, 68 minutes into the stage::
+
+   Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5
+   Metal Spacing    10573      0    662    465      0    139
+   Off Grid             2      0      0      0      0      0
+   Short            15602      2  10284   1366      1   3932
+
+The stage's log of this run was later overwritten by a stopped third start of the stage, so the
+figures above are the ones read from it during the run.
+
+Final checks and stream-out
+---------------------------
+
+The final checks found both supply nets connected and 326 nets (372 pins) over the antenna ratio,
+since the antenna rounds were skipped. The GDS streamed in 41 s to 171 MB, with 422,127 Via1,
+470,381 Via2, 71,194 Via3 and 41,472 Via4 cuts in the signal routing. runs/layout.png shows its
+routing layers (``scripts/gds_picture.py``).
+
+In the first start of the full sign-off, every check that reads the netlist written from the
+routed database failed in Yosys, because the tree stage had given each early branch's buffer and
+net the same name (``clock_early_ctxarb_conn_high_macro``), which a Verilog module cannot hold::
+
+   ERROR rtl          0 of 1 items passed, 37 s
+           error run: yosys exited with 1: .../layout/final.v:364693: ERROR: Cannot add cell
+           `\clock_early_ctxarb_conn_high_macro' because a signal with the same name was already
+           created at .../layout/final.v:9127.7-9127.41!
+
+The rtl, structure, crossings, equiv, power and ir checks failed that way. The final checks now
+rename a net that shares a cell's name (eight in run 9), and the tree stage names the branch nets
+apart (commit of this record), which takes effect at the next run of the tree stage. That start
+had passed lock, design, placement, size, bench, grid and coverage, and failed antenna on the 326
+nets, when it was stopped to start again on the renamed netlist.
+
+Full sign-off
+-------------
+
+The second start of ``make signoff`` ran on the renamed netlist of the same layout, at 14 cores.
+Equivalence between the RTL and the routed netlist passed (with ``scan_en`` and ``test_mode`` at
+0), as did structure, crossings, the bench, coverage, mutants, the grid, the macros, the corners
+and the parasitics. Timing with extracted parasitics of the shorted layout::
+
+   fail setup/func/slow_1p08V_125C: -2.0615 ns (at least 0), engines[1].framer.walk.remaining[2]$_DFF_PN0_/Q
+        to engines[1].framer.walk.out.ob[70]$_DFF_P_/D; 1208 of 38690 endpoints miss, by 643.7 ns in all
+   fail hold/func/slow_1p08V_125C: -0.16196 ns (at least 0), scan_in[2] to
+        engines[0].framer.walk.header_left[6]$_DFF_PN0_/SCD; 38 of 38689 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.088252 ns (at least 0), scan_in[0] to
+        bist_port.wdata_port[45]$_DFF_PN0_/SCD; 96 of 38689 endpoints miss
+
+The electrical check failed in every mode and corner: up to 83 pins over their capacitance limit
+and 61 over their slew limit at the slow corner, on repair buffers that drive the long nets of the
+west half (``place58249/X`` 434.6 fF against 300 fF), and 61 clock buffers with a fanout of 32
+against 8 at the root of clock-gate branches (``clkbuf_0_ctxarb.request[1].conn_clk/X``). The
+clock tree's own branches below a clock gate therefore break the fanout limit that the tree
+stage was set up to keep.
+
+The clock check failed on one register's clock slew at the typical corner (224.8 ps against
+150 ps, ``dispatch.routed_select[0]``), and the exceptions, constrained endpoints and power checks
+passed. The port budget items of the sdc check stayed open as signoff/pending lists them. The run
+was stopped at the end of the session, 23 minutes in, before the rtl, routing, ir, drc, lvs,
+levels, goals, faults and record checks had reported, and before the project's scan shift,
+four-state, clock and routed floorplan checks that ``make signoff`` runs after it.

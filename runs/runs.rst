@@ -105,19 +105,20 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - 3.52 cells and macros after the tree, 61% of the core
    * - 9b
-     - RTL 6e39506, flow 98ba76d (placement density 0.60)
-     - global route
-     - -1.067
-     - -102.4
-     - -0.131
+     - RTL 6e39506, flow 98ba76d (placement density 0.60), routed with e126823
+     - detailed route stopped after two passes, GDS, full sign-off stopped after 23 minutes
+     - -2.062
+     - -643.7
+     - -0.162
      - 0
-     - not run
+     - 43,028 router violations
      - 3.56 cells and macros, 62% of the core
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
-route-first.rst, and the engine count in engines.rst. Run 9b's figures at global route are
-estimated from the global routes. Run 3 was stopped in placement when run 4's RTL landed. The picture
+route-first.rst, and the engine count in engines.rst. Run 9b's slack is the sign-off's, with
+parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
+own violations, since the sign-off DRC did not report. Run 3 was stopped in placement when run 4's RTL landed. The picture
 placement.png shows run 9b before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).

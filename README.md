@@ -12,9 +12,11 @@ protection information, is not started.
 ![Placement of run 9: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
-cyan, placement unit green, context arbiter purple) and logic is grey. The design is not signed
-off. Run 9 placed it within the placement target, routed it globally without overflow, and misses
-setup by 1.07 ns as estimated at global route.
+cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
+routed layers of the same run. The design is not signed off. Run 9 placed it within the placement
+target and routed it globally without overflow, but its detailed route does not close: after two
+router passes 43,028 violations remain, mostly shorts on Metal2 and Metal3 where every wire
+between engines 0 and 1 and the middle of the band passes between the macro rows.
 
 ## Targets and results
 
@@ -40,7 +42,11 @@ the source says otherwise.
 | Global route overflow | none | 0 | global route, run 9 |
 | Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 9 |
 | Scan shift, four-state reset, clock report | pass | see runs/route-first.rst | `make scan-shift xcheck clock-report`, run 9 |
-| Detailed routing, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not finished | |
+| Detailed routing | no violations | 43,028 after two router passes (107,169 after the first) | detailed route, run 9 |
+| Antennas | none | 326 nets over the ratio, worst 513 against 200 | sign-off antenna check, run 9 |
+| Setup and hold, extracted | met in both modes at every corner | setup -2.06 ns (1,208 endpoints), hold -0.162 ns from scan_in, on the shorted layout | sign-off slack, run 9 |
+| Equivalence, gate simulation, crossings | pass | pass on the routed netlist | sign-off, run 9 |
+| Full sign-off | SIGNOFF PASS | stopped after 23 minutes: 17 checks passed; antenna, electrical, slack and clocks failed; sdc open; rtl, routing, ir, drc, lvs and the rest not reached | `make signoff`, run 9 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
 --only lock,design,bench,mutants,coverage`). The runs are described in runs/ (runs.rst has the
@@ -48,9 +54,16 @@ table, route-first.rst run 9).
 
 ## What is open
 
+- Routing: the west half of the band carries about 4,000 nets through the 856 um between the
+  north and south macro rows, as many as Metal3 and Metal5 have tracks there, so the detailed
+  route shorts (runs/route-first.rst). The floorplan, the units' interfaces or the cell count must
+  change before the design can route clean.
 - Timing after routing: setup misses by 1.07 ns at global route, on the framing engines' walk
   state into their output buffers. The estimate at global route has read about 0.6 ns worse than
-  extracted timing on this kit, which is not yet measured here.
+  extracted timing on this kit. Commit 86a719c (branch seq-successor, not yet in a run) replaces
+  the incrementer on that path by a registered successor.
+- Clock skew: 0.654 ns over all registers at the slow corner against 0.4 ns, from the clock gates'
+  branches (clock report, run 9).
 - Size: 83,380 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
@@ -58,8 +71,8 @@ table, route-first.rst run 9).
   per 1000 cycles, found outside the bench (doc/verification.rst, known weaknesses).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
-- Not done: the full sign-off of the routed design, the timing repair on the routed database
-  (``flow/eco.tcl``, written and not yet run), RTL freeze, and the final revision.
+- Not done: a complete full sign-off of the routed design, the timing repair on the routed
+  database (``flow/eco.tcl``, written and not yet run), RTL freeze, and the final revision.
 
 Each open check stands in signoff/pending with its figure.
 
