@@ -313,6 +313,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [31:0] seq_now;
   logic [4:0] seq_low;
   logic [26:0] seq_high;
+  logic [26:0] seq_high_next;
+  logic [26:0] seq_load_next;
   logic seq_pending;
   logic [2:0] header_slot;
   logic [1:0] line_index;
@@ -478,8 +480,12 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   // The carry into the upper sequence bits is added one cycle after the pass, away from the walk loop. A pass
-  // takes at most 16 bytes, so the pass after a carry cannot carry again.
-  assign seq_now = {seq_high + 27'(seq_pending), seq_low};
+  // takes at most 16 bytes, so the pass after a carry cannot carry again. The upper bits keep their successor
+  // in a register, so the carry only selects it on the way to the output queue.
+  assign seq_now = {seq_pending ? seq_high_next : seq_high, seq_low};
+
+  // successor of a loaded sequence number, from the held unit's first byte on a re-read
+  assign seq_load_next = (walk_state == WALK_REREAD ? packet_seq[31:5] : queue_seq[take_index][31:5]) + 27'd1;
 
   always_comb begin
     // the buffer offset plus the data length, both below 2^20 when they fit the buffer length
@@ -1114,6 +1120,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       skip_left <= '0;
       seq_low <= '0;
       seq_high <= '0;
+      seq_high_next <= 27'd1;
       seq_pending <= 1'b0;
       header_pointer <= '0;
       header_slot <= '0;
@@ -1137,7 +1144,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       remaining_out <= 5'd17;
     end else begin
       unframe_event <= 1'b0;
-      seq_high <= seq_high + 27'(seq_pending);
+      if (seq_pending) begin
+        seq_high <= seq_high_next;
+        seq_high_next <= seq_high_next + 27'd1;
+      end
       seq_pending <= 1'b0;
 
       // task lookup progress
@@ -1200,6 +1210,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
               current_conn <= queue_conn[take_index];
               current_lines <= queue_lines[take_index];
               {seq_high, seq_low} <= queue_seq[take_index];
+              seq_high_next <= seq_load_next;
               seq_pending <= 1'b0;
               line_index <= queue_start[take_index].line;
               first_line <= 1'b1;
@@ -1302,6 +1313,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                 current_kind <= queue_kind[take_index];
                 current_lines <= queue_lines[take_index];
                 {seq_high, seq_low} <= queue_seq[take_index];
+                seq_high_next <= seq_load_next;
                 seq_pending <= 1'b0;
                 line_index <= queue_start[take_index].line;
                 first_line <= 1'b1;
@@ -1332,6 +1344,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
             current_thread <= live_thread;
             current_conn <= live_conn;
             {seq_high, seq_low} <= packet_seq;
+            seq_high_next <= seq_load_next;
             seq_pending <= 1'b0;
             line_index <= header_pointer.line;
             first_line <= 1'b1;
