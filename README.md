@@ -60,7 +60,7 @@ table, route-first.rst run 9).
   change before the design can route clean.
 - Timing after routing: setup misses by 1.07 ns at global route, on the framing engines' walk
   state into their output buffers. The estimate at global route has read about 0.6 ns worse than
-  extracted timing on this kit. Commit 86a719c (branch seq-successor, not yet in a run) replaces
+  extracted timing on this kit. Commit 86a719c, merged after run 9 and not yet in a flow run, replaces
   the incrementer on that path by a registered successor.
 - Clock skew: 0.654 ns over all registers at the slow corner against 0.4 ns, from the clock gates'
   branches (clock report, run 9).
