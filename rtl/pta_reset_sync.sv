@@ -30,6 +30,8 @@ module pta_reset_sync #(
   for (genvar u = 0; u < UNITS; u++) begin : unit
     logic stage_n;
 
+    // keep stops synthesis from merging the equal stages into one
+    (* keep *)
     always_ff @(posedge clk or negedge root_n) begin
       if (!root_n)
         stage_n <= 1'b0;
