@@ -65,7 +65,10 @@ Clock tree
 The tree is built by the OpenROAD tree builder from the root at the ``clk`` pin on the west edge.
 A buffered trunk runs from the pin to the middle of the band and branches along the band's centre,
 and its last branch points drive local trees of at most eight sinks each, because the Liberty fanout
-limit of 8 also binds clock nets. Trunk buffers stand 300 um apart. Along the 4.6 mm strip the trunk
+limit of 8 also binds clock nets. The tree builder gives a gated branch of 9 to 32 registers a
+single root buffer with no leaves, so the stage then cuts the sinks of every clock net over 8 into
+groups of at most 8 by position, each behind a sg13g2_buf_8 of its own (136 buffers on run 9's
+tree). Trunk buffers stand 300 um apart. Along the 4.6 mm strip the trunk
 delay is mostly buffer delay, so a shorter spacing of 200 um added about 0.5 ns of insertion delay,
 and a longer one of 500 um widened the spread of the arrivals. The tree balances the branches behind
 the clock gates against the ungated registers.

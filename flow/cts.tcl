@@ -50,6 +50,57 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# clock nets over the fanout limit
+# The tree builder gives a gated branch of 9 to 32 registers one root buffer
+# and no leaves. Run 9 had 61 such nets at a fanout of 16 and 32. Their sinks
+# are cut by location into groups of at most 8, each behind a buffer of its own.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sink_count [llength $sinks]
+  if {$sink_count <= 8} {
+    continue
+  }
+  set group_count [expr {($sink_count + 7) / 8}]
+  if {$group_count > 8} {
+    error "clock net [$net getName] has $sink_count sinks, too many for one level of leaf buffers"
+  }
+  set group_size [expr {($sink_count + $group_count - 1) / $group_count}]
+  set sinks [lsort -integer -index 1 $sinks]
+  for {set first 0} {$first < $sink_count} {incr first $group_size} {
+    set group [lrange $sinks $first [expr {$first + $group_size - 1}]]
+    set buffer [odb::dbInst_create $block $leaf_master clock_split_$split_count]
+    set leaf [odb::dbNet_create $block clock_split_net_$split_count]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+}
+global_connect
+puts "clock nets over the fanout limit: $split_count leaf buffers added"
 detailed_placement
 
 # propagated clocks

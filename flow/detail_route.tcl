@@ -20,9 +20,9 @@ set route_options [list \
   -output_drc $flow_dir/reports/droute_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1]
-# A first pass of a design that does not route clean yet may stop after a
-# set number of passes (DROUTE_ITERATIONS), with its violations left for the
-# checks to count, and then skips the antenna rounds.
+# A first look at a design that does not route clean yet may stop after the
+# router's pass DROUTE_ITERATIONS (0 being its first), with its violations
+# left for the checks to count, and then skips the antenna rounds.
 set antenna_rounds 3
 if {$::env(DROUTE_ITERATIONS) ne ""} {
   lappend route_options -droute_end_iter $::env(DROUTE_ITERATIONS)

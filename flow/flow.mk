@@ -6,7 +6,7 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_
 
 # Detailed routing gives the same result only at the same thread count, so it
 # has a count of its own.
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 OPENROAD_ROUTE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) openroad -exit -no_splash -threads $(ROUTE_CORES)
 
 .PHONY: synth floorplan place cts route eco gds signoff picture layout-picture check-floorplan check-floorplan-fault flow-early FORCE
