@@ -93,9 +93,19 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts_repair.sum
 	@grep -E "clock arrival|^(setup|hold|worst slack|tns|Design area)" $(FLOW_DIR)/logs/6_2_cts_repair.log
 
 # routing
-$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+# GROUTE_ITERATIONS, when set, ends global routing after that many congestion
+# iterations and keeps the overflow, for a first look at a design that does
+# not route yet. Like DROUTE_ITERATIONS below, it is kept in a file of its
+# own, so that a change reruns the stage.
+GROUTE_ITERATIONS ?=
+$(FLOW_DIR)/groute.settings: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@echo "GROUTE_ITERATIONS=$(GROUTE_ITERATIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/groute.settings
 $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.sum
-	$(call run_stage,7_1_groute,global route,QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/global_route.tcl)
+	$(call run_stage,7_1_groute,global route,GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) QT_QPA_PLATFORM=offscreen $(OPENROAD_STAGE) -gui flow/global_route.tcl)
 	@sed -n '/Final congestion report/,/^Total /p' $(FLOW_DIR)/logs/7_1_groute.log
 
 # DROUTE_ITERATIONS, when set, is the router's last pass (-droute_end_iter, 0

@@ -76,8 +76,16 @@ set_global_routing_layer_adjustment Metal5 0.0
 
 # global route
 # The router stops with an error when overflow remains, which fails the stage.
+# A first look at a design that does not route yet may stop after
+# GROUTE_ITERATIONS congestion iterations and keep its overflow.
 file mkdir $flow_dir/reports
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+set route_options [list -congestion_report_file $flow_dir/reports/congestion.rpt -verbose]
+if {$::env(GROUTE_ITERATIONS) ne ""} {
+  lappend route_options -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion
+} else {
+  lappend route_options -congestion_iterations 50
+}
+global_route {*}$route_options
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
