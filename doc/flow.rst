@@ -110,10 +110,11 @@ because the kit's decap cells break Metal1 spacing. When antenna violations rema
 routing, the fill is removed, diodes are added and the changed nets are routed again, for at most
 three rounds.
 
-``make route DROUTE_ITERATIONS=N`` stops the detailed router after its pass N (0 is the first
+``make route GROUTE_ITERATIONS=N`` ends global routing after N congestion iterations and keeps the
+overflow instead of failing the stage. ``make route DROUTE_ITERATIONS=N`` stops the detailed router after its pass N (0 is the first
 routing pass, 1 the first optimization pass) and skips the antenna rounds. It serves a design that
-does not route clean yet, so that its violations, its layout and the other checks can be read. The
-setting is part of the stage's checksum.
+does not route clean yet, so that its violations, its layout and the other checks can be read. Both
+settings are part of their stage's checksum, so every make command of a run must name them alike.
 
 
 Repair on the routed database

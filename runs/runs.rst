@@ -114,11 +114,22 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 43,028 router violations
      - 3.56 cells and macros, 62% of the core
 
+   * - 10
+     - RTL c685141, flow c025e8b
+     - see route-second.rst
+     - -0.443 after the tree
+     - -4.45 after the tree
+     - 0.047 after the tree
+     - 12,782 after the first pass, not cleared in 18 iterations
+     - see route-second.rst
+     - 3.60 cells and macros after the tree, 63% of the core
+
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
-route-first.rst, and the engine count in engines.rst. Run 9b's slack is the sign-off's, with
+route-first.rst, run 10 and its placement trials in route-second.rst, and the engine count in
+engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
 own violations, since the sign-off DRC did not report. Run 3 was stopped in placement when run 4's RTL landed. The picture
 placement.png shows run 9b before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).
