@@ -16,12 +16,15 @@ cyan, placement unit green, context arbiter purple) and logic is grey. runs/layo
 routed layers of the same run. The design is not signed off. Run 9 placed it within the placement
 target and routed it globally without overflow, but its detailed route does not close: after two
 router passes 43,028 violations remain, mostly shorts on Metal2 and Metal3 where every wire
-between engines 0 and 1 and the middle of the band passes between the macro rows.
+between engines 0 and 1 and the middle of the band passes between the macro rows. Run 10 tried
+other engine regions and a region for the middle units to thin that traffic, and none of them
+took the count below about 3.8 nets per micrometre of band (runs/route-second.rst).
 
 ## Targets and results
 
 Figures are from run 9, which built commit 6e39506's RTL with the flow of commit 98ba76d, unless
-the source says otherwise.
+the source names run 10 (RTL c685141, flow c025e8b with the engine regions of commit 2d59681),
+which stopped in global routing.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,16 +35,16 @@ the source says otherwise.
 | Testbench | every run passes | 12 of 12 runs | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit 250ac29) | mutants |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches (commit 250ac29) | coverage |
-| Size | about 30,500 cells | 83,380 logic cells, 18,442 flip-flops | synthesis, run 9 |
-| Outline | 4:1 at 50% utilization | 4,804.3 x 1,194.5 um, 4.02:1, 50.0% (56% as placed, 62% after the tree) | floorplan check and stages, run 9 |
-| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 9 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.242 ns, TNS -0.39 ns | placement repair, run 9 |
-| Setup after the clock tree and its repair | met | -0.228 ns, TNS -1.17 ns | tree repair, run 9 |
+| Size | about 30,500 cells | 84,619 logic cells, 18,532 flip-flops | synthesis, run 10 |
+| Outline | 4:1 at 50% utilization | 4,811.5 x 1,198.3 um, 4.02:1, 50.0% (54.6% as placed, 63% after the tree) | floorplan check and stages, run 10 |
+| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,158 to 1,159 | floorplan check, run 10 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.242 ns, TNS -0.39 ns (run 10: -0.416 ns, TNS -9.3 ns) | placement repair, runs 9 and 10 |
+| Setup after the clock tree and its repair | met | -0.228 ns, TNS -1.17 ns (run 10: -0.443 ns, TNS -4.45 ns) | tree repair, runs 9 and 10 |
 | Setup at global route | met | -1.067 ns, TNS -102 ns, estimated from the global routes | global route, run 9 |
-| Hold | met at slow and fast | 0.049 ns after the tree, -0.131 ns estimated at global route | tree repair and global route, run 9 |
-| Global route overflow | none | 0 | global route, run 9 |
+| Hold | met at slow and fast | 0.049 ns after the tree (run 10: 0.047 ns), -0.131 ns estimated at global route | tree repair and global route, runs 9 and 10 |
+| Global route overflow | none | 0 (run 10: 12,782 after the first pass, not cleared in 18 iterations) | global route, runs 9 and 10 |
 | Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 9 |
-| Scan shift, four-state reset, clock report | pass | see runs/route-first.rst | `make scan-shift xcheck clock-report`, run 9 |
+| Scan shift, four-state reset, clock report | pass | scan shift and four-state pass; clock skew 0.654 ns (run 10: 0.758 ns) against 0.4 ns | `make scan-shift xcheck clock-report`, runs 9 and 10 |
 | Detailed routing | no violations | 43,028 after two router passes (107,169 after the first) | detailed route, run 9 |
 | Antennas | none | 326 nets over the ratio, worst 513 against 200 | sign-off antenna check, run 9 |
 | Setup and hold, extracted | met in both modes at every corner | setup -2.06 ns (1,208 endpoints), hold -0.162 ns from scan_in, on the shorted layout | sign-off slack, run 9 |
@@ -54,25 +57,28 @@ table, route-first.rst run 9).
 
 ## What is open
 
-- Routing: the west half of the band carries about 4,000 nets through the 856 um between the
-  north and south macro rows, as many as Metal3 and Metal5 have tracks there, so the detailed
-  route shorts (runs/route-first.rst). The floorplan, the units' interfaces or the cell count must
-  change before the design can route clean.
-- Timing after routing: setup misses by 1.07 ns at global route, on the framing engines' walk
-  state into their output buffers. The estimate at global route has read about 0.6 ns worse than
-  extracted timing on this kit. Commit 86a719c, merged after run 9 and not yet in a flow run, replaces
-  the incrementer on that path by a registered successor.
-- Clock skew: 0.654 ns over all registers at the slow corner against 0.4 ns, from the clock gates'
-  branches (clock report, run 9).
-- Size: 83,380 logic cells against about 30,500 planned, with three engines, the fewest allowed.
+- Routing: the west half of the band carries 3,700 to 4,000 nets through the 856 um between the
+  north and south macro rows, where Metal3 and Metal5 have about 4,100 tracks, so the detailed
+  route shorts (runs/route-first.rst). Run 10 moved engine 1 and tried a region for the
+  dispatcher, placement unit and configuration unit (runs/route-second.rst). The middle region
+  stops timing-driven placement with RSZ-2008 (a tool error, kept out of the flow), and without
+  timing-driven placement the repaired slack is -3.54 ns. Moving engine 1 into the ingress window
+  made global routing worse, and the flow is back at run 9's regions. The engines' size and the
+  width of their interfaces decide the count, so the next step lies in the RTL.
+- Timing after routing: setup misses by 1.07 ns at global route in run 9, on the framing engines'
+  walk state into their output buffers. The registered sequence successor (commit 86a719c) is in
+  run 10's netlist, which has not been routed.
+- Clock skew: 0.758 ns over all registers at the slow corner against 0.4 ns in run 10, from the
+  clock gates' branches, which now get leaf buffers to meet the fanout limit of 8.
+- Size: 84,619 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
 - Throughput: two connections of one thread that alternate segments reach about 850 ingress beats
   per 1000 cycles, found outside the bench (doc/verification.rst, known weaknesses).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
-- Not done: a complete full sign-off of the routed design, the timing repair on the routed
-  database (``flow/eco.tcl``, written and not yet run), RTL freeze, and the final revision.
+- Not done: a complete full sign-off of a routed design, the timing repair on the routed
+  database (`flow/eco.tcl`, written and not yet run), RTL freeze, and the final revision.
 
 Each open check stands in signoff/pending with its figure.
 
@@ -91,7 +97,7 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make mutants` | the same, with mutants and coverage |
 | `make place` | synthesis, floorplan, scan replacement, grid, placement and electrical repair in build/flow |
 | `make cts` | clock tree with the SRAM early branches, and timing repair after it |
-| `make route`, `make gds` | global and detailed routing, fill and final checks, then the GDS streamed out with KLayout |
+| `make route`, `make gds` | global and detailed routing, fill and final checks, then the GDS streamed out with KLayout (`GROUTE_ITERATIONS=N` and `DROUTE_ITERATIONS=N` stop the routers early for a first look) |
 | `make eco` | timing repair on the routed database with extracted parasitics, and the changed nets routed again |
 | `make signoff` | the GDS from a clean checkout, `signoff run signoff/pta.toml` in full, then the scan shift, four-state, clock and routed floorplan checks |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
@@ -123,7 +129,7 @@ minutes).
 | tests/cases/ | stimulus and expected output, generated by model/gen_cases.py |
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | synthesis settings and the Tcl stages |
-| scripts/ | floorplan check, scan and four-state check support, clock report, cell count and placement picture |
+| scripts/ | floorplan check, scan and four-state check support, clock report, band crossing count, cell count and placement picture |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | plan, interface specification, units, integration notes, review, verification plan, models |
 | runs/ | run table, run records and the placement picture |
