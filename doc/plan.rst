@@ -297,8 +297,8 @@ The band between the rows holds the logic. Inside the halos it is 1,164.2 - 219.
      - Clock root, reset synchronizer, BIST port registers, scan pins
 
 While the cells are spread, each engine is held to a region of the band (engine 0 in the west
-1,000 um, engine 1 in the next 1,000 um, engine 2 in the east 1,100 um). The regions are released
-before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
+1,100 um, engine 1 from there to about 2,260 um, past the west waist into the ingress window,
+engine 2 in the east 1,100 um). The regions are released before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
 stream of each engine returns to the placement unit through one register stage.
 

@@ -10,17 +10,17 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # engine regions
 # Left to itself the placer stretched each engine along the whole band, so an
 # engine's own paths crossed millimetres. Each engine's cells are therefore
-# held to a region of its own while the cells are spread: engines 0 and 1 side
-# by side in the west half and engine 2 at the east end, which leaves the
-# middle to the dispatcher under the ingress window and the placement unit
-# above the host window. Flip-flops carry their engine in their names, and a
-# logic cell joins the engine whose flip-flops are all that it feeds. The
-# regions are removed again before legalization.
+# held to a region of its own while the cells are spread: engine 0 at the
+# west end, engine 1 from there into the ingress window, and engine 2 at the
+# east end. Engine 1 reaches past the west waist, where the band between
+# B0/B1 and C0/C1 is 856 um high, so that the registers at its interface
+# stand where the band is full height. Flip-flops carry their engine in their
+# names, and a logic cell joins the engine whose flip-flops are all that it
+# feeds. The regions are removed again before legalization.
 set block [ord::get_db_block]
-set engine_pattern {^engines\\?\[([0-9]+)\\?\]\.}
 set engine_of [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm CLK] ne "NULL" && [regexp $engine_pattern [$inst getName] -> engine]} {
+  if {[$inst findITerm CLK] ne "NULL" && [regexp {^engines\\?\[([0-9]+)\\?\]\.} [$inst getName] -> engine]} {
     dict set engine_of [$inst getName] $engine
   }
 }
@@ -30,6 +30,9 @@ proc fed_engines {inst depth} {
   set name [$inst getName]
   if {[dict exists $engine_of $name]} {
     return [list [dict get $engine_of $name]]
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return {other}
   }
   if {[info exists fed($name)]} {
     return $fed($name)
@@ -44,12 +47,21 @@ proc fed_engines {inst depth} {
     if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 64} {
       continue
     }
+    if {[llength [$net getBTerms]]} {
+      lappend found other
+    }
     foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-        foreach engine [fed_engines [$sink getInst] [expr {$depth + 1}]] {
-          if {$engine ni $found} {
-            lappend found $engine
-          }
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        set engines other
+      } else {
+        set engines [fed_engines [$sink getInst] [expr {$depth + 1}]]
+      }
+      foreach engine $engines {
+        if {$engine ni $found} {
+          lappend found $engine
         }
       }
     }
@@ -62,7 +74,7 @@ set members [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     set engines [fed_engines $inst 0]
-    if {[llength $engines] == 1} {
+    if {[llength $engines] == 1 && $engines ne "other"} {
       dict lappend members [lindex $engines 0] $inst
     }
   }
@@ -76,10 +88,6 @@ if {[lsort [dict keys $members]] ne {0 1 2}} {
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set halo_dbu [expr {int(40 * $dbu)}]
-set engine_width [expr {int(1000 * $dbu)}]
-set west_edge [expr {[$core xMin] + $engine_width}]
-set west_middle_edge [expr {$west_edge + $engine_width}]
-set east_edge [expr {[$core xMax] - int(1100 * $dbu)}]
 proc row_limits {x_low x_high} {
   global block core halo_dbu
   set bottom [$core yMin]
@@ -100,21 +108,24 @@ proc row_limits {x_low x_high} {
   }
   return [list $bottom $top]
 }
-lassign [row_limits [$core xMin] $west_edge] west_bottom west_top
-lassign [row_limits $west_edge $west_middle_edge] west_middle_bottom west_middle_top
-lassign [row_limits $east_edge [$core xMax]] east_bottom east_top
+set engine0_edge [expr {[$core xMin] + int(1100 * $dbu)}]
+set engine1_edge [expr {$engine0_edge + int(1150 * $dbu)}]
+set engine2_edge [expr {[$core xMax] - int(1100 * $dbu)}]
 set boxes [dict create \
-  0 [list [$core xMin] $west_bottom $west_edge $west_top] \
-  1 [list $west_edge $west_middle_bottom $west_middle_edge $west_middle_top] \
-  2 [list $east_edge $east_bottom [$core xMax] $east_top]]
-dict for {engine box} $boxes {
-  set region [odb::dbRegion_create $block engine$engine]
+  0 [list [$core xMin] $engine0_edge] \
+  1 [list $engine0_edge $engine1_edge] \
+  2 [list $engine2_edge [$core xMax]]]
+dict for {engine span} $boxes {
+  lassign $span x_low x_high
+  lassign [row_limits $x_low $x_high] bottom top
+  set box [list $x_low $bottom $x_high $top]
+  set region [odb::dbRegion_create $block region_$engine]
   odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region engine$engine]
+  set group [odb::dbGroup_create $region region_$engine]
   foreach inst [dict get $members $engine] {
     $group addInst $inst
   }
-  puts "engine $engine: [llength [dict get $members $engine]] cells in region $box"
+  puts "region $engine: [llength [dict get $members $engine]] cells in $box"
 }
 
 # Cells are spread to 60% in each bin. At 75%, run 9 placed 0.09 ns better,

@@ -48,7 +48,7 @@ Each trial started from the same grid database and ran global placement at four 
    * - The same
      - no
      - placed; -3.54 ns, TNS -8,510 ns after the placement repair, against -0.24 ns for run 9
-   * - Engine 0 of 1,100 um, engine 1 to 2,260 um, no middle region (run 10)
+   * - Engine 0 of 1,100 um, engine 1 to 2,260 um, no middle region (run 10, the flow now)
      - yes
      - placed; the exclusive region type gave the same database
    * - Engine 1 to 2,510 um, middle region
@@ -133,6 +133,14 @@ Of the horizontal overflow, 68% lay between x = 2,000 and 2,400 um, where engine
 ended and its interface registers stood, and the vertical overflow lay mostly at the west end
 (x = 400 to 800 um), which run 9 did not have. The stage's congestion iterations had not cleared it
 after 18 of 50 iterations (37 minutes), and a first look that kept the overflow was still
-repairing antennas on the congested routes 20 minutes later. Both were stopped, and the engine
-regions went back to run 9's (commit of this record). Run 10's routing stages did not finish, so
-it has no detailed route and no full sign-off.
+repairing antennas on the congested routes 20 minutes later. Both were stopped. Run 10's routing stages did not finish, so it has no detailed route and no
+full sign-off.
+
+The flow was then put back to run 9's engine regions (commit ea5d8c7), but with run 10's netlist
+timing-driven placement stopped there too::
+
+   [CRITICAL RSZ-2008] buffering pin _272955_/X: wire step options empty
+
+The error comes from the placer's internal repair, depends on the netlist and the regions
+together, and could not be worked around in the script. The flow therefore keeps the regions of
+run 10, which place run 10's netlist, and the next routing run must start from them.

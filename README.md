@@ -63,7 +63,9 @@ table, route-first.rst run 9).
   dispatcher, placement unit and configuration unit (runs/route-second.rst). The middle region
   stops timing-driven placement with RSZ-2008 (a tool error, kept out of the flow), and without
   timing-driven placement the repaired slack is -3.54 ns. Moving engine 1 into the ingress window
-  made global routing worse, and the flow is back at run 9's regions. The engines' size and the
+  made global routing worse (12,782 of overflow after the first pass, against 886 for run 9),
+  but run 9's regions now stop timing-driven placement of the current netlist with the same
+  RSZ-2008, so the flow keeps run 10's. The engines' size and the
   width of their interfaces decide the count, so the next step lies in the RTL.
 - Timing after routing: setup misses by 1.07 ns at global route in run 9, on the framing engines'
   walk state into their output buffers. The registered sequence successor (commit 86a719c) is in
