@@ -11,7 +11,8 @@ The west waist
 
 ``scripts/band_crossings.tcl`` counts the signal nets whose pins lie on both sides of a vertical
 cut, and sorts them by the units that the net joins. On run 9's placement repair the count peaks
-where B1 and C1 both end, against 856 um of band between the macro rows::
+at x = 1,950 um, under the east ends of B1 and C1, where 856 um of band lie between the macro
+rows::
 
    x =  1500 um:  2643 nets, inside engine0 123, inside engine1 808, engine interface 701, other units 1010
    x =  1950 um:  3746 nets, inside engine0 19, inside engine1 993, engine interface 1443, other units 1290
@@ -26,7 +27,8 @@ that edge.
 Placement trials
 ----------------
 
-Each trial started from the same grid database and ran global placement at four threads.
+Each trial ran global placement at four threads from a grid database of run 9's RTL with the
+sequence successor (commit 39e7516), or, where the table says so, of commit c685141.
 
 .. list-table::
    :header-rows: 1
@@ -41,14 +43,16 @@ Each trial started from the same grid database and ran global placement at four 
      - stopped with ``[CRITICAL RSZ-2008] buffering pin _153409_/Y: wire step options empty``
    * - Engine 0 of 1,100 um, engine 1 to 2,260 um, middle region from there to engine 2
      - yes
-     - RSZ-2008 on the driver of the merged reset net (10,232 loads), and again after the reset fix
+     - RSZ-2008 on the driver of the merged reset net (10,232 loads), and with c685141's netlist
        on other pins, also with the 34 nets of more than 200 loads or the 11 reset nets kept out of
        the placer's repair, and with ``set_opt_config -disable_buffer_pruning true``. With the 34 nets
        held the placer did not converge (overflow 0.24 to 0.29 after 4,200 iterations).
-   * - The same
+   * - The same, both netlists
      - no
-     - placed; -3.54 ns, TNS -8,510 ns after the placement repair, against -0.24 ns for run 9
-   * - Engine 0 of 1,100 um, engine 1 to 2,260 um, no middle region (run 10, the flow now)
+     - placed; with c685141's netlist -3.54 ns, TNS -8,510 ns after the placement repair, against
+       -0.24 ns for run 9
+   * - Engine 0 of 1,100 um, engine 1 to 2,260 um, no middle region (run 10, the flow now),
+       c685141
      - yes
      - placed; the exclusive region type gave the same database
    * - Engine 1 to 2,510 um, middle region
@@ -75,11 +79,11 @@ The crossing counts of the placed trials:
      - 3,625
      - 3,041
      - 2,297
-   * - Middle region, not timing-driven, global placement
+   * - Middle region, not timing-driven, global placement (39e7516)
      - 2,860
      - 2,915
      - 3,086
-   * - Middle region, not timing-driven, after the placement repair
+   * - Middle region, not timing-driven, after the placement repair (c685141)
      - 3,270
      - 3,425
      - 3,571
@@ -94,9 +98,9 @@ The crossing counts of the placed trials:
 
 The middle region took about a fifth off the peak at global placement, but the placement repair
 then buffered the longer nets between the engines and the middle and gave back half of it. Without
-it, the peak moves east with engine 1's edge and grows. None of these floorplans
-brings the waist below about 3.8 nets per micrometre, against the 4.8 horizontal tracks per
-micrometre of Metal3 and Metal5. The count follows from the two engines west of the waist and
+it, the peak moves east with engine 1's edge and grows. After the placement repair
+none of these floorplans brings the waist below about 3.8 nets per micrometre, against the 4.8
+horizontal tracks per micrometre of Metal3 and Metal5. The count follows from the two engines west of the waist and
 their interfaces, so the remedy lies in the engines' size and their interface width, not in the
 placer's settings.
 
@@ -141,6 +145,46 @@ timing-driven placement stopped there too::
 
    [CRITICAL RSZ-2008] buffering pin _272955_/X: wire step options empty
 
-The error comes from the placer's internal repair, depends on the netlist and the regions
-together, and could not be worked around in the script. The flow therefore keeps the regions of
+The error comes from the placer's internal repair and depends on the netlist and the regions
+together. It came again with ``-keep_resize_below_overflow 0``, which keeps none of the placer's
+repair, so it could not be worked around in the script. The flow therefore keeps the regions of
 run 10, which place run 10's netlist, and the next routing run must start from them.
+
+Engine interface widths
+-----------------------
+
+Counted from the framing engine's ports (``rtl/pta_framer.sv``) and the record types of
+``rtl/pta_pkg.sv``, each engine has about 580 signals of its own to the middle of the band, and
+the three engines share about 410 broadcast signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Port group
+     - Bits
+     - Carries
+   * - Output beat (``ob``, valid, ready)
+     - 232
+     - 128 data bits, count, last and a 96-bit descriptor on every beat
+   * - Context write (``cc_*`` out, grant, valid)
+     - 140
+     - 128-bit connection context, address, request, write enable
+   * - Segment records (``q_*``)
+     - 124
+     - two 60-bit records and their handshakes
+   * - Read request, page operations, reservations
+     - 68
+     - 
+   * - Task context request
+     - 12
+     - 
+   * - Shared: read bus, context and task read data
+     - about 410
+     - 128-bit trunk with its tag, 128-bit context and 128-bit task read data
+
+Two engines west of the waist therefore need about 1,570 wires through it before any wire of the
+units themselves, which matches the 1,400 to 1,800 engine interface nets counted above. The
+descriptor that rides on every output beat and the second segment record port are the widest
+parts that the RTL could narrow without a change to the throughput targets, which still has to be
+shown by the bench.
