@@ -107,6 +107,15 @@ placer's settings.
 Tree and global route of run 10
 -------------------------------
 
+The placement picture (placement.png, ``make picture``) shows run 10 before its placement repair.
+With the band between the macro rows held for the engines from 0 to 2,260 um and from 3,720 um
+on, part of the dispatcher's registers went to the corners beyond the macro rows at both ends of
+the block, beyond B0 and beyond B3 and T1, so their wires to the rest of the dispatcher cross a
+waist as well. A region for the dispatcher would keep them in the middle, but stops the placer
+(above), and regions that also take in the corners stopped global placement with GPL-0307 in
+run 9's trials.
+
+
 Run 10 placed with engine 0 in the west 1,100 um and engine 1 from there to 2,260 um, and no
 middle region. Global placement took 16 minutes, and the placement repair reached -0.416 ns
 (TNS -9.3 ns), against -0.242 ns for run 9. The tree stage split 114 clock nets that the tree

@@ -132,4 +132,4 @@ route-first.rst, run 10 and its placement trials in route-second.rst, and the en
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
 own violations, since the sign-off DRC did not report. Run 3 was stopped in placement when run 4's RTL landed. The picture
-placement.png shows run 9b before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).
+placement.png shows run 10 before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).

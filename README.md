@@ -9,11 +9,11 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is not started.
 
-![Placement of run 9: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
+![Placement of run 10: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of the same run. The design is not signed off. Run 9 placed it within the placement
+routed layers of run 9. The design is not signed off. Run 9 placed it within the placement
 target and routed it globally without overflow, but its detailed route does not close: after two
 router passes 43,028 violations remain, mostly shorts on Metal2 and Metal3 where every wire
 between engines 0 and 1 and the middle of the band passes between the macro rows. Run 10 tried
