@@ -114,12 +114,12 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
 the flow run side by side. The test command is `make ci`. `.ci/run` passed here from an empty
-build/ with HOME unset on commit 8ef1564, in 35 minutes with detailed routing running on eight
-other cores: design, bench, coverage and mutants pass, the floorplan check passes and catches its
-rotated macro, and the early run's port budgets are open as signoff/pending lists them. Its
-placement repeated run 9b's figures exactly (-0.242 ns, TNS -0.390 ns, hold -0.535 ns,
-3,224,434 um2). The 20-minute aim is missed, mostly by timing-driven global placement (15
-minutes).
+build/ with HOME unset on commit 7608463, in 62 minutes while other placement and routing runs
+shared the machine: design, bench, coverage and mutants pass, the floorplan check passes and
+catches its rotated macro, and the early run's port budgets are open as signoff/pending lists
+them. Its placement repeated run 10's figures exactly (-0.416 ns, TNS -9.324 ns, hold -0.591 ns,
+3,262,380 um2). The 20-minute aim is missed, mostly by synthesis and timing-driven global
+placement.
 
 ## Layout
 
