@@ -159,6 +159,14 @@ together. It came again with ``-keep_resize_below_overflow 0``, which keeps none
 repair, so it could not be worked around in the script. The flow therefore keeps the regions of
 run 10, which place run 10's netlist, and the next routing run must start from them.
 
+Project checks on run 10
+------------------------
+
+The scan shift simulation of run 10's placed netlist passed on all 16 chains of 1,158 and 1,159
+flip-flops (3,493 shift cycles at 20 ns), and the four-state run of its synthesized netlist passed
+with no control output unknown or wrong over 11 cycles in reset and 2,380 after release. The
+floorplan check passed (utilization 50.0% before placement, 54.6% as placed).
+
 Engine interface widths
 -----------------------
 
