@@ -33,8 +33,8 @@ which stopped in global routing.
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 2 | bench |
 | Testbench | every run passes | 12 of 12 runs | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit 250ac29) | mutants |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches (commit 250ac29) | coverage |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit c685141) | mutants |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches (commit c685141) | coverage |
 | Size | about 30,500 cells | 84,619 logic cells, 18,532 flip-flops | synthesis, run 10 |
 | Outline | 4:1 at 50% utilization | 4,811.5 x 1,198.3 um, 4.02:1, 50.0% (54.6% as placed, 63% after the tree) | floorplan check and stages, run 10 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,158 to 1,159 | floorplan check, run 10 |
@@ -43,8 +43,8 @@ which stopped in global routing.
 | Setup at global route | met | -1.067 ns, TNS -102 ns, estimated from the global routes | global route, run 9 |
 | Hold | met at slow and fast | 0.049 ns after the tree (run 10: 0.047 ns), -0.131 ns estimated at global route | tree repair and global route, runs 9 and 10 |
 | Global route overflow | none | 0 (run 10: 12,782 after the first pass, not cleared in 18 iterations) | global route, runs 9 and 10 |
-| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 9 |
-| Scan shift, four-state reset, clock report | pass | scan shift and four-state pass; clock skew 0.654 ns (run 10: 0.758 ns) against 0.4 ns | `make scan-shift xcheck clock-report`, runs 9 and 10 |
+| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 10 in CI |
+| Scan shift, four-state reset, clock report | pass | scan shift (16 chains) and four-state pass in runs 9 and 10; clock skew 0.654 ns (run 10: 0.758 ns) against 0.4 ns | `make scan-shift xcheck clock-report`, runs 9 and 10 |
 | Detailed routing | no violations | 43,028 after two router passes (107,169 after the first) | detailed route, run 9 |
 | Antennas | none | 326 nets over the ratio, worst 513 against 200 | sign-off antenna check, run 9 |
 | Setup and hold, extracted | met in both modes at every corner | setup -2.06 ns (1,208 endpoints), hold -0.162 ns from scan_in, on the shorted layout | sign-off slack, run 9 |
@@ -53,7 +53,7 @@ which stopped in global routing.
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
 --only lock,design,bench,mutants,coverage`). The runs are described in runs/ (runs.rst has the
-table, route-first.rst run 9).
+table, route-first.rst run 9, route-second.rst run 10).
 
 ## What is open
 
