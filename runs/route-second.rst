@@ -205,3 +205,18 @@ units themselves, which matches the 1,400 to 1,800 engine interface nets counted
 descriptor that rides on every output beat and the second segment record port are the widest
 parts that the RTL could narrow without a change to the throughput targets, which still has to be
 shown by the bench.
+
+Sign-off run time
+-----------------
+
+No full sign-off has run to its end yet, so the DRC and LVS checks were run alone on run 9's
+routed layout (``signoff run --only drc,lvs`` at three cores, with the layout files of run 9), to
+learn how long they take on this block. LVS took 4,259 s and failed on the router's shorts::
+
+   FAIL  lvs          11 of 12 items passed, 4259 s
+         fail shorts: 4426 shorts: VDD [FILLER_83_9779/VDD (4703.76, 326.97)] with VSS [...] with net56508 [...]
+
+The sign-off runs the kit's DRC as several decks, each on one thread in flat mode. The deck of LU.a took
+1,626 s and that of LU.d 4,523 s, both clean, and two other decks were still running after about
+2 hours 15 minutes, when the probe was stopped. A full sign-off of this block therefore needs well
+over three hours of wall time, most of it DRC.
