@@ -102,8 +102,14 @@ if {$::env(GROUTE_ITERATIONS) ne ""} {
 global_route {*}$route_options
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement
+# Each repair round routes the changed nets again against the congestion. On
+# run 11, which kept 3,376 edges of overflow, the first round had not ended
+# after 65 minutes, so a first look skips it, as the detailed route's first
+# look skips its antenna rounds, and the checks count what is left.
+if {$::env(GROUTE_ITERATIONS) eq ""} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_placement
+}
 check_antennas -report_file $flow_dir/reports/groute_antennas.txt
 
 # congestion map
