@@ -299,8 +299,11 @@ written to line 0 of a page of their own and queued as command records of 16 byt
 Every record passes two stages of one record each. The first reads the thread map for the record's
 connection, and the second holds the record with its thread and moves it into its thread queue when
 that queue has room. The second stage keeps whether that queue is full in a register of its own,
-loaded from the queue's push and pop of the cycle before. A queue holds two records, and the engine
-reads its head straight from flip-flops. A beat that ends a record needs only room in the first
+loaded from the queue's push and pop of the cycle before. A queue holds two records. Each engine
+sees one head, taken from its two queues in turn: the head of the thread whose turn it is when that
+queue holds a record, and otherwise the head of the other thread. ``q_thread`` names the thread, and
+the turn passes to the other thread with each pop. The head reaches the engine through one 2:1
+multiplexer behind the queue flip-flops. A beat that ends a record needs only room in the first
 stage, so the thread map stays off the ingress handshake. While the second stage waits for a full
 queue, the first stage and then the next beat that ends a record wait too, whatever their thread.
 
@@ -449,10 +452,10 @@ the completions given at once.
      - out
      - segment buffer
      - Line read, driven from flip-flops
-   * - ``q_valid``, ``q_rec``, ``q_pop``
-     - out, out, in
+   * - ``q_valid``, ``q_thread``, ``q_rec``, ``q_pop``
+     - out, out, out, in
      - engines
-     - One queue head per thread
+     - One queue head per engine, one pop per thread
    * - ``rq_valid``, ``rq_ready``, ``rq``
      - in, out, in
      - engines
@@ -576,10 +579,11 @@ placed PDU.
      - Dir
      - Peer
      - Meaning
-   * - ``q_valid[1:0]``, ``q_rec[1:0]``, ``q_pop[1:0]``
-     - in, in, out
+   * - ``q_valid``, ``q_thread``, ``q_rec``, ``q_pop[1:0]``
+     - in, in, in, out
      - dispatcher
-     - Queue heads of the two threads
+     - Queue head of one of the two threads, and the pop of each thread. A pop is registered and
+       comes one cycle after the record is taken, and the engine takes no other record in that cycle.
    * - ``rq_valid``, ``rq_ready``, ``rq``
      - out, in, out
      - dispatcher

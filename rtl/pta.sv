@@ -81,8 +81,9 @@ module pta #(
   logic [127:0] bus_data;
   line_tag_t bus_tag;
 
-  logic [THREADS-1:0] q_valid;
-  seg_rec_t [THREADS-1:0] q_rec;
+  logic [ENGINES-1:0] q_valid;
+  logic [ENGINES-1:0] q_thread;
+  seg_rec_t [ENGINES-1:0] q_rec;
   logic [THREADS-1:0] q_pop;
   logic [ENGINES-1:0] rq_valid;
   logic [ENGINES-1:0] rq_ready;
@@ -178,6 +179,7 @@ module pta #(
     .buf_rd_addr(buf_rd_addr),
     .buf_rd_tag(buf_rd_tag),
     .q_valid(q_valid),
+    .q_thread(q_thread),
     .q_rec(q_rec),
     .q_pop(q_pop),
     .rq_valid(rq_valid),
@@ -217,8 +219,9 @@ module pta #(
       .rst_n(rst_unit_n[RESET_ENGINE + engine]),
       .scan_en(scan_en),
       .block(block),
-      .q_valid(q_valid[2*engine +: 2]),
-      .q_rec(q_rec[2*engine +: 2]),
+      .q_valid(q_valid[engine]),
+      .q_thread(q_thread[engine]),
+      .q_rec(q_rec[engine]),
       .q_pop(q_pop[2*engine +: 2]),
       .rq_valid(rq_valid[engine]),
       .rq_ready(rq_ready[engine]),

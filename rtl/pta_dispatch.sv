@@ -23,8 +23,9 @@ module pta_dispatch #(
   output logic                                buf_rd_en,
   output logic [8:0]                          buf_rd_addr,
   output pta_pkg::line_tag_t                  buf_rd_tag,
-  output logic [THREADS-1:0]                  q_valid,
-  output pta_pkg::seg_rec_t [THREADS-1:0]     q_rec,
+  output logic [ENGINES-1:0]                  q_valid,
+  output logic [ENGINES-1:0]                  q_thread,
+  output pta_pkg::seg_rec_t [ENGINES-1:0]     q_rec,
   input  logic [THREADS-1:0]                  q_pop,
   input  logic [ENGINES-1:0]                  rq_valid,
   output logic [ENGINES-1:0]                  rq_ready,
@@ -593,6 +594,9 @@ module pta_dispatch #(
     end
   end
 
+  logic [THREADS-1:0] queue_valid;
+  seg_rec_t [THREADS-1:0] queue_head;
+
   for (genvar t = 0; t < THREADS; t++) begin : queue
     pta_dispatch_queue #(
       .DEPTH(QUEUE_DEPTH)
@@ -603,10 +607,27 @@ module pta_dispatch #(
       .push(routed_drain && routed_select[t]),
       .push_rec(routed_rec),
       .pop(q_pop[t]),
-      .valid(q_valid[t]),
+      .valid(queue_valid[t]),
       .full_next(queue_full_next[t]),
-      .head(q_rec[t])
+      .head(queue_head[t])
     );
+  end
+
+  // One head goes to each engine, its two threads taken in turn. The turn moves with the pop, which comes
+  // the cycle after the engine takes the head and before its next take.
+  for (genvar e = 0; e < ENGINES; e++) begin : engine_head
+    logic turn;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        turn <= 1'b0;
+      else if (q_pop[2*e +: 2] != 2'b00)
+        turn <= !q_pop[2*e + 1];
+    end
+
+    assign q_thread[e] = queue_valid[2*e + int'(turn)] ? turn : !turn;
+    assign q_valid[e] = queue_valid[2*e +: 2] != 2'b00;
+    assign q_rec[e] = queue_head[2*e + int'(q_thread[e])];
   end
 
   // pages

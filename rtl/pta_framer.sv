@@ -3,8 +3,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   input  logic rst_n,
   input  logic scan_en,
   input  logic block,
-  input  logic [1:0] q_valid,
-  input  pta_pkg::seg_rec_t [1:0] q_rec,
+  input  logic q_valid,
+  input  logic q_thread,
+  input  pta_pkg::seg_rec_t q_rec,
   output logic [1:0] q_pop,
   output logic rq_valid,
   input  logic rq_ready,
@@ -97,7 +98,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic victim_retried;
   logic thread;
   logic other_thread;
-  logic round_robin;
   logic last_valid;
   logic last_thread;
   logic [7:0] last_conn;
@@ -506,10 +506,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   // record in hand, clocked only when one is taken
   logic record_clk;
   logic pick;
-  logic chosen;
 
-  assign pick = state == PICK && !block && owed == 2'b00 && q_valid != 2'b00 && q_pop == 2'b00;
-  assign chosen = q_valid[round_robin] ? round_robin : !round_robin;
+  assign pick = state == PICK && !block && owed == 2'b00 && q_valid && q_pop == 2'b00;
 
   pta_clock_gate record_gate (
     .clk(clk),
@@ -519,7 +517,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   );
 
   always_ff @(posedge record_clk)
-    record <= q_rec[chosen];
+    record <= q_rec;
 
   // each context write loads a whole group, the next expected byte or the rest, so the control's partial
   // updates go through an image of the context in hand
@@ -651,7 +649,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       other_victim <= 1'b0;
       thread <= 1'b0;
       other_thread <= 1'b1;
-      round_robin <= 1'b0;
       last_valid <= 1'b0;
       last_thread <= 1'b0;
       last_conn <= '0;
@@ -718,16 +715,15 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             state <= HOLD_RESERVE;
           end
           if (pick) begin
-            thread <= chosen;
-            other_thread <= !chosen;
-            subject <= q_rec[chosen].conn;
+            thread <= q_thread;
+            other_thread <= !q_thread;
+            subject <= q_rec.conn;
             victim_other <= 1'b0;
             victim_retried <= 1'b0;
-            q_pop[chosen] <= 1'b1;
-            round_robin <= !chosen;
+            q_pop[q_thread] <= 1'b1;
             victim_mode <= 1'b0;
             state <= FINISH;
-            if (last_valid && last_thread == chosen && last_conn == q_rec[chosen].conn && q_rec[chosen].kind == REC_SEGMENT)
+            if (last_valid && last_thread == q_thread && last_conn == q_rec.conn && q_rec.kind == REC_SEGMENT)
               state <= EVALUATE;
           end
         end
