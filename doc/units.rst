@@ -107,8 +107,8 @@ end.
      - Bits
      - Meaning
    * - ``thread``
-     - 4
-     - Requesting thread
+     - 1
+     - Requesting thread of the engine, 0 for thread 2e and 1 for thread 2e + 1
    * - ``discard``
      - 1
      - Free all pages of the range and send no line
@@ -152,9 +152,6 @@ end.
    * - ``free``, ``free_page``
      - 1, 7
      - Return one page to the free list
-   * - ``link``, ``link_from``, ``link_to``
-     - 1, 7, 7
-     - Not read. The read scheduler writes the links of held units itself.
    * - ``reserve``, ``give_back``, ``pages``
      - 1, 1, 7
      - Count pages into or out of the held and parked total. Not both in one cycle.
@@ -612,10 +609,10 @@ placed PDU.
      - in
      - arbiter
      - Grant and read data
-   * - ``tk_req``, ``tk_addr[8:0]``, ``tk_gnt``, ``tk_rvalid``, ``tk_rdata[127:0]``
+   * - ``tk_req``, ``tk_addr[8:0]``, ``tk_gnt``, ``tk_rvalid``, ``tk_rdata[76:0]``
      - out, out, in, in, in
      - arbiter
-     - Task context read
+     - Task context read. The engine takes only the bits below the protection-information fields.
    * - ``ob_valid``, ``ob_ready``, ``ob``
      - out, in, out
      - placement

@@ -246,7 +246,7 @@ module pta #(
       .tk_addr(tk_addr[engine]),
       .tk_gnt(tk_gnt[engine]),
       .tk_rvalid(tk_rvalid[engine]),
-      .tk_rdata(tk_rdata),
+      .tk_rdata(tk_rdata[TASK_FIELD_BITS-1:0]),
       .ob_valid(ob_valid[engine]),
       .ob_ready(ob_ready[engine]),
       .ob(ob[engine]),

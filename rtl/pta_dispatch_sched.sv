@@ -441,7 +441,7 @@ module pta_dispatch_sched #(
       if (!rst_n) begin
         taken <= '0;
       end else begin
-        taken.thread <= rq[e].thread[0];
+        taken.thread <= rq[e].thread;
         taken.discard <= rq[e].discard;
         taken.start <= rq[e].start;
         taken.bytes <= rq[e].bytes;

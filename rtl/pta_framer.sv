@@ -30,7 +30,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   output logic [8:0] tk_addr,
   input  logic tk_gnt,
   input  logic tk_rvalid,
-  input  logic [127:0] tk_rdata,
+  input  logic [pta_pkg::TASK_FIELD_BITS-1:0] tk_rdata,
   output logic ob_valid,
   input  logic ob_ready,
   output pta_pkg::out_beat_t ob,
@@ -133,9 +133,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   desc_t completion;
   logic page_free;
   page_t page_free_number;
-  logic page_link;
-  page_t page_link_from;
-  page_t page_link_to;
   logic walk_unframe;
   logic output_empty;
   logic context_load;
@@ -179,9 +176,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .line_pop(line_pop),
     .page_free(page_free),
     .page_free_number(page_free_number),
-    .page_link(page_link),
-    .page_link_from(page_link_from),
-    .page_link_to(page_link_to),
     .tk_req(tk_req),
     .tk_addr(tk_addr),
     .tk_gnt(tk_gnt),
@@ -363,9 +357,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     page_op = '0;
     page_op.free = page_free;
     page_op.free_page = page_free_number;
-    page_op.link = page_link;
-    page_op.link_from = page_link_from;
-    page_op.link_to = page_link_to;
     if (start_reserve) begin
       page_op.reserve = 1'b1;
       page_op.pages = (state == HOLD_RESERVE) ? 7'(held_pages_now) : 7'(record_pages);

@@ -44,16 +44,13 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   output logic page_free,
   output pta_pkg::page_t page_free_number,
-  output logic page_link,
-  output pta_pkg::page_t page_link_from,
-  output pta_pkg::page_t page_link_to,
 
   // task lookup
   output logic tk_req,
   output logic [8:0] tk_addr,
   input  logic tk_gnt,
   input  logic tk_rvalid,
-  input  logic [127:0] tk_rdata,
+  input  logic [pta_pkg::TASK_FIELD_BITS-1:0] tk_rdata,
 
   output logic ob_valid,
   input  logic ob_ready,
@@ -191,12 +188,12 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   always_comb begin
-    rq.thread = {3'(ENGINE_ID), queue_thread[send_index]};
+    rq.thread = queue_thread[send_index];
     rq.discard = queue_discard[send_index];
     rq.start = queue_start[send_index];
     rq.bytes = queue_bytes[send_index];
     if (reread) begin
-      rq.thread = {3'(ENGINE_ID), live_thread};
+      rq.thread = live_thread;
       rq.discard = 1'b0;
       rq.start = header_pointer;
       rq.bytes = 11'(header_count);
@@ -326,8 +323,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [3:0] packet_kind;
   logic [31:0] packet_seq;
   logic [23:0] packet_where;
-  logic first_line;
-  page_t last_page;
 
   // pages waiting to be freed, and pages of the header in progress
   logic [PAGE_LIST_DEPTH-1:0][6:0] list_page;
@@ -787,11 +782,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign page_free = list_pop;
   assign page_free_number = list_page[0];
 
-  // a header that crosses into another segment needs the page chain joined for a later re-read
-  assign page_link = pass_go && first_line && current_kind == JOB_SEGMENT && !unframed && !in_data && header_count != 7'd0;
-  assign page_link_from = last_page;
-  assign page_link_to = head_page;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_page <= '0;
@@ -1129,8 +1119,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       line_lo <= '0;
       packet_open <= 1'b0;
       packet_kind <= '0;
-      first_line <= 1'b0;
-      last_page <= '0;
       task_state <= TASK_IDLE;
       task_for_header <= 1'b0;
       held_page <= '0;
@@ -1213,7 +1201,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
               seq_high_next <= seq_load_next;
               seq_pending <= 1'b0;
               line_index <= queue_start[take_index].line;
-              first_line <= 1'b1;
               held_page <= '0;
               if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
                 live <= 1'b1;
@@ -1256,9 +1243,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           if (pass_go) begin
             seq_low <= seq_low + take;
             seq_pending <= seq_carry;
-            first_line <= 1'b0;
             if (line_done) begin
-              last_page <= head_page;
               line_index <= head_page_end ? 2'd0 : line_index + 2'd1;
               if (head_page_end)
                 held_page <= held_page + 3'd1;
@@ -1316,7 +1301,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                 seq_high_next <= seq_load_next;
                 seq_pending <= 1'b0;
                 line_index <= queue_start[take_index].line;
-                first_line <= 1'b1;
                 held_page <= '0;
                 if (queue_kind[take_index] == JOB_HELD) begin
                   header_count <= '0;
@@ -1347,7 +1331,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
             seq_high_next <= seq_load_next;
             seq_pending <= 1'b0;
             line_index <= header_pointer.line;
-            first_line <= 1'b1;
             held_page <= '0;
             packet_open <= 1'b0;
             header_count <= '0;

@@ -60,6 +60,9 @@ package pta_pkg;
   localparam logic [5:0] OPCODE_DATA_IN = 6'h25;
   localparam int BHS_BYTES = 48;
 
+  // task context bits below the protection-information fields
+  localparam int TASK_FIELD_BITS = 77;
+
   typedef logic [6:0] page_t;
 
   typedef struct packed {
@@ -95,7 +98,7 @@ package pta_pkg;
 
   // walk (or discard) bytes starting at a buffer pointer, following the page chain
   typedef struct packed {
-    logic [3:0] thread;
+    logic thread;
     logic discard;
     buf_ptr_t start;
     logic [10:0] bytes;
@@ -114,9 +117,6 @@ package pta_pkg;
   typedef struct packed {
     logic free;
     page_t free_page;
-    logic link;
-    page_t link_from;
-    page_t link_to;
     logic reserve;
     logic give_back;
     logic [6:0] pages;

@@ -35,7 +35,6 @@ module pta_place #(
 
   localparam int INDEX_BITS = $clog2(ENGINES);
   localparam int DESC_FIFO_DEPTH = 2;
-  localparam int TASK_FIELD_BITS = 77;
 
   typedef struct packed {
     logic has_packet;
