@@ -601,10 +601,11 @@ placed PDU.
      - out
      - dispatcher
      - Rebind marker answer
-   * - ``cc_req``, ``cc_we``, ``cc_addr[7:0]``, ``cc_wdata[127:0]``
+   * - ``cc_req``, ``cc_we``, ``cc_addr[7:0]``, ``cc_wdata[63:0]``
      - out
      - arbiter
-     - Connection context access
+     - Connection context access. ``cc_wdata`` carries bits 127:64 of the context while ``cc_req`` is
+       low and bits 63:0 while it is high.
    * - ``cc_gnt``, ``cc_rvalid``, ``cc_rdata[127:0]``
      - in
      - arbiter
@@ -729,6 +730,14 @@ held until its grant. The grant is combinational in the cycle of the request, fr
 arbiter state, and read data return with ``rvalid`` exactly three cycles after the grant: one cycle
 into the macro input registers, one for the macro access, and one into the capture registers.
 Accesses to one memory complete in grant order, so a read granted after a write sees the write.
+
+The engine write port is 64 bits wide. The arbiter registers each engine's request, address and
+``cc_wdata`` in every cycle in which ``cc_req`` is high, and ``cc_wdata`` alone, as the high half, in
+every cycle in which it is low. A write therefore takes its high half from the cycle before the
+request rose and its low half from the cycle before the grant, and costs no cycle. The engine keeps
+the context of the thread in hand unchanged over that time: a write-back follows a cycle in which
+the thread has no walk, and a rebind write follows the rebind command, which leaves the context as
+it is.
 
 Engines are served round robin on each memory. The placement unit comes before the engines on the
 task memory, so a task command is applied as soon as the placement unit requests it. No grant is

@@ -98,7 +98,7 @@ module pta #(
   logic [ENGINES-1:0] cc_req;
   logic [ENGINES-1:0] cc_we;
   logic [ENGINES-1:0][7:0] cc_addr;
-  logic [ENGINES-1:0][127:0] cc_wdata;
+  logic [ENGINES-1:0][63:0] cc_wdata;
   logic [ENGINES-1:0] cc_gnt;
   logic [ENGINES-1:0] cc_rvalid;
   logic [127:0] cc_rdata;

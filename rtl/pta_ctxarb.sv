@@ -7,7 +7,7 @@ module pta_ctxarb #(
   input  logic [ENGINES-1:0] cc_req,
   input  logic [ENGINES-1:0] cc_we,
   input  logic [ENGINES-1:0][7:0] cc_addr,
-  input  logic [ENGINES-1:0][127:0] cc_wdata,
+  input  logic [ENGINES-1:0][63:0] cc_wdata,
   output logic [ENGINES-1:0] cc_gnt,
   output logic [ENGINES-1:0] cc_rvalid,
   output logic [127:0] cc_rdata,
@@ -92,7 +92,8 @@ module pta_ctxarb #(
   logic [ENGINES-1:0] conn_granted;
   logic [ENGINES-1:0] conn_held_we;
   logic [ENGINES-1:0][7:0] conn_held_address;
-  logic [ENGINES-1:0][127:0] conn_held_wdata;
+  logic [ENGINES-1:0][63:0] conn_held_low;
+  logic [ENGINES-1:0][63:0] conn_held_high;
   logic [ENGINES-1:0] conn_valid;
   logic [ENGINES-1:0] task_held;
   logic [ENGINES-1:0] task_granted;
@@ -113,8 +114,11 @@ module pta_ctxarb #(
     end
   end
 
+  // An engine sends the high half of its write data while it has no request and the low half with the
+  // request, so the high half is the one sent in the cycle before the request rose.
   for (genvar i = 0; i < ENGINES; i++) begin : request
     logic conn_clk;
+    logic high_clk;
     logic task_clk;
 
     pta_clock_gate conn_gate (
@@ -127,8 +131,18 @@ module pta_ctxarb #(
     always_ff @(posedge conn_clk) begin
       conn_held_we[i] <= cc_we[i];
       conn_held_address[i] <= cc_addr[i];
-      conn_held_wdata[i] <= cc_wdata[i];
+      conn_held_low[i] <= cc_wdata[i];
     end
+
+    pta_clock_gate high_gate (
+      .clk(clk),
+      .enable(!cc_req[i]),
+      .scan_en(scan_en),
+      .gclk(high_clk)
+    );
+
+    always_ff @(posedge high_clk)
+      conn_held_high[i] <= cc_wdata[i];
 
     pta_clock_gate task_gate (
       .clk(clk),
@@ -199,7 +213,7 @@ module pta_ctxarb #(
     for (int i = 0; i < ENGINES; i++) begin
       if (conn_pick[i] & grant_allowed) begin
         conn_address_next = conn_address_next | conn_held_address[i];
-        conn_wdata_next = conn_wdata_next | conn_held_wdata[i];
+        conn_wdata_next = conn_wdata_next | {conn_held_high[i], conn_held_low[i]};
       end
     end
     if (sweep_step) begin

@@ -22,7 +22,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   output logic cc_req,
   output logic cc_we,
   output logic [7:0] cc_addr,
-  output logic [127:0] cc_wdata,
+  output logic [63:0] cc_wdata,
   input  logic cc_gnt,
   input  logic cc_rvalid,
   input  logic [127:0] cc_rdata,
@@ -480,12 +480,13 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     endcase
   end
 
-  // context port
+  // The high half of a write goes out in the cycles before the request and the low half with it. Nothing
+  // writes the context of the thread in hand from the cycle before a write request to its grant.
   always_comb begin
     cc_req = state == WRITE_BACK || state == LOAD || (state == REBIND_WRITE && output_empty);
     cc_we = state != LOAD;
     cc_addr = (state == LOAD) ? subject : context_conn[thread];
-    cc_wdata = context_now;
+    cc_wdata = cc_req ? context_now[63:0] : context_now[127:64];
   end
 
   always_comb begin
