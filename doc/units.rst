@@ -165,19 +165,44 @@ end.
      - Meaning
    * - ``data``
      - 128
-     - Packet data packed from lane 0, or the command word of a task command
+     - Packet data packed from lane 0. In a record without a packet, the ``desc_t`` of the record in
+       bits 95:0, or the command word of a task command.
    * - ``count``
      - 5
-     - Valid bytes. 0 marks a record without a packet.
+     - Valid bytes. 0 marks a record without a packet, or, with ``last`` low, the head transfer
+       of a packet of one beat.
    * - ``last``
      - 1
      - Last beat of the record
    * - ``desc``
-     - 96
-     - ``desc_t``, the descriptor in port format, read on the last beat
+     - 42
+     - ``desc_head_t`` on the first transfer of a record, ``desc_tail_t`` on the last beat of a
+       packet, not read on other beats
 
 ``desc_t`` has the layout of the port descriptor (kind, connection, flags, length, info). Kind 15
-(``KIND_TASK_COMMAND``) is internal and does not reach the port.
+(``KIND_TASK_COMMAND``) is internal and does not reach the port. On the engine output a packet's
+descriptor is split in two parts of 42 bits. The engine knows the head when the packet opens, and
+the tail when the packet closes. The length of a packet is counted by the placement unit, and the
+length field of a record without a packet holds its status, 0 or 1.
+
+.. list-table:: Descriptor parts on the engine output
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Part
+     - Field
+     - Bits of ``desc_t``
+   * - ``desc_head_t``
+     - ``info`` 30, ``conn`` 8, ``kind`` 4
+     - info 29:0, connection, kind
+   * - ``desc_tail_t``
+     - ``info`` 34, ``flags`` 8
+     - info 63:30, flags
+
+A packet of two or more beats sends the head with its first beat and the tail with its last. A
+packet of one beat is preceded by a transfer with ``count`` 0 and ``last`` low that carries only the
+head, which costs one cycle of the engine output for such a packet. A record without a packet is
+one transfer with the head in ``desc``.
 
 .. list-table:: ``bist_cmd_t``, BIST port to the macro wrappers
    :header-rows: 1
@@ -527,6 +552,14 @@ freed one per cycle. Pages that hold bytes of an unfinished header are kept inst
 scheduler chains them to the next segment, and the resume pointer goes into the connection context.
 The park table has four entries per thread.
 
+The output queue holds four beats and one descriptor register. The walk loads the register when it
+closes a packet or queues a record without one, and the register is freed with the record's last
+beat, so the walk holds the next close until then. The descriptor head of each packet is also
+registered when the packet opens, because the beats of a chunk or raw run are sent while it is still
+open. The first transfer of a record takes its head from the descriptor register once the record is
+closed and from the open register before. A framing error turns the open header into a raw packet,
+and sets the kind of the open register to RAW.
+
 The next header position is computed in the cycle in which the length is parsed. A candidate length
 is formed for each start lane in parallel, and the current offset selects one. A header-only PDU
 takes at most 8 cycles of its engine.
@@ -644,10 +677,13 @@ both have room, no RESTART or configuration completion waits, and no task comman
 unit through a register stage with a skid register (``pta_place_port``), so the ``ob_ready`` that an
 engine sees is a flip-flop and the grant logic sees only registered beats.
 
-A record with a packet passes beat by beat to the host data port. Its descriptor enters the
-descriptor FIFO with the last beat, with the length field set to the bytes taken, and leaves the
-FIFO only after that last beat has been transferred on the host data channel. A record without a
-packet becomes a descriptor only. The FIFO holds two descriptors and is filled in this order of
+A record with a packet passes beat by beat to the host data port. The unit keeps the descriptor
+head of the first transfer of each record in one register, which is enough because the grant moves
+only at record boundaries. The descriptor enters the descriptor FIFO with the last beat, joined from
+that head and the tail of the last beat, with the length field set to the bytes taken, and leaves
+the FIFO only after that last beat has been transferred on the host data channel. A head transfer
+of count 0 passes nothing to the host. A record without a packet becomes a descriptor only, taken
+from its data lanes. The FIFO holds two descriptors and is filled in this order of
 priority: RESTART after each reset, completions of the configuration unit, the completion of a task
 command, and engine records.
 

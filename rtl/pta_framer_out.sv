@@ -18,6 +18,7 @@ module pta_framer_out (
   input  logic close,
   input  logic record,
   input  pta_pkg::desc_t desc,
+  input  logic raw_switch,
   input  logic late_header,
   input  logic late_data,
   input  logic late_bad,
@@ -56,34 +57,68 @@ module pta_framer_out (
   logic descriptor_clk;
   logic descriptor_late_header;
   logic descriptor_late_data;
+  desc_head_t open_head;
+  logic open_clk;
 
   logic [2:0] read_pointer;
   logic [2:0] commit_pointer;
+  logic [4:0] head_count;
   logic head_last;
+  logic head_first;
+  logic prefix;
   logic take;
+  logic take_entry;
+  desc_t full;
+  desc_head_t record_head;
+  desc_tail_t record_tail;
 
   assign storage = entry_data;
   assign desc_free = !descriptor_busy;
 
   // read side
+  assign head_count = entry_count[read_pointer[1:0]];
   assign head_last = entry_last[read_pointer[1:0]];
+  assign prefix = head_first && head_last && head_count != 5'd0;
   assign ob_valid = read_pointer != commit_pointer;
   assign take = ob_valid && ob_ready;
+  assign take_entry = take && !prefix;
 
   // the digest flags of a header or a chunk end come one cycle after the descriptor, from the walker's
   // registered check, and the check stays until the descriptor is freed
   always_comb begin
+    full = '0;
+    full.kind = descriptor.kind;
+    full.conn = descriptor.conn;
+    full.flags = descriptor.flags;
+    full.flags[FLAG_HEADER_DIGEST] = descriptor.flags[FLAG_HEADER_DIGEST] || (descriptor_late_header && late_bad);
+    full.flags[FLAG_DATA_DIGEST] = descriptor.flags[FLAG_DATA_DIGEST] || (descriptor_late_data && late_bad);
+    full.length = 12'(descriptor.status);
+    full.info = descriptor.info;
+
+    record_head.info = full.info[29:0];
+    record_head.conn = full.conn;
+    record_head.kind = full.kind;
+    record_tail.info = full.info[63:30];
+    record_tail.flags = full.flags;
+  end
+
+  // A record's first transfer carries the head of its descriptor and the last beat of a packet the tail. The
+  // head of a packet that is still open comes from the open register, and a packet of one beat is preceded by
+  // a transfer of count 0 that carries only the head. A record without a packet carries its whole descriptor
+  // in the data lanes, except a task command, whose lanes hold the command word.
+  always_comb begin
     ob = '0;
     ob.data = entry_data[read_pointer[1:0]];
-    ob.count = entry_count[read_pointer[1:0]];
-    ob.last = head_last;
-    ob.desc.kind = descriptor.kind;
-    ob.desc.conn = descriptor.conn;
-    ob.desc.flags = descriptor.flags;
-    ob.desc.flags[FLAG_HEADER_DIGEST] = descriptor.flags[FLAG_HEADER_DIGEST] || (descriptor_late_header && late_bad);
-    ob.desc.flags[FLAG_DATA_DIGEST] = descriptor.flags[FLAG_DATA_DIGEST] || (descriptor_late_data && late_bad);
-    ob.desc.length = 12'(descriptor.status);
-    ob.desc.info = descriptor.info;
+    if (head_count == 5'd0 && descriptor.kind != KIND_TASK_COMMAND)
+      ob.data = 128'(full);
+    ob.count = prefix ? 5'd0 : head_count;
+    ob.last = head_last && !prefix;
+    if (!head_first)
+      ob.desc = record_tail;
+    else if (descriptor_busy)
+      ob.desc = record_head;
+    else
+      ob.desc = open_head;
   end
 
   // append geometry
@@ -202,12 +237,36 @@ module pta_framer_out (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       descriptor_busy <= 1'b0;
-    else if (close || record)
-      descriptor_busy <= 1'b1;
-    else if (take && head_last)
-      descriptor_busy <= 1'b0;
+      head_first <= 1'b1;
+    end else begin
+      if (close || record)
+        descriptor_busy <= 1'b1;
+      else if (take_entry && head_last)
+        descriptor_busy <= 1'b0;
+      if (take)
+        head_first <= take_entry && head_last;
+    end
+  end
+
+  // The head of a packet is known when it opens, so a packet that is sent while it is still open takes its head
+  // from here. A framing error turns the open header into a raw packet.
+  pta_clock_gate open_gate (
+    .clk(clk),
+    .enable((append && append_new) || raw_switch),
+    .scan_en(scan_en),
+    .gclk(open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    if (raw_switch) begin
+      open_head.kind <= KIND_RAW;
+    end else begin
+      open_head.info <= desc.info[29:0];
+      open_head.conn <= desc.conn;
+      open_head.kind <= desc.kind;
+    end
   end
 
   // pointers
@@ -220,11 +279,11 @@ module pta_framer_out (
       fill <= '0;
       room <= 5'd16;
     end else begin
-      if (take)
+      if (take_entry)
         read_pointer <= read_pointer + 3'd1;
 
       write_pointer <= pointer_after_record;
-      free_entries <= 3'(DEPTH) - (pointer_after_record - read_pointer - 3'(take));
+      free_entries <= 3'(DEPTH) - (pointer_after_record - read_pointer - 3'(take_entry));
 
       // the room left in the open entry is kept beside the fill, so the walk's stall check has no subtraction
       if (close || record) begin

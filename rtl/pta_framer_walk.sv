@@ -371,6 +371,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     .close(close),
     .record(record),
     .desc(out_desc),
+    .raw_switch(framing_error),
     .late_header(late_header),
     .late_data(late_data),
     .late_bad(digest_bad),

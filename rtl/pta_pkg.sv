@@ -143,12 +143,26 @@ package pta_pkg;
     logic [3:0] kind;
   } desc_t;
 
-  // engine output; desc is read on the last beat, count 0 marks a record without a packet
+  // descriptor parts on the engine output
+  localparam int DESC_PART_BITS = 42;
+
+  typedef struct packed {
+    logic [29:0] info;
+    logic [7:0] conn;
+    logic [3:0] kind;
+  } desc_head_t;
+
+  typedef struct packed {
+    logic [33:0] info;
+    logic [7:0] flags;
+  } desc_tail_t;
+
+  // engine output; count 0 marks a record without a packet, or with last low a head before a one-beat packet
   typedef struct packed {
     logic [127:0] data;
     logic [4:0] count;
     logic last;
-    desc_t desc;
+    logic [DESC_PART_BITS-1:0] desc;
   } out_beat_t;
 
   typedef struct packed {

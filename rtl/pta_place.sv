@@ -58,6 +58,10 @@ module pta_place #(
   logic take_allowed;
   logic take;
   out_beat_t beat;
+  desc_head_t beat_head;
+  desc_tail_t beat_tail;
+  desc_head_t packet_head;
+  desc_t packet_desc;
   logic beat_has_data;
   logic beat_is_task;
   logic [11:0] packet_bytes;
@@ -125,8 +129,10 @@ module pta_place #(
     end
   end
 
+  assign beat_head = beat.desc;
+  assign beat_tail = beat.desc;
   assign beat_has_data = beat.count != 5'd0;
-  assign beat_is_task = ~beat_has_data & (beat.desc.kind == KIND_TASK_COMMAND);
+  assign beat_is_task = ~beat_has_data & (beat_head.kind == KIND_TASK_COMMAND);
 
   // Every taken beat may need both the data port and a descriptor slot, and the
   // ready sent back to the engines must not depend on the beat's contents.
@@ -171,6 +177,23 @@ module pta_place #(
         in_packet <= ~beat.last;
       end
     end
+  end
+
+  // The first transfer of a record carries the head of its descriptor, and the tail comes with the last beat.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_head <= '0;
+    end else if (take & ~in_packet) begin
+      packet_head <= beat_head;
+    end
+  end
+
+  always_comb begin
+    packet_desc.info = {beat_tail.info, packet_head.info};
+    packet_desc.length = packet_length;
+    packet_desc.flags = beat_tail.flags;
+    packet_desc.conn = packet_head.conn;
+    packet_desc.kind = packet_head.kind;
   end
 
   // A header record is in its engine's output queue whole, so only a longer packet is a data
@@ -240,7 +263,7 @@ module pta_place #(
           task_source <= grant;
           task_read <= beat.data[0];
           task_tag <= beat.data[15:8];
-          task_conn <= beat.desc.conn;
+          task_conn <= beat_head.conn;
           task_index <= beat.data[32:24];
           task_fields <= {beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
           if (task_take) begin
@@ -313,9 +336,9 @@ module pta_place #(
     end else begin
       fifo_push = take & beat.last & ~beat_is_task;
       fifo_push_entry.has_packet = beat_has_data;
-      fifo_push_entry.desc = beat.desc;
+      fifo_push_entry.desc = beat.data[95:0];
       if (beat_has_data) begin
-        fifo_push_entry.desc.length = packet_length;
+        fifo_push_entry.desc = packet_desc;
       end
     end
   end
