@@ -664,6 +664,39 @@ placed PDU.
      - arbiter, BIST port
      - No new access while high
 
+These signals run along the band between each engine and the middle units. Each engine has 382
+signals of its own. The read bus, the
+context read data, the task read data and ``block`` (357 signals) are shared by all engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Group
+     - Signals
+     - Widest part
+   * - Output (``ob_valid``, ``ob_ready``, ``ob``)
+     - 178
+     - 128 data bits and the 42-bit descriptor part
+   * - Connection context access, without read data
+     - 76
+     - 64 bits of write data
+   * - Queue head (``q_*``)
+     - 64
+     - one 60-bit ``seg_rec_t``
+   * - Read requests, credits, page operations, marker answer
+     - 50
+     - ``rq`` 26, ``page_op`` 17
+   * - Task context request, without read data
+     - 12
+     - 
+   * - ``task_applied``, ``unframe_event``
+     - 2
+     - 
+   * - Shared: ``bus_*``, ``cc_rdata``, ``tk_rdata``, ``block``
+     - 357
+     - 151, 128, 77 and 1
+
 
 pta_place
 ---------
