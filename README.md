@@ -31,11 +31,11 @@ which stopped in global routing.
 | Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles | 1000 | bench |
 | One connection | at least 1000 beats per 1000 cycles | 1000 | bench |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
-| Context turnaround | at most 6 cycles | 2 | bench |
+| Context turnaround | at most 6 cycles | 3 (commit aa4371d, 2 before it) | bench |
 | Testbench | every run passes | 12 of 12 runs | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit c685141) | mutants |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.4% branches (commit c685141) | coverage |
-| Size | about 30,500 cells | 84,619 logic cells, 18,532 flip-flops | synthesis, run 10 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit aa4371d) | mutants |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit aa4371d) | coverage |
+| Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops (commit aa4371d; run 10: 84,619 and 18,532) | synthesis |
 | Outline | 4:1 at 50% utilization | 4,811.5 x 1,198.3 um, 4.02:1, 50.0% (54.6% as placed, 63% after the tree) | floorplan check and stages, run 10 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,158 to 1,159 | floorplan check, run 10 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.242 ns, TNS -0.39 ns (run 10: -0.416 ns, TNS -9.3 ns) | placement repair, runs 9 and 10 |
@@ -72,7 +72,7 @@ table, route-first.rst run 9, route-second.rst run 10).
   run 10's netlist, which has not been routed.
 - Clock skew: 0.758 ns over all registers at the slow corner against 0.4 ns in run 10, from the
   clock gates' branches, which now get leaf buffers to meet the fanout limit of 8.
-- Size: 84,619 logic cells against about 30,500 planned, with three engines, the fewest allowed.
+- Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
 - Throughput: two connections of one thread that alternate segments reach about 850 ingress beats
