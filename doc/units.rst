@@ -322,8 +322,8 @@ Every record passes two stages of one record each. The first reads the thread ma
 connection, and the second holds the record with its thread and moves it into its thread queue when
 that queue has room. The second stage keeps whether that queue is full in a register of its own,
 loaded from the queue's push and pop of the cycle before. A queue holds two records. Each engine
-sees one head, taken from its two queues in turn: the head of the thread whose turn it is when that
-queue holds a record, and otherwise the head of the other thread. ``q_thread`` names the thread, and
+sees one head, taken from its two queues in turn. It is the head of the thread whose turn it is when
+that queue holds a record, and otherwise the head of the other thread. ``q_thread`` names the thread, and
 the turn passes to the other thread with each pop. The head reaches the engine through one 2:1
 multiplexer behind the queue flip-flops. A beat that ends a record needs only room in the first
 stage, so the thread map stays off the ingress handshake. While the second stage waits for a full
@@ -665,8 +665,8 @@ placed PDU.
      - No new access while high
 
 These signals run along the band between each engine and the middle units. Each engine has 382
-signals of its own. The read bus, the
-context read data, the task read data and ``block`` (357 signals) are shared by all engines.
+signals of its own. The read bus, the context read data, the task read data and ``block`` (357
+signals) are shared by all engines.
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +804,7 @@ The engine write port is 64 bits wide. The arbiter registers each engine's reque
 ``cc_wdata`` in every cycle in which ``cc_req`` is high, and ``cc_wdata`` alone, as the high half, in
 every cycle in which it is low. A write therefore takes its high half from the cycle before the
 request rose and its low half from the cycle before the grant, and costs no cycle. The engine keeps
-the context of the thread in hand unchanged over that time: a write-back follows a cycle in which
+the context of the thread in hand unchanged over that time. A write-back follows a cycle in which
 the thread has no walk, and a rebind write follows the rebind command, which leaves the context as
 it is.
 
