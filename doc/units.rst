@@ -107,8 +107,8 @@ end.
      - Bits
      - Meaning
    * - ``thread``
-     - 4
-     - Requesting thread
+     - 1
+     - Requesting thread of the engine, 0 for thread 2e and 1 for thread 2e + 1
    * - ``discard``
      - 1
      - Free all pages of the range and send no line
@@ -152,9 +152,6 @@ end.
    * - ``free``, ``free_page``
      - 1, 7
      - Return one page to the free list
-   * - ``link``, ``link_from``, ``link_to``
-     - 1, 7, 7
-     - Not read. The read scheduler writes the links of held units itself.
    * - ``reserve``, ``give_back``, ``pages``
      - 1, 1, 7
      - Count pages into or out of the held and parked total. Not both in one cycle.
@@ -168,19 +165,44 @@ end.
      - Meaning
    * - ``data``
      - 128
-     - Packet data packed from lane 0, or the command word of a task command
+     - Packet data packed from lane 0. In a record without a packet, the ``desc_t`` of the record in
+       bits 95:0, or the command word of a task command.
    * - ``count``
      - 5
-     - Valid bytes. 0 marks a record without a packet.
+     - Valid bytes. 0 marks a record without a packet, or, with ``last`` low, the head transfer
+       of a packet of one beat.
    * - ``last``
      - 1
      - Last beat of the record
    * - ``desc``
-     - 96
-     - ``desc_t``, the descriptor in port format, read on the last beat
+     - 42
+     - ``desc_head_t`` on the first transfer of a record, ``desc_tail_t`` on the last beat of a
+       packet, not read on other beats
 
 ``desc_t`` has the layout of the port descriptor (kind, connection, flags, length, info). Kind 15
-(``KIND_TASK_COMMAND``) is internal and does not reach the port.
+(``KIND_TASK_COMMAND``) is internal and does not reach the port. On the engine output a packet's
+descriptor is split in two parts of 42 bits. The engine knows the head when the packet opens, and
+the tail when the packet closes. The length of a packet is counted by the placement unit, and the
+length field of a record without a packet holds its status, 0 or 1.
+
+.. list-table:: Descriptor parts on the engine output
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Part
+     - Field
+     - Bits of ``desc_t``
+   * - ``desc_head_t``
+     - ``info`` 30, ``conn`` 8, ``kind`` 4
+     - info 29:0, connection, kind
+   * - ``desc_tail_t``
+     - ``info`` 34, ``flags`` 8
+     - info 63:30, flags
+
+A packet of two or more beats sends the head with its first beat and the tail with its last. A
+packet of one beat is preceded by a transfer with ``count`` 0 and ``last`` low that carries only the
+head, which costs one cycle of the engine output for such a packet. A record without a packet is
+one transfer with the head in ``desc``.
 
 .. list-table:: ``bist_cmd_t``, BIST port to the macro wrappers
    :header-rows: 1
@@ -299,8 +321,11 @@ written to line 0 of a page of their own and queued as command records of 16 byt
 Every record passes two stages of one record each. The first reads the thread map for the record's
 connection, and the second holds the record with its thread and moves it into its thread queue when
 that queue has room. The second stage keeps whether that queue is full in a register of its own,
-loaded from the queue's push and pop of the cycle before. A queue holds two records, and the engine
-reads its head straight from flip-flops. A beat that ends a record needs only room in the first
+loaded from the queue's push and pop of the cycle before. A queue holds two records. Each engine
+sees one head, taken from its two queues in turn. It is the head of the thread whose turn it is when
+that queue holds a record, and otherwise the head of the other thread. ``q_thread`` names the thread, and
+the turn passes to the other thread with each pop. The head reaches the engine through one 2:1
+multiplexer behind the queue flip-flops. A beat that ends a record needs only room in the first
 stage, so the thread map stays off the ingress handshake. While the second stage waits for a full
 queue, the first stage and then the next beat that ends a record wait too, whatever their thread.
 
@@ -449,10 +474,10 @@ the completions given at once.
      - out
      - segment buffer
      - Line read, driven from flip-flops
-   * - ``q_valid``, ``q_rec``, ``q_pop``
-     - out, out, in
+   * - ``q_valid``, ``q_thread``, ``q_rec``, ``q_pop``
+     - out, out, out, in
      - engines
-     - One queue head per thread
+     - One queue head per engine, one pop per thread
    * - ``rq_valid``, ``rq_ready``, ``rq``
      - in, out, in
      - engines
@@ -527,6 +552,14 @@ freed one per cycle. Pages that hold bytes of an unfinished header are kept inst
 scheduler chains them to the next segment, and the resume pointer goes into the connection context.
 The park table has four entries per thread.
 
+The output queue holds four beats and one descriptor register. The walk loads the register when it
+closes a packet or queues a record without one, and the register is freed with the record's last
+beat, so the walk holds the next close until then. The descriptor head of each packet is also
+registered when the packet opens, because the beats of a chunk or raw run are sent while it is still
+open. The first transfer of a record takes its head from the descriptor register once the record is
+closed and from the open register before. A framing error turns the open header into a raw packet,
+and sets the kind of the open register to RAW.
+
 The next header position is computed in the cycle in which the length is parsed. A candidate length
 is formed for each start lane in parallel, and the current offset selects one. A header-only PDU
 takes at most 8 cycles of its engine.
@@ -576,10 +609,11 @@ placed PDU.
      - Dir
      - Peer
      - Meaning
-   * - ``q_valid[1:0]``, ``q_rec[1:0]``, ``q_pop[1:0]``
-     - in, in, out
+   * - ``q_valid``, ``q_thread``, ``q_rec``, ``q_pop[1:0]``
+     - in, in, in, out
      - dispatcher
-     - Queue heads of the two threads
+     - Queue head of one of the two threads, and the pop of each thread. A pop is registered and
+       comes one cycle after the record is taken, and the engine takes no other record in that cycle.
    * - ``rq_valid``, ``rq_ready``, ``rq``
      - out, in, out
      - dispatcher
@@ -600,18 +634,19 @@ placed PDU.
      - out
      - dispatcher
      - Rebind marker answer
-   * - ``cc_req``, ``cc_we``, ``cc_addr[7:0]``, ``cc_wdata[127:0]``
+   * - ``cc_req``, ``cc_we``, ``cc_addr[7:0]``, ``cc_wdata[63:0]``
      - out
      - arbiter
-     - Connection context access
+     - Connection context access. ``cc_wdata`` carries bits 127:64 of the context while ``cc_req`` is
+       low and bits 63:0 while it is high.
    * - ``cc_gnt``, ``cc_rvalid``, ``cc_rdata[127:0]``
      - in
      - arbiter
      - Grant and read data
-   * - ``tk_req``, ``tk_addr[8:0]``, ``tk_gnt``, ``tk_rvalid``, ``tk_rdata[127:0]``
+   * - ``tk_req``, ``tk_addr[8:0]``, ``tk_gnt``, ``tk_rvalid``, ``tk_rdata[76:0]``
      - out, out, in, in, in
      - arbiter
-     - Task context read
+     - Task context read. The engine takes only the bits below the protection-information fields.
    * - ``ob_valid``, ``ob_ready``, ``ob``
      - out, in, out
      - placement
@@ -629,6 +664,39 @@ placed PDU.
      - arbiter, BIST port
      - No new access while high
 
+These signals run along the band between each engine and the middle units. Each engine has 382
+signals of its own. The read bus, the context read data, the task read data and ``block`` (357
+signals) are shared by all engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Group
+     - Signals
+     - Widest part
+   * - Output (``ob_valid``, ``ob_ready``, ``ob``)
+     - 178
+     - 128 data bits and the 42-bit descriptor part
+   * - Connection context access, without read data
+     - 76
+     - 64 bits of write data
+   * - Queue head (``q_*``)
+     - 64
+     - one 60-bit ``seg_rec_t``
+   * - Read requests, credits, page operations, marker answer
+     - 50
+     - ``rq`` 26, ``page_op`` 17
+   * - Task context request, without read data
+     - 12
+     - 
+   * - ``task_applied``, ``unframe_event``
+     - 2
+     - 
+   * - Shared: ``bus_*``, ``cc_rdata``, ``tk_rdata``, ``block``
+     - 357
+     - 151, 128, 77 and 1
+
 
 pta_place
 ---------
@@ -642,10 +710,13 @@ both have room, no RESTART or configuration completion waits, and no task comman
 unit through a register stage with a skid register (``pta_place_port``), so the ``ob_ready`` that an
 engine sees is a flip-flop and the grant logic sees only registered beats.
 
-A record with a packet passes beat by beat to the host data port. Its descriptor enters the
-descriptor FIFO with the last beat, with the length field set to the bytes taken, and leaves the
-FIFO only after that last beat has been transferred on the host data channel. A record without a
-packet becomes a descriptor only. The FIFO holds two descriptors and is filled in this order of
+A record with a packet passes beat by beat to the host data port. The unit keeps the descriptor
+head of the first transfer of each record in one register, which is enough because the grant moves
+only at record boundaries. The descriptor enters the descriptor FIFO with the last beat, joined from
+that head and the tail of the last beat, with the length field set to the bytes taken, and leaves
+the FIFO only after that last beat has been transferred on the host data channel. A head transfer
+of count 0 passes nothing to the host. A record without a packet becomes a descriptor only, taken
+from its data lanes. The FIFO holds two descriptors and is filled in this order of
 priority: RESTART after each reset, completions of the configuration unit, the completion of a task
 command, and engine records.
 
@@ -728,6 +799,14 @@ held until its grant. The grant is combinational in the cycle of the request, fr
 arbiter state, and read data return with ``rvalid`` exactly three cycles after the grant: one cycle
 into the macro input registers, one for the macro access, and one into the capture registers.
 Accesses to one memory complete in grant order, so a read granted after a write sees the write.
+
+The engine write port is 64 bits wide. The arbiter registers each engine's request, address and
+``cc_wdata`` in every cycle in which ``cc_req`` is high, and ``cc_wdata`` alone, as the high half, in
+every cycle in which it is low. A write therefore takes its high half from the cycle before the
+request rose and its low half from the cycle before the grant, and costs no cycle. The engine keeps
+the context of the thread in hand unchanged over that time. A write-back follows a cycle in which
+the thread has no walk, and a rebind write follows the rebind command, which leaves the context as
+it is.
 
 Engines are served round robin on each memory. The placement unit comes before the engines on the
 task memory, so a task command is applied as soon as the placement unit requests it. No grant is

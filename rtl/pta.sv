@@ -81,8 +81,9 @@ module pta #(
   logic [127:0] bus_data;
   line_tag_t bus_tag;
 
-  logic [THREADS-1:0] q_valid;
-  seg_rec_t [THREADS-1:0] q_rec;
+  logic [ENGINES-1:0] q_valid;
+  logic [ENGINES-1:0] q_thread;
+  seg_rec_t [ENGINES-1:0] q_rec;
   logic [THREADS-1:0] q_pop;
   logic [ENGINES-1:0] rq_valid;
   logic [ENGINES-1:0] rq_ready;
@@ -97,7 +98,7 @@ module pta #(
   logic [ENGINES-1:0] cc_req;
   logic [ENGINES-1:0] cc_we;
   logic [ENGINES-1:0][7:0] cc_addr;
-  logic [ENGINES-1:0][127:0] cc_wdata;
+  logic [ENGINES-1:0][63:0] cc_wdata;
   logic [ENGINES-1:0] cc_gnt;
   logic [ENGINES-1:0] cc_rvalid;
   logic [127:0] cc_rdata;
@@ -178,6 +179,7 @@ module pta #(
     .buf_rd_addr(buf_rd_addr),
     .buf_rd_tag(buf_rd_tag),
     .q_valid(q_valid),
+    .q_thread(q_thread),
     .q_rec(q_rec),
     .q_pop(q_pop),
     .rq_valid(rq_valid),
@@ -217,8 +219,9 @@ module pta #(
       .rst_n(rst_unit_n[RESET_ENGINE + engine]),
       .scan_en(scan_en),
       .block(block),
-      .q_valid(q_valid[2*engine +: 2]),
-      .q_rec(q_rec[2*engine +: 2]),
+      .q_valid(q_valid[engine]),
+      .q_thread(q_thread[engine]),
+      .q_rec(q_rec[engine]),
       .q_pop(q_pop[2*engine +: 2]),
       .rq_valid(rq_valid[engine]),
       .rq_ready(rq_ready[engine]),
@@ -243,7 +246,7 @@ module pta #(
       .tk_addr(tk_addr[engine]),
       .tk_gnt(tk_gnt[engine]),
       .tk_rvalid(tk_rvalid[engine]),
-      .tk_rdata(tk_rdata),
+      .tk_rdata(tk_rdata[TASK_FIELD_BITS-1:0]),
       .ob_valid(ob_valid[engine]),
       .ob_ready(ob_ready[engine]),
       .ob(ob[engine]),

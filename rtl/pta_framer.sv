@@ -3,8 +3,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   input  logic rst_n,
   input  logic scan_en,
   input  logic block,
-  input  logic [1:0] q_valid,
-  input  pta_pkg::seg_rec_t [1:0] q_rec,
+  input  logic q_valid,
+  input  logic q_thread,
+  input  pta_pkg::seg_rec_t q_rec,
   output logic [1:0] q_pop,
   output logic rq_valid,
   input  logic rq_ready,
@@ -21,7 +22,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   output logic cc_req,
   output logic cc_we,
   output logic [7:0] cc_addr,
-  output logic [127:0] cc_wdata,
+  output logic [63:0] cc_wdata,
   input  logic cc_gnt,
   input  logic cc_rvalid,
   input  logic [127:0] cc_rdata,
@@ -29,7 +30,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   output logic [8:0] tk_addr,
   input  logic tk_gnt,
   input  logic tk_rvalid,
-  input  logic [127:0] tk_rdata,
+  input  logic [pta_pkg::TASK_FIELD_BITS-1:0] tk_rdata,
   output logic ob_valid,
   input  logic ob_ready,
   output pta_pkg::out_beat_t ob,
@@ -97,7 +98,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic victim_retried;
   logic thread;
   logic other_thread;
-  logic round_robin;
   logic last_valid;
   logic last_thread;
   logic [7:0] last_conn;
@@ -133,9 +133,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   desc_t completion;
   logic page_free;
   page_t page_free_number;
-  logic page_link;
-  page_t page_link_from;
-  page_t page_link_to;
   logic walk_unframe;
   logic output_empty;
   logic context_load;
@@ -179,9 +176,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .line_pop(line_pop),
     .page_free(page_free),
     .page_free_number(page_free_number),
-    .page_link(page_link),
-    .page_link_from(page_link_from),
-    .page_link_to(page_link_to),
     .tk_req(tk_req),
     .tk_addr(tk_addr),
     .tk_gnt(tk_gnt),
@@ -363,9 +357,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     page_op = '0;
     page_op.free = page_free;
     page_op.free_page = page_free_number;
-    page_op.link = page_link;
-    page_op.link_from = page_link_from;
-    page_op.link_to = page_link_to;
     if (start_reserve) begin
       page_op.reserve = 1'b1;
       page_op.pages = (state == HOLD_RESERVE) ? 7'(held_pages_now) : 7'(record_pages);
@@ -489,12 +480,13 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     endcase
   end
 
-  // context port
+  // The high half of a write goes out in the cycles before the request and the low half with it. Nothing
+  // writes the context of the thread in hand from the cycle before a write request to its grant.
   always_comb begin
     cc_req = state == WRITE_BACK || state == LOAD || (state == REBIND_WRITE && output_empty);
     cc_we = state != LOAD;
     cc_addr = (state == LOAD) ? subject : context_conn[thread];
-    cc_wdata = context_now;
+    cc_wdata = cc_req ? context_now[63:0] : context_now[127:64];
   end
 
   always_comb begin
@@ -506,10 +498,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   // record in hand, clocked only when one is taken
   logic record_clk;
   logic pick;
-  logic chosen;
 
-  assign pick = state == PICK && !block && owed == 2'b00 && q_valid != 2'b00 && q_pop == 2'b00;
-  assign chosen = q_valid[round_robin] ? round_robin : !round_robin;
+  assign pick = state == PICK && !block && owed == 2'b00 && q_valid && q_pop == 2'b00;
 
   pta_clock_gate record_gate (
     .clk(clk),
@@ -519,7 +509,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   );
 
   always_ff @(posedge record_clk)
-    record <= q_rec[chosen];
+    record <= q_rec;
 
   // each context write loads a whole group, the next expected byte or the rest, so the control's partial
   // updates go through an image of the context in hand
@@ -651,7 +641,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       other_victim <= 1'b0;
       thread <= 1'b0;
       other_thread <= 1'b1;
-      round_robin <= 1'b0;
       last_valid <= 1'b0;
       last_thread <= 1'b0;
       last_conn <= '0;
@@ -718,16 +707,15 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             state <= HOLD_RESERVE;
           end
           if (pick) begin
-            thread <= chosen;
-            other_thread <= !chosen;
-            subject <= q_rec[chosen].conn;
+            thread <= q_thread;
+            other_thread <= !q_thread;
+            subject <= q_rec.conn;
             victim_other <= 1'b0;
             victim_retried <= 1'b0;
-            q_pop[chosen] <= 1'b1;
-            round_robin <= !chosen;
+            q_pop[q_thread] <= 1'b1;
             victim_mode <= 1'b0;
             state <= FINISH;
-            if (last_valid && last_thread == chosen && last_conn == q_rec[chosen].conn && q_rec[chosen].kind == REC_SEGMENT)
+            if (last_valid && last_thread == q_thread && last_conn == q_rec.conn && q_rec.kind == REC_SEGMENT)
               state <= EVALUATE;
           end
         end
