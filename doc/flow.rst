@@ -76,7 +76,8 @@ the clock gates against the ungated registers.
 The SRAM clock pins are taken off the clock net before the tree is built and hung on early branches
 afterwards. Each macro gets a buffer of its own, which stands beside the driver of the tree net that
 arrives closest to 0.5 ns ahead of the mean register arrival at the slow corner and drives the wire
-to the macro's clock pins. The early clock gives the read path into the capture registers and the
+to the macro's clock pins. Only nets of the free-running tree, reached from the ``clk`` pin through
+buffers alone, serve as taps, because the tree builder names the buffers behind a clock gate alike. The early clock gives the read path into the capture registers and the
 hold window of the macro inputs that margin, as the design plan's budgets assume.
 
 Once the tree is built, the constraints are read again with ``clock_tree_built`` set, so that the
@@ -94,7 +95,10 @@ TopMetal1 and TopMetal2 are left to the grid and the chip. The global router kee
 most, but the band's demand is horizontal: every wire between engines 0 and 1 and the middle of the
 band crosses the column at x = 1,600 to 2,200 um, and with 30% of Metal3 and 10% of Metal5 kept
 free, run 9 overflowed there on 22,370 edges, 95% of them horizontal, while Metal4 was 23% used.
-The stage fails when overflow remains after the router's congestion iterations. It writes the
+The tree builder gives its nets a double-spacing rule. While overflow remains, the router takes the
+rule off one net at a time and runs all its congestion iterations again, so the stage takes the
+rules off every net before it routes. The stage fails when overflow remains after the router's
+congestion iterations. It writes the
 overflow report, the congestion map of every routing cell (``congestion_map.csv``) and a picture
 of it (``congestion.png``). The map exists only in a session with the GUI, so make runs this stage
 with an offscreen one.
@@ -111,7 +115,8 @@ routing, the fill is removed, diodes are added and the changed nets are routed a
 three rounds.
 
 ``make route GROUTE_ITERATIONS=N`` ends global routing after N congestion iterations and keeps the
-overflow instead of failing the stage. ``make route DROUTE_ITERATIONS=N`` stops the detailed router after its pass N (0 is the first
+overflow instead of failing the stage, and skips the antenna repair, which would route the
+changed nets again against that overflow. ``make route DROUTE_ITERATIONS=N`` stops the detailed router after its pass N (0 is the first
 routing pass, 1 the first optimization pass) and skips the antenna rounds. It serves a design that
 does not route clean yet, so that its violations, its layout and the other checks can be read. Both
 settings are part of their stage's checksum, so every make command of a run must name them alike.

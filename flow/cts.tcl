@@ -122,13 +122,31 @@ set branch_delay 0.15
 set register_mean [mean_clock_arrival core_clk slow]
 set target [expr {$register_mean - $sram_lead - $branch_delay}]
 
+# A tap must lie on the free-running tree. The tree builder names the buffers
+# below a clock gate clkbuf_* as well, and in a trial with engine 1 in the
+# east a macro was hung on the branch behind a context request's gate.
+proc free_running {net} {
+  global clock_net
+  while {$net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]] || ![free_running $net]} {
     continue
   }
   # one more sink must stay within the fanout limit

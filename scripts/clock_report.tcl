@@ -193,7 +193,25 @@ dict for {group registers} $groups {
 }
 
 # macro clock pins
+# A macro clock must come from the clk pin through buffers alone, never from
+# behind a clock gate.
+proc free_running {net} {
+  set clock_net [[$::block findBTerm clk] getNet]
+  while {$net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set leads {}
+set gated {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -204,12 +222,17 @@ foreach inst [$block getInsts] {
       set time [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
       lappend leads [expr {$mean - $time}]
       puts [format "%-40s %8.3f ns, lead %6.3f ns" "[plain [$inst getName]]/$pin_name" $time [expr {$mean - $time}]]
+      if {![free_running [$iterm getNet]]} {
+        lappend gated "[plain [$inst getName]]/$pin_name"
+      }
     }
   }
 }
 if {[llength $leads]} {
   lassign [summary $leads] least
   check [expr {$least > 0}] "macro clocks" [format "%d clock pins, least lead %.3f ns on the mean register (about 0.5 planned)" [llength $leads] $least]
+  check [expr {![llength $gated]}] "macro clock sources" \
+    [expr {[llength $gated] ? "not free-running: [join $gated {, }]" : "every pin on the free-running tree"}]
 } else {
   check 0 "macro clocks" "no macro clock pins found"
 }
