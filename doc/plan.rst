@@ -239,7 +239,9 @@ um pin pitch to save width.
 The final revision adds about 0.066 mm2 of cells (2,500 cells) and would measure
 (1.69 + 1.09) / 5.42 = 51% in this outline, within its 55%. Routed figures, after the clock
 tree and repair, are reported beside these in runs/ and run about 15% higher on cell area. The
-outline is fixed at RTL freeze, and the figure from first synthesis is in runs/.
+outline is fixed at RTL freeze, and the figure from first synthesis is in runs/. The RTL froze at
+commit 97f43a1, whose scan-inserted cells (1.80 mm2) and macros (1.09 mm2) fill 50% of a core of
+4,808.6 x 1,202.0 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um.
 
 Macro rows and windows
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,11 +17,11 @@ remove_buffers
 read_constraints constraints/pta_func.sdc
 
 # outline
-# The core is sized from this netlist so that the scan-inserted cells and the
-# macros fill 50% of it, in a 4:1 strip. Flops are counted at the area of
-# their scan versions, which scan replacement swaps in next. The width never
-# drops below what the south macro row needs with its window and halos; the
-# strip then grows wider than 4:1 instead of taller.
+# The outline was fixed at RTL freeze, on the netlist of commit 97f43a1. There
+# the scan-inserted cells (1,800,712 um2, flops counted at the area of their
+# scan versions) and the macros (1,089,166 um2) filled 50% of a 4:1 strip of
+# 318 rows and 10,018 sites. Later netlists and the final revision keep it,
+# and the utilization that they reach is printed.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -50,15 +50,17 @@ set halo 40.0
 set gap [expr {10 * $site_width}]
 set ingress_window 600.0
 set host_window 550.0
-set target_utilization 0.50
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set south_row [expr {$south_width + 2 * $gap + $host_window + 4 * $halo}]
-set rows [expr {int(floor(sqrt($core_area / 4.0) / $row_height))}]
+set rows 318
+set sites 10018
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil(max($core_area / $core_height, $south_row) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%d sites, %d rows), aspect %.2f" \
-  $cell_area $macro_area $core_width $core_height $sites $rows [expr {$core_width / $core_height}]]
+set south_row [expr {$south_width + 2 * $gap + $host_window + 4 * $halo}]
+if {$core_width < $south_row} {
+  error "the south macro row needs $south_row um, the core is $core_width um wide"
+}
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%d sites, %d rows), aspect %.2f, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $sites $rows [expr {$core_width / $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {3 * $row_height}]
