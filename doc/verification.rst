@@ -604,7 +604,8 @@ The netlist runs were not run.
        header)
    * - turnaround
      - pass
-     - ``context_turnaround_cycles`` 2
+     - ``context_turnaround_cycles`` 2, and 3 from commit aa4371d on, where a one-beat packet
+       waits a cycle for its descriptor head (runs/engine-interface.rst)
    * - split
      - pass
      - 
@@ -748,6 +749,11 @@ both host channels that the bench does not make. None is covered by a run yet.
   1000.
 * The specification does not say when a hold is counted against the cap, and its table of
   requests that meet has no row for two parks on different threads at the cap.
+* The arbiter takes the high half of a connection context write from the cycle before the
+  engine raises its request, so a write must never follow another request without a cycle in
+  between. The engine's thread control keeps to this, and an assertion that was in place during
+  the bench runs of commit dbdccc0 never fired, but no assertion is kept in the RTL or the
+  testbench.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the

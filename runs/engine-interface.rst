@@ -164,11 +164,15 @@ lanes of a record without a packet, head-only transfer) and at the descriptor FI
 the flip-flops that the narrower port stages of the placement unit save. The other changes cost
 nothing.
 
-Not checked
------------
+Placement and routing
+---------------------
 
-No placement, routing or timing analysis was run on this RTL, so the effect on the band's
-congestion and on timing is not measured. The queue head multiplexer moved from the engine to the
-dispatcher. The output beat gains up to two levels of multiplexing between the output queue's
-flip-flops and the placement unit's port register, and the descriptor FIFO input one level. None of
-these paths is in the framing loop.
+Run 12 (runs/route-third.rst) took this RTL through the flow. Timing-driven placement ran through,
+the placement repair reached -0.550 ns (TNS -28.8 ns) against run 10's -0.416 ns, and the repair
+after the tree -0.381 ns against -0.443 ns. The nets across the west waist (x = 1,950 um) did not
+fall, 3,400 against 3,370, because most of them are engine 1's own and the middle units' nets.
+Global routing after ten congestion iterations left 3,098 edges of overflow, against 3,376 for run
+10's netlist in run 11. The queue head multiplexer moved from the engine to the dispatcher, and the
+output beat gains up to two levels of multiplexing between the output queue's flip-flops and the
+placement unit's port register, and the descriptor FIFO input one level. None of these paths is
+in the framing loop.

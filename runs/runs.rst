@@ -123,14 +123,32 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 12,782 after the first pass, not cleared in 18 iterations
      - see route-second.rst
      - 3.60 cells and macros after the tree, 63% of the core
+   * - 11
+     - 7162b5b (run 10's RTL and stages up to the tree), routed with 517cc6a
+     - global route, stopped in its antenna repair
+     - not read
+     - not read
+     - not read
+     - 3,376 after ten iterations
+     - not run
+     - as run 10
+   * - 12
+     - RTL 97f43a1, flow b1719e0
+     - see route-third.rst
+     - -0.381 after the tree, -1.395 at global route
+     - -8.62 after the tree, -139.1 at global route
+     - 0.048 after the tree
+     - 3,098 after ten iterations
+     - 128,277 router violations after its first pass
+     - 3.64 cells and macros after the tree, 63% of the core
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
-route-first.rst, run 10 and its placement trials in route-second.rst, and the engine count in
-engines.rst. The record Engine interface narrowing covers an RTL change that was taken through
-synthesis only. Run 9b's slack is the sign-off's, with
+route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 and 12 and their trials in
+route-third.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, and the
+engine count in engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
 own violations, since the sign-off DRC did not report. Run 3 was stopped in placement when run 4's RTL landed. The picture
 placement.png shows run 10 before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).

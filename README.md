@@ -9,69 +9,67 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is not started.
 
-![Placement of run 10: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
+![Placement of run 12: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 9. The design is not signed off. Run 9 placed it within the placement
-target and routed it globally without overflow, but its detailed route does not close: after two
-router passes 43,028 violations remain, mostly shorts on Metal2 and Metal3 where every wire
-between engines 0 and 1 and the middle of the band passes between the macro rows. Run 10 tried
-other engine regions and a region for the middle units to thin that traffic, and none of them
-took the count below about 3.8 nets per micrometre of band (runs/route-second.rst).
+routed layers of run 12. The design is not signed off. Run 12 placed it, built the clock tree and
+routed it, but global routing keeps about 3,100 edges of overflow, all of it in the west half of
+the band, and the detailed route's first pass left 128,277 violations, mostly shorts on Metal2 and
+Metal3 (runs/route-third.rst).
+
+The RTL is frozen at commit 97f43a1. The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
+um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
+keeps that outline for every later netlist. Since the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run 9, which built commit 6e39506's RTL with the flow of commit 98ba76d, unless
-the source names run 10 (RTL c685141, flow c025e8b with the engine regions of commit 2d59681),
-which stopped in global routing.
+Figures are from run 12, which built the frozen RTL with the flow of commit b1719e0, unless the
+source names another run. Run 9 (RTL 6e39506) is the only run whose sign-off checks of the routed
+layout have been read to their end.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles | 1000 | bench |
 | One connection | at least 1000 beats per 1000 cycles | 1000 | bench |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
-| Context turnaround | at most 6 cycles | 3 (commit aa4371d, 2 before it) | bench |
+| Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
 | Testbench | every run passes | 12 of 12 runs | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit aa4371d) | mutants |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit aa4371d) | coverage |
-| Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops (commit aa4371d; run 10: 84,619 and 18,532) | synthesis |
-| Outline | 4:1 at 50% utilization | 4,811.5 x 1,198.3 um, 4.02:1, 50.0% (54.6% as placed, 63% after the tree) | floorplan check and stages, run 10 |
-| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,158 to 1,159 | floorplan check, run 10 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.242 ns, TNS -0.39 ns (run 10: -0.416 ns, TNS -9.3 ns) | placement repair, runs 9 and 10 |
-| Setup after the clock tree and its repair | met | -0.228 ns, TNS -1.17 ns (run 10: -0.443 ns, TNS -4.45 ns) | tree repair, runs 9 and 10 |
-| Setup at global route | met | -1.067 ns, TNS -102 ns, estimated from the global routes | global route, run 9 |
-| Hold | met at slow and fast | 0.049 ns after the tree (run 10: 0.047 ns), -0.131 ns estimated at global route | tree repair and global route, runs 9 and 10 |
-| Global route overflow | none | 0 (run 10: 12,782 after the first pass, not cleared in 18 iterations) | global route, runs 9 and 10 |
-| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run, run 10 in CI |
-| Scan shift, four-state reset, clock report | pass | scan shift (16 chains) and four-state pass in runs 9 and 10; clock skew 0.654 ns (run 10: 0.758 ns) against 0.4 ns | `make scan-shift xcheck clock-report`, runs 9 and 10 |
-| Detailed routing | no violations | 43,028 after two router passes (107,169 after the first) | detailed route, run 9 |
+| Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis |
+| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (55.1% as placed, 57% after the placement repair, 63% after the tree) | floorplan check and stages, run 12 |
+| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 12 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.550 ns, TNS -28.8 ns (run 10: -0.416 ns) | placement repair, run 12 |
+| Setup after the clock tree and its repair | met | -0.381 ns, TNS -8.62 ns | tree repair, run 12 |
+| Setup at global route | met | -1.395 ns, TNS -139 ns, estimated from the global routes | global route, run 12 |
+| Hold | met at slow and fast | 0.048 ns after the tree, -0.832 ns estimated at global route on a reset removal check | tree repair and global route, run 12 |
+| Global route overflow | none | 3,098 after ten congestion iterations (run 11, the RTL before the freeze: 3,376) | global route, run 12 |
+| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run on run 12's placement |
+| Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
+| Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner | `make clock-report`, run 12's tree |
+| Detailed routing | no violations | 128,277 after the router's first pass | detailed route, run 12 |
 | Antennas | none | 326 nets over the ratio, worst 513 against 200 | sign-off antenna check, run 9 |
 | Setup and hold, extracted | met in both modes at every corner | setup -2.06 ns (1,208 endpoints), hold -0.162 ns from scan_in, on the shorted layout | sign-off slack, run 9 |
-| Equivalence, gate simulation, crossings | pass | pass on the routed netlist | sign-off, run 9 |
-| Full sign-off | SIGNOFF PASS | stopped after 23 minutes: 17 checks passed; antenna, electrical, slack and clocks failed; sdc open; rtl, routing, ir, drc, lvs and the rest not reached | `make signoff`, run 9 |
+| Full sign-off | SIGNOFF PASS | started on run 12's layout; see runs/route-third.rst for the checks that had reported | `make signoff`, run 12 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
 --only lock,design,bench,mutants,coverage`). The runs are described in runs/ (runs.rst has the
-table, route-first.rst run 9, route-second.rst run 10).
+table, route-first.rst run 9, route-second.rst run 10, route-third.rst runs 11 and 12,
+engine-interface.rst the last RTL change).
 
 ## What is open
 
-- Routing: the west half of the band carries 3,700 to 4,000 nets through the 856 um between the
-  north and south macro rows, where Metal3 and Metal5 have about 4,100 tracks, so the detailed
-  route shorts (runs/route-first.rst). Run 10 moved engine 1 and tried a region for the
-  dispatcher, placement unit and configuration unit (runs/route-second.rst). The middle region
-  stops timing-driven placement with RSZ-2008 (a tool error, kept out of the flow), and without
-  timing-driven placement the repaired slack is -3.54 ns. Moving engine 1 into the ingress window
-  made global routing worse (12,782 of overflow after the first pass, against 886 for run 9),
-  but run 9's regions now stop timing-driven placement of the current netlist with the same
-  RSZ-2008, so the flow keeps run 10's. The engines' size and the
-  width of their interfaces decide the count, so the next step lies in the RTL.
-- Timing after routing: setup misses by 1.07 ns at global route in run 9, on the framing engines'
-  walk state into their output buffers. The registered sequence successor (commit 86a719c) is in
-  run 10's netlist, which has not been routed.
-- Clock skew: 0.758 ns over all registers at the slow corner against 0.4 ns in run 10, from the
-  clock gates' branches, which now get leaf buffers to meet the fanout limit of 8.
+- Routing: global routing keeps overflow where an engine's region meets the middle units, and the
+  detailed route shorts there. Narrower engine interfaces (97f43a1) cut about 170 wires an engine
+  but not the count at the west waist, where engine 1's own nets and the middle units' nets make up
+  two thirds of the 3,400 crossings. Holding engine 1 next to engine 2 instead cleared the west
+  half and cut the overflow to 2,217, but moved it to engine 1's new edge and left setup at global
+  route at -2.1 ns (runs/route-third.rst). A region for the middle units stops timing-driven
+  placement with RSZ-2008, an internal error of the resizer's rebuffering, in every form tried.
+- Timing after routing: setup -1.4 ns at global route in run 12.
+- Clock skew: 0.739 ns between gated branches of the tree at the slow corner against 0.4 ns.
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
@@ -79,8 +77,8 @@ table, route-first.rst run 9, route-second.rst run 10).
   per 1000 cycles, found outside the bench (doc/verification.rst, known weaknesses).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
-- Not done: a complete full sign-off of a routed design, the timing repair on the routed
-  database (`flow/eco.tcl`, written and not yet run), RTL freeze, and the final revision.
+- Not done: a full sign-off read to its end on a routed layout of the frozen RTL, the timing
+  repair on the routed database (`flow/eco.tcl`, written and not yet run), and the final revision.
 
 Each open check stands in signoff/pending with its figure.
 
@@ -119,7 +117,9 @@ shared the machine: design, bench, coverage and mutants pass, the floorplan chec
 catches its rotated macro, and the early run's port budgets are open as signoff/pending lists
 them. Its placement repeated run 10's figures exactly (-0.416 ns, TNS -9.324 ns, hold -0.591 ns,
 3,262,380 um2). The 20-minute aim is missed, mostly by synthesis and timing-driven global
-placement.
+placement. `.ci/run` has not run again on the frozen RTL. Its parts were run in separate build
+folders: `make mutants` on commit aa4371d, and `make place check-floorplan check-floorplan-fault
+flow-early` on commit d4cb1e5, whose RTL is the frozen one, with the results in the table above.
 
 ## Layout
 
