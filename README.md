@@ -26,8 +26,8 @@ report, a review or a failing test.
 ## Targets and results
 
 Figures are from run 12, which built the frozen RTL with the flow of commit b1719e0, unless the
-source names another run. Run 9 (RTL 6e39506) is the only run whose sign-off checks of the routed
-layout have been read to their end.
+source names another run. The sign-off rows come from the checks of run 12's full sign-off that had
+reported when this was written (runs/route-third.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,8 +50,10 @@ layout have been read to their end.
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
 | Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner | `make clock-report`, run 12's tree |
 | Detailed routing | no violations | 128,277 after the router's first pass | detailed route, run 12 |
-| Antennas | none | 326 nets over the ratio, worst 513 against 200 | sign-off antenna check, run 9 |
-| Setup and hold, extracted | met in both modes at every corner | setup -2.06 ns (1,208 endpoints), hold -0.162 ns from scan_in, on the shorted layout | sign-off slack, run 9 |
+| Antennas | none | 1,189 nets over the ratio, worst 2,230 against 200, with no antenna repair in the first look | sign-off antenna check, run 12 |
+| Setup and hold, extracted | met in both modes at every corner | setup -2.50 ns (3,195 endpoints), hold -0.355 ns at the fast corner (601 endpoints), on the shorted layout | sign-off slack, run 12 |
+| Slew and capacitance | within the Liberty limits | 171 pins over slew and 118 over capacitance at the slow corner | sign-off electrical check, run 12 |
+| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
 | Full sign-off | SIGNOFF PASS | started on run 12's layout; see runs/route-third.rst for the checks that had reported | `make signoff`, run 12 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
@@ -68,7 +70,8 @@ engine-interface.rst the last RTL change).
   half and cut the overflow to 2,217, but moved it to engine 1's new edge and left setup at global
   route at -2.1 ns (runs/route-third.rst). A region for the middle units stops timing-driven
   placement with RSZ-2008, an internal error of the resizer's rebuffering, in every form tried.
-- Timing after routing: setup -1.4 ns at global route in run 12.
+- Timing after routing: setup -2.50 ns and hold -0.355 ns in run 12's sign-off of its shorted layout,
+  with setup -1.4 ns estimated at global route. The routed-database repair has not run.
 - Clock skew: 0.739 ns between gated branches of the tree at the slow corner against 0.4 ns.
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
@@ -112,14 +115,12 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
 the flow run side by side. The test command is `make ci`. `.ci/run` passed here from an empty
-build/ with HOME unset on commit 7608463, in 62 minutes while other placement and routing runs
+build/ with HOME unset on commit fbe491f (the frozen RTL), in 37 minutes while run 12's sign-off
 shared the machine: design, bench, coverage and mutants pass, the floorplan check passes and
 catches its rotated macro, and the early run's port budgets are open as signoff/pending lists
-them. Its placement repeated run 10's figures exactly (-0.416 ns, TNS -9.324 ns, hold -0.591 ns,
-3,262,380 um2). The 20-minute aim is missed, mostly by synthesis and timing-driven global
-placement. `.ci/run` has not run again on the frozen RTL. Its parts were run in separate build
-folders: `make mutants` on commit aa4371d, and `make place check-floorplan check-floorplan-fault
-flow-early` on commit d4cb1e5, whose RTL is the frozen one, with the results in the table above.
+them. Its placement repeated run 12's figures exactly (-0.550 ns, TNS -28.844 ns, hold -0.553 ns
+before the tree). That checkout stood beside the locked limits, so the lock check compared them
+and passed. The 20-minute aim is missed, mostly by synthesis and timing-driven global placement.
 
 ## Layout
 
