@@ -186,3 +186,52 @@ registers are the placement unit's skid registers behind their gate (3.74 to 3.9
 corner) and the latest are engine 1's context registers behind theirs (4.44 to 4.50 ns). Meeting
 0.4 ns by delay cells would take about 1,400 leaf nets, so the tree's structure under the clock
 gates has to change instead.
+
+Sign-off of run 12
+------------------
+
+``make signoff`` began the full ``signoff run signoff/pta.toml -j 12`` on run 12's layout at
+about 01:47 UTC. When this record was written, about an hour later, these checks had
+reported:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, design, size, bench, placement, structure, equiv, coverage, grid, crossings,
+       parasitics, corners, macros, gatesim, mutants, exceptions, constrained, power, ir
+     - PASS
+     - bench figures 1000, 1000, 287 and 3; mutants with the five known survivors
+   * - antenna
+     - OPEN
+     - 1,189 nets over the ratio, cumulative area ratio up to 2,230 against 200
+   * - electrical
+     - OPEN
+     - 171 pins over slew (worst 4.78 ns against 2.51 ns), 118 over capacitance (worst 862 fF)
+       at the slow corner
+   * - slack
+     - OPEN
+     - setup -2.50 ns in func at the slow corner (3,195 endpoints), hold -0.355 ns at the fast
+       corner (601 endpoints), recovery -0.571 ns from rst_n in shift
+   * - sdc
+     - OPEN
+     - the four port-budget rows of signoff/pending
+   * - clocks
+     - FAIL
+     - only because the pending row ``pta:clocks:*`` no longer covers a failure; the row is gone
+       since commit c638c73
+   * - routing
+     - FAIL
+     - 4 of 24 rules hold: 12,543 Metal2 spacing faults and the router's shorts
+   * - lvs
+     - FAIL
+     - 5,264 shorts, and three wires that touch the inner Metal3 of a 2-port macro, in 2,853 s
+   * - frozen, rebuilt
+     - N/A
+     - nothing listed
+
+The kit's DRC decks were still running, and the rtl, levels, goals, faults and record checks had
+not reported. The run was left to go on after this record, so its full result is not part of it.
