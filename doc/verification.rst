@@ -498,7 +498,10 @@ limit is the allowance for skew between taps in the plan, section Budgets. The r
 the insertion delay of each group of port registers, its spread and its distance from the mean
 register, and the lead of each macro clock pin against the planned 0.5 ns. The spread of the port
 registers is judged by the ``signoff`` timing check on the routed layout, so the report only prints
-it. The twin disconnects the clock pin of the ``ing_tvalid`` register.
+it. Every macro clock pin must reach the ``clk`` pin through buffers alone, never through a clock
+gate. The twin disconnects the clock pin of the ``ing_tvalid`` register. The twin does not touch the
+macro clocks; that check was seen to fail on the tree of a placement trial whose tree stage hung
+three macro clock pins behind clock gates (runs/route-third.rst).
 
 The routed floorplan check follows the scan chains and the scan enable through the buffers that
 repair adds. Utilization stays defined on the placed design, and the routed figure is printed
