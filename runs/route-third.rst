@@ -229,9 +229,16 @@ reported:
    * - lvs
      - FAIL
      - 5,264 shorts, and three wires that touch the inner Metal3 of a 2-port macro, in 2,853 s
+   * - rtl
+     - FAIL
+     - 2,085 of 18,466 registers not shown equal to the RTL: 2,084 without a partner, 11
+       undecided, and ``ctxarb.task_read_pipe`` reported as differing. Synthesis re-encoded the
+       engines' walk and task state machines, whose registers exist only in the final netlist.
    * - frozen, rebuilt
      - N/A
      - nothing listed
 
-The kit's DRC decks were still running, and the rtl, levels, goals, faults and record checks had
-not reported. The run was left to go on after this record, so its full result is not part of it.
+The kit's DRC decks were still running, and the levels, goals, faults and record checks had not
+reported. Gate simulation of the final netlist and its equivalence to the synthesized netlist
+pass, so the rtl failure points at the state machines' re-encoding, which the flow does not yet
+turn off; the one register reported as differing has not been examined. The run was left to go on after this record, so its full result is not part of it.

@@ -54,6 +54,7 @@ reported when this was written (runs/route-third.rst).
 | Setup and hold, extracted | met in both modes at every corner | setup -2.50 ns (3,195 endpoints), hold -0.355 ns at the fast corner (601 endpoints), on the shorted layout | sign-off slack, run 12 |
 | Slew and capacitance | within the Liberty limits | 171 pins over slew and 118 over capacitance at the slow corner | sign-off electrical check, run 12 |
 | Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
+| RTL against the final netlist | every register proved | 2,085 of 18,466 registers not shown equal, after synthesis re-encoded the engines' state machines | sign-off rtl check, run 12 |
 | Full sign-off | SIGNOFF PASS | started on run 12's layout; see runs/route-third.rst for the checks that had reported | `make signoff`, run 12 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
