@@ -232,8 +232,9 @@ reported:
    * - rtl
      - FAIL
      - 2,085 of 18,466 registers not shown equal to the RTL: 2,084 without a partner, 11
-       undecided, and ``ctxarb.task_read_pipe`` reported as differing. Synthesis re-encoded the
-       engines' walk and task state machines, whose registers exist only in the final netlist.
+       undecided, and ``ctxarb.task_read_pipe`` reported as differing. The engines' 2-bit
+       ``walk_state`` and ``task_state`` registers appear in the final netlist as 3 and 4
+       one-hot bits.
    * - frozen, rebuilt
      - N/A
      - nothing listed
