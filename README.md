@@ -38,7 +38,7 @@ reported when this was written (runs/route-third.rst).
 | Testbench | every run passes | 12 of 12 runs | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit aa4371d) | mutants |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit aa4371d) | coverage |
-| Size | about 30,500 cells | 85,066 logic cells, 18,427 flip-flops with the state machine pass off (85,696 and 18,445 in run 12) | `make synth`, commit of this row |
+| Size | about 30,500 cells | 85,066 logic cells, 18,427 flip-flops with the state machine pass off (85,696 and 18,445 in run 12) | `make synth` on commit dcda909 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (55.1% as placed, 57% after the placement repair, 63% after the tree) | floorplan check and stages, run 12 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 12 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.550 ns, TNS -28.8 ns (run 10: -0.416 ns) | placement repair, run 12 |
