@@ -241,5 +241,7 @@ reported:
 
 The kit's DRC decks were still running, and the levels, goals, faults and record checks had not
 reported. Gate simulation of the final netlist and its equivalence to the synthesized netlist
-pass, so the rtl failure points at the state machines' re-encoding, which the flow does not yet
-turn off; the one register reported as differing has not been examined. The run was left to go on after this record, so its full result is not part of it.
+pass, so the rtl failure points at the state machines' re-encoding. Since commit dcda909 the flow
+synthesizes without Yosys's state machine pass, and a synthesis of the frozen RTL then keeps
+``task_state`` at two bits (85,066 logic cells). No sign-off has judged that netlist yet, and the
+one register reported as differing has not been examined. The run was left to go on after this record, so its full result is not part of it.
