@@ -170,6 +170,10 @@ unless the table says otherwise.
        ``-max_phi_coef 1.02`` stopped with GPL-0307 (divergence).
    * - Timing-driven (97f43a1)
      - RSZ-2008 on another pin
+   * - Run 12's engine regions, no middle region, timing- and routability-driven (97f43a1)
+     - placed, with cells inflated by 10.4% and a weighted congestion of 1.83 at the end; the
+       placement repair reached only -4.316 ns (TNS -133 ns), so the trial was stopped before
+       the tree
 
 The error comes from the resizer's full rebuffering pass, which timing-driven placement runs
 after its electrical repair at each reweighting (its log table counts removed and inserted
