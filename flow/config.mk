@@ -18,12 +18,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_HIERARCHICAL = 0
 export REMOVE_ABC_BUFFERS = 1
 
-# Yosys's state machine pass re-encodes two-bit state registers one-hot, so
-# the sign-off's register matching against the RTL finds no partner for them
-# or for the registers that they feed (2,085 in run 12). Without the pass the
-# state registers keep the RTL's encoding.
-export SYNTH_ARGS = -nofsm
-
 # sram macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \

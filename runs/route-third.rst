@@ -245,7 +245,10 @@ reported:
 
 The kit's DRC decks were still running, and the levels, goals, faults and record checks had not
 reported. Gate simulation of the final netlist and its equivalence to the synthesized netlist
-pass, so the rtl failure points at the state machines' re-encoding. Since commit dcda909 the flow
-synthesizes without Yosys's state machine pass, and a synthesis of the frozen RTL then keeps
-``task_state`` at two bits (85,066 logic cells). No sign-off has judged that netlist yet, and the
-one register reported as differing has not been examined. The run was left to go on after this record, so its full result is not part of it.
+pass, so the rtl failure points at the state machines' re-encoding. Commit dcda909 synthesized
+without Yosys's state machine pass (``SYNTH_ARGS = -nofsm``). The state registers then kept two
+bits (85,066 logic cells, 18,427 flip-flops), but the placement repair of that netlist, in the CI
+run of commit e1a24c6, ended at -7.442 ns (TNS -5,221 ns) on a 15.4 ns path from
+``engines[0].framer.walk.header_slot`` into ``placed_decision``, against -0.550 ns with the pass.
+The setting was taken out again, so the rtl check still fails, and the one register reported as
+differing has not been examined. The run was left to go on after this record, so its full result is not part of it.

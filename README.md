@@ -38,7 +38,7 @@ reported when this was written (runs/route-third.rst).
 | Testbench | every run passes | 12 of 12 runs | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit aa4371d) | mutants |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit aa4371d) | coverage |
-| Size | about 30,500 cells | 85,066 logic cells, 18,427 flip-flops with the state machine pass off (85,696 and 18,445 in run 12) | `make synth` on commit dcda909 |
+| Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (55.1% as placed, 57% after the placement repair, 63% after the tree) | floorplan check and stages, run 12 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 12 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.550 ns, TNS -28.8 ns (run 10: -0.416 ns) | placement repair, run 12 |
@@ -120,8 +120,10 @@ build/ with HOME unset on commit fbe491f (the frozen RTL), in 37 minutes while r
 shared the machine: design, bench, coverage and mutants pass, the floorplan check passes and
 catches its rotated macro, and the early run's port budgets are open as signoff/pending lists
 them. Its placement repeated run 12's figures exactly (-0.550 ns, TNS -28.844 ns, hold -0.553 ns
-before the tree). That checkout stood beside the locked limits, so the lock check compared them
-and passed. The 20-minute aim is missed, mostly by synthesis and timing-driven global placement.
+before the tree). It passed again on commit e1a24c6, which synthesized without the state machine
+pass, in 30 minutes, and that setting was then taken out for its placed slack (runs/route-third.rst),
+so the flow that CI runs is again that of fbe491f. Both checkouts stood beside the locked limits, so
+the lock check compared them and passed. The 20-minute aim is missed, mostly by synthesis and timing-driven global placement.
 
 ## Layout
 
