@@ -39,8 +39,44 @@ modes = ["func"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
+# test ports at the west end carry nothing in func and keep the BIST ports' budget
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+# every port is a tester port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "bist_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
@@ -59,9 +95,18 @@ figure = "bench_single_connection_beats_per_kcycle"
 min = 1000
 
 [[goal]]
+figure = "bench_shared_thread_beats_per_kcycle"
+min = 1000
+
+[[goal]]
 figure = "bench_header_pdus_per_kcycle"
 min = 250
 
 [[goal]]
 figure = "bench_context_turnaround_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 4,827.84 x 1,224.72 um die
+[[goal]]
+figure = "die_area_um2"
+max = 5912800
