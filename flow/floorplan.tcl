@@ -102,31 +102,30 @@ if {[llength $segment_buffer] != 4 || [llength [concat $connection_low $connecti
 
 set core_middle [expr {($core_left + $core_right) / 2}]
 
-# Each row is laid out from the window outwards. A halo faces the window and
-# the core, and neighbours stand one gap apart.
+# Each row is laid out from the ends of the core inwards, the west pair flush
+# with the west edge and the east pair flush with the east edge, neighbours
+# one gap apart. The middle of the band, where the engines meet the
+# dispatcher, the context arbiter and the placement unit, is then free of
+# macros over its full height. Runs 12 to 14 had the pairs beside the windows,
+# and every wire from the west half crossed between the two rows' inner ends.
 proc place_row {west east y orientation window} {
-  set limit_west [expr {$::core_left + $::halo}]
-  set limit_east [expr {$::core_right - $::halo}]
-  set x [expr {$::core_middle - $window / 2 - $::halo}]
-  foreach name [lreverse $west] {
-    set width [[[$::block findInst $name] getMaster] getWidth]
-    set x [expr {$x - [ord::dbu_to_microns $width]}]
-    set x [expr {floor($x / $::site_width) * $::site_width}]
+  set x $::core_left
+  foreach name $west {
+    set width [ord::dbu_to_microns [[[$::block findInst $name] getMaster] getWidth]]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    set x [expr {ceil(($x + $width + $::gap) / $::site_width) * $::site_width}]
+  }
+  set west_end [expr {$x - $::gap}]
+  set x $::core_right
+  foreach name [lreverse $east] {
+    set width [ord::dbu_to_microns [[[$::block findInst $name] getMaster] getWidth]]
+    set x [expr {floor(($x - $width) / $::site_width) * $::site_width}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     set x [expr {$x - $::gap}]
   }
-  if {$x + $::gap < $limit_west} {
-    error "row west of the window ends at $x, inside the west halo"
-  }
-  set x [expr {$::core_middle + $window / 2 + $::halo}]
-  foreach name $east {
-    set x [expr {ceil($x / $::site_width) * $::site_width}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    set width [[[$::block findInst $name] getMaster] getWidth]
-    set x [expr {$x + [ord::dbu_to_microns $width] + $::gap}]
-  }
-  if {$x - $::gap > $limit_east} {
-    error "row east of the window ends at $x, inside the east halo"
+  set east_end [expr {$x + $::gap}]
+  if {$west_end + $::halo > $::core_middle - $window / 2 || $east_end - $::halo < $::core_middle + $window / 2} {
+    error "a macro pair reaches into the window: $west_end to $east_end"
   }
 }
 
@@ -207,7 +206,7 @@ place_edge_pins $host_pins south [expr {$core_middle - $host_window / 2}] \
 
 # West pins stay between the macro rows' halos, with clk near the middle of
 # the band where the clock trunk starts.
-set south_height [ord::dbu_to_microns [[[$block findInst [lindex $task_low 0]] getMaster] getHeight]]
+set south_height [ord::dbu_to_microns [[[$block findInst [lindex $connection_low 0]] getMaster] getHeight]]
 place_edge_pins $west_pins west [expr {$core_bottom + $south_height + $halo}] \
   [expr {$core_top - $north_height - $halo}] Metal3
 

@@ -10,13 +10,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # engine regions
 # Left to itself the placer stretched each engine along the whole band, so an
 # engine's own paths crossed millimetres. Each engine's cells are therefore
-# held to a region of its own while the cells are spread: engine 0 at the
-# west end, engine 1 from there into the ingress window, and engine 2 at the
-# east end. Engine 1 reaches past the west waist, where the band between
-# B0/B1 and C0/C1 is 856 um high, so that the registers at its interface
-# stand where the band is full height. Flip-flops carry their engine in their
-# names, and a logic cell joins the engine whose flip-flops are all that it
-# feeds. The regions are removed again before legalization.
+# held to a region of its own while the cells are spread: engine 0 between
+# the west macro pairs, engine 1 from their east end to the ingress window,
+# and engine 2 between the east macro pairs. The middle units keep the full
+# height of the band between the engine 1 and engine 2 regions. Flip-flops
+# carry their engine in their names, and a logic cell joins the engine whose
+# flip-flops are all that it feeds. The regions are removed again before
+# legalization.
 set block [ord::get_db_block]
 set engine_of [dict create]
 foreach inst [$block getInsts] {
@@ -108,9 +108,23 @@ proc row_limits {x_low x_high} {
   }
   return [list $bottom $top]
 }
-set engine0_edge [expr {[$core xMin] + int(1100 * $dbu)}]
-set engine1_edge [expr {$engine0_edge + int(1150 * $dbu)}]
-set engine2_edge [expr {[$core xMax] - int(1100 * $dbu)}]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_end [$core xMin]
+set east_end [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $core_middle} {
+    set west_end [expr {max($west_end, [$box xMax])}]
+  } else {
+    set east_end [expr {min($east_end, [$box xMin])}]
+  }
+}
+set engine0_edge [expr {$west_end + $halo_dbu}]
+set engine1_edge [expr {$core_middle - int(300 * $dbu)}]
+set engine2_edge [expr {$east_end - $halo_dbu}]
 set boxes [dict create \
   0 [list [$core xMin] $engine0_edge] \
   1 [list $engine0_edge $engine1_edge] \

@@ -21,11 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # block's height.
 # The stacks block tracks on Metal2 to Metal5 at every rail. In run 12's
 # congestion map (straps 151.2 um apart) the strap columns, 14% of the
-# columns, held 23% of the cells over capacity, 190 of them at x = 2,160 um
-# in the waist. At 302.4 um every macro still spans two straps of each net,
-# and the offset keeps the straps out of the waist between 1,970 and 2,250
-# um; on run 12's tree the overflow after ten congestion iterations fell from
-# 3,098 to 1,753.
+# columns, held 23% of the cells over capacity. At 302.4 um every macro still
+# spans two straps of each net, and on run 12's tree the overflow after ten
+# congestion iterations fell from 3,098 to 1,753.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 302.4 -offset 132.3
