@@ -265,20 +265,27 @@ The macros sit in two rows along the long edges, unrotated, with their pin edges
      - MX
      - about 3,850 um
 
-Adjacent macros in a row abut with a small gap. A 40 um halo faces the core and the windows. The
-ingress window is about 600 um wide at the middle of the north edge and holds 189 pins, a pitch of
+The west pair of each row stands flush with the west edge of the core and the east pair flush with
+the east edge, and adjacent macros abut with a gap of 4.8 um. A 40 um halo faces the core. The
+north pairs end at x = 1,385.8 and 3,441.6 um and the south pairs at 1,583.7 and 3,243.8 um, so the
+ends of the two rows never meet at one x, and the middle of the band, from 1,623.7 to 3,203.8 um
+inside the halos, is free of macros over the full height of the core. Every wire between the
+engines and the middle units crosses there. With the pairs beside the windows (runs 9 to 14), the
+same wires passed between the inner ends of both rows, where the band is 783 um high, and global
+routing overflowed there (runs/route-third.rst). The ingress window is about 600 um wide at the middle of the north edge and holds 189 pins, a pitch of
 about 3.2 um. The host window is about 550 um wide at the middle of the south edge and holds 245
 pins, a pitch of about 2.2 um. Its width cannot fall below 245 x 2 = 490 um. North and south pins
-are on Metal4. The 180 west pins are on Metal3, spread over the west edge between the halos of the
-two rows (1,164.2 - 191.3 - 219.8 - 80 = 673 um, a pitch of about 3.7 um), with ``clk`` near the
+are on Metal4. The 180 west pins are on Metal3, spread over the west edge between the halos of
+B0 and C0 (1,202.0 - 118.8 - 219.8 - 80 = 783 um, a pitch of about 4.3 um), with ``clk`` near the
 middle of the band where the clock trunk starts. The pin order inside each window is set by the
 floorplan script and frozen with the base revision.
 
 Middle band
 ~~~~~~~~~~~
 
-The band between the rows holds the logic. Inside the halos it is 1,164.2 - 219.8 - 191.3 - 80 =
-673 um high beside the task context and about 745 um beside the connection context.
+The band between the rows holds the logic. Inside the halos it is 1,202.0 - 219.8 - 118.8 - 80 =
+783 um high between the west pairs, 1,202.0 - 219.8 - 191.3 - 80 = 711 um high between the east
+pairs, and 1,202 um high in the middle.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +295,8 @@ The band between the rows holds the logic. Inside the halos it is 1,164.2 - 219.
      - Contents
    * - Under the ingress window
      - Ingress port registers, dispatcher, configuration unit beside it, read broadcast register
-   * - Along the band on both sides of the dispatcher
-     - Engines 0 to 2
+   * - Between the west pairs, west of the ingress window, between the east pairs
+     - Engine 0, engine 1, engine 2
    * - Above the host window
      - Placement unit with the host port registers, context arbiter beside it, and room for the
        2,500 cells of the protection-information checker
@@ -298,9 +305,9 @@ The band between the rows holds the logic. Inside the halos it is 1,164.2 - 219.
    * - West end
      - Clock root, reset synchronizer, BIST port registers, scan pins
 
-While the cells are spread, each engine is held to a region of the band (engine 0 in the west
-1,100 um, engine 1 from there to about 2,260 um, past the west waist into the ingress window,
-engine 2 in the east 1,100 um). The regions are released before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
+While the cells are spread, each engine is held to a region of the band (engine 0 from the west
+edge to the halo east of B1, engine 1 from there to the west end of the ingress window, engine 2
+from the halo west of B2 to the east edge). The regions are released before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
 stream of each engine returns to the placement unit through one register stage.
 
@@ -308,7 +315,7 @@ Power grid
 ~~~~~~~~~~
 
 The grid uses 0.44 um Metal1 rails along the rows and vertical TopMetal1 straps, 4 um wide at a
-pitch of 302.4 um, with none between x = 1,970 and 2,250 um. The TopMetal1 straps are the supply pins of the block (VDD and VSS), and the
+pitch of 302.4 um. The TopMetal1 straps are the supply pins of the block (VDD and VSS), and the
 rails reach them through via stacks where they cross. Over each macro, horizontal Metal5 straps at
 a pitch of 37.8 um cross its Metal4 supply pins and meet the TopMetal1 straps above. Metal5 is the
 only horizontal signal layer over the macros, so its straps stay there and sparse, and the band
@@ -320,9 +327,8 @@ j r P^2 / 8 = 0.56 mV between straps P = 302.4 um apart, and each Metal1 to TopM
 about 17 ohm adds 0.4 mV. The drop inside the block is therefore small, and the pitch is set
 instead by routing and by the chip's TopMetal2 connections. The via stacks under each strap block
 tracks on Metal2 to Metal5 at every rail, and at a pitch of 151.2 um the strap columns held a
-quarter of the global router's overflow, most of it in the waist east of engine 1
-(runs/route-third.rst). At 302.4 um every macro still spans two straps of each supply, and the
-straps stand clear of the waist. A 4 um strap loses under 3 mV along half the height of the block. The workload's power and the extracted
+quarter of the global router's overflow (runs/route-third.rst). At 302.4 um every macro still
+spans two straps of each supply. A 4 um strap loses under 3 mV along half the height of the block. The workload's power and the extracted
 drop are in runs/. Signals use Metal1 to Metal5, and TopMetal2 stays free for the chip.
 
 Clock tree
@@ -366,6 +372,11 @@ setup of about 0.2 ns are assumed, as the slow Liberty gives for typical loads.
      - 1.5 to 2 ns
      - Broadcast register to the farthest engine, about 1.9 mm of buffered wire, within the
        register-to-register budget
+   * - Macro edge to the middle
+     - 1.5 to 2.5 ns
+     - Capture registers of B0 and C0 to the broadcast register and the context arbiter, and the
+       ingress and arbiter registers to the input registers of B0 and C0, up to about 2.4 mm of
+       buffered wire, within the register-to-register budget
    * - Input port to first register
      - 4.9 ns
      - 8.695 - 3.5 input delay - 0.26. The register is at the pin.
