@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 customer's requirements and the plan. Each row gives a failing case that the review showed, the
 change made to the plan, and the testbench run or check that covers it. Rows R1 to R16 come from the
 first review. Rows R17 to R22 come from a second reading of the plan against the requirements.
+Rows R23 to R29 come from the review of the floorplan change that moved the macro pairs to the
+ends of the core, made on the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +163,48 @@ first review. Rows R17 to R22 come from a second reading of the plan against the
        segments, for arriving and parked segments alike.
      - order (a parked segment overlapped by a retransmission with other edges, a wholly old
        segment), make model
+   * - R23
+     - A thread that walks A, then one beat of B, then A again waits 8 cycles for A's context if the
+       longer hops to C0 add an input register and a return register, against the 6 allowed.
+     - none
+     - No change. The cycle counts are set by the frozen RTL, and the floorplan adds no register.
+       The move lengthens the existing hops to C0 and C1 by at most 0.5 um per um moved, about
+       0.6 mm, and placement and routing judge whether each still fits its cycle.
+     - turnaround run (3 cycles); setup at placement and global route, run 15
+   * - R24
+     - The read-credit loop gains the hop to the input registers of B0 and grows from 6 to 7
+       cycles against a six-line FIFO, so one connection streams 6 of 7 beats.
+     - none
+     - No change, as in R23. The loop's registers are fixed in the RTL and the single-connection
+       rate stays 1000.
+     - single (at least 1,000); setup at placement and global route, run 15
+   * - R25
+     - The narrowest cut is now the 711 um band between the east pairs, and scaled to the 3,990
+       nets seen before it would run at 69% of its horizontal tracks.
+     - medium
+     - Nets across the east cut were counted on run 15's placement (engine 2's own interface, the
+       task context and the east segment buffer pair, about 1,800 nets for 3,385 tracks), and the
+       global router's congestion map shows each cut.
+     - band crossings and congestion map, run 15
+   * - R26
+     - The pair ends were given in neither core nor die coordinates exactly.
+     - low
+     - The plan gives die coordinates from the placed macros.
+     - floorplan check
+   * - R27
+     - The row table kept the old row lengths and the width floor counted halos at the core ends.
+     - low
+     - Row lengths and the south row's floor of 3,777.6 um corrected.
+     - plan
+   * - R28
+     - The final revision's utilization was quoted on the first outline (52%), not the frozen one.
+     - low
+     - (1.80 + 0.066 + 1.09) / 5.780 = 51.1%, given once.
+     - floorplan check of the final revision
+   * - R29
+     - The budget named only B0 and C0 as far macros, and the BIST path of about 5.2 mm to B3 and
+       T1 had no row.
+     - low
+     - Rows name B0, B3, C0 and T1 at up to about 3 mm, and a BIST row gives 5.2 mm within the
+       6.5 ns register-to-macro budget.
+     - setup at placement and global route, run 15

@@ -230,7 +230,8 @@ about twice that estimate, so the core is larger.
 
 The south row sets a floor on the width. Its four context macros take 4 x 784.5 = 3,138 um, the host
 window 550 um and the two 40 um halos beside the window 80 um, which is 3,768 um. With the two 4.8
-um gaps between abutting macros and a 40 um halo at each end of the core, it needs 3,858 um. The
+um gaps between abutting macros, it needs 3,777.6 um, since the pairs stand flush with the core's
+ends (the first outline, with the pairs beside the window and a halo at each end, needed 3,858 um). The
 outline from the 50% rule is wider, so it stands. If synthesis gives less than about 0.76 mm2
 of cells, the width stays at 3,850 um and the height follows from the 50% rule, which widens the
 aspect toward 4.2:1 (0.70 mm2 gives 3,850 x 930 um, 4.14:1). The windows are not narrowed below a 2
@@ -259,17 +260,18 @@ The macros sit in two rows along the long edges, unrotated, with their pin edges
    * - North
      - B0, B1, ingress window, B2, B3
      - R0
-     - 4 x 685.5 + 600 + 80 = 3,422 um
+     - two pairs of 2 x 685.5 + 4.8 = 1,375.8 um at the core's ends
    * - South
      - C0, C1, host window, T0, T1
      - MX
-     - about 3,850 um
+     - two pairs of 2 x 784.5 + 4.8 = 1,573.8 um at the core's ends
 
 The west pair of each row stands flush with the west edge of the core and the east pair flush with
 the east edge, and adjacent macros abut with a gap of 4.8 um. A 40 um halo faces the core. The
-north pairs end at x = 1,385.8 and 3,441.6 um and the south pairs at 1,583.7 and 3,243.8 um, so the
+north pairs end at x = 1,385.8 and 3,441.6 um and the south pairs at 1,583.7 and 3,243.8 um in
+die coordinates (the core starts at x = 9.6 um), so the
 ends of the two rows never meet at one x, and the middle of the band, from 1,623.7 to 3,203.8 um
-inside the halos, is free of macros over the full height of the core. Every wire between the
+inside their halos, is free of macros over the full height of the core. Every wire between the
 engines and the middle units crosses there. With the pairs beside the windows (runs 9 to 14), the
 same wires passed between the inner ends of both rows, where the band is 783 um high, and global
 routing overflowed there (runs/route-third.rst). The ingress window is about 600 um wide at the middle of the north edge and holds 189 pins, a pitch of
@@ -373,10 +375,14 @@ setup of about 0.2 ns are assumed, as the slow Liberty gives for typical loads.
      - Broadcast register to the farthest engine, about 1.9 mm of buffered wire, within the
        register-to-register budget
    * - Macro edge to the middle
-     - 1.5 to 2.5 ns
-     - Capture registers of B0 and C0 to the broadcast register and the context arbiter, and the
-       ingress and arbiter registers to the input registers of B0 and C0, up to about 2.4 mm of
-       buffered wire, within the register-to-register budget
+     - 1.5 to 3 ns
+     - Capture registers of the end macros (B0, B3, C0, T1) to the broadcast register and the
+       context arbiter, and back to their input registers, up to about 3 mm of buffered wire,
+       within the register-to-register budget
+   * - BIST to the far macros
+     - 3.5 to 5.5 ns
+     - BIST port registers at the west end to B3 and T1, about 5.2 mm, within the 6.5 ns
+       register-to-macro budget
    * - Input port to first register
      - 4.9 ns
      - 8.695 - 3.5 input delay - 0.26. The register is at the pin.
@@ -405,7 +411,7 @@ setup of about 0.2 ns are assumed, as the slow Liberty gives for typical loads.
        from its TopMetal1 pins.
    * - Utilization
      - 50% base start, 55% final
-     - See Outline. The base measures 50% and the final about 52%.
+     - See Outline. The base measures 50% and the final (1.80 + 0.066 + 1.09) / 5.780 = 51.1%.
 
 The horizontal routing of the band carries the trunk, the engine output streams and the context
 buses, an estimated 35 to 40% of the Metal3 and Metal5 tracks for through traffic. Congestion is
