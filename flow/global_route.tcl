@@ -63,16 +63,16 @@ detailed_placement
 check_placement
 
 # layer adjustments
-# Run 9's first global route, with 30% of Metal3 and 10% of Metal5 held back,
-# overflowed on 22,370 edges, 95% of them horizontal and most between x = 1,600
-# and 2,200 um, where every wire from engines 0 and 1 to the middle of the band
-# crosses. Metal4 was 23% used. The horizontal layers therefore keep almost all
-# of their tracks, which left 886 edges after the first pass, while Metal2,
-# which crowds detailed routing most, keeps half of its tracks free.
+# Runs 12 to 14 held back 5% of Metal3 and none of Metal5. Global routing
+# then reported 1,753 edges of overflow, but the detailed router's first pass
+# left 124,135 violations, most of them shorts on Metal2 and Metal3, so the
+# router counted on tracks that pin access and via landings take. Metal3
+# therefore keeps 30% and Metal5 10% back, while Metal2 keeps half free as
+# before.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal5 0.1
 
 # clock net rules
 # The tree builder gives its nets a double-spacing rule (1,689 nets on run
