@@ -7,9 +7,9 @@ set_dont_use [concat $dont_use sg13g2_buf_1]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal5 0.1
 set block [ord::get_db_block]
 file mkdir $flow_dir/eco
 
@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+keep_synchronizer
 global_route -start_incremental
 repair_design
 # Pins are not swapped, because a swap on an unchanged cell would leave its
@@ -113,6 +114,48 @@ dict for {name fields} $cells_before {
     }
   }
 }
+# nets with a diagonal step
+# The first pass of the detailed router can leave a wire with a step in both
+# x and y at an off-grid pin (run 14: 68 nets at the west pins and under the
+# south-west macros). The router stops with DRT-1010 when it reads such a
+# wire back, so those nets are routed again too.
+proc has_diagonal_step {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set found 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+        || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        set found 1
+        break
+      }
+      set last $point
+    }
+  }
+  return $found
+}
+set diagonal 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [has_diagonal_step $wire]} {
+    dict set touched [$net getName] $net
+    incr diagonal
+  }
+}
+puts "eco: $diagonal nets with a diagonal step"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
