@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # Setup repair takes the worst tenth of the failing endpoints only, which
 # bounds its run time while placement still misses by nanoseconds. Hold is
 # then repaired at both corners with a small margin.
+keep_synchronizer
 repair_design
 repair_timing -setup -repair_tns 10
 repair_timing -hold -hold_margin 0.05

@@ -122,13 +122,31 @@ foreach inst [$block getInsts] {
     set east_end [expr {min($east_end, [$box xMin])}]
   }
 }
+# Engines 0 and 2 take only the length of band that their cells need at the
+# region density, from the inner end of the macro pairs outwards, so that
+# their framing loops stay short. Run 16 gave them the whole length between
+# the pairs (1,416 um), the placer spread them over it, and engine 0's walk
+# missed by 3.4 ns after the placement repair (run 15: 0.55 ns).
+set region_density 0.5
+proc engine_length {engine x_low x_high} {
+  global members region_density dbu
+  set area 0.0
+  foreach inst [dict get $members $engine] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lassign [row_limits $x_low $x_high] bottom top
+  return [expr {int($area / $region_density / ($top - $bottom))}]
+}
 set engine0_edge [expr {$west_end + $halo_dbu}]
 set engine1_edge [expr {$core_middle - int(300 * $dbu)}]
 set engine2_edge [expr {$east_end - $halo_dbu}]
+set engine0_start [expr {max([$core xMin], $engine0_edge - [engine_length 0 [$core xMin] $engine0_edge])}]
+set engine2_end [expr {min([$core xMax], $engine2_edge + [engine_length 2 $engine2_edge [$core xMax]])}]
 set boxes [dict create \
-  0 [list [$core xMin] $engine0_edge] \
+  0 [list $engine0_start $engine0_edge] \
   1 [list $engine0_edge $engine1_edge] \
-  2 [list $engine2_edge [$core xMax]]]
+  2 [list $engine2_edge $engine2_end]]
 dict for {engine span} $boxes {
   lassign $span x_low x_high
   lassign [row_limits $x_low $x_high] bottom top

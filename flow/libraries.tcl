@@ -32,3 +32,14 @@ proc read_constraints {file} {
 
 # kept out of repair, as in synthesis
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# reset synchronizer
+# The first stage must drive only the second stage, so repair never buffers
+# its output net.
+proc keep_synchronizer {} {
+  set net [get_nets -quiet reset_sync.meta_n]
+  if {![llength $net]} {
+    error "reset synchronizer net reset_sync.meta_n not found"
+  }
+  set_dont_touch $net
+}

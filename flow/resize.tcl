@@ -18,14 +18,13 @@ set_dont_use [concat $dont_use sg13g2_buf_1]
 # Synthesis leaves one tie cell for each constant level, which drives every
 # unused reset pin and tied macro input across the block, and repair passes
 # over tie nets and over the scan enable nets that both modes hold by case
-# analysis. A tie cell is placed beside its loads and drives at most eight of
-# them, the Liberty fanout limit. With one cell for each load, run 15's
-# placement had 9,785 tie cells (0.071 mm2, 4% of the placed cells). The case
-# analysis is lifted while the scan enable trees are built.
-repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
-repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+# analysis. Each tie load gets a cell of its own, and the case analysis is
+# lifted while the scan enable trees are built.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+keep_synchronizer
 estimate_parasitics -placement
 repair_design
 read_constraints constraints/pta_func.sdc
