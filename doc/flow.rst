@@ -91,10 +91,11 @@ Routing
 
 Signals are routed on Metal2 to Metal5, with Metal1 used only inside and at the cell pins, and
 TopMetal1 and TopMetal2 are left to the grid and the chip. The global router keeps 50% of Metal2,
-5% of Metal3, 15% of Metal4 and none of Metal5 free. Crowding on Metal2 slows detailed routing
-most, but the band's demand is horizontal: every wire between engines 0 and 1 and the middle of the
-band crosses the column at x = 1,600 to 2,200 um, and with 30% of Metal3 and 10% of Metal5 kept
-free, run 9 overflowed there on 22,370 edges, 95% of them horizontal, while Metal4 was 23% used.
+30% of Metal3, 15% of Metal4 and 10% of Metal5 free. With 5% of Metal3 and none of Metal5 kept free
+(runs 12 to 14), global routing reported 1,753 edges of overflow while the detailed router's first
+pass left 124,135 violations, mostly shorts on Metal2 and Metal3, so those reserves overstated what
+the detailed router can use. With the macro pairs at the core's ends and compact engine regions,
+the same reserves left 239 edges after ten congestion iterations (run 17, runs/route-fourth.rst).
 The tree builder gives its nets a double-spacing rule. While overflow remains, the router takes the
 rule off one net at a time and runs all its congestion iterations again, so the stage takes the
 rules off every net before it routes. The stage fails when overflow remains after the router's

@@ -307,9 +307,12 @@ pairs, and 1,202 um high in the middle.
    * - West end
      - Clock root, reset synchronizer, BIST port registers, scan pins
 
-While the cells are spread, each engine is held to a region of the band (engine 0 from the west
-edge to the halo east of B1, engine 1 from there to the west end of the ingress window, engine 2
-from the halo west of B2 to the east edge). The regions are released before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
+While the cells are spread, each engine is held to a region of the band. Engine 1 runs from the
+halo east of B1 to the west end of the ingress window. Engines 0 and 2 take the length of band that
+their cells fill at half density, from the halo east of B1 westwards and from the halo west of B2
+eastwards (about 850 and 940 um), which keeps the framing loop short. The outer ends of the band
+hold the capture and input registers of B0, C0, B3 and T1 and the west end's BIST, reset and clock
+root. The regions are released before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
 stream of each engine returns to the placement unit through one register stage.
 
