@@ -170,22 +170,22 @@ ends of the core, made on the requirements and the changed plan alone.
      - No change. The cycle counts are set by the frozen RTL, and the floorplan adds no register.
        The move lengthens the existing hops to C0 and C1 by at most 0.5 um per um moved, about
        0.6 mm, and placement and routing judge whether each still fits its cycle.
-     - turnaround run (3 cycles); setup at placement and global route, run 16
+     - turnaround run (3 cycles); setup at placement and global route, run 17
    * - R24
      - The read-credit loop gains the hop to the input registers of B0 and grows from 6 to 7
        cycles against a six-line FIFO, so one connection streams 6 of 7 beats.
      - none
      - No change, as in R23. The loop's registers are fixed in the RTL and the single-connection
        rate stays 1000.
-     - single (at least 1,000); setup at placement and global route, run 16
+     - single (at least 1,000); setup at placement and global route, run 17
    * - R25
      - The narrowest cut is now the 711 um band between the east pairs, and scaled to the 3,990
        nets seen before it would run at 69% of its horizontal tracks.
      - medium
-     - Nets across the east cut were counted on run 16's placement (engine 2's own interface, the
-       task context and the east segment buffer pair, about 1,800 nets for 3,385 tracks), and the
+     - Nets across the east cut were counted on run 17's placement (engine 2's own interface, the
+       task context and the east segment buffer pair, 2,403 nets for 2,709 tracks), and the
        global router's congestion map shows each cut.
-     - band crossings and congestion map, run 16
+     - band crossings and congestion map, run 17
    * - R26
      - The pair ends were given in neither core nor die coordinates exactly.
      - low
@@ -207,4 +207,4 @@ ends of the core, made on the requirements and the changed plan alone.
      - low
      - Rows name B0, B3, C0 and T1 at up to about 3 mm, and a BIST row gives 5.2 mm within the
        6.5 ns register-to-macro budget.
-     - setup at placement and global route, run 16
+     - setup at placement and global route, run 17
