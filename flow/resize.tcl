@@ -24,6 +24,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+keep_synchronizer
 estimate_parasitics -placement
 repair_design
 read_constraints constraints/pta_func.sdc
