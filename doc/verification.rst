@@ -25,7 +25,8 @@ within three cycles of the rebind. It is always counted as queued behind the mar
 marker passes the second record stage and the thread queue and the engine's answer is registered
 before the decision (the unit descriptions, section Rebind of pta_dispatch), so no decision comes
 sooner than four cycles. ``model/gen_cases.py`` builds the stimulus of each run for ``ENGINES`` = 3,
-and for each run it writes one case folder ``tests/cases/NAME/`` with two files.
+and for each run it writes one case folder ``tests/cases/NAME/`` with two files. The single run
+reads a second case folder, ``shared``, after its own.
 ``model/test_model.py`` checks the model itself.
 
 ``ingress.memh`` starts with the number of beat lines N in hex, followed by N lines of 50 hex digits
@@ -119,8 +120,12 @@ engines).
      - Packets against their descriptors, ``FIGURE ingress_beats_per_kcycle``, activity for
        the power check
    * - single
-     - The workload traffic on one connection
-     - ``FIGURE single_connection_beats_per_kcycle``
+     - The workload traffic on one connection. After a reset, the same traffic on connections 0 and
+       6, which share thread 0, in 14 segments each sent alternately. ``host_tready`` is held low
+       from the start of that part until the ingress has stalled for 100 cycles, so that the
+       segment buffer is full when the rate is counted.
+     - ``FIGURE single_connection_beats_per_kcycle``, then packets against their descriptors and
+       ``FIGURE shared_thread_beats_per_kcycle``
    * - headers
      - 52-byte header-only PDUs on 16 connections bound evenly, header digests on
      - ``FIGURE header_pdus_per_kcycle``
@@ -345,7 +350,13 @@ the prefix ``bench_``.
        the workload run
      - at least 1000
    * - ``single_connection_beats_per_kcycle``
-     - The same, in the single run
+     - The same, in the first part of the single run
+     - at least 1000
+   * - ``shared_thread_beats_per_kcycle``
+     - Accepted ingress beats x 1000 / cycles from the start beat of the second segment that
+       begins after ``host_tready`` is released to the last accepted segment beat, in the second
+       part of the single run. The segment buffer is full when the window opens, so a thread that
+       is slower than the ingress shows its own rate and not the rate at which the buffer fills.
      - at least 1000
    * - ``header_pdus_per_kcycle``
      - HEADER descriptors x 1000 / cycles from the first accepted beat to the last HEADER

@@ -17,6 +17,7 @@ module pta_tb;
   localparam int BIST_READY_DELAY = 3;
   localparam int BIST_RDATA_DELAY = 6;
   localparam int HOST_CONTROL_DELAY = 200;
+  localparam int FULL_BUFFER_CYCLES = 100;
   localparam logic [7:0] TRAP_TAG_CHECK = 8'h5A;
   localparam int TRAP_TASK = 5;
   localparam logic [95:0] FULL_MASK = {96{1'b1}};
@@ -182,6 +183,10 @@ module pta_tb;
   longint last_segment_cycle;
   longint beats_before_segments;
   longint beats_to_last_segment;
+  int segment_starts;
+  int steady_from_segment;
+  longint steady_first_cycle;
+  longint beats_before_steady;
   bit in_packet;
   bit packet_is_config;
   int packet_conn;
@@ -1046,6 +1051,13 @@ module pta_tb;
             first_segment_cycle = cycle;
             beats_before_segments = accepted_beats - 1;
           end
+          if (ing_tuser[41]) begin
+            segment_starts++;
+            if (segment_starts == steady_from_segment) begin
+              steady_first_cycle = cycle;
+              beats_before_steady = accepted_beats - 1;
+            end
+          end
           last_segment_cycle = cycle;
           beats_to_last_segment = accepted_beats;
           packet_bytes += $countones(ing_tkeep);
@@ -1168,6 +1180,8 @@ module pta_tb;
         first_segment_cycle, last_segment_cycle);
       "single": print_rate("single_connection_beats_per_kcycle", beats_to_last_segment - beats_before_segments,
         first_segment_cycle, last_segment_cycle);
+      "shared": print_rate("shared_thread_beats_per_kcycle", beats_to_last_segment - beats_before_steady,
+        steady_first_cycle, last_segment_cycle);
       "headers": print_rate("header_pdus_per_kcycle", header_count, first_accept_cycle, last_header_cycle);
       "turnaround": begin
         if (turnaround_pairs == 0) begin
@@ -1195,6 +1209,53 @@ module pta_tb;
     drive_all();
     drain();
     print_figures(name);
+  endtask
+
+  // a later case of the same run starts after a reset, with the figures counted afresh
+  task automatic reset_for_case();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    case_items.delete();
+    expect_beats.delete();
+    host_beats.delete();
+    first_segment_cycle = -1;
+    last_segment_cycle = -1;
+    beats_before_segments = 0;
+    beats_to_last_segment = 0;
+    segment_starts = 0;
+  endtask
+
+  // single run
+  // Connections 0 and 6 share thread 0 and alternate segments. A buffer that is not full takes segments at
+  // the ingress rate whatever the thread does, so the host is held off until the buffer has filled, and the
+  // rate is counted from the second segment that starts after the release.
+  task automatic fill_buffer();
+    int blocked;
+
+    host_tready = 1'b0;
+    blocked = 0;
+    while (blocked < FULL_BUFFER_CYCLES) begin
+      @(negedge clk);
+      blocked = ing_tvalid === 1'b1 && ing_tready === 1'b0 && since_release > READY_LIMIT ? blocked + 1 : 0;
+      if (!driving && ingress_words.size() == 0) begin
+        fatal("the shared thread case ended before the segment buffer filled");
+        return;
+      end
+    end
+    host_tready = 1'b1;
+    steady_from_segment = segment_starts + 2;
+    $display("segment buffer full after %0d segments", segment_starts);
+  endtask
+
+  task automatic run_single();
+    run_case("single");
+    reset_for_case();
+    load_case("shared");
+    fill_buffer();
+    drive_all();
+    drain();
+    print_figures("shared");
   endtask
 
   // backpressure run
@@ -1932,6 +1993,10 @@ module pta_tb;
     last_segment_cycle = -1;
     beats_before_segments = 0;
     beats_to_last_segment = 0;
+    segment_starts = 0;
+    steady_from_segment = -1;
+    steady_first_cycle = -1;
+    beats_before_steady = 0;
     header_count = 0;
     last_header_cycle = -1;
     turnaround_max = 0;
@@ -1985,7 +2050,8 @@ module pta_tb;
     rst_n = 1'b1;
 
     case (test_name)
-      "workload", "single", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+      "workload", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+      "single": run_single();
       "overflow": run_overflow();
       "backpressure": run_backpressure();
       "reset": run_reset();
