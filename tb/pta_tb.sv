@@ -34,10 +34,10 @@ module pta_tb;
   logic [15:0] host_tkeep;
   logic host_tlast;
   logic host_tvalid;
-  logic host_tready;
+  wire host_tready;
   logic [95:0] host_desc_tdata;
   logic host_desc_tvalid;
-  logic host_desc_tready;
+  wire host_desc_tready;
   logic scan_en;
   logic test_mode;
   logic [15:0] scan_in;
@@ -49,6 +49,17 @@ module pta_tb;
   logic bist_we;
   logic bist_re;
   logic [63:0] bist_rdata;
+
+  // the case and directed sequences set the ready inputs, and the random stalls are laid over them
+  logic host_ready_set;
+  logic desc_ready_set;
+  logic host_ready_random;
+  logic desc_ready_random;
+  bit random_stalls;
+  int long_stall_odds;
+
+  assign host_tready = host_ready_set & host_ready_random;
+  assign host_desc_tready = desc_ready_set & desc_ready_random;
 
   pta dut (
     .clk(clk),
@@ -624,14 +635,14 @@ module pta_tb;
       load_epoch(case_epoch);
     end
     case (control[1:0])
-      2'd1: host_tready = 1'b0;
+      2'd1: host_ready_set = 1'b0;
       2'd2: begin
-        host_tready = 1'b0;
-        host_desc_tready = 1'b0;
+        host_ready_set = 1'b0;
+        desc_ready_set = 1'b0;
       end
       2'd3: begin
-        host_tready = 1'b1;
-        host_desc_tready = 1'b1;
+        host_ready_set = 1'b1;
+        desc_ready_set = 1'b1;
       end
       default: ;
     endcase
@@ -1233,7 +1244,7 @@ module pta_tb;
   task automatic fill_buffer();
     int blocked;
 
-    host_tready = 1'b0;
+    host_ready_set = 1'b0;
     blocked = 0;
     while (blocked < FULL_BUFFER_CYCLES) begin
       @(negedge clk);
@@ -1243,7 +1254,7 @@ module pta_tb;
         return;
       end
     end
-    host_tready = 1'b1;
+    host_ready_set = 1'b1;
     steady_from_segment = segment_starts + 2;
     $display("segment buffer full after %0d segments", segment_starts);
   endtask
@@ -1258,32 +1269,51 @@ module pta_tb;
     print_figures("shared");
   endtask
 
-  // backpressure run
+  // random host stalls
+  // One stall in long_stall_odds lasts 250 to 400 cycles and the others 1 to 31. Each channel has a process
+  // of its own, so that the two stall independently.
   task automatic stall_channel(int channel);
     int length;
 
     forever begin
       length = 1 + $urandom_range(120);
       if (channel == 0) begin
-        host_tready = 1'b1;
+        host_ready_random = 1'b1;
       end else begin
-        host_desc_tready = 1'b1;
+        desc_ready_random = 1'b1;
       end
       repeat (length) @(negedge clk);
-      if ($urandom_range(2) == 0) begin
+      while (!random_stalls) begin
+        @(negedge clk);
+      end
+      if ($urandom_range(long_stall_odds - 1) == 0) begin
         length = 250 + $urandom_range(150);
       end else begin
         length = 1 + $urandom_range(30);
       end
       if (channel == 0) begin
-        host_tready = 1'b0;
+        host_ready_random = 1'b0;
       end else begin
-        host_desc_tready = 1'b0;
+        desc_ready_random = 1'b0;
       end
       repeat (length) @(negedge clk);
     end
   endtask
 
+  task automatic start_stalls(int odds);
+    long_stall_odds = odds;
+    random_stalls = 1'b1;
+  endtask
+
+  // a stall that has begun runs to its end
+  task automatic stop_stalls();
+    random_stalls = 1'b0;
+    while (host_ready_random !== 1'b1 || desc_ready_random !== 1'b1) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // backpressure run
   // a segment moved behind its successor arrives ahead of the gap and is parked until the gap fills
   task automatic park_segments(int wanted);
     span_t spans[$];
@@ -1380,12 +1410,10 @@ module pta_tb;
   task automatic run_backpressure();
     load_case("backpressure");
     park_segments(3);
-    fork
-      stall_channel(0);
-      stall_channel(1);
-    join_none
+    start_stalls(3);
     drive_all();
     drain();
+    stop_stalls();
 
     // no connection fell back to raw delivery
     queue_command(reg_read(REG_UNFRAMED_COUNT, 8'hEE));
@@ -1788,8 +1816,8 @@ module pta_tb;
     end
     drive_all();
     drain();
-    host_tready = 1'b0;
-    host_desc_tready = 1'b0;
+    host_ready_set = 1'b0;
+    desc_ready_set = 1'b0;
     for (int conn = 0; conn < THREADS; conn++) begin
       lengths = '{700};
       send_pdus(conn, 32'h4000_0000 * conn, lengths, 100 + conn, seq);
@@ -1802,8 +1830,8 @@ module pta_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     test_mode = 1'b0;
-    host_tready = 1'b1;
-    host_desc_tready = 1'b1;
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
     for (int conn = 0; conn < THREADS; conn++) begin
       queue_command(conn_init(conn, 32'h5000_0000 * conn, 8'(8'h20 + conn)));
       expect_completion_of(conn, 8'(8'h20 + conn), CPL_OK, 64'd0, {64{1'b1}});
@@ -2025,6 +2053,14 @@ module pta_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    random_stalls = 1'b0;
+    long_stall_odds = 3;
+    host_ready_random = 1'b1;
+    desc_ready_random = 1'b1;
+    fork
+      stall_channel(0);
+      stall_channel(1);
+    join_none
     track_stream = test_name == "turnaround";
 
     rst_n = 1'b1;
@@ -2033,8 +2069,8 @@ module pta_tb;
     ing_tuser = '0;
     ing_tlast = 1'b0;
     ing_tvalid = 1'b0;
-    host_tready = 1'b1;
-    host_desc_tready = 1'b1;
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
