@@ -29,6 +29,17 @@ and for each run it writes one case folder ``tests/cases/NAME/`` with two files.
 reads a second case folder, ``shared``, after its own.
 ``model/test_model.py`` checks the model itself.
 
+Random host stalls stretch the time a thread takes by hundreds of cycles, so a margin in cycles does
+not order decisions of different threads in a run that has them. A case orders such decisions with a
+barrier instead. The beat behind a barrier is offered only when every command sent before it has its
+completion, and a read of one unused connection on each thread (250 to 255) in front of the barrier
+makes every thread finish its earlier records first. The model processes every queued record at a
+barrier. Where a case leaves decisions of different threads free on purpose, it names their segments as
+a race. The model is then run once for every order of those segments, and every distinct outcome goes
+into the case file. The outputs of a connection that differ between the outcomes are written as one
+block for each different output, from the first output that differs up to the first completion that
+all outcomes share after it.
+
 ``ingress.memh`` starts with the number of beat lines N in hex, followed by N lines of 50 hex digits
 (200 bits).
 
@@ -55,7 +66,8 @@ reads a second case folder, ``shared``, after its own.
      - Delayed host ready control. The control of bits 188:187 acts 200 cycles after the beat is
        first offered, whether or not the beat has been taken by then.
    * - 191
-     - 0
+     - Barrier. The testbench offers the beat only when every command accepted before it has its
+       completion.
    * - 199:192
      - Idle cycles before the beat is offered
 
@@ -76,7 +88,8 @@ expects the same completion.
      - Fields
    * - 1
      - Descriptor in bits 95:0, compared in the order of its connection. Bits 191:96 mark the
-       descriptor bits that are not compared.
+       descriptor bits that are not compared. Bits 223:192 are zero, or give the outcomes of the
+       case's race (bit k for outcome k) whose output holds the record.
    * - 2
      - Host data beat: ``host_tdata`` in 127:0, ``host_tkeep`` in 143:128, ``host_tlast`` in 144
    * - 3
@@ -91,6 +104,13 @@ because their order is free. A case asks for a rebind completion in the order of
 only where a directed case requires that order. The testbench also checks that a descriptor with a
 packet is not offered before the last beat of its packet is offered, and it accepts such a
 descriptor while that beat still waits for ``host_tready``.
+
+For a record of a race block, the candidates are the first record left in each block of that
+connection whose outcomes are still possible. The outcomes of every candidate that matches the
+descriptor and its packet stay possible, the others are dropped with all their records, and the
+descriptor fails when no candidate matches. The output is complete when the outcome with the lowest
+number that is still possible has no record left. Each run with a race prints the outcomes that it
+kept.
 
 
 Testbench runs
@@ -149,18 +169,23 @@ engines).
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase
    * - overflow
-     - Park tables filled and the 96-page cap exceeded on several connections. Three rounds, one
+     - Park tables filled and the 96-page cap exceeded on several connections, with both host
+       channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
+       Connections 1 to 5 each park 23 pages on threads 1 to 5 behind raw 1,460-byte segments of
+       connections 199 to 202 on threads 1 to 4, as a race. Three rounds, one
        per engine, in which the threads of the other two engines park exactly 96 pages in segments
        of 3, 5, 11 and 5 pages, the two threads of the engine then park one page and hold one page,
        and raw segments of odd lengths take the pages above the parked ones while ``host_tready``
        is low. Last, connections 50 and 51 park 48 pages each on threads 2 and 3, and connection
-       56 then holds one page on thread 2. After a reset, 24 rounds of two one-page parks that
-       meet at the cap (section Reservations at the cap).
+       56 then holds one page on thread 2. Every other decision at the cap is ordered by barriers.
+       After a reset, without random stalls, 24 rounds of two one-page parks that meet at the cap
+       (section Reservations at the cap).
      - Victim choice and ties, RAW order (held, parked, new), all accepted bytes delivered, no
        fallback at exactly 96 pages, the fallback on every engine one page later, every park table
        entry walked, and a hold past the cap that unframes the connection with the most parked
-       pages (50) while the holding connection stays framed. One park refused in each round, and
-       the round robin of the reservations.
+       pages (50) while the holding connection stays framed. In the race, exactly one of
+       connections 1 to 5 unframed, any of the five. One park refused in each round, and the round
+       robin of the reservations.
    * - config
      - All commands and registers. Rebinds mid-segment, with parked or held data, with a record
        behind the marker, behind the connection's own queued segments, while another is pending,
@@ -762,16 +787,6 @@ both host channels that the bench does not make. None is covered by a run yet.
   the cap only when the walk ends.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* With random stalls on both host channels, the overflow case failed on 12 of 24 seeds, each time
-  with RAW descriptors on connection 1 where DATAIN and PLACED are expected. In that part
-  connections 1 to 5 park 23 pages each on threads 1 to 5, and the case expects the last park,
-  of connection 5, to pass the cap. Under the stalls engine 0 is still walking the RAW output of
-  connection 0 from the part before, and its thread control, which serves both threads of the
-  engine, holds the CONN_INIT of connection 0 until that walk ends. The park of connection 1 on
-  thread 1 then reserves after the parks of engines 1 and 2, so it is the one refused and
-  connection 1 becomes unframed. Both outcomes are legal, because the order between connections of
-  different threads is free. The case takes the arrival order for the order of decisions, and
-  the RTL is not at fault.
 * With the same stalls the config case failed on every seed with a rebind completion of status 3
   where 2 is expected (not diagnosed, the expected outcome probably depends on timing there).
 * Two connections of one thread that send their segments alternately reach about 850 ingress beats

@@ -70,6 +70,7 @@ CONTROL_HOST_BOTH_STALL = 2
 CONTROL_HOST_RELEASE = 3
 CONTROL_RESET = 4
 CONTROL_HOST_DELAYED = 8
+CONTROL_BARRIER = 16
 
 # a reset takes the synchronizer and the sweep before the next beat is accepted
 RESET_GAP_CYCLES = 600
@@ -86,6 +87,10 @@ MARGIN_CYCLES = 64
 # before the decision. No rebind is therefore decided sooner than this after it is taken, and a record of
 # the connection that ends within that time is certain to be noted.
 MARKER_CYCLES = 4
+
+
+class RaceOrderError(Exception):
+    pass
 
 
 def signed(value):
@@ -152,6 +157,7 @@ class Output:
     time: int = 0
     free: bool = False
     ignore: int = 0
+    outcomes: int = 0
 
     def descriptor(self):
         length = len(self.payload) if self.payload is not None else self.code
@@ -250,6 +256,7 @@ class Item:
     payload: bytes = b""
     word: int = 0
     reset: bool = False
+    barrier: bool = False
 
 
 def assemble(beats):
@@ -270,6 +277,8 @@ def assemble(beats):
             packet = None
             time += RESET_GAP_CYCLES
             items.append(Item(False, time, reset=True))
+        if beat.control & CONTROL_BARRIER:
+            items.append(Item(False, time, barrier=True))
         if (beat.user >> 41) & 1:
             if packet is not None:
                 close(packet)
@@ -298,8 +307,14 @@ def assemble(beats):
 
 class Model:
 
-    def __init__(self, threads=8):
+    def __init__(self, threads=8, races=None):
         self.thread_count = threads
+
+        # segments of a race, by connection and sequence number, are processed in the order of their rank
+        self.races = dict(races or {})
+        self.race_next = {}
+        self.race_clock = {}
+        self.racing = False
         self.outputs = []
         self.clock = 0
         self.walk_count = 0
@@ -337,7 +352,16 @@ class Model:
                 self.advance(None)
                 shift = max(self.clock, item.time + shift) - item.time
                 self.clock = item.time + shift
+                self.check_settled()
                 self.reset()
+                continue
+            # Every command before a barrier has completed before the beat behind it is offered. The
+            # model settles every thread there, and the margin keeps later decisions clear of earlier ones.
+            if item.barrier:
+                self.advance(None)
+                self.check_settled()
+                shift = max(self.clock + MARGIN_CYCLES, item.time + shift) - item.time
+                self.clock = item.time + shift
                 continue
             item.time += shift
             self.advance(item.time)
@@ -347,7 +371,18 @@ class Model:
             else:
                 self.dispatch_segment(item)
         self.advance(None)
+        self.check_settled()
         return self.outputs
+
+    def race_of(self, record):
+        if record.kind != "segment":
+            return None
+        return self.races.get((record.conn, record.seq))
+
+    # a rank order that contradicts the order of one thread's queue leaves records behind
+    def check_settled(self):
+        if any(thread.queue for thread in self.threads):
+            raise RaceOrderError("a race order leaves records unprocessed")
 
     def advance(self, until):
         while True:
@@ -356,6 +391,12 @@ class Model:
                 if not thread.queue:
                     continue
                 start = max(thread.queue[0].time, thread.free_time)
+                race = self.race_of(thread.queue[0])
+                if race is not None:
+                    group, rank = race
+                    if self.race_next.get(group, 0) != rank:
+                        continue
+                    start = max(start, self.race_clock.get(group, 0))
                 if until is not None and start >= until:
                     continue
                 if choice is None or start < choice[0]:
@@ -365,9 +406,17 @@ class Model:
             start, index = choice
             thread = self.threads[index]
             record = thread.queue.popleft()
+            race = self.race_of(record)
             self.clock = start
+            self.racing = race is not None
             self.process(index, record)
+            self.racing = False
             thread.free_time = self.clock + RECORD_CYCLES
+            if race is not None:
+                group, _ = race
+                del self.races[(record.conn, record.seq)]
+                self.race_next[group] = self.race_next.get(group, 0) + 1
+                self.race_clock[group] = self.clock
 
     def emit(self, kind, conn=0, flags=0, code=0, info=0, payload=None):
         output = Output(kind, conn, flags, code, info, payload, self.clock)
@@ -474,7 +523,7 @@ class Model:
     def make_room(self, index, own, pages, parking):
         thread = self.threads[index]
         table_full = parking and all(entry is not None for entry in thread.park)
-        self.cap_decisions.append((self.clock, index, self.reserved, pages, table_full))
+        self.cap_decisions.append((self.clock, index, self.reserved, pages, table_full or self.racing))
         if not table_full and self.reserved + pages <= RESERVE_CAP_PAGES:
             return True
 
@@ -850,8 +899,9 @@ class Model:
                 if abs(time - event) < margin:
                     problems.append(f"unframed count read at {time} is near an unframing at {event}")
 
-        for time, index, total, pages, table_full in self.cap_decisions:
-            if table_full:
+        # a full table decides alone, and every order of a race is enumerated
+        for time, index, total, pages, settled in self.cap_decisions:
+            if settled:
                 continue
             low = total
             high = total

@@ -217,6 +217,54 @@ class RebindTest(unittest.TestCase):
         self.assertEqual(model.fragile_decisions(), [])
 
 
+class RaceTest(unittest.TestCase):
+
+    def test_each_thread_can_decide_last(self):
+        case = gen_cases.Case("race", 1, allow_raw=True)
+        pieces = {}
+        words = []
+        for conn in (1, 2, 3, 4, 5):
+            _, pieces[conn], more = gen_cases.aligned_flow(case, conn, 1000 * conn, 2)
+            words += more
+        case.config(*words)
+        case.settle()
+        for conn in pieces:
+            case.segment(conn, *pieces[conn][1])
+        case.race([(conn, pieces[conn][1][0]) for conn in pieces])
+        case.settle()
+        for conn in pieces:
+            case.segment(conn, *pieces[conn][0])
+        case.config(*[iscsi.conn_init(case.tag(), conn, pieces[conn][1][0] + 1460, True, True) for conn in pieces])
+        model, outputs, problems = gen_cases.build(case)
+        self.assertEqual(problems, [])
+        masks = {}
+        for out in outputs:
+            if out.outcomes and out.kind == KIND_RAW:
+                masks.setdefault(out.conn, set()).add(out.outcomes)
+        self.assertEqual(sorted(masks), [1, 2, 3, 4, 5])
+        self.assertTrue(all(len(found) == 1 and bin(next(iter(found))).count("1") == 1 for found in masks.values()))
+
+    def read_after_overlong(self, barrier):
+        beats = config_beats([iscsi.conn_init(1, 3, 5000, True, True)])
+        beats += segment_beats(3, 5000, bytes(1461))
+        read = config_beats([iscsi.reg_read(2, iscsi.REG_UNFRAMED_COUNT)])
+        if barrier:
+            read[0].control = gen_cases.CONTROL_BARRIER
+        model = Model(gen_cases.THREADS)
+        outputs = model.run(beats + read)
+        counts = [out.info for out in outputs if out.kind == KIND_COMPLETION and out.flags == 2]
+        return model, counts
+
+    def test_counter_read_near_an_unframing_is_fragile(self):
+        model, _ = self.read_after_overlong(False)
+        self.assertEqual(len(model.fragile_decisions()), 1)
+
+    def test_barrier_orders_the_counter_read(self):
+        model, counts = self.read_after_overlong(True)
+        self.assertEqual(counts, [1])
+        self.assertEqual(model.fragile_decisions(), [])
+
+
 class CaseFileTest(unittest.TestCase):
 
     def test_files_replay(self):

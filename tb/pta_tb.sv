@@ -100,6 +100,7 @@ module pta_tb;
   typedef struct {
     logic [95:0] desc;
     logic [95:0] mask;
+    logic [31:0] outcomes;
     int first;
     int beats;
     int line;
@@ -147,6 +148,15 @@ module pta_tb;
   expected_t expect_completion[$];
   logic [95:0] expect_restart[$];
   int outstanding;
+
+  // outcomes of a race in the case, and the expected items left for each
+  logic [31:0] outcomes_seen;
+  logic [31:0] outcomes_dead;
+  int outcome_items[32];
+
+  // every command gets one completion, which a barrier waits for
+  longint commands_accepted;
+  longint completions_seen;
 
   // case files hold one epoch of expected output per reset
   expected_t case_items[$];
@@ -340,7 +350,14 @@ module pta_tb;
     logic [3:0] kind;
 
     kind = item.desc[3:0];
-    outstanding++;
+    if (item.outcomes != 0) begin
+      outcomes_seen |= item.outcomes;
+      for (int outcome = 0; outcome < 32; outcome++) begin
+        outcome_items[outcome] += int'(item.outcomes[outcome]);
+      end
+    end else begin
+      outstanding++;
+    end
     if (kind == KIND_RESTART) begin
       expect_restart.push_back(item.desc);
     end else if (kind == KIND_COMPLETION && item.free) begin
@@ -355,6 +372,7 @@ module pta_tb;
 
     item.desc = desc;
     item.mask = mask;
+    item.outcomes = '0;
     item.first = expect_beats.size();
     item.beats = 0;
     item.line = 0;
@@ -370,6 +388,7 @@ module pta_tb;
 
     item.desc = make_desc(kind, conn, flags, count, info);
     item.mask = FULL_MASK;
+    item.outcomes = '0;
     item.first = expect_beats.size();
     item.beats = 0;
     item.line = 0;
@@ -400,6 +419,13 @@ module pta_tb;
     expect_completion.delete();
     expect_restart.delete();
     outstanding = 0;
+    outcomes_seen = '0;
+    outcomes_dead = '0;
+    foreach (outcome_items[outcome]) begin
+      outcome_items[outcome] = 0;
+    end
+    commands_accepted = 0;
+    completions_seen = 0;
     done_packets.delete();
     deferred.delete();
     packet_ends_offered = 0;
@@ -469,7 +495,7 @@ module pta_tb;
         return;
       end
       word = value[199:0];
-      if (value[255:200] != 0 || word[191] != 0) begin
+      if (value[255:200] != 0) begin
         fatal($sformatf("%s: line %0d has bits set outside the beat fields", path, line));
         return;
       end
@@ -520,12 +546,14 @@ module pta_tb;
         if (word[3:0] == KIND_RESTART) begin
           epoch++;
         end
-        if (epoch < 0 || word[251:192] != 0 || (word[255:252] == 4'd3 && word[3:0] != KIND_COMPLETION)) begin
+        if (epoch < 0 || word[251:224] != 0 || (word[255:252] == 4'd3 && (word[3:0] != KIND_COMPLETION
+            || word[223:192] != 0))) begin
           fatal($sformatf("%s: line %0d is not a valid descriptor record", path, line));
           return;
         end
         item.desc = word[95:0];
         item.mask = ~word[191:96];
+        item.outcomes = word[223:192];
         item.first = expect_beats.size();
         item.beats = 0;
         item.line = line;
@@ -584,6 +612,10 @@ module pta_tb;
     int waited;
     bit taken;
 
+    if (word[191]) begin
+      ing_tvalid = 1'b0;
+      wait_for_completions();
+    end
     if (word[199:192] != 0) begin
       ing_tvalid = 1'b0;
       repeat (int'(word[199:192])) @(negedge clk);
@@ -609,6 +641,19 @@ module pta_tb;
         fatal($sformatf("ingress stalled: ing_tready low for %0d cycles with a beat offered", stall_limit));
       end
     end while (!taken);
+  endtask
+
+  // barrier of a case line
+  task automatic wait_for_completions();
+    last_activity = cycle;
+    while (completions_seen < commands_accepted) begin
+      @(negedge clk);
+      if (cycle - last_activity > DRAIN_IDLE_CYCLES) begin
+        report_missing();
+        fatal($sformatf("barrier: %0d commands still without a completion", commands_accepted - completions_seen));
+        return;
+      end
+    end
   endtask
 
   // a delayed host control can act while its own beat still waits for ing_tready
@@ -806,6 +851,92 @@ module pta_tb;
     end
   endtask
 
+  function automatic bit packet_matches(expected_t item, packet_t packet);
+    beat_t seen;
+    beat_t wanted;
+    logic [127:0] lanes;
+
+    if (packet.beats != item.beats) begin
+      return 1'b0;
+    end
+    for (int index = 0; index < item.beats; index++) begin
+      seen = host_beats[packet.first + index];
+      wanted = expect_beats[item.first + index];
+      for (int lane = 0; lane < 16; lane++) begin
+        lanes[8 * lane +: 8] = {8{wanted.keep[lane]}};
+      end
+      if (seen.keep != wanted.keep || seen.last != wanted.last || ((seen.data ^ wanted.data) & lanes) != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int outcomes_outstanding();
+    logic [31:0] live;
+
+    live = outcomes_seen & ~outcomes_dead;
+    for (int outcome = 0; outcome < 32; outcome++) begin
+      if (live[outcome]) begin
+        return outcome_items[outcome];
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic remove_item(int conn, int index);
+    for (int outcome = 0; outcome < 32; outcome++) begin
+      outcome_items[outcome] -= int'(expect_conn[conn][index].outcomes[outcome]);
+    end
+    expect_conn[conn].delete(index);
+  endtask
+
+  // An item that differs between the outcomes of a race lists the outcomes that give it. The items of one
+  // connection form a block for each different output, and the first item left in each block is a candidate.
+  // The outcomes whose candidate matches stay, and the items of the others are dropped everywhere.
+  task automatic match_outcome(int conn, logic [95:0] desc, bit has_packet, packet_t packet);
+    logic [31:0] live;
+    logic [31:0] tried;
+    logic [31:0] kept;
+    int taken[$];
+    expected_t item;
+
+    live = outcomes_seen & ~outcomes_dead;
+    tried = '0;
+    kept = '0;
+    for (int index = 0; index < expect_conn[conn].size() && expect_conn[conn][index].outcomes != 0; index++) begin
+      item = expect_conn[conn][index];
+      if ((item.outcomes & live & ~tried) == 0) begin
+        continue;
+      end
+      tried |= item.outcomes;
+      if (((desc ^ item.desc) & item.mask) == 0 && (!has_packet || packet_matches(item, packet))) begin
+        kept |= item.outcomes & live;
+        taken.push_front(index);
+      end
+    end
+    if (kept == 0) begin
+      item = expect_conn[conn][0];
+      fail($sformatf("connection %0d: descriptor fits none of the %0d outcomes left (expect line %0d)\n  expected %s\n  actual   %s",
+        conn, $countones(live), item.line, describe(item.desc), describe(desc)));
+      remove_item(conn, 0);
+      return;
+    end
+    foreach (taken[position]) begin
+      remove_item(conn, taken[position]);
+    end
+    if (kept != live) begin
+      outcomes_dead |= live & ~kept;
+      foreach (expect_conn[other]) begin
+        for (int index = expect_conn[other].size() - 1; index >= 0; index--) begin
+          if (expect_conn[other][index].outcomes != 0 && (expect_conn[other][index].outcomes & ~outcomes_dead) == 0) begin
+            remove_item(other, index);
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic match_stream(logic [95:0] desc, bit has_packet, packet_t packet);
     int conn;
     expected_t item;
@@ -813,6 +944,10 @@ module pta_tb;
     conn = int'(desc[11:4]);
     if (expect_conn[conn].size() == 0) begin
       fail($sformatf("connection %0d: unexpected descriptor %s", conn, describe(desc)));
+      return;
+    end
+    if (expect_conn[conn][0].outcomes != 0) begin
+      match_outcome(conn, desc, has_packet, packet);
       return;
     end
     item = expect_conn[conn].pop_front();
@@ -936,7 +1071,10 @@ module pta_tb;
     end
     case (kind)
       KIND_RESTART: fail($sformatf("RESTART descriptor without a reset: %s", describe(desc)));
-      KIND_COMPLETION: match_completion(desc);
+      KIND_COMPLETION: begin
+        completions_seen++;
+        match_completion(desc);
+      end
       KIND_HEADER, KIND_DATAIN, KIND_PLACED, KIND_DATA, KIND_RAW, KIND_ERROR, KIND_END: match_stream(desc, has_packet,
         packet);
       default: fail($sformatf("descriptor of unknown kind: %s", describe(desc)));
@@ -1053,6 +1191,7 @@ module pta_tb;
         end
         if (in_packet && packet_is_config) begin
           read_register[ing_tdata[15:8]] = ing_tdata[7:0] == OP_REG_READ ? int'(ing_tdata[31:24]) : -1;
+          commands_accepted++;
         end
         if (track_stream && in_packet && !packet_is_config) begin
           keep_stream_bytes(packet_conn, packet_seq + 32'(packet_bytes), ing_tdata, ing_tkeep);
@@ -1156,7 +1295,7 @@ module pta_tb;
   endtask
 
   function automatic bit all_delivered();
-    return outstanding == 0 && !awaiting_restart && done_packets.size() == 0 && deferred.size() == 0 && !open_packet;
+    return outstanding == 0 && outcomes_outstanding() == 0 && !awaiting_restart && done_packets.size() == 0 && deferred.size() == 0 && !open_packet;
   endfunction
 
   task automatic drain_output();
@@ -1219,6 +1358,9 @@ module pta_tb;
     load_case(name);
     drive_all();
     drain();
+    if (outcomes_seen != 0) begin
+      $display("race outcomes kept: %0b of %0b", outcomes_seen & ~outcomes_dead, outcomes_seen);
+    end
     print_figures(name);
   endtask
 
@@ -1314,6 +1456,7 @@ module pta_tb;
   endtask
 
   // backpressure run
+
   // a segment moved behind its successor arrives ahead of the gap and is parked until the gap fills
   task automatic park_segments(int wanted);
     span_t spans[$];
@@ -1638,7 +1781,9 @@ module pta_tb;
     int turn_rising;
     string trace;
 
+    start_stalls(8);
     run_case("overflow");
+    stop_stalls();
 
     // a reset clears what the case left parked
     rst_n = 1'b0;
