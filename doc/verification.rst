@@ -187,7 +187,10 @@ engines).
        connections 1 to 5 unframed, any of the five. One park refused in each round, and the round
        robin of the reservations.
    * - config
-     - All commands and registers. Rebinds mid-segment, with parked or held data, with a record
+     - Both host channels stalled at random throughout the case (one stall in eight of 250 to 400
+       cycles), with a barrier ahead of every rebind whose status must not depend on a rebind before
+       it, or on a record that follows it, and the threads settled before the counter reads and
+       before each stall of the case's own. All commands and registers. Rebinds mid-segment, with parked or held data, with a record
        behind the marker, behind the connection's own queued segments, while another is pending,
        to an out-of-range thread, and 0 to 27 cycles before a segment. A write then a read while
        the thread is busy. CONN_INIT of a connection with a parked segment and of one without,
@@ -256,19 +259,21 @@ Every probe expects status 0.
        reaches the marker, so the short one queues behind the marker. Status 2, and the probe
        finds the old thread.
    * - 111
-     - The same with the two-beat segment 300 cycles after the rebind. Status 0, the new thread
-       continues the PDU, and the probe finds the new thread.
+     - The same with the two-beat segment behind a barrier. Status 0, the new thread continues the
+       PDU, and the probe finds the new thread.
    * - 112
      - A rebind with nothing in flight, followed by a one-beat segment 0 and 2 idle cycles later.
-       Status 2 and the old thread. Then a rebind followed at once by a 1,460-byte segment, whose
-       record is formed about 90 cycles later. Status 0 and the new thread.
+       Status 2 and the old thread. Then, with every thread settled, a rebind followed at once by a
+       1,460-byte segment, whose record is formed about 90 cycles later. Status 0 and the new
+       thread.
    * - 113
      - With ``host_tready`` low, a 1,460-byte segment stops the thread's walk and seven one-beat
        segments fill the record path, so that the last record waits in the first record stage.
        A rebind 0 to 3 idle cycles behind its last beat waits for that record to move on. It
        releases the host 200 cycles after it is offered and is taken about 80 cycles after the
        release. A two-beat segment right behind the rebind refuses it (status 2, old thread). A
-       fifth round sends that segment 1,000 cycles later and switches (status 0, new thread).
+       fifth round sends that segment behind a barrier and switches (status 0, new thread). Every
+       thread is settled before each round.
    * - 114 and 117, 115 and 121, 118 and 119, 120 and 123
      - Connection B fills the record path as above, and the rebind of connection A comes 0 idle
        cycles (2 for 120) behind B's last beat, with B's next segment right behind it. A sits on
@@ -278,8 +283,10 @@ Every probe expects status 0.
 The interface specification leaves it to timing whether a record that follows a rebind is queued
 before the decision. The checks take a record as queued behind the marker when its last beat comes
 within three cycles of the rebind (see Reference model) or while the old thread still has a
-1,460-byte walk ahead of the marker. They take the decision as made when the record comes at least
-64 cycles after the model's decision, as elsewhere in the run. The completion of a rebind is
+1,460-byte walk ahead of the marker. They take the decision as made when the record follows a
+barrier, because the barrier waits for the rebind's completion. The one exception is the switch of
+connection 112, which rests on the old thread, idle after a settle, answering the marker within the
+90 cycles that the next record takes. The completion of a rebind is
 matched by its tag, because its order against other completions is free, and the order of the
 connections against each other is not checked. How long a rebind waits at the ingress is not
 checked either. It was measured with a trace of the dispatcher while the case was written.
@@ -787,8 +794,6 @@ both host channels that the bench does not make. None is covered by a run yet.
   the cap only when the walk ends.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* With the same stalls the config case failed on every seed with a rebind completion of status 3
-  where 2 is expected (not diagnosed, the expected outcome probably depends on timing there).
 * Two connections of one thread that send their segments alternately reach about 850 ingress beats
   per 1000 cycles with the workload traffic (connections 5 and 23, or 0 and 6), against 1000 for
   one connection. Before it takes a segment of the other connection, the thread control waits

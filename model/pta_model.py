@@ -355,11 +355,12 @@ class Model:
                 self.check_settled()
                 self.reset()
                 continue
-            # Every command before a barrier has completed before the beat behind it is offered. The
-            # model settles every thread there, and the margin keeps later decisions clear of earlier ones.
+            # Every command before a barrier has completed before the beat behind it is offered, with the
+            # records queued ahead of it. The margin keeps later decisions clear of those.
             if item.barrier:
-                self.advance(None)
-                self.check_settled()
+                self.advance(None, commands_only=True)
+                if any(self.holds_command(thread) for thread in self.threads):
+                    raise RaceOrderError("a race order holds a command back at a barrier")
                 shift = max(self.clock + MARGIN_CYCLES, item.time + shift) - item.time
                 self.clock = item.time + shift
                 continue
@@ -384,11 +385,15 @@ class Model:
         if any(thread.queue for thread in self.threads):
             raise RaceOrderError("a race order leaves records unprocessed")
 
-    def advance(self, until):
+    @staticmethod
+    def holds_command(thread):
+        return any(record.kind in ("command", "marker") for record in thread.queue)
+
+    def advance(self, until, commands_only=False):
         while True:
             choice = None
             for index, thread in enumerate(self.threads):
-                if not thread.queue:
+                if not thread.queue or (commands_only and not self.holds_command(thread)):
                     continue
                 start = max(thread.queue[0].time, thread.free_time)
                 race = self.race_of(thread.queue[0])

@@ -2231,7 +2231,12 @@ module pta_tb;
     rst_n = 1'b1;
 
     case (test_name)
-      "workload", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+      "workload", "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+      "config": begin
+        start_stalls(8);
+        run_case(test_name);
+        stop_stalls();
+      end
       "single": run_single();
       "overflow": run_overflow();
       "backpressure": run_backpressure();
