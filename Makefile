@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: help cases model-check bench mutants ci engines
+.PHONY: help cases model-check bench mutants context-spacing ci engines
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -13,6 +13,7 @@ help:
 	@echo "make model       run the Murphi protocol models (outside CI)"
 	@echo "make bench       run the testbench through signoff (design and bench checks)"
 	@echo "make mutants     the bench with mutants and coverage"
+	@echo "make context-spacing  the bench runs with the context write spacing assertion bound in"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
 	@echo "make ci          what CI runs"
@@ -29,8 +30,41 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
+# The spacing assertion is bound into the context arbiter, so it stays out of the signoff bench, which
+# must also run on netlists and may not reach inside the design.
+SPACING_DIR := build/context_spacing
+SPACING_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SPACING_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(SPACING_SRAMS)/$(macro).v) \
+  $(SPACING_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SPACING_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SPACING_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/pta.json'))['files']))")
+SPACING_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(run[len('+test='):] for run in json.load(open('designs/pta.json'))['bench']['plusargs']))")
+
+context-spacing:
+	@mkdir -p $(SPACING_DIR)/logs
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module pta_tb \
+	  -j $(SIGNOFF_CORES) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir $(SPACING_DIR)/obj -o bench $(SPACING_MODELS) $(SPACING_RTL) tb/pta_tb.sv tb/pta_context_spacing.sv \
+	  > $(SPACING_DIR)/logs/build.log 2>&1 || (tail -20 $(SPACING_DIR)/logs/build.log; exit 1)
+	@echo $(SPACING_RUNS) | tr ' ' '\n' | xargs -P $(SIGNOFF_CORES) -I RUN sh -c \
+	  '$(SPACING_DIR)/obj/bench +test=RUN > $(SPACING_DIR)/logs/RUN.log 2>&1; echo $$? > $(SPACING_DIR)/logs/RUN.status'
+	@status=0; total=0; \
+	for run in $(SPACING_RUNS); do \
+	  log=$(SPACING_DIR)/logs/$$run.log; \
+	  writes=$$(sed -n 's/^context spacing: \([0-9]*\) .*/\1/p' $$log); \
+	  if [ "$$(cat $(SPACING_DIR)/logs/$$run.status)" = 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "%Error\|BENCH FAIL" $$log \
+	      && [ -n "$$writes" ]; then \
+	    echo "$$run: pass, $$writes connection context writes"; total=$$((total + writes)); \
+	  else \
+	    echo "$$run: FAIL"; grep -h "%Error\|ERROR\|BENCH FAIL" $$log | head -5; status=1; \
+	  fi; \
+	done; \
+	if [ $$total -eq 0 ]; then echo "no run made a connection context write"; status=1; fi; \
+	exit $$status
+
 # what CI runs
-ci: mutants place check-floorplan check-floorplan-fault flow-early merge-proof merge-proof-fault merge-netlist merge-netlist-fault
+ci: mutants context-spacing place check-floorplan check-floorplan-fault flow-early merge-proof merge-proof-fault merge-netlist merge-netlist-fault
 
 # cell counts by engine count, without buffers and ties
 ENGINE_COUNTS := 3 4 5

@@ -484,8 +484,31 @@ Project scripts
        merge-netlist-fault``. They stand in for the sign-off's rtl check on that register, which
        the check does not follow.
      - CI on the placed database, ``make signoff`` on the routed one (netlist part)
+   * - Context write spacing
+     - No engine requests a connection context write in the cycle after another request of its own,
+       unless that cycle held the same write still waiting for its grant, in all twelve runs on the
+       RTL (``make context-spacing``)
+     - CI
 
 The block is flat, so timing across a hierarchy needs no separate script.
+
+Context write spacing
+~~~~~~~~~~~~~~~~~~~~~
+
+The context arbiter registers the high half of an engine's connection context write in every cycle
+in which that engine has no request, and the low half with the request. A write that follows another
+request of the engine without a free cycle would therefore store a stale high half. The interface
+specification does not see this, so it is checked by an assertion in ``tb/pta_context_spacing.sv``,
+which is bound into ``pta_ctxarb`` and watches ``cc_req``, ``cc_we`` and ``cc_gnt`` of each
+engine. The binding reaches inside the design and would not elaborate on a netlist, so the
+assertion stays out of the sign-off bench. ``make context-spacing`` builds the bench with it,
+runs the twelve runs and fails on a failed assertion, on a run that does not pass, or when no run
+makes a connection context write. Each run prints the number of writes that were granted.
+
+The assertion was seen to fire on a copy of ``pta_framer`` (in the build folder, not committed) in
+which a thread that must write back a dirty context loads the next one first and raises the write in
+the cycle after the load's grant. The workload run then stopped at 5,247 ns with the assertion
+failed for engine 0, and so did the order run at 61,130 ns.
 
 
 Scan, four-state and clock-tree checks
@@ -805,11 +828,6 @@ both host channels that the bench does not make. None is covered by a run yet.
   1000.
 * The specification does not say when a hold is counted against the cap, and its table of
   requests that meet has no row for two parks on different threads at the cap.
-* The arbiter takes the high half of a connection context write from the cycle before the
-  engine raises its request, so a write must never follow another request without a cycle in
-  between. The engine's thread control keeps to this, and an assertion that was in place during
-  the bench runs of commit dbdccc0 never fired, but no assertion is kept in the RTL or the
-  testbench.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the
