@@ -33,8 +33,8 @@ Random host stalls stretch the time a thread takes by hundreds of cycles, so a m
 not order decisions of different threads in a run that has them. A case orders such decisions with a
 barrier instead. The beat behind a barrier is offered only when every command sent before it has its
 completion, and a read of one unused connection on each thread (250 to 255) in front of the barrier
-makes every thread finish its earlier records first. The model processes every queued record at a
-barrier. Where a case leaves decisions of different threads free on purpose, it names their segments as
+makes every thread finish its earlier records first. At a barrier the model processes every record
+that is queued ahead of a command. Where a case leaves decisions of different threads free on purpose, it names their segments as
 a race. The model is then run once for every order of those segments, and every distinct outcome goes
 into the case file. The outputs of a connection that differ between the outcomes are written as one
 block for each different output, from the first output that differs up to the first completion that
@@ -118,14 +118,16 @@ Testbench runs
 
 The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Each run prints
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Eleven runs read their case files from
-tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the reset
-and overflow runs follow their cases with directed sequences, and the bist run is a directed
-sequence. Directed sequences form their expected output from the interface specification itself,
-and the release check and the reservation sweep also from the unit descriptions (sections Reset
-release and Reservations at the cap). Unless a run or a case says
-otherwise, ``host_tready`` and ``host_desc_tready`` are held high, and connections are bound evenly
-(16 connections give 3, 3, 3, 2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the
-engines).
+tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
+overflow and config runs stall both host channels at random under their cases, the single, reset and
+overflow runs follow their cases with a second case or directed sequences, and the bist run is a
+directed sequence. The random stalls are laid over the case's own ready controls, so a host stall of
+the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
+in the sign-off runs. Directed sequences form their expected output from the interface specification
+itself, and the release check and the reservation sweep also from the unit descriptions (sections
+Reset release and Reservations at the cap). Unless a run or a case says otherwise, ``host_tready``
+and ``host_desc_tready`` are held high, and connections are bound evenly (16 connections give 3, 3,
+3, 2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the engines).
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +192,15 @@ engines).
      - Both host channels stalled at random throughout the case (one stall in eight of 250 to 400
        cycles), with a barrier ahead of every rebind whose status must not depend on a rebind before
        it, or on a record that follows it, and the threads settled before the counter reads and
-       before each stall of the case's own. All commands and registers. Rebinds mid-segment, with parked or held data, with a record
-       behind the marker, behind the connection's own queued segments, while another is pending,
-       to an out-of-range thread, and 0 to 27 cycles before a segment. A write then a read while
-       the thread is busy. CONN_INIT of a connection with a parked segment and of one without,
-       while another connection of the same thread has a segment parked in table entry 0. Task
-       writes between segments of a Data-In, between the two parts of a BHS and behind a placed
-       chunk that ``host_tready`` stalls. Last, a task write and a Data-In behind it on connection
-       20, while both host channels stall and eight CONN_INIT completions of the other engines
-       fill the descriptor path. Then the rebinds of the record stages (below).
+       before each stall of the case's own. All commands and registers. Rebinds mid-segment, with
+       parked or held data, with a record behind the marker, behind the connection's own queued
+       segments, while another is pending, to an out-of-range thread, and 0 to 27 cycles before a
+       segment. A write then a read while the thread is busy. CONN_INIT of a connection with a
+       parked segment and of one without, while another connection of the same thread has a segment
+       parked in table entry 0. Task writes between segments of a Data-In, between the two parts of
+       a BHS and behind a placed chunk that ``host_tready`` stalls. Last, a task write and a Data-In
+       behind it on connection 20, while both host channels stall and eight CONN_INIT completions of
+       the other engines fill the descriptor path. Then the rebinds of the record stages (below).
      - Completions and status codes, command order per connection, rebind outcomes, parked
        segments of other connections kept by CONN_INIT, task write order, base address of each
        chunk, a task lookup that waits for the task write ahead of it, the thread that owns each
@@ -646,7 +648,7 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the eleven cases that runs read, and the
+     - Written for ``ENGINES`` = 3. Case files exist for the twelve cases that runs read, and the
        model's own tests pass.
    * - Testbench
      - Written, with all twelve runs, which pass (below)
@@ -668,13 +670,15 @@ State
        must. The clock report has not run on a clock tree of the flow. Coverage runs with the
        mutants.
 
-The results below come from ``signoff run signoff/pta.toml --only
-lock,design,bench,mutants,coverage -j 4`` (the checks of ``make mutants``, with the output folder
-outside the checkout) on commit 250ac29, with ``ENGINES`` = 3. The bench check took 205 s on a
-shared machine, most of it the build, and the twelve runs took 22.7 s together (20.8 s on commit
-6e39506, before the checks of sections Reset release and Reservations at the cap). Coverage came to
-98.2% of lines (2,338 of 2,382) and 96.4% of branches (1,000 of 1,037), as before those checks.
-The netlist runs were not run.
+The results below come from ``make bench SIGNOFF_CORES=3`` and ``make mutants SIGNOFF_CORES=3``
+on commit a1e79b0, with ``ENGINES`` = 3, on a shared machine. In ``make bench`` the bench check took
+145 s, most of it the build, and the twelve runs took 34.8 s together (33.6 s in ``make mutants``).
+The runs simulate 1,919 us together, against 1,796 us before the shared thread part and the random
+stalls of the overflow and config runs, and the earlier 22.7 s on commit 250ac29 came from a less
+loaded machine. Coverage came to 98.2% of lines (2,375 of 2,419) and 96.5% of branches (1,022 of
+1,059). ``make mutants`` took 19 min 22 s. The netlist runs were not run. ``make context-spacing
+SIGNOFF_CORES=3`` passed in 2 min 41 s, with 926 connection context writes granted over the
+twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +692,9 @@ The netlist runs were not run.
      - ``ingress_beats_per_kcycle`` 1000
    * - single
      - pass
-     - ``single_connection_beats_per_kcycle`` 1000
+     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 806 (the
+       buffer was full after six segments of the second part). The figure misses its goal of 1000
+       and is judged by the sign-off goals, not by the run.
    * - headers
      - pass
      - ``header_pdus_per_kcycle`` 287 (16 connections on three engines give 333 at 8 cycles a
@@ -705,12 +711,15 @@ The netlist runs were not run.
      - 
    * - overflow
      - pass
-     - Engine 0 keeps its park from gap 4 in the falling sweep and from gap 5 in the rising one
+     - Connection 3 is the one unframed in the race (outcome 2 of 0 to 4). Engine 0 keeps its park
+       from gap 4 in the falling sweep and from gap 5 in the rising one. Seeds 1 to 24 pass under
+       the random stalls.
    * - config
      - pass
      - The rebinds sent 0 to 27 idle cycles before their segment are each refused or switched,
        as the case allows (the split between the two was not measured on this commit). The
        Data-In behind a TASK_WRITE with the host stalled is placed from the new task context.
+       Seeds 1 to 24 pass under the random stalls.
    * - errors
      - pass
      - 
@@ -724,6 +733,20 @@ The netlist runs were not run.
    * - bist
      - pass
      - 
+
+Before the barriers, the config case failed under the random stalls on every seed, first with
+status 3 for the rebind of connection 44 where 2 is expected. A trace of the dispatcher on seed 2
+showed the rebind of connection 43 taken at cycle 13,847 and still pending when that of
+connection 44 was taken at cycle 14,860, because its old thread 1 was still walking the 56
+header-only PDUs of connection 49 behind the stalled host. It was refused at cycle 14,876. The
+interface specification (section Rebind, step 1) requires status 3 for a rebind taken while another
+is pending, so the RTL was right and the case, which took 800 idle cycles as enough for the earlier
+rebind to retire, was wrong. The same cause gave status 3 in the runs of connections 60 to 87 and
+a refusal of connection 2's rebind, whose next segments came before the marker. Under the same
+stalls the overflow case as it was before its race and barriers failed on seed 6 with connection 1
+unframed where connection 5 is expected, and on seeds 1 and 2 the bench itself stopped, because the
+raw segments of a round no longer fitted behind data of the part before and the ID read that
+releases the host was never offered. Seeds 3 to 5 passed.
 
 The rebind checks of the record stages (section Rebinds and the record stages) were first run on
 the RTL of commit 4749ff2 with ``signoff run signoff/pta.toml --only lock,design,bench``, in which
@@ -805,8 +828,8 @@ defines.
 Known weaknesses
 ----------------
 
-These were found by reasoning, by probes outside the twelve runs, or by runs with random stalls on
-both host channels that the bench does not make. None is covered by a run yet.
+These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
+None is covered by a run yet, except where the item says so.
 
 * A framing error in a header held over several segments delivers the held bytes as one RAW packet
   instead of one packet per segment.
@@ -817,17 +840,36 @@ both host channels that the bench does not make. None is covered by a run yet.
   the cap only when the walk ends.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* Two connections of one thread that send their segments alternately reach about 850 ingress beats
-  per 1000 cycles with the workload traffic (connections 5 and 23, or 0 and 6), against 1000 for
-  one connection. Before it takes a segment of the other connection, the thread control waits
-  for the walk of the previous segment to end and then writes the context back and loads the new
-  one, so the walk idles for about 15 cycles per segment. The design plan (section Context
-  turnaround) says that such a segment finds its context preloaded. The workload run sends its 16
-  connections in an order that puts a segment of another thread between any two of one thread,
-  so it does not show this. In 40 random sets of 2 to 10 connections the figure ranged from 914 to
-  1000.
+* Two connections of one thread that send their segments alternately reach 806 ingress beats per
+  1000 cycles with the workload traffic (``FIGURE shared_thread_beats_per_kcycle`` of the single
+  run), against the locked goal of 1000. The figure stands in signoff/pending. With the buffer
+  full, each 1,460-byte segment takes 113 cycles for its 92 beats, and 120 where a PDU starts.
+  Before it takes a segment of the other connection, the thread control waits for the walk of the
+  previous segment to end and then writes the context back and loads the new one. The design plan
+  (section Context turnaround) says that such a segment finds its context preloaded. The workload
+  run sends its 16 connections in an order that puts a segment of another thread between any two
+  of one thread, so it does not show this. In 40 random sets of 2 to 10 connections, measured
+  without a full buffer before this run existed, the figure ranged from 914 to 1000.
+* The workload and single figures are counted from the first accepted segment beat, while the
+  buffer still takes segments at the ingress rate whatever the threads do. The buffer holds about
+  six 1,460-byte segments (the single run's second part stalls after six), so a thread slower than
+  the ingress still reads 1000 down to about 91% in the single run (5,888 segment beats) and 97%
+  in the workload run (19,136). Only the shared thread figure is counted with the buffer full.
 * The specification does not say when a hold is counted against the cap, and its table of
   requests that meet has no row for two parks on different threads at the cap.
+* The barriers make the overflow and config cases settle between their parts, so no run has a
+  decision at the cap meet the walk of an earlier part, as it did before the barriers, when engine
+  0 was still walking the RAW output of connection 0 from the part before. Such an overlap is
+  legal, and its outcomes are not listed by the model.
+* In the race of the overflow case, seed 1 unframes connection 3. Over 24 seeds only connections 5
+  (14 seeds) and 3 (10 seeds) were seen as the victim. The outcomes with 1, 2 or 4 are accepted but
+  no run produces them, and the outcome matching was seen to fail only on a copy of the case with
+  the block of outcome 2 altered.
+* The switch of connection 112 in the config run rests on the old thread answering the marker
+  within the 90 cycles that the next record takes. The threads are settled before it, and it held
+  on 24 seeds of random stalls.
+* The context write spacing assertion runs only in ``make context-spacing``, not in the sign-off
+  bench, so the mutants and netlist runs do not see it.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the

@@ -36,11 +36,12 @@ source names another run. The sign-off rows come from run 12's full sign-off (ru
 |---|---|---|---|
 | Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles | 1000 | bench |
 | One connection | at least 1000 beats per 1000 cycles | 1000 | bench |
+| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 806 (commit a1e79b0) | bench |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
 | Testbench | every run passes | 12 of 12 runs | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit aa4371d) | mutants |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit aa4371d) | coverage |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit a1e79b0) | mutants |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit a1e79b0) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (55.1% as placed, 57% after the placement repair, 63% after the tree) | floorplan check and stages, run 12 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 12 |
@@ -85,8 +86,9 @@ engine-interface.rst the last RTL change).
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Port budgets: the locked limits give the scan ports a budget only in `shift` and the functional
   ports only in `func`, while the constraints time every port in both modes, as the plan asks.
-- Throughput: two connections of one thread that alternate segments reach about 850 ingress beats
-  per 1000 cycles, found outside the bench (doc/verification.rst, known weaknesses).
+- Throughput: two connections of one thread that alternate segments reach 806 ingress beats per
+  1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
+  (doc/verification.rst, known weaknesses).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check does not follow one register that synthesis shares between
