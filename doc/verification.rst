@@ -25,8 +25,20 @@ within three cycles of the rebind. It is always counted as queued behind the mar
 marker passes the second record stage and the thread queue and the engine's answer is registered
 before the decision (the unit descriptions, section Rebind of pta_dispatch), so no decision comes
 sooner than four cycles. ``model/gen_cases.py`` builds the stimulus of each run for ``ENGINES`` = 3,
-and for each run it writes one case folder ``tests/cases/NAME/`` with two files.
+and for each run it writes one case folder ``tests/cases/NAME/`` with two files. The single run
+reads a second case folder, ``shared``, after its own.
 ``model/test_model.py`` checks the model itself.
+
+Random host stalls stretch the time a thread takes by hundreds of cycles, so a margin in cycles does
+not order decisions of different threads in a run that has them. A case orders such decisions with a
+barrier instead. The beat behind a barrier is offered only when every command sent before it has its
+completion, and a read of one unused connection on each thread (250 to 255) in front of the barrier
+makes every thread finish its earlier records first. At a barrier the model processes every record
+that is queued ahead of a command. Where a case leaves decisions of different threads free on purpose, it names their segments as
+a race. The model is then run once for every order of those segments, and every distinct outcome goes
+into the case file. The outputs of a connection that differ between the outcomes are written as one
+block for each different output, from the first output that differs up to the first completion that
+all outcomes share after it.
 
 ``ingress.memh`` starts with the number of beat lines N in hex, followed by N lines of 50 hex digits
 (200 bits).
@@ -54,7 +66,8 @@ and for each run it writes one case folder ``tests/cases/NAME/`` with two files.
      - Delayed host ready control. The control of bits 188:187 acts 200 cycles after the beat is
        first offered, whether or not the beat has been taken by then.
    * - 191
-     - 0
+     - Barrier. The testbench offers the beat only when every command accepted before it has its
+       completion.
    * - 199:192
      - Idle cycles before the beat is offered
 
@@ -75,7 +88,8 @@ expects the same completion.
      - Fields
    * - 1
      - Descriptor in bits 95:0, compared in the order of its connection. Bits 191:96 mark the
-       descriptor bits that are not compared.
+       descriptor bits that are not compared. Bits 223:192 are zero, or give the outcomes of the
+       case's race (bit k for outcome k) whose output holds the record.
    * - 2
      - Host data beat: ``host_tdata`` in 127:0, ``host_tkeep`` in 143:128, ``host_tlast`` in 144
    * - 3
@@ -91,20 +105,29 @@ only where a directed case requires that order. The testbench also checks that a
 packet is not offered before the last beat of its packet is offered, and it accepts such a
 descriptor while that beat still waits for ``host_tready``.
 
+For a record of a race block, the candidates are the first record left in each block of that
+connection whose outcomes are still possible. The outcomes of every candidate that matches the
+descriptor and its packet stay possible, the others are dropped with all their records, and the
+descriptor fails when no candidate matches. The output is complete when the outcome with the lowest
+number that is still possible has no record left. Each run with a race prints the outcomes that it
+kept.
+
 
 Testbench runs
 --------------
 
 The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Each run prints
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Eleven runs read their case files from
-tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the reset
-and overflow runs follow their cases with directed sequences, and the bist run is a directed
-sequence. Directed sequences form their expected output from the interface specification itself,
-and the release check and the reservation sweep also from the unit descriptions (sections Reset
-release and Reservations at the cap). Unless a run or a case says
-otherwise, ``host_tready`` and ``host_desc_tready`` are held high, and connections are bound evenly
-(16 connections give 3, 3, 3, 2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the
-engines).
+tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
+overflow and config runs stall both host channels at random under their cases, the single, reset and
+overflow runs follow their cases with a second case or directed sequences, and the bist run is a
+directed sequence. The random stalls are laid over the case's own ready controls, so a host stall of
+the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
+in the sign-off runs. Directed sequences form their expected output from the interface specification
+itself, and the release check and the reservation sweep also from the unit descriptions (sections
+Reset release and Reservations at the cap). Unless a run or a case says otherwise, ``host_tready``
+and ``host_desc_tready`` are held high, and connections are bound evenly (16 connections give 3, 3,
+3, 2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the engines).
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +142,12 @@ engines).
      - Packets against their descriptors, ``FIGURE ingress_beats_per_kcycle``, activity for
        the power check
    * - single
-     - The workload traffic on one connection
-     - ``FIGURE single_connection_beats_per_kcycle``
+     - The workload traffic on one connection. After a reset, the same traffic on connections 0 and
+       6, which share thread 0, in 14 segments each sent alternately. ``host_tready`` is held low
+       from the start of that part until the ingress has stalled for 100 cycles, so that the
+       segment buffer is full when the rate is counted.
+     - ``FIGURE single_connection_beats_per_kcycle``, then packets against their descriptors and
+       ``FIGURE shared_thread_beats_per_kcycle``
    * - headers
      - 52-byte header-only PDUs on 16 connections bound evenly, header digests on
      - ``FIGURE header_pdus_per_kcycle``
@@ -144,28 +171,36 @@ engines).
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase
    * - overflow
-     - Park tables filled and the 96-page cap exceeded on several connections. Three rounds, one
+     - Park tables filled and the 96-page cap exceeded on several connections, with both host
+       channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
+       Connections 1 to 5 each park 23 pages on threads 1 to 5 behind raw 1,460-byte segments of
+       connections 199 to 202 on threads 1 to 4, as a race. Three rounds, one
        per engine, in which the threads of the other two engines park exactly 96 pages in segments
        of 3, 5, 11 and 5 pages, the two threads of the engine then park one page and hold one page,
        and raw segments of odd lengths take the pages above the parked ones while ``host_tready``
        is low. Last, connections 50 and 51 park 48 pages each on threads 2 and 3, and connection
-       56 then holds one page on thread 2. After a reset, 24 rounds of two one-page parks that
-       meet at the cap (section Reservations at the cap).
+       56 then holds one page on thread 2. Every other decision at the cap is ordered by barriers.
+       After a reset, without random stalls, 24 rounds of two one-page parks that meet at the cap
+       (section Reservations at the cap).
      - Victim choice and ties, RAW order (held, parked, new), all accepted bytes delivered, no
        fallback at exactly 96 pages, the fallback on every engine one page later, every park table
        entry walked, and a hold past the cap that unframes the connection with the most parked
-       pages (50) while the holding connection stays framed. One park refused in each round, and
-       the round robin of the reservations.
+       pages (50) while the holding connection stays framed. In the race, exactly one of
+       connections 1 to 5 unframed, any of the five. One park refused in each round, and the round
+       robin of the reservations.
    * - config
-     - All commands and registers. Rebinds mid-segment, with parked or held data, with a record
-       behind the marker, behind the connection's own queued segments, while another is pending,
-       to an out-of-range thread, and 0 to 27 cycles before a segment. A write then a read while
-       the thread is busy. CONN_INIT of a connection with a parked segment and of one without,
-       while another connection of the same thread has a segment parked in table entry 0. Task
-       writes between segments of a Data-In, between the two parts of a BHS and behind a placed
-       chunk that ``host_tready`` stalls. Last, a task write and a Data-In behind it on connection
-       20, while both host channels stall and eight CONN_INIT completions of the other engines
-       fill the descriptor path. Then the rebinds of the record stages (below).
+     - Both host channels stalled at random throughout the case (one stall in eight of 250 to 400
+       cycles), with a barrier ahead of every rebind whose status must not depend on a rebind before
+       it, or on a record that follows it, and the threads settled before the counter reads and
+       before each stall of the case's own. All commands and registers. Rebinds mid-segment, with
+       parked or held data, with a record behind the marker, behind the connection's own queued
+       segments, while another is pending, to an out-of-range thread, and 0 to 27 cycles before a
+       segment. A write then a read while the thread is busy. CONN_INIT of a connection with a
+       parked segment and of one without, while another connection of the same thread has a segment
+       parked in table entry 0. Task writes between segments of a Data-In, between the two parts of
+       a BHS and behind a placed chunk that ``host_tready`` stalls. Last, a task write and a Data-In
+       behind it on connection 20, while both host channels stall and eight CONN_INIT completions of
+       the other engines fill the descriptor path. Then the rebinds of the record stages (below).
      - Completions and status codes, command order per connection, rebind outcomes, parked
        segments of other connections kept by CONN_INIT, task write order, base address of each
        chunk, a task lookup that waits for the task write ahead of it, the thread that owns each
@@ -226,19 +261,21 @@ Every probe expects status 0.
        reaches the marker, so the short one queues behind the marker. Status 2, and the probe
        finds the old thread.
    * - 111
-     - The same with the two-beat segment 300 cycles after the rebind. Status 0, the new thread
-       continues the PDU, and the probe finds the new thread.
+     - The same with the two-beat segment behind a barrier. Status 0, the new thread continues the
+       PDU, and the probe finds the new thread.
    * - 112
      - A rebind with nothing in flight, followed by a one-beat segment 0 and 2 idle cycles later.
-       Status 2 and the old thread. Then a rebind followed at once by a 1,460-byte segment, whose
-       record is formed about 90 cycles later. Status 0 and the new thread.
+       Status 2 and the old thread. Then, with every thread settled, a rebind followed at once by a
+       1,460-byte segment, whose record is formed about 90 cycles later. Status 0 and the new
+       thread.
    * - 113
      - With ``host_tready`` low, a 1,460-byte segment stops the thread's walk and seven one-beat
        segments fill the record path, so that the last record waits in the first record stage.
        A rebind 0 to 3 idle cycles behind its last beat waits for that record to move on. It
        releases the host 200 cycles after it is offered and is taken about 80 cycles after the
        release. A two-beat segment right behind the rebind refuses it (status 2, old thread). A
-       fifth round sends that segment 1,000 cycles later and switches (status 0, new thread).
+       fifth round sends that segment behind a barrier and switches (status 0, new thread). Every
+       thread is settled before each round.
    * - 114 and 117, 115 and 121, 118 and 119, 120 and 123
      - Connection B fills the record path as above, and the rebind of connection A comes 0 idle
        cycles (2 for 120) behind B's last beat, with B's next segment right behind it. A sits on
@@ -248,8 +285,10 @@ Every probe expects status 0.
 The interface specification leaves it to timing whether a record that follows a rebind is queued
 before the decision. The checks take a record as queued behind the marker when its last beat comes
 within three cycles of the rebind (see Reference model) or while the old thread still has a
-1,460-byte walk ahead of the marker. They take the decision as made when the record comes at least
-64 cycles after the model's decision, as elsewhere in the run. The completion of a rebind is
+1,460-byte walk ahead of the marker. They take the decision as made when the record follows a
+barrier, because the barrier waits for the rebind's completion. The one exception is the switch of
+connection 112, which rests on the old thread, idle after a settle, answering the marker within the
+90 cycles that the next record takes. The completion of a rebind is
 matched by its tag, because its order against other completions is free, and the order of the
 connections against each other is not checked. How long a rebind waits at the ingress is not
 checked either. It was measured with a trace of the dispatcher while the case was written.
@@ -345,7 +384,13 @@ the prefix ``bench_``.
        the workload run
      - at least 1000
    * - ``single_connection_beats_per_kcycle``
-     - The same, in the single run
+     - The same, in the first part of the single run
+     - at least 1000
+   * - ``shared_thread_beats_per_kcycle``
+     - Accepted ingress beats x 1000 / cycles from the start beat of the second segment that
+       begins after ``host_tready`` is released to the last accepted segment beat, in the second
+       part of the single run. The segment buffer is full when the window opens, so a thread that
+       is slower than the ingress shows its own rate and not the rate at which the buffer fills.
      - at least 1000
    * - ``header_pdus_per_kcycle``
      - HEADER descriptors x 1000 / cycles from the first accepted beat to the last HEADER
@@ -441,8 +486,31 @@ Project scripts
        merge-netlist-fault``. They stand in for the sign-off's rtl check on that register, which
        the check does not follow.
      - CI on the placed database, ``make signoff`` on the routed one (netlist part)
+   * - Context write spacing
+     - No engine requests a connection context write in the cycle after another request of its own,
+       unless that cycle held the same write still waiting for its grant, in all twelve runs on the
+       RTL (``make context-spacing``)
+     - CI
 
 The block is flat, so timing across a hierarchy needs no separate script.
+
+Context write spacing
+~~~~~~~~~~~~~~~~~~~~~
+
+The context arbiter registers the high half of an engine's connection context write in every cycle
+in which that engine has no request, and the low half with the request. A write that follows another
+request of the engine without a free cycle would therefore store a stale high half. The interface
+specification does not see this, so it is checked by an assertion in ``tb/pta_context_spacing.sv``,
+which is bound into ``pta_ctxarb`` and watches ``cc_req``, ``cc_we`` and ``cc_gnt`` of each
+engine. The binding reaches inside the design and would not elaborate on a netlist, so the
+assertion stays out of the sign-off bench. ``make context-spacing`` builds the bench with it,
+runs the twelve runs and fails on a failed assertion, on a run that does not pass, or when no run
+makes a connection context write. Each run prints the number of writes that were granted.
+
+The assertion was seen to fire on a copy of ``pta_framer`` (in the build folder, not committed) in
+which a thread that must write back a dirty context loads the next one first and raises the write in
+the cycle after the load's grant. The workload run then stopped at 5,247 ns with the assertion
+failed for engine 0, and so did the order run at 61,130 ns.
 
 
 Scan, four-state and clock-tree checks
@@ -580,7 +648,7 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the eleven cases that runs read, and the
+     - Written for ``ENGINES`` = 3. Case files exist for the twelve cases that runs read, and the
        model's own tests pass.
    * - Testbench
      - Written, with all twelve runs, which pass (below)
@@ -602,13 +670,15 @@ State
        must. The clock report has not run on a clock tree of the flow. Coverage runs with the
        mutants.
 
-The results below come from ``signoff run signoff/pta.toml --only
-lock,design,bench,mutants,coverage -j 4`` (the checks of ``make mutants``, with the output folder
-outside the checkout) on commit 250ac29, with ``ENGINES`` = 3. The bench check took 205 s on a
-shared machine, most of it the build, and the twelve runs took 22.7 s together (20.8 s on commit
-6e39506, before the checks of sections Reset release and Reservations at the cap). Coverage came to
-98.2% of lines (2,338 of 2,382) and 96.4% of branches (1,000 of 1,037), as before those checks.
-The netlist runs were not run.
+The results below come from ``make bench SIGNOFF_CORES=3`` and ``make mutants SIGNOFF_CORES=3``
+on commit a1e79b0, with ``ENGINES`` = 3, on a shared machine. In ``make bench`` the bench check took
+145 s, most of it the build, and the twelve runs took 34.8 s together (33.6 s in ``make mutants``).
+The runs simulate 1,919 us together, against 1,796 us before the shared thread part and the random
+stalls of the overflow and config runs, and the earlier 22.7 s on commit 250ac29 came from a less
+loaded machine. Coverage came to 98.2% of lines (2,375 of 2,419) and 96.5% of branches (1,022 of
+1,059). ``make mutants`` took 19 min 22 s. The netlist runs were not run. ``make context-spacing
+SIGNOFF_CORES=3`` passed in 2 min 41 s, with 926 connection context writes granted over the
+twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +692,9 @@ The netlist runs were not run.
      - ``ingress_beats_per_kcycle`` 1000
    * - single
      - pass
-     - ``single_connection_beats_per_kcycle`` 1000
+     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 806 (the
+       buffer was full after six segments of the second part). The figure misses its goal of 1000
+       and is judged by the sign-off goals, not by the run.
    * - headers
      - pass
      - ``header_pdus_per_kcycle`` 287 (16 connections on three engines give 333 at 8 cycles a
@@ -639,12 +711,15 @@ The netlist runs were not run.
      - 
    * - overflow
      - pass
-     - Engine 0 keeps its park from gap 4 in the falling sweep and from gap 5 in the rising one
+     - Connection 3 is the one unframed in the race (outcome 2 of 0 to 4). Engine 0 keeps its park
+       from gap 4 in the falling sweep and from gap 5 in the rising one. Seeds 1 to 24 pass under
+       the random stalls.
    * - config
      - pass
      - The rebinds sent 0 to 27 idle cycles before their segment are each refused or switched,
        as the case allows (the split between the two was not measured on this commit). The
        Data-In behind a TASK_WRITE with the host stalled is placed from the new task context.
+       Seeds 1 to 24 pass under the random stalls.
    * - errors
      - pass
      - 
@@ -658,6 +733,20 @@ The netlist runs were not run.
    * - bist
      - pass
      - 
+
+Before the barriers, the config case failed under the random stalls on every seed, first with
+status 3 for the rebind of connection 44 where 2 is expected. A trace of the dispatcher on seed 2
+showed the rebind of connection 43 taken at cycle 13,847 and still pending when that of
+connection 44 was taken at cycle 14,860, because its old thread 1 was still walking the 56
+header-only PDUs of connection 49 behind the stalled host. It was refused at cycle 14,876. The
+interface specification (section Rebind, step 1) requires status 3 for a rebind taken while another
+is pending, so the RTL was right and the case, which took 800 idle cycles as enough for the earlier
+rebind to retire, was wrong. The same cause gave status 3 in the runs of connections 60 to 87 and
+a refusal of connection 2's rebind, whose next segments came before the marker. Under the same
+stalls the overflow case as it was before its race and barriers failed on seed 6 with connection 1
+unframed where connection 5 is expected, and on seeds 1 and 2 the bench itself stopped, because the
+raw segments of a round no longer fitted behind data of the part before and the ID read that
+releases the host was never offered. Seeds 3 to 5 passed.
 
 The rebind checks of the record stages (section Rebinds and the record stages) were first run on
 the RTL of commit 4749ff2 with ``signoff run signoff/pta.toml --only lock,design,bench``, in which
@@ -739,8 +828,8 @@ defines.
 Known weaknesses
 ----------------
 
-These were found by reasoning, by probes outside the twelve runs, or by runs with random stalls on
-both host channels that the bench does not make. None is covered by a run yet.
+These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
+None is covered by a run yet, except where the item says so.
 
 * A framing error in a header held over several segments delivers the held bytes as one RAW packet
   instead of one packet per segment.
@@ -751,34 +840,36 @@ both host channels that the bench does not make. None is covered by a run yet.
   the cap only when the walk ends.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* With random stalls on both host channels, the overflow case failed on 12 of 24 seeds, each time
-  with RAW descriptors on connection 1 where DATAIN and PLACED are expected. In that part
-  connections 1 to 5 park 23 pages each on threads 1 to 5, and the case expects the last park,
-  of connection 5, to pass the cap. Under the stalls engine 0 is still walking the RAW output of
-  connection 0 from the part before, and its thread control, which serves both threads of the
-  engine, holds the CONN_INIT of connection 0 until that walk ends. The park of connection 1 on
-  thread 1 then reserves after the parks of engines 1 and 2, so it is the one refused and
-  connection 1 becomes unframed. Both outcomes are legal, because the order between connections of
-  different threads is free. The case takes the arrival order for the order of decisions, and
-  the RTL is not at fault.
-* With the same stalls the config case failed on every seed with a rebind completion of status 3
-  where 2 is expected (not diagnosed, the expected outcome probably depends on timing there).
-* Two connections of one thread that send their segments alternately reach about 850 ingress beats
-  per 1000 cycles with the workload traffic (connections 5 and 23, or 0 and 6), against 1000 for
-  one connection. Before it takes a segment of the other connection, the thread control waits
-  for the walk of the previous segment to end and then writes the context back and loads the new
-  one, so the walk idles for about 15 cycles per segment. The design plan (section Context
-  turnaround) says that such a segment finds its context preloaded. The workload run sends its 16
-  connections in an order that puts a segment of another thread between any two of one thread,
-  so it does not show this. In 40 random sets of 2 to 10 connections the figure ranged from 914 to
-  1000.
+* Two connections of one thread that send their segments alternately reach 806 ingress beats per
+  1000 cycles with the workload traffic (``FIGURE shared_thread_beats_per_kcycle`` of the single
+  run), against the locked goal of 1000. The figure stands in signoff/pending. With the buffer
+  full, each 1,460-byte segment takes 113 cycles for its 92 beats, and 120 where a PDU starts.
+  Before it takes a segment of the other connection, the thread control waits for the walk of the
+  previous segment to end and then writes the context back and loads the new one. The design plan
+  (section Context turnaround) says that such a segment finds its context preloaded. The workload
+  run sends its 16 connections in an order that puts a segment of another thread between any two
+  of one thread, so it does not show this. In 40 random sets of 2 to 10 connections, measured
+  without a full buffer before this run existed, the figure ranged from 914 to 1000.
+* The workload and single figures are counted from the first accepted segment beat, while the
+  buffer still takes segments at the ingress rate whatever the threads do. The buffer holds about
+  six 1,460-byte segments (the single run's second part stalls after six), so a thread slower than
+  the ingress still reads 1000 down to about 91% in the single run (5,888 segment beats) and 97%
+  in the workload run (19,136). Only the shared thread figure is counted with the buffer full.
 * The specification does not say when a hold is counted against the cap, and its table of
   requests that meet has no row for two parks on different threads at the cap.
-* The arbiter takes the high half of a connection context write from the cycle before the
-  engine raises its request, so a write must never follow another request without a cycle in
-  between. The engine's thread control keeps to this, and an assertion that was in place during
-  the bench runs of commit dbdccc0 never fired, but no assertion is kept in the RTL or the
-  testbench.
+* The barriers make the overflow and config cases settle between their parts, so no run has a
+  decision at the cap meet the walk of an earlier part, as it did before the barriers, when engine
+  0 was still walking the RAW output of connection 0 from the part before. Such an overlap is
+  legal, and its outcomes are not listed by the model.
+* In the race of the overflow case, seed 1 unframes connection 3. Over 24 seeds only connections 5
+  (14 seeds) and 3 (10 seeds) were seen as the victim. The outcomes with 1, 2 or 4 are accepted but
+  no run produces them, and the outcome matching was seen to fail only on a copy of the case with
+  the block of outcome 2 altered.
+* The switch of connection 112 in the config run rests on the old thread answering the marker
+  within the 90 cycles that the next record takes. The threads are settled before it, and it held
+  on 24 seeds of random stalls.
+* The context write spacing assertion runs only in ``make context-spacing``, not in the sign-off
+  bench, so the mutants and netlist runs do not see it.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the

@@ -17,6 +17,7 @@ module pta_tb;
   localparam int BIST_READY_DELAY = 3;
   localparam int BIST_RDATA_DELAY = 6;
   localparam int HOST_CONTROL_DELAY = 200;
+  localparam int FULL_BUFFER_CYCLES = 100;
   localparam logic [7:0] TRAP_TAG_CHECK = 8'h5A;
   localparam int TRAP_TASK = 5;
   localparam logic [95:0] FULL_MASK = {96{1'b1}};
@@ -33,10 +34,10 @@ module pta_tb;
   logic [15:0] host_tkeep;
   logic host_tlast;
   logic host_tvalid;
-  logic host_tready;
+  wire host_tready;
   logic [95:0] host_desc_tdata;
   logic host_desc_tvalid;
-  logic host_desc_tready;
+  wire host_desc_tready;
   logic scan_en;
   logic test_mode;
   logic [15:0] scan_in;
@@ -48,6 +49,17 @@ module pta_tb;
   logic bist_we;
   logic bist_re;
   logic [63:0] bist_rdata;
+
+  // the case and directed sequences set the ready inputs, and the random stalls are laid over them
+  logic host_ready_set;
+  logic desc_ready_set;
+  logic host_ready_random;
+  logic desc_ready_random;
+  bit random_stalls;
+  int long_stall_odds;
+
+  assign host_tready = host_ready_set & host_ready_random;
+  assign host_desc_tready = desc_ready_set & desc_ready_random;
 
   pta dut (
     .clk(clk),
@@ -88,6 +100,7 @@ module pta_tb;
   typedef struct {
     logic [95:0] desc;
     logic [95:0] mask;
+    logic [31:0] outcomes;
     int first;
     int beats;
     int line;
@@ -136,6 +149,15 @@ module pta_tb;
   logic [95:0] expect_restart[$];
   int outstanding;
 
+  // outcomes of a race in the case, and the expected items left for each
+  logic [31:0] outcomes_seen;
+  logic [31:0] outcomes_dead;
+  int outcome_items[32];
+
+  // every command gets one completion, which a barrier waits for
+  longint commands_accepted;
+  longint completions_seen;
+
   // case files hold one epoch of expected output per reset
   expected_t case_items[$];
   int case_epoch;
@@ -182,6 +204,10 @@ module pta_tb;
   longint last_segment_cycle;
   longint beats_before_segments;
   longint beats_to_last_segment;
+  int segment_starts;
+  int steady_from_segment;
+  longint steady_first_cycle;
+  longint beats_before_steady;
   bit in_packet;
   bit packet_is_config;
   int packet_conn;
@@ -324,7 +350,14 @@ module pta_tb;
     logic [3:0] kind;
 
     kind = item.desc[3:0];
-    outstanding++;
+    if (item.outcomes != 0) begin
+      outcomes_seen |= item.outcomes;
+      for (int outcome = 0; outcome < 32; outcome++) begin
+        outcome_items[outcome] += int'(item.outcomes[outcome]);
+      end
+    end else begin
+      outstanding++;
+    end
     if (kind == KIND_RESTART) begin
       expect_restart.push_back(item.desc);
     end else if (kind == KIND_COMPLETION && item.free) begin
@@ -339,6 +372,7 @@ module pta_tb;
 
     item.desc = desc;
     item.mask = mask;
+    item.outcomes = '0;
     item.first = expect_beats.size();
     item.beats = 0;
     item.line = 0;
@@ -354,6 +388,7 @@ module pta_tb;
 
     item.desc = make_desc(kind, conn, flags, count, info);
     item.mask = FULL_MASK;
+    item.outcomes = '0;
     item.first = expect_beats.size();
     item.beats = 0;
     item.line = 0;
@@ -384,6 +419,13 @@ module pta_tb;
     expect_completion.delete();
     expect_restart.delete();
     outstanding = 0;
+    outcomes_seen = '0;
+    outcomes_dead = '0;
+    foreach (outcome_items[outcome]) begin
+      outcome_items[outcome] = 0;
+    end
+    commands_accepted = 0;
+    completions_seen = 0;
     done_packets.delete();
     deferred.delete();
     packet_ends_offered = 0;
@@ -453,7 +495,7 @@ module pta_tb;
         return;
       end
       word = value[199:0];
-      if (value[255:200] != 0 || word[191] != 0) begin
+      if (value[255:200] != 0) begin
         fatal($sformatf("%s: line %0d has bits set outside the beat fields", path, line));
         return;
       end
@@ -504,12 +546,14 @@ module pta_tb;
         if (word[3:0] == KIND_RESTART) begin
           epoch++;
         end
-        if (epoch < 0 || word[251:192] != 0 || (word[255:252] == 4'd3 && word[3:0] != KIND_COMPLETION)) begin
+        if (epoch < 0 || word[251:224] != 0 || (word[255:252] == 4'd3 && (word[3:0] != KIND_COMPLETION
+            || word[223:192] != 0))) begin
           fatal($sformatf("%s: line %0d is not a valid descriptor record", path, line));
           return;
         end
         item.desc = word[95:0];
         item.mask = ~word[191:96];
+        item.outcomes = word[223:192];
         item.first = expect_beats.size();
         item.beats = 0;
         item.line = line;
@@ -568,6 +612,10 @@ module pta_tb;
     int waited;
     bit taken;
 
+    if (word[191]) begin
+      ing_tvalid = 1'b0;
+      wait_for_completions();
+    end
     if (word[199:192] != 0) begin
       ing_tvalid = 1'b0;
       repeat (int'(word[199:192])) @(negedge clk);
@@ -595,6 +643,19 @@ module pta_tb;
     end while (!taken);
   endtask
 
+  // barrier of a case line
+  task automatic wait_for_completions();
+    last_activity = cycle;
+    while (completions_seen < commands_accepted) begin
+      @(negedge clk);
+      if (cycle - last_activity > DRAIN_IDLE_CYCLES) begin
+        report_missing();
+        fatal($sformatf("barrier: %0d commands still without a completion", commands_accepted - completions_seen));
+        return;
+      end
+    end
+  endtask
+
   // a delayed host control can act while its own beat still waits for ing_tready
   task automatic delay_host_control(logic [1:0] control);
     fork
@@ -619,14 +680,14 @@ module pta_tb;
       load_epoch(case_epoch);
     end
     case (control[1:0])
-      2'd1: host_tready = 1'b0;
+      2'd1: host_ready_set = 1'b0;
       2'd2: begin
-        host_tready = 1'b0;
-        host_desc_tready = 1'b0;
+        host_ready_set = 1'b0;
+        desc_ready_set = 1'b0;
       end
       2'd3: begin
-        host_tready = 1'b1;
-        host_desc_tready = 1'b1;
+        host_ready_set = 1'b1;
+        desc_ready_set = 1'b1;
       end
       default: ;
     endcase
@@ -790,6 +851,92 @@ module pta_tb;
     end
   endtask
 
+  function automatic bit packet_matches(expected_t item, packet_t packet);
+    beat_t seen;
+    beat_t wanted;
+    logic [127:0] lanes;
+
+    if (packet.beats != item.beats) begin
+      return 1'b0;
+    end
+    for (int index = 0; index < item.beats; index++) begin
+      seen = host_beats[packet.first + index];
+      wanted = expect_beats[item.first + index];
+      for (int lane = 0; lane < 16; lane++) begin
+        lanes[8 * lane +: 8] = {8{wanted.keep[lane]}};
+      end
+      if (seen.keep != wanted.keep || seen.last != wanted.last || ((seen.data ^ wanted.data) & lanes) != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int outcomes_outstanding();
+    logic [31:0] live;
+
+    live = outcomes_seen & ~outcomes_dead;
+    for (int outcome = 0; outcome < 32; outcome++) begin
+      if (live[outcome]) begin
+        return outcome_items[outcome];
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic remove_item(int conn, int index);
+    for (int outcome = 0; outcome < 32; outcome++) begin
+      outcome_items[outcome] -= int'(expect_conn[conn][index].outcomes[outcome]);
+    end
+    expect_conn[conn].delete(index);
+  endtask
+
+  // An item that differs between the outcomes of a race lists the outcomes that give it. The items of one
+  // connection form a block for each different output, and the first item left in each block is a candidate.
+  // The outcomes whose candidate matches stay, and the items of the others are dropped everywhere.
+  task automatic match_outcome(int conn, logic [95:0] desc, bit has_packet, packet_t packet);
+    logic [31:0] live;
+    logic [31:0] tried;
+    logic [31:0] kept;
+    int taken[$];
+    expected_t item;
+
+    live = outcomes_seen & ~outcomes_dead;
+    tried = '0;
+    kept = '0;
+    for (int index = 0; index < expect_conn[conn].size() && expect_conn[conn][index].outcomes != 0; index++) begin
+      item = expect_conn[conn][index];
+      if ((item.outcomes & live & ~tried) == 0) begin
+        continue;
+      end
+      tried |= item.outcomes;
+      if (((desc ^ item.desc) & item.mask) == 0 && (!has_packet || packet_matches(item, packet))) begin
+        kept |= item.outcomes & live;
+        taken.push_front(index);
+      end
+    end
+    if (kept == 0) begin
+      item = expect_conn[conn][0];
+      fail($sformatf("connection %0d: descriptor fits none of the %0d outcomes left (expect line %0d)\n  expected %s\n  actual   %s",
+        conn, $countones(live), item.line, describe(item.desc), describe(desc)));
+      remove_item(conn, 0);
+      return;
+    end
+    foreach (taken[position]) begin
+      remove_item(conn, taken[position]);
+    end
+    if (kept != live) begin
+      outcomes_dead |= live & ~kept;
+      foreach (expect_conn[other]) begin
+        for (int index = expect_conn[other].size() - 1; index >= 0; index--) begin
+          if (expect_conn[other][index].outcomes != 0 && (expect_conn[other][index].outcomes & ~outcomes_dead) == 0) begin
+            remove_item(other, index);
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic match_stream(logic [95:0] desc, bit has_packet, packet_t packet);
     int conn;
     expected_t item;
@@ -797,6 +944,10 @@ module pta_tb;
     conn = int'(desc[11:4]);
     if (expect_conn[conn].size() == 0) begin
       fail($sformatf("connection %0d: unexpected descriptor %s", conn, describe(desc)));
+      return;
+    end
+    if (expect_conn[conn][0].outcomes != 0) begin
+      match_outcome(conn, desc, has_packet, packet);
       return;
     end
     item = expect_conn[conn].pop_front();
@@ -920,7 +1071,10 @@ module pta_tb;
     end
     case (kind)
       KIND_RESTART: fail($sformatf("RESTART descriptor without a reset: %s", describe(desc)));
-      KIND_COMPLETION: match_completion(desc);
+      KIND_COMPLETION: begin
+        completions_seen++;
+        match_completion(desc);
+      end
       KIND_HEADER, KIND_DATAIN, KIND_PLACED, KIND_DATA, KIND_RAW, KIND_ERROR, KIND_END: match_stream(desc, has_packet,
         packet);
       default: fail($sformatf("descriptor of unknown kind: %s", describe(desc)));
@@ -1037,6 +1191,7 @@ module pta_tb;
         end
         if (in_packet && packet_is_config) begin
           read_register[ing_tdata[15:8]] = ing_tdata[7:0] == OP_REG_READ ? int'(ing_tdata[31:24]) : -1;
+          commands_accepted++;
         end
         if (track_stream && in_packet && !packet_is_config) begin
           keep_stream_bytes(packet_conn, packet_seq + 32'(packet_bytes), ing_tdata, ing_tkeep);
@@ -1045,6 +1200,13 @@ module pta_tb;
           if (first_segment_cycle < 0) begin
             first_segment_cycle = cycle;
             beats_before_segments = accepted_beats - 1;
+          end
+          if (ing_tuser[41]) begin
+            segment_starts++;
+            if (segment_starts == steady_from_segment) begin
+              steady_first_cycle = cycle;
+              beats_before_steady = accepted_beats - 1;
+            end
           end
           last_segment_cycle = cycle;
           beats_to_last_segment = accepted_beats;
@@ -1133,7 +1295,7 @@ module pta_tb;
   endtask
 
   function automatic bit all_delivered();
-    return outstanding == 0 && !awaiting_restart && done_packets.size() == 0 && deferred.size() == 0 && !open_packet;
+    return outstanding == 0 && outcomes_outstanding() == 0 && !awaiting_restart && done_packets.size() == 0 && deferred.size() == 0 && !open_packet;
   endfunction
 
   task automatic drain_output();
@@ -1168,6 +1330,8 @@ module pta_tb;
         first_segment_cycle, last_segment_cycle);
       "single": print_rate("single_connection_beats_per_kcycle", beats_to_last_segment - beats_before_segments,
         first_segment_cycle, last_segment_cycle);
+      "shared": print_rate("shared_thread_beats_per_kcycle", beats_to_last_segment - beats_before_steady,
+        steady_first_cycle, last_segment_cycle);
       "headers": print_rate("header_pdus_per_kcycle", header_count, first_accept_cycle, last_header_cycle);
       "turnaround": begin
         if (turnaround_pairs == 0) begin
@@ -1194,34 +1358,104 @@ module pta_tb;
     load_case(name);
     drive_all();
     drain();
+    if (outcomes_seen != 0) begin
+      $display("race outcomes kept: %0b of %0b", outcomes_seen & ~outcomes_dead, outcomes_seen);
+    end
     print_figures(name);
   endtask
 
-  // backpressure run
+  // a later case of the same run starts after a reset, with the figures counted afresh
+  task automatic reset_for_case();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    case_items.delete();
+    expect_beats.delete();
+    host_beats.delete();
+    first_segment_cycle = -1;
+    last_segment_cycle = -1;
+    beats_before_segments = 0;
+    beats_to_last_segment = 0;
+    segment_starts = 0;
+  endtask
+
+  // single run
+  // Connections 0 and 6 share thread 0 and alternate segments. A buffer that is not full takes segments at
+  // the ingress rate whatever the thread does, so the host is held off until the buffer has filled, and the
+  // rate is counted from the second segment that starts after the release.
+  task automatic fill_buffer();
+    int blocked;
+
+    host_ready_set = 1'b0;
+    blocked = 0;
+    while (blocked < FULL_BUFFER_CYCLES) begin
+      @(negedge clk);
+      blocked = ing_tvalid === 1'b1 && ing_tready === 1'b0 && since_release > READY_LIMIT ? blocked + 1 : 0;
+      if (!driving && ingress_words.size() == 0) begin
+        fatal("the shared thread case ended before the segment buffer filled");
+        return;
+      end
+    end
+    host_ready_set = 1'b1;
+    steady_from_segment = segment_starts + 2;
+    $display("segment buffer full after %0d segments", segment_starts);
+  endtask
+
+  task automatic run_single();
+    run_case("single");
+    reset_for_case();
+    load_case("shared");
+    fill_buffer();
+    drive_all();
+    drain();
+    print_figures("shared");
+  endtask
+
+  // random host stalls
+  // One stall in long_stall_odds lasts 250 to 400 cycles and the others 1 to 31. Each channel has a process
+  // of its own, so that the two stall independently.
   task automatic stall_channel(int channel);
     int length;
 
     forever begin
       length = 1 + $urandom_range(120);
       if (channel == 0) begin
-        host_tready = 1'b1;
+        host_ready_random = 1'b1;
       end else begin
-        host_desc_tready = 1'b1;
+        desc_ready_random = 1'b1;
       end
       repeat (length) @(negedge clk);
-      if ($urandom_range(2) == 0) begin
+      while (!random_stalls) begin
+        @(negedge clk);
+      end
+      if ($urandom_range(long_stall_odds - 1) == 0) begin
         length = 250 + $urandom_range(150);
       end else begin
         length = 1 + $urandom_range(30);
       end
       if (channel == 0) begin
-        host_tready = 1'b0;
+        host_ready_random = 1'b0;
       end else begin
-        host_desc_tready = 1'b0;
+        desc_ready_random = 1'b0;
       end
       repeat (length) @(negedge clk);
     end
   endtask
+
+  task automatic start_stalls(int odds);
+    long_stall_odds = odds;
+    random_stalls = 1'b1;
+  endtask
+
+  // a stall that has begun runs to its end
+  task automatic stop_stalls();
+    random_stalls = 1'b0;
+    while (host_ready_random !== 1'b1 || desc_ready_random !== 1'b1) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // backpressure run
 
   // a segment moved behind its successor arrives ahead of the gap and is parked until the gap fills
   task automatic park_segments(int wanted);
@@ -1319,12 +1553,10 @@ module pta_tb;
   task automatic run_backpressure();
     load_case("backpressure");
     park_segments(3);
-    fork
-      stall_channel(0);
-      stall_channel(1);
-    join_none
+    start_stalls(3);
     drive_all();
     drain();
+    stop_stalls();
 
     // no connection fell back to raw delivery
     queue_command(reg_read(REG_UNFRAMED_COUNT, 8'hEE));
@@ -1549,7 +1781,9 @@ module pta_tb;
     int turn_rising;
     string trace;
 
+    start_stalls(8);
     run_case("overflow");
+    stop_stalls();
 
     // a reset clears what the case left parked
     rst_n = 1'b0;
@@ -1727,8 +1961,8 @@ module pta_tb;
     end
     drive_all();
     drain();
-    host_tready = 1'b0;
-    host_desc_tready = 1'b0;
+    host_ready_set = 1'b0;
+    desc_ready_set = 1'b0;
     for (int conn = 0; conn < THREADS; conn++) begin
       lengths = '{700};
       send_pdus(conn, 32'h4000_0000 * conn, lengths, 100 + conn, seq);
@@ -1741,8 +1975,8 @@ module pta_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     test_mode = 1'b0;
-    host_tready = 1'b1;
-    host_desc_tready = 1'b1;
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
     for (int conn = 0; conn < THREADS; conn++) begin
       queue_command(conn_init(conn, 32'h5000_0000 * conn, 8'(8'h20 + conn)));
       expect_completion_of(conn, 8'(8'h20 + conn), CPL_OK, 64'd0, {64{1'b1}});
@@ -1932,6 +2166,10 @@ module pta_tb;
     last_segment_cycle = -1;
     beats_before_segments = 0;
     beats_to_last_segment = 0;
+    segment_starts = 0;
+    steady_from_segment = -1;
+    steady_first_cycle = -1;
+    beats_before_steady = 0;
     header_count = 0;
     last_header_cycle = -1;
     turnaround_max = 0;
@@ -1960,6 +2198,14 @@ module pta_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    random_stalls = 1'b0;
+    long_stall_odds = 3;
+    host_ready_random = 1'b1;
+    desc_ready_random = 1'b1;
+    fork
+      stall_channel(0);
+      stall_channel(1);
+    join_none
     track_stream = test_name == "turnaround";
 
     rst_n = 1'b1;
@@ -1968,8 +2214,8 @@ module pta_tb;
     ing_tuser = '0;
     ing_tlast = 1'b0;
     ing_tvalid = 1'b0;
-    host_tready = 1'b1;
-    host_desc_tready = 1'b1;
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -1985,7 +2231,13 @@ module pta_tb;
     rst_n = 1'b1;
 
     case (test_name)
-      "workload", "single", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+      "workload", "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+      "config": begin
+        start_stalls(8);
+        run_case(test_name);
+        stop_stalls();
+      end
+      "single": run_single();
       "overflow": run_overflow();
       "backpressure": run_backpressure();
       "reset": run_reset();
