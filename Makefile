@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 4
 .PHONY: help cases model-check bench mutants ci engines
 
 help:
-	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make cases       regenerate tests/cases (base) and tests/cases/pi (pta_pi) from the reference model"
 	@echo "make model-check run the reference model's self-checks"
 	@echo "make model       run the Murphi protocol models (outside CI)"
 	@echo "make bench       run the testbench through signoff (design and bench checks)"
@@ -19,6 +19,7 @@ help:
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --revision pta_pi --out tests/cases/pi
 
 model-check:
 	$(PYTHON) model/test_model.py

@@ -723,7 +723,7 @@ def case_overflow():
     return case
 
 
-def case_config():
+def case_config(pi_control=3):
     case = Case("config", 108, allow_raw=True)
     rng = case.random
 
@@ -736,7 +736,7 @@ def case_config():
         iscsi.reg_write(case.tag(), iscsi.REG_ID, 1),
         iscsi.reg_write(case.tag(), 0x05, 1),
         iscsi.reg_read(case.tag(), 0x05),
-        iscsi.reg_write(case.tag(), iscsi.REG_PI_CONTROL, 3),
+        iscsi.reg_write(case.tag(), iscsi.REG_PI_CONTROL, pi_control),
         iscsi.reg_read(case.tag(), iscsi.REG_PI_CONTROL),
         iscsi.reg_write(case.tag(), iscsi.REG_PI_APP_TAG, 0x1234),
         iscsi.reg_read(case.tag(), iscsi.REG_PI_APP_TAG),
@@ -1408,8 +1408,8 @@ EITHER_REBIND_STATUS = 1 << 21
 UNFRAMED_SEQ_BITS = 0xFFFFFFFF << 32
 
 
-def build(case):
-    model = Model(THREADS)
+def build(case, pi=False):
+    model = Model(THREADS, pi=pi)
     outputs = model.run(case.beats)
     problems = model.fragile_decisions(either_tags=case.either_tags)
     for out in outputs:
@@ -1430,21 +1430,34 @@ def build(case):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
-    parser.add_argument("--only", nargs="*", choices=sorted(CASES))
+    parser.add_argument("--revision", choices=("pta", "pta_pi"), default="pta")
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
+
+    # the final revision's cases live in a folder of their own, beside those of the base
+    pi = arguments.revision == "pta_pi"
+    cases = CASES
+    out = arguments.out or REPOSITORY / "tests" / "cases"
+    if pi:
+        import pi_cases
+        cases = pi_cases.CASES
+        out = arguments.out or REPOSITORY / "tests" / "cases" / "pi"
+    unknown = set(arguments.only or ()) - set(cases)
+    if unknown:
+        parser.error(f"no case {', '.join(sorted(unknown))} in {arguments.revision}")
 
     failed = False
     total = 0
-    for name in arguments.only or CASES:
-        case = CASES[name]()
-        model, outputs, problems = build(case)
+    for name in arguments.only or cases:
+        case = cases[name]()
+        model, outputs, problems = build(case, pi)
         if problems:
             failed = True
             for problem in problems:
                 print(f"{name}: {problem}")
             continue
-        folder = arguments.out / name
+        folder = out / name
         folder.mkdir(parents=True, exist_ok=True)
         expect = expect_lines(outputs)
         write_memh(folder / "ingress.memh", [ingress_line(beat) for beat in case.beats])

@@ -1,5 +1,6 @@
 from dataclasses import dataclass, field
 
+from crc16 import guard
 from crc32c import digest
 
 BHS_BYTES = 48
@@ -24,6 +25,8 @@ OP_CONN_READ = 0x11
 OP_CONN_REBIND = 0x12
 OP_TASK_WRITE = 0x20
 OP_TASK_READ = 0x21
+OP_TASK_PI_WRITE = 0x22
+OP_TASK_PI_READ = 0x23
 
 REG_ID = 0x00
 REG_ENGINES = 0x01
@@ -32,6 +35,15 @@ REG_OVERLONG_COUNT = 0x03
 REG_UNFRAMED_COUNT = 0x04
 REG_PI_CONTROL = 0x10
 REG_PI_APP_TAG = 0x11
+
+PI_ENABLE = 0x1
+PI_GUARD_CHECK = 0x2
+PI_REF_CHECK = 0x4
+PI_APP_CHECK = 0x8
+PI_ALL = PI_ENABLE | PI_GUARD_CHECK | PI_REF_CHECK | PI_APP_CHECK
+
+BLOCK_DATA_BYTES = 512
+BLOCK_BYTES = 520
 
 
 def pad_length(length):
@@ -204,3 +216,31 @@ def task_write(tag, conn, task, valid, tag_check, base, length):
 def task_read(tag, conn, task):
     return command(OP_TASK_READ, tag, conn) | ((task & 0x1FF) << 24)
 
+
+
+def task_pi_write(tag, conn, task, seed):
+    return command(OP_TASK_PI_WRITE, tag, conn) | ((task & 0x1FF) << 24) | ((seed & 0xFFFFFFFF) << 64)
+
+
+def task_pi_read(tag, conn, task):
+    return command(OP_TASK_PI_READ, tag, conn) | ((task & 0x1FF) << 24)
+
+
+def protect(data, first_ref, app_tag, errors=None):
+    if len(data) % BLOCK_DATA_BYTES:
+        raise ValueError("protected data must be whole 512-byte blocks")
+    errors = errors or {}
+    out = bytearray()
+    for index in range(len(data) // BLOCK_DATA_BYTES):
+        block = data[BLOCK_DATA_BYTES * index:BLOCK_DATA_BYTES * (index + 1)]
+        field = bytearray(guard(block))
+        field += (app_tag & 0xFFFF).to_bytes(2, "big")
+        field += ((first_ref + index) & 0xFFFFFFFF).to_bytes(4, "big")
+        whole = bytearray(block + field)
+
+        # a name spoils its field, and a number flips bit 0 of that byte of the block
+        for item in errors.get(index, ()):
+            position = {"guard": 513, "app": 514, "ref": 519}.get(item, item)
+            whole[position] ^= 0x01
+        out += whole
+    return bytes(out)

@@ -1,6 +1,7 @@
 from collections import deque
 from dataclasses import dataclass, field
 
+import crc16
 import crc32c
 
 LINE_BYTES = 16
@@ -34,6 +35,9 @@ FLAG_DATA_DIGEST = 0x02
 FLAG_TASK_ERROR = 0x04
 FLAG_PDU_END = 0x08
 FLAG_FINAL = 0x10
+FLAG_PI_GUARD = 0x20
+FLAG_PI_REF = 0x40
+FLAG_PI_APP = 0x80
 
 STATUS_OK = 0
 STATUS_BAD_OPCODE = 1
@@ -50,7 +54,10 @@ OP_CONN_READ = 0x11
 OP_CONN_REBIND = 0x12
 OP_TASK_WRITE = 0x20
 OP_TASK_READ = 0x21
+OP_TASK_PI_WRITE = 0x22
+OP_TASK_PI_READ = 0x23
 THREAD_OPCODES = (OP_CONN_INIT, OP_CONN_READ, OP_TASK_WRITE, OP_TASK_READ)
+PI_THREAD_OPCODES = THREAD_OPCODES + (OP_TASK_PI_WRITE, OP_TASK_PI_READ)
 
 REG_ID = 0x00
 REG_ENGINES = 0x01
@@ -59,6 +66,26 @@ REG_OVERLONG_COUNT = 0x03
 REG_UNFRAMED_COUNT = 0x04
 REG_PI_CONTROL = 0x10
 REG_PI_APP_TAG = 0x11
+
+PI_ENABLE = 0x1
+PI_GUARD_CHECK = 0x2
+PI_REF_CHECK = 0x4
+PI_APP_CHECK = 0x8
+PI_CONTROL_BITS = 0xF
+PI_APP_TAG_BITS = 0xFFFF
+
+BLOCK_DATA_BYTES = 512
+BLOCK_BYTES = 520
+GUARD_END = 514
+APP_TAG_END = 516
+
+# error flags of a task context, bits 127:125, and the descriptor flag and enable of each
+CONTEXT_GUARD = 0x1
+CONTEXT_REF = 0x2
+CONTEXT_APP = 0x4
+PI_REPORTS = ((CONTEXT_GUARD, FLAG_PI_GUARD, PI_GUARD_CHECK),
+              (CONTEXT_REF, FLAG_PI_REF, PI_REF_CHECK),
+              (CONTEXT_APP, FLAG_PI_APP, PI_APP_CHECK))
 
 PHASE_HEADER = 0
 PHASE_DATA = 1
@@ -81,6 +108,10 @@ WALK_OVERHEAD_CYCLES = 6
 HEADER_CYCLES = 8
 RECORD_CYCLES = 3
 MARGIN_CYCLES = 64
+
+# A write of a protection-information register takes effect where its completion enters the descriptor
+# order in the placement unit, behind the engines' output queues, so it gets a wider margin.
+PI_MARGIN_CYCLES = 2 * MARGIN_CYCLES
 
 # A marker passes the second record stage and the thread queue, and the old engine's answer is registered
 # before the decision. No rebind is therefore decided sooner than this after it is taken, and a record of
@@ -169,6 +200,10 @@ class Task:
     length: int = 0
     tag_check: int = 0
     valid: bool = False
+    seed: int = 0
+    crc: int = 0
+    pi_flags: int = 0
+    compares: list = field(default_factory=list)
 
 
 @dataclass
@@ -298,8 +333,10 @@ def assemble(beats):
 
 class Model:
 
-    def __init__(self, threads=8):
+    def __init__(self, threads=8, pi=False):
         self.thread_count = threads
+        self.pi = pi
+        self.thread_opcodes = PI_THREAD_OPCODES if pi else THREAD_OPCODES
         self.outputs = []
         self.clock = 0
         self.walk_count = 0
@@ -310,6 +347,10 @@ class Model:
         self.unframe_times = []
         self.counter_reads = []
         self.held_peak = {}
+        self.pi_writes = []
+        self.pi_compares = []
+        self.pi_reports = []
+        self.pi_chunks = []
         self.reset()
 
     def reset(self):
@@ -320,6 +361,8 @@ class Model:
         self.connections = [Connection() for _ in range(CONNECTIONS)]
         self.tasks = {}
         self.scratch = 0
+        self.pi_control = 0
+        self.pi_app_tag = 0
         self.overlong_count = 0
         self.unframed_count = 0
         self.reserved = 0
@@ -401,13 +444,14 @@ class Model:
         tag = (word >> 8) & 0xFF
         conn = (word >> 16) & 0xFF
 
-        if opcode in THREAD_OPCODES:
+        if opcode in self.thread_opcodes:
             self.queue(conn, Record("command", item.time, conn, word=word))
             return
 
         # global commands answer with the command's own connection field, in no fixed order
         if opcode == OP_REG_WRITE:
-            self.complete(conn, tag, self.register_write((word >> 24) & 0xFF, (word >> 32) & 0xFFFFFFFF), free=True)
+            status = self.register_write((word >> 24) & 0xFF, (word >> 32) & 0xFFFFFFFF, item.time)
+            self.complete(conn, tag, status, free=True)
         elif opcode == OP_REG_READ:
             status, value = self.register_read((word >> 24) & 0xFF, item.time)
             self.complete(conn, tag, status, value, free=True)
@@ -416,10 +460,17 @@ class Model:
         else:
             self.complete(conn, tag, STATUS_BAD_OPCODE, free=True)
 
-    def register_write(self, register, value):
+    def register_write(self, register, value, time):
         if register == REG_SCRATCH:
             self.scratch = value
             return STATUS_OK
+        # the base revision takes a write of the protection registers and keeps nothing
+        if register == REG_PI_CONTROL and self.pi:
+            self.pi_writes.append((time, register, self.pi_control, value & PI_CONTROL_BITS))
+            self.pi_control = value & PI_CONTROL_BITS
+        elif register == REG_PI_APP_TAG and self.pi:
+            self.pi_writes.append((time, register, self.pi_app_tag, value & PI_APP_TAG_BITS))
+            self.pi_app_tag = value & PI_APP_TAG_BITS
         if register in (REG_PI_CONTROL, REG_PI_APP_TAG):
             return STATUS_OK
         return STATUS_BAD_REGISTER
@@ -433,8 +484,8 @@ class Model:
             REG_SCRATCH: self.scratch,
             REG_OVERLONG_COUNT: self.overlong_count,
             REG_UNFRAMED_COUNT: self.unframed_count,
-            REG_PI_CONTROL: 0,
-            REG_PI_APP_TAG: 0,
+            REG_PI_CONTROL: self.pi_control,
+            REG_PI_APP_TAG: self.pi_app_tag,
         }
         if register not in values:
             return STATUS_BAD_REGISTER, 0
@@ -611,6 +662,7 @@ class Model:
         state.next_seq = (segment_seq + len(payload)) & SEQ_MASK
         self.walk_count += 1
         held_before = state.unit_length()
+        start = self.clock
         headers = 0
         chunk = None
         i = 0
@@ -618,10 +670,17 @@ class Model:
         while i < count:
             if state.phase == PHASE_DATA:
                 take = min(state.data_left, count - i)
+                time = start + (held_before + i) // LINE_BYTES
+                protected = state.placed and self.pi_control & PI_ENABLE
+                if protected:
+                    take = min(take, BLOCK_BYTES - self.block_offset(state))
                 if chunk is None:
-                    chunk = self.open_chunk(conn, state, seq + i)
+                    chunk = self.open_chunk(conn, state, seq + i, time)
                 part = data[i:i + take]
-                chunk.payload += part
+                if protected:
+                    chunk.payload += self.check_block(state, chunk, part, time)
+                else:
+                    chunk.payload += part
                 state.data_register = crc32c.update(state.data_register, part)
                 state.position += take
                 state.data_left -= take
@@ -634,6 +693,12 @@ class Model:
                         state.phase = PHASE_HEADER
                     else:
                         state.phase = PHASE_TRAILER
+                    continue
+
+                # a protected chunk also ends with the last byte of a block
+                if protected and self.block_offset(state) == 0:
+                    chunk.payload = bytes(chunk.payload)
+                    chunk = None
                 continue
 
             if state.phase == PHASE_TRAILER:
@@ -744,13 +809,72 @@ class Model:
         state.phase = PHASE_DATA if data_length else PHASE_HEADER
         return True
 
-    def open_chunk(self, conn, state, seq):
+    def open_chunk(self, conn, state, seq, time):
         # the host address takes the task's base at the time of the chunk, plus the buffer position
         if state.placed:
             base = self.tasks.get(state.task, Task()).base
-            address = (base + state.buffer_offset + state.position) & ADDRESS_MASK
+            position = state.buffer_offset + state.position
+            if self.pi:
+                self.pi_chunks.append(time)
+            if self.pi_control & PI_ENABLE:
+                # the protection fields take no room in host memory, so each block moves 512 bytes on
+                block, offset = divmod(position, BLOCK_BYTES)
+                position = BLOCK_DATA_BYTES * block + min(offset, BLOCK_DATA_BYTES)
+
+                # a chunk that starts a block does not inherit the state of an unfinished one
+                if offset == 0:
+                    task = self.tasks.setdefault(state.task, Task())
+                    task.crc = crc16.INITIAL
+                    task.pi_flags = 0
+                    task.compares = []
+            address = (base + position) & ADDRESS_MASK
             return self.emit(KIND_PLACED, conn, info=address | (state.task << 48), payload=bytearray())
         return self.emit(KIND_DATA, conn, info=state.position | ((seq & SEQ_MASK) << 32), payload=bytearray())
+
+    # protection information
+
+    def block_offset(self, state):
+        return (state.buffer_offset + state.position) % BLOCK_BYTES
+
+    def check_block(self, state, chunk, part, time):
+        # part lies within one block, and its host bytes are returned
+        task = self.tasks.setdefault(state.task, Task())
+        block, offset = divmod(state.buffer_offset + state.position, BLOCK_BYTES)
+        host = bytes(part[:max(0, BLOCK_DATA_BYTES - offset)])
+        guarded = part[:max(0, GUARD_END - offset)]
+        task.crc = crc16.update(task.crc, guarded)
+        if offset < GUARD_END <= offset + len(part) and task.crc != 0:
+            task.pi_flags |= CONTEXT_GUARD
+
+        reference = (task.seed + block) & SEQ_MASK
+        for k in range(len(guarded), len(part)):
+            at = offset + k
+            if at < APP_TAG_END:
+                expected = (self.pi_app_tag >> (8 * (APP_TAG_END - 1 - at))) & 0xFF
+                task.compares.append((time, at, part[k]))
+                if part[k] != expected:
+                    task.pi_flags |= CONTEXT_APP
+            elif part[k] != (reference >> (8 * (BLOCK_BYTES - 1 - at))) & 0xFF:
+                task.pi_flags |= CONTEXT_REF
+
+        # only a block reported with its application tag check on depends on the tag it was compared with
+        if offset + len(part) == BLOCK_BYTES:
+            chunk.flags |= self.pi_mask(task.pi_flags, self.pi_control)
+            self.pi_reports.append((time, task.pi_flags))
+            if self.pi_control & PI_APP_CHECK:
+                self.pi_compares += task.compares
+            task.compares = []
+            task.crc = crc16.INITIAL
+            task.pi_flags = 0
+        return host
+
+    @staticmethod
+    def pi_mask(raw, control):
+        flags = 0
+        for context_bit, flag, enable in PI_REPORTS:
+            if raw & context_bit and control & enable:
+                flags |= flag
+        return flags
 
     def finish_trailer(self, index, conn, state, chunk):
         unit = state.unit()
@@ -802,12 +926,23 @@ class Model:
             data |= parked << 36
             self.complete(conn, tag, STATUS_OK, data)
         elif opcode == OP_TASK_WRITE:
+            # the protection fields of the context are written as zero
             self.tasks[(word >> 24) & 0x1FF] = Task(
                 base=(word >> 48) & ADDRESS_MASK,
                 length=(word >> 96) & 0xFFFFF,
                 tag_check=(word >> 40) & 0xFF,
                 valid=bool((word >> 33) & 1))
             self.complete(conn, tag, STATUS_OK)
+        elif opcode == OP_TASK_PI_WRITE:
+            task = self.tasks.setdefault((word >> 24) & 0x1FF, Task())
+            task.seed = (word >> 64) & SEQ_MASK
+            task.crc = crc16.INITIAL
+            task.pi_flags = 0
+            task.compares = []
+            self.complete(conn, tag, STATUS_OK)
+        elif opcode == OP_TASK_PI_READ:
+            task = self.tasks.get((word >> 24) & 0x1FF, Task())
+            self.complete(conn, tag, STATUS_OK, task.seed | (task.crc << 32) | (task.pi_flags << 48))
         else:
             task = self.tasks.get((word >> 24) & 0x1FF, Task())
             data = task.base | (task.tag_check << 48) | (int(task.valid) << 56)
@@ -867,4 +1002,19 @@ class Model:
             if (low + pages > RESERVE_CAP_PAGES) != (high + pages > RESERVE_CAP_PAGES):
                 problems.append(f"cap decision on thread {index} at {time} depends on timing "
                                 f"({low}..{high} pages reserved, {pages} asked)")
+
+        # a register write must not meet a chunk whose outcome it changes
+        for time, register, old, new in self.pi_writes:
+            near = lambda event: abs(event - time) < PI_MARGIN_CYCLES
+            if register == REG_PI_CONTROL:
+                if (old ^ new) & PI_ENABLE and any(near(event) for event in self.pi_chunks):
+                    problems.append(f"PI_CONTROL write at {time} turns protection on or off near a placed chunk")
+                for event, raw in self.pi_reports:
+                    if near(event) and self.pi_mask(raw, old) != self.pi_mask(raw, new):
+                        problems.append(f"PI_CONTROL write at {time} is near a block reported at {event}")
+                continue
+            for event, at, value in self.pi_compares:
+                shift = 8 * (APP_TAG_END - 1 - at)
+                if near(event) and (value == (old >> shift) & 0xFF) != (value == (new >> shift) & 0xFF):
+                    problems.append(f"PI_APP_TAG write at {time} is near an application tag byte at {event}")
         return problems

@@ -5,19 +5,22 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import crc16
 import crc32c
 import gen_cases
 import iscsi
-from pta_model import (CONTROL_RESET, FLAG_FINAL, FLAG_PDU_END, FLAG_TASK_ERROR, KIND_COMPLETION, KIND_DATA,
-                       KIND_DATAIN, KIND_ERROR, KIND_HEADER, KIND_PLACED, KIND_RAW, KIND_RESTART, Beat, Model,
-                       config_beats, segment_beats)
+import pi_cases
+from iscsi import BLOCK_BYTES, PI_ALL, PI_APP_CHECK, PI_ENABLE, PI_GUARD_CHECK, PI_REF_CHECK
+from pta_model import (CONTROL_RESET, FLAG_FINAL, FLAG_PDU_END, FLAG_PI_APP, FLAG_PI_GUARD, FLAG_PI_REF,
+                       FLAG_TASK_ERROR, KIND_COMPLETION, KIND_DATA, KIND_DATAIN, KIND_ERROR, KIND_HEADER, KIND_PLACED,
+                       KIND_RAW, KIND_RESTART, Beat, Model, config_beats, segment_beats)
 
 # CRC32C residue of any message followed by its own digest, least significant byte first
 DIGEST_RESIDUE = 0x48674BC7
 
 
-def run(beats):
-    return Model(gen_cases.THREADS).run(beats)
+def run(beats, pi=False):
+    return Model(gen_cases.THREADS, pi=pi).run(beats)
 
 
 def read_memh(path, width):
@@ -48,6 +51,51 @@ class Crc32cTest(unittest.TestCase):
         self.assertEqual(crc32c.crc32c(header), DIGEST_RESIDUE)
         self.assertEqual(len(encoded), 52 + 37 + 3 + 4)
         self.assertEqual(crc32c.crc32c(encoded[52:]), DIGEST_RESIDUE)
+
+
+def crc16_bitwise(data, register=0):
+    for byte in data:
+        register ^= byte << 8
+        for _ in range(8):
+            register = ((register << 1) ^ crc16.POLYNOMIAL if register & 0x8000 else register << 1) & 0xFFFF
+    return register
+
+
+# CRC16 of 512-byte blocks, as the interface specification lists them
+BLOCK_CHECKS = {
+    bytes(512): 0x0000,
+    b"\xff" * 512: 0xE6A1,
+    bytes(k & 0xFF for k in range(512)): 0x4F10,
+}
+
+
+class Crc16Test(unittest.TestCase):
+
+    def test_check_value(self):
+        self.assertEqual(crc16.crc16(b"123456789"), 0xD0DB)
+        self.assertEqual(crc16_bitwise(b"123456789"), 0xD0DB)
+
+    def test_block_values(self):
+        for block, value in BLOCK_CHECKS.items():
+            self.assertEqual(crc16.crc16(block), value)
+            self.assertEqual(crc16_bitwise(block), value)
+
+    def test_table_against_bits(self):
+        data = bytes((31 * k + 7) & 0xFF for k in range(1000))
+        self.assertEqual(crc16.crc16(data), crc16_bitwise(data))
+
+    def test_guard_leaves_zero(self):
+        # the checker runs the CRC on over the guard, which leaves zero exactly when the guard matches
+        block = bytes(k & 0xFF for k in range(512))
+        self.assertEqual(crc16.update(crc16.crc16(block), crc16.guard(block)), 0)
+        self.assertNotEqual(crc16.update(crc16.crc16(block), b"\x4f\x11"), 0)
+
+    def test_protected_block_layout(self):
+        block = bytes(512)
+        wire = iscsi.protect(b"\xff" * 512 + block, 0x01020304, 0xBEEF)
+        self.assertEqual(len(wire), 2 * BLOCK_BYTES)
+        self.assertEqual(wire[512:520], bytes([0xE6, 0xA1, 0xBE, 0xEF, 0x01, 0x02, 0x03, 0x04]))
+        self.assertEqual(wire[1032:1040], bytes([0x00, 0x00, 0xBE, 0xEF, 0x01, 0x02, 0x03, 0x05]))
 
 
 class FramingTest(unittest.TestCase):
@@ -187,6 +235,161 @@ class FramingTest(unittest.TestCase):
         self.assertEqual(outputs[1].info, 0x50544101)
 
 
+class ProtectionTest(unittest.TestCase):
+
+    def setUp(self):
+        self.itt = iscsi.make_itt(17, 0xA5)
+        self.base = 0x1234_5678_9000
+        self.seed = 0x0000_1000
+        self.app_tag = 0xBEEF
+        self.host = bytes((5 * k + 3) & 0xFF for k in range(3 * 512))
+
+    def words(self, control=PI_ALL):
+        return [iscsi.conn_init(1, 3, 5000, True, True),
+                iscsi.task_write(2, 3, 17, True, 0xA5, self.base, 0x10000),
+                iscsi.task_pi_write(3, 3, 17, self.seed),
+                iscsi.reg_write(4, iscsi.REG_PI_APP_TAG, self.app_tag),
+                iscsi.reg_write(5, iscsi.REG_PI_CONTROL, control)]
+
+    def send(self, wire, pdu_edges=(), cuts=(), control=PI_ALL, pi=True, after=()):
+        # each PDU starts a segment, and a single PDU is cut at the start of its third block
+        stream = iscsi.Stream(5000, True, True)
+        edges = [0] + list(pdu_edges) + [len(wire)]
+        starts = []
+        for begin, end in zip(edges, edges[1:]):
+            starts.append(stream.add(iscsi.data_in(self.itt, begin, wire[begin:end])))
+        points = [edge["start"] for edge in starts] + [starts[0]["data"] + cut for cut in cuts]
+        if len(starts) == 1 and not cuts:
+            points.append(starts[0]["data"] + 2 * BLOCK_BYTES)
+        beats = config_beats(self.words(control))
+        for seq, payload in stream.cut(points):
+            beats += segment_beats(3, seq, payload)
+        beats += config_beats(list(after)) if after else []
+        return run(beats, pi)
+
+    def placed(self, outputs):
+        return [out for out in outputs if out.kind == KIND_PLACED]
+
+    def test_strip_and_addresses(self):
+        wire = iscsi.protect(self.host, self.seed, self.app_tag)
+        chunks = self.placed(self.send(wire))
+        self.assertEqual(b"".join(out.payload for out in chunks), self.host)
+        self.assertEqual([out.info & 0xFFFFFFFFFFFF for out in chunks],
+                         [self.base, self.base + 512, self.base + 1024])
+        self.assertEqual([out.flags for out in chunks], [0, 0, FLAG_PDU_END])
+
+    def test_each_error_on_its_block(self):
+        errors = {0: ["guard"], 1: ["ref"], 2: ["app"]}
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, errors)
+        chunks = self.placed(self.send(wire))
+        self.assertEqual([out.flags for out in chunks], [FLAG_PI_GUARD, FLAG_PI_REF, FLAG_PI_APP | FLAG_PDU_END])
+
+    def test_enables(self):
+        errors = {0: ["guard"], 1: ["ref"], 2: ["app"]}
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, errors)
+        for control, found in ((PI_ALL & ~PI_GUARD_CHECK, [0, FLAG_PI_REF, FLAG_PI_APP]),
+                               (PI_ALL & ~PI_REF_CHECK, [FLAG_PI_GUARD, 0, FLAG_PI_APP]),
+                               (PI_ALL & ~PI_APP_CHECK, [FLAG_PI_GUARD, FLAG_PI_REF, 0]),
+                               (PI_ENABLE, [0, 0, 0])):
+            chunks = self.placed(self.send(wire, control=control))
+            self.assertEqual([out.flags & 0xE0 for out in chunks], found)
+            self.assertEqual(b"".join(out.payload for out in chunks), self.host)
+
+    def test_protection_off_is_the_base(self):
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, {1: ["ref"]})
+        for control in (0, PI_ALL & ~PI_ENABLE):
+            outputs = self.send(wire, control=control)
+            base = self.send(wire, control=control, pi=False)
+            self.assertEqual(gen_cases.expect_lines(outputs)[6:], gen_cases.expect_lines(base)[6:])
+            self.assertEqual(b"".join(out.payload for out in self.placed(outputs)), wire)
+
+    def test_pi_opcodes_unknown_in_the_base(self):
+        words = [iscsi.task_pi_write(1, 3, 17, 5), iscsi.task_pi_read(2, 3, 17), iscsi.reg_write(3, 0x10, 7),
+                 iscsi.reg_read(4, 0x10)]
+        base = run(config_beats(words))
+        self.assertEqual({out.flags: (out.code, out.info, out.free) for out in base[1:]},
+                         {1: (1, 0, True), 2: (1, 0, True), 3: (0, 0, True), 4: (0, 0, True)})
+        final = run(config_beats(words), pi=True)
+        self.assertEqual({out.flags: (out.code, out.info, out.free) for out in final[1:]},
+                         {1: (0, 0, False), 2: (0, 5, False), 3: (0, 0, True), 4: (0, 7, True)})
+
+    def test_registers_keep_their_bits(self):
+        words = [iscsi.reg_write(1, iscsi.REG_PI_CONTROL, 0xFFFFFFFF), iscsi.reg_read(2, iscsi.REG_PI_CONTROL),
+                 iscsi.reg_write(3, iscsi.REG_PI_APP_TAG, 0xFFFF1234), iscsi.reg_read(4, iscsi.REG_PI_APP_TAG)]
+        outputs = run(config_beats(words), pi=True)
+        self.assertEqual([out.info for out in outputs[1:]], [0, 0xF, 0, 0x1234])
+
+    def test_block_across_segment_edges_in_the_field(self):
+        # edges inside the field leave chunks of protection bytes only, without a packet
+        errors = {0: [515], 1: [518]}
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, errors)
+        chunks = self.placed(self.send(wire, cuts=(513, 515, BLOCK_BYTES + 517)))
+        self.assertEqual([(len(out.payload), out.flags) for out in chunks],
+                         [(512, 0), (0, 0), (0, FLAG_PI_APP), (512, 0), (0, FLAG_PI_REF), (512, FLAG_PDU_END)])
+        self.assertEqual(chunks[2].info & 0xFFFFFFFFFFFF, self.base + 512)
+        self.assertEqual(b"".join(out.payload for out in chunks), self.host)
+
+    def test_pdu_ending_inside_a_block(self):
+        errors = {1: ["guard"]}
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, errors)
+        outputs = self.send(wire, pdu_edges=(700, 1036))
+        chunks = self.placed(outputs)
+        self.assertEqual([(len(out.payload), out.flags) for out in chunks],
+                         [(512, 0), (180, FLAG_PDU_END), (332, FLAG_PDU_END), (0, FLAG_PI_GUARD),
+                          (512, FLAG_PDU_END)])
+        self.assertEqual(b"".join(out.payload for out in chunks), self.host)
+
+    def test_interleaved_tasks_keep_their_state(self):
+        first = iscsi.protect(self.host, self.seed, self.app_tag, {1: ["ref"]})
+        second = iscsi.protect(self.host[::-1], 0x9000, self.app_tag, {0: ["guard"]})
+        other = iscsi.make_itt(18, 0x3C)
+        stream = iscsi.Stream(5000, True, True)
+        stream.add(iscsi.data_in(self.itt, 0, first[:700]))
+        stream.add(iscsi.data_in(other, 0, second[:300]))
+        stream.add(iscsi.data_in(self.itt, 700, first[700:]))
+        stream.add(iscsi.data_in(other, 300, second[300:]))
+        words = self.words() + [iscsi.task_write(6, 3, 18, True, 0x3C, 0x8000_0000, 0x10000),
+                                iscsi.task_pi_write(7, 3, 18, 0x9000)]
+        beats = config_beats(words)
+        for seq, payload in stream.fixed():
+            beats += segment_beats(3, seq, payload)
+        chunks = self.placed(run(beats, pi=True))
+        # a report belongs to the block that ends where its chunk ends in host memory
+        reports = {((out.info >> 48) & 0x1FF, (out.info & 0xFFFFFFFFFFFF) + len(out.payload)): out.flags & 0xE0
+                   for out in chunks if out.flags & 0xE0}
+        self.assertEqual(reports, {(17, self.base + 1024): FLAG_PI_REF, (18, 0x8000_0000 + 512): FLAG_PI_GUARD})
+
+    def test_task_read_shows_the_block_in_progress(self):
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, {0: [514]})
+        outputs = self.send(wire[:515], after=[iscsi.task_pi_read(9, 3, 17)])
+        read = [out for out in outputs if out.kind == KIND_COMPLETION and out.flags == 9]
+        self.assertEqual(read[0].info, self.seed | 0 << 32 | 0x4 << 48)
+        outputs = self.send(wire[:100], after=[iscsi.task_pi_read(9, 3, 17)])
+        read = [out for out in outputs if out.kind == KIND_COMPLETION and out.flags == 9]
+        self.assertEqual(read[0].info, self.seed | crc16.crc16(wire[:100]) << 32)
+
+    def test_task_write_clears_the_seed(self):
+        words = [iscsi.task_pi_write(1, 3, 17, 0xABCD), iscsi.task_write(2, 3, 17, True, 0xA5, 0, 0x100),
+                 iscsi.task_pi_read(3, 3, 17)]
+        outputs = run(config_beats(words), pi=True)
+        self.assertEqual(outputs[-1].info, 0)
+
+    def test_write_near_a_reported_error_is_fragile(self):
+        wire = iscsi.protect(self.host, self.seed, self.app_tag, {2: ["ref"]})
+        stream = iscsi.Stream(5000, True, True)
+        stream.add(iscsi.data_in(self.itt, 0, wire))
+        beats = config_beats(self.words())
+        beats[-1].idle = 255
+        beats += segment_beats(3, 5000, bytes(stream.data[:1460]), idle=200)
+        beats += config_beats([iscsi.reg_write(6, iscsi.REG_PI_CONTROL, PI_ALL & ~PI_REF_CHECK)])
+        beats += segment_beats(3, 6460, bytes(stream.data[1460:]))
+        model = Model(gen_cases.THREADS, pi=True)
+        model.run(beats)
+        problems = model.fragile_decisions()
+        self.assertEqual(len(problems), 1)
+        self.assertIn("PI_CONTROL write", problems[0])
+
+
 class RebindTest(unittest.TestCase):
 
     def rebind_then_segment(self, idle):
@@ -239,6 +442,20 @@ class CaseFileTest(unittest.TestCase):
                     control=(value >> 187) & 0x1F))
             replay = gen_cases.expect_lines(Model(gen_cases.THREADS).run(beats))
             self.assertEqual([int(line, 16) for line in replay], read_memh(expect, 64))
+
+    def test_pi_cases_build(self):
+        for name, make in pi_cases.CASES.items():
+            with self.subTest(case=name):
+                self.assertEqual(gen_cases.build(make(), pi=True)[2], [])
+
+    def test_final_revision_answers_base_cases_as_the_base(self):
+        # only the config run touches the protection registers and opcodes
+        for name in ("errors", "split", "reset"):
+            with self.subTest(case=name):
+                case = gen_cases.CASES[name]()
+                base = gen_cases.expect_lines(gen_cases.build(case)[1])
+                final = gen_cases.expect_lines(gen_cases.build(gen_cases.CASES[name](), pi=True)[1])
+                self.assertEqual(base, final)
 
     def test_generation_is_repeatable(self):
         first = gen_cases.expect_lines(gen_cases.build(gen_cases.CASES["split"]())[1])
