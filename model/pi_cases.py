@@ -376,6 +376,20 @@ def case_interleave():
     for task in pairs:
         task.expect()
 
+    # 8,192 bytes of task A, a Data-In of task B, then the last 128 bytes of A's sixteenth block, clean
+    # and with a spoiled byte in that block
+    for conn, spoil in ((23, {}), (24, {15: [200]})):
+        pair = Flow(case, conn, rng.getrandbits(32))
+        first = ProtectedTask(case, conn, 200 + conn, 16, app_tag, errors=spoil)
+        second = ProtectedTask(case, conn, 230 + conn, 2, app_tag)
+        case.config(pair.init(), *first.words(), *second.words())
+        pair.add(first.pdu(8192))
+        pair.add(second.pdu())
+        pair.add(first.pdu(128))
+        pair.send_pieces(pair.stream.fixed())
+        first.expect()
+        second.expect()
+
     # a PDU that starts a new block after a PDU that stopped inside one drops the unfinished block
     gap = Flow(case, 14, rng.getrandbits(32))
     jumping = ProtectedTask(case, 14, 140, 4, app_tag, errors={0: ["guard"], 2: ["ref"]})
