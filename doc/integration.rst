@@ -134,6 +134,13 @@ any packet that was open on the data channel when the reset came, which the bloc
 ``host_tlast``, and discard its bytes. It must also stop waiting for completions of commands sent
 before the reset, and tell the driver that the block has restarted.
 
+The final revision adds two things that the DMA engine must handle while protection information is
+on. A PLACED descriptor of length 0 has no packet on the data channel, and it must not wait for one.
+Flags 17 to 19 of a PLACED descriptor report a failed block, which the DMA engine passes to the
+driver with the task index, the host address and the length of the descriptor. The base revision
+never sets these flags and never sends a PLACED descriptor of length 0, so a DMA engine built for
+the final revision also serves the base.
+
 
 Driver duties
 -------------
@@ -149,7 +156,30 @@ CONN_REBIND succeeds only for a connection without parked, held or queued data, 
 the connection is idle, and the driver retries it after a refusal.
 
 The commands of a task must be sent on the connection that carries the task, because they are ordered
-against the traffic of that connection only. A connection that the block made unframed stays unframed
+against the traffic of that connection only.
+
+Protection information
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the final revision the driver turns protection on with ``PI_CONTROL`` and sets the expected
+application tag in ``PI_APP_TAG``. For each task it sends TASK_WRITE and then TASK_PI_WRITE with the
+reference tag of the task's first block (normally the low 32 bits of its first logical block address),
+on the task's connection and before the task's first Data-In. The buffer length of the task counts
+520 bytes a block, and the host buffer receives 512 bytes a block. The checks are built for targets
+that send each task's Data-In in order of buffer offset on one connection (DataPDUInOrder and
+DataSequenceInOrder set to Yes).
+
+The block does not honour the escape values of T10. A target that writes an application tag of
+0xFFFF for blocks it never wrote will have those blocks reported, and the driver must then either
+treat such reports as expected or turn the application-tag check off.
+
+Register writes are ordered against the data only through the descriptor channel (interface
+specification, section Protection information). To change the application tag while traffic runs,
+the driver turns the application-tag check off, writes ``PI_APP_TAG``, and turns the check on again
+once the COMPLETION of the tag write has arrived and no block with the old tag is still in flight.
+Protection itself (``PI_CONTROL`` bit 0) is changed only while no placed PDU is in progress. After a
+reset the registers and all task contexts are cleared, and the driver writes them again with the
+rest of the configuration. A connection that the block made unframed stays unframed
 until the driver sends CONN_INIT, and its data reach the host as RAW with sequence numbers until
 then.
 

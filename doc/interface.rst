@@ -294,6 +294,10 @@ Command word
      - TASK_READ
      - [32:24] task index
      - [47:0] host base address, [55:48] tag check, [56] valid
+   * - 0x22, 0x23
+     - TASK_PI_WRITE, TASK_PI_READ
+     - Final revision only (section Protection information). Unknown opcodes in the base revision.
+     - 
    * - other
      - 
      - 
@@ -308,8 +312,9 @@ REG_WRITE, REG_READ and unknown opcodes are global commands. The configuration u
 it takes them from the stream. Connection and task commands are queued to the thread that owns the
 connection named in bits 23:16, in the same queue as the segments of that connection, so they take
 effect between the segments that surround them in the ingress stream. The thread applies CONN_INIT
-and CONN_READ. It passes TASK_WRITE and TASK_READ in order to the placement unit, which applies
-them. CONN_REBIND is handled by the dispatcher (see Rebind).
+and CONN_READ. It passes TASK_WRITE and TASK_READ, and in the final revision TASK_PI_WRITE and
+TASK_PI_READ, in order to the placement unit, which applies them. CONN_REBIND is handled by the
+dispatcher (see Rebind).
 
 Each command gets one COMPLETION descriptor. Its bits 11:4 hold bits 23:16 of the command
 word, bits 19:12 the tag, bits 31:20 the status and bits 95:32 the completion data (data bit i is
@@ -378,12 +383,12 @@ The global registers are 32 bits wide and are reached with REG_WRITE and REG_REA
      - ``PI_CONTROL``
      - see text
      - 0
-     - Protection-information enables of the final revision
+     - Protection-information enables of the final revision (section Protection information)
    * - 0x11
      - ``PI_APP_TAG``
      - see text
      - 0
-     - Application tag of the final revision
+     - Application tag of the final revision (section Protection information)
 
 ``UNFRAMED_COUNT`` counts each change of a connection from framed to unframed that the block makes
 itself, for one of five causes: park or hold overflow, a held unit that would need a fifth page, a
@@ -443,7 +448,8 @@ Descriptors
    * - 3
      - PLACED
      - data chunk
-     - [79:32] host address of the first byte, [88:80] task index, [95:89] 0
+     - [79:32] host address of the first byte, [88:80] task index, [95:89] 0. In the final revision
+       a PLACED descriptor of length 0 has no packet (section Protection information).
    * - 4
      - DATA
      - data chunk
@@ -490,9 +496,15 @@ Kinds 9 to 15 do not appear on the port.
    * - 16
      - Final
      - HEADER and DATAIN, a copy of the F bit (BHS byte 1, bit 7)
-   * - 19:17
-     - Reserved
-     - Protection-information errors of the final revision, zero in the base revision
+   * - 17
+     - Guard error
+     - PLACED in the final revision (section Protection information). Zero in the base revision.
+   * - 18
+     - Reference-tag error
+     - As flag 17
+   * - 19
+     - Application-tag error
+     - As flag 17
 
 Flags that the table does not set for a kind are zero.
 
@@ -585,7 +597,8 @@ The data bytes of one PDU that are walked in one segment form one chunk. Pad and
 not part of a chunk. A chunk therefore ends at the end of a segment or at the end of the data
 segment, and a segment that carries several PDUs gives several chunks. A PDU whose DataSegmentLength
 is zero has no chunk. A PLACED chunk is addressed from the task's base address as it stands when
-the chunk is walked.
+the chunk is walked. In the final revision with protection on, a PLACED chunk also ends at the end
+of each protected block.
 
 End of PDU
 ~~~~~~~~~~
@@ -868,13 +881,259 @@ Other latencies from ingress to host are not fixed. The sustained rates are give
 plan, section Throughput.
 
 
-Final revision
---------------
+Protection information (final revision)
+---------------------------------------
 
-The final revision ``pta_pi`` keeps all ports, pins and formats of this specification. It adds the
-T10 protection-information checks on each 520-byte protected block of placed data (the CRC16 guard,
-the reference tag and the application tag), strips the 8-byte protection field before the data
-reach the host, and reports errors in descriptor flags 17 (guard), 18 (reference tag) and 19
-(application tag). ``PI_CONTROL`` and ``PI_APP_TAG`` then hold the enables and the application tag,
-and each task context holds its reference-tag seed. The bit fields of these registers and the
-command that writes the seed are specified with that revision.
+The final revision ``pta_pi`` keeps every port, pin and format of the base revision and adds T10
+protection-information checking to placed Data-In. This section applies to ``pta_pi`` only. While
+``PI_CONTROL`` bit 0 is low, ``pta_pi`` behaves exactly as the base revision, apart from the
+registers and commands that this section adds.
+
+While bit 0 is high, the data segment of every placed Data-In is taken as a run of 520-byte protected
+blocks. Each block is checked, its 8-byte protection field is removed, and only its 512 data bytes
+are placed in host memory. The data of a Data-In that is not placed (DATA chunks), raw data and all
+other PDUs are delivered as in the base revision, protection fields included, and are not checked.
+
+Protected blocks
+~~~~~~~~~~~~~~~~
+
+The buffer offset of a Data-In counts protected bytes, as they travel on the wire. A data byte at
+position j of the data segment of a Data-In with buffer offset O has the task position p = O + j.
+It belongs to block b = p / 520 (rounded down) of the task and lies at byte r = p mod 520 of that
+block. Blocks are therefore counted from buffer offset 0 of the task, whatever the PDU edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Block bytes
+     - Field
+     - Check
+   * - 0 to 511
+     - Data
+     - Placed in host memory
+   * - 512, 513
+     - Guard
+     - CRC16 of bytes 0 to 511
+   * - 514, 515
+     - Application tag
+     - Equal to ``PI_APP_TAG[15:0]``
+   * - 516 to 519
+     - Reference tag
+     - Equal to (seed + b) mod 2^32, where seed is the task's reference-tag seed
+
+Each field is big-endian, so byte 512 holds bits 15:8 of the guard and byte 516 bits 31:24 of the
+reference tag. The guard is the CRC16 of T10 DIF, with the polynomial 0x8BB7, an initial value of 0,
+no reflection of input or output, and no final XOR. The table gives check values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Message
+     - CRC16
+   * - The nine ASCII bytes ``123456789``
+     - 0xD0DB
+   * - 512 bytes of 0x00
+     - 0x0000
+   * - 512 bytes of 0xFF
+     - 0xE6A1
+   * - 512 bytes, byte k holding k mod 256
+     - 0x4F10
+
+The escape values of T10 are not supported. An application tag of 0xFFFF and a reference tag of
+0xFFFFFFFF are compared like any other value, so a block that carries them is reported unless its
+checks are disabled in ``PI_CONTROL``.
+
+Host addresses and the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protection field takes no room in host memory. A data byte at block b and byte r (r < 512) of a
+task with base address A is placed at host address A + 512 b + r, modulo 2^48. The host addresses of
+a task's data therefore advance by 512 bytes a block, and the buffer length of the task counts wire
+bytes, so a task of n blocks needs a buffer length of at least 520 n and fills 512 n bytes of host
+memory.
+
+A placed chunk, as defined in section Data chunks, also ends with byte 519 of each block. A chunk
+therefore holds at most one block end, and only as its last byte. Each chunk gives one PLACED
+descriptor. Its packet holds the data bytes of the chunk (those with r < 512), and its host address
+is that of its first data byte. A chunk without data bytes, which holds only bytes of a protection
+field, gives a PLACED descriptor with length 0 and no packet. Its host address is the one that its
+next data byte would have, A + 512 (b + 1). Flags 13 and 15 are set on the descriptor that ends the
+PDU, as in the base revision, whether or not it has a packet.
+
+Error reports
+~~~~~~~~~~~~~
+
+A block is reported on the PLACED descriptor of the chunk that ends with its byte 519. Each flag is
+set only when its check fails and its enable in ``PI_CONTROL`` is set for that descriptor (see
+Registers and commands).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Flag bit
+     - Name
+     - Set when
+   * - 17
+     - Guard error
+     - The CRC16 of bytes 0 to 511 differs from the guard
+   * - 18
+     - Reference-tag error
+     - Any byte of the reference tag differs from the expected one
+   * - 19
+     - Application-tag error
+     - Any byte of the application tag differs from the expected one
+
+The task of a report is bits 88:80 of the descriptor. Its block is b = (H + L - A) / 512 - 1, where H
+is the host address, L the length and A the task's base address, because the chunk ends where the
+block ends in host memory. Its PDU is the Data-In that carries byte 519, which is the last DATAIN of
+the connection before the report. A block that spans PDUs is reported with the PDU that completes
+it. Flags 17 to 19 appear only on PLACED descriptors of ``pta_pi``, and a clean block gives none. A
+block whose byte 519 never arrives, because its task stops short or its bytes are cut by a reset, is
+not reported.
+
+Blocks across chunks
+~~~~~~~~~~~~~~~~~~~~
+
+A block can span segments, buffer pages and PDUs, and the PDUs of other tasks of the same connection
+can come between its parts. The state of the block in progress is therefore kept in the task's
+context, which holds the partial CRC16 and three error flags besides the seed. It changes with each
+byte of a placed chunk as follows, by the byte's position r in its block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Byte
+     - Effect on the task's state
+   * - r = 0
+     - When the byte is the first of its chunk, the partial CRC16 and the flags are cleared first.
+       An unfinished block from earlier is dropped without a report.
+   * - 0 to 513
+     - The byte enters the partial CRC16. After byte 513 it holds the CRC16 of data and guard
+       together, which is zero exactly when the guard matches. The guard flag is set after byte
+       513 when it is not zero.
+   * - 514, 515
+     - The application-tag flag is set when the byte differs from its byte of ``PI_APP_TAG``.
+   * - 516 to 519
+     - The reference-tag flag is set when the byte differs from its byte of (seed + b) mod 2^32.
+   * - 519
+     - The flags are reported as enabled, and the partial CRC16 and the flags are cleared.
+
+The partial CRC16 keeps its value over bytes 514 to 519. The state is read only by the bytes of
+later chunks of the same task, so the PDUs of a task must carry consecutive buffer offsets in
+order. A PDU that starts where the previous one of its task ended continues the block. A PDU that
+starts at the first byte of a block begins afresh. Any other PDU continues from the state as it
+stands, and the block it completes is checked with bytes from two places, which normally fails its
+guard. A task's Data-In must travel on one connection, because chunks of different connections are
+not ordered against each other.
+
+Registers and commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+``PI_CONTROL`` (0x10) and ``PI_APP_TAG`` (0x11) are read and written with REG_WRITE and REG_READ.
+Both reset to 0. Bits that the table does not name read as 0 and ignore writes. A REG_READ returns
+the value of the last earlier REG_WRITE in stream order, or 0 since reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Register
+     - Bits
+     - Function
+   * - ``PI_CONTROL``
+     - 0
+     - Enable. Placed data are protected blocks, checked and stripped. When low, placed data are
+       handled as in the base revision and the state of the tasks is neither read nor changed.
+   * - 
+     - 1
+     - Report guard errors (flag 17)
+   * - 
+     - 2
+     - Report reference-tag errors (flag 18)
+   * - 
+     - 3
+     - Report application-tag errors (flag 19)
+   * - ``PI_APP_TAG``
+     - 15:0
+     - Expected application tag of every block
+
+With bit 0 high and bits 3:1 low, blocks are stripped and placed without a report. The disabled
+checks still run and keep their flags in the task's state, but those flags are never reported.
+
+Register writes are global commands, so their order against the traffic of a connection is free.
+The placement unit takes a write of ``PI_CONTROL`` or ``PI_APP_TAG`` between two chunks, at the
+point where the COMPLETION of the write enters the descriptor order. Every chunk whose descriptor
+precedes that COMPLETION on the descriptor channel was handled wholly with the old value, and every
+chunk whose descriptor follows it wholly with the new value. A byte of an application tag is
+compared with the value in force for the chunk that carries it, and a block's flags are masked with
+the enables in force for the chunk that reports it. Bit 0 should be changed only while no placed
+PDU is in progress. The same rule then decides which chunks are protected.
+
+The reference-tag seed of a task is written and read with two task commands. In the base revision
+their opcodes are unknown and complete with status 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 36 38
+
+   * - Opcode
+     - Name
+     - Fields
+     - Completion data
+   * - 0x22
+     - TASK_PI_WRITE
+     - [32:24] task index, [95:64] reference-tag seed
+     - 0
+   * - 0x23
+     - TASK_PI_READ
+     - [32:24] task index
+     - [31:0] seed, [47:32] partial CRC16, [48] guard flag, [49] reference-tag flag, [50]
+       application-tag flag
+
+TASK_PI_WRITE writes the seed and clears the partial CRC16 and the flags of the task, and leaves the
+rest of its context as it is. TASK_WRITE clears the seed, the partial CRC16 and the flags, so the
+seed is written after TASK_WRITE. Both task commands travel through the thread of the connection in
+bits 23:16 and are applied by the placement unit in that thread's order, like TASK_WRITE and
+TASK_READ. TASK_PI_READ returns the state after every chunk of the connection that precedes it. A
+TASK_PI_WRITE inside a block restarts that block at the next byte, so its guard normally fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - TASK_PI_WRITE and Data-In of the same task on its connection
+     - Walk order decides. Chunks walked after the command use the new seed.
+   * - TASK_PI_WRITE or TASK_WRITE between two chunks of one block
+     - The block continues from a cleared state and is reported with its byte 519.
+   * - REG_WRITE of ``PI_CONTROL`` or ``PI_APP_TAG`` and placed chunks
+     - Decided by the position of the write's COMPLETION in the descriptor order, as above.
+   * - Two placed Data-In of one task on different connections
+     - Order free. The checks of blocks that they share are not defined.
+
+Reset and protection information
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset clears ``PI_CONTROL`` and ``PI_APP_TAG``, and the sweep that follows writes every task
+context as zero, seed, partial CRC16 and flags included. A block cut by a reset in mid-block is
+therefore never reported, and its partial state is lost. After the sweep, protection is off until
+the driver writes ``PI_CONTROL`` again, and each task needs TASK_WRITE and TASK_PI_WRITE. A Data-In
+that resumes a task in mid-block after that starts from a cleared state, so the block it completes
+normally fails its guard.
+
+Commands in the first beat taken after a reset are applied like any other. A REG_READ of either
+register in that beat returns 0, a REG_WRITE in that beat takes effect for every chunk that follows,
+and a TASK_PI_READ returns 0.
+
+Throughput with protection information
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sustained ingress rate of the design plan, section Throughput, holds with protection on, for
+Data-In of 16 blocks (8,320 wire bytes and 8 KB of host data) in 1,460-byte segments. With protection
+off, the latencies of section Latencies hold unchanged. With protection on they hold between chunks
+of one task, and a chunk of another task may wait for that task's context.

@@ -215,3 +215,7 @@ The context model has one thread per engine, so two threads sharing an engine po
 are not modelled. The task context memory, the placement unit's port, parked and
 held data, busy rebinds, reset and BIST are left out, and segments have one or two
 beats.
+
+Neither model covers the protection-information checker of the final revision, which reads the
+partial CRC16 and flags of a task from its context, holds them, and writes them back between task
+commands.

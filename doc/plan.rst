@@ -448,6 +448,18 @@ of them carry 28.1 PDUs in 92 beats, or 0.305 PDUs per cycle. With 16 connection
 ingress rather than the engines limits the rate for any E from 3 to 5. Each PDU costs three host
 beats, 0.92 of the host stream.
 
+Protection information
+~~~~~~~~~~~~~~~~~~~~~~
+
+With protection on in the final revision, a Data-In that carries 8 KB of host data holds 16 blocks,
+8,320 wire bytes. The PDU is 48 + 4 + 8,320 + 4 = 8,376 bytes, or 523.5 ingress beats. A block whose
+chunk is whole fills exactly 32 host beats, and each of the about 5.7 segment edges in the PDU adds
+at most one partial beat, so the PDU needs at most 518 host beats and about 22 descriptors. The host
+stream then needs about 0.99 of its cycles, as in the base revision, provided that the checker adds
+no cycle at a block end and hides the context access of a new task behind the record before it. The
+reference model gives 18,672 host beats for the 19,136 segment beats of the case
+``tests/cases/pi/workload`` (0.976).
+
 Context turnaround
 ~~~~~~~~~~~~~~~~~~
 
@@ -466,3 +478,53 @@ of new files and a patch to a copy of the frozen RTL. It reuses the outline, pin
 macro placement and grid of the base, and its sign-off limits equal those of the base except for the
 planned cell count. Both context layouts are fixed for both revisions before the base is frozen (see
 the unit descriptions, section Context layouts).
+
+The checker and the patch are specified in the interface specification (section Protection
+information) and the unit descriptions (section Protection-information checker). The drop fits the
+frozen layouts. The task context takes the seed, the partial CRC16 and three flags in its bits 127:77,
+and the connection context is unchanged, because the task position that it keeps gives the block
+and the byte of every chunk.
+
+The requirements plan the drop at about 2,500 cells. Counting its main structures gives a little
+more. The figures below are estimates to be replaced by the synthesis of the drop, and the base
+revision came out at about 2.8 times its planned count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Part
+     - Basis
+     - Cells
+   * - CRC16 over a beat
+     - 1,150 terms in the matrix from 128 data bits to 16 CRC bits and 118 in the state term,
+       counted from the polynomial, with lane masks at the block edges
+     - about 1,300
+   * - Strip and packing
+     - Byte shifter of four levels of 128 multiplexers, 120-bit carry register
+     - about 750
+   * - Held task context
+     - 128 flip-flops with their load multiplexers
+     - about 250
+   * - Block position
+     - Divider of a 20-bit position by 520 in eleven steps, block and byte counters
+     - about 150
+   * - Tag checks
+     - 32-bit adder for the seed plus the block, six byte compares
+     - about 150
+   * - Control and descriptor
+     - Register copies, state machine, 48-bit address adder
+     - about 250
+   * - Total
+     - 
+     - about 2,850
+
+At the plan's average of 26.4 um2 a cell, 2,850 cells take about 0.075 mm2, so the final revision
+measures (1.80 + 0.075 + 1.09) / 5.780 = 51.3% in the frozen core of 4,808.6 x 1,202.0 um, within
+its 55%. The 55% leaves 0.29 mm2 for the drop, about 10,900 cells at that average.
+
+The checker is placed with the placement unit above the host window, in the room that the middle
+band keeps for it beside the context arbiter. Its data path runs from the engine select to the host
+port stage at the south window, and its task-context port goes through the arbiter to T0 and T1
+east of the window, so no new wire crosses the band. Only the 20 register wires from the
+configuration unit under the ingress window come across it, and they leave and reach flip-flops.

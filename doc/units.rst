@@ -737,8 +737,8 @@ emit the COMPLETION. The cycle after the ``pl`` access of a command is granted, 
 bit of its source engine on ``task_applied`` for one cycle. The arbiter completes task context
 accesses in grant order, so a lookup that the engine requests after the pulse sees the command's
 result. In the base revision the placement unit writes the task context for TASK_WRITE only. The
-final revision adds the protection-information checker, which keeps the partial CRC16 and the error
-flags of each task in its task context.
+final revision adds the protection-information checker (section Protection-information checker),
+which keeps the partial CRC16 and the error flags of each task in its task context.
 
 .. list-table::
    :header-rows: 1
@@ -789,6 +789,90 @@ flags of each task in its task context.
      - 
      - ports
      - Host data stream and descriptor channel
+
+
+Protection-information checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision adds ``pta_place_pi`` to the placement unit, between the engine select and the
+port stage of the host data channel. It applies the section Protection information of the interface
+specification to PLACED records. Other records pass it unchanged, and so do PLACED records while its
+copy of ``PI_CONTROL`` bit 0 is low, in which case it makes no context access and the unit keeps the
+timing of the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Module
+     - Function
+   * - ``pta_place_pi``
+     - Block position, held task context, checks, strip, chunk split at block ends, host address
+   * - ``pta_crc16``
+     - CRC16 update over the bytes of a beat between two lane limits
+
+For each PLACED record the checker works as follows.
+
+#. The head of the record carries the task position p of its first byte and the task index. The
+   checker divides p by 520 into the block b and the byte r. The division can take eleven steps of
+   one quotient bit each, because the head waits in the engine's port register while the record
+   before it drains.
+#. The checker holds the context of one task in a 128-bit register with a changed flag. When the
+   record's task is another one, it writes the held context back through the ``pl`` port if it
+   changed, and reads the context of the new task. It starts this for the head of the engine that
+   the round robin will grant next while the current record drains, so that the host stream keeps
+   the rate of the design plan. Consecutive records of one task need no context access.
+#. For each beat it runs the CRC16 over the bytes at r = 0 to 513 of the block in progress, from
+   zero for a block that starts inside the beat, compares the tag bytes, and sets the flags as the
+   interface specification lists them.
+#. It removes the bytes at r = 512 to 519 and packs the rest from lane 0 into host beats, with a
+   carry register of up to 15 bytes. After byte 519 it closes the host packet, puts its descriptor
+   into the descriptor FIFO, and opens the next packet with the bytes that follow in the same beat,
+   so a block end costs no cycle of the engine stream. A chunk without data bytes gives a descriptor
+   without a packet.
+#. It forms the host address A + 512 b + min(r, 512) from the base address of the held context and
+   puts it into the descriptor in place of the engine's address.
+
+The checker uses copies of ``PI_CONTROL`` and ``PI_APP_TAG``. A copy loads in the cycle in which the
+COMPLETION of a write to its register enters the descriptor FIFO. The unit takes such a completion
+only between two records, so that every chunk is handled with one value and its descriptor stands on
+the matching side of the completion.
+
+Before any task command the held context is written back if it changed and then dropped, so the
+command finds the memory up to date and the held copy never restores fields that the command
+wrote. TASK_PI_WRITE reads the context and writes it again with the new seed in bits 108:77 and zero
+in bits 127:109. TASK_PI_READ reads it. Every write of the task memory comes from the placement unit
+or the sweep, so the macros need no bit mask and their wrappers stay as they are. The engines read
+only bits 76:0, which the held copy never changes. A reset clears the held context and the copies,
+and nothing is written back.
+
+The patch in ``eco/pi/`` changes these units of the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - ``pta_pkg``
+     - Opcodes 0x22 and 0x23, flags 17 to 19, task position and task index in the head of a PLACED
+       record
+   * - ``pta_dispatch``
+     - Opcodes 0x22 and 0x23 are queued to the thread of their connection like TASK_WRITE
+   * - ``pta_framer``
+     - Passes opcodes 0x22 and 0x23 as task commands and counts them with the other task commands.
+       Adds the task position (20 bits) and the task index (9 bits) to the head of each PLACED
+       record. Its own host address stays as in the base revision.
+   * - ``pta_config``
+     - Holds ``PI_CONTROL[3:0]`` and ``PI_APP_TAG[15:0]``, drives them to the placement unit, and
+       marks the completion of a write to either
+   * - ``pta_place``
+     - Adds ``pta_place_pi``, the task commands 0x22 and 0x23, and the hold of a marked completion
+       until a record boundary
+
+The signals between ``pta_config`` and ``pta_place`` grow by ``pi_control[3:0]``,
+``pi_app_tag[15:0]`` and ``cf_pi``, which is high with ``cf_valid`` for the completion of a write
+to either register. The context arbiter, the segment buffer and the macro wrappers are unchanged.
 
 
 pta_ctxarb
@@ -1093,3 +1177,11 @@ Task context
 
 The base revision uses 77 bits and the final revision all 128. The application tag and the enables
 of the final revision are global registers.
+
+In ``pta_pi`` the seed is written by TASK_PI_WRITE, and bits 124:109 and 127:125 hold the state of
+the block in progress as the interface specification defines it (section Protection information):
+the partial CRC16, and the guard (bit 125), reference-tag (bit 126) and application-tag (bit 127)
+flags. TASK_WRITE and the sweep after reset write all three fields as zero. The seed stays as it was
+written, because the expected reference tag of block b is computed as the seed plus b. No block
+counter is kept, because the task position of each chunk in bits 125:106 of the connection context
+gives its block and byte.

@@ -358,6 +358,127 @@ the prefix ``bench_``.
      - at most 6
 
 
+Final revision
+--------------
+
+The testbench of ``pta_pi`` is written from the interface specification, section Protection
+information, by someone other than the author of the revision's RTL. It reads the same case format.
+A PLACED descriptor of length 0 is followed by no beats, and flags 17 to 19 are compared like the
+other descriptor bits.
+
+With protection off the final revision must answer as the base revision. Its testbench therefore
+runs every base case from ``tests/cases`` except config, and takes config from
+``tests/cases/pi/config``. That case is the base config stimulus with its write of ``PI_CONTROL``
+moved to the reserved bits, so protection stays off, and its expected output comes from the model of
+the final revision, which answers opcode 0x22 as TASK_PI_WRITE and returns the value written to
+``PI_APP_TAG``. The model itself shows that it answers the errors, split and reset cases of the base
+with the same expected output in both revisions.
+
+``python3 model/gen_cases.py --revision pta_pi`` writes the cases below to ``tests/cases/pi``, and
+``make cases`` writes them after the base cases. Each case checks its own expected output while it
+is generated: the blocks reported for each task against the errors put into its blocks and the
+enables in force, the host memory of each task rebuilt from its PLACED chunks against its data with
+the protection fields removed, and the register and TASK_PI_READ values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - good
+     - Six connections, one per thread, with all checks on. PDUs of 8,320 bytes (16 whole blocks),
+       of 8,192 bytes, of lengths drawn from 1, 519, 520, 521, 1,037, 2,999 and 4,000 bytes, and of
+       3 blocks and 5 bytes or 2 blocks less 3 bytes with pad and no header digest, in 1,460-byte
+       segments or random segments of 20 to 1,460 bytes. A seed that wraps at 2^32, a base address
+       that is not aligned, an unplaced Data-In that carries blocks.
+     - No flags, host memory of every task complete and stripped, unplaced data delivered with
+       their fields, TASK_PI_READ of each task at the end (seed, zero state)
+   * - errors
+     - Guard errors in a data byte, in byte 0, 511, 512 and 513, reference-tag and application-tag
+       errors in one or two bytes, all three in one block, errors in the first and last
+       block of a PDU. Blocks with all ones in both tags. A data digest error on a reported chunk.
+       A spoiled Data-In that is not placed.
+     - Each flag on its block and no other. Both tag flags for the escape values. Flags 13, 15 and
+       18 together. No flags on DATA chunks.
+   * - enables
+     - ``PI_CONTROL`` set in turn to 0xF, 0xD, 0xB, 0x7, 0x1, 0x0 and 0xF, each time with ones in
+       the reserved bits, then a Data-In of one good block and one block with each error
+     - The value read back, each disabled check silent, strip only at 0x1, the base behaviour at
+       0x0 (fields delivered, addresses at the buffer offset), ``PI_APP_TAG`` reading 16 bits
+   * - edges
+     - Segment edges at each byte from 510 of a block to byte 1 of the next, with an error in the
+       field byte behind each edge. PDU edges at the same bytes, with pad and digests. A 3-byte
+       segment inside a field and a PDU of one field only. A header held in the buffer between two
+       PDUs of a task.
+     - Flags carried across each edge, PLACED descriptors of length 0 (three in that part),
+       addresses and host memory
+   * - interleave
+     - Three tasks on one connection taking turns with PDUs that end inside blocks, in random
+       segments. Two connections of one thread, each with two tasks, in alternate segments. 8,192
+       bytes of task A, a Data-In of task B, then the last 128 bytes of A's sixteenth block, once
+       clean and once with a spoiled byte in that block. A PDU that leaves a block unfinished and a
+       PDU that starts the next block.
+     - Each task's state kept across the other tasks. No report for the clean pair, a guard error
+       for A alone in the spoiled one. The unfinished block dropped without a report.
+   * - live
+     - Four connections with two tasks each run while the reference-tag check is turned off and on,
+       the application-tag check is turned off, ``PI_APP_TAG`` changes, and the check is turned on
+       again. The second task's TASK_WRITE and TASK_PI_WRITE arrive while the first task's data
+       are in flight. A fifth connection has a guard error in every other block while the
+       reference-tag and application-tag checks are switched. Last, a
+       TASK_PI_READ and a TASK_PI_WRITE between two PDUs of one block.
+     - No report on the background tasks under either tag, every guard error reported, the
+       partial CRC16 read back, the restarted block reported as a guard error
+   * - reset
+     - A reset while a block is half walked, with the TASK_PI_READ of the partial state before it.
+       The first beat after the reset reads both registers and the task. The task is configured
+       again and resumed in the middle of the cut block.
+     - Both registers and the task read 0, the rest of the cut segment delivered raw, a guard
+       error on the resumed block and none after it
+   * - workload
+     - The workload traffic of the base with 16 blocks (8 KB of host data) in each Data-In,
+       16 connections, 13 segments each, all checks on
+     - ``FIGURE ingress_beats_per_kcycle`` of at least 1000 with protection on
+   * - config
+     - The base config run with protection off (above)
+     - As in the base
+
+Register writes are global commands, so the point where one takes effect against the data depends
+on timing. The model marks a case as fragile when a write of ``PI_CONTROL`` or ``PI_APP_TAG`` lands
+within 128 cycles (twice the margin of the base cases, because the write takes effect behind the
+engines' output queues) of a chunk whose result it would change. That is a chunk that reports a block
+whose masked flags differ between the old and the new value, an application-tag byte whose compare
+differs and whose block is reported with that check on, or any placed chunk when bit 0 changes. The
+generator refuses a fragile case, so no case file depends on where the write lands. The testbench
+may also check the exact rule of the interface specification against the position of the write's
+COMPLETION.
+
+The model's part for the final revision is ``model/crc16.py``, the block builder ``protect`` in
+``model/iscsi.py`` and ``Model(pi=True)`` in ``model/pta_model.py``. ``make model-check`` checks the
+CRC16 against the check values of the interface specification and against a bitwise copy, the zero
+left by a matching guard, the block layout, and the model's strip, addresses, each flag, the
+enables, protection off against the base, the opcodes and registers in both revisions, edges inside
+a field, a PDU that ends inside a block, two interleaved tasks, TASK_PI_READ of a block in progress,
+TASK_WRITE clearing the seed and a register write near a reported error. It also builds every case
+of the final revision. Three faults put into a copy of the model were each seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - Polynomial 0x8BB5 in place of 0x8BB7
+     - 3 of 36 tests fail (the check values). The cases still build, because the blocks are made
+       with the same CRC, which is why the check values are needed.
+   * - Protection fields not removed from host data
+     - 11 tests fail, and the generator refuses six of the nine cases
+   * - Task state cleared at every chunk instead of only at a block start
+     - 9 tests fail, and the generator refuses seven cases
+
+
 Murphi models
 -------------
 
@@ -383,13 +504,6 @@ last write in command order and that no write is lost.
 
 Sign-off
 --------
-
-The final revision's testbench adds the protection-information runs. One of them interleaves two
-tasks on one connection: a Data-In PDU of task A with 8,192 bytes (15 protected blocks of 520 bytes
-and 392 bytes of the next), then a Data-In PDU of task B, then the last 128 bytes of A's block. No
-guard error may be reported for either task, because the partial CRC16 and flags of a block are
-kept in the task context. The same sequence with one corrupted byte in A's split block must report
-a guard error for A alone.
 
 ``signoff run signoff/pta.toml`` and ``signoff run signoff/pta_pi.toml`` are the sign-off of the two
 revisions, against the locked limits ``signoff/pta.limits.toml`` and ``signoff/pta_pi.limits.toml``.
@@ -582,6 +696,9 @@ State
    * - Reference model and case generator
      - Written for ``ENGINES`` = 3. Case files exist for the eleven cases that runs read, and the
        model's own tests pass.
+   * - Final revision: specification, model and cases
+     - Written. ``make model-check`` passes its 36 tests, and ``tests/cases/pi`` holds nine case
+       folders. No RTL, testbench or sign-off run of ``pta_pi`` exists yet.
    * - Testbench
      - Written, with all twelve runs, which pass (below)
    * - Segment-order Murphi model
