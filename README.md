@@ -7,7 +7,8 @@ digests, and hands headers and data to the host DMA engine, with Data-In payload
 address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, in a strip of about
 4:1 between the TCP receive engine (north) and the host DMA engine (south). This repository holds
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
-protection information, is not started.
+protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL,
+testbench and sign-off are not started.
 
 ![Placement of run 12: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
 
@@ -126,7 +127,7 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make picture` | runs/placement.png from the placed design |
 | `make engines` | cell counts for three, four and five engines |
 | `make model` | the two Murphi models (outside CI) |
-| `make cases` | regenerates tests/cases from the reference model |
+| `make cases` | regenerates tests/cases (base) and tests/cases/pi (`pta_pi`) from the reference model |
 | `make ci` | what CI runs: mutants, the flow through placement, the floorplan check and its fault case, and the early run |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
