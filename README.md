@@ -10,18 +10,19 @@ the base revision `pta` with three framing engines. The final revision `pta_pi`,
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL,
 testbench and sign-off are not started.
 
-![Placement of run 12: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
+![Placement of run 17: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 12. The design is not signed off. Run 12 placed it, built the clock tree and
-routed it, but global routing keeps about 3,100 edges of overflow, all of it in the west half of
-the band, and the detailed route's first pass left 128,277 violations, mostly shorts on Metal2 and
-Metal3. Its full sign-off ran to its end with SIGNOFF FAIL: 20 checks pass; rtl, routing, drc, lvs, clocks
-and record fail; antenna, slack, electrical and sdc are open (runs/route-third.rst). Run 13, with
-the power straps set apart, repeated run 12 up to the tree and cut the overflow to 1,753 edges. Run 14 rebuilt the same flow from an empty build folder on a newly installed
-machine and repeated run 13 exactly, and its routed-database repair stopped in the detailed route
-(runs/route-third.rst).
+routed layers of run 12. The design is not signed off. Run 12's full sign-off, on a layout whose
+global route kept about 3,100 edges of overflow and whose detailed route's first pass left 128,277
+violations, ended with SIGNOFF FAIL (runs/route-third.rst). Since run 16 each row's macro pairs
+stand at the two ends of the core, so that the middle of the band, where the engines meet the middle
+units, is free of macros over its full height, and since run 17 the outer engines are held to
+compact regions. With the router keeping 30% of Metal3 and 10% of Metal5 free, run 17's global
+route kept 126 edges of overflow after 50 iterations, all at the west edge of engine 0, where the
+old floorplan kept 26,052 after ten (runs/route-fourth.rst). No detailed route has run on the new
+floorplan yet.
 
 The RTL is frozen at commit 97f43a1. The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -31,7 +32,7 @@ report, a review or a failing test.
 ## Targets and results
 
 Figures are from run 12, which built the frozen RTL with the flow of commit b1719e0, unless the
-source names another run. The sign-off rows come from run 12's full sign-off (runs/route-third.rst).
+source names another run. Run 17 built the frozen RTL with the flow of commit 5c2e728. The sign-off rows come from run 12's full sign-off (runs/route-third.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,14 +45,14 @@ source names another run. The sign-off rows come from run 12's full sign-off (ru
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit a1e79b0) | mutants |
 | Coverage | 90% of lines and branches | 98.2% lines, 96.5% branches (commit a1e79b0) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
-| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (55.1% as placed, 57% after the placement repair, 63% after the tree) | floorplan check and stages, run 12 |
-| Macros, pins, halos, chains, layers | as the plan places them | all pass, 16 chains of 1,152 to 1,153 | floorplan check, run 12 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.550 ns, TNS -28.8 ns (run 10: -0.416 ns) | placement repair, run 12 |
-| Setup after the clock tree and its repair | met | -0.381 ns, TNS -8.62 ns | tree repair, run 12 |
-| Setup at global route | met | -1.395 ns, TNS -139 ns, estimated from the global routes | global route, run 12 |
-| Hold | met at slow and fast | 0.048 ns after the tree, -0.832 ns estimated at global route on a reset removal check | tree repair and global route, run 12 |
-| Global route overflow | none | 3,098 after ten congestion iterations (run 11, the RTL before the freeze: 3,376); 1,753 with the power straps of commit 3538d0f (run 13), setup at global route -1.022 ns | global route, runs 12 and 13 |
-| Constraints and taps | `signoff run --early` | PARTIAL, port budgets open | early run on run 12's placement |
+| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
+| Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.743 ns, TNS -14.1 ns (run 15, the old floorplan: -0.550 ns) | placement repair, run 17 |
+| Setup after the clock tree and its repair | met | -0.648 ns, TNS -8.10 ns (run 15: -0.381 ns) | tree repair, run 17 |
+| Setup at global route | met | -2.039 ns, TNS -59 ns, estimated from the global routes, worst in engine 1's framing loop | global route, run 17 |
+| Hold | met at slow and fast | +0.037 ns after the tree, -0.377 ns estimated at global route | tree repair and global route, run 17 |
+| Global route overflow | none | 126 after 50 iterations, all at x = 619 to 641 um, with 30% of Metal3 and 10% of Metal5 held back (run 15's tree with the same reserves: 26,052 after ten; runs 12 to 14, with 5% and none held back: 1,753 to 3,098) | global route, runs 15 and 17 |
+| Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
 | Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner | `make clock-report`, run 12's tree |
 | Detailed routing | no violations | 128,277 after the router's first pass; 44,245 in the sign-off's routing check (4 of 24 rules hold) | detailed route and sign-off routing check, run 12 |
