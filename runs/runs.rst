@@ -160,13 +160,40 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 1,753 after ten iterations
      - 124,135 router violations after its first pass
      - as run 12
+   * - 15
+     - 03014be (run 14's flow, a new machine)
+     - tree; global route with run 17's reserves on its tree
+     - -0.381 after the tree, -1.650 at global route
+     - -8.62 after the tree, -148.9 at global route
+     - 0.048 after the tree, -0.713 at global route
+     - 26,052 after ten iterations
+     - not routed
+     - 2.555 cells after the tree, by kind in route-fourth.rst
+   * - 16
+     - d793d0e (macro pairs at the core's ends)
+     - global route
+     - -3.591 after the tree, -3.934 at global route
+     - -204.4 after the tree, -690.6 at global route
+     - 0.033 after the tree, -0.487 at global route
+     - 117,410 after ten iterations
+     - not routed
+     - 63% of the core after the tree
+   * - 17
+     - 5c2e728 (compact engine regions)
+     - global route; 50 iterations stopped the stage with overflow
+     - -0.648 after the tree, -2.039 at global route
+     - -8.10 after the tree, -59.1 at global route
+     - 0.037 after the tree, -0.377 at global route
+     - 239 after ten iterations, 126 after fifty
+     - not routed
+     - 62% of the core after the tree
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, and the
+route-third.rst, runs 15 to 17 in route-fourth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, and the
 engine count in engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
 own violations, since the sign-off DRC did not report. Run 3 was stopped in placement when run 4's RTL landed. The picture
