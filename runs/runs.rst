@@ -168,7 +168,7 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0.048 after the tree, -0.713 at global route
      - 26,052 after ten iterations
      - not routed
-     - 2.555 cells after the tree, by kind in route-fourth.rst
+     - 2.555 of cells after the tree, by kind in route-fourth.rst
    * - 16
      - d793d0e (macro pairs at the core's ends)
      - global route
