@@ -169,3 +169,17 @@ engine 0, the boundary between engine 1 and the middle units, and the west edge 
 the 711 um band between B2 and T0 carries 2,403 nets. The worst path at global route is inside
 engine 1's framing loop, an sg13g2_xnor2_1 that drives 0.124 pF with a slew of 1.59 ns, which the
 routed-database repair sizes.
+
+Trial: a lighter reserve at engine 0's west edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 17's full global route (50 congestion iterations) stopped the stage with 126 edges of
+overflow, 124 of them horizontal and every one between x = 619 and 641 um, in the column where
+the traffic from the west end's capture and BIST registers meets the west edge of engine 0's
+cells. A trial on run 17's tree database set ``set_global_routing_region_adjustment`` for a
+160 um column around that edge (Metal3 0.15 and Metal5 0.05 in place of 0.3 and 0.1). The router
+then reported Metal3 and Metal5 resources about seven times those of the whole block (7,052,701
+and 8,416,973 against 1,030,988 and 1,410,263) and ended with 39,161 edges of overflow, so the
+command does not serve a column of this shape here and the trial is not in the flow. The cause
+has to be removed in placement instead, for example by thinning engine 0's cells at that edge or
+by giving the west end's registers their own path along the macro rows. Neither has been tried.
