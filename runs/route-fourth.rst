@@ -179,7 +179,7 @@ the traffic from the west end's capture and BIST registers meets the west edge o
 cells. A trial on run 17's tree database set ``set_global_routing_region_adjustment`` for a
 160 um column around that edge (Metal3 0.15 and Metal5 0.05 in place of 0.3 and 0.1). The router
 then reported Metal3 and Metal5 resources about seven times those of the whole block (7,052,701
-and 8,416,973 against 1,030,988 and 1,410,263) and ended with 39,161 edges of overflow, so the
-command does not serve a column of this shape here and the trial is not in the flow. The cause
+and 8,416,973 against 1,030,988 and 1,410,263) and ended with 39,161 edges of overflow. The command did not act as a local change of the
+reserve, its cause was not examined, and the trial is not in the flow. The cause
 has to be removed in placement instead, for example by thinning engine 0's cells at that edge or
 by giving the west end's registers their own path along the macro rows. Neither has been tried.
