@@ -78,11 +78,12 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   control_state_e state;
   control_state_e after_finish;
 
-  // thread contexts
-  logic [1:0][127:0] context_value;
-  logic [1:0][7:0] context_conn;
-  logic [1:0] context_valid;
-  logic [1:0] context_dirty;
+  // two context slots per thread, indexed {thread, slot}
+  logic [3:0][127:0] context_value;
+  logic [3:0][7:0] context_conn;
+  logic [3:0] context_valid;
+  logic [3:0] context_dirty;
+  logic [1:0] newer;
 
   // park tables
   logic [1:0][PARK_ENTRIES-1:0] park_valid;
@@ -98,8 +99,12 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic victim_retried;
   logic thread;
   logic other_thread;
+  logic slot;
+  logic [1:0] hand;
+  logic await_quiet;
   logic last_valid;
   logic last_thread;
+  logic last_slot;
   logic [7:0] last_conn;
   logic victim_mode;
   logic [10:0] skip;
@@ -107,7 +112,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic segment_old;
 
   // held units stored by the walker and not yet counted against the cap
-  logic [1:0] owed;
+  logic [3:0] owed;
+  logic [1:0] owed_first;
   logic settle;
   logic settle_resume;
   logic [7:0] settle_conn;
@@ -121,10 +127,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   buf_ptr_t job_start;
   logic [10:0] job_bytes;
   logic [2:0] job_ends;
-  logic [1:0] thread_busy;
-  logic [1:0] finish_request;
+  logic [3:0] slot_busy;
+  logic [3:0] finish_request;
   logic context_store;
-  logic context_store_thread;
+  logic [1:0] context_store_index;
   logic [127:32] context_store_value;
   logic command_valid;
   logic [127:0] command_word;
@@ -148,6 +154,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .job_ready(job_ready),
     .job_kind(job_kind),
     .job_thread(thread),
+    .job_slot(slot),
     .job_conn(subject),
     .job_seq(job_seq),
     .job_skip(job_skip),
@@ -155,11 +162,11 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .job_start(job_start),
     .job_bytes(job_bytes),
     .job_ends(job_ends),
-    .thread_busy(thread_busy),
+    .slot_busy(slot_busy),
     .finish_request(finish_request),
     .context_view(context_value),
     .context_store(context_store),
-    .context_store_thread(context_store_thread),
+    .context_store_index(context_store_index),
     .context_store_value(context_store_value),
     .store_allowed(!(context_load || image_write)),
     .command_valid(command_valid),
@@ -214,7 +221,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   always_comb begin
     // The thread is kept twice, once inverted, so the context select and the park table selects each drive
     // about half of its loads. Synthesis would merge two plain copies.
-    context_now = other_thread ? context_value[0] : context_value[1];
+    context_now = other_thread ? context_value[{1'b0, slot}] : context_value[{1'b1, slot}];
     expected = context_now[31:0];
     unframed_now = context_now[32];
     held_now = context_now[37];
@@ -481,25 +488,88 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   end
 
   // The high half of a write goes out in the cycles before the request and the low half with it. Nothing
-  // writes the context of the thread in hand from the cycle before a write request to its grant.
+  // writes the slot in hand from the cycle before a write request to its grant, and the slot changes only in
+  // FINISH, a cycle without a request.
   always_comb begin
     cc_req = state == WRITE_BACK || state == LOAD || (state == REBIND_WRITE && output_empty);
     cc_we = state != LOAD;
-    cc_addr = (state == LOAD) ? subject : context_conn[thread];
+    cc_addr = (state == LOAD) ? subject : context_conn[hand];
     cc_wdata = cc_req ? context_now[63:0] : context_now[127:64];
   end
 
+  // The arbiter takes the high half of a write from the cycle before the request rose, so a write request
+  // follows only its own cycles that were not granted, and the high half stays as it was sent.
+  assert property (@(posedge clk) disable iff (!rst_n) cc_req && cc_we && $past(cc_req) |-> $past(cc_we) && !$past(cc_gnt));
+  assert property (@(posedge clk) disable iff (!rst_n) cc_req && cc_we |-> $stable(context_now[127:64]));
+
+  // slots of the thread in hand
+  logic [1:0] hit;
+  logic hit_slot;
+  logic [1:0] usable;
+  logic evict_found;
+  logic evict_slot;
+  logic [1:0] owed_here;
+  logic owed_slot;
+  logic spare_busy;
+  logic early_hazard;
+  logic [1:0] owed_threads;
+  logic owed_thread;
+  logic owed_pick;
+
   always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      hit[s] = context_valid[{thread, 1'(s)}] && context_conn[{thread, 1'(s)}] == subject;
+      usable[s] = !slot_busy[{thread, 1'(s)}] && !owed[{thread, 1'(s)}];
+      owed_here[s] = owed[{thread, 1'(s)}];
+    end
+    hit_slot = hit[1];
+    owed_slot = owed_here[owed_first[thread]] ? owed_first[thread] : !owed_first[thread];
+
+    // an empty slot first, then the one used less recently
+    evict_found = 1'b1;
+    if (usable[0] && !context_valid[{thread, 1'b0}])
+      evict_slot = 1'b0;
+    else if (usable[1] && !context_valid[{thread, 1'b1}])
+      evict_slot = 1'b1;
+    else if (usable[!newer[thread]])
+      evict_slot = !newer[thread];
+    else begin
+      evict_slot = newer[thread];
+      evict_found = usable[newer[thread]];
+    end
+
+    // A record taken while the other slot's walk has not stored its context may neither reserve nor give back
+    // pages, because a hold that the walk leaves is counted first. It waits for that walk when it parks or its
+    // connection has held or parked pages, so no such connection can be a victim of the hold.
+    spare_busy = slot_busy[{thread, !slot}] || owed[{thread, !slot}];
+    early_hazard = spare_busy && (held_now || parked_count != 3'd0
+                                  || (record.kind == REC_SEGMENT && !unframed_now && segment_ahead));
+
+    // held units to count, thread 0 first and within a thread in store order
+    owed_threads = {owed[3] || owed[2], owed[1] || owed[0]};
+    owed_thread = !owed_threads[0];
+    owed_pick = owed[{owed_thread, owed_first[owed_thread]}] ? owed_first[owed_thread] : !owed_first[owed_thread];
+
+    // a live walk with no further job keeps its context until asked
     finish_request = '0;
-    if (state == FINISH)
-      finish_request[thread] = 1'b1;
+    if (state == FINISH) begin
+      if (hit != 2'b00) begin
+        finish_request[{thread, hit_slot}] = 1'b1;
+        finish_request[{thread, !hit_slot}] = await_quiet;
+      end else if (!evict_found) begin
+        finish_request[{thread, 1'b0}] = 1'b1;
+        finish_request[{thread, 1'b1}] = 1'b1;
+      end
+    end
   end
+
+  assign hand = {thread, slot};
 
   // record in hand, clocked only when one is taken
   logic record_clk;
   logic pick;
 
-  assign pick = state == PICK && !block && owed == 2'b00 && q_valid && q_pop == 2'b00;
+  assign pick = state == PICK && !block && owed == 4'b0000 && q_valid && q_pop == 2'b00;
 
   pta_clock_gate record_gate (
     .clk(clk),
@@ -548,7 +618,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       rest_value = control_image;
   end
 
-  for (genvar t = 0; t < 2; t++) begin : context_thread
+  for (genvar k = 0; k < 4; k++) begin : context_slot
     logic expected_clk;
     logic rest_clk;
     logic store_here;
@@ -556,8 +626,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     logic [31:0] expected_value;
     logic [127:32] rest;
 
-    assign store_here = context_store && context_store_thread == 1'(t);
-    assign control_here = thread == 1'(t);
+    assign store_here = context_store && context_store_index == 2'(k);
+    assign control_here = hand == 2'(k);
 
     pta_clock_gate expected_gate (
       .clk(clk),
@@ -585,7 +655,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     always_ff @(posedge rest_clk)
       rest <= rest_value;
 
-    assign context_value[t] = {rest, expected_value};
+    assign context_value[k] = {rest, expected_value};
   end
 
   // park entries, each clocked only when a segment is parked in it
@@ -634,6 +704,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       context_conn <= '0;
       context_valid <= '0;
       context_dirty <= '0;
+      newer <= '0;
       park_valid <= '0;
       subject <= '0;
       victim_other <= 1'b0;
@@ -641,14 +712,18 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       other_victim <= 1'b0;
       thread <= 1'b0;
       other_thread <= 1'b1;
+      slot <= 1'b0;
+      await_quiet <= 1'b0;
       last_valid <= 1'b0;
       last_thread <= 1'b0;
+      last_slot <= 1'b0;
       last_conn <= '0;
       victim_mode <= 1'b0;
       skip <= '0;
       segment_ahead <= 1'b0;
       segment_old <= 1'b0;
       owed <= '0;
+      owed_first <= '0;
       settle <= 1'b0;
       settle_resume <= 1'b0;
       settle_conn <= '0;
@@ -678,9 +753,16 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       control_unframe_wait <= (control_unframe || control_unframe_wait) && walk_unframe;
 
       if (context_store)
-        context_dirty[context_store_thread] <= 1'b1;
-      if (context_store && context_store_value[37])
-        owed[context_store_thread] <= 1'b1;
+        context_dirty[context_store_index] <= 1'b1;
+      if (context_store && context_store_value[37]) begin
+        owed[context_store_index] <= 1'b1;
+        if (!owed[context_store_index ^ 2'd1])
+          owed_first[context_store_index[1]] <= context_store_index[0];
+      end
+
+      // the walker keeps a connection live only while its slot is busy, so the next job of it can continue
+      if (!slot_busy[{last_thread, last_slot}])
+        last_valid <= 1'b0;
 
       if (state != VICTIM_COUNT) begin
         counted_entry <= '0;
@@ -694,11 +776,14 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
       case (state)
         PICK: begin
-          if (!block && owed != 2'b00) begin
-            thread <= !owed[0];
-            other_thread <= owed[0];
-            subject <= context_conn[!owed[0]];
-            settle_conn <= context_conn[!owed[0]];
+          await_quiet <= 1'b0;
+          if (!block && owed != 4'b0000) begin
+            thread <= owed_thread;
+            other_thread <= !owed_thread;
+            slot <= owed_pick;
+            subject <= context_conn[{owed_thread, owed_pick}];
+            settle_conn <= context_conn[{owed_thread, owed_pick}];
+            owed[{owed_thread, owed_pick}] <= 1'b0;
             settle <= 1'b1;
             settle_resume <= 1'b0;
             victim_other <= 1'b0;
@@ -715,37 +800,47 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             q_pop[q_thread] <= 1'b1;
             victim_mode <= 1'b0;
             state <= FINISH;
-            if (last_valid && last_thread == q_thread && last_conn == q_rec.conn && q_rec.kind == REC_SEGMENT)
+            if (last_valid && last_thread == q_thread && last_conn == q_rec.conn && q_rec.kind == REC_SEGMENT) begin
+              slot <= last_slot;
               state <= EVALUATE;
+            end
           end
         end
 
-        // a hold that the walker stored on this thread is settled first, and the record then starts again
+        // A hold that the walker stored on this thread is settled first, and the record then starts again. The
+        // subject's slot is used once its walk has stored it. Otherwise a slot that no walk needs is written
+        // back if dirty and loaded, while the other slot's walk goes on.
         FINISH: begin
-          if (!thread_busy[thread]) begin
-            if (last_thread == thread)
-              last_valid <= 1'b0;
-            if (owed[thread] && !settle) begin
-              subject <= context_conn[thread];
-              settle_conn <= context_conn[thread];
-              settle <= 1'b1;
-              settle_resume <= 1'b1;
-              victim_other <= 1'b0;
-              victim_retried <= 1'b0;
-              victim_mode <= 1'b0;
-              state <= HOLD_RESERVE;
-            end else if (context_valid[thread] && context_conn[thread] == subject)
+          if (owed_here != 2'b00 && !settle) begin
+            slot <= owed_slot;
+            subject <= context_conn[{thread, owed_slot}];
+            settle_conn <= context_conn[{thread, owed_slot}];
+            owed[{thread, owed_slot}] <= 1'b0;
+            settle <= 1'b1;
+            settle_resume <= 1'b1;
+            victim_other <= 1'b0;
+            victim_retried <= 1'b0;
+            victim_mode <= 1'b0;
+            state <= HOLD_RESERVE;
+          end else if (hit != 2'b00) begin
+            slot <= hit_slot;
+            if (!slot_busy[{thread, hit_slot}] && !(await_quiet && slot_busy[{thread, !hit_slot}])) begin
+              await_quiet <= 1'b0;
+              newer[thread] <= hit_slot;
               state <= after_finish == PICK ? EVALUATE : after_finish;
-            else if (context_valid[thread] && context_dirty[thread])
-              state <= WRITE_BACK;
-            else
+            end
+          end else if (evict_found) begin
+            slot <= evict_slot;
+            if (!(context_valid[{thread, evict_slot}] && context_dirty[{thread, evict_slot}]))
               state <= LOAD;
+            else if (slot == evict_slot)
+              state <= WRITE_BACK;
           end
         end
 
         WRITE_BACK: begin
           if (cc_gnt) begin
-            context_valid[thread] <= 1'b0;
+            context_valid[hand] <= 1'b0;
             state <= LOAD;
           end
         end
@@ -757,9 +852,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
         LOAD_WAIT: begin
           if (cc_rvalid) begin
-            context_conn[thread] <= subject;
-            context_valid[thread] <= 1'b1;
-            context_dirty[thread] <= 1'b0;
+            context_conn[hand] <= subject;
+            context_valid[hand] <= 1'b1;
+            context_dirty[hand] <= 1'b0;
+            newer[thread] <= slot;
             state <= after_finish == PICK ? EVALUATE : after_finish;
           end
         end
@@ -775,7 +871,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         // the next expected byte moves when the segment's job is queued, so a held job ahead of it still sees
         // the old value
         DECIDE: begin
-          case (record.kind)
+          if (early_hazard) begin
+            await_quiet <= 1'b1;
+            state <= FINISH;
+          end else case (record.kind)
             REC_SEGMENT: begin
               if (unframed_now) begin
                 state <= (held_now && !job_continue) ? PUSH_HELD : PUSH_SEGMENT;
@@ -786,7 +885,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
               end else begin
                 state <= (held_now && !job_continue) ? PUSH_HELD : PUSH_SEGMENT;
               end
-              context_dirty[thread] <= 1'b1;
+              context_dirty[hand] <= 1'b1;
             end
             REC_COMMAND: state <= PUSH_COMMAND;
             default: state <= PUSH_ERROR;
@@ -797,6 +896,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           if (job_ready) begin
             last_valid <= 1'b1;
             last_thread <= thread;
+            last_slot <= slot;
             last_conn <= subject;
             scan_index <= '0;
             state <= (victim_mode || record.kind != REC_SEGMENT) ? SCAN_FIND : PUSH_SEGMENT;
@@ -807,6 +907,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           if (job_ready) begin
             last_valid <= 1'b1;
             last_thread <= thread;
+            last_slot <= slot;
             last_conn <= subject;
             scan_index <= '0;
             state <= victim_mode ? PICK : SCAN_FIND;
@@ -841,6 +942,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             if (unframed_now || !segment_old) begin
               last_valid <= 1'b1;
               last_thread <= thread;
+              last_slot <= slot;
               last_conn <= subject;
             end
             scan_index <= '0;
@@ -903,7 +1005,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         end
 
         VICTIM_APPLY: begin
-          context_dirty[thread] <= 1'b1;
+          context_dirty[hand] <= 1'b1;
           control_unframe <= 1'b1;
           after_finish <= PICK;
           scan_index <= '0;
@@ -929,7 +1031,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         end
 
         HOLD_DONE: begin
-          owed[thread] <= 1'b0;
           settle <= 1'b0;
           subject <= record.conn;
           victim_other <= 1'b0;
@@ -955,7 +1056,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           if (command_valid) begin
             case (command_opcode)
               OP_CONN_INIT: begin
-                context_dirty[thread] <= 1'b1;
+                context_dirty[hand] <= 1'b1;
                 state <= INIT_DISCARD;
               end
               OP_CONN_REBIND: state <= REBIND_WRITE;
@@ -984,7 +1085,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         // thread reads the final context and its output cannot overtake this thread's
         REBIND_WRITE: begin
           if (cc_gnt) begin
-            context_valid[thread] <= 1'b0;
+            context_valid[hand] <= 1'b0;
             mk_done <= 1'b1;
             mk_busy <= held_now || parked_count != 3'd0;
             state <= PICK;
@@ -996,9 +1097,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         PUSH_ERROR: begin
           if (job_ready) begin
             control_unframe <= !unframed_now;
-            context_dirty[thread] <= 1'b1;
+            context_dirty[hand] <= 1'b1;
             last_valid <= 1'b1;
             last_thread <= thread;
+            last_slot <= slot;
             last_conn <= subject;
             scan_index <= '0;
             state <= held_now ? PUSH_HELD : SCAN_FIND;

@@ -8,6 +8,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   output logic job_ready,
   input  logic [2:0] job_kind,
   input  logic job_thread,
+  input  logic job_slot,
   input  logic [7:0] job_conn,
   input  logic [31:0] job_seq,
   input  logic [10:0] job_skip,
@@ -16,13 +17,13 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   input  logic [10:0] job_bytes,
   input  logic [2:0] job_ends,
 
-  output logic [1:0] thread_busy,
-  input  logic [1:0] finish_request,
+  output logic [3:0] slot_busy,
+  input  logic [3:0] finish_request,
 
   // thread contexts
-  input  logic [1:0][127:0] context_view,
+  input  logic [3:0][127:0] context_view,
   output logic context_store,
-  output logic context_store_thread,
+  output logic [1:0] context_store_index,
   output logic [127:32] context_store_value,
   input  logic store_allowed,
 
@@ -81,6 +82,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // job queue
   logic [JOB_DEPTH-1:0][2:0] queue_kind;
   logic [JOB_DEPTH-1:0] queue_thread;
+  logic [JOB_DEPTH-1:0][1:0] queue_index;
   logic [JOB_DEPTH-1:0][7:0] queue_conn;
   logic [JOB_DEPTH-1:0][31:0] queue_seq;
   logic [JOB_DEPTH-1:0][10:0] queue_skip;
@@ -108,6 +110,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     logic entry_clk;
     logic [2:0] kind;
     logic thread;
+    logic slot;
     logic [7:0] conn;
     logic [31:0] seq;
     logic [10:0] skip;
@@ -126,6 +129,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     always_ff @(posedge entry_clk) begin
       kind <= job_kind;
       thread <= job_thread;
+      slot <= job_slot;
       conn <= job_conn;
       seq <= job_seq;
       skip <= job_skip;
@@ -137,6 +141,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
     assign queue_kind[e] = kind;
     assign queue_thread[e] = thread;
+    assign queue_index[e] = {thread, slot};
     assign queue_conn[e] = conn;
     assign queue_seq[e] = seq;
     assign queue_skip[e] = skip;
@@ -168,6 +173,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic job_active;
   logic [2:0] current_kind;
   logic live_thread;
+  logic live_slot;
+  logic [1:0] live_index;
   logic [6:0] header_count;
   buf_ptr_t header_pointer;
   logic [2:0] pending_pages;
@@ -269,7 +276,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [3:0][127:0] out_storage;
 
   // current job
-  logic current_thread;
+  logic [1:0] current_index;
   logic [7:0] current_conn;
   logic current_lines;
 
@@ -319,6 +326,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [3:0] line_lo;
   logic middle_next;
   logic job_begin;
+  logic switch_begin;
   logic packet_open;
   logic [3:0] packet_kind;
   logic [31:0] packet_seq;
@@ -341,6 +349,14 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic need_header_lookup;
   logic need_base_lookup;
   logic lookup_for_header;
+  logic lookup_ahead;
+  logic need_ahead_lookup;
+  logic task_ahead;
+  logic ahead_valid;
+  logic ahead_take;
+  logic [47:0] ahead_base;
+  logic ahead_clk;
+  logic lookup_quiet;
   logic data_in;
   logic offset_ready;
   logic decision_ready;
@@ -531,7 +547,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic command_wait;
   logic error_go;
   logic idle_finish;
-  logic [1:0] job_threads;
+  logic [3:0] job_slots;
   logic [1:0] header_pad;
   logic [2:0] header_trailer;
   logic [3:0] open_kind;
@@ -546,28 +562,30 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   assign header_partial = live && !unframed && !in_data && header_count != 7'd0;
 
-  // busy threads
+  // busy context slots, {thread, slot}
+  assign live_index = {live_thread, live_slot};
+
   always_comb begin
-    job_threads = '0;
+    job_slots = '0;
     for (int e = 0; e < JOB_DEPTH; e++)
       if (2'(e) < queue_write - queue_take)
-        job_threads[queue_thread[1'(queue_take[0] + 1'(e))]] = 1'b1;
+        job_slots[queue_index[1'(queue_take[0] + 1'(e))]] = 1'b1;
     if (job_active)
-      job_threads[current_thread] = 1'b1;
-    thread_busy = job_threads;
+      job_slots[current_index] = 1'b1;
+    slot_busy = job_slots;
     if (live)
-      thread_busy[live_thread] = 1'b1;
+      slot_busy[live_index] = 1'b1;
     if (!walk_running)
-      thread_busy[live_thread] = 1'b1;
+      slot_busy[live_index] = 1'b1;
   end
 
-  assign idle_finish = live && !job_active && !take_available && finish_request[live_thread] && !job_threads[live_thread];
+  assign idle_finish = live && !job_active && !take_available && finish_request[live_index] && !job_slots[live_index];
   assign continue_safe = !(header_partial && pending_pages >= 3'd3);
   assign next_is_continue = take_available && queue_continue[take_index] && queue_kind[take_index] != JOB_DISCARD && live && queue_thread[take_index] == live_thread && queue_conn[take_index] == live_conn && continue_safe;
 
   // context image at the end of a walk
   always_comb begin
-    store_value = context_view[live_thread][127:32];
+    store_value = context_view[live_index][127:32];
     store_value[32] = unframed;
     store_value[127:35] = '0;
     if (in_data && out_left != 24'd0) begin
@@ -598,11 +616,11 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // the store waits while the control writes a context, since both share one write path
   assign finish_go = walk_finishing && store_allowed;
   assign context_store = finish_go;
-  assign context_store_thread = live_thread;
+  assign context_store_index = live_index;
   assign context_store_value = store_value;
 
-  assign load_value = context_view[queue_thread[take_index]][125:38];
-  assign load_flags = context_view[queue_thread[take_index]][36:32];
+  assign load_value = context_view[queue_index[take_index]][125:38];
+  assign load_flags = context_view[queue_index[take_index]][36:32];
 
   // the open packet keeps its kind, first sequence number and first position, and the task base stays fixed
   // while a placed chunk is open, so the host address is formed when the chunk closes
@@ -853,23 +871,45 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign need_header_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header)) && walk_running
                               && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && tasks_unapplied == 3'd0;
   assign need_base_lookup = task_state == TASK_IDLE && live && !unframed && in_data && placed && !base_valid && tasks_unapplied == 3'd0;
+
+  // The base address of a placed PDU that the next job continues is read while the current walk runs, so that
+  // job starts with it. The read gives way to the current walk's own lookups and waits for task commands.
+  assign need_ahead_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header))
+                             && !need_header_lookup && !need_base_lookup && !ahead_valid
+                             && take_available && queue_kind[take_index] == JOB_SEGMENT && !queue_continue[take_index]
+                             && !load_flags[32] && load_flags[36:35] == 2'd1 && load_value[94]
+                             && !(job_active && current_kind == JOB_COMMAND) && tasks_unapplied == 3'd0;
+
   assign lookup_for_header = (task_state == TASK_REQUEST) ? task_for_header : need_header_lookup;
-  assign tk_req = task_state == TASK_REQUEST || need_header_lookup || need_base_lookup;
-  assign tk_addr = lookup_for_header ? header_itt[8:0] : task_index;
+  assign lookup_ahead = (task_state == TASK_REQUEST) ? task_ahead : need_ahead_lookup;
+  assign tk_req = task_state == TASK_REQUEST || need_header_lookup || need_base_lookup || need_ahead_lookup;
+  assign tk_addr = lookup_for_header ? header_itt[8:0] : lookup_ahead ? load_value[105:97] : task_index;
+  assign lookup_quiet = !tk_req && task_state != TASK_WAIT;
+  assign ahead_take = job_begin && ahead_valid;
 
   // lookup results and the open packet's start, clocked only when they load
   pta_clock_gate task_gate (
     .clk(clk),
-    .enable(task_state == TASK_WAIT && tk_rvalid),
+    .enable((task_state == TASK_WAIT && tk_rvalid && !task_ahead) || ahead_take),
     .scan_en(scan_en),
     .gclk(task_clk)
   );
 
   always_ff @(posedge task_clk) begin
-    task_base <= tk_rdata[47:0];
+    task_base <= ahead_take ? ahead_base : tk_rdata[47:0];
     task_length <= tk_rdata[67:48];
     task_match <= tk_rdata[76] && tk_rdata[75:68] == header_itt[16:9];
   end
+
+  pta_clock_gate ahead_gate (
+    .clk(clk),
+    .enable(task_state == TASK_WAIT && tk_rvalid && task_ahead),
+    .scan_en(scan_en),
+    .gclk(ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk)
+    ahead_base <= tk_rdata[47:0];
 
   pta_clock_gate packet_gate (
     .clk(clk),
@@ -890,6 +930,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       WALK_RUN: begin
         if (!job_active && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index] && live)
           walk_state_next = WALK_FINISH;
+        if (pass_go && line_done && head_last && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index])
+          walk_state_next = WALK_FINISH;
         if (idle_finish)
           walk_state_next = WALK_FINISH;
         if (pass_go && overflow_end)
@@ -907,9 +949,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     endcase
   end
 
-  // A job starts when the walk is idle, and a job of another connection waits for the live one to finish.
-  assign job_begin = walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
-                     && (queue_continue[take_index] || !live);
+  // A job starts when the walk is idle, and a job of another connection waits for the live one to finish. It
+  // starts in the cycle that stores the live one when it reads another context slot. A new walk takes the
+  // lookup state over, so it waits while a lookup is asked for or in flight, whose data would otherwise be
+  // taken as its own.
+  assign switch_begin = walk_finishing && store_allowed && take_available && queue_kind[take_index] != JOB_DISCARD
+                        && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
+  assign job_begin = (walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
+                      && (queue_continue[take_index] || (!live && (queue_kind[take_index] == JOB_COMMAND || lookup_quiet))))
+                     || switch_begin;
 
   // The rest of the head line is kept in registers of its own, so a pass starts from flip-flops. Inside a line
   // they hold the end of the last pass, and otherwise the head line that the input queue has after this cycle.
@@ -1069,7 +1117,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign next_line = pass_go ? pass_line : hold_line;
 
   // job start and walk state
-  assign take_job = (walk_running && !job_active && take_available && (queue_continue[take_index] ? 1'b1 : !live || queue_kind[take_index] == JOB_DISCARD))
+  assign take_job = (walk_running && !job_active && take_available && queue_kind[take_index] == JOB_DISCARD) || job_begin
                     || (pass_go && line_done && head_last && next_is_continue);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1080,11 +1128,12 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       reread <= 1'b0;
       job_active <= 1'b0;
       current_kind <= '0;
-      current_thread <= 1'b0;
+      current_index <= '0;
       current_conn <= '0;
       current_lines <= 1'b0;
       live <= 1'b0;
       live_thread <= 1'b0;
+      live_slot <= 1'b0;
       live_conn <= '0;
       unframed <= 1'b0;
       header_digest <= 1'b0;
@@ -1122,6 +1171,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       packet_kind <= '0;
       task_state <= TASK_IDLE;
       task_for_header <= 1'b0;
+      task_ahead <= 1'b0;
+      ahead_valid <= 1'b0;
       held_page <= '0;
       digest_bad <= 1'b0;
       header_checked <= 1'b0;
@@ -1143,12 +1194,20 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       if (tk_req) begin
         task_state <= tk_gnt ? TASK_WAIT : TASK_REQUEST;
         task_for_header <= lookup_for_header;
+        task_ahead <= lookup_ahead;
       end
       if (task_state == TASK_WAIT && tk_rvalid) begin
-        task_state <= TASK_DONE;
-        if (!task_for_header)
-          base_valid <= 1'b1;
+        if (task_ahead) begin
+          task_state <= TASK_IDLE;
+          ahead_valid <= 1'b1;
+        end else begin
+          task_state <= TASK_DONE;
+          if (!task_for_header)
+            base_valid <= 1'b1;
+        end
       end
+      if (take_job)
+        ahead_valid <= 1'b0;
 
       // hold back the bytes of a pass that stops inside both a line and a region (the stop at byte 44), because
       // the digest takes a line only up to its end
@@ -1186,52 +1245,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
       case (walk_state)
         WALK_RUN: begin
-          // begin a job
-          if (!job_active && take_available) begin
-            if (queue_kind[take_index] == JOB_DISCARD) begin
-              if (take_job)
-                job_active <= 1'b0;
-            end else if (!queue_continue[take_index] && live) begin
-            end else begin
-              job_active <= 1'b1;
-              current_kind <= queue_kind[take_index];
-              current_thread <= queue_thread[take_index];
-              current_conn <= queue_conn[take_index];
-              current_lines <= queue_lines[take_index];
-              {seq_high, seq_low} <= queue_seq[take_index];
-              seq_high_next <= seq_load_next;
-              seq_pending <= 1'b0;
-              line_index <= queue_start[take_index].line;
-              held_page <= '0;
-              if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
-                live <= 1'b1;
-                live_thread <= queue_thread[take_index];
-                live_conn <= queue_conn[take_index];
-                header_digest <= load_flags[33];
-                data_digest <= load_flags[34];
-                header_count <= '0;
-                data_in <= 1'b0;
-                decision_ready <= 1'b0;
-                crc <= load_value[93:62];
-                region_fresh <= load_flags[36:35] == 2'd0;
-                placed <= load_value[94] && load_flags[36:35] == 2'd1;
-                pad_bytes <= load_value[96:95];
-                task_index <= load_value[105:97];
-                position <= (load_value[94] && load_flags[36:35] == 2'd1) ? 24'(load_value[125:106]) : load_value[120:97];
-                base_valid <= 1'b0;
-                packet_open <= 1'b0;
-                digest_held <= 1'b0;
-                task_state <= TASK_IDLE;
-              end
-              if (queue_kind[take_index] == JOB_HELD) begin
-                header_count <= '0;
-                data_in <= 1'b0;
-                decision_ready <= 1'b0;
-                region_fresh <= 1'b1;
-              end
-            end
-          end
-
           // overlong segment record, counted by the thread control
           if (error_go) begin
             job_active <= 1'b0;
@@ -1326,7 +1339,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
             job_active <= 1'b1;
             current_kind <= JOB_HELD;
             current_lines <= 1'b1;
-            current_thread <= live_thread;
+            current_index <= live_index;
             current_conn <= live_conn;
             {seq_high, seq_low} <= packet_seq;
             seq_high_next <= seq_load_next;
@@ -1354,6 +1367,47 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
         default: ;
       endcase
+
+      // begin a job, in the cycle that stores the last one when it uses another slot
+      if (job_begin) begin
+        job_active <= 1'b1;
+        current_kind <= queue_kind[take_index];
+        current_index <= queue_index[take_index];
+        current_conn <= queue_conn[take_index];
+        current_lines <= queue_lines[take_index];
+        {seq_high, seq_low} <= queue_seq[take_index];
+        seq_high_next <= seq_load_next;
+        seq_pending <= 1'b0;
+        line_index <= queue_start[take_index].line;
+        held_page <= '0;
+        if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
+          live <= 1'b1;
+          live_thread <= queue_thread[take_index];
+          live_slot <= queue_index[take_index][0];
+          live_conn <= queue_conn[take_index];
+          header_digest <= load_flags[33];
+          data_digest <= load_flags[34];
+          header_count <= '0;
+          data_in <= 1'b0;
+          decision_ready <= 1'b0;
+          crc <= load_value[93:62];
+          region_fresh <= load_flags[36:35] == 2'd0;
+          placed <= load_value[94] && load_flags[36:35] == 2'd1;
+          pad_bytes <= load_value[96:95];
+          task_index <= load_value[105:97];
+          position <= (load_value[94] && load_flags[36:35] == 2'd1) ? 24'(load_value[125:106]) : load_value[120:97];
+          base_valid <= ahead_valid;
+          packet_open <= 1'b0;
+          digest_held <= 1'b0;
+          task_state <= TASK_IDLE;
+        end
+        if (queue_kind[take_index] == JOB_HELD) begin
+          header_count <= '0;
+          data_in <= 1'b0;
+          decision_ready <= 1'b0;
+          region_fresh <= 1'b1;
+        end
+      end
 
       walk_state <= walk_state_next;
       walk_running <= walk_state_next == WALK_RUN;
