@@ -9,10 +9,12 @@ are in ``model/murphi`` and are checked with Rumur. They run outside CI with
 passes only when the verifier prints ``No error found``. An error, a missing line or
 the time limit fails the target.
 
-Both models are set at the smallest size at which requests collide. Two connections
-are served by two threads on two engines, so every queue, the context arbiter and
-the page cap are shared. Fields that hold no value in a state are undefined, so that
-idle contents do not multiply the states.
+Both models are set at the smallest size at which requests collide. Two threads on
+two engines share every queue, the context arbiter and the page cap. The ordering
+model has two connections. The context model has three, two of them on one thread,
+because a thread keeps two contexts and only a third connection makes it give one
+back. Fields that hold no value in a state are undefined, so that idle contents do
+not multiply the states.
 
 Results
 -------
@@ -20,11 +22,12 @@ Results
 ======================  ==============================  ===========  =======  =========
 Model                   Size                            States       Time     Result
 ======================  ==============================  ===========  =======  =========
-``ordering.m``          3 segments, 2 commands          7,936,858    68 s     no error
-``context.m``           4 segments, 3 commands          4,021,772    80 s     no error
+``ordering.m``          3 segments, 2 commands          7,936,858    111 s    no error
+``context.m``           3 segments, 2 commands          1,430,985    74 s     no error
 ======================  ==============================  ===========  =======  =========
 
-Times were measured with ``make model`` on four threads. Each model was also run once
+Times were measured with ``make model MODEL_THREADS=3``, on three threads of a shared
+machine (the ordering model took 68 s on four). Each model was also run once
 with a rule removed, to show that its checks fail. Those runs are listed under
 Counterexamples.
 
@@ -85,28 +88,37 @@ Context pipeline model
 
 ``context.m`` is cycle accurate. One rule is one clock cycle, and every unit computes
 its next state from the registers at the start of the cycle. The model holds the
-thread queues, the thread map, the context registers of each thread, the preload
-register, the write-back register, the engine port, the round-robin grant and the
-three-stage access pipeline of the connection context memory.
+thread queues, the thread map, the two context slots of each thread with their valid
+and dirty flags, the walk in progress and one job queued behind it, the engine port,
+the round-robin grant and the three-stage access pipeline of the connection context
+memory. These are the tables of the thread control in the unit descriptions (section
+Context slots of ``pta_framer``).
 
-A thread loads a context before it starts an entry. In the cycle after the last beat
-of a segment it keeps the context when the next queued entry is of the same
-connection, and otherwise writes it back. During a segment it preloads the
-connection of the next queued entry. CONN_INIT and CONN_READ are served by the thread
-like a segment of one cycle. A CONN_REBIND is a marker through the old thread, which
-writes the context back before the map switches. A grant in cycle t reads or writes
-the memory in cycle t+1 and returns read data in cycle t+3, and accesses complete in
-grant order. No other bypass is modelled. A context is reduced to a version number
-that grows by one at every segment end and every CONN_INIT.
+The control takes the head of its queue while a walk goes on. A connection found in
+a slot is used once no walk or queued job needs that slot, and a segment of the
+connection of the last queued job continues it without a context access. Otherwise
+the control picks a slot that no walk needs, an empty one first and then the one
+used less recently, writes it back when it is dirty and loads the connection into it.
+The walk stores its context into its slot at its last beat, and the queued job starts
+in the next cycle. CONN_INIT and CONN_READ take effect once the walk and the queued job
+are done. A CONN_REBIND is a marker through the old thread, which writes the slot back
+and empties it before the map switches. A grant in cycle t reads or writes the memory
+in cycle t+1 and returns read data in cycle t+3, and accesses complete in grant order.
+No other bypass is modelled. A context is reduced to a version number that grows by
+one at every segment end and every CONN_INIT.
 
-The ingress sends up to four segments of one or two beats and three commands, one
-entry per cycle at most. Any beat of a segment may stall.
+Connections 0 and 1 start on thread 0 and connection 2 on thread 1. The ingress sends
+up to three segments of one or two beats and two commands, one entry per cycle at
+most. Any beat of a segment may stall. A rebind of connection 2 to thread 0 followed by
+segments of all three connections makes thread 0 give a slot back, which the model
+reaches in 14 cycles.
 
-The checks are that every load sees the latest write-back or CONN_INIT, that no
-write-back overwrites a newer value, that memory holds the latest value of every
-connection that no thread holds, that one thread at a time holds or loads a context,
-that each entry is served by the thread that the map names, and that no thread waits
-ten cycles without progress.
+The checks are that every use of a slot sees the latest write-back or CONN_INIT, that
+no write-back overwrites a newer value, that memory holds the latest value of every
+connection that no slot holds dirty, that one thread at a time holds or loads a
+context, that a thread holds a connection in one slot at most, that each entry is
+served by the thread that the map names, and that no thread waits ten cycles without
+progress.
 
 Rules the models fix
 --------------------
@@ -132,7 +144,8 @@ choices that the plan leaves open.
    chosen, the cut header goes to the host raw ahead of its parked segments.
 #. An entry of the pending connection that arrives in the cycle of the rebind
    decision counts as queued behind the marker.
-#. An engine port presents its write-back ahead of a load.
+#. An engine port presents its write-back ahead of a load, and a slot is given back
+   only when no walk or queued job needs it.
 #. The marker retires once its write-back is granted. At two engines a marker that
    retires at the write-back request also passes, because the map switch and the new
    load take at least three cycles, but that margin is not shown for five engines.
@@ -196,7 +209,10 @@ context model finds a segment served by a thread that no longer
 owns its connection, in 9 cycles. When a load overtakes the port's own write-back,
 the context model finds a load of version 0 where 1 was written, in 13 cycles. When
 writes reach the memory in the last pipeline stage while reads sample it in the first,
-the reload of a connection misses its own write-back, also in 13 cycles.
+the reload of a connection misses its own write-back, also in 13 cycles. These two runs
+were made on the model with one context per thread. On the model with two slots, a
+dirty slot loaded over without its write-back, and a slot given back while its walk
+still runs, each lose a write-back in 16 cycles.
 
 What the models leave out
 -------------------------
@@ -214,4 +230,9 @@ checked only in the context model.
 The context model has one thread per engine, so two threads sharing an engine port
 are not modelled. The task context memory, the placement unit's port, parked and
 held data, busy rebinds, reset and BIST are left out, and segments have one or two
-beats.
+beats. The walker holds one queued job, not two. A walk stores its context at its last
+beat rather than when the next job of another slot starts, and a command waits for
+the walk instead of passing through it. The run with four segments and three commands
+did not finish within 300 seconds (5.6 million states after 266 s), so the model runs
+with three segments and two commands. The rule that a record taken early does not
+reserve or give back pages rests on the page cap and is not in either model.

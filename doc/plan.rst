@@ -72,10 +72,11 @@ together, which matches the ingress rate. The line passes the capture registers 
 one broadcast register, then runs along the block on a 128-bit trunk to the input registers of all
 engines. The engine whose thread owns the line takes it.
 
-A thread loads the connection context before it starts a segment and writes it back after the last
-beat. When its next segment belongs to the same connection it keeps the context and skips the
-write-back and the reload. Otherwise it preloads the next connection's context while the current
-segment is walked. A single connection therefore streams at one beat per cycle across segment edges.
+A thread keeps the contexts of two connections. When its next segment belongs to the connection it
+is walking, the walk goes on with no context access. A segment of another connection finds its
+context in the thread's other slot, loaded while the current segment is walked, with the
+write-back of the connection that left the slot before it. A single connection therefore streams at
+one beat per cycle across segment edges, and a change of connection costs the walk one cycle.
 
 The engine walks the byte stream 128 bits per beat. It finds PDU boundaries across segment edges,
 parses the 48-byte BHS, checks the CRC32C header and data digests, and looks up the task context of
@@ -453,8 +454,18 @@ Context turnaround
 
 Back-to-back segments of one connection keep the context in the thread, so the first line of the
 next segment follows the last line of the previous one without a context access. A segment of
-another connection finds its context preloaded. The turnaround target is at most 6 cycles without
-contention, and the measured figure is in runs/.
+another connection finds its context in the thread's second slot. The context of a third
+connection is loaded into the slot that the walk does not use, after that slot's write-back, while
+the current segment is walked. The turnaround target is at most 6 cycles without contention, and
+the measured figure is in runs/.
+
+Two connections that alternate 1,460-byte segments on one thread cost the walk one cycle at each
+change of connection, when the walker stores one context and starts the other. Every PDU start also
+costs it about six cycles, most of them while the Data-In header waits for its task lookup before
+the placement decision. The walk therefore takes about 93 cycles per 92-beat segment and 6 more
+where a PDU starts, which holds the steady rate of such a thread below one beat per cycle. The
+segment buffer hides the loss for a few segments only. One connection walked alone loses the same
+six cycles per PDU.
 
 
 Revisions

@@ -32,6 +32,9 @@ both are high. Thread t runs on engine t / 2, and ``THREADS`` = 2 x ``ENGINES``.
    * - Thread queue
      - 2 records, behind two shared stages
      - 
+   * - Connection contexts kept by a thread
+     - 2
+     - 
    * - Reservation request to answer
      - at least 2 cycles
      - 
@@ -598,8 +601,57 @@ over-long segment on an unframed connection is not counted. A control pulse that
 pulse is sent one cycle later.
 
 The engine forms the host address of a PLACED chunk from the base address in the task context,
-which it reads when it parses a Data-In BHS and again at the start of each later segment of a
-placed PDU.
+which it reads when it parses a Data-In BHS and again for each later segment of a placed PDU. A
+segment that continues the walk of its connection keeps the address it has.
+
+Context slots
+~~~~~~~~~~~~~
+
+Each thread keeps two connection contexts in slots 0 and 1, each with its connection, a valid flag
+and a dirty flag. The thread control takes the next record of either thread while the walker is
+still busy with earlier ones, and serves it from a slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - The record's connection is
+     - Action
+   * - in the slot of the last job queued, and the record is a segment
+     - The job continues that walk, with no context access.
+   * - in a slot that no walk or queued job uses
+     - The slot is used at once.
+   * - in a slot that a walk or queued job uses
+     - The control waits until the walk has stored the context. It asks a live walk with nothing
+       queued behind it to store.
+   * - in neither slot
+     - The control takes a slot that no walk, queued job or uncounted hold uses, an empty one
+       first and then the one used less recently. It writes the slot back when it is dirty and
+       loads the connection into it.
+
+The write-back and the load reach the arbiter while the walk of the other slot goes on, so a
+segment of another connection finds its context in a slot when the walk before it ends. Two
+connections that alternate on a thread stay in its slots and cause no context access at all. The
+control changes the slot in hand only in a cycle without a request, because the arbiter takes the
+high half of a write from the cycle before the request rises (see ``pta_ctxarb``). Two assertions
+in the engine check that a write request never follows another request and that the high half in
+hand stays as it was sent until the grant.
+
+A record that is taken before the walk of the other slot has stored its context would be handled
+ahead of any hold that walk leaves. It therefore waits for that walk, and for the count of its
+hold, when it parks or when its connection has held bytes or parked segments, since each of these
+reserves pages or gives them back. The count of held and parked pages of a thread thus follows its
+record order, and the connection of an early record cannot be chosen as the victim of that hold.
+
+The walker starts a job of another slot in the cycle in which it stores the context of the last
+job, so a change of connection costs the walk one cycle. While a walk runs, the walker reads the
+base address for the next job when that job continues a placed PDU, once the current walk has no
+lookup waiting and no task command is outstanding, and the job starts with the address in hand. A
+job of another connection starts only while no task lookup is asked for or in flight, because the
+new walk takes the lookup state over and would otherwise take the old lookup's data as its own.
+
+A rebind marker writes back the slot of its connection and empties it. CONN_INIT, CONN_READ and the
+fallback work on the slot of their connection.
 
 .. list-table::
    :header-rows: 1
@@ -804,9 +856,8 @@ The engine write port is 64 bits wide. The arbiter registers each engine's reque
 ``cc_wdata`` in every cycle in which ``cc_req`` is high, and ``cc_wdata`` alone, as the high half, in
 every cycle in which it is low. A write therefore takes its high half from the cycle before the
 request rose and its low half from the cycle before the grant, and costs no cycle. The engine keeps
-the context of the thread in hand unchanged over that time. A write-back follows a cycle in which
-the thread has no walk, and a rebind write follows the rebind command, which leaves the context as
-it is.
+the context slot in hand unchanged over that time. It selects the slot of a write-back in a cycle
+without a request, and a rebind write follows the rebind command, which leaves the slot as it is.
 
 Engines are served round robin on each memory. The placement unit comes before the engines on the
 task memory, so a task command is applied as soon as the placement unit requests it. No grant is

@@ -789,22 +789,14 @@ both host channels that the bench does not make. None is covered by a run yet.
   such a write change a row that is used afterwards.
 * With the same stalls the config case failed on every seed with a rebind completion of status 3
   where 2 is expected (not diagnosed, the expected outcome probably depends on timing there).
-* Two connections of one thread that send their segments alternately reach about 850 ingress beats
-  per 1000 cycles with the workload traffic (connections 5 and 23, or 0 and 6), against 1000 for
-  one connection. Before it takes a segment of the other connection, the thread control waits
-  for the walk of the previous segment to end and then writes the context back and loads the new
-  one, so the walk idles for about 15 cycles per segment. The design plan (section Context
-  turnaround) says that such a segment finds its context preloaded. The workload run sends its 16
-  connections in an order that puts a segment of another thread between any two of one thread,
-  so it does not show this. In 40 random sets of 2 to 10 connections the figure ranged from 914 to
-  1000.
+* Two connections of one thread that alternate segments of the workload traffic reach 977 beats
+  per 1000 cycles with the segment buffer full (``shared_thread_beats_per_kcycle``), against the
+  goal of 1000. The thread keeps both contexts, so no context access remains between segments,
+  but the walk loses one cycle at each change of connection and about six at each PDU start,
+  while the Data-In header waits for its task lookup. One connection measured the same way, with
+  the buffer full, reaches 988, so the single run's 1000 rests on a buffer that is not full.
 * The specification does not say when a hold is counted against the cap, and its table of
   requests that meet has no row for two parks on different threads at the cap.
-* The arbiter takes the high half of a connection context write from the cycle before the
-  engine raises its request, so a write must never follow another request without a cycle in
-  between. The engine's thread control keeps to this, and an assertion that was in place during
-  the bench runs of commit dbdccc0 never fired, but no assertion is kept in the RTL or the
-  testbench.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the

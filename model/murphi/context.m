@@ -1,10 +1,11 @@
 const
-  CONNECTIONS: 2;
+  CONNECTIONS: 3;
   THREADS: 2;
+  SLOTS: 2;
   LATENCY: 3;
   QUEUE_DEPTH: 2;
-  SEGMENTS: 4;
-  COMMANDS: 3;
+  SEGMENTS: 3;
+  COMMANDS: 2;
   MAX_BEATS: 2;
   VERSIONS: 7;
   PATIENCE: 10;
@@ -12,6 +13,7 @@ const
 type
   connection_t: 0..CONNECTIONS-1;
   thread_t: 0..THREADS-1;
+  slot_t: 0..SLOTS-1;
   stage_t: 1..LATENCY;
   version_t: 0..VERSIONS;
   beats_t: 0..MAX_BEATS;
@@ -35,21 +37,34 @@ type
     value: version_t;
   end;
 
-  phase_t: enum { PHASE_IDLE, PHASE_WALK, PHASE_CLOSE, PHASE_MARKER };
-  load_t: enum { LOAD_NONE, LOAD_ASK, LOAD_FLIGHT, LOAD_READY };
+  slot_state_t: record
+    valid: boolean;
+    dirty: boolean;
+    context: context_t;
+  end;
+
+  -- the thread control: a context slot is written back, loaded or used by a command
+  control_t: enum { CONTROL_IDLE, CONTROL_WRITE, CONTROL_READ, CONTROL_FLIGHT, CONTROL_COMMAND, CONTROL_MARKER };
+
+  -- one walk in progress and one job queued behind it, each on a context slot
+  job_t: record
+    valid: boolean;
+    slot: slot_t;
+    beats_left: beats_t;
+  end;
 
   thread_state_t: record
     queue: array [queue_index_t] of entry_t;
     queued: queue_count_t;
-    phase: phase_t;
-    beats_left: beats_t;
-    cached: boolean;
-    dirty: boolean;
-    current: context_t;
-    load: load_t;
-    preload: context_t;
-    writeback: boolean;
-    written: context_t;
+    control: control_t;
+    target: slot_t;
+    loading: connection_t;
+    slots: array [slot_t] of slot_state_t;
+    newer: slot_t;
+    walk: job_t;
+    next: job_t;
+    last_valid: boolean;
+    last_slot: slot_t;
     waited: wait_t;
   end;
 
@@ -85,12 +100,6 @@ var
   commands: command_count_t;
   latest: array [connection_t] of version_t;
 
-function head_is(t: thread_t; c: connection_t): boolean;
-begin
-  return threads[t].queued > 0 & threads[t].queue[0].kind != ENTRY_MARKER &
-         threads[t].queue[0].connection = c;
-end;
-
 procedure pop(t: thread_t);
 begin
   alias thread: threads[t] do
@@ -113,6 +122,18 @@ begin
   end;
 end;
 
+-- a slot is in use while a walk runs on it or a job waits for it
+function in_use(t: thread_t; s: slot_t): boolean;
+begin
+  return (threads[t].walk.valid & threads[t].walk.slot = s) |
+         (threads[t].next.valid & threads[t].next.slot = s);
+end;
+
+function holds(t: thread_t; s: slot_t; c: connection_t): boolean;
+begin
+  return threads[t].slots[s].valid & threads[t].slots[s].context.connection = c;
+end;
+
 -- returns true when the thread raises its marker done flag
 function step_thread(t: thread_t; write_granted: boolean; read_granted: boolean;
                      data_valid: boolean; data: context_t; stall: boolean;
@@ -122,6 +143,10 @@ var
   c: connection_t;
   raise: boolean;
   progress: boolean;
+  hit: boolean;
+  h: slot_t;
+  found: boolean;
+  v: slot_t;
 begin
   raise := false;
   progress := false;
@@ -129,123 +154,168 @@ begin
 
     -- arbiter handshakes
     if write_granted then
-      assert thread.writeback "grant without a write request";
-      thread.writeback := false;
-      undefine thread.written;
-    endif;
-    if read_granted then
-      assert thread.load = LOAD_ASK "grant without a read request";
-      thread.load := LOAD_FLIGHT;
+      assert thread.control = CONTROL_WRITE | thread.control = CONTROL_MARKER "grant without a write request";
+      thread.slots[thread.target].valid := false;
+      thread.slots[thread.target].dirty := false;
+      undefine thread.slots[thread.target].context;
+      if thread.control = CONTROL_MARKER then
+        raise := true;
+        thread.control := CONTROL_IDLE;
+        undefine thread.target;
+      else
+        thread.control := CONTROL_READ;
+      endif;
+      progress := true;
+    elsif read_granted then
+      assert thread.control = CONTROL_READ "grant without a read request";
+      thread.control := CONTROL_FLIGHT;
+      progress := true;
     endif;
     if data_valid then
-      assert thread.load = LOAD_FLIGHT & thread.preload.connection = data.connection "unexpected read data";
-      thread.preload.value := data.value;
-      thread.load := LOAD_READY;
+      assert thread.control = CONTROL_FLIGHT & thread.loading = data.connection "unexpected read data";
+      thread.slots[thread.target].valid := true;
+      thread.slots[thread.target].dirty := false;
+      thread.slots[thread.target].context := data;
+      thread.newer := thread.target;
+      thread.control := CONTROL_IDLE;
+      undefine thread.target;
+      undefine thread.loading;
+      progress := true;
     endif;
 
-    switch thread.phase
-    case PHASE_IDLE:
-      if thread.queued > 0 then
-        entry := thread.queue[0];
-        c := entry.connection;
-        if entry.kind = ENTRY_MARKER then
-          assert !thread.cached "context kept across a rebind marker";
-          assert owner = t "marker in a thread that does not own its connection";
-          pop(t);
-          progress := true;
-          if thread.writeback & thread.written.connection = c then
-            thread.phase := PHASE_MARKER;
-          else
-            raise := true;
-          endif;
-        else
-          if thread.cached then
-            assert thread.current.connection = c "kept context of another connection";
-          elsif thread.load = LOAD_READY then
-            assert thread.preload.connection = c "preload of another connection";
-            thread.current := thread.preload;
-            thread.cached := true;
-            thread.dirty := false;
-            thread.load := LOAD_NONE;
-            undefine thread.preload;
-          elsif thread.load = LOAD_NONE then
-            thread.load := LOAD_ASK;
-            thread.preload.connection := c;
-          else
-            assert thread.preload.connection = c "preload of another connection";
-          endif;
-
-          if thread.cached then
-            assert owner = t "entry served by a thread that does not own its connection";
-            assert thread.current.value = latest[c] "load misses the latest context write";
-            pop(t);
-            progress := true;
-            switch entry.kind
-            case ENTRY_SEGMENT:
-              thread.phase := PHASE_WALK;
-              thread.beats_left := entry.beats;
-            case ENTRY_INIT:
-              latest[c] := latest[c] + 1;
-              thread.current.value := latest[c];
-              thread.dirty := true;
-              thread.phase := PHASE_CLOSE;
-            case ENTRY_READ:
-              thread.phase := PHASE_CLOSE;
-            endswitch;
-          endif;
-        endif;
-      else
-        progress := true;
-      endif;
-
-    case PHASE_WALK:
+    -- the walk stores its context at its last beat, and the queued job starts in the next cycle
+    if thread.walk.valid then
       progress := true;
       if !stall then
-        thread.beats_left := thread.beats_left - 1;
-        if thread.beats_left = 0 then
-          c := thread.current.connection;
-          latest[c] := latest[c] + 1;
-          thread.current.value := latest[c];
-          thread.dirty := true;
-          thread.phase := PHASE_CLOSE;
+        thread.walk.beats_left := thread.walk.beats_left - 1;
+        if thread.walk.beats_left = 0 then
+          alias s: thread.slots[thread.walk.slot] do
+            assert s.valid "walk on an empty slot";
+            c := s.context.connection;
+            latest[c] := latest[c] + 1;
+            s.context.value := latest[c];
+            s.dirty := true;
+          end;
+          thread.walk.valid := false;
+          undefine thread.walk.slot;
+          thread.walk.beats_left := 0;
         endif;
       endif;
+    elsif thread.next.valid then
+      thread.walk := thread.next;
+      thread.next.valid := false;
+      undefine thread.next.slot;
+      thread.next.beats_left := 0;
+      progress := true;
+    endif;
 
-    -- keep for the same connection, else write back
-    case PHASE_CLOSE:
-      if head_is(t, thread.current.connection) then
-        thread.phase := PHASE_IDLE;
-        progress := true;
-      elsif !thread.dirty then
-        thread.cached := false;
-        undefine thread.current;
-        thread.phase := PHASE_IDLE;
-        progress := true;
-      elsif !thread.writeback then
-        thread.writeback := true;
-        thread.written := thread.current;
-        thread.cached := false;
-        thread.dirty := false;
-        undefine thread.current;
-        thread.phase := PHASE_IDLE;
-        progress := true;
-      endif;
+    if thread.last_valid & !in_use(t, thread.last_slot) then
+      thread.last_valid := false;
+      undefine thread.last_slot;
+    endif;
 
-    -- the marker retires once its write-back holds its place in the arbiter
-    case PHASE_MARKER:
-      if !thread.writeback then
-        raise := true;
-        thread.phase := PHASE_IDLE;
-        progress := true;
-      endif;
-    endswitch;
+    -- the control serves the head of the queue
+    if thread.control = CONTROL_IDLE & thread.queued > 0 then
+      entry := thread.queue[0];
+      c := entry.connection;
+      assert owner = t "entry served by a thread that does not own its connection";
 
-    -- preload the next connection during a segment
-    if thread.phase = PHASE_WALK & thread.load = LOAD_NONE & thread.queued > 0 then
-      if thread.queue[0].kind != ENTRY_MARKER & thread.queue[0].connection != thread.current.connection then
-        thread.load := LOAD_ASK;
-        thread.preload.connection := thread.queue[0].connection;
+      hit := false;
+      undefine h;
+      for s: slot_t do
+        if holds(t, s, c) then
+          assert !hit "a connection in two slots";
+          hit := true;
+          h := s;
+        endif;
+      end;
+
+      if entry.kind = ENTRY_SEGMENT & thread.last_valid & hit & h = thread.last_slot then
+        -- back-to-back segment of the connection in the walk: the walk keeps its context
+        if !thread.next.valid then
+          thread.next.valid := true;
+          thread.next.slot := h;
+          thread.next.beats_left := entry.beats;
+          pop(t);
+          progress := true;
+        endif;
+      elsif hit then
+        if !in_use(t, h) then
+          assert thread.slots[h].context.value = latest[c] "load misses the latest context write";
+          switch entry.kind
+          case ENTRY_SEGMENT:
+            if !thread.next.valid then
+              thread.next.valid := true;
+              thread.next.slot := h;
+              thread.next.beats_left := entry.beats;
+              thread.newer := h;
+              thread.last_valid := true;
+              thread.last_slot := h;
+              pop(t);
+              progress := true;
+            endif;
+          case ENTRY_INIT:
+            -- commands take effect once the earlier jobs of the thread are done
+            if !thread.walk.valid & !thread.next.valid then
+              latest[c] := latest[c] + 1;
+              thread.slots[h].context.value := latest[c];
+              thread.slots[h].dirty := true;
+              thread.newer := h;
+              thread.last_valid := false;
+              undefine thread.last_slot;
+              pop(t);
+              progress := true;
+            endif;
+          case ENTRY_READ:
+            if !thread.walk.valid & !thread.next.valid then
+              thread.newer := h;
+              thread.last_valid := false;
+              undefine thread.last_slot;
+              pop(t);
+              progress := true;
+            endif;
+          case ENTRY_MARKER:
+            if !thread.walk.valid & !thread.next.valid then
+              thread.control := CONTROL_MARKER;
+              thread.target := h;
+              thread.last_valid := false;
+              undefine thread.last_slot;
+              pop(t);
+              progress := true;
+            endif;
+          endswitch;
+        endif;
+      else
+        -- an empty slot first, then the one used less recently, never one in use
+        found := false;
+        undefine v;
+        for s: slot_t do
+          if !found & !in_use(t, s) & !thread.slots[s].valid then
+            found := true;
+            v := s;
+          endif;
+        end;
+        if !found & !in_use(t, 1 - thread.newer) then
+          found := true;
+          v := 1 - thread.newer;
+        endif;
+        if !found & !in_use(t, thread.newer) then
+          found := true;
+          v := thread.newer;
+        endif;
+        if found then
+          thread.target := v;
+          thread.loading := c;
+          if thread.slots[v].valid & thread.slots[v].dirty then
+            thread.control := CONTROL_WRITE;
+          else
+            thread.control := CONTROL_READ;
+          endif;
+          progress := true;
+        endif;
       endif;
+    elsif thread.control = CONTROL_IDLE then
+      progress := true;
     endif;
 
     if progress then
@@ -274,7 +344,7 @@ end;
 
 function walking(t: thread_t): boolean;
 begin
-  return threads[t].phase = PHASE_WALK;
+  return threads[t].walk.valid;
 end;
 
 -- One rule is one clock cycle. Every unit computes its next state from the registers
@@ -320,21 +390,24 @@ ruleset kind: input_kind_t; c: connection_t; beats: beats_t; stall_0: boolean; s
       end;
     endif;
 
-    -- port requests, write-back ahead of a load
+    -- port requests: a write-back of a slot, then the load into it
     for t: thread_t do
       undefine request[t];
-      requesting[t] := threads[t].writeback | threads[t].load = LOAD_ASK;
-      if threads[t].writeback then
-        request[t].valid := true;
-        request[t].write := true;
-        request[t].port := t;
-        request[t].context := threads[t].written;
-      elsif threads[t].load = LOAD_ASK then
-        request[t].valid := true;
-        request[t].write := false;
-        request[t].port := t;
-        request[t].context.connection := threads[t].preload.connection;
-      endif;
+      alias thread: threads[t] do
+        requesting[t] := thread.control = CONTROL_WRITE | thread.control = CONTROL_MARKER |
+                         thread.control = CONTROL_READ;
+        if thread.control = CONTROL_WRITE | thread.control = CONTROL_MARKER then
+          request[t].valid := true;
+          request[t].write := true;
+          request[t].port := t;
+          request[t].context := thread.slots[thread.target].context;
+        elsif thread.control = CONTROL_READ then
+          request[t].valid := true;
+          request[t].write := false;
+          request[t].port := t;
+          request[t].context.connection := thread.loading;
+        endif;
+      end;
     end;
 
     -- round robin grant
@@ -428,7 +501,12 @@ begin
   for c: connection_t do
     memory[c] := 0;
     latest[c] := 0;
-    map[c] := c % THREADS;
+    -- two connections share thread 0, so a third one there after a rebind needs a slot back
+    if c < 2 then
+      map[c] := 0;
+    else
+      map[c] := 1;
+    endif;
   end;
   for s: stage_t do
     undefine pipe[s];
@@ -438,15 +516,23 @@ begin
   for t: thread_t do
     undefine threads[t].queue;
     threads[t].queued := 0;
-    threads[t].phase := PHASE_IDLE;
-    threads[t].beats_left := 0;
-    threads[t].cached := false;
-    threads[t].dirty := false;
-    undefine threads[t].current;
-    threads[t].load := LOAD_NONE;
-    undefine threads[t].preload;
-    threads[t].writeback := false;
-    undefine threads[t].written;
+    threads[t].control := CONTROL_IDLE;
+    undefine threads[t].target;
+    undefine threads[t].loading;
+    for s: slot_t do
+      threads[t].slots[s].valid := false;
+      threads[t].slots[s].dirty := false;
+      undefine threads[t].slots[s].context;
+    end;
+    threads[t].newer := 0;
+    threads[t].walk.valid := false;
+    undefine threads[t].walk.slot;
+    threads[t].walk.beats_left := 0;
+    threads[t].next.valid := false;
+    undefine threads[t].next.slot;
+    threads[t].next.beats_left := 0;
+    threads[t].last_valid := false;
+    undefine threads[t].last_slot;
     threads[t].waited := 0;
   end;
   pending := false;
@@ -465,10 +551,19 @@ invariant "one thread holds a connection context"
     forall t: thread_t do
       forall u: thread_t do
         t = u |
-        !((threads[t].cached & threads[t].current.connection = c) &
-          ((threads[u].cached & threads[u].current.connection = c) |
-           (threads[u].load != LOAD_NONE & threads[u].preload.connection = c)))
+        !((exists s: slot_t do holds(t, s, c) end) &
+          ((exists s: slot_t do holds(u, s, c) end) |
+           ((threads[u].control = CONTROL_READ | threads[u].control = CONTROL_FLIGHT) & threads[u].loading = c)))
       end
+    end
+  end;
+
+invariant "a connection in one slot of its thread"
+  forall t: thread_t do
+    forall c: connection_t do
+      !(holds(t, 0, c) & holds(t, 1, c)) &
+      !((threads[t].control = CONTROL_READ | threads[t].control = CONTROL_FLIGHT) & threads[t].loading = c &
+        exists s: slot_t do holds(t, s, c) end)
     end
   end;
 
@@ -478,8 +573,9 @@ invariant "no write-back lost"
   forall c: connection_t do
     memory[c] = latest[c] |
     exists t: thread_t do
-      (threads[t].cached & threads[t].current.connection = c) |
-      (threads[t].writeback & threads[t].written.connection = c)
+      exists s: slot_t do
+        holds(t, s, c) & threads[t].slots[s].dirty
+      end
     end |
     exists s: stage_t do
       pipe[s].valid & pipe[s].write & pipe[s].context.connection = c & s = 1
