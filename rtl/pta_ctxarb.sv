@@ -60,7 +60,7 @@ module pta_ctxarb #(
   logic [127:0] task_capture;
 
   logic [2:0][ENGINES-1:0] conn_read_pipe;
-  logic [2:0][ENGINES-1:0] task_read_pipe;
+  logic [1:0][ENGINES-1:0] task_read_pipe;
   logic [2:0] place_read_pipe;
 
   // reset sweep
@@ -260,7 +260,7 @@ module pta_ctxarb #(
     end
   end
 
-  // read return
+  // read return, with task_granted as the first stage of the task reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       conn_read_pipe <= '0;
@@ -268,13 +268,13 @@ module pta_ctxarb #(
       place_read_pipe <= '0;
     end else begin
       conn_read_pipe <= {conn_read_pipe[1:0], cc_gnt & ~conn_held_we};
-      task_read_pipe <= {task_read_pipe[1:0], tk_gnt};
+      task_read_pipe <= {task_read_pipe[0], task_granted};
       place_read_pipe <= {place_read_pipe[1:0], pl_gnt & ~pl_we};
     end
   end
 
   assign cc_rvalid = conn_read_pipe[2];
-  assign tk_rvalid = task_read_pipe[2];
+  assign tk_rvalid = task_read_pipe[1];
   assign pl_rvalid = place_read_pipe[2];
 
   // connection context macros
