@@ -610,7 +610,7 @@ byte to the last page of the segment, counted from the start of the segment. A h
 limited to four pages in total, and a hold that would need a fifth page makes the connection
 unframed. Because a held unit has at most 68 bytes, this needs four or more segments ending inside
 one held unit, at least one of them shorter than 22 bytes. Held pages count against the cap of the
-section Capacity.
+section Capacity from the time given there.
 
 
 Out-of-order segments and overlaps
@@ -646,6 +646,17 @@ pages, which keeps 32 pages, more than the 23 pages of a 1,460-byte segment, for
 walked. A host stall that fills the buffer with walkable data therefore only holds
 ``ing_tready`` low and does not trigger the fallback.
 
+A park is counted against the cap when its thread processes the segment. A hold is counted when
+the engine of its thread stops walking the connection, that is when it turns to a segment or
+command of another connection, of either of its threads, or to a record of the same connection that
+does not continue the walk. A segment of the same connection that the thread takes before the walk
+of the previous one has ended continues that walk, and bytes held at that edge are counted only if
+they are still held when the walk of the connection ends. Whether a segment comes in time for that
+depends on timing, so whether such bytes are counted is free. A thread counts a hold before it
+processes any later record of its own that parks or that delivers, discards or walks held or parked
+bytes, so the parks and holds of one thread are counted in its record order. Pages leave the count
+when the thread takes up their bytes to walk, deliver or discard them.
+
 A park that would exceed the cap or find the park table full, or a hold that would exceed the cap,
 makes one connection unframed. The victim is the connection with the most parked pages among the
 thread's table entries and the segment being parked or held. A tie goes first to the connection of
@@ -653,6 +664,13 @@ that segment and then to the lowest table index. The victim's held bytes are del
 then its parked segments in table order, and then the new segment when it belongs to the victim.
 When the victim was another connection and there is still no room, the new segment's connection
 becomes unframed as well. No accepted byte is dropped.
+
+Parks and holds of different threads are counted one at a time, each against the count that
+includes every park and hold counted before it. When two of them meet at the cap, the one counted
+first keeps its pages if they fit, and the other is refused and makes a connection of its own
+thread unframed by the rule above, with the victim chosen among its own thread's table entries.
+Which one is counted first is free. A park or hold may also be refused while pages of another
+thread are leaving the count.
 
 Unframed connections
 ~~~~~~~~~~~~~~~~~~~~
@@ -754,6 +772,14 @@ Requests that meet
      - Busy, status 3, at once.
    * - CONN_INIT and parked or held data of its connection
      - The data are discarded without a descriptor.
+   * - A hold and later records of its thread
+     - The hold is counted before any later park of the thread and before later records of the
+       thread deliver, discard or walk held or parked bytes (see Capacity).
+   * - Parks or holds of different threads that together pass the cap
+     - Order free. The one counted first keeps its pages if they fit, and the other makes a
+       connection of its own thread unframed (see Capacity).
+   * - A park or hold and pages that leave the count on another thread
+     - Order free. The park or hold may be counted before the pages leave.
    * - Descriptors and packets of different connections, or completions from different units
      - Order free.
    * - Events that change a counter and a REG_READ of it in one cycle

@@ -420,8 +420,12 @@ Reservations
 ~~~~~~~~~~~~
 
 ``page_op.reserve`` asks to count pages into the held and parked total, and the request is kept
-until it is answered. Reservations are answered one per cycle, round robin over the engines, two or
-more cycles after the request. ``resv_ack`` carries the answer, and ``resv_ok`` is high with it when
+until it is answered. Reservations are answered one per cycle, round robin over the engines from the
+one after the engine answered last, two or more cycles after the request, each against the total
+left by the answers before it. An engine has at most one reservation outstanding, so the two threads
+of an engine ask in the order in which their thread control takes their records. When two
+reservations meet at the cap, the one answered first is counted if it fits, and the other is
+refused and its thread picks a victim among its own park table. ``resv_ack`` carries the answer, and ``resv_ok`` is high with it when
 the new total stays within 96 pages, in which case the pages are counted. Pages given back with
 ``page_op.give_back`` leave the total two cycles later, so a reservation answered in between sees a
 total that is too high, never too low.
@@ -581,10 +585,15 @@ frees the pages written so far with a discard request, and makes the connection 
 unit and parked segments then follow as raw walks.
 
 The thread control makes the fallback decisions of both threads. A park reserves the pages of its
-segment before the table entry is written. The walker stores a held unit without a reservation, and
-the control counts its pages against the cap before it takes the next record of that thread, or at
-once when it is idle. A record that was already waiting for the thread starts again after that
-decision. When a reservation is refused, the control adds up the parked pages of each connection in
+segment before the table entry is written. The walker stores a held unit without a reservation when
+it stores the context, which it does when it starts a job of another slot or the control asks for
+the context. A job that continues the walk of the same connection carries the held bytes on, and
+their pages stay uncounted unless the run ends with them still held. The control marks each stored
+hold as owed and counts its pages against the cap in PICK, before it takes a record, or in FINISH,
+before it serves a record of the same thread. Threads are served thread 0 first, and the two slots
+of a thread in the order in which they were stored. A record that was already waiting for the
+thread starts again after that decision, and a record taken before the store waits for it when it
+would reserve or give back pages (see Context slots). When a reservation is refused, the control adds up the parked pages of each connection in
 the thread's park table, one entry per cycle. The connection that asked also counts the pages of its
 new segment, or for a hold the held pages of its last segment. The connection with the most pages
 becomes unframed, and a tie goes to the connection that asked and then to the lowest table index.

@@ -784,7 +784,10 @@ both host channels that the bench does not make. None is covered by a run yet.
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
-  the cap only when the walk ends.
+  the cap only when the walk ends, and not at all when a later segment of the run completes the
+  header. The interface specification (section Capacity) now states this and leaves it free,
+  because it depends on whether the next segment arrives before the walk ends. No run makes a park
+  of another thread meet such uncounted pages at the cap.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
 * With the same stalls the config case failed on every seed with a rebind completion of status 3
@@ -795,8 +798,10 @@ both host channels that the bench does not make. None is covered by a run yet.
   but the walk loses one cycle at each change of connection and about six at each PDU start,
   while the Data-In header waits for its task lookup. One connection measured the same way, with
   the buffer full, reaches 988, so the single run's 1000 rests on a buffer that is not full.
-* The specification does not say when a hold is counted against the cap, and its table of
-  requests that meet has no row for two parks on different threads at the cap.
+* The specification now says when a hold is counted and what happens when parks or holds of two
+  threads meet at the cap (section Capacity, and three rows of Requests that meet). The order of
+  two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet,
+  and no run makes a hold meet a park of another thread.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the
