@@ -654,7 +654,8 @@ of the previous one has ended continues that walk, and bytes held at that edge a
 they are still held when the walk of the connection ends. Whether a segment comes in time for that
 depends on timing, so whether such bytes are counted is free. A thread counts a hold before it
 processes any later record of its own that parks or that delivers, discards or walks held or parked
-bytes, so the parks and holds of one thread are counted in its record order. Pages leave the count
+bytes, so each hold is counted before the later parks of its thread. Two holds of one thread that
+wait together belong to different connections and are counted in either order. Pages leave the count
 when the thread takes up their bytes to walk, deliver or discard them.
 
 A park that would exceed the cap or find the park table full, or a hold that would exceed the cap,

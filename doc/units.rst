@@ -590,8 +590,8 @@ it stores the context, which it does when it starts a job of another slot or the
 the context. A job that continues the walk of the same connection carries the held bytes on, and
 their pages stay uncounted unless the run ends with them still held. The control marks each stored
 hold as owed and counts its pages against the cap in PICK, before it takes a record, or in FINISH,
-before it serves a record of the same thread. Threads are served thread 0 first, and the two slots
-of a thread in the order in which they were stored. A record that was already waiting for the
+before it serves a record of the same thread. Thread 0 and slot 0 are served first when several
+holds wait, because they belong to different connections, whose order is free. A record that was already waiting for the
 thread starts again after that decision, and a record taken before the store waits for it when it
 would reserve or give back pages (see Context slots). When a reservation is refused, the control adds up the parked pages of each connection in
 the thread's park table, one entry per cycle. The connection that asked also counts the pages of its
@@ -649,8 +649,9 @@ hand stays as it was sent until the grant.
 A record that is taken before the walk of the other slot has stored its context would be handled
 ahead of any hold that walk leaves. It therefore waits for that walk, and for the count of its
 hold, when it parks or when its connection has held bytes or parked segments, since each of these
-reserves pages or gives them back. The count of held and parked pages of a thread thus follows its
-record order, and the connection of an early record cannot be chosen as the victim of that hold.
+reserves pages or gives them back. Every hold of a thread is thus counted before the later parks
+and page returns of that thread, and the connection of an early record cannot be chosen as the
+victim of that hold.
 
 The walker starts a job of another slot in the cycle in which it stores the context of the last
 job, so a change of connection costs the walk one cycle. While a walk runs, the walker reads the

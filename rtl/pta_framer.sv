@@ -113,7 +113,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
   // held units stored by the walker and not yet counted against the cap
   logic [3:0] owed;
-  logic [1:0] owed_first;
   logic settle;
   logic settle_resume;
   logic [7:0] settle_conn;
@@ -523,7 +522,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       owed_here[s] = owed[{thread, 1'(s)}];
     end
     hit_slot = hit[1];
-    owed_slot = owed_here[owed_first[thread]] ? owed_first[thread] : !owed_first[thread];
+    owed_slot = !owed_here[0];
 
     // an empty slot first, then the one used less recently
     evict_found = 1'b1;
@@ -545,10 +544,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     early_hazard = spare_busy && (held_now || parked_count != 3'd0
                                   || (record.kind == REC_SEGMENT && !unframed_now && segment_ahead));
 
-    // held units to count, thread 0 first and within a thread in store order
+    // held units to count, thread 0 first and slot 0 first, since the order of different connections is free
     owed_threads = {owed[3] || owed[2], owed[1] || owed[0]};
     owed_thread = !owed_threads[0];
-    owed_pick = owed[{owed_thread, owed_first[owed_thread]}] ? owed_first[owed_thread] : !owed_first[owed_thread];
+    owed_pick = !owed[{owed_thread, 1'b0}];
 
     // a live walk with no further job keeps its context until asked
     finish_request = '0;
@@ -723,7 +722,6 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       segment_ahead <= 1'b0;
       segment_old <= 1'b0;
       owed <= '0;
-      owed_first <= '0;
       settle <= 1'b0;
       settle_resume <= 1'b0;
       settle_conn <= '0;
@@ -754,11 +752,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
       if (context_store)
         context_dirty[context_store_index] <= 1'b1;
-      if (context_store && context_store_value[37]) begin
+      if (context_store && context_store_value[37])
         owed[context_store_index] <= 1'b1;
-        if (!owed[context_store_index ^ 2'd1])
-          owed_first[context_store_index[1]] <= context_store_index[0];
-      end
 
       // the walker keeps a connection live only while its slot is busy, so the next job of it can continue
       if (!slot_busy[{last_thread, last_slot}])
