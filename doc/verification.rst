@@ -817,4 +817,8 @@ The checks made against the mutants have these limits.
   would keep to it and still fail these checks.
 * The reservation sweep needs the two parks to meet at exactly one gap from 1 to 10. When a change
   in the thread control moves that gap out of range, the run fails rather than passing unchecked,
-  and the gap range must then be moved.
+  and the gap range must then be moved. Since each thread keeps two contexts (runs/rtl-closure.rst),
+  thread 0 keeps connections 0 and 6 both, engine 0 asks first at every gap, and the overflow run
+  fails. Setting up a third connection of thread 0 (12) after 6 in each round restores the
+  write-back ahead of the park, and a copy of the testbench with that change passed on the RTL
+  before and after the change (meeting at gaps 4 and 5).

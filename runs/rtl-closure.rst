@@ -1,0 +1,199 @@
+RTL changes after the freeze
+============================
+
+The RTL of the base revision froze at commit 97f43a1. This record covers the three changes made to
+it since, each for a reason that a run or a review gave, and the specification of the page cap that
+went with them. No synthesis, placement or routing was run on the changed RTL. Its figures come from
+the bench, the reference model's checks, the Murphi models and the mutants run listed at the end.
+
+Thread control preload
+----------------------
+
+Cause
+~~~~~
+
+Two connections bound to one thread that alternate 1,460-byte segments of the workload traffic
+reached 806 ingress beats per 1000 cycles in the second part of the single run, where the segment
+buffer is full when the rate is counted. Each thread held one connection context. Before it took a
+segment of the other connection, the thread control waited for the walk of the segment before to
+end, wrote that context back and loaded the other one, and only then queued the job, whose lines
+and task base address followed. A segment took 113 cycles, 120 where a PDU started. The design plan
+(section Context turnaround) says that such a segment finds its context preloaded.
+
+Change
+~~~~~~
+
+Each thread now keeps two context slots (``pta_framer``). The control looks a record's connection up
+in both, and on a miss writes back and reloads a slot that no walk, queued job or uncounted hold
+needs, while the walk of the other slot goes on. Two connections that alternate stay in the slots
+and make no context access. The walker starts a job of another slot in the cycle in which it stores
+the last one, one cycle after the last pass, where it took three before. While a walk runs it reads
+the base address of the next job's placed PDU, so that job starts without the lookup that cost
+about four cycles per segment.
+
+A record taken before the other slot's walk has stored its context would be handled ahead of a hold
+that walk may leave. Such a record therefore waits when it parks or when its connection has held or
+parked bytes, so the page count of a thread keeps its record order and the model's expected output
+stays valid. A job of another connection starts only while no task lookup is asked for or in
+flight, because the new walk takes the lookup state over.
+
+The rule that the arbiter takes the high half of a write from the cycle before the request rises is
+kept. The control changes its slot only in a cycle without a request, and waits a cycle in FINISH
+when a write-back needs another slot. Two assertions in ``pta_framer`` check the rule, one that a
+write request follows no other request but its own ungranted cycles, and one that the high half of
+the slot in hand stays unchanged while a write request is up. They stand without an ``ifdef``. The
+flow reads the RTL with ``--ignore-assertions``, and a read of the whole design with the flow's
+slang options (``-D SYNTHESIS --ignore-assertions --compat=vcs``) and ``proc`` passed. They are kept
+out of ``pta_ctxarb.sv``, which ``make merge-proof`` reads without that option.
+
+Each assertion was seen to fire on a copy of the RTL outside the repository with one fault, built
+with the repository's testbench. With REBIND_WRITE followed by a second write-back instead of PICK,
+the first assertion failed in the config run (engine 1, 16,238 ns) and in the reset run, and the
+other ten runs passed. With FINISH entering WRITE_BACK in the cycle in which it changes the slot,
+the second assertion failed in the workload, headers, order, config and backpressure runs (first in
+engine 0 of the workload run, 11,360 ns). Neither copy was committed.
+
+The context-pipeline Murphi model was rewritten for the slots (``doc/models.rst``) and found no
+error. A copy that loads over a dirty slot without its write-back, and one that gives back a slot
+while its walk runs, each lost a write-back in 16 cycles.
+
+Results
+~~~~~~~
+
+The rate and the cycles per segment come from the single run's second part, in the bench of commit
+939e7a1 merged with the RTL before and after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - 97f43a1
+     - c775a79
+   * - ``shared_thread_beats_per_kcycle``
+     - 806
+     - 977
+   * - Cycles per 92-beat segment, no PDU start
+     - 113
+     - 93
+   * - Cycles per segment with a PDU start
+     - 120
+     - 100 to 101
+   * - ``ingress_beats_per_kcycle``
+     - 1000
+     - 1000
+   * - ``single_connection_beats_per_kcycle``
+     - 1000
+     - 1000
+   * - ``header_pdus_per_kcycle``
+     - 287
+     - 287
+   * - ``context_turnaround_cycles``
+     - 3
+     - 3
+
+The goal of 1000 is still missed. The remaining cycles are the store at each change of connection
+and about six cycles at each PDU start, in which the walk ends the data in mid-line, stops the
+Data-In header at byte 44 and waits about four cycles for the task lookup that decides placement.
+One connection loses the same six cycles. Connection 0 alone, sent as the second part with the same
+traffic in a case folder outside the repository, reached 988. The single run's 1000 therefore rests
+on a buffer that is not full, and no change of the context handling reaches 1000 in this
+measurement. The miss stands in ``signoff/pending``.
+
+The reservation sweep of the overflow run fails on this RTL::
+
+    ERROR cycle 48189: parks at the cap: no gap at which engine 1 asks first and one at which engine 0 does: 11 11 11 11 11 11 11 11 11 11 11 11
+
+The sweep sets up connections 0 and 6 on thread 0 so that engine 0 must write one context back and
+load the other before it asks. Thread 0 now keeps both, so engine 0 asks first at every gap. A copy
+of the testbench outside the repository that also sets up connection 12 on thread 0 after 6 in each
+round, so that connection 0 leaves its slot, passed the overflow run on this RTL, with the parks
+meeting at gap 5, and on the frozen RTL at gap 4. The testbench was not changed here. The failure
+stands in ``signoff/pending`` until the sweep is adapted.
+
+One register for the task read return
+-------------------------------------
+
+Synthesis merged ``ctxarb.task_granted`` with the first stage of ``ctxarb.task_read_pipe``, which take
+the same next state from ``tk_gnt``, and the sign-off rtl check then left 2,085 of 18,466 registers
+unproved (run 12, version 1.6d). The arbiter now takes ``task_granted`` as the first stage of the
+task read return, ``task_read_pipe`` has two stages, and ``tk_rvalid`` still comes three cycles after
+the grant. The bench figures did not change. The rtl check has not run on this RTL.
+
+``make merge-proof`` proves ``task_granted == task_read_pipe[2:0]``, which no longer holds, and now
+fails. ``make merge-netlist`` expects no register for ``task_read_pipe[0]`` to ``[2]`` in the final
+netlist and will fail the same way. If a sign-off run then proves every register, these go:
+
+* ``scripts/merge_proof.tcl``, ``scripts/merge_fault.tcl`` and ``scripts/merge_netlist.tcl``,
+* the targets ``merge-proof``, ``merge-proof-fault``, ``merge-netlist`` and ``merge-netlist-fault`` in
+  ``flow/checks.mk``, and their entries in the ``ci`` target of the Makefile,
+* the row Task read pipe merge and the merge rows of the check table in ``doc/verification.rst``,
+  with the paragraph on the merge twins,
+* the row ``pta:rtl:registers`` of ``signoff/pending``.
+
+Two later edits of the slot change came from its mutants run (below). A term of the walker's
+finish on request that could never act was removed, and the register that kept two waiting holds
+of one thread in store order was dropped. Such holds belong to different connections, whose order
+the interface specification leaves free, and no run makes two of them wait together. Waiting holds
+are now counted slot 0 first, and the specification says that their order is free.
+
+Page cap
+--------
+
+The interface specification did not say when a hold counts against the cap, nor what happens when
+parks of two threads meet there. Both are now stated from the RTL (interface specification,
+section Capacity, and three rows of Requests that meet). A park counts when its thread processes
+the segment, and a hold when the engine stops walking its connection. Bytes held inside a run of
+back-to-back segments count only if they are still held at its end, which the specification leaves
+free. A thread counts a hold before any later record of its own that parks or moves held or parked
+bytes. Reservations of different threads are answered one at a time against the count left by
+those before. When two meet at the cap the first keeps its pages if they fit, and the other unframes
+a connection of its own thread. Which comes first is free. The RTL answers them round robin over the
+engines, and the two threads of an engine in the order in which their thread control takes their
+records.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Command
+     - Result
+   * - ``make bench SIGNOFF_CORES=3``, commit 03014be (frozen RTL)
+     - 15 of 15, twelve runs pass, figures 1000, 1000, 287, 3 (before the shared part existed)
+   * - ``make bench SIGNOFF_CORES=3``, commit c775a79 with the pending row of the overflow run
+     - OPEN, 14 of 15, the overflow run fails as above, figures 1000, 1000, 977, 287, 3, no
+       assertion fired
+   * - ``make mutants SIGNOFF_CORES=3``, commit 00db66f
+     - FAIL. Coverage and mutants stop with an error, because the overflow run fails with no mutant
+       on, so neither gives a figure.
+   * - ``make mutants SIGNOFF_CORES=3`` with the adapted sweep in the working tree, not committed
+     - On commit 00db66f, 24 of 30 (survivors in ``owed_first`` and in the walker's finish on
+       request, besides the four below) and 19 of 20. On commit edd8e49, 25 of 30. On commit
+       c775a79, 26 of 30 and 19 of 20, coverage 97.9% of lines (2,427 of 2,480) and 96.2% of
+       branches (1,037 of 1,078), and all twelve runs pass.
+   * - ``make model-check``
+     - 20 tests pass
+   * - ``make model MODEL_THREADS=3``
+     - no error in either model, context 1,430,985 states in 73 s, ordering 7,936,858 states in
+       111 s
+   * - Random cases outside the repository
+     - 300 cases of 3 to 7 connections on engines 0 and 1, random PDUs, cuts of 1 to 1,460 bytes,
+       swapped neighbours and CONN_READ, built with ``model/gen_cases.py`` and run as the single
+       run's first part, on commit 00db66f: all pass, and the first 60 again on c775a79. The
+       overflow and backpressure runs with seeds 1 to 6 and the adapted sweep: all pass.
+
+The survivors of the last mutants run are the four that the verification plan lists as invisible
+at the ports (a page table row's next page, ``context_conn`` of engine 2, the placement unit's task
+fields and an inverted clock into a park entry's gate) over all modules, and ``context_valid`` set
+in LOAD_WAIT before the read data in control logic. The bar of 26 is met with no margin, as before.
+
+Not run: synthesis, placement, routing, timing and the rtl check on the changed RTL, so its cell
+count, utilization and slack are not known. About 340 flip-flops per engine are added (two context
+slots, their flags, the job slot bits and the 48-bit base address read ahead), about 1,000 in all
+against 18,466 registers in run 12. The new logic on the engine's ``tk_req``, which crosses the band
+to the arbiter's combinational task grant, now includes a 4:1 select of the next job's context, and
+the control's context select grows from 2:1 to 4:1. Neither path has been timed. No review of the
+slot change by someone who did not write it has been made.
