@@ -954,26 +954,27 @@ None is covered by a run yet, except where the item says so.
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
-  the cap only when the walk ends.
+  the cap only when the walk ends, and not at all when a later segment of the run completes the
+  header. The interface specification (section Capacity) now states this and leaves it free,
+  because it depends on whether the next segment arrives before the walk ends. No run makes a park
+  of another thread meet such uncounted pages at the cap.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* Two connections of one thread that send their segments alternately reach 806 ingress beats per
-  1000 cycles with the workload traffic (``FIGURE shared_thread_beats_per_kcycle`` of the single
-  run), against the locked goal of 1000. The figure stands in signoff/pending. With the buffer
-  full, each 1,460-byte segment takes 113 cycles for its 92 beats, and 120 where a PDU starts.
-  Before it takes a segment of the other connection, the thread control waits for the walk of the
-  previous segment to end and then writes the context back and loads the new one. The design plan
-  (section Context turnaround) says that such a segment finds its context preloaded. The workload
-  run sends its 16 connections in an order that puts a segment of another thread between any two
-  of one thread, so it does not show this. In 40 random sets of 2 to 10 connections, measured
-  without a full buffer before this run existed, the figure ranged from 914 to 1000.
+* Two connections of one thread that alternate segments of the workload traffic reach 977 beats
+  per 1000 cycles with the segment buffer full (``shared_thread_beats_per_kcycle``), against the
+  goal of 1000. The thread keeps both contexts, so no context access remains between segments,
+  but the walk loses one cycle at each change of connection and about six at each PDU start,
+  while the Data-In header waits for its task lookup. One connection measured the same way, with
+  the buffer full, reaches 988, so the single run's 1000 rests on a buffer that is not full.
+* The specification now says when a hold is counted and what happens when parks or holds of two
+  threads meet at the cap (section Capacity, and three rows of Requests that meet). The order of
+  two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet,
+  and no run makes a hold meet a park of another thread.
 * The workload and single figures are counted from the first accepted segment beat, while the
   buffer still takes segments at the ingress rate whatever the threads do. The buffer holds about
   six 1,460-byte segments (the single run's second part stalls after six), so a thread slower than
   the ingress still reads 1000 down to about 91% in the single run (5,888 segment beats) and 97%
   in the workload run (19,136). Only the shared thread figure is counted with the buffer full.
-* The specification does not say when a hold is counted against the cap, and its table of
-  requests that meet has no row for two parks on different threads at the cap.
 * The barriers make the overflow and config cases settle between their parts, so no run has a
   decision at the cap meet the walk of an earlier part, as it did before the barriers, when engine
   0 was still walking the RAW output of connection 0 from the part before. Such an overlap is
@@ -1002,4 +1003,8 @@ The checks made against the mutants have these limits.
   would keep to it and still fail these checks.
 * The reservation sweep needs the two parks to meet at exactly one gap from 1 to 10. When a change
   in the thread control moves that gap out of range, the run fails rather than passing unchecked,
-  and the gap range must then be moved.
+  and the gap range must then be moved. Since each thread keeps two contexts (runs/rtl-closure.rst),
+  thread 0 keeps connections 0 and 6 both, engine 0 asks first at every gap, and the overflow run
+  fails. Setting up a third connection of thread 0 (12) after 6 in each round restores the
+  write-back ahead of the park, and a copy of the testbench with that change passed on the RTL
+  before and after the change (meeting at gaps 4 and 5).
