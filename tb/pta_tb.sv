@@ -1720,8 +1720,8 @@ module pta_tb;
 
   // overflow run
   // Engine 2 leaves one page under the cap, and connections 0 (engine 0) and 2 (engine 1) each park one
-  // page, so one park is refused and goes out raw. Thread 0 must first write back connection 6, so engine 0
-  // asks several cycles after its segment arrives, and at one gap the two reservations meet. The refused
+  // page, so one park is refused and goes out raw. Thread 0 holds connections 6 and 12 in its two context
+  // slots and must first write one of them back, so engine 0 asks several cycles after its segment arrives, and at one gap the two reservations meet. The refused
   // engine is answered last, so round robin then favours the other one, and engine 0 starts to win one gap
   // later when the gaps rise than when they fall.
   task automatic reservation_round(int gap, ref logic [31:0] seq[2], output bit engine_zero_won);
@@ -1737,6 +1737,8 @@ module pta_tb;
     expect_completion_of(conns[1], 8'h41, CPL_OK, 64'd0, {64{1'b1}});
     queue_command(conn_init(6, 32'h0, 8'h42));
     expect_completion_of(6, 8'h42, CPL_OK, 64'd0, {64{1'b1}});
+    queue_command(conn_init(12, 32'h0, 8'h43));
+    expect_completion_of(12, 8'h43, CPL_OK, 64'd0, {64{1'b1}});
     drive_all();
     drain();
 
