@@ -65,7 +65,7 @@ context-spacing:
 	exit $$status
 
 # what CI runs
-ci: mutants context-spacing place check-floorplan check-floorplan-fault flow-early merge-proof merge-proof-fault merge-netlist merge-netlist-fault
+ci: mutants context-spacing place check-floorplan check-floorplan-fault flow-early
 
 # cell counts by engine count, without buffers and ties
 ENGINE_COUNTS := 3 4 5

@@ -593,13 +593,6 @@ Project scripts
      - Every register clocked, port registers, skew and the macro clocks' lead on the clock-tree
        database (``make clock-report``, twin ``make clock-report-fault``)
      - ``make signoff``
-   * - Task read pipe merge
-     - The first stage of the context arbiter's task read pipe equals ``task_granted`` in the RTL,
-       by induction (``make merge-proof``), and the netlist holds the two as one register feeding
-       the second stage (``make merge-netlist``); twins ``make merge-proof-fault`` and ``make
-       merge-netlist-fault``. They stand in for the sign-off's rtl check on that register, which
-       the check does not follow.
-     - CI on the placed database, ``make signoff`` on the routed one (netlist part)
    * - Context write spacing
      - No engine requests a connection context write in the cycle after another request of its own,
        unless that cycle held the same write still waiting for its grant, in all twelve runs on the
@@ -655,14 +648,6 @@ only when the check fails on that fault.
    * - ``check-floorplan-routed``
      - Routed DEF with the placed DEF
      - The floorplan check passes on the routed design, with utilization taken from the placed DEF
-   * - ``merge-proof``
-     - ``rtl/pta_ctxarb.sv`` with ``ENGINES`` = 3
-     - Yosys ``sat -tempinduct`` proves ``task_granted == task_read_pipe[2:0]`` from the reset state
-       (zero in both), with the clock gates and macros as black boxes
-   * - ``merge-netlist``
-     - Database ``MERGE_ODB`` (default ``5_3_resized.odb``)
-     - For each engine, ``task_granted[i]`` has a register, ``task_read_pipe[i]`` has none, and the
-       Q net of the first is the D net of ``task_read_pipe[3 + i]``
 
 Both simulations use Icarus with the kit's cell models and the SRAM models in their functional form.
 Icarus changes a primitive's output in the time step of the clock edge, so a flip-flop behind a
@@ -700,12 +685,10 @@ gate. The twin disconnects the clock pin of the ``ing_tvalid`` register. The twi
 macro clocks; that check was seen to fail on the tree of a placement trial whose tree stage hung
 three macro clock pins behind clock gates (runs/route-third.rst).
 
-The merge twins feed the first stage from ``tk_req`` in a copy of the arbiter's source, and move
-the D pin of ``task_read_pipe[3]`` onto the Q net of ``task_held[0]`` in a copy of the database.
-On commit eb7e6d1 both checks passed on run 12's routed database and on the placed database of a CI
-run, and both twins failed as they must. On run 12's routed database with the shared register split
-into three again, the netlist check failed on all three engines, as it must, and the sign-off's rtl
-check proved every register (runs/route-third.rst).
+The merge proof and the merge netlist check, which stood in for the sign-off's rtl check while
+synthesis merged ``task_granted`` with the first stage of the task read pipe, were removed after
+commit 854edff kept one register for both in the RTL. The rtl check has not run on that
+RTL yet.
 
 The routed floorplan check follows the scan chains and the scan enable through the buffers that
 repair adds. Utilization stays defined on the placed design, and the routed figure is printed

@@ -17,7 +17,6 @@ SIM_MODELS := $(CHECK_DIR)/sg13g2_cells.v $(STDCELL_MODELS)/sg13g2_udp.v \
 IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: scan-shift scan-shift-fault xcheck xcheck-fault clock-report clock-report-fault check-floorplan-routed \
-  merge-proof merge-proof-fault merge-netlist merge-netlist-fault \
   check-floorplan-routed-fault
 
 # compiles a testbench with a netlist and runs it
@@ -133,47 +132,3 @@ check-floorplan-routed-fault: $(ROUTED_DEF) $(PLACED_DEF)
 	fi
 	@grep "^FAIL north row orientation" $(CHECK_DIR)/logs/floorplan_routed_fault.log
 	@echo "check-floorplan-routed-fault: the check failed as it must"
-
-# task read pipe merge
-# Synthesis keeps one register for the first stage of ctxarb.task_read_pipe
-# and task_granted, which the sign-off's rtl check reports as differing. The
-# proof shows the two equal in the RTL, and the netlist check that the final
-# netlist has the merged form and no other.
-MERGE_ODB ?= $(FLOW_DIR)/5_3_resized.odb
-
-merge-proof: rtl/pta_ctxarb.sv scripts/merge_proof.tcl
-	@mkdir -p $(CHECK_DIR)/logs
-	@CTXARB=rtl/pta_ctxarb.sv yosys -q -c scripts/merge_proof.tcl > $(CHECK_DIR)/logs/merge_proof.log 2>&1 \
-	  || (tail -20 $(CHECK_DIR)/logs/merge_proof.log; exit 1)
-	@grep -x "merge proof: PASS.*" $(CHECK_DIR)/logs/merge_proof.log
-
-# The twin feeds the first stage from tk_req instead of tk_gnt.
-merge-proof-fault: rtl/pta_ctxarb.sv scripts/merge_proof.tcl
-	@mkdir -p $(CHECK_DIR)/logs
-	sed 's/task_read_pipe <= {task_read_pipe\[1:0\], tk_gnt};/task_read_pipe <= {task_read_pipe[1:0], tk_req};/' \
-	  rtl/pta_ctxarb.sv > $(CHECK_DIR)/ctxarb_fault.sv
-	@if cmp -s rtl/pta_ctxarb.sv $(CHECK_DIR)/ctxarb_fault.sv; then echo "the fault was not put in"; exit 1; fi
-	@if CTXARB=$(CHECK_DIR)/ctxarb_fault.sv yosys -q -c scripts/merge_proof.tcl > $(CHECK_DIR)/logs/merge_proof_fault.log 2>&1; then \
-	  tail -3 $(CHECK_DIR)/logs/merge_proof_fault.log; echo "the proof passed a faulty first stage"; exit 1; \
-	fi
-	@grep "proof did fail" $(CHECK_DIR)/logs/merge_proof_fault.log || (tail -20 $(CHECK_DIR)/logs/merge_proof_fault.log; exit 1)
-	@echo "merge-proof-fault: the check failed as it must"
-
-merge-netlist: $(MERGE_ODB) scripts/merge_netlist.tcl
-	@mkdir -p $(CHECK_DIR)/logs
-	@MERGE_ODB=$(MERGE_ODB) openroad -exit -no_splash -threads 1 scripts/merge_netlist.tcl > $(CHECK_DIR)/logs/merge_netlist.log 2>&1; \
-	  status=$$?; grep -E "^(engine|FAIL|merge netlist|\[ERROR|Error)" $(CHECK_DIR)/logs/merge_netlist.log; \
-	  if [ $$status -ne 0 ]; then exit 1; fi
-	@grep -qx "merge netlist: PASS.*" $(CHECK_DIR)/logs/merge_netlist.log
-
-$(CHECK_DIR)/merge_fault.odb: $(MERGE_ODB) scripts/merge_fault.tcl
-	@mkdir -p $(CHECK_DIR)/logs
-	MERGE_ODB=$(MERGE_ODB) MERGE_FAULT_ODB=$@ openroad -exit -no_splash -threads 1 scripts/merge_fault.tcl \
-	  > $(CHECK_DIR)/logs/merge_fault_write.log 2>&1 || (tail -20 $(CHECK_DIR)/logs/merge_fault_write.log; exit 1)
-
-merge-netlist-fault: $(CHECK_DIR)/merge_fault.odb scripts/merge_netlist.tcl
-	@if MERGE_ODB=$< openroad -exit -no_splash -threads 1 scripts/merge_netlist.tcl > $(CHECK_DIR)/logs/merge_netlist_fault.log 2>&1; then \
-	  grep -E "^(engine|FAIL|merge)" $(CHECK_DIR)/logs/merge_netlist_fault.log; echo "the check passed a moved second stage"; exit 1; \
-	fi
-	@grep "^FAIL engine 0: .* not on the Q net" $(CHECK_DIR)/logs/merge_netlist_fault.log || (tail -20 $(CHECK_DIR)/logs/merge_netlist_fault.log; exit 1)
-	@echo "merge-netlist-fault: the check failed as it must"

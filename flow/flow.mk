@@ -141,13 +141,13 @@ $(FLOW_DIR)/route/pta_final.gds: $(FLOW_DIR)/gds.sum
 	@grep -E "cuts of the signal routing|wrote" $(FLOW_DIR)/logs/8_gds.log
 
 # full sign-off, then the project's own checks on the routed design
-ROUTED_CHECKS := scan-shift xcheck clock-report check-floorplan-routed merge-netlist
+ROUTED_CHECKS := scan-shift xcheck clock-report check-floorplan-routed
 
 signoff: $(FLOW_DIR)/route/pta_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(ROUTED_CHECKS) SCAN_ODB=$(FLOW_DIR)/route/pta_final.odb CLOCK_ODB=$(FLOW_DIR)/route/pta_final.odb \
-	  XCHECK_NETLIST=$(CHECK_DIR)/scan_netlist.v MERGE_ODB=$(FLOW_DIR)/route/pta_final.odb || status=1; \
+	  XCHECK_NETLIST=$(CHECK_DIR)/scan_netlist.v || status=1; \
 	exit $$status
 
 # placement picture, committed as runs/placement.png

@@ -61,7 +61,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Setup and hold, extracted | met in both modes at every corner | setup -2.50 ns (3,195 endpoints), hold -0.355 ns at the fast corner (601 endpoints), on the shorted layout | sign-off slack, run 12 |
 | Slew and capacitance | within the Liberty limits | 171 pins over slew and 118 over capacitance at the slow corner | sign-off electrical check, run 12 |
 | Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
-| RTL against the final netlist | every register proved | 2,085 of 18,466 registers not shown equal, all from one register that synthesis shares between `task_granted` and the task read pipe; with it split out in a copy, every register proved. `make merge-proof` and `make merge-netlist` stand in (a tool row in signoff/pending) | sign-off rtl check, run 12, and a probe |
+| RTL against the final netlist | every register proved | run 12: 2,085 of 18,466 registers not shown equal, all from one register that synthesis shared between `task_granted` and the task read pipe; the RTL keeps one register for both since commit 854edff, on which the check has not run | sign-off rtl check, run 12 |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; rtl (tool row), routing, drc, lvs, clocks (a stale pending row, gone since c638c73) and record fail; antenna, slack, electrical, sdc open. Scan shift and four-state run pass; clock report fails on skew, routed floorplan check on the synchronizer's fanout | `make signoff`, run 12 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
@@ -93,10 +93,11 @@ engine-interface.rst the last RTL change).
   (doc/verification.rst, known weaknesses).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
-- RTL check: the sign-off's rtl check does not follow one register that synthesis shares between
-  `ctxarb.task_granted` and the first stage of the task read pipe, and so leaves 2,085 registers
-  unproved. Version 1.6d of the command fails in the same way (run 14). The project's merge proof and netlist check stand in for that register, and the row
-  is a tool row.
+- RTL check: the sign-off's rtl check did not follow one register that synthesis shared between
+  `ctxarb.task_granted` and the first stage of the task read pipe, and left 2,085 registers
+  unproved (run 12, and version 1.6d in run 14). Commit 854edff keeps one register for both in the
+  RTL, and the merge proof and netlist check that stood in for it are gone. The check has not run
+  on the new RTL.
 - Not done: a routed layout without shorts, the timing repair on the routed database
   (`flow/eco.tcl` ran its repair in run 14 and then stopped in the detailed route with DRT-1010 on
   68 nets whose first-pass wires have a diagonal step), a record of the sign-off figures (runs/signoff.csv),
@@ -125,7 +126,6 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make flow-early` | `signoff run --early` on the placed design |
 | `make scan-shift`, `make xcheck` | scan shift through all chains of the placed netlist, four-state reset run of the synthesized netlist, each with a `-fault` twin that must fail |
-| `make merge-proof`, `make merge-netlist` | the induction proof that the first stage of the context arbiter's task read pipe equals `task_granted` in the RTL, and the check that the netlist (`MERGE_ODB`, the placed database unless named) holds the two as one register, each with a `-fault` twin that must fail; they stand in for the sign-off's rtl check on that merge |
 | `make clock-report` | skew, insertion delay and port registers on the clock-tree database (`CLOCK_ODB` names another) |
 | `make picture` | runs/placement.png from the placed design |
 | `make engines` | cell counts for three, four and five engines |
