@@ -197,3 +197,13 @@ against 18,466 registers in run 12. The new logic on the engine's ``tk_req``, wh
 to the arbiter's combinational task grant, now includes a 4:1 select of the next job's context, and
 the control's context select grows from 2:1 to 4:1. Neither path has been timed. No review of the
 slot change by someone who did not write it has been made.
+
+After the merge
+---------------
+
+Commit 580049a adapts the reservation sweep as described above: each round also sets up connection
+12 on thread 0 after connection 6, so that thread 0 must write one context back before it asks.
+On that commit ``make mutants SIGNOFF_CORES=10`` passed lock, design, bench (fifteen items, twelve
+runs), coverage (97.9% of lines, 2,427 of 2,480, and 96.2% of branches, 1,037 of 1,078) and mutants
+(26 of 30, 19 of 20 in control logic), with ``FIGURE shared_thread_beats_per_kcycle 977``. The merge
+proof and the merge netlist check were removed, because the RTL no longer has the merged pair.
