@@ -228,6 +228,13 @@ def case_single():
     return case
 
 
+def case_shared():
+    # connections 0 and 6 share thread 0, so every segment edge changes the thread's connection
+    case = Case("shared", 106)
+    data_in_traffic(case, [0, 6], 14, 64, 0x10000)
+    return case
+
+
 def case_headers():
     case = Case("headers", 103)
     rng = case.random
@@ -1356,6 +1363,7 @@ def case_reset():
 CASES = {
     "workload": case_workload,
     "single": case_single,
+    "shared": case_shared,
     "headers": case_headers,
     "turnaround": case_turnaround,
     "split": case_split,
