@@ -5,13 +5,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: help cases model-check bench mutants ci engines
+.PHONY: help cases model-check bench bench-pi mutants ci engines
 
 help:
 	@echo "make cases       regenerate tests/cases (base) and tests/cases/pi (pta_pi) from the reference model"
 	@echo "make model-check run the reference model's self-checks"
 	@echo "make model       run the Murphi protocol models (outside CI)"
 	@echo "make bench       run the testbench through signoff (design and bench checks)"
+	@echo "make bench-pi    the same for pta_pi, on build/pi/rtl with the patched bench"
 	@echo "make mutants     the bench with mutants and coverage"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
@@ -26,6 +27,21 @@ model-check:
 
 bench:
 	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+# pta_pi: the base bench with the patch of eco/pi/tb applied, on the patched rtl in build/pi/rtl
+PI_BENCH := build/pi/tb/pta_tb.sv
+
+bench-pi: $(PI_BENCH)
+	@test -d build/pi/rtl || { echo "build/pi/rtl is missing: the patched rtl of pta_pi must be built first" >&2; exit 1; }
+	$(SIGNOFF) run signoff/pta_pi.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pi-bench
+
+# the patch must apply without fuzz, so a change of the base bench stops here
+$(PI_BENCH): tb/pta_tb.sv eco/pi/tb/pta_tb.patch eco/pi/tb/pta_pi_bench.svh
+	rm -rf build/pi/tb build/pi/tb.new
+	mkdir -p build/pi/tb.new
+	cp tb/pta_tb.sv eco/pi/tb/pta_pi_bench.svh build/pi/tb.new/
+	patch -F0 --no-backup-if-mismatch build/pi/tb.new/pta_tb.sv eco/pi/tb/pta_tb.patch
+	mv build/pi/tb.new build/pi/tb
 
 mutants:
 	$(SIGNOFF) run signoff/pta.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/mutants

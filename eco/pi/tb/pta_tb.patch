@@ -1,0 +1,67 @@
+--- a/tb/pta_tb.sv
++++ b/tb/pta_tb.sv
+@@ -515,7 +515,7 @@
+         item.line = line;
+         item.free = word[255:252] == 4'd3;
+         item.epoch = epoch;
+-        if (kind_has_packet(word[3:0])) begin
++        if (packet_follows(word[31:0])) begin
+           collecting = 1'b1;
+         end else begin
+           case_items.push_back(item);
+@@ -860,7 +860,7 @@
+       end
+       return;
+     end
+-    has_packet = kind_has_packet(kind);
++    has_packet = packet_follows(desc[31:0]);
+     if (has_packet) begin
+       packet_descs_taken++;
+     end
+@@ -873,7 +873,7 @@
+ 
+   // a deferred descriptor is judged when the packet ahead of it has ended
+   task automatic judge_deferred();
+-    while (deferred.size() > 0 && (!kind_has_packet(deferred[0][3:0]) || done_packets.size() > 0)) begin
++    while (deferred.size() > 0 && (!packet_follows(deferred[0][31:0]) || done_packets.size() > 0)) begin
+       judge_descriptor(deferred.pop_front());
+     end
+   endtask
+@@ -887,7 +887,7 @@
+ 
+     kind = desc[3:0];
+     conn = int'(desc[11:4]);
+-    has_packet = kind_has_packet(kind);
++    has_packet = packet_follows(desc[31:0]);
+     if (has_packet) begin
+       packet = done_packets.pop_front();
+       bytes = count_bytes(packet);
+@@ -1089,7 +1089,7 @@
+       if (host_tvalid === 1'b1 && host_tready === 1'b1 && host_tlast === 1'b1) begin
+         end_counted = 1'b0;
+       end
+-      if (host_desc_tvalid === 1'b1 && !awaiting_restart && kind_has_packet(host_desc_tdata[3:0])
++      if (host_desc_tvalid === 1'b1 && !awaiting_restart && packet_follows(host_desc_tdata[31:0])
+           && packet_ends_offered <= packet_descs_taken) begin
+         fail($sformatf("descriptor %s is offered before the last beat of its packet", describe(host_desc_tdata)));
+       end
+@@ -1984,15 +1984,11 @@
+     repeat (RESET_CYCLES) @(negedge clk);
+     rst_n = 1'b1;
+ 
+-    case (test_name)
+-      "workload", "single", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+-      "overflow": run_overflow();
+-      "backpressure": run_backpressure();
+-      "reset": run_reset();
+-      "bist": run_bist();
+-      default: fatal($sformatf("unknown test %s", test_name));
+-    endcase
++    run_phase(test_name);
++    run_later_phases();
+     finish_run();
+   end
+ 
++  `include "pta_pi_bench.svh"
++
+ endmodule
