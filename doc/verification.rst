@@ -362,17 +362,24 @@ Final revision
 --------------
 
 The testbench of ``pta_pi`` is written from the interface specification, section Protection
-information, by someone other than the author of the revision's RTL. It reads the same case format.
-A PLACED descriptor of length 0 is followed by no beats, and flags 17 to 19 are compared like the
-other descriptor bits.
+information, by someone other than the author of the revision's RTL. It is the base testbench with
+the patch ``eco/pi/tb/pta_tb.patch`` and the file ``eco/pi/tb/pta_pi_bench.svh``. ``make bench-pi``
+copies ``tb/pta_tb.sv`` and that file to ``build/pi/tb``, applies the patch there and runs the
+design and bench checks of ``signoff/pta_pi.toml`` on the patched RTL in ``build/pi/rtl``. The patch
+must apply without fuzz, so a change of the base testbench stops the target until the patch is made
+again. The testbench reads the same case format. A PLACED descriptor of length 0 is followed by no
+beats, and flags 17 to 19 are compared like the other descriptor bits.
 
 With protection off the final revision must answer as the base revision. Its testbench therefore
-runs every base case from ``tests/cases`` except config, and takes config from
-``tests/cases/pi/config``. That case is the base config stimulus with its write of ``PI_CONTROL``
-moved to the reserved bits, so protection stays off, and its expected output comes from the model of
-the final revision, which answers opcode 0x22 as TASK_PI_WRITE and returns the value written to
-``PI_APP_TAG``. The model itself shows that it answers the errors, split and reset cases of the base
-with the same expected output in both revisions.
+runs the base cases from ``tests/cases`` with protection off, takes config from
+``tests/cases/pi/config`` and leaves out the base workload. The config case is the base config
+stimulus with its write of ``PI_CONTROL`` moved to the reserved bits, so protection stays off, and
+its expected output comes from the model of the final revision, which answers opcode 0x22 as
+TASK_PI_WRITE and returns the value written to ``PI_APP_TAG``. The model itself shows that it
+answers the errors, split and reset cases of the base with the same expected output in both
+revisions. The base workload is left out to keep the twelve runs within their time. The
+backpressure case sends the same traffic, with protection off and the host channels stalled, and
+the protected workload gives the ingress rate.
 
 ``python3 model/gen_cases.py --revision pta_pi`` writes the cases below to ``tests/cases/pi``, and
 ``make cases`` writes them after the base cases. Each case checks its own expected output while it
@@ -440,7 +447,8 @@ the protection fields removed, and the register and TASK_PI_READ values.
    * - workload
      - The workload traffic of the base with 16 blocks (8 KB of host data) in each Data-In,
        16 connections, 13 segments each, all checks on
-     - ``FIGURE ingress_beats_per_kcycle`` of at least 1000 with protection on
+     - ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE pi_ingress_beats_per_kcycle``, each of
+       at least 1000 with protection on
    * - config
      - The base config run with protection off (above)
      - As in the base
@@ -477,6 +485,214 @@ of the final revision. Three faults put into a copy of the model were each seen 
      - 11 tests fail, and the generator refuses six of the nine cases
    * - Task state cleared at every chunk instead of only at a block start
      - 9 tests fail, and the generator refuses seven cases
+
+
+Runs of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of ``pta_pi`` can hold several phases. The plusarg ``+test=NAME`` names the first, and
+``+then=A,B`` runs further phases after it, each after a reset of the block, with its case loaded and
+its figures counted afresh. A phase named ``pi_NAME`` reads ``tests/cases/pi/NAME``, and the other
+names are the base runs. Every release is checked as in section Reset release. ``designs/pta_pi.json``
+lists these twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Run
+     - Phases
+     - Figures and what the phases add
+   * - ``+test=pi_workload``
+     - pi/workload
+     - ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle``, activity for the power check
+   * - ``+test=single +then=shared``
+     - single, then shared
+     - ``single_connection_beats_per_kcycle``, ``shared_thread_beats_per_kcycle``
+   * - ``+test=headers``
+     - headers
+     - ``header_pdus_per_kcycle``
+   * - ``+test=turnaround``
+     - turnaround
+     - ``context_turnaround_cycles``
+   * - ``+test=split +then=order``
+     - split, then order
+     - 
+   * - ``+test=overflow``
+     - overflow
+     - 
+   * - ``+test=pi_config``
+     - pi/config
+     - Opcodes 0x22 and 0x23 and the two registers with protection off
+   * - ``+test=errors +then=backpressure``
+     - errors, then backpressure
+     - The workload traffic with protection off
+   * - ``+test=reset +then=pi_reset,pi_cut``
+     - reset, then pi/reset, then pi_cut
+     - A reset in mid-block, and one that cuts a protected chunk on the host port, each followed
+       by an access in the first cycle after it
+   * - ``+test=bist``
+     - bist
+     - 
+   * - ``+test=pi_good +then=pi_errors,pi_enables``
+     - pi/good, pi/errors, pi/enables
+     - Good blocks, each kind of error, each check disabled in turn
+   * - ``+test=pi_edges +then=pi_interleave,pi_live``
+     - pi/edges, pi/interleave, pi/live
+     - Blocks across segment, page and PDU edges, tasks interleaved on one connection (the two-task
+       case of row R19 of the design review), enables and seeds written while traffic runs
+
+The shared phase sends the case ``tests/cases/shared``, in which connections 0 and 6 share thread 0
+and send 14 segments of the workload traffic each, alternately. ``host_tready`` is held low from the
+start of the phase until the ingress has stalled for 100 cycles, so that the segment buffer is full
+when the rate is counted. ``shared_thread_beats_per_kcycle`` is the number of accepted ingress beats
+x 1000 / cycles from the start beat of the second segment that begins after the release to the last
+accepted segment beat. The figure ``ingress_beats_per_kcycle`` of the locked limits comes from the
+protected workload, because the final revision's workload is the protected one. The configuration's
+own goal reads the same measurement as ``pi_ingress_beats_per_kcycle``, so that it stays with the
+protected traffic if a workload phase with protection off is added again.
+
+Protection checks in descriptor order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the comparison with the case files, the testbench judges every descriptor by the rules of the
+interface specification that hold whatever the timing. It takes ``PI_CONTROL`` as in force from the
+COMPLETION of its last REG_WRITE, and a task's base address from the COMPLETION of its last
+TASK_WRITE, each at its place in the descriptor order. Because register writes take effect at the
+place of their COMPLETION, these rules also check the exact rule that the cases avoid with their
+margins.
+
+* Flags 17 to 19 stand on PLACED descriptors only.
+* A PLACED descriptor carries no flag whose check is disabled in ``PI_CONTROL``, and none while bit 0
+  is low.
+* While bit 0 is high, the data of a PLACED chunk lie within the 512 host bytes of one block, a chunk
+  of length 0 stands at the first host address of a block, and a chunk with a flag ends its block.
+* Each case of ``tests/cases/pi`` other than config must place at least one chunk that these rules
+  judge, so that a run in which they never apply fails.
+
+Reset in a protected chunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase pi_cut is a directed sequence whose expected output the testbench forms itself, with a
+CRC16 of its own that it first checks against the four check values of the interface specification.
+Its flags come from the block bytes, byte by byte as the task state of the specification changes,
+and not from the positions that were spoiled. Connection 40 and task 300 are set up with
+``PI_CONTROL`` 0xF, and a Data-In of six good blocks is sent. The block is reset while the first
+PLACED packet is on the host port, after 8 of its 32 beats. A packet of four commands is offered
+from the first cycle after the release: a REG_WRITE of ``PI_CONTROL`` with 0xF, REG_READ of both
+registers (0xF and 0) and TASK_PI_READ of task 300 (0). The task is then written again with base
+address 0xFFFF_FFFF_FC00, so that the host addresses wrap at 2^48 after two blocks, and seed
+0xFFFF_FFFE, so that the reference tags wrap as well. A Data-In of five blocks follows, with a guard
+error in block 1, an application-tag error in block 2 and a reference-tag error in block 3, and with
+segment edges between bytes 512 and 513, 514 and 515, and 516 and 517 of those blocks. The three
+reports therefore stand on PLACED descriptors of length 0. TASK_PI_READ then returns the seed with a
+cleared state.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check that the final revision's testbench adds was seen to fail on a bad input. For the
+protection checks, a copy of one case had one record of its expected output changed, and a stand-in
+for ``pta`` that replays the expected output of the case files in their order was built with the
+patched testbench. The stand-in replayed the changed copy, so the comparison with the case file
+passed and only the new check could fail. Neither the stand-in nor the changed copies are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Check
+     - Bad input
+     - Result
+   * - Flags only on PLACED
+     - pi/errors, bit 17 set on the first DATAIN
+     - Fails, protection flags on a descriptor that is not PLACED
+   * - Enables in force
+     - pi/enables, guard flag on the block of task 91 while ``PI_CONTROL`` is 0xD
+     - Fails, flags 20 outside the enables in force
+   * - Data of one block in a chunk
+     - pi/good, a chunk of 512 bytes 16 bytes above its block
+     - Fails, the chunk runs past the end of a block's data
+   * - Chunk of length 0 at a block's first address
+     - pi/edges, 4 added to the first such address
+     - Fails
+   * - Report only on a block's last chunk
+     - pi/good, guard flag on a chunk of 287 bytes that ends inside its block
+     - Fails
+   * - At least one judged chunk
+     - pi/good, the REG_WRITE of ``PI_CONTROL`` completed with status 4
+     - Fails, no chunk that the checks could judge
+   * - PLACED of length 0 without a packet
+     - pi/edges, a one-beat packet sent ahead of each PLACED of length 0
+     - Fails at the next PLACED, whose length disagrees with its packet
+   * - The testbench's CRC16
+     - Polynomial 0x8BB5
+     - Fails before pi_cut sends anything, CRC16 3F29 for the nine digits
+   * - Expected output of pi_cut
+     - The base RTL
+     - Fails, TASK_PI_WRITE completes with status 1, ``PI_CONTROL`` reads 0 after the first-beat
+       write, and a PLACED chunk of 1,033 bytes runs past its block
+   * - Shared phase
+     - The stand-in, which never stalls the ingress
+     - Fails, the case ended before the segment buffer filled
+   * - Phase list
+     - ``+then=pi_errors,,pi_enables`` and ``+test=pi_nothing``
+     - Fails, an empty phase and an unknown test
+
+Each changed case passed before the change, and the nine cases and pi_cut pass against the stand-in.
+For pi_cut the stand-in replayed the output that ``Model(pi=True)`` gives for the stimulus that the
+testbench drives, with the reset at its place, so the testbench's own expectations of that phase
+equal the model's. The phases judged 784 chunks in pi/workload, 286 in pi/good, 30 in pi/errors, 30
+in pi/enables, 67 in pi/edges, 157 in pi/interleave, 203 in pi/live and 8 in pi/reset, with 16, 12,
+23, 12, 7 and 1 blocks reported in errors, enables, edges, interleave, live and reset.
+
+Results of pta_pi
+~~~~~~~~~~~~~~~~~
+
+No RTL of the final revision existed when the testbench was written, so its runs have been made only
+against the base RTL, with ``build/pi/rtl`` as an unpatched copy of ``rtl/`` and two empty modules in
+place of ``pta_crc16`` and ``pta_place_pi``. ``make bench-pi SIGNOFF_CORES=3`` then gave these
+results on commit 26cb33e. The design check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Run
+     - Result
+     - Figure or note
+   * - ``+test=single +then=shared``
+     - pass
+     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 806
+   * - ``+test=headers``
+     - pass
+     - ``header_pdus_per_kcycle`` 287
+   * - ``+test=turnaround``
+     - pass
+     - ``context_turnaround_cycles`` 3
+   * - ``+test=split +then=order``, ``+test=overflow``, ``+test=bist``
+     - pass
+     - 
+   * - ``+test=errors +then=backpressure``
+     - pass
+     - 
+   * - ``+test=reset +then=pi_reset,pi_cut``
+     - fail
+     - The base reset phase passes. pi/reset fails at its first TASK_PI_WRITE, which the base
+       answers as an unknown opcode.
+   * - ``+test=pi_config``
+     - fail
+     - ``PI_APP_TAG`` reads 0 where the final revision returns the value written
+   * - ``+test=pi_workload`` and the two runs of pi/good to pi/live
+     - fail
+     - At the first TASK_PI_WRITE
+
+The runs that fail do so because the base RTL lacks protection information, as they must. The
+shared thread figure misses its locked goal of 1000 on the base RTL. The base phases took 22.3 s
+together on a shared machine. The protected phases did not run to their end, so their time is
+estimated from their length in cycles at the same speed, about 55,000 cycles or 6.4 s, which gives
+about 29 s for the twelve runs. The protected phases ran to their end against the stand-in only,
+whose speed says nothing of the RTL's. Coverage and mutants of ``pta_pi`` have not been run.
 
 
 Murphi models
@@ -698,7 +914,11 @@ State
        model's own tests pass.
    * - Final revision: specification, model and cases
      - Written. ``make model-check`` passes its 36 tests, and ``tests/cases/pi`` holds nine case
-       folders. No RTL, testbench or sign-off run of ``pta_pi`` exists yet.
+       folders.
+   * - Final revision: testbench and sign-off configuration
+     - Written, with twelve runs (section Runs of the final revision). Run only against the base
+       RTL, on which the protected runs fail as they must, and against a stand-in that replays the
+       case files. No RTL of ``pta_pi`` exists yet.
    * - Testbench
      - Written, with all twelve runs, which pass (below)
    * - Segment-order Murphi model
