@@ -7,8 +7,9 @@ digests, and hands headers and data to the host DMA engine, with Data-In payload
 address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, in a strip of about
 4:1 between the TCP receive engine (north) and the host DMA engine (south). This repository holds
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
-protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL,
-testbench and sign-off are not started.
+protection information, is specified and modelled, with its cases in tests/cases/pi, and its
+testbench and sign-off configuration are written (eco/pi/tb, signoff/pta_pi.toml). Its RTL and
+implementation are not in this repository yet.
 
 ![Placement of run 17: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
@@ -133,6 +134,8 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make engines` | cell counts for three, four and five engines |
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates tests/cases (base) and tests/cases/pi (`pta_pi`) from the reference model |
+| `make context-spacing` | the bench runs with the context write spacing assertion bound into the context arbiter |
+| `make bench-pi` | the `pta_pi` bench (the base bench with eco/pi/tb/pta_tb.patch applied) through `signoff run signoff/pta_pi.toml`, on the patched RTL in build/pi/rtl; the patch no longer applies to the base bench of commit 580049a |
 | `make ci` | what CI runs: mutants, the flow through placement, the floorplan check and its fault case, and the early run |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
