@@ -207,3 +207,8 @@ On that commit ``make mutants SIGNOFF_CORES=10`` passed lock, design, bench (fif
 runs), coverage (97.9% of lines, 2,427 of 2,480, and 96.2% of branches, 1,037 of 1,078) and mutants
 (26 of 30, 19 of 20 in control logic), with ``FIGURE shared_thread_beats_per_kcycle 977``. The merge
 proof and the merge netlist check were removed, because the RTL no longer has the merged pair.
+
+Synthesis of commit 580049a, from the placement started to check CI's flow part, gave 88,782 logic
+cells and 19,456 flip-flops (frozen RTL: 85,696 and 18,445, about 1,000 flip-flops more, as
+estimated) and 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core (frozen RTL: 1.801 mm2,
+50.0%).

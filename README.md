@@ -92,8 +92,9 @@ engine-interface.rst the last RTL change).
   (806 before commit 4764e38 gave each thread two context slots). The walk still loses a cycle at
   each change of connection and about six at each PDU start, and one connection measured with the
   buffer full reaches 988 (runs/rtl-closure.rst).
-- RTL after the freeze: the two context slots add about 1,000 flip-flops, and no synthesis,
-  placement or timing run has built that RTL yet. Runs 15 to 17 built the frozen RTL.
+- RTL after the freeze: the two context slots add 1,011 flip-flops (88,782 logic cells and 19,456
+  flip-flops at synthesis, 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core), and no
+  tree, routing or timing run has built that RTL yet. Runs 15 to 17 built the frozen RTL.
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check did not follow one register that synthesis shared between
