@@ -8,9 +8,32 @@ module pta_crc16 (
 
   import pta_pkg::*;
 
+  // Row i marks the window bits whose parity is bit i of the CRC of the window, from a zero register,
+  // lane 0 first and most significant bit first. Each bit then comes from one balanced XOR tree.
+  typedef logic [15:0][127:0] matrix_t;
+
+  function automatic matrix_t window_matrix();
+    matrix_t rows;
+    logic [15:0] register;
+    logic feedback;
+    rows = '0;
+    for (int position = 0; position < 128; position++) begin
+      register = 16'd0;
+      for (int lane = 0; lane < 16; lane++) begin
+        for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+          feedback = register[15] ^ (8 * lane + bit_index == position);
+          register = {register[14:0], 1'b0} ^ (feedback ? CRC16_POLYNOMIAL : 16'd0);
+        end
+      end
+      for (int row = 0; row < 16; row++)
+        rows[row][position] = register[row];
+    end
+    return rows;
+  endfunction
+
+  localparam matrix_t WINDOW_MATRIX = window_matrix();
+
   logic [127:0] window;
-  logic [15:0] register;
-  logic feedback;
 
   // The state enters as the two message bytes at the first lane, which equals starting the register
   // from it. Lanes after the last one enter as zeros, so with last below 15 the result is the CRC
@@ -28,18 +51,12 @@ module pta_crc16 (
     end
   end
 
-  // lane 0 first, most significant bit first
-  always_comb begin
-    register = 16'd0;
-    for (int lane = 0; lane < 16; lane++) begin
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        feedback = register[15] ^ window[8*lane + bit_index];
-        register = {register[14:0], 1'b0} ^ (feedback ? CRC16_POLYNOMIAL : 16'd0);
-      end
-    end
-  end
-
   // A suffix of one byte has no second lane for the state, and its low byte only moves up by eight bits.
-  assign crc = (first == 4'd15) ? register ^ {state[7:0], 8'd0} : register;
+  always_comb begin
+    for (int row = 0; row < 16; row++)
+      crc[row] = ^(window & WINDOW_MATRIX[row]);
+    if (first == 4'd15)
+      crc = crc ^ {state[7:0], 8'd0};
+  end
 
 endmodule

@@ -76,28 +76,59 @@ module pta_place_pi (
   localparam logic [9:0] LAST_DATA_BYTE = FIELD_FIRST_BYTE - 10'd1;
   localparam logic [9:0] FIELD_LAST_BYTE = 10'(BLOCK_BYTES - 1);
 
-  // x to the power -8 and -16 and so on modulo the polynomial, applied when the selecting bit is set
-  function automatic logic [15:0] divide_x(input logic [15:0] value, input int steps);
-    logic [15:0] result;
-    result = value;
-    for (int i = 0; i < steps; i++) begin
-      if (result[0])
-        result = ((result ^ CRC16_POLYNOMIAL) >> 1) | 16'h8000;
-      else
-        result = result >> 1;
+  // The CRC16 steps below are linear, so each is a constant matrix whose rows are parity masks, and
+  // every result bit comes from one balanced XOR tree.
+  typedef logic [15:0][15:0] matrix_t;
+
+  // multiplication by x to the power -steps modulo the polynomial
+  function automatic matrix_t divide_matrix(input int steps);
+    matrix_t rows;
+    logic [15:0] value;
+    rows = '0;
+    for (int column = 0; column < 16; column++) begin
+      value = 16'd1 << column;
+      for (int i = 0; i < steps; i++) begin
+        if (value[0])
+          value = ((value ^ CRC16_POLYNOMIAL) >> 1) | 16'h8000;
+        else
+          value = value >> 1;
+      end
+      for (int row = 0; row < 16; row++)
+        rows[row][column] = value[row];
     end
+    return rows;
+  endfunction
+
+  // one message byte of zeros, so that crc_byte(s, b) = ZERO_BYTE (s ^ {b, 8'd0})
+  function automatic matrix_t zero_byte_matrix();
+    matrix_t rows;
+    logic [15:0] value;
+    rows = '0;
+    for (int column = 0; column < 16; column++) begin
+      value = 16'd1 << column;
+      for (int i = 0; i < 8; i++)
+        value = {value[14:0], 1'b0} ^ (value[15] ? CRC16_POLYNOMIAL : 16'd0);
+      for (int row = 0; row < 16; row++)
+        rows[row][column] = value[row];
+    end
+    return rows;
+  endfunction
+
+  localparam matrix_t DIVIDE_8 = divide_matrix(8);
+  localparam matrix_t DIVIDE_16 = divide_matrix(16);
+  localparam matrix_t DIVIDE_32 = divide_matrix(32);
+  localparam matrix_t DIVIDE_64 = divide_matrix(64);
+  localparam matrix_t ZERO_BYTE = zero_byte_matrix();
+
+  function automatic logic [15:0] apply(input matrix_t rows, input logic [15:0] value);
+    logic [15:0] result;
+    for (int row = 0; row < 16; row++)
+      result[row] = ^(value & rows[row]);
     return result;
   endfunction
 
   function automatic logic [15:0] crc_byte(input logic [15:0] value, input logic [7:0] data);
-    logic [15:0] result;
-    logic feedback;
-    result = value;
-    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-      feedback = result[15] ^ data[bit_index];
-      result = {result[14:0], 1'b0} ^ (feedback ? CRC16_POLYNOMIAL : 16'd0);
-    end
-    return result;
+    return apply(ZERO_BYTE, value ^ {data, 8'd0});
   endfunction
 
   function automatic logic [9:0] clip_data(input logic [9:0] position);
@@ -584,9 +615,9 @@ module pta_place_pi (
 
     d_unshifted = d_crc;
     if (d_shift[2])
-      d_unshifted = divide_x(d_unshifted, 32);
+      d_unshifted = apply(DIVIDE_32, d_unshifted);
     if (d_shift[3])
-      d_unshifted = divide_x(d_unshifted, 64);
+      d_unshifted = apply(DIVIDE_64, d_unshifted);
 
     d_stepped = d_crc;
     if (d_step[1])
@@ -642,9 +673,9 @@ module pta_place_pi (
   always_comb begin
     t_final = t_crc;
     if (t_shift[0])
-      t_final = divide_x(t_final, 8);
+      t_final = apply(DIVIDE_8, t_final);
     if (t_shift[1])
-      t_final = divide_x(t_final, 16);
+      t_final = apply(DIVIDE_16, t_final);
   end
 
   // record state registers
