@@ -16,6 +16,11 @@ help:
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
 	@echo "make ci          what CI runs"
+	@echo "make pi-rtl      build/pi/rtl: the frozen rtl with the pta_pi patch of eco/pi applied"
+	@echo "make pi-lint     Verilator and Yosys checks of build/pi/rtl"
+	@echo "make pi-synth    synthesis of build/pi/rtl with the flow's settings into build/pi/flow"
+	@echo "make pi-bench    the base testbench on build/pi/rtl, protection off"
+	@echo "make pi-bench-workload   the base testbench on the pta_pi workload, protection on"
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -48,3 +53,4 @@ build/engines/%/synth_stat.txt: $(FLOW_RTL) flow/config.mk
 include model/murphi/model.mk
 include flow/flow.mk
 include flow/checks.mk
+include eco/pi/pi.mk
