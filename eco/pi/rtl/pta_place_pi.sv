@@ -241,6 +241,8 @@ module pta_place_pi (
   logic d_final;
   logic [7:0] d_conn;
   logic [8:0] d_task;
+  logic [47:0] d_base;
+  logic [20:0] d_offset;
   logic [47:0] d_address;
   logic [9:0] d_length;
   logic [7:0] d_flags;
@@ -530,7 +532,9 @@ module pta_place_pi (
   // descriptor and end stage
   // A chunk that ends a record without a block report is pushed at once, unless an earlier
   // descriptor still waits here, so that the records that follow need not wait. A block report
-  // waits one cycle for its guard comparison.
+  // waits one cycle for its guard comparison, and its address is added up then. A record's last
+  // transfer is never its head, because a packet of one beat comes after a transfer of its own
+  // head, so a chunk pushed at once takes its base from the held context.
   logic [7:0] close_conn;
   logic [8:0] close_task;
   logic [47:0] close_address;
@@ -547,7 +551,7 @@ module pta_place_pi (
   always_comb begin
     close_conn = first ? beat_head.conn : record_conn;
     close_task = first ? beat_head.task_index : record_task;
-    close_address = context_now[47:0] + 48'(chunk_offset);
+    close_address = held[47:0] + 48'(chunk_offset);
     close_length = chunk_end - chunk_start;
     close_flags = close_record ? (process_flush ? flush_flags : beat_tail.flags) : 8'd0;
     close_desc = '0;
@@ -569,7 +573,8 @@ module pta_place_pi (
       d_final <= 1'b0;
       d_conn <= '0;
       d_task <= '0;
-      d_address <= '0;
+      d_base <= '0;
+      d_offset <= '0;
       d_length <= '0;
       d_flags <= '0;
       d_report <= 1'b0;
@@ -586,7 +591,8 @@ module pta_place_pi (
       d_final <= close_record;
       d_conn <= close_conn;
       d_task <= close_task;
-      d_address <= close_address;
+      d_base <= context_now[47:0];
+      d_offset <= chunk_offset;
       d_length <= close_length;
       d_flags <= close_flags;
       d_report <= close_block;
@@ -603,6 +609,8 @@ module pta_place_pi (
       d_final <= 1'b0;
     end
   end
+
+  assign d_address = d_base + 48'(d_offset);
 
   always_comb begin
     guard_bad = 1'b0;
