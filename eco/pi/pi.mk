@@ -11,8 +11,14 @@ PI_RTL := $(PI_RTL_DIR)/pta_pkg.sv $(filter-out %/pta_pkg.sv,$(sort $(BASE_RTL:r
 
 pi-rtl: $(PI_DIR)/rtl.applied
 
-# Any hunk that does not apply exactly stops the build, so the copy is never a guess.
-$(PI_DIR)/rtl.applied: $(BASE_RTL) $(PI_PATCH) $(PI_NEW_RTL)
+# The copy is rebuilt when the checksums of its inputs change, so a build from another patch is
+# never taken for the current one. Any hunk that does not apply exactly stops the build.
+$(PI_DIR)/rtl.sum: FORCE
+	@mkdir -p $(PI_DIR)
+	@sha256sum $(BASE_RTL) $(PI_PATCH) $(PI_NEW_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PI_DIR)/rtl.applied: $(PI_DIR)/rtl.sum
 	rm -rf $(PI_RTL_DIR) $@
 	mkdir -p $(PI_DIR)
 	cp -r rtl $(PI_RTL_DIR)

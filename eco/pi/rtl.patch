@@ -419,7 +419,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // engine return registers
    // The engines' output streams cross the band, so each one lands in a register
    // stage here whose ready is a flop, and no engine's queue logic sees this unit's grant.
-@@ -130,14 +164,23 @@
+@@ -130,14 +164,24 @@
    end
  
    assign beat_head = beat.desc;
@@ -432,9 +432,10 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // ready sent back to the engines must not depend on the beat's contents.
 -  assign desc_push_allowed = fifo_room & ~restart_pending & ~cf_valid;
 -  assign take_allowed = data_ready & desc_push_allowed & (task_state == TASK_IDLE);
-+  // A protected record goes through the checker, whose descriptors come a cycle
-+  // after their beats, so other records wait until its descriptor stage is empty.
-+  // A task command also waits until the checker has written its contexts back.
++  // A protected record goes through the checker, which says when it can take the
++  // beat and when a beat of another record may pass. A task command also waits
++  // until the checker has written its contexts back, and one that writes the
++  // task memory at once waits for that access too.
 +  assign desc_push_allowed = fifo_room & ~restart_pending & ~(cf_valid & ~cf_hold);
 +  always_comb begin
 +    if (pi_record)
@@ -446,7 +447,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    assign engine_ready = take_allowed ? grant : '0;
    assign take = |(engine_valid & engine_ready);
  
-@@ -165,6 +208,37 @@
+@@ -165,6 +209,37 @@
      end
    end
  
@@ -484,7 +485,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        grant <= ENGINES'(1);
-@@ -218,7 +292,14 @@
+@@ -218,7 +293,14 @@
      end
    end
  
@@ -500,7 +501,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    pta_place_port #(
      .WIDTH(128 + 16 + 1)
-@@ -227,7 +308,7 @@
+@@ -227,7 +309,7 @@
      .rst_n(rst_n),
      .scan_en(scan_en),
      .push(data_push),
@@ -509,7 +510,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      .push_ready(data_ready),
      .out_valid(host_tvalid),
      .out_data({host_tdata, host_tkeep, host_tlast}),
-@@ -239,46 +320,96 @@
+@@ -239,46 +321,96 @@
      if (!rst_n) begin
        sent_packets <= '0;
      end else if (host_tvalid & host_tready & host_tlast) begin
@@ -614,7 +615,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            end
          end
          default: begin
-@@ -291,19 +422,38 @@
+@@ -291,19 +423,38 @@
    end
  
    // The source engine holds its task lookups until this pulse, so a later lookup
@@ -659,7 +660,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    always_comb begin
      completion = '0;
-@@ -311,30 +461,45 @@
+@@ -311,30 +462,45 @@
      completion.conn = task_conn;
      completion.flags = task_tag;
      completion.length = CPL_OK;
@@ -710,7 +711,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        fifo_push_entry.has_packet = beat_has_data;
        fifo_push_entry.desc = beat.data[95:0];
        if (beat_has_data) begin
-@@ -375,10 +540,49 @@
+@@ -375,10 +541,49 @@
      if (!rst_n) begin
        released_packets <= '0;
      end else if (fifo_pop & fifo_head.has_packet) begin
