@@ -364,7 +364,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    desc_t packet_desc;
    logic beat_has_data;
    logic beat_is_task;
-@@ -81,21 +86,50 @@
+@@ -81,21 +86,46 @@
    logic fifo_room;
    logic desc_push_allowed;
    logic desc_port_ready;
@@ -377,10 +377,6 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    task_state_e task_state;
 -  logic task_read;
 +  logic [1:0] task_op;
-+  logic task_direct;
-+  logic task_known;
-+  logic [8:0] task_known_index;
-+  logic task_reuse;
    logic [7:0] task_tag;
    logic [7:0] task_conn;
    logic [8:0] task_index;
@@ -419,7 +415,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // engine return registers
    // The engines' output streams cross the band, so each one lands in a register
    // stage here whose ready is a flop, and no engine's queue logic sees this unit's grant.
-@@ -130,14 +164,24 @@
+@@ -130,14 +160,22 @@
    end
  
    assign beat_head = beat.desc;
@@ -434,20 +430,18 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 -  assign take_allowed = data_ready & desc_push_allowed & (task_state == TASK_IDLE);
 +  // A protected record goes through the checker, which says when it can take the
 +  // beat and when a beat of another record may pass. A task command also waits
-+  // until the checker has written its contexts back, and one that writes the
-+  // task memory at once waits for that access too.
++  // until the checker has written its contexts back.
 +  assign desc_push_allowed = fifo_room & ~restart_pending & ~(cf_valid & ~cf_hold);
 +  always_comb begin
 +    if (pi_record)
 +      take_allowed = pi_take_ready & desc_push_allowed & (task_state == TASK_IDLE);
 +    else
-+      take_allowed = data_ready & desc_push_allowed & (task_state == TASK_IDLE) & pi_pass_ready
-+                     & (~beat_is_task | (pi_clean & (~task_direct | pl_gnt)));
++      take_allowed = data_ready & desc_push_allowed & (task_state == TASK_IDLE) & pi_pass_ready & (~beat_is_task | pi_clean);
 +  end
    assign engine_ready = take_allowed ? grant : '0;
    assign take = |(engine_valid & engine_ready);
  
-@@ -165,6 +209,37 @@
+@@ -165,6 +203,37 @@
      end
    end
  
@@ -485,7 +479,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        grant <= ENGINES'(1);
-@@ -218,7 +293,14 @@
+@@ -218,7 +287,14 @@
      end
    end
  
@@ -501,7 +495,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    pta_place_port #(
      .WIDTH(128 + 16 + 1)
-@@ -227,7 +309,7 @@
+@@ -227,7 +303,7 @@
      .rst_n(rst_n),
      .scan_en(scan_en),
      .push(data_push),
@@ -510,7 +504,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      .push_ready(data_ready),
      .out_valid(host_tvalid),
      .out_data({host_tdata, host_tkeep, host_tlast}),
-@@ -239,46 +321,96 @@
+@@ -239,18 +315,25 @@
      if (!rst_n) begin
        sent_packets <= '0;
      end else if (host_tvalid & host_tready & host_tlast) begin
@@ -520,38 +514,15 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    end
  
    // task commands
-+  // TASK_WRITE, and TASK_PI_WRITE right after a command that left the task's fields in the register,
-+  // write the task memory in the cycle in which they are taken and complete at once. A read, and
-+  // TASK_PI_WRITE of another task, which must read the context first, take the state machine.
++  // TASK_PI_WRITE reads the context first and writes it back with the new seed and a cleared block state.
 +  localparam logic [1:0] TASK_OP_WRITE = 2'd0;
 +  localparam logic [1:0] TASK_OP_READ = 2'd1;
 +  localparam logic [1:0] TASK_OP_PI_WRITE = 2'd2;
 +  localparam logic [1:0] TASK_OP_PI_READ = 2'd3;
 +
-+  logic direct_req;
-+  logic direct_take;
-+  logic [127:0] direct_fields;
-+  desc_t direct_completion;
-+
    assign task_take = take & beat_is_task;
    assign task_done = (task_state == TASK_COMPLETE) & desc_push_allowed;
 +  assign task_wait = ~in_packet & |(engine_valid & grant) & beat_is_task;
-+  assign task_reuse = (beat.data[1:0] == TASK_OP_PI_WRITE) & task_known & (task_known_index == beat.data[32:24]);
-+  assign task_direct = (beat.data[1:0] == TASK_OP_WRITE) | task_reuse;
-+  assign direct_req = task_wait & task_direct & (task_state == TASK_IDLE) & data_ready & desc_push_allowed & pi_pass_ready & pi_clean;
-+  assign direct_take = task_take & task_direct;
-+
-+  always_comb begin
-+    direct_fields = {51'd0, beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
-+    if (task_reuse) begin
-+      direct_fields = {19'd0, beat.data[95:64], task_fields[TASK_FIELD_BITS-1:0]};
-+    end
-+    direct_completion = '0;
-+    direct_completion.kind = KIND_COMPLETION;
-+    direct_completion.conn = beat_head.conn;
-+    direct_completion.flags = beat.data[15:8];
-+    direct_completion.length = CPL_OK;
-+  end
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -561,15 +532,9 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        task_tag <= '0;
        task_conn <= '0;
        task_index <= '0;
-       task_fields <= '0;
-       task_source <= '0;
-+      task_known <= 1'b0;
-+      task_known_index <= '0;
-     end else begin
-       case (task_state)
+@@ -261,24 +344,38 @@
          TASK_IDLE: begin
--          // the fields follow the selected beat until a command is taken
-+          // the fields follow the selected command until it is taken
+           // the fields follow the selected beat until a command is taken
            task_source <= grant;
 -          task_read <= beat.data[0];
 +          task_op <= beat.data[1:0];
@@ -577,28 +542,23 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            task_conn <= beat_head.conn;
            task_index <= beat.data[32:24];
 -          task_fields <= {beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
-+          task_fields[127:TASK_FIELD_BITS] <= {19'd0, beat.data[95:64]};
-+          if (beat_is_task & ~task_reuse) begin
-+            task_fields[TASK_FIELD_BITS-1:0] <= direct_fields[TASK_FIELD_BITS-1:0];
++          if (beat.data[1]) begin
++            task_fields <= {19'd0, beat.data[95:64], 77'd0};
++          end else begin
++            task_fields <= {51'd0, beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
 +          end
            if (task_take) begin
--            task_state <= TASK_REQUEST;
-+            task_known <= task_direct;
-+            task_known_index <= beat.data[32:24];
-+            if (~task_direct) begin
-+              task_state <= TASK_REQUEST;
-+            end
+             task_state <= TASK_REQUEST;
            end
          end
          TASK_REQUEST: begin
            if (pl_gnt) begin
 -            task_state <= task_read ? TASK_READ_WAIT : TASK_COMPLETE;
-+            task_state <= TASK_READ_WAIT;
++            task_state <= (task_op == TASK_OP_WRITE) ? TASK_COMPLETE : TASK_READ_WAIT;
            end
          end
          TASK_READ_WAIT: begin
            if (pl_rvalid) begin
-+            task_known <= 1'b1;
 +            if (task_op == TASK_OP_PI_WRITE) begin
 +              task_state <= TASK_SEED_WRITE;
 +              task_fields[TASK_FIELD_BITS-1:0] <= pl_rdata[TASK_FIELD_BITS-1:0];
@@ -615,7 +575,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            end
          end
          default: begin
-@@ -291,19 +423,38 @@
+@@ -291,19 +388,24 @@
    end
  
    // The source engine holds its task lookups until this pulse, so a later lookup
@@ -624,8 +584,6 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        task_applied <= '0;
-+    end else if (direct_take) begin
-+      task_applied <= grant;
 +    end else if (task_state == TASK_REQUEST && pl_gnt && task_op != TASK_OP_PI_WRITE) begin
 +      task_applied <= task_source;
 +    end else if (task_state == TASK_SEED_WRITE && pl_gnt) begin
@@ -641,26 +599,14 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 -  assign pl_addr = task_index;
 -  assign pl_wdata = {{(128 - TASK_FIELD_BITS){1'b0}}, task_fields};
 +  assign task_req = task_state == TASK_REQUEST || task_state == TASK_SEED_WRITE;
-+  assign pl_req = direct_req | task_req | pi_ctx_req;
-+  always_comb begin
-+    if (direct_req) begin
-+      pl_we = 1'b1;
-+      pl_addr = beat.data[32:24];
-+      pl_wdata = direct_fields;
-+    end else if (task_req) begin
-+      pl_we = task_state == TASK_SEED_WRITE;
-+      pl_addr = task_index;
-+      pl_wdata = task_fields;
-+    end else begin
-+      pl_we = pi_ctx_we;
-+      pl_addr = pi_ctx_addr;
-+      pl_wdata = pi_ctx_wdata;
-+    end
-+  end
++  assign pl_req = task_req | pi_ctx_req;
++  assign pl_we = task_req ? (task_state == TASK_SEED_WRITE || task_op == TASK_OP_WRITE) : pi_ctx_we;
++  assign pl_addr = task_req ? task_index : pi_ctx_addr;
++  assign pl_wdata = task_req ? task_fields : pi_ctx_wdata;
  
    always_comb begin
      completion = '0;
-@@ -311,30 +462,45 @@
+@@ -311,30 +413,42 @@
      completion.conn = task_conn;
      completion.flags = task_tag;
      completion.length = CPL_OK;
@@ -702,16 +648,13 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +      fifo_push = 1'b1;
 +      fifo_push_entry.has_packet = pi_desc_has_packet;
 +      fifo_push_entry.desc = pi_desc;
-+    end else if (direct_take) begin
-+      fifo_push = 1'b1;
-+      fifo_push_entry.desc = direct_completion;
      end else begin
 -      fifo_push = take & beat.last & ~beat_is_task;
 +      fifo_push = take & beat.last & ~beat_is_task & ~pi_record;
        fifo_push_entry.has_packet = beat_has_data;
        fifo_push_entry.desc = beat.data[95:0];
        if (beat_has_data) begin
-@@ -375,10 +541,49 @@
+@@ -375,10 +489,49 @@
      if (!rst_n) begin
        released_packets <= '0;
      end else if (fifo_pop & fifo_head.has_packet) begin
