@@ -7,8 +7,10 @@ digests, and hands headers and data to the host DMA engine, with Data-In payload
 address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, in a strip of about
 4:1 between the TCP receive engine (north) and the host DMA engine (south). This repository holds
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
-protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL,
-testbench and sign-off are not started.
+protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
+patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the frozen RTL in
+build/pi/rtl, and its first synthesis is recorded in runs/pi-first-synthesis.rst. Its testbench
+and sign-off are not started.
 
 ![Placement of run 12: segment buffer macros north, context macros south, flip-flops coloured by unit](runs/placement.png)
 
