@@ -7,9 +7,11 @@ digests, and hands headers and data to the host DMA engine, with Data-In payload
 address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, in a strip of about
 4:1 between the TCP receive engine (north) and the host DMA engine (south). This repository holds
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
-protection information, is specified and modelled, with its cases in tests/cases/pi, and its
-testbench and sign-off configuration are written (eco/pi/tb, signoff/pta_pi.toml). Its RTL and
-implementation are not in this repository yet.
+protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
+patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
+build/pi/rtl (first synthesis: 11,997 logic cells more than the base, against 2,500 planned,
+runs/pi-first-synthesis.rst). Its testbench and sign-off configuration are written (eco/pi/tb,
+signoff/pta_pi.toml) but have not yet run together on that RTL, and it is not implemented.
 
 ![Placement of run 17: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
