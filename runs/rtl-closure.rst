@@ -212,3 +212,9 @@ Synthesis of commit 580049a, from the placement started to check CI's flow part,
 cells and 19,456 flip-flops (frozen RTL: 85,696 and 18,445, about 1,000 flip-flops more, as
 estimated) and 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core (frozen RTL: 1.801 mm2,
 50.0%).
+
+That placement (the flow of commit 5c2e728 on the RTL after the freeze, at four threads) read
+-0.773 ns (TNS -5.99 ns) and hold -0.540 ns after the placement repair, against -0.743 ns (TNS
+-14.1 ns) for run 17 on the frozen RTL. The floorplan check passed (51.5%), its fault twin failed
+as it must, the early run passed exceptions, constrained and sdc (20 of 20), and
+``make context-spacing`` passed all twelve runs. The tree and routing were not run on it.
