@@ -62,23 +62,68 @@ whole block.
 Clock tree
 ----------
 
-The tree is built by the OpenROAD tree builder from the root at the ``clk`` pin on the west edge.
-A buffered trunk runs from the pin to the middle of the band and branches along the band's centre,
-and its last branch points drive local trees of at most eight sinks each, because the Liberty fanout
-limit of 8 also binds clock nets. The tree builder gives a gated branch of 9 to 32 registers a
-single root buffer with no leaves, so the stage then cuts the sinks of every clock net over 8 into
-groups of at most 8 by position, each behind a sg13g2_buf_8 of its own (136 buffers on run 9's
-tree). Trunk buffers stand 300 um apart. Along the 4.6 mm strip the trunk
-delay is mostly buffer delay, so a shorter spacing of 200 um added about 0.5 ns of insertion delay,
-and a longer one of 500 um widened the spread of the arrivals. The tree balances the branches behind
-the clock gates against the ungated registers.
+The stage builds the clock tree by script, so that every register lies the same number of cells
+below the ``clk`` pin (28 on the current floorplan), with the same kind of cell at each depth. A
+trunk runs from the pin to the middle of the core, and a binary tree divides the core into 16 x 2
+tiles of about 300 x 600 um. Every segment of the trunk and the tree carries a buffer each 300 um,
+so every tile's tap lies at the same wire length and the same number of stages from the pin. Below
+the tap the tree follows the registers, and each group is cut by position along its longer side, so
+that no clock net drives more than eight pins, the Liberty fanout limit that also binds clock nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Cell
+     - Loads and placement, count for the current placement
+   * - Trunk and branches
+     - sg13g2_buf_16
+     - One buffer each 300 um from the pin to the middle of the core, then two branches at each
+       branch point down to the taps (80 buffers)
+   * - Tap
+     - sg13g2_buf_16
+     - At the middle of its tile, drives up to eight upper twigs (32 taps)
+   * - Upper twig
+     - sg13g2_buf_16
+     - At the centre of up to eight lower twigs of its tile (53)
+   * - Lower twig
+     - sg13g2_buf_16
+     - At the centre of up to eight clock gates and stand-ins within a half perimeter of 200 um
+       (312)
+   * - Clock gate or stand-in
+     - sg13g2_slgcp_1 or sg13g2_buf_1
+     - Among its registers, drives its gate buffer only (1,154 gates, 102 stand-ins)
+   * - Gate buffer
+     - sg13g2_buf_16
+     - Beside the gate, drives up to eight leaves (1,256)
+   * - Leaf
+     - sg13g2_buf_8
+     - At the centre of up to eight registers within a half perimeter of 150 um (4,181)
+
+A clock gate keeps the registers of up to eight leaves within a half perimeter of 800 um. A gate
+whose registers need more leaves or spread further is copied for each further group, with the copy's
+enable and scan enable pins on the gate's own nets (328 copies of 119 gates). Because every gate
+drives one buffer input, its delay does not follow its fanout. The free-running registers get a
+sg13g2_buf_1 in the gate's place, since it changes delay with load as the gate does. It is about 40
+ps faster at the slow corner. The copies load the enable and scan enable nets further, so the stage
+repairs slew, capacitance and fanout once the tree is placed, with the case analysis of ``scan_en``
+and ``test_mode`` lifted as in the placement repair, and a second pass takes the long nets that the
+first leaves behind its new buffers.
+
+The OpenROAD tree builder is not used. It put the clock gates on a tree of their own and balanced it
+against the registers with chains of up to 13 delay buffers, whose delay it misjudged at both
+corners, and its register tree ran leaf wires of up to 1 mm. Its skew was 0.739 ns at the slow
+corner and 0.648 ns at the fast corner, against 0.221 and 0.153 ns for the tree of this stage
+(runs/tree-structure.rst).
 
 The SRAM clock pins are taken off the clock net before the tree is built and hung on early branches
 afterwards. Each macro gets a buffer of its own, which stands beside the driver of the tree net that
 arrives closest to 0.5 ns ahead of the mean register arrival at the slow corner and drives the wire
-to the macro's clock pins. Only nets of the free-running tree, reached from the ``clk`` pin through
-buffers alone, serve as taps, because the tree builder names the buffers behind a clock gate alike. The early clock gives the read path into the capture registers and the
-hold window of the macro inputs that margin, as the design plan's budgets assume.
+to the macro's clock pins. Only the nets of the trunk, the branches, the taps and the twigs can feed
+an early branch, since they are reached from the ``clk`` pin through buffers alone and still drive
+fewer than eight pins. The early clock gives the read path into the capture registers and the hold
+window of the macro inputs that margin, as the design plan's budgets assume.
 
 Once the tree is built, the constraints are read again with ``clock_tree_built`` set, so that the
 clocks are propagated and the port delays count from the mean register arrival. Setup is repaired
