@@ -57,7 +57,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Global route overflow | none | 126 after 50 iterations, all at x = 619 to 641 um, with 30% of Metal3 and 10% of Metal5 held back (run 15's tree with the same reserves: 26,052 after ten; runs 12 to 14, with 5% and none held back: 1,753 to 3,098) | global route, runs 15 and 17 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
-| Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner | `make clock-report`, run 12's tree |
+| Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner (run 12's tree); the tree stage of commit ed88a75 gave 0.221 and 0.153 ns on run 15's placement, not yet in a flow run | `make clock-report`, run 12's tree, and runs/tree-structure.rst |
 | Detailed routing | no violations | 128,277 after the router's first pass; 44,245 in the sign-off's routing check (4 of 24 rules hold) | detailed route and sign-off routing check, run 12 |
 | DRC and LVS | none | DRC 3 of 18 items pass (Metal2 space 11,662 markers, Metal4 1,562, Metal3 958, Metal5 869, and ten more rules); LVS 5,264 shorts | sign-off drc and lvs, run 12 |
 | Antennas | none | 1,189 nets over the ratio, worst 2,230 against 200, with no antenna repair in the first look | sign-off antenna check, run 12 |
