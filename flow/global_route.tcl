@@ -101,6 +101,32 @@ if {$::env(GROUTE_ITERATIONS) ne ""} {
 }
 global_route {*}$route_options
 
+# timing repair on the routed lengths
+# Placement estimates missed single long nets that the router then detoured,
+# such as an xnor2_1 of engine 1's framing loop that drove 0.124 pF at a slew
+# of 1.59 ns (run 17: -0.648 ns after the tree, -2.039 ns at global route).
+# Repair sizes and buffers them with global-route parasitics, and the router
+# then routes the changed nets again.
+estimate_parasitics -global_routing
+puts "setup at global route before repair, worst of both corners:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+puts "hold at global route before repair, worst of both corners:"
+report_worst_slack -min -digits 3
+set_dont_use [concat $dont_use sg13g2_buf_1]
+keep_synchronizer
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 10
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+if {$::env(GROUTE_ITERATIONS) ne ""} {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -end_incremental
+}
+check_placement
+
 # antennas
 # Each repair round routes the changed nets again against the congestion. On
 # run 11, which kept 3,376 edges of overflow, the first round had not ended
