@@ -903,8 +903,9 @@ three macro clock pins behind clock gates (runs/route-third.rst).
 
 The merge proof and the merge netlist check, which stood in for the sign-off's rtl check while
 synthesis merged ``task_granted`` with the first stage of the task read pipe, were removed after
-commit 854edff kept one register for both in the RTL. The rtl check has not run on that
-RTL yet.
+commit 854edff kept one register for both in the RTL. On the placed netlist of that RTL (run 18),
+the rtl check passes, with the ``open_head[3]`` register of each engine's output stage among five
+compare points that rest on 20,000 random cycles instead of a proof.
 
 The routed floorplan check follows the scan chains and the scan enable through the buffers that
 repair adds. Utilization stays defined on the placed design, and the routed figure is printed

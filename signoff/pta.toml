@@ -4,9 +4,14 @@ design = "designs/pta.json"
 # about 100,000 cells and 5.7 mm2 of core
 patience = 4
 
+# the database checked, which -D odb=... sets to an earlier stage's while the
+# block is not routed yet
+[vars]
+odb = "build/flow/route/pta_final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/route/pta_final.odb"
+odb = "$odb"
 gds = "build/flow/route/pta_final.gds"
 
 [[macro]]

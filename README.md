@@ -64,7 +64,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Setup and hold, extracted | met in both modes at every corner | setup -2.50 ns (3,195 endpoints), hold -0.355 ns at the fast corner (601 endpoints), on the shorted layout | sign-off slack, run 12 |
 | Slew and capacitance | within the Liberty limits | 171 pins over slew and 118 over capacitance at the slow corner | sign-off electrical check, run 12 |
 | Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
-| RTL against the final netlist | every register proved | run 12: 2,085 of 18,466 registers not shown equal, all from one register that synthesis shared between `task_granted` and the task read pipe; the RTL keeps one register for both since commit 854edff, on which the check has not run | sign-off rtl check, run 12 |
+| RTL against the final netlist | every register proved | run 18's placed netlist: passes, 5 of 61,125 compare points on random cycles; run 12 (frozen RTL): 2,085 of 18,466 registers not shown equal, from one register that synthesis shared | sign-off rtl check, run 18 placement (commit c1f42b2) |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; rtl (tool row), routing, drc, lvs, clocks (a stale pending row, gone since c638c73) and record fail; antenna, slack, electrical, sdc open. Scan shift and four-state run pass; clock report fails on skew, routed floorplan check on the synchronizer's fanout | `make signoff`, run 12 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
@@ -99,11 +99,12 @@ engine-interface.rst the last RTL change).
   tree, routing or timing run has built that RTL yet. Runs 15 to 17 built the frozen RTL.
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
-- RTL check: the sign-off's rtl check did not follow one register that synthesis shared between
-  `ctxarb.task_granted` and the first stage of the task read pipe, and left 2,085 registers
-  unproved (run 12, and version 1.6d in run 14). Commit 854edff keeps one register for both in the
-  RTL, and the merge proof and netlist check that stood in for it are gone. The check has not run
-  on the new RTL.
+- RTL check: the sign-off's rtl check passes on the placed netlist of the RTL after the freeze
+  (`signoff run signoff/pta.toml -D odb=build/flow/5_3_resized.odb --only rtl`, run 18's
+  placement, 2,638 s), with 5 of 61,125 compare points (the `open_head[3]` registers of the
+  engines' output) resting on 20,000 random cycles rather than a proof. On the frozen RTL,
+  synthesis had shared one register between `ctxarb.task_granted` and the task read pipe and the
+  check left 2,085 registers unproved (run 12). It has not run on a routed netlist of this RTL.
 - Not done: a routed layout without shorts, the timing repair on the routed database
   (`flow/eco.tcl` ran its repair in run 14 and then stopped in the detailed route with DRT-1010 on
   68 nets whose first-pass wires have a diagonal step), a record of the sign-off figures (runs/signoff.csv),
