@@ -180,7 +180,7 @@ pins. Every cell that was neither added nor resized is locked while the rows are
 only the new and resized cells move. The wires of every net with a changed, moved or removed pin
 are then deleted, those nets are routed globally and in detail again, the fill goes back, and the
 nets are extracted again for the report. The stage reads ``7_2_droute.odb`` and writes
-``7_3_eco.odb``, which the final checks do not read yet.
+``7_3_eco.odb``, from which the final checks and the stream-out continue.
 
 
 Stream-out

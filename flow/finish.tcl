@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 
-read_db $flow_dir/7_2_droute.odb
+read_db $flow_dir/7_3_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/pta_func.sdc
 

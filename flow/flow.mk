@@ -128,7 +128,7 @@ $(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call run_stage,7_3_eco,timing repair on the routed database,$(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E "^(eco|routed|after the eco|worst slack|tns|Design area)" $(FLOW_DIR)/logs/7_3_eco.log
 
-$(FLOW_DIR)/finish.sum: $(FLOW_DIR)/7_2_droute.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/finish.sum: $(FLOW_DIR)/7_3_eco.odb flow/finish.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/route/pta_final.odb: $(FLOW_DIR)/finish.sum
 	$(call run_stage,7_3_finish,final checks,$(OPENROAD_STAGE) flow/finish.tcl)
 
