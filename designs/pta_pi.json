@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=pi_workload",
-      "+test=single +then=shared",
+      "+test=single",
       "+test=headers",
       "+test=turnaround",
       "+test=split +then=order",

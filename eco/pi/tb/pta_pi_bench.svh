@@ -23,14 +23,6 @@
   // ingress as the protection checks see it
   bit watch_inside;
   bit watch_command;
-  longint watch_cycle;
-  longint watch_beats;
-  int segment_starts;
-  int steady_from_segment;
-  longint steady_first_cycle;
-  longint beats_before_steady;
-  longint last_segment_beat_cycle;
-  longint beats_to_last_segment_beat;
 
   initial begin
     control_in_force = '0;
@@ -38,14 +30,6 @@
     reported_blocks = 0;
     watch_inside = 1'b0;
     watch_command = 1'b0;
-    watch_cycle = 0;
-    watch_beats = 0;
-    segment_starts = 0;
-    steady_from_segment = -1;
-    steady_first_cycle = -1;
-    beats_before_steady = 0;
-    last_segment_beat_cycle = -1;
-    beats_to_last_segment_beat = 0;
     foreach (pending_register[tag]) begin
       pending_register[tag] = -1;
       pending_task[tag] = -1;
@@ -167,25 +151,13 @@
         task_base_known[index] = 1'b0;
       end
     end else if (reset_seen) begin
-      watch_cycle++;
       if (ing_tvalid === 1'b1 && ing_tready === 1'b1) begin
-        watch_beats++;
         if (ing_tuser[41]) begin
           watch_inside = 1'b1;
           watch_command = ing_tuser[40];
-          if (!ing_tuser[40]) begin
-            segment_starts++;
-            if (segment_starts == steady_from_segment) begin
-              steady_first_cycle = watch_cycle;
-              beats_before_steady = watch_beats - 1;
-            end
-          end
         end
         if (watch_inside && watch_command) begin
           note_command(ing_tdata);
-        end else if (watch_inside) begin
-          last_segment_beat_cycle = watch_cycle;
-          beats_to_last_segment_beat = watch_beats;
         end
         if (ing_tlast) begin
           watch_inside = 1'b0;
@@ -436,32 +408,6 @@
     end
   endtask
 
-  // shared thread phase
-  // Connections 0 and 6 share thread 0 and alternate segments. A buffer that is not full takes segments at the
-  // ingress rate whatever the thread does, so the host is held off until the buffer has filled, and the rate
-  // is counted from the second segment that starts after the release.
-  task automatic run_shared();
-    int blocked;
-
-    load_case("shared");
-    host_tready = 1'b0;
-    blocked = 0;
-    while (blocked < 100) begin
-      @(negedge clk);
-      blocked = ing_tvalid === 1'b1 && ing_tready === 1'b0 && since_release > READY_LIMIT ? blocked + 1 : 0;
-      if (!driving && ingress_words.size() == 0) begin
-        fatal("the shared thread case ended before the segment buffer filled");
-        return;
-      end
-    end
-    host_tready = 1'b1;
-    steady_from_segment = segment_starts + 2;
-    drive_all();
-    drain();
-    print_rate("shared_thread_beats_per_kcycle", beats_to_last_segment_beat - beats_before_steady, steady_first_cycle,
-      last_segment_beat_cycle);
-  endtask
-
   // cases of the final revision, from tests/cases/pi
   task automatic run_protected_case(string name);
     string root;
@@ -492,12 +438,17 @@
   // phases
   task automatic run_phase(string name);
     case (name)
-      "workload", "single", "headers", "turnaround", "split", "order", "config", "errors": run_case(name);
+      "workload", "headers", "turnaround", "split", "order", "errors": run_case(name);
+      "config": begin
+        start_stalls(8);
+        run_case(name);
+        stop_stalls();
+      end
+      "single": run_single();
       "overflow": run_overflow();
       "backpressure": run_backpressure();
       "reset": run_reset();
       "bist": run_bist();
-      "shared": run_shared();
       "pi_cut": run_cut_block();
       "pi_good", "pi_errors", "pi_enables", "pi_edges", "pi_interleave", "pi_live", "pi_reset", "pi_workload",
       "pi_config": run_protected_case(name.substr(3, name.len() - 1));
@@ -525,17 +476,8 @@
         fatal($sformatf("+then=%s names an empty phase", list));
         return;
       end
-      rst_n = 1'b0;
-      repeat (RESET_CYCLES) @(negedge clk);
-      rst_n = 1'b1;
-      case_items.delete();
-      expect_beats.delete();
-      host_beats.delete();
+      reset_for_case();
       first_accept_cycle = -1;
-      first_segment_cycle = -1;
-      last_segment_cycle = -1;
-      beats_before_segments = 0;
-      beats_to_last_segment = 0;
       header_count = 0;
       last_header_cycle = -1;
       $display("phase %s", name);

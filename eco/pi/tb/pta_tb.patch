@@ -1,6 +1,6 @@
 --- a/tb/pta_tb.sv
 +++ b/tb/pta_tb.sv
-@@ -515,7 +515,7 @@
+@@ -559,7 +559,7 @@
          item.line = line;
          item.free = word[255:252] == 4'd3;
          item.epoch = epoch;
@@ -9,7 +9,7 @@
            collecting = 1'b1;
          end else begin
            case_items.push_back(item);
-@@ -860,7 +860,7 @@
+@@ -1011,7 +1011,7 @@
        end
        return;
      end
@@ -18,7 +18,7 @@
      if (has_packet) begin
        packet_descs_taken++;
      end
-@@ -873,7 +873,7 @@
+@@ -1024,7 +1024,7 @@
  
    // a deferred descriptor is judged when the packet ahead of it has ended
    task automatic judge_deferred();
@@ -27,7 +27,7 @@
        judge_descriptor(deferred.pop_front());
      end
    endtask
-@@ -887,7 +887,7 @@
+@@ -1038,7 +1038,7 @@
  
      kind = desc[3:0];
      conn = int'(desc[11:4]);
@@ -36,7 +36,7 @@
      if (has_packet) begin
        packet = done_packets.pop_front();
        bytes = count_bytes(packet);
-@@ -1089,7 +1089,7 @@
+@@ -1251,7 +1251,7 @@
        if (host_tvalid === 1'b1 && host_tready === 1'b1 && host_tlast === 1'b1) begin
          end_counted = 1'b0;
        end
@@ -45,12 +45,18 @@
            && packet_ends_offered <= packet_descs_taken) begin
          fail($sformatf("descriptor %s is offered before the last beat of its packet", describe(host_desc_tdata)));
        end
-@@ -1984,15 +1984,11 @@
+@@ -2232,21 +2232,11 @@
      repeat (RESET_CYCLES) @(negedge clk);
      rst_n = 1'b1;
  
 -    case (test_name)
--      "workload", "single", "headers", "turnaround", "split", "order", "config", "errors": run_case(test_name);
+-      "workload", "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+-      "config": begin
+-        start_stalls(8);
+-        run_case(test_name);
+-        stop_stalls();
+-      end
+-      "single": run_single();
 -      "overflow": run_overflow();
 -      "backpressure": run_backpressure();
 -      "reset": run_reset();
