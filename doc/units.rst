@@ -178,7 +178,7 @@ end.
      - 1
      - Last beat of the record
    * - ``desc``
-     - 42
+     - 42 (71 in ``pta_pi``)
      - ``desc_head_t`` on the first transfer of a record, ``desc_tail_t`` on the last beat of a
        packet, not read on other beats
 
@@ -201,6 +201,12 @@ length field of a record without a packet holds its status, 0 or 1.
    * - ``desc_tail_t``
      - ``info`` 34, ``flags`` 8
      - info 63:30, flags
+
+In ``pta_pi`` the head is 71 bits, with ``position`` (20 bits) and ``task_index`` (9 bits) above
+``info``. They hold the task position of the record's first byte, bits 125:106 of the connection
+context, and the task index, bits 56:48 of the descriptor info. The descriptor and open registers
+of the engine output and the engine port stages of the placement unit grow to match, and the tail
+is sent in the low 42 bits of the wider field.
 
 A packet of two or more beats sends the head with its first beat and the tail with its last. A
 packet of one beat is preceded by a transfer with ``count`` 0 and ``last`` low that carries only the
@@ -876,14 +882,17 @@ timing of the base revision.
 For each PLACED record the checker works as follows.
 
 #. The head of the record carries the task position p of its first byte and the task index. The
-   checker divides p by 520 into the block b and the byte r. The division can take eleven steps of
-   one quotient bit each, because the head waits in the engine's port register while the record
-   before it drains.
-#. The checker holds the context of one task in a 128-bit register with a changed flag. When the
-   record's task is another one, it writes the held context back through the ``pl`` port if it
-   changed, and reads the context of the new task. It starts this for the head of the engine that
-   the round robin will grant next while the current record drains, so that the host stream keeps
-   the rate of the design plan. Consecutive records of one task need no context access.
+   checker looks one record ahead at the head that the round robin will grant next, divides its p
+   by 520 into the block b and the byte r in one cycle, and registers the result with the task
+   index and p. A protected head is taken only when this registered result names its own task and
+   position.
+#. The checker holds two task contexts of 128 bits, each with its task index and a changed flag.
+   The held context belongs to the record in progress. The spare context is read ahead for the task
+   of the next head while the current record drains, so that the host stream keeps the rate of the
+   design plan. A head whose task is in the spare context swaps the two, so the context that was
+   held becomes the spare one. A changed spare context is written back through the ``pl`` port once
+   the end state of its last record has been stored in it, and a read into the spare context waits
+   until it is clean. Records of the two tasks can therefore alternate with no context access.
 #. For each beat it runs the CRC16 over the bytes at r = 0 to 513 of the block in progress, from
    zero for a block that starts inside the beat, compares the tag bytes, and sets the flags as the
    interface specification lists them.
@@ -895,18 +904,31 @@ For each PLACED record the checker works as follows.
 #. It forms the host address A + 512 b + min(r, 512) from the base address of the held context and
    puts it into the descriptor in place of the engine's address.
 
-The checker uses copies of ``PI_CONTROL`` and ``PI_APP_TAG``. A copy loads in the cycle in which the
-COMPLETION of a write to its register enters the descriptor FIFO. The unit takes such a completion
-only between two records, so that every chunk is handled with one value and its descriptor stands on
-the matching side of the completion.
+The division uses 520 = 8 x 65. The quotient b is (p / 8) x 258,112 / 2^24, rounded down, which
+equals (p / 8) / 65 for every 20-bit p and is formed from three shifted terms of p / 8. The byte r
+is 8 x ((p / 8) - 65 b) + (p mod 8), and the difference needs only its low seven bits because it is
+below 65. Both were checked against an exact division for all 2^20 positions.
 
-Before any task command the held context is written back if it changed and then dropped, so the
-command finds the memory up to date and the held copy never restores fields that the command
-wrote. TASK_PI_WRITE reads the context and writes it again with the new seed in bits 108:77 and zero
-in bits 127:109. TASK_PI_READ reads it. Every write of the task memory comes from the placement unit
-or the sweep, so the macros need no bit mask and their wrappers stay as they are. The engines read
-only bits 76:0, which the held copy never changes. A reset clears the held context and the copies,
-and nothing is written back.
+A record ends with a whole descriptor only when its last beat leaves no bytes in the carry
+register. Otherwise the checker takes one more cycle of the host data port to send those bytes with
+the descriptor, and the next record waits for that cycle. A block end inside a record costs no
+cycle.
+
+The checker uses copies of ``PI_CONTROL`` and ``PI_APP_TAG``. A copy loads in the cycle in which the
+COMPLETION of a write to its register enters the descriptor FIFO. Each completion in the
+configuration unit's queue therefore carries both register values as they stand after its own write,
+and the placement unit loads both copies from the completion at the head of that queue. Its
+completion data at the port stay 0. The unit takes such a completion only between two records and
+while the checker has no record, flush or descriptor in progress, so that every chunk is handled
+with one value and its descriptor stands on the matching side of the completion.
+
+Before any task command both contexts are written back if they changed, the spare one first, and
+then dropped, so the command finds the memory up to date and neither copy restores fields that the
+command wrote. TASK_PI_WRITE reads the context and writes it again with the new seed in bits 108:77
+and zero in bits 127:109. TASK_PI_READ reads it. Every write of the task memory comes from the
+placement unit or the sweep, so the macros need no bit mask and their wrappers stay as they are.
+The engines read only bits 76:0, which neither copy changes. A reset clears both contexts and the
+register copies, and nothing is written back.
 
 The patch in ``eco/pi/`` changes these units of the base revision.
 
@@ -923,18 +945,20 @@ The patch in ``eco/pi/`` changes these units of the base revision.
      - Opcodes 0x22 and 0x23 are queued to the thread of their connection like TASK_WRITE
    * - ``pta_framer``
      - Passes opcodes 0x22 and 0x23 as task commands and counts them with the other task commands.
-       Adds the task position (20 bits) and the task index (9 bits) to the head of each PLACED
-       record. Its own host address stays as in the base revision.
+       Adds the task position (20 bits) and the task index (9 bits) to the head of each record,
+       which only the checker reads, and only for PLACED records. Its own host address stays as in
+       the base revision.
    * - ``pta_config``
-     - Holds ``PI_CONTROL[3:0]`` and ``PI_APP_TAG[15:0]``, drives them to the placement unit, and
-       marks the completion of a write to either
+     - Holds ``PI_CONTROL[3:0]`` and ``PI_APP_TAG[15:0]``, marks the completion of a write to
+       either, and queues both values with that completion for the placement unit
    * - ``pta_place``
      - Adds ``pta_place_pi``, the task commands 0x22 and 0x23, and the hold of a marked completion
        until a record boundary
 
 The signals between ``pta_config`` and ``pta_place`` grow by ``pi_control[3:0]``,
 ``pi_app_tag[15:0]`` and ``cf_pi``, which is high with ``cf_valid`` for the completion of a write
-to either register. The context arbiter, the segment buffer and the macro wrappers are unchanged.
+to either register. The two values are read only with ``cf_pi`` and are those that the completion
+carries. The context arbiter, the segment buffer and the macro wrappers are unchanged.
 
 
 pta_ctxarb
