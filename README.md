@@ -10,8 +10,10 @@ the base revision `pta` with three framing engines. The final revision `pta_pi`,
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
 patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
 build/pi/rtl (first synthesis: 11,997 logic cells more than the base, against 2,500 planned,
-runs/pi-first-synthesis.rst). Its testbench and sign-off configuration are written (eco/pi/tb,
-signoff/pta_pi.toml) but have not yet run together on that RTL, and it is not implemented.
+runs/pi-first-synthesis.rst). Its testbench (eco/pi/tb) passes all twelve runs on that RTL, and
+`signoff run signoff/pta_pi.toml` passes design, bench, coverage and mutants, while its ingress
+figure reads 999 against the goal of 1000 (doc/verification.rst, Results of pta_pi). It is not
+implemented.
 
 ![Placement of run 17: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
@@ -138,7 +140,7 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make model` | the two Murphi models (outside CI) |
 | `make cases` | regenerates tests/cases (base) and tests/cases/pi (`pta_pi`) from the reference model |
 | `make context-spacing` | the bench runs with the context write spacing assertion bound into the context arbiter |
-| `make bench-pi` | the `pta_pi` bench (the base bench with eco/pi/tb/pta_tb.patch applied) through `signoff run signoff/pta_pi.toml`, on the patched RTL in build/pi/rtl; the patch no longer applies to the base bench of commit 580049a |
+| `make bench-pi` | the `pta_pi` bench (the base bench with eco/pi/tb/pta_tb.patch applied) through `signoff run signoff/pta_pi.toml`, on the patched RTL in build/pi/rtl |
 | `make ci` | what CI runs: mutants, the flow through placement, the floorplan check and its fault case, and the early run |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
