@@ -911,8 +911,7 @@ below 65. Both were checked against an exact division for all 2^20 positions.
 
 A record ends with a whole descriptor only when its last beat leaves no bytes in the carry
 register. Otherwise the checker takes one more cycle of the host data port to send those bytes with
-the descriptor, and the next record waits for that cycle. A block end inside a record costs no
-cycle.
+the descriptor, and the next record waits for that cycle.
 
 The checker uses copies of ``PI_CONTROL`` and ``PI_APP_TAG``. A copy loads in the cycle in which the
 COMPLETION of a write to its register enters the descriptor FIFO. Each completion in the

@@ -1254,6 +1254,13 @@ None is covered by a run yet, except where the item says so.
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the
   rebind no longer waits in the first stage. The wait was confirmed only with a trace.
+* The final revision's turnaround and shared thread figures come from base cases with protection
+  off. No run measures the turnaround between chunks of one task with protection on, which the
+  interface specification (section Throughput with protection information) also bounds, or the
+  cycle that the checker spends on a record whose last beat leaves bytes in its carry register.
+* The mutants of ``pta_pi`` are drawn over the whole design, so only three of 50 fall in the code
+  that the drop adds. The four faults put by hand into the checker and its neighbours were each
+  caught, but no draw of the checker alone has been run.
 
 The checks made against the mutants have these limits.
 
