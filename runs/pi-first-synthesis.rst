@@ -161,3 +161,30 @@ fill the thread queues.
 Not checked here: the cases ``good``, ``edges`` and ``interleave``, whose PLACED descriptors of
 length 0 the base testbench cannot read, the final revision's own testbench, coverage and mutants,
 and every stage after synthesis.
+
+On the RTL after the freeze
+---------------------------
+
+The patch applies unchanged to the base RTL with two context slots per thread and one register
+for the task grant. ``make pi-synth`` on that combination (commit 79a86c0), counted by
+``scripts/count_cells.py`` against the base synthesis of the same RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Logic cells
+     - Flip-flops
+     - Chip area (um2)
+   * - ``pta``
+     - 88,782
+     - 19,456
+     - 3,537,351
+   * - ``pta_pi``
+     - 101,167
+     - 20,670
+     - 3,644,473
+
+The drop adds 12,385 logic cells and 1,214 flip-flops, against the 2,500 cells planned. The size
+check's bar (1.5 times the planned cells) was not run on this netlist.
