@@ -6,7 +6,11 @@ customer's requirements and the plan. Each row gives a failing case that the rev
 change made to the plan, and the testbench run or check that covers it. Rows R1 to R16 come from the
 first review. Rows R17 to R22 come from a second reading of the plan against the requirements.
 Rows R23 to R29 come from the review of the floorplan change that moved the macro pairs to the
-ends of the core, made on the requirements and the changed plan alone.
+ends of the core, made on the requirements and the changed plan alone. Rows R30 to R35 come from the
+review of the two context slots per thread in the base revision and of the host packet rule of the
+final revision, made on the requirements, the specification and the RTL. Each of R30 to R33 was shown
+with a bench case built outside the repository on the current RTL, and R32 and R33 fail the same way
+on the frozen RTL, so they predate the slots.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +212,89 @@ ends of the core, made on the requirements and the changed plan alone.
      - Rows name B0, B3, C0 and T1 at up to about 3 mm, and a BIST row gives 5.2 mm within the
        6.5 ns register-to-macro budget.
      - setup at placement and global route, run 17
+   * - R30
+     - Thread 2 holds connection 56 in slot 0 and connection 50 in slot 1. Connection 50 has 48 pages
+       parked on thread 2 and connection 51 has 48 on thread 3, so the cap is full. A 1,460-byte
+       segment of 50 ends 4 bytes into a BHS, a 62-byte segment of 56 ends 10 bytes into one, and a
+       CONN_READ of 57 on thread 3 keeps the control in COMMAND_WAIT while the walker stores both
+       holds. PICK settles slot 0 first. The hold of 56 is refused, 50 has the most parked pages and
+       is the victim, and PUSH_HELD gives back the page of the held unit of 50, which was never
+       counted. After the drain the reservation unit has 97 pages of room under a cap of 96, and a
+       later park that brings connections 62 and 63 to 97 pages is accepted where the specification
+       makes 63 unframed. Nothing restores the count before a reset, and each such event can lose up
+       to four pages, so parked and held pages can pass the 105 that leave room for a 1,460-byte
+       segment and keep the gap filler out of the buffer.
+     - high
+     - Give back the held pages of a victim only when its hold was counted. When the slot of the
+       victim is owed, VICTIM_APPLY clears the owed bit and sends the held unit out without a give-back,
+       as for the connection being settled. Add this case to the overflow run and two waiting holds
+       with a victim among them to the context model.
+     - run: none yet
+   * - R31
+     - Thread 0 walks connection 6, and its segments end inside a header. A held-unit job and a
+       segment of 6 that continues it, a wholly old retransmission of 6 (a discard job) and the next
+       segment of 6, queued as a continuation, follow, and then a TASK_WRITE of 6. The discard job has
+       been taken and the read request of the last segment is not yet accepted when the control, in
+       FINISH for the TASK_WRITE, asks the walk to store. ``idle_finish`` counts only jobs whose request
+       was sent, so the walk is stored with its held header, and the continuation then starts on it
+       with ``live`` low. Its header bytes are left in an open packet, the task command record (kind 15,
+       connection 255) reaches the descriptor channel, ``host_tkeep`` 0x0007 is not packed from lane 0,
+       and the run stops about 20,000 cycles later with 14 descriptors of connection 0 and 12 of
+       connection 6 never delivered. The frozen RTL kept this case out with
+       ``!job_threads[live_thread]`` in ``idle_finish``, which the slot change dropped.
+     - high
+     - Add ``!job_slots[live_index]`` to ``idle_finish``, and assert that a job queued as a
+       continuation never begins while ``live`` is low. With that term added, the two failing cases
+       of 120 random ones with six connections on two threads of one engine pass, and so do the other
+       118 and the config, overflow, order and split runs.
+     - run: none yet
+   * - R32
+     - A segment of connection 12 whose first header digest fails is followed at once by a segment
+       1,460 bytes ahead of it, or by a retransmission of its bytes 100 to 599. The second record
+       takes the continuation path while the walk runs and is decided on the framed flag of the slot,
+       which the walk has not stored yet. The segment ahead is parked and goes out raw only after the
+       segment that fills the gap, and the retransmission is discarded as wholly old. The
+       specification sends every later segment of an unframed connection raw in arrival order and
+       never parks one.
+     - medium
+     - Take the continuation path only while the live walk is framed, and otherwise let the record
+       wait in FINISH for the store like any other record of a busy slot. Add both cases to the order
+       run.
+     - run: none yet
+   * - R33
+     - With 96 pages parked on threads 2 and 3, a segment of connection 56 ends two bytes into a data
+       digest. The specification (Held headers and trailers) and the reference model hold the trailer,
+       count its page against the cap and make connection 50, with the most parked pages, unframed.
+       The RTL keeps only the running CRC and the bytes left in the context, holds no page, and 50
+       stays framed. A CONN_READ in that state returns bit 35 (bytes held) as 0 where the model
+       expects 1.
+     - medium
+     - Bring the specification and the model to the RTL, which needs no page because the digest is
+       checked from the running CRC. A split trailer is then not held and not counted, and bit 35
+       reports held header bytes only.
+     - run: none yet
+   * - R34
+     - The 62nd Data-In of 8,192 bytes of a task starts at buffer offset 499,712, which is byte 512 of
+       block 960. Its first chunk holds only the eight protection bytes and gives a PLACED descriptor
+       of length 0 without a packet. A DMA engine built to the base revision, whose descriptor table
+       gives PLACED a data chunk, takes the next packet (the 512 bytes of block 961) for it, and every
+       later packet of the block is paired with the wrong descriptor. The requirements put the
+       protection errors into reserved bits of the existing descriptor and ship the base first, and
+       the base testbench cannot read these descriptors either (run record First synthesis of
+       pta_pi).
+     - medium
+     - Keep exactly one packet for every PLACED descriptor. A chunk without data bytes sends one beat
+       with ``host_tkeep`` zero and ``host_tlast`` high, which the base rule already allows on a last
+       beat, at a cost of at most one host beat per segment. If the packetless descriptor stays
+       instead, section Host packets must state it and it goes to the customer with the protection
+       handling.
+     - run: none yet
+   * - R35
+     - The latency row runs from the last host beat of the data chunk of segment k to the first host
+       beat of the chunk of segment k + 1. With protection on a segment can give four chunks, and when
+       segment k ends at byte 515 of a block, the first chunk of segment k + 1 holds bytes 516 to 519
+       and has no host beat, so the row names no end point.
+     - low
+     - State the row for the final revision from the last host beat of segment k to the first host
+       beat of segment k + 1 of the same task.
+     - run: none yet
