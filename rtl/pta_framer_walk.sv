@@ -326,6 +326,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [3:0] line_lo;
   logic middle_next;
   logic job_begin;
+  logic idle_begin;
   logic switch_begin;
   logic packet_open;
   logic [3:0] packet_kind;
@@ -523,6 +524,13 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   logic finish_go;
   logic [127:32] store_value;
+  logic store_plain;
+  logic switch_ready;
+  logic switch_pass;
+  logic [127:32] switch_store_value;
+  logic store_pending;
+  logic [1:0] store_pending_index;
+  logic [127:32] store_pending_value;
   logic [125:38] load_value;
   logic [36:32] load_flags;
   logic pass_stall;
@@ -577,6 +585,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       slot_busy[live_index] = 1'b1;
     if (!walk_running)
       slot_busy[live_index] = 1'b1;
+    if (store_pending)
+      slot_busy[store_pending_index] = 1'b1;
   end
 
   assign idle_finish = live && !job_active && !take_available && finish_request[live_index];
@@ -613,11 +623,48 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
   end
 
+  // A walk that ends inside the data of a PDU, or raw, needs no output queue or page list work after its
+  // last line. Its image after that pass is kept for one store, so the next job of another slot starts
+  // behind the last line without a cycle of its own.
+  always_comb begin
+    store_plain = live && !skipping && (unframed ? !in_data : in_data && remaining_out == 5'd17);
+
+    switch_store_value = store_value;
+    if (!unframed) begin
+      switch_store_value[61:38] = out_left - 24'(out_count);
+      switch_store_value[93:62] = crc_next;
+      if (placed)
+        switch_store_value[125:106] = position_after[19:0];
+      else
+        switch_store_value[120:97] = position_after;
+    end
+  end
+
+  assign switch_ready = store_plain && !store_pending && take_available && queue_kind[take_index] == JOB_SEGMENT
+                        && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
+  assign switch_pass = pass_go && line_done && head_last && switch_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      store_pending <= 1'b0;
+    else if (switch_pass)
+      store_pending <= 1'b1;
+    else if (store_allowed)
+      store_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_pass) begin
+      store_pending_index <= live_index;
+      store_pending_value <= switch_store_value;
+    end
+  end
+
   // the store waits while the control writes a context, since both share one write path
-  assign finish_go = walk_finishing && store_allowed;
-  assign context_store = finish_go;
-  assign context_store_index = live_index;
-  assign context_store_value = store_value;
+  assign finish_go = walk_finishing && store_allowed && !store_pending;
+  assign context_store = finish_go || (store_pending && store_allowed);
+  assign context_store_index = store_pending ? store_pending_index : live_index;
+  assign context_store_value = store_pending ? store_pending_value : store_value;
 
   assign load_value = context_view[queue_index[take_index]][125:38];
   assign load_flags = context_view[queue_index[take_index]][36:32];
@@ -930,7 +977,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       WALK_RUN: begin
         if (!job_active && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index] && live)
           walk_state_next = WALK_FINISH;
-        if (pass_go && line_done && head_last && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index])
+        if (pass_go && line_done && head_last && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index]
+            && !switch_ready)
           walk_state_next = WALK_FINISH;
         if (idle_finish)
           walk_state_next = WALK_FINISH;
@@ -942,7 +990,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           walk_state_next = WALK_RUN;
       end
       WALK_FINISH: begin
-        if (store_allowed)
+        if (finish_go)
           walk_state_next = WALK_RUN;
       end
       default: walk_state_next = WALK_RUN;
@@ -950,14 +998,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   // A job starts when the walk is idle, and a job of another connection waits for the live one to finish. It
-  // starts in the cycle that stores the live one when it reads another context slot. A new walk takes the
-  // lookup state over, so it waits while a lookup is asked for or in flight, whose data would otherwise be
-  // taken as its own.
-  assign switch_begin = walk_finishing && store_allowed && take_available && queue_kind[take_index] != JOB_DISCARD
+  // starts with the last pass of the live one when that walk is plain and the job reads another context slot,
+  // and otherwise in the cycle that stores the live one. A new walk takes the lookup state over, so it waits
+  // while a lookup is asked for or in flight, whose data would otherwise be taken as its own.
+  assign switch_begin = finish_go && take_available && queue_kind[take_index] != JOB_DISCARD
                         && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
-  assign job_begin = (walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
-                      && (queue_continue[take_index] || (!live && (queue_kind[take_index] == JOB_COMMAND || lookup_quiet))))
-                     || switch_begin;
+  assign idle_begin = (walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
+                       && (queue_continue[take_index] || (!live && (queue_kind[take_index] == JOB_COMMAND || lookup_quiet))))
+                      || switch_begin;
+  assign job_begin = idle_begin || switch_pass;
 
   // The rest of the head line is kept in registers of its own, so a pass starts from flip-flops. Inside a line
   // they hold the end of the last pass, and otherwise the head line that the input queue has after this cycle.
@@ -1011,7 +1060,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // The limits are formed twice, after a cycle without a pass and after a cycle with one, and pass_go only
   // selects between them. The length arithmetic of a pass therefore runs beside the stall decision instead
-  // of behind it. A pass never meets a job start, a failed digest, a framing error or another walk state.
+  // of behind it. A pass never meets a failed digest, a framing error or another walk state, and meets a job
+  // start only at the last line of a plain walk.
   limits_t hold_limits;
   limits_t pass_limits;
   limits_t next_limits;
@@ -1042,7 +1092,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     if (framing_error)
       hold_limits.unframed = 1'b1;
 
-    if (job_begin) begin
+    if (idle_begin) begin
       hold_limits.skip_left = queue_skip[take_index];
       if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
         hold_limits.unframed = load_flags[32];
@@ -1105,6 +1155,16 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         pass_limits.in_data = 1'b0;
         pass_limits.header_known = 1'b0;
       end
+    end
+
+    // a segment of another slot starts behind the last line
+    if (line_done && head_last && switch_ready) begin
+      pass_limits.skip_left = queue_skip[take_index];
+      pass_limits.unframed = load_flags[32];
+      pass_limits.in_data = load_flags[36:35] != 2'd0;
+      pass_limits.header_known = 1'b0;
+      pass_limits.out_left = (load_flags[36:35] == 2'd1) ? load_value[61:38] : 24'd0;
+      pass_limits.trailer_left = (load_flags[36:35] == 2'd1) ? 3'(load_value[96:95]) + (load_flags[34] ? 3'd4 : 3'd0) : load_value[40:38];
     end
 
     if (overflow_end)
@@ -1356,7 +1416,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         // Held bytes are kept without a reservation. The thread control counts them against the cap
         // before the thread's next record, and picks a victim when they do not fit.
         WALK_FINISH: begin
-          if (store_allowed) begin
+          if (finish_go) begin
             live <= 1'b0;
             packet_open <= 1'b0;
             header_count <= '0;
