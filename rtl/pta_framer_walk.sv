@@ -358,6 +358,19 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [47:0] ahead_base;
   logic ahead_clk;
   logic lookup_quiet;
+  logic need_early_lookup;
+  logic lookup_early;
+  logic task_early;
+  logic early_valid;
+  logic early_hit;
+  logic [19:0] early_length;
+  logic [8:0] early_tag;
+  logic early_clk;
+  logic lookup_done;
+  logic decision_known;
+  logic decision_now;
+  logic match_now;
+  logic [19:0] length_now;
   logic data_in;
   logic offset_ready;
   logic decision_ready;
@@ -500,11 +513,20 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // successor of a loaded sequence number, from the held unit's first byte on a re-read
   assign seq_load_next = (walk_state == WALK_REREAD ? packet_seq[31:5] : queue_seq[take_index][31:5]) + 27'd1;
 
+  // The decision is taken in the pass that ends the header when its lookup is in by then, and registered
+  // otherwise. A header of the task in hand uses the early read of that task instead of a lookup.
   always_comb begin
+    early_hit = early_valid && header_itt[8:0] == task_index;
+    lookup_done = (task_state == TASK_DONE && task_for_header) || early_hit;
+    match_now = early_hit ? early_tag[8] && early_tag[7:0] == header_itt[16:9] : task_match;
+    length_now = early_hit ? early_length : task_length;
+
     // the buffer offset plus the data length, both below 2^20 when they fit the buffer length
     placement_fits = header_offset[31:20] == 12'd0 && header_dsl[23:20] == 4'd0
-                     && 21'(header_offset[19:0]) + 21'(header_dsl[19:0]) <= 21'(task_length);
-    placed_now = data_in && placed_decision;
+                     && 21'(header_offset[19:0]) + 21'(header_dsl[19:0]) <= 21'(length_now);
+    decision_now = match_now && placement_fits;
+    decision_known = decision_ready || (offset_ready && lookup_done);
+    placed_now = data_in && (decision_ready ? placed_decision : decision_now);
   end
 
   pta_crc32c digest (
@@ -745,7 +767,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       pass_stall = 1'b1;
     if (head_page_end && !list_room)
       pass_stall = 1'b1;
-    if (header_may_end && data_in && !decision_ready)
+    if (header_may_end && data_in && !decision_known)
       pass_stall = 1'b1;
     if (!skipping && !unframed && in_data && placed && !base_valid && !packet_open && remaining_out != 5'd0)
       pass_stall = 1'b1;
@@ -916,20 +938,30 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // task lookups, each request leaving in the cycle its need is seen
   assign need_header_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header)) && walk_running
-                              && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && tasks_unapplied == 3'd0;
+                              && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && !early_hit
+                              && tasks_unapplied == 3'd0;
   assign need_base_lookup = task_state == TASK_IDLE && live && !unframed && in_data && placed && !base_valid && tasks_unapplied == 3'd0;
+
+  // The task of a placed PDU is read again within its last 128 bytes, because the next header of the
+  // connection mostly names the same task, and a lookup made once its tag arrives would stop the walk at byte
+  // 44. The read is not made on the job's last line, where it would hold off the next job's start.
+  assign need_early_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header))
+                             && !need_header_lookup && !need_base_lookup && !early_valid && walk_running && live
+                             && !unframed && in_data && placed && base_valid && out_left[23:7] == 17'd0
+                             && !(head_valid && head_last) && tasks_unapplied == 3'd0;
 
   // The base address of a placed PDU that the next job continues is read while the current walk runs, so that
   // job starts with it. The read gives way to the current walk's own lookups and waits for task commands.
   assign need_ahead_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header))
-                             && !need_header_lookup && !need_base_lookup && !ahead_valid
+                             && !need_header_lookup && !need_base_lookup && !need_early_lookup && !ahead_valid
                              && take_available && queue_kind[take_index] == JOB_SEGMENT && !queue_continue[take_index]
                              && !load_flags[32] && load_flags[36:35] == 2'd1 && load_value[94]
                              && !(job_active && current_kind == JOB_COMMAND) && tasks_unapplied == 3'd0;
 
   assign lookup_for_header = (task_state == TASK_REQUEST) ? task_for_header : need_header_lookup;
   assign lookup_ahead = (task_state == TASK_REQUEST) ? task_ahead : need_ahead_lookup;
-  assign tk_req = task_state == TASK_REQUEST || need_header_lookup || need_base_lookup || need_ahead_lookup;
+  assign lookup_early = (task_state == TASK_REQUEST) ? task_early : need_early_lookup;
+  assign tk_req = task_state == TASK_REQUEST || need_header_lookup || need_base_lookup || need_ahead_lookup || need_early_lookup;
   assign tk_addr = lookup_for_header ? header_itt[8:0] : lookup_ahead ? load_value[105:97] : task_index;
   assign lookup_quiet = !tk_req && task_state != TASK_WAIT;
   assign ahead_take = job_begin && ahead_valid;
@@ -937,7 +969,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // lookup results and the open packet's start, clocked only when they load
   pta_clock_gate task_gate (
     .clk(clk),
-    .enable((task_state == TASK_WAIT && tk_rvalid && !task_ahead) || ahead_take),
+    .enable((task_state == TASK_WAIT && tk_rvalid && !task_ahead && !task_early) || ahead_take),
     .scan_en(scan_en),
     .gclk(task_clk)
   );
@@ -957,6 +989,18 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   always_ff @(posedge ahead_clk)
     ahead_base <= tk_rdata[47:0];
+
+  pta_clock_gate early_gate (
+    .clk(clk),
+    .enable(task_state == TASK_WAIT && tk_rvalid && task_early),
+    .scan_en(scan_en),
+    .gclk(early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early_length <= tk_rdata[67:48];
+    early_tag <= tk_rdata[76:68];
+  end
 
   pta_clock_gate packet_gate (
     .clk(clk),
@@ -1232,7 +1276,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       task_state <= TASK_IDLE;
       task_for_header <= 1'b0;
       task_ahead <= 1'b0;
+      task_early <= 1'b0;
       ahead_valid <= 1'b0;
+      early_valid <= 1'b0;
       held_page <= '0;
       digest_bad <= 1'b0;
       header_checked <= 1'b0;
@@ -1255,11 +1301,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         task_state <= tk_gnt ? TASK_WAIT : TASK_REQUEST;
         task_for_header <= lookup_for_header;
         task_ahead <= lookup_ahead;
+        task_early <= lookup_early;
       end
       if (task_state == TASK_WAIT && tk_rvalid) begin
         if (task_ahead) begin
           task_state <= TASK_IDLE;
           ahead_valid <= 1'b1;
+        end else if (task_early) begin
+          task_state <= TASK_IDLE;
+          early_valid <= 1'b1;
         end else begin
           task_state <= TASK_DONE;
           if (!task_for_header)
@@ -1291,11 +1341,11 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       // header lengths
       framing_bad <= known_now && header_ahs > 8'd4 && !framing_bad && !overflow_end;
 
-      // data-in placement, decided from registered fields before the header ends
+      // data-in placement, kept once decided
       if (known_now)
         data_in <= header_data_in;
-      if (data_in && offset_ready && task_state == TASK_DONE && task_for_header && !decision_ready) begin
-        placed_decision <= task_match && placement_fits;
+      if (data_in && offset_ready && lookup_done && !decision_ready) begin
+        placed_decision <= decision_now;
         decision_ready <= 1'b1;
       end
       if (framing_error) begin
@@ -1344,6 +1394,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                 header_count <= '0;
                 data_in <= 1'b0;
                 decision_ready <= 1'b0;
+                early_valid <= 1'b0;
                 if (task_state == TASK_DONE)
                   task_state <= TASK_IDLE;
                 region_fresh <= 1'b1;
@@ -1460,6 +1511,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           packet_open <= 1'b0;
           digest_held <= 1'b0;
           task_state <= TASK_IDLE;
+          early_valid <= 1'b0;
         end
         if (queue_kind[take_index] == JOB_HELD) begin
           header_count <= '0;
