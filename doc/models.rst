@@ -22,12 +22,12 @@ Results
 ======================  ==============================  ===========  =======  =========
 Model                   Size                            States       Time     Result
 ======================  ==============================  ===========  =======  =========
-``ordering.m``          3 segments, 2 commands          7,936,858    111 s    no error
-``context.m``           3 segments, 2 commands          1,430,985    74 s     no error
+``ordering.m``          3 segments, 2 commands          7,936,858    87 s     no error
+``context.m``           3 segments, 2 commands          1,466,533    135 s    no error
 ======================  ==============================  ===========  =======  =========
 
-Times were measured with ``make model MODEL_THREADS=3``, on three threads of a shared
-machine (the ordering model took 68 s on four). Each model was also run once
+Times were measured with ``make model MODEL_THREADS=4``, on four threads of a shared
+machine under load. Each model was also run once
 with a rule removed, to show that its checks fail. Those runs are listed under
 Counterexamples.
 
@@ -100,7 +100,11 @@ connection of the last queued job continues it without a context access. Otherwi
 the control picks a slot that no walk needs, an empty one first and then the one
 used less recently, writes it back when it is dirty and loads the connection into it.
 The walk stores its context into its slot at its last beat, and the queued job starts
-in the next cycle. CONN_INIT and CONN_READ take effect once the walk and the queued job
+in the next cycle. A walk may instead end plain when a job of the other slot is queued.
+It then keeps its image for a store in the next cycle in which no load data arrives for
+the thread, the slot stays in use until that store, and the queued job starts at once.
+Which walks end plain is chosen freely, since it depends on the bytes walked.
+CONN_INIT and CONN_READ take effect once the walk, the queued job and a waiting store
 are done. A CONN_REBIND is a marker through the old thread, which writes the slot back
 and empties it before the map switches. A grant in cycle t reads or writes the memory
 in cycle t+1 and returns read data in cycle t+3, and accesses complete in grant order.
@@ -212,7 +216,9 @@ writes reach the memory in the last pipeline stage while reads sample it in the 
 the reload of a connection misses its own write-back, also in 13 cycles. These two runs
 were made on the model with one context per thread. On the model with two slots, a
 dirty slot loaded over without its write-back, and a slot given back while its walk
-still runs, each lose a write-back in 16 cycles.
+still runs, each lose a write-back in 16 cycles. A copy in which a slot with a waiting
+store does not count as in use serves a segment from that slot before the store, and
+fails on a load that misses the latest context write in 12 cycles.
 
 What the models leave out
 -------------------------
@@ -230,9 +236,10 @@ checked only in the context model.
 The context model has one thread per engine, so two threads sharing an engine port
 are not modelled. The task context memory, the placement unit's port, parked and
 held data, busy rebinds, reset and BIST are left out, and segments have one or two
-beats. The walker holds one queued job, not two. A walk stores its context at its last
-beat rather than when the next job of another slot starts, and a command waits for
-the walk instead of passing through it. The run with four segments and three commands
+beats. The walker holds one queued job, not two. A walk that does not end plain stores
+its context at its last beat rather than in the cycle after it, and a command waits
+for the walk instead of passing through it. Control writes other than load data, which
+also hold a waiting store in the engine, are not modelled. The run with four segments and three commands
 did not finish within 300 seconds (5.6 million states after 266 s), so the model runs
 with three segments and two commands. The rule that a record taken early does not
 reserve or give back pages rests on the page cap and is not in either model.

@@ -63,6 +63,9 @@ type
     newer: slot_t;
     walk: job_t;
     next: job_t;
+    storing: boolean;
+    store_slot: slot_t;
+    store_value: version_t;
     last_valid: boolean;
     last_slot: slot_t;
     waited: wait_t;
@@ -122,11 +125,12 @@ begin
   end;
 end;
 
--- a slot is in use while a walk runs on it or a job waits for it
+-- a slot is in use while a walk runs on it, a job waits for it or its store waits
 function in_use(t: thread_t; s: slot_t): boolean;
 begin
   return (threads[t].walk.valid & threads[t].walk.slot = s) |
-         (threads[t].next.valid & threads[t].next.slot = s);
+         (threads[t].next.valid & threads[t].next.slot = s) |
+         (threads[t].storing & threads[t].store_slot = s);
 end;
 
 function holds(t: thread_t; s: slot_t; c: connection_t): boolean;
@@ -136,7 +140,7 @@ end;
 
 -- returns true when the thread raises its marker done flag
 function step_thread(t: thread_t; write_granted: boolean; read_granted: boolean;
-                     data_valid: boolean; data: context_t; stall: boolean;
+                     data_valid: boolean; data: context_t; stall: boolean; plain: boolean;
                      owner: thread_t): boolean;
 var
   entry: entry_t;
@@ -147,10 +151,12 @@ var
   h: slot_t;
   found: boolean;
   v: slot_t;
+  was_storing: boolean;
 begin
   raise := false;
   progress := false;
   alias thread: threads[t] do
+    was_storing := thread.storing;
 
     -- arbiter handshakes
     if write_granted then
@@ -183,7 +189,20 @@ begin
       progress := true;
     endif;
 
-    -- the walk stores its context at its last beat, and the queued job starts in the next cycle
+    -- a waiting store goes in when the control writes no slot, because both share one write path
+    if thread.storing & !data_valid then
+      alias s: thread.slots[thread.store_slot] do
+        assert s.valid & s.dirty "store into a slot that was given up";
+        s.context.value := thread.store_value;
+      end;
+      thread.storing := false;
+      undefine thread.store_slot;
+      undefine thread.store_value;
+      progress := true;
+    endif;
+
+    -- The walk stores its context at its last beat, and the queued job starts in the next cycle. A plain
+    -- walk with a job of the other slot queued keeps its image for a later store, and that job starts at once.
     if thread.walk.valid then
       progress := true;
       if !stall then
@@ -193,12 +212,25 @@ begin
             assert s.valid "walk on an empty slot";
             c := s.context.connection;
             latest[c] := latest[c] + 1;
-            s.context.value := latest[c];
             s.dirty := true;
+            if plain & !was_storing & thread.next.valid & thread.next.slot != thread.walk.slot then
+              thread.storing := true;
+              thread.store_slot := thread.walk.slot;
+              thread.store_value := latest[c];
+            else
+              s.context.value := latest[c];
+            endif;
           end;
-          thread.walk.valid := false;
-          undefine thread.walk.slot;
-          thread.walk.beats_left := 0;
+          if thread.storing & !was_storing then
+            thread.walk := thread.next;
+            thread.next.valid := false;
+            undefine thread.next.slot;
+            thread.next.beats_left := 0;
+          else
+            thread.walk.valid := false;
+            undefine thread.walk.slot;
+            thread.walk.beats_left := 0;
+          endif;
         endif;
       endif;
     elsif thread.next.valid then
@@ -256,7 +288,7 @@ begin
             endif;
           case ENTRY_INIT:
             -- commands take effect once the earlier jobs of the thread are done
-            if !thread.walk.valid & !thread.next.valid then
+            if !thread.walk.valid & !thread.next.valid & !thread.storing then
               latest[c] := latest[c] + 1;
               thread.slots[h].context.value := latest[c];
               thread.slots[h].dirty := true;
@@ -267,7 +299,7 @@ begin
               progress := true;
             endif;
           case ENTRY_READ:
-            if !thread.walk.valid & !thread.next.valid then
+            if !thread.walk.valid & !thread.next.valid & !thread.storing then
               thread.newer := h;
               thread.last_valid := false;
               undefine thread.last_slot;
@@ -275,7 +307,7 @@ begin
               progress := true;
             endif;
           case ENTRY_MARKER:
-            if !thread.walk.valid & !thread.next.valid then
+            if !thread.walk.valid & !thread.next.valid & !thread.storing then
               thread.control := CONTROL_MARKER;
               thread.target := h;
               thread.last_valid := false;
@@ -347,11 +379,20 @@ begin
   return threads[t].walk.valid;
 end;
 
+-- a walk whose last beat can leave an image for a later store
+function ending(t: thread_t): boolean;
+begin
+  return threads[t].walk.valid & threads[t].walk.beats_left = 1 & threads[t].next.valid &
+         threads[t].next.slot != threads[t].walk.slot & !threads[t].storing;
+end;
+
 -- One rule is one clock cycle. Every unit computes its next state from the registers
 -- at the start of the cycle.
-ruleset kind: input_kind_t; c: connection_t; beats: beats_t; stall_0: boolean; stall_1: boolean do
+ruleset kind: input_kind_t; c: connection_t; beats: beats_t; stall_0: boolean; stall_1: boolean;
+        plain_0: boolean; plain_1: boolean do
   rule "cycle"
-    input_ok(kind, c, beats) & (!stall_0 | walking(0)) & (!stall_1 | walking(1))
+    input_ok(kind, c, beats) & (!stall_0 | walking(0)) & (!stall_1 | walking(1)) &
+    (!plain_0 | ending(0)) & (!plain_1 | ending(1))
   ==>
   var
     requesting: array [thread_t] of boolean;
@@ -452,7 +493,7 @@ ruleset kind: input_kind_t; c: connection_t; beats: beats_t; stall_0: boolean; s
       raise[t] := step_thread(t,
         any_grant & granted = t & request[t].write,
         any_grant & granted = t & !request[t].write,
-        data_valid[t], data, (t = 0 & stall_0) | (t = 1 & stall_1),
+        data_valid[t], data, (t = 0 & stall_0) | (t = 1 & stall_1), (t = 0 & plain_0) | (t = 1 & plain_1),
         owner[threads[t].queued > 0 ? threads[t].queue[0].connection : 0]);
       if raise[t] then
         assert pending & !marker_done "marker done without a pending rebind";
@@ -531,6 +572,9 @@ begin
     threads[t].next.valid := false;
     undefine threads[t].next.slot;
     threads[t].next.beats_left := 0;
+    threads[t].storing := false;
+    undefine threads[t].store_slot;
+    undefine threads[t].store_value;
     threads[t].last_valid := false;
     undefine threads[t].last_slot;
     threads[t].waited := 0;
