@@ -76,7 +76,8 @@ A thread keeps the contexts of two connections. When its next segment belongs to
 is walking, the walk goes on with no context access. A segment of another connection finds its
 context in the thread's other slot, loaded while the current segment is walked, with the
 write-back of the connection that left the slot before it. A single connection therefore streams at
-one beat per cycle across segment edges, and a change of connection costs the walk one cycle.
+one beat per cycle across segment edges, and so do two connections that alternate, when each
+segment ends inside the data of a PDU.
 
 The engine walks the byte stream 128 bits per beat. It finds PDU boundaries across segment edges,
 parses the 48-byte BHS, checks the CRC32C header and data digests, and looks up the task context of
@@ -491,13 +492,15 @@ connection is loaded into the slot that the walk does not use, after that slot's
 the current segment is walked. The turnaround target is at most 6 cycles without contention, and
 the measured figure is in runs/.
 
-Two connections that alternate 1,460-byte segments on one thread cost the walk one cycle at each
-change of connection, when the walker stores one context and starts the other. Every PDU start also
-costs it about six cycles, most of them while the Data-In header waits for its task lookup before
-the placement decision. The walk therefore takes about 93 cycles per 92-beat segment and 6 more
-where a PDU starts, which holds the steady rate of such a thread below one beat per cycle. The
-segment buffer hides the loss for a few segments only. One connection walked alone loses the same
-six cycles per PDU.
+Two connections that alternate 1,460-byte segments on one thread cost the walk no cycle at a change
+of connection when the segment before ends inside the data of a PDU, because the next segment
+starts behind its last line while its context is stored a cycle later. A Data-In BHS of the task
+in hand finds that task read again near the end of the PDU before it, so it does not wait for its
+lookup. The walk then takes 92 cycles per 92-beat segment and 94 where a PDU starts. The two
+extra cycles are the passes of the lines that hold the end of one region and the start of the
+next, the data digest and the BHS, and the BHS digest and the data, since a pass walks one region.
+They hold the steady rate of such a thread just below one beat per cycle, at about 995 beats per
+1,000 cycles with 8 KB data PDUs, and the segment buffer hides them for a few segments only.
 
 
 Revisions

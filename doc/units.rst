@@ -613,6 +613,17 @@ The engine forms the host address of a PLACED chunk from the base address in the
 which it reads when it parses a Data-In BHS and again for each later segment of a placed PDU. A
 segment that continues the walk of its connection keeps the address it has.
 
+A Data-In BHS stops the walk at byte 44 until the placement decision can be made, because the
+decision needs the buffer offset in bytes 40 to 43 and the task context named by the initiator
+task tag in bytes 16 to 19. A lookup made once the tag has been walked takes about six cycles,
+while bytes 20 to 43 take two or three passes. Within the last 128 bytes of a placed PDU the walker
+therefore reads the context of that PDU's task again, and the next BHS of the connection takes its
+valid bit, tag check and buffer length from that read when its tag names the same task. Its base
+address is the one in hand. Any job start and the end of the BHS drop the early read, so a task
+command of the connection, which is a job of its own, is seen by every BHS walked after it. A BHS
+that names another task is looked up as before. The decision is taken in the pass that ends the
+BHS when the task context is in by then, and otherwise registered once it is.
+
 Context slots
 ~~~~~~~~~~~~~
 
@@ -653,8 +664,12 @@ reserves pages or gives them back. Every hold of a thread is thus counted before
 and page returns of that thread, and the connection of an early record cannot be chosen as the
 victim of that hold.
 
-The walker starts a job of another slot in the cycle in which it stores the context of the last
-job, so a change of connection costs the walk one cycle. While a walk runs, the walker reads the
+A job of another slot starts behind the last line of the walk before it when that walk ends inside
+the data of a PDU or raw, since such a walk leaves no work for the output queue or the page list.
+The walker keeps the context image after the last pass in a register and stores it in the next
+cycle in which the control writes no slot, because both use one write path. The slot counts as
+busy until the store. A walk that ends elsewhere, for example inside a header, stores its context
+in a cycle of its own, and the next job starts in that cycle. While a walk runs, the walker reads the
 base address for the next job when that job continues a placed PDU, once the current walk has no
 lookup waiting and no task command is outstanding, and the job starts with the address in hand. A
 job of another connection starts only while no task lookup is asked for or in flight, because the
