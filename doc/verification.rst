@@ -1163,12 +1163,13 @@ None is covered by a run yet, except where the item says so.
   of another thread meet such uncounted pages at the cap.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* Two connections of one thread that alternate segments of the workload traffic reach 977 beats
+* Two connections of one thread that alternate segments of the workload traffic reach 995 beats
   per 1000 cycles with the segment buffer full (``shared_thread_beats_per_kcycle``), against the
-  goal of 1000. The thread keeps both contexts, so no context access remains between segments,
-  but the walk loses one cycle at each change of connection and about six at each PDU start,
-  while the Data-In header waits for its task lookup. One connection measured the same way, with
-  the buffer full, reaches 988, so the single run's 1000 rests on a buffer that is not full.
+  goal of 1000. No context access and no store cycle remain between segments that end inside data,
+  and a Data-In of the task in hand does not wait for its lookup, but each PDU start costs the walk
+  two passes, one for each line that holds a region end and the next region's start. One
+  connection measured the same way, with the buffer full, also reaches 995, so the single run's
+  1000 rests on a buffer that is not full.
 * The specification now says when a hold is counted and what happens when parks or holds of two
   threads meet at the cap (section Capacity, and three rows of Requests that meet). The order of
   two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet,

@@ -1,10 +1,12 @@
 RTL changes after the freeze
 ============================
 
-The RTL of the base revision froze at commit 97f43a1. This record covers the three changes made to
+The RTL of the base revision froze at commit 97f43a1. This record covers the four changes made to
 it since, each for a reason that a run or a review gave, and the specification of the page cap that
-went with them. No synthesis, placement or routing was run on the changed RTL. Its figures come from
-the bench, the reference model's checks, the Murphi models and the mutants run listed at the end.
+went with them. No placement or routing was run on the changed RTL after the first three. Their
+figures come from the bench, the reference model's checks, the Murphi models and the mutants run
+listed in What was run. The last section, on the connection change and the early task read, has
+its own results.
 
 Thread control preload
 ----------------------
@@ -218,3 +220,144 @@ That placement (the flow of commit 5c2e728 on the RTL after the freeze, at four 
 -14.1 ns) for run 17 on the frozen RTL. The floorplan check passed (51.5%), its fault twin failed
 as it must, the early run passed exceptions, constrained and sdc (20 of 20), and
 ``make context-spacing`` passed all twelve runs. The tree and routing were not run on it.
+
+Connection change and early task read
+-------------------------------------
+
+Cause
+~~~~~
+
+After the slot change, two connections alternating on thread 0 still reached only 977 ingress
+beats per 1000 cycles in the single run's second part::
+
+    FIGURE shared_thread_beats_per_kcycle 977
+
+A monitor of engine 0's walker, printed each cycle from a copy of the RTL outside the repository,
+showed where the cycles went. A 92-beat segment took 93 cycles, the extra one being the store
+cycle in which the walker wrote one slot and started the other. A segment with a PDU start took
+100 cycles. The BHS started at lane 4, so one pass walked the data digest at lanes 0 to 3 and a
+second the first BHS bytes of the same line. The walk then stopped at byte 44 for five cycles,
+because the task lookup went out once bytes 16 to 19 had been walked: one cycle for the request,
+one for the grant, three for the read and one for the registered decision, less the pass that
+overlapped. A last pass walked the BHS digest, and the data began in a pass of its own.
+
+Change
+~~~~~~
+
+Two changes in ``pta_framer_walk`` remove the store cycle and the lookup wait.
+
+A walk that ends inside the data of a PDU with more than a line left, or raw, needs no output queue
+or page list work after its last line. When a segment job of the other slot is queued and no
+lookup is asked for or in flight, that job starts with the last pass, and the context image after
+the pass waits in a register for the next cycle in which the control writes no slot. The slot
+stays busy until the store. Any other walk keeps the store cycle.
+
+Within the last 128 bytes of a placed PDU the walker reads that PDU's task context again. A
+Data-In BHS whose tag names the same task takes its valid bit, tag check and buffer length from
+that read and keeps the base address in hand. Any job start and the end of the BHS drop the read,
+so a task command of the connection, which is a job of its own, is always seen first. The
+placement decision is also formed in the pass that ends the BHS when the task context is in, where
+it waited a cycle for its register. No context layout, port or write spacing rule changed, and the
+output at the ports is the same, so the reference model and the cases were not changed.
+
+The context-pipeline Murphi model lets a walk end plain, with its store in a later cycle without
+load data, and found no error. A copy in which a slot with a waiting store is not in use served a
+segment from that slot before the store and failed in 12 cycles.
+
+Results
+~~~~~~~
+
+Figures come from the bench of commit e066e0d. The cycles per segment and the one connection
+figure come from the monitor copy, and the last row from a case folder outside the repository
+that sends connection 0 alone as the second part, 28 segments long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Figure
+     - e066e0d
+     - efc7ab2
+     - d0d87ba
+   * - ``shared_thread_beats_per_kcycle``
+     - 977
+     - 988
+     - 995
+   * - Cycles per 92-beat segment, no PDU start
+     - 93
+     - 92
+     - 92
+   * - Cycles per segment with a PDU start
+     - 100
+     - 99
+     - 94
+   * - ``ingress_beats_per_kcycle``
+     - 1000
+     - 1000
+     - 1000
+   * - ``single_connection_beats_per_kcycle``
+     - 1000
+     - 1000
+     - 1000
+   * - ``header_pdus_per_kcycle``
+     - 287
+     - 287
+     - 287
+   * - ``context_turnaround_cycles``
+     - 3
+     - 3
+     - 3
+   * - One connection alone, buffer full
+     - 988
+     - 988
+     - 995
+   * - Logic cells, flip-flops at synthesis
+     - 88,782, 19,456
+     - 
+     - 91,589, 19,840
+
+The goal of 1000 is still missed. The two cycles left at each PDU start are the passes of the lines
+that hold the end of one region and the start of the next, the data digest with the first BHS bytes
+and the BHS digest with the first data bytes, since a pass walks one region. With the BHS at lane
+8 or 12 the stop at byte 44 also splits a line. Walking across a region end in one pass would need
+a second CRC32C unit in each engine, because the digest check of the region that ends and the
+checksum of the region that starts cover different bytes of the line, and an output queue that
+takes a close or a record and the opening of the next packet in one cycle. That change was not
+made. The read of the next job's base address can still hold a switch back by up to four cycles
+when it is in flight at the segment end, and an early read in flight does the same. No run
+measures how often that happens.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Command
+     - Result
+   * - ``make bench SIGNOFF_CORES=4``, commit e066e0d
+     - PARTIAL, bench 15 of 15, figures 1000, 1000, 977, 287, 3
+   * - twelve bench runs of a Verilator build of commit efc7ab2, outside signoff
+     - all pass, shared figure 988
+   * - ``make mutants SIGNOFF_CORES=4``, commit d0d87ba
+     - PARTIAL, design, bench (15 of 15), coverage and mutants pass. Coverage 97.9% of lines (2,476
+       of 2,529) and 96.3% of branches (1,066 of 1,107). Mutants 26 of 30 and 19 of 20, with the
+       same five survivors as before. Figures 1000, 1000, 995, 287, 3.
+   * - ``make context-spacing SIGNOFF_CORES=4``, commit d0d87ba
+     - all twelve runs pass, 557 connection context writes
+   * - ``make model-check``
+     - 39 tests pass
+   * - ``make model MODEL_THREADS=4``
+     - no error in either model, context 1,466,533 states in 135 s, ordering 7,936,858 states in
+       87 s
+   * - ``make synth FLOW_DIR=build/flow NUM_CORES=4``, commit d0d87ba
+     - 91,589 logic cells and 19,840 flip-flops (``scripts/count_cells.py``)
+   * - the same on the RTL of e066e0d in a second build folder
+     - 88,782 logic cells and 19,456 flip-flops, as recorded above for 580049a
+
+The change adds 384 flip-flops (the waiting image of 96 bits with its slot, and the early read's
+29 bits with two flags, in each engine) and 2,807 logic cells. Placement, routing and timing were
+not run. The new paths end in the stored image, the pass limits at a job start and the placement
+decision in the pass that ends a BHS, and ``job_begin`` now depends on ``pass_go``. None of them
+has been timed. No review of the change by someone who did not write it has been made.

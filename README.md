@@ -27,7 +27,7 @@ route kept 126 edges of overflow after 50 iterations, all at the west edge of en
 old floorplan kept 26,052 after ten (runs/route-fourth.rst). No detailed route has run on the new
 floorplan yet.
 
-The RTL was frozen at commit 97f43a1, and three changes with their reasons followed it (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
+The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
 keeps that outline for every later netlist. Since the freeze an RTL change needs a reason from a
 report, a review or a failing test.
@@ -41,7 +41,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 |---|---|---|---|
 | Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles | 1000 | bench |
 | One connection | at least 1000 beats per 1000 cycles | 1000 | bench |
-| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 977 (806 on the frozen RTL) | bench, commit 4764e38 and later |
+| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
 | Testbench | every run passes | 12 of 12 runs (commit 580049a) | bench |
@@ -89,14 +89,17 @@ engine-interface.rst the last RTL change).
   with setup -1.4 ns estimated at global route. The routed-database repair has not run.
 - Clock skew: 0.739 ns between gated branches of the tree at the slow corner against 0.4 ns.
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
-- Throughput: two connections of one thread that alternate segments reach 977 ingress beats per
+- Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
-  (806 before commit 4764e38 gave each thread two context slots). The walk still loses a cycle at
-  each change of connection and about six at each PDU start, and one connection measured with the
-  buffer full reaches 988 (runs/rtl-closure.rst).
+  (977 before commits efc7ab2 and d0d87ba, 806 on the frozen RTL). A change of connection inside a
+  PDU's data and the task lookup of a Data-In of the same task no longer cost the walk a cycle, but
+  each PDU start still costs two passes, for the lines that hold the end of one region and the start
+  of the next. One connection measured with the buffer full also reaches 995 (runs/rtl-closure.rst).
 - RTL after the freeze: the two context slots add 1,011 flip-flops (88,782 logic cells and 19,456
   flip-flops at synthesis, 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core), and no
-  tree, routing or timing run has built that RTL yet. Runs 15 to 17 built the frozen RTL.
+  tree, routing or timing run has built that RTL yet. Runs 15 to 17 built the frozen RTL. The
+  connection change and early task read of commits efc7ab2 and d0d87ba add 384 flip-flops and
+  2,807 logic cells (91,589 and 19,840 at synthesis), and their new paths have not been timed.
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check did not follow one register that synthesis shared between
