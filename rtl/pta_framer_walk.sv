@@ -326,6 +326,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [3:0] line_lo;
   logic middle_next;
   logic job_begin;
+  logic idle_begin;
   logic switch_begin;
   logic packet_open;
   logic [3:0] packet_kind;
@@ -357,6 +358,19 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [47:0] ahead_base;
   logic ahead_clk;
   logic lookup_quiet;
+  logic need_early_lookup;
+  logic lookup_early;
+  logic task_early;
+  logic early_valid;
+  logic early_hit;
+  logic [19:0] early_length;
+  logic [8:0] early_tag;
+  logic early_clk;
+  logic lookup_done;
+  logic decision_known;
+  logic decision_now;
+  logic match_now;
+  logic [19:0] length_now;
   logic data_in;
   logic offset_ready;
   logic decision_ready;
@@ -499,11 +513,20 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // successor of a loaded sequence number, from the held unit's first byte on a re-read
   assign seq_load_next = (walk_state == WALK_REREAD ? packet_seq[31:5] : queue_seq[take_index][31:5]) + 27'd1;
 
+  // The decision is taken in the pass that ends the header when its lookup is in by then, and registered
+  // otherwise. A header of the task in hand uses the early read of that task instead of a lookup.
   always_comb begin
+    early_hit = early_valid && header_itt[8:0] == task_index;
+    lookup_done = (task_state == TASK_DONE && task_for_header) || early_hit;
+    match_now = early_hit ? early_tag[8] && early_tag[7:0] == header_itt[16:9] : task_match;
+    length_now = early_hit ? early_length : task_length;
+
     // the buffer offset plus the data length, both below 2^20 when they fit the buffer length
     placement_fits = header_offset[31:20] == 12'd0 && header_dsl[23:20] == 4'd0
-                     && 21'(header_offset[19:0]) + 21'(header_dsl[19:0]) <= 21'(task_length);
-    placed_now = data_in && placed_decision;
+                     && 21'(header_offset[19:0]) + 21'(header_dsl[19:0]) <= 21'(length_now);
+    decision_now = match_now && placement_fits;
+    decision_known = decision_ready || (offset_ready && lookup_done);
+    placed_now = data_in && (decision_ready ? placed_decision : decision_now);
   end
 
   pta_crc32c digest (
@@ -523,6 +546,13 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   logic finish_go;
   logic [127:32] store_value;
+  logic store_plain;
+  logic switch_ready;
+  logic switch_pass;
+  logic [127:32] switch_store_value;
+  logic store_pending;
+  logic [1:0] store_pending_index;
+  logic [127:32] store_pending_value;
   logic [125:38] load_value;
   logic [36:32] load_flags;
   logic pass_stall;
@@ -577,6 +607,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       slot_busy[live_index] = 1'b1;
     if (!walk_running)
       slot_busy[live_index] = 1'b1;
+    if (store_pending)
+      slot_busy[store_pending_index] = 1'b1;
   end
 
   assign idle_finish = live && !job_active && !take_available && finish_request[live_index];
@@ -613,11 +645,48 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
   end
 
+  // A walk that ends inside the data of a PDU, or raw, needs no output queue or page list work after its
+  // last line. Its image after that pass is kept for one store, so the next job of another slot starts
+  // behind the last line without a cycle of its own.
+  always_comb begin
+    store_plain = live && !skipping && (unframed ? !in_data : in_data && remaining_out == 5'd17);
+
+    switch_store_value = store_value;
+    if (!unframed) begin
+      switch_store_value[61:38] = out_left - 24'(out_count);
+      switch_store_value[93:62] = crc_next;
+      if (placed)
+        switch_store_value[125:106] = position_after[19:0];
+      else
+        switch_store_value[120:97] = position_after;
+    end
+  end
+
+  assign switch_ready = store_plain && !store_pending && take_available && queue_kind[take_index] == JOB_SEGMENT
+                        && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
+  assign switch_pass = pass_go && line_done && head_last && switch_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      store_pending <= 1'b0;
+    else if (switch_pass)
+      store_pending <= 1'b1;
+    else if (store_allowed)
+      store_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_pass) begin
+      store_pending_index <= live_index;
+      store_pending_value <= switch_store_value;
+    end
+  end
+
   // the store waits while the control writes a context, since both share one write path
-  assign finish_go = walk_finishing && store_allowed;
-  assign context_store = finish_go;
-  assign context_store_index = live_index;
-  assign context_store_value = store_value;
+  assign finish_go = walk_finishing && store_allowed && !store_pending;
+  assign context_store = finish_go || (store_pending && store_allowed);
+  assign context_store_index = store_pending ? store_pending_index : live_index;
+  assign context_store_value = store_pending ? store_pending_value : store_value;
 
   assign load_value = context_view[queue_index[take_index]][125:38];
   assign load_flags = context_view[queue_index[take_index]][36:32];
@@ -698,7 +767,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       pass_stall = 1'b1;
     if (head_page_end && !list_room)
       pass_stall = 1'b1;
-    if (header_may_end && data_in && !decision_ready)
+    if (header_may_end && data_in && !decision_known)
       pass_stall = 1'b1;
     if (!skipping && !unframed && in_data && placed && !base_valid && !packet_open && remaining_out != 5'd0)
       pass_stall = 1'b1;
@@ -869,20 +938,30 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // task lookups, each request leaving in the cycle its need is seen
   assign need_header_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header)) && walk_running
-                              && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && tasks_unapplied == 3'd0;
+                              && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && !early_hit
+                              && tasks_unapplied == 3'd0;
   assign need_base_lookup = task_state == TASK_IDLE && live && !unframed && in_data && placed && !base_valid && tasks_unapplied == 3'd0;
+
+  // The task of a placed PDU is read again within its last 128 bytes, because the next header of the
+  // connection mostly names the same task, and a lookup made once its tag arrives would stop the walk at byte
+  // 44. The read is not made on the job's last line, where it would hold off the next job's start.
+  assign need_early_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header))
+                             && !need_header_lookup && !need_base_lookup && !early_valid && walk_running && live
+                             && !unframed && in_data && placed && base_valid && out_left[23:7] == 17'd0
+                             && !(head_valid && head_last) && tasks_unapplied == 3'd0;
 
   // The base address of a placed PDU that the next job continues is read while the current walk runs, so that
   // job starts with it. The read gives way to the current walk's own lookups and waits for task commands.
   assign need_ahead_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header))
-                             && !need_header_lookup && !need_base_lookup && !ahead_valid
+                             && !need_header_lookup && !need_base_lookup && !need_early_lookup && !ahead_valid
                              && take_available && queue_kind[take_index] == JOB_SEGMENT && !queue_continue[take_index]
                              && !load_flags[32] && load_flags[36:35] == 2'd1 && load_value[94]
                              && !(job_active && current_kind == JOB_COMMAND) && tasks_unapplied == 3'd0;
 
   assign lookup_for_header = (task_state == TASK_REQUEST) ? task_for_header : need_header_lookup;
   assign lookup_ahead = (task_state == TASK_REQUEST) ? task_ahead : need_ahead_lookup;
-  assign tk_req = task_state == TASK_REQUEST || need_header_lookup || need_base_lookup || need_ahead_lookup;
+  assign lookup_early = (task_state == TASK_REQUEST) ? task_early : need_early_lookup;
+  assign tk_req = task_state == TASK_REQUEST || need_header_lookup || need_base_lookup || need_ahead_lookup || need_early_lookup;
   assign tk_addr = lookup_for_header ? header_itt[8:0] : lookup_ahead ? load_value[105:97] : task_index;
   assign lookup_quiet = !tk_req && task_state != TASK_WAIT;
   assign ahead_take = job_begin && ahead_valid;
@@ -890,7 +969,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // lookup results and the open packet's start, clocked only when they load
   pta_clock_gate task_gate (
     .clk(clk),
-    .enable((task_state == TASK_WAIT && tk_rvalid && !task_ahead) || ahead_take),
+    .enable((task_state == TASK_WAIT && tk_rvalid && !task_ahead && !task_early) || ahead_take),
     .scan_en(scan_en),
     .gclk(task_clk)
   );
@@ -911,6 +990,18 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   always_ff @(posedge ahead_clk)
     ahead_base <= tk_rdata[47:0];
 
+  pta_clock_gate early_gate (
+    .clk(clk),
+    .enable(task_state == TASK_WAIT && tk_rvalid && task_early),
+    .scan_en(scan_en),
+    .gclk(early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early_length <= tk_rdata[67:48];
+    early_tag <= tk_rdata[76:68];
+  end
+
   pta_clock_gate packet_gate (
     .clk(clk),
     .enable(append && append_new),
@@ -930,7 +1021,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       WALK_RUN: begin
         if (!job_active && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index] && live)
           walk_state_next = WALK_FINISH;
-        if (pass_go && line_done && head_last && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index])
+        if (pass_go && line_done && head_last && take_available && queue_kind[take_index] != JOB_DISCARD && !queue_continue[take_index]
+            && !switch_ready)
           walk_state_next = WALK_FINISH;
         if (idle_finish)
           walk_state_next = WALK_FINISH;
@@ -942,7 +1034,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           walk_state_next = WALK_RUN;
       end
       WALK_FINISH: begin
-        if (store_allowed)
+        if (finish_go)
           walk_state_next = WALK_RUN;
       end
       default: walk_state_next = WALK_RUN;
@@ -950,14 +1042,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   // A job starts when the walk is idle, and a job of another connection waits for the live one to finish. It
-  // starts in the cycle that stores the live one when it reads another context slot. A new walk takes the
-  // lookup state over, so it waits while a lookup is asked for or in flight, whose data would otherwise be
-  // taken as its own.
-  assign switch_begin = walk_finishing && store_allowed && take_available && queue_kind[take_index] != JOB_DISCARD
+  // starts with the last pass of the live one when that walk is plain and the job reads another context slot,
+  // and otherwise in the cycle that stores the live one. A new walk takes the lookup state over, so it waits
+  // while a lookup is asked for or in flight, whose data would otherwise be taken as its own.
+  assign switch_begin = finish_go && take_available && queue_kind[take_index] != JOB_DISCARD
                         && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
-  assign job_begin = (walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
-                      && (queue_continue[take_index] || (!live && (queue_kind[take_index] == JOB_COMMAND || lookup_quiet))))
-                     || switch_begin;
+  assign idle_begin = (walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
+                       && (queue_continue[take_index] || (!live && (queue_kind[take_index] == JOB_COMMAND || lookup_quiet))))
+                      || switch_begin;
+  assign job_begin = idle_begin || switch_pass;
 
   // The rest of the head line is kept in registers of its own, so a pass starts from flip-flops. Inside a line
   // they hold the end of the last pass, and otherwise the head line that the input queue has after this cycle.
@@ -1011,7 +1104,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // The limits are formed twice, after a cycle without a pass and after a cycle with one, and pass_go only
   // selects between them. The length arithmetic of a pass therefore runs beside the stall decision instead
-  // of behind it. A pass never meets a job start, a failed digest, a framing error or another walk state.
+  // of behind it. A pass never meets a failed digest, a framing error or another walk state, and meets a job
+  // start only at the last line of a plain walk.
   limits_t hold_limits;
   limits_t pass_limits;
   limits_t next_limits;
@@ -1042,7 +1136,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     if (framing_error)
       hold_limits.unframed = 1'b1;
 
-    if (job_begin) begin
+    if (idle_begin) begin
       hold_limits.skip_left = queue_skip[take_index];
       if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
         hold_limits.unframed = load_flags[32];
@@ -1105,6 +1199,16 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         pass_limits.in_data = 1'b0;
         pass_limits.header_known = 1'b0;
       end
+    end
+
+    // a segment of another slot starts behind the last line
+    if (line_done && head_last && switch_ready) begin
+      pass_limits.skip_left = queue_skip[take_index];
+      pass_limits.unframed = load_flags[32];
+      pass_limits.in_data = load_flags[36:35] != 2'd0;
+      pass_limits.header_known = 1'b0;
+      pass_limits.out_left = (load_flags[36:35] == 2'd1) ? load_value[61:38] : 24'd0;
+      pass_limits.trailer_left = (load_flags[36:35] == 2'd1) ? 3'(load_value[96:95]) + (load_flags[34] ? 3'd4 : 3'd0) : load_value[40:38];
     end
 
     if (overflow_end)
@@ -1172,7 +1276,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       task_state <= TASK_IDLE;
       task_for_header <= 1'b0;
       task_ahead <= 1'b0;
+      task_early <= 1'b0;
       ahead_valid <= 1'b0;
+      early_valid <= 1'b0;
       held_page <= '0;
       digest_bad <= 1'b0;
       header_checked <= 1'b0;
@@ -1195,11 +1301,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         task_state <= tk_gnt ? TASK_WAIT : TASK_REQUEST;
         task_for_header <= lookup_for_header;
         task_ahead <= lookup_ahead;
+        task_early <= lookup_early;
       end
       if (task_state == TASK_WAIT && tk_rvalid) begin
         if (task_ahead) begin
           task_state <= TASK_IDLE;
           ahead_valid <= 1'b1;
+        end else if (task_early) begin
+          task_state <= TASK_IDLE;
+          early_valid <= 1'b1;
         end else begin
           task_state <= TASK_DONE;
           if (!task_for_header)
@@ -1231,11 +1341,11 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       // header lengths
       framing_bad <= known_now && header_ahs > 8'd4 && !framing_bad && !overflow_end;
 
-      // data-in placement, decided from registered fields before the header ends
+      // data-in placement, kept once decided
       if (known_now)
         data_in <= header_data_in;
-      if (data_in && offset_ready && task_state == TASK_DONE && task_for_header && !decision_ready) begin
-        placed_decision <= task_match && placement_fits;
+      if (data_in && offset_ready && lookup_done && !decision_ready) begin
+        placed_decision <= decision_now;
         decision_ready <= 1'b1;
       end
       if (framing_error) begin
@@ -1284,6 +1394,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                 header_count <= '0;
                 data_in <= 1'b0;
                 decision_ready <= 1'b0;
+                early_valid <= 1'b0;
                 if (task_state == TASK_DONE)
                   task_state <= TASK_IDLE;
                 region_fresh <= 1'b1;
@@ -1356,7 +1467,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         // Held bytes are kept without a reservation. The thread control counts them against the cap
         // before the thread's next record, and picks a victim when they do not fit.
         WALK_FINISH: begin
-          if (store_allowed) begin
+          if (finish_go) begin
             live <= 1'b0;
             packet_open <= 1'b0;
             header_count <= '0;
@@ -1400,6 +1511,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           packet_open <= 1'b0;
           digest_held <= 1'b0;
           task_state <= TASK_IDLE;
+          early_valid <= 1'b0;
         end
         if (queue_kind[take_index] == JOB_HELD) begin
           header_count <= '0;
