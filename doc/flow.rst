@@ -141,6 +141,11 @@ TopMetal1 and TopMetal2 are left to the grid and the chip. The global router kee
 pass left 124,135 violations, mostly shorts on Metal2 and Metal3, so those reserves overstated what
 the detailed router can use. With the macro pairs at the core's ends and compact engine regions,
 the same reserves left 239 edges after ten congestion iterations (run 17, runs/route-fourth.rst).
+Once the nets are routed, the stage repairs slew, capacitance, setup and hold with parasitics
+estimated from the global routes, legalizes the new cells and routes the changed nets again. The
+placement estimate misses single long nets that the router detours, such as a weak gate of a framing
+loop that drove 0.124 pF at global route (run 17, -0.648 ns after the tree against -2.039 ns at
+global route).
 The tree builder gives its nets a double-spacing rule. While overflow remains, the router takes the
 rule off one net at a time and runs all its congestion iterations again, so the stage takes the
 rules off every net before it routes. The stage fails when overflow remains after the router's

@@ -314,7 +314,7 @@ halo east of B1 to the west end of the ingress window. Engines 0 and 2 take the 
 their cells fill at half density, from the halo east of B1 westwards and from the halo west of B2
 eastwards (about 850 and 940 um), which keeps the framing loop short. The outer ends of the band
 hold the capture and input registers of B0, C0, B3 and T1 and the west end's BIST, reset and clock
-root. The regions are released before legalization. The read bus leaves the capture registers, passes the broadcast register under the ingress
+root. The regions are released before legalization. The placer draws a capture register towards its loads (the broadcast register and the BIST port), so after global placement the buffers between a macro output and its capture register are removed and the register is put just beyond the halo in front of its pin. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
 stream of each engine returns to the placement unit through one register stage.
 

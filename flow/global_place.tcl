@@ -175,4 +175,64 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# capture registers at their macros
+# A macro's read leaves about 1.2 ns of the cycle after its clock-to-output,
+# and every output feeds a capture register with no logic in front. The
+# timing-driven placer still drew those registers towards their loads, the
+# broadcast register and the BIST port, and buffered the macro's output on
+# the way (run 18: B0's spread from x = 227 to 2,468 um, and a B3 read missed
+# by 0.465 ns after the tree). The buffers between a macro and its capture
+# registers are therefore removed, and each register is put just beyond the
+# halo in front of its own pin, before the chains are stitched and the rows
+# legalized.
+set row_height [expr {int(3.78 * $dbu)}]
+set buffers {}
+set captures {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] < $middle} {
+      set y [expr {[$box yMin] - $halo_dbu - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $halo_dbu}]
+    }
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {![$sink isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$sink getMTerm] getName] eq "D"} {
+            lappend captures [list $inst [$pin xMin] $y]
+          }
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend buffers [$inst getName]
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+foreach capture $captures {
+  lassign $capture inst x y
+  $inst setLocation $x $y
+}
+puts "capture registers at their macros: [llength $captures], buffers removed in front: [llength $buffers]"
+
 write_db $flow_dir/5_1_global.odb
