@@ -1457,7 +1457,9 @@ def expect_lines(outputs):
         lines.append(f"{(record << 252) | (out.outcomes << 192) | (out.ignore << 96) | out.descriptor():064x}")
         if out.payload is None:
             continue
-        count = -(-len(out.payload) // 16)
+
+        # a packet without bytes is one beat with no byte kept
+        count = max(1, -(-len(out.payload) // 16))
         for i in range(count):
             part = out.payload[16 * i:16 * (i + 1)]
             value = int.from_bytes(part, "little")

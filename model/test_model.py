@@ -320,7 +320,7 @@ class ProtectionTest(unittest.TestCase):
         self.assertEqual([out.info for out in outputs[1:]], [0, 0xF, 0, 0x1234])
 
     def test_block_across_segment_edges_in_the_field(self):
-        # edges inside the field leave chunks of protection bytes only, without a packet
+        # edges inside the field leave chunks of protection bytes only
         errors = {0: [515], 1: [518]}
         wire = iscsi.protect(self.host, self.seed, self.app_tag, errors)
         chunks = self.placed(self.send(wire, cuts=(513, 515, BLOCK_BYTES + 517)))
@@ -328,6 +328,12 @@ class ProtectionTest(unittest.TestCase):
                          [(512, 0), (0, 0), (0, FLAG_PI_APP), (512, 0), (0, FLAG_PI_REF), (512, FLAG_PDU_END)])
         self.assertEqual(chunks[2].info & 0xFFFFFFFFFFFF, self.base + 512)
         self.assertEqual(b"".join(out.payload for out in chunks), self.host)
+
+        # each of them still has its packet: one beat, no byte kept, last
+        for out in chunks[1:3]:
+            descriptor, *beats = gen_cases.expect_lines([out])
+            self.assertEqual((int(descriptor, 16) >> 20) & 0xFFF, 0)
+            self.assertEqual([int(beat, 16) for beat in beats], [(2 << 252) | (1 << 144)])
 
     def test_pdu_ending_inside_a_block(self):
         errors = {1: ["guard"]}
