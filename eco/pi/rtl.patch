@@ -164,7 +164,7 @@ diff -ruN a/rtl/pta_dispatch.sv b/rtl/pta_dispatch.sv
 diff -ruN a/rtl/pta_framer.sv b/rtl/pta_framer.sv
 --- a/rtl/pta_framer.sv
 +++ b/rtl/pta_framer.sv
-@@ -471,7 +471,7 @@
+@@ -477,7 +477,7 @@
      case (command_opcode)
        OP_CONN_INIT: ;
        OP_CONN_READ: completion.info = {25'd0, parked_count, held_now, context_now[34:33], unframed_now, expected};
@@ -230,7 +230,7 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
 diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
 --- a/rtl/pta_framer_walk.sv
 +++ b/rtl/pta_framer_walk.sv
-@@ -323,6 +323,7 @@
+@@ -332,6 +332,7 @@
    logic [3:0] packet_kind;
    logic [31:0] packet_seq;
    logic [23:0] packet_where;
@@ -238,7 +238,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
  
    // pages waiting to be freed, and pages of the header in progress
    logic [PAGE_LIST_DEPTH-1:0][6:0] list_page;
-@@ -371,6 +372,7 @@
+@@ -401,6 +402,7 @@
      .close(close),
      .record(record),
      .desc(out_desc),
@@ -246,7 +246,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
      .raw_switch(framing_error),
      .late_header(late_header),
      .late_data(late_data),
-@@ -537,7 +539,6 @@
+@@ -583,7 +585,6 @@
    logic [3:0] open_kind;
    logic [3:0] packet_kind_now;
    logic [31:0] packet_seq_now;
@@ -364,7 +364,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    desc_t packet_desc;
    logic beat_has_data;
    logic beat_is_task;
-@@ -81,21 +86,46 @@
+@@ -81,21 +86,45 @@
    logic fifo_room;
    logic desc_push_allowed;
    logic desc_port_ready;
@@ -399,7 +399,6 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +  logic pi_data_last;
 +  logic pi_desc_push;
 +  desc_t pi_desc;
-+  logic pi_desc_has_packet;
 +  logic pi_ctx_req;
 +  logic pi_ctx_we;
 +  logic [8:0] pi_ctx_addr;
@@ -415,7 +414,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // engine return registers
    // The engines' output streams cross the band, so each one lands in a register
    // stage here whose ready is a flop, and no engine's queue logic sees this unit's grant.
-@@ -130,14 +160,22 @@
+@@ -130,14 +159,22 @@
    end
  
    assign beat_head = beat.desc;
@@ -441,7 +440,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    assign engine_ready = take_allowed ? grant : '0;
    assign take = |(engine_valid & engine_ready);
  
-@@ -165,6 +203,37 @@
+@@ -165,6 +202,37 @@
      end
    end
  
@@ -479,7 +478,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        grant <= ENGINES'(1);
-@@ -218,7 +287,14 @@
+@@ -218,7 +286,14 @@
      end
    end
  
@@ -495,7 +494,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    pta_place_port #(
      .WIDTH(128 + 16 + 1)
-@@ -227,7 +303,7 @@
+@@ -227,7 +302,7 @@
      .rst_n(rst_n),
      .scan_en(scan_en),
      .push(data_push),
@@ -504,7 +503,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      .push_ready(data_ready),
      .out_valid(host_tvalid),
      .out_data({host_tdata, host_tkeep, host_tlast}),
-@@ -239,18 +315,25 @@
+@@ -239,18 +314,25 @@
      if (!rst_n) begin
        sent_packets <= '0;
      end else if (host_tvalid & host_tready & host_tlast) begin
@@ -532,7 +531,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        task_tag <= '0;
        task_conn <= '0;
        task_index <= '0;
-@@ -261,24 +344,38 @@
+@@ -261,24 +343,38 @@
          TASK_IDLE: begin
            // the fields follow the selected beat until a command is taken
            task_source <= grant;
@@ -575,7 +574,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            end
          end
          default: begin
-@@ -291,19 +388,24 @@
+@@ -291,19 +387,24 @@
    end
  
    // The source engine holds its task lookups until this pulse, so a later lookup
@@ -606,7 +605,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    always_comb begin
      completion = '0;
-@@ -311,30 +413,42 @@
+@@ -311,30 +412,42 @@
      completion.conn = task_conn;
      completion.flags = task_tag;
      completion.length = CPL_OK;
@@ -646,7 +645,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        fifo_push_entry.desc = completion;
 +    end else if (pi_desc_push) begin
 +      fifo_push = 1'b1;
-+      fifo_push_entry.has_packet = pi_desc_has_packet;
++      fifo_push_entry.has_packet = 1'b1;
 +      fifo_push_entry.desc = pi_desc;
      end else begin
 -      fifo_push = take & beat.last & ~beat_is_task;
@@ -654,7 +653,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        fifo_push_entry.has_packet = beat_has_data;
        fifo_push_entry.desc = beat.data[95:0];
        if (beat_has_data) begin
-@@ -375,10 +489,49 @@
+@@ -375,10 +488,48 @@
      if (!rst_n) begin
        released_packets <= '0;
      end else if (fifo_pop & fifo_head.has_packet) begin
@@ -687,7 +686,6 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +    .desc_ready(desc_push_allowed & (task_state == TASK_IDLE)),
 +    .desc_push(pi_desc_push),
 +    .desc(pi_desc),
-+    .desc_has_packet(pi_desc_has_packet),
 +    .ctx_req(pi_ctx_req),
 +    .ctx_we(pi_ctx_we),
 +    .ctx_addr(pi_ctx_addr),

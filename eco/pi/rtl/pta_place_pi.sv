@@ -28,7 +28,6 @@ module pta_place_pi (
   input  logic desc_ready,
   output logic desc_push,
   output pta_pkg::desc_t desc,
-  output logic desc_has_packet,
 
   output logic ctx_req,
   output logic ctx_we,
@@ -461,6 +460,10 @@ module pta_place_pi (
       guard_test = GUARD_NONE;
   end
 
+  // A chunk of protection bytes only sends one beat with no byte kept, so that its PLACED
+  // descriptor has a packet like every other. Its record holds no data in that beat.
+  logic empty_chunk;
+
   // host words
   always_comb begin
     data_push = 1'b0;
@@ -480,6 +483,11 @@ module pta_place_pi (
       data_last = (window_done && edge_now == data_last_lane && (data_end_in_beat || beat_last)) || partial_window;
     end else if (process_flush) begin
       data_push = !direct_reg;
+      data_last = 1'b1;
+    end
+    if (empty_chunk) begin
+      data_push = 1'b1;
+      data_keep = '0;
       data_last = 1'b1;
     end
   end
@@ -508,6 +516,8 @@ module pta_place_pi (
     else
       chunk_offset = {chunk_block_now, 9'd0} + 21'(chunk_start);
   end
+
+  assign empty_chunk = process_beat && (close_block || close_record) && chunk_end == chunk_start;
 
   // end of the record: how the partial CRC16 is finished
   end_mode_e end_mode;
@@ -646,11 +656,8 @@ module pta_place_pi (
       desc.flags[FLAG_PI_REF] = d_all_flags[CONTEXT_REF] && control[2];
       desc.flags[FLAG_PI_APP] = d_all_flags[CONTEXT_APP] && control[3];
     end
-    desc_has_packet = d_length != 10'd0;
-    if (push_now) begin
+    if (push_now)
       desc = close_desc;
-      desc_has_packet = close_length != 10'd0;
-    end
   end
 
   assign desc_push = (d_valid && d_push && desc_ready) || push_now;
