@@ -39,9 +39,11 @@
     end
   end
 
-  // a PLACED descriptor of length 0 holds only protection bytes and has no packet
-  function automatic bit packet_follows(logic [31:0] head);
-    return kind_has_packet(head[3:0]) && !(head[3:0] == KIND_PLACED && head[31:20] == 0);
+  // a packet without bytes is a single beat with host_tkeep zero and host_tlast high
+  function automatic bit keep_packed(logic [15:0] keep, logic last, bit within_packet);
+    if (keep == 0)
+      return last && !within_packet;
+    return keep_contiguous(keep) && (last || keep == 16'hFFFF);
   endfunction
 
   // commands
@@ -311,8 +313,8 @@
             {7'd0, 9'(task_index), base + 48'(BLOCK_DATA_BYTES * ((int'(buffer_offset) + chunk) / BLOCK_BYTES) + start)},
             first + BHS_BYTES + chunk, data_bytes);
         end else begin
-          expect_descriptor(make_desc(KIND_PLACED, conn, flags, 0,
-            {7'd0, 9'(task_index), base + 48'(BLOCK_DATA_BYTES * (block + 1))}), FULL_MASK, 1'b0);
+          expect_packet(KIND_PLACED, conn, flags, {7'd0, 9'(task_index), base + 48'(BLOCK_DATA_BYTES * (block + 1))},
+            first + BHS_BYTES + chunk, 0);
         end
         chunk = index + 1;
         data_bytes = 0;
