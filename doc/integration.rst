@@ -135,11 +135,16 @@ any packet that was open on the data channel when the reset came, which the bloc
 before the reset, and tell the driver that the block has restarted.
 
 The final revision adds two things that the DMA engine must handle while protection information is
-on. A PLACED descriptor of length 0 has no packet on the data channel, and it must not wait for one.
-Flags 17 to 19 of a PLACED descriptor report a failed block, which the DMA engine passes to the
-driver with the task index, the host address and the length of the descriptor. The base revision
-never sets these flags and never sends a PLACED descriptor of length 0, so a DMA engine built for
-the final revision also serves the base.
+on. A chunk of protection bytes only gives a PLACED descriptor of length 0, whose packet is one beat
+with ``host_tkeep`` zero and ``host_tlast`` high. The DMA engine takes that beat as the packet of
+the descriptor and writes nothing to host memory. Every PLACED descriptor still has exactly one
+packet, so an engine that pairs descriptors with packets as for the base revision stays in step,
+provided that it accepts a last beat without bytes. AXI4-Stream allows such a beat, but some
+receivers expect at least one byte at the end of a packet, so this must be checked for the DMA
+engine before the final revision is integrated. Flags 17 to 19 of a PLACED descriptor report a
+failed block, which the DMA engine passes to the driver with the task index, the host address and
+the length of the descriptor. The base revision never sets these flags and never sends a packet
+without bytes, so a DMA engine built for the final revision also serves the base.
 
 
 Driver duties

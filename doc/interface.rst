@@ -449,7 +449,7 @@ Descriptors
      - PLACED
      - data chunk
      - [79:32] host address of the first byte, [88:80] task index, [95:89] 0. In the final revision
-       a PLACED descriptor of length 0 has no packet (section Protection information).
+       a PLACED descriptor can have length 0 (section Protection information).
    * - 4
      - DATA
      - data chunk
@@ -515,6 +515,11 @@ A host packet is one header record (HEADER), one data chunk (PLACED or DATA) or 
 (RAW). Its bytes are packed from lane 0, ``host_tkeep`` is all ones except on the last beat, and
 ``host_tlast`` marks the last beat. The length field of its descriptor equals its number of bytes,
 which is at most 1,460.
+
+A packet without bytes is a single beat with ``host_tkeep`` zero and ``host_tlast`` high, and its
+``host_tdata`` is undefined. Only the final revision sends one, for a PLACED chunk that holds
+protection bytes only. Every other packet holds at least one byte, so ``host_tkeep`` is never zero
+on any other beat.
 
 Each packet has exactly one descriptor, and the descriptors of packets appear in the same order as
 the packets. The descriptor of a packet is not offered before the cycle in which its last beat is
@@ -903,6 +908,10 @@ Latencies
        segment k + 1 of the same connection, when segment k + 1 was accepted before chunk k ended
        and nothing else contends
      - at most 6
+   * - Final revision with protection on, when segments k and k + 1 of a connection carry data of
+       the same task: last host beat of segment k to the first host beat of segment k + 1, under
+       the conditions of the row above
+     - at most 6
 
 Other latencies from ingress to host are not fixed. The sustained rates are given in the design
 plan, section Throughput.
@@ -983,11 +992,15 @@ memory.
 
 A placed chunk, as defined in section Data chunks, also ends with byte 519 of each block. A chunk
 therefore holds at most one block end, and only as its last byte. Each chunk gives one PLACED
-descriptor. Its packet holds the data bytes of the chunk (those with r < 512), and its host address
-is that of its first data byte. A chunk without data bytes, which holds only bytes of a protection
-field, gives a PLACED descriptor with length 0 and no packet. Its host address is the one that its
-next data byte would have, A + 512 (b + 1). Flags 13 and 15 are set on the descriptor that ends the
-PDU, as in the base revision, whether or not it has a packet.
+descriptor and one packet. The packet holds the data bytes of the chunk (those with r < 512), and
+the host address is that of its first data byte.
+
+A chunk without data bytes holds only bytes of a protection field. It starts at r = 512 or later,
+so it can only be the first chunk of a PDU's data in a segment. Its PLACED descriptor has length 0, and
+its packet is the single beat without bytes of section Host packets, so a DMA engine that pairs
+every PLACED descriptor with one packet stays in step. Its host address is the one that its next
+data byte would have, A + 512 (b + 1). Each such chunk costs one host beat. Flags 13 and 15 are set
+on the descriptor that ends the PDU, as in the base revision, whether or not its packet holds bytes.
 
 Error reports
 ~~~~~~~~~~~~~
@@ -1162,5 +1175,5 @@ Throughput with protection information
 
 The sustained ingress rate of the design plan, section Throughput, holds with protection on, for
 Data-In of 16 blocks (8,320 wire bytes and 8 KB of host data) in 1,460-byte segments. With protection
-off, the latencies of section Latencies hold unchanged. With protection on they hold between chunks
-of one task, and a chunk of another task may wait for that task's context.
+off, the latencies of section Latencies hold unchanged. With protection on, the row of that section
+for the final revision applies, and a chunk of another task may wait for that task's context.

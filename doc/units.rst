@@ -914,8 +914,10 @@ For each PLACED record the checker works as follows.
 #. It removes the bytes at r = 512 to 519 and packs the rest from lane 0 into host beats, with a
    carry register of up to 15 bytes. After byte 519 it closes the host packet, puts its descriptor
    into the descriptor FIFO, and opens the next packet with the bytes that follow in the same beat,
-   so a block end costs no cycle of the engine stream. A chunk without data bytes gives a descriptor
-   without a packet.
+   so a block end costs no cycle of the engine stream. A chunk without data bytes pushes one host
+   beat with ``host_tkeep`` zero and ``host_tlast`` high in the cycle that closes it. The engine
+   beat of that cycle holds no data byte of the record, so the host data port is free for it, and
+   the descriptor waits for this packet like that of any other PLACED chunk.
 #. It forms the host address A + 512 b + min(r, 512) from the base address of the held context and
    puts it into the descriptor in place of the engine's address.
 
