@@ -284,11 +284,12 @@ on the frozen RTL, so they predate the slots.
        pta_pi).
      - medium
      - Keep exactly one packet for every PLACED descriptor. A chunk without data bytes sends one beat
-       with ``host_tkeep`` zero and ``host_tlast`` high, which the base rule already allows on a last
-       beat, at a cost of at most one host beat per segment. If the packetless descriptor stays
-       instead, section Host packets must state it and it goes to the customer with the protection
-       handling.
-     - run: none yet
+       with ``host_tkeep`` zero and ``host_tlast`` high. The words of the base rule and AXI4-Stream
+       allow such a last beat, and section Host packets now states it and limits it to this chunk.
+       It costs one host beat per such chunk, which can only be the first chunk of a PDU in a
+       segment.
+     - model test of the written beat, and pi/good, pi/edges, pi/interleave (27 such chunks) and
+       pi_cut (3), which the drop without the beat fails
    * - R35
      - The latency row runs from the last host beat of the data chunk of segment k to the first host
        beat of the chunk of segment k + 1. With protection on a segment can give four chunks, and when
@@ -296,5 +297,6 @@ on the frozen RTL, so they predate the slots.
        and has no host beat, so the row names no end point.
      - low
      - State the row for the final revision from the last host beat of segment k to the first host
-       beat of segment k + 1 of the same task.
-     - run: none yet
+       beat of segment k + 1 of the same task. With R34 that beat always exists.
+     - specification only. No run measures the row with protection on (verification plan, Known
+       misses of pta_pi).

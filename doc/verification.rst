@@ -414,8 +414,10 @@ design and bench checks of ``signoff/pta_pi.toml`` on the patched RTL in ``build
 must apply without fuzz, so a change of the base testbench stops the target until the patch is made
 again. The phases take the run selection, the single run with its shared thread part and the reset
 between cases from the base testbench, so a change there reaches the final revision's runs once the
-patch applies again. The testbench reads the same case format. A PLACED descriptor of length 0 is followed by no
-beats, and flags 17 to 19 are compared like the other descriptor bits.
+patch applies again. The testbench reads the same case format. A PLACED descriptor of length 0 is
+followed by its single beat without bytes, and flags 17 to 19 are compared like the other descriptor
+bits. The testbench accepts ``host_tkeep`` zero only on a beat that is both the first and the last
+of its packet, where the base testbench rejects it on every beat.
 
 With protection off the final revision must answer as the base revision. Its testbench therefore
 runs the base cases from ``tests/cases`` with protection off, takes config from
@@ -466,8 +468,8 @@ the protection fields removed, and the register and TASK_PI_READ values.
        field byte behind each edge. PDU edges at the same bytes, with pad and digests. A 3-byte
        segment inside a field and a PDU of one field only. A header held in the buffer between two
        PDUs of a task.
-     - Flags carried across each edge, PLACED descriptors of length 0 (three in that part),
-       addresses and host memory
+     - Flags carried across each edge, PLACED descriptors of length 0 with their beats without
+       bytes (three in the last part, 20 in the case), addresses and host memory
    * - interleave
      - Three tasks on one connection taking turns with PDUs that end inside blocks, in random
        segments. Two connections of one thread, each with two tasks, in alternate segments. 8,192
@@ -629,8 +631,8 @@ address 0xFFFF_FFFF_FC00, so that the host addresses wrap at 2^48 after two bloc
 0xFFFF_FFFE, so that the reference tags wrap as well. A Data-In of five blocks follows, with a guard
 error in block 1, an application-tag error in block 2 and a reference-tag error in block 3, and with
 segment edges between bytes 512 and 513, 514 and 515, and 516 and 517 of those blocks. The three
-reports therefore stand on PLACED descriptors of length 0. TASK_PI_READ then returns the seed with a
-cleared state.
+reports therefore stand on PLACED descriptors of length 0, each with its packet of one beat without
+bytes. TASK_PI_READ then returns the seed with a cleared state.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -666,9 +668,13 @@ passed and only the new check could fail. Neither the stand-in nor the changed c
    * - At least one judged chunk
      - pi/good, the REG_WRITE of ``PI_CONTROL`` completed with status 4
      - Fails, no chunk that the checks could judge
-   * - PLACED of length 0 without a packet
-     - pi/edges, a one-beat packet sent ahead of each PLACED of length 0
-     - Fails at the next PLACED, whose length disagrees with its packet
+   * - Beat without bytes for each PLACED of length 0
+     - The RTL drop that sent no beat for such a chunk, with the current cases
+     - Fails in pi/good, pi/edges and pi_cut, each at its first PLACED of length 0, offered before
+       the last beat of its packet
+   * - ``host_tkeep`` zero only on the single beat of a packet
+     - A copy of the patched RTL that sends the beat without bytes with ``host_tlast`` low
+     - Fails in pi/good, pi/edges and pi_cut, ``host_tkeep`` 0000 not packed from lane 0
    * - The testbench's CRC16
      - Polynomial 0x8BB5
      - Fails before pi_cut sends anything, CRC16 3F29 for the nine digits
@@ -693,10 +699,13 @@ in pi/enables, 67 in pi/edges, 157 in pi/interleave, 203 in pi/live and 8 in pi/
 Results of pta_pi
 ~~~~~~~~~~~~~~~~~
 
-The results below come from the RTL drop of ``eco/pi`` as ``make pi-rtl`` applies it, with the
-testbench patch of commit e97966c and ``ENGINES`` = 3, on a shared machine. ``make pi-rtl pi-lint``
-passed, with the 22 Verilator warnings that the frozen RTL also gives and no other. ``make bench-pi
-SIGNOFF_CORES=3`` passed the design check and all twelve runs, which took 36.4 s together.
+The results below come from the RTL drop of ``eco/pi`` as ``make pi-rtl`` applies it, with every
+PLACED chunk sending a packet, the testbench patch that reads a packet without bytes, and
+``ENGINES`` = 3, on a shared machine. ``make model-check`` passed its 39 tests. ``make pi-rtl
+pi-lint`` passed, with the 22 Verilator warnings that the frozen RTL also gives and no other.
+``make bench-pi SIGNOFF_CORES=3`` passed the design check and all twelve runs, and its bench check
+took 130 s with the build. ``make bench SIGNOFF_CORES=3`` on the base passed as well, with
+``ingress_beats_per_kcycle`` 1000, and ``make cases`` left every base case unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +720,7 @@ SIGNOFF_CORES=3`` passed the design check and all twelve runs, which took 36.4 s
        of 1000 (known misses below). 784 protected chunks judged, no block reported.
    * - ``+test=single``
      - pass
-     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 977 against
+     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 995 against
        the goal of 1000, with the buffer full after six segments of the second part
    * - ``+test=headers``
      - pass
@@ -731,21 +740,23 @@ SIGNOFF_CORES=3`` passed the design check and all twelve runs, which took 36.4 s
    * - ``+test=reset +then=pi_reset,pi_cut``
      - pass
      - pi/reset 8 chunks and 1 block reported, pi_cut its three reports on PLACED descriptors of
-       length 0
+       length 0, each with its beat without bytes
    * - ``+test=pi_good +then=pi_errors,pi_enables``
      - pass
      - 286, 30 and 30 chunks, with 0, 16 and 12 blocks reported
    * - ``+test=pi_edges +then=pi_interleave,pi_live``
      - pass
-     - 67, 157 and 203 chunks, with 23, 12 and 7 blocks reported
+     - 67, 157 and 203 chunks, with 23, 12 and 7 blocks reported. 20 beats without bytes in
+       pi/edges, 5 in pi/good and 2 in pi/interleave.
 
-The chunk and report counts are those that the stand-in gave (section Checks seen to fail).
-``signoff run signoff/pta_pi.toml -j 3 --only lock,design,bench,mutants,coverage`` took 19 min
-38 s, with the twelve runs at 31.8 s, and passed design, bench, coverage and mutants. The lock
-check had nothing to compare in this checkout and reported N/A. The netlist runs, the goals and
-every check after synthesis were not run.
+The chunk and report counts equal those that the stand-in gave (section Checks seen to fail).
+``signoff run signoff/pta_pi.toml -j 3 --only lock,design,bench,mutants,coverage --out
+build/signoff/pi-mutants`` took 19 min 50 s and passed design, bench, coverage and mutants. The
+lock check had nothing to compare in this checkout and reported N/A. The netlist runs, the goals
+and every check after synthesis were not run, and neither was synthesis of the changed checker, so
+the path from the chunk end to the host data port push is not timed.
 
-Coverage came to 98.4% of lines (2,912 of 2,959) and 97.1% of branches (1,244 of 1,281).
+Coverage came to 98.4% of lines (2,961 of 3,010) and 97.0% of branches (1,272 of 1,312).
 ``pta_place_pi`` and ``pta_crc16`` have no uncovered line or branch. The three uncovered branches
 of ``pta_place`` are a task request that waits for its grant, the seed write that waits for its
 grant and a completion that waits for room in the descriptor FIFO.
@@ -762,7 +773,8 @@ they were, so the reasons given for the base survivors hold, and no test was add
 
 Because so few mutants fall in the checker, four faults were put by hand into copies of the
 patched RTL, one for each internal change that the unit descriptions describe, and the bench was
-built on each copy and run with all twelve runs. No copy is kept.
+built on each copy and run with all twelve runs. No copy is kept. These four were run on the drop
+before the beat without bytes was added and were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -796,8 +808,12 @@ Known misses of pta_pi:
   configuration and the traffic in the case, or a window from a later segment as for the shared
   thread figure, would measure the traffic alone. Neither was made here, so the figure stands as
   measured.
-* ``shared_thread_beats_per_kcycle`` reads 977 against its goal of 1000, as in the base revision
+* ``shared_thread_beats_per_kcycle`` reads 995 against its goal of 1000, as in the base revision
   (section Known weaknesses).
+* The latency row of the final revision with protection on (interface specification, section
+  Latencies) is not measured. The turnaround run keeps protection off, and the testbench finds the
+  segment of a PLACED chunk from its host address as if host and wire bytes were one to one, which
+  the strip breaks.
 
 Murphi models
 -------------
