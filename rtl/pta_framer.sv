@@ -501,6 +501,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   assert property (@(posedge clk) disable iff (!rst_n) cc_req && cc_we && $past(cc_req) |-> $past(cc_we) && !$past(cc_gnt));
   assert property (@(posedge clk) disable iff (!rst_n) cc_req && cc_we |-> $stable(context_now[127:64]));
 
+  // A job queued as a continuation takes over the live walk's state, so it must never begin after that walk
+  // has been stored.
+  assert property (@(posedge clk) disable iff (!rst_n) walk.job_begin && walk.queue_continue[walk.take_index] |-> walk.live);
+
   // slots of the thread in hand
   logic [1:0] hit;
   logic hit_slot;

@@ -611,7 +611,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       slot_busy[store_pending_index] = 1'b1;
   end
 
-  assign idle_finish = live && !job_active && !take_available && finish_request[live_index];
+  assign idle_finish = live && !job_active && !take_available && !job_slots[live_index] && finish_request[live_index];
   assign continue_safe = !(header_partial && pending_pages >= 3'd3);
   assign next_is_continue = take_available && queue_continue[take_index] && queue_kind[take_index] != JOB_DISCARD && live && queue_thread[take_index] == live_thread && queue_conn[take_index] == live_conn && continue_safe;
 
