@@ -407,7 +407,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         job_start = context_now[106:94];
         job_bytes = 11'(context_now[113:107]);
         job_ends = context_now[119:117];
-        if (job_ready && !(settle && !victim_other))
+
+        // a hold that is still owed was never counted, so its pages leave without a give-back
+        if (job_ready && !(settle && !victim_other) && !owed[hand])
           give_back_add = 7'(context_now[116:114]);
       end
       PUSH_SEGMENT: begin
@@ -893,6 +895,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
         PUSH_HELD: begin
           if (job_ready) begin
+            owed[hand] <= 1'b0;
             last_valid <= 1'b1;
             last_thread <= thread;
             last_slot <= slot;
