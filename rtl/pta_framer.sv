@@ -869,11 +869,15 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           state <= DECIDE;
         end
 
-        // the next expected byte moves when the segment's job is queued, so a held job ahead of it still sees
-        // the old value
+        // The next expected byte moves when the segment's job is queued, so a held job ahead of it still sees
+        // the old value. A segment taken on the continuation path sees a framed flag that the live walk may
+        // still change, and only one that starts exactly at the expected byte is handled alike either way. Any
+        // other waits in FINISH for the store.
         DECIDE: begin
           if (early_hazard) begin
             await_quiet <= 1'b1;
+            state <= FINISH;
+          end else if (record.kind == REC_SEGMENT && job_continue && (segment_ahead || segment_old || skip != 11'd0)) begin
             state <= FINISH;
           end else case (record.kind)
             REC_SEGMENT: begin
