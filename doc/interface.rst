@@ -280,7 +280,7 @@ Command word
      - CONN_READ
      - none
      - [31:0] next expected sequence number, [32] unframed, [33] header digest enable,
-       [34] data digest enable, [35] bytes held, [38:36] parked segments of the connection
+       [34] data digest enable, [35] header bytes held, [38:36] parked segments of the connection
    * - 0x12
      - CONN_REBIND
      - [27:24] new thread
@@ -608,16 +608,23 @@ in the same segment, and the HEADER or DATAIN descriptor when DataSegmentLength 
 an END descriptor is emitted when the trailer completes in a later segment. Flag 13 is set on the
 same descriptor when the data digest failed. A data digest error leaves the connection framed.
 
-Held headers and trailers
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Held headers
+~~~~~~~~~~~~
 
-A segment that ends inside a header, a header digest or a trailer leaves those bytes in the segment
-buffer. The connection context records where they start and how many there are, and the next walked
-segment of the connection starts with them. A header is therefore always parsed, checked and
-delivered whole, whatever the segment edges.
+A segment that ends inside a header or a header digest leaves those bytes in the segment buffer. The
+connection context records where they start and how many there are, and the next walked segment of
+the connection starts with them. A header is therefore always parsed, checked and delivered whole,
+whatever the segment edges.
 
-A held unit is at most 68 bytes (BHS, largest AHS and header digest) or 7 bytes (three pad bytes and
-the data digest). Each segment starts on a page of its own, and the held pages of consecutive
+A segment that ends inside a trailer holds nothing. The context keeps the running data digest and
+the number of trailer bytes left, the walked bytes are freed with their segment, and the next walked
+segment of the connection checks the rest of the trailer. Such a trailer does not count against the
+cap, and CONN_READ does not report it as held. When the connection becomes unframed before the
+trailer completes, the trailer bytes already walked are not delivered, and no END descriptor is
+emitted for that PDU.
+
+A held unit is at most 68 bytes (BHS, largest AHS and header digest). Each segment starts on a page
+of its own, and the held pages of consecutive
 segments are chained. The held bytes of one segment occupy the pages from the page of their first
 byte to the last page of the segment, counted from the start of the segment. A held unit is
 limited to four pages in total, and a hold that would need a fifth page makes the connection

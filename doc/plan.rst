@@ -82,8 +82,9 @@ segment ends inside the data of a PDU.
 The engine walks the byte stream 128 bits per beat. It finds PDU boundaries across segment edges,
 parses the 48-byte BHS, checks the CRC32C header and data digests, and looks up the task context of
 each Data-In. A segment that starts beyond the next expected byte is parked until the gap fills. A
-segment that ends inside a header or trailer leaves those bytes in the buffer, where the walk of the
-next segment picks them up.
+segment that ends inside a header leaves those bytes in the buffer, where the walk of the next
+segment picks them up. A segment that ends inside a trailer leaves only the running digest and the
+count of trailer bytes left in the connection context.
 
 The output stream of each engine reaches the placement unit through one register stage. The placement
 unit switches between engines only at packet boundaries, sends one descriptor per packet, merges

@@ -232,6 +232,7 @@ class Connection:
     data_left: int = 0
     position: int = 0
     trailer_length: int = 0
+    trailer: bytearray = field(default_factory=bytearray)
     digest_present: bool = False
     placed: bool = False
     task: int = 0
@@ -621,6 +622,7 @@ class Model:
         state.held_pages = 0
         state.phase = PHASE_HEADER
         state.header_length = 0
+        state.trailer = bytearray()
 
         thread = self.threads[index]
         for slot, entry in enumerate(thread.park):
@@ -755,19 +757,22 @@ class Model:
                     chunk = None
                 continue
 
+            # A trailer split by a segment edge is not held. The walk keeps the running digest and the
+            # count of trailer bytes left in the context, so its pages are freed and never counted.
             if state.phase == PHASE_TRAILER:
-                need = state.trailer_length
-            else:
-                need = state.header_length or BHS_BYTES
+                take = min(state.trailer_length - len(state.trailer), count - i)
+                state.trailer += data[i:i + take]
+                i += take
+                if len(state.trailer) == state.trailer_length:
+                    self.finish_trailer(index, conn, state, chunk)
+                    chunk = None
+                continue
+
+            need = state.header_length or BHS_BYTES
             take = min(need - state.unit_length(), count - i)
             self.add_to_unit(state, seq + i, data[i:i + take])
             i += take
             if state.unit_length() < need:
-                continue
-
-            if state.phase == PHASE_TRAILER:
-                self.finish_trailer(index, conn, state, chunk)
-                chunk = None
                 continue
 
             if state.header_length == 0:
@@ -931,16 +936,14 @@ class Model:
         return flags
 
     def finish_trailer(self, index, conn, state, chunk):
-        unit = state.unit()
+        unit = bytes(state.trailer)
         flags = FLAG_PDU_END
         if state.digest_present:
             pad = state.trailer_length - DIGEST_BYTES
             register = crc32c.update(state.data_register, unit[:pad]) ^ crc32c.FINAL_XOR
             if unit[pad:] != register.to_bytes(4, "little"):
                 flags |= FLAG_DATA_DIGEST
-        state.pieces = []
-        self.release(index, state.held_pages)
-        state.held_pages = 0
+        state.trailer = bytearray()
         state.phase = PHASE_HEADER
         if chunk is not None:
             chunk.flags |= flags
