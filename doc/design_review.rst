@@ -225,11 +225,12 @@ on the frozen RTL, so they predate the slots.
        to four pages, so parked and held pages can pass the 105 that leave room for a 1,460-byte
        segment and keep the gap filler out of the buffer.
      - high
-     - Give back the held pages of a victim only when its hold was counted. When the slot of the
-       victim is owed, VICTIM_APPLY clears the owed bit and sends the held unit out without a give-back,
-       as for the connection being settled. Add this case to the overflow run and two waiting holds
-       with a victim among them to the context model.
-     - run: none yet
+     - Give back the held pages of a victim only when its hold was counted. PUSH_HELD gives them
+       back only when the owed bit of the slot is clear, and clears the bit as it queues the held
+       unit, as for the connection being settled. Add this case to the overflow run. The context
+       model counts no pages, so two waiting holds with a victim among them are not modelled.
+     - a case outside the testbench (run record RTL changes after the freeze, section Review rows R30
+       to R33), no testbench run yet
    * - R31
      - Thread 0 walks connection 6, and its segments end inside a header. A held-unit job and a
        segment of 6 that continues it, a wholly old retransmission of 6 (a discard job) and the next
@@ -247,7 +248,8 @@ on the frozen RTL, so they predate the slots.
        continuation never begins while ``live`` is low. With that term added, the two failing cases
        of 120 random ones with six connections on two threads of one engine pass, and so do the other
        118 and the config, overflow, order and split runs.
-     - run: none yet
+     - assertion in ``pta_framer`` in every run of ``make context-spacing``, 200 random cases
+       outside the testbench (same run record), no testbench run yet
    * - R32
      - A segment of connection 12 whose first header digest fails is followed at once by a segment
        1,460 bytes ahead of it, or by a retransmission of its bytes 100 to 599. The second record
@@ -257,10 +259,10 @@ on the frozen RTL, so they predate the slots.
        specification sends every later segment of an unframed connection raw in arrival order and
        never parks one.
      - medium
-     - Take the continuation path only while the live walk is framed, and otherwise let the record
-       wait in FINISH for the store like any other record of a busy slot. Add both cases to the order
-       run.
-     - run: none yet
+     - A segment on the continuation path that does not start exactly at the expected byte waits in
+       FINISH for the store like any other record of a busy slot, because the walk can still change
+       the framed flag after the record is taken. Add both cases to the order run.
+     - the two cases of the row outside the testbench (same run record), no testbench run yet
    * - R33
      - With 96 pages parked on threads 2 and 3, a segment of connection 56 ends two bytes into a data
        digest. The specification (Held headers and trailers) and the reference model hold the trailer,
@@ -272,7 +274,8 @@ on the frozen RTL, so they predate the slots.
      - Bring the specification and the model to the RTL, which needs no page because the digest is
        checked from the running CRC. A split trailer is then not held and not counted, and bit 35
        reports held header bytes only.
-     - run: none yet
+     - split (cases regenerated from the changed model), a case outside the testbench (same run
+       record)
    * - R34
      - The 62nd Data-In of 8,192 bytes of a task starts at buffer offset 499,712, which is byte 512 of
        block 960. Its first chunk holds only the eight protection bytes and gives a PLACED descriptor

@@ -624,13 +624,12 @@ trailer completes, the trailer bytes already walked are not delivered, and no EN
 emitted for that PDU.
 
 A held unit is at most 68 bytes (BHS, largest AHS and header digest). Each segment starts on a page
-of its own, and the held pages of consecutive
-segments are chained. The held bytes of one segment occupy the pages from the page of their first
-byte to the last page of the segment, counted from the start of the segment. A held unit is
-limited to four pages in total, and a hold that would need a fifth page makes the connection
-unframed. Because a held unit has at most 68 bytes, this needs four or more segments ending inside
-one held unit, at least one of them shorter than 22 bytes. Held pages count against the cap of the
-section Capacity from the time given there.
+of its own, and the held pages of consecutive segments are chained. The held bytes of one segment
+occupy the pages from the page of their first byte to the last page of the segment, counted from the
+start of the segment. A held unit is limited to four pages in total, and a hold that would need a
+fifth page makes the connection unframed. Because a held unit has at most 68 bytes, this needs four
+or more segments ending inside one held unit, at least one of them shorter than 22 bytes. Held pages
+count against the cap of the section Capacity from the time given there.
 
 
 Out-of-order segments and overlaps

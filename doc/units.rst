@@ -606,7 +606,9 @@ becomes unframed, and a tie goes to the connection that asked and then to the lo
 The control loads the victim's context, marks it unframed, and queues its held unit and then its
 parked segments as raw walks, in table order. When the victim was another connection, the
 reservation is asked once more, and a second refusal makes the asking connection unframed as well.
-A held unit that was never counted is not given back when it goes out raw.
+A held unit that was never counted is not given back when it goes out raw. This covers the settled
+connection itself and a victim in the other slot whose hold is still owed, whose owed mark is cleared
+when its held unit is queued.
 
 ``unframe_event`` pulses once for each change of a connection from framed to unframed. The walker
 raises it for a header digest error, a framing error and a held unit that needs a fifth page. The
@@ -643,13 +645,16 @@ still busy with earlier ones, and serves it from a slot.
 
    * - The record's connection is
      - Action
-   * - in the slot of the last job queued, and the record is a segment
+   * - in the slot of the last job queued, and the record is a segment that starts at the next
+       expected byte
      - The job continues that walk, with no context access.
    * - in a slot that no walk or queued job uses
      - The slot is used at once.
    * - in a slot that a walk or queued job uses
      - The control waits until the walk has stored the context. It asks a live walk with nothing
-       queued behind it to store.
+       queued behind it to store. A segment of the last job's connection that does not start at
+       the next expected byte waits the same way, because whether it is parked, skipped or
+       discarded depends on the framed flag, which the walk may still change.
    * - in neither slot
      - The control takes a slot that no walk, queued job or uncounted hold uses, an empty one
        first and then the one used less recently. It writes the slot back when it is dirty and
@@ -661,7 +666,9 @@ connections that alternate on a thread stay in its slots and cause no context ac
 control changes the slot in hand only in a cycle without a request, because the arbiter takes the
 high half of a write from the cycle before the request rises (see ``pta_ctxarb``). Two assertions
 in the engine check that a write request never follows another request and that the high half in
-hand stays as it was sent until the grant.
+hand stays as it was sent until the grant. A third checks that a job queued as a continuation
+begins only while the walk it continues is live. The walker therefore stores a live walk on request
+only when no job of its slot is queued, sent or not.
 
 A record that is taken before the walk of the other slot has stored its context would be handled
 ahead of any hold that walk leaves. It therefore waits for that walk, and for the count of its
