@@ -5,8 +5,8 @@ The RTL of the base revision froze at commit 97f43a1. This record covers the fou
 it since, each for a reason that a run or a review gave, and the specification of the page cap that
 went with them. No placement or routing was run on the changed RTL after the first three. Their
 figures come from the bench, the reference model's checks, the Murphi models and the mutants run
-listed in What was run. The last section, on the connection change and the early task read, has
-its own results.
+listed in What was run. The sections on the connection change and the early task read and on
+review rows R30 to R33 have their own results.
 
 Thread control preload
 ----------------------
@@ -361,3 +361,195 @@ The change adds 384 flip-flops (the waiting image of 96 bits with its slot, and 
 not run. The new paths end in the stored image, the pass limits at a job start and the placement
 decision in the pass that ends a BHS, and ``job_begin`` now depends on ``pass_go``. None of them
 has been timed. No review of the change by someone who did not write it has been made.
+
+Review rows R30 to R33
+----------------------
+
+The review of the two context slots (design review, rows R30 to R35) showed four faults in the base
+revision, each with a failing case. Three were fixed in ``pta_framer`` and ``pta_framer_walk``. The
+fourth was a difference between the specification and the RTL, and the specification and the
+reference model were brought to the RTL. Each fix was shown with a case built outside the
+repository with ``model/gen_cases.py`` and run as the order run of a Verilator build of the
+testbench with assertions on (as ``make context-spacing`` builds it), once on the RTL of commit
+3e48ead and once on the changed RTL. No testbench case was added here. The cases are described
+below so that they can be added to the testbench.
+
+Cause and change
+~~~~~~~~~~~~~~~~
+
+R31. ``idle_finish`` stored a live walk on a FINISH request when the walker had no job in hand and
+none whose read request had gone out. A continuation of the same slot that was queued but had not
+sent its request was not seen, so the walk was stored and the continuation then began on the
+stored walk with ``live`` low. The term ``!job_slots[live_index]`` now keeps the walk live while any
+job of its slot is queued. A new assertion in ``pta_framer`` checks that a job queued as a
+continuation begins only while ``live`` is high. It stands without an ``ifdef`` beside the two
+spacing assertions and names the walker's signals through the instance ``walk``.
+
+R30. When a settle was refused and the victim was the connection in the other slot of the thread,
+``PUSH_HELD`` gave back the victim's held pages although its own hold was still owed and had never
+been counted. ``PUSH_HELD`` now gives back held pages only when the owed bit of the slot is clear,
+and clears that bit when the held unit is queued. This is the review's fix moved from
+``VICTIM_APPLY`` into ``PUSH_HELD``. It also covers any other path into ``PUSH_HELD`` with an owed
+slot, and the settle of that slot, which found a hold of zero pages before, no longer runs.
+
+R32. A segment of the connection of the last job queued was decided on the framed flag in its slot
+(the continuation path), which the live walk had not stored. The review proposed taking that path
+only while the live walk is framed. That still decides on a flag the walk can change later in the
+same walk, for example at a header digest that is checked after the record is taken. Instead, the
+control now lets any such segment that does not start exactly at the expected byte go to FINISH and
+wait for the store. A segment that starts at the expected byte is pushed with no skip either way,
+so the walker's own framed state decides it correctly. In-order traffic keeps the continuation.
+
+R33. The RTL keeps only the running data digest and the count of trailer bytes in the context when
+a segment ends inside a trailer. The interface specification (section Held headers, formerly Held
+headers and trailers) now says that a split trailer is not held, not counted and not reported in
+CONN_READ bit 35, and that trailer bytes walked before the connection becomes unframed are not
+delivered. The reference model walks a split trailer without a held unit. ``make cases`` changed
+only ``tests/cases/split/expect.memh``, where descriptors of different connections now come in
+another order, because the model's timing no longer counts a re-read of a held trailer.
+
+Scratch cases
+~~~~~~~~~~~~~
+
+The case for R30 inits 56 before 50, so that 56 takes slot 0 and 50 slot 1 of thread 2. Connections
+50 and 51 then park 48 pages each behind a gap (96 pages, at the cap), a 1,460-byte segment of 50
+ends 4 bytes into a BHS, a 62-byte segment of 56 ends 10 bytes into one, and a CONN_READ of 57
+(thread 3) follows 20 cycles later. Later, 62 parks 46 pages and 63 parks 2 pages. The model unframes
+50 at the first event and 51 as the victim of the park of 63, which brings the count to 97 pages.
+A trace of engine 1 on the old RTL showed ``PUSH_HELD`` giving back one page with ``owed`` set for
+slot 1 and a later settle of 50 with zero pages. The park of 63 was then accepted::
+
+    ERROR cycle 2776: connection 51: descriptor out of order or wrong (expect line 535)
+      expected kind 6 COMPLETION conn 51 flags 09 len/code 0 info 00000007583ee7b6
+      actual   kind 1 HEADER conn 51 flags 10 len/code 48 info e8422841583eed6a
+
+For R31, 200 random cases send connection 6 (thread 0) in segments that end inside headers, each
+followed by a pause, a short segment, a wholly old retransmission, the next segment and a
+TASK_WRITE of 6, with random gaps of 0 to 120 cycles and segments of connection 7 between them. On
+the old RTL the new assertion fired in 43 of them, first at 5,569 ns, and the same 43 fail without
+the assertion, most with descriptors of 6 and 7 that never arrive and the ingress stalled::
+
+    %Error: pta_framer.sv:504: Assertion failed in pta_tb.dut.engines[0].framer: 'assert' failed.
+    ERROR cycle 21576: ingress stalled: ing_tready low for 20000 cycles with a beat offered
+
+The change for R32 sends the wholly old retransmission of these cases through FINISH, so on the
+changed RTL they no longer reach the fault even without the R31 term. A second sweep of 200 cases
+therefore has no retransmission. Connection 4 (engine 2) is continued behind held headers by one to
+three short segments with a TASK_WRITE of 4 right behind them, while connections 0 to 3 and 5 load
+the read bus. On a copy of the changed RTL without the R31 term, case 170 of that sweep fires the
+new assertion in engine 2 at 8,395 ns, and it passes with the term.
+
+For R32, the two cases of the review on connection 12: a segment whose first header digest fails,
+followed at once by the segment 1,460 bytes ahead of its end (a) or by its bytes 100 to 599 (b).
+On the old RTL, (a) delivered the segment ahead after the gap filler and (b) discarded the
+retransmission. A sweep of 200 random cases of connection 12 with one failed header digest, swapped
+neighbours, partial retransmissions and random gaps was run as well.
+
+For R33, a segment of 56 ends two bytes into a data digest while 50 and 51 hold 96 parked pages,
+with a CONN_READ of 56 and of 50 behind it. With cases from the old model both RTLs fail, since the
+model unframes 50 and the RTL does not. With cases from the new model both pass.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Case
+     - 3e48ead
+     - changed RTL
+   * - R30 case
+     - fail (51 stays framed)
+     - pass
+   * - R31 sweep, 200 cases
+     - 43 fail, the assertion fires in each
+     - 200 pass (also with the R31 change alone)
+   * - R31 sweep without retransmissions, 200 cases
+     - case 170 fails (assertion)
+     - 200 pass (without the R31 term, case 170 fails)
+   * - R32 cases (a) and (b)
+     - both fail
+     - both pass
+   * - R32 sweep, 200 cases
+     - 142 fail
+     - 19 fail, all among the 142
+   * - R33 case, old model
+     - fail
+     - fail
+   * - R33 case, new model
+     - pass
+     - pass
+   * - ``FIGURE`` lines of ``make bench``
+     - 1000, 1000, 995, 287, 3
+     - 1000, 1000, 995, 287, 3
+   * - Logic cells, flip-flops at synthesis
+     - 91,589, 19,840
+     - 91,265, 19,840
+
+The 19 cases of the R32 sweep that still fail show a fault of the same kind that the row does not
+name. After the segment that fills a gap is queued, the control looks through the park table at
+once and queues or discards the entries that became walkable, using the framed flag from before
+that segment's walk. When the walk then unframes the connection at a failed header digest, an
+entry that was partly old is walked with its overlap skipped and a wholly old one is discarded,
+where the specification delivers both raw in table order. In each of the 19 cases the model
+unframes connection 12 while entries of it are still parked, and the three that were traced
+(cases 0, 50 and 82) lost or reordered exactly such an entry::
+
+    ERROR cycle 794: connection 12: descriptor out of order or wrong (expect line 119)
+      expected kind 5 RAW conn 12 flags 00 len/code 46 info 00000000250c6e56
+      actual   kind 5 RAW conn 12 flags 00 len/code 15 info 00000000250c68c1
+
+All 19 fail on the RTL of 3e48ead as well. A fix would let the look-through wait for the walk's
+store. Waiting in FINISH is not enough, because a hold stored by that walk is settled there and the
+record would then be decided a second time, so the fix needs its own wait and was not made here.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Command
+     - Result
+   * - ``make bench SIGNOFF_CORES=4``
+     - PARTIAL, design 14 of 14, bench 15 of 15 (the twelve runs pass), figures 1000, 1000, 995,
+       287, 3
+   * - ``make mutants SIGNOFF_CORES=4``
+     - FAIL. Design, bench and coverage pass, coverage 97.9% of lines (2,479 of 2,532) and 96.3% of
+       branches (1,067 of 1,108). Mutants 25 of 30 against 26, and 19 of 20 in control logic.
+   * - ``make context-spacing SIGNOFF_CORES=4``
+     - all twelve runs pass, 557 connection context writes, no assertion fired
+   * - ``make model-check``
+     - 39 tests pass
+   * - ``make cases``
+     - only ``tests/cases/split/expect.memh`` changed, the same lines in another order
+   * - ``make model MODEL_THREADS=4``
+     - no error in either model, context 1,466,533 states in 121 s, ordering 7,936,858 states in
+       75 s
+   * - ``make pi-rtl``
+     - the patch of the final revision applies to the changed RTL
+   * - ``make synth FLOW_DIR=build/flow NUM_CORES=4``
+     - 91,265 logic cells and 19,840 flip-flops (``scripts/count_cells.py``), 324 logic cells fewer
+       than commit d0d87ba and no flip-flop added. The changes add no register, and the difference in
+       logic cells was not traced to a module.
+
+The new survivor of the mutants run, number 31, inverts ``live_thread`` in the new term of
+``idle_finish`` in engine 2, so the term looks at the slot of the other thread. No run of the
+testbench reaches the case of R31. A copy of the RTL with that change in every engine fails case
+170 of the second R31 sweep and passes all 200 of the first, where the change for R32 hides the
+fault. The other four survivors are those listed above since commit 580049a. The miss stands in
+``signoff/pending`` until a case like case 170 is in the testbench.
+
+Neither Murphi model was changed. The context model has no page count, and the ordering model
+counts each hold when it is made, without a waiting hold, so neither can show R30. The changes for
+R31 and R32 concern when the walker stores a slot and when the control waits for it, and the
+context model, whose walker holds one queued job, does not model a queued job whose read request
+has not gone out, nor the framed flag.
+
+Not run: placement, routing, timing and the rtl check on the changed RTL. The new terms are a
+comparison of the live slot against the queued jobs in ``idle_finish``, the owed bit of the slot in
+hand in the give-back, and three registered flags and ``skip`` in DECIDE. None of them lies on the
+framing loop, and none has been timed. No testbench case for R30 to R32 was added here, and no
+review of these changes by someone who did not make them has been made.

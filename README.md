@@ -29,7 +29,7 @@ route kept 126 edges of overflow after 50 iterations, all at the west edge of en
 old floorplan kept 26,052 after ten (runs/route-fourth.rst). No detailed route has run on the new
 floorplan yet.
 
-The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
+The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
 keeps that outline for every later netlist. Since the freeze an RTL change needs a reason from a
 report, a review or a failing test.
@@ -46,9 +46,9 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs (commit 580049a) | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit 580049a) | mutants |
-| Coverage | 90% of lines and branches | 97.9% lines, 96.2% branches (commit 580049a) | coverage |
+| Testbench | every run passes | 12 of 12 runs (commit 9a67507) | bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 (commit 9a67507), a survivor in the fix of review row R31 that no testbench run reaches yet (signoff/pending); 26 of 30 at commit 580049a | mutants |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.3% branches (commit 9a67507) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
