@@ -433,7 +433,8 @@ the assertion, most with descriptors of 6 and 7 that never arrive and the ingres
     ERROR cycle 21576: ingress stalled: ing_tready low for 20000 cycles with a beat offered
 
 The change for R32 sends the wholly old retransmission of these cases through FINISH, so on the
-changed RTL they no longer reach the fault even without the R31 term. A second sweep of 200 cases
+changed RTL they no longer reach the fault even without the R31 term (all 200 pass on a copy
+without it). A second sweep of 200 cases
 therefore has no retransmission. Connection 4 (engine 2) is continued behind held headers by one to
 three short segments with a TASK_WRITE of 4 right behind them, while connections 0 to 3 and 5 load
 the read bus. On a copy of the changed RTL without the R31 term, case 170 of that sweep fires the
@@ -516,9 +517,13 @@ What was run
    * - ``make bench SIGNOFF_CORES=4``
      - PARTIAL, design 14 of 14, bench 15 of 15 (the twelve runs pass), figures 1000, 1000, 995,
        287, 3
-   * - ``make mutants SIGNOFF_CORES=4``
+   * - ``make mutants SIGNOFF_CORES=4``, commit 9a67507
      - FAIL. Design, bench and coverage pass, coverage 97.9% of lines (2,479 of 2,532) and 96.3% of
        branches (1,067 of 1,108). Mutants 25 of 30 against 26, and 19 of 20 in control logic.
+   * - the same, commit 0f38b4f with the row in ``signoff/pending``
+     - PARTIAL, mutants OPEN with the same 25 of 30 and 19 of 20, the rest as above. The bench
+       noted that its runs took 40 s in all, the limit that keeps gatesim and mutants fast, where
+       the first run gave no such note.
    * - ``make context-spacing SIGNOFF_CORES=4``
      - all twelve runs pass, 557 connection context writes, no assertion fired
    * - ``make model-check``
