@@ -407,7 +407,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         job_start = context_now[106:94];
         job_bytes = 11'(context_now[113:107]);
         job_ends = context_now[119:117];
-        if (job_ready && !(settle && !victim_other))
+
+        // a hold that is still owed was never counted, so its pages leave without a give-back
+        if (job_ready && !(settle && !victim_other) && !owed[hand])
           give_back_add = 7'(context_now[116:114]);
       end
       PUSH_SEGMENT: begin
@@ -500,6 +502,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   // follows only its own cycles that were not granted, and the high half stays as it was sent.
   assert property (@(posedge clk) disable iff (!rst_n) cc_req && cc_we && $past(cc_req) |-> $past(cc_we) && !$past(cc_gnt));
   assert property (@(posedge clk) disable iff (!rst_n) cc_req && cc_we |-> $stable(context_now[127:64]));
+
+  // A job queued as a continuation takes over the live walk's state, so it must never begin after that walk
+  // has been stored.
+  assert property (@(posedge clk) disable iff (!rst_n) walk.job_begin && walk.queue_continue[walk.take_index] |-> walk.live);
 
   // slots of the thread in hand
   logic [1:0] hit;
@@ -863,11 +869,15 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           state <= DECIDE;
         end
 
-        // the next expected byte moves when the segment's job is queued, so a held job ahead of it still sees
-        // the old value
+        // The next expected byte moves when the segment's job is queued, so a held job ahead of it still sees
+        // the old value. A segment taken on the continuation path sees a framed flag that the live walk may
+        // still change, and only one that starts exactly at the expected byte is handled alike either way. Any
+        // other waits in FINISH for the store.
         DECIDE: begin
           if (early_hazard) begin
             await_quiet <= 1'b1;
+            state <= FINISH;
+          end else if (record.kind == REC_SEGMENT && job_continue && (segment_ahead || segment_old || skip != 11'd0)) begin
             state <= FINISH;
           end else case (record.kind)
             REC_SEGMENT: begin
@@ -889,6 +899,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
         PUSH_HELD: begin
           if (job_ready) begin
+            owed[hand] <= 1'b0;
             last_valid <= 1'b1;
             last_thread <= thread;
             last_slot <= slot;
