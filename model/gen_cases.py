@@ -33,6 +33,9 @@ VARIANTS_MAX = 32
 # segment of exactly one PDU with both digests: 48 + 4 + 1404 + 4 bytes
 ALIGNED_DATA_BYTES = 1404
 
+# header-only PDU with a 16-byte AHS and the header digest
+RESUME_HEADER_BYTES = 68
+
 
 class Case:
 
@@ -453,6 +456,36 @@ def case_split():
     return case
 
 
+def case_split_resume():
+    # Connection 6 walks header-only PDUs of 68 bytes (a 16-byte AHS and the header digest), and its walk is
+    # left live four bytes into a header. Each round then sends the next 60 bytes of that header, a wholly
+    # old retransmission, the last 4 bytes of the header with 4 of the next one, and a TASK_WRITE of the
+    # connection 0 to 3 idle cycles later. The third segment continues the walk, so it must start on the
+    # live walk and its held header.
+    case = Case("split_resume", 113, allow_raw=True)
+    rng = case.random
+    flow = Flow(case, 6, rng.getrandbits(32))
+    case.config(flow.init(), flow.bind_task(60))
+    while flow.end() < 10 * RESUME_HEADER_BYTES:
+        flow.add(iscsi.Pdu(iscsi.bhs(iscsi.OPCODE_NOP_IN, ahs_words=4, itt=rng.getrandbits(32))
+                           + iscsi.extended_cdb_ahs(rng.randbytes(12))))
+    header = 2 * RESUME_HEADER_BYTES
+    flow.send(0, header + 4)
+    case.wait(300)
+    for gap in range(4):
+        flow.send(header + 4, header + 64)
+        flow.send(header - 60, header - 50)
+        flow.send(header + 64, header + RESUME_HEADER_BYTES + 4)
+        case.wait(gap)
+        case.config(flow.bind_task(60))
+        header += RESUME_HEADER_BYTES
+        case.wait(300)
+    flow.send(header + 4, flow.end())
+    case.check("every header of connection 6 delivered",
+               lambda outputs: sum(1 for out in outputs if out.kind == KIND_HEADER and out.conn == 6) == 10)
+    return case
+
+
 def case_order():
     case = Case("order", 106)
     rng = case.random
@@ -580,6 +613,40 @@ def case_order():
             flow.response(21)
         lists = {flow.conn: flow.stream.fixed(1000) for flow in pair}
         interleave(case, lists)
+    return case
+
+
+def case_order_unframed():
+    # A header digest error unframes connection 12 in the walk of its first segment. The next segment comes
+    # right behind it, while that walk still runs: once 1,460 bytes ahead of the next byte, once as a
+    # retransmission of bytes 100 to 599. Both go out raw in arrival order, since an unframed connection
+    # neither parks nor discards.
+    case = Case("order_unframed", 112, allow_raw=True)
+    rng = case.random
+
+    def expect_raw(seq, length):
+        case.check(f"raw packet of connection 12 at {seq:#x}, {length} bytes",
+                   lambda outputs: any(out.kind == KIND_RAW and out.conn == 12 and out.info & SEQ_MASK == seq
+                                       and len(out.payload) == length for out in outputs))
+
+    for part in ("ahead", "old"):
+        flow = Flow(case, 12, rng.getrandbits(32))
+        case.config(flow.init())
+        bad = iscsi.scsi_response(rng.getrandbits(32), status=0x02, sense=rng.randbytes(40))
+        bad.corrupt_header_digest = True
+        flow.add(bad)
+        while flow.end() < 4 * SEGMENT_BYTES:
+            flow.nop_in(1000)
+        flow.send(0, SEGMENT_BYTES)
+        if part == "ahead":
+            flow.send(2 * SEGMENT_BYTES, 2 * SEGMENT_BYTES + 100)
+            case.wait(300)
+            flow.send(SEGMENT_BYTES, 2 * SEGMENT_BYTES)
+            expect_raw(flow.seq(2 * SEGMENT_BYTES), 100)
+        else:
+            flow.send(100, 600)
+            expect_raw(flow.seq(100), 500)
+        case.wait(300)
     return case
 
 
@@ -777,6 +844,80 @@ def case_overflow():
     case.check("the held header of connection 56 delivered whole",
                lambda outputs: any(out.kind == KIND_HEADER and out.conn == 56
                                    and out.info & SEQ_MASK == holder.seq(held_edges["start"]) for out in outputs))
+    return case
+
+
+def case_overflow_hold():
+    # Connections 50 and 51 park 48 pages each on threads 2 and 3. Thread 2 keeps connection 56 in slot 0
+    # and 50 in slot 1, both of whose next segments end inside a BHS, and a CONN_READ of 57 on thread 3
+    # holds the thread control until the walk has stored both holds. Either hold passes the cap, and 50,
+    # with the most parked pages, is unframed while 56 stays framed. The count is then tested: 62 and
+    # 63 park 97 pages between them, so the last park of 63 must unframe it. Waits stand in for settles,
+    # which would load connection 254 into a slot of thread 2.
+    case = Case("overflow_hold", 114, allow_raw=True)
+    rng = case.random
+    holder = Flow(case, 56, rng.getrandbits(32))
+    victim = Flow(case, 50, rng.getrandbits(32))
+    neighbour = Flow(case, 51, rng.getrandbits(32))
+    case.config(holder.init(), victim.init(), neighbour.init())
+    case.wait(200)
+
+    # 1,456 bytes of one PDU, then a BHS four bytes into the next segment and the parked PDUs
+    victim.nop_in(1400)
+    for flow in (victim, neighbour):
+        flow.nop_in(30)
+    for length in (641, 770, 641, 770):
+        neighbour.nop_in(length)
+        victim.nop_in(length)
+    parked = {}
+    for flow, first in ((victim, 2), (neighbour, 1)):
+        parked[flow.conn] = [flow.piece(edges["start"], edges["end"]) for _, edges in flow.stream.pdus[first:]]
+    for k in range(4):
+        for flow in (victim, neighbour):
+            case.segment(flow.conn, *parked[flow.conn][k])
+    case.wait(600)
+
+    holder.nop_in()
+    held_edges = holder.nop_in(200)
+    # The thread control takes the threads of an engine in turn, so the read waits until the record of
+    # connection 56 has been taken, and comes well before the walk of 50 ends.
+    victim.send(0, 1460)
+    holder.send(0, 62)
+    case.wait(30)
+    case.conn_read_state(57)
+    case.wait(600)
+    holder.send(62, holder.end())
+    neighbour.send(0, neighbour.stream.pdus[1][1]["start"])
+    case.wait(600)
+
+    # 97 pages parked under a cap of 96
+    late = Flow(case, 62, rng.getrandbits(32))
+    last = Flow(case, 63, rng.getrandbits(32))
+    case.config(late.init(), last.init())
+    parked = {}
+    for flow, lengths in ((late, (641, 770, 641, 770)), (last, (641, 770, 641, 834))):
+        flow.nop_in(30)
+        for length in lengths:
+            flow.nop_in(length)
+        parked[flow.conn] = flow.stream.cut([flow.stream.pdus[k][1]["start"] for k in range(1, 5)])
+    for flow in (late, last):
+        for k in range(1, 5):
+            case.segment(flow.conn, *parked[flow.conn][k])
+        case.wait(600)
+    for flow in (late, last):
+        case.segment(flow.conn, *parked[flow.conn][0])
+    case.wait(300)
+    case.config(iscsi.reg_read(case.tag(), iscsi.REG_UNFRAMED_COUNT))
+
+    case.check("the held and parked bytes of connection 50 delivered raw",
+               lambda outputs: [len(out.payload) for out in outputs if out.kind == KIND_RAW and out.conn == 50]
+               == [4, 700, 828, 700, 828])
+    case.check("the held header of connection 56 delivered whole",
+               lambda outputs: any(out.kind == KIND_HEADER and out.conn == 56
+                                   and out.info & SEQ_MASK == holder.seq(held_edges["start"]) for out in outputs))
+    case.check("connection 62 framed and 63 delivered raw",
+               lambda outputs: not any(out.kind == KIND_RAW and out.conn == 62 for out in outputs)
+               and len([out for out in outputs if out.kind == KIND_RAW and out.conn == 63]) == 5)
     return case
 
 
@@ -1431,8 +1572,11 @@ CASES = {
     "headers": case_headers,
     "turnaround": case_turnaround,
     "split": case_split,
+    "split_resume": case_split_resume,
     "order": case_order,
+    "order_unframed": case_order_unframed,
     "overflow": case_overflow,
+    "overflow_hold": case_overflow_hold,
     "config": case_config,
     "errors": case_errors,
     "reset": case_reset,

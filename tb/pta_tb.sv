@@ -1354,14 +1354,33 @@ module pta_tb;
     watchdog_cycles = cycle + 300000 + 40 * (ingress_words.size() + expect_beats.size() + case_items.size());
   endtask
 
+  // a case that a run reads after its own, behind a reset
+  function automatic string later_case(string name);
+    case (name)
+      "split": return "split_resume";
+      "order": return "order_unframed";
+      default: return "";
+    endcase
+  endfunction
+
   task automatic run_case(string name);
-    load_case(name);
-    drive_all();
-    drain();
-    if (outcomes_seen != 0) begin
-      $display("race outcomes kept: %0b of %0b", outcomes_seen & ~outcomes_dead, outcomes_seen);
+    string phase;
+
+    phase = name;
+    while (phase != "") begin
+      if (phase != name) begin
+        reset_for_case();
+        $display("case %s", phase);
+      end
+      load_case(phase);
+      drive_all();
+      drain();
+      if (outcomes_seen != 0) begin
+        $display("race outcomes kept: %0b of %0b", outcomes_seen & ~outcomes_dead, outcomes_seen);
+      end
+      print_figures(phase);
+      phase = later_case(phase);
     end
-    print_figures(name);
   endtask
 
   // a later case of the same run starts after a reset, with the figures counted afresh
@@ -1849,6 +1868,11 @@ module pta_tb;
     expect_completion_of(5, 8'h33, CPL_OK, 64'd0, {64{1'b1}});
     drive_all();
     drain();
+
+    // two holds of one thread settled at the cap, without random stalls
+    reset_for_case();
+    $display("case overflow_hold");
+    run_case("overflow_hold");
   endtask
 
   // reset run
