@@ -121,8 +121,10 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
-directed sequence. The random stalls are laid over the case's own ready controls, so a host stall of
-the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
+directed sequence. The split and order runs read a second case after a reset (``split_resume`` and
+``order_unframed``), and the overflow run ends with the case ``overflow_hold`` after a reset,
+without random stalls. Each later case prints its name when it starts. The random stalls are laid
+over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
 itself, and the release check and the reservation sweep also from the unit descriptions (sections
 Reset release and Reservations at the cap). Unless a run or a case says otherwise, ``host_tready``
@@ -159,17 +161,20 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        10, 20 and 18 bytes, a BHS that starts 40 bytes before the end of a 1,420-byte segment, a
        68-byte header unit held on four pages and one that needs a fifth. Each of the last three
        is sent once with the parts back to back or apart and once with a segment of another
-       connection of the same thread after each part.
+       connection of the same thread after each part. Then split_resume (below).
      - Headers delivered whole, held pages chained and freed, unframed fallback at five pages with
-       one RAW packet per segment
+       one RAW packet per segment. A segment queued to continue a live walk starts on that walk
+       and its held header.
    * - order
      - Out-of-order segments, gap fills, partial and whole overlaps of walked and parked data, a
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
        numbers that wrap at 2^32, second segments 0 to 8 cycles behind the first. On each engine
-       the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes.
+       the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes. Then
+       order_unframed (below).
      - Parking, walk order, skipped bytes, wholly old segments freed, no byte delivered twice,
        framing state carried across a write-back and reload, pad and trailer kept in a context
-       written back in the data phase
+       written back in the data phase. A segment that follows a header digest error at once goes
+       out raw in arrival order, whether it lies ahead or is wholly old.
    * - overflow
      - Park tables filled and the 96-page cap exceeded on several connections, with both host
        channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
@@ -181,13 +186,13 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        is low. Last, connections 50 and 51 park 48 pages each on threads 2 and 3, and connection
        56 then holds one page on thread 2. Every other decision at the cap is ordered by barriers.
        After a reset, without random stalls, 24 rounds of two one-page parks that meet at the cap
-       (section Reservations at the cap).
+       (section Reservations at the cap). Then overflow_hold (below).
      - Victim choice and ties, RAW order (held, parked, new), all accepted bytes delivered, no
        fallback at exactly 96 pages, the fallback on every engine one page later, every park table
        entry walked, and a hold past the cap that unframes the connection with the most parked
        pages (50) while the holding connection stays framed. In the race, exactly one of
        connections 1 to 5 unframed, any of the five. One park refused in each round, and the round
-       robin of the reservations.
+       robin of the reservations. The page count after two holds of one thread meet at the cap.
    * - config
      - Both host channels stalled at random throughout the case (one stall in eight of 250 to 400
        cycles), with a barrier ahead of every rebind whose status must not depend on a rebind before
@@ -232,6 +237,62 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
      - All macros written and read through the BIST port, selects 8 to 15, traffic offered
        during BIST, then a reset and traffic
      - Read data and their 4-cycle latency, ``ing_tready`` low, sweep after the reset
+
+Context slots
+~~~~~~~~~~~~~
+
+Each thread keeps two connection contexts, and while the walker finishes the live walk of one slot
+the thread control already takes the next records. Three later cases put records against that
+overlap, one for each of rows R30 to R32 of the design review. Their expected output comes from the
+reference model. The interface specification leaves free which of two holds of one thread is
+counted first, and the model gives the same output in either order, because connection 50 is the
+victim either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Case
+     - Run
+     - Sequence and expected outcome
+   * - split_resume
+     - split
+     - Connection 6 walks header-only PDUs of 68 bytes (BHS, a 16-byte AHS and the header digest),
+       and its walk is left live 4 bytes into a header. Each of four rounds sends the next 60 bytes
+       of that header, a 10-byte retransmission of bytes already walked, the last 4 bytes of the
+       header with the first 4 of the next one, and a TASK_WRITE of connection 6 after 0 to 3 idle
+       cycles. The third segment is queued to continue the walk behind the discard of the
+       retransmission while the TASK_WRITE waits for the slot. All ten headers are delivered whole,
+       each TASK_WRITE completion in its place.
+   * - order_unframed
+     - order
+     - A 1,460-byte segment of connection 12 whose first PDU fails its header digest is followed at
+       once by a 100-byte segment that starts 1,460 bytes past its end, and 300 cycles later by the
+       1,460 bytes between them. After CONN_INIT the same first segment is followed at once by a
+       retransmission of its bytes 100 to 599. The first walk unframes the connection, so the
+       100-byte segment goes out as RAW before the segment that fills the gap, and the
+       retransmission goes out as RAW instead of being discarded.
+   * - overflow_hold
+     - overflow
+     - Connections 50 and 51 park 48 pages each on threads 2 and 3, and thread 2 keeps connection 56
+       in slot 0 and 50 in slot 1. A 1,460-byte segment of 50 ends 4 bytes into a BHS, a 62-byte
+       segment of 56 ends 10 bytes into one, and a CONN_READ of 57 on thread 3 follows 30 idle
+       cycles later, so that the thread control waits for the command while the walk stores both
+       holds. Connection 50 becomes unframed, and its 4 held bytes and its four parked segments go
+       out as RAW, while 56 stays framed. After the gaps are filled, connections 62 and 63 park 48
+       and 49 pages, so the last park of 63 passes the cap by one page. Connection 63 becomes
+       unframed, and its parked segments, the refused one and the segment that fills its gap go out
+       as RAW.
+
+Waits stand in for settles in overflow_hold, because a settle read of connection 254 would load a
+slot of thread 2. The 30 idle cycles ahead of the CONN_READ are needed because the thread control
+takes the two threads of an engine in turn, so a read that arrives with the segment of 56 is taken
+before it. The cases reach the faults through timing that the interface specification does not fix.
+On the RTL of commit 3e48ead this was confirmed with a trace of the framing engine, bound into
+``pta_framer`` in the build folder and not committed. In the first round of split_resume the walk
+is stored in the cycle after the discard job is taken, and the continuation starts with ``live``
+low. In overflow_hold the hold of 56 is settled first and the held page of 50 is given back. A
+change of these latencies can make a case miss its fault and still pass.
 
 Rebinds and the record stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,6 +652,8 @@ lists these twelve runs.
 
 The second part of the single run is the base testbench's own (section Figures), with the case
 ``tests/cases/shared`` and the host held off until the ingress has stalled for 100 cycles. The
+split, order and overflow phases read their later cases as in the base runs (section Context
+slots). The
 figure ``ingress_beats_per_kcycle`` of the locked limits comes from the protected workload, because
 the final revision's workload is the protected one. The configuration's own goal reads the same
 measurement as ``pi_ingress_beats_per_kcycle``, so that it stays with the protected traffic if a
@@ -1031,7 +1094,8 @@ State
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
        ingress and shared thread figures miss their goals.
    * - Testbench
-     - Written, with all twelve runs, which pass (below)
+     - Written, with all twelve runs. On commit 3e48ead the split, order and overflow runs fail in
+       their later cases (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1205,6 +1269,51 @@ defines.
        the flag is read only in FINISH, so setting it two cycles early changes nothing.
 
 
+Known misses of the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench SIGNOFF_CORES=3`` on commit 969a4d7, whose RTL is that of commit 3e48ead, with
+``ENGINES`` = 3 on a shared machine, passed the design check and nine of the twelve runs. The bench
+check took 122 s, and the twelve runs took 32.8 s together (``rtl_simulation_s``), within the 40 s
+of ``designs/pta.json``. The split, order and overflow runs fail in their later cases (section
+Context slots), which are the tests for rows R30 to R32 of the design review and stay in until the
+RTL is fixed. The figures of the other runs were unchanged (ingress and single connection 1000,
+shared thread 995, header PDUs 287, turnaround 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Run
+     - Case
+     - First error and cause
+   * - split
+     - split_resume
+     - ``ERROR cycle 7353: host_tkeep 00ff is not packed from lane 0 (tlast 0)``, then an END
+       descriptor of connection 22, which no case uses, and a HEADER of connection 6 of 72 bytes
+       with flags 0x19 where 64 bytes with flags 0x18 are expected. In the first round the walk was
+       stored with its held header while the continuation still waited for its read request, and
+       the continuation then started with ``live`` low (R31).
+   * - order
+     - order_unframed
+     - ``ERROR cycle 12213: connection 12: descriptor out of order or wrong``, a RAW packet of 1,460
+       bytes where the 100-byte segment ahead is expected. That segment was parked on the framed
+       flag of the slot and went out only behind the segment that fills the gap. The wholly old
+       retransmission of the second part was discarded, and its RAW packet of 500 bytes never
+       arrived (R32).
+   * - overflow
+     - overflow_hold
+     - ``ERROR cycle 54429: connection 63: descriptor out of order or wrong``, a HEADER of
+       connection 63 where a RAW packet of 700 bytes is expected. The held page of connection 50,
+       which was never counted, was given back when 50 became the victim, which left 97 pages of
+       room, so the last park of 63 was accepted (R30).
+
+A failing run stops after its first errors, so the later rounds of split_resume and the rest of
+overflow_hold were not judged on this RTL. The mutants and context spacing checks need every run to
+pass, so ``make mutants``, ``make context-spacing`` and CI fail as well until the fix lands. They
+were not run here, and neither was ``make bench-pi``, whose split, order and overflow runs read the
+same later cases.
+
 Known weaknesses
 ----------------
 
@@ -1215,7 +1324,9 @@ None is covered by a run yet, except where the item says so.
   instead of one packet per segment.
 * After the walk makes a connection unframed in mid-walk (digest error or fifth held page), the
   thread control treats the connection as framed until the context is written back, so an
-  out-of-order segment in that window would be parked instead of delivered RAW.
+  out-of-order segment in that window would be parked instead of delivered RAW. The case
+  order_unframed covers this for a header digest error, with a segment ahead and a wholly old
+  retransmission, and fails on this RTL (design review R32). The fifth held page is not covered.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,
