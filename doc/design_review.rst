@@ -229,7 +229,7 @@ on the frozen RTL, so they predate the slots.
        victim is owed, VICTIM_APPLY clears the owed bit and sends the held unit out without a give-back,
        as for the connection being settled. Add this case to the overflow run and two waiting holds
        with a victim among them to the context model.
-     - run: none yet
+     - overflow (case overflow_hold, fails on this RTL); context model not yet
    * - R31
      - Thread 0 walks connection 6, and its segments end inside a header. A held-unit job and a
        segment of 6 that continues it, a wholly old retransmission of 6 (a discard job) and the next
@@ -247,7 +247,7 @@ on the frozen RTL, so they predate the slots.
        continuation never begins while ``live`` is low. With that term added, the two failing cases
        of 120 random ones with six connections on two threads of one engine pass, and so do the other
        118 and the config, overflow, order and split runs.
-     - run: none yet
+     - split (case split_resume, fails on this RTL)
    * - R32
      - A segment of connection 12 whose first header digest fails is followed at once by a segment
        1,460 bytes ahead of it, or by a retransmission of its bytes 100 to 599. The second record
@@ -260,7 +260,7 @@ on the frozen RTL, so they predate the slots.
      - Take the continuation path only while the live walk is framed, and otherwise let the record
        wait in FINISH for the store like any other record of a busy slot. Add both cases to the order
        run.
-     - run: none yet
+     - order (case order_unframed, both parts, fails on this RTL)
    * - R33
      - With 96 pages parked on threads 2 and 3, a segment of connection 56 ends two bytes into a data
        digest. The specification (Held headers and trailers) and the reference model hold the trailer,
