@@ -1309,7 +1309,13 @@ shared thread 995, header PDUs 287, turnaround 3).
        room, so the last park of 63 was accepted (R30).
 
 A failing run stops after its first errors, so the later rounds of split_resume and the rest of
-overflow_hold were not judged on this RTL. The mutants and context spacing checks need every run to
+overflow_hold were not judged on this RTL. To check the expected outputs, the fixes were put into a
+copy of the RTL in the build folder, which is not committed: ``!job_slots[live_index]`` in
+``idle_finish`` (R31), no give-back for a victim whose hold is still owed, with its owed bit cleared
+in VICTIM_APPLY (R30), and a segment record of a busy slot that lies ahead or is wholly old sent
+back to FINISH to wait for the store (R32, broader than the fix that the review proposes). The
+bench built on that copy passed all twelve runs with the figures above. With the first two fixes
+alone, split and overflow passed and order still failed at the same descriptor. The mutants and context spacing checks need every run to
 pass, so ``make mutants``, ``make context-spacing`` and CI fail as well until the fix lands. They
 were not run here, and neither was ``make bench-pi``, whose split, order and overflow runs read the
 same later cases.

@@ -46,7 +46,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs (commit 580049a) | bench |
+| Testbench | every run passes | 9 of 12 runs (commit 969a4d7): split, order and overflow fail in the cases of design review rows R30 to R32, which wait for the RTL fix | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit 580049a) | mutants |
 | Coverage | 90% of lines and branches | 97.9% lines, 96.2% branches (commit 580049a) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
