@@ -229,8 +229,8 @@ on the frozen RTL, so they predate the slots.
        back only when the owed bit of the slot is clear, and clears the bit as it queues the held
        unit, as for the connection being settled. Add this case to the overflow run. The context
        model counts no pages, so two waiting holds with a victim among them are not modelled.
-     - a case outside the testbench (run record RTL changes after the freeze, section Review rows R30
-       to R33), no testbench run yet
+     - overflow (case overflow_hold); context model not yet; a case outside the testbench (run record RTL changes after the freeze, section Review rows R30
+       to R33)
    * - R31
      - Thread 0 walks connection 6, and its segments end inside a header. A held-unit job and a
        segment of 6 that continues it, a wholly old retransmission of 6 (a discard job) and the next
@@ -248,8 +248,8 @@ on the frozen RTL, so they predate the slots.
        continuation never begins while ``live`` is low. With that term added, the two failing cases
        of 120 random ones with six connections on two threads of one engine pass, and so do the other
        118 and the config, overflow, order and split runs.
-     - assertion in ``pta_framer`` in every run of ``make context-spacing``, two sweeps of 200
-       random cases outside the testbench (same run record), no testbench run yet
+     - split (case split_resume); assertion in ``pta_framer`` in every run of ``make context-spacing``, two sweeps of 200
+       random cases outside the testbench (same run record)
    * - R32
      - A segment of connection 12 whose first header digest fails is followed at once by a segment
        1,460 bytes ahead of it, or by a retransmission of its bytes 100 to 599. The second record
@@ -262,7 +262,7 @@ on the frozen RTL, so they predate the slots.
      - A segment on the continuation path that does not start exactly at the expected byte waits in
        FINISH for the store like any other record of a busy slot, because the walk can still change
        the framed flag after the record is taken. Add both cases to the order run.
-     - the two cases of the row outside the testbench (same run record), no testbench run yet
+     - order (case order_unframed, both parts); the two cases of the row outside the testbench (same run record)
    * - R33
      - With 96 pages parked on threads 2 and 3, a segment of connection 56 ends two bytes into a data
        digest. The specification (Held headers and trailers) and the reference model hold the trailer,
