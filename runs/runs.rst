@@ -187,13 +187,49 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 239 after ten iterations, 126 after fifty
      - not routed
      - 62% of the core after the tree
+   * - 18
+     - 8cb63e2 placement, tree of ed88a75, global route of c1f42b2
+     - global route, 50 iterations; stopped in the repair at global route
+     - -0.465 after the tree, -11.454 at global route before repair
+     - -3.52 after the tree, -2,129 at global route
+     - 0.050 after the tree, -0.924 at global route
+     - 8,658 after fifty iterations
+     - not routed
+     - 61% of the core after the tree
+   * - 19
+     - c1f42b2 with capture registers moved (fp4)
+     - tree
+     - -0.439
+     - -3.20
+     - 0.050
+     - not run
+     - not run
+     - 61% of the core after the tree
+   * - 20
+     - c1f42b2 with capture registers moved and their buffers removed (fp4)
+     - global route, 50 iterations; stopped in the repair at global route
+     - -0.355 after the tree, -7.476 at global route before repair
+     - -1.50 after the tree, -3,177 at global route
+     - 0.050 after the tree, -2.045 at global route
+     - 8,472 after fifty iterations
+     - not routed
+     - 61% of the core after the tree
+   * - 21, 22
+     - 3e48ead RTL, engine membership by inputs (fp5, fp6)
+     - placement repair, stopped
+     - -3.719 and -3.010 after the placement repair
+     - -6,990 and -6,800
+     - -0.597 and -0.596
+     - not run
+     - not run
+     - 62% of the core after the placement repair
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 24 in route-fifth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
