@@ -10,7 +10,8 @@ ends of the core, made on the requirements and the changed plan alone. Rows R30 
 review of the two context slots per thread in the base revision and of the host packet rule of the
 final revision, made on the requirements, the specification and the RTL. Each of R30 to R33 was shown
 with a bench case built outside the repository on the current RTL, and R32 and R33 fail the same way
-on the frozen RTL, so they predate the slots.
+on the frozen RTL, so they predate the slots. Row R36 came from the random cases run for the fixes
+of R30 to R33.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +304,16 @@ on the frozen RTL, so they predate the slots.
        beat of segment k + 1 of the same task. With R34 that beat always exists.
      - specification only. No run measures the row with protection on (verification plan, Known
        misses of pta_pi).
+   * - R36
+     - Connection 12 has segments parked when a segment fills its gap, and that segment's walk fails a
+       header digest. The control looks through the park table as soon as the gap filler is queued and
+       queues or discards the entries that became walkable with the framed flag from before the walk.
+       A partly old entry is then walked with its overlap skipped and a wholly old one is discarded,
+       where the specification delivers both raw in table order. 19 of 200 random cases with a failed
+       header digest fail so, on the RTL before and after the fixes of R30 to R32.
+     - medium
+     - Let the look-through wait for the walk's store in a state of its own. Waiting in FINISH is not
+       enough, because a hold stored by that walk is settled there and the record would be decided
+       twice.
+     - open, no fix; the cases are outside the testbench (run record RTL changes after the freeze,
+       section Review rows R30 to R33)

@@ -137,3 +137,19 @@ run 20. The worst path, in engine 1's walk, crosses more than 60 sg13g2_buf_2 ce
 in a row, each with 4 to 8 fF of load. Removing every rebuffer cell at the start of the repair
 stage found none, so the chain is built inside the stage's own repair. Its cause was not found,
 the runs were stopped, and neither change is in the flow (branches fp5 and fp6 keep them).
+
+Runs 23 and 24: the flow on the RTL with the walker change
+----------------------------------------------------------
+
+Run 23 built the same RTL (commit 3e48ead) with the flow of main (capture registers moved, the
+engine membership of run 20). Timing-driven placement stopped with RSZ-2008 as in runs 21 and 22,
+on the pin _252927_/Y, so the flow cannot place that RTL as it stands.
+
+Run 24 added only the dont_touch hold of the 1,817 nets above the fanout limit during global
+placement. It placed, but the placement repair read -11.258 ns (TNS -18,194 ns) after the
+electrical repair and -4.366 ns (TNS -10,603 ns) with hold -0.580 ns after the timing repair. The
+worst path runs from engine 2's ``walk.queue_take[0]`` through about 45 stages, among them the
+fanout trees of buf_2 and buf_4 that the electrical repair built, three and four levels deep, on
+nets that placement had left unbuffered. Whether the held nets or the walker's longer logic
+(commits efc7ab2 and d0d87ba) cost the most was not separated: run 20 built the RTL before the
+walker change with the flow's own buffering and read -0.389 ns.

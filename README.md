@@ -9,11 +9,12 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
 patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
-build/pi/rtl (first synthesis: 11,997 logic cells more than the base, against 2,500 planned,
-runs/pi-first-synthesis.rst). Its testbench (eco/pi/tb) passes all twelve runs on that RTL, and
-`signoff run signoff/pta_pi.toml` passes design, bench, coverage and mutants, while its ingress
-figure reads 999 against the goal of 1000 (doc/verification.rst, Results of pta_pi). It is not
-implemented.
+build/pi/rtl (12,385 logic cells more than the base on the RTL after the freeze, against 2,500
+planned, runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
+beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
+testbench (eco/pi/tb) passes all twelve runs on that RTL, and `signoff run signoff/pta_pi.toml`
+passes design, bench, coverage and mutants, while its ingress figure reads 999 against the goal of
+1000 (doc/verification.rst, Results of pta_pi). It is not implemented.
 
 ![Placement of run 17: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
@@ -26,8 +27,13 @@ stand at the two ends of the core, so that the middle of the band, where the eng
 units, is free of macros over its full height, and since run 17 the outer engines are held to
 compact regions. With the router keeping 30% of Metal3 and 10% of Metal5 free, run 17's global
 route kept 126 edges of overflow after 50 iterations, all at the west edge of engine 0, where the
-old floorplan kept 26,052 after ten (runs/route-fourth.rst). No detailed route has run on the new
-floorplan yet.
+old floorplan kept 26,052 after ten (runs/route-fourth.rst). Runs 18 to 24 (runs/route-fifth.rst)
+built the RTL after the freeze with a clock tree of equal depth and the capture registers in front
+of their macro pins: -0.355 ns after the tree (run 20), but 8,472 edges of overflow after 50
+iterations, at the west edges of the regions of engines 0 and 2, where the larger engines now pile
+up. The walker change that followed (commits efc7ab2 and d0d87ba) stops timing-driven placement
+with RSZ-2008 (run 23), and with the nets above the fanout limit held out of its repair the
+placement repair read -4.366 ns (run 24). No detailed route has run on the new floorplan.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -46,17 +52,17 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs (commit 9a67507) | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 (commit 9a67507), a survivor in the fix of review row R31 that no testbench run reaches yet (signoff/pending); 26 of 30 at commit 580049a | mutants |
-| Coverage | 90% of lines and branches | 97.9% lines, 96.3% branches (commit 9a67507) | coverage |
+| Testbench | every run passes | 12 of 12 runs, with the cases of review rows R30 to R32 (commit 5f44ca9) | bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 (commit 5f44ca9): a survivor in engine 2's copy of the fix of review row R31, which the case of that row, on another engine, does not reach (signoff/pending); 26 of 30 at commit 580049a | mutants |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.4% branches (commit 5f44ca9) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.743 ns, TNS -14.1 ns (run 15, the old floorplan: -0.550 ns) | placement repair, run 17 |
-| Setup after the clock tree and its repair | met | -0.648 ns, TNS -8.10 ns (run 15: -0.381 ns) | tree repair, run 17 |
+| Setup after the clock tree and its repair | met | -0.355 ns, TNS -1.50 ns, with the tree of equal depth and the capture registers at their macros, on the RTL before the walker change (run 20); run 17: -0.648 ns | tree repair, run 20 (commit c1f42b2 with dab1d4f's placement) |
 | Setup at global route | met | -2.039 ns, TNS -59 ns, estimated from the global routes, worst in engine 1's framing loop | global route, run 17 |
 | Hold | met at slow and fast | +0.037 ns after the tree, -0.377 ns estimated at global route | tree repair and global route, run 17 |
-| Global route overflow | none | 126 after 50 iterations, all at x = 619 to 641 um, with 30% of Metal3 and 10% of Metal5 held back (run 15's tree with the same reserves: 26,052 after ten; runs 12 to 14, with 5% and none held back: 1,753 to 3,098) | global route, runs 15 and 17 |
+| Global route overflow | none | run 20: 8,472 after 50 iterations, at the west edges of engines 0 and 2 (run 18: 8,658); run 17: 126 after 50 iterations, all at x = 619 to 641 um, with 30% of Metal3 and 10% of Metal5 held back (run 15's tree with the same reserves: 26,052 after ten; runs 12 to 14, with 5% and none held back: 1,753 to 3,098) | global route, runs 15 and 17 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
 | Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner (run 12's tree); the tree stage of commit ed88a75 gave 0.221 and 0.153 ns on run 15's placement, not yet in a flow run | `make clock-report`, run 12's tree, and runs/tree-structure.rst |
@@ -87,9 +93,22 @@ engine-interface.rst the last RTL change).
   twice as far apart and clear of the waist (commit 3538d0f), the same global route on run 12's
   tree kept 1,753 edges instead of 3,098, and run 13's detailed route's first pass left 124,135
   violations against 128,277. The grid alone does not clear the waist.
+- Placement of the current RTL: the walker change of commits efc7ab2 and d0d87ba stops
+  timing-driven placement with RSZ-2008, an internal error of the resizer's rebuffering, on nets
+  above the fanout limit that the floorplan's buffer removal leaves (runs 21 to 23). Buffering them
+  before placement does not help, since placement removes those buffers again, and holding them out
+  of its repair lets it finish but leaves the placement repair at -4.366 ns (run 24). The
+  congestion at the engine region edges of runs 18 and 20 (8,472 edges) is not removed; taking the
+  first levels of each engine's output muxes into its region cut the nets across the narrow cuts by
+  a quarter to a third, but ran into the same error (runs/route-fifth.rst).
 - Timing after routing: setup -2.50 ns and hold -0.355 ns in run 12's sign-off of its shorted layout,
   with setup -1.4 ns estimated at global route. The routed-database repair has not run.
-- Clock skew: 0.739 ns between gated branches of the tree at the slow corner against 0.4 ns.
+- Clock skew: 0.739 ns between gated branches of run 12's tree at the slow corner against 0.4 ns.
+  The tree stage of equal depth (0.221 ns on run 15's placement) has built runs 18 to 20, but the
+  clock report has not run on them.
+- Design review R36: after a gap fill whose walk then fails a header digest, parked entries of the
+  connection are queued or discarded on the framed flag from before the walk (19 of 200 random
+  cases outside the testbench). Not fixed (doc/design_review.rst).
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
