@@ -1,9 +1,10 @@
-Runs 18 to 22: a tree of equal depth, capture registers and engine edges
+Runs 18 to 25: a tree of equal depth, capture registers and engine edges
 =========================================================================
 
 Runs 18 to 22 take the placement of run 17's floorplan further, on the RTL after the freeze (two
-context slots per thread, runs 18 to 20) and on the RTL with the walker's store register and early
-task read (runs 21 and 22). All ran at four threads. No run reached detailed routing.
+context slots per thread, runs 18 to 20), on the RTL with the walker's store register and early
+task read (runs 21 to 24), and on that RTL with the fixes of review rows R30 to R32 (run 25). All
+ran at four threads. No run reached detailed routing.
 
 Run 18: the tree stage on the new floorplan
 -------------------------------------------
@@ -153,3 +154,15 @@ fanout trees of buf_2 and buf_4 that the electrical repair built, three and four
 nets that placement had left unbuffered. Whether the held nets or the walker's longer logic
 (commits efc7ab2 and d0d87ba) cost the most was not separated: run 20 built the RTL before the
 walker change with the flow's own buffering and read -0.389 ns.
+
+Run 25: the flow on the merged RTL
+----------------------------------
+
+Run 25 built main at commit 612c65f, whose RTL adds the fixes of review rows R30 to R32 to the
+walker change (91,265 logic cells), with the flow as it is. Timing-driven placement finished, so the
+RSZ-2008 of runs 21 to 23 depends on the netlist and the placement, not on the flow alone. After
+the placement repair the worst setup slack was -1.160 ns (TNS -242 ns) and hold -0.591 ns, against
+-0.389 ns for run 20 on the RTL before the walker change. The worst paths run inside engine 0's
+walker, from ``walk.header_slot[1]`` to the output queue's ``out.entry_count``, the logic that the
+walker change made decide placement in the pass that ends a header. No tree or routing ran on this
+placement.

@@ -223,13 +223,40 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - not run
      - 62% of the core after the placement repair
+   * - 23
+     - 3e48ead RTL, flow of main (fp7)
+     - global placement, stopped by RSZ-2008
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - 24
+     - as run 23, nets above the fanout limit held out of placement's repair (fp7)
+     - placement repair
+     - -4.366
+     - -10,603
+     - -0.580
+     - not run
+     - not run
+     - 62% of the core after the placement repair
+   * - 25
+     - 612c65f (RTL with the fixes of R30 to R32, flow of main)
+     - placement repair
+     - -1.160
+     - -242
+     - -0.591
+     - not run
+     - not run
+     - 59% of the core after the placement repair
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 24 in route-fifth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's

@@ -33,7 +33,9 @@ of their macro pins: -0.355 ns after the tree (run 20), but 8,472 edges of overf
 iterations, at the west edges of the regions of engines 0 and 2, where the larger engines now pile
 up. The walker change that followed (commits efc7ab2 and d0d87ba) stops timing-driven placement
 with RSZ-2008 (run 23), and with the nets above the fanout limit held out of its repair the
-placement repair read -4.366 ns (run 24). No detailed route has run on the new floorplan.
+placement repair read -4.366 ns (run 24). The merged RTL, with the fixes of review rows R30 to R32,
+places with the flow as it is at -1.160 ns after the placement repair (run 25), worst inside engine
+0's walker. No detailed route has run on the new floorplan.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -58,7 +60,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.743 ns, TNS -14.1 ns (run 15, the old floorplan: -0.550 ns) | placement repair, run 17 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -1.160 ns, TNS -242 ns on the merged RTL (run 25, commit 612c65f); -0.389 ns on the RTL before the walker change (run 20); run 17: -0.743 ns | placement repair, runs 25, 20 and 17 |
 | Setup after the clock tree and its repair | met | -0.355 ns, TNS -1.50 ns, with the tree of equal depth and the capture registers at their macros, on the RTL before the walker change (run 20); run 17: -0.648 ns | tree repair, run 20 (commit c1f42b2 with dab1d4f's placement) |
 | Setup at global route | met | -2.039 ns, TNS -59 ns, estimated from the global routes, worst in engine 1's framing loop | global route, run 17 |
 | Hold | met at slow and fast | +0.037 ns after the tree, -0.377 ns estimated at global route | tree repair and global route, run 17 |
@@ -93,8 +95,9 @@ engine-interface.rst the last RTL change).
   twice as far apart and clear of the waist (commit 3538d0f), the same global route on run 12's
   tree kept 1,753 edges instead of 3,098, and run 13's detailed route's first pass left 124,135
   violations against 128,277. The grid alone does not clear the waist.
-- Placement of the current RTL: the walker change of commits efc7ab2 and d0d87ba stops
-  timing-driven placement with RSZ-2008, an internal error of the resizer's rebuffering, on nets
+- Placement of the current RTL: -1.160 ns after the placement repair (run 25), against -0.389 ns
+  before the walker change of commits efc7ab2 and d0d87ba, worst from the walker's header slot to
+  its output queue. On the walker change alone that netlist stopped timing-driven placement with RSZ-2008, an internal error of the resizer's rebuffering, on nets
   above the fanout limit that the floorplan's buffer removal leaves (runs 21 to 23). Buffering them
   before placement does not help, since placement removes those buffers again, and holding them out
   of its repair lets it finish but leaves the placement repair at -4.366 ns (run 24). The
