@@ -120,10 +120,11 @@ engine-interface.rst the last RTL change).
   each PDU start still costs two passes, for the lines that hold the end of one region and the start
   of the next. One connection measured with the buffer full also reaches 995 (runs/rtl-closure.rst).
 - RTL after the freeze: the two context slots add 1,011 flip-flops (88,782 logic cells and 19,456
-  flip-flops at synthesis, 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core), and no
-  tree, routing or timing run has built that RTL yet. Runs 15 to 17 built the frozen RTL. The
-  connection change and early task read of commits efc7ab2 and d0d87ba add 384 flip-flops and
-  2,807 logic cells (91,589 and 19,840 at synthesis), and their new paths have not been timed.
+  flip-flops at synthesis, 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core); runs 18
+  to 20 built it through the tree and global route. The connection change and early task read of
+  commits efc7ab2 and d0d87ba add 384 flip-flops and 2,807 logic cells (91,589 and 19,840 at
+  synthesis), and the fixes of review rows R30 to R32 bring that to 91,265 logic cells; run 25
+  placed it (-1.160 ns after the placement repair).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check passes on the placed netlist of the RTL after the freeze
@@ -131,7 +132,8 @@ engine-interface.rst the last RTL change).
   placement, 2,638 s), with 5 of 61,125 compare points (the `open_head[3]` registers of the
   engines' output) resting on 20,000 random cycles rather than a proof. On the frozen RTL,
   synthesis had shared one register between `ctxarb.task_granted` and the task read pipe and the
-  check left 2,085 registers unproved (run 12). It has not run on a routed netlist of this RTL.
+  check left 2,085 registers unproved (run 12). It has not run on a routed netlist, nor on the RTL
+  merged after run 18 (the walker change and the fixes of review rows R30 to R32).
 - Not done: a routed layout without shorts, the timing repair on the routed database
   (`flow/eco.tcl` ran its repair in run 14 and then stopped in the detailed route with DRT-1010 on
   68 nets whose first-pass wires have a diagonal step), a record of the sign-off figures (runs/signoff.csv),
