@@ -115,21 +115,22 @@ puts "hold at global route before repair, worst of both corners:"
 report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $flow_dir/reports/groute_setup_before_repair.txt
-set_dont_use [concat $dont_use sg13g2_buf_1]
-keep_synchronizer
-global_route -start_incremental
-repair_design
-# The moves are bounded as in the placement repair, because run 18 read
-# -11.5 ns here and its repair did not end within an hour.
-repair_timing -setup -repair_tns 10 -max_iterations 400
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-if {$::env(GROUTE_ITERATIONS) ne ""} {
-  global_route -end_incremental -allow_congestion
-} else {
+# A first look skips the repair: on run 27 (5,255 edges of overflow) the
+# electrical repair on the global routes had not finished its first pass over
+# 141,140 nets after an hour.
+if {$::env(GROUTE_ITERATIONS) eq ""} {
+  set_dont_use [concat $dont_use sg13g2_buf_1]
+  keep_synchronizer
+  global_route -start_incremental
+  repair_design
+  # The moves are bounded as in the placement repair, because run 18 read
+  # -11.5 ns here and its repair did not end within an hour.
+  repair_timing -setup -repair_tns 10 -max_iterations 400
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
   global_route -end_incremental
+  check_placement
 }
-check_placement
 
 # antennas
 # Each repair round routes the changed nets again against the congestion. On
