@@ -72,7 +72,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     VICTIM_APPLY,
     VICTIM_RETURN,
     HOLD_RESERVE,
-    HOLD_DONE
+    HOLD_DONE,
+    SCAN_WAIT
   } control_state_e;
 
   control_state_e state;
@@ -110,11 +111,12 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic [10:0] skip;
   logic segment_ahead;
   logic segment_old;
+  logic held_before_entry;
 
   // held units stored by the walker and not yet counted against the cap
   logic [3:0] owed;
   logic settle;
-  logic settle_resume;
+  control_state_e settle_return;
   logic [7:0] settle_conn;
 
   // walker handshake
@@ -566,6 +568,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         finish_request[{thread, 1'b1}] = 1'b1;
       end
     end
+    if (state == SCAN_WAIT)
+      finish_request[hand] = 1'b1;
   end
 
   assign hand = {thread, slot};
@@ -727,9 +731,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       skip <= '0;
       segment_ahead <= 1'b0;
       segment_old <= 1'b0;
+      held_before_entry <= 1'b0;
       owed <= '0;
       settle <= 1'b0;
-      settle_resume <= 1'b0;
+      settle_return <= PICK;
       settle_conn <= '0;
       scan_index <= '0;
       counted_entry <= '0;
@@ -786,7 +791,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             settle_conn <= context_conn[{owed_thread, owed_pick}];
             owed[{owed_thread, owed_pick}] <= 1'b0;
             settle <= 1'b1;
-            settle_resume <= 1'b0;
+            settle_return <= PICK;
             victim_other <= 1'b0;
             victim_retried <= 1'b0;
             victim_mode <= 1'b0;
@@ -818,7 +823,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             settle_conn <= context_conn[{thread, owed_slot}];
             owed[{thread, owed_slot}] <= 1'b0;
             settle <= 1'b1;
-            settle_resume <= 1'b1;
+            settle_return <= FINISH;
             victim_other <= 1'b0;
             victim_retried <= 1'b0;
             victim_mode <= 1'b0;
@@ -905,7 +910,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             last_slot <= slot;
             last_conn <= subject;
             scan_index <= '0;
-            state <= (victim_mode || record.kind != REC_SEGMENT) ? SCAN_FIND : PUSH_SEGMENT;
+            held_before_entry <= 1'b0;
+            state <= (victim_mode || record.kind != REC_SEGMENT || held_before_entry) ? SCAN_FIND : PUSH_SEGMENT;
           end
         end
 
@@ -916,7 +922,32 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
             last_slot <= slot;
             last_conn <= subject;
             scan_index <= '0;
-            state <= victim_mode ? PICK : SCAN_FIND;
+            if (victim_mode)
+              state <= PICK;
+            else
+              state <= (!unframed_now && table_match != '0) ? SCAN_WAIT : SCAN_FIND;
+          end
+        end
+
+        // A walk of a framed connection can still unframe it at a header digest or a framing error, and the
+        // park entries of that connection then go out raw. The look-through therefore asks the walk to store
+        // and reads the framed flag after the store. A hold that the walk stored is counted here, and the
+        // look-through goes on after it without deciding the record again.
+        SCAN_WAIT: begin
+          if (unframed_now || table_match == '0) begin
+            state <= SCAN_FIND;
+          end else if (!slot_busy[hand]) begin
+            if (owed[hand]) begin
+              settle_conn <= subject;
+              owed[hand] <= 1'b0;
+              settle <= 1'b1;
+              settle_return <= SCAN_WAIT;
+              victim_other <= 1'b0;
+              victim_retried <= 1'b0;
+              state <= HOLD_RESERVE;
+            end else begin
+              state <= SCAN_FIND;
+            end
           end
         end
 
@@ -933,9 +964,15 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           state <= SCAN_CHECK;
         end
 
+        // an entry walked after the store begins with the held unit that the store left
         SCAN_CHECK: begin
           if (unframed_now || !segment_ahead) begin
-            state <= SCAN;
+            if (held_now && !job_continue && !segment_old) begin
+              held_before_entry <= 1'b1;
+              state <= PUSH_HELD;
+            end else begin
+              state <= SCAN;
+            end
           end else begin
             scan_index <= scan_index + 2'd1;
             state <= (scan_index == 2'(PARK_ENTRIES - 1)) ? scan_exit : SCAN_FIND;
@@ -952,7 +989,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
               last_conn <= subject;
             end
             scan_index <= '0;
-            state <= SCAN_FIND;
+            state <= (!unframed_now && !segment_old) ? SCAN_WAIT : SCAN_FIND;
           end
         end
 
@@ -1043,7 +1080,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
           victim_retried <= 1'b0;
           victim_mode <= 1'b0;
           after_finish <= PICK;
-          state <= settle_resume ? FINISH : PICK;
+          state <= settle_return;
         end
 
         PUSH_DISCARD: begin
