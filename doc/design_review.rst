@@ -312,8 +312,12 @@ of R30 to R33.
        where the specification delivers both raw in table order. 19 of 200 random cases with a failed
        header digest fail so, on the RTL before and after the fixes of R30 to R32.
      - medium
-     - Let the look-through wait for the walk's store in a state of its own. Waiting in FINISH is not
-       enough, because a hold stored by that walk is settled there and the record would be decided
-       twice.
-     - open, no fix; the cases are outside the testbench (run record RTL changes after the freeze,
-       section Review rows R30 to R33)
+     - The look-through waits in a state of its own (SCAN_WAIT) for the store of the walk of the
+       segment that filled the gap, and again after each parked segment that it walks, and decides
+       on the stored framed flag. A hold left by that store is counted in SCAN_WAIT, which the
+       look-through then resumes, so the record is not decided twice, and the next walked entry
+       starts with the held unit.
+     - two sweeps of random cases outside the testbench: of 240, 73 fail on the old RTL and 7 on the
+       changed one, those 7 by another fault, and of 119 at the cap, 18 fail on the old RTL and none
+       on the changed one (run record RTL changes after the freeze, section Review row R36); no
+       testbench case yet

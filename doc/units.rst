@@ -677,6 +677,14 @@ reserves pages or gives them back. Every hold of a thread is thus counted before
 and page returns of that thread, and the connection of an early record cannot be chosen as the
 victim of that hold.
 
+After a segment of a framed connection with parked segments is queued, the look-through of the park
+table waits in SCAN_WAIT until the walk has stored its context, and asks a live walk to store. The
+walk can make the connection unframed at a header digest or a framing error, and its parked
+segments must then go out raw in table order rather than be walked with a skip, freed or left
+parked. A hold that the store leaves is counted there, and the next parked segment then starts
+with its held unit. The look-through waits again after each parked segment that it walks. A
+connection that is unframed already, or has no parked segment left, goes on at once.
+
 A job of another slot starts behind the last line of the walk before it when that walk ends inside
 the data of a PDU or raw, since such a walk leaves no work for the output queue or the page list.
 The walker keeps the context image after the last pass in a register and stores it in the next

@@ -37,7 +37,7 @@ placement repair read -4.366 ns (run 24). The merged RTL, with the fixes of revi
 places with the flow as it is at -1.160 ns after the placement repair (run 25), worst inside engine
 0's walker. No detailed route has run on the new floorplan.
 
-The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
+The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
 keeps that outline for every later netlist. Since the freeze an RTL change needs a reason from a
 report, a review or a failing test.
@@ -109,9 +109,10 @@ engine-interface.rst the last RTL change).
 - Clock skew: 0.739 ns between gated branches of run 12's tree at the slow corner against 0.4 ns.
   The tree stage of equal depth (0.221 ns on run 15's placement) has built runs 18 to 20, but the
   clock report has not run on them.
-- Design review R36: after a gap fill whose walk then fails a header digest, parked entries of the
-  connection are queued or discarded on the framed flag from before the walk (19 of 200 random
-  cases outside the testbench). Not fixed (doc/design_review.rst).
+- Design review R36 is fixed in the thread control, and no testbench case covers it yet. The random
+  cases run for it found another fault on the RTL before and after the fix: a segment that ends
+  inside a header, followed by a partly old segment that skips about 300 bytes or more, stops the
+  engine (runs/rtl-closure.rst). Not fixed.
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
