@@ -1,12 +1,12 @@
 RTL changes after the freeze
 ============================
 
-The RTL of the base revision froze at commit 97f43a1. This record covers the four changes made to
-it since, each for a reason that a run or a review gave, and the specification of the page cap that
+The RTL of the base revision froze at commit 97f43a1. This record covers the changes made to it
+since, each for a reason that a run or a review gave, and the specification of the page cap that
 went with them. No placement or routing was run on the changed RTL after the first three. Their
 figures come from the bench, the reference model's checks, the Murphi models and the mutants run
-listed in What was run. The sections on the connection change and the early task read and on
-review rows R30 to R33 have their own results.
+listed in What was run. The sections on the connection change and the early task read, on review
+rows R30 to R33 and on review row R36 have their own results.
 
 Thread control preload
 ----------------------
@@ -558,3 +558,160 @@ comparison of the live slot against the queued jobs in ``idle_finish``, the owed
 hand in the give-back, and three registered flags and ``skip`` in DECIDE. None of them lies on the
 framing loop, and none has been timed. No testbench case for R30 to R32 was added here, and no
 review of these changes by someone who did not make them has been made.
+
+Review row R36
+--------------
+
+Cause
+~~~~~
+
+After a segment that fills a gap was queued, the control went from PUSH_SEGMENT straight into the
+look-through of the park table and decided each entry of the connection on the framed flag of the
+slot in hand. The walk of that segment had not run yet, so the flag was the one from before it.
+When the walk then failed a header digest, the walker made the connection unframed, but by then a
+partly old entry had been queued with its overlap skipped, a wholly old one had been freed, and an
+entry still ahead had stayed parked until the next segment of the connection, which then went out
+raw in front of it. The interface specification (section Unframed connections) sends all of them
+raw in table order, right behind the rest of the segment. The walk of each entry that the
+look-through queues had the same fault for the entries after it.
+
+Change
+~~~~~~
+
+The fix of the review was taken. The thread control (``rtl/pta_framer.sv``) has a new state,
+SCAN_WAIT. It is entered from PUSH_SEGMENT when the connection is framed in its slot and has an
+entry in the park table, and from SCAN after each entry that is queued as a walk. SCAN_WAIT raises
+``finish_request`` for the slot in hand, so that a live walk with nothing queued behind it stores,
+and waits until the slot is no longer busy. The look-through then decides on the stored flag. A
+connection that is unframed already, or has no entry left, leaves SCAN_WAIT in its first cycle.
+
+A hold that the store leaves is counted in SCAN_WAIT itself, through HOLD_RESERVE and, on a
+refusal, the victim states. It is not left to FINISH, where the record that filled the gap would be
+decided a second time. HOLD_DONE now returns to the state held in ``settle_return`` (PICK, FINISH or
+SCAN_WAIT), which replaces the flag ``settle_resume``. Since no walk is live after the store, an
+entry that is walked must start with the held unit. SCAN_CHECK then queues the held unit through
+PUSH_HELD first, and the flag ``held_before_entry`` sends PUSH_HELD back to the look-through, where
+the entry follows as a continuation of the held unit. A wholly old entry is freed and leaves the
+hold in place.
+
+The blocks changed are the state list, the declarations of ``held_before_entry`` and
+``settle_return``, the ``finish_request`` assignment, the reset values, and the states PICK, FINISH
+(the value given to ``settle_return`` only), PUSH_HELD, PUSH_SEGMENT, SCAN_CHECK, SCAN and
+HOLD_DONE, with SCAN_WAIT added after PUSH_SEGMENT. ``pta_framer_walk.sv``, the ports, the context
+layouts, the specification and the reference model did not change. In-order traffic never enters
+SCAN_WAIT. In out-of-order traffic each parked segment that is walked now costs a store and a new
+walk start, and a re-read of the held unit when the store left one.
+
+Scratch cases
+~~~~~~~~~~~~~
+
+The cases of the review's sweep were not kept, so two sweeps were made again from its description
+with a script outside the repository that calls ``model/gen_cases.py`` (``gen_r36.py`` in the
+scratch folder of this worktree's build directory). Each case gives connection 12 (thread 0) four to
+nine random PDUs with digests, one of them with a failed header digest. Its segments have random
+edges of 1 to 1,460 bytes, about a quarter of neighbouring pairs are swapped, and random pieces
+of the stream (partial and whole retransmissions and pieces ahead) are sent between them, with gaps
+of 0 to 120 cycles. Connections 18 (thread 0, the other slot) and 13 (thread 1) run in order beside
+it. In the second sweep connections 19 and 14 first park 80 to 95 pages on threads 1 and 2, so that
+the holds and parks of connection 12 meet the cap. Every case was built from the model and run as
+the errors run (``+test=errors +cases=DIR``) of a Verilator build of the testbench with assertions
+on, made as ``make context-spacing`` makes it, once with the RTL of commit 4899ae2 and once with
+the changed RTL. A probe bound into ``pta_framer`` of the second build counted the use of the new
+state. The first sweep's failures on the old RTL look like those of the review::
+
+    ERROR cycle 879: connection 12: descriptor out of order or wrong (expect line 71)
+      expected kind 5 RAW conn 12 flags 00 len/code 1345 info 00000000917d4daf
+      actual   kind 5 RAW conn 12 flags 00 len/code 237 info 00000000917d4905
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Case set
+     - 4899ae2
+     - changed RTL
+   * - First sweep, 240 cases
+     - 73 fail
+     - 7 fail, all among the 73 (below)
+   * - Of these, the 63 cases that fail outside the fault below, each with parked entries of
+       connection 12 when the model unframes it
+     - 63 fail
+     - 63 pass
+   * - Second sweep, 119 cases at the cap (one of 120 was refused by the model as timing dependent)
+     - 18 fail, all with parked entries at the unframing
+     - 119 pass
+   * - SCAN_WAIT entries, holds counted there, refusals (probe, both sweeps)
+     - 
+     - 847, 57, 2, with 33 held units queued before an entry
+   * - ``FIGURE`` lines of ``make bench``
+     - 1000, 1000, 995, 287, 3
+     - 1000, 1000, 995, 287, 3
+   * - Logic cells, flip-flops at synthesis
+     - 91,265, 19,840
+     - 91,798, 19,846
+
+The seven cases that still fail stop the engine on both RTLs. In the model's walks of each of them,
+a segment that ends inside a header is followed by a partly old segment that skips 307 to 603
+bytes. Directed cases outside the repository stop the same way on both RTLs when a segment of
+connection 12 ends 12, 22, 32, 42, 48 or 50 bytes into a header and the next segment skips 402
+bytes, and pass when it skips 260 bytes or less::
+
+    ERROR cycle 6961: connection 12: 3 expected descriptors never arrived, the first is kind 1 HEADER conn 12 flags 10 len/code 48 info b12aa1f6000014e0 (expect line 85)
+
+The fault is not the one of R36 and was not traced further or fixed here. No testbench run
+covers it.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Command
+     - Result
+   * - ``make bench SIGNOFF_CORES=2``, commit 95f0d76
+     - PARTIAL, design 14 of 14, bench 15 of 15 (the twelve runs pass), figures 1000, 1000, 995,
+       287, 3
+   * - ``make mutants SIGNOFF_CORES=2``, RTL of commit 95f0d76
+     - PARTIAL, mutants OPEN on its row in ``signoff/pending``. Mutants 25 of 30, as on commit
+       4899ae2, with the same survivors (6, 8, 19, 21 and 31), and 19 of 20 in control logic
+       (survivor 97, ``context_valid`` in LOAD_WAIT). Coverage 97.8% of lines (2,500 of 2,556) and
+       96.3% of branches (1,078 of 1,120). By the coverage report the twelve runs enter SCAN_WAIT
+       and count a hold there, and the only new branch they do not reach is the held unit that
+       SCAN_CHECK queues before an entry.
+   * - ``make context-spacing SIGNOFF_CORES=2``
+     - all twelve runs pass, 558 connection context writes, no assertion fired
+   * - ``make model-check``
+     - 39 tests pass
+   * - ``make cases``
+     - no file changed
+   * - ``make model MODEL_THREADS=2``
+     - no error in either model, context 1,466,533 states in 261 s, ordering 7,936,858 states in
+       152 s
+   * - ``make pi-rtl``
+     - the patch of the final revision applies to the changed RTL
+   * - ``make synth FLOW_DIR=build/flow NUM_CORES=2``
+     - 91,798 logic cells and 19,846 flip-flops (``scripts/count_cells.py``), 533 logic cells and 6
+       flip-flops more than the figures recorded for the RTL before. Each of the three engines has
+       ``held_before_entry`` and two bits of ``settle_return`` in the netlist, where it had one for
+       ``settle_resume``. A Yosys synthesis of ``pta_framer`` alone outside the flow, before and after,
+       gave 30 cells and 2 flip-flops more for one engine, so most of the difference in logic cells
+       was not traced to the change.
+
+Neither Murphi model was changed. The ordering model walks parked segments after each walk but has
+no digests, so its walks never unframe a connection, and the context model has no park table. The
+tables of the context pipeline that the context model follows did not change, and SCAN_WAIT asks
+for a store in the way FINISH does.
+
+No assertion was added. The scratch probe counted SCAN_WAIT, and its figures are not checked by
+any run of the repository.
+
+Not run: placement, routing, timing and the rtl check on the changed RTL. The new logic is the
+state decode of SCAN_WAIT, the return state of a count, one flag and the park table match in the
+next state of PUSH_SEGMENT, none of it on the framing loop, and none of it has been timed. No testbench
+case for R36 was added here, and no review of the change by someone who did not make it has been
+made.
