@@ -657,7 +657,9 @@ The seven cases that still fail stop the engine on both RTLs. In the model's wal
 a segment that ends inside a header is followed by a partly old segment that skips 307 to 603
 bytes. Directed cases outside the repository stop the same way on both RTLs when a segment of
 connection 12 ends 12, 22, 32, 42, 48 or 50 bytes into a header and the next segment skips 402
-bytes, and pass when it skips 260 bytes or less::
+bytes. The skip at which the stop begins depends on the held bytes: with 48 held, 296 passes and
+304 stops, and with 12 held, 304 passes and 336 stops. Every skip of 296 bytes or less that was
+tried passes::
 
     ERROR cycle 6961: connection 12: 3 expected descriptors never arrived, the first is kind 1 HEADER conn 12 flags 10 len/code 48 info b12aa1f6000014e0 (expect line 85)
 
