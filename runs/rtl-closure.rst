@@ -643,6 +643,10 @@ Results
    * - Second sweep, 119 cases at the cap (one of 120 was refused by the model as timing dependent)
      - 18 fail, all with parked entries at the unframing
      - 119 pass
+   * - Case ``order_parked``, written for R36 beside this change from the specification, run alone
+       with the same build
+     - fails (``ERROR cycle 1019: connection 12: descriptor out of order or wrong``)
+     - pass
    * - SCAN_WAIT entries, holds counted there, refusals (probe, both sweeps)
      - 
      - 847, 57, 2, with 33 held units queued before an entry
