@@ -667,8 +667,13 @@ tried passes::
 
     ERROR cycle 6961: connection 12: 3 expected descriptors never arrived, the first is kind 1 HEADER conn 12 flags 10 len/code 48 info b12aa1f6000014e0 (expect line 85)
 
-The fault is not the one of R36 and was not traced further or fixed here. No testbench run
-covers it.
+The fault is not the one of R36 and was not fixed here. A reading of ``pta_framer_walk``, not
+confirmed by a trace, gives a likely cause. The page list has six entries and frees them in order,
+and the pages of a held unit stay at its head until the header ends. The pages that the skip walks
+past are pushed behind them, and a pass over the last line of a page stalls while the list is full.
+With 48 bytes held (two pages) and a skip of 304 bytes, four skipped pages fill the list, and the
+header digest ends in line 19, the last line of the fifth page, so that pass never runs. With a skip
+of 296 the header ends in line 18 and the list drains. No testbench run covers the fault.
 
 What was run
 ~~~~~~~~~~~~
