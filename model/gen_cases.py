@@ -486,6 +486,51 @@ def case_split_resume():
     return case
 
 
+def case_split_continue(seed=115, rounds=None, conns=(0, 3, 4)):
+    # Connections 0, 3 and 4, one on each engine, are left live four bytes into a header. In each round the
+    # next 30 bytes of that header come in three short segments, then its last bytes with four of the next
+    # header, and a TASK_WRITE of the connection 0 to 3 idle cycles later. The header is then held on four
+    # pages, so the last segment's read request waits until the third segment's walk ends, and the thread
+    # control asks for the store of the walk for the TASK_WRITE in that gap. The last segment must still
+    # continue the live walk.
+    case = Case("split_continue", seed)
+    rng = case.random
+    flows = [Flow(case, conn, rng.getrandbits(32)) for conn in conns]
+    if rounds is None:
+        rounds = [((10, 10, 10), 0), ((10, 10, 10), 1), ((4, 4, 4), 2), ((20, 20, 20), 3)]
+    words = []
+    for flow in flows:
+        words += [flow.init(), flow.bind_task(60 + flow.conn)]
+        while flow.end() < (len(rounds) + 3) * RESUME_HEADER_BYTES:
+            flow.add(iscsi.Pdu(iscsi.bhs(iscsi.OPCODE_NOP_IN, ahs_words=4, itt=rng.getrandbits(32))
+                               + iscsi.extended_cdb_ahs(rng.randbytes(12))))
+    case.config(*words)
+
+    header = RESUME_HEADER_BYTES
+    for flow in flows:
+        flow.send(0, header + 4)
+    case.wait(300)
+    for sizes, gap in rounds:
+        for flow in flows:
+            begin = header + 4
+            for size in sizes:
+                flow.send(begin, begin + size)
+                begin += size
+            flow.send(begin, header + RESUME_HEADER_BYTES + 4)
+            case.wait(gap)
+            case.config(flow.bind_task(60 + flow.conn))
+            case.wait(100)
+        header += RESUME_HEADER_BYTES
+        case.wait(200)
+    for flow in flows:
+        flow.send(header + 4, flow.end())
+        headers = len(flow.stream.pdus)
+        case.check(f"every header of connection {flow.conn} delivered whole",
+                   lambda outputs, conn=flow.conn, headers=headers:
+                   sum(1 for out in outputs if out.kind == KIND_HEADER and out.conn == conn) == headers)
+    return case
+
+
 def case_order():
     case = Case("order", 106)
     rng = case.random
@@ -1573,6 +1618,7 @@ CASES = {
     "turnaround": case_turnaround,
     "split": case_split,
     "split_resume": case_split_resume,
+    "split_continue": case_split_continue,
     "order": case_order,
     "order_unframed": case_order_unframed,
     "overflow": case_overflow,

@@ -1358,6 +1358,7 @@ module pta_tb;
   function automatic string later_case(string name);
     case (name)
       "split": return "split_resume";
+      "split_resume": return "split_continue";
       "order": return "order_unframed";
       default: return "";
     endcase
