@@ -249,8 +249,9 @@ of R30 to R33.
        continuation never begins while ``live`` is low. With that term added, the two failing cases
        of 120 random ones with six connections on two threads of one engine pass, and so do the other
        118 and the config, overflow, order and split runs.
-     - split (case split_resume); assertion in ``pta_framer`` in every run of ``make context-spacing``, two sweeps of 200
-       random cases outside the testbench (same run record)
+     - split (cases split_resume, and split_continue on one connection of each engine); assertion in
+       ``pta_framer`` in every run of ``make context-spacing``, two sweeps of 200 random cases outside
+       the testbench (same run record)
    * - R32
      - A segment of connection 12 whose first header digest fails is followed at once by a segment
        1,460 bytes ahead of it, or by a retransmission of its bytes 100 to 599. The second record

@@ -121,8 +121,9 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
-directed sequence. The split and order runs read a second case after a reset (``split_resume`` and
-``order_unframed``), and the overflow run ends with the case ``overflow_hold`` after a reset,
+directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
+``split_continue``), the order run reads ``order_unframed`` after a reset, and the overflow run ends
+with the case ``overflow_hold`` after a reset,
 without random stalls. Each later case prints its name when it starts. The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -161,10 +162,10 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        10, 20 and 18 bytes, a BHS that starts 40 bytes before the end of a 1,420-byte segment, a
        68-byte header unit held on four pages and one that needs a fifth. Each of the last three
        is sent once with the parts back to back or apart and once with a segment of another
-       connection of the same thread after each part. Then split_resume (below).
+       connection of the same thread after each part. Then split_resume and split_continue (below).
      - Headers delivered whole, held pages chained and freed, unframed fallback at five pages with
        one RAW packet per segment. A segment queued to continue a live walk starts on that walk
-       and its held header.
+       and its held header, on every engine.
    * - order
      - Out-of-order segments, gap fills, partial and whole overlaps of walked and parked data, a
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
@@ -242,10 +243,10 @@ Context slots
 ~~~~~~~~~~~~~
 
 Each thread keeps two connection contexts, and while the walker finishes the live walk of one slot
-the thread control already takes the next records. Three later cases put records against that
-overlap, one for each of rows R30 to R32 of the design review. Their expected output comes from the
-reference model. The interface specification leaves free which of two holds of one thread is
-counted first, and the model gives the same output in either order, because connection 50 is the
+the thread control already takes the next records. Four later cases put records against that
+overlap. split_resume, order_unframed and overflow_hold cover rows R30 to R32 of the design review,
+and split_continue covers R31 on every engine. Their expected output comes from the reference model.
+The interface specification leaves free which of two holds of one thread is counted first, and the model gives the same output in either order, because connection 50 is the
 victim either way.
 
 .. list-table::
@@ -264,6 +265,17 @@ victim either way.
        cycles. The third segment is queued to continue the walk behind the discard of the
        retransmission while the TASK_WRITE waits for the slot. All ten headers are delivered whole,
        each TASK_WRITE completion in its place.
+   * - split_continue
+     - split
+     - Connections 0, 3 and 4, one on each engine, walk header-only PDUs of 68 bytes and are left
+       live 4 bytes into a header. In each of four rounds each connection in turn sends three short
+       segments of that header (10 bytes each in the first two rounds, 4 and 20 in the last two),
+       the rest of the header with the first 4 bytes of the next one, and a TASK_WRITE of the
+       connection after 0 to 3 idle cycles. The header is then held on four pages, so the read
+       request of the last segment waits until the walk of the third has ended, and in that gap
+       the thread control, in FINISH for the TASK_WRITE, asks for the store of the walk. The last
+       segment must still continue the live walk. All headers are delivered whole, each TASK_WRITE
+       completion in its place.
    * - order_unframed
      - order
      - A 1,460-byte segment of connection 12 whose first PDU fails its header digest is followed at
@@ -293,6 +305,14 @@ On the RTL of commit 3e48ead this was confirmed with a trace of the framing engi
 is stored in the cycle after the discard job is taken, and the continuation starts with ``live``
 low. In overflow_hold the hold of 56 is settled first and the held page of 50 is given back. A
 change of these latencies can make a case miss its fault and still pass.
+
+The window of split_continue was confirmed on the current RTL with a monitor of the walker, put into
+a copy of ``pta_framer_walk`` in the build folder and not committed. In each of the twelve rounds,
+four on each engine, it found a cycle in which the walk is live with no job active or sent, the
+last segment queued and a store asked for its slot, which the term ``!job_slots[live_index]`` of
+``idle_finish`` refuses. The same monitor found no such cycle in split_resume, whose retransmission
+now waits in FINISH for the store (R32), so that case no longer reaches the window of R31 on the
+current RTL. In the split case itself it found one, on connection 11 of engine 2.
 
 Rebinds and the record stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1248,6 +1268,17 @@ mutant the overflow run failed with engine 0 keeping its park from gap 5 falling
 same build with no mutant passed the overflow run. The run on commit 250ac29 then caught the two mutants in the turnaround and
 overflow runs.
 
+On commit 5f44ca9 the draw held a sixth survivor, mutant 31, which inverts ``live_thread`` in the
+term ``!job_slots[live_index]`` of ``idle_finish`` in engine 2, so that the term looks at the slot of
+the other thread. The checks then read 25 of 30, because no run reached the window of design review
+R31 on engine 2. The case split_continue reaches it on every engine (section Context slots).
+``make mutants SIGNOFF_CORES=2`` on commit bc4aba6 caught mutant 31 in the split run, whose first
+error was ``ERROR cycle 10027: host_tkeep 003f is not packed from lane 0 (tlast 0)``, and gave 26 of
+30 and 19 of 20, with the same mutant proved, the same three set aside and the five survivors of the
+table below. Coverage came to 97.9% of lines (2,479 of 2,532) and 96.4% of branches (1,068 of 1,108).
+The mutants check took 1,694 s. The bench check noted that the twelve runs took 43 s in all, with a
+load average of 14 on the shared machine.
+
 The five survivors below change nothing at the ports within what the interface specification
 defines.
 
@@ -1348,7 +1379,7 @@ None is covered by a run yet, except where the item says so.
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case
   order_unframed covers this for a header digest error, with a segment ahead and a wholly old
-  retransmission, and fails on this RTL (design review R32). The fifth held page is not covered.
+  retransmission (design review R32). The fifth held page is not covered.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

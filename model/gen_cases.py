@@ -487,12 +487,12 @@ def case_split_resume():
 
 
 def case_split_continue(seed=115, rounds=None, conns=(0, 3, 4)):
-    # Connections 0, 3 and 4, one on each engine, are left live four bytes into a header. In each round the
-    # next 30 bytes of that header come in three short segments, then its last bytes with four of the next
-    # header, and a TASK_WRITE of the connection 0 to 3 idle cycles later. The header is then held on four
-    # pages, so the last segment's read request waits until the third segment's walk ends, and the thread
-    # control asks for the store of the walk for the TASK_WRITE in that gap. The last segment must still
-    # continue the live walk.
+    # Connections 0, 3 and 4, one on each engine, are left live four bytes into a header. In each round three
+    # short segments of that header come first, then its last bytes with four of the next header, and a
+    # TASK_WRITE of the connection 0 to 3 idle cycles later. The header is then held on four pages, so the
+    # last segment's read request waits until the third segment's walk ends, and the thread control asks
+    # for the store of the walk for the TASK_WRITE in that gap. The last segment must still continue the
+    # live walk.
     case = Case("split_continue", seed)
     rng = case.random
     flows = [Flow(case, conn, rng.getrandbits(32)) for conn in conns]
