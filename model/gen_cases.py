@@ -695,6 +695,67 @@ def case_order_unframed():
     return case
 
 
+def raw_pieces(outputs, conn):
+    return [(out.info & SEQ_MASK, len(out.payload)) for out in outputs if out.kind == KIND_RAW and out.conn == conn]
+
+
+def contains_run(items, run):
+    return any(items[k:k + len(run)] == run for k in range(len(items) - len(run) + 1))
+
+
+def case_order_parked():
+    # Connection 12 parks four segments, and the segment that then fills the gap fails a header digest, at
+    # its start in the first part and behind about 800 bytes of good PDUs in the second. Against the next
+    # byte that the gap filler leaves, the entries in table order are partly old, wholly old, next in line
+    # behind the first, and still ahead. The walk unframes the connection, so all four go out raw and
+    # whole in table order behind the rest of the gap filler, and a segment sent later goes out raw behind
+    # them. In the third part the gap filler is itself entry 0, made walkable by the segment in front of
+    # it, and the other three entries are partly old, wholly old and ahead.
+    case = Case("order_parked", 116, allow_raw=True)
+    rng = case.random
+
+    def start(leading):
+        flow = Flow(case, 12, rng.getrandbits(32))
+        case.config(flow.init())
+        while flow.end() < leading:
+            flow.nop_in(rng.randrange(200, 400))
+        bad = iscsi.scsi_response(rng.getrandbits(32), status=0x02, sense=rng.randbytes(40))
+        bad.corrupt_header_digest = True
+        flow.add(bad)
+        while flow.end() < 3 * SEGMENT_BYTES:
+            flow.nop_in(1000)
+        return flow
+
+    def expect_raw(flow, parked):
+        order = [(flow.seq(begin), end - begin) for begin, end in parked]
+        case.check("parked segments of connection 12 raw and whole in table order",
+                   lambda outputs: contains_run(raw_pieces(outputs, 12), order))
+
+    parked = [(1000, 1700), (300, 900), (1700, 2200), (2600, 3000)]
+    for leading in (0, 600):
+        flow = start(leading)
+        for begin, end in parked:
+            flow.send(begin, end)
+        case.wait(100)
+        flow.send(0, SEGMENT_BYTES)
+        case.wait(300)
+        flow.send(2200, 2600)
+        case.wait(300)
+        expect_raw(flow, parked)
+
+    flow = start(800)
+    parked = [(1200, 1800), (850, 1150), (2600, 3000)]
+    flow.send(700, SEGMENT_BYTES)
+    for begin, end in parked:
+        flow.send(begin, end)
+    case.wait(100)
+    flow.send(0, 700)
+    case.wait(300)
+    flow.send(1800, 2600)
+    case.wait(300)
+    expect_raw(flow, parked)
+    return case
+
 def aligned_flow(case, conn, start_seq, count, task=None):
     flow = Flow(case, conn, start_seq)
     words = [flow.init()]
@@ -1621,6 +1682,7 @@ CASES = {
     "split_continue": case_split_continue,
     "order": case_order,
     "order_unframed": case_order_unframed,
+    "order_parked": case_order_parked,
     "overflow": case_overflow,
     "overflow_hold": case_overflow_hold,
     "config": case_config,

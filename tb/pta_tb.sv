@@ -1360,6 +1360,7 @@ module pta_tb;
       "split": return "split_resume";
       "split_resume": return "split_continue";
       "order": return "order_unframed";
+      "order_unframed": return "order_parked";
       default: return "";
     endcase
   endfunction
