@@ -316,5 +316,5 @@ of R30 to R33.
      - Let the look-through wait for the walk's store in a state of its own. Waiting in FINISH is not
        enough, because a hold stored by that walk is settled there and the record would be decided
        twice.
-     - open, no fix; the cases are outside the testbench (run record RTL changes after the freeze,
-       section Review rows R30 to R33)
+     - order (case order_parked), which fails on the current RTL and stays in until the fix lands
+       (verification plan, Known misses of the base revision)

@@ -121,9 +121,9 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
-directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
-``split_continue``), the order run reads ``order_unframed`` after a reset, and the overflow run ends
-with the case ``overflow_hold`` after a reset,
+directed sequence. The split and order runs read two more cases, each after a reset (``split_resume``
+and ``split_continue``, ``order_unframed`` and ``order_parked``), and the overflow run ends with the
+case ``overflow_hold`` after a reset,
 without random stalls. Each later case prints its name when it starts. The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -171,11 +171,12 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
        numbers that wrap at 2^32, second segments 0 to 8 cycles behind the first. On each engine
        the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes. Then
-       order_unframed (below).
+       order_unframed and order_parked (below).
      - Parking, walk order, skipped bytes, wholly old segments freed, no byte delivered twice,
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase. A segment that follows a header digest error at once goes
-       out raw in arrival order, whether it lies ahead or is wholly old.
+       out raw in arrival order, whether it lies ahead or is wholly old. Segments parked when a
+       gap filler fails its header digest go out raw and whole in table order.
    * - overflow
      - Park tables filled and the 96-page cap exceeded on several connections, with both host
        channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
@@ -243,9 +244,9 @@ Context slots
 ~~~~~~~~~~~~~
 
 Each thread keeps two connection contexts, and while the walker finishes the live walk of one slot
-the thread control already takes the next records. Four later cases put records against that
+the thread control already takes the next records. Five later cases put records against that
 overlap. split_resume, order_unframed and overflow_hold cover rows R30 to R32 of the design review,
-and split_continue covers R31 on every engine. Their expected output comes from the reference model.
+split_continue covers R31 on every engine, and order_parked covers R36. Their expected output comes from the reference model.
 The interface specification leaves free which of two holds of one thread is counted first, and the model gives the same output in either order, because connection 50 is the
 victim either way.
 
@@ -284,6 +285,17 @@ victim either way.
        retransmission of its bytes 100 to 599. The first walk unframes the connection, so the
        100-byte segment goes out as RAW before the segment that fills the gap, and the
        retransmission goes out as RAW instead of being discarded.
+   * - order_parked
+     - order
+     - Connection 12 parks bytes 1000 to 1699, 300 to 899, 1700 to 2199 and 2600 to 2999 in table
+       entries 0 to 3, and the 1,460-byte segment that fills the gap then fails its header digest,
+       at its start and, after CONN_INIT, behind about 800 bytes of good PDUs. Against the next
+       byte that the gap filler leaves, the entries are partly old, wholly old, next in line behind
+       entry 0, and ahead. The walk unframes the connection, so the rest of the gap filler and then
+       all four entries go out as RAW, whole and in table order, and bytes 2200 to 2599, sent 300
+       cycles later, follow as RAW. In a third part bytes 700 to 1459, which hold the failing
+       header, are parked first and become walkable when bytes 0 to 699 arrive, and the three
+       entries behind them (1200 to 1799, 850 to 1149 and 2600 to 2999) go out the same way.
    * - overflow_hold
      - overflow
      - Connections 50 and 51 park 48 pages each on threads 2 and 3, and thread 2 keeps connection 56
@@ -1130,8 +1142,8 @@ State
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
        ingress and shared thread figures miss their goals.
    * - Testbench
-     - Written, with all twelve runs. On commit 3e48ead the split, order and overflow runs fail in
-       their later cases (section Known misses of the base revision).
+     - Written, with all twelve runs. On commit 73b219f the order run fails in its case
+       order_parked (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1319,13 +1331,13 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench SIGNOFF_CORES=3`` on commit 969a4d7, whose RTL is that of commit 3e48ead, with
-``ENGINES`` = 3 on a shared machine, passed the design check and nine of the twelve runs. The bench
-check took 122 s, and the twelve runs took 32.8 s together (``rtl_simulation_s``), within the 40 s
-of ``designs/pta.json``. The split, order and overflow runs fail in their later cases (section
-Context slots), which are the tests for rows R30 to R32 of the design review and stay in until the
-RTL is fixed. The figures of the other runs were unchanged (ingress and single connection 1000,
-shared thread 995, header PDUs 287, turnaround 3).
+``make bench SIGNOFF_CORES=2`` on commit 73b219f, with ``ENGINES`` = 3 on a shared machine, passed
+the design check and eleven of the twelve runs. The bench check took 147 s, and the twelve runs took
+30.5 s together (``rtl_simulation_s``), within the 40 s of ``designs/pta.json``, with the order run
+stopped early by its errors. The order run fails in its last case, order_parked (section Context
+slots), which is the test for row R36 of the design review and stays in until the RTL is fixed. The
+figures were unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287,
+turnaround 3).
 
 .. list-table::
    :header-rows: 1
@@ -1334,38 +1346,31 @@ shared thread 995, header PDUs 287, turnaround 3).
    * - Run
      - Case
      - First error and cause
-   * - split
-     - split_resume
-     - ``ERROR cycle 7353: host_tkeep 00ff is not packed from lane 0 (tlast 0)``, then an END
-       descriptor of connection 22, which no case uses, and a HEADER of connection 6 of 72 bytes
-       with flags 0x19 where 64 bytes with flags 0x18 are expected. In the first round the walk was
-       stored with its held header while the continuation still waited for its read request, and
-       the continuation then started with ``live`` low (R31).
    * - order
-     - order_unframed
-     - ``ERROR cycle 12213: connection 12: descriptor out of order or wrong``, a RAW packet of 1,460
-       bytes where the 100-byte segment ahead is expected. That segment was parked on the framed
-       flag of the slot and went out only behind the segment that fills the gap. The wholly old
-       retransmission of the second part was discarded, and its RAW packet of 500 bytes never
-       arrived (R32).
-   * - overflow
-     - overflow_hold
-     - ``ERROR cycle 54429: connection 63: descriptor out of order or wrong``, a HEADER of
-       connection 63 where a RAW packet of 700 bytes is expected. The held page of connection 50,
-       which was never counted, was given back when 50 became the victim, which left 97 pages of
-       room, so the last park of 63 was accepted (R30).
+     - order_parked
+     - ``ERROR cycle 13975: connection 12: descriptor out of order or wrong (expect line 98)``, a RAW
+       packet of 240 bytes from byte 1460 where the 700 bytes of entry 0 from byte 1000 are
+       expected. The thread control looked through the park table as soon as the gap filler was
+       queued, with the framed flag from before its walk, so entry 0 was walked with its overlap
+       skipped and the wholly old entry 1 was discarded. Entry 2 then went out as RAW, and entry 3,
+       which was still ahead, came only after bytes 2200 to 2599, sent 300 cycles later.
 
-A failing run stops after its first errors, so the later rounds of split_resume and the rest of
-overflow_hold were not judged on this RTL. To check the expected outputs, the fixes were put into a
-copy of the RTL in the build folder, which is not committed: ``!job_slots[live_index]`` in
-``idle_finish`` (R31), no give-back for a victim whose hold is still owed, with its owed bit cleared
-in VICTIM_APPLY (R30), and a segment record of a busy slot that lies ahead or is wholly old sent
-back to FINISH to wait for the store (R32, broader than the fix that the review proposes). The
-bench built on that copy passed all twelve runs with the figures above. With the first two fixes
-alone, split and overflow passed and order still failed at the same descriptor. The mutants and context spacing checks need every run to
-pass, so ``make mutants``, ``make context-spacing`` and CI fail as well until the fix lands. They
-were not run here, and neither was ``make bench-pi``, whose split, order and overflow runs read the
+The run stops after its first errors, so the second and third parts of order_parked were not judged
+in it. Each part was also run alone, from case files written to the build folder with the same
+generator, and each fails the same way. In the third the RAW packets of 340 bytes from byte 1460
+and of 800 bytes from byte 1800 come where 600 bytes from byte 1200 and 300 bytes from byte 850 are
+expected, and the entry that was ahead again comes last. The order of
+the RAW packets above was read from a copy of the testbench, in the build folder and not committed,
+that prints every descriptor. The mutants, coverage and context spacing checks need every run to
+pass, so ``make mutants``, ``make context-spacing`` and CI fail as well until the fix lands. On the
+same commit ``make mutants SIGNOFF_CORES=2`` stopped coverage and mutants with an error on the order
+run, and ``make context-spacing SIGNOFF_CORES=2`` passed the other eleven runs with the assertions of
+``pta_framer`` on, split_continue included. ``make bench-pi`` was not run. Its order run reads the
 same later cases.
+
+The later cases split_resume, order_unframed and overflow_hold failed on the RTL of commit 3e48ead
+and pass since the fixes of rows R30 to R32 (run record RTL changes after the freeze, section Review
+rows R30 to R33).
 
 Known weaknesses
 ----------------
@@ -1379,7 +1384,10 @@ None is covered by a run yet, except where the item says so.
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case
   order_unframed covers this for a header digest error, with a segment ahead and a wholly old
-  retransmission (design review R32). The fifth held page is not covered.
+  retransmission (design review R32). The case order_parked covers the park table entries that the
+  gap filler makes walkable when its own walk fails a header digest, for an arriving gap filler and
+  for one that is itself a park table entry (R36), and fails on the current RTL. The fifth held page
+  is not covered.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

@@ -54,7 +54,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases of review rows R30 to R32 and split_continue on every engine (commit bc4aba6) | bench |
+| Testbench | every run passes | 11 of 12 runs (commit 73b219f): the order run fails in order_parked, the case of review row R36; 12 of 12 at commit bc4aba6 | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit bc4aba6): the survivor in engine 2's copy of the fix of review row R31 (25 of 30 on commit 5f44ca9) is caught by the split run's case split_continue | mutants |
 | Coverage | 90% of lines and branches | 97.9% lines, 96.4% branches (commit bc4aba6) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
@@ -110,8 +110,9 @@ engine-interface.rst the last RTL change).
   The tree stage of equal depth (0.221 ns on run 15's placement) has built runs 18 to 20, but the
   clock report has not run on them.
 - Design review R36: after a gap fill whose walk then fails a header digest, parked entries of the
-  connection are queued or discarded on the framed flag from before the walk (19 of 200 random
-  cases outside the testbench). Not fixed (doc/design_review.rst).
+  connection are queued or discarded on the framed flag from before the walk. Not fixed. The order
+  run's case order_parked is the test for it and fails, so the bench passes 11 of 12 runs and
+  `make mutants`, `make context-spacing` and CI fail until the fix lands (doc/verification.rst).
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
