@@ -1365,8 +1365,9 @@ that prints every descriptor. The mutants, coverage and context spacing checks n
 pass, so ``make mutants``, ``make context-spacing`` and CI fail as well until the fix lands. On the
 same commit ``make mutants SIGNOFF_CORES=2`` stopped coverage and mutants with an error on the order
 run, and ``make context-spacing SIGNOFF_CORES=2`` passed the other eleven runs with the assertions of
-``pta_framer`` on, split_continue included. ``make bench-pi`` was not run. Its order run reads the
-same later cases.
+``pta_framer`` on, split_continue included. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
+``make pi-rtl`` passed eleven of its twelve runs, split_continue among them, and the run ``+test=split
++then=order`` failed in order_parked at the same descriptor (``ERROR cycle 26214``).
 
 The later cases split_resume, order_unframed and overflow_hold failed on the RTL of commit 3e48ead
 and pass since the fixes of rows R30 to R32 (run record RTL changes after the freeze, section Review
