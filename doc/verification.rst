@@ -246,8 +246,9 @@ Context slots
 Each thread keeps two connection contexts, and while the walker finishes the live walk of one slot
 the thread control already takes the next records. Five later cases put records against that
 overlap. split_resume, order_unframed and overflow_hold cover rows R30 to R32 of the design review,
-split_continue covers R31 on every engine, and order_parked covers R36. Their expected output comes from the reference model.
-The interface specification leaves free which of two holds of one thread is counted first, and the model gives the same output in either order, because connection 50 is the
+split_continue covers R31 on every engine, and order_parked covers R36. Their expected output comes
+from the reference model. The interface specification leaves free which of two holds of one thread
+is counted first, and the model gives the same output in either order, because connection 50 is the
 victim either way.
 
 .. list-table::
@@ -1357,17 +1358,17 @@ turnaround 3).
 
 The run stops after its first errors, so the second and third parts of order_parked were not judged
 in it. Each part was also run alone, from case files written to the build folder with the same
-generator, and each fails the same way. In the third the RAW packets of 340 bytes from byte 1460
-and of 800 bytes from byte 1800 come where 600 bytes from byte 1200 and 300 bytes from byte 850 are
-expected, and the entry that was ahead again comes last. The order of
-the RAW packets above was read from a copy of the testbench, in the build folder and not committed,
-that prints every descriptor. The mutants, coverage and context spacing checks need every run to
-pass, so ``make mutants``, ``make context-spacing`` and CI fail as well until the fix lands. On the
-same commit ``make mutants SIGNOFF_CORES=2`` stopped coverage and mutants with an error on the order
-run, and ``make context-spacing SIGNOFF_CORES=2`` passed the other eleven runs with the assertions of
-``pta_framer`` on, split_continue included. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
-``make pi-rtl`` passed eleven of its twelve runs, split_continue among them, and the run ``+test=split
-+then=order`` failed in order_parked at the same descriptor (``ERROR cycle 26214``).
+generator, and each fails the same way. In the third the RAW packets of 340 bytes from byte 1460 and
+of 800 bytes from byte 1800 come where 600 bytes from byte 1200 and 300 bytes from byte 850 are
+expected, and the entry that was ahead again comes last. The order of the RAW packets above was read
+from a copy of the testbench, in the build folder and not committed, that prints every descriptor.
+The mutants, coverage and context spacing checks need every run to pass, so ``make mutants``, ``make
+context-spacing`` and CI fail as well until the fix lands. On the same commit ``make mutants
+SIGNOFF_CORES=2`` stopped coverage and mutants with an error on the order run, and ``make
+context-spacing SIGNOFF_CORES=2`` passed the other eleven runs with the assertions of ``pta_framer``
+on, split_continue included. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` passed
+eleven of its twelve runs, split_continue among them, and the run ``+test=split +then=order`` failed
+in order_parked at the same descriptor (``ERROR cycle 26214``).
 
 The later cases split_resume, order_unframed and overflow_hold failed on the RTL of commit 3e48ead
 and pass since the fixes of rows R30 to R32 (run record RTL changes after the freeze, section Review
