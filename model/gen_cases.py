@@ -486,18 +486,17 @@ def case_split_resume():
     return case
 
 
-def case_split_continue(seed=115, rounds=None, conns=(0, 3, 4)):
+def case_split_continue():
     # Connections 0, 3 and 4, one on each engine, are left live four bytes into a header. In each round three
     # short segments of that header come first, then its last bytes with four of the next header, and a
     # TASK_WRITE of the connection 0 to 3 idle cycles later. The header is then held on four pages, so the
     # last segment's read request waits until the third segment's walk ends, and the thread control asks
     # for the store of the walk for the TASK_WRITE in that gap. The last segment must still continue the
     # live walk.
-    case = Case("split_continue", seed)
+    case = Case("split_continue", 115)
     rng = case.random
-    flows = [Flow(case, conn, rng.getrandbits(32)) for conn in conns]
-    if rounds is None:
-        rounds = [((10, 10, 10), 0), ((10, 10, 10), 1), ((4, 4, 4), 2), ((20, 20, 20), 3)]
+    flows = [Flow(case, conn, rng.getrandbits(32)) for conn in (0, 3, 4)]
+    rounds = [((10, 10, 10), 0), ((10, 10, 10), 1), ((4, 4, 4), 2), ((20, 20, 20), 3)]
     words = []
     for flow in flows:
         words += [flow.init(), flow.bind_task(60 + flow.conn)]
@@ -755,6 +754,7 @@ def case_order_parked():
     case.wait(300)
     expect_raw(flow, parked)
     return case
+
 
 def aligned_flow(case, conn, start_seq, count, task=None):
     flow = Flow(case, conn, start_seq)
