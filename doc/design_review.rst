@@ -11,7 +11,7 @@ review of the two context slots per thread in the base revision and of the host 
 final revision, made on the requirements, the specification and the RTL. Each of R30 to R33 was shown
 with a bench case built outside the repository on the current RTL, and R32 and R33 fail the same way
 on the frozen RTL, so they predate the slots. Row R36 came from the random cases run for the fixes
-of R30 to R33.
+of R30 to R33, and row R37 from those run for the fix of R36.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +249,9 @@ of R30 to R33.
        continuation never begins while ``live`` is low. With that term added, the two failing cases
        of 120 random ones with six connections on two threads of one engine pass, and so do the other
        118 and the config, overflow, order and split runs.
-     - split (case split_resume); assertion in ``pta_framer`` in every run of ``make context-spacing``, two sweeps of 200
-       random cases outside the testbench (same run record)
+     - split (cases split_resume, and split_continue on one connection of each engine); assertion in
+       ``pta_framer`` in every run of ``make context-spacing``, two sweeps of 200 random cases outside
+       the testbench (same run record)
    * - R32
      - A segment of connection 12 whose first header digest fails is followed at once by a segment
        1,460 bytes ahead of it, or by a retransmission of its bytes 100 to 599. The second record
@@ -317,7 +318,18 @@ of R30 to R33.
        on the stored framed flag. A hold left by that store is counted in SCAN_WAIT, which the
        look-through then resumes, so the record is not decided twice, and the next walked entry
        starts with the held unit.
-     - two sweeps of random cases outside the testbench: of 240, 73 fail on the old RTL and 7 on the
-       changed one, those 7 by another fault, and of 119 at the cap, 18 fail on the old RTL and none
-       on the changed one (run record RTL changes after the freeze, section Review row R36); no
-       testbench case yet
+     - order (case order_parked, written from the specification, fails on the RTL before the fix);
+       two sweeps of random cases outside the testbench: of 240, 73 fail on the old RTL and 7 on the
+       changed one, those 7 by R37, and of 119 at the cap, 18 fail on the old RTL and none on the
+       changed one (run record RTL changes after the freeze, section Review row R36)
+   * - R37
+     - A segment ends inside a header, and a partly old segment of the same connection follows that
+       skips about 300 bytes or more. The engine stops. With 48 held bytes a skip of 296 passes and
+       304 stops, with 12 held bytes 304 passes and 336 stops. The likely cause, not confirmed by a
+       trace, is the walker's six-entry page list: the held pages stay at its head until the header
+       ends, the skipped pages fill it behind them, and the pass over the last line of a page stalls.
+       7 of the 240 random cases of R36 fail so, on the RTL before and after the fix of R36.
+     - high
+     - open, not fixed
+     - no testbench case; the random cases outside the testbench (run record RTL changes after the
+       freeze, section Review row R36)

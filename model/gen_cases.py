@@ -486,6 +486,50 @@ def case_split_resume():
     return case
 
 
+def case_split_continue():
+    # Connections 0, 3 and 4, one on each engine, are left live four bytes into a header. In each round three
+    # short segments of that header come first, then its last bytes with four of the next header, and a
+    # TASK_WRITE of the connection 0 to 3 idle cycles later. The header is then held on four pages, so the
+    # last segment's read request waits until the third segment's walk ends, and the thread control asks
+    # for the store of the walk for the TASK_WRITE in that gap. The last segment must still continue the
+    # live walk.
+    case = Case("split_continue", 115)
+    rng = case.random
+    flows = [Flow(case, conn, rng.getrandbits(32)) for conn in (0, 3, 4)]
+    rounds = [((10, 10, 10), 0), ((10, 10, 10), 1), ((4, 4, 4), 2), ((20, 20, 20), 3)]
+    words = []
+    for flow in flows:
+        words += [flow.init(), flow.bind_task(60 + flow.conn)]
+        while flow.end() < (len(rounds) + 3) * RESUME_HEADER_BYTES:
+            flow.add(iscsi.Pdu(iscsi.bhs(iscsi.OPCODE_NOP_IN, ahs_words=4, itt=rng.getrandbits(32))
+                               + iscsi.extended_cdb_ahs(rng.randbytes(12))))
+    case.config(*words)
+
+    header = RESUME_HEADER_BYTES
+    for flow in flows:
+        flow.send(0, header + 4)
+    case.wait(300)
+    for sizes, gap in rounds:
+        for flow in flows:
+            begin = header + 4
+            for size in sizes:
+                flow.send(begin, begin + size)
+                begin += size
+            flow.send(begin, header + RESUME_HEADER_BYTES + 4)
+            case.wait(gap)
+            case.config(flow.bind_task(60 + flow.conn))
+            case.wait(100)
+        header += RESUME_HEADER_BYTES
+        case.wait(200)
+    for flow in flows:
+        flow.send(header + 4, flow.end())
+        headers = len(flow.stream.pdus)
+        case.check(f"every header of connection {flow.conn} delivered whole",
+                   lambda outputs, conn=flow.conn, headers=headers:
+                   sum(1 for out in outputs if out.kind == KIND_HEADER and out.conn == conn) == headers)
+    return case
+
+
 def case_order():
     case = Case("order", 106)
     rng = case.random
@@ -647,6 +691,68 @@ def case_order_unframed():
             flow.send(100, 600)
             expect_raw(flow.seq(100), 500)
         case.wait(300)
+    return case
+
+
+def raw_pieces(outputs, conn):
+    return [(out.info & SEQ_MASK, len(out.payload)) for out in outputs if out.kind == KIND_RAW and out.conn == conn]
+
+
+def contains_run(items, run):
+    return any(items[k:k + len(run)] == run for k in range(len(items) - len(run) + 1))
+
+
+def case_order_parked():
+    # Connection 12 parks four segments, and the segment that then fills the gap fails a header digest, at
+    # its start in the first part and behind about 800 bytes of good PDUs in the second. Against the next
+    # byte that the gap filler leaves, the entries in table order are partly old, wholly old, next in line
+    # behind the first, and still ahead. The walk unframes the connection, so all four go out raw and
+    # whole in table order behind the rest of the gap filler, and a segment sent later goes out raw behind
+    # them. In the third part the gap filler is itself entry 0, made walkable by the segment in front of
+    # it, and the other three entries are partly old, wholly old and ahead.
+    case = Case("order_parked", 116, allow_raw=True)
+    rng = case.random
+
+    def start(leading):
+        flow = Flow(case, 12, rng.getrandbits(32))
+        case.config(flow.init())
+        while flow.end() < leading:
+            flow.nop_in(rng.randrange(200, 400))
+        bad = iscsi.scsi_response(rng.getrandbits(32), status=0x02, sense=rng.randbytes(40))
+        bad.corrupt_header_digest = True
+        flow.add(bad)
+        while flow.end() < 3 * SEGMENT_BYTES:
+            flow.nop_in(1000)
+        return flow
+
+    def expect_raw(flow, parked):
+        order = [(flow.seq(begin), end - begin) for begin, end in parked]
+        case.check("parked segments of connection 12 raw and whole in table order",
+                   lambda outputs: contains_run(raw_pieces(outputs, 12), order))
+
+    parked = [(1000, 1700), (300, 900), (1700, 2200), (2600, 3000)]
+    for leading in (0, 600):
+        flow = start(leading)
+        for begin, end in parked:
+            flow.send(begin, end)
+        case.wait(100)
+        flow.send(0, SEGMENT_BYTES)
+        case.wait(300)
+        flow.send(2200, 2600)
+        case.wait(300)
+        expect_raw(flow, parked)
+
+    flow = start(800)
+    parked = [(1200, 1800), (850, 1150), (2600, 3000)]
+    flow.send(700, SEGMENT_BYTES)
+    for begin, end in parked:
+        flow.send(begin, end)
+    case.wait(100)
+    flow.send(0, 700)
+    case.wait(300)
+    flow.send(1800, 2600)
+    case.wait(300)
+    expect_raw(flow, parked)
     return case
 
 
@@ -1573,8 +1679,10 @@ CASES = {
     "turnaround": case_turnaround,
     "split": case_split,
     "split_resume": case_split_resume,
+    "split_continue": case_split_continue,
     "order": case_order,
     "order_unframed": case_order_unframed,
+    "order_parked": case_order_parked,
     "overflow": case_overflow,
     "overflow_hold": case_overflow_hold,
     "config": case_config,

@@ -1358,7 +1358,9 @@ module pta_tb;
   function automatic string later_case(string name);
     case (name)
       "split": return "split_resume";
+      "split_resume": return "split_continue";
       "order": return "order_unframed";
+      "order_unframed": return "order_parked";
       default: return "";
     endcase
   endfunction

@@ -54,9 +54,9 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases of review rows R30 to R32 (commit 5f44ca9) | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 (commit 5f44ca9): a survivor in engine 2's copy of the fix of review row R31, which the case of that row, on another engine, does not reach (signoff/pending); 26 of 30 at commit 580049a | mutants |
-| Coverage | 90% of lines and branches | 97.9% lines, 96.4% branches (commit 5f44ca9) | coverage |
+| Testbench | every run passes | 11 of 12 runs (commit 73b219f): the order run fails in order_parked, the case of review row R36; 12 of 12 at commit bc4aba6 | bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit bc4aba6): the survivor in engine 2's copy of the fix of review row R31 (25 of 30 on commit 5f44ca9) is caught by the split run's case split_continue | mutants |
+| Coverage | 90% of lines and branches | 97.9% lines, 96.4% branches (commit bc4aba6) | coverage |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
@@ -109,10 +109,10 @@ engine-interface.rst the last RTL change).
 - Clock skew: 0.739 ns between gated branches of run 12's tree at the slow corner against 0.4 ns.
   The tree stage of equal depth (0.221 ns on run 15's placement) has built runs 18 to 20, but the
   clock report has not run on them.
-- Design review R36 is fixed in the thread control, and no testbench case covers it yet. The random
-  cases run for it found another fault on the RTL before and after the fix: a segment that ends
-  inside a header, followed by a partly old segment that skips about 300 bytes or more, stops the
-  engine (runs/rtl-closure.rst). Not fixed.
+- Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
+  The random cases run for the fix found another fault, on the RTL before and after it: a segment
+  that ends inside a header, followed by a partly old segment that skips about 300 bytes or more,
+  stops the engine (design review R37, runs/rtl-closure.rst). Not fixed, and no testbench case.
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
