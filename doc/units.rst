@@ -632,6 +632,17 @@ command of the connection, which is a job of its own, is seen by every BHS walke
 that names another task is looked up as before. The decision is taken in the pass that ends the
 BHS when the task context is in by then, and otherwise registered once it is.
 
+The header fields reach that pass through the output queue's entry select, so the walker keeps its
+own copies of the buffer offset, the data length and tag bits 0 to 16 for the decision. The offset is
+copied from the lanes as the queue writes them, because the pass that ends the BHS can directly follow
+the pass that walked bytes 40 to 43. The length and the tag are walked at least two passes before
+byte 44 and are copied from the queue a cycle later. The offset plus the length is compared with the
+buffer lengths of the early read and of the lookup at once, each in carry-save form with a single
+carry chain, and the early read's tag match selects the result. The request for a lookup is decided
+from byte 20 on, before the copied tag is valid, so it compares the tag in the queue. An assertion in
+the engine checks that the copies match the queue in every cycle in which a Data-In BHS has reached
+byte 44, which covers every cycle in which the decision can be taken.
+
 Context slots
 ~~~~~~~~~~~~~
 

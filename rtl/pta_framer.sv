@@ -507,6 +507,11 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   // has been stored.
   assert property (@(posedge clk) disable iff (!rst_n) walk.job_begin && walk.queue_continue[walk.take_index] |-> walk.live);
 
+  // The walker's placement decision uses copies of the header fields, which must match the fields in the
+  // output queue whenever the decision can be taken.
+  assert property (@(posedge clk) disable iff (!rst_n) walk.data_in && walk.offset_ready |-> walk.placement_offset == walk.header_offset
+                   && walk.placement_length == walk.header_dsl && walk.placement_tag == walk.header_itt[16:0]);
+
   // slots of the thread in hand
   logic [1:0] hit;
   logic hit_slot;

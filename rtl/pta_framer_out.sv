@@ -29,6 +29,8 @@ module pta_framer_out (
   output logic [3:0] fill,
   output logic [4:0] room,
   output logic [3:0][127:0] storage,
+  output logic [3:0][15:0] lane_write,
+  output logic [127:0] lane_data,
   output logic desc_free,
 
   output logic ob_valid,
@@ -73,6 +75,8 @@ module pta_framer_out (
   desc_tail_t record_tail;
 
   assign storage = entry_data;
+  assign lane_write = byte_write;
+  assign lane_data = rotated;
   assign desc_free = !descriptor_busy;
 
   // read side

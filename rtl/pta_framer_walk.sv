@@ -274,6 +274,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [3:0] out_fill;
   logic [4:0] out_room;
   logic [3:0][127:0] out_storage;
+  logic [3:0][15:0] out_lane_write;
+  logic [127:0] out_lane_data;
 
   // current job
   logic [1:0] current_index;
@@ -370,7 +372,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic decision_known;
   logic decision_now;
   logic match_now;
-  logic [19:0] length_now;
   logic data_in;
   logic offset_ready;
   logic decision_ready;
@@ -411,6 +412,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     .fill(out_fill),
     .room(out_room),
     .storage(out_storage),
+    .lane_write(out_lane_write),
+    .lane_data(out_lane_data),
     .desc_free(desc_free),
     .ob_valid(ob_valid),
     .ob_ready(ob_ready),
@@ -443,6 +446,27 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     header_itt = {out_storage[second_entry][7:0], out_storage[second_entry][15:8], out_storage[second_entry][23:16], out_storage[second_entry][31:24]};
     header_offset = {out_storage[third_entry][71:64], out_storage[third_entry][79:72], out_storage[third_entry][87:80], out_storage[third_entry][95:88]};
     header_data_in = header_opcode == OPCODE_DATA_IN;
+  end
+
+  // placement operands
+  // The pass that ends a Data-In header can directly follow the pass that walked its buffer offset, so the
+  // offset is copied from the lanes as the output queue writes them. The data length and the tag are walked
+  // at least two passes before byte 44 and are copied from the queue a cycle late. All three match the header
+  // once data_in is set and byte 44 is reached, which is when the placement decision uses them.
+  logic [31:0] offset_lanes;
+  logic [31:0] placement_offset;
+  logic [23:0] placement_length;
+  logic [16:0] placement_tag;
+
+  always_comb begin
+    for (int lane = 8; lane < 12; lane++)
+      offset_lanes[8*(lane-8) +: 8] = out_lane_write[third_entry][lane] ? out_lane_data[8*lane +: 8] : out_storage[third_entry][8*lane +: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    placement_offset <= {offset_lanes[7:0], offset_lanes[15:8], offset_lanes[23:16], offset_lanes[31:24]};
+    placement_length <= header_dsl;
+    placement_tag <= header_itt[16:0];
   end
 
   // byte counts are clamped to 17, which stands for more than a line
@@ -514,16 +538,41 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign seq_load_next = (walk_state == WALK_REREAD ? packet_seq[31:5] : queue_seq[take_index][31:5]) + 27'd1;
 
   // The decision is taken in the pass that ends the header when its lookup is in by then, and registered
-  // otherwise. A header of the task in hand uses the early read of that task instead of a lookup.
-  always_comb begin
-    early_hit = early_valid && header_itt[8:0] == task_index;
-    lookup_done = (task_state == TASK_DONE && task_for_header) || early_hit;
-    match_now = early_hit ? early_tag[8] && early_tag[7:0] == header_itt[16:9] : task_match;
-    length_now = early_hit ? early_length : task_length;
+  // otherwise. A header of the task in hand uses the early read of that task instead of a lookup. Both
+  // buffer lengths are compared at once, and the early read's hit only selects the result. The lookup
+  // request is decided from byte 20 on, before the copied tag is valid, so it compares the tag in the queue.
+  logic tag_hit;
+  logic placement_small;
+  logic [20:0] early_sum;
+  logic [20:0] early_carry;
+  logic [20:0] task_sum;
+  logic [20:0] task_carry;
+  logic [21:0] early_total;
+  logic [21:0] task_total;
+  logic fits_early;
+  logic fits_task;
 
-    // the buffer offset plus the data length, both below 2^20 when they fit the buffer length
-    placement_fits = header_offset[31:20] == 12'd0 && header_dsl[23:20] == 4'd0
-                     && 21'(header_offset[19:0]) + 21'(header_dsl[19:0]) <= 21'(length_now);
+  always_comb begin
+    tag_hit = early_valid && header_itt[8:0] == task_index;
+    early_hit = early_valid && placement_tag[8:0] == task_index;
+    lookup_done = (task_state == TASK_DONE && task_for_header) || early_hit;
+    match_now = early_hit ? early_tag[8] && early_tag[7:0] == placement_tag[16:9] : task_match;
+
+    // The buffer offset plus the data length, both below 2^20 when they fit, must not exceed the buffer
+    // length. The offset, the length and the inverted buffer length are added in carry-save form, so one
+    // carry chain decides, and bit 21 of the total is set exactly when the buffer length is exceeded.
+    placement_small = placement_offset[31:20] == 12'd0 && placement_length[23:20] == 4'd0;
+    early_sum = 21'(placement_offset[19:0]) ^ 21'(placement_length[19:0]) ^ ~21'(early_length);
+    early_carry = (21'(placement_offset[19:0]) & 21'(placement_length[19:0])) | (21'(placement_offset[19:0]) & ~21'(early_length))
+                  | (21'(placement_length[19:0]) & ~21'(early_length));
+    task_sum = 21'(placement_offset[19:0]) ^ 21'(placement_length[19:0]) ^ ~21'(task_length);
+    task_carry = (21'(placement_offset[19:0]) & 21'(placement_length[19:0])) | (21'(placement_offset[19:0]) & ~21'(task_length))
+                 | (21'(placement_length[19:0]) & ~21'(task_length));
+    early_total = 22'(early_sum) + {early_carry, 1'b0};
+    task_total = 22'(task_sum) + {task_carry, 1'b0};
+    fits_early = placement_small && !early_total[21];
+    fits_task = placement_small && !task_total[21];
+    placement_fits = early_hit ? fits_early : fits_task;
     decision_now = match_now && placement_fits;
     decision_known = decision_ready || (offset_ready && lookup_done);
     placed_now = data_in && (decision_ready ? placed_decision : decision_now);
@@ -938,7 +987,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // task lookups, each request leaving in the cycle its need is seen
   assign need_header_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header)) && walk_running
-                              && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && !early_hit
+                              && live && !unframed && !in_data && header_known && header_count >= 7'd20 && data_in && !tag_hit
                               && tasks_unapplied == 3'd0;
   assign need_base_lookup = task_state == TASK_IDLE && live && !unframed && in_data && placed && !base_valid && tasks_unapplied == 3'd0;
 
