@@ -1,8 +1,8 @@
 RTL changes after the freeze
 ============================
 
-The RTL of the base revision froze at commit 97f43a1. This record covers the four changes made to
-it since, each for a reason that a run or a review gave, and the specification of the page cap that
+The RTL of the base revision froze at commit 97f43a1. This record covers the changes made to it
+since, each for a reason that a run or a review gave, and the specification of the page cap that
 went with them. No placement or routing was run on the changed RTL after the first three. Their
 figures come from the bench, the reference model's checks, the Murphi models and the mutants run
 listed in What was run. The sections on the connection change and the early task read and on
@@ -558,3 +558,170 @@ comparison of the live slot against the queued jobs in ``idle_finish``, the owed
 hand in the give-back, and three registered flags and ``skip`` in DECIDE. None of them lies on the
 framing loop, and none has been timed. No testbench case for R30 to R32 was added here, and no
 review of these changes by someone who did not make them has been made.
+
+Placement decision in the walker
+--------------------------------
+
+Cause
+~~~~~
+
+Run 25 placed the RTL of commit 612c65f at -1.160 ns after the placement repair. The twenty worst
+endpoints are ``out.entry_count``, ``out.commit_pointer`` and ``out.free_entries`` in engine 0's
+walker, all from ``walk.header_slot``. The worst path, condensed from the placed report::
+
+    engines[0].framer.walk.header_slot[1]$_DFFE_PN0P_/Q      0.39
+    (buffered to a large fanout: buf_16 x2)                  0.95
+    nor2 / inv_8 / o21ai / nor2 (slot select)                1.77
+    buf_16 driving 0.285 pF, a22oi_1, nand4, nor2            3.40
+    about 22 levels of nand2/nand3 in a chain                7.11
+    engines[0].framer.walk.out.entry_count[2]$_DFFE_PN0P_/D  required 8.07, slack -1.160
+
+``header_slot`` holds the output queue entry in which the open header began. It selects the entry of
+BHS bytes 0 to 15 for the data length, the next for the tag and the third for the buffer offset in
+bytes 40 to 43. In the pass that ends a Data-In BHS, ``placement_fits`` added the offset and the
+length in a 21-bit adder and compared the sum with the buffer length, which the early read's tag
+match selected first. That chain is the adder and the comparator in series. ``decision_now`` then
+gave ``placed_now``, which chose between a rollback with a record and a close, and whether the last
+bytes were appended. The output queue took its pointer after the record from that choice, and the
+entry counts, the commit pointer and the free count from that pointer. The early task read made the
+decision in the same pass as the end of the BHS, where it had waited a cycle for its register, and
+this put the whole chain in one cycle.
+
+Change
+~~~~~~
+
+The walker keeps its own copies of the three fields for the decision (``pta_framer_walk``,
+placement operands). The offset is copied from the lanes as the output queue writes them, which the
+queue now gives out as ``lane_write`` and ``lane_data``, because the pass that ends the BHS can
+directly follow the pass that walked bytes 40 to 43. The length and tag bits 0 to 16 are walked at
+least two passes before byte 44 and are copied from the queue a cycle late. The copies follow a new
+``header_slot`` one cycle late as well, and byte 44 comes at least three passes after the BHS
+opens. They therefore match the queue in every cycle in which a Data-In BHS has reached byte 44
+(``data_in`` and ``offset_ready``), which covers every use of ``decision_now`` and ``lookup_done``. An assertion in ``pta_framer`` checks this.
+The lookup request (``need_header_lookup``) is decided from byte 20 on, before the tag copy is
+valid, so it compares the tag in the queue as before.
+
+The comparison adds the offset, the length and the inverted buffer length in carry-save form, so a
+single carry chain decides it, and it is formed for the early read's length and for the lookup's at
+once. The early read's tag match, now from flip-flops, selects the result. The ports see the same
+cycles, so the specification, the reference model and the cases are unchanged.
+
+The assertion was seen to fire on a copy of the RTL in the build folder, not committed, that copies
+the offset from the queue a cycle late like the other two fields. Built as ``make context-spacing``
+builds the testbench, its workload run stopped at 6,752 ns::
+
+    [6752000] %Error: pta_framer.sv:512: Assertion failed in pta_tb.dut.engines[0].framer: 'assert' failed.
+
+The headers run passed on that copy, and no other run was made on it.
+
+Results
+~~~~~~~
+
+Both netlists come from ``make synth FLOW_DIR=build/flow NUM_CORES=2`` in the same build folder,
+main's from commit 4899ae2 before the change. They were timed unplaced in OpenSTA with the slow Liberty
+files of the cells and macros, ``read_verilog build/flow/1_synth.v``, ``link_design pta`` and
+``read_sdc constraints/pta_func.sdc``, with ideal clocks and no wire load::
+
+    report_checks -path_delay max -group_count 20 -endpoint_count 1 -format end \
+      -to [get_pins {engines\[0\].framer.walk.out.*/D}]
+    report_checks -path_delay max -group_count 20 -endpoint_count 1 -format end
+
+The floorplan removes every buffer that ABC leaves (``flow/floorplan.tcl``), so the same netlists
+were also timed in OpenROAD after ``remove_buffers`` and ``repair_design``, still unplaced and with
+``sg13g2_buf_1`` kept out as in the placement repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 4899ae2 (main)
+     - 8d90164
+   * - Netlist as synthesized, worst endpoint in engine 0's ``walk.out``
+     - -2.32 ns, ``free_entries[2]`` from ``header_slot[1]``
+     - -4.67 ns, ``commit_pointer[2]`` from ``framer.thread``
+   * - Netlist as synthesized, from ``header_slot`` into ``walk.out``, engines 0, 1 and 2
+     - -2.32, -3.68, -2.15 ns
+     - +1.94, +2.32, +2.05 ns
+   * - Netlist as synthesized, from the copies into engine 0's ``walk.out``
+     - 
+     - +0.95 ns, arrival 7.30 ns against 10.56 ns
+   * - Netlist as synthesized, worst ``core_clk`` endpoint
+     - -10.48 ns, ``engines[1].framer.skip[10]``
+     - -7.79 ns, ``engines[0].framer.skip[8]``
+   * - Netlist as synthesized, worst of all groups (recovery from the reset net of 4,277 loads)
+     - -104.98 ns
+     - -105.60 ns
+   * - Buffers removed and repaired, worst endpoint in engine 0's ``walk.out``
+     - -3.79 ns, a lane register from ``packet_open``
+     - -3.46 ns, the same path
+   * - Buffers removed and repaired, from ``header_slot`` into ``walk.out``, engines 0, 1 and 2
+     - -2.92, -4.00, -1.94 ns
+     - +4.22, +4.42, +4.09 ns
+   * - Buffers removed and repaired, from the copies into ``walk.out``, engines 0, 1 and 2
+     - 
+     - +1.36, +2.26, +1.03 ns
+   * - Buffers removed and repaired, worst ``core_clk`` endpoint
+     - -4.00 ns, ``engines[1].framer.walk.out.open_head[36]`` from ``header_slot``
+     - -3.87 ns, ``engines[2].framer.walk.placement_offset[24]`` from ``packet_open``
+   * - Logic cells, flip-flops at synthesis (``scripts/count_cells.py``)
+     - 91,265, 19,840
+     - 91,508, 20,059
+   * - Buffers left by ABC, of them larger than buf_1
+     - 99,594, 17,633
+     - 100,053, 8
+
+ABC sized the two netlists very differently. In main it upsized 17,633 buffers (buf_2 to buf_16),
+while in the change it left all but eight at buf_1 and built chains of up to about 100 of them on
+nets of large fanout. Three earlier versions of the change, not committed, came out the same way,
+among them one that registered the sum behind the lanes and one without the carry-save form, so
+the sizing does not follow the changed path. The netlists as synthesized are therefore dominated by
+such chains and by flip-flop outputs of up to 351 loads that synthesis does not buffer, for example
+``framer.slot`` into ``framer.skip`` (main, -10.48 ns) and ``framer.thread`` into
+``out.commit_pointer`` (change, -4.67 ns, behind 60 buf_1 in a row). The floorplan removes the
+buffers and the placement repair buffers the nets again, so the paths from ``header_slot`` and from
+the copies are listed apart. The path of run 25 ends 3.26 ns earlier as synthesized and 4.28 ns
+earlier with the buffers removed and repaired.
+
+The carry-save comparison was proved equal to the sum and compare it replaces for all 20-bit
+operands with ``sat -prove`` in Yosys, on a small module in the build folder, and the same proof
+with ``<`` in place of ``<=`` failed. The copies rest on the assertion, which the twelve runs
+exercise but which is not proved.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Command
+     - Result
+   * - ``make synth FLOW_DIR=build/flow NUM_CORES=2``, commits 4899ae2 and 8d90164
+     - 369 s and 341 s, cell counts as above
+   * - ``make bench SIGNOFF_CORES=1``
+     - PARTIAL, design 14 of 14, bench 15 of 15 (the twelve runs pass), figures 1000, 1000, 995,
+       287, 3, as on main
+   * - ``make mutants SIGNOFF_CORES=2``
+     - PARTIAL, mutants OPEN with 25 of 30 and 19 of 20 in control logic, the survivors of main (6, 8,
+       19, 21 and 31, and 97 in control logic) and no new one. Coverage 97.9% of lines (2,496 of
+       2,549) and 96.4% of branches (1,070 of 1,110), against 2,479 of 2,532 and 1,067 of 1,108 in
+       the run on commit 9a67507 above. The new lines and branches are all covered.
+   * - ``make context-spacing SIGNOFF_CORES=2``
+     - all twelve runs pass, no assertion fired, 558 connection context writes, run for run the
+       same counts as commit 4899ae2 built the same way in the build folder
+   * - ``make model-check``
+     - 39 tests pass
+   * - ``make model MODEL_THREADS=2``
+     - no error in either model, context 1,466,533 states in 285 s, ordering 7,936,858 states in
+       150 s. At two threads the context model comes within 15 s of the five-minute limit.
+
+Not run: floorplan, placement and the placement repair, so the placed slack of the change is not
+known. With the buffers removed, the worst unplaced paths of both netlists start at ``packet_open``
+and cross the output queue's lane rotation, whose select (an xnor2 with 256 loads) repair_design
+leaves unbuffered without placement. They end in the lane registers and, with the change, in the
+offset copy, which has a mux2 (0.28 ns) more and is 0.41 ns later than the lane registers of the
+same netlist. Whether that path limits the placed design once the select is buffered was not
+checked. The change adds 219 flip-flops, 73 in each engine (32 for the offset, 24 for the length
+and 17 for the tag), about 0.011 mm2 at 49 um2 each, and 243 logic cells. No review of the change
+by someone who did not make it has been made.
