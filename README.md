@@ -124,7 +124,9 @@ engine-interface.rst the last RTL change).
   to 20 built it through the tree and global route. The connection change and early task read of
   commits efc7ab2 and d0d87ba add 384 flip-flops and 2,807 logic cells (91,589 and 19,840 at
   synthesis), and the fixes of review rows R30 to R32 bring that to 91,265 logic cells; run 25
-  placed it (-1.160 ns after the placement repair).
+  placed it (-1.160 ns after the placement repair). The walker's placement decision then moved onto copies of
+  the header fields (91,508 logic cells and 20,059 flip-flops), which takes 3.3 ns off run 25's
+  worst path in the unplaced netlist; no placement has run on it (runs/rtl-closure.rst).
 - Mutants: the bar over all modules is met with no margin, and five survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check passes on the placed netlist of the RTL after the freeze
