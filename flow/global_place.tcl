@@ -127,20 +127,31 @@ foreach inst [$block getInsts] {
 # their framing loops stay short. Run 16 gave them the whole length between
 # the pairs (1,416 um), the placer spread them over it, and engine 0's walk
 # missed by 3.4 ns after the placement repair (run 15: 0.55 ns).
-set region_density 0.5
+# The placer counts each cell with its padding of one site on either side and
+# adds about 8% for pin density, and after its timing repair it raises the
+# target density to what the cells then need (0.76 in run 25). Regions with
+# room to spare let the cells gather at the edges that face the rest of the
+# block: sized at half the bare cell area (64% in the placer's count, run 27)
+# the global route kept 5,255 edges of overflow after ten iterations, most at
+# the west edge of engine 2 and the east edge of engine 1, and at half the
+# padded area (54%) 21,084 (run 29). The regions are therefore sized to about
+# 72% of the padded area in the placer's count.
+set region_density 0.67
+# one site on either side, as global_placement -pad_left 1 -pad_right 1 below
+set pad_dbu [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 proc engine_length {engine x_low x_high} {
-  global members region_density dbu
+  global members region_density dbu pad_dbu
   set area 0.0
   foreach inst [dict get $members $engine] {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {$area + double([$master getWidth] + $pad_dbu) * [$master getHeight]}]
   }
   lassign [row_limits $x_low $x_high] bottom top
   return [expr {int($area / $region_density / ($top - $bottom))}]
 }
 set engine0_edge [expr {$west_end + $halo_dbu}]
-set engine1_edge [expr {$core_middle - int(300 * $dbu)}]
 set engine2_edge [expr {$east_end - $halo_dbu}]
+set engine1_edge [expr {min($core_middle, $engine0_edge + [engine_length 1 $engine0_edge $core_middle])}]
 set engine0_start [expr {max([$core xMin], $engine0_edge - [engine_length 0 [$core xMin] $engine0_edge])}]
 set engine2_end [expr {min([$core xMax], $engine2_edge + [engine_length 2 $engine2_edge [$core xMax]])}]
 set boxes [dict create \
