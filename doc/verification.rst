@@ -1143,8 +1143,7 @@ State
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
        ingress and shared thread figures miss their goals.
    * - Testbench
-     - Written, with all twelve runs. On commit 73b219f the order run fails in its case
-       order_parked (section Known misses of the base revision).
+     - Written, with all twelve runs, which pass (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1332,47 +1331,22 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench SIGNOFF_CORES=2`` on commit 73b219f, with ``ENGINES`` = 3 on a shared machine, passed
-the design check and eleven of the twelve runs. The bench check took 147 s, and the twelve runs took
-30.5 s together (``rtl_simulation_s``), within the 40 s of ``designs/pta.json``, with the order run
-stopped early by its errors. The order run fails in its last case, order_parked (section Context
-slots), which is the test for row R36 of the design review and stays in until the RTL is fixed. The
-figures were unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287,
-turnaround 3).
+None at commit 3b6cf20. ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of design review
+R36 and the walker's placement decision from copies passed the design check, all twelve runs
+(33.5 s together, ``rtl_simulation_s``), coverage (97.8% of lines, 96.3% of branches) and mutants
+(26 of 30, 19 of 20 in control logic, with survivors 6, 8, 19 and 21 and control survivor 97).
+``make context-spacing SIGNOFF_CORES=4`` passed all twelve runs (558 connection context writes),
+and ``make bench-pi SIGNOFF_CORES=4`` on the RTL of ``make pi-rtl`` passed its twelve runs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 72
-
-   * - Run
-     - Case
-     - First error and cause
-   * - order
-     - order_parked
-     - ``ERROR cycle 13975: connection 12: descriptor out of order or wrong (expect line 98)``, a RAW
-       packet of 240 bytes from byte 1460 where the 700 bytes of entry 0 from byte 1000 are
-       expected. The thread control looked through the park table as soon as the gap filler was
-       queued, with the framed flag from before its walk, so entry 0 was walked with its overlap
-       skipped and the wholly old entry 1 was discarded. Entry 2 then went out as RAW, and entry 3,
-       which was still ahead, came only after bytes 2200 to 2599, sent 300 cycles later.
-
-The run stops after its first errors, so the second and third parts of order_parked were not judged
-in it. Each part was also run alone, from case files written to the build folder with the same
-generator, and each fails the same way. In the third the RAW packets of 340 bytes from byte 1460 and
-of 800 bytes from byte 1800 come where 600 bytes from byte 1200 and 300 bytes from byte 850 are
-expected, and the entry that was ahead again comes last. The order of the RAW packets above was read
-from a copy of the testbench, in the build folder and not committed, that prints every descriptor.
-The mutants, coverage and context spacing checks need every run to pass, so ``make mutants``, ``make
-context-spacing`` and CI fail as well until the fix lands. On the same commit ``make mutants
-SIGNOFF_CORES=2`` stopped coverage and mutants with an error on the order run, and ``make
-context-spacing SIGNOFF_CORES=2`` passed the other eleven runs with the assertions of ``pta_framer``
-on, split_continue included. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` passed
-eleven of its twelve runs, split_continue among them, and the run ``+test=split +then=order`` failed
-in order_parked at the same descriptor (``ERROR cycle 26214``).
-
-The later cases split_resume, order_unframed and overflow_hold failed on the RTL of commit 3e48ead
-and pass since the fixes of rows R30 to R32 (run record RTL changes after the freeze, section Review
-rows R30 to R33).
+On commit 73b219f, before the fix, the order run failed in its last case, order_parked, with
+``ERROR cycle 13975: connection 12: descriptor out of order or wrong (expect line 98)``, a RAW
+packet of 240 bytes from byte 1460 where the 700 bytes of entry 0 from byte 1000 were expected.
+The thread control looked through the park table as soon as the gap filler was queued, with the
+framed flag from before its walk, so entry 0 was walked with its overlap skipped and the wholly old
+entry 1 was discarded. Each of the case's three parts, run alone from case files in the build
+folder, failed the same way. The later cases split_resume, order_unframed and overflow_hold failed
+on the RTL of commit 3e48ead and pass since the fixes of rows R30 to R32 (run record RTL changes
+after the freeze, section Review rows R30 to R33).
 
 Known weaknesses
 ----------------
@@ -1388,8 +1362,10 @@ None is covered by a run yet, except where the item says so.
   order_unframed covers this for a header digest error, with a segment ahead and a wholly old
   retransmission (design review R32). The case order_parked covers the park table entries that the
   gap filler makes walkable when its own walk fails a header digest, for an arriving gap filler and
-  for one that is itself a park table entry (R36), and fails on the current RTL. The fifth held page
-  is not covered.
+  for one that is itself a park table entry (R36). The fifth held page is not covered.
+* A segment that ends inside a header, followed by a partly old segment of the same connection
+  that skips about 300 bytes or more, stops the engine (design review R37). It was found by random
+  cases outside the testbench (7 of 240), and no run covers it.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

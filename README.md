@@ -54,9 +54,9 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 11 of 12 runs (commit 73b219f): the order run fails in order_parked, the case of review row R36; 12 of 12 at commit bc4aba6 | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (commit bc4aba6): the survivor in engine 2's copy of the fix of review row R31 (25 of 30 on commit 5f44ca9) is caught by the split run's case split_continue | mutants |
-| Coverage | 90% of lines and branches | 97.9% lines, 96.4% branches (commit bc4aba6) | coverage |
+| Testbench | every run passes | 12 of 12 runs, the cases of review rows R31 (every engine) and R36 included | bench, commit 3b6cf20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20: the survivor in engine 2's copy of the fix of review row R31 is caught by the split run's case split_continue | mutants, commit 3b6cf20 |
+| Coverage | 90% of lines and branches | 97.8% lines, 96.3% branches | coverage, commit 3b6cf20 |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
