@@ -101,37 +101,6 @@ if {$::env(GROUTE_ITERATIONS) ne ""} {
 }
 global_route {*}$route_options
 
-# timing repair on the routed lengths
-# Placement estimates missed single long nets that the router then detoured,
-# such as an xnor2_1 of engine 1's framing loop that drove 0.124 pF at a slew
-# of 1.59 ns (run 17: -0.648 ns after the tree, -2.039 ns at global route).
-# Repair sizes and buffers them with global-route parasitics, and the router
-# then routes the changed nets again.
-estimate_parasitics -global_routing
-puts "setup at global route before repair, worst of both corners:"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-puts "hold at global route before repair, worst of both corners:"
-report_worst_slack -min -digits 3
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/groute_setup_before_repair.txt
-# A first look skips the repair: on run 27 (5,255 edges of overflow) the
-# electrical repair on the global routes had not finished its first pass over
-# 141,140 nets after an hour.
-if {$::env(GROUTE_ITERATIONS) eq ""} {
-  set_dont_use [concat $dont_use sg13g2_buf_1]
-  keep_synchronizer
-  global_route -start_incremental
-  repair_design
-  # The moves are bounded as in the placement repair, because run 18 read
-  # -11.5 ns here and its repair did not end within an hour.
-  repair_timing -setup -repair_tns 10 -max_iterations 400
-  repair_timing -hold -hold_margin 0.05
-  detailed_placement
-  global_route -end_incremental
-  check_placement
-}
-
 # antennas
 # Each repair round routes the changed nets again against the congestion. On
 # run 11, which kept 3,376 edges of overflow, the first round had not ended
@@ -157,6 +126,10 @@ save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_micron
   -width 2400 $flow_dir/reports/congestion.png
 
 # timing at global route
+# Timing and electrical repair on the global-route parasitics are left to the
+# repair on the routed database. On run 27 (5,255 edges of overflow) the
+# electrical repair here had not finished its first pass over 141,140 nets
+# after an hour, and run 18's timing repair had not ended within an hour.
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $flow_dir/reports/groute_setup.txt
