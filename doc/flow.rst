@@ -141,14 +141,12 @@ TopMetal1 and TopMetal2 are left to the grid and the chip. The global router kee
 pass left 124,135 violations, mostly shorts on Metal2 and Metal3, so those reserves overstated what
 the detailed router can use. With the macro pairs at the core's ends and compact engine regions,
 the same reserves left 239 edges after ten congestion iterations (run 17, runs/route-fourth.rst).
-Once the nets are routed, the stage repairs slew, capacitance, setup and hold with parasitics
-estimated from the global routes, legalizes the new cells and routes the changed nets again. The
-placement estimate misses single long nets that the router detours, such as a weak gate of a framing
-loop that drove 0.124 pF at global route (run 17, -0.648 ns after the tree against -2.039 ns at
-global route).
-The tree builder gives its nets a double-spacing rule. While overflow remains, the router takes the
-rule off one net at a time and runs all its congestion iterations again, so the stage takes the
-rules off every net before it routes. The stage fails when overflow remains after the router's
+The stage does not repair timing on the global routes. On 141,140 nets the electrical repair with
+global-route parasitics had not finished one pass after an hour (run 27), so slew, capacitance,
+setup and hold are repaired on the routed database, with extracted parasitics. The script of the
+clock tree gives its nets no non-default rule, and any rule left from the OpenROAD tree builder is
+taken off before routing, since the router otherwise takes one rule off at a time and runs all its
+congestion iterations again. The stage fails when overflow remains after the router's
 congestion iterations. It writes the
 overflow report, the congestion map of every routing cell (``congestion_map.csv``) and a picture
 of it (``congestion.png``). The map exists only in a session with the GUI, so make runs this stage

@@ -310,10 +310,14 @@ pairs, and 1,202 um high in the middle.
    * - West end
      - Clock root, reset synchronizer, BIST port registers, scan pins
 
-While the cells are spread, each engine is held to a region of the band. Engine 1 runs from the
-halo east of B1 to the west end of the ingress window. Engines 0 and 2 take the length of band that
-their cells fill at half density, from the halo east of B1 westwards and from the halo west of B2
-eastwards (about 850 and 940 um), which keeps the framing loop short. The outer ends of the band
+While the cells are spread, each engine is held to a region of the band. Each region takes the
+length of band that the engine's cells fill to 67% of its rows, counted with the placer's padding
+of one site on either side of each cell, which the placer reads as about 72% with its allowance
+for pin density. Engine 0 runs from the halo east of B1 westwards, engine 1 from there eastwards,
+and engine 2 from the halo west of B2 eastwards (about 840, 630 and 930 um on the RTL of commit
+c5f4c72), which keeps the framing loop short. A region that leaves its engine room to spare lets the
+placer gather the cells at the edge that faces the middle units, where the global route then
+overflows (run record Runs 27 to 33, how full the engine regions are). The outer ends of the band
 hold the capture and input registers of B0, C0, B3 and T1 and the west end's BIST, reset and clock
 root. The regions are released before legalization. The placer draws a capture register towards its loads (the broadcast register and the BIST port), so after global placement the buffers between a macro output and its capture register are removed and the register is put just beyond the halo in front of its pin. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
