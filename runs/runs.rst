@@ -250,13 +250,86 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - not run
      - 59% of the core after the placement repair
+   * - 27
+     - 612c65f, run 25's placement with the flow of 4899ae2
+     - global route, ten iterations; stopped in the repair at global route
+     - -1.609 after the tree, -2.186 at global route
+     - -504 after the tree, -1,104 at global route
+     - 0.050 after the tree, -0.026 at global route
+     - 5,255 after ten iterations
+     - not routed
+     - 62% of the core after the tree
+   * - 28
+     - 612c65f, regions from the padded area at half density (fp9)
+     - global placement, stopped by divergence (GPL-0307)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - 29
+     - 612c65f, as run 28 with engine 1's region as before (fp9)
+     - global route, ten iterations
+     - -1.203 after the tree, -1.845 at global route
+     - -74.8 after the tree, -517 at global route
+     - 0.050 after the tree, 0.008 at global route
+     - 21,084 after ten iterations
+     - not routed
+     - 63% of the core after the tree
+   * - 30
+     - 612c65f, as run 28 with max_phi_coef 0.95 (fp10)
+     - global route, ten iterations
+     - -1.390 after the tree, -2.064 at global route
+     - -372 after the tree, -991 at global route
+     - 0.051 after the tree, -0.081 at global route
+     - 11,679 after ten iterations
+     - not routed
+     - 62% of the core after the tree
+   * - 31
+     - 612c65f, as run 29 spread to 5% overflow (fp11)
+     - placement repair, stopped
+     - -6.046
+     - -22,328
+     - -0.533
+     - not run
+     - not run
+     - 59% of the core after the placement repair
+   * - 32
+     - 612c65f, regions at 72% with engine membership by inputs and held fanout buffers (fp12)
+     - global placement, stopped by RSZ-3006
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - 33
+     - 612c65f, regions at 72% in the placer's count (fp13)
+     - repair after the tree, stopped
+     - -1.117 after the placement repair
+     - -127
+     - -0.569
+     - not run
+     - not run
+     - 59% of the core after the placement repair
+   * - 34
+     - c5f4c72 (R36 fix, walker decision from copies), regions as run 33 (int12)
+     - global route, ten iterations
+     - -0.181 after the placement repair, -0.250 after the tree, -1.242 at global route
+     - -0.83, -0.77 and -203
+     - 0.050 after the tree, -0.020 at global route
+     - 3,767 after ten iterations
+     - not routed
+     - 62% of the core after the tree
+RUNS35
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 36 in route-sixth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's

@@ -1,0 +1,193 @@
+Runs 27 to 33: how full the engine regions are
+===============================================
+
+Runs 27 to 33 build the RTL of commit 612c65f (91,265 logic cells) with the flow of commit 4899ae2
+and one change each to the global placement, and stop after ten congestion iterations of global
+routing (``GROUTE_ITERATIONS=10``). All ran at four threads from the floorplan of run 25. Run 27
+continues run 25's placement through the tree and global route, as the reference for the others.
+Runs 34 to 36 build the RTL with the fixes of design review R36 and the walker's placement decision
+from copies (commit c5f4c72, 92,311 logic cells and 20,065 flip-flops at synthesis).
+
+The placer's own count
+----------------------
+
+The flow sized each engine's region from its bare cell area at half density. The placer counts
+each cell with its padding of one site on either side and adds about 8% for pin density, so the
+regions started at 64 to 66% in its count (run 25), above the target density of 60%, and the whole
+block at 65% of the free area:
+
+.. code-block:: text
+
+   [INFO GPL-0014] Region name: region_0.
+   [INFO GPL-0019] Utilization:                    63.720 %
+   [INFO GPL-1004] Minimum Feasible Density        0.6500 (cell_area / free_area)
+   [INFO GPL-0110] Timing-driven: new target density: 0.76061285
+
+After its second timing-driven repair (+14% of area) the placer raised the target density to 0.76,
+so every bin may fill to about three quarters of its rows before it pays a penalty.
+
+Run 27: the reference
+---------------------
+
+After the tree and its repair run 25's placement read -1.609 ns (TNS -504 ns) and hold +0.050 ns,
+at 62% of the core. Global routing kept 5,255 edges of overflow after ten iterations (run 17 on the
+frozen RTL: 239), and setup estimated from the routes before any repair was -2.186 ns (TNS
+-1,104 ns), worst in engine 0's walker as after placement. Summed in 100 um columns from
+``reports/congestion.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Column (x, um)
+     - Run 27
+     - Run 29
+     - Run 30
+   * - 500 to 600, west edge of engine 0 (run 27)
+     - 210
+     - 0
+     - 588
+   * - 1,500 to 1,600, end of the south-west pair
+     - 657
+     - 727
+     - 270
+   * - 2,000 to 2,100, east edge of engine 1
+     - 1,461
+     - 2,297
+     - 121
+   * - 3,400 to 3,600, west edge of engine 2, band 711 um high
+     - 1,827
+     - 13,530
+     - 9,125
+   * - All
+     - 5,255
+     - 21,084
+     - 11,679
+
+Among the overflowing edges at x = 3,400 to 3,600 um of run 30, the named nets are mostly engine
+2's own: 695 from its output queue (``walk.out.entry``, whose 4-to-1 beat mux stands outside the
+region because it feeds only the placement unit) and 517 from its context slots.
+
+The stage then started the electrical repair on global-route parasitics, which had not finished its
+first pass over 141,140 nets after an hour, and the run was stopped. A first look
+(``GROUTE_ITERATIONS`` set) now skips that repair.
+
+Runs 28 to 31: roomier regions
+------------------------------
+
+Runs 28 to 30 sized the regions from the padded area at half density, which put them at 54% in the
+placer's count. Run 28 did so for all three engines, and global placement stopped on divergence
+(GPL-0307), since the rest of the block was left at 57% and grew past its room in the timing-driven
+repair. Run 29 kept engine 1's region and widened only engines 0 and 2. Run 30 widened all three
+with a smaller Nesterov step (``-max_phi_coef 0.95``), which converged in 1,123 s instead of about
+780 s. Run 31 took run 29 and spread the cells to an overflow of 5% instead of 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Run 27
+     - Run 29
+     - Run 30
+     - Run 31
+   * - Setup after the placement repair
+     - -1.160 ns, TNS -242 ns (run 25)
+     - -1.162 ns, TNS -162 ns
+     - -1.255 ns, TNS -353 ns
+     - -6.046 ns, TNS -22,328 ns
+   * - Setup and hold after the tree and its repair
+     - -1.609 ns, +0.050 ns
+     - -1.203 ns, +0.050 ns
+     - -1.390 ns, +0.051 ns
+     - not run
+   * - Overflow after ten iterations
+     - 5,255
+     - 21,084
+     - 11,679
+     - not run
+   * - Setup at global route before repair
+     - -2.186 ns, TNS -1,104 ns
+     - -1.845 ns, TNS -517 ns
+     - -2.064 ns, TNS -991 ns
+     - not run
+
+Room in a region did not thin its edges. In run 29 the outer 40 um of engine 2's region filled to
+0.81 of the row area (run 25: 0.69), while its east end, now at x = 4,631 um, stayed at 0.40: with
+the target density at 0.76 the cells gather at the edge that faces the middle units, and the
+longer region only adds wire through the narrow band. Widening engine 1 (run 30) did clear its
+east edge (1,461 to 121 edges), but the middle units then pressed engine 2's edge harder. Run 31's
+extra spreading came after the placer's last timing-driven repair, so the repaired buffering no
+longer fitted the moved cells: the electrical repair read -19.7 ns and 917 slew violations, and
+the run was stopped after the placement repair.
+
+Runs 32 and 33: regions at the density that the placer reaches
+--------------------------------------------------------------
+
+Run 33 sizes all three regions to about 72% of the padded area in the placer's count, near the
+0.76 that the placer reaches after its repair, so that a region has no room left to gather its
+cells at one edge, and sizes engine 1's region like the others from the east end of the west
+pairs. The regions then run from x = 589 to 1,426 um (engine 0), 1,426 to 2,051 um (engine 1) and
+3,402 to 4,319 um (engine 2), and the rest of the block starts at 41%.
+
+Run 32 added to this the engine membership by inputs of runs 21 and 22 (9,552 more cells join an
+engine), with the 10,639 buffers that ``repair_design -pre_placement`` puts on nets over the fanout
+limit held from the placer's repair by dont_touch, against the RSZ-2008 of runs 21 to 23. The
+placer's first timing-driven repair then stopped with RSZ-3006, since it may not put a buffer in
+front of a held buffer's input:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'gain1528/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _109822_
+
+Run 33 placed at -1.117 ns (TNS -127 ns), against -1.160 ns (TNS -242 ns) for run 25. Its repair
+after the tree had not finished its first round after 25 minutes when run 34 superseded it, and
+the run was stopped there, so its global route was not judged on the old RTL.
+
+Run 34: the walker's decision from copies
+-----------------------------------------
+
+Run 34 builds commit c5f4c72 with run 33's regions. The walker now takes the placement decision at
+a header's end from its own copies of the header fields (run record RTL changes after the freeze,
+section Placement decision in the walker), and the worst paths of runs 25 to 33 are gone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 27 (run 25's placement)
+     - Run 34
+   * - Setup after the placement repair
+     - -1.160 ns, TNS -242 ns
+     - -0.181 ns, TNS -0.83 ns
+   * - Setup and hold after the tree and its repair
+     - -1.609 ns (TNS -504 ns), +0.050 ns
+     - -0.250 ns (TNS -0.77 ns), +0.050 ns
+   * - Design area after the tree
+     - 62%
+     - 62%
+   * - Overflow after ten iterations
+     - 5,255
+     - 3,767 (Metal2 113, Metal3 1,961, Metal4 141, Metal5 1,552)
+   * - Wire length at global route
+     - 19.3 m
+     - 18.2 m
+   * - Setup and hold at global route, no repair
+     - -2.186 ns (TNS -1,104 ns), -0.026 ns
+     - -1.242 ns (TNS -203 ns), -0.020 ns
+   * - Nets over the antenna ratio at global route, no repair
+     - not counted
+     - 841
+
+The worst path at global route runs from engine 1's ``framer.state[2]`` through buf_1 cells that
+drive eight loads each and an xnor2_1 with 0.04 pF, which the routed-database repair sizes. The
+overflow left the edges that face the middle units (engine 1's east edge 84, engine 2's west edge
+276) and gathered at engine 0's west edge (2,536 between x = 600 and 700 um, congestion-run34.png).
+The nets there are engine 0's context slots (512) and output queue (227), on their way to the
+context arbiter, whose cells stand west of x = 580 um (454 of its flip-flops). The context arbiter
+serves conn_high (x = 799 to 1,584 um), whose pins lie under the regions of engines 0 and 1, and the
+regions keep every other cell out of the band in front of them.
+
+RUN35_RESULTS

@@ -31,11 +31,13 @@ old floorplan kept 26,052 after ten (runs/route-fourth.rst). Runs 18 to 24 (runs
 built the RTL after the freeze with a clock tree of equal depth and the capture registers in front
 of their macro pins: -0.355 ns after the tree (run 20), but 8,472 edges of overflow after 50
 iterations, at the west edges of the regions of engines 0 and 2, where the larger engines now pile
-up. The walker change that followed (commits efc7ab2 and d0d87ba) stops timing-driven placement
-with RSZ-2008 (run 23), and with the nets above the fanout limit held out of its repair the
-placement repair read -4.366 ns (run 24). The merged RTL, with the fixes of review rows R30 to R32,
-places with the flow as it is at -1.160 ns after the placement repair (run 25), worst inside engine
-0's walker. No detailed route has run on the new floorplan.
+up. The walker change that followed (commits efc7ab2 and d0d87ba) cost about 0.8 ns (run 25: -1.160 ns
+after the placement repair), and the walker now takes its placement decision from copies of the
+header fields (commit c5f4c72). With the engine regions sized to what the placer fills (runs 27 to
+36, runs/route-sixth.rst), run 34 read -0.181 ns after the placement repair and -0.250 ns after the
+tree, and its global route kept 3,767 edges of overflow after ten iterations (run 27 on the RTL
+before: 5,255), most of them at the west edge of engine 0, where the context arbiter's nets leave.
+No detailed route has run on the new floorplan.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -60,11 +62,11 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -1.160 ns, TNS -242 ns on the merged RTL (run 25, commit 612c65f); -0.389 ns on the RTL before the walker change (run 20); run 17: -0.743 ns | placement repair, runs 25, 20 and 17 |
-| Setup after the clock tree and its repair | met | -0.355 ns, TNS -1.50 ns, with the tree of equal depth and the capture registers at their macros, on the RTL before the walker change (run 20); run 17: -0.648 ns | tree repair, run 20 (commit c1f42b2 with dab1d4f's placement) |
-| Setup at global route | met | -2.039 ns, TNS -59 ns, estimated from the global routes, worst in engine 1's framing loop | global route, run 17 |
-| Hold | met at slow and fast | +0.037 ns after the tree, -0.377 ns estimated at global route | tree repair and global route, run 17 |
-| Global route overflow | none | run 20: 8,472 after 50 iterations, at the west edges of engines 0 and 2 (run 18: 8,658); run 17: 126 after 50 iterations, all at x = 619 to 641 um, with 30% of Metal3 and 10% of Metal5 held back (run 15's tree with the same reserves: 26,052 after ten; runs 12 to 14, with 5% and none held back: 1,753 to 3,098) | global route, runs 15 and 17 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.181 ns, TNS -0.83 ns (run 34, commit c5f4c72); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 34 and 25 |
+| Setup after the clock tree and its repair | met | -0.250 ns, TNS -0.77 ns, hold +0.050 ns (run 34) | tree repair, run 34 |
+| Setup at global route | met | -1.242 ns, TNS -203 ns, estimated from the global routes of the first look, without repair, worst at weak drivers in engine 1 that the routed-database repair sizes | global route, run 34 |
+| Hold | met at slow and fast | +0.050 ns after the tree, -0.020 ns estimated at global route | tree repair and global route, run 34 |
+| Global route overflow | none | 3,767 after ten iterations, 2,536 of them at the west edge of engine 0 (run 34); run 27 on the RTL before: 5,255 after ten; run 17 on the frozen RTL: 126 after 50 | global route, runs 34, 27 and 17 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
 | Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner (run 12's tree); the tree stage of commit ed88a75 gave 0.221 and 0.153 ns on run 15's placement, not yet in a flow run | `make clock-report`, run 12's tree, and runs/tree-structure.rst |
@@ -95,15 +97,12 @@ engine-interface.rst the last RTL change).
   twice as far apart and clear of the waist (commit 3538d0f), the same global route on run 12's
   tree kept 1,753 edges instead of 3,098, and run 13's detailed route's first pass left 124,135
   violations against 128,277. The grid alone does not clear the waist.
-- Placement of the current RTL: -1.160 ns after the placement repair (run 25), against -0.389 ns
-  before the walker change of commits efc7ab2 and d0d87ba, worst from the walker's header slot to
-  its output queue. On the walker change alone that netlist stopped timing-driven placement with RSZ-2008, an internal error of the resizer's rebuffering, on nets
-  above the fanout limit that the floorplan's buffer removal leaves (runs 21 to 23). Buffering them
-  before placement does not help, since placement removes those buffers again, and holding them out
-  of its repair lets it finish but leaves the placement repair at -4.366 ns (run 24). The
-  congestion at the engine region edges of runs 18 and 20 (8,472 edges) is not removed; taking the
-  first levels of each engine's output muxes into its region cut the nets across the narrow cuts by
-  a quarter to a third, but ran into the same error (runs/route-fifth.rst).
+- Placement of the current RTL: the engine regions are now sized to what the placer fills, and the
+  placement repair reads -0.181 ns (run 34). The overflow that is left gathers at the west edge of
+  engine 0, where engine 0's context slots and output queue leave for the context arbiter, which
+  the regions keep out of the band in front of conn_high (runs/route-sixth.rst). Taking the first
+  levels of each engine's output muxes into its region still stops timing-driven placement, now
+  with RSZ-3006 when the buffers put on nets above the fanout limit are held (run 32).
 - Timing after routing: setup -2.50 ns and hold -0.355 ns in run 12's sign-off of its shorted layout,
   with setup -1.4 ns estimated at global route. The routed-database repair has not run.
 - Clock skew: 0.739 ns between gated branches of run 12's tree at the slow corner against 0.4 ns.
@@ -113,22 +112,19 @@ engine-interface.rst the last RTL change).
   The random cases run for the fix found another fault, on the RTL before and after it: a segment
   that ends inside a header, followed by a partly old segment that skips about 300 bytes or more,
   stops the engine (design review R37, runs/rtl-closure.rst). Not fixed, and no testbench case.
-- Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
+- Size: 92,311 logic cells and 20,065 flip-flops at synthesis of commit c5f4c72 (85,696 on the
+  frozen RTL) against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
   (977 before commits efc7ab2 and d0d87ba, 806 on the frozen RTL). A change of connection inside a
   PDU's data and the task lookup of a Data-In of the same task no longer cost the walk a cycle, but
   each PDU start still costs two passes, for the lines that hold the end of one region and the start
   of the next. One connection measured with the buffer full also reaches 995 (runs/rtl-closure.rst).
-- RTL after the freeze: the two context slots add 1,011 flip-flops (88,782 logic cells and 19,456
-  flip-flops at synthesis, 1.889 mm2 of scan-inserted cells, 51.5% of the frozen core); runs 18
-  to 20 built it through the tree and global route. The connection change and early task read of
-  commits efc7ab2 and d0d87ba add 384 flip-flops and 2,807 logic cells (91,589 and 19,840 at
-  synthesis), and the fixes of review rows R30 to R32 bring that to 91,265 logic cells; run 25
-  placed it (-1.160 ns after the placement repair). The walker's placement decision then moved onto copies of
-  the header fields (91,508 logic cells and 20,059 flip-flops), which takes 3.3 ns off run 25's
-  worst path in the unplaced netlist; no placement has run on it (runs/rtl-closure.rst).
-- Mutants: the bar over all modules is met with no margin, and five survivors remain
+- RTL after the freeze: the two context slots, the connection change and early task read, the
+  fixes of review rows R30 to R32 and R36, and the walker's placement decision from copies bring the
+  netlist to 92,311 logic cells and 20,065 flip-flops (commit c5f4c72, runs/rtl-closure.rst). Run 34
+  built it through the tree and a first look at global route.
+- Mutants: the bar over all modules is met with no margin (26 of 30), and four survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check passes on the placed netlist of the RTL after the freeze
   (`signoff run signoff/pta.toml -D odb=build/flow/5_3_resized.odb --only rtl`, run 18's
