@@ -69,7 +69,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Global route overflow | none | 3,767 after ten iterations, 2,536 of them at the west edge of engine 0 (run 34); run 27 on the RTL before: 5,255 after ten; run 17 on the frozen RTL: 126 after 50 | global route, runs 34, 27 and 17 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
-| Clock report | skew at most 0.4 ns | 0.739 ns at the slow corner, 0.648 ns at the fast corner (run 12's tree); the tree stage of commit ed88a75 gave 0.221 and 0.153 ns on run 15's placement, not yet in a flow run | `make clock-report`, run 12's tree, and runs/tree-structure.rst |
+| Clock report | skew at most 0.4 ns | 0.328 ns at the slow corner, 0.186 ns at the fast corner, on run 34's tree before routing (run 12's tree: 0.739 and 0.648 ns) | `make clock-report`, run 34 |
 | Detailed routing | no violations | 128,277 after the router's first pass; 44,245 in the sign-off's routing check (4 of 24 rules hold) | detailed route and sign-off routing check, run 12 |
 | DRC and LVS | none | DRC 3 of 18 items pass (Metal2 space 11,662 markers, Metal4 1,562, Metal3 958, Metal5 869, and ten more rules); LVS 5,264 shorts | sign-off drc and lvs, run 12 |
 | Antennas | none | 1,189 nets over the ratio, worst 2,230 against 200, with no antenna repair in the first look | sign-off antenna check, run 12 |
@@ -105,9 +105,8 @@ engine-interface.rst the last RTL change).
   with RSZ-3006 when the buffers put on nets above the fanout limit are held (run 32).
 - Timing after routing: setup -2.50 ns and hold -0.355 ns in run 12's sign-off of its shorted layout,
   with setup -1.4 ns estimated at global route. The routed-database repair has not run.
-- Clock skew: 0.739 ns between gated branches of run 12's tree at the slow corner against 0.4 ns.
-  The tree stage of equal depth (0.221 ns on run 15's placement) has built runs 18 to 20, but the
-  clock report has not run on them.
+- Clock skew: the tree of equal depth gives 0.328 ns at the slow corner on run 34's tree, within
+  the 0.4 ns of the plan, but no routed run has a clock report yet.
 - Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
   The random cases run for the fix found another fault, on the RTL before and after it: a segment
   that ends inside a header, followed by a partly old segment that skips about 300 bytes or more,
