@@ -190,4 +190,10 @@ context arbiter, whose cells stand west of x = 580 um (454 of its flip-flops). T
 serves conn_high (x = 799 to 1,584 um), whose pins lie under the regions of engines 0 and 1, and the
 regions keep every other cell out of the band in front of them.
 
-RUN35_RESULTS
+Runs 35 and 36
+--------------
+
+Run 35 takes run 34's tree database through global routing with all 50 congestion iterations and
+the antenna repair, and run 36 repeats run 34 with a strip of 50 um kept free of the regions in
+front of each macro row, for the context arbiter's cells at conn_high. Neither had finished when
+this record was written.

@@ -322,7 +322,6 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 3,767 after ten iterations
      - not routed
      - 62% of the core after the tree
-RUNS35
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
