@@ -11,7 +11,9 @@ review of the two context slots per thread in the base revision and of the host 
 final revision, made on the requirements, the specification and the RTL. Each of R30 to R33 was shown
 with a bench case built outside the repository on the current RTL, and R32 and R33 fail the same way
 on the frozen RTL, so they predate the slots. Row R36 came from the random cases run for the fixes
-of R30 to R33, and row R37 from those run for the fix of R36.
+of R30 to R33, and row R37 from those run for the fix of R36. Rows R38 to R42 come from a review of
+the engine region sizing of runs 33 to 37, made on the requirements and the plan alone after runs 33
+and 34 had run.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +335,37 @@ of R30 to R33, and row R37 from those run for the fix of R36.
      - open, not fixed
      - no testbench case; the random cases outside the testbench (run record RTL changes after the
        freeze, section Review row R36)
+   * - R38
+     - With a strip of 50 um kept free in front of each macro row, region lengths taken on the full
+       band height (840, 630 and 930 um) leave the engines at 77%, 70 to 74% and 78% of their rows,
+       about 83% in the placer's count, above its target of 0.76.
+     - medium
+     - The flow takes each region's length on the rows that are left after the strips (run 37:
+       1,030, 708 and 1,150 um). The strips are a trial and not in the plan.
+     - run 37 (run record Runs 27 to 33, how full the engine regions are)
+   * - R39
+     - The plan had the outer ends of the band hold the capture and input registers of B0, C0, B3
+       and T1, but the west end covers only 576 um of C0's pin edge of 784.5 um.
+     - low
+     - The plan now puts every macro's capture and input registers just beyond its halo in front of
+       its pins, as the flow places them.
+     - plan only
+   * - R40
+     - The figure that the block's padded cells fill 65% of the free area could not be rebuilt from
+       the plan, whose numbers give about 47% (1.80 mm2 of cells of the frozen netlist).
+     - low
+     - The plan gives the measured figure with its run (run 25, on the netlist after the freeze) and
+       the target density of 0.76 that the placer reaches.
+     - plan only
+   * - R41
+     - The final revision's utilization stood in the plan as 51%, 51.1% and 51.3%.
+     - low
+     - One figure, 51.3%, from the 2,850 cells of section Revisions. The measured drop is larger
+       (12,385 logic cells, run record first synthesis of pta_pi).
+     - plan only
+   * - R42
+     - Each strap's via stack feeds 302.4 um of rail, 48 uA, which drops 0.8 mV in 17 ohm, not
+       0.4 mV.
+     - low
+     - Corrected to 0.8 mV. The drop inside the block stays under 5 mV against 36 mV.
+     - plan only

@@ -240,8 +240,8 @@ of cells, the width stays at 3,850 um and the height follows from the 50% rule, 
 aspect toward 4.2:1 (0.70 mm2 gives 3,850 x 930 um, 4.14:1). The windows are not narrowed below a 2
 um pin pitch to save width.
 
-The final revision adds about 0.066 mm2 of cells (2,500 cells) and would measure
-(1.69 + 1.09) / 5.42 = 51% in this outline, within its 55%. Routed figures, after the clock
+The final revision adds about 0.075 mm2 of cells (2,850 cells, section Revisions) and measures
+(1.80 + 0.075 + 1.09) / 5.780 = 51.3% in the frozen core, within its 55%. Routed figures, after the clock
 tree and repair, are reported beside these in runs/ and run about 15% higher on cell area. The
 outline is fixed at RTL freeze, and the figure from first synthesis is in runs/. The RTL froze at
 commit 97f43a1, whose scan-inserted cells (1.80 mm2) and macros (1.09 mm2) fill 50% of a core of
@@ -317,9 +317,10 @@ for pin density. Engine 0 runs from the halo east of B1 westwards, engine 1 from
 and engine 2 from the halo west of B2 eastwards (about 840, 630 and 930 um on the RTL of commit
 c5f4c72), which keeps the framing loop short. A region that leaves its engine room to spare lets the
 placer gather the cells at the edge that faces the middle units, where the global route then
-overflows (run record Runs 27 to 33, how full the engine regions are). The outer ends of the band
-hold the capture and input registers of B0, C0, B3 and T1 and the west end's BIST, reset and clock
-root. The regions are released before legalization. The placer draws a capture register towards its loads (the broadcast register and the BIST port), so after global placement the buffers between a macro output and its capture register are removed and the register is put just beyond the halo in front of its pin. The read bus leaves the capture registers, passes the broadcast register under the ingress
+overflows (run record Runs 27 to 33, how full the engine regions are). Counted that way, the
+block's cells fill 65% of the free area before the placer's own timing repair, and the placer then
+raises its target density to 0.76 (run 25). The capture and input registers of every macro stand
+just beyond its halo in front of its pins, and the west end holds the BIST, reset and clock root. The regions are released before legalization. The placer draws a capture register towards its loads (the broadcast register and the BIST port), so after global placement the buffers between a macro output and its capture register are removed and the register is put just beyond the halo in front of its pin. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
 stream of each engine returns to the placement unit through one register stage.
 
@@ -336,7 +337,7 @@ has none.
 The static drop limit is 3% per rail, 36 mV at 1.2 V. At an estimated 60 mW, about 50 mA per rail
 drawn mostly in the band, a Metal1 rail (0.31 ohm/um) carries about 0.16 uA/um and drops
 j r P^2 / 8 = 0.56 mV between straps P = 302.4 um apart, and each Metal1 to TopMetal1 stack of
-about 17 ohm adds 0.4 mV. The drop inside the block is therefore small, and the pitch is set
+about 17 ohm carries the 48 uA of 302.4 um of rail and adds 0.8 mV. The drop inside the block is therefore small, and the pitch is set
 instead by routing and by the chip's TopMetal2 connections. The via stacks under each strap block
 tracks on Metal2 to Metal5 at every rail, and at a pitch of 151.2 um the strap columns held a
 quarter of the global router's overflow (runs/route-third.rst). At 302.4 um every macro still
@@ -421,7 +422,7 @@ setup of about 0.2 ns are assumed, as the slow Liberty gives for typical loads.
        from its TopMetal1 pins.
    * - Utilization
      - 50% base start, 55% final
-     - See Outline. The base measures 50% and the final (1.80 + 0.066 + 1.09) / 5.780 = 51.1%.
+     - See Outline. The base measures 50% and the final 51.3%.
 
 The horizontal routing of the band carries the trunk, the engine output streams and the context
 buses, an estimated 35 to 40% of the Metal3 and Metal5 tracks for through traffic. Congestion is
