@@ -88,8 +88,14 @@ if {[lsort [dict keys $members]] ne {0 1 2}} {
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set halo_dbu [expr {int(40 * $dbu)}]
+# The regions also keep a strip of 50 um free in front of each macro row, for
+# the logic at the macros' pins. Without it the context arbiter's cells were
+# held out of the band in front of conn_high, which lies under the regions of
+# engines 0 and 1, and gathered west of engine 0, whose west edge then kept
+# 2,536 edges of overflow after ten iterations (run 34).
+set strip_dbu [expr {int(50 * $dbu)}]
 proc row_limits {x_low x_high} {
-  global block core halo_dbu
+  global block core halo_dbu strip_dbu
   set bottom [$core yMin]
   set top [$core yMax]
   foreach inst [$block getInsts] {
@@ -101,9 +107,9 @@ proc row_limits {x_low x_high} {
       continue
     }
     if {[$box yMin] == [$core yMin]} {
-      set bottom [expr {max($bottom, [$box yMax] + $halo_dbu)}]
+      set bottom [expr {max($bottom, [$box yMax] + $halo_dbu + $strip_dbu)}]
     } else {
-      set top [expr {min($top, [$box yMin] - $halo_dbu)}]
+      set top [expr {min($top, [$box yMin] - $halo_dbu - $strip_dbu)}]
     }
   }
   return [list $bottom $top]
