@@ -7,6 +7,33 @@ set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# high-fanout nets
+# Timing-driven placement buffers every net again, and it stopped with
+# RSZ-2008 where a weak gate drives more loads than the fanout limit of 8
+# packed close together (run 36: an o21ai_1 on the selects of 73 mux2 cells),
+# since no buffer can then drive the cluster within the limit. Such nets are
+# split by fanout before placement, and the nets behind the new buffers are
+# held from its repair until it ends.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_design -pre_placement
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      lappend held_nets [$iterm getNet]
+    }
+  }
+}
+puts "nets behind fanout buffers held during placement: [llength $held_nets]"
+
 # engine regions
 # Left to itself the placer stretched each engine along the whole band, so an
 # engine's own paths crossed millimetres. Each engine's cells are therefore
@@ -185,6 +212,10 @@ dict for {engine span} $boxes {
 # the repair gave -3.40 ns. Routability-driven placement stays off, because it
 # inflates cells beside the macro rows.
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
