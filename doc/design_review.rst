@@ -341,8 +341,8 @@ and 34 had run.
        about 83% in the placer's count, above its target of 0.76.
      - medium
      - The flow takes each region's length on the rows that are left after the strips (run 37:
-       1,030, 708 and 1,150 um). The strips are a trial and not in the plan.
-     - run 37 (run record Runs 27 to 33, how full the engine regions are)
+       1,030, 708 and 1,150 um), and the plan says so.
+     - run 37 (run record Runs 27 to 38, how full the engine regions are)
    * - R39
      - The plan had the outer ends of the band hold the capture and input registers of B0, C0, B3
        and T1, but the west end covers only 576 um of C0's pin edge of 784.5 um.

@@ -314,12 +314,17 @@ While the cells are spread, each engine is held to a region of the band. Each re
 length of band that the engine's cells fill to 67% of its rows, counted with the placer's padding
 of one site on either side of each cell, which the placer reads as about 72% with its allowance
 for pin density. Engine 0 runs from the halo east of B1 westwards, engine 1 from there eastwards,
-and engine 2 from the halo west of B2 eastwards (about 840, 630 and 930 um on the RTL of commit
-c5f4c72), which keeps the framing loop short. A region that leaves its engine room to spare lets the
+and engine 2 from the halo west of B2 eastwards, which keeps the framing loop short. A region that leaves its engine room to spare lets the
 placer gather the cells at the edge that faces the middle units, where the global route then
-overflows (run record Runs 27 to 33, how full the engine regions are). Counted that way, the
+overflows (run record Runs 27 to 38, how full the engine regions are). Counted that way, the
 block's cells fill 65% of the free area before the placer's own timing repair, and the placer then
-raises its target density to 0.76 (run 25). The capture and input registers of every macro stand
+raises its target density to 0.76 (run 25). Each region also keeps a strip of 50 um free in front of
+each macro row, for the logic at the macros' pins, and takes its length on the rows that are left
+(about 1,030, 710 and 1,150 um on the RTL of commit c5f4c72, run 37). Without the strips the context arbiter's cells were kept
+out of the band in front of conn_high, which lies under engines 0 and 1, and their nets overflowed
+the west edge of engine 0. Nets with more loads than the fanout limit of 8 are split by buffers
+before placement, since the placer's rebuffering stops with an internal error (RSZ-2008) on a weak
+gate whose many loads lie packed together. The capture and input registers of every macro stand
 just beyond its halo in front of its pins, and the west end holds the BIST, reset and clock root. The regions are released before legalization. The placer draws a capture register towards its loads (the broadcast register and the BIST port), so after global placement the buffers between a macro output and its capture register are removed and the register is put just beyond the halo in front of its pin. The read bus leaves the capture registers, passes the broadcast register under the ingress
 window, and runs as a 128-bit trunk along the band to the engines' input registers. The output
 stream of each engine returns to the placement unit through one register stage.

@@ -1,4 +1,4 @@
-Runs 27 to 33: how full the engine regions are
+Runs 27 to 38: how full the engine regions are
 ===============================================
 
 Runs 27 to 33 build the RTL of commit 612c65f (91,265 logic cells) with the flow of commit 4899ae2
@@ -190,10 +190,68 @@ context arbiter, whose cells stand west of x = 580 um (454 of its flip-flops). T
 serves conn_high (x = 799 to 1,584 um), whose pins lie under the regions of engines 0 and 1, and the
 regions keep every other cell out of the band in front of them.
 
-Runs 35 and 36
---------------
+Runs 35 to 37: strips in front of the macro rows, and nets split by fanout
+--------------------------------------------------------------------------
 
-Run 35 takes run 34's tree database through global routing with all 50 congestion iterations and
-the antenna repair, and run 36 repeats run 34 with a strip of 50 um kept free of the regions in
-front of each macro row, for the context arbiter's cells at conn_high. Neither had finished when
-this record was written.
+Run 35 took run 34's tree database through global routing with all 50 congestion iterations. At
+about two minutes an iteration it had reached iteration 33 when run 37 made it moot, and it was
+stopped.
+
+Run 36 keeps a strip of 50 um free of the regions in front of each macro row, so that the cells at
+the macros' pins, the context arbiter's at conn_high among them, may stand there, and takes each
+region's length on the rows that are left (design review R38). Timing-driven placement stopped with
+RSZ-2008 again:
+
+.. code-block:: text
+
+   [CRITICAL RSZ-2008] buffering pin _250786_/Y: wire step options empty
+
+The pin is an o21ai_1 that drives the selects of 73 mux2 cells. The resizer's rebuffering builds a
+buffer tree by stepping along the wire and keeps only the buffers that can drive what lies beyond
+within the limits, and no buffer can drive 73 loads packed together within the fanout limit of 8.
+Run 37 therefore splits every net above the fanout limit before placement (``repair_design
+-pre_placement``, 10,730 buffers on 6,521 nets) and holds the nets behind the new buffers from the
+placer's repair with dont_touch until the placement ends, so that no net that the placer buffers
+has more than eight loads. Holding the buffers themselves instead (run 32) stopped the repair with
+RSZ-3006. The new buffers join the engines by the same rules as any logic cell, and the regions
+start at 72% in the placer's count (the rest at 49%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 34
+     - Run 37
+   * - Setup after the placement repair
+     - -0.181 ns, TNS -0.83 ns
+     - -0.162 ns, TNS -0.38 ns
+   * - Setup and hold after the tree and its repair
+     - -0.250 ns (TNS -0.77 ns), +0.050 ns
+     - -0.114 ns (TNS -0.23 ns), +0.050 ns
+   * - Design area after the tree
+     - 62%
+     - 62%
+   * - Overflow after ten iterations
+     - 3,767
+     - 2 (one Metal5 edge at x = 1,577 um, the east end of conn_high)
+   * - Wire length at global route
+     - 18.2 m
+     - 16.9 m
+   * - Setup and hold at global route, no repair
+     - -1.242 ns (TNS -203 ns), -0.020 ns
+     - -0.741 ns (TNS -63.5 ns), +0.050 ns
+   * - Nets over the antenna ratio at global route, no repair
+     - 841
+     - 515
+   * - Global route
+     - 15 minutes
+     - 6 minutes
+
+The congestion map (congestion-run37.png) has no column left at the region edges. Which of the two
+changes cleared the columns was not separated, since run 36 stopped before global routing. The
+worst path at global route runs from engine 0's ``walk.header_slot[0]`` to ``walk.remaining[2]``.
+
+Run 38 takes run 37's placement and tree through global routing with all congestion iterations and
+the antenna repair, and on to detailed routing at twelve threads (``ROUTE_CORES``). It had not
+finished when this record was written.

@@ -322,13 +322,40 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 3,767 after ten iterations
      - not routed
      - 62% of the core after the tree
+   * - 35
+     - c5f4c72, run 34's tree (int12b)
+     - global route with 50 iterations, stopped at iteration 33
+     - not reached
+     - not reached
+     - not reached
+     - not judged
+     - not routed
+     - 62% of the core after the tree
+   * - 36
+     - c5f4c72, as run 34 with 50 um strips in front of the macro rows (fp14)
+     - global placement, stopped by RSZ-2008
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - 37
+     - c5f4c72, as run 36 with nets over the fanout limit split before placement (fp14)
+     - global route, ten iterations
+     - -0.162 after the placement repair, -0.114 after the tree, -0.741 at global route
+     - -0.38, -0.23 and -63.5
+     - 0.050 after the tree and at global route
+     - 2 after ten iterations
+     - not routed
+     - 62% of the core after the tree
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 36 in route-sixth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 38 in route-sixth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's

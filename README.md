@@ -16,7 +16,7 @@ testbench (eco/pi/tb) passes all twelve runs on that RTL, and `signoff run signo
 passes design, bench, coverage and mutants, while its ingress figure reads 999 against the goal of
 1000 (doc/verification.rst, Results of pta_pi). It is not implemented.
 
-![Placement of run 17: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
+![Placement of run 37: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
@@ -33,10 +33,11 @@ of their macro pins: -0.355 ns after the tree (run 20), but 8,472 edges of overf
 iterations, at the west edges of the regions of engines 0 and 2, where the larger engines now pile
 up. The walker change that followed (commits efc7ab2 and d0d87ba) cost about 0.8 ns (run 25: -1.160 ns
 after the placement repair), and the walker now takes its placement decision from copies of the
-header fields (commit c5f4c72). With the engine regions sized to what the placer fills (runs 27 to
-36, runs/route-sixth.rst), run 34 read -0.181 ns after the placement repair and -0.250 ns after the
-tree, and its global route kept 3,767 edges of overflow after ten iterations (run 27 on the RTL
-before: 5,255), most of them at the west edge of engine 0, where the context arbiter's nets leave.
+header fields (commit c5f4c72). With the engine regions sized to what the placer fills, a strip of
+50 um kept free in front of each macro row, and the nets above the fanout limit split before
+placement (runs 27 to 38, runs/route-sixth.rst), run 37 read -0.162 ns after the placement repair
+and -0.114 ns after the tree, and its global route kept 2 edges of overflow after ten iterations
+(run 27 on the RTL before: 5,255), with -0.741 ns estimated from the routes before any repair.
 No detailed route has run on the new floorplan.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
@@ -47,7 +48,10 @@ report, a review or a failing test.
 ## Targets and results
 
 Figures are from run 12, which built the frozen RTL with the flow of commit b1719e0, unless the
-source names another run. Run 17 built the frozen RTL with the flow of commit 5c2e728. The sign-off rows come from run 12's full sign-off (runs/route-third.rst).
+source names another run. Run 17 built the frozen RTL with the flow of commit 5c2e728. Runs 34
+and 37 built the RTL of commit c5f4c72, run 37 with the flow of this commit's parent chain up to
+the fanout split before placement. The sign-off rows come from run 12's full sign-off
+(runs/route-third.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -62,11 +66,11 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.181 ns, TNS -0.83 ns (run 34, commit c5f4c72); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 34 and 25 |
-| Setup after the clock tree and its repair | met | -0.250 ns, TNS -0.77 ns, hold +0.050 ns (run 34) | tree repair, run 34 |
-| Setup at global route | met | -1.242 ns, TNS -203 ns, estimated from the global routes of the first look, without repair, worst at weak drivers in engine 1 that the routed-database repair sizes | global route, run 34 |
-| Hold | met at slow and fast | +0.050 ns after the tree, -0.020 ns estimated at global route | tree repair and global route, run 34 |
-| Global route overflow | none | 3,767 after ten iterations, 2,536 of them at the west edge of engine 0 (run 34); run 27 on the RTL before: 5,255 after ten; run 17 on the frozen RTL: 126 after 50 | global route, runs 34, 27 and 17 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.162 ns, TNS -0.38 ns (run 37); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 37 and 25 |
+| Setup after the clock tree and its repair | met | -0.114 ns, TNS -0.23 ns, hold +0.050 ns (run 37) | tree repair, run 37 |
+| Setup at global route | met | -0.741 ns, TNS -63.5 ns, estimated from the global routes of the first look, without repair; the repair runs on the routed database | global route, run 37 |
+| Hold | met at slow and fast | +0.050 ns after the tree and estimated at global route | tree repair and global route, run 37 |
+| Global route overflow | none | 2 after ten iterations, one Metal5 edge at the east end of conn_high (run 37); run 34: 3,767; run 27 on the RTL before: 5,255 | global route, runs 37, 34 and 27 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
 | Clock report | skew at most 0.4 ns | 0.328 ns at the slow corner, 0.186 ns at the fast corner, on run 34's tree before routing (run 12's tree: 0.739 and 0.648 ns) | `make clock-report`, run 34 |
@@ -97,12 +101,11 @@ engine-interface.rst the last RTL change).
   twice as far apart and clear of the waist (commit 3538d0f), the same global route on run 12's
   tree kept 1,753 edges instead of 3,098, and run 13's detailed route's first pass left 124,135
   violations against 128,277. The grid alone does not clear the waist.
-- Placement of the current RTL: the engine regions are now sized to what the placer fills, and the
-  placement repair reads -0.181 ns (run 34). The overflow that is left gathers at the west edge of
-  engine 0, where engine 0's context slots and output queue leave for the context arbiter, which
-  the regions keep out of the band in front of conn_high (runs/route-sixth.rst). Taking the first
-  levels of each engine's output muxes into its region still stops timing-driven placement, now
-  with RSZ-3006 when the buffers put on nets above the fanout limit are held (run 32).
+- Placement of the current RTL: run 37 places at -0.162 ns and routes globally with 2 edges of
+  overflow after ten iterations. Its two changes, the strips in front of the macro rows and the
+  nets split by fanout before placement, were not separated (runs/route-sixth.rst). RSZ-2008, an
+  internal error of the resizer's rebuffering on a weak gate with more than eight loads packed
+  together, stopped runs 21 to 23 and 36; splitting those nets before placement avoids it.
 - Timing after routing: setup -2.50 ns and hold -0.355 ns in run 12's sign-off of its shorted layout,
   with setup -1.4 ns estimated at global route. The routed-database repair has not run.
 - Clock skew: the tree of equal depth gives 0.328 ns at the slow corner on run 34's tree, within
