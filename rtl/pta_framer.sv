@@ -514,6 +514,13 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   assert property (@(posedge clk) disable iff (!rst_n) walk.data_in && walk.offset_ready |-> walk.placement_offset == walk.header_offset
                    && walk.placement_length == walk.header_dsl && walk.placement_tag == walk.header_itt[16:0]);
 
+  // The held pages of a header in progress must be the last entries of the walker's page list and the only
+  // ones not released, because a walk that stores its hold drops exactly that many entries from the tail.
+  for (genvar i = 0; i < 6; i++) begin : held_pages_last
+    assert property (@(posedge clk) disable iff (!rst_n) 3'(i) < walk.list_count
+                     |-> walk.list_release[i] == (3'(i) < walk.list_count - walk.pending_pages));
+  end
+
   // slots of the thread in hand
   logic [1:0] hit;
   logic hit_slot;

@@ -618,6 +618,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic continue_safe;
   logic list_pop;
   logic list_room;
+  logic skip_direct;
+  logic skip_free;
   logic release_all;
   logic drop_pending;
   logic framing_error;
@@ -809,12 +811,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                  || (!skipping && !unframed && in_data && !packet_open && remaining_out == 5'd0);
 
     list_room = list_count != 3'(PAGE_LIST_DEPTH);
+    skip_direct = skipping && pending_pages != 3'd0;
     header_may_end = !skipping && !unframed && !in_data && header_known && !offset_missing && remaining != 5'd17;
 
     pass_stall = 1'b0;
     if (out_needed && out_free == 3'd0)
       pass_stall = 1'b1;
-    if (head_page_end && !list_room)
+    // Held pages keep the head of the page list until their header ends, so a page skipped behind them
+    // is freed at once instead of queued. It waits only while the list frees a page of its own.
+    if (head_page_end && (skip_direct ? list_pop : !list_room))
       pass_stall = 1'b1;
     if (header_may_end && data_in && !decision_known)
       pass_stall = 1'b1;
@@ -914,10 +919,11 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     release_all = (pass_go && header_end) || framing_error;
     drop_pending = (finish_go && header_partial) || reread;
     list_pop = list_count != 3'd0 && list_release[0];
+    skip_free = pass_go && line_done && head_page_end && skip_direct;
   end
 
-  assign page_free = list_pop;
-  assign page_free_number = list_page[0];
+  assign page_free = list_pop || skip_free;
+  assign page_free_number = skip_free ? head_page : list_page[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -942,7 +948,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         next_release[PAGE_LIST_DEPTH-1] = 1'b0;
         next_count = next_count - 3'd1;
       end
-      if (page_push) begin
+      if (page_push && !skip_free) begin
         next_page[next_count] = head_page;
         next_release[next_count] = page_push_release;
         next_count = next_count + 3'd1;
