@@ -330,6 +330,13 @@ of R30 to R33, and row R37 from those run for the fix of R36.
        ends, the skipped pages fill it behind them, and the pass over the last line of a page stalls.
        7 of the 240 random cases of R36 fail so, on the RTL before and after the fix of R36.
      - high
-     - open, not fixed
-     - no testbench case; the random cases outside the testbench (run record RTL changes after the
-       freeze, section Review row R36)
+     - Confirmed by a trace: the held pages stay at the head of the list and the skipped pages fill
+       it behind them. A page skipped while held pages are in the list is now freed at once and never
+       enters it. An assertion in ``pta_framer`` checks that the held pages are the list's last
+       entries and its only unreleased ones.
+     - no testbench case; cases outside the testbench, on the RTL before and after the change: the
+       240 random cases of R36 (7 stop before, all pass after), a sweep of 156 directed cases with 4
+       to 51 held bytes and skips of 232 to 432 bytes (84 stop before, all pass after), and 16 whose
+       partly old segment ends inside the header again (the 8 whose hold is then stored and re-read
+       fail on both RTLs by another fault, not fixed); the assertion in every run of ``make
+       context-spacing`` (run record RTL changes after the freeze, section Review row R37)

@@ -563,6 +563,11 @@ with the CRC32C unit, looks up the task context of a Data-In, realigns data to l
 header records, chunks, raw runs and descriptors to the placement unit. Pages of walked data are
 freed one per cycle. Pages that hold bytes of an unfinished header are kept instead, the read
 scheduler chains them to the next segment, and the resume pointer goes into the connection context.
+The walker frees its pages in walk order through a list of six entries, where the pages of an
+unfinished header stay at the tail until the header ends or the walk stores its hold. A page that a
+partly old segment skips while such pages are in the list is freed as soon as its last line is
+walked and never enters the list, because it could not leave the list before the held pages and
+would fill it.
 The park table has four entries per thread.
 
 The output queue holds four beats and one descriptor register. The walk loads the register when it

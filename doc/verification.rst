@@ -1363,9 +1363,15 @@ None is covered by a run yet, except where the item says so.
   retransmission (design review R32). The case order_parked covers the park table entries that the
   gap filler makes walkable when its own walk fails a header digest, for an arriving gap filler and
   for one that is itself a park table entry (R36). The fifth held page is not covered.
-* A segment that ends inside a header, followed by a partly old segment of the same connection
-  that skips about 300 bytes or more, stops the engine (design review R37). It was found by random
-  cases outside the testbench (7 of 240), and no run covers it.
+* A partly old segment that skips whole pages while header bytes of its connection are held
+  (design review R37). The walker frees such pages at once, and cases outside the testbench pass,
+  but no run of the testbench skips a page behind held pages, so the direct free and its wait are
+  not reached. The assertion on the walker's page list is checked in every run of ``make
+  context-spacing``.
+* A partly old segment that extends a held header without completing it, when the walk then
+  stores the hold and re-reads it, gives a wrong header, and the connection goes unframed. The
+  re-read follows the page chain through the skipped bytes. Cases outside the testbench fail so on
+  the RTL before and after the fix of R37, and no run covers it.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

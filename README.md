@@ -110,9 +110,12 @@ engine-interface.rst the last RTL change).
   The tree stage of equal depth (0.221 ns on run 15's placement) has built runs 18 to 20, but the
   clock report has not run on them.
 - Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
-  The random cases run for the fix found another fault, on the RTL before and after it: a segment
-  that ends inside a header, followed by a partly old segment that skips about 300 bytes or more,
-  stops the engine (design review R37, runs/rtl-closure.rst). Not fixed, and no testbench case.
+  The random cases run for the fix found another fault: a segment that ends inside a header,
+  followed by a partly old segment that skips about 300 bytes or more, stopped the engine (design
+  review R37). The walker now frees the skipped pages at once, and the cases outside the testbench
+  pass (runs/rtl-closure.rst), but no testbench case covers it yet. Those cases also show that a
+  partly old segment that extends a held header without completing it gives a wrong header when the
+  hold is stored and re-read. Not fixed.
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
