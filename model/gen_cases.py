@@ -8,8 +8,8 @@ from pathlib import Path
 import iscsi
 from pta_model import (CONTROL_BARRIER, CONTROL_HOST_BOTH_STALL, CONTROL_HOST_DATA_STALL, CONTROL_HOST_DELAYED,
                        CONTROL_HOST_RELEASE, CONTROL_RESET, KIND_COMPLETION, KIND_DATA, KIND_END, KIND_HEADER,
-                       KIND_PLACED, KIND_RAW, KIND_RESTART, STATUS_OK, STATUS_REFUSED, Model, RaceOrderError,
-                       config_beats, segment_beats)
+                       KIND_PLACED, KIND_RAW, KIND_RESTART, PAGE_BYTES, STATUS_OK, STATUS_REFUSED, Model,
+                       RaceOrderError, config_beats, segment_beats)
 
 THREADS = 6
 SEGMENT_BYTES = 1460
@@ -753,6 +753,52 @@ def case_order_parked():
     flow.send(1800, 2600)
     case.wait(300)
     expect_raw(flow, parked)
+    return case
+
+
+def case_order_skip(holds=None, skips=(40, 296, 304, 336, 400, 1000)):
+    # A segment ends inside a header, and the next segment of the connection starts skip bytes before
+    # the next expected byte, so the walk takes up the held bytes and then skips the old part of the new
+    # segment before it finishes the header. Connections 12, 14 and 16, one on each engine,
+    # hold 48 bytes on two pages, 12 bytes on one page and 32 bytes on one page, each with every skip.
+    case = Case("order_skip", 117)
+    rng = case.random
+    holds = holds or {12: (48, 36), 14: (12, 4), 16: (32, 4)}
+    tail = SEGMENT_BYTES + 200
+
+    # each round starts on settled threads, so a stopped engine ends the run at the barrier
+    headers = {conn: 0 for conn in holds}
+    for skip in skips:
+        case.settle()
+        for conn, (held, page_offset) in holds.items():
+            flow = Flow(case, conn, rng.getrandbits(32))
+            case.config(flow.init())
+            while flow.end() < skip + PAGE_BYTES:
+                flow.nop_in(rng.randrange(100, 300))
+
+            # the segment that holds the header starts page_offset bytes into a page before it
+            header = flow.nop_in(rng.randrange(100, 300))["start"]
+            while flow.end() < header + held - skip + tail:
+                flow.nop_in(rng.randrange(100, 300))
+            headers[conn] += len(flow.stream.pdus)
+
+            expected = header + held
+            first = header - page_offset
+            position = 0
+            while position < first:
+                flow.send(position, min(position + SEGMENT_BYTES, first))
+                position += SEGMENT_BYTES
+            flow.send(first, expected)
+            case.wait(100)
+            retransmit = expected - skip
+            flow.send(retransmit, retransmit + SEGMENT_BYTES)
+            flow.send(retransmit + SEGMENT_BYTES, flow.end())
+            case.wait(100)
+
+    for conn, count in headers.items():
+        case.check(f"every header of connection {conn} delivered",
+                   lambda outputs, conn=conn, count=count:
+                   sum(1 for out in outputs if out.kind == KIND_HEADER and out.conn == conn) == count)
     return case
 
 
@@ -1683,6 +1729,7 @@ CASES = {
     "order": case_order,
     "order_unframed": case_order_unframed,
     "order_parked": case_order_parked,
+    "order_skip": case_order_skip,
     "overflow": case_overflow,
     "overflow_hold": case_overflow_hold,
     "config": case_config,

@@ -649,6 +649,8 @@ module pta_tb;
     while (completions_seen < commands_accepted) begin
       @(negedge clk);
       if (cycle - last_activity > DRAIN_IDLE_CYCLES) begin
+        $display("barrier: nothing moved on the host side for %0d cycles, %0d commands without a completion",
+          DRAIN_IDLE_CYCLES, commands_accepted - completions_seen);
         report_missing();
         fatal($sformatf("barrier: %0d commands still without a completion", commands_accepted - completions_seen));
         return;
@@ -1361,6 +1363,7 @@ module pta_tb;
       "split_resume": return "split_continue";
       "order": return "order_unframed";
       "order_unframed": return "order_parked";
+      "order_parked": return "order_skip";
       default: return "";
     endcase
   endfunction
