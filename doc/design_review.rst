@@ -331,5 +331,7 @@ of R30 to R33, and row R37 from those run for the fix of R36.
        7 of the 240 random cases of R36 fail so, on the RTL before and after the fix of R36.
      - high
      - open, not fixed
-     - no testbench case; the random cases outside the testbench (run record RTL changes after the
-       freeze, section Review row R36)
+     - order (case order_skip, held headers on one and two pages behind skips of 40 to 1,000 bytes on
+       every engine), which fails on the current RTL and stays in until the fix lands (verification
+       plan, Known misses of the base revision); the random cases outside the testbench (run record
+       RTL changes after the freeze, section Review row R36)

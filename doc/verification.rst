@@ -121,10 +121,10 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
-directed sequence. The split and order runs read two more cases, each after a reset (``split_resume``
-and ``split_continue``, ``order_unframed`` and ``order_parked``), and the overflow run ends with the
-case ``overflow_hold`` after a reset,
-without random stalls. Each later case prints its name when it starts. The random stalls are laid
+directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
+``split_continue``), the order run reads three (``order_unframed``, ``order_parked`` and
+``order_skip``), and the overflow run ends with the case ``overflow_hold`` after a reset, without
+random stalls. Each later case prints its name when it starts. The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
 itself, and the release check and the reservation sweep also from the unit descriptions (sections
@@ -171,12 +171,13 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
        numbers that wrap at 2^32, second segments 0 to 8 cycles behind the first. On each engine
        the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes. Then
-       order_unframed and order_parked (below).
+       order_unframed, order_parked and order_skip (below).
      - Parking, walk order, skipped bytes, wholly old segments freed, no byte delivered twice,
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase. A segment that follows a header digest error at once goes
        out raw in arrival order, whether it lies ahead or is wholly old. Segments parked when a
-       gap filler fails its header digest go out raw and whole in table order.
+       gap filler fails its header digest go out raw and whole in table order. A held header is
+       finished behind the skipped part of a partly old segment, for skips of 40 to 1,000 bytes.
    * - overflow
      - Park tables filled and the 96-page cap exceeded on several connections, with both host
        channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
@@ -326,6 +327,46 @@ last segment queued and a store asked for its slot, which the term ``!job_slots[
 ``idle_finish`` refuses. The same monitor found no such cycle in split_resume, whose retransmission
 now waits in FINISH for the store (R32), so that case no longer reaches the window of R31 on the
 current RTL. In the split case itself it found one, on connection 11 of engine 2.
+
+Held headers behind a skip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case order_skip, the last of the order run, covers row R37 of the design review. A segment ends
+inside a header, and the next segment of the same connection starts a given number of bytes (the
+skip) before the next expected byte. Its walk must take up the held bytes, pass over the skipped
+old bytes and finish the header from the rest of the segment.
+
+Connections 12, 14 and 16 (one on each engine) run six rounds, with skips of 40, 296, 304, 336, 400
+and 1,000 bytes. In each round every connection is set up with CONN_INIT and sends NOP-In PDUs of
+100 to 300 data bytes with both digests in order, up to a segment that ends inside a header. The
+header is 52 bytes with its digest. The segment that holds it starts 4 or 36 bytes ahead of the
+header, so that the held bytes take the pages given below. After 100 idle cycles a 1,460-byte segment starts
+the skip before the next expected byte, and the rest of the stream follows. Every header must be
+delivered whole and every PDU once, as the reference model gives them, and no RAW packet may
+appear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Connection
+     - Held bytes
+     - Placement of the held bytes
+   * - 12
+     - 48
+     - bytes 36 to 83 of their segment, two pages
+   * - 14
+     - 12
+     - bytes 4 to 15, one page
+   * - 16
+     - 32
+     - bytes 4 to 35, one page
+
+Each round starts with a settle (a read of one unused connection on each thread and a barrier). An
+engine that stops therefore ends the run at the next barrier, once nothing has moved on the host
+side for 6,000 cycles. The testbench then prints the barrier and the descriptors that never
+arrived, including those of the rounds that were not yet sent, and fails. Nothing further is sent
+to the stopped engine, so the run does not wait for the ingress stall limit of 20,000 cycles.
 
 Rebinds and the record stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1143,7 +1184,8 @@ State
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
        ingress and shared thread figures miss their goals.
    * - Testbench
-     - Written, with all twelve runs, which pass (section Known misses of the base revision).
+     - Written, with all twelve runs. On commit 7033719 the order run fails in its case order_skip
+       (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1331,12 +1373,72 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-None at commit 3b6cf20. ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of design review
-R36 and the walker's placement decision from copies passed the design check, all twelve runs
-(33.5 s together, ``rtl_simulation_s``), coverage (97.8% of lines, 96.3% of branches) and mutants
-(26 of 30, 19 of 20 in control logic, with survivors 6, 8, 19 and 21 and control survivor 97).
-``make context-spacing SIGNOFF_CORES=4`` passed all twelve runs (558 connection context writes),
-and ``make bench-pi SIGNOFF_CORES=4`` on the RTL of ``make pi-rtl`` passed its twelve runs.
+``make bench SIGNOFF_CORES=2`` on commit 7033719, with ``ENGINES`` = 3 on a shared machine, passed
+the design check and eleven of the twelve runs. The bench check took 101 s, and the twelve runs took
+29.3 s together (``rtl_simulation_s``), with the order run stopped early by its errors. The figures
+were unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287, turnaround
+3). The order run passed its own case, order_unframed and order_parked, and failed in order_skip,
+which is the test for row R37 of the design review and stays in until the RTL is fixed::
+
+    barrier: nothing moved on the host side for 6000 cycles, 2 commands without a completion
+    ERROR cycle 26256: connection 12: 66 expected descriptors never arrived, the first is kind 1 HEADER conn 12 flags 10 len/code 48 info ce3f104ea9289572 (expect line 936)
+
+The first two rounds (skips of 40 and 296 bytes) were delivered whole on all three engines. In the
+third (304 bytes) connections 14 and 16, with 12 and 32 bytes held on one page, were delivered
+whole, and engine 0 stopped on connection 12, with 48 bytes held on two pages. The missing HEADER
+is the held header at byte 472 of that round, and the run ended at the settle before the fourth
+round. The testbench stops after five errors, so the lines after the first name connections 14, 16,
+250 and 251 only for descriptors of rounds that were never sent.
+
+Each connection and skip was also run alone, from case files that the same generator wrote to the
+build folder, on a Verilator build of the testbench with assertions on, as ``make context-spacing``
+builds it but without the spacing assertion. Every stop ended as above, at the barrier, with the
+held header as the first missing descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Held bytes and pages
+     - Delivered whole
+     - Engine stops
+   * - 48 on two pages (connection 12)
+     - skips of 40 and 296
+     - 304, 320, 336, 400 and 1,000
+   * - 12 on one page (connection 14)
+     - 40, 296, 304 and 320
+     - 336, 400 and 1,000
+   * - 32 on one page (connection 16)
+     - 40, 200, 264 to 304 in steps of 8, 320 and 336
+     - 400 and 1,000
+   * - 32 on two pages
+     - 40
+     - 296, 304, 320, 336, 400 and 1,000
+   * - 50 on two pages
+     - 200, 264 to 296 in steps of 8
+     - 304, 320 and 336
+   * - 4 on one page
+     - 200, 264 to 304 in steps of 8, and 320
+     - 336
+
+These are the thresholds of the design review (296 and 304 with 48 held bytes, 304 and 336 with
+12). In every combination that was run, the engine stops exactly when the last byte of the header
+lies in line 19 or later of the new segment with two held pages, or in line 23 or later with one.
+Line 19 is the last line of the fifth page and line 23 the last of the sixth, so the engine stops
+once the walk must pass the last line of a page while the held pages and the pages before that one
+make six. That fits the likely cause named in the review, a full six-entry page list in the walker.
+It was read from the ports only, and no trace was taken.
+
+The mutants, coverage and context spacing checks need every run to pass, so ``make mutants``,
+``make context-spacing`` and CI fail as well until the fix lands.
+
+On commit 3b6cf20, before this case, ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of
+design review R36 and the walker's placement decision from copies passed the design check, all
+twelve runs (33.5 s together, ``rtl_simulation_s``), coverage (97.8% of lines, 96.3% of branches)
+and mutants (26 of 30, 19 of 20 in control logic, with survivors 6, 8, 19 and 21 and control
+survivor 97). ``make context-spacing SIGNOFF_CORES=4`` passed all twelve runs (558 connection
+context writes), and ``make bench-pi SIGNOFF_CORES=4`` on the RTL of ``make pi-rtl`` passed its
+twelve runs.
 
 On commit 73b219f, before the fix, the order run failed in its last case, order_parked, with
 ``ERROR cycle 13975: connection 12: descriptor out of order or wrong (expect line 98)``, a RAW
@@ -1365,7 +1467,10 @@ None is covered by a run yet, except where the item says so.
   for one that is itself a park table entry (R36). The fifth held page is not covered.
 * A segment that ends inside a header, followed by a partly old segment of the same connection
   that skips about 300 bytes or more, stops the engine (design review R37). It was found by random
-  cases outside the testbench (7 of 240), and no run covers it.
+  cases outside the testbench (7 of 240). The order run's case order_skip covers it with held
+  headers on one and two pages, on every engine, and fails on the current RTL. The partly old segment always follows the
+  segment that holds the header after 100 idle cycles, so no run varies the time at which it meets
+  the walk of that segment.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,
