@@ -758,9 +758,9 @@ def case_order_parked():
 
 def case_order_skip(holds=None, skips=(40, 296, 304, 336, 400, 1000)):
     # A segment ends inside a header, and the next segment of the connection starts skip bytes before
-    # the next expected byte, so the walk takes up the held bytes and then skips the old part of the new
-    # segment before it finishes the header. Connections 12, 14 and 16, one on each engine,
-    # hold 48 bytes on two pages, 12 bytes on one page and 32 bytes on one page, each with every skip.
+    # the next expected byte, so the walk takes up the held bytes and then skips the old part of the
+    # new segment before it finishes the header. Connections 12, 14 and 16, one on each engine, hold
+    # 48 bytes on two pages, 12 bytes on one page and 32 bytes on one page, each with every skip.
     case = Case("order_skip", 117)
     rng = case.random
     holds = holds or {12: (48, 36), 14: (12, 4), 16: (32, 4)}
@@ -770,20 +770,20 @@ def case_order_skip(holds=None, skips=(40, 296, 304, 336, 400, 1000)):
     headers = {conn: 0 for conn in holds}
     for skip in skips:
         case.settle()
-        for conn, (held, page_offset) in holds.items():
+        for conn, (held, lead) in holds.items():
             flow = Flow(case, conn, rng.getrandbits(32))
             case.config(flow.init())
             while flow.end() < skip + PAGE_BYTES:
                 flow.nop_in(rng.randrange(100, 300))
 
-            # the segment that holds the header starts page_offset bytes into a page before it
+            # the held bytes start lead bytes into their segment, which sets the pages they take
             header = flow.nop_in(rng.randrange(100, 300))["start"]
             while flow.end() < header + held - skip + tail:
                 flow.nop_in(rng.randrange(100, 300))
             headers[conn] += len(flow.stream.pdus)
 
             expected = header + held
-            first = header - page_offset
+            first = header - lead
             position = 0
             while position < first:
                 flow.send(position, min(position + SEGMENT_BYTES, first))
