@@ -1182,7 +1182,8 @@ State
    * - Final revision: testbench and sign-off configuration
      - Written, with twelve runs (section Runs of the final revision), and run on the RTL drop for
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
-       ingress and shared thread figures miss their goals.
+       ingress and shared thread figures miss their goals. On commit 7033719 the order phase fails
+       in order_skip, as in the base revision (section Known misses of the base revision).
    * - Testbench
      - Written, with all twelve runs. On commit 7033719 the order run fails in its case order_skip
        (section Known misses of the base revision).
@@ -1393,7 +1394,9 @@ round. The testbench stops after five errors, so the lines after the first name 
 Each connection and skip was also run alone, from case files that the same generator wrote to the
 build folder, on a Verilator build of the testbench with assertions on, as ``make context-spacing``
 builds it but without the spacing assertion. Every stop ended as above, at the barrier, with the
-held header as the first missing descriptor.
+held header as the first missing descriptor. A copy of the whole case with one byte changed in the
+first HEADER packet of connection 14 failed at that beat (cycle 966), so the rounds ahead of the
+stop are compared and not only counted.
 
 .. list-table::
    :header-rows: 1
@@ -1429,8 +1432,14 @@ once the walk must pass the last line of a page while the held pages and the pag
 make six. That fits the likely cause named in the review, a full six-entry page list in the walker.
 It was read from the ports only, and no trace was taken.
 
-The mutants, coverage and context spacing checks need every run to pass, so ``make mutants``,
-``make context-spacing`` and CI fail as well until the fix lands.
+The mutants, coverage and context spacing checks need every run to pass, so they fail as well
+until the fix lands, and so does CI. On the same commit ``make mutants SIGNOFF_CORES=2`` stopped
+coverage and mutants with an error on the order run, at the same cycle and descriptor, in 5 min
+10 s. ``make context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion
+fired, and passed the other eleven runs with 555 connection context writes. ``make bench-pi
+SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` passed eleven of its twelve runs (32.0 s together)
+and failed ``+test=split +then=order`` in order_skip with the same first missing descriptor, at
+cycle 38495. Each of these stands in ``signoff/pending`` with its figures.
 
 On commit 3b6cf20, before this case, ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of
 design review R36 and the walker's placement decision from copies passed the design check, all
