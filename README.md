@@ -54,7 +54,7 @@ source names another run. Run 17 built the frozen RTL with the flow of commit 5c
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, the cases of review rows R31 (every engine) and R36 included | bench, commit 3b6cf20 |
+| Testbench | every run passes | 11 of 12 runs (commit 7033719): the order run stops in order_skip, the case of review row R37; 12 of 12 at commit 3b6cf20 | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20: the survivor in engine 2's copy of the fix of review row R31 is caught by the split run's case split_continue | mutants, commit 3b6cf20 |
 | Coverage | 90% of lines and branches | 97.8% lines, 96.3% branches | coverage, commit 3b6cf20 |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
@@ -112,7 +112,9 @@ engine-interface.rst the last RTL change).
 - Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
   The random cases run for the fix found another fault, on the RTL before and after it: a segment
   that ends inside a header, followed by a partly old segment that skips about 300 bytes or more,
-  stops the engine (design review R37, runs/rtl-closure.rst). Not fixed, and no testbench case.
+  stops the engine (design review R37, runs/rtl-closure.rst). Not fixed. The order run's case
+  order_skip is the test for it and fails, so the bench passes 11 of 12 runs and `make mutants`,
+  `make context-spacing` and CI fail until the fix lands (doc/verification.rst).
 - Size: 85,696 logic cells against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
