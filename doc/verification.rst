@@ -1398,6 +1398,13 @@ held header as the first missing descriptor. A copy of the whole case with one b
 first HEADER packet of connection 14 failed at that beat (cycle 966), so the rounds ahead of the
 stop are compared and not only counted.
 
+The same stimulus with every partly old segment cut at the next expected byte, so that nothing is
+skipped, gives exactly the same expected output in the reference model, as the interface
+specification requires (section Out-of-order segments and overlaps). Built in the build folder and
+run alone on the current RTL, that copy passed all six rounds in 61 us of simulated time, so the
+RTL agrees with the model on everything in the case but the skip. order_skip is expected to take
+about as long once the engine no longer stops.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
