@@ -1487,8 +1487,8 @@ None is covered by a run yet, except where the item says so.
   headers on one and two pages, on every engine, and fails on the current RTL. The partly old segment always follows the
   segment that holds the header after 100 idle cycles, so no run varies the time at which it meets
   the walk of that segment. Copies sent with no idle cycles between the two, run alone from the
-  build folder, stopped at the same thresholds (48 held bytes: 296 passes, 304 stops. 12 held
-  bytes: 320 passes, 336 stops).
+  build folder, stopped at the same skips, 304 bytes with 48 held and 336 with 12, and passed
+  skips of 296 and 320.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,
