@@ -1393,8 +1393,9 @@ round. The testbench stops after five errors, so the lines after the first name 
 
 Each connection and skip was also run alone, from case files that the same generator wrote to the
 build folder, on a Verilator build of the testbench with assertions on, as ``make context-spacing``
-builds it but without the spacing assertion. Every stop ended as above, at the barrier, with the
-held header as the first missing descriptor. A copy of the whole case with one byte changed in the
+builds it but without the spacing assertion. With a single round there is no later barrier, so
+each stop ended once nothing had moved on the host side for 6,000 cycles, always with the held
+header as the first missing descriptor. A copy of the whole case with one byte changed in the
 first HEADER packet of connection 14 failed at that beat (cycle 966), so the rounds ahead of the
 stop are compared and not only counted.
 
