@@ -336,7 +336,8 @@ and 34 had run.
        it behind them. A page skipped while held pages are in the list is now freed at once and never
        enters it. An assertion in ``pta_framer`` checks that the held pages are the list's last
        entries and its only unreleased ones.
-     - no testbench case; cases outside the testbench, on the RTL before and after the change: the
+     - order (case order_skip, written from the specification, fails on the RTL before the fix);
+       cases outside the testbench, on the RTL before and after the change: the
        240 random cases of R36 (7 stop before, all pass after), a sweep of 156 directed cases with 4
        to 51 held bytes and skips of 232 to 432 bytes (84 stop before, all pass after), and 16 whose
        partly old segment ends inside the header again (the 8 whose hold is then stored and re-read
