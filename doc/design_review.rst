@@ -11,7 +11,7 @@ review of the two context slots per thread in the base revision and of the host 
 final revision, made on the requirements, the specification and the RTL. Each of R30 to R33 was shown
 with a bench case built outside the repository on the current RTL, and R32 and R33 fail the same way
 on the frozen RTL, so they predate the slots. Row R36 came from the random cases run for the fixes
-of R30 to R33, and row R37 from those run for the fix of R36. Rows R38 to R42 come from a review of
+of R30 to R33, row R37 from those run for the fix of R36, and row R43 from those run for the fix of R37. Rows R38 to R42 come from a review of
 the engine region sizing of runs 33 to 37, made on the requirements and the plan alone after runs 33
 and 34 had run.
 
@@ -377,3 +377,16 @@ and 34 had run.
      - low
      - Corrected to 0.8 mV. The drop inside the block stays under 5 mV against 36 mV.
      - plan only
+   * - R43
+     - A partly old segment extends a held header without completing it, and the walk then stores
+       the hold and re-reads it. The held unit is made of bytes from two segments with the skipped
+       bytes between them, but the context keeps one resume pointer and a count, and the read
+       scheduler links the last held page to the first page of the partly old segment. The re-read
+       takes the skipped bytes as header bytes, the header digest fails and the connection goes
+       unframed, where the specification delivers the header framed. Some of these runs end with
+       pages in use or freed twice. 8 of the 16 directed cases of R37 fail so, on the RTL before and
+       after the fix of R37.
+     - high
+     - open, not fixed
+     - no testbench case; the directed cases outside the testbench (run record RTL changes after
+       the freeze, section Review row R37)
