@@ -1182,11 +1182,11 @@ State
    * - Final revision: testbench and sign-off configuration
      - Written, with twelve runs (section Runs of the final revision), and run on the RTL drop for
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
-       ingress and shared thread figures miss their goals. On commit 7033719 the order phase fails
-       in order_skip, as in the base revision (section Known misses of the base revision).
+       ingress and shared thread figures miss their goals. The order phase failed in order_skip on
+       commit 7033719 and passes with the fix of R37 (commit 16f5959).
    * - Testbench
-     - Written, with all twelve runs. On commit 7033719 the order run fails in its case order_skip
-       (section Known misses of the base revision).
+     - Written, with all twelve runs, which pass on commit 16f5959. The order run failed in its case
+       order_skip before the fix of R37 (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1373,6 +1373,13 @@ defines.
 
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fix of design review R37 merged (commit 16f5959), ``make mutants SIGNOFF_CORES=4`` passed
+the design check, all twelve runs, coverage (97.8% of lines, 96.3% of branches) and mutants (26 of
+30, 19 of 20 in control logic, with survivors 6, 8, 19 and 21). ``make context-spacing
+SIGNOFF_CORES=4`` passed all twelve runs, and ``make bench-pi SIGNOFF_CORES=4`` on the RTL of
+``make pi-rtl`` passed its twelve runs. The case order_skip now passes. The rest of this section
+describes the RTL before that fix.
 
 ``make bench SIGNOFF_CORES=2`` on commit 7033719, with ``ENGINES`` = 3 on a shared machine, passed
 the design check and eleven of the twelve runs. The bench check took 101 s, and the twelve runs took
