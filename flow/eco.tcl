@@ -1,6 +1,10 @@
 source flow/libraries.tcl
+source flow/parasitics.tcl
 
-read_db $flow_dir/7_2_droute.odb
+# A round reads a routed database and the parasitics extracted from it, and
+# writes the repaired database and its own parasitics for the next round.
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_constraints constraints/pta_func.sdc
 set_dont_use [concat $dont_use sg13g2_buf_1]
@@ -14,17 +18,9 @@ set block [ord::get_db_block]
 file mkdir $flow_dir/eco
 
 # parasitics of the routed nets
-# The kit's extraction rules are typical, so both corners read the same
-# parasitics and differ in their cells only.
-proc read_routed_parasitics {name} {
-  global platform_dir flow_dir
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $flow_dir/eco/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/eco/$name.spef
-  }
-}
+# They come from a session of their own (flow/extract.tcl, or the previous
+# round), since an extraction leaves the wires reordered.
+read_corner_spefs $::env(ECO_SPEF)
 
 proc report_slack {label} {
   puts "$label, setup, worst of both corners:"
@@ -35,10 +31,9 @@ proc report_slack {label} {
   report_tns -min -digits 3
 }
 
-read_routed_parasitics routed
-report_slack "routed"
+report_slack "round $round, before"
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $flow_dir/eco/routed_setup.txt
+  -fields {slew cap fanout} -digits 3 > $flow_dir/eco/round${round}_before_setup.txt
 
 # cells and their nets before the change
 remove_fillers
@@ -61,10 +56,11 @@ foreach inst [$block getInsts] {
 # repair
 keep_synchronizer
 global_route -start_incremental
-repair_design
+# Sign-off extracts on its own, so the limits keep a margin.
+repair_design -slew_margin 10 -cap_margin 10
 # Pins are not swapped, because a swap on an unchanged cell would leave its
 # wires on the wrong pins.
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells may move, so every other cell is locked while
@@ -114,34 +110,79 @@ dict for {name fields} $cells_before {
     }
   }
 }
-# nets with a diagonal step
-# The first pass of the detailed router can leave a wire with a step in both
-# x and y at an off-grid pin (run 14: 68 nets at the west pins and under the
-# south-west macros). The router stops with DRT-1010 when it reads such a
-# wire back, so those nets are routed again too.
-proc has_diagonal_step {wire} {
+# nets that the router's reader would misread
+# The router's reader forms a segment from a path's points and ends it at a
+# turn only when the next point carries no wire extension (drt io.cpp,
+# updateNetRouting). A wire that it reads as a diagonal stops the detailed
+# route with DRT-1010, so such nets are routed again too. This reads each
+# wire as the router does; run 14's 68 nets at the west pins and under the
+# south-west macros and run 38's 60 were read so after an extraction in the
+# same session, which the ECO no longer does.
+proc router_diagonal {wire} {
+  set point $::odb::dbWireDecoder_POINT
+  set point_ext $::odb::dbWireDecoder_POINT_EXT
+  set via $::odb::dbWireDecoder_VIA
+  set tech_via $::odb::dbWireDecoder_TECH_VIA
+  set end $::odb::dbWireDecoder_END_DECODE
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set last {}
-  set found 0
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-      break
+  set opcode [$decoder next]
+  set turn 0
+  lassign {-1 -1 -1 -1 0 0} bx by ex ey nx ny
+  while {$opcode != $end} {
+    if {$turn} {
+      set has_begin 1
+      set bx $ex
+      set by $ey
+    } else {
+      set has_begin 0
+      set bx -1
+      set by -1
     }
-    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
-        || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
-      set last {}
-    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-        set found 1
-        break
+    set has_end 0
+    set turn 0
+    set ex -1
+    set ey -1
+    set path_end 0
+    while {!$path_end} {
+      if {$opcode == $point || $opcode == $point_ext} {
+        lassign [$decoder getPoint] x y
+        if {!$has_begin} {
+          set bx $x
+          set by $y
+          set has_begin 1
+        } else {
+          set ex $x
+          set ey $y
+          set has_end 1
+        }
+      } elseif {($opcode == $via || $opcode == $tech_via) && !$has_begin} {
+        set bx $nx
+        set by $ny
+        set has_begin 1
       }
-      set last $point
+      set opcode [$decoder next]
+      if {$opcode == $point && $has_end} {
+        set x [lindex [$decoder getPoint] 0]
+        set turn [expr {($bx == $ex) != ($ex == $x)}]
+      }
+      # opcodes 0 to 3 are PATH, JUNCTION, SHORT and VWIRE
+      if {$opcode <= 3 || $opcode == $via || $opcode == $tech_via || $opcode == $end || $turn} {
+        if {$has_end} {
+          set nx $ex
+          set ny $ey
+        } else {
+          set nx $bx
+          set ny $by
+        }
+        set path_end 1
+      }
+    }
+    if {$has_end && $bx != $ex && $by != $ey} {
+      return 1
     }
   }
-  return $found
+  return 0
 }
 set diagonal 0
 foreach net [$block getNets] {
@@ -149,12 +190,12 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [has_diagonal_step $wire]} {
+  if {$wire ne "NULL" && [router_diagonal $wire]} {
     dict set touched [$net getName] $net
     incr diagonal
   }
 }
-puts "eco: $diagonal nets with a diagonal step"
+puts "eco: $diagonal nets that the router would read with a diagonal segment"
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -170,13 +211,32 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $flow_dir/eco/droute_drc.rpt -verbose 1
-check_antennas -report_file $flow_dir/eco/antennas.txt
+set route_options [list -output_drc $flow_dir/eco/round${round}_droute_drc.rpt -verbose 1]
+detailed_route {*}$route_options
 
-read_routed_parasitics eco
-report_slack "after the eco"
+# antennas
+# Rerouted nets can break the ratio again (run 38's first sign-off: 16 nets),
+# so the rounds of the detailed route stage are repeated here.
+set rounds 0
+while {$rounds < 3 && [check_antennas]} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route {*}$route_options
+  incr rounds
+}
+check_antennas -report_file $flow_dir/eco/round${round}_antennas.txt
+
+# The database is written ahead of the extraction below, which reorders
+# the wires (see flow/extract.tcl).
+write_db $::env(ECO_OUT)
+
+# parasitics after the change, for the report and the next round
+write_corner_spefs $flow_dir/eco/round${round}
+read_corner_spefs $flow_dir/eco/round${round}
+report_slack "round $round, after"
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $flow_dir/eco/eco_setup.txt
+  -fields {slew cap fanout} -digits 3 > $flow_dir/eco/round${round}_after_setup.txt
 report_design_area
-
-write_db $flow_dir/7_3_eco.odb

@@ -122,11 +122,28 @@ $(FLOW_DIR)/droute.sum: $(FLOW_DIR)/7_1_groute.odb flow/detail_route.tcl $(FLOW_
 $(FLOW_DIR)/7_2_droute.odb: $(FLOW_DIR)/droute.sum
 	$(call run_stage,7_2_droute,fill and detailed route,DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) $(OPENROAD_ROUTE) flow/detail_route.tcl)
 
+# parasitics of the routed database, in a session of their own (flow/extract.tcl)
+$(FLOW_DIR)/extract.sum: $(FLOW_DIR)/7_2_droute.odb flow/extract.tcl flow/parasitics.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/eco/routed_slow.spef: $(FLOW_DIR)/extract.sum
+	$(call run_stage,7_3_extract,parasitics of the routed database,EXTRACT_ODB=$(FLOW_DIR)/7_2_droute.odb EXTRACT_SPEF=$(FLOW_DIR)/eco/routed $(OPENROAD_STAGE) flow/extract.tcl)
+
 # timing repair on the routed database
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/7_2_droute.odb flow/eco.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco.sum
-	$(call run_stage,7_3_eco,timing repair on the routed database,$(OPENROAD_ROUTE) flow/eco.tcl)
-	@grep -E "^(eco|routed|after the eco|worst slack|tns|Design area)" $(FLOW_DIR)/logs/7_3_eco.log
+# Buffers that a round adds have no extracted parasitics until it ends, and
+# run 38's first round left a fanout buffer at 1.0 ns of slew on a routed
+# 0.32 pF. A second round repairs on the parasitics of the first.
+ECO_STAGE = ECO_ROUND=$(1) ECO_ODB=$(2) ECO_SPEF=$(3) ECO_OUT=$(4) $(OPENROAD_ROUTE) flow/eco.tcl
+
+$(FLOW_DIR)/eco1.sum: $(FLOW_DIR)/7_2_droute.odb $(FLOW_DIR)/eco/routed_slow.spef flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_3_eco1.odb: $(FLOW_DIR)/eco1.sum
+	$(call run_stage,7_3_eco1,timing repair on the routed database,$(call ECO_STAGE,1,$(FLOW_DIR)/7_2_droute.odb,$(FLOW_DIR)/eco/routed,$@))
+	@grep -E "^(eco|round|worst slack|tns|Design area)" $(FLOW_DIR)/logs/7_3_eco1.log
+
+$(FLOW_DIR)/eco/round1_slow.spef: $(FLOW_DIR)/7_3_eco1.odb
+
+$(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/7_3_eco1.odb $(FLOW_DIR)/eco/round1_slow.spef flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco2.sum
+	$(call run_stage,7_3_eco2,second round of the repair,$(call ECO_STAGE,2,$(FLOW_DIR)/7_3_eco1.odb,$(FLOW_DIR)/eco/round1,$@))
+	@grep -E "^(eco|round|worst slack|tns|Design area)" $(FLOW_DIR)/logs/7_3_eco2.log
 
 $(FLOW_DIR)/finish.sum: $(FLOW_DIR)/7_3_eco.odb flow/finish.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/route/pta_final.odb: $(FLOW_DIR)/finish.sum
