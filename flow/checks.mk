@@ -121,7 +121,8 @@ clock-report-fault: $(CHECK_DIR)/clock_fault.odb scripts/clock_report.tcl
 check-floorplan-routed: $(ROUTED_DEF) $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(ROUTED_DEF) --placed $(PLACED_DEF) --netlist $(FLOW_DIR)/4_pdn.def
 
-# The twin turns B0 by 180 degrees in a copy of the routed DEF.
+# The twin turns B0 by 180 degrees in a copy of the routed DEF, and gives the
+# reset synchronizer's first stage a second load in another.
 check-floorplan-routed-fault: $(ROUTED_DEF) $(PLACED_DEF)
 	@mkdir -p $(CHECK_DIR)/logs
 	awk '/^COMPONENTS/ {inside = 1} inside && !done && / RM_IHPSG13_2P_512x32_c2_bm_bist / {sub(/\) N ;/, ") S ;"); done = 1} {print}' \
@@ -131,4 +132,11 @@ check-floorplan-routed-fault: $(ROUTED_DEF) $(PLACED_DEF)
 	  cat $(CHECK_DIR)/logs/floorplan_routed_fault.log; echo "the check passed a rotated macro"; exit 1; \
 	fi
 	@grep "^FAIL north row orientation" $(CHECK_DIR)/logs/floorplan_routed_fault.log
+	awk '/^NETS/ {inside = 1} inside && !done && /^ *- reset_sync.meta_n / {sub(/ \+ /, " ( reset_sync.unit\\[2\\].stage_n$$_DFF_PN0_ D ) + "); done = 1} {print}' \
+	  $(ROUTED_DEF) > $(CHECK_DIR)/synchronizer_routed.def
+	@if cmp -s $(ROUTED_DEF) $(CHECK_DIR)/synchronizer_routed.def; then echo "no load was added to the synchronizer"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_DIR)/synchronizer_routed.def --placed $(PLACED_DEF) --netlist $(FLOW_DIR)/4_pdn.def > $(CHECK_DIR)/logs/floorplan_synchronizer_fault.log; then \
+	  cat $(CHECK_DIR)/logs/floorplan_synchronizer_fault.log; echo "the check passed a second load on the synchronizer"; exit 1; \
+	fi
+	@grep "^FAIL chains.*synchronizer first stage" $(CHECK_DIR)/logs/floorplan_synchronizer_fault.log
 	@echo "check-floorplan-routed-fault: the check failed as it must"

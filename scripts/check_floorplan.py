@@ -98,7 +98,9 @@ def read_def(path):
         name = re.search(r"^\s*-\s+(\S+)", entry)
         if name is None:
             continue
-        members = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry)
+        # A routed net's wiring follows its first '+', and its points are
+        # parenthesized pairs as well.
+        members = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry.split("+", 1)[0])
         nets[name.group(1)] = members
         for instance, pin in members:
             connections[(instance, pin)] = name.group(1)

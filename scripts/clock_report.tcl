@@ -66,6 +66,10 @@ proc input_registers {net registers_name logic_name} {
       continue
     }
     set inst [$iterm getInst]
+    # antenna diodes load the net but carry no signal
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
     if {[is_buffer $inst]} {
       input_registers [output_net $inst] registers logic
     } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
