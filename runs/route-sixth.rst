@@ -252,6 +252,132 @@ The congestion map (congestion-run37.png) has no column left at the region edges
 changes cleared the columns was not separated, since run 36 stopped before global routing. The
 worst path at global route runs from engine 0's ``walk.header_slot[0]`` to ``walk.remaining[2]``.
 
-Run 38 takes run 37's placement and tree through global routing with all congestion iterations and
-the antenna repair, and on to detailed routing at twelve threads (``ROUTE_CORES``). It had not
-finished when this record was written.
+Run 38: detailed route and the routed-database repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 38 takes run 37's placement and tree (commit c5f4c72) through global routing with all
+congestion iterations and the antenna repair, and on to detailed routing at twelve threads
+(``ROUTE_CORES``). Global routing ended with no overflow, 16.96 m of wire and 46.7% of the edge
+capacity used; its three antenna rounds inserted 303, 20 and 1 diodes and left no net over the
+ratio. The detailed route took 5,400 s:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 59237.      (first pass)
+   [INFO DRT-0199]   Number of violations = 16269.
+   [INFO DRT-0199]   Number of violations = 13924.
+   [INFO DRT-0199]   Number of violations = 301.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 76 net violations.       157 diodes, routed again to 0 violations
+   [INFO ANT-0002] Found 4 net violations.        9 diodes, routed again to 0 violations
+   [INFO ANT-0002] Found 0 net violations.
+
+Extracted, the routed database read -0.534 ns of setup (TNS -27.4 ns, engine 0's
+``walk.header_slot[0]`` to ``walk.remaining[2]``) and +0.022 ns of hold, on the typical
+parasitics at both corners. On this layout, before any repair, the sign-off's routing, antenna and
+LVS checks pass (routing 4,061 s, LVS 2,337 s, each failing only on its stale pending row).
+
+The first routed-database repair stopped in the detailed route with DRT-1010 on 60 nets, as run 14
+did:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(39.36, 993.74) end=(40.8, 947.94), layer Metal2 on net net28315
+
+None of those wires has a diagonal step in the routed database, and reading each wire as the
+router's reader does (it closes a segment at a turn only when the next point carries no wire
+extension) finds none either. After ``extract_parasitics`` in the same session it finds 1,823,
+among them all 60, because the extraction reorders each net's wires in the database. The
+extraction now runs in a stage of its own (flow/extract.tcl), the ECO reads its parasitics from
+files, writes its database ahead of its own closing extraction, and reroutes any net that the
+router would still misread (none since).
+
+The repair then ran in two rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Routed
+     - Round 1
+     - Round 2
+   * - Setup, typical parasitics
+     - -0.534 ns (TNS -27.4)
+     - -0.638 ns (TNS -76.1)
+     - -0.042 ns (TNS -0.04, 1 endpoint)
+   * - Hold
+     - +0.022 ns
+     - +0.053 ns
+     - +0.041 ns
+   * - Buffers, resized cells, hold buffers
+     -
+     - 69, 101, 7
+     - 17, 10, 0
+   * - Nets rerouted, router violations after
+     -
+     - 383, 0
+     - 47, 0
+
+Round 1 made things worse because a buffer that its electrical repair adds has no extracted
+parasitics until the round ends: ``fanout45380`` (sg13g2_buf_2) took eight loads on 0.322 pF of
+routed wire, with 1.02 ns of slew and 0.865 ns of delay, on engine 1's path from ``framer.slot``
+to ``walk.remaining[4]``. Round 2, on round 1's parasitics, upsized it. The flow now always runs
+two rounds.
+
+The sign-off on round 2's layout (``make signoff SIGNOFF_CORES=6`` in the run's checkout) was
+stopped by the machine's memory limit after its timing checks, with an ECO of the next trial
+running beside it, so DRC, LVS, the rtl check, gate-level simulation, power and IR drop did not
+report on it. What did report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - design, placement, structure, crossings, grid, bench, equiv, coverage, parasitics, corners
+     - pass
+   * - size
+     - fails: 92,311 logic cells against at most 91,500 (1.5 times the 61,000 of the limits)
+   * - antenna
+     - 16 nets over the ratio (up to 374), on nets that the ECO rerouted without an antenna round
+   * - slack
+     - setup -0.492 ns at the slow corner in func (389 endpoints, 52.65 ns in all, engine 1's
+       ``framer.slot`` to ``ctxarb.conn_held_high[118]``); every hold, recovery and removal item and
+       the other corners and modes pass
+   * - electrical
+     - 12 pins over slew and 42 over capacitance at the slow corner (445 fF against 300 fF on
+       ``walk.out.open_head[26]``), and the BIST address pin of conn_high at 0.65 ns against the
+       macro's fast-corner limit of 0.38 ns
+   * - own checks
+     - scan shift (16 chains) and four-state reset pass; the clock report's skew passes (0.259 ns
+       slow, 0.157 ns fast) and its port-register item failed on antenna diodes at five bist ports;
+       the routed floorplan check failed on the synchronizer's fanout, which its DEF reader took
+       from the routing points
+
+The sign-off times the slow corner with the extraction's capacitance times 1.12 and the fast one
+with 0.88, where the flow had used the typical values, which explains most of the 0.45 ns between
+the flow's -0.042 ns and the sign-off's -0.492 ns. The flow now writes one set of parasitics for
+each corner, scaled the same way (``adjust_rc`` scales the extracted values, not the last
+adjusted ones), the repair keeps 10% slew and capacitance margins and 0.03 ns of setup margin, and
+each ECO round ends with the antenna rounds of the detailed route stage. The diode and DEF reader
+faults were in the project's own checks and are fixed: with them, the routed floorplan check and
+the clock report pass on this layout, and the routed floorplan check fails as it must on a copy in
+which the synchronizer's first stage gets a second load. Run 38 is repeated with these changes
+from its routed database as run 38b.
+
+Run 39: the fix of R37 placed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 39 placed the RTL with the fix of design review R37 (commit 0b7e67b) on the same flow. The
+placement repair ended at -6.058 ns (TNS -7,182 ns), against -0.162 ns for run 37, worst from
+``engines[1].framer.walk.remaining[2]`` through the header and digest logic to
+``walk.digest_bad``. The fix had made the walker's page free output depend on its pass decision
+(``skip_free = pass_go && ...``), and the page free output goes to the dispatcher. A logic cell
+joins an engine's region only if it feeds nothing but that engine's registers, so the whole pass
+decision cone left engine 1's region, and the path's cells lay between x = 1,488 and 3,192 um. The
+run was stopped in the repair after the tree. The walker now registers that free (section Page
+free from flip-flops of the RTL run record), so that no output of the engine that leaves it
+depends on the pass decision but ``line_pop``, as before the fix.

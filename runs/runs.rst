@@ -349,13 +349,31 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 2 after ten iterations
      - not routed
      - 62% of the core after the tree
+   * - 38
+     - c5f4c72, run 37's tree routed, ECO in two rounds on typical parasitics (fp14)
+     - routed, repaired; sign-off stopped after its timing checks
+     - -0.534 routed, -0.042 after the ECO; sign-off -0.492
+     - -27.4, -0.04; sign-off -52.65
+     - 0.022 routed, 0.041 after the ECO; sign-off passes
+     - 0
+     - router 0, DRC not reported
+     - 3.62 cells and macros, 63% of the core
+   * - 39
+     - 0b7e67b (R37 fix), flow of run 37 (main)
+     - repair after the tree, stopped
+     - -6.058 after the placement repair
+     - -7,182
+     - -0.593 after the placement repair
+     - not run
+     - not run
+     - 60% of the core after the placement repair
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 38 in route-sixth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
