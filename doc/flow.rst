@@ -34,7 +34,8 @@ log in build/flow/logs.
    * - Routed repair
      - ``flow/eco.tcl``
      - ``7_3_eco.odb``
-     - Extraction, setup and hold repair, changed nets routed again
+     - Extraction in its own stage, two rounds of electrical, setup and hold repair, changed nets
+       routed again, antenna rounds
    * - Finish
      - ``flow/finish.tcl``
      - ``route/pta_final.odb``, ``route/pta_final.def``
@@ -174,16 +175,26 @@ settings are part of their stage's checksum, so every make command of a run must
 Repair on the routed database
 -----------------------------
 
-``make eco`` repairs timing on the routed database as an engineering change. The routed nets are
-extracted with the kit's rules and both corners read the same parasitics, since the rules are
-typical. Fill is removed, the global routes are reopened incrementally, and the design is repaired
-for slew and capacitance, for setup on every failing endpoint, and for hold with
-a margin of 50 ps, without pin swaps, which would leave the wires of an unchanged cell on the wrong
-pins. Every cell that was neither added nor resized is locked while the rows are legalized, so
-only the new and resized cells move. The wires of every net with a changed, moved or removed pin
-are then deleted, those nets are routed globally and in detail again, the fill goes back, and the
-nets are extracted again for the report. The stage reads ``7_2_droute.odb`` and writes
-``7_3_eco.odb``, from which the final checks and the stream-out continue.
+``make eco`` repairs timing on the routed database as an engineering change, in two rounds. The
+routed nets are first extracted with the kit's rules in a session of their own
+(``flow/extract.tcl``), because an extraction reorders each net's wires in the database, and the
+detailed router then reads some of them as diagonal segments and stops with DRT-1010. The rules are
+typical, so the parasitics of the slow corner are written with the capacitance scaled by 1.12 and
+those of the fast corner by 0.88, as the sign-off times them (``flow/parasitics.tcl``).
+
+Each round reads a routed database and its parasitics. Fill is removed, the global routes are
+reopened incrementally, and the design is repaired for slew and capacitance with 10% margins, for
+setup with a margin of 30 ps on every failing endpoint, and for hold with a margin of 50 ps,
+without pin swaps, which would leave the wires of an unchanged cell on the wrong pins. Every cell
+that was neither added nor resized is locked while the rows are legalized, so only the new and
+resized cells move. The wires of every net with a changed, moved or removed pin are then deleted,
+as are those of any net that the router's reader would take for a diagonal, those nets are routed
+globally and in detail again, and the antenna rounds of the detailed route stage follow. The round
+writes its database before it extracts the nets again, for its report and the next round. A
+buffer that a round adds has no extracted parasitics until the round ends, so the second round
+repairs what the first one left on its own new wires. The first round reads ``7_2_droute.odb`` and
+writes ``7_3_eco1.odb``, the second writes ``7_3_eco.odb``, from which the final checks and the
+stream-out continue.
 
 
 Stream-out
