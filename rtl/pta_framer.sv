@@ -521,6 +521,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
                      |-> walk.list_release[i] == (3'(i) < walk.list_count - walk.pending_pages));
   end
 
+  // one page free per cycle on page_op
+  assert property (@(posedge clk) disable iff (!rst_n) !(walk.list_pop && walk.skip_free_pending));
+
   // slots of the thread in hand
   logic [1:0] hit;
   logic hit_slot;

@@ -620,6 +620,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic list_room;
   logic skip_direct;
   logic skip_free;
+  logic skip_free_pending;
+  page_t skip_free_page;
   logic release_all;
   logic drop_pending;
   logic framing_error;
@@ -818,8 +820,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     if (out_needed && out_free == 3'd0)
       pass_stall = 1'b1;
     // Held pages keep the head of the page list until their header ends, so a page skipped behind them
-    // is freed at once instead of queued. It waits only while the list frees a page of its own.
-    if (head_page_end && (skip_direct ? list_pop : !list_room))
+    // is freed directly instead of queued, and needs no room.
+    if (head_page_end && !skip_direct && !list_room)
       pass_stall = 1'b1;
     if (header_may_end && data_in && !decision_known)
       pass_stall = 1'b1;
@@ -918,12 +920,26 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     overflow_end = header_page && segment_end && pending_pages == 3'(HELD_PAGES_MAX);
     release_all = (pass_go && header_end) || framing_error;
     drop_pending = (finish_go && header_partial) || reread;
-    list_pop = list_count != 3'd0 && list_release[0];
+    list_pop = list_count != 3'd0 && list_release[0] && !skip_free_pending;
     skip_free = pass_go && line_done && head_page_end && skip_direct;
   end
 
-  assign page_free = list_pop || skip_free;
-  assign page_free_number = skip_free ? head_page : list_page[0];
+  // A skipped page is freed in the cycle after its pass, from flip-flops, so the pass decision stays inside
+  // the engine. The list holds its own free for that cycle, because the port frees one page per cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      skip_free_pending <= 1'b0;
+    else
+      skip_free_pending <= skip_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (skip_free)
+      skip_free_page <= head_page;
+  end
+
+  assign page_free = list_pop || skip_free_pending;
+  assign page_free_number = skip_free_pending ? skip_free_page : list_page[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
