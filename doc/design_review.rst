@@ -335,14 +335,18 @@ and 34 had run.
      - Confirmed by a trace: the held pages stay at the head of the list and the skipped pages fill
        it behind them. A page skipped while held pages are in the list is now freed at once and never
        enters it. An assertion in ``pta_framer`` checks that the held pages are the list's last
-       entries and its only unreleased ones.
+       entries and its only unreleased ones. Freed in its pass, such a page tied the walker's pass
+       decision to the dispatcher, and run 39 lost about 6 ns of setup. It is now freed from a
+       register in the next cycle, the list holds its own free for that cycle, and an assertion
+       checks that an engine frees at most one page per cycle.
      - order (case order_skip, written from the specification, fails on the RTL before the fix);
        cases outside the testbench, on the RTL before and after the change: the
        240 random cases of R36 (7 stop before, all pass after), a sweep of 156 directed cases with 4
        to 51 held bytes and skips of 232 to 432 bytes (84 stop before, all pass after), and 16 whose
        partly old segment ends inside the header again (the 8 whose hold is then stored and re-read
        fail on both RTLs by another fault, not fixed); the assertion in every run of ``make
-       context-spacing`` (run record RTL changes after the freeze, section Review row R37)
+       context-spacing`` (run record RTL changes after the freeze, sections Review row R37 and Page
+       free from flip-flops)
    * - R38
      - With a strip of 50 um kept free in front of each macro row, region lengths taken on the full
        band height (840, 630 and 930 um) leave the engines at 77%, 70 to 74% and 78% of their rows,

@@ -565,9 +565,11 @@ freed one per cycle. Pages that hold bytes of an unfinished header are kept inst
 scheduler chains them to the next segment, and the resume pointer goes into the connection context.
 The walker frees its pages in walk order through a list of six entries, where the pages of an
 unfinished header stay at the tail until the header ends or the walk stores its hold. A page that a
-partly old segment skips while such pages are in the list is freed as soon as its last line is
-walked and never enters the list, because it could not leave the list before the held pages and
-would fill it.
+partly old segment skips while such pages are in the list never enters the list, because it could
+not leave the list before the held pages and would fill it. Its number is registered with the pass
+over its last line and freed in the next cycle, and the list holds its own free for that cycle.
+``page_op.free`` and ``free_page`` therefore come from flip-flops, and the pass decision does not
+reach the dispatcher.
 The park table has four entries per thread.
 
 The output queue holds four beats and one descriptor register. The walk loads the register when it

@@ -1491,14 +1491,15 @@ None is covered by a run yet, except where the item says so.
   for one that is itself a park table entry (R36). The fifth held page is not covered.
 * A segment that ends inside a header, followed by a partly old segment of the same connection
   that skips about 300 bytes or more, stopped the engine (design review R37). It was found by random
-  cases outside the testbench (7 of 240). The walker now frees such pages at once. The order run's
+  cases outside the testbench (7 of 240). The walker now frees such pages directly, in the cycle
+  after their last line, without the page list. The order run's
   case order_skip covers it with held headers on one and two pages, on every engine; it failed on
   the RTL before the fix. The partly old segment always follows the segment that holds the header
   after 100 idle cycles, so no run varies the time at which it meets the walk of that segment.
   Copies sent with no idle cycles between the two, run alone from the build folder on the RTL
   before the fix, stopped at the same skips, 304 bytes with 48 held and 336 with 12, and passed
-  skips of 296 and 320. The assertion on the walker's page list is checked in every run of ``make
-  context-spacing``.
+  skips of 296 and 320. The assertion on the walker's page list, and the one that an engine frees at
+  most one page per cycle, are checked in every run of ``make context-spacing``.
 * A partly old segment that extends a held header without completing it, when the walk then
   stores the hold and re-reads it, gives a wrong header, and the connection goes unframed. The
   re-read follows the page chain through the skipped bytes. Cases outside the testbench fail so on
