@@ -387,6 +387,11 @@ and 34 had run.
        pages in use or freed twice. 8 of the 16 directed cases of R37 fail so, on the RTL before and
        after the fix of R37.
      - high
-     - open, not fixed
-     - no testbench case; the directed cases outside the testbench (run record RTL changes after
-       the freeze, section Review row R37)
+     - Open. A trace confirms the cause. With a skip of 64 bytes or more the re-read follows the
+       link into a page that the skip freed, and with a shorter one it starts the right page at
+       line 0. A fix must keep the position of the first walked byte of the second piece in its
+       page, which neither the connection context nor the page table holds, so it changes the
+       context layout, the page table or the specification and is reviewed again before it is made.
+     - no testbench case; the 16 directed cases of R37 outside the testbench, run again on commit
+       16f5959 with a trace (8 fail, 3 to 9 pages in use at the end) (run record RTL changes after
+       the freeze, section Review row R43)

@@ -116,7 +116,9 @@ engine-interface.rst the last RTL change).
   review R37). The walker now frees the skipped pages at once, and the cases outside the testbench
   pass (runs/rtl-closure.rst); the order run's case order_skip covers it. Those cases also show that a
   partly old segment that extends a held header without completing it gives a wrong header when the
-  hold is stored and re-read. Not fixed.
+  hold is stored and re-read (design review R43). Not fixed: a trace confirms the cause, and a fix
+  must keep where the second piece of the held unit starts, which neither the connection context
+  nor the page table holds (runs/rtl-closure.rst, section Review row R43).
 - Size: 92,374 logic cells and 20,065 flip-flops at synthesis of the R37 fix (85,696 on the
   frozen RTL) against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
