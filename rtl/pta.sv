@@ -92,6 +92,7 @@ module pta #(
   page_op_t [ENGINES-1:0] page_op;
   logic [ENGINES-1:0] resv_ack;
   logic [ENGINES-1:0] resv_ok;
+  logic [ENGINES-1:0] relink_done;
   logic [ENGINES-1:0] mk_done;
   logic [ENGINES-1:0] mk_busy;
 
@@ -189,6 +190,7 @@ module pta #(
     .page_op(page_op),
     .resv_ack(resv_ack),
     .resv_ok(resv_ok),
+    .relink_done(relink_done),
     .mk_done(mk_done),
     .mk_busy(mk_busy),
     .chunk_engine(chunk_engine)
@@ -233,6 +235,7 @@ module pta #(
       .page_op(page_op[engine]),
       .resv_ack(resv_ack[engine]),
       .resv_ok(resv_ok[engine]),
+      .relink_done(relink_done[engine]),
       .mk_done(mk_done[engine]),
       .mk_busy(mk_busy[engine]),
       .cc_req(cc_req[engine]),

@@ -34,6 +34,7 @@ module pta_dispatch #(
   input  pta_pkg::page_op_t [ENGINES-1:0]     page_op,
   output logic [ENGINES-1:0]                  resv_ack,
   output logic [ENGINES-1:0]                  resv_ok,
+  output logic [ENGINES-1:0]                  relink_done,
   input  logic [ENGINES-1:0]                  mk_done,
   input  logic [ENGINES-1:0]                  mk_busy,
   input  logic [ENGINES-1:0]                  chunk_engine
@@ -148,13 +149,26 @@ module pta_dispatch #(
   logic link_block;
   page_t link_page;
   page_t link_value;
+  logic [5:0] link_entry;
+  logic [ENGINES-1:0] relink_pick;
+  page_t picked_page;
+  page_t picked_value;
+  logic [5:0] picked_entry;
+  logic relink_load;
+  logic relink_clk;
+  logic relink_write;
+  page_t relink_page;
+  page_t relink_value;
+  logic [5:0] relink_entry;
   logic next_write;
   page_t next_page;
   page_t next_value;
+  logic [5:0] next_entry;
   logic [7:0] read_low;
   logic [15:0] read_high;
   logic [6:0] read_fill;
   page_t read_next;
+  logic [5:0] read_entry;
   logic walk_free;
   page_t walk_free_page;
 
@@ -414,9 +428,71 @@ module pta_dispatch #(
     end
   end
 
-  assign next_write = link_write || chain_write;
-  assign next_page = link_write ? link_page : chain_page;
-  assign next_value = link_write ? link_value : chain_value;
+  // A walker's relink takes the port only in a cycle that neither a link nor a chain entry will
+  // take, so the chain entry never waits longer for it. An engine is taken once, because its
+  // request stays up until it sees the done flag.
+  always_comb begin
+    relink_pick = '0;
+    picked_page = '0;
+    picked_value = '0;
+    picked_entry = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (relink_pick == '0 && page_op[e].relink && !relink_done[e]) begin
+        relink_pick[e] = 1'b1;
+        picked_page = page_op[e].relink_page;
+        picked_value = page_op[e].relink_next;
+        picked_entry = page_op[e].relink_entry;
+      end
+    end
+  end
+
+  assign relink_load = (relink_pick != '0) && !link_next && !(transfer && extend) && !(link_write && chain_write);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relink_write <= 1'b0;
+      relink_done <= '0;
+    end else begin
+      relink_write <= relink_load;
+      relink_done <= relink_load ? relink_pick : '0;
+    end
+  end
+
+  pta_clock_gate relink_gate (
+    .clk(clk),
+    .enable(relink_load),
+    .scan_en(scan_en),
+    .gclk(relink_clk)
+  );
+
+  always_ff @(posedge relink_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relink_page <= '0;
+      relink_value <= '0;
+      relink_entry <= '0;
+    end else begin
+      relink_page <= picked_page;
+      relink_value <= picked_value;
+      relink_entry <= picked_entry;
+    end
+  end
+
+  assign next_write = link_write || relink_write || chain_write;
+
+  always_comb begin
+    next_page = chain_page;
+    next_value = chain_value;
+    next_entry = '0;
+    if (link_write) begin
+      next_page = link_page;
+      next_value = link_value;
+      next_entry = link_entry;
+    end else if (relink_write) begin
+      next_page = relink_page;
+      next_value = relink_value;
+      next_entry = relink_entry;
+    end
+  end
 
   // rebind tracking
   always_ff @(posedge clk or negedge rst_n) begin
@@ -654,10 +730,12 @@ module pta_dispatch #(
     .next_write(next_write),
     .next_page(next_page),
     .next_value(next_value),
+    .next_entry(next_entry),
     .read_low(read_low),
     .read_high(read_high),
     .read_fill(read_fill),
-    .read_next(read_next)
+    .read_next(read_next),
+    .read_entry(read_entry)
   );
 
   pta_dispatch_reserve #(
@@ -688,17 +766,20 @@ module pta_dispatch #(
     .read_high(read_high),
     .read_fill(read_fill),
     .read_next(read_next),
+    .read_entry(read_entry),
     .fill_write(fill_write),
     .fill_page(fill_page),
     .fill_value(fill_value),
     .next_write(next_write),
     .next_page(next_page),
     .next_value(next_value),
+    .next_entry(next_entry),
     .link_block(link_block),
     .link_next(link_next),
     .link_write(link_write),
     .link_page(link_page),
     .link_value(link_value),
+    .link_entry(link_entry),
     .walk_free(walk_free),
     .walk_free_page(walk_free_page),
     .buf_rd_en(buf_rd_en),

@@ -91,6 +91,10 @@ module pta_dispatch_free #(
     .select(claimed)
   );
 
+  // A page returned while it is free would be claimed twice later, so a chain that reaches a page
+  // already freed shows here.
+  assert property (@(posedge clk) disable iff (!rst_n) (released & ~used_map) == '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used_map <= '0;

@@ -15,17 +15,20 @@ module pta_dispatch_sched #(
   output logic [15:0]                         read_high,
   input  logic [6:0]                          read_fill,
   input  pta_pkg::page_t                      read_next,
+  input  logic [5:0]                          read_entry,
   input  logic                                fill_write,
   input  pta_pkg::page_t                      fill_page,
   input  logic [5:0]                          fill_value,
   input  logic                                next_write,
   input  pta_pkg::page_t                      next_page,
   input  pta_pkg::page_t                      next_value,
+  input  logic [5:0]                          next_entry,
   input  logic                                link_block,
   output logic                                link_next,
   output logic                                link_write,
   output pta_pkg::page_t                      link_page,
   output pta_pkg::page_t                      link_value,
+  output logic [5:0]                          link_entry,
   output logic                                walk_free,
   output pta_pkg::page_t                      walk_free_page,
   output logic                                buf_rd_en,
@@ -53,6 +56,7 @@ module pta_dispatch_sched #(
     logic [6:0] rest;
     logic ends;
     page_t next;
+    logic [5:0] entry;
   } walk_t;
 
   typedef struct packed {
@@ -87,6 +91,10 @@ module pta_dispatch_sched #(
     logic [6:0] start_rest;
     logic [10:0] start_end;
     logic start_fits_line;
+    logic [6:0] next_limit;
+    logic [6:0] next_rest;
+    logic [10:0] next_end;
+    logic next_fits_line;
   } step_t;
 
   logic [ENGINES-1:0] favour;
@@ -95,6 +103,7 @@ module pta_dispatch_sched #(
   logic [ENGINES-1:0] row_ready;
   logic [ENGINES-1:0][6:0] row_fill;
   page_t [ENGINES-1:0] row_next;
+  logic [ENGINES-1:0][5:0] row_entry;
 
   // rows fetched ahead, one for the next page of the walk and one for the waiting request
   logic [ENGINES-1:0] has_next;
@@ -102,11 +111,13 @@ module pta_dispatch_sched #(
   logic [ENGINES-1:0] next_wanted;
   logic [ENGINES-1:0][6:0] next_fill;
   page_t [ENGINES-1:0] next_next;
+  logic [ENGINES-1:0][5:0] next_next_entry;
   logic [ENGINES-1:0] has_start;
   logic [ENGINES-1:0] start_fresh;
   logic [ENGINES-1:0] start_wanted;
   logic [ENGINES-1:0][6:0] start_fill;
   page_t [ENGINES-1:0] start_next;
+  logic [ENGINES-1:0][5:0] start_entry;
   logic fetch_any;
   logic fetch_start;
   logic [INDEX_BITS-1:0] fetch_index;
@@ -135,6 +146,7 @@ module pta_dispatch_sched #(
   logic [8:0] line_address;
   page_t free_page;
   page_t link_target;
+  logic [5:0] link_offset;
   logic [ENGINES-1:0] reads_row;
   walk_t [ENGINES-1:0] after;
   logic issue_clk;
@@ -175,6 +187,12 @@ module pta_dispatch_sched #(
     assign step[e].start_end = request[e].bytes + 11'(step[e].start_offset);
     assign step[e].start_fits_line = (request[e].bytes <= 11'(step[e].start_rest));
 
+    // the next page is entered at the byte kept with its link, which the row of this page gave
+    assign step[e].next_limit = {1'b0, walk[e].entry[5:4], 4'd0} + 7'd16;
+    assign step[e].next_rest = 7'd16 - 7'(walk[e].entry[3:0]);
+    assign step[e].next_end = walk[e].left - 11'(walk[e].rest) + 11'(walk[e].entry);
+    assign step[e].next_fits_line = (step[e].left <= 11'(step[e].next_rest));
+
     // A grant that reads a row needs that row held, so no table read lies ahead of a grant.
     assign next_fresh[e] = fetch_valid && !fetch_for_start && fetch_engine == INDEX_BITS'(e) && read_page == walk[e].next;
     assign start_fresh[e] = fetch_valid && fetch_for_start && fetch_engine == INDEX_BITS'(e) && read_page == request[e].start.page;
@@ -182,6 +200,7 @@ module pta_dispatch_sched #(
                                           : (walk[e].ends || !(walk[e].discard || walk[e].last_line) || has_next[e]);
     assign row_fill[e] = step[e].promote ? start_fill[e] : next_fill[e];
     assign row_next[e] = step[e].promote ? start_next[e] : next_next[e];
+    assign row_entry[e] = step[e].promote ? start_entry[e] : next_next_entry[e];
     assign next_wanted[e] = walk[e].active && !walk[e].ends && !has_next[e];
     assign start_wanted[e] = waiting[e] && !has_start[e];
 
@@ -319,6 +338,7 @@ module pta_dispatch_sched #(
     link_now = 1'b0;
     link_from = '0;
     link_target = '0;
+    link_offset = '0;
     tag = '0;
     line_address = '0;
     free_page = '0;
@@ -329,6 +349,7 @@ module pta_dispatch_sched #(
         link_now = link_now | links[e];
         link_from = link_from | link_source[e];
         link_target = link_target | request[e].start.page;
+        link_offset = link_offset | step[e].start_offset;
         tag = tag | line_tag[e];
         line_address = line_address | {walk[e].page, walk[e].line};
         free_page = free_page | walk[e].page;
@@ -354,11 +375,11 @@ module pta_dispatch_sched #(
 
     assign reads_row[e] = step[e].promote || (!walk[e].ends && (walk[e].discard || walk[e].last_line));
     assign row_discard = step[e].promote ? request[e].discard : walk[e].discard;
-    assign row_offset = step[e].promote ? step[e].start_offset : 6'd0;
-    assign row_limit = step[e].promote ? step[e].start_limit : 7'd16;
-    assign row_line_rest = step[e].promote ? step[e].start_rest : 7'd16;
-    assign row_end = step[e].promote ? step[e].start_end : step[e].left;
-    assign row_fits_line = step[e].promote ? step[e].start_fits_line : step[e].fits_line;
+    assign row_offset = step[e].promote ? step[e].start_offset : walk[e].entry;
+    assign row_limit = step[e].promote ? step[e].start_limit : step[e].next_limit;
+    assign row_line_rest = step[e].promote ? step[e].start_rest : step[e].next_rest;
+    assign row_end = step[e].promote ? step[e].start_end : step[e].next_end;
+    assign row_fits_line = step[e].promote ? step[e].start_fits_line : step[e].next_fits_line;
     assign row_last_line = (row_fill[e] <= row_limit);
     assign row_rest = row_fill[e] - 7'(row_offset);
     assign row_ends = (row_discard || row_last_line) ? (row_end <= 11'(row_fill[e])) : row_fits_line;
@@ -377,8 +398,8 @@ module pta_dispatch_sched #(
         after[e].active = 1'b0;
       end else if (walk[e].discard || walk[e].last_line) begin
         after[e].page = walk[e].next;
-        after[e].line = '0;
-        after[e].lane = '0;
+        after[e].line = walk[e].entry[5:4];
+        after[e].lane = walk[e].entry[3:0];
         after[e].left = step[e].left;
       end else begin
         after[e].line = walk[e].line + 2'd1;
@@ -391,6 +412,7 @@ module pta_dispatch_sched #(
         after[e].rest = (row_discard || row_last_line) ? row_rest : row_line_rest;
         after[e].ends = row_ends;
         after[e].next = row_next[e];
+        after[e].entry = row_entry[e];
       end else begin
         after[e].last_line = step[e].last_line;
         after[e].rest = step[e].rest;
@@ -417,8 +439,10 @@ module pta_dispatch_sched #(
     logic start_next_hit;
     logic [6:0] next_fill_held;
     page_t next_next_held;
+    logic [5:0] next_entry_held;
     logic [6:0] start_fill_held;
     page_t start_next_held;
+    logic [5:0] start_entry_held;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -497,8 +521,10 @@ module pta_dispatch_sched #(
       if (!rst_n) begin
         next_fill_held <= '0;
         next_next_held <= '0;
+        next_entry_held <= '0;
         start_fill_held <= '0;
         start_next_held <= '0;
+        start_entry_held <= '0;
       end else begin
         if (next_fill_hit) begin
           next_fill_held <= {fill_value == 6'd0, fill_value};
@@ -507,8 +533,10 @@ module pta_dispatch_sched #(
         end
         if (next_next_hit) begin
           next_next_held <= next_value;
+          next_entry_held <= next_entry;
         end else if (next_fresh[e]) begin
           next_next_held <= read_next;
+          next_entry_held <= read_entry;
         end
         if (start_fill_hit) begin
           start_fill_held <= {fill_value == 6'd0, fill_value};
@@ -517,8 +545,10 @@ module pta_dispatch_sched #(
         end
         if (start_next_hit) begin
           start_next_held <= next_value;
+          start_entry_held <= next_entry;
         end else if (start_fresh[e]) begin
           start_next_held <= read_next;
+          start_entry_held <= read_entry;
         end
       end
     end
@@ -527,6 +557,8 @@ module pta_dispatch_sched #(
     assign next_next[e] = next_next_held;
     assign start_fill[e] = start_fill_held;
     assign start_next[e] = start_next_held;
+    assign next_next_entry[e] = next_entry_held;
+    assign start_entry[e] = start_entry_held;
 
     assign ends_here = grant[e] && issues[e] && walk[e].ends;
     assign freed_end = (page_op[e].free && page_op[e].free_page == end_page[e])
@@ -600,6 +632,7 @@ module pta_dispatch_sched #(
       link_write <= 1'b0;
       link_page <= '0;
       link_value <= '0;
+      link_entry <= '0;
     end else begin
       if (any_grant && !favoured) begin
         last_grant <= grant_index;
@@ -610,6 +643,7 @@ module pta_dispatch_sched #(
       link_write <= link_now;
       link_page <= link_from;
       link_value <= link_target;
+      link_entry <= link_offset;
     end
   end
 

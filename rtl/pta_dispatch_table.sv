@@ -8,10 +8,12 @@ module pta_dispatch_table (
   input  logic              next_write,
   input  pta_pkg::page_t    next_page,
   input  pta_pkg::page_t    next_value,
+  input  logic [5:0]        next_entry,
   input  logic [7:0]        read_low,
   input  logic [15:0]       read_high,
   output logic [6:0]        read_fill,
-  output pta_pkg::page_t    read_next
+  output pta_pkg::page_t    read_next,
+  output logic [5:0]        read_entry
 );
 
   import pta_pkg::*;
@@ -19,6 +21,10 @@ module pta_dispatch_table (
   // A page holds 1 to 64 bytes, so the fill is kept in six bits with 0 standing for 64.
   logic [PAGES-1:0][5:0] fill_table;
   page_t [PAGES-1:0] next_table;
+
+  // A chained read enters the next page at its entry byte, which is not byte 0 where a held unit
+  // continues behind the skip of a partly old segment.
+  logic [PAGES-1:0][5:0] entry_table;
   logic [PAGES-1:0] fill_select;
   logic [PAGES-1:0] next_select;
   logic [5:0] stored_fill;
@@ -48,6 +54,7 @@ module pta_dispatch_table (
     logic next_clk;
     logic [5:0] fill;
     page_t next;
+    logic [5:0] entry;
 
     pta_clock_gate fill_gate (
       .clk(clk),
@@ -74,13 +81,16 @@ module pta_dispatch_table (
     always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
         next <= '0;
+        entry <= '0;
       end else begin
         next <= next_value;
+        entry <= next_entry;
       end
     end
 
     assign fill_table[p] = fill;
     assign next_table[p] = next;
+    assign entry_table[p] = entry;
   end
 
   // one read port, shared by the start and the next page of a walk
@@ -102,6 +112,16 @@ module pta_dispatch_table (
     .low_select(read_low),
     .high_select(read_high),
     .value(read_next)
+  );
+
+  pta_dispatch_select #(
+    .ENTRIES(PAGES),
+    .WIDTH(6)
+  ) entry_read (
+    .entry(entry_table),
+    .low_select(read_low),
+    .high_select(read_high),
+    .value(read_entry)
   );
 
   assign read_fill = {stored_fill == 6'd0, stored_fill};

@@ -17,6 +17,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   output pta_pkg::page_op_t page_op,
   input  logic resv_ack,
   input  logic resv_ok,
+  input  logic relink_done,
   output logic mk_done,
   output logic mk_busy,
   output logic cc_req,
@@ -140,6 +141,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   desc_t completion;
   logic page_free;
   page_t page_free_number;
+  logic relink;
+  page_t relink_page;
+  page_t relink_next;
+  logic [5:0] relink_entry;
   logic walk_unframe;
   logic output_empty;
   logic context_load;
@@ -184,6 +189,11 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .line_pop(line_pop),
     .page_free(page_free),
     .page_free_number(page_free_number),
+    .relink(relink),
+    .relink_page(relink_page),
+    .relink_next(relink_next),
+    .relink_entry(relink_entry),
+    .relink_done(relink_done),
     .tk_req(tk_req),
     .tk_addr(tk_addr),
     .tk_gnt(tk_gnt),
@@ -365,6 +375,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     page_op = '0;
     page_op.free = page_free;
     page_op.free_page = page_free_number;
+    page_op.relink = relink;
+    page_op.relink_page = relink_page;
+    page_op.relink_next = relink_next;
+    page_op.relink_entry = relink_entry;
     if (start_reserve) begin
       page_op.reserve = 1'b1;
       page_op.pages = (state == HOLD_RESERVE) ? 7'(held_pages_now) : 7'(record_pages);

@@ -45,6 +45,11 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   output logic page_free,
   output pta_pkg::page_t page_free_number,
+  output logic relink,
+  output pta_pkg::page_t relink_page,
+  output pta_pkg::page_t relink_next,
+  output logic [5:0] relink_entry,
+  input  logic relink_done,
 
   // task lookup
   output logic tk_req,
@@ -178,10 +183,14 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [6:0] header_count;
   buf_ptr_t header_pointer;
   logic [2:0] pending_pages;
+  logic relink_pending;
+  logic request_ready;
 
+  // No request leaves while a relink waits for the page table, so no read can follow the old link.
+  assign request_ready = rq_ready && !relink_pending;
   assign send_pending = queue_send != queue_write;
   assign queue_rq_valid = send_pending && queue_request[send_index] && !send_wait;
-  assign rq_valid = reread || queue_rq_valid;
+  assign rq_valid = (reread || queue_rq_valid) && !relink_pending;
 
   // A segment that ends inside a header on its fifth held page re-reads the held unit, so no later
   // request may pass one that can still do so. Without a skip only a fourth held page at the segment's
@@ -215,7 +224,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end else begin
       if (job_valid && job_ready)
         queue_write <= queue_write + 2'd1;
-      if (send_pending && !reread && (!queue_request[send_index] || (queue_rq_valid && rq_ready)))
+      if (send_pending && !reread && (!queue_request[send_index] || (queue_rq_valid && request_ready)))
         queue_send <= queue_send + 2'd1;
       if (take_job)
         queue_take <= queue_take + 2'd1;
@@ -620,6 +629,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic list_room;
   logic skip_direct;
   logic skip_free;
+  logic skipped;
+  logic skip_ended;
+  logic relink_clk;
   logic release_all;
   logic drop_pending;
   logic framing_error;
@@ -821,6 +833,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     // is freed at once instead of queued. It waits only while the list frees a page of its own.
     if (head_page_end && (skip_direct ? list_pop : !list_room))
       pass_stall = 1'b1;
+    if (relink_pending && skipped && !skipping)
+      pass_stall = 1'b1;
     if (header_may_end && data_in && !decision_known)
       pass_stall = 1'b1;
     if (!skipping && !unframed && in_data && placed && !base_valid && !packet_open && remaining_out != 5'd0)
@@ -970,6 +984,40 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
   end
 
+  // A partly old segment that extends a held unit adds its bytes from the first walked byte behind the
+  // skip. The last held page is linked to that byte, replacing the scheduler's link to the segment's first
+  // page, so that a re-read of the stored hold reads the two pieces without the skipped bytes between them.
+  assign skip_ended = pass_go && !skipping && skipped && pending_pages != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipped <= 1'b0;
+      relink_pending <= 1'b0;
+    end else begin
+      if (pass_go)
+        skipped <= skipping;
+      if (skip_ended)
+        relink_pending <= 1'b1;
+      else if (relink_done)
+        relink_pending <= 1'b0;
+    end
+  end
+
+  pta_clock_gate relink_gate (
+    .clk(clk),
+    .enable(skip_ended),
+    .scan_en(scan_en),
+    .gclk(relink_clk)
+  );
+
+  always_ff @(posedge relink_clk) begin
+    relink_page <= list_page[list_count - 3'd1];
+    relink_next <= head_page;
+    relink_entry <= {line_index, line_lo - head_shift};
+  end
+
+  assign relink = relink_pending;
+
   // pages of the held unit that end a segment, so that an unframing re-read closes a raw packet there
   always_ff @(posedge clk) begin
     if (page_push && !page_push_release && !pending_pages[2])
@@ -1085,7 +1133,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           walk_state_next = WALK_REREAD;
       end
       WALK_REREAD: begin
-        if (rq_ready)
+        if (request_ready)
           walk_state_next = WALK_RUN;
       end
       WALK_FINISH: begin
@@ -1115,7 +1163,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       middle_next = 1'b0;
     if (pass_go)
       middle_next = !line_done;
-    if (reread && rq_ready)
+    if (reread && request_ready)
       middle_next = 1'b0;
   end
 
@@ -1207,7 +1255,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
     if (error_go)
       hold_limits.unframed = 1'b1;
-    if (reread && rq_ready) begin
+    if (reread && request_ready) begin
       hold_limits.skip_left = '0;
       hold_limits.header_known = 1'b0;
     end
@@ -1501,7 +1549,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
         // the header bytes leave the output queue, and the held unit is read once more from its first page
         WALK_REREAD: begin
-          if (rq_ready) begin
+          if (request_ready) begin
             job_active <= 1'b1;
             current_kind <= JOB_HELD;
             current_lines <= 1'b1;

@@ -120,6 +120,10 @@ package pta_pkg;
     logic reserve;
     logic give_back;
     logic [6:0] pages;
+    logic relink;
+    page_t relink_page;
+    page_t relink_next;
+    logic [5:0] relink_entry;
   } page_op_t;
 
   typedef enum logic [3:0] {
