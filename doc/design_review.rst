@@ -387,11 +387,16 @@ and 34 had run.
        pages in use or freed twice. 8 of the 16 directed cases of R37 fail so, on the RTL before and
        after the fix of R37.
      - high
-     - Open. A trace confirms the cause. With a skip of 64 bytes or more the re-read follows the
-       link into a page that the skip freed, and with a shorter one it starts the right page at
-       line 0. A fix must keep the position of the first walked byte of the second piece in its
-       page, which neither the connection context nor the page table holds, so it changes the
-       context layout, the page table or the specification and is reviewed again before it is made.
-     - no testbench case; the 16 directed cases of R37 outside the testbench, run again on commit
-       16f5959 with a trace (8 fail, 3 to 9 pages in use at the end) (run record RTL changes after
-       the freeze, section Review row R43)
+     - A trace confirms the cause. With a skip of 64 bytes or more the re-read followed the link
+       into a page that the skip freed, and with a shorter one it started the right page at line 0.
+       Each next-page entry of the page table now also keeps the byte at which a chained read
+       enters the next page. At the first walked byte after a skip, the walker relinks its last
+       held page to that byte's page and byte, and the read scheduler starts the page there. The
+       context layout and the specification are unchanged. An assertion in ``pta_dispatch_free``
+       checks that no page is freed twice.
+     - no testbench case of its own; outside the testbench, on the RTL before and after the change:
+       the 16 cases of the third set of R37 (the 8 that store and re-read the hold fail before, all
+       16 pass after, 2 pages in use at each end, none freed twice), the 240 random cases of R36 and
+       the sweep of 156 of R37 (all pass on both); the assertion fired in 7 of the 8 failing cases
+       on the old RTL and holds in every run of ``make context-spacing`` (run record RTL changes
+       after the freeze, section Review row R43)

@@ -158,6 +158,10 @@ end.
    * - ``reserve``, ``give_back``, ``pages``
      - 1, 1, 7
      - Count pages into or out of the held and parked total. Not both in one cycle.
+   * - ``relink``, ``relink_page``, ``relink_next``, ``relink_entry``
+     - 1, 7, 7, 6
+     - Link ``relink_page`` to ``relink_next``, entered at byte ``relink_entry``. Held until
+       ``relink_done``.
 
 .. list-table:: ``out_beat_t``, engine to placement unit
    :header-rows: 1
@@ -301,7 +305,7 @@ per thread, and the read scheduler.
    * - ``pta_dispatch_free``
      - Free map and page claims
    * - ``pta_dispatch_table``
-     - Page table, with the fill and the next page of each page
+     - Page table, with the fill, the next page and its entry byte of each page
    * - ``pta_dispatch_queue``
      - Thread queue, one per thread
    * - ``pta_dispatch_reserve``
@@ -375,12 +379,17 @@ claim therefore depends only on flip-flops and not on the late ingress handshake
 ``ENGINES`` + 1 pages in one cycle.
 
 The page table holds the fill of each page, the bytes written to it in six bits with 0 standing for
-64, and its next page. It has one fill write port, one next-page write port and one read port. The
-fill is written with each line. The next-page port takes the chain entries of segments and the links
-of held units that the read scheduler writes. A link goes first, and a chain entry that meets it
-waits one cycle. This is safe because the chain entries of a segment come at least four beats apart
-and the scheduler starts no request while a chain entry waits, so its next link cannot meet the
-entry again. The read port serves the start page of a new request and the next page of a walk. Its
+64, its next page, and the entry byte (line and lane, six bits) at which a chained read enters that
+next page. It has one fill write port, one next-page write port and one read port. The fill is
+written with each line. The next-page port takes the chain entries of segments, the links of held
+units that the read scheduler writes, and the relinks of the walkers. A chain entry enters the next
+page at byte 0, and a scheduler link at the start byte of the request that it links to. A link goes
+first, and a chain entry that meets it waits one cycle. This is safe because the chain entries of a
+segment come at least four beats apart and the scheduler starts no request while a chain entry
+waits, so its next link cannot meet the entry again. A relink is registered from ``page_op`` and
+written only in a cycle that neither a link nor a chain entry takes, so it never delays a chain
+entry. One relink is taken per cycle, from the lowest engine, and ``relink_done`` goes to that
+engine with the write. The read port serves the start page of a new request and the next page of a walk. Its
 row is registered in the read scheduler decoded in two halves, of three and four bits, which select
 the row through two levels of AND-OR.
 
@@ -421,6 +430,14 @@ the last page of one line request to the first page of the next line request of 
 The scheduler writes that link one cycle after the next line request starts. A page freed in an
 earlier cycle than that start is not linked, and a discard request is neither linked to nor linked
 from.
+
+When the next segment is partly old, its skip ends at some byte of one of its pages, and the held
+unit continues there. The walker then relinks its last held page to that page and byte (see
+``pta_framer``), which replaces the scheduler's link to the segment's first page. A walk that enters
+the next page takes the line, lane and byte count of its first line from the entry byte. The entry
+byte comes with the row of the page that the walk is on, which was fetched before the walk entered
+it, so the limits of the next page's first line are formed from flip-flops as for a request's start.
+A discard walk counts its bytes from the entry byte in the same way.
 
 Reservations
 ~~~~~~~~~~~~
@@ -499,10 +516,10 @@ the completions given at once.
      - in
      - engines
      - Credit return, one per line taken from an input FIFO
-   * - ``page_op``, ``resv_ack``, ``resv_ok``
-     - in, out, out
+   * - ``page_op``, ``resv_ack``, ``resv_ok``, ``relink_done``
+     - in, out, out, out
      - engines
-     - Page frees, reservations and pages given back
+     - Page frees, reservations, pages given back and relinks
    * - ``mk_done``, ``mk_busy``
      - in
      - engines
@@ -567,7 +584,10 @@ The walker frees its pages in walk order through a list of six entries, where th
 unfinished header stay at the tail until the header ends or the walk stores its hold. A page that a
 partly old segment skips while such pages are in the list is freed as soon as its last line is
 walked and never enters the list, because it could not leave the list before the held pages and
-would fill it.
+would fill it. At the first walked byte after such a skip, the walker asks the dispatcher through
+``page_op.relink`` to link the list's last held page to the page and byte of that walked byte, so
+that a re-read of the stored hold reads its two pieces without the skipped bytes between them. It
+sends no read request while the relink waits, and a second skip end waits for the first relink.
 The park table has four entries per thread.
 
 The output queue holds four beats and one descriptor register. The walk loads the register when it
@@ -740,8 +760,8 @@ fallback work on the slot of their connection.
      - out
      - dispatcher
      - A line left the input FIFO
-   * - ``page_op``, ``resv_ack``, ``resv_ok``
-     - out, in, in
+   * - ``page_op``, ``resv_ack``, ``resv_ok``, ``relink_done``
+     - out, in, in, in
      - dispatcher
      - Page operations
    * - ``mk_done``, ``mk_busy``
@@ -1173,7 +1193,7 @@ the load condition of its bank, and its test enable is ``scan_en``, so every gat
      - Connection, sequence number and configuration flag of the open packet, the head register and
        each of the two spare registers
    * - Dispatcher
-     - Each thread-map entry, the fill and the next page of each page-table row, each thread-queue
+     - Each thread-map entry, the fill and the next page with its entry byte of each page-table row, each thread-queue
        entry, each record stage, the connection and sequence number of the open segment, the waiting
        chain entry and the rebind fields. In the read scheduler, the request, walk and end-page
        registers of each engine, and the line address and tag.
