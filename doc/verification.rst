@@ -1182,11 +1182,11 @@ State
    * - Final revision: testbench and sign-off configuration
      - Written, with twelve runs (section Runs of the final revision), and run on the RTL drop for
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
-       ingress and shared thread figures miss their goals. On commit 7033719 the order phase fails
-       in order_skip, as in the base revision (section Known misses of the base revision).
+       ingress and shared thread figures miss their goals. The order phase, which failed in
+       order_skip on commit 7033719, passes since the fix of R37.
    * - Testbench
-     - Written, with all twelve runs. On commit 7033719 the order run fails in its case order_skip
-       (section Known misses of the base revision).
+     - Written, with all twelve runs, which pass. The order run failed in its case order_skip on
+       commit 7033719 and passes since the fix of R37.
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1493,9 +1493,10 @@ None is covered by a run yet, except where the item says so.
   skips of 296 and 320. The assertion on the walker's page list is checked in every run of ``make
   context-spacing``.
 * A partly old segment that extends a held header without completing it, when the walk then
-  stores the hold and re-reads it, gives a wrong header, and the connection goes unframed. The
-  re-read follows the page chain through the skipped bytes. Cases outside the testbench fail so on
-  the RTL before and after the fix of R37, and no run covers it.
+  stores the hold and re-reads it, gave a wrong header, and the connection went unframed (design
+  review R43). The re-read followed the page chain through the skipped bytes. The walker now
+  relinks the last held page to the first walked byte, and the cases outside the testbench that
+  failed pass. The testbench has no case that stores such a hold and re-reads it.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,
