@@ -120,7 +120,7 @@ engine-interface.rst the last RTL change).
   keeps the byte at which a chained read enters the next page, and the walker relinks the last held
   page to the first walked byte behind the skip. The failing cases outside the testbench pass, and
   the testbench has no case of its own for it (runs/rtl-closure.rst, section Review row R43).
-- Size: 92,374 logic cells and 20,065 flip-flops at synthesis of the R37 fix (85,696 on the
+- Size: 94,846 logic cells and 20,983 flip-flops at synthesis of the R43 fix (85,696 on the
   frozen RTL) against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
