@@ -389,9 +389,9 @@ segment come at least four beats apart and the scheduler starts no request while
 waits, so its next link cannot meet the entry again. A relink is registered from ``page_op`` and
 written only in a cycle that neither a link nor a chain entry takes, so it never delays a chain
 entry. One relink is taken per cycle, from the lowest engine, and ``relink_done`` goes to that
-engine with the write. The read port serves the start page of a new request and the next page of a walk. Its
-row is registered in the read scheduler decoded in two halves, of three and four bits, which select
-the row through two levels of AND-OR.
+engine with the write. The read port serves the start page of a new request and the next page of a
+walk. Its row is registered in the read scheduler decoded in two halves, of three and four bits,
+which select the row through two levels of AND-OR.
 
 Read scheduler
 ~~~~~~~~~~~~~~
@@ -1193,10 +1193,10 @@ the load condition of its bank, and its test enable is ``scan_en``, so every gat
      - Connection, sequence number and configuration flag of the open packet, the head register and
        each of the two spare registers
    * - Dispatcher
-     - Each thread-map entry, the fill and the next page with its entry byte of each page-table row, each thread-queue
-       entry, each record stage, the connection and sequence number of the open segment, the waiting
-       chain entry and the rebind fields. In the read scheduler, the request, walk and end-page
-       registers of each engine, and the line address and tag.
+     - Each thread-map entry, the fill and the next page with its entry byte of each page-table row,
+       each thread-queue entry, each record stage, the connection and sequence number of the open
+       segment, the waiting chain entry and the rebind fields. In the read scheduler, the request,
+       walk and end-page registers of each engine, and the line address and tag.
    * - Placement
      - Each descriptor FIFO entry, and the skid register of each port stage
 
