@@ -9,7 +9,8 @@ import iscsi
 from pta_model import (CONTROL_BARRIER, CONTROL_HOST_BOTH_STALL, CONTROL_HOST_DATA_STALL, CONTROL_HOST_DELAYED,
                        CONTROL_HOST_RELEASE, CONTROL_RESET, KIND_COMPLETION, KIND_DATA, KIND_END, KIND_HEADER,
                        KIND_PLACED, KIND_RAW, KIND_RESTART, PAGE_BYTES, STATUS_OK, STATUS_REFUSED, Model,
-                       RaceOrderError, config_beats, segment_beats)
+                       HELD_PAGES_MAX, RESERVE_CAP_PAGES, RaceOrderError, config_beats, pages_of,
+                       segment_beats)
 
 THREADS = 6
 SEGMENT_BYTES = 1460
@@ -799,6 +800,107 @@ def case_order_skip(holds=None, skips=(40, 296, 304, 336, 400, 1000)):
         case.check(f"every header of connection {conn} delivered",
                    lambda outputs, conn=conn, count=count:
                    sum(1 for out in outputs if out.kind == KIND_HEADER and out.conn == conn) == count)
+    return case
+
+
+def case_order_extend(holds=None, skips=(40, 60, 127, 300, 1000), stores=(False, True)):
+    # A segment ends inside a header, and a partly old segment of the same connection adds bytes to the held
+    # header without finishing it, so the held unit is made of two pieces with the skipped bytes between
+    # them. In the second round of each skip a segment of another connection of the same thread follows
+    # the partly old one, so the walk stores the grown hold and must read both pieces back.
+    case = Case("order_extend", 118)
+    rng = case.random
+
+    # held bytes, their lead in the segment that holds them, and the bytes that the partly old segment adds
+    holds = holds or {12: (48, 36, 2), 14: (12, 4, 20), 16: (4, 60, 40)}
+    others = {conn: conn + 6 for conn in holds}
+    header_bytes = iscsi.BHS_BYTES + iscsi.DIGEST_BYTES
+
+    def pages(first, end):
+        return (end - 1) // PAGE_BYTES - first // PAGE_BYTES + 1
+
+    expected_headers = []
+    for skip in skips:
+        for stored in stores:
+            case.settle()
+            words = []
+            flows = {}
+            for conn in holds:
+                flows[conn] = Flow(case, conn, rng.getrandbits(32))
+                words.append(flows[conn].init())
+                if stored:
+                    flows[others[conn]] = Flow(case, others[conn], rng.getrandbits(32))
+                    words.append(flows[others[conn]].init())
+            case.config(*words)
+
+            for conn, (held, lead, added) in holds.items():
+                flow = flows[conn]
+                while flow.end() < skip + PAGE_BYTES:
+                    flow.nop_in(rng.randrange(100, 300))
+                header = flow.nop_in(rng.randrange(100, 300))["start"]
+                flow.nop_in(rng.randrange(100, 300))
+                expected_headers.append((conn, flow.seq(header)))
+
+                held_pages = pages(lead, lead + held) + pages(skip, skip + added)
+                if held + added >= header_bytes or held_pages > HELD_PAGES_MAX:
+                    raise SystemExit(f"order_extend: connection {conn}, skip {skip} does not leave a held header "
+                                     f"of at most four pages")
+
+                position = 0
+                while position < header - lead:
+                    flow.send(position, min(position + SEGMENT_BYTES, header - lead))
+                    position += SEGMENT_BYTES
+                flow.send(header - lead, header + held)
+                case.wait(100)
+                flow.send(header + held - skip, header + held + added)
+                if stored:
+                    other = flows[others[conn]]
+                    other.nop_in(rng.randrange(100, 300))
+                    other.send(0, other.end())
+                flow.send(header + held + added, flow.end())
+                case.wait(100)
+
+    # The buffer must still hold its 128 pages: 96 parked under the cap and 32 walkable behind a host
+    # stall. A page that the rounds left in use keeps a walkable beat out, and the ingress stalls.
+    case.settle()
+    parked = {13: (ALIGNED_DATA_BYTES,) * 3, 15: (ALIGNED_DATA_BYTES, 200)}
+    walkable = Flow(case, 17, rng.getrandbits(32))
+    flows = {conn: Flow(case, conn, rng.getrandbits(32)) for conn in parked}
+    case.config(walkable.init(), *[flow.init() for flow in flows.values()])
+    gaps = {}
+    for conn, lengths in parked.items():
+        flow = flows[conn]
+        gaps[conn] = flow.nop_in(rng.randrange(100, 300))["end"]
+        for length in lengths:
+            flow.nop_in(length)
+    pieces = {conn: flow.stream.cut([gaps[conn]])[1:] for conn, flow in flows.items()}
+    if sum(pages_of(len(payload)) for found in pieces.values() for _, payload in found) != RESERVE_CAP_PAGES:
+        raise SystemExit("order_extend: the parked segments do not fill the cap")
+    for conn, flow in flows.items():
+        flow.send_pieces(pieces[conn])
+    case.settle()
+
+    # both walkable segments end inside the data, because a hold would pass the cap
+    walkable.nop_in(2200)
+    walkable.nop_in(rng.randrange(100, 300))
+    case.stall_host_data()
+    walkable.send(0, 1024)
+    walkable.send(1024, 2048)
+    case.release_host(200)
+    case.wait(300)
+    walkable.send(2048, walkable.end())
+    for conn, flow in flows.items():
+        flow.send(0, gaps[conn])
+    case.settle()
+    count_tag = case.tag()
+    case.config(iscsi.reg_read(count_tag, iscsi.REG_UNFRAMED_COUNT))
+
+    for conn in holds:
+        case.check(f"every extended header of connection {conn} delivered",
+                   lambda outputs, conn=conn: all(any(out.kind == KIND_HEADER and out.conn == conn
+                                                      and out.info & SEQ_MASK == seq for out in outputs)
+                                                  for held_conn, seq in expected_headers if held_conn == conn))
+    case.check("no connection unframed", lambda outputs: register_value(outputs, count_tag) == 0)
     return case
 
 
@@ -1730,6 +1832,7 @@ CASES = {
     "order_unframed": case_order_unframed,
     "order_parked": case_order_parked,
     "order_skip": case_order_skip,
+    "order_extend": case_order_extend,
     "overflow": case_overflow,
     "overflow_hold": case_overflow_hold,
     "config": case_config,

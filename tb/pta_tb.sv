@@ -637,6 +637,7 @@ module pta_tb;
       @(negedge clk);
       waited++;
       if (waited > stall_limit) begin
+        $display("ingress stalled: ing_tready low for %0d cycles with a beat offered", stall_limit);
         report_missing();
         fatal($sformatf("ingress stalled: ing_tready low for %0d cycles with a beat offered", stall_limit));
       end
@@ -1364,6 +1365,7 @@ module pta_tb;
       "order": return "order_unframed";
       "order_unframed": return "order_parked";
       "order_parked": return "order_skip";
+      "order_skip": return "order_extend";
       default: return "";
     endcase
   endfunction
