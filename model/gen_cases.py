@@ -833,13 +833,15 @@ def case_order_extend(holds=None, skips=(40, 60, 127, 300, 1000), stores=(False,
                     words.append(flows[others[conn]].init())
             case.config(*words)
 
+            # the connections sit on different engines, so their segments can share one wait
+            headers = {}
             for conn, (held, lead, added) in holds.items():
                 flow = flows[conn]
                 while flow.end() < skip + PAGE_BYTES:
                     flow.nop_in(rng.randrange(100, 300))
-                header = flow.nop_in(rng.randrange(100, 300))["start"]
+                headers[conn] = flow.nop_in(rng.randrange(100, 300))["start"]
                 flow.nop_in(rng.randrange(100, 300))
-                expected_headers.append((conn, flow.seq(header)))
+                expected_headers.append((conn, flow.seq(headers[conn])))
 
                 held_pages = pages(lead, lead + held) + pages(skip, skip + added)
                 if held + added >= header_bytes or held_pages > HELD_PAGES_MAX:
@@ -847,18 +849,21 @@ def case_order_extend(holds=None, skips=(40, 60, 127, 300, 1000), stores=(False,
                                      f"of at most four pages")
 
                 position = 0
-                while position < header - lead:
-                    flow.send(position, min(position + SEGMENT_BYTES, header - lead))
+                while position < headers[conn] - lead:
+                    flow.send(position, min(position + SEGMENT_BYTES, headers[conn] - lead))
                     position += SEGMENT_BYTES
-                flow.send(header - lead, header + held)
-                case.wait(100)
-                flow.send(header + held - skip, header + held + added)
+                flow.send(headers[conn] - lead, headers[conn] + held)
+            case.wait(100)
+
+            for conn, (held, lead, added) in holds.items():
+                flow = flows[conn]
+                end = headers[conn] + held
+                flow.send(end - skip, end + added)
                 if stored:
                     other = flows[others[conn]]
                     other.nop_in(rng.randrange(100, 300))
                     other.send(0, other.end())
-                flow.send(header + held + added, flow.end())
-                case.wait(100)
+                flow.send(end + added, flow.end())
 
     # The buffer must still hold its 128 pages: 96 parked under the cap and 32 walkable behind a host
     # stall. A page that the rounds left in use keeps a walkable beat out, and the ingress stalls.
