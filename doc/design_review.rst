@@ -388,5 +388,6 @@ and 34 had run.
        after the fix of R37.
      - high
      - open, not fixed
-     - no testbench case; the directed cases outside the testbench (run record RTL changes after
-       the freeze, section Review row R37)
+     - order (case order_extend, written from the specification, fails on the current RTL); the
+       directed cases outside the testbench (run record RTL changes after the freeze, section
+       Review row R37)

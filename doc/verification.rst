@@ -122,8 +122,8 @@ tests/cases/. The backpressure run adds a reordering and random host stalls to i
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
 directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
-``split_continue``), the order run reads three (``order_unframed``, ``order_parked`` and
-``order_skip``), and the overflow run ends with the case ``overflow_hold`` after a reset, without
+``split_continue``), the order run reads four (``order_unframed``, ``order_parked``, ``order_skip``
+and ``order_extend``), and the overflow run ends with the case ``overflow_hold`` after a reset, without
 random stalls. Each later case prints its name when it starts. The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -171,13 +171,15 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
        numbers that wrap at 2^32, second segments 0 to 8 cycles behind the first. On each engine
        the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes. Then
-       order_unframed, order_parked and order_skip (below).
+       order_unframed, order_parked, order_skip and order_extend (below).
      - Parking, walk order, skipped bytes, wholly old segments freed, no byte delivered twice,
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase. A segment that follows a header digest error at once goes
        out raw in arrival order, whether it lies ahead or is wholly old. Segments parked when a
        gap filler fails its header digest go out raw and whole in table order. A held header is
-       finished behind the skipped part of a partly old segment, for skips of 40 to 1,000 bytes.
+       finished behind the skipped part of a partly old segment, for skips of 40 to 1,000 bytes,
+       also when that segment adds to the held header without finishing it and the hold is then
+       stored and read back. The buffer still takes 96 parked and 32 walkable pages at the end.
    * - overflow
      - Park tables filled and the 96-page cap exceeded on several connections, with both host
        channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
@@ -367,6 +369,71 @@ engine that stops therefore ends the run at the next barrier, once nothing has m
 side for 6,000 cycles. The testbench then prints the barrier and the descriptors that never
 arrived, including those of the rounds that were not yet sent, and fails. Nothing further is sent
 to the stopped engine, so the run does not wait for the ingress stall limit of 20,000 cycles.
+
+Held headers extended by a partly old segment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case order_extend follows order_skip in the order run and covers row R43 of the design review.
+A segment ends inside a header, and the next segment of the same connection starts the skip before
+the next expected byte and ends inside the same header again, after adding a few bytes to it. The
+held unit then consists of two pieces with the skipped bytes between them. The rest of the stream
+follows in one segment, and the header must be delivered whole and framed.
+
+Connections 12, 14 and 16 (one on each engine) run ten rounds, two for each skip of 40, 60, 127,
+300 and 1,000 bytes. Skips of 127 bytes and more pass over whole pages of the partly old segment.
+The PDUs and the 52-byte header are those of order_skip. The three connections send the segments
+that hold their headers, and after 100 idle cycles their partly old segments and the rest of their
+streams. In the first round of each skip the rest follows the partly old segment at once, so the
+walk goes on. In the second round a segment of one whole PDU of another connection of the same
+thread (18, 20 or 22) comes between them. The walk must then store the grown hold, and the next walk
+of the connection must read both pieces back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 14 48
+
+   * - Connection
+     - Held bytes
+     - Bytes added
+     - Pages of the held unit
+   * - 12
+     - 48, bytes 36 to 83 of their segment, two pages
+     - 2
+     - four at the skip of 127 bytes, where the added bytes straddle a page edge, three otherwise
+   * - 14
+     - 12, bytes 4 to 15, one page
+     - 20
+     - three at skips of 60 and 127 bytes, two otherwise. At 300 bytes the added bytes end on the
+       last byte of a page.
+   * - 16
+     - 4, bytes 60 to 63, one page
+     - 40
+     - three at every skip
+
+Every header must be delivered as the reference model gives it, framed and once, no RAW packet may
+appear, and ``UNFRAMED_COUNT`` must read 0 at the end of the case. Each round starts with a settle,
+so a stopped engine ends the run at the next barrier as in order_skip.
+
+The case ends with a check that the rounds left no page in use. With the threads settled,
+connections 13 and 15 (threads 1 and 3) park exactly 96 pages in segments of whole PDUs, 13 in three
+segments of 1,460 bytes and 15 in one of 1,460 and one of 256 bytes. ``host_tready`` is then held low, and connection
+17 (thread 5) sends two segments of 1,024 bytes (16 pages each) that end inside the data of one
+PDU. The interface specification (section Capacity and the unframed fallback) keeps 32 pages beside
+96 held and parked ones for data that can be walked, so both segments must be taken. The host is
+released by the ID read behind them, the gaps are filled and the parked PDUs must be delivered. A
+page left in use keeps the second segment out, and the run ends after the ingress stall limit of
+20,000 cycles with ``ingress stalled`` and the descriptors that never arrived.
+
+No port reads the free pages, so this check is indirect and has these limits.
+
+* With the host data stalled, engine 2 walks ahead into its output queue and frees pages. Scratch
+  copies of the case with only the first round of skip 40 and more walkable bytes, run alone on the
+  current RTL, took 34 walkable pages and stalled at 35. A leak of one or two pages is therefore
+  not seen, and a leak of three or more is.
+* A second free of a page that is already free changes nothing at the ports, because the free map
+  keeps one bit per page (unit descriptions, section Pages of ``pta_dispatch``). A page freed while
+  still in use shows only when it is taken again before its data are read, and then as wrong data
+  in a later packet.
 
 Rebinds and the record stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1182,11 +1249,11 @@ State
    * - Final revision: testbench and sign-off configuration
      - Written, with twelve runs (section Runs of the final revision), and run on the RTL drop for
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
-       ingress and shared thread figures miss their goals. On commit 7033719 the order phase fails
-       in order_skip, as in the base revision (section Known misses of the base revision).
+       ingress and shared thread figures miss their goals. On commit 5bdbcd1 the order phase fails
+       in order_extend, as in the base revision (section Known misses of the base revision).
    * - Testbench
-     - Written, with all twelve runs. On commit 7033719 the order run fails in its case order_skip
-       (section Known misses of the base revision).
+     - Written, with all twelve runs. On commit 5bdbcd1 the order run fails in its case
+       order_extend (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1374,82 +1441,50 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench SIGNOFF_CORES=2`` on commit 7033719, with ``ENGINES`` = 3 on a shared machine, passed
-the design check and eleven of the twelve runs. The bench check took 101 s, and the twelve runs took
-29.3 s together (``rtl_simulation_s``), with the order run stopped early by its errors. The figures
+``make bench SIGNOFF_CORES=2`` on commit 5bdbcd1, with ``ENGINES`` = 3 on a shared machine, passed
+the design check and eleven of the twelve runs. The bench check took 189 s, and the twelve runs took
+31.9 s together (``rtl_simulation_s``), with the order run stopped early by its errors. The figures
 were unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287, turnaround
-3). The order run passed its own case, order_unframed and order_parked, and failed in order_skip,
-which is the test for row R37 of the design review and stays in until the RTL is fixed::
+3). The order run passed its own case, order_unframed, order_parked and order_skip, and failed in
+order_extend, which is the test for row R43 of the design review and stays in until the RTL is
+fixed::
 
-    barrier: nothing moved on the host side for 6000 cycles, 2 commands without a completion
-    ERROR cycle 26256: connection 12: 66 expected descriptors never arrived, the first is kind 1 HEADER conn 12 flags 10 len/code 48 info ce3f104ea9289572 (expect line 936)
+    ERROR cycle 25166: connection 12: descriptor out of order or wrong (expect line 274)
+      expected kind 1 HEADER conn 12 flags 10 len/code 48 info 44d20b5cd9766506
+      actual   kind 1 HEADER conn 12 flags 11 len/code 48 info 44d20b5cd9766506
 
-The first two rounds (skips of 40 and 296 bytes) were delivered whole on all three engines. In the
-third (304 bytes) connections 14 and 16, with 12 and 32 bytes held on one page, were delivered
-whole, and engine 0 stopped on connection 12, with 48 bytes held on two pages. The missing HEADER
-is the held header at byte 472 of that round, and the run ended at the settle before the fourth
-round. The testbench stops after five errors, so the lines after the first name connections 14, 16,
-250 and 251 only for descriptors of rounds that were never sent.
+The first round of skip 40, without a store, was delivered whole on all three engines. In the
+second round the re-read header of connection 12 carried flag 12 for a failed header digest, and the
+rest of the segment went out as one RAW packet of 444 bytes where a DATA chunk of 101 bytes was
+expected. Connection 14 failed the same way, with other header bytes, and connection 16, with 4
+held bytes, gave a RAW packet of 44 bytes and no HEADER. The testbench stops after five errors.
+Nothing hung.
 
-Each connection and skip was also run alone, from case files that the same generator wrote to the
-build folder, on a Verilator build of the testbench with assertions on, as ``make context-spacing``
-builds it but without the spacing assertion. With a single round there is no later barrier, so
-each stop ended once nothing had moved on the host side for 6,000 cycles, always with the held
-header as the first missing descriptor. A copy of the whole case with one byte changed in the
-first HEADER packet of connection 14 failed at that beat (cycle 966), so the rounds ahead of the
-stop are compared and not only counted.
-
-The same stimulus with every partly old segment cut at the next expected byte, so that nothing is
-skipped, gives exactly the same expected output in the reference model, as the interface
-specification requires (section Out-of-order segments and overlaps). Built in the build folder and
-run alone on the current RTL, that copy passed all six rounds in 61 us of simulated time, so the
-RTL agrees with the model on everything in the case but the skip. order_skip is expected to take
-about as long once the engine no longer stops.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Held bytes and pages
-     - Delivered whole
-     - Engine stops
-   * - 48 on two pages (connection 12)
-     - skips of 40 and 296
-     - 304, 320, 336, 400 and 1,000
-   * - 12 on one page (connection 14)
-     - 40, 296, 304 and 320
-     - 336, 400 and 1,000
-   * - 32 on one page (connection 16)
-     - 40, 200, 264 to 304 in steps of 8, 320 and 336
-     - 400 and 1,000
-   * - 32 on two pages
-     - 40
-     - 296, 304, 320, 336, 400 and 1,000
-   * - 50 on two pages
-     - 200, 264 to 296 in steps of 8
-     - 304, 320 and 336
-   * - 4 on one page
-     - 200, 264 to 304 in steps of 8, and 320
-     - 336
-
-These are the thresholds of the design review (296 and 304 with 48 held bytes, 304 and 336 with
-12). In every combination that was run, the engine stops exactly when the last byte of the header
-lies in line 19 or later of the new segment with two held pages, or in line 23 or later with one.
-Line 19 is the last line of the fifth page and line 23 the last of the sixth, so the engine stops
-once the walk must pass the last line of a page while the held pages and the pages before that one
-make six. That fits the likely cause named in the review, a full six-entry page list in the walker.
-It was read from the ports only, and no trace was taken.
+Each connection, skip and round was also run alone on the same RTL, from case files that the same
+generator wrote to the build folder, as the errors run (``+test=errors +cases=DIR``) of the bench
+that ``make bench`` built. All 15 rounds without a store passed, and all 15 with a store failed at
+the re-read header. In the rounds with a store and skips of 1,000 bytes (connections 12, 14 and 16)
+and 300 bytes (14 and 16), the page check at the end of the case also failed, with ``ingress
+stalled: ing_tready low for 20000 cycles with a beat offered`` at the second walkable segment, so
+those runs left at least three pages in use after the connection was unframed. The five rounds
+without a store and the page check, run together, passed in 41 us of simulated time. The whole case
+is expected to take about 70 us once the RTL is fixed, which adds about 1 s to the order run.
 
 The mutants, coverage and context spacing checks need every run to pass, so they fail as well
 until the fix lands, and so does CI. On the same commit ``make mutants SIGNOFF_CORES=2`` stopped
-coverage and mutants with an error on the order run, at the same cycle and descriptor, in 5 min
-10 s. ``make context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion
+coverage and mutants with an error on the order run, at the same cycle and descriptor, in 6 min
+40 s. ``make context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion
 fired, and passed the other eleven runs with 555 connection context writes. ``make bench-pi
-SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` passed eleven of its twelve runs (32.0 s together)
-and failed ``+test=split +then=order`` in order_skip with the same first missing descriptor, at
-cycle 38495. Each of these stands in ``signoff/pending`` with its figures.
+SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` passed eleven of its twelve runs (33.4 s together)
+and failed ``+test=split +then=order`` in order_extend with the same descriptor, at cycle 37405. Each
+of these stands in ``signoff/pending`` with its figures.
 
-On commit 3b6cf20, before this case, ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of
+The case order_skip (row R37) passes since the fix of the walker. ``make bench SIGNOFF_CORES=2`` on
+commit 16f5959, before order_extend, passed all twelve runs (32.5 s together), and the
+pending row of the order run then had nothing left to cover. The thresholds at which the engine
+stopped before the fix are in the run record RTL changes after the freeze (section Review row R37).
+
+On commit 3b6cf20, before the case order_skip, ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of
 design review R36 and the walker's placement decision from copies passed the design check, all
 twelve runs (33.5 s together, ``rtl_simulation_s``), coverage (97.8% of lines, 96.3% of branches)
 and mutants (26 of 30, 19 of 20 in control logic, with survivors 6, 8, 19 and 21 and control
@@ -1494,8 +1529,12 @@ None is covered by a run yet, except where the item says so.
   context-spacing``.
 * A partly old segment that extends a held header without completing it, when the walk then
   stores the hold and re-reads it, gives a wrong header, and the connection goes unframed. The
-  re-read follows the page chain through the skipped bytes. Cases outside the testbench fail so on
-  the RTL before and after the fix of R37, and no run covers it.
+  re-read follows the page chain through the skipped bytes (design review R43). The order run's
+  case order_extend covers it and fails on the current RTL (section Known misses of the base
+  revision). Its page check sees a leak of three pages or more, but not one or two, and not a page
+  freed twice while it is free. Whether the other connection's segment comes before the rest of the
+  stream is the only timing that the case varies, and no run makes a partly old segment add to a
+  header held over several earlier segments.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

@@ -60,7 +60,7 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 11 of 12 runs (commit 7033719): the order run stops in order_skip, the case of review row R37; 12 of 12 at commit 3b6cf20 | bench |
+| Testbench | every run passes | 11 of 12 runs (commit 5bdbcd1): the order run fails in order_extend, the case of the open review row R43; 12 of 12 at commit 16f5959 | bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20: the survivor in engine 2's copy of the fix of review row R31 is caught by the split run's case split_continue | mutants, commit 3b6cf20 |
 | Coverage | 90% of lines and branches | 97.8% lines, 96.3% branches | coverage, commit 3b6cf20 |
 | Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
@@ -116,7 +116,8 @@ engine-interface.rst the last RTL change).
   review R37). The walker now frees the skipped pages at once, and the cases outside the testbench
   pass (runs/rtl-closure.rst); the order run's case order_skip covers it. Those cases also show that a
   partly old segment that extends a held header without completing it gives a wrong header when the
-  hold is stored and re-read. Not fixed.
+  hold is stored and re-read (design review R43). Not fixed. The order run's case order_extend
+  covers it and fails on the current RTL.
 - Size: 92,374 logic cells and 20,065 flip-flops at synthesis of the R37 fix (85,696 on the
   frozen RTL) against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
