@@ -398,7 +398,8 @@ and 34 had run.
        held page to that byte's page and byte, and the read scheduler starts the page there. The
        context layout and the specification are unchanged. An assertion in ``pta_dispatch_free``
        checks that no page is freed twice.
-     - no testbench case of its own; outside the testbench, on the RTL before and after the change:
+     - order (case order_extend, written from the specification, fails on the RTL before the fix);
+       outside the testbench, on the RTL before and after the change:
        the 16 cases of the third set of R37 (the 8 that store and re-read the hold fail before, all
        16 pass after, 2 pages in use at each end, none freed twice), the 240 random cases of R36 and
        the sweep of 156 of R37 (all pass on both); the assertion fired in 7 of the 8 failing cases

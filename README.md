@@ -119,7 +119,7 @@ engine-interface.rst the last RTL change).
   hold is stored and re-read (design review R43). Each next-page entry of the page table now also
   keeps the byte at which a chained read enters the next page, and the walker relinks the last held
   page to the first walked byte behind the skip. The failing cases outside the testbench pass, and
-  the testbench has no case of its own for it (runs/rtl-closure.rst, section Review row R43).
+  the order run's case order_extend covers it (runs/rtl-closure.rst, section Review row R43).
 - Size: 94,846 logic cells and 20,983 flip-flops at synthesis of the R43 fix (85,696 on the
   frozen RTL) against about 30,500 planned, with three engines, the fewest allowed.
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
