@@ -60,10 +60,10 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs | bench, fix of review row R43 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, fix of review row R43 |
-| Coverage | 90% of lines and branches | 97.8% lines, 96.2% branches | coverage, fix of review row R43 |
-| Size | about 30,500 cells | 85,696 logic cells, 18,445 flip-flops | synthesis, run 12 |
+| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37) and order_extend (R43) | bench, commit 5eef94a |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commit 5eef94a |
+| Coverage | 90% of lines and branches | 97.8% lines, 96.2% branches | coverage, commit 5eef94a |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 92,311 logic cells and 20,065 flip-flops at commit c5f4c72 (run 38), over the limit; 94,846 and 20,983 with the fix of R43, and 290 fewer with the registered page free (syntheses of the two changes apart) | sign-off size, run 38; synthesis |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.162 ns, TNS -0.38 ns (run 37); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 37 and 25 |
@@ -73,15 +73,15 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Global route overflow | none | 2 after ten iterations, one Metal5 edge at the east end of conn_high (run 37); run 34: 3,767; run 27 on the RTL before: 5,255 | global route, runs 37, 34 and 27 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
-| Clock report | skew at most 0.4 ns | 0.328 ns at the slow corner, 0.186 ns at the fast corner, on run 34's tree before routing (run 12's tree: 0.739 and 0.648 ns) | `make clock-report`, run 34 |
-| Detailed routing | no violations | 128,277 after the router's first pass; 44,245 in the sign-off's routing check (4 of 24 rules hold) | detailed route and sign-off routing check, run 12 |
-| DRC and LVS | none | DRC 3 of 18 items pass (Metal2 space 11,662 markers, Metal4 1,562, Metal3 958, Metal5 869, and ten more rules); LVS 5,264 shorts | sign-off drc and lvs, run 12 |
-| Antennas | none | 1,189 nets over the ratio, worst 2,230 against 200, with no antenna repair in the first look | sign-off antenna check, run 12 |
-| Setup and hold, extracted | met in both modes at every corner | setup -2.50 ns (3,195 endpoints), hold -0.355 ns at the fast corner (601 endpoints), on the shorted layout | sign-off slack, run 12 |
-| Slew and capacitance | within the Liberty limits | 171 pins over slew and 118 over capacitance at the slow corner | sign-off electrical check, run 12 |
+| Clock report | skew at most 0.4 ns | 0.259 ns at the slow corner, 0.157 ns at the fast corner, every check passing, on run 38's routed and repaired layout | `make clock-report`, run 38 |
+| Detailed routing | no violations | 0 after the router's passes and two antenna rounds; the sign-off's routing check passes on that layout before the ECO | detailed route and sign-off routing check, run 38 |
+| DRC and LVS | none | LVS passes on run 38's layout before the ECO (2,337 s); no complete DRC report since run 12 (3 of 18 items on its shorted layout) | sign-off lvs, run 38; drc, run 12 |
+| Antennas | none | 0 on run 38's layout before the ECO, 16 nets after it (rerouted without an antenna round, which the ECO now has) | sign-off antenna check, run 38 |
+| Setup and hold, extracted | met in both modes at every corner | setup -0.492 ns at the slow corner in func (389 endpoints, 52.65 ns in all); every hold, recovery and removal item passes | sign-off slack, run 38 after its ECO |
+| Slew and capacitance | within the Liberty limits | 12 pins over slew and 42 over capacitance at the slow corner, one macro pin over its fast-corner slew limit | sign-off electrical check, run 38 after its ECO |
 | Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
-| RTL against the final netlist | every register proved | run 18's placed netlist: passes, 5 of 61,125 compare points on random cycles; run 12 (frozen RTL): 2,085 of 18,466 registers not shown equal, from one register that synthesis shared | sign-off rtl check, run 18 placement (commit c1f42b2) |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; rtl (tool row), routing, drc, lvs, clocks (a stale pending row, gone since c638c73) and record fail; antenna, slack, electrical, sdc open. Scan shift and four-state run pass; clock report fails on skew, routed floorplan check on the synchronizer's fanout | `make signoff`, run 12 |
+| RTL against the final netlist | every register proved | run 34's placed netlist: passes, 6 of 62,967 compare points on random cycles; not run on a routed netlist | sign-off rtl check, run 34 placement (commit c5f4c72) |
+| Full sign-off | SIGNOFF PASS | run 38 (commit c5f4c72): stopped by the machine's memory limit after its timing checks; design, placement, structure, crossings, grid, bench, equiv, coverage, parasitics and corners pass, size fails, antenna, slack and electrical open; scan shift, four-state run, clock report and routed floorplan check pass. Run 12: SIGNOFF FAIL | `make signoff`, runs 38 and 12 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
 --only lock,design,bench,mutants,coverage`). The runs are described in runs/ (runs.rst has the
@@ -106,10 +106,13 @@ engine-interface.rst the last RTL change).
   nets split by fanout before placement, were not separated (runs/route-sixth.rst). RSZ-2008, an
   internal error of the resizer's rebuffering on a weak gate with more than eight loads packed
   together, stopped runs 21 to 23 and 36; splitting those nets before placement avoids it.
-- Timing after routing: setup -2.50 ns and hold -0.355 ns in run 12's sign-off of its shorted layout,
-  with setup -1.4 ns estimated at global route. The routed-database repair has not run.
-- Clock skew: the tree of equal depth gives 0.328 ns at the slow corner on run 34's tree, within
-  the 0.4 ns of the plan, but no routed run has a clock report yet.
+- Timing after routing: run 38 routed run 37's placement with no router violation, and its
+  routed-database repair reached -0.042 ns on typical parasitics, but the sign-off, which scales the
+  capacitance by 1.12 at the slow corner, read -0.492 ns, with 12 slew and 42 capacitance misses and
+  16 antenna nets on rerouted nets. The repair now uses the same scaling, margins and antenna rounds
+  (run 38b, started from run 38's routed database, not finished). Hold passes everywhere. The clock
+  report passes on the routed tree (0.259 ns of skew).
+- DRC: no routed layout has a complete report since run 12; run 38's was stopped.
 - Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
   The random cases run for the fix found another fault: a segment that ends inside a header,
   followed by a partly old segment that skips about 300 bytes or more, stopped the engine (design
@@ -121,7 +124,10 @@ engine-interface.rst the last RTL change).
   page to the first walked byte behind the skip. The failing cases outside the testbench pass, and
   the order run's case order_extend covers it (runs/rtl-closure.rst, section Review row R43).
 - Size: 94,846 logic cells and 20,983 flip-flops at synthesis of the R43 fix (85,696 on the
-  frozen RTL) against about 30,500 planned, with three engines, the fewest allowed.
+  frozen RTL) against about 30,500 planned and at most 91,500 in the sign-off limits, with three
+  engines, the fewest allowed. The sign-off's size check fails.
+- The current RTL (fixes of R37 and R43, registered page free) has not been placed. Run 39 placed
+  the R37 fix before the page free was registered and lost 6 ns (runs/route-sixth.rst).
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
   (977 before commits efc7ab2 and d0d87ba, 806 on the frozen RTL). A change of connection inside a
@@ -134,17 +140,12 @@ engine-interface.rst the last RTL change).
   built it through the tree and a first look at global route.
 - Mutants: the bar over all modules is met with no margin (26 of 30), and four survivors remain
   (doc/verification.rst).
-- RTL check: the sign-off's rtl check passes on the placed netlist of the RTL after the freeze
-  (`signoff run signoff/pta.toml -D odb=build/flow/5_3_resized.odb --only rtl`, run 18's
-  placement, 2,638 s), with 5 of 61,125 compare points (the `open_head[3]` registers of the
-  engines' output) resting on 20,000 random cycles rather than a proof. On the frozen RTL,
-  synthesis had shared one register between `ctxarb.task_granted` and the task read pipe and the
-  check left 2,085 registers unproved (run 12). It has not run on a routed netlist, nor on the RTL
-  merged after run 18 (the walker change and the fixes of review rows R30 to R32).
-- Not done: a routed layout without shorts, the timing repair on the routed database
-  (`flow/eco.tcl` ran its repair in run 14 and then stopped in the detailed route with DRT-1010 on
-  68 nets whose first-pass wires have a diagonal step), a record of the sign-off figures (runs/signoff.csv),
-  and the final revision.
+- RTL check: the sign-off's rtl check passes on run 34's placed netlist (commit c5f4c72,
+  `signoff run signoff/pta.toml -D odb=build/flow/5_3_resized.odb --only rtl`), with 6 of 62,967
+  compare points resting on 20,000 random cycles rather than a proof. It has not run on a routed
+  netlist, nor on the RTL with the fixes of R37 and R43.
+- Not done: a layout that passes DRC, a record of the sign-off figures (runs/signoff.csv), and
+  the final revision's implementation.
 
 Each open check stands in signoff/pending with its figure.
 
