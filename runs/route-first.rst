@@ -165,8 +165,8 @@ Final checks and stream-out
 
 The final checks found both supply nets connected and 326 nets (372 pins) over the antenna ratio,
 since the antenna rounds were skipped. The GDS streamed in 41 s to 171 MB, with 422,127 Via1,
-470,381 Via2, 71,194 Via3 and 41,472 Via4 cuts in the signal routing. runs/layout.png shows its
-routing layers (``scripts/gds_picture.py``).
+470,381 Via2, 71,194 Via3 and 41,472 Via4 cuts in the signal routing. A picture of its
+routing layers was committed then; runs/layout.png now shows run 38's.
 
 In the first start of the full sign-off, every check that reads the netlist written from the
 routed database failed in Yosys, because the tree stage had given each early branch's buffer and

@@ -366,7 +366,8 @@ each ECO round ends with the antenna rounds of the detailed route stage. The dio
 faults were in the project's own checks and are fixed: with them, the routed floorplan check and
 the clock report pass on this layout, and the routed floorplan check fails as it must on a copy in
 which the synchronizer's first stage gets a second load. Run 38 is repeated with these changes
-from its routed database as run 38b.
+from its routed database as run 38b. runs/layout.png shows run 38's routing layers after round 2
+(``scripts/gds_picture.py``).
 
 Run 39: the fix of R37 placed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ passes design, bench, coverage and mutants, while its ingress figure reads 999 a
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 12. The design is not signed off. Run 12's full sign-off, on a layout whose
+routed layers of run 38 after its repair (`make layout-picture`). The design is not signed off. Run 12's full sign-off, on a layout whose
 global route kept about 3,100 edges of overflow and whose detailed route's first pass left 128,277
 violations, ended with SIGNOFF FAIL (runs/route-third.rst). Since run 16 each row's macro pairs
 stand at the two ends of the core, so that the middle of the band, where the engines meet the middle
