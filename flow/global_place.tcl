@@ -97,14 +97,23 @@ proc fed_engines {inst depth} {
   return $found
 }
 
+# Logic that feeds an engine and another unit is left to the placer. Run 39
+# lost 6 ns when an engine's pass decision reached its page free output, so
+# the count is printed for each run.
 set members [dict create]
+set shared [dict create 0 0 1 0 2 0]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     set engines [fed_engines $inst 0]
     if {[llength $engines] == 1 && $engines ne "other"} {
       dict lappend members [lindex $engines 0] $inst
+    } elseif {[llength $engines] == 2 && "other" in $engines} {
+      dict incr shared [lindex [lsearch -inline -all -not $engines other] 0]
     }
   }
+}
+dict for {engine count} $shared {
+  puts "engine $engine: $count logic cells that also feed other units"
 }
 if {[lsort [dict keys $members]] ne {0 1 2}} {
   error "the engine regions are laid out for three engines, found: [dict keys $members]"

@@ -381,4 +381,6 @@ joins an engine's region only if it feeds nothing but that engine's registers, s
 decision cone left engine 1's region, and the path's cells lay between x = 1,488 and 3,192 um. The
 run was stopped in the repair after the tree. The walker now registers that free (section Page
 free from flip-flops of the RTL run record), so that no output of the engine that leaves it
-depends on the pass decision but ``line_pop``, as before the fix.
+depends on the pass decision but ``line_pop``, as before the fix. Global placement now prints, for each engine,
+the logic cells that feed its registers and another unit as well: 1,309 to 1,346 on run 37's
+netlist and 1,398 to 1,433 on run 39's, so the count shows such a change only weakly.
