@@ -31,18 +31,7 @@ if {$::env(DROUTE_ITERATIONS) ne ""} {
 detailed_route {*}$route_options
 
 # antennas
-# Repair needs free sites for its diodes, so the filler comes out for each
-# round and goes back before the nets are routed again.
-set rounds 0
-while {$rounds < $antenna_rounds && [check_antennas]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  detailed_route {*}$route_options
-  incr rounds
-}
+antenna_rounds $antenna_rounds $fill_cells $route_options
 check_antennas -report_file $flow_dir/reports/droute_antennas.txt
 
 write_db $flow_dir/7_2_droute.odb

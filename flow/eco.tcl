@@ -217,16 +217,7 @@ detailed_route {*}$route_options
 # antennas
 # Rerouted nets can break the ratio again (run 38's first sign-off: 16 nets),
 # so the rounds of the detailed route stage are repeated here.
-set rounds 0
-while {$rounds < 3 && [check_antennas]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  detailed_route {*}$route_options
-  incr rounds
-}
+antenna_rounds 3 $fill_cells $route_options
 check_antennas -report_file $flow_dir/eco/round${round}_antennas.txt
 
 # The database is written ahead of the extraction below, which reorders

@@ -43,3 +43,19 @@ proc keep_synchronizer {} {
   }
   set_dont_touch $net
 }
+
+# antenna rounds after a detailed route
+# Repair needs free sites for its diodes, so the filler comes out for each
+# round and goes back before the nets are routed again.
+proc antenna_rounds {rounds fill_cells route_options} {
+  set round 0
+  while {$round < $rounds && [check_antennas]} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route {*}$route_options
+    incr round
+  }
+}
