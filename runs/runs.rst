@@ -367,6 +367,15 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - not run
      - 60% of the core after the placement repair
+   * - 40
+     - 94d451c (fixes of R37 and R43, registered page free), flow of run 37 (main)
+     - placement repair
+     - -0.276 after the placement repair
+     - -3.1
+     - -0.607 before the tree
+     - not run
+     - not run
+     - 61% of the core after the placement repair
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its

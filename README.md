@@ -126,8 +126,9 @@ engine-interface.rst the last RTL change).
 - Size: 94,846 logic cells and 20,983 flip-flops at synthesis of the R43 fix (85,696 on the
   frozen RTL) against about 30,500 planned and at most 91,500 in the sign-off limits, with three
   engines, the fewest allowed. The sign-off's size check fails.
-- The current RTL (fixes of R37 and R43, registered page free) has not been placed. Run 39 placed
-  the R37 fix before the page free was registered and lost 6 ns (runs/route-sixth.rst).
+- The current RTL (fixes of R37 and R43, registered page free, 94,802 logic cells) places at
+  -0.276 ns after the placement repair (run 40), and has not been routed. Run 39 placed the R37 fix
+  before the page free was registered and lost 6 ns (runs/route-sixth.rst).
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
   (977 before commits efc7ab2 and d0d87ba, 806 on the frozen RTL). A change of connection inside a
