@@ -385,7 +385,7 @@ depends on the pass decision but ``line_pop``, as before the fix. Global placeme
 the logic cells that feed its registers and another unit as well: 1,309 to 1,346 on run 37's
 netlist and 1,398 to 1,433 on run 39's, so the count shows such a change only weakly.
 
-Run 40 placed the current RTL (commit 94d451c, with the fixes of R37 and R43 and the registered
+Run 40 placed the current RTL (commit ddadaa3, with the fixes of R37 and R43 and the registered
 page free): 94,802 logic cells and 21,007 flip-flops at synthesis, 1,799 to 1,833 logic cells of
 each engine that also feed other units, and -0.276 ns (TNS -3.1 ns) after the placement repair,
 worst at ``engines[1].framer.walk.digest_bad``, against -6.058 ns for run 39 and -0.162 ns for

@@ -368,7 +368,7 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - 60% of the core after the placement repair
    * - 40
-     - 94d451c (fixes of R37 and R43, registered page free), flow of run 37 (main)
+     - ddadaa3 (fixes of R37 and R43, registered page free), flow of run 37 (main)
      - placement repair
      - -0.276 after the placement repair
      - -3.1
