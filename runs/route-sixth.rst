@@ -366,7 +366,47 @@ each ECO round ends with the antenna rounds of the detailed route stage. The dio
 faults were in the project's own checks and are fixed: with them, the routed floorplan check and
 the clock report pass on this layout, and the routed floorplan check fails as it must on a copy in
 which the synchronizer's first stage gets a second load. Run 38 is repeated with these changes
-from its routed database as run 38b. runs/layout.png shows run 38's routing layers after round 2
+from its routed database as run 38b.
+
+Run 38b ran the new repair from run 38's routed database (the flow of commit 7d2515b on the RTL of
+commit c5f4c72). On the scaled parasitics the routed database read -0.963 ns (TNS -252.8 ns), round
+1 reached -0.694 ns (TNS -93.0 ns) and round 2 -0.508 ns (TNS -46.0 ns), hold +0.053 ns, with no
+router violation and no antenna net after its rounds. The sign-off's slack, electrical and antenna
+checks on its layout (``signoff run signoff/pta.toml --only slack,electrical,antenna``, in the
+run's checkout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Run 38
+     - Run 38b
+   * - Setup, slow corner, func
+     - -0.492 ns, 389 endpoints, 52.65 ns in all
+     - -0.508 ns, 219 endpoints, 46.04 ns in all
+   * - Hold, recovery, removal
+     - pass
+     - pass
+   * - Slew over the limit, slow corner
+     - 12 pins
+     - 3 pins, all BIST inputs of conn_high (0.84 ns against the macro's 0.595 ns)
+   * - Capacitance over the limit, slow corner
+     - 42 pins
+     - 13 pins (351 fF against 300 fF)
+   * - Port buffers
+     - not read
+     - 326 ports meet logic with no buffer between, such as bist_rdata[0], whose register also
+       feeds a scan data pin and a gate
+   * - Antenna
+     - 16 nets
+     - none
+
+The flow's figure now equals the sign-off's (-0.508 ns both), so the parasitics agree. Two rounds
+gain about 0.45 ns here, which is not enough. The worst path is engine 1's
+``walk.queue_take[0]`` to ``walk.remaining[4]``. The clock report (0.259 ns of skew) and the routed
+floorplan check pass on this layout. The ports need a buffer of their own at each pin, which the
+flow does not insert. runs/layout.png shows run 38's routing layers after round 2
 (``scripts/gds_picture.py``).
 
 Run 39: the fix of R37 placed

@@ -358,6 +358,15 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0
      - router 0, DRC not reported
      - 3.62 cells and macros, 63% of the core
+   * - 38b
+     - c5f4c72, run 38's routed database, ECO of commit 7d2515b (r38b)
+     - ECO in two rounds on scaled parasitics; sign-off slack, electrical, antenna
+     - -0.963 routed, -0.508 after the ECO; sign-off -0.508
+     - -252.8, -46.0; sign-off -46.04
+     - 0.053; sign-off passes
+     - 0
+     - router 0, DRC not run
+     - 3.62 cells and macros, 63% of the core
    * - 39
      - 0b7e67b (R37 fix), flow of run 37 (main)
      - repair after the tree, stopped

@@ -76,9 +76,9 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Clock report | skew at most 0.4 ns | 0.259 ns at the slow corner, 0.157 ns at the fast corner, every check passing, on run 38's routed and repaired layout | `make clock-report`, run 38 |
 | Detailed routing | no violations | 0 after the router's passes and two antenna rounds; the sign-off's routing check passes on that layout before the ECO | detailed route and sign-off routing check, run 38 |
 | DRC and LVS | none | LVS passes on run 38's layout before the ECO (2,337 s); no complete DRC report since run 12 (3 of 18 items on its shorted layout) | sign-off lvs, run 38; drc, run 12 |
-| Antennas | none | 0 on run 38's layout before the ECO, 16 nets after it (rerouted without an antenna round, which the ECO now has) | sign-off antenna check, run 38 |
-| Setup and hold, extracted | met in both modes at every corner | setup -0.492 ns at the slow corner in func (389 endpoints, 52.65 ns in all); every hold, recovery and removal item passes | sign-off slack, run 38 after its ECO |
-| Slew and capacitance | within the Liberty limits | 12 pins over slew and 42 over capacitance at the slow corner, one macro pin over its fast-corner slew limit | sign-off electrical check, run 38 after its ECO |
+| Antennas | none | none on run 38b's layout after its ECO with antenna rounds (run 38: 16 nets after an ECO without them) | sign-off antenna check, run 38b |
+| Setup and hold, extracted | met in both modes at every corner | setup -0.508 ns at the slow corner in func (219 endpoints, 46.04 ns in all); every hold, recovery and removal item passes | sign-off slack, run 38b after its ECO |
+| Slew and capacitance | within the Liberty limits, a buffer at each port | 3 macro BIST pins over slew and 13 pins over capacitance at the slow corner; 326 ports meet logic with no buffer between | sign-off electrical check, run 38b after its ECO |
 | Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
 | RTL against the final netlist | every register proved | run 34's placed netlist: passes, 6 of 62,967 compare points on random cycles; not run on a routed netlist | sign-off rtl check, run 34 placement (commit c5f4c72) |
 | Full sign-off | SIGNOFF PASS | run 38 (commit c5f4c72): stopped by the machine's memory limit after its timing checks; design, placement, structure, crossings, grid, bench, equiv, coverage, parasitics and corners pass, size fails, antenna, slack and electrical open; scan shift, four-state run, clock report and routed floorplan check pass. Run 12: SIGNOFF FAIL | `make signoff`, runs 38 and 12 |
@@ -109,9 +109,10 @@ engine-interface.rst the last RTL change).
 - Timing after routing: run 38 routed run 37's placement with no router violation, and its
   routed-database repair reached -0.042 ns on typical parasitics, but the sign-off, which scales the
   capacitance by 1.12 at the slow corner, read -0.492 ns, with 12 slew and 42 capacitance misses and
-  16 antenna nets on rerouted nets. The repair now uses the same scaling, margins and antenna rounds
-  (run 38b, started from run 38's routed database, not finished). Hold passes everywhere. The clock
-  report passes on the routed tree (0.259 ns of skew).
+  16 antenna nets on rerouted nets. With the same scaling, margins and antenna rounds in the repair
+  (run 38b, from run 38's routed database), the flow and the sign-off agree at -0.508 ns, with no
+  antenna net, 3 slew and 13 capacitance pins over, and 326 ports without a buffer of their own.
+  Hold passes everywhere. The clock report passes on the routed tree (0.259 ns of skew).
 - DRC: no routed layout has a complete report since run 12; run 38's was stopped.
 - Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
   The random cases run for the fix found another fault: a segment that ends inside a header,
