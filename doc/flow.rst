@@ -59,6 +59,16 @@ own nearby, and builds a buffer tree for the scan enable and the test mode with 
 lifted, before it reads the constraints again. Left alone, the three nets have about 17,000, 9,300 and 1,200 pins and cross the
 whole block.
 
+Port buffers
+------------
+
+The placement repair puts a sg13g2_buf_2 at the pin of every port that switches, so that no port
+meets logic directly (581 ports, counted on run 41's floorplan before the scan chains are stitched;
+the clock takes the root of the tree instead). The net between a port and its buffer is marked
+do-not-touch, so that fanout and hold buffers go behind the port buffer. Each later repair stage
+prints how many ports have a buffer of their own. Without them, run 38b's sign-off found 326 ports
+that met logic with no buffer between.
+
 
 Clock tree
 ----------
@@ -128,7 +138,9 @@ window of the macro inputs that margin, as the design plan's budgets assume.
 
 Once the tree is built, the constraints are read again with ``clock_tree_built`` set, so that the
 clocks are propagated and the port delays count from the mean register arrival. Setup is repaired
-on the worst tenth of the failing endpoints, and hold at both corners with a margin of 50 ps. The
+on the worst tenth of the failing endpoints to a margin of 0.4 ns, and hold at both corners with a
+margin of 50 ps. The setup margin covers what run 38 lost from the tree to the routed database on
+the sign-off's parasitics (0.85 ns), less what the two rounds of routed repair gained (0.45 ns). The
 stage reports skew, insertion delay and the arrival at each macro in build/flow/reports.
 
 

@@ -38,9 +38,11 @@ west pins are on Metal3, between the halos of the two macro rows, with ``clk`` n
 rest of the long edges is taken by the macro rows, so the chip must route to these windows only. The
 pin order is frozen with the base revision and kept by the final revision.
 
-Data inputs go straight to a flip-flop at the pin, and outputs come straight from one.
-``host_tready`` and ``host_desc_tready`` are the exceptions. Each drives a buffer tree to the load
-enables of the output registers of its channel.
+Every pin except ``clk`` has a buffer of its own at the pin (sg13g2_buf_2 at placement, which
+repair may resize), and the net between the two carries nothing else. Behind the buffer, data
+inputs go to a flip-flop, and outputs come from one. ``host_tready`` and ``host_desc_tready`` are
+the exceptions. Each drives a buffer tree to the load enables of the output registers of its
+channel.
 
 
 Supplies and layers

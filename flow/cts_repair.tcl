@@ -13,9 +13,14 @@ set block [ord::get_db_block]
 # Setup repair takes the worst tenth of the failing endpoints only, which
 # bounds its run time while placement still misses by nanoseconds. Hold is
 # then repaired at both corners with a small margin.
+# Run 38 lost 0.85 ns of setup from the tree (-0.114 ns) to the routed
+# database on the sign-off's scaled parasitics (-0.963 ns), and the routed
+# repair gains about 0.45 ns in two rounds, so setup is repaired here to a
+# margin of 0.4 ns.
 keep_synchronizer
+keep_port_buffers
 repair_design
-repair_timing -setup -repair_tns 10
+repair_timing -setup -setup_margin 0.4 -repair_tns 10
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 
 # repair
 keep_synchronizer
+keep_port_buffers
 global_route -start_incremental
 # Sign-off extracts on its own, so the limits keep a margin.
 repair_design -slew_margin 10 -cap_margin 10

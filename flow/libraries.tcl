@@ -44,6 +44,38 @@ proc keep_synchronizer {} {
   set_dont_touch $net
 }
 
+# port buffers
+# The net between a port and its own buffer carries nothing else, so repair
+# never buffers it and hold and fanout buffers go behind the port buffer. The
+# count of ports without one is printed for the log.
+proc keep_port_buffers {} {
+  set kept 0
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master ne "sg13g2_antennanp"} {
+        lappend cells $master
+      }
+    }
+    if {[llength $cells] == 1 && [llength [$net getBTerms]] == 1 && [regexp {^sg13g2_buf_} [lindex $cells 0]]} {
+      $net setDoNotTouch 1
+      incr kept
+    } else {
+      lappend bare [$bterm getName]
+    }
+  }
+  puts "ports with a buffer of their own: $kept, without: [llength $bare]"
+  if {[llength $bare]} {
+    puts "  without: [lrange [lsort -dictionary $bare] 0 19]"
+  }
+}
+
 # antenna rounds after a detailed route
 # Repair needs free sites for its diodes, so the filler comes out for each
 # round and goes back before the nets are routed again.

@@ -25,6 +25,14 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 keep_synchronizer
+
+# port buffers
+# A port that meets logic directly puts the block's wiring on the pin. Each
+# port gets a buffer at its pin before repair, with the case analysis of the
+# scan enable and test mode lifted so that those two are buffered too.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+keep_port_buffers
+
 estimate_parasitics -placement
 repair_design
 read_constraints constraints/pta_func.sdc

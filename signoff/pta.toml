@@ -48,3 +48,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset straight from rst_n around the synchronizer, and the tester holds rst_n released while it shifts"
+
+# The kit's extra rules on a block of about 100,000 cells had not ended after
+# five hours (runs 12 and 38). A release leaves them out above 10,000 cells,
+# and every run does so here too.
+[decks]
+extra_rules = false

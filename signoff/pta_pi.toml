@@ -56,3 +56,9 @@ workload = "test=pi_workload"
 [[goal]]
 figure = "bench_pi_ingress_beats_per_kcycle"
 min = 1000
+
+# The kit's extra rules on a block of about 100,000 cells had not ended after
+# five hours on the base revision. A release leaves them out above 10,000
+# cells, and every run does so here too.
+[decks]
+extra_rules = false
