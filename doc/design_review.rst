@@ -13,7 +13,9 @@ with a bench case built outside the repository on the current RTL, and R32 and R
 on the frozen RTL, so they predate the slots. Row R36 came from the random cases run for the fixes
 of R30 to R33, row R37 from those run for the fix of R36, and row R43 from those run for the fix of R37. Rows R38 to R42 come from a review of
 the engine region sizing of runs 33 to 37, made on the requirements and the plan alone after runs 33
-and 34 had run.
+and 34 had run. Rows R44 to R47 come from a review of the fix of R43 and of the registered page free
+of R37, made on the requirements, the specification and the RTL by reading and with short runs of
+cases built outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +407,92 @@ and 34 had run.
        the sweep of 156 of R37 (all pass on both); the assertion fired in 7 of the 8 failing cases
        on the old RTL and holds in every run of ``make context-spacing`` (run record RTL changes
        after the freeze, section Review row R43)
+   * - R44
+     - Connection 12 holds the first 2 bytes of a BHS on two pages, because the BHS starts at byte
+       63 of a segment that ends after byte 64. A partly old segment that starts 63 bytes before the
+       next expected byte adds 2 header bytes across a page edge, so four pages are held, and a
+       second segment like it brings the held unit to six pages. The interface specification
+       (section Held headers) makes the connection unframed at the second one and delivers the three
+       held pieces of 2 bytes and the rest of the stream as RAW. The walker looks for a fifth page
+       only in the pass over the last page of a segment and only when exactly four pages are held
+       (``overflow_end``). The second segment pushes the fifth page in mid-segment, so its last page
+       finds five held pages and is held as the sixth, and the header is delivered framed. When a
+       third such segment follows, its first walked page finds all six entries of the page list
+       taken by held pages, its pass stalls for good and engine 0 stops. Five descriptors of
+       connection 12 and the completions of both threads of the engine never arrive, and 19 pages
+       stay in use. A hold that is stored and re-read between the segments is delivered framed in
+       the same way. The same section derives that a fifth page needs four segments ending inside
+       the held unit, one of them shorter than 22 bytes. That does not hold for partly old segments,
+       because three segments of 65, 65 and 42 bytes reach it.
+     - high
+     - Open. A copy of the walker, not kept, in which ``overflow_end`` takes four or more held pages
+       instead of exactly four, unframes the connection as specified in the three failing cases and
+       passes the two cases that pass now and the twelve testbench runs. The derivation in section
+       Held headers needs the partly old case. The cases belong in the order run.
+     - open. Cases outside the testbench, run as the errors run: two such segments that continue the
+       walk, the same with the hold stored between them, and a third such segment (the engine stops)
+       fail. Four pages from one such segment, and a fifth page that comes with the last page of a
+       segment, pass. On the RTL before the fix of R43 the four-page case passes and the others fail
+       in other ways, so these runs do not show whether the fault is older. The fix of R43 did not
+       change ``overflow_end``.
+   * - R45
+     - The walker registers its relink at the first walked byte after the skip, but its page list
+       goes on freeing pages while the relink waits. When the partly old segment or the segment
+       after it finishes the held header within a few cycles, the list frees the last held page in
+       or before the cycle in which the dispatcher writes the relink, which then sets the next page
+       and entry byte of a free page. This happens to 12 of the 48 relinks of the order run, after
+       waits of 1 or 2 cycles, and does no harm there because the page is not claimed again before
+       the write. A free page can be claimed in the next cycle, and a segment written to it enters
+       its chain entry with its fifth beat. The relink gives way to every scheduler link, chain
+       entry and relink of a lower engine, and nothing bounds that wait. A relink that waits about
+       seven cycles would replace the chain entry of the new segment with a link into a page of the
+       partly old segment, and the walk of the new segment would read the wrong lines.
+     - low
+     - Open. Hold the page list's free while a relink waits (``list_pop`` low while
+       ``relink_pending`` is high), which keeps ``page_op.free`` on flip-flops, or drop a relink
+       whose held pages have been released. The unit description should state how the relink is
+       ordered against the frees.
+     - open. Not shown by a run. A probe bound into the dispatcher outside the testbench counted the
+       relinks written after their page was freed: 12 of 48 in the order run and 13 of 161 in the
+       cases of R44 and R47, with a longest wait of 3 cycles.
+   * - R46
+     - The checks added with the fixes of R37 and R43 cannot see the double frees that they are
+       meant to catch. The assertion in ``pta_dispatch_free`` fires only for a page that is returned
+       while the free map has it free. The map counts a page as used from the cycle in which it is
+       claimed ahead, and a freed page can be claimed again in the next cycle, so a second free that
+       comes after that claim passes, and so does one page returned by two sources in the same
+       cycle, whose decodes are ORed. The assertion in ``pta_framer`` that ``list_pop`` and
+       ``skip_free_pending`` are never high together restates the term of ``list_pop`` that holds
+       the list's free, and fails only if that term is removed.
+     - low
+     - Open. A check that follows each page from its claim through its first write to its free,
+       bound in like the context spacing check, would see a free of a page that is claimed but not
+       written and two frees of one page in one cycle.
+     - open. Such a probe, bound in outside the testbench, found neither in the twelve testbench
+       runs and the cases of R44 and R47.
+   * - R47
+     - Cases worked against the fix of R43 and the registered page free in which no fault was found.
+       A CONN_INIT of a stored hold in two pieces, whose discard walk follows the relink from the
+       entry byte, with skips of 40, 60, 127 and 300 bytes, returns every page. An over-long segment
+       that unframes a stored hold in two pieces delivers them as RAW packets of 48 and 2 bytes.
+       Skips that end at bytes 0, 1, 15, 16, 17 and 63 of a page, on the first and on the last page
+       of the partly old segment, with held pieces of 4 to 48 bytes and one piece that ends at the
+       end of its page, both walked on and stored and re-read, give the specified headers (72
+       relinks). A partly old segment that finishes the held header with its first walked bytes
+       needs no relink, and the one it makes does no harm (see R45). A hold stored before the partly
+       old segment arrives, and held units of three pieces, walked on or stored between the pieces,
+       give the specified headers too (60 relinks), and where the second partly old segment brings
+       the fifth page with its last page, the connection is unframed as specified. The following
+       were read only. Two engines that relink in one cycle are written one after the other, and an
+       engine's request is masked in the cycle of its ``relink_done``. A relink when the page list
+       is full waits until a released entry leaves, because at most four of the six entries are held
+       pages (except in R44). The list cannot be empty, since a relink needs a held page. Pages that
+       two engines and the read scheduler free in one cycle belong to different records, so they are
+       distinct, and the free map takes them together. A rebind of a connection with held data is
+       refused, and a relink is written before the engine sends its next read. A reset clears the
+       walker's pending relink, the dispatcher's relink registers and the entry bytes.
+     - none
+     - No change.
+     - the twelve testbench runs, and cases outside the testbench (CONN_INIT and over-long segment
+       after a stored hold in two pieces, the case order_extend rebuilt with skips of 1 to 255
+       bytes, held units of three pieces, held headers finished behind the skip)
