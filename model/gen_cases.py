@@ -1782,6 +1782,72 @@ def case_errors():
     return case
 
 
+# partly old segment of a connection with a stored hold, and a held header of another connection of the same
+# engine finished by its last part: thread roles (False puts the finished header on the odd thread), bytes
+# held, lead PDU ahead of the header, data bytes and AHS of the header, parts of it, where its first cut falls,
+# bytes walked past its end, skip and length of the partly old segment
+SKIP_RELEASE_ROUNDS = (
+    (False, 19, 133, 8, True, 1, 2, 4, 108, 250),
+    (True, 27, 8, 8, False, 1, 4, 4, 64, 181),
+    (False, 40, 189, 8, False, 1, 2, 1, 128, 292),
+    (True, 32, 193, 0, True, 1, 1, 0, 135, 280),
+    (False, 12, 22, 8, True, 1, 4, 0, 99, 180),
+    (False, 38, 96, 0, True, 2, 4, 52, 90, 204),
+    (True, 3, 29, 0, True, 1, 3, 0, 184, 206),
+)
+
+
+def case_skip_release():
+    # The walker frees a page that a skip passes over directly while it holds header pages, and its page list
+    # releases the pages of a header when the header ends. In each round connection X of an engine finishes a
+    # header held over short segments, and connection C of the other thread of that engine, whose walk stored
+    # a hold earlier, sends a partly old segment right behind. The engine walks X to the header's end, reads
+    # C's hold back and frees C's first skipped page directly a few cycles after the list's last release.
+    case = Case("skip_release", 119)
+    rng = case.random
+    ahs = iscsi.extended_cdb_ahs(rng.randbytes(12))
+    skipped = []
+    for round_index, (swap, held, lead, data_bytes, with_ahs, parts, first_cut, walked, skip, length) in \
+            enumerate(SKIP_RELEASE_ROUNDS):
+        for engine in range(THREADS // 2):
+            case.settle()
+            finished_thread, resumed_thread = (2 * engine, 2 * engine + 1) if swap else (2 * engine + 1, 2 * engine)
+            spare = THREADS * (1 + round_index)
+            finished = Flow(case, finished_thread + spare, rng.getrandbits(32))
+            resumed = Flow(case, resumed_thread + spare, rng.getrandbits(32))
+            case.config(finished.init(), resumed.init())
+
+            resumed.nop_in(rng.randrange(200, 300))
+            header = resumed.nop_in(rng.randrange(0, 100))["start"]
+            while resumed.end() < header + 2000:
+                resumed.nop_in(rng.randrange(100, 300))
+            hold_end = header + held
+            resumed.send(0, hold_end)
+
+            finished.nop_in(lead)
+            edges = finished.response(data_bytes, ahs=ahs) if with_ahs else finished.nop_in(data_bytes)
+            finished.nop_in(rng.choice((0, 10, 100)))
+            cuts = [edges["start"] + first_cut + part for part in range(parts)]
+            last = edges["data"] + walked
+            case.wait(50)
+            finished.send_pieces(finished.stream.cut(cuts + [last])[:parts + 1])
+
+            begin = hold_end - skip
+            resumed.send(begin, begin + length)
+            send_rest(resumed, begin + length, resumed.end())
+            send_rest(finished, last, finished.end())
+            skipped.append((resumed.conn, resumed.seq(header)))
+
+    case.settle()
+    count_tag = case.tag()
+    case.config(iscsi.reg_read(count_tag, iscsi.REG_UNFRAMED_COUNT))
+    case.check("every header behind a skip delivered",
+               lambda outputs: all(any(out.kind == KIND_HEADER and out.conn == conn and out.info & SEQ_MASK == seq
+                                       for out in outputs) for conn, seq in skipped))
+    case.check("no connection unframed", lambda outputs: register_value(outputs, count_tag) == 0)
+    return case
+
+
 def case_reset():
     case = Case("reset", 110, allow_raw=True)
     rng = case.random
@@ -1842,6 +1908,7 @@ CASES = {
     "overflow_hold": case_overflow_hold,
     "config": case_config,
     "errors": case_errors,
+    "skip_release": case_skip_release,
     "reset": case_reset,
     "backpressure": case_backpressure,
 }

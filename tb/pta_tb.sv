@@ -21,6 +21,9 @@ module pta_tb;
   localparam logic [7:0] TRAP_TAG_CHECK = 8'h5A;
   localparam int TRAP_TASK = 5;
   localparam logic [95:0] FULL_MASK = {96{1'b1}};
+  localparam int AUDIT_CONN = 240;
+  localparam int AUDIT_SEGMENTS = 8;
+  localparam int AUDIT_STALL_CYCLES = 200;
 
   logic clk;
   logic rst_n;
@@ -161,6 +164,11 @@ module pta_tb;
   // case files hold one epoch of expected output per reset
   expected_t case_items[$];
   int case_epoch;
+  string current_case;
+
+  // page audit fills ahead of each reset between cases
+  longint fill_counts[$];
+  string fill_cases[$];
 
   // host side state
   beat_t host_beats[$];
@@ -172,6 +180,7 @@ module pta_tb;
 
   // driver and drain processes
   bit driving;
+  bit abandon_beat;
   int drain_requests;
   int drains_done;
 
@@ -641,7 +650,7 @@ module pta_tb;
         report_missing();
         fatal($sformatf("ingress stalled: ing_tready low for %0d cycles with a beat offered", stall_limit));
       end
-    end while (!taken);
+    end while (!taken && !abandon_beat);
   endtask
 
   // barrier of a case line
@@ -1350,6 +1359,7 @@ module pta_tb;
 
   // case-driven runs
   task automatic load_case(string name);
+    current_case = name;
     load_ingress($sformatf("%s/%s/ingress.memh", case_root, name));
     load_expect($sformatf("%s/%s/expect.memh", case_root, name));
     case_epoch = 0;
@@ -1366,6 +1376,7 @@ module pta_tb;
       "order_unframed": return "order_parked";
       "order_parked": return "order_skip";
       "order_skip": return "order_extend";
+      "errors": return "skip_release";
       default: return "";
     endcase
   endfunction
@@ -1390,8 +1401,18 @@ module pta_tb;
     end
   endtask
 
-  // a later case of the same run starts after a reset, with the figures counted afresh
+  // A later case of the same run starts after a reset, with the figures counted afresh. The buffer is
+  // filled for the page audit first, so that pages lost before the reset are seen too.
   task automatic reset_for_case();
+    longint taken;
+
+    if (errors == 0) begin
+      page_fill(taken);
+      fill_counts.push_back(taken);
+      fill_cases.push_back(current_case);
+      rst_n = 1'b0;
+      drop_fill();
+    end
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
@@ -2033,6 +2054,70 @@ module pta_tb;
     drain();
   endtask
 
+  // page audit
+  // With both host channels stalled, raw segments of one connection fill the buffer until the ingress stops.
+  // The count of beats taken depends only on the pages that are free, so a page that a run failed to give back
+  // shows as fewer beats than the same fill takes after a reset. No run frames connection 240, so the sweep
+  // leaves it unframed.
+  task automatic page_fill(output longint taken);
+    int blocked;
+
+    while (ing_tready !== 1'b1) begin
+      @(negedge clk);
+    end
+    host_ready_set = 1'b0;
+    desc_ready_set = 1'b0;
+    taken = -accepted_beats;
+    for (int segment = 0; segment < AUDIT_SEGMENTS; segment++) begin
+      send_raw(AUDIT_CONN, 32'h7000_0000 + 32'(segment * MAX_SEGMENT_BYTES), MAX_SEGMENT_BYTES, 200 + segment);
+    end
+    blocked = 0;
+    while (blocked < AUDIT_STALL_CYCLES) begin
+      @(negedge clk);
+      blocked = ing_tvalid === 1'b1 && ing_tready === 1'b0 ? blocked + 1 : 0;
+      if (!driving && ingress_words.size() == 0) begin
+        fatal("page audit: the segment buffer took every segment with the host stalled");
+        return;
+      end
+    end
+    taken += accepted_beats;
+  endtask
+
+  // the beat that waits is withdrawn in reset, so no start beat of the fill reaches the block after it
+  task automatic drop_fill();
+    ingress_words.delete();
+    abandon_beat = 1'b1;
+    while (driving) begin
+      @(negedge clk);
+    end
+    abandon_beat = 1'b0;
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
+  endtask
+
+  // The fills are counted, not delivered. Each reset drops the fill ahead of it, and the run ends with the
+  // last fill still stalled.
+  task automatic page_audit();
+    longint after_reset;
+
+    watchdog_cycles = cycle + 100000;
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
+    reset_for_case();
+    page_fill(after_reset);
+    foreach (fill_counts[index]) begin
+      $display("page audit: %0d beats taken with the host stalled after case %s, %0d after a reset", fill_counts[index],
+        fill_cases[index], after_reset);
+      if (fill_counts[index] < after_reset) begin
+        fail($sformatf("page audit: the buffer took %0d beats after case %s and %0d after a reset, so pages were left in use",
+          fill_counts[index], fill_cases[index], after_reset));
+      end else if (fill_counts[index] > after_reset) begin
+        fail($sformatf("page audit: the buffer took %0d beats after case %s and %0d after a reset, so the fill is not repeatable",
+          fill_counts[index], fill_cases[index], after_reset));
+      end
+    end
+  endtask
+
   // bist run
   function automatic int bist_depth(int sel);
     return sel >= 4 && sel <= 5 ? 256 : 512;
@@ -2208,6 +2293,7 @@ module pta_tb;
     turnaround_max = 0;
     turnaround_pairs = 0;
     driving = 1'b0;
+    abandon_beat = 1'b0;
     drain_requests = 0;
     drains_done = 0;
     foreach (stream_broken[conn]) begin
@@ -2224,6 +2310,7 @@ module pta_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    current_case = test_name;
     if (!$value$plusargs("cases=%s", case_root)) begin
       case_root = "tests/cases";
     end
@@ -2277,6 +2364,9 @@ module pta_tb;
       "bist": run_bist();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
+    if (errors == 0) begin
+      page_audit();
+    end
     finish_run();
   end
 

@@ -1,6 +1,6 @@
 --- a/tb/pta_tb.sv
 +++ b/tb/pta_tb.sv
-@@ -394,7 +394,7 @@
+@@ -403,7 +403,7 @@
      item.line = 0;
      item.free = 1'b0;
      item.epoch = 0;
@@ -9,7 +9,7 @@
        beat = '0;
        for (int lane = 0; lane < 16 && offset + lane < count; lane++) begin
          beat.data[8 * lane +: 8] = build_bytes[first + offset + lane];
-@@ -1224,7 +1224,7 @@
+@@ -1236,7 +1236,7 @@
        if (host_tvalid === 1'b1 && host_tready === 1'b1) begin
          last_activity = cycle;
          beat = {host_tlast, host_tkeep, host_tdata};
@@ -18,7 +18,7 @@
            fail($sformatf("host_tkeep %04h is not packed from lane 0 (tlast %0d)", host_tkeep, host_tlast));
          end
          if (!open_packet) begin
-@@ -2232,21 +2232,11 @@
+@@ -2350,24 +2350,14 @@
      repeat (RESET_CYCLES) @(negedge clk);
      rst_n = 1'b1;
  
@@ -38,6 +38,9 @@
 -    endcase
 +    run_phase(test_name);
 +    run_later_phases();
+     if (errors == 0) begin
+       page_audit();
+     end
      finish_run();
    end
  
