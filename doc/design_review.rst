@@ -346,7 +346,9 @@ and 34 had run.
        partly old segment ends inside the header again (the 8 whose hold is then stored and re-read
        fail on both RTLs by another fault, not fixed); the assertion in every run of ``make
        context-spacing`` (run record RTL changes after the freeze, sections Review row R37 and Page
-       free from flip-flops)
+       free from flip-flops); the page audit after order_skip; errors (case skip_release, direct
+       frees on every engine 6 to 9 cycles behind a list release), though no run reaches the cycle
+       in which the list holds its free
    * - R38
      - With a strip of 50 um kept free in front of each macro row, region lengths taken on the full
        band height (840, 630 and 930 um) leave the engines at 77%, 70 to 74% and 78% of their rows,

@@ -123,8 +123,9 @@ overflow and config runs stall both host channels at random under their cases, t
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
 directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
 ``split_continue``), the order run reads four (``order_unframed``, ``order_parked``, ``order_skip``
-and ``order_extend``), and the overflow run ends with the case ``overflow_hold`` after a reset, without
-random stalls. Each later case prints its name when it starts. The random stalls are laid
+and ``order_extend``), the errors run reads ``skip_release``, and the overflow run ends with the case
+``overflow_hold`` after a reset, without random stalls. Each later case prints its name when it starts.
+Every run ends with the page audit (section Page audit). The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
 itself, and the release check and the reservation sweep also from the unit descriptions (sections
@@ -220,9 +221,11 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        tag and a range beyond the buffer, bad opcodes and registers, three over-long segments back
        to back on the two threads of each engine followed by raw and framed traffic. Last, an
        over-long segment on each of three connections that are unframed already, by a framing
-       error, by an over-long segment and by the sweep.
+       error, by an over-long segment and by the sweep. Then skip_release (below).
      - ERROR and flags, unframed fallback, counters, pages of over-long segments freed, and
-       ``UNFRAMED_COUNT`` left unchanged by an over-long segment on an unframed connection
+       ``UNFRAMED_COUNT`` left unchanged by an over-long segment on an unframed connection.
+       Headers behind a skip delivered whole on every engine while the walker frees skipped pages
+       directly.
    * - backpressure
      - The workload traffic with 5 segments per connection, three segments moved behind their
        successors, both host channels stalled at random (stalls of 250 to 400 cycles among them)
@@ -429,11 +432,39 @@ No port reads the free pages, so this check is indirect and has these limits.
 * With the host data stalled, engine 2 walks ahead into its output queue and frees pages. Scratch
   copies of the case with only the first round of skip 40 and more walkable bytes, run alone on the
   current RTL, took 34 walkable pages and stalled at 35. A leak of one or two pages is therefore
-  not seen, and a leak of three or more is.
+  not seen by this check, and a leak of three or more is. The page audit that follows the case
+  (section Page audit) sees a leak of one page.
 * A second free of a page that is already free changes nothing at the ports, because the free map
   keeps one bit per page (unit descriptions, section Pages of ``pta_dispatch``). A page freed while
   still in use shows only when it is taken again before its data are read, and then as wrong data
   in a later packet.
+
+Direct page frees behind a list release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case skip_release follows the errors case in the errors run, after a reset. The walker frees a
+page that a skip passes over directly, one cycle after the pass, while header pages are held, and its
+page list releases the held pages of a header when the header ends (unit descriptions, section
+``pta_framer``). An engine returns one page per cycle, so the list holds its release for the cycle
+of a direct free. The case puts direct frees close behind list releases on every engine.
+
+Each of seven rounds runs once on each engine, 21 rounds in all, and starts with a settle. Two
+connections of the two threads of the engine are set up with CONN_INIT and send NOP-In PDUs with
+both digests. The first (C) sends a segment that ends 3 to 40 bytes into a header, so its walk
+holds those bytes. After 50 idle cycles the second (X) sends a segment that ends 1 to 4 bytes into
+a header (52 bytes with its digest, or 68 with a 16-byte AHS), in one round a segment of one byte
+behind it, and a last segment that finishes the header and ends 0 to 52 bytes past it. C's next
+segment follows at once and starts 64 to 184 bytes before C's next
+expected byte, so its first page is skipped whole. The rest of both streams follows. Every header
+must be delivered whole and every PDU once, as the reference model gives them, and
+``UNFRAMED_COUNT`` must read 0 at the end.
+
+The engine walks X to the end of the header, which releases X's held pages, then reads C's stored
+hold back and skips C's first page. On the current RTL the first direct free came 6 to 9 cycles after
+the list's last release in every round, measured with a probe bound into ``pta_framer_walk`` in a
+scratch build and not committed. The order run's cases reach no closer than 118 cycles. No round
+makes the list release a page in the cycle that follows a direct free, which is the only cycle in
+which the hold acts (see Known weaknesses).
 
 Rebinds and the record stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,6 +597,34 @@ gap later in the rising sweep than in the falling one. On this RTL the requests 
 fixed order of the engines puts both changes at the same gap. The check also fails when the
 meeting gap falls outside 1 to 10, so a change in the thread control's latency shows up as a failure
 and does not leave the rule unchecked.
+
+Page audit
+~~~~~~~~~~
+
+No port or register reports the free pages, so every run counts them through the ingress. The
+interface specification requires every page to be free after a reset (section Reset) and makes the
+ingress wait only while the buffer has no page for a beat. A fill of the buffer with both host
+channels stalled therefore takes fewer beats when a page is still in use.
+
+A fill holds ``host_tready`` and ``host_desc_tready`` low and offers eight raw segments of 1,460
+bytes on connection 240 (thread 0, engine 0). No run frames or rebinds that connection, so after the
+sweep it delivers each segment as one RAW packet. Engine 0 walks the first segment until its output
+path is full and then stops, and the later segments wait in the buffer. The fill ends when a beat has been
+offered for 200 cycles without being taken, and the count of beats taken since the fill began is
+kept. The fill is not delivered. The reset that follows drops it, and its output is not compared.
+
+A fill is made ahead of every reset that starts a later case and at the end of every run. The
+testbench then resets the block and makes one more fill, whose count is the reference. Every count
+must equal the reference, and a lower count fails the run with ``page audit: the buffer took N beats
+after case NAME and M after a reset, so pages were left in use``. On the current RTL every fill takes
+523 beats. The audit and the case skip_release add about 16% to the runs' simulated time (2,522 us
+against 2,178 us for the twelve runs, counted on a scratch build).
+
+The audit was seen to fail on a copy of ``pta_framer_walk`` in the build folder, not committed, in
+which engine 1 drops its first direct page free after each reset. The order run failed after
+order_skip and after order_extend, and the errors run after skip_release, each with 519 beats
+against 523. The page check of order_extend passed on the same copy. The other nine runs passed,
+because none of them frees a page directly on engine 1.
 
 
 Figures
@@ -1241,7 +1300,7 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the twelve cases that runs read, and the
+     - Written for ``ENGINES`` = 3. Case files exist for the twenty cases that the runs read, and the
        model's own tests pass.
    * - Final revision: specification, model and cases
      - Written. ``make model-check`` passes its 36 tests, and ``tests/cases/pi`` holds nine case
@@ -1531,14 +1590,33 @@ None is covered by a run yet, except where the item says so.
   before the fix, stopped at the same skips, 304 bytes with 48 held and 336 with 12, and passed
   skips of 296 and 320. The assertion on the walker's page list, and the one that an engine frees at
   most one page per cycle, are checked in every run of ``make context-spacing``.
+* The page list holds its own release for the cycle in which a skipped page is freed directly, and no
+  run reaches that cycle. A mutant that drops the hold (``&& !skip_free_pending`` taken out of
+  ``list_pop`` in ``pta_framer_walk``) would free two pages in one cycle and lose one, yet it passes
+  all twelve runs on a scratch copy of the RTL. The case skip_release brings the first direct free
+  to 6 cycles behind the list's last release and no closer. A header that ends releases at most five
+  listed pages, one per cycle, while the walker needs a cycle to change jobs, one for the next
+  connection's held line and four for its first skipped page before that page is freed. No traffic
+  was found that reaches the hold: 15 sets of random and directed cases outside the testbench, run on
+  a scratch build with a probe in the walker, gave 3,348 direct frees, none of them with a released
+  page still in the list in the cycle after. Were the hold reached and broken, the page audit would
+  see the lost page.
 * A partly old segment that extends a held header without completing it, when the walk then
   stores the hold and re-reads it, gave a wrong header, and the connection went unframed. The
   re-read followed the page chain through the skipped bytes (design review R43). The walker now
   relinks the last held page to the first walked byte. The order run's case order_extend covers it;
-  it failed on the RTL before the fix (section Known misses of the base revision). Its page check sees a leak of three pages or more, but not one or two, and not a page
-  freed twice while it is free. Whether the other connection's segment comes before the rest of the
+  it failed on the RTL before the fix (section Known misses of the base revision). Its page check sees a leak of three pages or more, and the page audit that
+  follows it one page, but neither sees a page freed twice while it is free. Whether the other connection's segment comes before the rest of the
   stream is the only timing that the case varies, and no run makes a partly old segment add to a
   header held over several earlier segments.
+* The page audit sees only pages that stay in use. A page freed twice, or freed while its data are
+  still to be read, leaves the count unchanged. Its fills are counted and not delivered, so the audit
+  checks no output of its own. It assumes that a fill takes the same number of beats from any settled
+  state, which holds on this RTL (523 beats in every fill of the twelve runs) but which the interface
+  specification does not promise, since how far engine 0 walks into its output path before it stops
+  is not specified. A case that left held or parked data would fail it. Resets that a case file or
+  a directed sequence makes itself (in the reset and bist runs, and the one behind the overflow case)
+  do not go through the audit, so pages lost ahead of them are not seen.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

@@ -1782,10 +1782,10 @@ def case_errors():
     return case
 
 
-# partly old segment of a connection with a stored hold, and a held header of another connection of the same
-# engine finished by its last part: thread roles (False puts the finished header on the odd thread), bytes
-# held, lead PDU ahead of the header, data bytes and AHS of the header, parts of it, where its first cut falls,
-# bytes walked past its end, skip and length of the partly old segment
+# rounds of case skip_release: thread roles (False puts the finished header on the odd thread), bytes held by
+# the connection with the partly old segment, then for the finished header the PDU ahead of it, its data
+# bytes and AHS, its segment edges and where the first falls, and the bytes walked past its end, then the
+# skip and length of the partly old segment
 SKIP_RELEASE_ROUNDS = (
     (False, 19, 133, 8, True, 1, 2, 4, 108, 250),
     (True, 27, 8, 8, False, 1, 4, 4, 64, 181),
@@ -1798,11 +1798,9 @@ SKIP_RELEASE_ROUNDS = (
 
 
 def case_skip_release():
-    # The walker frees a page that a skip passes over directly while it holds header pages, and its page list
-    # releases the pages of a header when the header ends. In each round connection X of an engine finishes a
-    # header held over short segments, and connection C of the other thread of that engine, whose walk stored
-    # a hold earlier, sends a partly old segment right behind. The engine walks X to the header's end, reads
-    # C's hold back and frees C's first skipped page directly a few cycles after the list's last release.
+    # One connection of an engine finishes a held header, which releases the walker's listed pages, and a
+    # connection of the other thread, whose hold was stored, sends a partly old segment right behind it. Its
+    # first skipped page is freed directly a few cycles after the list's last release.
     case = Case("skip_release", 119)
     rng = case.random
     ahs = iscsi.extended_cdb_ahs(rng.randbytes(12))
