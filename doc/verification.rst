@@ -1460,6 +1460,18 @@ table below. Coverage came to 97.9% of lines (2,479 of 2,532) and 96.4% of branc
 The mutants check took 1,694 s. The bench check noted that the twelve runs took 43 s in all, with a
 load average of 14 on the shared machine.
 
+On commit a51f450, with the page audit and the case skip_release, ``make mutants SIGNOFF_CORES=2``
+passed the design check, all twelve runs (13.5 s together, ``rtl_simulation_s``), coverage (97.8%
+of lines, 2,597 of 2,655, and 96.3% of branches, 1,104 of 1,146) and mutants (26 of 30 and 19 of
+20, with survivors 6, 8, 19 and 21 and control survivor 97) in 18 min 6 s. The figures were
+unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287, turnaround 3),
+and every fill of the page audit took 523 beats. ``make context-spacing SIGNOFF_CORES=2`` passed the
+twelve runs with 619 connection context writes. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
+``make pi-rtl`` passed its twelve runs (14.7 s together) with the rebased patch, every fill again at
+523 beats. A configuration written by ``eco/pi/bench_config.py`` for a scratch copy of the RTL
+without the list's hold passed the design and bench checks, and one for the walker copy that drops a
+direct free failed the order and errors runs at the page audit. The netlist runs were not run.
+
 The five survivors below change nothing at the ports within what the interface specification
 defines.
 
