@@ -1606,13 +1606,15 @@ None is covered by a run yet, except where the item says so.
   run reaches that cycle. A mutant that drops the hold (``&& !skip_free_pending`` taken out of
   ``list_pop`` in ``pta_framer_walk``) would free two pages in one cycle and lose one, yet it passes
   all twelve runs on a scratch copy of the RTL. The case skip_release brings the first direct free
-  to 6 cycles behind the list's last release and no closer. A header that ends releases at most five
-  listed pages, one per cycle, while the walker needs a cycle to change jobs, one for the next
-  connection's held line and four for its first skipped page before that page is freed. No traffic
-  was found that reaches the hold: 15 sets of random and directed cases outside the testbench, run on
-  a scratch build with a probe in the walker, gave 3,348 direct frees, none of them with a released
-  page still in the list in the cycle after. Were the hold reached and broken, the page audit would
-  see the lost page.
+  to 6 cycles behind the list's last release and no closer. In a trace of one of its closest rounds
+  the last page released by the finished walk left the list in the cycle in which the walker changed
+  jobs, and the walker then took two cycles for the held lines of the next connection and four for
+  its first skipped page. The list releases one page per cycle, so a release in the cycle after that
+  free would have needed eight released pages in the list at the change of jobs, and the list holds
+  six. No traffic was found that reaches the hold: 15 sets of random and directed cases outside the
+  testbench, run on a scratch build with a probe in the walker, gave 3,348 direct frees, none of
+  them with a released page still in the list in the cycle after. Were the hold reached and broken,
+  the page audit would see the lost page.
 * A partly old segment that extends a held header without completing it, when the walk then
   stores the hold and re-reads it, gave a wrong header, and the connection went unframed. The
   re-read followed the page chain through the skipped bytes (design review R43). The walker now
