@@ -439,6 +439,7 @@
 
   // phases
   task automatic run_phase(string name);
+    current_case = name;
     case (name)
       "workload", "headers", "turnaround", "split", "order", "errors": run_case(name);
       "config": begin
