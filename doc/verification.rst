@@ -675,7 +675,8 @@ design and bench checks of ``signoff/pta_pi.toml`` on the patched RTL in ``build
 must apply without fuzz, so a change of the base testbench stops the target until the patch is made
 again. The phases take the run selection, the single run with its shared thread part and the reset
 between cases from the base testbench, so a change there reaches the final revision's runs once the
-patch applies again. The testbench reads the same case format. A PLACED descriptor of length 0 is
+patch applies again. The page audit therefore fills the buffer ahead of each reset between phases
+and at the end of each run, and each phase names its fills. The testbench reads the same case format. A PLACED descriptor of length 0 is
 followed by its single beat without bytes, and flags 17 to 19 are compared like the other descriptor
 bits. The testbench accepts ``host_tkeep`` zero only on a beat that is both the first and the last
 of its packet, where the base testbench rejects it on every beat.
