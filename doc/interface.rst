@@ -631,10 +631,19 @@ emitted for that PDU.
 A held unit is at most 68 bytes (BHS, largest AHS and header digest). Each segment starts on a page
 of its own, and the held pages of consecutive segments are chained. The held bytes of one segment
 occupy the pages from the page of their first byte to the last page of the segment, counted from the
-start of the segment. A held unit is limited to four pages in total, and a hold that would need a
-fifth page makes the connection unframed. Because a held unit has at most 68 bytes, this needs four
-or more segments ending inside one held unit, at least one of them shorter than 22 bytes. Held pages
-count against the cap of the section Capacity from the time given there.
+start of the segment. A held unit is limited to four pages in total. A hold that would need a fifth
+page or more makes the connection unframed, and the bytes of that hold go out as the last RAW packet
+of the held unit (section Unframed connections). Held pages count against the cap of the section
+Capacity from the time given there.
+
+The held bytes of the segment in which the header starts, and those of a partly old segment behind
+its skipped bytes, can start at the last byte of a page, so such a segment takes two pages with two
+held bytes. Any other segment holds from its first byte and needs 65 bytes for a second page. Because
+a held unit has at most 68 bytes, two segments never need more than four pages, but three can. Held
+pieces of 2, 2 and 42 bytes, from a segment of 65 bytes in which the header starts at byte 63, a
+partly old segment of 65 bytes that skips 63 and a segment of 42 bytes, need five pages. With a
+second partly old segment of that kind in place of the third, they need six. Without partly old
+segments a fifth page needs four segments.
 
 
 Out-of-order segments and overlaps

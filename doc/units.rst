@@ -590,7 +590,15 @@ reach the dispatcher. At the first walked byte after such a skip, the walker ask
 through ``page_op.relink`` to link the list's last held page to the page and byte of that walked
 byte, so that a re-read of the stored hold reads its two pieces without the skipped bytes between
 them. It sends no read request while the relink waits, and a second skip end waits for the first
-relink.
+relink. The list frees no page while the relink waits either, because the header can end in that
+time and release the last held page, which must stay in use until the link is written. The wait
+ends in a cycle that no link or chain entry of the page table takes. The walker can stall on a full
+list meanwhile, but neither the links nor the chain entries wait for it.
+When the pass over the last page of a segment ends inside a header and finds four or more held pages
+in the list, the held unit needs a fifth page or more. A partly old segment can add two pages, so
+that pass can find five. The walker then makes the connection unframed, drops the held pages from
+the list and reads the held unit again from its first page, as RAW packets that end at the pages
+that ended a segment.
 The park table has four entries per thread.
 
 The output queue holds four beats and one descriptor register. The walk loads the register when it
@@ -639,7 +647,7 @@ connection itself and a victim in the other slot whose hold is still owed, whose
 when its held unit is queued.
 
 ``unframe_event`` pulses once for each change of a connection from framed to unframed. The walker
-raises it for a header digest error, a framing error and a held unit that needs a fifth page. The
+raises it for a header digest error, a framing error and a held unit that needs a fifth page or more. The
 thread control raises it for a fallback victim and for an over-long record of a framed connection.
 The control reads that flag from the context in hand, which the walker has stored by then, so an
 over-long segment on an unframed connection is not counted. A control pulse that meets a walker

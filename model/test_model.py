@@ -166,6 +166,25 @@ class FramingTest(unittest.TestCase):
         self.assertEqual(raw[0].info, 5000 + start)
         self.assertFalse(any(out.kind == KIND_HEADER and out.info & 0xFFFFFFFF == 5000 + start for out in outputs))
 
+    def test_partly_old_segments_need_fifth_and_sixth_page(self):
+        # the first two pieces are 2 bytes from byte 63 and take two pages each, so the third needs a fifth or sixth
+        for third in ((63, 2), (0, 42)):
+            stream = iscsi.Stream(5000, True, True)
+            stream.add(iscsi.nop_in(data=bytes(200)))
+            start = stream.add(iscsi.nop_in(data=bytes(100)))["start"]
+            beats = config_beats([iscsi.conn_init(1, 3, 5000, True, True)])
+            beats += segment_beats(3, 5000, bytes(stream.data[:start - 63]))
+            end = start - 63
+            for skip, added in ((0, 65), (63, 2), third):
+                beats += segment_beats(3, 5000 + end - skip, bytes(stream.data[end - skip:end + added]))
+                end += added
+            beats += segment_beats(3, 5000 + end, bytes(stream.data[end:]))
+            outputs = run(beats)
+            raw = [out for out in outputs if out.kind == KIND_RAW]
+            self.assertEqual([len(out.payload) for out in raw][:3], [2, 2, third[1]])
+            self.assertEqual([out.info for out in raw][:3], [5000 + start, 5002 + start, 5004 + start])
+            self.assertFalse(any(out.kind == KIND_HEADER and out.info & 0xFFFFFFFF == 5000 + start for out in outputs))
+
     def test_overlong_on_unframed_connection_counts_no_unframing(self):
         beats = config_beats([iscsi.conn_init(1, 3, 5000, True, True)])
         for conn in (3, 3, 9):

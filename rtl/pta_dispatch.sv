@@ -720,6 +720,24 @@ module pta_dispatch #(
     .alloc_page(alloc_page)
   );
 
+`ifndef SYNTHESIS
+  // A page is written before it can be freed. One freed while claimed and not yet written was freed a
+  // second time after it had been claimed again, which the free map alone cannot see.
+  logic [PAGES-1:0] page_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      page_written <= '0;
+    else
+      page_written <= (page_written | (PAGES'(fill_write) << fill_page)) & ~free_list.released;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (free_list.released & ~page_written) == '0);
+
+  // a relink lands in a held page, which stays in use until after the write
+  assert property (@(posedge clk) disable iff (!rst_n) relink_write |-> page_written[relink_page] && !free_list.released[relink_page]);
+`endif
+
   pta_dispatch_table table_ (
     .clk(clk),
     .rst_n(rst_n),

@@ -95,6 +95,13 @@ module pta_dispatch_free #(
   // already freed shows here.
   assert property (@(posedge clk) disable iff (!rst_n) (released & ~used_map) == '0);
 
+  // The sources are ORed, so one page returned by two of them in a cycle would show only once.
+  for (genvar first = 0; first < ENGINES; first++) begin : distinct_release
+    for (genvar second = first + 1; second <= ENGINES; second++) begin : against
+      assert property (@(posedge clk) disable iff (!rst_n) (release_select[first] & release_select[second]) == '0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used_map <= '0;

@@ -192,9 +192,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign queue_rq_valid = send_pending && queue_request[send_index] && !send_wait;
   assign rq_valid = (reread || queue_rq_valid) && !relink_pending;
 
-  // A segment that ends inside a header on its fifth held page re-reads the held unit, so no later
+  // A segment that ends inside a header on a fifth or sixth held page re-reads the held unit, so no later
   // request may pass one that can still do so. Without a skip only a fourth held page at the segment's
-  // start can lead there, and with a skip a third.
+  // start can lead there, and with a skip a third or a fourth.
   always_comb begin
     send_wait = reread;
     if (job_active && current_kind == JOB_SEGMENT && header_partial && pending_pages >= 3'd3)
@@ -931,15 +931,19 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       page_push = 1'b1;
     header_page = pass_go && !unframed && !skipping && !in_data && !header_end;
     page_push_release = !header_page;
-    overflow_end = header_page && segment_end && pending_pages == 3'(HELD_PAGES_MAX);
+    // A partly old segment can add two pages to a held unit, so the end of its last page can find five
+    // held pages as well as four.
+    overflow_end = header_page && segment_end && pending_pages >= 3'(HELD_PAGES_MAX);
     release_all = (pass_go && header_end) || framing_error;
     drop_pending = (finish_go && header_partial) || reread;
-    list_pop = list_count != 3'd0 && list_release[0] && !skip_free_pending;
+    list_pop = list_count != 3'd0 && list_release[0] && !skip_free_pending && !relink_pending;
     skip_free = pass_go && line_done && head_page_end && skip_direct;
   end
 
   // A skipped page is freed in the cycle after its pass, from flip-flops, so the pass decision stays inside
   // the engine. The list holds its own free for that cycle, because the port frees one page per cycle.
+  // It also holds its frees while a relink waits, because the relinked page can be released in that time
+  // and must not be freed before the dispatcher has written the link into it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       skip_free_pending <= 1'b0;
