@@ -425,16 +425,21 @@ cases built outside the repository.
        the held unit, one of them shorter than 22 bytes. That does not hold for partly old segments,
        because three segments of 65, 65 and 42 bytes reach it.
      - high
-     - Open. A copy of the walker, not kept, in which ``overflow_end`` takes four or more held pages
-       instead of exactly four, unframes the connection as specified in the three failing cases and
-       passes the two cases that pass now and the twelve testbench runs. The derivation in section
-       Held headers needs the partly old case. The cases belong in the order run.
-     - open. Cases outside the testbench, run as the errors run: two such segments that continue the
-       walk, the same with the hold stored between them, and a third such segment (the engine stops)
-       fail. Four pages from one such segment, and a fifth page that comes with the last page of a
-       segment, pass. On the RTL before the fix of R43 the four-page case passes and the others fail
-       in other ways, so these runs do not show whether the fault is older. The fix of R43 did not
-       change ``overflow_end``.
+     - The walker now unframes the connection when the pass over the last page of a segment ends
+       inside a header and finds four or more held pages in its list (``overflow_end``), not exactly
+       four. A segment adds at most two pages to a held unit of four, so that pass finds four or
+       five, the list never holds more than six, and a third such segment is never walked framed.
+       The reference model already applied the specified rule and was not changed. Section Held
+       headers now derives the limit with partly old segments (three segments can need a fifth or a
+       sixth page).
+     - open: bench case. Outside the testbench, run as the errors run on the RTL before and after
+       the change: 10 cases rebuilt from the failing ones of the row fail before and pass after, 6
+       rebuilt from its passing ones pass on both, and 60 random sets of eight rounds on three
+       engines, each round a held unit of two to five pieces from fresh and partly old segments,
+       walked on or stored between the pieces (576 holds over the limit in the reference model, 90
+       of them needing a sixth page), fail in 44 sets before and pass in all 60 after. A check of
+       the reference model for the five-page and six-page cases is in ``make model-check`` (run
+       record RTL changes after the freeze, section Review rows R44 to R46)
    * - R45
      - The walker registers its relink at the first walked byte after the skip, but its page list
        goes on freeing pages while the relink waits. When the partly old segment or the segment
@@ -448,13 +453,17 @@ cases built outside the repository.
        seven cycles would replace the chain entry of the new segment with a link into a page of the
        partly old segment, and the walk of the new segment would read the wrong lines.
      - low
-     - Open. Hold the page list's free while a relink waits (``list_pop`` low while
-       ``relink_pending`` is high), which keeps ``page_op.free`` on flip-flops, or drop a relink
-       whose held pages have been released. The unit description should state how the relink is
-       ordered against the frees.
-     - open. Not shown by a run. A probe bound into the dispatcher outside the testbench counted the
-       relinks written after their page was freed: 12 of 48 in the order run and 13 of 161 in the
-       cases of R44 and R47, with a longest wait of 3 cycles.
+     - The page list frees nothing while a relink waits (``list_pop`` is low while
+       ``relink_pending`` is high), so the last held page is freed at the earliest in the cycle after
+       the dispatcher writes the link. Both terms are flip-flops, so ``page_op.free`` stays off the
+       pass decision. The wait is still not bounded, but it can only stall the walker. An assertion
+       in ``pta_dispatch`` checks that a relink is written into a page that has been written since
+       its claim and is not freed in that cycle. The unit description now states the order.
+     - open: bench case. A probe bound into the dispatcher outside the testbench counted relinks
+       written after their page was freed: 12 of 48 in the order run before the change, none of 48
+       after, and none of 3,118 in the random sets of R44. The new assertion fires in the order run
+       on a copy with the walker from before the change (run record RTL changes after the freeze,
+       section Review rows R44 to R46)
    * - R46
      - The checks added with the fixes of R37 and R43 cannot see the double frees that they are
        meant to catch. The assertion in ``pta_dispatch_free`` fires only for a page that is returned
@@ -465,11 +474,14 @@ cases built outside the repository.
        ``skip_free_pending`` are never high together restates the term of ``list_pop`` that holds
        the list's free, and fails only if that term is removed.
      - low
-     - Open. A check that follows each page from its claim through its first write to its free,
-       bound in like the context spacing check, would see a free of a page that is claimed but not
-       written and two frees of one page in one cycle.
-     - open. Such a probe, bound in outside the testbench, found neither in the twelve testbench
-       runs and the cases of R44 and R47.
+     - Two checks were added. In ``pta_dispatch_free`` no two sources may return the same page in
+       one cycle. In ``pta_dispatch`` a map kept only in simulation marks each page that has been
+       written since its claim, and every freed page must be marked, which catches a second free
+       after the page was claimed again unless the page was written again in between. Each fired on
+       a copy, not kept, with a free added for that case. The assertion on ``list_pop`` and
+       ``skip_free_pending`` in ``pta_framer`` is unchanged.
+     - every run of the testbench and of ``make context-spacing``, where neither fires (run record
+       RTL changes after the freeze, section Review rows R44 to R46)
    * - R47
      - Cases worked against the fix of R43 and the registered page free in which no fault was found.
        A CONN_INIT of a stored hold in two pieces, whose discard walk follows the relink from the
