@@ -865,8 +865,23 @@ def case_order_extend(holds=None, skips=(40, 60, 127, 300, 1000), stores=(False,
                     other.send(0, other.end())
                 flow.send(end + added, flow.end())
 
-    # The buffer must still hold its 128 pages: 96 parked under the cap and 32 walkable behind a host
-    # stall. A page that the rounds left in use keeps a walkable beat out, and the ingress stalls.
+    pages_returned(case)
+    count_tag = case.tag()
+    case.config(iscsi.reg_read(count_tag, iscsi.REG_UNFRAMED_COUNT))
+
+    for conn in holds:
+        case.check(f"every extended header of connection {conn} delivered",
+                   lambda outputs, conn=conn: all(any(out.kind == KIND_HEADER and out.conn == conn
+                                                      and out.info & SEQ_MASK == seq for out in outputs)
+                                                  for held_conn, seq in expected_headers if held_conn == conn))
+    case.check("no connection unframed", lambda outputs: register_value(outputs, count_tag) == 0)
+    return case
+
+
+# The buffer must still hold its 128 pages: 96 parked under the cap and 32 walkable behind a host stall. A
+# page that the earlier rounds left in use keeps a walkable beat out, and the ingress stalls.
+def pages_returned(case):
+    rng = case.random
     case.settle()
     parked = {13: (ALIGNED_DATA_BYTES,) * 3, 15: (ALIGNED_DATA_BYTES, 200)}
     walkable = Flow(case, 17, rng.getrandbits(32))
@@ -880,7 +895,7 @@ def case_order_extend(holds=None, skips=(40, 60, 127, 300, 1000), stores=(False,
             flow.nop_in(length)
     pieces = {conn: flow.stream.cut([gaps[conn]])[1:] for conn, flow in flows.items()}
     if sum(pages_of(len(payload)) for found in pieces.values() for _, payload in found) != RESERVE_CAP_PAGES:
-        raise SystemExit("order_extend: the parked segments do not fill the cap")
+        raise SystemExit(f"{case.name}: the parked segments do not fill the cap")
     for conn, flow in flows.items():
         flow.send_pieces(pieces[conn])
     case.settle()
@@ -897,15 +912,136 @@ def case_order_extend(holds=None, skips=(40, 60, 127, 300, 1000), stores=(False,
     for conn, flow in flows.items():
         flow.send(0, gaps[conn])
     case.settle()
+
+
+HELD_SEQUENCES = (((63, 2),),
+                  ((63, 2), (62, 2)),
+                  ((63, 2), (0, 2)))
+UNFRAMED_SEQUENCES = (((63, 2), (63, 2)),
+                      ((63, 2), (63, 2), (63, 2)))
+
+
+def case_order_pages(before=HELD_SEQUENCES, gaps=range(6), after=UNFRAMED_SEQUENCES, stores=(False, True)):
+    # A BHS starts at byte 63 of a segment that ends after byte 64, so its first 2 bytes are held on two
+    # pages. Each later segment starts skip bytes before the next expected byte and adds 2 header bytes, on
+    # two pages for a skip of 63 and on its last page alone for skips of 62 and 0. The held unit reaches
+    # four, five or six pages, and a third segment follows the one that passes four pages. In the second
+    # round of each sequence a segment of another connection of the same thread comes after every segment
+    # of the held unit, so the walk stores the hold and reads it back.
+    case = Case("order_pages", 119, allow_raw=True)
+    rng = case.random
+    holds = (12, 14, 16)
+    others = {conn: conn + THREADS for conn in holds}
+    claimers = {conn: conn + 1 for conn in holds}
+    lead = 63
+    held = 2
+    framed_headers = []
+    raw_runs = []
+
+    def pages(first, end):
+        return (end - 1) // PAGE_BYTES - first // PAGE_BYTES + 1
+
+    def held_round(steps, stored):
+        case.settle()
+        flows = {}
+        for conn in holds:
+            flows[conn] = Flow(case, conn, rng.getrandbits(32))
+            if stored:
+                flows[others[conn]] = Flow(case, others[conn], rng.getrandbits(32))
+        case.config(*[flow.init() for flow in flows.values()])
+
+        def between(conn):
+            if stored:
+                other = flows[others[conn]]
+                begin = other.end()
+                other.nop_in(rng.randrange(100, 300))
+                other.send(begin, other.end())
+
+        headers = {}
+        for conn in holds:
+            flow = flows[conn]
+            while flow.end() < 2 * PAGE_BYTES:
+                flow.nop_in(rng.randrange(100, 300))
+            headers[conn] = flow.nop_in(rng.randrange(100, 300))["start"]
+            flow.nop_in(rng.randrange(100, 300))
+            send_rest(flow, 0, headers[conn] - lead)
+            flow.send(headers[conn] - lead, headers[conn] + held)
+            between(conn)
+        case.wait(100)
+
+        # the step that passes four pages unframes the connection, and every later segment goes out whole
+        for conn in holds:
+            flow = flows[conn]
+            end = headers[conn] + held
+            unit_pages = pages(lead, lead + held)
+            runs = [(flow.seq(headers[conn]), held)]
+            unframed = False
+            for skip, added in steps:
+                flow.send(end - skip, end + added)
+                between(conn)
+                if unframed:
+                    runs.append((flow.seq(end - skip), skip + added))
+                else:
+                    runs.append((flow.seq(end), added))
+                    unit_pages += pages(skip, skip + added)
+                    unframed = unit_pages > HELD_PAGES_MAX
+                end += added
+            if unframed:
+                raw_runs.append((conn, runs + [(flow.seq(end), min(SEGMENT_BYTES, flow.end() - end))]))
+            else:
+                framed_headers.append((conn, flow.seq(headers[conn])))
+            send_rest(flow, end, flow.end())
+
+    # A partly old segment whose first walked bytes finish a held BHS, on each engine and 0 to 5 cycles
+    # apart, so that the relinks of the three walkers meet each other and the chain entries of the
+    # 1,460-byte segments sent right behind them, which claim the pages that the finished headers free.
+    def relink_round(gap):
+        case.settle()
+        flows = {conn: Flow(case, conn, rng.getrandbits(32)) for conn in holds + tuple(claimers.values())}
+        case.config(*[flow.init() for flow in flows.values()])
+        ends = {}
+        for conn in holds:
+            flow = flows[conn]
+            while flow.end() < 2 * PAGE_BYTES:
+                flow.nop_in(rng.randrange(100, 300))
+            header = flow.nop_in(rng.randrange(100, 300))["start"]
+            flow.nop_in(rng.randrange(100, 300))
+            send_rest(flow, 0, header - 36)
+            ends[conn] = header + iscsi.BHS_BYTES
+            flow.send(header - 36, ends[conn])
+            framed_headers.append((conn, flow.seq(header)))
+        for conn in claimers.values():
+            flows[conn].nop_in(ALIGNED_DATA_BYTES)
+        case.wait(100)
+        for conn in holds:
+            flows[conn].send(ends[conn] - 40, ends[conn] + 16)
+            case.wait(gap)
+        for conn in claimers.values():
+            flows[conn].send(0, SEGMENT_BYTES)
+        for conn in holds:
+            send_rest(flows[conn], ends[conn] + 16, flows[conn].end())
+
+    # the rounds that stop an engine on a faulty walker come last
+    for steps in before:
+        for stored in stores:
+            held_round(steps, stored)
+    for gap in gaps:
+        relink_round(gap)
+    for steps in after:
+        for stored in stores:
+            held_round(steps, stored)
+
+    pages_returned(case)
     count_tag = case.tag()
     case.config(iscsi.reg_read(count_tag, iscsi.REG_UNFRAMED_COUNT))
 
-    for conn in holds:
-        case.check(f"every extended header of connection {conn} delivered",
-                   lambda outputs, conn=conn: all(any(out.kind == KIND_HEADER and out.conn == conn
-                                                      and out.info & SEQ_MASK == seq for out in outputs)
-                                                  for held_conn, seq in expected_headers if held_conn == conn))
-    case.check("no connection unframed", lambda outputs: register_value(outputs, count_tag) == 0)
+    case.check("every header held on at most four pages delivered framed",
+               lambda outputs: all(any(out.kind == KIND_HEADER and out.conn == conn and out.info & SEQ_MASK == seq
+                                       for out in outputs) for conn, seq in framed_headers))
+    case.check("held pieces and the rest of each unframed stream delivered as RAW in order",
+               lambda outputs: all(contains_run(raw_pieces(outputs, conn), runs) for conn, runs in raw_runs))
+    case.check("one unframing for each held unit past four pages",
+               lambda outputs: register_value(outputs, count_tag) == len(raw_runs))
     return case
 
 
@@ -1838,6 +1974,7 @@ CASES = {
     "order_parked": case_order_parked,
     "order_skip": case_order_skip,
     "order_extend": case_order_extend,
+    "order_pages": case_order_pages,
     "overflow": case_overflow,
     "overflow_hold": case_overflow_hold,
     "config": case_config,

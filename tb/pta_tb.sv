@@ -1366,6 +1366,7 @@ module pta_tb;
       "order_unframed": return "order_parked";
       "order_parked": return "order_skip";
       "order_skip": return "order_extend";
+      "order_extend": return "order_pages";
       default: return "";
     endcase
   endfunction
