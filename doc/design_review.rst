@@ -428,13 +428,14 @@ cases built outside the repository.
      - Open. A copy of the walker, not kept, in which ``overflow_end`` takes four or more held pages
        instead of exactly four, unframes the connection as specified in the three failing cases and
        passes the two cases that pass now and the twelve testbench runs. The derivation in section
-       Held headers needs the partly old case. The cases belong in the order run.
-     - open. Cases outside the testbench, run as the errors run: two such segments that continue the
-       walk, the same with the hold stored between them, and a third such segment (the engine stops)
-       fail. Four pages from one such segment, and a fifth page that comes with the last page of a
-       segment, pass. On the RTL before the fix of R43 the four-page case passes and the others fail
-       in other ways, so these runs do not show whether the fault is older. The fix of R43 did not
-       change ``overflow_end``.
+       Held headers needs the partly old case.
+     - order (case order_pages, written from the specification, fails on the RTL of this review).
+       Six pages walked on and with the hold stored between the segments are delivered framed, and
+       a third such segment stops all three engines. Four pages from one such segment, and a fifth
+       page that comes with the last page of a partly old or of a 2-byte segment, pass. The same
+       sequences were first run outside the testbench as the errors run. On the RTL before the fix
+       of R43 the four-page case passes and the others fail in other ways, so these runs do not
+       show whether the fault is older. The fix of R43 did not change ``overflow_end``.
    * - R45
      - The walker registers its relink at the first walked byte after the skip, but its page list
        goes on freeing pages while the relink waits. When the partly old segment or the segment
@@ -452,9 +453,12 @@ cases built outside the repository.
        ``relink_pending`` is high), which keeps ``page_op.free`` on flip-flops, or drop a relink
        whose held pages have been released. The unit description should state how the relink is
        ordered against the frees.
-     - open. Not shown by a run. A probe bound into the dispatcher outside the testbench counted the
-       relinks written after their page was freed: 12 of 48 in the order run and 13 of 161 in the
-       cases of R44 and R47, with a longest wait of 3 cycles.
+     - order (case order_pages, relink rounds), which does not show the fault. Three engines relink
+       0 to 5 cycles apart while the headers end, and 1,460-byte segments behind them claim free
+       pages. A probe bound into the dispatcher outside the testbench counted the relinks written
+       after their page was freed: 18 of 18 in these rounds, 12 of 48 in the order run before the
+       case and 13 of 161 in the cases of R44 and R47, with a longest wait of 3 cycles and no freed
+       page written again before its relink.
    * - R46
      - The checks added with the fixes of R37 and R43 cannot see the double frees that they are
        meant to catch. The assertion in ``pta_dispatch_free`` fires only for a page that is returned

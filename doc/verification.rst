@@ -122,8 +122,8 @@ tests/cases/. The backpressure run adds a reordering and random host stalls to i
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
 directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
-``split_continue``), the order run reads four (``order_unframed``, ``order_parked``, ``order_skip``
-and ``order_extend``), and the overflow run ends with the case ``overflow_hold`` after a reset, without
+``split_continue``), the order run reads five (``order_unframed``, ``order_parked``, ``order_skip``,
+``order_extend`` and ``order_pages``), and the overflow run ends with the case ``overflow_hold`` after a reset, without
 random stalls. Each later case prints its name when it starts. The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -171,7 +171,7 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
        numbers that wrap at 2^32, second segments 0 to 8 cycles behind the first. On each engine
        the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes. Then
-       order_unframed, order_parked, order_skip and order_extend (below).
+       order_unframed, order_parked, order_skip, order_extend and order_pages (below).
      - Parking, walk order, skipped bytes, wholly old segments freed, no byte delivered twice,
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase. A segment that follows a header digest error at once goes
@@ -179,7 +179,9 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        gap filler fails its header digest go out raw and whole in table order. A held header is
        finished behind the skipped part of a partly old segment, for skips of 40 to 1,000 bytes,
        also when that segment adds to the held header without finishing it and the hold is then
-       stored and read back. The buffer still takes 96 parked and 32 walkable pages at the end.
+       stored and read back. A held unit that partly old segments take past four pages makes its
+       connection unframed, and its pieces and the rest of the stream go out as RAW. The buffer
+       still takes 96 parked and 32 walkable pages at the end.
    * - overflow
      - Park tables filled and the 96-page cap exceeded on several connections, with both host
        channels stalled at random throughout the case (one stall in eight of 250 to 400 cycles).
@@ -434,6 +436,75 @@ No port reads the free pages, so this check is indirect and has these limits.
   keeps one bit per page (unit descriptions, section Pages of ``pta_dispatch``). A page freed while
   still in use shows only when it is taken again before its data are read, and then as wrong data
   in a later packet.
+
+Held units past four pages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case order_pages follows order_extend in the order run and covers rows R44 and R45 of the design
+review. The interface specification (section Held headers) counts the held bytes of each segment on
+the pages from the page of their first byte to the last page of the segment, and a hold that would
+need a fifth page makes the connection unframed. The held bytes then go out as RAW, one packet for
+the bytes held from each segment, and every later segment of the connection as one RAW packet with
+its own sequence number, old or not.
+
+Connections 12, 14 and 16 (one on each engine) run each round from CONN_INIT, with NOP-In PDUs of
+100 to 300 data bytes and both digests. The segment that holds the header starts 63 bytes before a
+BHS and ends after its second byte, so 2 bytes are held on two pages. After 100 idle cycles the
+steps of the round follow. Each step is a segment that starts a given number of bytes (the skip)
+before the next expected byte and adds 2 header bytes. With a skip of 63 the added bytes straddle a
+page edge and take two pages. With a skip of 62 or 0 they lie on the last page of their segment
+alone. The rest of the stream follows in segments of up to 1,460 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Skips
+     - Held pages
+     - Expected outcome
+   * - 63
+     - four
+     - The header is delivered framed, whole and once.
+   * - 63, 62
+     - five, the fifth with the last page of the second step
+     - Unframed at the second step. RAW packets of 2, 2 and 2 bytes, then the rest of the stream.
+   * - 63, 0
+     - five, as above, from a 2-byte segment in order
+     - As above.
+   * - 63, 63
+     - six, the fifth in mid-segment
+     - As above.
+   * - 63, 63, 63
+     - six, then a third segment
+     - As above, with the third segment as one RAW packet of 65 bytes between the held pieces and
+       the rest of the stream.
+
+Each sequence is sent twice. In the second round a segment of one whole PDU of another connection
+of the same thread (18, 20 or 22) follows every segment of the held unit, so the walk stores the
+hold and reads it back at each step.
+
+Six relink rounds come between the sequences that stay within five pages and those that reach six.
+Connections 12, 14 and 16 each hold the first 48 bytes of a BHS at bytes 36 to 83 of their segment.
+After 100 idle cycles each gets a 56-byte segment that starts 40 bytes before its next expected
+byte, so its first walked bytes finish the header, and the held pages can be freed while the
+walker's relink waits. The three segments are sent 0 to 5 idle cycles apart, one gap
+for each round, and 1,460-byte segments of connections 13, 15 and 17 follow at once, so their chain
+entries meet the relinks and they claim the pages that the finished headers free. Every header
+must be delivered framed.
+
+The case ends with the page check of order_extend and a read of ``UNFRAMED_COUNT``, which must count
+one unframing for each connection and round whose held unit passes four pages (24). Each round
+starts with a settle, so a stopped engine ends the run at the next barrier as in order_skip. The
+sequences that reach six pages come last, because a third segment stopped every engine on the RTL
+of review R44. The case has these limits.
+
+* The relink rounds cannot make a relink wait long from the ports. A probe bound into the
+  dispatcher outside the testbench, and not kept, counted 18 relinks in these rounds on the RTL of
+  review R44, each written after the free of its page, after requests of 1 cycle (11), 2 cycles (6)
+  and 3 cycles (1). No freed page was written again before its relink was written. Row R45 needs
+  a wait of about seven cycles, so the case does not show that fault, and it passes with it.
+* Every piece of the held unit is 2 bytes, and the skips are 62, 63 and 0. No round sends a segment
+  ahead of the next expected byte between the unframing and the write-back of the context.
 
 Rebinds and the record stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1441,6 +1512,53 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The case order_pages, the test for row R44 of the design review, fails on commit 800ba0f and stays
+in until the RTL is fixed. ``make mutants SIGNOFF_CORES=2`` passed the design check and eleven of the
+twelve runs in 3 min 26 s, with the figures unchanged (ingress and single connection 1000, shared
+thread 995, header PDUs 287, turnaround 3). The order run passed its own case, order_unframed,
+order_parked, order_skip and order_extend, and in order_pages the rounds at four and five pages and
+the relink rounds. It failed at the first round that takes a held unit to six pages::
+
+    ERROR cycle 39369: connection 12: descriptor out of order or wrong (expect line 4368)
+      expected kind 5 RAW conn 12 flags 00 len/code 2 info 0000000084acd19c
+      actual   kind 1 HEADER conn 12 flags 10 len/code 48 info ae61faa184acd19c
+
+The header was delivered framed, followed by a DATA chunk of its PDU, where the interface
+specification gives three RAW packets of 2 bytes and the rest of the stream as RAW. Coverage and
+mutants stopped with an error on the same run and descriptor, before any mutant was tried. ``make
+context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion fired, and
+passed the other eleven runs with 555 connection context writes. ``make bench-pi SIGNOFF_CORES=2``
+on the RTL of ``make pi-rtl``, with the bench patch applied unchanged, passed eleven runs and failed
+``+test=split +then=order`` at cycle 51608 on the same expect line. Each of these stands in
+``signoff/pending``.
+
+Each group of rounds was also run alone on the same RTL, from case files that the same generator
+wrote to the build folder with empty cases in place of the four earlier ones, as the order run of a
+bench built from the same sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Skips of the steps
+     - Result
+   * - 63, both rounds
+     - pass
+   * - 63 and 62, both rounds
+     - pass
+   * - 63 and 0, both rounds
+     - pass
+   * - relink rounds
+     - pass
+   * - 63 and 63, walked on
+     - fail, a HEADER of connection 12 where its first RAW piece was expected (cycle 5001)
+   * - 63 and 63, stored
+     - fail, the same (cycle 5148)
+   * - 63, 63 and 63, walked on and stored
+     - fail, ``barrier: nothing moved on the host side for 6000 cycles, 6 commands without a
+       completion``. All three engines stopped before the first RAW piece, and five descriptors of
+       each of connections 12, 14 and 16 never arrived.
+
 With the fix of design review R43 merged, the case order_extend passes. The rest of this section
 describes the RTL before that fix.
 
@@ -1519,7 +1637,9 @@ None is covered by a run yet, except where the item says so.
   order_unframed covers this for a header digest error, with a segment ahead and a wholly old
   retransmission (design review R32). The case order_parked covers the park table entries that the
   gap filler makes walkable when its own walk fails a header digest, for an arriving gap filler and
-  for one that is itself a park table entry (R36). The fifth held page is not covered.
+  for one that is itself a park table entry (R36). For a fifth held page, the case order_pages
+  sends a partly old segment right behind the one that unframes the connection, but no segment
+  ahead.
 * A segment that ends inside a header, followed by a partly old segment of the same connection
   that skips about 300 bytes or more, stopped the engine (design review R37). It was found by random
   cases outside the testbench (7 of 240). The walker now frees such pages directly, in the cycle
@@ -1537,8 +1657,8 @@ None is covered by a run yet, except where the item says so.
   relinks the last held page to the first walked byte. The order run's case order_extend covers it;
   it failed on the RTL before the fix (section Known misses of the base revision). Its page check sees a leak of three pages or more, but not one or two, and not a page
   freed twice while it is free. Whether the other connection's segment comes before the rest of the
-  stream is the only timing that the case varies, and no run makes a partly old segment add to a
-  header held over several earlier segments.
+  stream is the only timing that the case varies. The case order_pages makes two and three partly
+  old segments add to one held unit (R44), with pieces of 2 bytes only.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,

@@ -124,6 +124,11 @@ engine-interface.rst the last RTL change).
   keeps the byte at which a chained read enters the next page, and the walker relinks the last held
   page to the first walked byte behind the skip. The failing cases outside the testbench pass, and
   the order run's case order_extend covers it (runs/rtl-closure.rst, section Review row R43).
+- Design review R44 is open. A held header that partly old segments take to six pages is delivered
+  framed where the interface specification makes the connection unframed, and a third such segment
+  stops the engines. The order run's case order_pages covers it and fails on the current RTL, so the
+  bench, coverage, mutants, context spacing and pta_pi bench checks fail until the fix lands
+  (verification plan, section Known misses of the base revision).
 - Size: 94,846 logic cells and 20,983 flip-flops at synthesis of the R43 fix (85,696 on the
   frozen RTL) against about 30,500 planned and at most 91,500 in the sign-off limits, with three
   engines, the fewest allowed. The sign-off's size check fails.
