@@ -921,17 +921,19 @@ UNFRAMED_SEQUENCES = (((63, 2), (63, 2)),
                       ((63, 2), (63, 2), (63, 2)))
 
 
-def case_order_pages(before=HELD_SEQUENCES, gaps=range(6), after=UNFRAMED_SEQUENCES, stores=(False, True)):
+def case_order_pages(before=HELD_SEQUENCES, gaps=range(6), after=UNFRAMED_SEQUENCES, stores=(0, 1, 2)):
     # A BHS starts at byte 63 of a segment that ends after byte 64, so its first 2 bytes are held on two
     # pages. Each later segment starts skip bytes before the next expected byte and adds 2 header bytes, on
     # two pages for a skip of 63 and on its last page alone for skips of 62 and 0. The held unit reaches
     # four, five or six pages, and a third segment follows the one that passes four pages. In the second
     # round of each sequence a segment of another connection of the same thread comes after every segment
-    # of the held unit, so the walk stores the hold and reads it back.
+    # of the held unit, so the walk stores the hold and reads it back. In the third round segments of two
+    # other connections come there, so the thread's two context slots are taken and the context of the
+    # held unit is written back and loaded again.
     case = Case("order_pages", 119, allow_raw=True)
     rng = case.random
     holds = (12, 14, 16)
-    others = {conn: conn + THREADS for conn in holds}
+    others = {conn: (conn + THREADS, conn + 2 * THREADS) for conn in holds}
     claimers = {conn: conn + 1 for conn in holds}
     lead = 63
     held = 2
@@ -946,16 +948,16 @@ def case_order_pages(before=HELD_SEQUENCES, gaps=range(6), after=UNFRAMED_SEQUEN
         flows = {}
         for conn in holds:
             flows[conn] = Flow(case, conn, rng.getrandbits(32))
-            if stored:
-                flows[others[conn]] = Flow(case, others[conn], rng.getrandbits(32))
+            for other in others[conn][:stored]:
+                flows[other] = Flow(case, other, rng.getrandbits(32))
         case.config(*[flow.init() for flow in flows.values()])
 
         def between(conn):
-            if stored:
-                other = flows[others[conn]]
-                begin = other.end()
-                other.nop_in(rng.randrange(100, 300))
-                other.send(begin, other.end())
+            for other in others[conn][:stored]:
+                flow = flows[other]
+                begin = flow.end()
+                flow.nop_in(rng.randrange(100, 300))
+                flow.send(begin, flow.end())
 
         headers = {}
         for conn in holds:
