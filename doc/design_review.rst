@@ -430,8 +430,9 @@ cases built outside the repository.
        passes the two cases that pass now and the twelve testbench runs. The derivation in section
        Held headers needs the partly old case.
      - order (case order_pages, written from the specification, fails on the RTL of this review).
-       Six pages walked on and with the hold stored between the segments are delivered framed, and
-       a third such segment stops all three engines. Four pages from one such segment, and a fifth
+       Six pages are delivered framed when the walk goes on, when the hold is stored between the
+       segments and when the context is written back between them, and a third such segment stops
+       all three engines. Four pages from one such segment, and a fifth
        page that comes with the last page of a partly old or of a 2-byte segment, pass. The same
        sequences were first run outside the testbench as the errors run. On the RTL before the fix
        of R43 the four-page case passes and the others fail in other ways, so these runs do not

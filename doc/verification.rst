@@ -479,21 +479,25 @@ alone. The rest of the stream follows in segments of up to 1,460 bytes.
      - As above, with the third segment as one RAW packet of 65 bytes between the held pieces and
        the rest of the stream.
 
-Each sequence is sent twice. In the second round a segment of one whole PDU of another connection
-of the same thread (18, 20 or 22) follows every segment of the held unit, so the walk stores the
-hold and reads it back at each step.
+Each sequence is sent three times. In the second round a segment of one whole PDU of another
+connection of the same thread (18, 20 or 22) follows every segment of the held unit, so the walk
+stores the hold and reads it back at each step. The thread keeps both contexts in its two slots. In
+the third round segments of two such connections (18 and 24, 20 and 26, or 22 and 28) come there,
+so the context of the held unit is written back and loaded again at each step. The context
+spacing bench counted 2 connection context writes in the second-round sequence of six pages run
+alone, and 31 in the third-round one.
 
 Six relink rounds come between the sequences that stay within five pages and those that reach six.
 Connections 12, 14 and 16 each hold the first 48 bytes of a BHS at bytes 36 to 83 of their segment.
 After 100 idle cycles each gets a 56-byte segment that starts 40 bytes before its next expected
 byte, so its first walked bytes finish the header, and the held pages can be freed while the
-walker's relink waits. The three segments are sent 0 to 5 idle cycles apart, one gap
-for each round, and 1,460-byte segments of connections 13, 15 and 17 follow at once, so their chain
-entries meet the relinks and they claim the pages that the finished headers free. Every header
-must be delivered framed.
+walker's relink waits. The three segments are sent 0 to 5 idle cycles apart, one gap for each
+round, and 1,460-byte segments of connections 13, 15 and 17 follow at once, so that their chain
+entries can meet the relinks and they can claim the pages that the finished headers free. Every
+header must be delivered framed.
 
 The case ends with the page check of order_extend and a read of ``UNFRAMED_COUNT``, which must count
-one unframing for each connection and round whose held unit passes four pages (24). Each round
+one unframing for each connection and round whose held unit passes four pages (36). Each round
 starts with a settle, so a stopped engine ends the run at the next barrier as in order_skip. The
 sequences that reach six pages come last, because a third segment stopped every engine on the RTL
 of review R44. The case has these limits.
@@ -1512,16 +1516,16 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The case order_pages, the test for row R44 of the design review, fails on commit 800ba0f and stays
+The case order_pages, the test for row R44 of the design review, fails on commit 5931b37 and stays
 in until the RTL is fixed. ``make mutants SIGNOFF_CORES=2`` passed the design check and eleven of the
-twelve runs in 3 min 26 s, with the figures unchanged (ingress and single connection 1000, shared
+twelve runs in 3 min 11 s, with the figures unchanged (ingress and single connection 1000, shared
 thread 995, header PDUs 287, turnaround 3). The order run passed its own case, order_unframed,
 order_parked, order_skip and order_extend, and in order_pages the rounds at four and five pages and
 the relink rounds. It failed at the first round that takes a held unit to six pages::
 
-    ERROR cycle 39369: connection 12: descriptor out of order or wrong (expect line 4368)
-      expected kind 5 RAW conn 12 flags 00 len/code 2 info 0000000084acd19c
-      actual   kind 1 HEADER conn 12 flags 10 len/code 48 info ae61faa184acd19c
+    ERROR cycle 41608: connection 12: descriptor out of order or wrong (expect line 5747)
+      expected kind 5 RAW conn 12 flags 00 len/code 2 info 00000000c2840c14
+      actual   kind 1 HEADER conn 12 flags 10 len/code 48 info 582c2f06c2840c14
 
 The header was delivered framed, followed by a DATA chunk of its PDU, where the interface
 specification gives three RAW packets of 2 bytes and the rest of the stream as RAW. Coverage and
@@ -1529,7 +1533,7 @@ mutants stopped with an error on the same run and descriptor, before any mutant 
 context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion fired, and
 passed the other eleven runs with 555 connection context writes. ``make bench-pi SIGNOFF_CORES=2``
 on the RTL of ``make pi-rtl``, with the bench patch applied unchanged, passed eleven runs and failed
-``+test=split +then=order`` at cycle 51608 on the same expect line. Each of these stands in
+``+test=split +then=order`` at cycle 53847 on the same expect line. Each of these stands in
 ``signoff/pending``.
 
 Each group of rounds was also run alone on the same RTL, from case files that the same generator
@@ -1552,9 +1556,11 @@ bench built from the same sources.
      - pass
    * - 63 and 63, walked on
      - fail, a HEADER of connection 12 where its first RAW piece was expected (cycle 5001)
-   * - 63 and 63, stored
+   * - 63 and 63, stored in the slot
      - fail, the same (cycle 5148)
-   * - 63, 63 and 63, walked on and stored
+   * - 63 and 63, written back
+     - fail, the same (cycle 5248)
+   * - 63, 63 and 63, each of the three rounds
      - fail, ``barrier: nothing moved on the host side for 6000 cycles, 6 commands without a
        completion``. All three engines stopped before the first RAW piece, and five descriptors of
        each of connections 12, 14 and 16 never arrived.
