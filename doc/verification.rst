@@ -1565,6 +1565,10 @@ bench built from the same sources.
        completion``. All three engines stopped before the first RAW piece, and five descriptors of
        each of connections 12, 14 and 16 never arrived.
 
+A copy of the RTL in the build folder, not kept, in which ``overflow_end`` takes four or more held
+pages instead of exactly four (the change that row R44 proposes), passed the whole order run and
+each group of rounds alone.
+
 With the fix of design review R43 merged, the case order_extend passes. The rest of this section
 describes the RTL before that fix.
 
