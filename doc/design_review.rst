@@ -432,11 +432,12 @@ cases built outside the repository.
      - order (case order_pages, written from the specification, fails on the RTL of this review).
        Six pages are delivered framed when the walk goes on, when the hold is stored between the
        segments and when the context is written back between them, and a third such segment stops
-       all three engines. Four pages from one such segment, and a fifth
-       page that comes with the last page of a partly old or of a 2-byte segment, pass. The same
-       sequences were first run outside the testbench as the errors run. On the RTL before the fix
-       of R43 the four-page case passes and the others fail in other ways, so these runs do not
-       show whether the fault is older. The fix of R43 did not change ``overflow_end``.
+       all three engines. Four pages from one such segment, and a fifth page that comes with the
+       last page of a partly old or of a 2-byte segment, pass. All pass on the RTL of commit
+       e006b2d (verification plan, section Known misses of the base revision). The same sequences
+       were first run outside the testbench as the errors run. On the RTL before the fix of R43 the
+       four-page case passes and the others fail in other ways, so these runs do not show whether
+       the fault is older. The fix of R43 did not change ``overflow_end``.
    * - R45
      - The walker registers its relink at the first walked byte after the skip, but its page list
        goes on freeing pages while the relink waits. When the partly old segment or the segment
@@ -459,7 +460,7 @@ cases built outside the repository.
        pages. A probe bound into the dispatcher outside the testbench counted the relinks written
        after their page was freed: 18 of 18 in these rounds, 12 of 48 in the order run before the
        case and 13 of 161 in the cases of R44 and R47, with a longest wait of 3 cycles and no freed
-       page written again before its relink.
+       page written again before its relink. On the RTL of commit e006b2d it counted none of the 18.
    * - R46
      - The checks added with the fixes of R37 and R43 cannot see the double frees that they are
        meant to catch. The assertion in ``pta_dispatch_free`` fires only for a page that is returned

@@ -506,7 +506,8 @@ of review R44. The case has these limits.
   dispatcher outside the testbench, and not kept, counted 18 relinks in these rounds on the RTL of
   review R44, each written after the free of its page, after requests of 1 cycle (11), 2 cycles (6)
   and 3 cycles (1). No freed page was written again before its relink was written. Row R45 needs
-  a wait of about seven cycles, so the case does not show that fault, and it passes with it.
+  a wait of about seven cycles, so the case does not show that fault, and it passes with it. On the
+  RTL of commit e006b2d the same probe found none of the 18 written after the free.
 * Every piece of the held unit is 2 bytes, and the skips are 62, 63 and 0. No round sends a segment
   ahead of the next expected byte between the unframing and the write-back of the context.
 
@@ -1567,7 +1568,13 @@ bench built from the same sources.
 
 A copy of the RTL in the build folder, not kept, in which ``overflow_end`` takes four or more held
 pages instead of exactly four (the change that row R44 proposes), passed the whole order run and
-each group of rounds alone.
+each group of rounds alone. The RTL of commit e006b2d, which fixes rows R44 to R46, was copied into
+the build folder with this testbench and case files and not kept. There all twelve runs passed
+with the figures unchanged, and so did each group of rounds alone and the twelve runs with the
+context spacing assertion bound in (768 connection context writes, no assertion fired). ``make
+mutants SIGNOFF_CORES=2`` on that copy passed coverage (98.0% of lines, 96.7% of branches) and
+mutants (26 of 30, 19 of 20 in control logic, survivors 6, 8, 19 and 21 and control survivor 97),
+and failed only the three pending rows of this section, which have nothing left to cover there.
 
 With the fix of design review R43 merged, the case order_extend passes. The rest of this section
 describes the RTL before that fix.
