@@ -1547,11 +1547,11 @@ bench built from the same sources.
 
    * - Skips of the steps
      - Result
-   * - 63, both rounds
+   * - 63, all three rounds
      - pass
-   * - 63 and 62, both rounds
+   * - 63 and 62, all three rounds
      - pass
-   * - 63 and 0, both rounds
+   * - 63 and 0, all three rounds
      - pass
    * - relink rounds
      - pass
@@ -1574,9 +1574,9 @@ with the figures unchanged, and so did each group of rounds alone and the twelve
 context spacing assertion bound in (768 connection context writes, no assertion fired). ``make
 mutants SIGNOFF_CORES=2`` on that copy passed coverage (98.0% of lines, 96.7% of branches) and
 mutants (26 of 30, 19 of 20 in control logic, survivors 6, 8, 19 and 21 and control survivor 97),
-and failed only the three pending rows of this section, which have nothing left to cover there.
-``make bench-pi SIGNOFF_CORES=2`` on the same copy passed all twelve runs and failed only its
-pending row in the same way.
+and failed only the pending rows of the bench, coverage and mutants, which have nothing left to
+cover there. ``make bench-pi SIGNOFF_CORES=2`` on the same copy passed all twelve runs and failed
+only its pending row in the same way.
 
 With the fix of design review R43 merged, the case order_extend passes. The rest of this section
 describes the RTL before that fix.
