@@ -434,14 +434,15 @@ cases built outside the repository.
        The reference model already applied the specified rule and was not changed. Section Held
        headers now derives the limit with partly old segments (three segments can need a fifth or a
        sixth page).
-     - open: bench case. Outside the testbench, run as the errors run on the RTL before and after
-       the change: 10 cases rebuilt from the failing ones of the row fail before and pass after, 6
-       rebuilt from its passing ones pass on both, and 60 random sets of eight rounds on three
-       engines, each round a held unit of two to five pieces from fresh and partly old segments,
-       walked on or stored between the pieces (576 holds over the limit in the reference model, 90
-       of them needing a sixth page), fail in 44 sets before and pass in all 60 after. A check of
-       the reference model for the five-page and six-page cases is in ``make model-check`` (run
-       record RTL changes after the freeze, section Review rows R44 to R46)
+     - order (case order_pages, written from the specification, fails on the RTL of this review).
+       Six pages are delivered framed when the walk goes on, when the hold is stored between the
+       segments and when the context is written back between them, and a third such segment stops
+       all three engines. Four pages from one such segment, and a fifth page that comes with the
+       last page of a partly old or of a 2-byte segment, pass. All pass on the RTL of commit
+       e006b2d (verification plan, section Known misses of the base revision). The same sequences
+       were first run outside the testbench as the errors run. On the RTL before the fix of R43 the
+       four-page case passes and the others fail in other ways, so these runs do not show whether
+       the fault is older. The fix of R43 did not change ``overflow_end``.
    * - R45
      - The walker registers its relink at the first walked byte after the skip, but its page list
        goes on freeing pages while the relink waits. When the partly old segment or the segment
@@ -461,11 +462,12 @@ cases built outside the repository.
        pass decision. The wait is still not bounded, but it can only stall the walker. An assertion
        in ``pta_dispatch`` checks that a relink is written into a page that has been written since
        its claim and is not freed in that cycle. The unit description now states the order.
-     - open: bench case. A probe bound into the dispatcher outside the testbench counted relinks
-       written after their page was freed: 12 of 48 in the order run before the change, none of 48
-       after, and none of 3,118 in the random sets of R44. The new assertion fires in the order run
-       on a copy with the walker from before the change (run record RTL changes after the freeze,
-       section Review rows R44 to R46)
+     - order (case order_pages, relink rounds), which does not show the fault. Three engines relink
+       0 to 5 cycles apart while the headers end, and 1,460-byte segments behind them claim free
+       pages. A probe bound into the dispatcher outside the testbench counted the relinks written
+       after their page was freed: 18 of 18 in these rounds, 12 of 48 in the order run before the
+       case and 13 of 161 in the cases of R44 and R47, with a longest wait of 3 cycles and no freed
+       page written again before its relink. On the RTL of commit e006b2d it counted none of the 18.
    * - R46
      - The checks added with the fixes of R37 and R43 cannot see the double frees that they are
        meant to catch. The assertion in ``pta_dispatch_free`` fires only for a page that is returned

@@ -1376,6 +1376,7 @@ module pta_tb;
       "order_unframed": return "order_parked";
       "order_parked": return "order_skip";
       "order_skip": return "order_extend";
+      "order_extend": return "order_pages";
       "errors": return "skip_release";
       default: return "";
     endcase

@@ -124,6 +124,11 @@ engine-interface.rst the last RTL change).
   keeps the byte at which a chained read enters the next page, and the walker relinks the last held
   page to the first walked byte behind the skip. The failing cases outside the testbench pass, and
   the order run's case order_extend covers it (runs/rtl-closure.rst, section Review row R43).
+- Design review R44 and R45 are fixed. A held header that partly old segments take to five or six
+  pages now unframes the connection as the interface specification requires (it was delivered
+  framed, and a third such segment stopped the engines), and the page list holds its release while
+  a relink waits. The order run's case order_pages covers R44 and fails on the RTL before the fix;
+  its relink rounds cannot show the R45 fault from the ports (verification plan, Known weaknesses).
 - Size: 94,846 logic cells and 20,983 flip-flops at synthesis of the R43 fix (85,696 on the
   frozen RTL) against about 30,500 planned and at most 91,500 in the sign-off limits, with three
   engines, the fewest allowed. The sign-off's size check fails.
