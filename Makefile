@@ -17,6 +17,7 @@ help:
 	@echo "make context-spacing  the bench runs with the context write spacing assertion bound in"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
+	@echo "make views       LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final database in build/flow/views"
 	@echo "make ci          what CI runs"
 	@echo "make pi-rtl      build/pi/rtl: the frozen rtl with the pta_pi patch of eco/pi applied"
 	@echo "make pi-lint     Verilator and Yosys checks of build/pi/rtl"

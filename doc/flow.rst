@@ -44,8 +44,13 @@ log in build/flow/logs.
      - ``flow/gds.py``
      - ``route/pta_final.gds``
      - Layout of every cell and macro merged under the routed DEF
+   * - Hand-off views
+     - ``flow/abstract.tcl``, ``flow/netlist.tcl``, ``flow/extract.tcl``, ``flow/mode_sdc.tcl``,
+       ``flow/timing_model.tcl``
+     - ``views/``
+     - LEF abstract, netlist, SPEF and SDC, timing models at the slow and fast corners
 
-``make cts``, ``make route``, ``make eco`` and ``make gds`` build up to each of these points, and ``make signoff``
+``make cts``, ``make route``, ``make eco``, ``make gds`` and ``make views`` build up to each of these points, and ``make signoff``
 builds the GDS and runs every check of ``signoff run signoff/pta.toml`` into build/signoff/full.
 
 
@@ -206,3 +211,22 @@ standard cells and of the SRAMs from the kit. The script writes no GDS when a ce
 apart from the empty cells inside the SRAM layouts, or when the signal routing has no cuts on one of
 Via1 to Via4. The router's vias are defined in the technology LEF, so a LEF view that the reader
 did not find shows in the stream as missing cuts.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration receives into build/flow/views, each in a
+stage with its own log (``9_1_lef`` to ``9_5_lib_fast``), from ``route/pta_final.odb``. The
+integration notes (section Timing views) say what each file contains.
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` and the netlist by
+``write_verilog``, which leaves out every master without a signal pin (the fill and decap cells).
+The parasitics are extracted by ``flow/extract.tcl``, the script that also serves the routed
+repair, so the views carry the scaled capacitances that the sign-off uses. Each mode's SDC is
+read on the routed database with these parasitics and written out again, and the stage prints
+the worst slack and TNS of both checks at both corners. The timing model of each corner is made
+in a session of its own with that corner's libraries and SPEF. It reads a copy of
+``constraints/pta_func.sdc`` that make writes into build/flow/timing_model, in which the driving
+cell applies to every input except ``clk``, and the copy fails when the source has no single
+``set_driving_cell`` on ``[all_inputs]`` to change.

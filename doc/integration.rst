@@ -102,9 +102,56 @@ standard-cell fast corner at -40 C.
      - Input and output delay at ``scan_clk``, 20 ns
 
 Inputs are driven by sg13g2_buf_4 and outputs see 10 fF in the block constraints. The minimum
-input delay is 0 ns. The hand-off contains, for each revision, the GDS, the LEF abstract, the
-Liberty model for each corner, the netlist, the SPEF for each corner and the SDC for each mode,
-all built by the Makefile.
+input delay is 0 ns.
+
+The hand-off of each revision contains the GDS (``make gds``) and the views below, which ``make
+views`` builds from the final routed database into build/flow/views. None of them is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``pta.lef``
+     - Abstract of macro ``pta`` (class BLOCK): the outline, the 614 signal pins on Metal3 (west)
+       and Metal4 (north and south), and the VDD and VSS straps on TopMetal1 as supply pins. Every
+       layer that carries a shape of the block, Metal1 to TopMetal1, is obstructed over the extent
+       of those shapes. TopMetal2 is not obstructed.
+   * - ``pta_slow.lib``, ``pta_fast.lib``
+     - Timing models of cell ``pta`` in ``func`` at slow_1p08V_125C and fast_1p32V_m40C, made
+       from the routed database with its extracted parasitics and the clock propagated
+   * - ``pta.v``
+     - Flat gate-level netlist of the routed database, with the standard cells, the antenna
+       diodes and the eight SRAM macros, and without fill cells and supply connections
+   * - ``pta_slow.spef``, ``pta_fast.spef``
+     - Parasitics of every routed net, extracted with the kit's rules, with the capacitances
+       scaled as for sign-off (1.12 at the slow corner, 0.88 at the fast corner). Net and
+       instance names match ``pta.v``.
+   * - ``pta_func.sdc``, ``pta_shift.sdc``
+     - The constraints of each mode as OpenSTA reads them on the routed database, written out
+       with ``write_sdc``
+
+The SDC files of the repository take the reference of their port delays from a script of the
+sign-off tools, which picks the register whose clock arrival is nearest the mean. That script is
+not part of the hand-off, so the views carry the constraints as written by ``write_sdc`` instead of
+copies. They name the chosen register as ``-reference_pin``, so the port budgets keep their
+meaning on this layout, and they also contain the propagated clock, the case analysis of
+``scan_en`` and ``test_mode``, the derates, the port environment and the reset bound. The
+reference register belongs to one layout, so the files are written again with every new database.
+
+Each timing model is made in an OpenROAD session that holds its own corner only, because with both
+corners loaded the fast model took its clock-to-output times from the slow corner. An input that
+reaches a register has a setup and a hold arc to the rising edge of ``clk``, and every output has a
+clock-to-output arc from it, tabled against the load. The clock-to-output times include the
+block's clock tree from the ``clk`` pin. The models are made from a copy of the ``func``
+constraints in which ``clk`` has no driving cell, because the model counts that cell into every
+arc, and the chip's own clock driver would then be counted twice. Port delays, port loads and the
+5% derates are left out of the models, so the chip applies its own. ``scan_en`` and ``test_mode``
+are held low in ``func``, so they have no arcs, and ``rst_n`` has a setup (recovery) arc only. The
+``shift`` mode has no model and is timed with the netlist, the SPEF and ``pta_shift.sdc``. The
+models list VDD and VSS as plain input pins without arcs.
 
 
 Neighbours

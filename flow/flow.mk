@@ -9,7 +9,7 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_
 ROUTE_CORES ?= 12
 OPENROAD_ROUTE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) openroad -exit -no_splash -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan place cts route eco gds signoff picture layout-picture check-floorplan check-floorplan-fault flow-early FORCE
+.PHONY: synth floorplan place cts route eco gds views signoff picture layout-picture check-floorplan check-floorplan-fault flow-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/4_pdn.odb
@@ -18,6 +18,7 @@ cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/route/pta_final.odb
 eco: $(FLOW_DIR)/7_3_eco.odb
 gds: $(FLOW_DIR)/route/pta_final.gds
+views: $(addprefix $(FLOW_DIR)/views/,pta.lef pta.v pta_slow.spef pta_fast.spef pta_func.sdc pta_shift.sdc pta_slow.lib pta_fast.lib)
 
 # content stamps
 # A stage depends on the checksums of its inputs, and the checksum file is
@@ -156,6 +157,46 @@ $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/route/pta_final.def flow/gds.py
 $(FLOW_DIR)/route/pta_final.gds: $(FLOW_DIR)/gds.sum
 	$(call run_stage,8_gds,stream out,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/route/pta_final.def $@)
 	@grep -E "cuts of the signal routing|wrote" $(FLOW_DIR)/logs/8_gds.log
+
+# hand-off views of the final database
+$(FLOW_DIR)/lef.sum: $(FLOW_DIR)/route/pta_final.odb flow/abstract.tcl
+$(FLOW_DIR)/views/pta.lef: $(FLOW_DIR)/lef.sum
+	$(call run_stage,9_1_lef,abstract,$(OPENROAD_STAGE) flow/abstract.tcl)
+
+$(FLOW_DIR)/netlist.sum: $(FLOW_DIR)/route/pta_final.odb flow/netlist.tcl
+$(FLOW_DIR)/views/pta.v: $(FLOW_DIR)/netlist.sum
+	$(call run_stage,9_2_netlist,netlist without physical cells,$(OPENROAD_STAGE) flow/netlist.tcl)
+	@grep -E "^(cells written|physical cells)" $(FLOW_DIR)/logs/9_2_netlist.log
+
+$(FLOW_DIR)/spef.sum: $(FLOW_DIR)/route/pta_final.odb flow/extract.tcl flow/parasitics.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/views/pta_slow.spef: $(FLOW_DIR)/spef.sum
+	$(call run_stage,9_3_spef,parasitics of the final database,EXTRACT_ODB=$(FLOW_DIR)/route/pta_final.odb EXTRACT_SPEF=$(FLOW_DIR)/views/pta $(OPENROAD_STAGE) flow/extract.tcl)
+
+$(FLOW_DIR)/views/pta_fast.spef: $(FLOW_DIR)/views/pta_slow.spef
+
+# Each mode's constraints are written out as OpenSTA reads them on the final
+# database with its parasitics.
+$(FLOW_DIR)/sdc_func.sum: $(FLOW_DIR)/route/pta_final.odb $(FLOW_DIR)/views/pta_slow.spef $(FLOW_DIR)/views/pta_fast.spef flow/mode_sdc.tcl flow/parasitics.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/sdc_shift.sum: $(FLOW_DIR)/route/pta_final.odb $(FLOW_DIR)/views/pta_slow.spef $(FLOW_DIR)/views/pta_fast.spef flow/mode_sdc.tcl flow/parasitics.tcl $(FLOW_COMMON) constraints/pta_shift.sdc
+$(FLOW_DIR)/views/pta_%.sdc: $(FLOW_DIR)/sdc_%.sum
+	$(call run_stage,9_4_sdc_$*,constraints of $*,SDC_MODE=$* $(OPENROAD_STAGE) flow/mode_sdc.tcl)
+
+# timing models
+# The model counts the clock port's driving cell into every arc, so it reads a
+# copy of the functional constraints in which clk has none.
+$(FLOW_DIR)/timing_model/pta_func.sdc: constraints/pta_func.sdc
+	@mkdir -p $(@D)
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	@if [ $$(grep -c '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.new) -ne 1 ] || grep -q '^set_driving_cell .*\[all_inputs\]' $@.new; then \
+	  echo "$<: expected one set_driving_cell on [all_inputs]"; rm $@.new; exit 1; \
+	fi
+	mv $@.new $@
+
+$(FLOW_DIR)/lib_slow.sum: $(FLOW_DIR)/route/pta_final.odb $(FLOW_DIR)/views/pta_slow.spef $(FLOW_DIR)/timing_model/pta_func.sdc flow/timing_model.tcl
+$(FLOW_DIR)/lib_fast.sum: $(FLOW_DIR)/route/pta_final.odb $(FLOW_DIR)/views/pta_fast.spef $(FLOW_DIR)/timing_model/pta_func.sdc flow/timing_model.tcl
+$(FLOW_DIR)/views/pta_%.lib: $(FLOW_DIR)/lib_%.sum
+	$(call run_stage,9_5_lib_$*,timing model at the $* corner,MODEL_CORNER=$* $(OPENROAD_STAGE) flow/timing_model.tcl)
+	@grep -E "^(setup|hold) at|^Found|unannotated" $(FLOW_DIR)/logs/9_5_lib_$*.log
 
 # full sign-off, then the project's own checks on the routed design
 ROUTED_CHECKS := scan-shift xcheck clock-report check-floorplan-routed

@@ -168,6 +168,7 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make cts` | clock tree with the SRAM early branches, and timing repair after it |
 | `make route`, `make gds` | global and detailed routing, fill and final checks, then the GDS streamed out with KLayout (`GROUTE_ITERATIONS=N` and `DROUTE_ITERATIONS=N` stop the routers early for a first look) |
 | `make eco` | timing repair on the routed database with extracted parasitics, and the changed nets routed again |
+| `make views` | the hand-off views in build/flow/views from the final database: LEF abstract, netlist, SPEF and Liberty model at the slow and fast corners, and the SDC of each mode (integration notes, section Timing views) |
 | `make signoff` | the GDS from a clean checkout, `signoff run signoff/pta.toml` in full, then the scan shift, four-state, clock and routed floorplan checks |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make flow-early` | `signoff run --early` on the placed design |
