@@ -169,8 +169,14 @@ $(FLOW_DIR)/views/pta.v: $(FLOW_DIR)/netlist.sum
 	@grep -E "^(cells written|physical cells)" $(FLOW_DIR)/logs/9_2_netlist.log
 
 $(FLOW_DIR)/spef.sum: $(FLOW_DIR)/route/pta_final.odb flow/extract.tcl flow/parasitics.tcl $(FLOW_COMMON)
+# The extractor only reports a database without wires (RCX-0107) and then
+# writes no SPEF, so the files are removed first and looked for after.
 $(FLOW_DIR)/views/pta_slow.spef: $(FLOW_DIR)/spef.sum
+	rm -f $(FLOW_DIR)/views/pta_slow.spef $(FLOW_DIR)/views/pta_fast.spef
 	$(call run_stage,9_3_spef,parasitics of the final database,EXTRACT_ODB=$(FLOW_DIR)/route/pta_final.odb EXTRACT_SPEF=$(FLOW_DIR)/views/pta $(OPENROAD_STAGE) flow/extract.tcl)
+	@for corner in slow fast; do \
+	  test -s $(FLOW_DIR)/views/pta_$$corner.spef || { grep -E "RCX-0107|RCX-0134" $(FLOW_DIR)/logs/9_3_spef.log; echo "9_3_spef: no SPEF at the $$corner corner"; exit 1; }; \
+	done
 
 $(FLOW_DIR)/views/pta_fast.spef: $(FLOW_DIR)/views/pta_slow.spef
 
