@@ -149,7 +149,8 @@ block's clock tree from the ``clk`` pin. The models are made from a copy of the 
 constraints in which ``clk`` has no driving cell, because the model counts that cell into every
 arc, and the chip's own clock driver would then be counted twice. Port delays, port loads and the
 5% derates are left out of the models, so the chip applies its own. ``scan_en`` and ``test_mode``
-are held low in ``func``, so they have no arcs, and ``rst_n`` has a setup (recovery) arc only. The
+are held low in ``func``, so they have no arcs, and ``rst_n`` has a setup arc only, because its
+hold check is removed in the constraints. The
 ``shift`` mode has no model and is timed with the netlist, the SPEF and ``pta_shift.sdc``. The
 models list VDD and VSS as plain input pins without arcs.
 
