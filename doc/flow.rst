@@ -223,7 +223,9 @@ integration notes (section Timing views) say what each file contains.
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` and the netlist by
 ``write_verilog``, which leaves out every master without a signal pin (the fill and decap cells).
 The parasitics are extracted by ``flow/extract.tcl``, the script that also serves the routed
-repair, so the views carry the scaled capacitances that the sign-off uses. Each mode's SDC is
+repair, so the views carry the scaled capacitances that the sign-off uses. The extractor only warns
+(RCX-0107) when a database has no routed wires and then writes no SPEF, so the stage deletes the
+old files first and fails when either file is missing afterwards. Each mode's SDC is
 read on the routed database with these parasitics and written out again, and the stage prints
 the worst slack and TNS of both checks at both corners. The timing model of each corner is made
 in a session of its own with that corner's libraries and SPEF. It reads a copy of

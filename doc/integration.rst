@@ -118,7 +118,8 @@ repository.
      - Abstract of macro ``pta`` (class BLOCK): the outline, the 614 signal pins on Metal3 (west)
        and Metal4 (north and south), and the VDD and VSS straps on TopMetal1 as supply pins. Every
        layer that carries a shape of the block, Metal1 to TopMetal1, is obstructed over the extent
-       of those shapes. TopMetal2 is not obstructed.
+       of those shapes, which ends at the east edge of the core, so the 9.6 um between the core and
+       the east edge of the outline are left open. TopMetal2 is not obstructed.
    * - ``pta_slow.lib``, ``pta_fast.lib``
      - Timing models of cell ``pta`` in ``func`` at slow_1p08V_125C and fast_1p32V_m40C, made
        from the routed database with its extracted parasitics and the clock propagated
@@ -128,7 +129,8 @@ repository.
    * - ``pta_slow.spef``, ``pta_fast.spef``
      - Parasitics of every routed net, extracted with the kit's rules, with the capacitances
        scaled as for sign-off (1.12 at the slow corner, 0.88 at the fast corner). Net and
-       instance names match ``pta.v``.
+       instance names match ``pta.v``. The A_DOUT outputs of the four segment buffer macros
+       are unconnected, so their 128 pins have no net and no parasitics.
    * - ``pta_func.sdc``, ``pta_shift.sdc``
      - The constraints of each mode as OpenSTA reads them on the routed database, written out
        with ``write_sdc``
@@ -140,6 +142,8 @@ copies. They name the chosen register as ``-reference_pin``, so the port budgets
 meaning on this layout, and they also contain the propagated clock, the case analysis of
 ``scan_en`` and ``test_mode``, the derates, the port environment and the reset bound. The
 reference register belongs to one layout, so the files are written again with every new database.
+Each mode must be timed in an OpenSTA session of its own. Reading ``pta_shift.sdc`` after
+``pta_func.sdc`` in one session ended OpenSTA with a segmentation fault.
 
 Each timing model is made in an OpenROAD session that holds its own corner only, because with both
 corners loaded the fast model took its clock-to-output times from the slow corner. An input that

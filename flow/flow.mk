@@ -202,7 +202,7 @@ $(FLOW_DIR)/lib_slow.sum: $(FLOW_DIR)/route/pta_final.odb $(FLOW_DIR)/views/pta_
 $(FLOW_DIR)/lib_fast.sum: $(FLOW_DIR)/route/pta_final.odb $(FLOW_DIR)/views/pta_fast.spef $(FLOW_DIR)/timing_model/pta_func.sdc flow/timing_model.tcl
 $(FLOW_DIR)/views/pta_%.lib: $(FLOW_DIR)/lib_%.sum
 	$(call run_stage,9_5_lib_$*,timing model at the $* corner,MODEL_CORNER=$* $(OPENROAD_STAGE) flow/timing_model.tcl)
-	@grep -E "^(setup|hold) at|^Found|unannotated" $(FLOW_DIR)/logs/9_5_lib_$*.log
+	@grep -E "^(setup|hold) at|^worst slack|^Found" $(FLOW_DIR)/logs/9_5_lib_$*.log
 
 # full sign-off, then the project's own checks on the routed design
 ROUTED_CHECKS := scan-shift xcheck clock-report check-floorplan-routed

@@ -146,6 +146,9 @@ engine-interface.rst the last RTL change).
   `signoff run signoff/pta.toml -D odb=build/flow/5_3_resized.odb --only rtl`), with 6 of 62,967
   compare points resting on 20,000 random cycles rather than a proof. It has not run on a routed
   netlist, nor on the RTL with the fixes of R37 and R43.
+- Hand-off views: `make views` has run on a copy of a detailed-routed database of the current
+  flow, with the finish stage's renaming applied, but not on a final database after the routed
+  repair, so no view has been handed over.
 - Not done: a layout that passes DRC, a record of the sign-off figures (runs/signoff.csv), and
   the final revision's implementation.
 
