@@ -221,7 +221,7 @@ stage with its own log (``9_1_lef`` to ``9_5_lib_fast``), from ``route/pta_final
 integration notes (section Timing views) say what each file contains.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` and the netlist by
-``write_verilog``, which leaves out every master without a signal pin (the fill and decap cells).
+``write_verilog`` with every master without a signal pin (the fill and decap cells) removed.
 The parasitics are extracted by ``flow/extract.tcl``, the script that also serves the routed
 repair, so the views carry the scaled capacitances that the sign-off uses. The extractor only warns
 (RCX-0107) when a database has no routed wires and then writes no SPEF, so the stage deletes the
