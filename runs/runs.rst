@@ -385,13 +385,31 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - not run
      - 61% of the core after the placement repair
+   * - 41
+     - e8a55fb (RTL of e937d4e, port buffers, setup margin after the tree)
+     - routed repair, two rounds, and GDS
+     - -1.084 after the repair (-0.961 routed, -0.106 after the tree)
+     - -37.2 (-74.3 routed)
+     - +0.049
+     - 0
+     - 0 router violations
+     - 65% of the core after the repair
+   * - 42
+     - e8a55fb with the fanout chains deeper than six removed in the placement repair (trial, not kept)
+     - global route
+     - -0.688 at global route (-0.164 placed, -0.169 after the tree)
+     - -50.7
+     - -0.021 at global route
+     - 0
+     - not run
+     - 64% of the core after the tree
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41 and 42 in route-seventh.rst, the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
