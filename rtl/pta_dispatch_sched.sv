@@ -85,7 +85,6 @@ module pta_dispatch_sched #(
     logic last_line;
     logic [6:0] rest;
     logic ends;
-    logic fits_line;
     logic [6:0] start_limit;
     logic [5:0] start_offset;
     logic [6:0] start_rest;
@@ -180,7 +179,6 @@ module pta_dispatch_sched #(
     assign step[e].last_line = (next_line_rest <= 7'd16);
     assign step[e].rest = step[e].last_line ? next_line_rest : 7'd16;
     assign step[e].ends = (step[e].left <= 11'(step[e].rest));
-    assign step[e].fits_line = (step[e].left <= 11'd16);
     assign step[e].start_limit = {1'b0, request[e].start.line, 4'd0} + 7'd16;
     assign step[e].start_offset = {request[e].start.line, request[e].start.lane};
     assign step[e].start_rest = 7'd16 - 7'(request[e].start.lane);
