@@ -22,6 +22,7 @@
     "rtl/pta_framer_out.sv",
     "rtl/pta_framer_walk.sv",
     "rtl/pta_ingress.sv",
+    "rtl/pta_mux4.sv",
     "rtl/pta_place.sv",
     "rtl/pta_place_fifo.sv",
     "rtl/pta_place_port.sv",

@@ -23,6 +23,7 @@
     "build/pi/rtl/pta_framer_out.sv",
     "build/pi/rtl/pta_framer_walk.sv",
     "build/pi/rtl/pta_ingress.sv",
+    "build/pi/rtl/pta_mux4.sv",
     "build/pi/rtl/pta_place.sv",
     "build/pi/rtl/pta_place_pi.sv",
     "build/pi/rtl/pta_place_fifo.sv",

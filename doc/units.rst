@@ -313,7 +313,7 @@ per thread, and the read scheduler.
    * - ``pta_dispatch_sched``
      - Read scheduler
    * - ``pta_dispatch_decode``, ``pta_dispatch_select``
-     - Row decoder and read multiplexer of the tables
+     - Row decoder and read multiplexer of the tables, the latter built from ``pta_mux4``
 
 Segments and commands
 ~~~~~~~~~~~~~~~~~~~~~
@@ -363,8 +363,8 @@ or four engines and four bits for five. Entry c stores its thread XOR c mod ``TH
 read applies the same XOR again. Every flip-flop of the map therefore resets to zero while
 connection c starts on thread c mod ``THREADS``. An entry changes only when a rebind switches it.
 
-The map has one read port. Its address register holds the connection both as a number and decoded in
-two halves of four bits, and the decoded halves select the entry through two levels of AND-OR. The
+The map has one read port. Its address register holds the connection, whose bits select the entry
+through a tree of four-way multiplexers (``pta_dispatch_select``), two address bits per level. The
 register takes the connection of the waiting beat whenever the first stage has room, because a
 record enters the stage only then, and keeps it while a record waits in the stage. A rebind waiting
 at the ingress reads the map with it while the stage is empty.
@@ -390,8 +390,8 @@ waits, so its next link cannot meet the entry again. A relink is registered from
 written only in a cycle that neither a link nor a chain entry takes, so it never delays a chain
 entry. One relink is taken per cycle, from the lowest engine, and ``relink_done`` goes to that
 engine with the write. The read port serves the start page of a new request and the next page of a
-walk. Its row is registered in the read scheduler decoded in two halves, of three and four bits,
-which select the row through two levels of AND-OR.
+walk. Its row is registered in the read scheduler, and the read is a tree of four-way multiplexers
+on pairs of row bits with a two-way select on the last bit.
 
 Read scheduler
 ~~~~~~~~~~~~~~
@@ -1172,6 +1172,8 @@ Infrastructure
        whose output is that unit's reset. ``test_mode`` passes ``rst_n`` straight through to every unit.
    * - ``pta_clock_gate``
      - Wraps sg13g2_slgcp_1 (GATE from ``enable``, SCE from ``scan_en``).
+   * - ``pta_mux4``
+     - Wraps sg13g2_mux4_1 (S0 and S1 from ``select``), used by the table reads of the dispatcher
    * - ``pta_sram_2p512x32``
      - Segment buffer macro, write port A and read port B, BIST pins, A_DLY and B_DLY tied high
    * - ``pta_sram_1p256x64``

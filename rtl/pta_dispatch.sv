@@ -115,8 +115,6 @@ module pta_dispatch #(
 
   logic [7:0] record_conn;
   logic [7:0] lookup_conn;
-  logic [15:0] lookup_low;
-  logic [15:0] lookup_high;
   logic [3:0] owner;
   logic [THREADS-1:0] owner_select;
   logic [THREADS-1:0] queue_full_next;
@@ -164,8 +162,7 @@ module pta_dispatch #(
   page_t next_page;
   page_t next_value;
   logic [5:0] next_entry;
-  logic [7:0] read_low;
-  logic [15:0] read_high;
+  page_t read_index;
   logic [6:0] read_fill;
   page_t read_next;
   logic [5:0] read_entry;
@@ -568,17 +565,10 @@ module pta_dispatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_conn <= '0;
-      lookup_low <= '0;
-      lookup_high <= '0;
       lookup_head <= 1'b0;
     end else begin
-      if (stage_room) begin
+      if (stage_room)
         lookup_conn <= record_conn;
-        for (int i = 0; i < 16; i++) begin
-          lookup_low[i] <= (record_conn[3:0] == 4'(i));
-          lookup_high[i] <= (record_conn[7:4] == 4'(i));
-        end
-      end
       lookup_head <= in_valid && !closing && !transfer && stage_room;
     end
   end
@@ -593,8 +583,6 @@ module pta_dispatch #(
     .write_conn(pending_conn),
     .write_thread(pending_new),
     .read_conn(lookup_conn),
-    .read_low(lookup_low),
-    .read_high(lookup_high),
     .read_thread(owner)
   );
 
@@ -731,8 +719,7 @@ module pta_dispatch #(
     .next_page(next_page),
     .next_value(next_value),
     .next_entry(next_entry),
-    .read_low(read_low),
-    .read_high(read_high),
+    .read_index(read_index),
     .read_fill(read_fill),
     .read_next(read_next),
     .read_entry(read_entry)
@@ -762,8 +749,7 @@ module pta_dispatch #(
     .rq(rq),
     .line_pop(line_pop),
     .page_op(page_op),
-    .read_low(read_low),
-    .read_high(read_high),
+    .read_index(read_index),
     .read_fill(read_fill),
     .read_next(read_next),
     .read_entry(read_entry),

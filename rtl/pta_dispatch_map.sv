@@ -8,8 +8,6 @@ module pta_dispatch_map #(
   input  logic [7:0]  write_conn,
   input  logic [3:0]  write_thread,
   input  logic [7:0]  read_conn,
-  input  logic [15:0] read_low,
-  input  logic [15:0] read_high,
   output logic [3:0]  read_thread
 );
 
@@ -61,8 +59,7 @@ module pta_dispatch_map #(
     .WIDTH(WIDTH)
   ) read_select (
     .entry(change),
-    .low_select(read_low),
-    .high_select(read_high),
+    .index(read_conn),
     .value(stored)
   );
 

@@ -11,8 +11,7 @@ module pta_dispatch_sched #(
   input  pta_pkg::read_req_t [ENGINES-1:0]    rq,
   input  logic [ENGINES-1:0]                  line_pop,
   input  pta_pkg::page_op_t [ENGINES-1:0]     page_op,
-  output logic [7:0]                          read_low,
-  output logic [15:0]                         read_high,
+  output pta_pkg::page_t                      read_index,
   input  logic [6:0]                          read_fill,
   input  pta_pkg::page_t                      read_next,
   input  logic [5:0]                          read_entry,
@@ -121,8 +120,6 @@ module pta_dispatch_sched #(
   logic fetch_start;
   logic [INDEX_BITS-1:0] fetch_index;
   page_t fetch_address;
-  logic [7:0] fetch_low;
-  logic [15:0] fetch_high;
   page_t read_page;
   logic fetch_valid;
   logic fetch_for_start;
@@ -205,20 +202,6 @@ module pta_dispatch_sched #(
     assign eligible[e] = !block && row_ready[e] && (walk[e].active ? (walk[e].discard || has_credit[e]) : (waiting[e] && !link_block));
   end
 
-  // The table's row is registered decoded in two halves, for its wide read. Each candidate is
-  // decoded before the choice, so that no decoder follows a request that arrives late.
-  function automatic logic [7:0] page_low(page_t page);
-    for (int i = 0; i < 8; i++) begin
-      page_low[i] = (page[2:0] == 3'(i));
-    end
-  endfunction
-
-  function automatic logic [15:0] page_high(page_t page);
-    for (int i = 0; i < 16; i++) begin
-      page_high[i] = (page[6:3] == 4'(i));
-    end
-  endfunction
-
   // One table read a cycle, from a registered address. A request's start row is fetched as the
   // request is taken, so that its first grant can follow in the next cycle.
   always_comb begin
@@ -226,16 +209,12 @@ module pta_dispatch_sched #(
     fetch_start = 1'b0;
     fetch_index = '0;
     fetch_address = '0;
-    fetch_low = '0;
-    fetch_high = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (!fetch_any && rq_valid[e] && !waiting[e]) begin
         fetch_any = 1'b1;
         fetch_start = 1'b1;
         fetch_index = INDEX_BITS'(e);
         fetch_address = rq[e].start.page;
-        fetch_low = page_low(rq[e].start.page);
-        fetch_high = page_high(rq[e].start.page);
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
@@ -243,8 +222,6 @@ module pta_dispatch_sched #(
         fetch_any = 1'b1;
         fetch_index = INDEX_BITS'(e);
         fetch_address = walk[e].next;
-        fetch_low = page_low(walk[e].next);
-        fetch_high = page_high(walk[e].next);
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
@@ -253,8 +230,6 @@ module pta_dispatch_sched #(
         fetch_start = 1'b1;
         fetch_index = INDEX_BITS'(e);
         fetch_address = request[e].start.page;
-        fetch_low = page_low(request[e].start.page);
-        fetch_high = page_high(request[e].start.page);
       end
     end
   end
@@ -265,17 +240,15 @@ module pta_dispatch_sched #(
       fetch_for_start <= 1'b0;
       fetch_engine <= '0;
       read_page <= '0;
-      read_low <= '0;
-      read_high <= '0;
     end else begin
       fetch_valid <= fetch_any;
       fetch_for_start <= fetch_start;
       fetch_engine <= fetch_index;
       read_page <= fetch_address;
-      read_low <= fetch_low;
-      read_high <= fetch_high;
     end
   end
+
+  assign read_index = read_page;
 
   // favoured engine first, then round robin
   always_comb begin

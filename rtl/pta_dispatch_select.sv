@@ -2,30 +2,48 @@ module pta_dispatch_select #(
   parameter int ENTRIES = 128,
   parameter int WIDTH = 7,
   localparam int INDEX = $clog2(ENTRIES),
-  localparam int LOW = INDEX / 2,
-  localparam int HIGH = INDEX - LOW
+  localparam int LEVELS = INDEX / 2
 ) (
   input  logic [ENTRIES-1:0][WIDTH-1:0]  entry,
-  input  logic [(1 << LOW)-1:0]          low_select,
-  input  logic [(1 << HIGH)-1:0]         high_select,
+  input  logic [INDEX-1:0]               index,
   output logic [WIDTH-1:0]               value
 );
 
-  logic [WIDTH-1:0][(1 << HIGH)-1:0][(1 << LOW)-1:0] column;
-  logic [WIDTH-1:0][(1 << HIGH)-1:0] group;
+  // first node of each level, the entries being level 0
+  function automatic int level_base(input int level);
+    int base;
+    base = 0;
+    for (int l = 0; l < level; l++)
+      base += ENTRIES >> (2 * l);
+    return base;
+  endfunction
 
-  // The index arrives decoded in two halves from flip-flops, so that each select drives one
-  // gate per group and bit, and the read is two levels of AND-OR.
-  always_comb begin
-    for (int b = 0; b < WIDTH; b++) begin
-      for (int h = 0; h < (1 << HIGH); h++) begin
-        for (int l = 0; l < (1 << LOW); l++) begin
-          column[b][h][l] = entry[(h << LOW) + l][b];
-        end
-        group[b][h] = |(column[b][h] & low_select);
+  localparam int NODES = level_base(LEVELS + 1);
+
+  logic [NODES-1:0][WIDTH-1:0] node;
+
+  assign node[ENTRIES-1:0] = entry;
+
+  // The read is a tree of four-way kit multiplexers on pairs of index bits, from flip-flops. Synthesis
+  // builds a wide select from two-input gates at about six times the cell count.
+  for (genvar level = 1; level <= LEVELS; level++) begin : tree
+    for (genvar n = 0; n < (ENTRIES >> (2 * level)); n++) begin : group
+      for (genvar b = 0; b < WIDTH; b++) begin : lane
+        pta_mux4 mux (
+          .data({node[level_base(level - 1) + 4 * n + 3][b], node[level_base(level - 1) + 4 * n + 2][b],
+                 node[level_base(level - 1) + 4 * n + 1][b], node[level_base(level - 1) + 4 * n][b]}),
+          .select(index[2 * level - 2 +: 2]),
+          .value(node[level_base(level) + n][b])
+        );
       end
-      value[b] = |(group[b] & high_select);
     end
+  end
+
+  // an odd index width ends with a two-way select
+  if (INDEX % 2 == 1) begin : last
+    assign value = index[INDEX-1] ? node[NODES-1] : node[NODES-2];
+  end else begin : single
+    assign value = node[NODES-1];
   end
 
 endmodule

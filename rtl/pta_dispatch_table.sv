@@ -9,8 +9,7 @@ module pta_dispatch_table (
   input  pta_pkg::page_t    next_page,
   input  pta_pkg::page_t    next_value,
   input  logic [5:0]        next_entry,
-  input  logic [7:0]        read_low,
-  input  logic [15:0]       read_high,
+  input  pta_pkg::page_t    read_index,
   output logic [6:0]        read_fill,
   output pta_pkg::page_t    read_next,
   output logic [5:0]        read_entry
@@ -99,8 +98,7 @@ module pta_dispatch_table (
     .WIDTH(6)
   ) fill_read (
     .entry(fill_table),
-    .low_select(read_low),
-    .high_select(read_high),
+    .index(read_index),
     .value(stored_fill)
   );
 
@@ -109,8 +107,7 @@ module pta_dispatch_table (
     .WIDTH($bits(page_t))
   ) next_read (
     .entry(next_table),
-    .low_select(read_low),
-    .high_select(read_high),
+    .index(read_index),
     .value(read_next)
   );
 
@@ -119,8 +116,7 @@ module pta_dispatch_table (
     .WIDTH(6)
   ) entry_read (
     .entry(entry_table),
-    .low_select(read_low),
-    .high_select(read_high),
+    .index(read_index),
     .value(read_entry)
   );
 
