@@ -863,6 +863,8 @@ raises it.
 
 Each host channel leaves through a port stage of an output register and a skid register. The stage
 takes a word while its skid register is empty, so the ready seen inside the unit is a flip-flop.
+Each bit of the output register is loaded through one four-way multiplexer, which holds the bit,
+takes the pushed word or takes the skid word, with the load enable on its upper select.
 ``host_tready`` and ``host_desc_tready`` drive only register load enables. Each loads the output and
 skid registers of its channel, and ``host_tready`` also counts the packets sent, which releases
 their descriptors from the FIFO.
@@ -1173,7 +1175,8 @@ Infrastructure
    * - ``pta_clock_gate``
      - Wraps sg13g2_slgcp_1 (GATE from ``enable``, SCE from ``scan_en``).
    * - ``pta_mux4``
-     - Wraps sg13g2_mux4_1 (S0 and S1 from ``select``), used by the table reads of the dispatcher
+     - Wraps sg13g2_mux4_1 (S0 and S1 from ``select``), used by the table reads of the dispatcher and
+       the output registers of the placement unit's port stages
    * - ``pta_sram_2p512x32``
      - Segment buffer macro, write port A and read port B, BIST pins, A_DLY and B_DLY tied high
    * - ``pta_sram_1p256x64``
