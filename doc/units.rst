@@ -863,8 +863,9 @@ raises it.
 
 Each host channel leaves through a port stage of an output register and a skid register. The stage
 takes a word while its skid register is empty, so the ready seen inside the unit is a flip-flop.
-Each bit of the output register is loaded through one four-way multiplexer, which holds the bit,
-takes the pushed word or takes the skid word, with the load enable on its upper select.
+In the port stages of the engine streams each bit of the output register is loaded through one
+four-way multiplexer, which holds the bit, takes the pushed word or takes the skid word, with the
+load enable on its upper select. The host channels keep a plain load enable.
 ``host_tready`` and ``host_desc_tready`` drive only register load enables. Each loads the output and
 skid registers of its channel, and ``host_tready`` also counts the packets sent, which releases
 their descriptors from the FIFO.
@@ -1176,7 +1177,7 @@ Infrastructure
      - Wraps sg13g2_slgcp_1 (GATE from ``enable``, SCE from ``scan_en``).
    * - ``pta_mux4``
      - Wraps sg13g2_mux4_1 (S0 and S1 from ``select``), used by the table reads of the dispatcher and
-       the output registers of the placement unit's port stages
+       the output registers of the engine port stages in the placement unit
    * - ``pta_sram_2p512x32``
      - Segment buffer macro, write port A and read port B, BIST pins, A_DLY and B_DLY tied high
    * - ``pta_sram_1p256x64``

@@ -1,5 +1,6 @@
 module pta_place_port #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit FOUR_WAY_LOAD = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -16,7 +17,6 @@ module pta_place_port #(
   logic [WIDTH-1:0] skid_data;
   logic out_load;
   logic skid_clk;
-  logic [WIDTH-1:0] out_next;
 
   // The port ready may only reach load enables, so the skid register takes the
   // word that arrives while the output register stalls and push_ready stays a flop.
@@ -31,22 +31,35 @@ module pta_place_port #(
     end
   end
 
-  // Each output bit keeps its value, takes the pushed word or takes the skid word through one kit
-  // four-way multiplexer, with the load enable on the upper select. Synthesis maps the two selects
-  // of a held register into six NAND gates a bit.
-  for (genvar b = 0; b < WIDTH; b++) begin : lane
-    pta_mux4 load_mux (
-      .data({skid_data[b], push_data[b], out_data[b], out_data[b]}),
-      .select({out_load, skid_valid}),
-      .value(out_next[b])
-    );
-  end
+  // With FOUR_WAY_LOAD each output bit keeps its value, takes the pushed word or takes the skid word
+  // through one kit four-way multiplexer, with the load enable on the upper select, where synthesis
+  // maps the two selects of a held register into six NAND gates a bit. The host channels keep the
+  // plain load, so that the buffer tree of host_tready ends in the same gates as before.
+  if (FOUR_WAY_LOAD) begin : four_way
+    logic [WIDTH-1:0] out_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_data <= '0;
-    end else begin
-      out_data <= out_next;
+    for (genvar b = 0; b < WIDTH; b++) begin : lane
+      pta_mux4 load_mux (
+        .data({skid_data[b], push_data[b], out_data[b], out_data[b]}),
+        .select({out_load, skid_valid}),
+        .value(out_next[b])
+      );
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_data <= '0;
+      end else begin
+        out_data <= out_next;
+      end
+    end
+  end else begin : enabled
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_data <= '0;
+      end else if (out_load) begin
+        out_data <= skid_valid ? skid_data : push_data;
+      end
     end
   end
 
