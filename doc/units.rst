@@ -593,7 +593,8 @@ them. It sends no read request while the relink waits, and a second skip end wai
 relink.
 The park table has four entries per thread.
 
-The output queue holds four beats and one descriptor register. The walk loads the register when it
+The output queue holds four beats and one descriptor register. The beat at its head is read
+through one four-way multiplexer a bit (``pta_mux4``). The walk loads the register when it
 closes a packet or queues a record without one, and the register is freed with the record's last
 beat, so the walk holds the next close until then. The descriptor head of each packet is also
 registered when the packet opens, because the beats of a chunk or raw run are sent while it is still
@@ -1176,8 +1177,9 @@ Infrastructure
    * - ``pta_clock_gate``
      - Wraps sg13g2_slgcp_1 (GATE from ``enable``, SCE from ``scan_en``).
    * - ``pta_mux4``
-     - Wraps sg13g2_mux4_1 (S0 and S1 from ``select``), used by the table reads of the dispatcher and
-       the output registers of the engine port stages in the placement unit
+     - Wraps sg13g2_mux4_1 (S0 and S1 from ``select``), used by the table reads of the dispatcher, the
+       head read of each engine's output queue and the output registers of the engine port stages in
+       the placement unit
    * - ``pta_sram_2p512x32``
      - Segment buffer macro, write port A and read port B, BIST pins, A_DLY and B_DLY tied high
    * - ``pta_sram_1p256x64``

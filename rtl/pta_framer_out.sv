@@ -65,6 +65,7 @@ module pta_framer_out (
   logic [2:0] read_pointer;
   logic [2:0] commit_pointer;
   logic [4:0] head_count;
+  logic [127:0] head_data;
   logic head_last;
   logic head_first;
   logic prefix;
@@ -86,6 +87,15 @@ module pta_framer_out (
   assign ob_valid = read_pointer != commit_pointer;
   assign take = ob_valid && ob_ready;
   assign take_entry = take && !prefix;
+
+  // the head entry's bytes through kit four-way multiplexers, one cell a bit
+  for (genvar b = 0; b < 128; b++) begin : read_lane
+    pta_mux4 read_mux (
+      .data({entry_data[3][b], entry_data[2][b], entry_data[1][b], entry_data[0][b]}),
+      .select(read_pointer[1:0]),
+      .value(head_data[b])
+    );
+  end
 
   // the digest flags of a header or a chunk end come one cycle after the descriptor, from the walker's
   // registered check, and the check stays until the descriptor is freed
@@ -112,7 +122,7 @@ module pta_framer_out (
   // in the data lanes, except a task command, whose lanes hold the command word.
   always_comb begin
     ob = '0;
-    ob.data = entry_data[read_pointer[1:0]];
+    ob.data = head_data;
     if (head_count == 5'd0 && descriptor.kind != KIND_TASK_COMMAND)
       ob.data = 128'(full);
     ob.count = prefix ? 5'd0 : head_count;
