@@ -1401,10 +1401,11 @@ table below. Coverage came to 97.9% of lines (2,479 of 2,532) and 96.4% of branc
 The mutants check took 1,694 s. The bench check noted that the twelve runs took 43 s in all, with a
 load average of 14 on the shared machine.
 
-On commit 3b92d3e, after the size cut, ``make mutants SIGNOFF_CORES=2`` gave 26 of 30 and 19 of 20
+On commit fc2ab58, after the size cut, ``make mutants SIGNOFF_CORES=2`` gave 26 of 30 and 19 of 20
 with the same five survivors, numbered 5, 7, 18, 20 and 97 in that draw, and caught the three
 mutants that fell in the changed read multiplexers and port stages. Coverage came to 97.8% of lines
-(2,576 of 2,634) and 96.3% of branches (1,110 of 1,153). The changes are described in the run
+(2,582 of 2,640) and 96.3% of branches (1,110 of 1,153). Commit 3b92d3e gave the same survivors,
+and commit f1357a1 has the RTL of fc2ab58. The changes are described in the run
 record RTL changes after the freeze (section Size cut).
 
 The five survivors below change nothing at the ports within what the interface specification

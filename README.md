@@ -60,10 +60,10 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37) and order_extend (R43) | bench, commits 5eef94a and 3b92d3e |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits 5eef94a and 3b92d3e |
-| Coverage | 90% of lines and branches | 97.8% lines, 96.2% branches (96.3% on commit 3b92d3e) | coverage, commits 5eef94a and 3b92d3e |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 88,912 logic cells, 20,951 flip-flops (commit 3b92d3e); 94,802 before the size cut (run 40) | sign-off size on the synthesis of commit 3b92d3e |
+| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37) and order_extend (R43) | bench, commits 5eef94a and f1357a1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits 5eef94a and fc2ab58 |
+| Coverage | 90% of lines and branches | 97.8% lines, 96.2% branches (96.3% on commit fc2ab58) | coverage, commits 5eef94a and fc2ab58 |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 88,894 logic cells, 20,951 flip-flops (commit f1357a1); 94,802 before the size cut (run 40) | sign-off size on the synthesis of commit f1357a1 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.162 ns, TNS -0.38 ns (run 37); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 37 and 25 |
@@ -124,16 +124,17 @@ engine-interface.rst the last RTL change).
   keeps the byte at which a chained read enters the next page, and the walker relinks the last held
   page to the first walked byte behind the skip. The failing cases outside the testbench pass, and
   the order run's case order_extend covers it (runs/rtl-closure.rst, section Review row R43).
-- Size: the sign-off's size check passes with 88,912 logic cells against at most 91,500, and
+- Size: the sign-off's size check passes with 88,894 logic cells against at most 91,500, and
   about 30,500 planned, with three engines, the fewest allowed (85,696 on the frozen RTL, 94,802
   before the cut). The page table, the thread map, the engine port stages of the placement unit and
   the head of each engine's output queue are read through the kit's four-way multiplexer, which
   synthesis never chooses itself (runs/rtl-closure.rst, section Size cut). The synthesized cell
-  area grew by 1.2%, and the changed netlist has not been placed or timed. The final revision's
-  synthesis gives 100,828 logic cells against at most 99,000 in its limits (106,714 before the cut),
-  so its size check still fails.
-- The RTL before the size cut (fixes of R37 and R43, registered page free, 94,802 logic cells)
-  places at -0.276 ns after the placement repair (run 40), and has not been routed. Run 39 placed the R37 fix
+  area grew by 1.1%. The final revision's synthesis gives 100,651 logic cells against at most
+  99,000 in its limits (106,714 before the cut), so its size check still fails.
+- The RTL after the size cut places at -0.259 ns after the placement repair (run 42), against
+  -0.276 ns before it (run 40), and has not been routed. A version of the cut with the same function
+  and 18 more cells placed at -5.923 ns (run 41) and was reverted, so the placed slack can move by
+  several nanoseconds with any change of the netlist. Run 39 placed the R37 fix
   before the page free was registered and lost 6 ns (runs/route-sixth.rst).
 - Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
   1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
