@@ -1549,6 +1549,13 @@ twelve runs with 619 connection context writes. ``make bench-pi SIGNOFF_CORES=2`
 without the list's hold passed the design and bench checks, and one for the walker copy that drops a
 direct free failed the order and errors runs at the page audit. The netlist runs were not run.
 
+On commit fc2ab58, after the size cut, ``make mutants SIGNOFF_CORES=2`` gave 26 of 30 and 19 of 20
+with the same five survivors, numbered 5, 7, 18, 20 and 97 in that draw, and caught the three
+mutants that fell in the changed read multiplexers and port stages. Coverage came to 97.8% of lines
+(2,582 of 2,640) and 96.3% of branches (1,110 of 1,153). Commit 3b92d3e gave the same survivors,
+and commit f1357a1 has the RTL of fc2ab58. The changes are described in the run
+record RTL changes after the freeze (section Size cut).
+
 The five survivors below change nothing at the ports within what the interface specification
 defines.
 
