@@ -158,3 +158,49 @@ and 1.7 ns of TNS after the placement repair, lost 0.06 ns after the tree, and a
 0.1 ns of worst slack for 18 ns more TNS. That is no clear gain, so the change was not kept. The
 chains need a rebuffering that follows the loads' required times once they are placed, or fewer
 loads on the selects in the RTL.
+
+Sign-off of run 41
+------------------
+
+``signoff run signoff/pta.toml -j 4`` on run 41's final layout (after the routed repair, finish and
+stream-out) took 3,210 s and ended with SIGNOFF FAIL. The DRC now runs without the kit's extra
+rules, which a release also leaves out above 10,000 cells, and finished in 1,409 s where runs 12 and
+38 had not ended after five hours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Run 41
+   * - drc
+     - the main rules pass; the check failed only because its pending row had nothing left to
+       hold (the row is removed); density not checked
+   * - lvs, routing, antenna
+     - pass (1,058 s, 1,795 s, 95 s)
+   * - rtl
+     - pass: 308 of 308 outputs and 21,070 of 21,077 registers proved, no difference in 64 random
+       runs of 20,000 cycles
+   * - gatesim, equiv, bench, coverage, mutants, crossings, structure, placement, grid, macros
+     - pass
+   * - power, ir
+     - pass: 138.2 mW in the workload, static drop 0.55% (6.6 mV)
+   * - clocks, sdc, constrained, exceptions, corners, parasitics
+     - pass
+   * - slack
+     - setup -1.084 ns at the slow corner in func (132 of 44,048 endpoints, 37.22 ns in all);
+       every hold, recovery and removal item passes
+   * - electrical
+     - port buffers and macro pins pass; 9 pins over slew (2.97 ns against 2.507 ns) and 9 over
+       capacitance (744.6 fF against 600 fF on the repair's ``fanout49253``) at the slow corner
+   * - size
+     - 94,802 against 91,500 on this RTL (the size cut of commit cd161cf passes at 88,936)
+   * - goals
+     - shared thread 995 against 1000; every other goal and the die area pass
+   * - record
+     - no row, since the run did not pass
+
+The project's own checks on the same layout pass: scan shift through all 16 chains and the
+four-state run (``make scan-shift xcheck``), the clock report (0.216 ns of register skew at the
+slow corner and 0.156 ns at the fast corner, least macro lead 0.293 ns at the fast corner) and the
+routed floorplan check, whose two fault twins fail as they must.

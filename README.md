@@ -20,7 +20,7 @@ passes design, bench, coverage and mutants, while its ingress figure reads 999 a
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 38 after its repair (`make layout-picture`). The design is not signed off. Run 12's full sign-off, on a layout whose
+routed layers of run 41 after its repair (`make layout-picture`). The design is not signed off. Run 12's full sign-off, on a layout whose
 global route kept about 3,100 edges of overflow and whose detailed route's first pass left 128,277
 violations, ended with SIGNOFF FAIL (runs/route-third.rst). Since run 16 each row's macro pairs
 stand at the two ends of the core, so that the middle of the band, where the engines meet the middle
@@ -38,7 +38,10 @@ header fields (commit c5f4c72). With the engine regions sized to what the placer
 placement (runs 27 to 38, runs/route-sixth.rst), run 37 read -0.162 ns after the placement repair
 and -0.114 ns after the tree, and its global route kept 2 edges of overflow after ten iterations
 (run 27 on the RTL before: 5,255), with -0.741 ns estimated from the routes before any repair.
-No detailed route has run on the new floorplan.
+Run 41 (the RTL of commit e937d4e, with a buffer at every port) routed with no overflow and no
+router violation, and its full sign-off passed 23 checks, DRC, LVS, antenna, routing, rtl and
+gate simulation among them, but its setup after the routed repair was -1.084 ns, and slew,
+capacitance, the shared-thread goal and the record stayed open (runs/route-seventh.rst).
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -60,28 +63,28 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37) and order_extend (R43) | bench, commits 5eef94a and f1357a1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits 5eef94a and fc2ab58 |
-| Coverage | 90% of lines and branches | 97.8% lines, 96.2% branches (96.3% on commit fc2ab58) | coverage, commits 5eef94a and fc2ab58 |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 88,894 logic cells, 20,951 flip-flops (commit f1357a1); 94,802 before the size cut (run 40) | sign-off size on the synthesis of commit f1357a1 |
+| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commit cd161cf |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commit cd161cf |
+| Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commit cd161cf |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 88,936 logic cells and 20,951 flip-flops (commit cd161cf, size cut and fix of R44); 94,802 before the size cut (runs 40 and 41) | sign-off size on the synthesis of commit cd161cf |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.162 ns, TNS -0.38 ns (run 37); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 37 and 25 |
-| Setup after the clock tree and its repair | met | -0.114 ns, TNS -0.23 ns, hold +0.050 ns (run 37) | tree repair, run 37 |
-| Setup at global route | met | -0.741 ns, TNS -63.5 ns, estimated from the global routes of the first look, without repair; the repair runs on the routed database | global route, run 37 |
-| Hold | met at slow and fast | +0.050 ns after the tree and estimated at global route | tree repair and global route, run 37 |
-| Global route overflow | none | 2 after ten iterations, one Metal5 edge at the east end of conn_high (run 37); run 34: 3,767; run 27 on the RTL before: 5,255 | global route, runs 37, 34 and 27 |
+| Setup after the clock tree and its repair | met | -0.106 ns, TNS -0.16 ns, hold +0.051 ns (run 41) | tree repair, run 41 |
+| Setup at global route | met | -0.783 ns, TNS -32.9 ns, without repair; the repair runs on the routed database | global route, run 41 |
+| Hold | met at slow and fast | +0.051 ns after the tree; every hold item of the sign-off passes after the routed repair | tree repair and sign-off slack, run 41 |
+| Global route overflow | none | none, 17.76 m of wire | global route, run 41 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
 | Scan shift, four-state reset | pass | pass, 16 chains | `make scan-shift xcheck`, run 12's placement |
-| Clock report | skew at most 0.4 ns | 0.259 ns at the slow corner, 0.157 ns at the fast corner, every check passing, on run 38's routed and repaired layout | `make clock-report`, run 38 |
-| Detailed routing | no violations | 0 after the router's passes and two antenna rounds; the sign-off's routing check passes on that layout before the ECO | detailed route and sign-off routing check, run 38 |
-| DRC and LVS | none | LVS passes on run 38's layout before the ECO (2,337 s); no complete DRC report since run 12 (3 of 18 items on its shorted layout) | sign-off lvs, run 38; drc, run 12 |
-| Antennas | none | none on run 38b's layout after its ECO with antenna rounds (run 38: 16 nets after an ECO without them) | sign-off antenna check, run 38b |
-| Setup and hold, extracted | met in both modes at every corner | setup -0.508 ns at the slow corner in func (219 endpoints, 46.04 ns in all); every hold, recovery and removal item passes | sign-off slack, run 38b after its ECO |
-| Slew and capacitance | within the Liberty limits, a buffer at each port | 3 macro BIST pins over slew and 13 pins over capacitance at the slow corner; 326 ports meet logic with no buffer between | sign-off electrical check, run 38b after its ECO |
-| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 12 |
-| RTL against the final netlist | every register proved | run 34's placed netlist: passes, 6 of 62,967 compare points on random cycles; not run on a routed netlist | sign-off rtl check, run 34 placement (commit c5f4c72) |
-| Full sign-off | SIGNOFF PASS | run 38 (commit c5f4c72): stopped by the machine's memory limit after its timing checks; design, placement, structure, crossings, grid, bench, equiv, coverage, parasitics and corners pass, size fails, antenna, slack and electrical open; scan shift, four-state run, clock report and routed floorplan check pass. Run 12: SIGNOFF FAIL | `make signoff`, runs 38 and 12 |
+| Clock report | skew at most 0.4 ns | 0.216 ns at the slow corner, 0.156 ns at the fast corner, every check passing, on run 41's routed and repaired layout | `make clock-report`, run 41 |
+| Detailed routing | no violations | 0 after the router's passes and two antenna rounds (3,603 s at twelve threads); the sign-off's routing check passes on the repaired layout | detailed route and sign-off routing check, run 41 |
+| DRC and LVS | none | both pass on run 41's repaired layout (the kit's main rules; its extra rules are left out above 10,000 cells as at a release, and density is not checked) | sign-off drc and lvs, run 41 |
+| Antennas | none | none | sign-off antenna check, run 41 |
+| Setup and hold, extracted | met in both modes at every corner | setup -1.084 ns at the slow corner in func (132 endpoints, 37.22 ns in all), -0.961 ns before the routed repair; every hold, recovery and removal item passes | sign-off slack, run 41 |
+| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer and the macro pins meet their limits; 9 pins over slew and 9 over capacitance at the slow corner, on buffers of the routed repair | sign-off electrical check, run 41 |
+| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass; 138.2 mW in the workload, static drop 0.55% (6.6 mV) | sign-off, run 41 |
+| RTL against the final netlist | every register proved | run 41's routed netlist: 21,070 of 21,077 registers' next states and all 308 outputs proved, the rest with no difference in 64 random runs of 20,000 cycles | sign-off rtl check, run 41 |
+| Full sign-off | SIGNOFF PASS | run 41 (flow of commit e8a55fb, RTL of e937d4e): SIGNOFF FAIL with 23 checks passing, among them rtl, equiv, gatesim, routing, antenna, drc, lvs, power and ir; drc failed only on its stale pending row (since removed); size, slack, electrical, goals and record open; scan shift, four-state run, clock report and routed floorplan check pass | `signoff run` and the routed checks, run 41 |
 
 The bench, mutants and coverage figures come from `make mutants` (`signoff run signoff/pta.toml
 --only lock,design,bench,mutants,coverage`). The runs are described in runs/ (runs.rst has the
@@ -90,30 +93,26 @@ engine-interface.rst the last RTL change).
 
 ## What is open
 
-- Routing: global routing keeps overflow where an engine's region meets the middle units, and the
-  detailed route shorts there. Narrower engine interfaces (97f43a1) cut about 170 wires an engine
-  but not the count at the west waist, where engine 1's own nets and the middle units' nets make up
-  two thirds of the 3,400 crossings. Holding engine 1 next to engine 2 instead cleared the west
-  half and cut the overflow to 2,217, but moved it to engine 1's new edge and left setup at global
-  route at -2.1 ns (runs/route-third.rst). A region for the middle units stops timing-driven
-  placement with RSZ-2008, an internal error of the resizer's rebuffering, in every form tried.
-  The via stacks under the TopMetal1 power straps held a quarter of the overflow; with the straps
-  twice as far apart and clear of the waist (commit 3538d0f), the same global route on run 12's
-  tree kept 1,753 edges instead of 3,098, and run 13's detailed route's first pass left 124,135
-  violations against 128,277. The grid alone does not clear the waist.
-- Placement of the current RTL: run 37 places at -0.162 ns and routes globally with 2 edges of
-  overflow after ten iterations. Its two changes, the strips in front of the macro rows and the
-  nets split by fanout before placement, were not separated (runs/route-sixth.rst). RSZ-2008, an
-  internal error of the resizer's rebuffering on a weak gate with more than eight loads packed
-  together, stopped runs 21 to 23 and 36; splitting those nets before placement avoids it.
-- Timing after routing: run 38 routed run 37's placement with no router violation, and its
-  routed-database repair reached -0.042 ns on typical parasitics, but the sign-off, which scales the
-  capacitance by 1.12 at the slow corner, read -0.492 ns, with 12 slew and 42 capacitance misses and
-  16 antenna nets on rerouted nets. With the same scaling, margins and antenna rounds in the repair
-  (run 38b, from run 38's routed database), the flow and the sign-off agree at -0.508 ns, with no
-  antenna net, 3 slew and 13 capacitance pins over, and 326 ports without a buffer of their own.
-  Hold passes everywhere. The clock report passes on the routed tree (0.259 ns of skew).
-- DRC: no routed layout has a complete report since run 12; run 38's was stopped.
+- Routing: since run 37 the floorplan routes with no overflow, and runs 38 and 41 routed with no
+  router violation. The earlier overflow at the engines' region edges and its causes are described
+  in runs/route-third.rst to runs/route-sixth.rst.
+- Timing after routing (the main open item): run 41 reads -0.961 ns on the routed layout with the
+  sign-off's parasitics and -1.084 ns after the routed repair, which made its own worst paths worse
+  because the nets that it changes are timed as ideal wires inside the stage. Two structures stand
+  behind the worst paths. The split before placement buffers each net above the fanout limit as a
+  chain of up to 18 buffers (the thread and slot selects of each engine go through 9 to 18 of them),
+  and the dispatcher reads its page table through a 128-way select. Removing the deep chains in the
+  placement repair gained 0.1 ns at global route and cost TNS (run 42), and an estimate for the
+  changed nets in the routed repair left the incremental router congested (run 41b), so neither
+  was kept (runs/route-seventh.rst). The walker's deepest logic (``walk.remaining`` to
+  ``walk.digest_bad``, about 45 cells) leaves -0.106 ns after the tree even with a repair margin of
+  0.4 ns. The size cut reads the page table and the thread map through four-way multiplexers, which
+  gave those paths about 1 ns more slack at placement (runs 43 and 44), and has not been routed.
+- Slew and capacitance: 9 pins over each at the slow corner on run 41, all on buffers that the
+  routed repair added. Every port now has a buffer of its own, and the macro BIST pins meet their
+  limits.
+- DRC: the kit's main rules pass on run 41; its extra rules are not run (as at a release of a
+  design of over 10,000 cells), and density is not checked, since the block has no fill of its own.
 - Design review R36 is fixed in the thread control, and the order run's case order_parked covers it.
   The random cases run for the fix found another fault: a segment that ends inside a header,
   followed by a partly old segment that skips about 300 bytes or more, stopped the engine (design
@@ -129,7 +128,8 @@ engine-interface.rst the last RTL change).
   framed, and a third such segment stopped the engines), and the page list holds its release while
   a relink waits. The order run's case order_pages covers R44 and fails on the RTL before the fix;
   its relink rounds cannot show the R45 fault from the ports (verification plan, Known weaknesses).
-- Size: the sign-off's size check passes with 88,894 logic cells against at most 91,500, and
+- Size: the sign-off's size check passes with 88,936 logic cells (commit cd161cf, with the fix of
+  R44; 88,894 on the size cut alone) against at most 91,500, and
   about 30,500 planned, with three engines, the fewest allowed (85,696 on the frozen RTL, 94,802
   before the cut). The page table, the thread map, the engine port stages of the placement unit and
   the head of each engine's output queue are read through the kit's four-way multiplexer, which
@@ -153,15 +153,14 @@ engine-interface.rst the last RTL change).
   built it through the tree and a first look at global route.
 - Mutants: the bar over all modules is met with no margin (26 of 30), and four survivors remain
   (doc/verification.rst).
-- RTL check: the sign-off's rtl check passes on run 34's placed netlist (commit c5f4c72,
-  `signoff run signoff/pta.toml -D odb=build/flow/5_3_resized.odb --only rtl`), with 6 of 62,967
-  compare points resting on 20,000 random cycles rather than a proof. It has not run on a routed
-  netlist, nor on the RTL with the fixes of R37 and R43.
+- RTL check: the sign-off's rtl check passes on run 41's routed netlist (RTL of commit e937d4e),
+  with 7 of 21,077 registers resting on 64 random runs of 20,000 cycles rather than a proof. It has
+  not run on the RTL with the size cut and the fix of R44.
 - Hand-off views: `make views` has run on a copy of a detailed-routed database of the current
   flow, with the finish stage's renaming applied, but not on a final database after the routed
   repair, so no view has been handed over.
-- Not done: a layout that passes DRC, a record of the sign-off figures (runs/signoff.csv), and
-  the final revision's implementation.
+- Not done: a routed layout of the current RTL (size cut, fixes of R44 and R45), a record of the
+  sign-off figures (runs/signoff.csv), and the final revision's implementation.
 
 Each open check stands in signoff/pending with its figure.
 
