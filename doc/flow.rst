@@ -52,6 +52,9 @@ log in build/flow/logs.
 
 ``make cts``, ``make route``, ``make eco``, ``make gds`` and ``make views`` build up to each of these points, and ``make signoff``
 builds the GDS and runs every check of ``signoff run signoff/pta.toml`` into build/signoff/full.
+The sign-off's DRC runs the kit's main rules only, as a release of a design of over 10,000 cells
+does. With the extra rules it had not ended after five hours (runs 12 and 38), and without them it
+took 1,409 s on run 41.
 
 
 Constant nets
@@ -68,11 +71,11 @@ Port buffers
 ------------
 
 The placement repair puts a sg13g2_buf_2 at the pin of every port that switches, so that no port
-meets logic directly (581 ports, counted on run 41's floorplan before the scan chains are stitched;
-the clock takes the root of the tree instead). The net between a port and its buffer is marked
+meets logic directly (613 ports on run 41, all but the clock, which drives the root of the
+tree). The net between a port and its buffer is marked
 do-not-touch, so that fanout and hold buffers go behind the port buffer. Each later repair stage
 prints how many ports have a buffer of their own. Without them, run 38b's sign-off found 326 ports
-that met logic with no buffer between.
+that met logic with no buffer between, and run 41's electrical check passes every port.
 
 
 Clock tree
