@@ -7,6 +7,43 @@ set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# buffers of the timing-driven placement
+# Buffers that the placer's own repair adds join no engine region, so the
+# placer keeps them outside every region, up to 1 mm from the logic that they
+# join (run 45: a two-pin buffer on engine 1's walk at x = 2,726 um between
+# cells at 2,073 and 2,133 um). Each goes to the middle of its pins before
+# the rows are legalized. On run 45 that took setup after the placement
+# repair from -8.509 to -3.434 ns.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^place[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      incr x $other_x
+      incr y $other_y
+      incr pins
+    }
+  }
+  if {$pins} {
+    $inst setLocation [expr {$x / $pins}] [expr {$y / $pins}]
+    incr moved
+  }
+}
+puts "placement buffers moved to their pins: $moved"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

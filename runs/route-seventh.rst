@@ -204,3 +204,29 @@ The project's own checks on the same layout pass: scan shift through all 16 chai
 four-state run (``make scan-shift xcheck``), the clock report (0.216 ns of register skew at the
 slow corner and 0.156 ns at the fast corner, least macro lead 0.293 ns at the fast corner) and the
 routed floorplan check, whose two fault twins fail as they must.
+
+Run 45: the current RTL placed
+------------------------------
+
+Run 45 places the RTL of commit cd161cf (the size cut and the fixes of R44 and R45, 88,940 logic
+cells and 20,951 flip-flops at synthesis) with the flow of that commit at four threads. The placement
+repair ended at -8.509 ns (TNS -12,491 ns), from engine 1's ``framer.thread`` to
+``walk.remaining[2]``, and the run was stopped after the tree. The size cut alone had placed at
+-0.259 ns at two threads (run 44).
+
+The path runs through buffers that the timing-driven placement added inside engine 1's logic and
+then kept outside every engine region, since they join no region's group:
+
+.. code-block:: text
+
+   place28517: input driven by _157388_ at x = 2,073 um, output to _157413_ at x = 2,133 um,
+               the buffer itself at x = 2,726 um
+   place27624: driven from x = 2,133 um, loads at 2,134 and 3,088 um, the buffer at 3,190 um
+
+Removing the fanout chains deeper than six in the placement repair, as in run 42b, gave -8.053 ns
+(run 45b). Moving every such buffer (``place`` followed by a number, 10,140 of them) to the middle of
+the pins that it connects before the rows are legalized gave -3.434 ns, TNS -6,971 ns (run 45c),
+and the floorplan check and its fault twin behave as before. The move is now part of
+flow/detail_place.tcl. The worst path of run 45c is engine 0's ``walk.line_available[2]`` to
+``walk.digest_bad``, whose cells lie across most of engine 0's region (x = 386 to 1,181 um, y = 189
+to 899 um), so the placement of the walker's logic inside its region is the next thing to find.

@@ -136,7 +136,13 @@ engine-interface.rst the last RTL change).
   synthesis never chooses itself (runs/rtl-closure.rst, section Size cut). The synthesized cell
   area grew by 1.1%. The final revision's synthesis gives 100,651 logic cells against at most
   99,000 in its limits (106,714 before the cut), so its size check still fails.
-- The RTL after the size cut places at -0.259 ns after the placement repair (run 44), against
+- Placement of the current RTL (commit cd161cf, size cut and fixes of R44 and R45): -8.509 ns after
+  the placement repair at four threads (run 45), because buffers that the timing-driven placement
+  adds inside an engine's logic join no region and were kept up to 1 mm away. With those buffers
+  moved to their pins before legalization (now in the flow) it reads -3.434 ns (run 45c), worst in
+  engine 0's walker, whose logic spreads over most of its region (runs/route-seventh.rst). This
+  must be found before the current RTL is routed.
+- The RTL after the size cut alone places at -0.259 ns after the placement repair (run 44), against
   -0.276 ns before it (run 40), and has not been routed. A version of the cut with the same function
   and 18 more cells placed at -5.923 ns (run 43) and was reverted, so the placed slack can move by
   several nanoseconds with any change of the netlist. Run 39 placed the R37 fix
