@@ -671,6 +671,40 @@ from byte 20 on, before the copied tag is valid, so it compares the tag in the q
 the engine checks that the copies match the queue in every cycle in which a Data-In BHS has reached
 byte 44, which covers every cycle in which the decision can be taken.
 
+Pass timing
+~~~~~~~~~~~
+
+A pass starts from flip-flops. ``remaining`` and ``remaining_out``, the byte limits of the next pass,
+are registered with the counts they are formed from, and the limits are formed twice, once for a
+cycle with a pass and once for a cycle without, so that ``pass_go`` only selects between them. The
+late decisions of a cycle enter the limits last in the same way.
+
+* A job start without a pass (``idle_begin``) waits for the task lookup state. The limits of such
+  a start are formed apart from the others, and ``idle_begin`` selects between the two limit sets.
+* The wide compares of the limits, whether the skip count is zero or over 16 and whether the data
+  count is over 16, are formed beside each new count rather than from it. A pass takes fewer than
+  32 bytes, so a count of 48 or more stays over 16 after the pass and six bits decide below that.
+  In a data region the bytes left after a pass are the registered data and trailer total less the
+  bytes taken, because a pass takes output bytes before pad and digest bytes.
+* A pass that makes the header length known takes the rest of its line, since the limit is 17
+  while the length is unknown. Its header count is formed from ``line_available``, not from the
+  pass's own byte count.
+* The context slot of the head job and the output queue entry of the BHS in progress are kept
+  decoded in registers (``take_select`` and ``header_select``), so the context fields of a job start
+  and the header length fields are AND-OR selects of flip-flops.
+* The upper 27 bits of the sequence number keep their successor in a register, which a carry of
+  the low five bits selects one cycle after the pass. A job start loads the upper bits into that
+  register too, and their successor is formed in the next cycle, before a carry of the first pass
+  can select it.
+
+The CRC32C unit takes the lanes of the pass as a mask, which the walker decodes from ``line_lo``,
+``remaining`` and ``line_done`` beside ``pass_end``, so the lane select does not wait for the add that
+forms ``pass_end``. A pass that does not end its line takes fewer bytes than the line holds, so the
+lane count cannot wrap. The residue compare of a digest check ends behind the check's register,
+which holds one miss bit for each four bits of the residue (``digest_miss``), and ``digest_bad`` is
+their OR. The failed digest therefore reaches the pass decision and the output queue in the same
+cycle as before.
+
 Context slots
 ~~~~~~~~~~~~~
 

@@ -3,8 +3,9 @@ module pta_crc32c (
   input  logic [127:0] data,
   input  logic [3:0] first,
   input  logic [4:0] after,
+  input  logic [15:0] lanes,
   output logic [31:0] crc_out,
-  output logic residue_ok
+  output logic [7:0] residue_miss
 );
 
   localparam logic [31:0] POLY = 32'h82F6_3B78;
@@ -49,15 +50,16 @@ module pta_crc32c (
   logic [127:0] message;
   logic [31:0] shifted_state;
   logic [31:0] product;
+  logic [31:0] residue_difference;
 
-  // the line ends at lane 15, so the update runs over lanes first to 15 and the covered bytes are
-  // followed by 16 - after zero bytes
+  // The line ends at lane 15, so the update runs over lanes first to 15 and the covered bytes are
+  // followed by 16 - after zero bytes. The covered lanes, first to after - 1, come decoded in lanes.
   always_comb begin
     length = 5'd16 - 5'(first);
     state_lanes = 128'(crc_in) << (8 * first);
     for (int lane = 0; lane < 16; lane++) begin
       message[8*lane +: 8] = state_lanes[8*lane +: 8];
-      if (4'(lane) >= first && 5'(lane) < after)
+      if (lanes[lane])
         message[8*lane +: 8] = data[8*lane +: 8] ^ state_lanes[8*lane +: 8];
     end
 
@@ -70,6 +72,13 @@ module pta_crc32c (
 
   // a region end always covers a byte, so the check leaves out the select for an empty pass
   assign crc_out = (after == 5'(first)) ? crc_in : (product ^ shifted_state);
-  assign residue_ok = product == (RESIDUES[4'(5'd16 - after)] ^ shifted_state);
+
+  // the residue compare is left in groups of four bits, which the caller registers
+  assign residue_difference = product ^ RESIDUES[4'(5'd16 - after)] ^ shifted_state;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++)
+      residue_miss[group] = |residue_difference[4*group +: 4];
+  end
 
 endmodule

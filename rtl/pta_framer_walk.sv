@@ -231,6 +231,30 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
   end
 
+  // The slot is registered decoded beside queue_take to keep the queue entry select off the context
+  // select of a job start. A job written into the entry that becomes the head is taken from the job
+  // port.
+  logic [1:0] take_slot;
+  logic [3:0] take_select;
+  logic [1:0] stay_slot;
+  logic [1:0] next_slot;
+  logic [1:0] head_slot_next;
+
+  always_comb begin
+    stay_slot = (job_valid && job_ready && queue_write[0] == take_index) ? {job_thread, job_slot} : queue_index[take_index];
+    next_slot = (job_valid && job_ready && queue_write[0] != take_index) ? {job_thread, job_slot} : queue_index[!take_index];
+    head_slot_next = take_job ? next_slot : stay_slot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      take_select <= 4'b0001;
+    else
+      take_select <= 4'b0001 << head_slot_next;
+  end
+
+  assign take_slot = {take_select[2] || take_select[3], take_select[1] || take_select[3]};
+
   // input lines of this engine
   logic head_valid;
   logic [127:0] head_data;
@@ -314,7 +338,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic digest_update;
   logic digest_held;
   logic [3:0] digest_first;
-  logic residue_ok;
+  logic [7:0] residue_miss;
+  logic [7:0] digest_miss;
+  logic [3:0] digest_lo;
+  logic [15:0] pass_lanes;
   logic digest_check;
   logic digest_bad;
   logic header_checked;
@@ -329,8 +356,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [4:0] seq_low;
   logic [26:0] seq_high;
   logic [26:0] seq_high_next;
-  logic [26:0] seq_load_next;
   logic seq_pending;
+  logic seq_next_due;
   logic [2:0] header_slot;
   logic [1:0] line_index;
   logic middle;
@@ -433,7 +460,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign may_write = walk_running && job_active && head_valid;
 
   // header fields from the output queue
-  logic [1:0] first_entry;
   logic [1:0] second_entry;
   logic [1:0] third_entry;
   logic [5:0] header_opcode;
@@ -444,14 +470,20 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [31:0] header_offset;
   logic header_data_in;
 
+  // The first entry is also kept decoded, because the header length fields feed the next pass limits.
+  logic [3:0] header_select;
+  logic [63:0] first_word;
+
   always_comb begin
-    first_entry = header_slot[1:0];
     second_entry = 2'(header_slot[1:0] + 2'd1);
     third_entry = 2'(header_slot[1:0] + 2'd2);
-    header_opcode = out_storage[first_entry][5:0];
-    header_final = out_storage[first_entry][15];
-    header_ahs = out_storage[first_entry][39:32];
-    header_dsl = {out_storage[first_entry][47:40], out_storage[first_entry][55:48], out_storage[first_entry][63:56]};
+    first_word = '0;
+    for (int entry = 0; entry < 4; entry++)
+      first_word |= header_select[entry] ? out_storage[entry][63:0] : '0;
+    header_opcode = first_word[5:0];
+    header_final = first_word[15];
+    header_ahs = first_word[39:32];
+    header_dsl = {first_word[47:40], first_word[55:48], first_word[63:56]};
     header_itt = {out_storage[second_entry][7:0], out_storage[second_entry][15:8], out_storage[second_entry][23:16], out_storage[second_entry][31:24]};
     header_offset = {out_storage[third_entry][71:64], out_storage[third_entry][79:72], out_storage[third_entry][87:80], out_storage[third_entry][95:88]};
     header_data_in = header_opcode == OPCODE_DATA_IN;
@@ -540,11 +572,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // The carry into the upper sequence bits is added one cycle after the pass, away from the walk loop. A pass
   // takes at most 16 bytes, so the pass after a carry cannot carry again. The upper bits keep their successor
-  // in a register, so the carry only selects it on the way to the output queue.
+  // in a register, so the carry only selects it on the way to the output queue. A loaded sequence number
+  // takes its successor in the cycle after the load, before a carry of its first pass is used, which keeps
+  // the increment off the job start.
   assign seq_now = {seq_pending ? seq_high_next : seq_high, seq_low};
-
-  // successor of a loaded sequence number, from the held unit's first byte on a re-read
-  assign seq_load_next = (walk_state == WALK_REREAD ? packet_seq[31:5] : queue_seq[take_index][31:5]) + 27'd1;
 
   // The decision is taken in the pass that ends the header when its lookup is in by then, and registered
   // otherwise. A header of the task in hand uses the early read of that task instead of a lookup. Both
@@ -587,13 +618,24 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     placed_now = data_in && (decision_ready ? placed_decision : decision_now);
   end
 
+  // The digest lanes of the pass are decoded from the registers beside pass_end rather than from it,
+  // so the lane select of the CRC waits for neither the line_done select nor the add. A pass that does
+  // not end its line takes fewer bytes than the line holds, so the lane count cannot wrap.
+  assign digest_lo = digest_held ? digest_first : line_lo;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++)
+      pass_lanes[lane] = 4'(lane) >= digest_lo && (line_done || 4'(lane) < line_lo || 5'(4'(lane) - line_lo) < remaining);
+  end
+
   pta_crc32c digest (
     .crc_in(region_fresh ? CRC_INIT : crc),
     .data(head_data),
-    .first(digest_held ? digest_first : line_lo),
+    .first(digest_lo),
     .after(pass_end),
+    .lanes(pass_lanes),
     .crc_out(crc_next),
-    .residue_ok(residue_ok)
+    .residue_miss(residue_miss)
   );
 
   always_comb begin
@@ -728,7 +770,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   assign switch_ready = store_plain && !store_pending && take_available && queue_kind[take_index] == JOB_SEGMENT
-                        && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
+                        && !queue_continue[take_index] && take_slot != live_index && lookup_quiet;
   assign switch_pass = pass_go && line_done && head_last && switch_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -753,8 +795,14 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign context_store_index = store_pending ? store_pending_index : live_index;
   assign context_store_value = store_pending ? store_pending_value : store_value;
 
-  assign load_value = context_view[queue_index[take_index]][125:38];
-  assign load_flags = context_view[queue_index[take_index]][36:32];
+  always_comb begin
+    load_value = '0;
+    load_flags = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      load_value |= take_select[slot] ? context_view[slot][125:38] : '0;
+      load_flags |= take_select[slot] ? context_view[slot][36:32] : '0;
+    end
+  end
 
   // the open packet keeps its kind, first sequence number and first position, and the task base stays fixed
   // while a placed chunk is open, so the host address is formed when the chunk closes
@@ -807,6 +855,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // framing error and header lengths once byte 4 is in
   assign known_now = live && !unframed && !in_data && !header_known && header_count >= 7'd8 && walk_running;
   assign framing_error = framing_bad;
+  assign digest_bad = digest_miss != 8'd0;
   assign header_digest_failed = header_checked && digest_bad;
 
   // pass decision
@@ -1165,7 +1214,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // and otherwise in the cycle that stores the live one. A new walk takes the lookup state over, so it waits
   // while a lookup is asked for or in flight, whose data would otherwise be taken as its own.
   assign switch_begin = finish_go && take_available && queue_kind[take_index] != JOB_DISCARD
-                        && !queue_continue[take_index] && queue_index[take_index] != live_index && lookup_quiet;
+                        && !queue_continue[take_index] && take_slot != live_index && lookup_quiet;
   assign idle_begin = (walk_running && !job_active && take_available && queue_kind[take_index] != JOB_DISCARD
                        && (queue_continue[take_index] || (!live && (queue_kind[take_index] == JOB_COMMAND || lookup_quiet))))
                       || switch_begin;
@@ -1201,12 +1250,29 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     logic [4:0] remaining_out;
   } line_limits_t;
 
+  // wide compares of the skip and data counts, formed beside the counts
+  typedef struct packed {
+    logic skip_none;
+    logic skip_over;
+    logic out_over;
+    logic [5:0] data_bytes;
+  } limit_flags_t;
+
+  function automatic limit_flags_t flags_of(input limits_t limits);
+    limit_flags_t flags;
+    flags.skip_none = limits.skip_left == 11'd0;
+    flags.skip_over = limits.skip_left > 11'd16;
+    flags.out_over = limits.out_left > 24'd16;
+    flags.data_bytes = 6'(limits.out_left[4:0]) + 6'(limits.trailer_left);
+    return flags;
+  endfunction
+
   // the byte limits of the next pass are registered, so the logic behind a pass starts from flip-flops
-  function automatic line_limits_t line_limits(input limits_t limits);
+  function automatic line_limits_t line_limits(input limits_t limits, input limit_flags_t flags);
     line_limits_t line;
-    line.skipping = limits.skip_left != 11'd0;
-    if (limits.skip_left != 11'd0) begin
-      line.remaining = clamp_line(25'(limits.skip_left));
+    line.skipping = !flags.skip_none;
+    if (!flags.skip_none) begin
+      line.remaining = flags.skip_over ? 5'd17 : limits.skip_left[4:0];
       line.remaining_out = 5'd0;
     end else if (limits.unframed) begin
       line.remaining = 5'd17;
@@ -1215,8 +1281,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       line.remaining = limits.header_known ? clamp_line(25'(limits.header_left)) : 5'd17;
       line.remaining_out = limits.header_known ? clamp_line(25'(limits.body_left)) : 5'd17;
     end else begin
-      line.remaining = (limits.out_left > 24'd16) ? 5'd17 : clamp_line(25'(limits.out_left[4:0]) + 25'(limits.trailer_left));
-      line.remaining_out = clamp_line(25'(limits.out_left));
+      line.remaining = flags.out_over ? 5'd17 : clamp_line(25'(flags.data_bytes));
+      line.remaining_out = flags.out_over ? 5'd17 : limits.out_left[4:0];
     end
     return line;
   endfunction
@@ -1232,7 +1298,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   line_limits_t pass_line;
   line_limits_t next_line;
   logic [6:0] pass_count;
-  logic [6:0] pass_header_take;
   logic [6:0] known_left;
   logic [6:0] offset_left;
   logic [6:0] known_body_left;
@@ -1242,56 +1307,81 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign offset_left = 7'd44 - header_count;
   assign known_body_left = known_body - header_count;
 
+  // A job start without a pass is formed apart and selected last, because idle_begin waits for the
+  // task lookup state and would otherwise sit in front of the line limits.
+  limits_t hold_plain;
+  limits_t begin_limits;
+
   always_comb begin
-    hold_limits = '{skip_left: skip_left, unframed: unframed, in_data: in_data, header_known: header_known,
-                   header_left: header_left, body_left: body_left, out_left: out_left, trailer_left: trailer_left};
+    hold_plain = '{skip_left: skip_left, unframed: unframed, in_data: in_data, header_known: header_known,
+                  header_left: header_left, body_left: body_left, out_left: out_left, trailer_left: trailer_left};
     if (header_digest_failed)
-      hold_limits.unframed = 1'b1;
+      hold_plain.unframed = 1'b1;
     if (known_now && header_ahs <= 8'd4) begin
-      hold_limits.header_known = 1'b1;
-      hold_limits.header_left = (header_data_in && header_count < 7'd44) ? offset_left : known_left;
-      hold_limits.body_left = known_body_left;
+      hold_plain.header_known = 1'b1;
+      hold_plain.header_left = (header_data_in && header_count < 7'd44) ? offset_left : known_left;
+      hold_plain.body_left = known_body_left;
     end
     if (framing_error)
-      hold_limits.unframed = 1'b1;
+      hold_plain.unframed = 1'b1;
 
-    if (idle_begin) begin
-      hold_limits.skip_left = queue_skip[take_index];
-      if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
-        hold_limits.unframed = load_flags[32];
-        hold_limits.in_data = load_flags[36:35] != 2'd0;
-        hold_limits.header_known = 1'b0;
-        hold_limits.out_left = (load_flags[36:35] == 2'd1) ? load_value[61:38] : 24'd0;
-        hold_limits.trailer_left = (load_flags[36:35] == 2'd1) ? 3'(load_value[96:95]) + (load_flags[34] ? 3'd4 : 3'd0) : load_value[40:38];
-      end
-      if (queue_kind[take_index] == JOB_HELD) begin
-        hold_limits.in_data = 1'b0;
-        hold_limits.header_known = 1'b0;
-      end
+    begin_limits = hold_plain;
+    begin_limits.skip_left = queue_skip[take_index];
+    if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
+      begin_limits.unframed = load_flags[32];
+      begin_limits.in_data = load_flags[36:35] != 2'd0;
+      begin_limits.header_known = 1'b0;
+      begin_limits.out_left = (load_flags[36:35] == 2'd1) ? load_value[61:38] : 24'd0;
+      begin_limits.trailer_left = (load_flags[36:35] == 2'd1) ? 3'(load_value[96:95]) + (load_flags[34] ? 3'd4 : 3'd0) : load_value[40:38];
     end
-    if (error_go)
-      hold_limits.unframed = 1'b1;
+    if (queue_kind[take_index] == JOB_HELD) begin
+      begin_limits.in_data = 1'b0;
+      begin_limits.header_known = 1'b0;
+    end
+
+    // the same overrides follow in both
+    if (error_go) begin
+      hold_plain.unframed = 1'b1;
+      begin_limits.unframed = 1'b1;
+    end
     if (reread && request_ready) begin
-      hold_limits.skip_left = '0;
-      hold_limits.header_known = 1'b0;
+      hold_plain.skip_left = '0;
+      hold_plain.header_known = 1'b0;
+      begin_limits.skip_left = '0;
+      begin_limits.header_known = 1'b0;
     end
-    if (finish_go)
-      hold_limits.header_known = 1'b0;
+    if (finish_go) begin
+      hold_plain.header_known = 1'b0;
+      begin_limits.header_known = 1'b0;
+    end
+
+    hold_limits = idle_begin ? begin_limits : hold_plain;
   end
+
+  // The flags of a pass follow its counts case by case. A pass takes fewer than 32 bytes, so a count of
+  // 48 or more stays over 16 after it, and below that six bits decide, even when the count wraps. In a
+  // data region a pass takes output bytes first and then pad and digest bytes, never more than are left,
+  // and the bytes left after it are the registered total less take. That total is used only while the
+  // data count is 16 or less after the pass, which keeps it within six bits.
+  limit_flags_t pass_flags;
 
   always_comb begin
     pass_limits = '{skip_left: skip_left, unframed: unframed, in_data: in_data, header_known: header_known,
                    header_left: header_left, body_left: body_left, out_left: out_left, trailer_left: trailer_left};
-    pass_header_take = (!skipping && !unframed && !in_data) ? 7'(take) : 7'd0;
-    pass_count = header_count + pass_header_take;
+    pass_flags = flags_of(pass_limits);
+    // While the header length is unknown the pass limit is 17, so a pass that makes it known takes the
+    // rest of the line. Its count is therefore formed from the line registers and not from take.
+    pass_count = header_count + (skipping ? 7'd0 : 7'((line_available > 5'd17) ? 5'd17 : line_available));
     if (known_now && header_ahs <= 8'd4) begin
       pass_limits.header_known = 1'b1;
-      pass_limits.header_left = (header_data_in && pass_count < 7'd44) ? offset_left - pass_header_take : known_left - pass_header_take;
-      pass_limits.body_left = known_body_left - pass_header_take;
+      pass_limits.header_left = (header_data_in && pass_count < 7'd44) ? 7'd44 - pass_count : known_total - pass_count;
+      pass_limits.body_left = known_body - pass_count;
     end
 
     if (skipping) begin
       pass_limits.skip_left = skip_left - 11'(take);
+      pass_flags.skip_none = skip_left == 11'(take);
+      pass_flags.skip_over = skip_left[10:6] != 5'd0 || 6'(skip_left[5:0] - 6'(take)) > 6'd16;
     end else if (!unframed && !in_data) begin
       if (header_known) begin
         pass_limits.header_left = (offset_missing && header_count + 7'(take) == 7'd44) ? known_total - 7'd44 : header_left - 7'(take);
@@ -1303,17 +1393,23 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           pass_limits.in_data = 1'b1;
           pass_limits.out_left = header_dsl;
           pass_limits.trailer_left = header_trailer;
+          pass_flags.out_over = header_dsl > 24'd16;
+          pass_flags.data_bytes = 6'(header_dsl[4:0]) + 6'(header_trailer);
         end
       end
     end else if (!unframed) begin
       pass_limits.out_left = out_left - 24'(out_count);
       pass_limits.trailer_left = trailer_left - 3'(take - out_count);
+      pass_flags.out_over = out_left[23:6] != 18'd0 || 6'(out_left[5:0] - 6'(out_count)) > 6'd16;
+      pass_flags.data_bytes = 6'(out_left[5:0]) + 6'(trailer_left) - 6'(take);
       if (data_end)
         pass_limits.in_data = 1'b0;
     end
 
     if (line_done && head_last && next_is_continue) begin
       pass_limits.skip_left = queue_skip[take_index];
+      pass_flags.skip_none = queue_skip[take_index] == 11'd0;
+      pass_flags.skip_over = queue_skip[take_index] > 11'd16;
       if (queue_kind[take_index] == JOB_HELD) begin
         pass_limits.in_data = 1'b0;
         pass_limits.header_known = 1'b0;
@@ -1328,14 +1424,18 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       pass_limits.header_known = 1'b0;
       pass_limits.out_left = (load_flags[36:35] == 2'd1) ? load_value[61:38] : 24'd0;
       pass_limits.trailer_left = (load_flags[36:35] == 2'd1) ? 3'(load_value[96:95]) + (load_flags[34] ? 3'd4 : 3'd0) : load_value[40:38];
+      pass_flags.skip_none = queue_skip[take_index] == 11'd0;
+      pass_flags.skip_over = queue_skip[take_index] > 11'd16;
+      pass_flags.out_over = load_flags[36:35] == 2'd1 && load_value[61:38] > 24'd16;
+      pass_flags.data_bytes = 6'(pass_limits.out_left[4:0]) + 6'(pass_limits.trailer_left);
     end
 
     if (overflow_end)
       pass_limits.unframed = 1'b1;
   end
 
-  assign hold_line = line_limits(hold_limits);
-  assign pass_line = line_limits(pass_limits);
+  assign hold_line = idle_begin ? line_limits(begin_limits, flags_of(begin_limits)) : line_limits(hold_plain, flags_of(hold_plain));
+  assign pass_line = line_limits(pass_limits, pass_flags);
   assign next_limits = pass_go ? pass_limits : hold_limits;
   assign next_line = pass_go ? pass_line : hold_line;
 
@@ -1385,8 +1485,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       seq_high <= '0;
       seq_high_next <= 27'd1;
       seq_pending <= 1'b0;
+      seq_next_due <= 1'b0;
       header_pointer <= '0;
       header_slot <= '0;
+      header_select <= 4'b0001;
       line_index <= '0;
       middle <= 1'b0;
       line_lo <= '0;
@@ -1399,7 +1501,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       ahead_valid <= 1'b0;
       early_valid <= 1'b0;
       held_page <= '0;
-      digest_bad <= 1'b0;
+      digest_miss <= '0;
       header_checked <= 1'b0;
       unframe_event <= 1'b0;
       framing_bad <= 1'b0;
@@ -1409,11 +1511,12 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       remaining_out <= 5'd17;
     end else begin
       unframe_event <= 1'b0;
-      if (seq_pending) begin
+      if (seq_pending)
         seq_high <= seq_high_next;
+      if (seq_pending || seq_next_due)
         seq_high_next <= seq_high_next + 27'd1;
-      end
       seq_pending <= 1'b0;
+      seq_next_due <= 1'b0;
 
       // task lookup progress
       if (tk_req) begin
@@ -1451,8 +1554,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
       // The digest result is registered, and a failed header digest turns the rest of the segment raw one
       // cycle later. The pass of that cycle is held back, so no byte after the header is walked framed.
+      // The residue compare ends behind the register, which keeps one miss bit per four bits.
       if (digest_check)
-        digest_bad <= !residue_ok;
+        digest_miss <= residue_miss;
       header_checked <= digest_check && !in_data;
       if (header_digest_failed)
         unframe_event <= 1'b1;
@@ -1496,8 +1600,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
               packet_open <= 1'b1;
               if (append_new) begin
                 packet_kind <= open_kind;
-                if (!raw_mode && !in_data)
+                if (!raw_mode && !in_data) begin
                   header_slot <= out_write;
+                  header_select <= 4'b0001 << out_write[1:0];
+                end
               end
             end
 
@@ -1542,7 +1648,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                 current_kind <= queue_kind[take_index];
                 current_lines <= queue_lines[take_index];
                 {seq_high, seq_low} <= queue_seq[take_index];
-                seq_high_next <= seq_load_next;
+                seq_high_next <= queue_seq[take_index][31:5];
+                seq_next_due <= 1'b1;
                 seq_pending <= 1'b0;
                 line_index <= queue_start[take_index].line;
                 held_page <= '0;
@@ -1572,7 +1679,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
             current_index <= live_index;
             current_conn <= live_conn;
             {seq_high, seq_low} <= packet_seq;
-            seq_high_next <= seq_load_next;
+            seq_high_next <= packet_seq[31:5];
+            seq_next_due <= 1'b1;
             seq_pending <= 1'b0;
             line_index <= header_pointer.line;
             held_page <= '0;
@@ -1602,18 +1710,19 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       if (job_begin) begin
         job_active <= 1'b1;
         current_kind <= queue_kind[take_index];
-        current_index <= queue_index[take_index];
+        current_index <= take_slot;
         current_conn <= queue_conn[take_index];
         current_lines <= queue_lines[take_index];
         {seq_high, seq_low} <= queue_seq[take_index];
-        seq_high_next <= seq_load_next;
+        seq_high_next <= queue_seq[take_index][31:5];
+        seq_next_due <= 1'b1;
         seq_pending <= 1'b0;
         line_index <= queue_start[take_index].line;
         held_page <= '0;
         if (!queue_continue[take_index] && queue_kind[take_index] != JOB_COMMAND) begin
           live <= 1'b1;
           live_thread <= queue_thread[take_index];
-          live_slot <= queue_index[take_index][0];
+          live_slot <= take_slot[0];
           live_conn <= queue_conn[take_index];
           header_digest <= load_flags[33];
           data_digest <= load_flags[34];
