@@ -691,7 +691,8 @@ late decisions of a cycle enter the limits last in the same way.
   pass's own byte count.
 * The context slot of the head job and the output queue entry of the BHS in progress are kept
   decoded in registers (``take_select`` and ``header_select``), so the context fields of a job start
-  and the header length fields are AND-OR selects of flip-flops.
+  and the header length fields are AND-OR selects of flip-flops. The next ``take_select`` is decoded
+  for both outcomes of ``take_job``, which selects last.
 * The upper 27 bits of the sequence number keep their successor in a register, which a carry of
   the low five bits selects one cycle after the pass. A job start loads the upper bits into that
   register too, and their successor is formed in the next cycle, before a carry of the first pass

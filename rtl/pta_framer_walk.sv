@@ -233,24 +233,26 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // The slot is registered decoded beside queue_take to keep the queue entry select off the context
   // select of a job start. A job written into the entry that becomes the head is taken from the job
-  // port.
+  // port. Both candidates are decoded before the late take_job selects one.
   logic [1:0] take_slot;
   logic [3:0] take_select;
   logic [1:0] stay_slot;
   logic [1:0] next_slot;
-  logic [1:0] head_slot_next;
+  logic [3:0] stay_select;
+  logic [3:0] next_select;
 
   always_comb begin
     stay_slot = (job_valid && job_ready && queue_write[0] == take_index) ? {job_thread, job_slot} : queue_index[take_index];
     next_slot = (job_valid && job_ready && queue_write[0] != take_index) ? {job_thread, job_slot} : queue_index[!take_index];
-    head_slot_next = take_job ? next_slot : stay_slot;
+    stay_select = 4'b0001 << stay_slot;
+    next_select = 4'b0001 << next_slot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       take_select <= 4'b0001;
     else
-      take_select <= 4'b0001 << head_slot_next;
+      take_select <= take_job ? next_select : stay_select;
   end
 
   assign take_slot = {take_select[2] || take_select[3], take_select[1] || take_select[3]};
