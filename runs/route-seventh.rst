@@ -230,3 +230,13 @@ and the floorplan check and its fault twin behave as before. The move is now par
 flow/detail_place.tcl. The worst path of run 45c is engine 0's ``walk.line_available[2]`` to
 ``walk.digest_bad``, whose cells lie across most of engine 0's region (x = 386 to 1,181 um, y = 189
 to 899 um), so the placement of the walker's logic inside its region is the next thing to find.
+
+Run 46: the walker's setup restructure
+--------------------------------------
+
+Run 46 places commit merging the walker's setup restructure (runs/rtl-closure.rst, section Walker
+setup paths) into run 45c's RTL and flow, at four threads: 90,223 logic cells and 20,999 flip-flops
+at synthesis, and the sign-off's size check passes at 90,217 against 91,500. The placement repair
+ends at -0.911 ns (TNS -172 ns), against -3.434 ns for run 45c, with engine 2's
+``walk.header_slot[0]`` to ``walk.task_base[14]`` worst. Hold before the tree is -0.595 ns. The tree
+and routing were not run.

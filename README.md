@@ -63,10 +63,10 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commit cd161cf |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commit cd161cf |
-| Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commit cd161cf |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 88,936 logic cells and 20,951 flip-flops (commit cd161cf, size cut and fix of R44); 94,802 before the size cut (runs 40 and 41) | sign-off size on the synthesis of commit cd161cf |
+| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits cd161cf and the walker merge of run 46 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and the walker merge of run 46 |
+| Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commits cd161cf and the walker merge of run 46 |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,217 logic cells and 20,999 flip-flops with the walker restructure (run 46); 88,936 at commit cd161cf; 94,802 before the size cut (runs 40 and 41) | sign-off size, run 46 and commit cd161cf |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
 | Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.162 ns, TNS -0.38 ns (run 37); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 37 and 25 |
@@ -140,8 +140,11 @@ engine-interface.rst the last RTL change).
   the placement repair at four threads (run 45), because buffers that the timing-driven placement
   adds inside an engine's logic join no region and were kept up to 1 mm away. With those buffers
   moved to their pins before legalization (now in the flow) it reads -3.434 ns (run 45c), worst in
-  engine 0's walker, whose logic spreads over most of its region (runs/route-seventh.rst). This
-  must be found before the current RTL is routed.
+  engine 0's walker, whose logic spreads over most of its region (runs/route-seventh.rst). With the
+  walker's setup restructure merged (one-hot slot selects, limit compares beside each count, the
+  CRC lane mask from registers and a registered residue compare) the current RTL places at
+  -0.911 ns (run 46), worst in engine 2's ``walk.header_slot`` to ``walk.task_base``. It has not been
+  routed.
 - The RTL after the size cut alone places at -0.259 ns after the placement repair (run 44), against
   -0.276 ns before it (run 40), and has not been routed. A version of the cut with the same function
   and 18 more cells placed at -5.923 ns (run 43) and was reverted, so the placed slack can move by
