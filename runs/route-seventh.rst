@@ -234,7 +234,7 @@ to 899 um), so the placement of the walker's logic inside its region is the next
 Run 46: the walker's setup restructure
 --------------------------------------
 
-Run 46 places commit merging the walker's setup restructure (runs/rtl-closure.rst, section Walker
+Run 46 places commit a1d5cd2, which merges the walker's setup restructure (runs/rtl-closure.rst, section Walker
 setup paths) into run 45c's RTL and flow, at four threads: 90,223 logic cells and 20,999 flip-flops
 at synthesis, and the sign-off's size check passes at 90,217 against 91,500. The placement repair
 ends at -0.911 ns (TNS -172 ns), against -3.434 ns for run 45c, with engine 2's

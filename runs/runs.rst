@@ -431,7 +431,7 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - 62% of the core after the placement repair
    * - 46
-     - the merge of the walker's setup restructure into run 45c's commit
+     - a1d5cd2 (run 45c's RTL with the walker's setup restructure)
      - placement repair
      - -0.911 after the placement repair
      - -172

@@ -63,9 +63,9 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits cd161cf and the walker merge of run 46 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and the walker merge of run 46 |
-| Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commits cd161cf and the walker merge of run 46 |
+| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits cd161cf and a1d5cd2 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and a1d5cd2 |
+| Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commits cd161cf and a1d5cd2 |
 | Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,217 logic cells and 20,999 flip-flops with the walker restructure (run 46); 88,936 at commit cd161cf; 94,802 before the size cut (runs 40 and 41) | sign-off size, run 46 and commit cd161cf |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
