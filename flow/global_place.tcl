@@ -115,6 +115,106 @@ foreach inst [$block getInsts] {
 dict for {engine count} $shared {
   puts "engine $engine: $count logic cells that also feed other units"
 }
+# split points of shared logic
+# A shared cell that feeds its engine's own logic and other units from one
+# output was left to the placer, which drew it towards the other unit: run 47
+# placed an inverter of engine 2's task request beside the context arbiter,
+# 1.7 mm from the walker, and the walker's own path to task_base went there
+# and back (-0.911 ns). Such a cell is cloned. The original keeps the
+# engine's sinks and joins its region, and the clone takes the rest.
+proc sink_side {sink engine} {
+  global engine_of fed
+  set inst [$sink getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return other
+  }
+  set name [$inst getName]
+  if {[dict exists $engine_of $name]} {
+    return [expr {[dict get $engine_of $name] == $engine ? "engine" : "other"}]
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return other
+  }
+  if {![info exists fed($name)]} {
+    return mixed
+  }
+  set engines $fed($name)
+  if {$engines eq [list $engine]} {
+    return engine
+  } elseif {$engine ni $engines} {
+    return other
+  }
+  return mixed
+}
+set held_names [dict create]
+foreach net $held_nets {
+  dict set held_names [$net getName] 1
+  $net setDoNotTouch 0
+}
+set clones 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || ![info exists fed($name)]} {
+    continue
+  }
+  set engines $fed($name)
+  if {[llength $engines] != 2 || "other" ni $engines} {
+    continue
+  }
+  set engine [lindex [lsearch -inline -all -not $engines other] 0]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1} {
+    continue
+  }
+  set output [lindex $outputs 0]
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set others {}
+  set own 0
+  set mixed 0
+  foreach sink [$net getITerms] {
+    if {$sink eq $output || ![$sink isInputSignal]} {
+      continue
+    }
+    switch [sink_side $sink $engine] {
+      engine {incr own}
+      other {lappend others $sink}
+      mixed {incr mixed}
+    }
+  }
+  if {$mixed || !$own || ![llength $others]} {
+    continue
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] split_$clones]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set clone_net [odb::dbNet_create $block split_net_$clones]
+  [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+  foreach sink $others {
+    $sink disconnect
+    $sink connect $clone_net
+  }
+  if {[dict exists $held_names [$net getName]]} {
+    lappend held_nets $clone_net
+  }
+  dict lappend members $engine $inst
+  incr clones
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+puts "shared cells cloned at their split point: $clones"
+
 if {[lsort [dict keys $members]] ne {0 1 2}} {
   error "the engine regions are laid out for three engines, found: [dict keys $members]"
 }

@@ -101,6 +101,33 @@ if {$::env(GROUTE_ITERATIONS) ne ""} {
 }
 global_route {*}$route_options
 
+# timing repair on global-route parasitics
+# Run 41 reached global route with no overflow, then lost 0.18 ns more in
+# detailed routing, and the routed repair could only size cells on ideal
+# wires. The repair therefore runs here as well, where changed nets get a
+# global route of their own, with a margin for what detailed routing adds.
+if {$::env(GROUTE_ITERATIONS) eq ""} {
+  estimate_parasitics -global_routing
+  puts "global route before its repair, setup, worst of both corners:"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  keep_synchronizer
+  keep_port_buffers
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  remove_buffer_chains
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+  check_placement
+}
+
 # antennas
 # Each repair round routes the changed nets again against the congestion. On
 # run 11, which kept 3,376 edges of overflow, the first round had not ended
