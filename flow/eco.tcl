@@ -57,11 +57,16 @@ foreach inst [$block getInsts] {
 keep_synchronizer
 keep_port_buffers
 global_route -start_incremental
-# Sign-off extracts on its own, so the limits keep a margin.
-repair_design -slew_margin 10 -cap_margin 10
-# Pins are not swapped, because a swap on an unchanged cell would leave its
-# wires on the wrong pins.
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap
+# Cells are only resized. A net that the repair makes or splits has no
+# parasitics in this session and is timed as ideal, while a resized cell
+# keeps its nets and their extracted wires. On run 41's routed database a
+# round with 195 buffers of an electrical repair read -1.202 ns once routed,
+# and a round of resizing alone -0.279 ns, from -0.961 ns. Pins are not
+# swapped either, because a swap on an unchanged cell would leave its wires
+# on the wrong pins. Slew and capacitance are repaired at global route.
+report_check_types -max_slew -max_capacitance -violators
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells may move, so every other cell is locked while
