@@ -176,15 +176,16 @@ diff -ruN a/rtl/pta_framer.sv b/rtl/pta_framer.sv
 diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
 --- a/rtl/pta_framer_out.sv
 +++ b/rtl/pta_framer_out.sv
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,8 @@
    input  logic close,
    input  logic record,
    input  pta_pkg::desc_t desc,
 +  input  logic [pta_pkg::TASK_POSITION_BITS-1:0] desc_position,
++  input  logic [pta_pkg::TASK_POSITION_BITS-1:0] open_position,
    input  logic raw_switch,
    input  logic late_header,
    input  logic late_data,
-@@ -43,6 +44,7 @@
+@@ -45,6 +47,7 @@
    // only the framer's own codes reach the length field, and they are 0 or 1
    typedef struct packed {
      logic [63:0] info;
@@ -192,7 +193,23 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
      logic status;
      logic [7:0] flags;
      logic [7:0] conn;
-@@ -95,6 +97,8 @@
+@@ -59,6 +62,15 @@
+   logic descriptor_clk;
+   logic descriptor_late_header;
+   logic descriptor_late_data;
++  // the walker keeps the open packet's task position, so the open head register leaves it out
++  typedef struct packed {
++    logic [8:0] task_index;
++    logic [29:0] info;
++    logic [7:0] conn;
++    logic [3:0] kind;
++  } open_fields_t;
++
++  open_fields_t open_fields;
+   desc_head_t open_head;
+   logic open_clk;
+ 
+@@ -109,6 +121,8 @@
      full.length = 12'(descriptor.status);
      full.info = descriptor.info;
  
@@ -201,7 +218,7 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
      record_head.info = full.info[29:0];
      record_head.conn = full.conn;
      record_head.kind = full.kind;
-@@ -114,7 +118,7 @@
+@@ -128,7 +142,7 @@
      ob.count = prefix ? 5'd0 : head_count;
      ob.last = head_last && !prefix;
      if (!head_first)
@@ -210,7 +227,7 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
      else if (descriptor_busy)
        ob.desc = record_head;
      else
-@@ -232,6 +236,7 @@
+@@ -246,6 +260,7 @@
      descriptor.flags <= desc.flags;
      descriptor.status <= desc.length[0];
      descriptor.info <= desc.info;
@@ -218,19 +235,32 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
      descriptor_late_header <= late_header;
      descriptor_late_data <= late_data;
    end
-@@ -263,6 +268,8 @@
+@@ -275,14 +290,17 @@
+ 
+   always_ff @(posedge open_clk) begin
      if (raw_switch) begin
-       open_head.kind <= KIND_RAW;
+-      open_head.kind <= KIND_RAW;
++      open_fields.kind <= KIND_RAW;
      end else begin
-+      open_head.position <= desc_position;
-+      open_head.task_index <= desc.info[56:48];
-       open_head.info <= desc.info[29:0];
-       open_head.conn <= desc.conn;
-       open_head.kind <= desc.kind;
+-      open_head.info <= desc.info[29:0];
+-      open_head.conn <= desc.conn;
+-      open_head.kind <= desc.kind;
++      open_fields.task_index <= desc.info[56:48];
++      open_fields.info <= desc.info[29:0];
++      open_fields.conn <= desc.conn;
++      open_fields.kind <= desc.kind;
+     end
+   end
+ 
++  assign open_head = {open_position, open_fields};
++
+   // pointers
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
 --- a/rtl/pta_framer_walk.sv
 +++ b/rtl/pta_framer_walk.sv
-@@ -332,6 +332,7 @@
+@@ -372,6 +372,7 @@
    logic [3:0] packet_kind;
    logic [31:0] packet_seq;
    logic [23:0] packet_where;
@@ -238,15 +268,16 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
  
    // pages waiting to be freed, and pages of the header in progress
    logic [PAGE_LIST_DEPTH-1:0][6:0] list_page;
-@@ -401,6 +402,7 @@
+@@ -440,6 +441,8 @@
      .close(close),
      .record(record),
      .desc(out_desc),
 +    .desc_position(packet_where_now[TASK_POSITION_BITS-1:0]),
++    .open_position(packet_where[TASK_POSITION_BITS-1:0]),
      .raw_switch(framing_error),
      .late_header(late_header),
      .late_data(late_data),
-@@ -583,7 +585,6 @@
+@@ -692,7 +695,6 @@
    logic [3:0] open_kind;
    logic [3:0] packet_kind_now;
    logic [31:0] packet_seq_now;
@@ -364,7 +395,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    desc_t packet_desc;
    logic beat_has_data;
    logic beat_is_task;
-@@ -81,21 +86,45 @@
+@@ -81,21 +86,49 @@
    logic fifo_room;
    logic desc_push_allowed;
    logic desc_port_ready;
@@ -381,7 +412,11 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    logic [7:0] task_conn;
    logic [8:0] task_index;
 -  logic [TASK_FIELD_BITS-1:0] task_fields;
++  // a completion reports only some of the context's fields
++  /* verilator lint_off UNUSEDSIGNAL */
 +  logic [127:0] task_fields;
++  /* verilator lint_on UNUSEDSIGNAL */
++  logic [127:0] task_fields_in;
    logic [ENGINES-1:0] task_source;
    logic task_take;
    logic task_done;
@@ -414,7 +449,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // engine return registers
    // The engines' output streams cross the band, so each one lands in a register
    // stage here whose ready is a flop, and no engine's queue logic sees this unit's grant.
-@@ -130,14 +159,22 @@
+@@ -131,14 +164,22 @@
    end
  
    assign beat_head = beat.desc;
@@ -440,7 +475,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    assign engine_ready = take_allowed ? grant : '0;
    assign take = |(engine_valid & engine_ready);
  
-@@ -165,6 +202,37 @@
+@@ -166,6 +207,37 @@
      end
    end
  
@@ -478,7 +513,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        grant <= ENGINES'(1);
-@@ -218,7 +286,14 @@
+@@ -219,7 +291,14 @@
      end
    end
  
@@ -488,13 +523,13 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +  logic data_last;
 +
 +  assign data_push = pi_record ? pi_data_push : take & beat_has_data;
-+  assign data_word = pi_record ? pi_data_word : beat.data;
++  assign data_word = pi_data_word;
 +  assign data_keep = pi_record ? pi_data_keep : beat_keep;
 +  assign data_last = pi_record ? pi_data_last : beat.last;
  
    pta_place_port #(
      .WIDTH(128 + 16 + 1)
-@@ -227,7 +302,7 @@
+@@ -228,7 +307,7 @@
      .rst_n(rst_n),
      .scan_en(scan_en),
      .push(data_push),
@@ -503,7 +538,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      .push_ready(data_ready),
      .out_valid(host_tvalid),
      .out_data({host_tdata, host_tkeep, host_tlast}),
-@@ -239,18 +314,25 @@
+@@ -240,46 +319,68 @@
      if (!rst_n) begin
        sent_packets <= '0;
      end else if (host_tvalid & host_tready & host_tlast) begin
@@ -520,6 +555,15 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +  localparam logic [1:0] TASK_OP_PI_READ = 2'd3;
 +
    assign task_take = take & beat_is_task;
++
++  // the command's fields go into the checker's first context slot when it is taken
++  always_comb begin
++    if (beat.data[1]) begin
++      task_fields_in = {19'd0, beat.data[95:64], 77'd0};
++    end else begin
++      task_fields_in = {51'd0, beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
++    end
++  end
    assign task_done = (task_state == TASK_COMPLETE) & desc_push_allowed;
 +  assign task_wait = ~in_packet & |(engine_valid & grant) & beat_is_task;
  
@@ -531,7 +575,10 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        task_tag <= '0;
        task_conn <= '0;
        task_index <= '0;
-@@ -261,24 +343,38 @@
+-      task_fields <= '0;
+       task_source <= '0;
+     end else begin
+       case (task_state)
          TASK_IDLE: begin
            // the fields follow the selected beat until a command is taken
            task_source <= grant;
@@ -541,11 +588,6 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            task_conn <= beat_head.conn;
            task_index <= beat.data[32:24];
 -          task_fields <= {beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
-+          if (beat.data[1]) begin
-+            task_fields <= {19'd0, beat.data[95:64], 77'd0};
-+          end else begin
-+            task_fields <= {51'd0, beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
-+          end
            if (task_take) begin
              task_state <= TASK_REQUEST;
            end
@@ -560,10 +602,8 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            if (pl_rvalid) begin
 +            if (task_op == TASK_OP_PI_WRITE) begin
 +              task_state <= TASK_SEED_WRITE;
-+              task_fields[TASK_FIELD_BITS-1:0] <= pl_rdata[TASK_FIELD_BITS-1:0];
 +            end else begin
 +              task_state <= TASK_COMPLETE;
-+              task_fields <= pl_rdata;
 +            end
 +          end
 +        end
@@ -574,7 +614,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            end
          end
          default: begin
-@@ -291,19 +387,24 @@
+@@ -292,19 +393,24 @@
    end
  
    // The source engine holds its task lookups until this pulse, so a later lookup
@@ -601,11 +641,11 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +  assign pl_req = task_req | pi_ctx_req;
 +  assign pl_we = task_req ? (task_state == TASK_SEED_WRITE || task_op == TASK_OP_WRITE) : pi_ctx_we;
 +  assign pl_addr = task_req ? task_index : pi_ctx_addr;
-+  assign pl_wdata = task_req ? task_fields : pi_ctx_wdata;
++  assign pl_wdata = pi_ctx_wdata;
  
    always_comb begin
      completion = '0;
-@@ -311,30 +412,42 @@
+@@ -312,30 +418,42 @@
      completion.conn = task_conn;
      completion.flags = task_tag;
      completion.length = CPL_OK;
@@ -653,7 +693,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        fifo_push_entry.has_packet = beat_has_data;
        fifo_push_entry.desc = beat.data[95:0];
        if (beat_has_data) begin
-@@ -375,10 +488,48 @@
+@@ -376,10 +494,53 @@
      if (!rst_n) begin
        released_packets <= '0;
      end else if (fifo_pop & fifo_head.has_packet) begin
@@ -697,7 +737,12 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +    .drop(task_wait),
 +    .drop_take(task_take),
 +    .quiet(pi_quiet),
-+    .clean(pi_clean)
++    .clean(pi_clean),
++    .task_fields_in(task_fields_in),
++    .task_read(task_state == TASK_READ_WAIT && pl_rvalid),
++    .task_keep_seed(task_op == TASK_OP_PI_WRITE),
++    .task_write(task_req),
++    .task_fields(task_fields)
 +  );
 +
    // host descriptor channel

@@ -41,7 +41,13 @@ module pta_place_pi (
   input  logic drop,
   input  logic drop_take,
   output logic quiet,
-  output logic clean
+  output logic clean,
+
+  input  logic [127:0] task_fields_in,
+  input  logic task_read,
+  input  logic task_keep_seed,
+  input  logic task_write,
+  output logic [127:0] task_fields
 );
 
   import pta_pkg::*;
@@ -137,12 +143,20 @@ module pta_place_pi (
   // register copies
   logic [3:0] control;
   logic [15:0] app_tag;
+  logic copy_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pta_clock_gate copy_gate (
+    .clk(clk),
+    .enable(copy_load),
+    .scan_en(scan_en),
+    .gclk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
       app_tag <= '0;
-    end else if (copy_load) begin
+    end else begin
       control <= control_in;
       app_tag <= app_tag_in;
     end
@@ -153,13 +167,13 @@ module pta_place_pi (
   assign enable = control[0];
 
   // held and spare task contexts
-  logic [127:0] held;
+  // The two contexts stay in their slots and a swap only turns the pointer, so that neither is copied.
+  logic [127:0] slot [2];
+  logic held_slot;
+  logic [47:0] held_base;
   logic [8:0] held_task;
   logic held_valid;
   logic held_dirty;
-  logic [127:0] spare;
-  logic [127:0] held_updated;
-  logic [127:0] spare_updated;
   logic [8:0] spare_task;
   logic spare_valid;
   logic spare_dirty;
@@ -208,7 +222,6 @@ module pta_place_pi (
   // record state
   logic active;
   logic [7:0] record_conn;
-  logic [8:0] record_task;
   logic [9:0] byte_now;
   logic [BLOCK_INDEX_BITS-1:0] block_now;
   logic [3:0] edge_now;
@@ -238,11 +251,7 @@ module pta_place_pi (
   logic d_valid;
   logic d_push;
   logic d_final;
-  logic [7:0] d_conn;
-  logic [8:0] d_task;
-  logic [47:0] d_base;
   logic [20:0] d_offset;
-  logic [47:0] d_address;
   logic [9:0] d_length;
   logic [7:0] d_flags;
   logic d_report;
@@ -296,7 +305,7 @@ module pta_place_pi (
   assign held_hit = held_valid && held_task == beat_head.task_index;
   assign spare_hit = (spare_valid && spare_task == beat_head.task_index && ctx_state == CTX_IDLE)
                      || (ctx_state == CTX_WAIT && ctx_rvalid && fetch_task == beat_head.task_index);
-  assign tail_busy = (d_valid && d_final && d_task == beat_head.task_index) || (t_valid && t_task == beat_head.task_index);
+  assign tail_busy = (d_valid && d_final && held_task == beat_head.task_index) || (t_valid && t_task == beat_head.task_index);
   assign head_ready = prep_hit && (held_hit || spare_hit) && !tail_busy;
   assign swap = take && protected_head && !held_hit;
 
@@ -312,14 +321,25 @@ module pta_place_pi (
   assign process_flush = flush_pending && data_ready && desc_ready && d_free;
 
   // context of the record: the spare one for a head that swaps, the held one after it
+  logic arrive;
+  logic held_written;
+  logic spare_written;
+  logic from_spare;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] context_now;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [127:0] context_first;
 
-  // a head may start in the cycle its context arrives
-  assign context_first = held_hit ? held : spare_updated;
-  assign context_now = first ? context_first : held;
+  assign arrive = ctx_state == CTX_WAIT && ctx_rvalid;
+  assign from_spare = first && !held_hit;
+  assign held_base = slot[held_slot][47:0];
+
+  // A head may start in the cycle its context arrives. It never starts in the cycle in which the end
+  // state of its task is written, which the tail check holds off, so that write needs no bypass here.
+  always_comb begin
+    context_now = slot[held_slot ^ from_spare];
+    if (from_spare && arrive)
+      context_now = ctx_rdata;
+  end
 
   // state in force for the transfer: taken from the prediction and the context for a head
   always_comb begin
@@ -342,8 +362,8 @@ module pta_place_pi (
       chunk_block_now = prep_block;
       chunk_byte_now = prep_byte;
       direct_now = prep_byte < FIELD_FIRST_BYTE;
-      crc_now = (prep_byte == 10'd0) ? 16'd0 : context_first[TASK_CRC_LOW +: 16];
-      flags_now = (prep_byte == 10'd0) ? 3'd0 : context_first[TASK_FLAGS_LOW +: 3];
+      crc_now = (prep_byte == 10'd0) ? 16'd0 : context_now[TASK_CRC_LOW +: 16];
+      flags_now = (prep_byte == 10'd0) ? 3'd0 : context_now[TASK_FLAGS_LOW +: 3];
     end
   end
 
@@ -408,17 +428,17 @@ module pta_place_pi (
   logic [15:0] crc_window;
   logic [15:0] crc_after;
 
+  // A flush follows a beat that finished its first window, and it is never a head, so the state and
+  // the first lane are those of the record registers.
   always_comb begin
     crc_first = window_first_now;
     crc_last = window_done ? 4'd15 : partial_last;
-    if (process_flush) begin
-      crc_first = 4'd0;
+    if (process_flush)
       crc_last = 4'(flush_lane - edge_reg - 4'd1);
-    end
   end
 
   pta_crc16 crc16 (
-    .state(process_flush ? crc_reg : crc_now),
+    .state(crc_now),
     .data(window),
     .first(crc_first),
     .last(crc_last),
@@ -465,16 +485,18 @@ module pta_place_pi (
   logic empty_chunk;
 
   // host words
+  // The word of a transfer that passes the checker is selected here too, so that the host port has
+  // one select in front of it.
+  assign data_word = (record && !(process_beat && direct_now)) ? window : beat_data;
+
   always_comb begin
     data_push = 1'b0;
-    data_word = window;
     data_last = 1'b0;
     data_keep = '0;
     for (int lane = 0; lane < 16; lane++)
       data_keep[lane] = 4'(lane) <= crc_last;
     if (process_beat && direct_now) begin
       data_push = data_present;
-      data_word = beat_data;
       data_last = data_end_in_beat || beat_last;
       for (int lane = 0; lane < 16; lane++)
         data_keep[lane] = 4'(lane) <= data_last_lane;
@@ -542,12 +564,12 @@ module pta_place_pi (
   // descriptor and end stage
   // A chunk that ends a record without a block report is pushed at once, unless an earlier
   // descriptor still waits here, so that the records that follow need not wait. A block report
-  // waits one cycle for its guard comparison, and its address is added up then. A record's last
-  // transfer is never its head, because a packet of one beat comes after a transfer of its own
-  // head, so a chunk pushed at once takes its base from the held context.
-  logic [7:0] close_conn;
-  logic [8:0] close_task;
-  logic [47:0] close_address;
+  // waits one cycle for its guard comparison. A record's last transfer is never its head, because
+  // a packet of one beat comes after a transfer of its own head, so a chunk pushed at once takes its
+  // base from the held context. A waiting descriptor also takes it from there, because no head can
+  // swap the contexts before that descriptor has left, and both share one adder.
+  logic [20:0] address_offset;
+  logic [47:0] address;
   logic [9:0] close_length;
   logic [7:0] close_flags;
   logic push_now;
@@ -559,16 +581,13 @@ module pta_place_pi (
   logic [2:0] d_all_flags;
 
   always_comb begin
-    close_conn = first ? beat_head.conn : record_conn;
-    close_task = first ? beat_head.task_index : record_task;
-    close_address = held[47:0] + 48'(chunk_offset);
     close_length = chunk_end - chunk_start;
     close_flags = close_record ? (process_flush ? flush_flags : beat_tail.flags) : 8'd0;
     close_desc = '0;
     close_desc.kind = KIND_PLACED;
-    close_desc.conn = close_conn;
+    close_desc.conn = record_conn;
     close_desc.length = 12'(close_length);
-    close_desc.info = {7'd0, close_task, close_address};
+    close_desc.info = {7'd0, held_task, address};
     close_desc.flags = close_flags;
   end
 
@@ -581,9 +600,28 @@ module pta_place_pi (
       d_valid <= 1'b0;
       d_push <= 1'b0;
       d_final <= 1'b0;
-      d_conn <= '0;
-      d_task <= '0;
-      d_base <= '0;
+    end else if (capture) begin
+      d_valid <= 1'b1;
+      d_push <= !push_now;
+      d_final <= close_record;
+    end else if (d_retire) begin
+      d_valid <= 1'b0;
+      d_push <= 1'b0;
+      d_final <= 1'b0;
+    end
+  end
+
+  logic capture_clk;
+
+  pta_clock_gate capture_gate (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       d_offset <= '0;
       d_length <= '0;
       d_flags <= '0;
@@ -595,13 +633,7 @@ module pta_place_pi (
       d_mode <= END_PLAIN;
       d_shift <= '0;
       d_step <= '0;
-    end else if (capture) begin
-      d_valid <= 1'b1;
-      d_push <= !push_now;
-      d_final <= close_record;
-      d_conn <= close_conn;
-      d_task <= close_task;
-      d_base <= context_now[47:0];
+    end else begin
       d_offset <= chunk_offset;
       d_length <= close_length;
       d_flags <= close_flags;
@@ -613,14 +645,11 @@ module pta_place_pi (
       d_mode <= end_mode;
       d_shift <= end_shift;
       d_step <= {field_valid[0], field_valid[1]};
-    end else if (d_retire) begin
-      d_valid <= 1'b0;
-      d_push <= 1'b0;
-      d_final <= 1'b0;
     end
   end
 
-  assign d_address = d_base + 48'(d_offset);
+  assign address_offset = (d_valid && d_push) ? d_offset : chunk_offset;
+  assign address = held_base + 48'(address_offset);
 
   always_comb begin
     guard_bad = 1'b0;
@@ -647,9 +676,9 @@ module pta_place_pi (
   always_comb begin
     desc = '0;
     desc.kind = KIND_PLACED;
-    desc.conn = d_conn;
+    desc.conn = record_conn;
     desc.length = 12'(d_length);
-    desc.info = {7'd0, d_task, d_address};
+    desc.info = {7'd0, held_task, address};
     desc.flags = d_flags;
     if (d_report) begin
       desc.flags[FLAG_PI_GUARD] = d_all_flags[CONTEXT_GUARD] && control[1];
@@ -671,7 +700,7 @@ module pta_place_pi (
       t_flags <= '0;
     end else begin
       t_valid <= d_retire && d_final;
-      t_task <= d_task;
+      t_task <= held_task;
       t_shift <= (d_mode == END_UNSHIFT) ? d_shift[1:0] : 2'd0;
       t_flags <= (d_mode == END_CLEAR) ? 3'd0 : d_all_flags;
       case (d_mode)
@@ -701,8 +730,47 @@ module pta_place_pi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      flush_pending <= 1'b0;
+    end else begin
+      if (process_head)
+        active <= 1'b1;
+      if (process_beat) begin
+        active <= !beat_last;
+        flush_pending <= flush_needed;
+      end
+      if (process_flush)
+        flush_pending <= 1'b0;
+    end
+  end
+
+  logic conn_clk;
+  logic record_clk;
+  logic flush_clk;
+
+  pta_clock_gate conn_gate (
+    .clk(clk),
+    .enable(process_head),
+    .scan_en(scan_en),
+    .gclk(conn_clk)
+  );
+
+  always_ff @(posedge conn_clk or negedge rst_n) begin
+    if (!rst_n)
       record_conn <= '0;
-      record_task <= '0;
+    else
+      record_conn <= beat_head.conn;
+  end
+
+  pta_clock_gate record_gate (
+    .clk(clk),
+    .enable(process_head || process_beat),
+    .scan_en(scan_en),
+    .gclk(record_clk)
+  );
+
+  // a head transfer with data takes the state after its beat
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       byte_reg <= '0;
       block_reg <= '0;
       edge_reg <= '0;
@@ -713,43 +781,45 @@ module pta_place_pi (
       direct_reg <= 1'b0;
       crc_reg <= '0;
       flags_reg <= '0;
-      flush_pending <= 1'b0;
+    end else if (process_beat) begin
+      byte_reg <= byte_next;
+      block_reg <= block_now + BLOCK_INDEX_BITS'(crossing);
+      edge_reg <= crossing ? field_end_lane : edge_now;
+      window_first_reg <= (window_done || crossing) ? 4'd0 : window_first_now;
+      field_first_reg <= crossing ? 3'd0 : field_first_now;
+      chunk_block_reg <= field_end_in_beat ? block_now + 1'b1 : chunk_block_now;
+      chunk_byte_reg <= field_end_in_beat ? 10'd0 : chunk_byte_now;
+      direct_reg <= direct_now && !data_end_in_beat;
+      crc_reg <= crossing ? 16'd0 : crc_after;
+      flags_reg <= crossing ? 3'd0 : flags_after;
+    end else begin
+      byte_reg <= byte_now;
+      block_reg <= block_now;
+      edge_reg <= edge_now;
+      window_first_reg <= window_first_now;
+      field_first_reg <= field_first_now;
+      chunk_block_reg <= chunk_block_now;
+      chunk_byte_reg <= chunk_byte_now;
+      direct_reg <= direct_now;
+      crc_reg <= crc_now;
+      flags_reg <= flags_now;
+    end
+  end
+
+  pta_clock_gate flush_gate (
+    .clk(clk),
+    .enable(process_beat),
+    .scan_en(scan_en),
+    .gclk(flush_clk)
+  );
+
+  always_ff @(posedge flush_clk or negedge rst_n) begin
+    if (!rst_n) begin
       flush_lane <= '0;
       flush_flags <= '0;
     end else begin
-      if (process_head) begin
-        active <= 1'b1;
-        record_conn <= beat_head.conn;
-        record_task <= beat_head.task_index;
-        byte_reg <= byte_now;
-        block_reg <= block_now;
-        edge_reg <= edge_now;
-        window_first_reg <= window_first_now;
-        field_first_reg <= field_first_now;
-        chunk_block_reg <= chunk_block_now;
-        chunk_byte_reg <= chunk_byte_now;
-        direct_reg <= direct_now;
-        crc_reg <= crc_now;
-        flags_reg <= flags_now;
-      end
-      if (process_beat) begin
-        active <= !beat_last;
-        byte_reg <= byte_next;
-        block_reg <= block_now + BLOCK_INDEX_BITS'(crossing);
-        edge_reg <= crossing ? field_end_lane : edge_now;
-        window_first_reg <= (window_done || crossing) ? 4'd0 : window_first_now;
-        field_first_reg <= crossing ? 3'd0 : field_first_now;
-        chunk_block_reg <= field_end_in_beat ? block_now + 1'b1 : chunk_block_now;
-        chunk_byte_reg <= field_end_in_beat ? 10'd0 : chunk_byte_now;
-        direct_reg <= direct_now && !data_end_in_beat;
-        crc_reg <= crossing ? 16'd0 : crc_after;
-        flags_reg <= crossing ? 3'd0 : flags_after;
-        flush_pending <= flush_needed;
-        flush_lane <= last_lane;
-        flush_flags <= beat_tail.flags;
-      end
-      if (process_flush)
-        flush_pending <= 1'b0;
+      flush_lane <= last_lane;
+      flush_flags <= beat_tail.flags;
     end
   end
 
@@ -768,26 +838,88 @@ module pta_place_pi (
     carry <= beat_data;
 
   // context registers
-  logic held_written;
-  logic spare_written;
-
+  // A slot is loaded whole when a read arrives for the spare context, and its end-state field alone
+  // when the end state of its task is written.
   assign held_written = t_valid && held_valid && held_task == t_task;
   assign spare_written = t_valid && spare_valid && spare_task == t_task && !held_written;
 
-  always_comb begin
-    held_updated = held;
-    spare_updated = spare;
-    if (held_written) begin
-      held_updated[TASK_CRC_LOW +: 16] = t_final;
-      held_updated[TASK_FLAGS_LOW +: 3] = t_flags;
+  for (genvar index = 0; index < 2; index++) begin : context_slot
+    logic is_held;
+    logic fill;
+    logic finish;
+    logic command;
+    logic command_read;
+    logic command_whole;
+    logic fields_clk;
+    logic seed_clk;
+    logic state_clk;
+    logic [TASK_SEED_LOW-1:0] fields;
+    logic [TASK_CRC_LOW-TASK_SEED_LOW-1:0] seed;
+    logic [127-TASK_CRC_LOW:0] state;
+
+    assign is_held = held_slot == 1'(index);
+    assign fill = arrive && !is_held && !drop_take;
+    assign finish = (is_held ? held_written : spare_written) && !drop_take;
+
+    // slot 0 also holds the fields of a task command, which finds both contexts written back
+    assign command = index == 0 && drop_take;
+    assign command_read = index == 0 && task_read;
+    assign command_whole = command_read && !task_keep_seed;
+
+    pta_clock_gate fields_gate (
+      .clk(clk),
+      .enable(fill || command || command_read),
+      .scan_en(scan_en),
+      .gclk(fields_clk)
+    );
+
+    pta_clock_gate seed_gate (
+      .clk(clk),
+      .enable(fill || command || command_whole),
+      .scan_en(scan_en),
+      .gclk(seed_clk)
+    );
+
+    pta_clock_gate state_gate (
+      .clk(clk),
+      .enable(fill || finish || command || command_whole),
+      .scan_en(scan_en),
+      .gclk(state_clk)
+    );
+
+    always_ff @(posedge fields_clk or negedge rst_n) begin
+      if (!rst_n)
+        fields <= '0;
+      else if (command)
+        fields <= task_fields_in[TASK_SEED_LOW-1:0];
+      else
+        fields <= ctx_rdata[TASK_SEED_LOW-1:0];
     end
-    if (spare_written) begin
-      spare_updated[TASK_CRC_LOW +: 16] = t_final;
-      spare_updated[TASK_FLAGS_LOW +: 3] = t_flags;
+
+    always_ff @(posedge seed_clk or negedge rst_n) begin
+      if (!rst_n)
+        seed <= '0;
+      else if (command)
+        seed <= task_fields_in[TASK_CRC_LOW-1:TASK_SEED_LOW];
+      else
+        seed <= ctx_rdata[TASK_CRC_LOW-1:TASK_SEED_LOW];
     end
-    if (ctx_state == CTX_WAIT && ctx_rvalid)
-      spare_updated = ctx_rdata;
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n)
+        state <= '0;
+      else if (command)
+        state <= task_fields_in[127:TASK_CRC_LOW];
+      else if (fill || command_whole)
+        state <= ctx_rdata[127:TASK_CRC_LOW];
+      else
+        state <= {t_flags, t_final};
+    end
+
+    assign slot[index] = {state, seed, fields};
   end
+
+  assign task_fields = slot[0];
 
   // prefetch and write-back through the placement unit's task-memory port
   // A request goes out in the cycle in which it is decided, and the port has no other user while the
@@ -799,10 +931,11 @@ module pta_place_pi (
   logic write_held;
   logic write_spare;
   logic read_spare;
+  logic write_slot;
 
   assign want = peek_valid && enable && peek_head.kind == KIND_PLACED
                 && !(held_valid && held_task == peek_head.task_index) && !(spare_valid && spare_task == peek_head.task_index);
-  assign spare_settled = !(d_valid && d_final && d_task == spare_task) && !(t_valid && t_task == spare_task);
+  assign spare_settled = !(d_valid && d_final && held_task == spare_task) && !(t_valid && t_task == spare_task);
 
   always_comb begin
     write_held = 1'b0;
@@ -822,9 +955,7 @@ module pta_place_pi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_state <= CTX_IDLE;
-      fetch_task <= '0;
     end else if (ctx_state == CTX_IDLE) begin
-      fetch_task <= peek_head.task_index;
       if (read_spare && ctx_gnt)
         ctx_state <= CTX_WAIT;
     end else if (ctx_rvalid) begin
@@ -832,10 +963,27 @@ module pta_place_pi (
     end
   end
 
+  logic fetch_clk;
+
+  pta_clock_gate fetch_gate (
+    .clk(clk),
+    .enable(ctx_state == CTX_IDLE),
+    .scan_en(scan_en),
+    .gclk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n)
+      fetch_task <= '0;
+    else
+      fetch_task <= peek_head.task_index;
+  end
+
   assign ctx_req = write_held || write_spare || read_spare;
   assign ctx_we = !read_spare;
   assign ctx_addr = write_held ? held_task : read_spare ? peek_head.task_index : spare_task;
-  assign ctx_wdata = write_held ? held : spare;
+  assign write_slot = task_write ? 1'b0 : held_slot ^ !write_held;
+  assign ctx_wdata = slot[write_slot];
 
   // The write-back of a context never meets a write of its end state, which the
   // idle state waits for, so clearing the dirty flag at the grant loses nothing.
@@ -861,11 +1009,10 @@ module pta_place_pi (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= '0;
+      held_slot <= 1'b0;
       held_task <= '0;
       held_valid <= 1'b0;
       held_dirty <= 1'b0;
-      spare <= '0;
       spare_task <= '0;
       spare_valid <= 1'b0;
       spare_dirty <= 1'b0;
@@ -875,18 +1022,15 @@ module pta_place_pi (
       spare_valid <= 1'b0;
       spare_dirty <= 1'b0;
     end else if (swap) begin
-      held <= spare_updated;
+      held_slot <= !held_slot;
       held_task <= spare_task_next;
       held_valid <= spare_valid_next;
       held_dirty <= spare_dirty_next;
-      spare <= held_updated;
       spare_task <= held_task;
       spare_valid <= held_valid;
       spare_dirty <= held_dirty_next;
     end else begin
-      held <= held_updated;
       held_dirty <= held_dirty_next;
-      spare <= spare_updated;
       spare_task <= spare_task_next;
       spare_valid <= spare_valid_next;
       spare_dirty <= spare_dirty_next;
