@@ -377,7 +377,8 @@ cases built outside the repository.
      - The final revision's utilization stood in the plan as 51%, 51.1% and 51.3%.
      - low
      - One figure, 51.3%, from the 2,850 cells of section Revisions. The measured drop is larger
-       (12,385 logic cells, run record first synthesis of pta_pi).
+       (8,646 logic cells after the size cut of the checker in commit 3e77abe, 11,860 before it, run
+       record first synthesis of pta_pi).
      - plan only
    * - R42
      - Each strap's via stack feeds 302.4 um of rail, 48 uA, which drops 0.8 mV in 17 ohm, not

@@ -1006,7 +1006,8 @@ For each PLACED record the checker works as follows.
    The held context belongs to the record in progress. The spare context is read ahead for the task
    of the next head while the current record drains, so that the host stream keeps the rate of the
    design plan. A head whose task is in the spare context swaps the two, so the context that was
-   held becomes the spare one. A changed spare context is written back through the ``pl`` port once
+   held becomes the spare one. The contexts stay in two registers, and a swap only turns a pointer
+   between them. A changed spare context is written back through the ``pl`` port once
    the end state of its last record has been stored in it, and a read into the spare context waits
    until it is clean. Records of the two tasks can therefore alternate with no context access.
 #. For each beat it runs the CRC16 over the bytes at r = 0 to 513 of the block in progress, from
@@ -1041,8 +1042,10 @@ with one value and its descriptor stands on the matching side of the completion.
 
 Before any task command both contexts are written back if they changed, the spare one first, and
 then dropped, so the command finds the memory up to date and neither copy restores fields that the
-command wrote. TASK_PI_WRITE reads the context and writes it again with the new seed in bits 108:77
-and zero in bits 127:109. TASK_PI_READ reads it. Every write of the task memory comes from the
+command wrote. The placement unit then keeps the fields of the command, and the context that the
+command reads, in the first of the two context registers until the command completes.
+TASK_PI_WRITE reads the context and writes it again with the new seed in bits 108:77 and zero in
+bits 127:109. TASK_PI_READ reads it. Every write of the task memory comes from the
 placement unit or the sweep, so the macros need no bit mask and their wrappers stay as they are.
 The engines read only bits 76:0, which neither copy changes. A reset clears both contexts and the
 register copies, and nothing is written back.

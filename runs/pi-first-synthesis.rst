@@ -188,3 +188,133 @@ for the task grant. ``make pi-synth`` on that combination (commit 79a86c0), coun
 
 The drop adds 12,385 logic cells and 1,214 flip-flops, against the 2,500 cells planned. The size
 check's bar (1.5 times the planned cells) was not run on this netlist.
+
+Size cut of the checker
+-----------------------
+
+On the current RTL (the walker restructure of run 46) ``make pi-synth NUM_CORES=2`` gave 102,083
+logic cells, 11,860 above the base's 90,223 of run 46, and the sign-off size check failed::
+
+   fail cells: 1.0208e+05 cells (at most 99000), buffers and ties aside; 66000 planned
+
+A synthesis of the same RTL with the hierarchy kept (the flow's script with
+``SYNTH_HIERARCHICAL=1``) placed 10,643 of a growth of 12,723 cells in ``pta_place_pi`` and
+``pta_crc16``. The checker alone, synthesized flat by the flow's script as its own top, gave 10,127
+cells, and was synthesized again with one structure at a time taken out. The two task contexts with
+their swap, fill and write-back selects came to about 1,730 cells (256 of them flip-flops), the
+CRC16 of the window to about 1,800, the funnel to about 1,550, the two 48-bit address adders to
+about 540, the six 16 x 16 matrices to about 470, the tag checks to about 450 and the division by
+520 to about 300. ABC's mapping moves by a few hundred cells between netlists of equal function, so
+these are rough shares.
+
+The changes below keep every output of the placement unit and of each engine's output stage the
+same in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Why the outputs stay the same
+   * - The two task contexts stay in two registers, and a swap turns a one-bit pointer. Each
+       register loads the read data through a clock gate, and its end-state field through a second
+       one, in place of two 128-bit exchange paths.
+     - A swap exchanged the held and spare contexts together with their pending updates, and the
+       registers hold the same values after the same updates made in place.
+   * - The placement unit keeps the fields of a task command in the checker's first context
+       register, and its own 128-bit field register and the select of the task port's write data
+       go.
+     - A task command is taken only after both contexts are written back and it drops them, so
+       neither register is read as a context before the command has completed.
+   * - A waiting descriptor takes its base address, task and connection from the held context and
+       the record registers, and both descriptor paths share one adder (65 flip-flops fewer).
+     - A protected head needs the descriptor stage free, so no head can swap the contexts or start
+       a record while a descriptor waits.
+   * - Clock gates in place of the load selects of the register copies, the record state, the flush
+       fields, the descriptor stage and the fetched task index (twelve gates in all with the
+       context registers).
+     - Each register takes the same value in the same cycle.
+   * - The host word of a protected or a passing transfer is selected once, in the checker.
+     - Same select, one level instead of two.
+   * - The bypass of a written end state into a head's context and the flush's selects of the CRC16
+       state and first lane go.
+     - The tail check holds off a head whose task's end state is being written, and a flush follows
+       a beat that completed its first window and is never a head.
+   * - The open head register of each engine's output stage leaves out the task position (20
+       flip-flops an engine), which the walker's packet register holds.
+     - Both load when a packet opens, with the same position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Netlist (``make pi-synth NUM_CORES=2``)
+     - All cells
+     - Logic cells
+     - Flip-flops
+     - Area (um2)
+   * - ``pta_pi``, RTL of commit 0bbd9f8
+     - 207,529
+     - 102,083
+     - 22,213
+     - 3,742,243
+   * - ``pta_pi``, size cut of the checker, commit 3e77abe
+     - 200,740
+     - 98,869
+     - 21,952
+     - 3,681,796
+
+The drop now adds 8,646 logic cells to the base of run 46, whose RTL is unchanged
+(``git diff`` of ``rtl/`` and ``tb/`` against the main line is empty). The sign-off size check passes once the row
+``pta_pi:size:cells`` leaves ``signoff/pending`` (with the row kept it failed on that row alone)::
+
+   PASS  size         2 of 2 items passed, 25 s
+   cells pass 98869 cells (at most 99000), buffers and ties aside; 66000 planned
+
+The margin of 131 cells is smaller than the scatter of the mapping. A variant that also derived the
+4-bit window edge from the byte register, with the same outputs, gave 99,444 logic cells, so any
+later change to the RTL of ``pta_pi`` can take the count over its limit again. The 98,000 that
+would leave room for such changes was not reached.
+
+Every change was checked by simulation, not by a formal tool. The twelve runs of the ``pta_pi``
+bench were built a second time with the placement unit and the three engine output stages of
+commit 0bbd9f8 beside the new ones, on the same inputs, and every output of both compared in each
+cycle (the task port's address and write enable only with a request, its write data only with a
+write). No output differed in any run. The comparison reported differences at once on a copy with
+an address offset one byte off and on a copy with one bit of the open head's position inverted.
+That harness is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Commit 0bbd9f8
+     - Commit 3e77abe
+   * - ``make pi-rtl pi-lint``
+     - not run
+     - patch applies without fuzz, 26 Verilator warnings, all also on the frozen RTL, Yosys check
+       passes
+   * - ``make bench-pi SIGNOFF_CORES=2``
+     - bench 15 of 15 (inside the mutants run below)
+     - bench 15 of 15, figures 999, 999, 1000, 995, 287 and 3 as before
+   * - ``make pi-bench SIGNOFF_CORES=2``
+     - not run
+     - bench 15 of 15, figures 1000, 1000, 995, 287 and 3
+   * - ``signoff run signoff/pta_pi.toml --only lock,design,bench,coverage,mutants``
+     - 98.46% of lines (3,133 of 3,182), 97.38% of branches (1,340 of 1,376), mutants 27 of 30 and
+       19 of 20, at one thread in 45 min 36 s
+     - 98.46% of lines (3,137 of 3,186), 97.40% of branches (1,348 of 1,384), mutants 27 of 30 and
+       19 of 20, at two threads in 23 min 21 s
+
+The four survivors are the base revision's own, as before (the next page of table row 19,
+``context_conn`` of engine 2, the inverted clock into a park entry's gate and ``context_valid`` set
+before the read data). Three drawn mutants fell in code of the drop (the new task read input of the
+checker, the end-state write and a lane compare of ``pta_crc16``), and the bench caught all three.
+The lock check reported N/A in both runs, because this checkout has no locked limits beside it.
+
+Not run: placement and timing of the new netlist. The twelve new clock gates take late enables
+(``process_beat``, ``process_head`` and the chunk capture all depend on the take of the engine
+select), and the address adder now sits behind a 21-bit select of its offset, so both need a look
+at the first placement of ``pta_pi``. The gate-level simulation, the equivalence check, the
+four-state simulation after reset and the context spacing assertion were not run on ``pta_pi``.

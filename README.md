@@ -9,8 +9,8 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
 patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
-build/pi/rtl (12,385 logic cells more than the base on the RTL after the freeze, against 2,500
-planned, runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
+build/pi/rtl (8,646 logic cells more than the base on the current RTL, against 2,500 planned,
+runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
 testbench (eco/pi/tb) passes all twelve runs on that RTL, and `signoff run signoff/pta_pi.toml`
 passes design, bench, coverage and mutants, while its ingress figure reads 999 against the goal of
@@ -134,8 +134,10 @@ engine-interface.rst the last RTL change).
   before the cut). The page table, the thread map, the engine port stages of the placement unit and
   the head of each engine's output queue are read through the kit's four-way multiplexer, which
   synthesis never chooses itself (runs/rtl-closure.rst, section Size cut). The synthesized cell
-  area grew by 1.1%. The final revision's synthesis gives 100,651 logic cells against at most
-  99,000 in its limits (106,714 before the cut), so its size check still fails.
+  area grew by 1.1%. The final revision's synthesis gives 98,869 logic cells against at most
+  99,000 in its limits (102,083 before the size cut of its checker), so its size check passes with
+  a margin smaller than the mapping's scatter (runs/pi-first-synthesis.rst, section Size cut of
+  the checker).
 - Placement of the current RTL (commit cd161cf, size cut and fixes of R44 and R45): -8.509 ns after
   the placement repair at four threads (run 45), because buffers that the timing-driven placement
   adds inside an engine's logic join no region and were kept up to 1 mm away. With those buffers
