@@ -207,8 +207,8 @@ about 540, the six 16 x 16 matrices to about 470, the tag checks to about 450 an
 520 to about 300. ABC's mapping moves by a few hundred cells between netlists of equal function, so
 these are rough shares.
 
-The changes below keep every output of the placement unit and of each engine's output stage the
-same in every cycle.
+The changes below keep every output of the placement unit the same in every cycle, and every output
+of each engine's output stage but one unused field.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +217,8 @@ same in every cycle.
    * - Change
      - Why the outputs stay the same
    * - The two task contexts stay in two registers, and a swap turns a one-bit pointer. Each
-       register loads the read data through a clock gate, and its end-state field through a second
-       one, in place of two 128-bit exchange paths.
+       register loads the read data through three clock gates (the base fields, the seed and the
+       end state), in place of two 128-bit exchange paths.
      - A swap exchanged the held and spare contexts together with their pending updates, and the
        registers hold the same values after the same updates made in place.
    * - The placement unit keeps the fields of a task command in the checker's first context
@@ -242,7 +242,9 @@ same in every cycle.
        a beat that completed its first window and is never a head.
    * - The open head register of each engine's output stage leaves out the task position (20
        flip-flops an engine), which the walker's packet register holds.
-     - Both load when a packet opens, with the same position.
+     - Both load when a packet opens, with the same position. Only when a framing error turns the
+       packet raw in that cycle does the head keep another position, which no unit reads from a raw
+       head.
 
 .. list-table::
    :header-rows: 1
