@@ -315,6 +315,31 @@ before the read data). Three drawn mutants fell in code of the drop (the new tas
 checker, the end-state write and a lane compare of ``pta_crc16``), and the bench caught all three.
 The lock check reported N/A in both runs, because this checkout has no locked limits beside it.
 
+An unplaced timing report of both netlists (OpenSTA at the slow corner with
+``constraints/pta_func.sdc``, ideal clocks, no parasitics and no repair, as in section The shift
+loops of the first synthesis) ranks the paths that the change touches. The figures are arrivals
+before placement, not timing results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoints
+     - Commit 0bbd9f8 (ns)
+     - Commit 3e77abe (ns)
+   * - Checker flip-flops, data pins
+     - 13.69 (``d_crc[2]``)
+     - 13.06 (``crc_reg[10]``)
+   * - Checker clock gates, enable pins
+     - 9.03 (``carry_gate``)
+     - 8.69 (``context_slot[1].state_gate``), 8.67 (``capture_gate``)
+   * - Descriptor FIFO of the placement unit
+     - 11.57
+     - 11.09
+   * - Host data port
+     - 10.97
+     - 10.95
+
 Not run: placement and timing of the new netlist. The twelve new clock gates take late enables
 (``process_beat``, ``process_head`` and the chunk capture all depend on the take of the engine
 select), and the address adder now sits behind a 21-bit select of its offset, so both need a look
