@@ -15,7 +15,10 @@ of R30 to R33, row R37 from those run for the fix of R36, and row R43 from those
 the engine region sizing of runs 33 to 37, made on the requirements and the plan alone after runs 33
 and 34 had run. Rows R44 to R47 come from a review of the fix of R43 and of the registered page free
 of R37, made on the requirements, the specification and the RTL by reading and with short runs of
-cases built outside the repository.
+cases built outside the repository. Rows R48 to R50 come from a review of the size cut, which reads
+the wide selects through ``pta_mux4``, and of the walker's setup restructure, made on the
+requirements, the specification and the RTL by reading, with formal equivalence checks of the changed
+selects and with short runs of cases built outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +516,66 @@ cases built outside the repository.
      - the twelve testbench runs, and cases outside the testbench (CONN_INIT and over-long segment
        after a stored hold in two pieces, the case order_extend rebuilt with skips of 1 to 255
        bytes, held units of three pieces, held headers finished behind the skip)
+   * - R48
+     - No run of the testbench fails a digest whose residue differs from the expected residue in one
+       group of four bits only, so a walker whose ``digest_bad`` leaves out the top group of
+       ``digest_miss`` passes all twelve runs. A case built outside the repository sends a header-only
+       PDU with a bad header digest on each of connections 20 to 27, and eight NOP-In PDUs with bad
+       data digests on connection 40. Each digest is altered by a mask, solved over GF(2), that makes
+       the residue differ in bit 4g + 1 only, for groups g = 0 to 7, and the digests end after lanes
+       4, 8, 12 and 16. With the top group left out, the header of connection 27 comes without flag 12
+       and the connection stays framed, and the chunk of connection 40 whose error lies in group 7
+       comes without flag 13.
+     - low
+     - None in the RTL, which flags every group. On the RTL of this review the case passes, and a
+       probe in the walker showed exactly one miss group at each check, every group once for header
+       digests and once for data digests. The case is not in the repository yet. The reference model
+       would need to alter a digest by a chosen mask, and the case belongs in the errors run.
+     - case outside the testbench, on the RTL of this review (passes) and on a copy without the top
+       group (four errors at the ports, and the assertion that compares ``digest_bad`` with the whole
+       residue compare fires at 18,377 ns when it is compiled in). That copy passes all twelve runs.
+   * - R49
+     - Cases worked against the size cut in which no fault was found. The old decoded selects read
+       zero after reset, and the page table's also in every cycle without a fetch, where the trees
+       read an entry. The page table's row is used only while ``fetch_valid`` is set, which also
+       marked a valid decode. The map's address and its decode were loaded together, so the map reads
+       the same entry in every cycle, and after reset that is entry 0, which resets to zero as the
+       empty decode read. All 128 pages and 256 connections are valid indices, so no index is out of
+       range or was treated specially. The output queue's head beat is selected by the two low bits
+       of ``read_pointer`` as before, and a beat written into the head entry is read from its
+       flip-flops in both versions. The run record says that the multiplexers
+       are used only where their selects come from flip-flops. In the engine port stages the upper
+       select is the load enable, which passes through a few gates of the placement unit
+       (``take_allowed`` and the grant), as the enable did before.
+     - none
+     - No change. Formal checks outside the repository (Yosys SAT) proved each tree equal to the old
+       AND-OR select fed by the old decode, for 128 entries of 6 and 7 bits and 256 entries of 3 and
+       4 bits. They also proved the port stage with ``FOUR_WAY_LOAD`` equal to the plain one by
+       induction, at 8 bits and at the 176 bits of an engine beat. There the skid register's clock
+       gate was replaced by the clock in both copies, and sg13g2_mux4_1 was modelled from its Liberty
+       function. Each check failed on a copy with a fault put in (the last two-way select swapped,
+       the skid and pushed words swapped).
+     - the twelve testbench runs and ``make context-spacing``, which pass
+   * - R50
+     - Cases worked against the walker's setup restructure in which no fault was found. A job written
+       into the queue entry that becomes the head cannot be taken in the next cycle, because
+       ``queue_send`` passes it in that cycle at the earliest, so the job port bypass of
+       ``take_select`` is never read. ``take_select`` still equals the decoded slot of the head entry
+       in every cycle once both entries have been written, also while no job can be taken, so the
+       task address of a waiting ahead lookup is the same as before. ``header_select`` loads only with
+       ``header_slot`` and resets with it. A load sets ``seq_next_due`` and clears ``seq_pending``,
+       and in the one cycle in which ``seq_high_next`` is stale ``seq_pending`` is low, so
+       ``seq_now`` never reads it. The pass flags were followed through every branch of the pass
+       limits (skip, header, data, continuation, switch and fifth page). They equal the compares of
+       the new counts because ``take`` and ``out_count`` never exceed the counts left. The lane mask
+       equals the old span from the first digest lane to ``pass_end`` in all 77,824 combinations of
+       first lane, ``line_lo``, ``remaining`` (0 to 31) and ``line_available`` in which ``line_lo``
+       plus ``line_available`` is at most 16. ``digest_miss`` resets and loads as ``digest_bad`` did.
+     - none
+     - No change. The CRC32C unit with the old span as its lane mask was proved equal to the old
+       unit, result and residue compare together (Yosys SAT), and the check failed with the top
+       residue group left out. A bounded equivalence check of the old and new walker from reset, with
+       ``line_available`` assumed at most 16, did not finish six cycles within 20 minutes, so the
+       restructure as a whole is not proven.
+     - the twelve testbench runs with assertions compiled in that compare each timing register of the
+       walker with the expression it replaces (all pass), and ``make context-spacing``
