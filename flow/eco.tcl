@@ -63,7 +63,13 @@ global_route -start_incremental
 # round with 195 buffers of an electrical repair read -1.202 ns once routed,
 # and a round of resizing alone -0.279 ns, from -0.961 ns. Pins are not
 # swapped either, because a swap on an unchanged cell would leave its wires
-# on the wrong pins. Slew and capacitance are repaired at global route.
+# on the wrong pins.
+# Only nets over a slew or capacitance limit get buffers, with no margin.
+# Their new nets are timed as ideal here too, but run 48 reached the routed
+# database with 6.5 ns of slew on nets whose repeaters the chain removal had
+# taken out, which no resizing can mend.
+report_check_types -max_slew -max_capacitance -violators
+repair_design
 report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
