@@ -81,7 +81,9 @@ proc keep_port_buffers {} {
 # fails to mend: run 47's repair after the tree left 30 rebuffer cells in
 # series, 3.5 ns, in front of the context arbiter's task address registers.
 # Buffers of such a chain (a rebuffer cell driving only another one) are
-# removed once four or more follow each other.
+# removed once four or more follow each other. Some chains are repeaters of a
+# long wire, and run 48 lost them with the rest (6.5 ns of slew on the routed
+# database), so the electrical repair runs again behind the removal.
 proc remove_buffer_chains {} {
   set block [ord::get_db_block]
   set follower [dict create]
@@ -118,6 +120,7 @@ proc remove_buffer_chains {} {
   # remove_buffers with no names would remove every buffer
   if {[llength $names]} {
     remove_buffers {*}$names
+    repair_design
   }
 }
 
