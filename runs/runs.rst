@@ -439,13 +439,31 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - not run
      - not run
      - 62% of the core after the placement repair
+   * - 47
+     - a1d5cd2 (RTL), flow of 0bbd9f8, eight threads
+     - repair after the tree
+     - -0.884 after the tree's repair (-0.911 placed, as run 46); -0.718 with the two serial rebuffer chains removed
+     - -83.5
+     - +0.050
+     - not run
+     - not run
+     - 64% of the core after the tree
+   * - 48
+     - a1d5cd2 (RTL), flow of d75ecbd (shared cells cloned, serial chains removed, repair at global route, routed repair by resizing)
+     - routed repair, two rounds, GDS, sign-off without drc, lvs, rtl and gatesim
+     - -1.003 after the repair (-3.786 routed, -0.371 at global route, -0.510 after the tree, -0.366 placed)
+     - -73.0 (-868.7 routed)
+     - +0.050
+     - 0
+     - 0 router violations; sign-off DRC not run
+     - 65% of the core after the repair
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48c in route-eighth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's

@@ -42,6 +42,11 @@ Run 41 (the RTL of commit e937d4e, with a buffer at every port) routed with no o
 router violation, and its full sign-off passed 23 checks, DRC, LVS, antenna, routing, rtl and
 gate simulation among them, but its setup after the routed repair was -1.084 ns, and slew,
 capacitance, the shared-thread goal and the record stayed open (runs/route-seventh.rst).
+Run 48 routed the current RTL (commit a1d5cd2, size cut and walker restructure) with shared
+cells cloned at their split point, serial rebuffer chains removed and a timing repair at global
+route: -0.371 ns at global route with no overflow and no router violation, but -3.786 ns once
+routed, because the chain removal had taken the repeaters off long wires, and -1.003 ns (TNS -73.0 ns)
+after the routed repair (runs/route-eighth.rst). It has not been through the sign-off.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -69,9 +74,9 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,217 logic cells and 20,999 flip-flops with the walker restructure (run 46); 88,936 at commit cd161cf; 94,802 before the size cut (runs 40 and 41) | sign-off size, run 46 and commit cd161cf |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.162 ns, TNS -0.38 ns (run 37); -1.160 ns before the walker's decision from copies (run 25) | placement repair, runs 37 and 25 |
-| Setup after the clock tree and its repair | met | -0.106 ns, TNS -0.16 ns, hold +0.051 ns (run 41) | tree repair, run 41 |
-| Setup at global route | met | -0.783 ns, TNS -32.9 ns, without repair; the repair runs on the routed database | global route, run 41 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.366 ns, TNS -29.9 ns on the current RTL with shared cells cloned (run 48); -0.162 ns, TNS -0.38 ns on the RTL of c5f4c72 (run 37) | placement repair, runs 48 and 37 |
+| Setup after the clock tree and its repair | met | -0.106 ns, TNS -0.16 ns, hold +0.051 ns (run 41); -0.510 ns, TNS -13.8 ns on the current RTL (run 48) | tree repair, runs 41 and 48 |
+| Setup at global route | met | -0.371 ns, TNS -3.5 ns after the repair at global route (run 48, current RTL); run 41 -0.783 ns without repair | global route, runs 48 and 41 |
 | Hold | met at slow and fast | +0.051 ns after the tree; every hold item of the sign-off passes after the routed repair | tree repair and sign-off slack, run 41 |
 | Global route overflow | none | none, 17.76 m of wire | global route, run 41 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes; the early run failed only on its eight stale pending rows, since removed | early run on run 15's placement |
@@ -80,8 +85,8 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Detailed routing | no violations | 0 after the router's passes and two antenna rounds (3,603 s at twelve threads); the sign-off's routing check passes on the repaired layout | detailed route and sign-off routing check, run 41 |
 | DRC and LVS | none | both pass on run 41's repaired layout (the kit's main rules; its extra rules are left out above 10,000 cells as at a release, and density is not checked) | sign-off drc and lvs, run 41 |
 | Antennas | none | none | sign-off antenna check, run 41 |
-| Setup and hold, extracted | met in both modes at every corner | setup -1.084 ns at the slow corner in func (132 endpoints, 37.22 ns in all), -0.961 ns before the routed repair; every hold, recovery and removal item passes | sign-off slack, run 41 |
-| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer and the macro pins meet their limits; 9 pins over slew and 9 over capacitance at the slow corner, on buffers of the routed repair | sign-off electrical check, run 41 |
+| Setup and hold, extracted | met in both modes at every corner | current RTL: setup -1.003 ns at the slow corner in func (204 endpoints, 72.98 ns in all), -3.786 ns before the routed repair; every hold, recovery and removal item passes (run 48). Run 41: -1.084 ns | sign-off slack, runs 48 and 41 |
+| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer; 25 pins over slew and 34 over capacitance at the slow corner on the current RTL (run 48); 9 and 9 on run 41 | sign-off electrical check, runs 48 and 41 |
 | Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass; 138.2 mW in the workload, static drop 0.55% (6.6 mV) | sign-off, run 41 |
 | RTL against the final netlist | every register proved | run 41's routed netlist: 21,070 of 21,077 registers' next states and all 308 outputs proved, the rest with no difference in 64 random runs of 20,000 cycles | sign-off rtl check, run 41 |
 | Full sign-off | SIGNOFF PASS | run 41 (flow of commit e8a55fb, RTL of e937d4e): SIGNOFF FAIL with 23 checks passing, among them rtl, equiv, gatesim, routing, antenna, drc, lvs, power and ir; drc failed only on its stale pending row (since removed); size, slack, electrical, goals and record open; scan shift, four-state run, clock report and routed floorplan check pass | `signoff run` and the routed checks, run 41 |
@@ -145,8 +150,10 @@ engine-interface.rst the last RTL change).
   engine 0's walker, whose logic spreads over most of its region (runs/route-seventh.rst). With the
   walker's setup restructure merged (one-hot slot selects, limit compares beside each count, the
   CRC lane mask from registers and a registered residue compare) the current RTL places at
-  -0.911 ns (run 46), worst in engine 2's ``walk.header_slot`` to ``walk.task_base``. It has not been
-  routed.
+  -0.911 ns (run 46), worst in engine 2's ``walk.header_slot`` to ``walk.task_base``, through an
+  inverter of the engine's task request that the placer had drawn to the context arbiter. With such
+  shared cells cloned at their split point it places at -0.366 ns (run 48), and run 48 was routed
+  (runs/route-eighth.rst).
 - The RTL after the size cut alone places at -0.259 ns after the placement repair (run 44), against
   -0.276 ns before it (run 40), and has not been routed. A version of the cut with the same function
   and 18 more cells placed at -5.923 ns (run 43) and was reverted, so the placed slack can move by
@@ -170,8 +177,15 @@ engine-interface.rst the last RTL change).
 - Hand-off views: `make views` has run on a copy of a detailed-routed database of the current
   flow, with the finish stage's renaming applied, but not on a final database after the routed
   repair, so no view has been handed over.
-- Not done: a routed layout of the current RTL (size cut, fixes of R44 and R45), a record of the
-  sign-off figures (runs/signoff.csv), and the final revision's implementation.
+- Routed timing of the current RTL: run 48 reads -1.003 ns (TNS -73.0 ns) after the routed repair, worst on the BIST port's
+  read data, the walker's CRC family and engine 2's output queue head. The removal of
+  serial rebuffer chains at global route took out the repeaters of long wires (6.5 ns of slew on
+  the routed database), and the flow now repairs slew and capacitance again behind each removal,
+  which has not been routed yet. The routed repair buffers only nets over a limit and otherwise
+  resizes, since a resizing round on run 41 kept its gain once routed (-0.961 to -0.279 ns) where
+  the round with buffers lost it (-1.202 ns).
+- Not done: a sign-off of the current RTL's layout, a record of the sign-off figures
+  (runs/signoff.csv), and the final revision's implementation.
 
 Each open check stands in signoff/pending with its figure.
 
