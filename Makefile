@@ -14,7 +14,7 @@ help:
 	@echo "make bench       run the testbench through signoff (design and bench checks)"
 	@echo "make bench-pi    the same for pta_pi, on build/pi/rtl with the patched bench"
 	@echo "make mutants     the bench with mutants and coverage"
-	@echo "make context-spacing  the bench runs with the context write spacing assertion bound in"
+	@echo "make context-spacing  the bench runs with assertions on and the context write spacing assertion bound in"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
 	@echo "make views       LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final database in build/flow/views"

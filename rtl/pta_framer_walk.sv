@@ -1783,4 +1783,72 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
   end
 
+`ifndef SYNTHESIS
+  // The line limits, the decoded selects, the grouped residue compare and the sequence successor are
+  // formed beside the state that they follow, for timing. Each must equal the plain function of that
+  // state which it replaces.
+  function automatic line_limits_t count_limits(input limits_t limits);
+    line_limits_t line;
+    line.skipping = limits.skip_left != 11'd0;
+    if (limits.skip_left != 11'd0) begin
+      line.remaining = clamp_line(25'(limits.skip_left));
+      line.remaining_out = 5'd0;
+    end else if (limits.unframed) begin
+      line.remaining = 5'd17;
+      line.remaining_out = 5'd17;
+    end else if (!limits.in_data) begin
+      line.remaining = limits.header_known ? clamp_line(25'(limits.header_left)) : 5'd17;
+      line.remaining_out = limits.header_known ? clamp_line(25'(limits.body_left)) : 5'd17;
+    end else begin
+      line.remaining = (limits.out_left > 24'd16) ? 5'd17 : clamp_line(25'(limits.out_left[4:0]) + 25'(limits.trailer_left));
+      line.remaining_out = clamp_line(25'(limits.out_left));
+    end
+    return line;
+  endfunction
+
+  // line limits of the registered counts
+  line_limits_t count_line;
+
+  assign count_line = count_limits('{skip_left: skip_left, unframed: unframed, in_data: in_data, header_known: header_known,
+                                     header_left: header_left, body_left: body_left, out_left: out_left, trailer_left: trailer_left});
+
+  assert property (@(posedge clk) disable iff (!rst_n) skipping == count_line.skipping);
+  assert property (@(posedge clk) disable iff (!rst_n) remaining == count_line.remaining);
+  assert property (@(posedge clk) disable iff (!rst_n) remaining_out == count_line.remaining_out);
+
+  // The lane mask, the pass count and the data total take a line to hold at most 16 bytes.
+  assert property (@(posedge clk) disable iff (!rst_n) line_available <= 5'd16);
+
+  // lanes of a digest pass
+  logic [15:0] span_lanes;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++)
+      span_lanes[lane] = 4'(lane) >= digest_lo && 5'(lane) < pass_end;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) digest_pass |-> pass_lanes == span_lanes);
+
+  // decoded selects
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(take_select));
+  assert property (@(posedge clk) disable iff (!rst_n) take_available |-> take_select == 4'b0001 << queue_index[take_index]);
+  assert property (@(posedge clk) disable iff (!rst_n) header_select == 4'b0001 << header_slot[1:0]);
+
+  // whole residue compare
+  logic digest_failed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      digest_failed <= 1'b0;
+    else if (digest_check)
+      digest_failed <= digest.product != (digest.RESIDUES[4'(5'd16 - pass_end)] ^ digest.shifted_state);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) digest_bad == digest_failed);
+
+  // successor of the upper sequence bits
+  assert property (@(posedge clk) disable iff (!rst_n) seq_high_next == seq_high + (seq_next_due ? 27'd0 : 27'd1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(seq_pending && seq_next_due));
+`endif
+
 endmodule
