@@ -1227,7 +1227,7 @@ Project scripts
    * - Context write spacing
      - No engine requests a connection context write in the cycle after another request of its own,
        unless that cycle held the same write still waiting for its grant, in all twelve runs on the
-       RTL (``make context-spacing``)
+       RTL (``make context-spacing``, which also checks the assertions of the RTL)
      - CI
 
 The block is flat, so timing across a hierarchy needs no separate script.
@@ -1249,6 +1249,110 @@ The assertion was seen to fire on a copy of ``pta_framer`` (in the build folder,
 which a thread that must write back a dirty context loads the next one first and raises the write in
 the cycle after the load's grant. The workload run then stopped at 5,247 ns with the assertion
 failed for engine 0, and so did the order run at 61,130 ns.
+
+Walker timing registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Some registers of the walker hold a value that follows from its other state. They exist only to
+shorten the setup paths of the walk (unit descriptions, section Pass timing), and each must equal the
+plain expression that it replaces. Assertions at the end of ``pta_framer_walk`` check this. They are
+left out of synthesis, so the netlist is the same with or without them. The sign-off bench is built
+without assertions, so they run only in ``make context-spacing``, where a failed one fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Register
+     - Must equal
+     - Checked
+   * - ``skipping``, ``remaining``, ``remaining_out``
+     - The line limits of the registered counts, with the skip count, the data count and the data
+       and trailer total compared whole
+     - In every cycle
+   * - ``line_available``
+     - At most 16
+     - In every cycle
+   * - ``pass_lanes``, the CRC32C lane mask
+     - The lanes from the first digest lane up to ``pass_end``
+     - In a pass with a digest
+   * - ``take_select``
+     - One-hot
+     - In every cycle
+   * - ``take_select``
+     - The decoded slot of the head job
+     - While a job can be taken
+   * - ``header_select``
+     - The decoded ``header_slot``
+     - In every cycle
+   * - ``digest_bad``, from ``digest_miss``
+     - The whole residue compare of the last digest check
+     - In every cycle
+   * - ``seq_high_next``
+     - ``seq_high`` + 1, and ``seq_high`` in the cycle after a load (``seq_next_due``)
+     - In every cycle
+   * - ``seq_next_due``
+     - Never set with ``seq_pending``
+     - In every cycle
+
+Each assertion was seen to fire on a copy of the RTL in the build folder, not committed, whose bench
+was built as ``make context-spacing`` builds it. A plusarg of the copy selects one fault, and all
+twelve runs were made with each fault. The RTL itself passes all twelve runs with no assertion
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Fault
+     - Assertion that fired
+     - Runs
+   * - A skipping pass keeps the zero flag of the skip count
+     - ``skipping``, ``remaining``, ``remaining_out``
+     - errors at 58,617 ns, order at 9,143 ns. Both runs pass. Read from the RTL, the fault adds
+       one pass of no bytes after the skip.
+   * - A skipping pass keeps the flag of a skip count over 16
+     - ``remaining``
+     - errors at 58,609 ns, order at 9,134 ns
+   * - A data pass keeps the flag of a data count over 16
+     - ``remaining``, ``remaining_out``
+     - all but headers and backpressure, first in reset at 5,117 ns. The workload run passes.
+   * - A data pass keeps the data and trailer total
+     - ``remaining``
+     - all but headers and backpressure, first in reset at 5,117 ns
+   * - A switch to another slot keeps the flag of the old data count
+     - ``remaining``, ``remaining_out``
+     - split at 13,195 ns only
+   * - A job start without a pass takes the flags of the limits without the start
+     - ``skipping``, ``remaining``, ``remaining_out``
+     - config, errors, order and split, first in split at 6,960 ns. Config and errors pass.
+   * - A full line loads ``line_available`` as 17
+     - ``line_available``
+     - all twelve, at 4,778 ns in most
+   * - The lane mask takes one lane more in a pass that ends inside its line
+     - lane mask
+     - all twelve, first in reset at 5,056 ns
+   * - A take ORs both candidates of ``take_select``
+     - ``take_select`` one-hot
+     - all twelve, first in reset and single at 4,726 ns
+   * - The next ``take_select`` is decoded from the old head entry
+     - ``take_select`` against the head job
+     - seven runs, first in split at 12,403 ns. Config, errors, order and overflow pass.
+   * - ``header_select`` is never loaded
+     - ``header_select``
+     - all twelve, first in reset at 5,039 ns
+   * - ``digest_miss`` loads in every cycle, not only at a check
+     - ``digest_bad``
+     - all twelve, at 126 ns
+   * - The CRC32C unit reads its residue table one entry off
+     - ``digest_bad``
+     - all but bist, first in reset at 5,065 ns
+   * - A load leaves out the sequence successor
+     - ``seq_high_next``
+     - all twelve, at 4,734 ns in most
+   * - ``seq_next_due`` is never cleared
+     - ``seq_high_next``, then ``seq_next_due`` with ``seq_pending``
+     - all twelve, at 4,734 ns and 5,047 ns in reset
 
 
 Scan, four-state and clock-tree checks
@@ -1814,6 +1918,17 @@ None is covered by a run yet, except where the item says so.
   on 24 seeds of random stalls.
 * The context write spacing assertion runs only in ``make context-spacing``, not in the sign-off
   bench, so the mutants and netlist runs do not see it.
+* The assertions on the walker's timing registers (section Walker timing registers) also run only
+  in ``make context-spacing``. They compare each register with the expression that it replaces over
+  the traffic of the twelve runs, which is evidence and not a proof. No formal check of the walker's
+  restructure has been run.
+* A job written into the queue entry that becomes the head must send its read request before it can
+  be taken, so it is never available in the cycle after the write. The job port bypass in the next
+  ``take_select`` therefore sets a value that nothing reads. Copies of the RTL with either bypass
+  taken out passed all twelve runs and every assertion, and the bypasses appear to be redundant.
+* No run fails a digest with a residue that differs only in one group of four bits. A copy of the
+  RTL whose ``digest_bad`` leaves out the top group of ``digest_miss`` passed all twelve runs and the
+  assertion on ``digest_bad``, which would fire only on such a residue.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the
