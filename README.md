@@ -20,7 +20,7 @@ passes design, bench, coverage and mutants, while its ingress figure reads 999 a
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 41 after its repair (`make layout-picture`). The design is not signed off. Run 12's full sign-off, on a layout whose
+routed layers of run 48 after its repair (`make layout-picture`). The design is not signed off. Run 12's full sign-off, on a layout whose
 global route kept about 3,100 edges of overflow and whose detailed route's first pass left 128,277
 violations, ended with SIGNOFF FAIL (runs/route-third.rst). Since run 16 each row's macro pairs
 stand at the two ends of the core, so that the middle of the band, where the engines meet the middle
@@ -46,7 +46,8 @@ Run 48 routed the current RTL (commit a1d5cd2, size cut and walker restructure) 
 cells cloned at their split point, serial rebuffer chains removed and a timing repair at global
 route: -0.371 ns at global route with no overflow and no router violation, but -3.786 ns once
 routed, because the chain removal had taken the repeaters off long wires, and -1.003 ns (TNS -73.0 ns)
-after the routed repair (runs/route-eighth.rst). It has not been through the sign-off.
+after the routed repair (runs/route-eighth.rst). Its sign-off groups without DRC, LVS, rtl and
+gate simulation passed 17 checks, with slack and electrical open.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -133,8 +134,8 @@ engine-interface.rst the last RTL change).
   framed, and a third such segment stopped the engines), and the page list holds its release while
   a relink waits. The order run's case order_pages covers R44 and fails on the RTL before the fix;
   its relink rounds cannot show the R45 fault from the ports (verification plan, Known weaknesses).
-- Size: the sign-off's size check passes with 88,936 logic cells (commit cd161cf, with the fix of
-  R44; 88,894 on the size cut alone) against at most 91,500, and
+- Size: the sign-off's size check passes with 90,217 logic cells on the current RTL (run 48; 88,936
+  at commit cd161cf before the walker restructure) against at most 91,500, and
   about 30,500 planned, with three engines, the fewest allowed (85,696 on the frozen RTL, 94,802
   before the cut). The page table, the thread map, the engine port stages of the placement unit and
   the head of each engine's output queue are read through the kit's four-way multiplexer, which
