@@ -529,11 +529,13 @@ selects and with short runs of cases built outside the repository.
      - low
      - None in the RTL, which flags every group. On the RTL of this review the case passes, and a
        probe in the walker showed exactly one miss group at each check, every group once for header
-       digests and once for data digests. The case is not in the repository yet. The reference model
-       would need to alter a digest by a chosen mask, and the case belongs in the errors run.
-     - case outside the testbench, on the RTL of this review (passes) and on a copy without the top
-       group (four errors at the ports, and the assertion that compares ``digest_bad`` with the whole
-       residue compare fires at 18,377 ns when it is compiled in). That copy passes all twelve runs.
+       digests and once for data digests. The case generator now alters a digest by an XOR mask solved
+       for one residue group, and the errors case ends with this case on connections 30 to 37 and 40.
+       The data digests each have a PDU behind them in their segment, because a digest that ends a
+       segment is compared at lane 16.
+     - errors run (verification plan, section Residue groups). It passes on the RTL and fails with
+       four errors at the ports on a copy without the top group (headers of connection 37 and a chunk
+       of connection 40 without their digest flags).
    * - R49
      - Cases worked against the size cut in which no fault was found. The old decoded selects read
        zero after reset, and the page table's also in every cycle without a fetch, where the trees

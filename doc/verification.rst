@@ -223,9 +223,12 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        tag and a range beyond the buffer, bad opcodes and registers, three over-long segments back
        to back on the two threads of each engine followed by raw and framed traffic. Last, an
        over-long segment on each of three connections that are unframed already, by a framing
-       error, by an over-long segment and by the sweep. Then skip_release (below).
+       error, by an over-long segment and by the sweep. Header and data digests whose residue
+       differs from the good one in one group of four bits (section Residue groups). Then
+       skip_release (below).
      - ERROR and flags, unframed fallback, counters, pages of over-long segments freed, and
        ``UNFRAMED_COUNT`` left unchanged by an over-long segment on an unframed connection.
+       Flags 12 and 13 for a residue that misses in any one group.
        Headers behind a skip delivered whole on every engine while the walker frees skipped pages
        directly.
    * - backpressure
@@ -440,6 +443,49 @@ No port reads the free pages, so this check is indirect and has these limits.
   keeps one bit per page (unit descriptions, section Pages of ``pta_dispatch``). A page freed while
   still in use shows only when it is taken again before its data are read, and then as wrong data
   in a later packet.
+
+Residue groups
+~~~~~~~~~~~~~~
+
+The walker registers its CRC32C residue compare as eight groups of four bits (``digest_miss``), and
+a digest fails when any group misses (``digest_bad``). The errors case ends with sixteen digests whose
+residue differs from the good residue in bit 4g + 1 only, one header digest and one data digest for
+each group g from 0 to 7 (design review R48). The case generator alters each digest by an XOR mask.
+The residue change is linear in the mask and one to one, so the mask is solved over GF(2) for the
+chosen bit. The walker compares the residue moved on by zero bytes to the end of the 16-byte line,
+and the mask is solved for the lane at which the digest ends. Each kind of digest ends twice after
+each of lanes 4, 8, 12 and 16.
+
+A failed header digest unframes its connection, so each header digest belongs to a header-only
+NOP-In on a connection of its own (30 to 37), behind a NOP-In with data and ahead of bytes that go
+out raw. The data digests belong to eight NOP-In PDUs on connection 40, each in its own segment with
+a header-only NOP-In behind it. A digest that ends a segment is compared at lane 16 on this RTL, so
+a mask solved for its lane spreads over several groups there. In a first version of the case, whose
+data digests ended their segments, a probe in the walker showed two to eight groups missing at those
+checks, and a copy without the top group still flagged every data digest.
+
+The case was run as the errors run of a bench built with the command line of ``make
+context-spacing``, without the spacing assertion, on the RTL and on a copy in the build folder, not
+committed, whose ``digest_bad`` is formed from ``digest_miss[6:0]`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - errors run
+   * - As committed, with a probe printing ``residue_miss`` at each digest check
+     - Passes. Exactly one group misses at each of the sixteen checks, every group once for header
+       digests and once for data digests, at the intended lanes.
+   * - ``digest_bad`` without the top group, assertions off
+     - Fails with four errors. The header of connection 37 comes without flag 12 (flags 18 where 19
+       is expected, cycle 5,715), so the connection stays framed and two more descriptors differ, and
+       the chunk of connection 40 whose residue misses in group 7 comes without flag 13 (flags 08
+       where 0a is expected, cycle 5,877).
+   * - ``digest_bad`` without the top group, assertions on
+     - The assertion that compares ``digest_bad`` with the whole residue compare fires at 49,296 ns.
+
+The other eleven runs were not run on the copy.
 
 Direct page frees behind a list release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1660,6 +1706,14 @@ mutants that fell in the changed read multiplexers and port stages. Coverage cam
 and commit f1357a1 has the RTL of fc2ab58. The changes are described in the run
 record RTL changes after the freeze (section Size cut).
 
+With the residue groups in the errors case (section Residue groups), on the RTL of commit 6610407,
+``make mutants SIGNOFF_CORES=2`` passed the design check, all twelve runs (25.8 s together,
+``rtl_simulation_s``), coverage (98.1% of lines, 2,672 of 2,725, and 96.9% of branches, 1,147 of
+1,184) and mutants (26 of 30 and 19 of 20, with survivors 5, 7, 18 and 20 and control survivor 97)
+in 16 min 8 s. The figures were unchanged (ingress and single connection 1000, shared thread 995,
+header PDUs 287, turnaround 3). ``make model-check`` passed its 41 tests. ``make bench-pi``, ``make
+context-spacing`` and the netlist runs were not run.
+
 The five survivors below change nothing at the ports within what the interface specification
 defines.
 
@@ -1926,9 +1980,8 @@ None is covered by a run yet, except where the item says so.
   be taken, so it is never available in the cycle after the write. The job port bypass in the next
   ``take_select`` therefore sets a value that nothing reads. Copies of the RTL with either bypass
   taken out passed all twelve runs and every assertion, and the bypasses appear to be redundant.
-* No run fails a digest with a residue that differs only in one group of four bits. A copy of the
-  RTL whose ``digest_bad`` leaves out the top group of ``digest_miss`` passed all twelve runs and the
-  assertion on ``digest_bad``, which would fire only on such a residue.
+* The digests of the residue groups all end inside their segment. A digest that ends a segment is
+  compared at lane 16, and no run sends one whose residue differs in one group only.
 * The stalled rebinds of connections 113 to 123 fill the record path with seven one-beat segments
   behind a 1,460-byte one, which matches what the engine takes ahead on this RTL. With another
   depth a different beat waits, the outcomes stay the same, and the checks pass although the

@@ -85,6 +85,10 @@ def extended_cdb_ahs(cdb_bytes):
     return bytes(body)
 
 
+def xor_word(digest_bytes, mask):
+    return (int.from_bytes(digest_bytes, "little") ^ mask).to_bytes(DIGEST_BYTES, "little")
+
+
 @dataclass
 class Pdu:
     header: bytes
@@ -92,6 +96,8 @@ class Pdu:
     pad_fill: int = 0
     corrupt_header_digest: bool = False
     corrupt_data_digest: bool = False
+    header_digest_mask: int = 0
+    data_digest_mask: int = 0
     note: str = ""
     layout: dict = field(default_factory=dict)
 
@@ -101,7 +107,7 @@ class Pdu:
             value = bytearray(digest(self.header))
             if self.corrupt_header_digest:
                 value[0] ^= 0x01
-            out += value
+            out += xor_word(value, self.header_digest_mask)
         self.layout = {"header": len(out), "data": len(self.data)}
         out += self.data
         padding = bytes([self.pad_fill]) * pad_length(len(self.data))
@@ -111,7 +117,7 @@ class Pdu:
             value = bytearray(digest(self.data + padding))
             if self.corrupt_data_digest:
                 value[3] ^= 0x80
-            out += value
+            out += xor_word(value, self.data_digest_mask)
             trailer += DIGEST_BYTES
         self.layout["trailer"] = trailer
         return bytes(out)

@@ -52,6 +52,21 @@ class Crc32cTest(unittest.TestCase):
         self.assertEqual(len(encoded), 52 + 37 + 3 + 4)
         self.assertEqual(crc32c.crc32c(encoded[52:]), DIGEST_RESIDUE)
 
+    def test_residue_mask_changes_one_bit(self):
+        # a PDU alone in its segment, so its digest ends at lane len % 16, and the data digest covers bytes 52 on
+        for data_length in (0, 4, 9, 30):
+            pdu = iscsi.nop_in(data=bytes(range(data_length)))
+            good = pdu.encode(True, True)
+            zeros = bytes(-len(good) % 16)
+            covered = 52 if data_length else 0
+            for bit in range(32):
+                mask = gen_cases.residue_mask(bit, len(good))
+                pdu.data_digest_mask = mask if data_length else 0
+                pdu.header_digest_mask = 0 if data_length else mask
+                bad = pdu.encode(True, True)
+                self.assertNotEqual(crc32c.crc32c(bad[covered:]), DIGEST_RESIDUE)
+                self.assertEqual(crc32c.update(crc32c.INITIAL, bad[covered:] + zeros)
+                                 ^ crc32c.update(crc32c.INITIAL, good[covered:] + zeros), 1 << bit)
 
 def crc16_bitwise(data, register=0):
     for byte in data:
