@@ -1711,8 +1711,11 @@ With the residue groups in the errors case (section Residue groups), on the RTL 
 ``rtl_simulation_s``), coverage (98.1% of lines, 2,672 of 2,725, and 96.9% of branches, 1,147 of
 1,184) and mutants (26 of 30 and 19 of 20, with survivors 5, 7, 18 and 20 and control survivor 97)
 in 16 min 8 s. The figures were unchanged (ingress and single connection 1000, shared thread 995,
-header PDUs 287, turnaround 3). ``make model-check`` passed its 41 tests. ``make bench-pi``, ``make
-context-spacing`` and the netlist runs were not run.
+header PDUs 287, turnaround 3). ``make model-check`` passed its 41 tests. ``make context-spacing
+SIGNOFF_CORES=2`` passed the twelve runs with 823 connection context writes, and with its
+assertions on, the one on ``digest_bad`` among them. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
+``make pi-rtl`` passed its twelve runs (28.3 s together), among them the errors case with the
+residue groups. The netlist runs were not run.
 
 The five survivors below change nothing at the ports within what the interface specification
 defines.
