@@ -484,8 +484,12 @@ committed, whose ``digest_bad`` is formed from ``digest_miss[6:0]`` only.
        where 0a is expected, cycle 5,877).
    * - ``digest_bad`` without the top group, assertions on
      - The assertion that compares ``digest_bad`` with the whole residue compare fires at 49,296 ns.
+   * - ``digest_bad`` without group 0 (``digest_miss[7:1]``), assertions off
+     - Fails with four errors, the header of connection 30 without flag 12 (cycle 5,544) and the
+       first chunk of connection 40 without flag 13 (cycle 5,655).
 
-The other eleven runs were not run on the copy.
+Groups 1 to 6 were not left out in a copy. The probe shows each of them as the only miss of one
+header and one data digest check. The other eleven runs were not run on the copies.
 
 Direct page frees behind a list release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
