@@ -106,7 +106,8 @@ module pta_place #(
   for (genvar i = 0; i < ENGINES; i++) begin : engine_port
     pta_place_port #(
       .WIDTH($bits(out_beat_t)),
-      .FOUR_WAY_LOAD(1'b1)
+      .FOUR_WAY_LOAD(1'b1),
+      .PAYLOAD_RESET(1'b1)
     ) port (
       .clk(clk),
       .rst_n(rst_n),

@@ -1,6 +1,7 @@
 module pta_place_port #(
   parameter int WIDTH = 8,
-  parameter bit FOUR_WAY_LOAD = 1'b0
+  parameter bit FOUR_WAY_LOAD = 1'b0,
+  parameter bit PAYLOAD_RESET = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -16,6 +17,8 @@ module pta_place_port #(
   logic skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic out_load;
+  logic out_enable;
+  logic [WIDTH-1:0] out_next;
   logic skid_clk;
 
   // The port ready may only reach load enables, so the skid register takes the
@@ -36,8 +39,6 @@ module pta_place_port #(
   // maps the two selects of a held register into six NAND gates a bit. The host channels keep the
   // plain load, so that the buffer tree of host_tready ends in the same gates as before.
   if (FOUR_WAY_LOAD) begin : four_way
-    logic [WIDTH-1:0] out_next;
-
     for (genvar b = 0; b < WIDTH; b++) begin : lane
       pta_mux4 load_mux (
         .data({skid_data[b], push_data[b], out_data[b], out_data[b]}),
@@ -46,21 +47,10 @@ module pta_place_port #(
       );
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        out_data <= '0;
-      end else begin
-        out_data <= out_next;
-      end
-    end
+    assign out_enable = 1'b1;
   end else begin : enabled
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        out_data <= '0;
-      end else if (out_load) begin
-        out_data <= skid_valid ? skid_data : push_data;
-      end
-    end
+    assign out_next = skid_valid ? skid_data : push_data;
+    assign out_enable = out_load;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,10 +71,33 @@ module pta_place_port #(
     .gclk(skid_clk)
   );
 
-  always_ff @(posedge skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-    end else begin
+  // Without PAYLOAD_RESET only the valid and skid flags are reset. The reset tree clears the bits of
+  // a register over a spread of time, and a neighbour outside the block's reset that samples the
+  // port in that spread must never take valid high with a partly cleared word.
+  if (PAYLOAD_RESET) begin : payload_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_data <= '0;
+      end else if (out_enable) begin
+        out_data <= out_next;
+      end
+    end
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_data <= '0;
+      end else begin
+        skid_data <= push_data;
+      end
+    end
+  end else begin : payload_held
+    always_ff @(posedge clk) begin
+      if (out_enable) begin
+        out_data <= out_next;
+      end
+    end
+
+    always_ff @(posedge skid_clk) begin
       skid_data <= push_data;
     end
   end
