@@ -250,6 +250,27 @@ Reset and BIST sequencing
 to take effect. After the release the block sweeps its contexts for 512 cycles and raises
 ``ing_tready`` no later than 520 cycles after ``rst_n`` is first sampled high.
 
+The block can be reset while the TCP receive engine and the DMA engine keep running. The assertion
+clears ``ing_tready``, ``host_tvalid`` and ``host_desc_tvalid`` through the reset tree of the block,
+at any point of the clock period. A flip-flop of a neighbour that samples one of them as it falls
+can go metastable, and two flip-flops that sample the same signal can disagree on whether a transfer
+took place. The payload outputs (``host_tdata``, ``host_tkeep``, ``host_tlast`` and
+``host_desc_tdata``) have no reset and change only at rising edges of ``clk``, so a word that is
+taken with valid high is never partly cleared. A reset of the block alone is sequenced as follows.
+
+#. The TCP receive engine must take ``ing_tready`` as low, and the DMA engine must take
+   ``host_tvalid`` and ``host_desc_tvalid`` as low, through a gate at its own inputs that is driven
+   from its own registers. The gates close at least one rising edge of ``clk`` before ``rst_n``
+   falls.
+#. ``rst_n`` is asserted and released.
+#. The gates open once ``rst_n`` is high again. The three signals are then low, and they rise only
+   at rising edges of ``clk``.
+
+While its gate is closed, the TCP receive engine keeps its beat on offer and goes on with the packet
+after the reset. The block discards the rest of that packet up to the next start beat. The DMA
+engine takes no beat and no descriptor during the reset and closes the cut packet on RESTART
+(section Neighbours). A neighbour that is reset together with the block needs no gate.
+
 The SRAM BIST is run as follows.
 
 #. Release ``rst_n`` with ``test_mode`` low.

@@ -828,10 +828,14 @@ Requests that meet
 Reset
 -----
 
-The block has one clock domain, and ``rst_n`` resets all of it. Asserting ``rst_n`` clears all
-registers at once. While ``rst_n`` is low, ``ing_tready``, ``host_tvalid`` and ``host_desc_tvalid``
-are low and ``bist_rdata`` is zero, so no port accepts or offers a transfer. The release passes
-through a two-stage synchronizer, which ``test_mode`` bypasses.
+The block has one clock domain, and ``rst_n`` resets all of it. Asserting ``rst_n`` clears the
+state of the block without waiting for ``clk``, at any point of the clock period. While ``rst_n`` is low,
+``ing_tready``, ``host_tvalid`` and ``host_desc_tvalid`` are low and ``bist_rdata`` is zero, so no
+port accepts or offers a transfer. The payload outputs of the host channels (``host_tdata``,
+``host_tkeep``, ``host_tlast`` and ``host_desc_tdata``) are not reset. They change only at rising
+edges of ``clk`` and are undefined while their valid is low, so a word that is taken with valid
+high as the reset is asserted is the whole word on offer. The release passes through a two-stage
+synchronizer, which ``test_mode`` bypasses.
 
 After the release the context arbiter sweeps both context memories. It writes all connection
 contexts as unframed with nothing held, and all task contexts as invalid, one entry per cycle for

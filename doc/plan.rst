@@ -135,11 +135,14 @@ asynchronous reset at the west end. All other inputs are synchronous to ``clk``.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and clears all registers. Its release is synchronized, and
-``test_mode`` bypasses the synchronizer so that scan controls the reset directly. The synchronized
-release reaches each unit through one more flip-flop of its own, placed among the unit's registers,
-so that the release crosses the band on a few wires and each unit's reset tree stays local. All
-units leave reset in the same cycle, one cycle after the synchronizer.
+``rst_n`` is asserted asynchronously and clears all control registers. The output and skid
+registers of the two host channels have no reset, so that a neighbour that samples a channel while
+the assertion spreads through the reset tree never takes valid high with a partly cleared word.
+The release of ``rst_n`` is synchronized, and ``test_mode`` bypasses the synchronizer so that scan
+controls the reset directly. The synchronized release reaches each unit through one more flip-flop
+of its own, placed among the unit's registers, so that the release crosses the band on a few wires
+and each unit's reset tree stays local. All units leave reset in the same cycle, one cycle after the
+synchronizer.
 
 A reset does not clear the SRAMs. The contexts would otherwise keep stale values from before the
 reset, test patterns from BIST, or random contents after power-up, and a thread could walk a

@@ -909,7 +909,9 @@ Each host channel leaves through a port stage of an output register and a skid r
 takes a word while its skid register is empty, so the ready seen inside the unit is a flip-flop.
 In the port stages of the engine streams each bit of the output register is loaded through one
 four-way multiplexer, which holds the bit, takes the pushed word or takes the skid word, with the
-load enable on its upper select. The host channels keep a plain load enable.
+load enable on its upper select. The host channels keep a plain load enable, and their output and
+skid registers have no reset. ``rst_n`` clears only the valid and skid flags of a host channel, so
+its payload pins change only at rising edges of ``clk``.
 ``host_tready`` and ``host_desc_tready`` drive only register load enables. Each loads the output and
 skid registers of its channel, and ``host_tready`` also counts the packets sent, which releases
 their descriptors from the FIFO.
