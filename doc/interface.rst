@@ -213,8 +213,11 @@ segment length is the number of kept bytes.
 
 A segment of more than 1,460 bytes is over-long. All of its bytes are discarded, the connection
 becomes unframed (see Unframed connections), and ``OVERLONG_COUNT`` counts one. An ERROR descriptor
-with code 1 and the sequence number of the segment is emitted at its place in the order of the
-connection, ahead of the held and parked bytes that the unframing releases.
+with code 1 and the sequence number of the segment is emitted at the segment's place of arrival in
+the order of the connection, ahead of the held and parked bytes that the unframing releases. An
+over-long segment is never parked, whatever its sequence number. An over-long segment of a
+connection that is unframed already also gives the ERROR descriptor and counts in
+``OVERLONG_COUNT``.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +340,7 @@ descriptor bit 32 + i).
      - Busy. Another rebind is pending.
    * - 4
      - Bad register. REG_WRITE to a read-only or unknown register, or REG_READ of an unknown
-       register.
+       register. The completion data are 0.
 
 
 Registers
@@ -575,7 +578,8 @@ the connection. A PDU whose DataSegmentLength is zero still gets flag 15 when it
 fails.
 
 A TotalAHSLength above 4 is a framing error. The connection becomes unframed from the first byte of
-that BHS, and no HEADER is emitted for it.
+that BHS, and no HEADER is emitted for it. The error is acted on once BHS bytes 0 to 7 have been
+walked. Before that the bytes are held at a segment edge like those of any header.
 
 Data-In placement
 ~~~~~~~~~~~~~~~~~
@@ -659,7 +663,8 @@ number S and length L, d = S - E is computed modulo 2^32 and read as a signed 32
    * - Case
      - Action
    * - d > 0
-     - The segment is parked in its thread's park table, which has four entries.
+     - The segment is parked in the lowest free entry of its thread's park table, which has four
+       entries.
    * - d <= 0 and d + L <= 0
      - The segment is wholly old and is freed without a descriptor.
    * - d <= 0 and d + L > 0
@@ -714,8 +719,9 @@ an over-long segment or the context sweep after reset. When the block makes a co
 its held bytes are delivered as RAW first, one packet for the bytes held from each segment, and
 then its parked segments in table order, before anything that follows.
 
-An unframed connection never parks. Each later segment is delivered as one RAW packet, in arrival
-order, with its own sequence number, old or not. Only CONN_INIT makes the connection framed again.
+An unframed connection never parks. Each later segment of at most 1,460 bytes is delivered as one
+RAW packet, in arrival order, with its own sequence number, old or not. Only CONN_INIT makes the
+connection framed again.
 
 
 Connection commands
@@ -728,7 +734,8 @@ an END descriptor.
 
 CONN_READ returns the connection context as it stands after all earlier records of the connection
 in its thread have been processed. Bits 38:36 count the entries of the connection in the park
-table of its thread.
+table of its thread. For a connection that is unframed, bits 31:0 are undefined, and bits 33 and 34
+keep the values of the last CONN_INIT (zero when there has been none since reset).
 
 Rebind
 ~~~~~~
@@ -787,6 +794,8 @@ Requests that meet
        the gap filled.
    * - Commands or segments of different connections
      - Order free, both in effect and in the order of their descriptors.
+   * - Two global commands
+     - Applied and completed in stream order.
    * - A global command and connection commands
      - Order free. A register command can complete before an earlier connection command.
    * - TASK_WRITE and buffered Data-In of the same task and connection
@@ -829,19 +838,20 @@ Reset
 -----
 
 The block has one clock domain, and ``rst_n`` resets all of it. Asserting ``rst_n`` clears the
-state of the block without waiting for ``clk``, at any point of the clock period. While ``rst_n`` is low,
-``ing_tready``, ``host_tvalid`` and ``host_desc_tvalid`` are low and ``bist_rdata`` is zero, so no
-port accepts or offers a transfer. The payload outputs of the host channels (``host_tdata``,
-``host_tkeep``, ``host_tlast`` and ``host_desc_tdata``) are not reset. They change only at rising
-edges of ``clk`` and are undefined while their valid is low, so a word that is taken with valid
-high as the reset is asserted is the whole word on offer. The release passes through a two-stage
-synchronizer, which ``test_mode`` bypasses.
+state of the block without waiting for ``clk``, at any point of the clock period. While ``rst_n``
+is low, ``ing_tready``, ``host_tvalid`` and ``host_desc_tvalid`` are low and ``bist_rdata`` is
+zero, so no port accepts or offers a transfer. The payload outputs of the host channels
+(``host_tdata``, ``host_tkeep``, ``host_tlast`` and ``host_desc_tdata``) are not reset. They change
+only at rising edges of ``clk`` and are undefined while their valid is low, so a word that is taken
+with valid high as the reset is asserted is the whole word on offer. The release passes through a
+two-stage synchronizer, which ``test_mode`` bypasses.
 
-After the release the context arbiter sweeps both context memories. It writes all connection
-contexts as unframed with nothing held, and all task contexts as invalid, one entry per cycle for
-512 cycles. ``ing_tready`` stays low until the sweep ends. It rises no later than 520 cycles after
-the first rising edge of ``clk`` that samples ``rst_n`` high. A start beat offered in the first
-cycle in which ``ing_tready`` is high is accepted. The sweep pauses while ``bist_en`` is high.
+After the release the context arbiter sweeps both context memories, one entry per cycle for 512
+cycles. It writes every connection context as zero with the unframed bit set, so unframed with
+nothing held, and every task context as zero, so invalid. ``ing_tready`` stays low until the sweep
+ends. It rises no later than 520 cycles after the first rising edge of ``clk`` that samples
+``rst_n`` high. A start beat offered in the first cycle in which ``ing_tready`` is high is accepted.
+The sweep pauses while ``bist_en`` is high.
 
 After a reset the thread map is back at its reset value, the registers hold their reset values, all
 pages are free, the park tables and queues are empty and no rebind is pending. The first descriptor
@@ -898,7 +908,9 @@ the BIST pins of the selected macro, the macro output is captured at its pins, a
 registered. A read whose ``bist_re`` is sampled at rising edge n puts its word on ``bist_rdata``
 at edge n + 4, and the word stays until the word of the next read replaces it. Reads of the 32-bit
 macros return zero in bits 63:32. A read sampled after a write to the same address returns the
-written word. ``bist_rdata`` is zero while the registered ``bist_en`` is low and in reset.
+written word. ``bist_rdata`` is zero in reset and from the first rising edge after ``bist_en`` is
+sampled low. It then stays zero until the word of a read arrives, so the last word does not return
+when ``bist_en`` rises again.
 
 While ``bist_en`` is high, ``ing_tready`` is low from the second rising edge after ``bist_en`` is
 sampled high, and no functional unit starts a memory access. BIST is meant for a block without
