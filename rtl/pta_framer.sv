@@ -334,6 +334,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   // sequence arithmetic, shared by the states
   logic [31:0] subtrahend;
   logic [31:0] difference;
+  logic half_range;
   logic [31:0] next_expected;
   logic [31:0] record_end;
   logic [31:0] scan_end;
@@ -345,6 +346,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       default: subtrahend = scan_seq;
     endcase
     difference = expected - subtrahend;
+
+    // a lag of exactly 2^31 reads as d = -2^31, so such a segment is old and not ahead
+    half_range = difference == 32'h8000_0000;
     next_expected = (state == SCAN) ? scan_end : record_end;
   end
 
@@ -897,8 +901,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
         // sequence comparisons get a cycle of their own, with the lag behind the expected byte taken modulo 2^32
         EVALUATE: begin
-          segment_ahead <= difference[31];
-          segment_old <= !difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= record.bytes);
+          segment_ahead <= difference[31] && !half_range;
+          segment_old <= half_range || (!difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= record.bytes));
           skip <= difference[31] ? 11'd0 : difference[10:0];
           state <= DECIDE;
         end
@@ -987,8 +991,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         end
 
         SCAN_EVALUATE: begin
-          segment_ahead <= difference[31];
-          segment_old <= !difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= scan_bytes);
+          segment_ahead <= difference[31] && !half_range;
+          segment_old <= half_range || (!difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= scan_bytes));
           skip <= difference[10:0];
           state <= SCAN_CHECK;
         end
