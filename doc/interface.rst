@@ -680,16 +680,24 @@ walked. A host stall that fills the buffer with walkable data therefore only hol
 ``ing_tready`` low and does not trigger the fallback.
 
 A park is counted against the cap when its thread processes the segment. A hold is counted when
-the engine of its thread stops walking the connection, that is when it turns to a segment or
-command of another connection, of either of its threads, or to a record of the same connection that
-does not continue the walk. A segment of the same connection that the thread takes before the walk
-of the previous one has ended continues that walk, and bytes held at that edge are counted only if
-they are still held when the walk of the connection ends. Whether a segment comes in time for that
-depends on timing, so whether such bytes are counted is free. A thread counts a hold before it
-processes any later record of its own that parks or that delivers, discards or walks held or parked
-bytes, so each hold is counted before the later parks of its thread. Two holds of one thread that
-wait together belong to different connections and are counted in either order. Pages leave the count
+the engine of its thread stops walking the connection. The engine stops when it turns to a segment
+or command of another connection, of either of its threads, or to a record of the same connection
+that does not continue the walk. It also stops when it has walked the segment that leaves the hold
+and neither of its threads has a record waiting. A segment of the same connection that the thread
+takes before the walk has stopped continues that walk, and bytes held at that edge are counted only
+if they are still held when the walk stops. Whether a segment comes in time for that depends on
+timing, so whether such bytes are counted is free. A thread counts a hold before it processes any
+later record of its own that parks or that delivers, discards or walks held or parked bytes, so
+each hold is counted before the later parks of its thread. Two holds of one thread that wait
+together belong to different connections and are counted in either order. Pages leave the count
 when the thread takes up their bytes to walk, deliver or discard them.
+
+Held bytes outside the count therefore belong to a walk that has not yet finished its segment or
+to an engine that still has a record to take. A segment's record is queued only after its last
+beat, so while the ingress waits for a page the engines finish their walks and records without it
+and count every hold, and a hold that does not fit makes a connection unframed as below. The held
+and parked pages then fit in 96 pages, and the segment being received gets its pages once the host
+has taken the walkable data.
 
 A park that would exceed the cap or find the park table full, or a hold that would exceed the cap,
 makes one connection unframed. The victim is the connection with the most parked pages among the

@@ -201,6 +201,18 @@ The macros cover 4 x 0.1507 + 2 x 0.0932 + 2 x 0.1501 = 1.09 mm2. Their signal p
 along one long edge, and their supply pins on Metal4. The segment buffer holds 128 pages of four
 16-byte lines. A segment or a command starts on a page of its own, and pages are never shared.
 
+Held and parked pages are capped at 96, which leaves 32 pages for data that can be walked, against
+the 23 pages of a 1,460-byte segment (interface specification, section Capacity and the unframed
+fallback). That reserve must also cover held pages that are not yet counted. A walk that ends inside
+a header keeps up to four held pages outside the count while a later segment of its connection can
+still continue it, and each engine has one such walk. If an idle engine kept them, three engines
+would leave 128 - 96 - 12 = 20 pages, four engines 16 and five engines 12, too few for a 1,460-byte
+segment, and the ingress would wait for good, because the records that would count the holds or free
+pages are queued behind that segment's last beat. An engine with no record waiting therefore ends
+such a walk and counts its hold. Held pages then stay outside the count only while their walk still
+runs or its engine still has a record queued, and both finish without the ingress, so the 32 pages
+are reached with any number of engines.
+
 At the slow corner the clock to output of the buffer and task macros is 6.5 to 6.8 ns, against a
 period of 8.695 ns, and that of the connection-context macros about 5.5 ns. The input setup reaches
 1.0 ns (0.97 ns in the Liberty) and the hold 1.4 ns. Each read therefore lands in a capture

@@ -630,8 +630,10 @@ unit and parked segments then follow as raw walks.
 The thread control makes the fallback decisions of both threads. A park reserves the pages of its
 segment before the table entry is written. The walker stores a held unit without a reservation when
 it stores the context, which it does when it starts a job of another slot or the control asks for
-the context. A job that continues the walk of the same connection carries the held bytes on, and
-their pages stay uncounted unless the run ends with them still held. The control marks each stored
+the context. The control asks in PICK when neither thread has a record and the walker reports on
+``hold_idle`` a live walk that holds a header and has no job left, and it then lets no later record
+continue that walk. A job that continues the walk of the same connection carries the held bytes on,
+and their pages stay uncounted unless the run ends with them still held. The control marks each stored
 hold as owed and counts its pages against the cap in PICK, before it takes a record, or in FINISH,
 before it serves a record of the same thread. Thread 0 and slot 0 are served first when several
 holds wait, because they belong to different connections, whose order is free. A record that was already waiting for the
@@ -729,7 +731,7 @@ still busy with earlier ones, and serves it from a slot.
    * - The record's connection is
      - Action
    * - in the slot of the last job queued, and the record is a segment that starts at the next
-       expected byte
+       expected byte, unless PICK has asked that walk to store its held header
      - The job continues that walk, with no context access.
    * - in a slot that no walk or queued job uses
      - The slot is used at once.

@@ -131,6 +131,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic [2:0] job_ends;
   logic [3:0] slot_busy;
   logic [3:0] finish_request;
+  logic hold_idle;
+  logic hold_end;
   logic context_store;
   logic [1:0] context_store_index;
   logic [127:32] context_store_value;
@@ -170,6 +172,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .job_ends(job_ends),
     .slot_busy(slot_busy),
     .finish_request(finish_request),
+    .hold_idle(hold_idle),
     .context_view(context_value),
     .context_store(context_store),
     .context_store_index(context_store_index),
@@ -603,6 +606,12 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     end
     if (state == SCAN_WAIT)
       finish_request[hand] = 1'b1;
+
+    // An engine without a record stores a live walk that holds a header, so that the hold is counted
+    // against the cap. Otherwise its pages would stay outside the count while the ingress waits for them.
+    hold_end = state == PICK && !q_valid && hold_idle;
+    if (hold_end)
+      finish_request = 4'b1111;
   end
 
   assign hand = {thread, slot};
@@ -816,6 +825,11 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       case (state)
         PICK: begin
           await_quiet <= 1'b0;
+
+          // the walk is being stored, so no later record may continue it
+          if (hold_end)
+            last_valid <= 1'b0;
+
           if (!block && owed != 4'b0000) begin
             thread <= owed_thread;
             other_thread <= !owed_thread;

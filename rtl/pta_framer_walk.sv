@@ -19,6 +19,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   output logic [3:0] slot_busy,
   input  logic [3:0] finish_request,
+  output logic hold_idle,
 
   // thread contexts
   input  logic [3:0][127:0] context_view,
@@ -721,6 +722,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   assign idle_finish = live && !job_active && !take_available && !job_slots[live_index] && finish_request[live_index];
+
+  // a live walk that holds a header and has nothing left to walk
+  assign hold_idle = header_partial && walk_running && !job_active && !take_available && !job_slots[live_index];
+
   assign continue_safe = !(header_partial && pending_pages >= 3'd3);
   assign next_is_continue = take_available && queue_continue[take_index] && queue_kind[take_index] != JOB_DISCARD && live && queue_thread[take_index] == live_thread && queue_conn[take_index] == live_conn && continue_safe;
 
