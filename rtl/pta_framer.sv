@@ -131,6 +131,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic [2:0] job_ends;
   logic [3:0] slot_busy;
   logic [3:0] finish_request;
+  logic hold_idle;
+  logic hold_end;
   logic context_store;
   logic [1:0] context_store_index;
   logic [127:32] context_store_value;
@@ -170,6 +172,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     .job_ends(job_ends),
     .slot_busy(slot_busy),
     .finish_request(finish_request),
+    .hold_idle(hold_idle),
     .context_view(context_value),
     .context_store(context_store),
     .context_store_index(context_store_index),
@@ -334,6 +337,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   // sequence arithmetic, shared by the states
   logic [31:0] subtrahend;
   logic [31:0] difference;
+  logic half_range;
   logic [31:0] next_expected;
   logic [31:0] record_end;
   logic [31:0] scan_end;
@@ -345,6 +349,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       default: subtrahend = scan_seq;
     endcase
     difference = expected - subtrahend;
+
+    // a lag of exactly 2^31 reads as d = -2^31, so such a segment is old and not ahead
+    half_range = difference == 32'h8000_0000;
     next_expected = (state == SCAN) ? scan_end : record_end;
   end
 
@@ -599,6 +606,12 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     end
     if (state == SCAN_WAIT)
       finish_request[hand] = 1'b1;
+
+    // An engine without a record stores a live walk that holds a header, so that the hold is counted
+    // against the cap. Otherwise its pages would stay outside the count while the ingress waits for them.
+    hold_end = state == PICK && !q_valid && hold_idle;
+    if (hold_end)
+      finish_request = 4'b1111;
   end
 
   assign hand = {thread, slot};
@@ -812,6 +825,11 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       case (state)
         PICK: begin
           await_quiet <= 1'b0;
+
+          // the walk is being stored, so no later record may continue it
+          if (hold_end)
+            last_valid <= 1'b0;
+
           if (!block && owed != 4'b0000) begin
             thread <= owed_thread;
             other_thread <= !owed_thread;
@@ -897,8 +915,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
         // sequence comparisons get a cycle of their own, with the lag behind the expected byte taken modulo 2^32
         EVALUATE: begin
-          segment_ahead <= difference[31];
-          segment_old <= !difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= record.bytes);
+          segment_ahead <= difference[31] && !half_range;
+          segment_old <= half_range || (!difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= record.bytes));
           skip <= difference[31] ? 11'd0 : difference[10:0];
           state <= DECIDE;
         end
@@ -987,8 +1005,8 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         end
 
         SCAN_EVALUATE: begin
-          segment_ahead <= difference[31];
-          segment_old <= !difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= scan_bytes);
+          segment_ahead <= difference[31] && !half_range;
+          segment_old <= half_range || (!difference[31] && (difference[30:11] != 20'd0 || difference[10:0] >= scan_bytes));
           skip <= difference[10:0];
           state <= SCAN_CHECK;
         end
