@@ -121,10 +121,10 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset and
 overflow runs follow their cases with a second case or directed sequences, and the bist run is a
-directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
-``split_continue``), the order run reads five (``order_unframed``, ``order_parked``, ``order_skip``,
-``order_extend`` and ``order_pages``), the errors run reads ``skip_release``, and the overflow run
-ends with the case ``overflow_hold`` after a reset, without random stalls. Each later case prints its
+directed sequence. The split run reads three more cases, each after a reset (``split_resume``,
+``split_continue`` and ``digest_edges``), the order run reads six (``order_unframed``,
+``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and ``window_edge``), the
+errors run reads ``skip_release`` and ``framing_edges``, and the overflow run ends with the case ``overflow_hold`` after a reset, without random stalls. Each later case prints its
 name when it starts. Every run ends with the page audit (section Page audit). The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -163,7 +163,8 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        10, 20 and 18 bytes, a BHS that starts 40 bytes before the end of a 1,420-byte segment, a
        68-byte header unit held on four pages and one that needs a fifth. Each of the last three
        is sent once with the parts back to back or apart and once with a segment of another
-       connection of the same thread after each part. Then split_resume and split_continue (below).
+       connection of the same thread after each part. Then split_resume, split_continue and
+       digest_edges (below).
      - Headers delivered whole, held pages chained and freed, unframed fallback at five pages with
        one RAW packet per segment. A segment queued to continue a live walk starts on that walk
        and its held header, on every engine.
@@ -172,7 +173,7 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
        numbers that wrap at 2^32, second segments 0 to 8 cycles behind the first. On each engine
        the two threads alternate 1,000-byte segments through PDUs with 1 and 3 pad bytes. Then
-       order_unframed, order_parked, order_skip, order_extend and order_pages (below).
+       order_unframed, order_parked, order_skip, order_extend, order_pages and window_edge (below).
      - Parking, walk order, skipped bytes, wholly old segments freed, no byte delivered twice,
        framing state carried across a write-back and reload, pad and trailer kept in a context
        written back in the data phase. A segment that follows a header digest error at once goes
@@ -225,7 +226,7 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        over-long segment on each of three connections that are unframed already, by a framing
        error, by an over-long segment and by the sweep. Header and data digests whose residue
        differs from the good one in one group of four bits (section Residue groups). Then
-       skip_release (below).
+       skip_release and framing_edges (below).
      - ERROR and flags, unframed fallback, counters, pages of over-long segments freed, and
        ``UNFRAMED_COUNT`` left unchanged by an over-long segment on an unframed connection.
        Flags 12 and 13 for a residue that misses in any one group.
@@ -517,6 +518,38 @@ the list's last release in every round, measured with a probe bound into ``pta_f
 scratch build and not committed. The order run's cases reach no closer than 118 cycles. No round
 makes the list release a page in the cycle that follows a direct free, which is the only cycle in
 which the hold acts (see Known weaknesses).
+
+Unframing at segment edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three later cases put the unframing events and the sequence window against a segment edge.
+Digests are off unless stated, and each round starts with CONN_INIT.
+
+framing_edges, behind skip_release in the errors run, sends a BHS with TotalAHSLength 5 after an
+88-byte PDU. On connection 41 (thread 5) the first 5 or 3 bytes of that BHS form a segment of their
+own, and a 100-byte segment follows, back to back or 300 cycles later. The expected output is one
+RAW packet for each segment, 5 bytes at 88 and 100 bytes at 93 (or 3 and 100). On connection 2 the
+BHS starts in lane 8 of the last line of a 96-byte segment, and an 88-byte segment of connection 3,
+on the same engine, comes next. With 100 more bytes of connection 2 the output is RAW packets of 8
+bytes at 88 and 100 bytes at 96. In the last round connection 2 sends nothing more and no record of
+that engine follows, so the 8-byte packet must come without a later record. The model acts on a
+framing error as soon as BHS bytes 0 to 7 are in, and the interface specification does not say
+whether a design may wait for more bytes when fewer than eight are held.
+
+digest_edges, behind split_continue in the split run, uses connections 7 and 1 of thread 1 with
+header digests. A 120-byte segment of connection 7 ends with the header digest of a PDU that fails
+it, and a 68-byte segment of connection 1 follows, so the engine turns to another connection in the
+cycle after the digest is checked. The failing PDU has no data, or 40 or 600 data bytes that open
+the next segment of connection 7. Each CONN_READ of connection 7 around that segment must show bit
+32 set (its E is not compared), the segment must go out as one RAW packet at 120, and so must the
+segment behind it, which carries a second failed header digest. ``UNFRAMED_COUNT`` is read with the
+threads settled before and after the three rounds and must rise by exactly three.
+
+window_edge, behind order_pages in the order run, sends a 20-byte segment at E + 2^31 - 1,
+E + 2^31 and E + 2^31 + 1 on connections 18, 20 and 22, one on each engine, with E below 2^31 and
+above it, so that S wraps in the second case. CONN_READ must then give bits 38:36 of 1 for the first
+(d = 2^31 - 1, parked) and 0 for the others (d = -2^31 and -2^31 + 1, wholly old), with E
+unchanged. A PDU at E then goes out framed, and CONN_INIT discards the parked segment.
 
 Held units past four pages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -981,8 +1014,8 @@ lists these twelve runs.
 
 The second part of the single run is the base testbench's own (section Figures), with the case
 ``tests/cases/shared`` and the host held off until the ingress has stalled for 100 cycles. The
-split, order and overflow phases read their later cases as in the base runs (section Context
-slots). The
+split, order, errors and overflow phases read their later cases as in the base runs (sections
+Context slots and Unframing at segment edges). The
 figure ``ingress_beats_per_kcycle`` of the locked limits comes from the protected workload, because
 the final revision's workload is the protected one. The configuration's own goal reads the same
 measurement as ``pi_ingress_beats_per_kcycle``, so that it stays with the protected traffic if a
@@ -1761,6 +1794,33 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The cases framing_edges, digest_edges and window_edge (section Unframing at segment edges) fail
+on commit 5d4a0c9 and stay in until the RTL is fixed. ``make bench SIGNOFF_CORES=2`` passed the
+design check and nine of the twelve runs, with the figures unchanged. The errors, split and order
+runs passed their earlier cases and failed in the new one, each at its first round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - First error on commit 5d4a0c9
+   * - errors
+     - Cycle 17285, connection 41: one RAW packet of 105 bytes at 88, where 5 bytes at 88 and then
+       100 at 93 are expected. The round with 3 bytes gives one RAW packet of 103 bytes.
+   * - split
+     - Cycle 15398, connection 7: CONN_READ returns bit 32 clear after the failed header digest,
+       and the next segment comes out framed (HEADER and DATA) instead of as one RAW packet.
+   * - order
+     - Cycle 52380, connection 18: CONN_READ returns 1 in bits 38:36 after the segment at E + 2^31,
+       so it was parked. The segments at E + 2^31 - 1 and E + 2^31 + 1 give the expected counts.
+
+The rounds of connections 2 and 3 in framing_edges were also run alone, from case files that the
+same generator wrote to the build folder, on the bench of ``make context-spacing``. With 100 more
+bytes the RAW packet of connection 2 held 108 bytes, and with nothing more no RAW packet of
+connection 2 came in the 6,000 idle cycles that the testbench waits. ``make mutants`` was not run
+on this commit. Coverage and mutants need every run to pass, so they cannot pass until the fix lands.
+
 The case order_pages, the test for row R44 of the design review, fails on commit 5931b37 and stays
 in until the RTL is fixed. ``make mutants SIGNOFF_CORES=2`` passed the design check and eleven of the
 twelve runs in 3 min 11 s, with the figures unchanged (ingress and single connection 1000, shared
@@ -1892,8 +1952,6 @@ Known weaknesses
 These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
 None is covered by a run yet, except where the item says so.
 
-* A framing error in a header held over several segments delivers the held bytes as one RAW packet
-  instead of one packet per segment.
 * After the walk makes a connection unframed in mid-walk (digest error or fifth held page), the
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case

@@ -2093,6 +2093,123 @@ def case_reset():
     return case
 
 
+def expect_raw(case, conn, seq, length):
+    def found(outputs):
+        return any(out.kind == KIND_RAW and out.conn == conn and out.info == seq and len(out.payload) == length
+                   for out in outputs)
+    case.check(f"RAW packet of connection {conn} at {seq:#x}, {length} bytes", found)
+
+
+def framing_error_pdu(case, lead, rest):
+    # a BHS with TotalAHSLength 5, then filler, so that lead + rest bytes follow the PDU ahead of it
+    header = iscsi.bhs(iscsi.OPCODE_NOP_IN, ahs_words=5, itt=case.random.getrandbits(32))
+    filler = case.random.randbytes(max(0, lead + rest - iscsi.BHS_BYTES))
+    return iscsi.Pdu((header + filler)[:lead + rest])
+
+
+def case_framing_edges():
+    # A framing error whose BHS starts at a segment edge or in the last line of a segment. Connection 41
+    # gets the first 5 or 3 bytes of the BHS in a segment of their own, back to back with the rest or
+    # apart. Connection 2 ends a segment with 8 BHS bytes in lanes 8 to 15, and connection 3 of the same
+    # engine sends a segment in between. Last, the same without anything after, so the 8-byte RAW
+    # packet must come without a later record of the connection.
+    case = Case("framing_edges", 120, allow_raw=True)
+    rng = case.random
+    for lead, gap in ((5, 0), (3, 0), (5, 300)):
+        flow = Flow(case, 41, rng.getrandbits(32), header_digest=False, data_digest=False)
+        case.config(flow.init())
+        flow.nop_in(40)
+        start = flow.end()
+        flow.add(framing_error_pdu(case, lead, 100))
+        flow.send(0, start)
+        flow.send(start, start + lead)
+        case.wait(gap)
+        flow.send(start + lead, flow.end())
+        expect_raw(case, 41, flow.seq(start), lead)
+        expect_raw(case, 41, flow.seq(start + lead), 100)
+        case.wait(300)
+
+    for rest in (100, 0):
+        flow = Flow(case, 2, rng.getrandbits(32), header_digest=False, data_digest=False)
+        other = Flow(case, 3, rng.getrandbits(32), header_digest=False, data_digest=False)
+        case.config(flow.init(), other.init())
+        flow.nop_in(40)
+        start = flow.end()
+        flow.add(framing_error_pdu(case, 8, rest))
+        other.nop_in(40)
+        flow.send(0, start + 8)
+        other.send(0, other.end())
+        if rest:
+            flow.send(start + 8, flow.end())
+            expect_raw(case, 2, flow.seq(start + 8), rest)
+        expect_raw(case, 2, flow.seq(start), 8)
+        case.wait(300)
+    return case
+
+
+def case_digest_edges():
+    # A failed header digest that ends a segment, so that it lies in the segment's last line, while the
+    # next record of the engine belongs to connection 1 of the same thread. The failing PDU has no data,
+    # or 40 or 600 data bytes that follow in the next segment. CONN_READ must show the connection
+    # unframed, and a second header digest error on the unframed connection must not be counted.
+    case = Case("digest_edges", 121, allow_raw=True)
+    rng = case.random
+    case.settle()
+    before = case.tag()
+    case.config(iscsi.reg_read(before, iscsi.REG_UNFRAMED_COUNT))
+    case.wait(300)
+    for length in (0, 40, 600):
+        flow = Flow(case, 7, rng.getrandbits(32), header_digest=True, data_digest=False)
+        other = Flow(case, 1, rng.getrandbits(32), header_digest=True, data_digest=False)
+        case.config(flow.init(), other.init())
+        flow.nop_in(16)
+        bad = iscsi.nop_in(itt=rng.getrandbits(32), data=rng.randbytes(length))
+        bad.corrupt_header_digest = True
+        edges = flow.add(bad)
+        later = flow.nop_in(16)["end"]
+        again = iscsi.nop_in(itt=rng.getrandbits(32), data=rng.randbytes(20))
+        again.corrupt_header_digest = True
+        flow.add(again)
+        flow.nop_in(8)
+        other.nop_in(16)
+        flow.send(0, edges["data"])
+        other.send(0, other.end())
+        case.conn_read_state(flow.conn)
+        flow.send(edges["data"], later)
+        case.conn_read_state(flow.conn)
+        flow.send(later, flow.end())
+        expect_raw(case, 7, flow.seq(edges["data"]), later - edges["data"])
+        expect_raw(case, 7, flow.seq(later), flow.end() - later)
+        case.wait(300)
+    case.settle()
+    after = case.tag()
+    case.config(iscsi.reg_read(after, iscsi.REG_UNFRAMED_COUNT))
+    case.check("UNFRAMED_COUNT up by three",
+               lambda outputs: register_value(outputs, after) == register_value(outputs, before) + 3)
+    return case
+
+
+def case_window_edge():
+    # Segments 2^31 - 1, 2^31 and 2^31 + 1 ahead of E, with E below and above 2^31 so that S wraps in
+    # the second. Only the first is ahead and parks, and the others are wholly old and freed. A PDU at E
+    # then still walks, and CONN_INIT discards the parked segment.
+    case = Case("window_edge", 122)
+    rng = case.random
+    for engine in range(THREADS // 2):
+        conn = 2 * engine + 18
+        for low in (True, False):
+            start = rng.getrandbits(31) | (0 if low else 0x80000000)
+            for offset in (0x7FFFFFFF, 0x80000000, 0x80000001):
+                flow = Flow(case, conn, start, header_digest=False, data_digest=False)
+                case.config(flow.init())
+                case.segment(conn, flow.seq(offset), rng.randbytes(20))
+                case.config(iscsi.conn_read(case.tag(), conn))
+                flow.nop_in(16)
+                flow.send(0, flow.end())
+                case.config(iscsi.conn_read(case.tag(), conn), flow.init())
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -2115,6 +2232,9 @@ CASES = {
     "skip_release": case_skip_release,
     "reset": case_reset,
     "backpressure": case_backpressure,
+    "framing_edges": case_framing_edges,
+    "digest_edges": case_digest_edges,
+    "window_edge": case_window_edge,
 }
 
 

@@ -12,6 +12,7 @@ PARK_ENTRIES = 4
 HELD_PAGES_MAX = 4
 AHS_MAX_BYTES = 16
 BHS_BYTES = 48
+FRAMING_CHECK_BYTES = 8
 DIGEST_BYTES = 4
 CONNECTIONS = 256
 SEQ_MASK = 0xFFFFFFFF
@@ -772,17 +773,20 @@ class Model:
             take = min(need - state.unit_length(), count - i)
             self.add_to_unit(state, seq + i, data[i:i + take])
             i += take
+
+            # A framing error acts as soon as BHS bytes 0 to 7 are in, also when they end the segment, so
+            # the held bytes go out as RAW without waiting for the rest of the BHS.
+            if state.header_length == 0 and state.unit_length() >= FRAMING_CHECK_BYTES \
+                    and state.unit()[4] * 4 > AHS_MAX_BYTES:
+                state.pieces[-1].data += data[i:]
+                self.spend(held_before + count)
+                self.unframe(index, conn)
+                return
             if state.unit_length() < need:
                 continue
 
             if state.header_length == 0:
                 ahs = state.unit()[4] * 4
-                if ahs > AHS_MAX_BYTES:
-                    # framing error: raw from the first byte of the BHS, no header record
-                    state.pieces[-1].data += data[i:]
-                    self.spend(held_before + count)
-                    self.unframe(index, conn)
-                    return
                 state.header_length = BHS_BYTES + ahs + (DIGEST_BYTES if state.header_digest else 0)
                 if state.unit_length() < state.header_length:
                     continue

@@ -1372,12 +1372,15 @@ module pta_tb;
     case (name)
       "split": return "split_resume";
       "split_resume": return "split_continue";
+      "split_continue": return "digest_edges";
       "order": return "order_unframed";
       "order_unframed": return "order_parked";
       "order_parked": return "order_skip";
       "order_skip": return "order_extend";
       "order_extend": return "order_pages";
+      "order_pages": return "window_edge";
       "errors": return "skip_release";
+      "skip_release": return "framing_edges";
       default: return "";
     endcase
   endfunction
