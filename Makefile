@@ -14,7 +14,8 @@ help:
 	@echo "make bench       run the testbench through signoff (design and bench checks)"
 	@echo "make bench-pi    the same for pta_pi, on build/pi/rtl with the patched bench"
 	@echo "make mutants     the bench with mutants and coverage"
-	@echo "make context-spacing  the bench runs with assertions on and the context write spacing assertion bound in"
+	@echo "make context-spacing  the bench runs with assertions on and the context write spacing assertion bound in,"
+	@echo "                 then a power-up run from random register contents"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
 	@echo "make views       LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final database in build/flow/views"
@@ -63,17 +64,22 @@ SPACING_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_
 SPACING_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/pta.json'))['files']))")
 SPACING_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(run[len('+test='):] for run in json.load(open('designs/pta.json'))['bench']['plusargs']))")
 
+# The power-up run starts from random register contents, with a fixed seed so that it repeats.
+POWER_UP_ARGS := +verilator+rand+reset+2 +verilator+seed+1
+
 context-spacing:
 	@mkdir -p $(SPACING_DIR)/logs
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module pta_tb \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --top-module pta_tb \
 	  -j $(SIGNOFF_CORES) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --Mdir $(SPACING_DIR)/obj -o bench $(SPACING_MODELS) $(SPACING_RTL) tb/pta_tb.sv tb/pta_context_spacing.sv \
 	  > $(SPACING_DIR)/logs/build.log 2>&1 || (tail -20 $(SPACING_DIR)/logs/build.log; exit 1)
 	@echo $(SPACING_RUNS) | tr ' ' '\n' | xargs -P $(SIGNOFF_CORES) -I RUN sh -c \
 	  '$(SPACING_DIR)/obj/bench +test=RUN > $(SPACING_DIR)/logs/RUN.log 2>&1; echo $$? > $(SPACING_DIR)/logs/RUN.status'
+	@$(SPACING_DIR)/obj/bench +test=power_up $(POWER_UP_ARGS) > $(SPACING_DIR)/logs/power_up.log 2>&1; \
+	  echo $$? > $(SPACING_DIR)/logs/power_up.status
 	@status=0; total=0; \
-	for run in $(SPACING_RUNS); do \
+	for run in $(SPACING_RUNS) power_up; do \
 	  log=$(SPACING_DIR)/logs/$$run.log; \
 	  writes=$$(sed -n 's/^context spacing: \([0-9]*\) .*/\1/p' $$log); \
 	  if [ "$$(cat $(SPACING_DIR)/logs/$$run.status)" = 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "%Error\|BENCH FAIL" $$log \

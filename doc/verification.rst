@@ -1325,8 +1325,16 @@ specification does not see this, so it is checked by an assertion in ``tb/pta_co
 which is bound into ``pta_ctxarb`` and watches ``cc_req``, ``cc_we`` and ``cc_gnt`` of each
 engine. The binding reaches inside the design and would not elaborate on a netlist, so the
 assertion stays out of the sign-off bench. ``make context-spacing`` builds the bench with it,
-runs the twelve runs and fails on a failed assertion, on a run that does not pass, or when no run
-makes a connection context write. Each run prints the number of writes that were granted.
+runs the twelve runs of the sign-off bench and the power-up run below, and fails on a failed
+assertion, on a run that does not pass, or when no run makes a connection context write. Each run
+prints the number of writes that were granted.
+
+The same build is started once more with ``+test=power_up``, which holds ``rst_n`` low for four
+cycles from time zero and then leaves the block idle for 2,000 cycles before the page audit.
+The build takes ``--x-initial unique`` and the run ``+verilator+rand+reset+2 +verilator+seed+1``,
+so every register without a reset, and every one before its reset, starts from a random value,
+while the other runs start from zero as before. The run expects RESTART and nothing else, and it
+fails on any assertion of the design, such as the walker's bound on ``line_available``.
 
 The assertion was seen to fire on a copy of ``pta_framer`` (in the build folder, not committed) in
 which a thread that must write back a dirty context loads the next one first and raises the write in
@@ -1821,6 +1829,13 @@ bytes the RAW packet of connection 2 held 108 bytes, and with nothing more no RA
 connection 2 came in the 6,000 idle cycles that the testbench waits. ``make mutants`` was not run
 on this commit. Coverage and mutants need every run to pass, so they cannot pass until the fix lands.
 
+The power-up run of ``make context-spacing`` (section Context write spacing) fails on the same
+commit. The walker's assertion that ``line_available`` is at most 16 fires in engine 1 at 74 ns,
+at the fifth rising clock edge after ``rst_n`` is released, and the run stops there.
+``line_available`` is loaded from the size in the head tag of the input buffer, which has no reset
+and is loaded only with a line. The twelve runs of that target give the same results as ``make
+bench``, with no assertion fired. Seeds 2 to 8 fired the same assertion in one engine or another.
+
 The case order_pages, the test for row R44 of the design review, fails on commit 5931b37 and stays
 in until the RTL is fixed. ``make mutants SIGNOFF_CORES=2`` passed the design check and eleven of the
 twelve runs in 3 min 11 s, with the figures unchanged (ingress and single connection 1000, shared
@@ -1952,6 +1967,10 @@ Known weaknesses
 These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
 None is covered by a run yet, except where the item says so.
 
+* The power-up run draws its register contents from one seed. With some seeds a unit's reset stage
+  starts at 1 while the synchronizer output starts at 0, so the simulator sees no falling edge and
+  the stage is cleared only at the first clock edge. An assertion can then fire in that first cycle,
+  which a level-sensitive reset in silicon would not allow. Seed 1 gives no failure in that cycle.
 * After the walk makes a connection unframed in mid-walk (digest error or fifth held page), the
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case

@@ -2058,6 +2058,17 @@ module pta_tb;
     drain();
   endtask
 
+  // power-up run
+  // The run starts from whatever the registers hold at time zero, which the context spacing build can
+  // randomize, and the first reset is held for four cycles only. The block then idles.
+  localparam int POWER_UP_RESET_CYCLES = 4;
+  localparam int POWER_UP_IDLE_CYCLES = 2000;
+
+  task automatic run_power_up();
+    repeat (POWER_UP_IDLE_CYCLES) @(negedge clk);
+    drain();
+  endtask
+
   // page audit
   // With both host channels stalled, raw segments of one connection fill the buffer until the ingress stops.
   // The count of beats taken depends only on the pages that are free, so a page that a run failed to give back
@@ -2351,7 +2362,7 @@ module pta_tb;
     bist_re = 1'b0;
     #1;
     rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge clk);
+    repeat (test_name == "power_up" ? POWER_UP_RESET_CYCLES : RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
 
     case (test_name)
@@ -2365,6 +2376,7 @@ module pta_tb;
       "overflow": run_overflow();
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "power_up": run_power_up();
       "bist": run_bist();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase

@@ -451,6 +451,7 @@
       "overflow": run_overflow();
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "power_up": run_power_up();
       "bist": run_bist();
       "pi_cut": run_cut_block();
       "pi_good", "pi_errors", "pi_enables", "pi_edges", "pi_interleave", "pi_live", "pi_reset", "pi_workload",

@@ -18,8 +18,8 @@
            fail($sformatf("host_tkeep %04h is not packed from lane 0 (tlast %0d)", host_tkeep, host_tlast));
          end
          if (!open_packet) begin
-@@ -2350,24 +2350,14 @@
-     repeat (RESET_CYCLES) @(negedge clk);
+@@ -2365,25 +2365,14 @@
+     repeat (test_name == "power_up" ? POWER_UP_RESET_CYCLES : RESET_CYCLES) @(negedge clk);
      rst_n = 1'b1;
  
 -    case (test_name)
@@ -33,6 +33,7 @@
 -      "overflow": run_overflow();
 -      "backpressure": run_backpressure();
 -      "reset": run_reset();
+-      "power_up": run_power_up();
 -      "bist": run_bist();
 -      default: fatal($sformatf("unknown test %s", test_name));
 -    endcase
