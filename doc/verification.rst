@@ -1828,6 +1828,11 @@ same generator wrote to the build folder, on the bench of ``make context-spacing
 bytes the RAW packet of connection 2 held 108 bytes, and with nothing more no RAW packet of
 connection 2 came in the 6,000 idle cycles that the testbench waits. ``make mutants`` was not run
 on this commit. Coverage and mutants need every run to pass, so they cannot pass until the fix lands.
+``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the regenerated bench patch,
+passed ten of its twelve runs. ``+test=errors +then=backpressure`` failed in framing_edges and
+``+test=split +then=order`` in digest_edges, at the same cycles and descriptors as the base, so the
+order phase did not start. The same bench run as ``+test=order`` failed in window_edge at cycle
+52380, as in the base.
 
 The power-up run of ``make context-spacing`` (section Context write spacing) fails on the same
 commit. The walker's assertion that ``line_available`` is at most 16 fires in engine 1 at 74 ns,
