@@ -536,14 +536,14 @@ that engine follows, so the 8-byte packet must come without a later record. The 
 framing error as soon as BHS bytes 0 to 7 are in, and the interface specification does not say
 whether a design may wait for more bytes when fewer than eight are held.
 
-digest_edges, behind split_continue in the split run, uses connections 7 and 1 of thread 1 with
-header digests. A 120-byte segment of connection 7 ends with the header digest of a PDU that fails
-it, and a 68-byte segment of connection 1 follows, so the engine turns to another connection in the
-cycle after the digest is checked. The failing PDU has no data, or 40 or 600 data bytes that open
-the next segment of connection 7. Each CONN_READ of connection 7 around that segment must show bit
+digest_edges, behind split_continue in the split run, uses connection 7 (thread 1) with header
+digests. A 120-byte segment of connection 7 ends with the header digest of a PDU that fails it, and
+a 68-byte segment of connection 1 (thread 1) or 6 (thread 0) follows, so the engine turns to
+another connection in the cycle after the digest is checked. The failing PDU has no data, or 40 or
+600 data bytes that open the next segment of connection 7. Each CONN_READ of connection 7 around that segment must show bit
 32 set (its E is not compared), the segment must go out as one RAW packet at 120, and so must the
 segment behind it, which carries a second failed header digest. ``UNFRAMED_COUNT`` is read with the
-threads settled before and after the three rounds and must rise by exactly three.
+threads settled before and after the six rounds and must rise by exactly six.
 
 window_edge, behind order_pages in the order run, sends a 20-byte segment at E + 2^31 - 1,
 E + 2^31 and E + 2^31 + 1 on connections 18, 20 and 22, one on each engine, with E below 2^31 and
@@ -1818,7 +1818,8 @@ runs passed their earlier cases and failed in the new one, each at its first rou
        100 at 93 are expected. The round with 3 bytes gives one RAW packet of 103 bytes.
    * - split
      - Cycle 15398, connection 7: CONN_READ returns bit 32 clear after the failed header digest,
-       and the next segment comes out framed (HEADER and DATA) instead of as one RAW packet.
+       and the next segment comes out framed (HEADER and DATA) instead of as one RAW packet. With
+       40 or 600 data bytes in the next segment, they come out as a DATA chunk.
    * - order
      - Cycle 52380, connection 18: CONN_READ returns 1 in bits 38:36 after the segment at E + 2^31,
        so it was parked. The segments at E + 2^31 - 1 and E + 2^31 + 1 give the expected counts.
@@ -1826,7 +1827,10 @@ runs passed their earlier cases and failed in the new one, each at its first rou
 The rounds of connections 2 and 3 in framing_edges were also run alone, from case files that the
 same generator wrote to the build folder, on the bench of ``make context-spacing``. With 100 more
 bytes the RAW packet of connection 2 held 108 bytes, and with nothing more no RAW packet of
-connection 2 came in the 6,000 idle cycles that the testbench waits. ``make mutants`` was not run
+connection 2 came in the 6,000 idle cycles that the testbench waits. A bench built the same way
+with an error limit of 200 in place of 5 ran the split run to its end. ``UNFRAMED_COUNT`` then read
+12 after digest_edges where 6 is expected, so each round was counted twice. The rounds with
+connection 6 alone fail at the same first CONN_READ as those with connection 1. ``make mutants`` was not run
 on this commit. Coverage and mutants need every run to pass, so they cannot pass until the fix lands.
 ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the regenerated bench patch,
 passed ten of its twelve runs. ``+test=errors +then=backpressure`` failed in framing_edges and

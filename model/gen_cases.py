@@ -2149,18 +2149,20 @@ def case_framing_edges():
 
 def case_digest_edges():
     # A failed header digest that ends a segment, so that it lies in the segment's last line, while the
-    # next record of the engine belongs to connection 1 of the same thread. The failing PDU has no data,
-    # or 40 or 600 data bytes that follow in the next segment. CONN_READ must show the connection
-    # unframed, and a second header digest error on the unframed connection must not be counted.
+    # next record of the engine belongs to connection 1 of the same thread or connection 6 of the other.
+    # The failing PDU has no data, or 40 or 600 data bytes that follow in the next segment. CONN_READ
+    # must show the connection unframed, and a second header digest error on the unframed connection
+    # must not be counted.
     case = Case("digest_edges", 121, allow_raw=True)
     rng = case.random
     case.settle()
     before = case.tag()
     case.config(iscsi.reg_read(before, iscsi.REG_UNFRAMED_COUNT))
     case.wait(300)
-    for length in (0, 40, 600):
+    rounds = [(neighbour, length) for neighbour in (1, 6) for length in (0, 40, 600)]
+    for neighbour, length in rounds:
         flow = Flow(case, 7, rng.getrandbits(32), header_digest=True, data_digest=False)
-        other = Flow(case, 1, rng.getrandbits(32), header_digest=True, data_digest=False)
+        other = Flow(case, neighbour, rng.getrandbits(32), header_digest=True, data_digest=False)
         case.config(flow.init(), other.init())
         flow.nop_in(16)
         bad = iscsi.nop_in(itt=rng.getrandbits(32), data=rng.randbytes(length))
@@ -2184,8 +2186,8 @@ def case_digest_edges():
     case.settle()
     after = case.tag()
     case.config(iscsi.reg_read(after, iscsi.REG_UNFRAMED_COUNT))
-    case.check("UNFRAMED_COUNT up by three",
-               lambda outputs: register_value(outputs, after) == register_value(outputs, before) + 3)
+    case.check("UNFRAMED_COUNT up by one for each round",
+               lambda outputs: register_value(outputs, after) == register_value(outputs, before) + len(rounds))
     return case
 
 
