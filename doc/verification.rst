@@ -1805,7 +1805,7 @@ Known misses of the base revision
 The cases framing_edges, digest_edges and window_edge (section Unframing at segment edges) fail
 on commit 5d4a0c9 and stay in until the RTL is fixed. ``make bench SIGNOFF_CORES=2`` passed the
 design check and nine of the twelve runs, with the figures unchanged. The errors, split and order
-runs passed their earlier cases and failed in the new one, each at its first round.
+runs passed their earlier cases and failed in the new one.
 
 .. list-table::
    :header-rows: 1
@@ -1827,12 +1827,14 @@ runs passed their earlier cases and failed in the new one, each at its first rou
 The rounds of connections 2 and 3 in framing_edges were also run alone, from case files that the
 same generator wrote to the build folder, on the bench of ``make context-spacing``. With 100 more
 bytes the RAW packet of connection 2 held 108 bytes, and with nothing more no RAW packet of
-connection 2 came in the 6,000 idle cycles that the testbench waits. A bench built the same way
-with an error limit of 200 in place of 5 ran the split run to its end. ``UNFRAMED_COUNT`` then read
-12 after digest_edges where 6 is expected, so each round was counted twice. The rounds with
-connection 6 alone fail at the same first CONN_READ as those with connection 1. ``make mutants`` was not run
-on this commit. Coverage and mutants need every run to pass, so they cannot pass until the fix lands.
-``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the regenerated bench patch,
+connection 2 came in the 6,000 idle cycles that the testbench waits. The rounds of digest_edges
+with connection 6 alone fail at the same first CONN_READ as those with connection 1. A bench built
+the same way with an error limit of 200 in place of 5 ran the split run to its end, and
+``UNFRAMED_COUNT`` then read 12 after digest_edges where 6 is expected, so each round was counted
+twice.
+
+``make mutants`` was not run on this commit. Coverage and mutants need every run to pass, so they
+cannot pass until the fix lands. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the regenerated bench patch,
 passed ten of its twelve runs. ``+test=errors +then=backpressure`` failed in framing_edges and
 ``+test=split +then=order`` in digest_edges, at the same cycles and descriptors as the base, so the
 order phase did not start. The same bench run as ``+test=order`` failed in window_edge at cycle
