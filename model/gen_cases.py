@@ -308,6 +308,66 @@ def case_shared():
     return case
 
 
+def case_sustained():
+    # connections 0 to 15 on the reset map, every Data-In placed, long enough for the settling time and
+    # the counting window behind the filled segment buffer
+    case = Case("sustained", 116)
+    data_in_traffic(case, list(range(16)), 20, 64, 0xFFFFF)
+    return case
+
+
+def case_capacity():
+    # Connection 7 parks 92 pages on thread 1 and connection 9 four on thread 3, which reaches the cap.
+    # Connections 12, 14 and 16 (threads 0, 2 and 4, one on each engine) then hold a BHS over four pages,
+    # from a segment that ends 63 bytes before it, one of 65 bytes and two of one byte. Their engines
+    # turn to no other record, so each hold must be counted on its own, and it passes the cap. The next
+    # segments need 23 and 16 of the 32 pages left above the cap.
+    case = Case("capacity", 117, allow_raw=True)
+    rng = case.random
+    parker = Flow(case, 7, rng.getrandbits(32), header_digest=False, data_digest=False)
+    neighbour = Flow(case, 9, rng.getrandbits(32), header_digest=False, data_digest=False)
+    holders = [Flow(case, conn, rng.getrandbits(32), data_digest=False) for conn in (12, 14, 16)]
+    case.config(parker.init(), neighbour.init(), *[flow.init() for flow in holders])
+    for flow in [parker, neighbour] + holders:
+        while flow.end() < 9000:
+            flow.response(300, ahs=bytes(4))
+    case.wait(200)
+
+    for offset in (3000, 4500, 6000, 7500):
+        parker.send(offset, offset + 1460)
+    neighbour.send(3000, 3256)
+    case.wait(300)
+
+    second = holders[0].stream.pdus[1][1]["start"]
+    edges = (0, second - 63, second + 2, second + 3, second + 4)
+    for step in range(4):
+        for flow in holders:
+            flow.send(edges[step], edges[step + 1])
+    case.wait(300)
+    for flow, length in zip(holders, (1460, 1000, 1000)):
+        flow.send(edges[4], edges[4] + length)
+    case.wait(300)
+    case.config(iscsi.reg_read(case.tag(), iscsi.REG_UNFRAMED_COUNT))
+
+    # CONN_INIT frees the parked pages, so the page audit of the run starts from an empty buffer
+    case.config(parker.init(), neighbour.init())
+
+    case.check("the holds of connections 12, 14 and 16 each end in the fallback",
+               lambda outputs: all(len([out for out in outputs if out.kind == KIND_RAW and out.conn == conn]) == 4
+                                   for conn in (12, 14, 16)))
+    case.check("the parked segments of connections 7 and 9 stay parked",
+               lambda outputs: not any(out.conn in (7, 9) and out.kind != KIND_COMPLETION for out in outputs))
+    return case
+
+
+def case_reset_hold():
+    # placed Data-In on one connection, cut by the reset that the testbench makes while a PLACED
+    # descriptor is on offer
+    case = Case("reset_hold", 118)
+    data_in_traffic(case, [5], 8, 64, 0x10000)
+    return case
+
+
 def case_headers():
     case = Case("headers", 103)
     rng = case.random
@@ -2115,6 +2175,9 @@ CASES = {
     "skip_release": case_skip_release,
     "reset": case_reset,
     "backpressure": case_backpressure,
+    "sustained": case_sustained,
+    "capacity": case_capacity,
+    "reset_hold": case_reset_hold,
 }
 
 
