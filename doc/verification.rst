@@ -142,14 +142,16 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
      - Checks
    * - workload
      - 16 connections, 1,460-byte segments carrying 8 KB Data-In PDUs, placed and not placed, both
-       digests
+       digests, with ``host_tready`` held low until the segment buffer is full (section Rate with
+       the segment buffer full)
      - Packets against their descriptors, ``FIGURE ingress_beats_per_kcycle``, activity for
        the power check
    * - single
-     - The workload traffic on one connection. After a reset, the same traffic on connections 0 and
-       6, which share thread 0, in 14 segments each sent alternately. ``host_tready`` is held low
-       from the start of that part until the ingress has stalled for 100 cycles, so that the
-       segment buffer is full when the rate is counted.
+     - The workload traffic on one connection, with ``host_tready`` held low until the segment
+       buffer is full. After a reset, the same traffic on connections 0 and 6, which share thread 0,
+       in 14 segments each sent alternately. ``host_tready`` is held low from the start of that
+       part until the ingress has stalled for 100 cycles, so that the segment buffer is full when
+       the rate is counted.
      - ``FIGURE single_connection_beats_per_kcycle``, then packets against their descriptors and
        ``FIGURE shared_thread_beats_per_kcycle``
    * - headers
@@ -753,6 +755,41 @@ against 523. The page check of order_extend passed on the same copy. The other n
 because none of them frees a page directly on engine 1.
 
 
+Rate with the segment buffer full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The segment buffer takes about six 1,460-byte segments at the ingress rate whatever the threads
+do, so a rate counted from the first segment beat hides a thread that is slower than the ingress.
+The workload run, the first part of the single run and the protected workload of ``pta_pi``
+therefore count behind a full buffer. ``host_tready`` is held low from the start of
+the case until a segment beat has been offered for 64 cycles without being taken. Both host ready
+inputs are then held high, and after a settling time the accepted beats are counted over a fixed
+window. A beat must be offered in every cycle of the window, and the run fails when the case ends
+inside it. Each run prints the count, the rate to one decimal place and the lowest count of the
+1,000-cycle spans of the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 16 36
+
+   * - Run or case (segment beats)
+     - Settling (cycles)
+     - Window (cycles)
+     - Result
+   * - workload (19,136)
+     - 1,000
+     - 16,000
+     - ``FIGURE ingress_beats_per_kcycle``
+   * - single, first part (5,888)
+     - 1,000
+     - 4,000
+     - ``FIGURE single_connection_beats_per_kcycle``
+   * - pi/workload of ``pta_pi`` (19,136)
+     - 1,000
+     - 16,000
+     - ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE pi_ingress_beats_per_kcycle``
+
+
 Figures
 -------
 
@@ -767,11 +804,12 @@ the prefix ``bench_``.
      - Definition
      - Target
    * - ``ingress_beats_per_kcycle``
-     - Accepted ingress beats x 1000 / cycles from the first to the last accepted segment beat, in
-       the workload run
+     - Accepted ingress beats x 1000 / 16,000 cycles, counted behind a full segment buffer (section
+       Rate with the segment buffer full), in the workload run
      - at least 1000
    * - ``single_connection_beats_per_kcycle``
-     - The same, in the first part of the single run
+     - Accepted ingress beats x 1000 / 4,000 cycles, counted the same way, in the first part of the
+       single run
      - at least 1000
    * - ``shared_thread_beats_per_kcycle``
      - Accepted ingress beats x 1000 / cycles from the start beat of the second segment that
@@ -885,7 +923,7 @@ the protection fields removed, and the register and TASK_PI_READ values.
      - The workload traffic of the base with 16 blocks (8 KB of host data) in each Data-In,
        16 connections, 13 segments each, all checks on
      - ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE pi_ingress_beats_per_kcycle``, each of
-       at least 1000 with protection on
+       at least 1000 with protection on, counted behind a full segment buffer
    * - config
      - The base config run with protection off (above)
      - As in the base
@@ -942,7 +980,8 @@ lists these twelve runs.
      - Figures and what the phases add
    * - ``+test=pi_workload``
      - pi/workload
-     - ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle``, activity for the power check
+     - ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle``, counted behind a full
+       segment buffer, activity for the power check
    * - ``+test=single``
      - single, with the shared thread part of the base run
      - ``single_connection_beats_per_kcycle``, ``shared_thread_beats_per_kcycle``
@@ -1106,8 +1145,9 @@ took 130 s with the build. ``make bench SIGNOFF_CORES=3`` on the base passed as 
      - Figure or note
    * - ``+test=pi_workload``
      - pass
-     - ``ingress_beats_per_kcycle`` 999 and ``pi_ingress_beats_per_kcycle`` 999, against the goal
-       of 1000 (known misses below). 784 protected chunks judged, no block reported.
+     - ``ingress_beats_per_kcycle`` 999 and ``pi_ingress_beats_per_kcycle`` 999 in a window from
+       the first segment beat, which the testbench no longer uses (known misses below give the
+       figures behind a full buffer). 784 protected chunks judged, no block reported.
    * - ``+test=single``
      - pass
      - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 995 against
@@ -1185,19 +1225,12 @@ before the beat without bytes was added and were not run again.
 
 Known misses of pta_pi:
 
-* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 999 against the goals of
-  1000, in the locked limits and in the configuration. The window loses one cycle, the second beat
-  of the first segment, at cycle 1,059 of the run. A trace of the dispatcher showed its record stage
-  still holding the last of the case's 48 connection and task commands, whose thread queue was full,
-  while the ingress registers had taken the segment's first beat. The interface specification
-  (section Ingress backpressure) allows ``ing_tready`` low while a thread queue has no room, and the
-  stall comes from the configuration ahead of the traffic, so neither the RTL nor the testbench
-  departs from it. The base workload, with 32 commands, clears them before its first segment and
-  reads 1000, and so does the base workload on the patched RTL. The figure's window, from the
-  first accepted segment beat, takes in the tail of the configuration. A barrier between the
-  configuration and the traffic in the case, or a window from a later segment as for the shared
-  thread figure, would measure the traffic alone. Neither was made here, so the figure stands as
-  measured.
+* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 989 against the goals of
+  1000, in the locked limits and in the configuration, counted behind a full segment buffer (15,838
+  beats in 16,000 cycles, 989.8 per 1000, lowest 1,000-cycle span 978). The base workload reads 990
+  the same way on the base RTL. The loss is the block's own and not the configuration's, because the
+  window opens 1,000 cycles after the host is released, long after the last command. Its cause is
+  not traced in the testbench.
 * ``shared_thread_beats_per_kcycle`` reads 995 against its goal of 1000, as in the base revision
   (section Known weaknesses).
 * The latency row of the final revision with protection on (interface specification, section
@@ -1955,17 +1988,16 @@ None is covered by a run yet, except where the item says so.
   goal of 1000. No context access and no store cycle remain between segments that end inside data,
   and a Data-In of the task in hand does not wait for its lookup, but each PDU start costs the walk
   two passes, one for each line that holds a region end and the next region's start. One
-  connection measured the same way, with the buffer full, also reaches 995, so the single run's
-  1000 rests on a buffer that is not full.
+  connection measured the same way, with the buffer full, also reaches 995, and so does the single
+  run's own figure.
 * The specification now says when a hold is counted and what happens when parks or holds of two
   threads meet at the cap (section Capacity, and three rows of Requests that meet). The order of
   two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet,
   and no run makes a hold meet a park of another thread.
-* The workload and single figures are counted from the first accepted segment beat, while the
-  buffer still takes segments at the ingress rate whatever the threads do. The buffer holds about
-  six 1,460-byte segments (the single run's second part stalls after six), so a thread slower than
-  the ingress still reads 1000 down to about 91% in the single run (5,888 segment beats) and 97%
-  in the workload run (19,136). Only the shared thread figure is counted with the buffer full.
+* The workload and single figures count their windows behind a full buffer, each from one fill
+  and one settling time. Their windows, 16,000 and 4,000 cycles, are set by the length of their
+  cases, and the figures are printed as whole beats per 1000 cycles, so a loss below one beat per
+  1000 cycles reads as 1000.
 * The barriers make the overflow and config cases settle between their parts, so no run has a
   decision at the cap meet the walk of an earlier part, as it did before the barriers, when engine
   0 was still walking the RAW output of connection 0 from the part before. Such an overlap is

@@ -25,6 +25,13 @@ module pta_tb;
   localparam int AUDIT_SEGMENTS = 8;
   localparam int AUDIT_STALL_CYCLES = 200;
 
+  // rate windows
+  localparam int FULL_STALL_CYCLES = 64;
+  localparam int RATE_SETTLE_CYCLES = 1000;
+  localparam int WORKLOAD_WINDOW_CYCLES = 16000;
+  localparam int SINGLE_WINDOW_CYCLES = 4000;
+  localparam int RATE_SPAN_CYCLES = 1000;
+
   logic clk;
   logic rst_n;
   logic [127:0] ing_tdata;
@@ -1338,10 +1345,6 @@ module pta_tb;
 
   task automatic print_figures(string name);
     case (name)
-      "workload": print_rate("ingress_beats_per_kcycle", beats_to_last_segment - beats_before_segments,
-        first_segment_cycle, last_segment_cycle);
-      "single": print_rate("single_connection_beats_per_kcycle", beats_to_last_segment - beats_before_segments,
-        first_segment_cycle, last_segment_cycle);
       "shared": print_rate("shared_thread_beats_per_kcycle", beats_to_last_segment - beats_before_steady,
         steady_first_cycle, last_segment_cycle);
       "headers": print_rate("header_pdus_per_kcycle", header_count, first_accept_cycle, last_header_cycle);
@@ -1450,7 +1453,7 @@ module pta_tb;
   endtask
 
   task automatic run_single();
-    run_case("single");
+    run_full_rate("single", "single_connection_beats_per_kcycle", SINGLE_WINDOW_CYCLES);
     reset_for_case();
     load_case("shared");
     fill_buffer();
@@ -2265,6 +2268,89 @@ module pta_tb;
     drain();
   endtask
 
+  // rate with the segment buffer full
+  // host_tready is held low from the start of the case until a segment beat has waited FULL_STALL_CYCLES at
+  // the ingress. Both ready inputs are then held high, and after the settling time the accepted beats are
+  // counted over a fixed window, in which a beat must be offered in every cycle.
+
+  bit window_open;
+  longint window_cycles;
+  longint window_beats;
+  longint window_idle;
+  longint span_beats;
+  longint span_worst;
+
+  always @(posedge clk) begin
+    if (window_open) begin
+      window_cycles++;
+      if (ing_tvalid !== 1'b1) begin
+        window_idle++;
+      end else if (ing_tready === 1'b1) begin
+        window_beats++;
+        span_beats++;
+      end
+      if (window_cycles % RATE_SPAN_CYCLES == 0) begin
+        if (span_worst < 0 || span_beats < span_worst) begin
+          span_worst = span_beats;
+        end
+        span_beats = 0;
+      end
+    end
+  end
+
+  task automatic measure_full_rate(int settle, int window, output longint beats);
+    int blocked;
+
+    beats = -1;
+    host_ready_set = 1'b0;
+    blocked = 0;
+    while (blocked < FULL_STALL_CYCLES) begin
+      @(negedge clk);
+      blocked = first_segment_cycle >= 0 && ing_tvalid === 1'b1 && ing_tready === 1'b0 ? blocked + 1 : 0;
+      if (!driving && ingress_words.size() == 0) begin
+        fatal("the case ended before the segment buffer filled");
+        return;
+      end
+    end
+    $display("segment buffer full after %0d segments, %0d beats", segment_starts,
+      accepted_beats - beats_before_segments);
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
+    repeat (settle) @(negedge clk);
+
+    window_cycles = 0;
+    window_beats = 0;
+    window_idle = 0;
+    span_beats = 0;
+    span_worst = -1;
+    window_open = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (window_cycles < window);
+    window_open = 1'b0;
+    if (window_idle > 0) begin
+      fail($sformatf("rate window: no beat offered in %0d of %0d cycles, so the case is too short for the window",
+        window_idle, window));
+      return;
+    end
+    beats = window_beats;
+    $display("rate with the segment buffer full: %0d beats in %0d cycles, %0d.%0d per 1000, worst %0d in %0d cycles",
+      beats, window, beats * 1000 / window, beats * 10000 / window % 10, span_worst, RATE_SPAN_CYCLES);
+  endtask
+
+  task automatic run_full_rate(string name, string figure, int window);
+    longint beats;
+
+    current_case = name;
+    load_case(name);
+    measure_full_rate(RATE_SETTLE_CYCLES, window, beats);
+    if (beats >= 0) begin
+      $display("FIGURE %s %0d", figure, beats * 1000 / window);
+    end
+    drive_all();
+    drain();
+  endtask
+
   // run selection
   initial begin
     cycle = 0;
@@ -2352,7 +2438,8 @@ module pta_tb;
     rst_n = 1'b1;
 
     case (test_name)
-      "workload", "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+      "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+      "workload": run_full_rate("workload", "ingress_beats_per_kcycle", WORKLOAD_WINDOW_CYCLES);
       "config": begin
         start_stalls(8);
         run_case(test_name);

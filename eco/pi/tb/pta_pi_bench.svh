@@ -413,6 +413,7 @@
   // cases of the final revision, from tests/cases/pi
   task automatic run_protected_case(string name);
     string root;
+    longint beats;
 
     root = case_root;
     case_root = {root, "/pi"};
@@ -420,6 +421,15 @@
     case_root = root;
     protected_chunks = 0;
     reported_blocks = 0;
+
+    // The final revision's workload is the protected one, so it also gives the figures of the locked goals.
+    if (name == "workload") begin
+      measure_full_rate(RATE_SETTLE_CYCLES, WORKLOAD_WINDOW_CYCLES, beats);
+      if (beats >= 0) begin
+        $display("FIGURE ingress_beats_per_kcycle %0d", beats * 1000 / WORKLOAD_WINDOW_CYCLES);
+        $display("FIGURE pi_ingress_beats_per_kcycle %0d", beats * 1000 / WORKLOAD_WINDOW_CYCLES);
+      end
+    end
     drive_all();
     drain();
     $display("pi/%s: %0d protected chunks judged against the enables in force, %0d blocks reported", name,
@@ -428,20 +438,14 @@
       fail($sformatf("case pi/%s placed no chunk that the protection checks could judge", name));
     end
 
-    // The final revision's workload is the protected one, so it also gives the figure of the locked goal.
-    if (name == "workload") begin
-      print_rate("ingress_beats_per_kcycle", beats_to_last_segment - beats_before_segments, first_segment_cycle,
-        last_segment_cycle);
-      print_rate("pi_ingress_beats_per_kcycle", beats_to_last_segment - beats_before_segments, first_segment_cycle,
-        last_segment_cycle);
-    end
   endtask
 
   // phases
   task automatic run_phase(string name);
     current_case = name;
     case (name)
-      "workload", "headers", "turnaround", "split", "order", "errors": run_case(name);
+      "headers", "turnaround", "split", "order", "errors": run_case(name);
+      "workload": run_full_rate("workload", "ingress_beats_per_kcycle", WORKLOAD_WINDOW_CYCLES);
       "config": begin
         start_stalls(8);
         run_case(name);

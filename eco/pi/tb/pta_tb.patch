@@ -1,6 +1,6 @@
 --- a/tb/pta_tb.sv
 +++ b/tb/pta_tb.sv
-@@ -403,7 +403,7 @@
+@@ -410,7 +410,7 @@
      item.line = 0;
      item.free = 1'b0;
      item.epoch = 0;
@@ -9,7 +9,7 @@
        beat = '0;
        for (int lane = 0; lane < 16 && offset + lane < count; lane++) begin
          beat.data[8 * lane +: 8] = build_bytes[first + offset + lane];
-@@ -1236,7 +1236,7 @@
+@@ -1243,7 +1243,7 @@
        if (host_tvalid === 1'b1 && host_tready === 1'b1) begin
          last_activity = cycle;
          beat = {host_tlast, host_tkeep, host_tdata};
@@ -18,12 +18,13 @@
            fail($sformatf("host_tkeep %04h is not packed from lane 0 (tlast %0d)", host_tkeep, host_tlast));
          end
          if (!open_packet) begin
-@@ -2350,24 +2350,14 @@
+@@ -2437,25 +2437,14 @@
      repeat (RESET_CYCLES) @(negedge clk);
      rst_n = 1'b1;
  
 -    case (test_name)
--      "workload", "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+-      "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+-      "workload": run_full_rate("workload", "ingress_beats_per_kcycle", WORKLOAD_WINDOW_CYCLES);
 -      "config": begin
 -        start_stalls(8);
 -        run_case(test_name);
