@@ -124,8 +124,9 @@ overflow runs follow their cases with a second case or directed sequences, and t
 directed sequence. The split run reads two more cases, each after a reset (``split_resume`` and
 ``split_continue``), the order run reads five (``order_unframed``, ``order_parked``, ``order_skip``,
 ``order_extend`` and ``order_pages``), the errors run reads ``skip_release``, and the overflow run
-ends with the case ``overflow_hold`` after a reset, without random stalls. Each later case prints its
-name when it starts. Every run ends with the page audit (section Page audit). The random stalls are laid
+ends with the case ``overflow_hold`` after a reset, without random stalls, and then ``capacity``. The
+backpressure run ends with the case ``sustained`` and the reset run with ``reset_hold``, each after a
+reset. Each later case prints its name when it starts. Every run ends with the page audit (section Page audit). The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
 itself, and the release check and the reservation sweep also from the unit descriptions (sections
@@ -196,13 +197,15 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        is low. Last, connections 50 and 51 park 48 pages each on threads 2 and 3, and connection
        56 then holds one page on thread 2. Every other decision at the cap is ordered by barriers.
        After a reset, without random stalls, 24 rounds of two one-page parks that meet at the cap
-       (section Reservations at the cap). Then overflow_hold (below).
+       (section Reservations at the cap). Then overflow_hold (below) and capacity.
      - Victim choice and ties, RAW order (held, parked, new), all accepted bytes delivered, no
        fallback at exactly 96 pages, the fallback on every engine one page later, every park table
        entry walked, and a hold past the cap that unframes the connection with the most parked
        pages (50) while the holding connection stays framed. In the race, exactly one of
        connections 1 to 5 unframed, any of the five. One park refused in each round, and the round
        robin of the reservations. The page count after two holds of one thread meet at the cap.
+       In capacity, holds that no later record counts take the fallback, and the ingress does not
+       stall (section Holds at the cap).
    * - config
      - Both host channels stalled at random throughout the case (one stall in eight of 250 to 400
        cycles), with a barrier ahead of every rebind whose status must not depend on a rebind before
@@ -235,19 +238,24 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        directly.
    * - backpressure
      - The workload traffic with 5 segments per connection, three segments moved behind their
-       successors, both host channels stalled at random (stalls of 250 to 400 cycles among them)
+       successors, both host channels stalled at random (stalls of 250 to 400 cycles among them).
+       Then sustained, connections 0 to 15 with all Data-In placed, behind a full segment buffer.
      - No fallback, ingress stalls without loss, descriptor not offered ahead of the last beat of
-       its packet
+       its packet. In sustained, one accepted beat in every cycle of the window (section Rate with
+       the segment buffer full).
    * - reset
      - A connection reset while its BHS is held, then other connections, a Data-In for a task
        written before the reset and the held connection's next segment. Reset in mid-segment and
        mid host packet, a start beat offered in the first cycle ``ing_tready`` is high. Two
        connections rebound, then a reset with ``test_mode`` high while every thread has a segment
        in hand and both host channels stall, traffic on every thread, and a rebind of each of the
-       256 connections to its reset thread.
+       256 connections to its reset thread. Then reset_hold, a reset mid-period under an offered
+       PLACED descriptor.
      - Outputs idle in reset, ``ing_tready`` low through the synchronizer, the unit stage and the
        sweep and high within 520 cycles, RESTART first, sweep results, RAW before
-       CONN_INIT, no Data-In placed before TASK_WRITE, the thread map back at its reset value
+       CONN_INIT, no Data-In placed before TASK_WRITE, the thread map back at its reset value. In
+       reset_hold, valid falls and the payload of both host channels holds (section Reset under an
+       offered descriptor).
    * - bist
      - All macros written and read through the BIST port, selects 8 to 15, traffic offered
        during BIST, then a reset and traffic
@@ -760,13 +768,18 @@ Rate with the segment buffer full
 
 The segment buffer takes about six 1,460-byte segments at the ingress rate whatever the threads
 do, so a rate counted from the first segment beat hides a thread that is slower than the ingress.
-The workload run, the first part of the single run and the protected workload of ``pta_pi``
-therefore count behind a full buffer. ``host_tready`` is held low from the start of
+The workload run, the first part of the single run, the case sustained and the protected workload
+of ``pta_pi`` therefore count behind a full buffer. ``host_tready`` is held low from the start of
 the case until a segment beat has been offered for 64 cycles without being taken. Both host ready
 inputs are then held high, and after a settling time the accepted beats are counted over a fixed
 window. A beat must be offered in every cycle of the window, and the run fails when the case ends
 inside it. Each run prints the count, the rate to one decimal place and the lowest count of the
 1,000-cycle spans of the window.
+
+Both checks of the measurement were seen to fail on copies of the workload case in the build
+folder, not committed, run as ``+test=workload +cases=DIR``. A copy cut to 12,000 beats failed with
+``rate window: no beat offered in 5464 of 16000 cycles`` and printed no figure, and one cut to 300
+beats failed with ``the case ended before the segment buffer filled``.
 
 .. list-table::
    :header-rows: 1
@@ -784,10 +797,58 @@ inside it. Each run prints the count, the rate to one decimal place and the lowe
      - 1,000
      - 4,000
      - ``FIGURE single_connection_beats_per_kcycle``
+   * - sustained (29,440)
+     - 6,000
+     - 20,000
+     - Fails below 20,000 beats
    * - pi/workload of ``pta_pi`` (19,136)
      - 1,000
      - 16,000
      - ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE pi_ingress_beats_per_kcycle``
+
+The case sustained sends the traffic of the requirement on connections 0 to 15, which the reset
+map binds 3, 3, 3, 3, 2 and 2 to threads 0 to 5. Every connection has both digests and a valid task
+of 1 MB, and all its 8 KB Data-In PDUs are placed. Each sends 20 segments of 1,460 bytes, one
+segment of each connection in turn. The requirement of one beat per cycle allows no lost cycle in
+the window, so the case fails unless all 20,000 cycles take a beat.
+
+Holds at the cap
+~~~~~~~~~~~~~~~~
+
+The case capacity (``ENGINES`` = 3) fills the cap with parks and then makes holds on every engine
+that no later record of their engines counts. Connection 7 parks four 1,460-byte segments on thread
+1 (92 pages) and connection 9 one of 256 bytes on thread 3 (4 pages), each ahead of its next
+expected byte and without digests. Connections 12, 14 and 16 (threads 0, 2 and 4, one on each
+engine) send PDUs with a 4-byte AHS, a header digest and 300 data bytes. Each sends a segment that
+ends 63 bytes before its second BHS, a 65-byte segment whose last two bytes begin that BHS and two
+segments of one byte, so that the BHS is held on four pages. After 300 idle cycles the next
+segments (1,460 bytes for 12, 1,000 for 14 and 16) need 23 and 16 of the 32 pages above the cap.
+
+Every hold passes the cap, and the holding thread's park table is empty, so each holding connection
+is its own victim. The expected output comes from the reference model, which counts a hold when the
+walk of its segment ends. It has the first PDU of each connection framed, the held bytes as RAW
+packets of 2, 1 and 1 bytes, the next segment as one RAW packet and ``UNFRAMED_COUNT`` at 3. The
+parked segments stay parked until CONN_INIT of 7 and 9 frees them at the end, so that the page audit
+starts from an empty buffer. The driver gives up after 3,000 cycles with a beat offered and not
+taken, so a hang ends the run early.
+
+Reset under an offered descriptor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer on a host channel takes the payload that the block holds with valid at a rising edge of
+the clock (AXI4-Stream). When the block is reset alone, the clears of a payload register reach its
+flip-flops with the skew of the reset tree, and a DMA engine that samples inside that spread would
+take a mixed word with valid still high. The payload of both host channels must therefore keep its
+value when ``rst_n`` falls, and only valid may fall.
+
+The case reset_hold sends 8 KB Data-In of connection 5 with both digests to a valid task, with both
+host ready inputs high. At the first falling edge of ``clk`` at which a PLACED descriptor and a data
+beat are both on offer, the testbench pulls ``rst_n`` low a quarter period later and reads the
+ports an eighth of a period after that. ``host_desc_tvalid`` and ``host_tvalid`` must be low, and
+``host_desc_tdata``, ``host_tdata``, ``host_tkeep`` and ``host_tlast`` must still hold the offered
+values. The simulation clears all flip-flops in one instant, so a payload bit that a reset clears
+changes together with valid and fails the case. After the release the testbench expects RESTART,
+the completion of an ID read and a RAW segment of connection 5, which the sweep left unframed.
 
 
 Figures
@@ -995,16 +1056,16 @@ lists these twelve runs.
      - split, then order
      - 
    * - ``+test=overflow``
-     - overflow
+     - overflow, with overflow_hold and capacity
      - 
    * - ``+test=pi_config``
      - pi/config
      - Opcodes 0x22 and 0x23 and the two registers with protection off
    * - ``+test=errors +then=backpressure``
-     - errors, then backpressure
-     - The workload traffic with protection off
+     - errors, then backpressure with sustained
+     - The workload traffic with protection off, and the sustained rate with protection off
    * - ``+test=reset +then=pi_reset,pi_cut``
-     - reset, then pi/reset, then pi_cut
+     - reset with reset_hold, then pi/reset, then pi_cut
      - A reset in mid-block, and one that cuts a protected chunk on the host port, each followed
        by an access in the first cycle after it
    * - ``+test=bist``
@@ -1564,8 +1625,8 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the twenty cases that the runs read, and the
-       model's own tests pass.
+     - Written for ``ENGINES`` = 3. Case files exist for the twenty-four cases that the runs read,
+       and the model's own tests pass.
    * - Final revision: specification, model and cases
      - Written. ``make model-check`` passes its 36 tests, and ``tests/cases/pi`` holds nine case
        folders.
@@ -1573,10 +1634,13 @@ State
      - Written, with twelve runs (section Runs of the final revision), and run on the RTL drop for
        lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
        ingress and shared thread figures miss their goals. The order phase, which failed in
-       order_skip on commit 7033719, passes since the fix of R37.
+       order_skip on commit 7033719, passes since the fix of R37. On commit 5d4a0c9 three runs fail
+       in the cases sustained, capacity and reset_hold, as in the base revision.
    * - Testbench
-     - Written, with all twelve runs, which pass. The order run failed in its case order_skip on
-       commit 7033719 and passes since the fix of R37.
+     - Written, with all twelve runs. On commit 5d4a0c9 the backpressure, overflow and reset runs
+       fail in their last cases, sustained, capacity and reset_hold (section Known misses of the base
+       revision), and the other nine pass. The ingress and single connection figures miss their
+       goals.
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
@@ -1919,6 +1983,39 @@ folder, failed the same way. The later cases split_resume, order_unframed and ov
 on the RTL of commit 3e48ead and pass since the fixes of rows R30 to R32 (run record RTL changes
 after the freeze, section Review rows R30 to R33).
 
+The cases sustained, capacity and reset_hold fail on commit 5d4a0c9 and stay in until the RTL is
+fixed. Each is the last case of its run, so the backpressure, overflow and reset runs fail with
+them. ``make bench SIGNOFF_CORES=2`` passed the design check and nine runs and failed these three,
+with the runs taking 40 s together::
+
+    run.test=backpressure, case sustained
+    rate with the segment buffer full: 19744 beats in 20000 cycles, 987.2 per 1000, worst 979 in 1000 cycles
+    ERROR cycle 49333: sustained rate: 19744 beats taken in 20000 cycles with the segment buffer full, below one per cycle
+
+    run.test=overflow, case capacity
+    ingress stalled: ing_tready low for 3000 cycles with a beat offered
+    ERROR cycle 61436: connection 12: 4 expected descriptors never arrived, the first is kind 5 RAW conn 12 flags 00 len/code 2 info 000000002a1648cd (expect line 78)
+
+    run.test=reset, case reset_hold
+    ERROR cycle 11376: reset_hold: host_desc_tdata changed when rst_n fell, from 004542ebad8d700058000053 to 000000000000000000000000 (bits 004542ebad8d700058000053)
+    ERROR cycle 11376: reset_hold: the data beat changed when rst_n fell, keep ffff to 0000, last 0 to 0, data 1a9b70fe4a646abc6ae515eb0391335e to 00000000000000000000000000000000
+
+In capacity the holds of connections 12, 14 and 16 were not counted, no RAW packet of them came, and
+the 1,460-byte segment of connection 12 was never taken. The same stop also left the CONN_INIT
+completions of 7 and 9 missing. In reset_hold both valids fell, and the payload of both channels was
+cleared in the same instant. The figures of that run were ``ingress_beats_per_kcycle`` 990,
+``single_connection_beats_per_kcycle`` 995, ``shared_thread_beats_per_kcycle`` 995,
+``header_pdus_per_kcycle`` 287 and ``context_turnaround_cycles`` 3. ``make bench-pi
+SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` failed the same three cases at the same lines, in
+``+test=errors +then=backpressure`` (cycle 67316), ``+test=overflow`` and ``+test=reset
++then=pi_reset,pi_cut``, passed the other nine runs, and read ``ingress_beats_per_kcycle`` and
+``pi_ingress_beats_per_kcycle`` 989, with the runs taking 44 s together.
+
+reset_hold passed on a copy of the RTL in the build folder, not committed, whose port output and
+skid registers in ``pta_place_port`` keep their value in reset, together with the rest of the reset
+run and the page audit. No fix of the capacity or rate faults was at hand, so those two cases have
+been seen to fail but not to pass.
+
 Known weaknesses
 ----------------
 
@@ -1979,8 +2076,13 @@ None is covered by a run yet, except where the item says so.
 * The held pages of a connection that a thread walks in back-to-back segments are counted against
   the cap only when the walk ends, and not at all when a later segment of the run completes the
   header. The interface specification (section Capacity) now states this and leaves it free,
-  because it depends on whether the next segment arrives before the walk ends. No run makes a park
-  of another thread meet such uncounted pages at the cap.
+  because it depends on whether the next segment arrives before the walk ends. The case capacity
+  makes parks of two threads meet holds of three others at the cap, and the engines turn to no
+  other record, so that section counts none of the holds and the next segments cannot be taken.
+  The case expects each hold to take the fallback, as the reference model counts a hold when the
+  walk of its segment ends. That expected output rests on the model until section Capacity says
+  when such holds are counted. A design that keeps some of the holds framed and still takes every
+  segment would fail the case, whose output would then have to list both outcomes.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
 * Two connections of one thread that alternate segments of the workload traffic reach 995 beats
@@ -1992,12 +2094,19 @@ None is covered by a run yet, except where the item says so.
   run's own figure.
 * The specification now says when a hold is counted and what happens when parks or holds of two
   threads meet at the cap (section Capacity, and three rows of Requests that meet). The order of
-  two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet,
-  and no run makes a hold meet a park of another thread.
-* The workload and single figures count their windows behind a full buffer, each from one fill
-  and one settling time. Their windows, 16,000 and 4,000 cycles, are set by the length of their
-  cases, and the figures are printed as whole beats per 1000 cycles, so a loss below one beat per
-  1000 cycles reads as 1000.
+  two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet.
+  In the case capacity the holds come after the parks of the other threads have settled, so no run
+  makes a hold and a park of another thread meet in one decision.
+* The workload and single figures and the case sustained count their windows behind a full
+  buffer, each from one fill and one settling time. The windows of the workload and single runs,
+  16,000 and 4,000 cycles, are set by the length of their cases and are shorter than the 20,000
+  cycles of sustained, and the figures are printed as whole beats per 1000 cycles, so a loss below
+  one beat per 1000 cycles reads as 1000 in the figure. Only sustained fails its run on a lost
+  cycle.
+* The case reset_hold resets the block once, a quarter period after one falling edge, and reads the
+  ports in zero-delay simulation. It sees a payload register that the reset clears, but not the skew
+  of the reset tree, the ingress side (``ing_tready`` falling into the TCP receive engine), or a
+  payload that changes later in reset.
 * The barriers make the overflow and config cases settle between their parts, so no run has a
   decision at the cap meet the walk of an earlier part, as it did before the barriers, when engine
   0 was still walking the RAW output of connection 0 from the part before. Such an overlap is

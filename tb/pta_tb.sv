@@ -25,12 +25,16 @@ module pta_tb;
   localparam int AUDIT_SEGMENTS = 8;
   localparam int AUDIT_STALL_CYCLES = 200;
 
-  // rate windows
+  // rate windows, holds at the cap and the reset under an offered descriptor
   localparam int FULL_STALL_CYCLES = 64;
   localparam int RATE_SETTLE_CYCLES = 1000;
   localparam int WORKLOAD_WINDOW_CYCLES = 16000;
   localparam int SINGLE_WINDOW_CYCLES = 4000;
+  localparam int SUSTAINED_SETTLE_CYCLES = 6000;
+  localparam int SUSTAINED_WINDOW_CYCLES = 20000;
   localparam int RATE_SPAN_CYCLES = 1000;
+  localparam int CAPACITY_STALL_LIMIT = 3000;
+  localparam int RESET_HOLD_WAIT_CYCLES = 6000;
 
   logic clk;
   logic rst_n;
@@ -2351,6 +2355,97 @@ module pta_tb;
     drain();
   endtask
 
+  // sustained rate
+  // Connections 0 to 15 with both digests and placed 8 KB Data-In must keep one beat per cycle with the
+  // segment buffer full.
+  task automatic run_sustained();
+    longint beats;
+
+    current_case = "sustained";
+    load_case("sustained");
+    measure_full_rate(SUSTAINED_SETTLE_CYCLES, SUSTAINED_WINDOW_CYCLES, beats);
+    if (beats >= 0 && beats < SUSTAINED_WINDOW_CYCLES) begin
+      fail($sformatf("sustained rate: %0d beats taken in %0d cycles with the segment buffer full, below one per cycle",
+        beats, SUSTAINED_WINDOW_CYCLES));
+    end
+    drive_all();
+    drain();
+  endtask
+
+  // holds at the cap
+  // The holds wait with no later record of their engines, so a stalled ingress is the failure to look for,
+  // and a short limit ends the run early.
+  task automatic run_capacity();
+    int limit;
+
+    limit = stall_limit;
+    stall_limit = CAPACITY_STALL_LIMIT;
+    run_case("capacity");
+    stall_limit = limit;
+  endtask
+
+  // reset under an offered descriptor
+  // rst_n falls a quarter period after the falling edge, while a PLACED descriptor and a data beat are on
+  // offer with both ready inputs high. A neighbour that samples between the clears of the payload and of
+  // valid would take a mixed word, so valid must fall and the payload keep the offered word.
+  task automatic run_reset_hold();
+    logic [95:0] desc;
+    beat_t beat;
+    int waited;
+
+    current_case = "reset_hold";
+    load_case("reset_hold");
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > RESET_HOLD_WAIT_CYCLES) begin
+        fatal("reset_hold: no cycle with a PLACED descriptor and a data beat both on offer");
+        return;
+      end
+    end while (!(host_desc_tvalid === 1'b1 && host_desc_tdata[3:0] == KIND_PLACED && host_tvalid === 1'b1));
+    desc = host_desc_tdata;
+    beat = {host_tlast, host_tkeep, host_tdata};
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    $display("reset with %s and a data beat (keep %04h last %0d) on offer", describe(desc), beat.keep, beat.last);
+    if (host_desc_tvalid !== 1'b0 || host_tvalid !== 1'b0) begin
+      fail("reset_hold: host_desc_tvalid or host_tvalid is not low at once when rst_n falls");
+    end
+    if (host_desc_tdata !== desc) begin
+      fail($sformatf("reset_hold: host_desc_tdata changed when rst_n fell, from %024h to %024h (bits %024h)", desc,
+        host_desc_tdata, desc ^ host_desc_tdata));
+    end
+    if ({host_tlast, host_tkeep, host_tdata} !== beat) begin
+      fail($sformatf("reset_hold: the data beat changed when rst_n fell, keep %04h to %04h, last %0d to %0d, data %032h to %032h",
+        beat.keep, host_tkeep, beat.last, host_tlast, beat.data, host_tdata));
+    end
+    drop_fill();
+    @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+
+    // traffic after the release
+    queue_command(reg_read(REG_ID, 8'h01));
+    expect_register(8'h01, ID_VALUE);
+    send_raw(5, 32'h0000_1000, 300, 5);
+    drive_all();
+    drain();
+  endtask
+
+  // cases that follow a run's own, behind a reset
+  task automatic run_after(string name);
+    reset_for_case();
+    $display("case %s", name);
+    case (name)
+      "sustained": run_sustained();
+      "capacity": run_capacity();
+      "reset_hold": run_reset_hold();
+      default: fatal($sformatf("unknown case %s", name));
+    endcase
+  endtask
+
   // run selection
   initial begin
     cycle = 0;
@@ -2446,9 +2541,18 @@ module pta_tb;
         stop_stalls();
       end
       "single": run_single();
-      "overflow": run_overflow();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
+      "overflow": begin
+        run_overflow();
+        run_after("capacity");
+      end
+      "backpressure": begin
+        run_backpressure();
+        run_after("sustained");
+      end
+      "reset": begin
+        run_reset();
+        run_after("reset_hold");
+      end
       "bist": run_bist();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase

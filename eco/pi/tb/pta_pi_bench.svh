@@ -452,9 +452,18 @@
         stop_stalls();
       end
       "single": run_single();
-      "overflow": run_overflow();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
+      "overflow": begin
+        run_overflow();
+        run_after("capacity");
+      end
+      "backpressure": begin
+        run_backpressure();
+        run_after("sustained");
+      end
+      "reset": begin
+        run_reset();
+        run_after("reset_hold");
+      end
       "bist": run_bist();
       "pi_cut": run_cut_block();
       "pi_good", "pi_errors", "pi_enables", "pi_edges", "pi_interleave", "pi_live", "pi_reset", "pi_workload",

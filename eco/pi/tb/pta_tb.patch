@@ -1,6 +1,6 @@
 --- a/tb/pta_tb.sv
 +++ b/tb/pta_tb.sv
-@@ -410,7 +410,7 @@
+@@ -414,7 +414,7 @@
      item.line = 0;
      item.free = 1'b0;
      item.epoch = 0;
@@ -9,7 +9,7 @@
        beat = '0;
        for (int lane = 0; lane < 16 && offset + lane < count; lane++) begin
          beat.data[8 * lane +: 8] = build_bytes[first + offset + lane];
-@@ -1243,7 +1243,7 @@
+@@ -1247,7 +1247,7 @@
        if (host_tvalid === 1'b1 && host_tready === 1'b1) begin
          last_activity = cycle;
          beat = {host_tlast, host_tkeep, host_tdata};
@@ -18,7 +18,7 @@
            fail($sformatf("host_tkeep %04h is not packed from lane 0 (tlast %0d)", host_tkeep, host_tlast));
          end
          if (!open_packet) begin
-@@ -2437,25 +2437,14 @@
+@@ -2532,34 +2532,14 @@
      repeat (RESET_CYCLES) @(negedge clk);
      rst_n = 1'b1;
  
@@ -31,9 +31,18 @@
 -        stop_stalls();
 -      end
 -      "single": run_single();
--      "overflow": run_overflow();
--      "backpressure": run_backpressure();
--      "reset": run_reset();
+-      "overflow": begin
+-        run_overflow();
+-        run_after("capacity");
+-      end
+-      "backpressure": begin
+-        run_backpressure();
+-        run_after("sustained");
+-      end
+-      "reset": begin
+-        run_reset();
+-        run_after("reset_hold");
+-      end
 -      "bist": run_bist();
 -      default: fatal($sformatf("unknown test %s", test_name));
 -    endcase
