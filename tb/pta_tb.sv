@@ -25,6 +25,17 @@ module pta_tb;
   localparam int AUDIT_SEGMENTS = 8;
   localparam int AUDIT_STALL_CYCLES = 200;
 
+  // rate windows, holds at the cap and the reset under an offered descriptor
+  localparam int FULL_STALL_CYCLES = 64;
+  localparam int RATE_SETTLE_CYCLES = 1000;
+  localparam int WORKLOAD_WINDOW_CYCLES = 16000;
+  localparam int SINGLE_WINDOW_CYCLES = 4000;
+  localparam int SUSTAINED_SETTLE_CYCLES = 6000;
+  localparam int SUSTAINED_WINDOW_CYCLES = 20000;
+  localparam int RATE_SPAN_CYCLES = 1000;
+  localparam int CAPACITY_STALL_LIMIT = 3000;
+  localparam int RESET_HOLD_WAIT_CYCLES = 6000;
+
   logic clk;
   logic rst_n;
   logic [127:0] ing_tdata;
@@ -1338,10 +1349,6 @@ module pta_tb;
 
   task automatic print_figures(string name);
     case (name)
-      "workload": print_rate("ingress_beats_per_kcycle", beats_to_last_segment - beats_before_segments,
-        first_segment_cycle, last_segment_cycle);
-      "single": print_rate("single_connection_beats_per_kcycle", beats_to_last_segment - beats_before_segments,
-        first_segment_cycle, last_segment_cycle);
       "shared": print_rate("shared_thread_beats_per_kcycle", beats_to_last_segment - beats_before_steady,
         steady_first_cycle, last_segment_cycle);
       "headers": print_rate("header_pdus_per_kcycle", header_count, first_accept_cycle, last_header_cycle);
@@ -1453,7 +1460,7 @@ module pta_tb;
   endtask
 
   task automatic run_single();
-    run_case("single");
+    run_full_rate("single", "single_connection_beats_per_kcycle", SINGLE_WINDOW_CYCLES);
     reset_for_case();
     load_case("shared");
     fill_buffer();
@@ -2279,6 +2286,180 @@ module pta_tb;
     drain();
   endtask
 
+  // rate with the segment buffer full
+  // host_tready is held low from the start of the case until a segment beat has waited FULL_STALL_CYCLES at
+  // the ingress. Both ready inputs are then held high, and after the settling time the accepted beats are
+  // counted over a fixed window, in which a beat must be offered in every cycle.
+
+  bit window_open;
+  longint window_cycles;
+  longint window_beats;
+  longint window_idle;
+  longint span_beats;
+  longint span_worst;
+
+  always @(posedge clk) begin
+    if (window_open) begin
+      window_cycles++;
+      if (ing_tvalid !== 1'b1) begin
+        window_idle++;
+      end else if (ing_tready === 1'b1) begin
+        window_beats++;
+        span_beats++;
+      end
+      if (window_cycles % RATE_SPAN_CYCLES == 0) begin
+        if (span_worst < 0 || span_beats < span_worst) begin
+          span_worst = span_beats;
+        end
+        span_beats = 0;
+      end
+    end
+  end
+
+  task automatic measure_full_rate(int settle, int window, output longint beats);
+    int blocked;
+
+    beats = -1;
+    host_ready_set = 1'b0;
+    blocked = 0;
+    while (blocked < FULL_STALL_CYCLES) begin
+      @(negedge clk);
+      blocked = first_segment_cycle >= 0 && ing_tvalid === 1'b1 && ing_tready === 1'b0 ? blocked + 1 : 0;
+      if (!driving && ingress_words.size() == 0) begin
+        fatal("the case ended before the segment buffer filled");
+        return;
+      end
+    end
+    $display("segment buffer full after %0d segments, %0d beats", segment_starts,
+      accepted_beats - beats_before_segments);
+    host_ready_set = 1'b1;
+    desc_ready_set = 1'b1;
+    repeat (settle) @(negedge clk);
+
+    window_cycles = 0;
+    window_beats = 0;
+    window_idle = 0;
+    span_beats = 0;
+    span_worst = -1;
+    window_open = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (window_cycles < window);
+    window_open = 1'b0;
+    if (window_idle > 0) begin
+      fail($sformatf("rate window: no beat offered in %0d of %0d cycles, so the case is too short for the window",
+        window_idle, window));
+      return;
+    end
+    beats = window_beats;
+    $display("rate with the segment buffer full: %0d beats in %0d cycles, %0d.%0d per 1000, worst %0d in %0d cycles",
+      beats, window, beats * 1000 / window, beats * 10000 / window % 10, span_worst, RATE_SPAN_CYCLES);
+  endtask
+
+  task automatic run_full_rate(string name, string figure, int window);
+    longint beats;
+
+    current_case = name;
+    load_case(name);
+    measure_full_rate(RATE_SETTLE_CYCLES, window, beats);
+    if (beats >= 0) begin
+      $display("FIGURE %s %0d", figure, beats * 1000 / window);
+    end
+    drive_all();
+    drain();
+  endtask
+
+  // sustained rate
+  // Connections 0 to 15 with both digests and placed 8 KB Data-In must keep one beat per cycle with the
+  // segment buffer full.
+  task automatic run_sustained();
+    longint beats;
+
+    current_case = "sustained";
+    load_case("sustained");
+    measure_full_rate(SUSTAINED_SETTLE_CYCLES, SUSTAINED_WINDOW_CYCLES, beats);
+    if (beats >= 0 && beats < SUSTAINED_WINDOW_CYCLES) begin
+      fail($sformatf("sustained rate: %0d beats taken in %0d cycles with the segment buffer full, below one per cycle",
+        beats, SUSTAINED_WINDOW_CYCLES));
+    end
+    drive_all();
+    drain();
+  endtask
+
+  // holds at the cap
+  // The holds wait with no later record of their engines, so a stalled ingress is the failure to look for,
+  // and a short limit ends the run early.
+  task automatic run_capacity();
+    int limit;
+
+    limit = stall_limit;
+    stall_limit = CAPACITY_STALL_LIMIT;
+    run_case("capacity");
+    stall_limit = limit;
+  endtask
+
+  // reset under an offered descriptor
+  // rst_n falls a quarter period after the falling edge, while a PLACED descriptor and a data beat are on
+  // offer with both ready inputs high. A neighbour that samples between the clears of the payload and of
+  // valid would take a mixed word, so valid must fall and the payload keep the offered word.
+  task automatic run_reset_hold();
+    logic [95:0] desc;
+    beat_t beat;
+    int waited;
+
+    current_case = "reset_hold";
+    load_case("reset_hold");
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > RESET_HOLD_WAIT_CYCLES) begin
+        fatal("reset_hold: no cycle with a PLACED descriptor and a data beat both on offer");
+        return;
+      end
+    end while (!(host_desc_tvalid === 1'b1 && host_desc_tdata[3:0] == KIND_PLACED && host_tvalid === 1'b1));
+    desc = host_desc_tdata;
+    beat = {host_tlast, host_tkeep, host_tdata};
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    $display("reset with %s and a data beat (keep %04h last %0d) on offer", describe(desc), beat.keep, beat.last);
+    if (host_desc_tvalid !== 1'b0 || host_tvalid !== 1'b0) begin
+      fail("reset_hold: host_desc_tvalid or host_tvalid is not low at once when rst_n falls");
+    end
+    if (host_desc_tdata !== desc) begin
+      fail($sformatf("reset_hold: host_desc_tdata changed when rst_n fell, from %024h to %024h (bits %024h)", desc,
+        host_desc_tdata, desc ^ host_desc_tdata));
+    end
+    if ({host_tlast, host_tkeep, host_tdata} !== beat) begin
+      fail($sformatf("reset_hold: the data beat changed when rst_n fell, keep %04h to %04h, last %0d to %0d, data %032h to %032h",
+        beat.keep, host_tkeep, beat.last, host_tlast, beat.data, host_tdata));
+    end
+    drop_fill();
+    @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+
+    // traffic after the release
+    queue_command(reg_read(REG_ID, 8'h01));
+    expect_register(8'h01, ID_VALUE);
+    send_raw(5, 32'h0000_1000, 300, 5);
+    drive_all();
+    drain();
+  endtask
+
+  // cases that follow a run's own, behind a reset
+  task automatic run_after(string name);
+    reset_for_case();
+    $display("case %s", name);
+    case (name)
+      "sustained": run_sustained();
+      "capacity": run_capacity();
+      "reset_hold": run_reset_hold();
+      default: fatal($sformatf("unknown case %s", name));
+    endcase
+  endtask
+
   // run selection
   initial begin
     cycle = 0;
@@ -2366,16 +2547,26 @@ module pta_tb;
     rst_n = 1'b1;
 
     case (test_name)
-      "workload", "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+      "headers", "turnaround", "split", "order", "errors": run_case(test_name);
+      "workload": run_full_rate("workload", "ingress_beats_per_kcycle", WORKLOAD_WINDOW_CYCLES);
       "config": begin
         start_stalls(8);
         run_case(test_name);
         stop_stalls();
       end
       "single": run_single();
-      "overflow": run_overflow();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
+      "overflow": begin
+        run_overflow();
+        run_after("capacity");
+      end
+      "backpressure": begin
+        run_backpressure();
+        run_after("sustained");
+      end
+      "reset": begin
+        run_reset();
+        run_after("reset_hold");
+      end
       "power_up": run_power_up();
       "bist": run_bist();
       default: fatal($sformatf("unknown test %s", test_name));
