@@ -1322,7 +1322,7 @@ without assertions, so they run only in ``make context-spacing``, where a failed
      - In every cycle
    * - ``line_available``
      - At most 16
-     - In every cycle
+     - While the input queue has a head line
    * - ``pass_lanes``, the CRC32C lane mask
      - The lanes from the first digest lane up to ``pass_end``
      - In a pass with a digest

@@ -1816,8 +1816,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assert property (@(posedge clk) disable iff (!rst_n) remaining == count_line.remaining);
   assert property (@(posedge clk) disable iff (!rst_n) remaining_out == count_line.remaining_out);
 
-  // The lane mask, the pass count and the data total take a line to hold at most 16 bytes.
-  assert property (@(posedge clk) disable iff (!rst_n) line_available <= 5'd16);
+  // The lane mask, the pass count and the data total take a line to hold at most 16 bytes. The size of
+  // the head line is loaded only with a line, so it is checked only while there is one.
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> line_available <= 5'd16);
 
   // lanes of a digest pass
   logic [15:0] span_lanes;
