@@ -610,6 +610,9 @@ open. The first transfer of a record takes its head from the descriptor register
 closed and from the open register before. A framing error turns the open header into a raw packet,
 and sets the kind of the open register to RAW.
 
+A header digest that fails on the last pass of a walk is known a cycle later, which can be the cycle
+in which the context is stored, so the stored unframed flag includes it.
+
 The next header position is computed in the cycle in which the length is parsed. A candidate length
 is formed for each start lane in parallel, and the current offset selects one. A header-only PDU
 takes at most 8 cycles of its engine.

@@ -727,7 +727,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // context image at the end of a walk
   always_comb begin
     store_value = context_view[live_index][127:32];
-    store_value[32] = unframed;
+    // a header digest of the last pass fails a cycle later, which can be the cycle of the store
+    store_value[32] = unframed || header_digest_failed;
     store_value[127:35] = '0;
     if (in_data && out_left != 24'd0) begin
       store_value[36:35] = 2'd1;
