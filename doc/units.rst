@@ -610,8 +610,15 @@ open. The first transfer of a record takes its head from the descriptor register
 closed and from the open register before. A framing error turns the open header into a raw packet,
 and sets the kind of the open register to RAW.
 
-A header digest that fails on the last pass of a walk is known a cycle later, which can be the cycle
-in which the context is stored, so the stored unframed flag includes it.
+The framing decision is taken in the cycle after the pass that walks BHS byte 4, and the walk
+neither passes nor stores the context before it. When that pass ended a segment or a held piece of
+one, the raw packet is closed at once, so the bytes of the next piece start a packet of their own and
+the packet does not wait for a later record. A header that has fewer than five bytes at the end of a
+piece is decided before the next piece is walked. The output queue writes the lanes past its fill
+from the head line in every cycle, so byte 4 can be read there one cycle after the next piece's line
+is at the head, when that line holds it. A header digest that fails on the last pass of a walk is
+known a cycle later, which can be the cycle in which the context is stored, so the stored unframed
+flag includes it.
 
 The next header position is computed in the cycle in which the length is parsed. A candidate length
 is formed for each start lane in parallel, and the current offset selects one. A header-only PDU

@@ -682,7 +682,12 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic drop_pending;
   logic framing_error;
   logic framing_bad;
+  logic framing_found;
   logic known_now;
+  logic piece_edge;
+  logic edge_wait;
+  logic edge_peek;
+  logic lanes_current;
   logic command_wait;
   logic error_go;
   logic idle_finish;
@@ -792,8 +797,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
   end
 
-  // the store waits while the control writes a context, since both share one write path
-  assign finish_go = walk_finishing && store_allowed && !store_pending;
+  // The store waits while the control writes a context, since both share one write path. It also waits
+  // for the framing decision on the bytes walked last, because a framing error there must close its raw
+  // packet before the context is stored.
+  assign finish_go = walk_finishing && store_allowed && !store_pending && !known_now;
   assign context_store = finish_go || (store_pending && store_allowed);
   assign context_store_index = store_pending ? store_pending_index : live_index;
   assign context_store_value = store_pending ? store_pending_value : store_value;
@@ -855,8 +862,16 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end_desc.flags[FLAG_PDU_END] = 1'b1;
   end
 
-  // framing error and header lengths once byte 4 is in
-  assign known_now = live && !unframed && !in_data && !header_known && header_count >= 7'd8 && walk_running;
+  // framing error and header lengths once byte 4 is in, also after the last line of a walk
+  assign known_now = live && !unframed && !in_data && !header_known && header_count >= 7'd5 && !reread;
+  assign framing_found = (known_now || edge_peek) && header_ahs > 8'd4;
+
+  // A header that has fewer than five bytes at the end of a piece is decided before the next piece is
+  // walked, so that a framing error leaves the next piece whole. The output queue writes the lanes past its
+  // fill from the head line every cycle, so one cycle after the next piece's line is in place byte 4 can be
+  // read there, when that line holds it.
+  assign edge_wait = piece_edge && header_partial && !header_known && header_count < 7'd5 && !skipping;
+  assign edge_peek = edge_wait && lanes_current && 7'(line_available) + header_count >= 7'd5;
   assign framing_error = framing_bad;
   assign digest_bad = digest_miss != 8'd0;
   assign header_digest_failed = header_checked && digest_bad;
@@ -893,7 +908,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       pass_stall = 1'b1;
     if (!skipping && !unframed && in_data && placed && !base_valid && !packet_open && remaining_out != 5'd0)
       pass_stall = 1'b1;
-    if (framing_error || header_digest_failed)
+    if (framing_found || header_digest_failed || (edge_wait && !lanes_current))
       pass_stall = 1'b1;
     if (!desc_free && (header_may_end || (in_data && remaining != 5'd17) || head_last || (head_page_end && current_kind == JOB_HELD)))
       pass_stall = 1'b1;
@@ -952,8 +967,14 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       end
     end
 
-    if (framing_error)
+    // A framing error found behind the end of a segment or held piece closes the raw packet there, so
+    // the bytes of the next piece start a packet of their own.
+    if (framing_error) begin
       commit_full = 1'b1;
+      if (piece_edge)
+        close = 1'b1;
+      out_desc.kind = KIND_RAW;
+    end
 
     if (reread)
       rollback = 1'b1;
@@ -1512,6 +1533,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       header_checked <= 1'b0;
       unframe_event <= 1'b0;
       framing_bad <= 1'b0;
+      piece_edge <= 1'b0;
+      lanes_current <= 1'b0;
       placed_decision <= 1'b0;
       skipping <= 1'b0;
       remaining <= 5'd17;
@@ -1568,8 +1591,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       if (header_digest_failed)
         unframe_event <= 1'b1;
 
-      // header lengths
-      framing_bad <= known_now && header_ahs > 8'd4 && !framing_bad && !overflow_end;
+      lanes_current <= may_write && !pass_go;
+
+      // header lengths, and a framing error at a piece edge waits for the descriptor register
+      framing_bad <= framing_found && !framing_bad && !overflow_end && (desc_free || !piece_edge);
 
       // data-in placement, kept once decided
       if (known_now)
@@ -1581,6 +1606,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       if (framing_error) begin
         unframe_event <= 1'b1;
         packet_kind <= KIND_RAW;
+        if (piece_edge)
+          packet_open <= 1'b0;
       end
 
       case (walk_state)
@@ -1597,6 +1624,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           if (pass_go) begin
             seq_low <= seq_low + take;
             seq_pending <= seq_carry;
+            if (!skipping)
+              piece_edge <= line_done && (head_last || piece_close);
             if (line_done) begin
               line_index <= head_page_end ? 2'd0 : line_index + 2'd1;
               if (head_page_end)
