@@ -870,8 +870,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // walked, so that a framing error leaves the next piece whole. The output queue writes the lanes past its
   // fill from the head line every cycle, so one cycle after the next piece's line is in place byte 4 can be
   // read there, when that line holds it.
-  assign edge_wait = piece_edge && header_partial && !header_known && header_count < 7'd5 && !skipping;
-  assign edge_peek = edge_wait && lanes_current && 7'(line_available) + header_count >= 7'd5;
+  assign edge_wait = piece_edge && header_partial && header_count < 7'd5 && !skipping;
+  assign edge_peek = edge_wait && lanes_current && (line_available[4:2] != 3'd0 || 3'(line_available[1:0]) + header_count[2:0] >= 3'd5);
   assign framing_error = framing_bad;
   assign digest_bad = digest_miss != 8'd0;
   assign header_digest_failed = header_checked && digest_bad;
