@@ -120,7 +120,7 @@ if {$::env(GROUTE_ITERATIONS) eq ""} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  remove_buffer_chains
+  remove_buffer_chains -slew_margin 20 -cap_margin 20
   repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement

@@ -84,7 +84,7 @@ proc keep_port_buffers {} {
 # removed once four or more follow each other. Some chains are repeaters of a
 # long wire, and run 48 lost them with the rest (6.5 ns of slew on the routed
 # database), so the electrical repair runs again behind the removal.
-proc remove_buffer_chains {} {
+proc remove_buffer_chains {args} {
   set block [ord::get_db_block]
   set follower [dict create]
   foreach inst [$block getInsts] {
@@ -120,7 +120,7 @@ proc remove_buffer_chains {} {
   # remove_buffers with no names would remove every buffer
   if {[llength $names]} {
     remove_buffers {*}$names
-    repair_design
+    repair_design {*}$args
   }
 }
 
