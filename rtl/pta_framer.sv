@@ -350,8 +350,9 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
     endcase
     difference = expected - subtrahend;
 
-    // a lag of exactly 2^31 reads as d = -2^31, so such a segment is old and not ahead
-    half_range = difference == 32'h8000_0000;
+    // A lag of exactly 2^31 reads as d = -2^31, so such a segment is old and not ahead. The operands are
+    // compared directly, beside the subtractor rather than behind it.
+    half_range = (expected ^ subtrahend) == 32'h8000_0000;
     next_expected = (state == SCAN) ? scan_end : record_end;
   end
 
