@@ -120,7 +120,8 @@ module pta #(
   logic [ENGINES-1:0] ob_ready;
   out_beat_t [ENGINES-1:0] ob;
   logic [ENGINES-1:0] unframe_event;
-  logic [ENGINES-1:0] chunk_engine;
+  logic [ENGINES-1:0] host_engine;
+  logic [ENGINES-1:0] next_engine;
   logic [ENGINES-1:0] task_applied;
 
   // reset and test
@@ -193,7 +194,8 @@ module pta #(
     .relink_done(relink_done),
     .mk_done(mk_done),
     .mk_busy(mk_busy),
-    .chunk_engine(chunk_engine)
+    .host_engine(host_engine),
+    .next_engine(next_engine)
   );
 
   pta_segbuf segbuf (
@@ -315,7 +317,8 @@ module pta #(
     .host_desc_tdata(host_desc_tdata),
     .host_desc_tvalid(host_desc_tvalid),
     .host_desc_tready(host_desc_tready),
-    .chunk_engine(chunk_engine),
+    .host_engine(host_engine),
+    .next_engine(next_engine),
     .task_applied(task_applied)
   );
 

@@ -37,7 +37,8 @@ module pta_dispatch #(
   output logic [ENGINES-1:0]                  relink_done,
   input  logic [ENGINES-1:0]                  mk_done,
   input  logic [ENGINES-1:0]                  mk_busy,
-  input  logic [ENGINES-1:0]                  chunk_engine
+  input  logic [ENGINES-1:0]                  host_engine,
+  input  logic [ENGINES-1:0]                  next_engine
 );
 
   import pta_pkg::*;
@@ -761,7 +762,8 @@ module pta_dispatch #(
     .rst_n(rst_n),
     .scan_en(scan_en),
     .block(blocked),
-    .chunk_engine(chunk_engine),
+    .host_engine(host_engine),
+    .next_engine(next_engine),
     .rq_valid(rq_valid),
     .rq_ready(rq_ready),
     .rq(rq),

@@ -5,7 +5,8 @@ module pta_dispatch_sched #(
   input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic                                block,
-  input  logic [ENGINES-1:0]                  chunk_engine,
+  input  logic [ENGINES-1:0]                  host_engine,
+  input  logic [ENGINES-1:0]                  next_engine,
   input  logic [ENGINES-1:0]                  rq_valid,
   output logic [ENGINES-1:0]                  rq_ready,
   input  pta_pkg::read_req_t [ENGINES-1:0]    rq,
@@ -96,7 +97,13 @@ module pta_dispatch_sched #(
   } step_t;
 
   logic [ENGINES-1:0] favour;
+  logic [ENGINES-1:0] upcoming;
+  logic [ENGINES-1:0] spent;
   logic [ENGINES-1:0] eligible;
+  logic [ENGINES-1:0] starts;
+  logic [ENGINES-1:0] line_eligible;
+  logic [ENGINES-1:0] loads;
+  logic [ENGINES-1:0] walk_ends;
   step_t [ENGINES-1:0] step;
   logic [ENGINES-1:0] row_ready;
   logic [ENGINES-1:0][6:0] row_fill;
@@ -151,18 +158,23 @@ module pta_dispatch_sched #(
 
   assign rq_ready = ~waiting;
 
-  // The engine whose chunk is on the host stream is served first. Its hint comes from the
-  // placement unit through one register.
+  // The engine whose packet is on the host stream is served first until its walk ends a request,
+  // then the engine that the placement unit turns to next. Both hints come through one register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       favour <= '0;
+      upcoming <= '0;
+      spent <= '0;
     end else begin
-      favour <= chunk_engine;
+      favour <= host_engine;
+      upcoming <= next_engine;
+      spent <= favour & host_engine & (spent | (grant & issues & walk_ends));
     end
   end
 
-  // An idle engine takes its waiting request with a grant of its own, and a walk that ends takes
-  // the next request with its last grant. Neither happens while a link waits for the table.
+  // An idle engine takes its waiting request beside the line grant, or with a grant of its own when
+  // it links. A walk that ends takes the next request with its last grant. None of these happens
+  // while a link waits for the table.
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     logic [4:0] take;
     logic [6:0] next_line_rest;
@@ -250,14 +262,23 @@ module pta_dispatch_sched #(
 
   assign read_index = read_page;
 
-  // favoured engine first, then round robin
+  // A start loads only the engine's own walk from its held start row, and uses neither the buffer
+  // read nor the link write, so any number of engines can start beside one grant.
+  for (genvar e = 0; e < ENGINES; e++) begin : idle
+    assign starts[e] = eligible[e] && !walk[e].active && !links[e];
+  end
+
+  assign line_eligible = eligible & ~starts;
+  assign loads = grant | starts;
+
+  // host engine first, then the next one, then round robin
   always_comb begin
     grant = '0;
     grant_index = '0;
     any_grant = 1'b0;
     favoured = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (!any_grant && eligible[e] && favour[e]) begin
+      if (!any_grant && line_eligible[e] && favour[e] && !spent[e]) begin
         grant[e] = 1'b1;
         grant_index = INDEX_BITS'(e);
         any_grant = 1'b1;
@@ -265,14 +286,22 @@ module pta_dispatch_sched #(
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
-      if (!any_grant && eligible[e] && INDEX_BITS'(e) > last_grant) begin
+      if (!any_grant && line_eligible[e] && upcoming[e]) begin
+        grant[e] = 1'b1;
+        grant_index = INDEX_BITS'(e);
+        any_grant = 1'b1;
+        favoured = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!any_grant && line_eligible[e] && INDEX_BITS'(e) > last_grant) begin
         grant[e] = 1'b1;
         grant_index = INDEX_BITS'(e);
         any_grant = 1'b1;
       end
     end
     for (int e = 0; e < ENGINES; e++) begin
-      if (!any_grant && eligible[e]) begin
+      if (!any_grant && line_eligible[e]) begin
         grant[e] = 1'b1;
         grant_index = INDEX_BITS'(e);
         any_grant = 1'b1;
@@ -284,6 +313,7 @@ module pta_dispatch_sched #(
   // selects them.
   for (genvar e = 0; e < ENGINES; e++) begin : offer
     assign issues[e] = walk[e].active && !walk[e].discard;
+    assign walk_ends[e] = walk[e].ends;
     assign frees[e] = walk[e].active && walk[e].discard;
 
     // The chain of a held unit crosses from the last page of one line request to the first page
@@ -420,7 +450,7 @@ module pta_dispatch_sched #(
         waiting[e] <= 1'b0;
       end else if (rq_valid[e] && !waiting[e]) begin
         waiting[e] <= 1'b1;
-      end else if (grant[e] && step[e].promote) begin
+      end else if (loads[e] && step[e].promote) begin
         waiting[e] <= 1'b0;
       end
     end
@@ -447,7 +477,7 @@ module pta_dispatch_sched #(
 
     pta_clock_gate walk_gate (
       .clk(clk),
-      .enable(grant[e]),
+      .enable(loads[e]),
       .scan_en(scan_en),
       .gclk(walk_clk)
     );
@@ -464,7 +494,7 @@ module pta_dispatch_sched #(
 
     // Table writes after a row's fetch are copied into the held row, so that a row stays valid
     // until its walk moves on or its request is taken.
-    assign next_moves = grant[e] && reads_row[e];
+    assign next_moves = loads[e] && reads_row[e];
     assign next_fill_hit = fill_write && fill_page == walk[e].next;
     assign next_next_hit = next_write && next_page == walk[e].next;
     assign start_fill_hit = fill_write && fill_page == request[e].start.page;

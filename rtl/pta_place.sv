@@ -27,7 +27,8 @@ module pta_place #(
   output logic [95:0] host_desc_tdata,
   output logic host_desc_tvalid,
   input  logic host_desc_tready,
-  output logic [ENGINES-1:0] chunk_engine,
+  output logic [ENGINES-1:0] host_engine,
+  output logic [ENGINES-1:0] next_engine,
   output logic [ENGINES-1:0] task_applied
 );
 
@@ -143,10 +144,11 @@ module pta_place #(
   assign engine_ready = take_allowed ? grant : '0;
   assign take = |(engine_valid & engine_ready);
 
-  // engine switching at packet boundaries
+  // Engine switching at packet boundaries. A record of count 0 keeps the grant, so that it costs
+  // no engine change on the host stream.
   always_comb begin
     candidates = '0;
-    if (take & beat.last) begin
+    if (take & beat.last & beat_has_data) begin
       candidates = engine_valid & ~grant;
     end else if (~in_packet & ~(|(engine_valid & grant))) begin
       candidates = engine_valid;
@@ -198,9 +200,9 @@ module pta_place #(
     packet_desc.kind = packet_head.kind;
   end
 
-  // A header record is in its engine's output queue whole, so only a longer packet is a data
-  // chunk whose engine the read scheduler must keep fed.
-  assign chunk_engine = (in_packet && packet_bytes >= 12'(BHS_BYTES + AHS_MAX_BYTES)) ? grant : '0;
+  // read scheduler hints
+  assign host_engine = grant;
+  assign next_engine = {grant[ENGINES-2:0], grant[ENGINES-1]};
 
   // packet length
   assign packet_length = packet_bytes + 12'(beat.count);
