@@ -90,7 +90,7 @@ The output stream of each engine reaches the placement unit through one register
 unit switches between engines only at packet boundaries, sends one descriptor per packet, merges
 the completions of the configuration unit, and applies task commands in the order of the thread
 that carried them. A stalled engine returns no read credit, so the read bus then serves the engine
-whose packet is on the host stream.
+whose record is on the host stream and the engine that follows it there.
 
 The framing loop is the critical path. A beat can hold the tail of one PDU and the start of the next
 BHS, so the next boundary is computed from the parsed length in the same cycle and fed back to the
@@ -475,6 +475,36 @@ record, 518 beats. Both stay below the 520 ingress beats, so the host stream nee
 cycles when the ingress runs at full rate. A ready input registered at the port would either halve
 that rate or lose beats, which is why ``host_tready`` and ``host_desc_tready`` drive the output
 register enables directly.
+
+Read bus with the buffer full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the segment buffer is full, a beat is taken only as pages are freed behind the lines read, so
+the ingress runs at the rate of the read bus. Every line written is read once, which leaves the read
+bus no spare cycle. A cycle in which no line is granted is lost, and a line can be granted only to
+an engine with a credit. An engine whose record is not on the host stream fills its six-line input
+FIFO and its output queue and then takes no line until its record reaches the host stream. In steady
+state the lines therefore go to the engine on the host stream, and every cycle in which that engine
+does not deliver a host beat must find a credit in another engine.
+
+The engine on the host stream does not deliver in these cycles:
+
+* the two passes at each PDU start (see Context turnaround), two cycles per PDU,
+* the cycles after an engine change on the host stream until the new engine's first word is ready,
+* the beats of a record without bytes.
+
+The read scheduler serves the engine on the host stream first only until its walk ends its request,
+and then the engine that the placement unit grants next. That engine therefore holds lines in its
+input FIFO and its record at the head of its output queue when the grant moves, so an engine change
+costs no cycle. A record without bytes keeps the grant with its engine. An idle engine starts its
+request beside another engine's line grant, so no read cycle goes to a start, except where the
+request must be linked to the engine's previous one. What is left is the two passes per PDU,
+against the five cycles per PDU that the host stream can spare (515 of 520 beats). While they last,
+the scheduler grants lines to the engine that follows, which has room.
+
+With one connection, or with every connection on one engine, no other engine has work during the
+two passes. Those read cycles are lost, and the rate is 520 lines in 522 cycles, about 996 beats per
+1,000 cycles with 8 KB data PDUs.
 
 Header rate
 ~~~~~~~~~~~

@@ -408,21 +408,37 @@ then the start rows of waiting requests, in engine order. A table write to the p
 is copied into the row, also in the cycle in which the row arrives. A row is dropped when its walk
 moves to another page or a new request is taken. A walk through pages of one line therefore takes
 two cycles a page.
-A discard walk issues no line and frees one page of its range per grant. An idle engine starts its
-waiting request with a grant of its own, which issues nothing. A walk that ends starts the next
-waiting request of its engine with its last grant, so the requests of one engine follow each other
-without a gap.
+A discard walk issues no line and frees one page of its range per grant. A walk that ends starts the
+next waiting request of its engine with its last grant, so the requests of one engine follow each
+other without a gap.
+
+An idle engine whose start row is held starts its waiting request in the same cycle, beside the
+line grant of another engine. The start loads only that engine's walk and clears its request
+register. It takes the start row from the engine's own held copy, so it needs no table read, and it
+issues no line, frees no page and writes no link. Any number of engines can therefore start in one
+cycle beside one granted engine. A start that
+must link its request to the end of the previous one is the exception. The link write port takes
+one link per cycle and is selected by the grant, so such an engine waits for a grant of its own,
+which issues nothing. No start happens while the registered ``block`` is high or while a link waits
+for the table, as for a grant.
 
 At most one engine is granted per cycle, and none while the registered ``block`` is high. Every
 engine forms the walk, line and link that a grant of its own would produce, so the grant only loads
 the walk and selects the line and link. An engine is eligible while its line walk holds a credit,
-while its discard walk runs, or while it is idle with a waiting request. Each engine starts with six
-credits, spends one per line and gets one back with each ``line_pop``. The grant goes first to the
-engine whose packet is open on the host stream, and otherwise round robin. The placement unit names
-that engine on ``chunk_engine`` once 64 bytes of the packet have been taken and its last beat has
-not, so a header record of at most 64 bytes is never favoured. The dispatcher registers
-``chunk_engine`` once more before it uses it, and a favoured grant does not move the round-robin
-pointer. The line address and its tag leave the scheduler from flip-flops.
+while its discard walk runs, or while it is idle with a waiting request that links. Each engine
+starts with six credits, spends one per line and gets one back with each ``line_pop``. The grant
+goes in this order of priority:
+
+#. the engine whose record is on the host stream (``host_engine``), until its walk ends a request,
+#. the engine after it in round-robin order (``next_engine``), which the placement unit grants next
+   when that engine has a record ready,
+#. the other engines, round robin.
+
+Once the walk of the host engine has ended a request, the record on the host stream usually needs no
+further line, and serving the next engine fills that engine's input FIFO before its record reaches
+the host stream. The host engine still takes every cycle that the next engine cannot use. Both hints come from the placement
+unit through one register, and the first two priorities do not move the round-robin pointer. The
+line address and its tag leave the scheduler from flip-flops.
 
 When the next segment of a connection with held bytes is walked, its engine reads the held bytes and
 then the new segment as two consecutive line requests. The chain of a held unit therefore runs from
@@ -524,10 +540,10 @@ the completions given at once.
      - in
      - engines
      - Marker reached, and whether the connection has parked or held data
-   * - ``chunk_engine``
+   * - ``host_engine``, ``next_engine``
      - in
      - placement
-     - One-hot engine whose data packet is open on the host stream
+     - One-hot engine granted on the host stream, and the engine after it in round-robin order
    * - ``block``
      - in
      - arbiter, BIST port
@@ -897,11 +913,13 @@ pta_place
 The placement unit merges the engine streams and the completions of the configuration unit onto the
 two host channels. It grants one engine at a time and moves the grant only at a record boundary,
 round robin among the engines that have a record ready, so a packet is never interleaved with
-another. A beat is taken from the granted engine when the host data port and the descriptor FIFO
-both have room, no RESTART or configuration completion waits, and no task command is in progress.
-``ob_ready`` therefore does not depend on the contents of the beat. Each engine's stream enters the
-unit through a register stage with a skid register (``pta_place_port``), so the ``ob_ready`` that an
-engine sees is a flip-flop and the grant logic sees only registered beats.
+another. A record whose last beat carries no bytes, such as a descriptor-only record, leaves the
+grant with its engine while that engine has another record ready. A beat is taken from the granted
+engine when the host data port and the descriptor FIFO both have room, no RESTART or configuration
+completion waits, and no task command is in progress. ``ob_ready`` therefore does not depend on the
+contents of the beat. Each engine's stream enters the unit through a register stage with a skid
+register (``pta_place_port``), so the ``ob_ready`` that an engine sees is a flip-flop and the grant
+logic sees only registered beats.
 
 A record with a packet passes beat by beat to the host data port. The unit keeps the descriptor
 head of the first transfer of each record in one register, which is enough because the grant moves
@@ -913,9 +931,8 @@ from its data lanes. The FIFO holds two descriptors and is filled in this order 
 priority: RESTART after each reset, completions of the configuration unit, the completion of a task
 command, and engine records.
 
-While a packet of which 64 bytes have been taken is still open, ``chunk_engine`` names its engine,
-so that the read scheduler keeps that engine fed. A header record has at most 64 bytes and never
-raises it.
+``host_engine`` is the grant, and ``next_engine`` the engine after it in round-robin order, so that
+the read scheduler can feed the engine on the host stream and the one that follows it.
 
 Each host channel leaves through a port stage of an output register and a skid register. The stage
 takes a word while its skid register is empty, so the ready seen inside the unit is a flip-flop.
@@ -975,10 +992,10 @@ which keeps the partial CRC16 and the error flags of each task in its task conte
      - in
      - arbiter
      - Grant and read data (the arbiter's ``tk_rdata``)
-   * - ``chunk_engine``
+   * - ``host_engine``, ``next_engine``
      - out
      - dispatcher
-     - One-hot engine whose data packet is open, after its first 64 bytes
+     - One-hot grant, and the engine after it in round-robin order
    * - ``task_applied``
      - out
      - engines
