@@ -1320,12 +1320,12 @@ before the beat without bytes was added and were not run again.
 
 Known misses of pta_pi:
 
-* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 989 against the goals of
-  1000, in the locked limits and in the configuration, counted behind a full segment buffer (15,838
-  beats in 16,000 cycles, 989.8 per 1000, lowest 1,000-cycle span 978). The base workload reads 990
-  the same way on the base RTL. The loss is the block's own and not the configuration's, because the
-  window opens 1,000 cycles after the host is released, long after the last command. Its cause is
-  not traced in the testbench.
+* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 995 against the goals of
+  1000, in the locked limits and in the configuration, counted behind a full segment buffer (15,927
+  beats in 16,000 cycles, 995.4 per 1000, lowest 1,000-cycle span 985, on the RTL of commit
+  ebed823). The base workload reads 998 the same way. The loss is the block's own and not the
+  configuration's, because the window opens 1,000 cycles after the host is released, long after the
+  last command.
 * ``shared_thread_beats_per_kcycle`` reads 995 against its goal of 1000, as in the base revision
   (section Known weaknesses).
 * The latency row of the final revision with protection on (interface specification, section
@@ -2102,6 +2102,20 @@ reset_hold passed on a copy of the RTL in the build folder, not committed, whose
 skid registers in ``pta_place_port`` keep their value in reset, together with the rest of the reset
 run and the page audit. No fix of the capacity or rate faults was at hand, so those two cases have
 been seen to fail but not to pass.
+
+On commit ebed823, with the read scheduler's priorities and starts beside the line grant (unit
+descriptions, section Read scheduler), ``make bench SIGNOFF_CORES=2`` passed the design check and
+all twelve runs (42 s together). sustained read 20,000 beats in 20,000 cycles, 1000.0 per 1000,
+lowest span 1000, where its parent commit read 987.2. The figures were ``ingress_beats_per_kcycle``
+998 (15,980 beats in 16,000 cycles, lowest span 992), ``single_connection_beats_per_kcycle`` 995,
+``shared_thread_beats_per_kcycle`` 995, ``header_pdus_per_kcycle`` 285 (287 on the parent commit)
+and ``context_turnaround_cycles`` 3. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make
+pi-rtl`` passed its twelve runs (82 s together), sustained at 1000.0, and read
+``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` 995.
+A probe bench in the build folder, not committed, ran the workload's connection set with 20
+segments each behind a full buffer on the same RTL. It read 998.0 per 1000 over 20,000 cycles, and
+no line was read in 41 of those cycles. In all 41 engine 0, which carries six of the 16
+connections, had no read credit and engine 2 had no waiting request, and engine 1 had none in 39.
 
 Known weaknesses
 ----------------
