@@ -12,9 +12,10 @@ patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of th
 build/pi/rtl (8,646 logic cells more than the base on the current RTL, against 2,500 planned,
 runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
-testbench (eco/pi/tb) passes all twelve runs on that RTL, and `signoff run signoff/pta_pi.toml`
-passes design, bench, coverage and mutants, while its ingress figure reads 999 against the goal of
-1000 (doc/verification.rst, Results of pta_pi). It is not implemented.
+testbench (eco/pi/tb) passes all twelve runs on that RTL (`make bench-pi`, commit ebed823), while its
+ingress figure, counted with the segment buffer full, reads 995 against the goal of 1000, and its
+synthesis gives 99,431 logic cells against at most 99,000 (doc/verification.rst, Results of pta_pi).
+It is not implemented.
 
 ![Placement of run 37: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
@@ -64,10 +65,10 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles | 1000 | bench |
-| One connection | at least 1000 beats per 1000 cycles | 1000 | bench |
+| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 998 in the workload run (990 before the read scheduler's mend); the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 (987.2 before) | bench, commit ebed823 |
+| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7), two passes at each PDU start | bench, commit ebed823 |
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
-| Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
+| Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 (287 before commit ebed823) | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
 | Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits cd161cf and a1d5cd2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and a1d5cd2 |
@@ -160,12 +161,17 @@ engine-interface.rst the last RTL change).
   and 18 more cells placed at -5.923 ns (run 43) and was reverted, so the placed slack can move by
   several nanoseconds with any change of the netlist. Run 39 placed the R37 fix
   before the page free was registered and lost 6 ns (runs/route-sixth.rst).
-- Throughput: two connections of one thread that alternate segments reach 995 ingress beats per
-  1000 cycles in the single run, with the segment buffer full, against the locked goal of 1000
-  (977 before commits efc7ab2 and d0d87ba, 806 on the frozen RTL). A change of connection inside a
-  PDU's data and the task lookup of a Data-In of the same task no longer cost the walk a cycle, but
-  each PDU start still costs two passes, for the lines that hold the end of one region and the start
-  of the next. One connection measured with the buffer full also reaches 995 (runs/rtl-closure.rst).
+- Throughput, counted with the segment buffer full (host ready held low until a segment beat has
+  waited 64 cycles, then both ready inputs high): the workload run reads 998 ingress beats per 1000
+  cycles against the locked goal of 1000 (commit ebed823). The case sustained (connections 0 to 15,
+  both digests, placed 8 KB Data-In) takes a beat in every cycle since the read scheduler serves
+  the engine on the host stream from its packet's first beat and starts idle engines beside another
+  engine's line grant (987.2 before). In the workload's set engine 0 carries six connections
+  against five on the others, and in about 2 of 1,000 cycles no line is read, because engine 0 has
+  no read credit and the other engines have no waiting request. One connection, and two
+  connections of one thread alternating, reach 995: each PDU start costs two passes, for the lines
+  that hold the end of one region and the start of the next, and no other engine has work in those
+  cycles (design plan, Throughput). The final revision's protected workload reads 995.
 - RTL after the freeze: the two context slots, the connection change and early task read, the
   fixes of review rows R30 to R32 and R36, and the walker's placement decision from copies bring the
   netlist to 92,311 logic cells and 20,065 flip-flops (commit c5f4c72, runs/rtl-closure.rst). Run 34
