@@ -429,7 +429,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     .scan_en(scan_en),
     .append(append),
     .append_new(append_new),
-    .append_line(head_data),
+    .append_line(append_line),
     .append_lo(append_lo),
     .append_count(append_count),
     .append_commit(append_commit),
@@ -686,6 +686,14 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic framing_found;
   logic known_now;
   logic piece_edge;
+  logic [3:0] edge_mask;
+  logic framing_split;
+  logic split;
+  logic split_go;
+  logic [2:0] split_from;
+  logic [2:0] split_to;
+  logic [3:0] split_first;
+  logic [127:0] append_line;
   logic edge_wait;
   logic edge_peek;
   logic lanes_current;
@@ -871,13 +879,15 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign known_now = live && !unframed && !in_data && !header_known && header_count >= 7'd5 && !reread;
   assign framing_found = (known_now || edge_peek) && header_ahs > 8'd4;
 
-  // A header that has fewer than five bytes at the end of a piece is decided before the next piece is
-  // walked, so that a framing error leaves the next piece whole. The output queue writes the lanes past its
-  // fill from the head line every cycle, so one cycle after the next piece's line is in place byte 4 can be
-  // read there, when that line holds it.
-  assign edge_wait = piece_edge && header_partial && header_count < 7'd5 && !skipping;
+  // A header that has fewer than five bytes at the end of a piece is decided before the next line is
+  // walked, and so is every later line until byte 4 is in. A framing error then leaves the rest of the
+  // piece whole, and the collected bytes are split at their piece edges. The output queue writes the lanes
+  // past its fill from the head line every cycle, so one cycle after a line is in place byte 4 can be read
+  // there, when that line holds it.
+  assign edge_wait = edge_mask != 4'd0 && header_partial && header_count < 7'd5 && !skipping;
   assign edge_peek = edge_wait && lanes_current && (line_available[4:2] != 3'd0 || 3'(line_available[1:0]) + header_count[2:0] >= 3'd5);
   assign framing_error = framing_bad;
+  assign framing_split = framing_error && (edge_mask & ~(4'b0001 << 2'(header_count[1:0] - 2'd1))) != 4'd0;
   assign digest_bad = digest_miss != 8'd0;
   assign header_digest_failed = header_checked && digest_bad;
 
@@ -913,7 +923,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       pass_stall = 1'b1;
     if (!skipping && !unframed && in_data && placed && !base_valid && !packet_open && remaining_out != 5'd0)
       pass_stall = 1'b1;
-    if (framing_found || header_digest_failed || (edge_wait && !lanes_current))
+    if (framing_found || framing_error || split || header_digest_failed || (edge_wait && !lanes_current))
       pass_stall = 1'b1;
     if (!desc_free && (header_may_end || (in_data && remaining != 5'd17) || head_last || (head_page_end && current_kind == JOB_HELD)))
       pass_stall = 1'b1;
@@ -973,12 +983,29 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     end
 
     // A framing error found behind the end of a segment or held piece closes the raw packet there, so
-    // the bytes of the next piece start a packet of their own.
+    // the bytes of the next piece start a packet of their own. Collected bytes with a piece edge inside
+    // are dropped from the queue and appended again from the header entry, one raw packet per piece.
     if (framing_error) begin
-      commit_full = 1'b1;
-      if (piece_edge)
-        close = 1'b1;
+      if (framing_split) begin
+        rollback = 1'b1;
+      end else begin
+        commit_full = 1'b1;
+        if (piece_edge)
+          close = 1'b1;
+      end
       out_desc.kind = KIND_RAW;
+    end
+
+    if (split) begin
+      append_lo = 4'(split_from);
+      append_count = 5'(split_to - split_from);
+      append_commit = 1'b1;
+      append_hold = 1'b0;
+    end
+
+    if (split_go) begin
+      append = 1'b1;
+      close = edge_mask != 4'd0;
     end
 
     if (reread)
@@ -1001,6 +1028,19 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       out_desc = command_desc;
     end
   end
+
+  // The bytes of each piece are appended from the header entry, so the queue's rotation brings them to
+  // lane 0. Edges close a packet, and the bytes after the last edge stay open for the rest of the piece.
+  always_comb begin
+    split_first = edge_mask & (~edge_mask + 4'd1);
+    split_to = 3'(header_count);
+    for (int edge_index = 3; edge_index >= 0; edge_index--)
+      if (split_first[edge_index])
+        split_to = 3'(edge_index + 1);
+  end
+
+  assign split_go = split && may_write && desc_free && out_free != 3'd0;
+  assign append_line = {head_data[127:32], split ? first_word[31:0] : head_data[31:0]};
 
   // page list
   always_comb begin
@@ -1539,6 +1579,8 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       unframe_event <= 1'b0;
       framing_bad <= 1'b0;
       piece_edge <= 1'b0;
+      edge_mask <= '0;
+      split <= 1'b0;
       lanes_current <= 1'b0;
       placed_decision <= 1'b0;
       skipping <= 1'b0;
@@ -1611,7 +1653,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       if (framing_error) begin
         unframe_event <= 1'b1;
         packet_kind <= KIND_RAW;
-        if (piece_edge)
+        if (piece_edge || framing_split)
           packet_open <= 1'b0;
       end
 
@@ -1655,6 +1697,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                   task_state <= TASK_IDLE;
               end
               header_count <= header_count + 7'(take);
+              edge_mask <= (header_count == 7'd0) ? 4'd0 : edge_mask;
+              if (line_done && (head_last || piece_close) && pass_count[6:3] == 4'd0 && pass_count[2:0] != 3'd0 && pass_count[2:0] <= 3'd4)
+                edge_mask <= ((header_count == 7'd0) ? 4'd0 : edge_mask) | (4'b0001 << 2'(pass_count[1:0] - 2'd1));
               if (header_end) begin
                 packet_open <= 1'b0;
                 header_count <= '0;
@@ -1746,6 +1791,25 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
         default: ;
       endcase
+
+      // split at the piece edges, with the sequence number taken back to the first collected byte
+      if (framing_split) begin
+        split <= 1'b1;
+        split_from <= '0;
+        {seq_high, seq_low} <= packet_seq;
+        seq_high_next <= packet_seq[31:5];
+        seq_next_due <= 1'b1;
+        seq_pending <= 1'b0;
+      end
+      if (split_go) begin
+        split_from <= split_to;
+        edge_mask <= edge_mask & ~split_first;
+        split <= edge_mask != 4'd0 && (edge_mask != split_first || split_to != 3'(header_count));
+        packet_open <= edge_mask == 4'd0;
+        packet_kind <= KIND_RAW;
+        seq_low <= seq_low + 5'(split_to - split_from);
+        seq_pending <= 5'(split_to - split_from) > ~seq_low;
+      end
 
       // begin a job, in the cycle that stores the last one when it uses another slot
       if (job_begin) begin
@@ -1854,6 +1918,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   // The lane mask, the pass count and the data total take a line to hold at most 16 bytes. The size of
   // the head line is loaded only with a line, so it is checked only while there is one.
   assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> line_available <= 5'd16);
+
+  // a split starts with at most four collected bytes and ends before the walk goes on
+  assert property (@(posedge clk) disable iff (!rst_n) framing_error |-> edge_mask == 4'd0 || header_count < 7'd5);
+  assert property (@(posedge clk) disable iff (!rst_n) split |-> walk_running && job_active && !pass_go);
 
   // lanes of a digest pass
   logic [15:0] span_lanes;
