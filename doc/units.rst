@@ -628,13 +628,21 @@ and sets the kind of the open register to RAW.
 
 The framing decision is taken in the cycle after the pass that walks BHS byte 4, and the walk
 neither passes nor stores the context before it. When that pass ended a segment or a held piece of
-one, the raw packet is closed at once, so the bytes of the next piece start a packet of their own and
-the packet does not wait for a later record. A header that has fewer than five bytes at the end of a
-piece is decided before the next piece is walked. The output queue writes the lanes past its fill
-from the head line in every cycle, so byte 4 can be read there one cycle after the next piece's line
-is at the head, when that line holds it. A header digest that fails on the last pass of a walk is
-known a cycle later, which can be the cycle in which the context is stored, so the stored unframed
-flag includes it.
+one, the raw packet is closed at once, so the bytes of the next piece start a packet of their own
+and the packet does not wait for a later record. While the header is collected, the walker marks in
+a four-bit mask each piece that ends with one to four header bytes in hand. Once a mark is set,
+every later line is decided before it is walked, until byte 4 is in. The output queue writes the
+lanes past its fill from the head line in every cycle, so byte 4 can be read there one cycle after a
+line is at the head, when that line holds it. A framing error found behind a mark therefore finds at
+most four collected bytes, in lanes 0 to 3 of the header's entry. When a mark lies below the last
+collected byte, the walker rolls the queue back to that entry and takes the sequence number back to
+BHS byte 0. It then appends the collected bytes again from the entry, one piece in each cycle in
+which the descriptor register is free, and the queue's rotation brings each piece to lane 0. Each
+marked piece end closes a RAW packet, and the bytes after the last mark stay in an open RAW packet,
+which the rest of their piece joins. The walk waits until the last piece is appended.
+
+A header digest that fails on the last pass of a walk is known a cycle later, which can be the cycle
+in which the context is stored, so the stored unframed flag includes it.
 
 The next header position is computed in the cycle in which the length is parsed. A candidate length
 is formed for each start lane in parallel, and the current offset selects one. A header-only PDU

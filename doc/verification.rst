@@ -2127,10 +2127,6 @@ None is covered by a run yet, except where the item says so.
   starts at 1 while the synchronizer output starts at 0, so the simulator sees no falling edge and
   the stage is cleared only at the first clock edge. An assertion can then fire in that first cycle,
   which a level-sensitive reset in silicon would not allow. Seed 1 gives no failure in that cycle.
-* A framing error whose BHS bytes 0 to 4 lie in three segments or more delivers the bytes before the
-  segment that holds byte 4 as one RAW packet instead of one packet per segment. It needs a segment of
-  at most three bytes that lies wholly inside BHS bytes 1 to 3. When bytes 0 to 4 lie in one or two
-  segments, a RAW packet ends at every segment edge.
 * After the walk makes a connection unframed in mid-walk (digest error or fifth held page), the
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case
