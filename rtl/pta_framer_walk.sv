@@ -291,6 +291,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // output queue
   logic append;
+  logic [127:0] append_line;
   logic append_new;
   logic [3:0] append_lo;
   logic [4:0] append_count;
@@ -693,7 +694,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [2:0] split_from;
   logic [2:0] split_to;
   logic [3:0] split_first;
-  logic [127:0] append_line;
+  logic [4:0] seq_step;
   logic edge_wait;
   logic edge_peek;
   logic lanes_current;
@@ -1040,6 +1041,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   end
 
   assign split_go = split && may_write && desc_free && out_free != 3'd0;
+  assign seq_step = split ? 5'(split_to - split_from) : take;
   assign append_line = {head_data[127:32], split ? first_word[31:0] : head_data[31:0]};
 
   // page list
@@ -1595,6 +1597,12 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       seq_pending <= 1'b0;
       seq_next_due <= 1'b0;
 
+      // sequence number of a pass or a split step
+      if (pass_go || split_go) begin
+        seq_low <= seq_low + seq_step;
+        seq_pending <= split ? seq_step > ~seq_low : seq_carry;
+      end
+
       // task lookup progress
       if (tk_req) begin
         task_state <= tk_gnt ? TASK_WAIT : TASK_REQUEST;
@@ -1669,8 +1677,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
             job_active <= 1'b0;
 
           if (pass_go) begin
-            seq_low <= seq_low + take;
-            seq_pending <= seq_carry;
             if (!skipping)
               piece_edge <= line_done && (head_last || piece_close);
             if (line_done) begin
@@ -1764,10 +1770,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
             current_lines <= 1'b1;
             current_index <= live_index;
             current_conn <= live_conn;
-            {seq_high, seq_low} <= packet_seq;
-            seq_high_next <= packet_seq[31:5];
-            seq_next_due <= 1'b1;
-            seq_pending <= 1'b0;
             line_index <= header_pointer.line;
             held_page <= '0;
             packet_open <= 1'b0;
@@ -1792,14 +1794,18 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         default: ;
       endcase
 
-      // split at the piece edges, with the sequence number taken back to the first collected byte
-      if (framing_split) begin
-        split <= 1'b1;
-        split_from <= '0;
+      // a re-read and a split start again from the first collected byte
+      if ((reread && request_ready) || framing_split) begin
         {seq_high, seq_low} <= packet_seq;
         seq_high_next <= packet_seq[31:5];
         seq_next_due <= 1'b1;
         seq_pending <= 1'b0;
+      end
+
+      // split at the piece edges
+      if (framing_split) begin
+        split <= 1'b1;
+        split_from <= '0;
       end
       if (split_go) begin
         split_from <= split_to;
@@ -1807,8 +1813,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
         split <= edge_mask != 4'd0 && (edge_mask != split_first || split_to != 3'(header_count));
         packet_open <= edge_mask == 4'd0;
         packet_kind <= KIND_RAW;
-        seq_low <= seq_low + 5'(split_to - split_from);
-        seq_pending <= 5'(split_to - split_from) > ~seq_low;
       end
 
       // begin a job, in the cycle that stores the last one when it uses another slot
