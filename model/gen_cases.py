@@ -2167,14 +2167,60 @@ def framing_error_pdu(case, lead, rest):
     return iscsi.Pdu((header + filler)[:lead + rest])
 
 
+# rounds of case framing_edges with BHS bytes 0 to 4 in three to five segments: the sizes of the pieces ahead
+# of the segment that holds byte 4, digests, idle cycles between segments, whether the first piece ends the
+# segment of the PDU ahead, and the piece after which a segment of connection 46 (thread 4) or 47 (thread 5)
+# comes in
+FRAMING_SPLIT_ROUNDS = (
+    ((1, 1), False, 0, False, None),
+    ((2, 1), True, 0, True, None),
+    ((1, 3), False, 200, False, None),
+    ((2, 2), True, 0, False, (1, 46)),
+    ((3, 1), False, 40, True, (1, 47)),
+    ((1, 1, 1), False, 0, False, None),
+    ((2, 1, 1), True, 200, False, None),
+    ((1, 2, 1), False, 0, True, (2, 46)),
+    ((1, 1, 2), True, 0, False, (1, 47)),
+    ((1, 1, 1, 1), False, 0, False, None),
+    ((1, 1, 1, 1), True, 200, True, None),
+    ((1, 1, 1, 1), True, 0, False, (3, 47)),
+    ((1, 1, 1, 1), False, 40, False, (2, 46)),
+)
+
+
 def case_framing_edges():
     # A framing error whose BHS starts at a segment edge or in the last line of a segment. Connection 41
-    # gets the first 5 or 3 bytes of the BHS in a segment of their own, back to back with the rest or
-    # apart. Connection 2 ends a segment with 8 BHS bytes in lanes 8 to 15, and connection 3 of the same
-    # engine sends a segment in between. Last, the same without anything after, so the 8-byte RAW
-    # packet must come without a later record of the connection.
+    # first gets BHS bytes 0 to 4 in three to five segments, with the pieces ahead of the segment that
+    # holds byte 4 held, and then the first 5 or 3 bytes of the BHS in a segment of their own, back to
+    # back with the rest or apart. Connection 2 ends a segment with 8 BHS bytes in lanes 8 to 15, and
+    # connection 3 of the same engine sends a segment in between. Last, the same without anything after,
+    # so the 8-byte RAW packet must come without a later record of the connection.
     case = Case("framing_edges", 120, allow_raw=True)
     rng = case.random
+    for pieces, digests, gap, attached, neighbour in FRAMING_SPLIT_ROUNDS:
+        flow = Flow(case, 41, rng.getrandbits(32), header_digest=digests, data_digest=digests)
+        words = [flow.init()]
+        if neighbour:
+            after, conn = neighbour
+            other = Flow(case, conn, rng.getrandbits(32), header_digest=digests, data_digest=digests)
+            other.nop_in(40)
+            words.append(other.init())
+        case.config(*words)
+        flow.nop_in(40)
+        start = flow.end()
+        flow.add(framing_error_pdu(case, 8, 100))
+        cuts = list(itertools.accumulate(pieces, initial=start))
+        if not attached:
+            flow.send(0, start)
+            case.wait(gap)
+        for index, (begin, end) in enumerate(zip(cuts, cuts[1:] + [flow.end()])):
+            flow.send(0 if index == 0 and attached else begin, end)
+            expect_raw(case, 41, flow.seq(begin), end - begin)
+            if neighbour and index + 1 == after:
+                other.send(0, other.end())
+            case.wait(gap)
+        case.wait(100)
+
     for lead, gap in ((5, 0), (3, 0), (5, 300)):
         flow = Flow(case, 41, rng.getrandbits(32), header_digest=False, data_digest=False)
         case.config(flow.init())
