@@ -537,15 +537,98 @@ Three later cases put the unframing events and the sequence window against a seg
 Digests are off unless stated, and each round starts with CONN_INIT.
 
 framing_edges, behind skip_release in the errors run, sends a BHS with TotalAHSLength 5 after an
-88-byte PDU. On connection 41 (thread 5) the first 5 or 3 bytes of that BHS form a segment of their
-own, and a 100-byte segment follows, back to back or 300 cycles later. The expected output is one
-RAW packet for each segment, 5 bytes at 88 and 100 bytes at 93 (or 3 and 100). On connection 2 the
-BHS starts in lane 8 of the last line of a 96-byte segment, and an 88-byte segment of connection 3,
-on the same engine, comes next. With 100 more bytes of connection 2 the output is RAW packets of 8
-bytes at 88 and 100 bytes at 96. In the last round connection 2 sends nothing more and no record of
-that engine follows, so the 8-byte packet must come without a later record. The model acts on a
-framing error as soon as BHS bytes 0 to 7 are in, and the interface specification does not say
-whether a design may wait for more bytes when fewer than eight are held.
+88-byte PDU (96 bytes with digests). In its first thirteen rounds, on connection 41 (thread 5), BHS
+bytes 0 to 4 lie in three to five segments. Each segment ahead of the one that holds byte 4 carries
+1 to 3 BHS bytes, and all but the first lie inside BHS bytes 1 to 3. The segment that holds byte 4
+carries the rest of the BHS and 60 more bytes. The first piece is a segment of its own or ends the
+segment of the PDU ahead, and every segment of the round is followed by the same number of idle
+cycles. In five rounds a segment of connection 46 (thread 4) or 47 (thread 5), one PDU on the same
+engine, comes in after one of the pieces. The expected output is one RAW packet for the bytes held
+from each segment and one for the segment that holds byte 4, each with its own sequence number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 24 24
+
+   * - Pieces ahead of byte 4
+     - Digests
+     - Idle cycles
+     - First piece
+     - Segment in between
+   * - 1, 1
+     - none
+     - 0
+     - own segment
+     - none
+   * - 2, 1
+     - both
+     - 0
+     - ends the PDU
+     - none
+   * - 1, 3
+     - none
+     - 200
+     - own segment
+     - none
+   * - 2, 2
+     - both
+     - 0
+     - own segment
+     - 46 after the first piece
+   * - 3, 1
+     - none
+     - 40
+     - ends the PDU
+     - 47 after the first piece
+   * - 1, 1, 1
+     - none
+     - 0
+     - own segment
+     - none
+   * - 2, 1, 1
+     - both
+     - 200
+     - own segment
+     - none
+   * - 1, 2, 1
+     - none
+     - 0
+     - ends the PDU
+     - 46 after the second piece
+   * - 1, 1, 2
+     - both
+     - 0
+     - own segment
+     - 47 after the first piece
+   * - 1, 1, 1, 1
+     - none
+     - 0
+     - own segment
+     - none
+   * - 1, 1, 1, 1
+     - both
+     - 200
+     - ends the PDU
+     - none
+   * - 1, 1, 1, 1
+     - both
+     - 0
+     - own segment
+     - 47 after the third piece
+   * - 1, 1, 1, 1
+     - none
+     - 40
+     - own segment
+     - 46 after the second piece
+
+Then, without digests, the first 5 or 3 bytes of the BHS form a segment of their own on connection
+41, and a 100-byte segment follows, back to back or 300 cycles later. The expected output is 5 bytes
+at 88 and 100 bytes at 93 (or 3 and 100). On connection 2 the BHS starts in lane 8 of the last line
+of a 96-byte segment, and an 88-byte segment of connection 3, on the same engine, comes next. With
+100 more bytes of connection 2 the output is RAW packets of 8 bytes at 88 and 100 bytes at 96. In
+the last round connection 2 sends nothing more and no record of that engine follows, so the 8-byte
+packet must come without a later record. The model acts on a framing error as soon as BHS bytes 0
+to 7 are in, which is where the interface specification (section Headers) places it.
 
 digest_edges, behind split_continue in the split run, uses connection 7 (thread 1) with header
 digests. A 120-byte segment of connection 7 ends with the header digest of a PDU that fails it, and
@@ -1900,6 +1983,31 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The thirteen rounds of framing_edges in which BHS bytes 0 to 4 lie in three to five segments
+(section Unframing at segment edges) fail on the RTL of commit ebed823 and stay in until the RTL is
+fixed. ``make bench SIGNOFF_CORES=2`` on commit 2db61e3 passed the design check and eleven of the
+twelve runs, with figures of 998 for ingress, 995 for a single connection and for a shared
+thread, 285 header PDUs and a turnaround of 3 cycles. The errors run passed its own case and skip_release and failed at
+the first round of framing_edges, whose pieces of 1 and 1 bytes come from two segments::
+
+    ERROR cycle 17349: connection 41: descriptor out of order or wrong (expect line 13)
+      expected kind 5 RAW conn 41 flags 00 len/code 1 info 0000000083d2f99f
+      actual   kind 5 RAW conn 41 flags 00 len/code 2 info 0000000083d2f99f
+
+The RAW packet of the segment that holds byte 4, 106 bytes at the next sequence number, was right.
+The testbench stops after five errors, so each of the thirteen rounds was also run alone, followed
+by the older rounds, from case files that the same generator wrote to the build folder. They ran as
+the errors run, with empty cases behind it, of a bench built in the build folder from the same
+sources with an error limit of 1,000. Every round failed the same way: the bytes held from all
+segments ahead of the one that holds byte 4 came out as one RAW packet of 2, 3 or 4 bytes, and the
+segment that holds byte 4 as one correct RAW packet. The errors run with the case files of commit
+1482cf5, whose framing_edges has only the rounds with BHS bytes 0 to 4 in one or two segments,
+passes on the same RTL. The new rounds add about 4,700 cycles to the errors run, which cannot be
+timed whole while it fails. ``make mutants`` was not run, because coverage and mutants need every
+run to pass. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the bench patch
+applied unchanged, passed eleven of its twelve runs. ``+test=errors +then=backpressure`` failed in
+framing_edges at the same cycle and descriptor as the base, so the backpressure phase did not start.
+
 The cases framing_edges, digest_edges and window_edge (section Unframing at segment edges) fail
 on commit 5d4a0c9 and stay in until the RTL is fixed. ``make bench SIGNOFF_CORES=2`` passed the
 design check and nine of the twelve runs, with the figures unchanged. The errors, split and order
@@ -2127,10 +2235,6 @@ None is covered by a run yet, except where the item says so.
   starts at 1 while the synchronizer output starts at 0, so the simulator sees no falling edge and
   the stage is cleared only at the first clock edge. An assertion can then fire in that first cycle,
   which a level-sensitive reset in silicon would not allow. Seed 1 gives no failure in that cycle.
-* A framing error whose BHS bytes 0 to 4 lie in three segments or more delivers the bytes before the
-  segment that holds byte 4 as one RAW packet instead of one packet per segment. It needs a segment of
-  at most three bytes that lies wholly inside BHS bytes 1 to 3. When bytes 0 to 4 lie in one or two
-  segments, a RAW packet ends at every segment edge.
 * After the walk makes a connection unframed in mid-walk (digest error or fifth held page), the
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case

@@ -12,9 +12,9 @@ patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of th
 build/pi/rtl (8,646 logic cells more than the base on the current RTL, against 2,500 planned,
 runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
-testbench (eco/pi/tb) passes all twelve runs on that RTL, and `signoff run signoff/pta_pi.toml`
-passes design, bench, coverage and mutants, while its ingress figure reads 999 against the goal of
-1000 (doc/verification.rst, Results of pta_pi). It is not implemented.
+testbench (eco/pi/tb) passes eleven of its twelve runs on that RTL. The errors run fails in
+framing_edges as in the base, and the ingress figure reads 995 against the goal of 1000 (`make
+bench-pi` on commit 2db61e3, verification plan, section Results of pta_pi). It is not implemented.
 
 ![Placement of run 37: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
@@ -69,7 +69,7 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 287 | bench |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits cd161cf and a1d5cd2 |
+| Testbench | every run passes | 11 of 12 runs: the errors run fails in the rounds of framing_edges with BHS bytes 0 to 4 in three to five segments (commit 2db61e3); 12 of 12 before them, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits 2db61e3, cd161cf and a1d5cd2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and a1d5cd2 |
 | Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commits cd161cf and a1d5cd2 |
 | Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,217 logic cells and 20,999 flip-flops with the walker restructure (run 46); 88,936 at commit cd161cf; 94,802 before the size cut (runs 40 and 41) | sign-off size, run 46 and commit cd161cf |
@@ -187,6 +187,11 @@ engine-interface.rst the last RTL change).
   the round with buffers lost it (-1.202 ns).
 - Not done: a sign-off of the current RTL's layout, a record of the sign-off figures
   (runs/signoff.csv), and the final revision's implementation.
+- Framing errors across segment edges: when BHS bytes 0 to 4 lie in three segments or more, the
+  bytes held from the segments ahead of the one that holds byte 4 go out as one RAW packet, where
+  the interface specification gives one packet per segment. framing_edges fails in the errors run of
+  both revisions until the walker is mended (verification plan, section Known misses of the base
+  revision).
 
 Each open check stands in signoff/pending with its figure.
 
