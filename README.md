@@ -70,7 +70,7 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 (287 before commit ebed823) | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 12 of 12 runs, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits cd161cf and a1d5cd2 |
+| Testbench | every run passes | 11 of 12 runs: the errors run fails in the rounds of framing_edges with BHS bytes 0 to 4 in three to five segments (commit 2db61e3); 12 of 12 before them, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits 2db61e3, cd161cf and a1d5cd2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and a1d5cd2 |
 | Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commits cd161cf and a1d5cd2 |
 | Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,217 logic cells and 20,999 flip-flops with the walker restructure (run 46); 88,936 at commit cd161cf; 94,802 before the size cut (runs 40 and 41) | sign-off size, run 46 and commit cd161cf |
@@ -193,6 +193,11 @@ engine-interface.rst the last RTL change).
   the round with buffers lost it (-1.202 ns).
 - Not done: a sign-off of the current RTL's layout, a record of the sign-off figures
   (runs/signoff.csv), and the final revision's implementation.
+- Framing errors across segment edges: when BHS bytes 0 to 4 lie in three segments or more, the
+  bytes held from the segments ahead of the one that holds byte 4 go out as one RAW packet, where
+  the interface specification gives one packet per segment. framing_edges fails in the errors run of
+  both revisions until the walker is mended (verification plan, section Known misses of the base
+  revision).
 
 Each open check stands in signoff/pending with its figure.
 
