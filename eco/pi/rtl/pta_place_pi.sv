@@ -409,18 +409,55 @@ module pta_place_pi (
   end
 
   // block windows and the field, from the carried beat and this one
+  // Byte k of the funnel is byte k + 1 + edge of the carried beat followed by this one. It is built
+  // from two ranks of kit four-way multiplexers, by the low and then the high half of the edge,
+  // which synthesis would otherwise map to a deeper tree of two-way selects.
   logic [127:0] funnel_in;
+  logic [255:0] stream;
+  logic [35*8+7:0] near;
   logic [191:0] funnel;
   logic [127:0] window;
   logic [63:0] field;
 
   assign funnel_in = process_flush ? 128'd0 : beat_data;
+  assign stream = {funnel_in, carry};
 
-  always_comb begin
-    funnel = 192'({funnel_in, carry} >> {5'(edge_now) + 5'd1, 3'd0});
-    window = funnel[127:0];
-    field = field_upper ? funnel[191:128] : funnel[63:0];
+  for (genvar index = 0; index < 36 * 8; index++) begin : near_bit
+    localparam int BYTE = index / 8;
+    localparam int BIT = index % 8;
+    logic [3:0] choices;
+
+    for (genvar step = 0; step < 4; step++) begin : choice
+      if (BYTE + 1 + step < 32)
+        assign choices[step] = stream[8 * (BYTE + 1 + step) + BIT];
+      else
+        assign choices[step] = 1'b0;
+    end
+
+    if (BYTE + 1 < 32) begin : mux
+      pta_mux4 low_mux (
+        .data(choices),
+        .select(edge_now[1:0]),
+        .value(near[index])
+      );
+    end else begin : zero
+      assign near[index] = 1'b0;
+    end
   end
+
+  for (genvar index = 0; index < 192; index++) begin : funnel_bit
+    localparam int BYTE = index / 8;
+    localparam int BIT = index % 8;
+
+    pta_mux4 high_mux (
+      .data({near[8 * (BYTE + 12) + BIT], near[8 * (BYTE + 8) + BIT], near[8 * (BYTE + 4) + BIT], near[index]}),
+      .select(edge_now[3:2]),
+      .value(funnel[index])
+    );
+  end
+
+  assign window = funnel[127:0];
+  assign field = field_upper ? funnel[191:128] : funnel[63:0];
 
   // CRC16 of the window that ends in this cycle
   logic [3:0] crc_first;
