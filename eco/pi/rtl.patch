@@ -11,7 +11,7 @@ diff -ruN a/rtl/pta.sv b/rtl/pta.sv
  
    logic buf_wr_en;
    logic [8:0] buf_wr_addr;
-@@ -297,6 +300,9 @@
+@@ -300,6 +303,9 @@
      .cf_valid(cf_valid),
      .cf_ready(cf_ready),
      .cf_desc(cf_desc),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/pta.sv b/rtl/pta.sv
      .pl_req(pl_req),
      .pl_we(pl_we),
      .pl_addr(pl_addr),
-@@ -332,7 +338,10 @@
+@@ -335,7 +341,10 @@
      .unframe_event(unframe_event),
      .cf_valid(cf_valid),
      .cf_ready(cf_ready),
@@ -151,7 +151,7 @@ diff -ruN a/rtl/pta_config.sv b/rtl/pta_config.sv
 diff -ruN a/rtl/pta_dispatch.sv b/rtl/pta_dispatch.sv
 --- a/rtl/pta_dispatch.sv
 +++ b/rtl/pta_dispatch.sv
-@@ -163,7 +163,8 @@
+@@ -174,7 +174,8 @@
    assign cmd_tag = in_beat.data[15:8];
    assign cmd_conn = in_beat.data[23:16];
    assign cmd_thread = in_beat.data[27:24];
@@ -164,7 +164,7 @@ diff -ruN a/rtl/pta_dispatch.sv b/rtl/pta_dispatch.sv
 diff -ruN a/rtl/pta_framer.sv b/rtl/pta_framer.sv
 --- a/rtl/pta_framer.sv
 +++ b/rtl/pta_framer.sv
-@@ -477,7 +477,7 @@
+@@ -502,7 +502,7 @@
      case (command_opcode)
        OP_CONN_INIT: ;
        OP_CONN_READ: completion.info = {25'd0, parked_count, held_now, context_now[34:33], unframed_now, expected};
@@ -260,7 +260,7 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
 diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
 --- a/rtl/pta_framer_walk.sv
 +++ b/rtl/pta_framer_walk.sv
-@@ -372,6 +372,7 @@
+@@ -373,6 +373,7 @@
    logic [3:0] packet_kind;
    logic [31:0] packet_seq;
    logic [23:0] packet_where;
@@ -268,7 +268,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
  
    // pages waiting to be freed, and pages of the header in progress
    logic [PAGE_LIST_DEPTH-1:0][6:0] list_page;
-@@ -440,6 +441,8 @@
+@@ -441,6 +442,8 @@
      .close(close),
      .record(record),
      .desc(out_desc),
@@ -277,7 +277,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
      .raw_switch(framing_error),
      .late_header(late_header),
      .late_data(late_data),
-@@ -692,7 +695,6 @@
+@@ -698,7 +701,6 @@
    logic [3:0] open_kind;
    logic [3:0] packet_kind_now;
    logic [31:0] packet_seq_now;
@@ -324,7 +324,7 @@ diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
  
    typedef logic [6:0] page_t;
  
-@@ -143,10 +158,11 @@
+@@ -147,10 +162,11 @@
      logic [3:0] kind;
    } desc_t;
  
@@ -339,7 +339,7 @@ diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
      logic [29:0] info;
      logic [7:0] conn;
      logic [3:0] kind;
-@@ -157,6 +173,9 @@
+@@ -161,6 +177,9 @@
      logic [7:0] flags;
    } desc_tail_t;
  
@@ -449,7 +449,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // engine return registers
    // The engines' output streams cross the band, so each one lands in a register
    // stage here whose ready is a flop, and no engine's queue logic sees this unit's grant.
-@@ -131,14 +164,22 @@
+@@ -132,14 +165,22 @@
    end
  
    assign beat_head = beat.desc;
@@ -475,7 +475,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    assign engine_ready = take_allowed ? grant : '0;
    assign take = |(engine_valid & engine_ready);
  
-@@ -166,6 +207,37 @@
+@@ -167,6 +208,37 @@
      end
    end
  
@@ -513,7 +513,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        grant <= ENGINES'(1);
-@@ -219,7 +291,14 @@
+@@ -220,7 +292,14 @@
      end
    end
  
@@ -529,7 +529,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    pta_place_port #(
      .WIDTH(128 + 16 + 1)
-@@ -228,7 +307,7 @@
+@@ -229,7 +308,7 @@
      .rst_n(rst_n),
      .scan_en(scan_en),
      .push(data_push),
@@ -538,7 +538,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      .push_ready(data_ready),
      .out_valid(host_tvalid),
      .out_data({host_tdata, host_tkeep, host_tlast}),
-@@ -240,46 +319,68 @@
+@@ -241,46 +320,64 @@
      if (!rst_n) begin
        sent_packets <= '0;
      end else if (host_tvalid & host_tready & host_tlast) begin
@@ -556,14 +556,10 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
 +
    assign task_take = take & beat_is_task;
 +
-+  // the command's fields go into the checker's first context slot when it is taken
-+  always_comb begin
-+    if (beat.data[1]) begin
-+      task_fields_in = {19'd0, beat.data[95:64], 77'd0};
-+    end else begin
-+      task_fields_in = {51'd0, beat.data[33], beat.data[47:40], beat.data[115:96], beat.data[95:48]};
-+    end
-+  end
++  // The command's fields go into the checker's first context slot when it is taken. The base
++  // fields of a protection-information command are loaded from its read before they are used.
++  assign task_fields_in = {19'd0, beat.data[1] ? beat.data[95:64] : 32'd0, beat.data[33], beat.data[47:40],
++                           beat.data[115:96], beat.data[95:48]};
    assign task_done = (task_state == TASK_COMPLETE) & desc_push_allowed;
 +  assign task_wait = ~in_packet & |(engine_valid & grant) & beat_is_task;
  
@@ -614,7 +610,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            end
          end
          default: begin
-@@ -292,19 +393,24 @@
+@@ -293,19 +390,24 @@
    end
  
    // The source engine holds its task lookups until this pulse, so a later lookup
@@ -645,7 +641,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    always_comb begin
      completion = '0;
-@@ -312,30 +418,42 @@
+@@ -313,30 +415,42 @@
      completion.conn = task_conn;
      completion.flags = task_tag;
      completion.length = CPL_OK;
@@ -693,7 +689,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        fifo_push_entry.has_packet = beat_has_data;
        fifo_push_entry.desc = beat.data[95:0];
        if (beat_has_data) begin
-@@ -376,10 +494,53 @@
+@@ -377,10 +491,53 @@
      if (!rst_n) begin
        released_packets <= '0;
      end else if (fifo_pop & fifo_head.has_packet) begin

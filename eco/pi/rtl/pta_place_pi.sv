@@ -136,6 +136,19 @@ module pta_place_pi (
     return apply(ZERO_BYTE, value ^ {data, 8'd0});
   endfunction
 
+  // Sums written bit by bit stay out of the flow's Kogge-Stone adders, which take several times the
+  // cells of a carry chain at these widths, at the cost of longer paths through them.
+  function automatic logic [47:0] chain_add(input logic [47:0] left, input logic [47:0] right, input logic carry_in);
+    logic [47:0] sum;
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 48; i++) begin
+      sum[i] = left[i] ^ right[i] ^ carry;
+      carry = (left[i] & right[i]) | (carry & (left[i] ^ right[i]));
+    end
+    return sum;
+  endfunction
+
   function automatic logic [9:0] clip_data(input logic [9:0] position);
     return (position > FIELD_FIRST_BYTE) ? FIELD_FIRST_BYTE : position;
   endfunction
@@ -196,8 +209,8 @@ module pta_place_pi (
   // p / 520 is (p / 8) / 65, and (p / 8) * 258112 / 2^24 is exact for every 20-bit p. The byte keeps
   // the low three bits of p, and the rest is (p / 8) mod 65, which needs only seven bits of the difference.
   always_comb begin
-    quotient_product = (35'(peek_head.position[19:3]) << 18) - (35'(peek_head.position[19:3]) << 12)
-                       + (35'(peek_head.position[19:3]) << 6);
+    quotient_product = 35'(chain_add(chain_add(48'(peek_head.position[19:3]) << 18, ~(48'(peek_head.position[19:3]) << 12), 1'b1),
+                                     48'(peek_head.position[19:3]) << 6, 1'b0));
     peek_block = quotient_product[34:24];
     peek_word = 7'(peek_head.position[9:3] - {peek_block[0], 6'd0} - 7'(peek_block));
     peek_byte = {peek_word, peek_head.position[2:0]};
@@ -325,9 +338,7 @@ module pta_place_pi (
   logic held_written;
   logic spare_written;
   logic from_spare;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] context_now;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [127:TASK_SEED_LOW] context_now;
 
   assign arrive = ctx_state == CTX_WAIT && ctx_rvalid;
   assign from_spare = first && !held_hit;
@@ -335,10 +346,12 @@ module pta_place_pi (
 
   // A head may start in the cycle its context arrives. It never starts in the cycle in which the end
   // state of its task is written, which the tail check holds off, so that write needs no bypass here.
-  always_comb begin
-    context_now = slot[held_slot ^ from_spare];
-    if (from_spare && arrive)
-      context_now = ctx_rdata;
+  for (genvar index = TASK_SEED_LOW; index < 128; index++) begin : context_bit
+    pta_mux4 context_mux (
+      .data({ctx_rdata[index], ctx_rdata[index], slot[1][index], slot[0][index]}),
+      .select({from_spare && arrive, held_slot ^ from_spare}),
+      .value(context_now[index])
+    );
   end
 
   // state in force for the transfer: taken from the prediction and the context for a head
@@ -498,7 +511,7 @@ module pta_place_pi (
       field_byte[f] = field[8*f +: 8];
       field_valid[f] = 3'(f) >= field_first_now && 3'(f) <= field_last;
     end
-    reference = context_now[TASK_SEED_LOW +: 32] + 32'(block_now);
+    reference = 32'(chain_add(48'(context_now[TASK_SEED_LOW +: 32]), 48'(block_now), 1'b0));
     app_bad = (field_valid[2] && field_byte[2] != app_tag[15:8]) || (field_valid[3] && field_byte[3] != app_tag[7:0]);
     reference_bad = 1'b0;
     for (int f = 4; f < 8; f++)
@@ -686,7 +699,7 @@ module pta_place_pi (
   end
 
   assign address_offset = (d_valid && d_push) ? d_offset : chunk_offset;
-  assign address = held_base + 48'(address_offset);
+  assign address = chain_add(held_base, 48'(address_offset), 1'b0);
 
   always_comb begin
     guard_bad = 1'b0;
