@@ -438,16 +438,18 @@ module pta_place_pi (
   for (genvar index = 0; index < 36 * 8; index++) begin : near_bit
     localparam int BYTE = index / 8;
     localparam int BIT = index % 8;
-    logic [3:0] choices;
-
-    for (genvar step = 0; step < 4; step++) begin : choice
-      if (BYTE + 1 + step < 32)
-        assign choices[step] = stream[8 * (BYTE + 1 + step) + BIT];
-      else
-        assign choices[step] = 1'b0;
-    end
 
     if (BYTE + 1 < 32) begin : mux
+      logic [3:0] choices;
+
+      for (genvar step = 0; step < 4; step++) begin : choice
+        if (BYTE + 1 + step < 32) begin : stream_byte
+          assign choices[step] = stream[8 * (BYTE + 1 + step) + BIT];
+        end else begin : past_stream
+          assign choices[step] = 1'b0;
+        end
+      end
+
       pta_mux4 low_mux (
         .data(choices),
         .select(edge_now[1:0]),
