@@ -345,3 +345,177 @@ Not run: placement and timing of the new netlist. The twelve new clock gates tak
 select), and the address adder now sits behind a 21-bit select of its offset, so both need a look
 at the first placement of ``pta_pi``. The gate-level simulation, the equivalence check, the
 four-state simulation after reset and the context spacing assertion were not run on ``pta_pi``.
+
+Second size cut
+---------------
+
+The mends of the framing and digest edges, the hold count and the host payload registers in the
+base RTL added 781 logic cells to ``pta_pi``, and on the RTL of commit 070c292 ``make pi-synth
+NUM_CORES=2`` gave 99,650 logic cells against the limit of 99,000. The checker's share was looked
+at again with the placement unit synthesized as its own top by the flow's script (``ENGINES`` = 3,
+one structure changed at a time). Two structures stood out. The byte funnel of the windows was a
+256-bit shift, which synthesis mapped to a tree of two-way selects, and the flow maps every adder
+to a Kogge-Stone prefix network, which at 29 to 48 bits takes several times the cells of a carry
+chain. The placement unit alone went from 14,379 logic cells to 13,347 with the funnel change, and
+from there to 12,041 with the carry chains. ABC's mapping moves by about 150 cells between netlists
+of equal function, so these unit figures are rough shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Why the outputs stay the same
+   * - The funnel takes byte k + 1 + edge of the carried and the current beat through two ranks of
+       kit four-way multiplexers, by the low and the high half of the edge.
+     - Same bytes, with the bytes past the current beat zero as in the shift.
+   * - The host address, the reference tag and the product of the division by 520 are carry
+       chains written bit by bit.
+     - Same sums.
+   * - The three context fields that a head reads (seed, CRC16 state and flags) come from the two
+       slots and the read data through one four-way multiplexer a bit.
+     - Same select, one level instead of two.
+   * - The base fields of a task command enter the first context slot without the clear for the
+       protection-information commands.
+     - Both of those commands load the base fields from their read before the slot is written
+       back or reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Netlist (``make pi-synth NUM_CORES=2``)
+     - All cells
+     - Logic cells
+     - Flip-flops
+     - Area (um2)
+   * - ``pta_pi``, RTL of commit 070c292
+     - 202,296
+     - 99,650
+     - 21,958
+     - 3,692,705
+   * - ``pta_pi``, funnel only, commit 4c3279e
+     - 200,388
+     - 98,821
+     - 21,958
+     - 3,688,852
+   * - ``pta_pi``, second size cut, commit 1acfe1b
+     - 196,885
+     - 97,055
+     - 21,958
+     - 3,665,542
+   * - ``pta_pi``, same checker with named generate blocks, commit 9a374e9
+     - 196,479
+     - 96,859
+     - 21,958
+     - 3,662,610
+
+The two netlists of equal function at commits 1acfe1b and 9a374e9 differ by 196 cells, which is the
+mapping's scatter. The drop now adds 6,582 logic cells to the base's 90,277, whose RTL is unchanged
+(``rtl/`` and ``tb/`` are those of commit 070c292). The sign-off size check passes on the new
+netlist once the row ``pta_pi:size:cells`` leaves ``signoff/pending`` (with the row kept it failed
+on that row alone, because nothing failed under it)::
+
+   PASS  size         2 of 2 items passed, 22 s
+   96859 cells (at most 99000), buffers and ties aside; 66000 planned
+
+The changes of commits 4c3279e and 1acfe1b were checked by simulation, not by a formal tool. The
+twelve runs of the ``pta_pi`` bench were built with Verilator a second time with the placement unit
+of commit 070c292 (checker and CRC16 renamed) bound beside the new one, on the same inputs, and
+every output of both was compared in each cycle, the task port's address and write enable only with
+a request and its write data only with a write. No output differed in any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs
+     - Cycles compared
+     - Protected transfers
+     - Task port requests
+   * - ``pi_workload``
+     - 23,249
+     - 18,944
+     - 544
+   * - ``pi_good``, ``pi_errors``, ``pi_enables``
+     - 19,635
+     - 7,368
+     - 277
+   * - ``pi_edges``, ``pi_interleave``, ``pi_live``
+     - 17,170
+     - 8,565
+     - 344
+   * - ``reset``, ``pi_reset``, ``pi_cut``
+     - 21,971
+     - 393
+     - 26
+   * - the other eight runs (protection off)
+     - 299,162
+     - 0
+     - 95
+
+The comparison reported differences at once on a variant that also selected the peeked head by the
+index of the picked engine, where a cycle without a pick shows engine 0's head instead of zero.
+There ``host_tdata`` differed in 423 cycles of ``pi_workload``, in one of ``pi_good`` and in 1,114
+of ``pi_edges`` (once with ``host_tkeep``), and the bench still passed. Those cycles were not traced
+to ``host_tvalid``. The likely path is the host port register, which loads the checker's word
+whenever it is free, and that word depends on the prediction registers in a head cycle. That variant
+was left out. The harness is not kept. The run ``errors`` with ``backpressure`` fails in its last
+case, ``sustained``, in both units alike, as recorded in the pending list.
+
+An unplaced timing report of both netlists (OpenSTA at the slow corner with
+``constraints/pta_func.sdc``, ideal clocks, no parasitics and no repair, as in section The shift
+loops of the first synthesis) ranks the paths that the changes touch. The figures are arrivals
+before placement, not timing results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoints
+     - Commit 070c292 (ns)
+     - Commit 1acfe1b (ns)
+   * - Checker flip-flops, data pins
+     - 13.21 (``crc_reg[14]``)
+     - 22.67 (``crc_reg[4]``)
+   * - Checker prediction registers
+     - 10.68 (``prep_byte[9]``)
+     - 11.41 (``prep_byte[9]``)
+   * - Checker clock gates, enable pins
+     - 9.24 (``capture_gate``)
+     - 10.08 (``capture_gate``)
+   * - Descriptor FIFO of the placement unit
+     - 11.53
+     - 12.80
+   * - Host data port
+     - 10.84
+     - 20.10
+
+The window and the host word now arrive about 9 ns later, and the report shows why: each bit of the
+edge drives the select of a whole rank of the funnel, and on the worst path one ``sg13g2_buf_1``
+drives 249 select pins with a 14.4 ns slew (10.66 ns on that net alone). Synthesis leaves such nets
+to the repair at placement, so the funnel's select nets and the carry chains (0.7 ns more at the
+prediction registers, 1.3 ns more at the descriptor FIFO) must be looked at in the first placement
+of ``pta_pi``.
+
+``make pi-lint`` found two new Verilator warnings in the funnel of commit 4c3279e (an unnamed
+generate block and unused select inputs), so commit 9a374e9 names the blocks and declares the inputs
+only where a multiplexer reads them. Yosys ``equiv_make`` and ``equiv_simple`` proved the checker of
+that commit equal to the one of commit 1acfe1b (10,819 of 10,819 equivalence cells, with plain
+models of the four-way multiplexer and clock gate cells), and failed on a copy with the inputs past
+the stream tied high (264 unproven). ``make pi-lint`` then passes with 26 Verilator warnings, all of
+them also on the frozen RTL. ``make bench-pi SIGNOFF_CORES=2`` passed 14 of 15 items on commit
+1acfe1b and again on commit 9a374e9, the miss being the known ``sustained`` case of the run
+``errors`` with ``backpressure`` (ERROR cycle 70592), with the figures 989, 989, 995, 995, 287 and 3
+both times.
+
+Not run: placement and timing of the new netlist, coverage and mutants, the gate-level
+simulation, the equivalence check of the whole design and the context spacing assertion on
+``pta_pi``.
+
+A further cut was found but not taken. The sixteen XOR trees of the CRC16 window share pairs of
+window bits, and a greedy pair selection that keeps the depth at eight levels needs 425 two-input
+XOR in place of 1,016, while ``pta_crc16`` synthesized alone maps to 2,082 logic cells. An ABC
+``cec`` of such a network against the present module did not end within ten minutes, and a Yosys
+SAT proof was stopped by its time limit too, so the network would need another check than the
+lockstep simulation alone.
