@@ -39,8 +39,7 @@ bench:
 # pta_pi: the base bench with the patch of eco/pi/tb applied, on the patched rtl in build/pi/rtl
 PI_BENCH := build/pi/tb/pta_tb.sv
 
-bench-pi: $(PI_BENCH)
-	@test -d build/pi/rtl || { echo "build/pi/rtl is missing: the patched rtl of pta_pi must be built first" >&2; exit 1; }
+bench-pi: pi-rtl $(PI_BENCH)
 	$(SIGNOFF) run signoff/pta_pi.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/pi-bench
 
 # the patch must apply without fuzz, so a change of the base bench stops here
