@@ -2187,14 +2187,37 @@ FRAMING_SPLIT_ROUNDS = (
     ((1, 1, 1, 1), False, 40, False, (2, 46)),
 )
 
+# rounds of case framing_edges in which a partly old segment continues held BHS bytes: the bytes held, the
+# old bytes that open the segment that continues them, digests, idle cycles between segments, whether the
+# held bytes end the segment of the PDU ahead, a connection of the same engine whose segment comes in
+# between, and the bytes of the segment after BHS byte 7
+FRAMING_OLD_ROUNDS = (
+    (2, 13, False, 0, True, None, 100),
+    (2, 14, True, 0, False, None, 100),
+    (2, 15, False, 200, True, None, 100),
+    (2, 30, True, 40, False, None, 100),
+    (2, 13, True, 0, True, 46, 100),
+    (2, 14, False, 0, False, 47, 100),
+    (2, 15, True, 200, False, 46, 100),
+    (2, 30, False, 0, True, 47, 100),
+    (2, 14, False, 0, True, None, 0),
+    (2, 30, True, 0, False, 46, 0),
+    (1, 15, True, 0, True, None, 100),
+    (3, 13, False, 0, False, 47, 100),
+    (4, 14, True, 40, True, None, 100),
+    (4, 30, False, 0, False, 46, 0),
+)
+
 
 def case_framing_edges():
     # A framing error whose BHS starts at a segment edge or in the last line of a segment. Connection 41
     # first gets BHS bytes 0 to 4 in three to five segments, with the pieces ahead of the segment that
     # holds byte 4 held, and then the first 5 or 3 bytes of the BHS in a segment of their own, back to
-    # back with the rest or apart. Connection 2 ends a segment with 8 BHS bytes in lanes 8 to 15, and
-    # connection 3 of the same engine sends a segment in between. Last, the same without anything after,
-    # so the 8-byte RAW packet must come without a later record of the connection.
+    # back with the rest or apart. Then 1 to 4 BHS bytes are held and a partly old segment brings the
+    # rest of BHS bytes 0 to 7, its new bytes starting inside a line. Connection 2 ends a segment with 8
+    # BHS bytes in lanes 8 to 15, and connection 3 of the same engine sends a segment in between. Last,
+    # the same without anything after, so the 8-byte RAW packet must come without a later record of the
+    # connection.
     case = Case("framing_edges", 120, allow_raw=True)
     rng = case.random
     for pieces, digests, gap, attached, neighbour in FRAMING_SPLIT_ROUNDS:
@@ -2233,6 +2256,32 @@ def case_framing_edges():
         flow.send(start + lead, flow.end())
         expect_raw(case, 41, flow.seq(start), lead)
         expect_raw(case, 41, flow.seq(start + lead), 100)
+        case.wait(300)
+
+    for held, skip, digests, gap, attached, neighbour, tail in FRAMING_OLD_ROUNDS:
+        flow = Flow(case, 41, rng.getrandbits(32), header_digest=digests, data_digest=digests)
+        words = [flow.init()]
+        if neighbour:
+            other = Flow(case, neighbour, rng.getrandbits(32), header_digest=digests, data_digest=digests)
+            other.nop_in(40)
+            words.append(other.init())
+        case.config(*words)
+        flow.nop_in(40)
+        start = flow.end()
+        flow.add(framing_error_pdu(case, 8, tail))
+        expected = start + held
+        if not attached:
+            flow.send(0, start)
+            case.wait(gap)
+        flow.send(0 if attached else start, expected)
+        case.wait(gap)
+        if neighbour:
+            other.send(0, other.end())
+            case.wait(gap)
+        last = start + 8 + tail
+        flow.send(expected - skip, last)
+        expect_raw(case, 41, flow.seq(start), held)
+        expect_raw(case, 41, flow.seq(expected), last - expected)
         case.wait(300)
 
     for rest in (100, 0):
