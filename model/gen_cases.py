@@ -2203,7 +2203,9 @@ FRAMING_OLD_ROUNDS = (
     (2, 14, False, 0, True, None, 0),
     (2, 30, True, 0, False, 46, 0),
     (1, 15, True, 0, True, None, 100),
+    (1, 13, False, 40, False, 46, 100),
     (3, 13, False, 0, False, 47, 100),
+    (3, 15, True, 0, True, None, 0),
     (4, 14, True, 40, True, None, 100),
     (4, 30, False, 0, False, 46, 0),
 )
