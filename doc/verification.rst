@@ -623,7 +623,143 @@ from each segment and one for the segment that holds byte 4, each with its own s
 
 Then, without digests, the first 5 or 3 bytes of the BHS form a segment of their own on connection
 41, and a 100-byte segment follows, back to back or 300 cycles later. The expected output is 5 bytes
-at 88 and 100 bytes at 93 (or 3 and 100). On connection 2 the BHS starts in lane 8 of the last line
+at 88 and 100 bytes at 93 (or 3 and 100).
+
+In the sixteen rounds that follow, 1 to 4 BHS bytes of connection 41 are held and a partly old
+segment continues them. That segment starts 13, 14, 15 or 30 bytes before the next expected byte, so
+its new bytes start in lane 13, 14 or 15 of its first line or in lane 14 of its second. It carries
+the rest of BHS bytes 0 to 7 and either 100 more bytes or none. The held piece ends the segment of
+the PDU ahead or is a segment of its own, and every segment of the round is followed by the same
+number of idle cycles. In eight rounds a segment of connection 46 or 47 (one PDU on the same engine)
+comes in between. The expected output is a RAW packet of the held bytes at the first byte of the
+BHS, then a RAW packet of the new bytes of the partly old segment at the next expected sequence
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 18 16 18
+
+   * - Held bytes
+     - Old bytes
+     - Digests
+     - Idle cycles
+     - Held piece
+     - Segment in between
+     - Bytes after BHS byte 7
+   * - 2
+     - 13
+     - none
+     - 0
+     - ends the PDU
+     - none
+     - 100
+   * - 2
+     - 14
+     - both
+     - 0
+     - own segment
+     - none
+     - 100
+   * - 2
+     - 15
+     - none
+     - 200
+     - ends the PDU
+     - none
+     - 100
+   * - 2
+     - 30
+     - both
+     - 40
+     - own segment
+     - none
+     - 100
+   * - 2
+     - 13
+     - both
+     - 0
+     - ends the PDU
+     - 46
+     - 100
+   * - 2
+     - 14
+     - none
+     - 0
+     - own segment
+     - 47
+     - 100
+   * - 2
+     - 15
+     - both
+     - 200
+     - own segment
+     - 46
+     - 100
+   * - 2
+     - 30
+     - none
+     - 0
+     - ends the PDU
+     - 47
+     - 100
+   * - 2
+     - 14
+     - none
+     - 0
+     - ends the PDU
+     - none
+     - 0
+   * - 2
+     - 30
+     - both
+     - 0
+     - own segment
+     - 46
+     - 0
+   * - 1
+     - 15
+     - both
+     - 0
+     - ends the PDU
+     - none
+     - 100
+   * - 1
+     - 13
+     - none
+     - 40
+     - own segment
+     - 46
+     - 100
+   * - 3
+     - 13
+     - none
+     - 0
+     - own segment
+     - 47
+     - 100
+   * - 3
+     - 15
+     - both
+     - 0
+     - ends the PDU
+     - none
+     - 0
+   * - 4
+     - 14
+     - both
+     - 40
+     - ends the PDU
+     - none
+     - 100
+   * - 4
+     - 30
+     - none
+     - 0
+     - own segment
+     - 46
+     - 0
+
+On connection 2 the BHS starts in lane 8 of the last line
 of a 96-byte segment, and an 88-byte segment of connection 3, on the same engine, comes next. With
 100 more bytes of connection 2 the output is RAW packets of 8 bytes at 88 and 100 bytes at 96. In
 the last round connection 2 sends nothing more and no record of that engine follows, so the 8-byte
@@ -1983,9 +2119,29 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The sixteen rounds of framing_edges in which a partly old segment continues held BHS bytes (section
+Unframing at segment edges) fail on the RTL of commit ebed823 and pass on that of commit fadf063. On
+the former, ``make bench SIGNOFF_CORES=2`` stops in the older rounds of the case (cycle 17349,
+below) before it reaches them. The new rounds were therefore run as the errors run, each alone and
+all together, without the thirteen rounds with BHS bytes 0 to 4 in three to five segments, from case
+files that the same generator wrote to the build folder, on a bench built there from the same
+sources with an error limit of 1,000. Eleven of the sixteen rounds fail, both alone and within the
+whole case on that bench. In each the held bytes and the new bytes of the partly old segment come
+out as one RAW packet at the first byte of the BHS, of 108 bytes, or of 8 bytes when the segment
+ends at BHS byte 7. With all sixteen rounds in one case the first error is::
+
+    ERROR cycle 2176: connection 41: descriptor out of order or wrong (expect line 94)
+      expected kind 5 RAW conn 41 flags 00 len/code 2 info 000000004bb56402
+      actual   kind 5 RAW conn 41 flags 00 len/code 108 info 000000004bb56402
+
+The five rounds that pass on that RTL are those in which BHS byte 4 is the first new byte (4 held
+bytes) or lies in the first line of the new bytes (2 or 3 held bytes behind 13 old bytes). With the
+RTL of commit fadf063, ``make bench SIGNOFF_CORES=2`` passes the design check and all twelve runs,
+with figures of 998, 995, 995, 285 and 3 as before.
+
 The thirteen rounds of framing_edges in which BHS bytes 0 to 4 lie in three to five segments
-(section Unframing at segment edges) fail on the RTL of commit ebed823 and stay in until the RTL is
-fixed. ``make bench SIGNOFF_CORES=2`` on commit 2db61e3 passed the design check and eleven of the
+(section Unframing at segment edges) fail on the RTL of commit ebed823 and pass on that of commit
+fadf063. ``make bench SIGNOFF_CORES=2`` on commit 2db61e3 passed the design check and eleven of the
 twelve runs, with figures of 998 for ingress, 995 for a single connection and for a shared
 thread, 285 header PDUs and a turnaround of 3 cycles. The errors run passed its own case and skip_release and failed at
 the first round of framing_edges, whose pieces of 1 and 1 bytes come from two segments::
