@@ -2137,7 +2137,8 @@ ends at BHS byte 7. With all sixteen rounds in one case the first error is::
 The five rounds that pass on that RTL are those in which BHS byte 4 is the first new byte (4 held
 bytes) or lies in the first line of the new bytes (2 or 3 held bytes behind 13 old bytes). With the
 RTL of commit fadf063, ``make bench SIGNOFF_CORES=2`` passes the design check and all twelve runs,
-with figures of 998, 995, 995, 285 and 3 as before.
+with figures of 998, 995, 995, 285 and 3 as before. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
+``make pi-rtl`` from the same RTL, with the bench patch unchanged, also passes all twelve runs.
 
 The thirteen rounds of framing_edges in which BHS bytes 0 to 4 lie in three to five segments
 (section Unframing at segment edges) fail on the RTL of commit ebed823 and pass on that of commit
