@@ -846,7 +846,7 @@ The refused engine is always answered after the other one, so round robin then f
 of that round. With the gaps falling from 11, engine 0 wins the large gaps and also the gap at which
 the two requests meet. With the gaps rising from 0, engine 1 wins the small gaps and that gap as
 well. The run checks that the winner changes once in each sweep, and that engine 0 starts to win one
-gap later in the rising sweep than in the falling one. On this RTL the requests meet at gap 4. A
+gap later in the rising sweep than in the falling one. On this RTL the requests meet at gap 5. A
 fixed order of the engines puts both changes at the same gap. The check also fails when the
 meeting gap falls outside 1 to 10, so a change in the thread control's latency shows up as a failure
 and does not leave the rule unchecked.
@@ -1306,13 +1306,16 @@ in pi/enables, 67 in pi/edges, 157 in pi/interleave, 203 in pi/live and 8 in pi/
 Results of pta_pi
 ~~~~~~~~~~~~~~~~~
 
-The results below come from the RTL drop of ``eco/pi`` as ``make pi-rtl`` applies it, with every
-PLACED chunk sending a packet, the testbench patch that reads a packet without bytes, and
-``ENGINES`` = 3, on a shared machine. ``make model-check`` passed its 39 tests. ``make pi-rtl
-pi-lint`` passed, with the 22 Verilator warnings that the frozen RTL also gives and no other.
-``make bench-pi SIGNOFF_CORES=3`` passed the design check and all twelve runs, and its bench check
-took 130 s with the build. ``make bench SIGNOFF_CORES=3`` on the base passed as well, with
-``ingress_beats_per_kcycle`` 1000, and ``make cases`` left every base case unchanged.
+The results below come from the RTL drop of ``eco/pi`` as ``make pi-rtl`` applies it, the
+testbench patch of ``eco/pi/tb`` and ``ENGINES`` = 3, on a shared machine. On commit 1482cf5
+(section State), the design check and all twelve runs of ``signoff/pta_pi.toml`` passed on the
+patched RTL, and coverage came to 98.49% of lines and 97.58% of branches. The
+walker's edge mask and the checker of the second size cut (run record First synthesis of pta_pi,
+section Second size cut) came later. On commit 5f32e01, which has both, ``make bench-pi
+SIGNOFF_CORES=2`` passed the design check and all twelve runs with the figures and counts of the
+table below, and mutants have not been run there. The lock check has nothing to compare in a
+checkout without the lock and reports N/A. The netlist runs, the goals and every check after
+synthesis were not run.
 
 .. list-table::
    :header-rows: 1
@@ -1323,16 +1326,14 @@ took 130 s with the build. ``make bench SIGNOFF_CORES=3`` on the base passed as 
      - Figure or note
    * - ``+test=pi_workload``
      - pass
-     - ``ingress_beats_per_kcycle`` 999 and ``pi_ingress_beats_per_kcycle`` 999 in a window from
-       the first segment beat, which the testbench no longer uses (known misses below give the
-       figures behind a full buffer). 784 protected chunks judged, no block reported.
+     - ``ingress_beats_per_kcycle`` 995 and ``pi_ingress_beats_per_kcycle`` 995 (15,927 beats in
+       16,000 cycles, lowest 1,000-cycle span 985). 784 protected chunks judged, no block reported.
    * - ``+test=single``
      - pass
-     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 995 against
-       the goal of 1000, with the buffer full after six segments of the second part
+     - ``single_connection_beats_per_kcycle`` 995 and ``shared_thread_beats_per_kcycle`` 995
    * - ``+test=headers``
      - pass
-     - ``header_pdus_per_kcycle`` 287
+     - ``header_pdus_per_kcycle`` 285
    * - ``+test=turnaround``
      - pass
      - ``context_turnaround_cycles`` 3
@@ -1341,7 +1342,7 @@ took 130 s with the build. ``make bench SIGNOFF_CORES=3`` on the base passed as 
      - 
    * - ``+test=errors +then=backpressure``
      - pass
-     - 
+     - sustained takes 20,000 beats in 20,000 cycles
    * - ``+test=pi_config``
      - pass
      - No protected chunk, as the case keeps protection off
@@ -1358,26 +1359,10 @@ took 130 s with the build. ``make bench SIGNOFF_CORES=3`` on the base passed as 
        pi/edges, 5 in pi/good and 2 in pi/interleave.
 
 The chunk and report counts equal those that the stand-in gave (section Checks seen to fail).
-``signoff run signoff/pta_pi.toml -j 3 --only lock,design,bench,mutants,coverage --out
-build/signoff/pi-mutants`` took 19 min 50 s and passed design, bench, coverage and mutants. The
-lock check had nothing to compare in this checkout and reported N/A. The netlist runs, the goals
-and every check after synthesis were not run, and neither was synthesis of the changed checker, so
-the path from the chunk end to the host data port push is not timed.
 
-Coverage came to 98.4% of lines (2,961 of 3,010) and 97.0% of branches (1,272 of 1,312).
-``pta_place_pi`` and ``pta_crc16`` have no uncovered line or branch. The three uncovered branches
-of ``pta_place`` are a task request that waits for its grant, the seed write that waits for its
-grant and a completion that waits for room in the descriptor FIFO.
-
-Of the 30 mutants drawn over all modules 27 were caught, against 26 needed, one was proved to
-change no output and two were set aside by the command's rule for macro pins. Of the 20 in control
-logic 19 were caught, against 14 needed, and one was set aside. Three of the 50 lie in the new
-code of the drop (the end-state write of the checker, a lane compare of ``pta_crc16`` and the write
-select of the task port in ``pta_place``), and all three were caught. The four survivors are the
-base revision's own: the next page of table row 19, ``context_conn`` of engine 2, the inverted
-clock into the gate of a park entry and ``context_valid`` set in LOAD_WAIT before the read data.
-The patch leaves ``pta_dispatch_table``, ``pta_clock_gate`` and those parts of ``pta_framer`` as
-they were, so the reasons given for the base survivors hold, and no test was added.
+On commit 1482cf5, 28 of the 30 mutants drawn over all modules were caught, against 26 needed,
+and 19 of the 20 in control logic, against 14 needed. The survivors were mutants 8 and 21 and
+control mutant 96.
 
 Because so few mutants fall in the checker, four faults were put by hand into copies of the
 patched RTL, one for each internal change that the unit descriptions describe, and the bench was
@@ -1403,14 +1388,14 @@ before the beat without bytes was added and were not run again.
 
 Known misses of pta_pi:
 
-* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 995 against the goals of
-  1000, in the locked limits and in the configuration, counted behind a full segment buffer (15,927
-  beats in 16,000 cycles, 995.4 per 1000, lowest 1,000-cycle span 985, on the RTL of commit
-  ebed823). The base workload reads 998 the same way. The loss is the block's own and not the
-  configuration's, because the window opens 1,000 cycles after the host is released, long after the
-  last command.
-* ``shared_thread_beats_per_kcycle`` reads 995 against its goal of 1000, as in the base revision
-  (section Known weaknesses).
+* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 995 against goals of
+  1000, in the locked limits and in the configuration, counted behind a full segment buffer in
+  the protected workload. The base workload reads 998 the same way (section Known misses of the
+  base revision), and the protected workload has not been probed for a loss of its own. The loss
+  is the block's and not the configuration's, because the window opens 1,000 cycles after the
+  host is released, long after the last command.
+* ``single_connection_beats_per_kcycle`` and ``shared_thread_beats_per_kcycle`` read 995 against
+  their goals of 1000, for the cause given in the base revision.
 * The latency row of the final revision with protection on (interface specification, section
   Latencies) is not measured. The turnaround run keeps protection off, and the testbench finds the
   segment of a PLACED chunk from its host address as if host and wire bytes were one to one, which
@@ -1750,29 +1735,25 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the twenty-four cases that the runs read,
+     - Written for ``ENGINES`` = 3. Case files exist for the twenty-seven cases that the runs read,
        and the model's own tests pass.
    * - Final revision: specification, model and cases
-     - Written. ``make model-check`` passes its 36 tests, and ``tests/cases/pi`` holds nine case
+     - Written. ``make model-check`` passes its 41 tests, and ``tests/cases/pi`` holds nine case
        folders.
    * - Final revision: testbench and sign-off configuration
-     - Written, with twelve runs (section Runs of the final revision), and run on the RTL drop for
-       lock, design, bench, coverage and mutants, which pass (section Results of pta_pi). The
-       ingress and shared thread figures miss their goals. The order phase, which failed in
-       order_skip on commit 7033719, passes since the fix of R37. On commit 5d4a0c9 three runs fail
-       in the cases sustained, capacity and reset_hold, as in the base revision.
+     - Written, with twelve runs (section Runs of the final revision), all of which pass. Coverage
+       and mutants were last run on commit 1482cf5 (section Results of pta_pi). The ingress, single
+       connection and shared thread figures miss their goals (section Known misses of pta_pi).
    * - Testbench
-     - Written, with all twelve runs. On commit 5d4a0c9 the backpressure, overflow and reset runs
-       fail in their last cases, sustained, capacity and reset_hold (section Known misses of the base
-       revision), and the other nine pass. The ingress and single connection figures miss their
-       goals.
+     - Written, with all twelve runs, which pass. The ingress, single connection and shared thread
+       figures miss their goals (section Known misses of the base revision).
    * - Segment-order Murphi model
      - Written, and run by ``make model`` without error
    * - Context-pipeline Murphi model
      - Written, and run by ``make model`` without error (both models together in 2 min 20 s at four
        threads)
    * - Sign-off configurations
-     - Base revision written, and run for lock, design, bench and mutants
+     - Base revision written, and run for lock, design, bench, coverage and mutants
    * - Floorplan check
      - Written, passing on the placed designs of runs 2 and 4, and seen to fail on a copy with one macro
        turned by 180 degrees (``make check-floorplan-fault``)
@@ -1784,15 +1765,20 @@ State
        must. The clock report has not run on a clock tree of the flow. Coverage runs with the
        mutants.
 
-The results below come from ``make bench SIGNOFF_CORES=3`` and ``make mutants SIGNOFF_CORES=3``
-on commit a1e79b0, with ``ENGINES`` = 3, on a shared machine. In ``make bench`` the bench check took
-145 s, most of it the build, and the twelve runs took 34.8 s together (33.6 s in ``make mutants``).
-The runs simulate 1,919 us together, against 1,796 us before the shared thread part and the random
-stalls of the overflow and config runs, and the earlier 22.7 s on commit 250ac29 came from a less
-loaded machine. Coverage came to 98.2% of lines (2,375 of 2,419) and 96.5% of branches (1,022 of
-1,059). ``make mutants`` took 19 min 22 s. The netlist runs were not run. ``make context-spacing
-SIGNOFF_CORES=3`` passed in 2 min 41 s, with 926 connection context writes granted over the
-twelve runs.
+The coverage and mutant results below come from ``make mutants SIGNOFF_CORES=2`` on commit
+1482cf5, with ``ENGINES`` = 3 on a shared machine. That commit has the read scheduler of the unit
+descriptions (section Read scheduler) but not the walker's edge mask, and its case framing_edges
+does not yet have the rounds with BHS bytes 0 to 4 in three to five segments. ``make bench
+SIGNOFF_CORES=2`` and ``make mutants`` passed all twelve runs there, with the figures of the table
+below. Coverage came to 98.07% of lines (2,698 of 2,751) and 97.07% of branches (1,158 of 1,193),
+and ``make mutants`` took 1,510 s. The netlist runs were not run.
+
+The walker's edge mask (commit 71d4473 and after) has passed ``make bench``, ``make bench-pi`` and
+``make context-spacing``, but ``make mutants`` has not been run on it. On commit 5f32e01 ``make
+bench SIGNOFF_CORES=2`` passed the design check and all twelve runs with the same figures, and the
+notes of the overflow, backpressure and reset rows come from that run. On commit fadf063 ``make
+context-spacing SIGNOFF_CORES=2`` passed the twelve runs and the power-up run, with 1,070
+connection context writes granted.
 
 .. list-table::
    :header-rows: 1
@@ -1803,20 +1789,21 @@ twelve runs.
      - Figure or note
    * - workload
      - pass
-     - ``ingress_beats_per_kcycle`` 1000
+     - ``ingress_beats_per_kcycle`` 998 (15,980 beats in 16,000 cycles, lowest 1,000-cycle span
+       992)
    * - single
      - pass
-     - ``single_connection_beats_per_kcycle`` 1000, ``shared_thread_beats_per_kcycle`` 806 (the
-       buffer was full after six segments of the second part). The figure misses its goal of 1000
-       and is judged by the sign-off goals, not by the run.
+     - ``single_connection_beats_per_kcycle`` 995 (3,983 beats in 4,000 cycles) and
+       ``shared_thread_beats_per_kcycle`` 995. Both miss their goal of 1000 and are judged by the
+       sign-off goals, not by the run.
    * - headers
      - pass
-     - ``header_pdus_per_kcycle`` 287 (16 connections on three engines give 333 at 8 cycles a
+     - ``header_pdus_per_kcycle`` 285 (16 connections on three engines give 333 at 8 cycles a
        header)
    * - turnaround
      - pass
-     - ``context_turnaround_cycles`` 2, and 3 from commit aa4371d on, where a one-beat packet
-       waits a cycle for its descriptor head (runs/engine-interface.rst)
+     - ``context_turnaround_cycles`` 3, where a one-beat packet waits a cycle for its descriptor
+       head (run record Engine interface narrowing)
    * - split
      - pass
      - 
@@ -1825,21 +1812,19 @@ twelve runs.
      - 
    * - overflow
      - pass
-     - Connection 3 is the one unframed in the race (outcome 2 of 0 to 4). Engine 0 keeps its park
-       from gap 4 in the falling sweep and from gap 5 in the rising one. Seeds 1 to 24 pass under
-       the random stalls.
+     - Connection 5 is the one unframed in the race (outcome 0 of 0 to 4). Engine 0 keeps its park
+       from gap 5 in the falling sweep and from gap 6 in the rising one.
    * - config
      - pass
-     - The rebinds sent 0 to 27 idle cycles before their segment are each refused or switched,
-       as the case allows (the split between the two was not measured on this commit). The
-       Data-In behind a TASK_WRITE with the host stalled is placed from the new task context.
-       Seeds 1 to 24 pass under the random stalls.
+     - The rebinds sent 0 to 27 idle cycles before their segment are each refused or switched, as
+       the case allows (the split between the two is not measured). The Data-In behind a
+       TASK_WRITE with the host stalled is placed from the new task context.
    * - errors
      - pass
      - 
    * - backpressure
      - pass
-     - 
+     - sustained takes 20,000 beats in 20,000 cycles, with no 1,000-cycle span below 1000
    * - reset
      - pass
      - ``ing_tready`` first high at edge 517 after each release, and at edge 514 with
@@ -1869,14 +1854,12 @@ dispatcher a rebind took its map read while a record still waited in the first s
 the entry of that record's connection. The copy passed all twelve runs with the case files from
 before these checks and failed the config run at the ownership probe of connection 114.
 
-Of the 30 mutants drawn over all modules 26 were caught, and 26 are needed, so the mutants check
-passes with no margin. Of the 20 in control logic 19 were caught, against 14 needed. One mutant was
-proved to change no output, and three were set aside by the command's rule for macro pins (two over
-all modules and one in control logic), and replacements were drawn for all four. The draw follows
-the netlist: on commit 6a021f7 a stuck ``line_over_room`` in the walk's output slot check survived in
-place of the reset synchronizer's mutant. It costs cycles only after a host stall timed so that the
-engine's output queue fills as the walk reaches the last line of a segment, where the interface
-specification fixes no latency.
+On commit 1482cf5, 27 of the 30 mutants drawn over all modules were caught, against 26 needed,
+and 19 of the 20 in control logic, against 14 needed. The draw follows the netlist. On commit
+6a021f7 a stuck ``line_over_room`` in the walk's output slot check survived in place of the reset
+synchronizer's mutant. It costs cycles only after a host stall timed so that the engine's output
+queue fills as the walk reaches the last line of a segment, where the interface specification
+fixes no latency.
 
 Two mutants that survived on commit 6e39506 (25 of 30 and 18 of 20) are now caught.
 
@@ -1892,7 +1875,7 @@ Two mutants that survived on commit 6e39506 (25 of 30 and 18 of 20) are now caug
        release) fails in every run.
    * - ``pta_dispatch_reserve``, round-robin pointer never moved
      - Engine 1 is then answered before engine 0 in every meeting, so engine 0 keeps its park from
-       gap 5 in both sweeps, and the overflow run fails.
+       the same gap in both sweeps, and the overflow run fails.
 
 Each was seen to fail on the command's mutated netlist of the run on commit 6e39506, built with the
 new testbench. With the first mutant ``ing_tready`` was high at edge 515 after every release with
@@ -1907,44 +1890,17 @@ term ``!job_slots[live_index]`` of ``idle_finish`` in engine 2, so that the term
 the other thread. The checks then read 25 of 30, because no run reached the window of design review
 R31 on engine 2. The case split_continue reaches it on every engine (section Context slots).
 ``make mutants SIGNOFF_CORES=2`` on commit bc4aba6 caught mutant 31 in the split run, whose first
-error was ``ERROR cycle 10027: host_tkeep 003f is not packed from lane 0 (tlast 0)``, and gave 26 of
-30 and 19 of 20, with the same mutant proved, the same three set aside and the five survivors of the
-table below. Coverage came to 97.9% of lines (2,479 of 2,532) and 96.4% of branches (1,068 of 1,108).
-The mutants check took 1,694 s. The bench check noted that the twelve runs took 43 s in all, with a
-load average of 14 on the shared machine.
+error was ``ERROR cycle 10027: host_tkeep 003f is not packed from lane 0 (tlast 0)``.
 
-On commit a51f450, with the page audit and the case skip_release, ``make mutants SIGNOFF_CORES=2``
-passed the design check, all twelve runs (13.5 s together, ``rtl_simulation_s``), coverage (97.8%
-of lines, 2,597 of 2,655, and 96.3% of branches, 1,104 of 1,146) and mutants (26 of 30 and 19 of
-20, with survivors 6, 8, 19 and 21 and control survivor 97) in 18 min 6 s. The figures were
-unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287, turnaround 3),
-and every fill of the page audit took 523 beats. ``make context-spacing SIGNOFF_CORES=2`` passed the
-twelve runs with 619 connection context writes. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
-``make pi-rtl`` passed its twelve runs (14.7 s together) with the rebased patch, every fill again at
-523 beats. A configuration written by ``eco/pi/bench_config.py`` for a scratch copy of the RTL
-without the list's hold passed the design and bench checks, and one for the walker copy that drops a
-direct free failed the order and errors runs at the page audit. The netlist runs were not run.
+On commit fc2ab58 the mutants caught the three that fell in the read multiplexers and port stages
+that the size cut changed (run record RTL changes after the freeze, section Size cut). A
+configuration written by ``eco/pi/bench_config.py`` for a scratch copy of the RTL without the
+list's hold passed the design and bench checks, and one for the walker copy that drops a direct
+free failed the order and errors runs at the page audit.
 
-On commit fc2ab58, after the size cut, ``make mutants SIGNOFF_CORES=2`` gave 26 of 30 and 19 of 20
-with the same five survivors, numbered 5, 7, 18, 20 and 97 in that draw, and caught the three
-mutants that fell in the changed read multiplexers and port stages. Coverage came to 97.8% of lines
-(2,582 of 2,640) and 96.3% of branches (1,110 of 1,153). Commit 3b92d3e gave the same survivors,
-and commit f1357a1 has the RTL of fc2ab58. The changes are described in the run
-record RTL changes after the freeze (section Size cut).
-
-With the residue groups in the errors case (section Residue groups), on the RTL of commit 6610407,
-``make mutants SIGNOFF_CORES=2`` passed the design check, all twelve runs (25.8 s together,
-``rtl_simulation_s``), coverage (98.1% of lines, 2,672 of 2,725, and 96.9% of branches, 1,147 of
-1,184) and mutants (26 of 30 and 19 of 20, with survivors 5, 7, 18 and 20 and control survivor 97)
-in 16 min 8 s. The figures were unchanged (ingress and single connection 1000, shared thread 995,
-header PDUs 287, turnaround 3). ``make model-check`` passed its 41 tests. ``make context-spacing
-SIGNOFF_CORES=2`` passed the twelve runs with 823 connection context writes, and with its
-assertions on, the one on ``digest_bad`` among them. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of
-``make pi-rtl`` passed its twelve runs (28.3 s together), among them the errors case with the
-residue groups. The netlist runs were not run.
-
-The five survivors below change nothing at the ports within what the interface specification
-defines.
+The survivors on commit 1482cf5 were mutants 6, 18 and 20 and control mutant 96. Each is of a
+kind in the table below, and none changes anything at the ports within what the interface
+specification defines.
 
 .. list-table::
    :header-rows: 1
@@ -1952,7 +1908,7 @@ defines.
 
    * - Survivor
      - Why no port shows it
-   * - ``pta_dispatch_table``, next page of row 19 never reset
+   * - ``pta_dispatch_table``, next page of row 19 never reset (mutant 6)
      - After a reset the row keeps the page that it pointed to before. A walk follows a next page
        only where a line request runs past the end of the page, and that entry is written before
        the request is taken, as a chain entry while the segment is written or as the link of a held
@@ -1963,19 +1919,22 @@ defines.
        context memory only in the write-back states, which follow a load, and it names the
        connection of a held unit only after the walker has stored a context, which also follows a
        load. Every load writes it.
-   * - ``pta_place``, task fields reloaded in TASK_REQUEST as in TASK_IDLE
+   * - ``pta_place``, task fields reloaded in TASK_REQUEST as in TASK_IDLE (mutant 18,
+       ``task_state`` stuck at 0 in TASK_IDLE)
      - The placement unit's task request is granted in its first cycle unless the context arbiter
        grants nothing, which happens only during the sweep and while ``bist_en`` is high. A reset
        clears every task command and the sweep keeps ``ing_tready`` low, so no task command waits
        during the sweep. What traffic in flight at BIST delivers is undefined, and a reset must
        follow BIST.
    * - ``pta_clock_gate``, inverted clock into the gate of park entry 2 of thread 0 of engine 1
+       (mutant 20)
      - The entry then loads at the falling edge inside its write cycle instead of the rising edge
        that ends it. Its data come from the record register, which changes only at rising edges, so
        it takes the same value. Every reader of the entry is qualified by its valid bit, which is set
        at that rising edge, or runs in a later state. The gate stays glitch-free, because the
        inverted clock holds the gated clock low while the latch is open.
-   * - ``pta_framer``, ``context_valid`` of engine 0 set in LOAD_WAIT before the read data
+   * - ``pta_framer``, ``context_valid`` set in LOAD_WAIT before the read data (control mutant
+       96, ``cc_rvalid`` inverted in LOAD_WAIT)
      - LOAD_WAIT is left only on ``cc_rvalid``, which always comes three cycles after the grant, and
        the flag is read only in FINISH, so setting it two cycles early changes nothing.
 
@@ -1983,247 +1942,94 @@ defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The thirteen rounds of framing_edges in which BHS bytes 0 to 4 lie in three to five segments
-(section Unframing at segment edges) fail on the RTL of commit ebed823 and stay in until the RTL is
-fixed. ``make bench SIGNOFF_CORES=2`` on commit 2db61e3 passed the design check and eleven of the
-twelve runs, with figures of 998 for ingress, 995 for a single connection and for a shared
-thread, 285 header PDUs and a turnaround of 3 cycles. The errors run passed its own case and skip_release and failed at
-the first round of framing_edges, whose pieces of 1 and 1 bytes come from two segments::
-
-    ERROR cycle 17349: connection 41: descriptor out of order or wrong (expect line 13)
-      expected kind 5 RAW conn 41 flags 00 len/code 1 info 0000000083d2f99f
-      actual   kind 5 RAW conn 41 flags 00 len/code 2 info 0000000083d2f99f
-
-The RAW packet of the segment that holds byte 4, 106 bytes at the next sequence number, was right.
-The testbench stops after five errors, so each of the thirteen rounds was also run alone, followed
-by the older rounds, from case files that the same generator wrote to the build folder. They ran as
-the errors run, with empty cases behind it, of a bench built in the build folder from the same
-sources with an error limit of 1,000. Every round failed the same way: the bytes held from all
-segments ahead of the one that holds byte 4 came out as one RAW packet of 2, 3 or 4 bytes, and the
-segment that holds byte 4 as one correct RAW packet. The errors run with the case files of commit
-1482cf5, whose framing_edges has only the rounds with BHS bytes 0 to 4 in one or two segments,
-passes on the same RTL. The new rounds add about 4,700 cycles to the errors run, which cannot be
-timed whole while it fails. ``make mutants`` was not run, because coverage and mutants need every
-run to pass. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the bench patch
-applied unchanged, passed eleven of its twelve runs. ``+test=errors +then=backpressure`` failed in
-framing_edges at the same cycle and descriptor as the base, so the backpressure phase did not start.
-
-The cases framing_edges, digest_edges and window_edge (section Unframing at segment edges) fail
-on commit 5d4a0c9 and stay in until the RTL is fixed. ``make bench SIGNOFF_CORES=2`` passed the
-design check and nine of the twelve runs, with the figures unchanged. The errors, split and order
-runs passed their earlier cases and failed in the new one.
+Every run passes with all its cases. The cases below test faults that the RTL no longer has. Each
+passes in ``make bench`` and ``make bench-pi`` on commit 5f32e01, and the power-up run passes in
+``make context-spacing`` on commit fadf063, which has the same RTL and testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 18 14 68
 
-   * - Run
-     - First error on commit 5d4a0c9
-   * - errors
-     - Cycle 17285, connection 41: one RAW packet of 105 bytes at 88, where 5 bytes at 88 and then
-       100 at 93 are expected. The round with 3 bytes gives one RAW packet of 103 bytes.
-   * - split
-     - Cycle 15398, connection 7: CONN_READ returns bit 32 clear after the failed header digest,
-       and the next segment comes out framed (HEADER and DATA) instead of as one RAW packet. With
-       40 or 600 data bytes in the next segment, they come out as a DATA chunk.
-   * - order
-     - Cycle 52380, connection 18: CONN_READ returns 1 in bits 38:36 after the segment at E + 2^31,
-       so it was parked. The segments at E + 2^31 - 1 and E + 2^31 + 1 give the expected counts.
+   * - Case
+     - Run
+     - What it tests
+   * - order_parked
+     - order
+     - Park table entries that become walkable behind a gap filler whose header digest fails go
+       out raw, whole and in table order (design review R36, section Context slots)
+   * - order_skip
+     - order
+     - A held header is finished behind the skipped part of a partly old segment (R37, section
+       Held headers behind a skip)
+   * - order_extend
+     - order
+     - A partly old segment adds to a held header, and the hold is stored and read back (R43,
+       section Held headers extended by a partly old segment)
+   * - order_pages
+     - order
+     - A held unit that partly old segments take past four pages unframes its connection (R44 and
+       R45, section Held units past four pages)
+   * - framing_edges
+     - errors
+     - A framing error whose BHS bytes 0 to 4 lie in one to five segments gives one RAW packet for
+       the bytes of each segment (section Unframing at segment edges)
+   * - digest_edges
+     - split
+     - A header digest that fails at the end of a segment, with the engine turning to another
+       connection in the next cycle, leaves the connection unframed and counted once
+   * - window_edge
+     - order
+     - A segment exactly 2^31 bytes ahead of the expected byte is wholly old, and one a byte nearer
+       is parked
+   * - capacity
+     - overflow
+     - Holds at the cap that no later record counts take the fallback, and the ingress does not
+       stall (section Holds at the cap)
+   * - sustained
+     - backpressure
+     - One accepted beat in every cycle behind a full segment buffer (section Rate with the segment
+       buffer full)
+   * - reset_hold
+     - reset
+     - The payload of both host channels holds when ``rst_n`` falls under an offered descriptor
+       (section Reset under an offered descriptor)
+   * - power_up
+     - power-up run
+     - No assertion of the design fires after a power-up from random register contents (section
+       Context write spacing)
 
-The rounds of connections 2 and 3 in framing_edges were also run alone, from case files that the
-same generator wrote to the build folder, on the bench of ``make context-spacing``. With 100 more
-bytes the RAW packet of connection 2 held 108 bytes, and with nothing more no RAW packet of
-connection 2 came in the 6,000 idle cycles that the testbench waits. The rounds of digest_edges
-with connection 6 alone fail at the same first CONN_READ as those with connection 1. A bench built
-the same way with an error limit of 200 in place of 5 ran the split run to its end, and
-``UNFRAMED_COUNT`` then read 12 after digest_edges where 6 is expected, so each round was counted
-twice.
-
-``make mutants`` was not run on this commit. Coverage and mutants need every run to pass, so they
-cannot pass until the fix lands. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl``, with the regenerated bench patch,
-passed ten of its twelve runs. ``+test=errors +then=backpressure`` failed in framing_edges and
-``+test=split +then=order`` in digest_edges, at the same cycles and descriptors as the base, so the
-order phase did not start. The same bench run as ``+test=order`` failed in window_edge at cycle
-52380, as in the base.
-
-The power-up run of ``make context-spacing`` (section Context write spacing) fails on the same
-commit. The walker's assertion that ``line_available`` is at most 16 fires in engine 1 at 74 ns,
-at the fifth rising clock edge after ``rst_n`` is released, and the run stops there.
-``line_available`` is loaded from the size in the head tag of the input buffer, which has no reset
-and is loaded only with a line. The twelve runs of that target give the same results as ``make
-bench``, with no assertion fired. Seeds 2 to 8 fired the same assertion in one engine or another.
-
-The case order_pages, the test for row R44 of the design review, fails on commit 5931b37 and stays
-in until the RTL is fixed. ``make mutants SIGNOFF_CORES=2`` passed the design check and eleven of the
-twelve runs in 3 min 11 s, with the figures unchanged (ingress and single connection 1000, shared
-thread 995, header PDUs 287, turnaround 3). The order run passed its own case, order_unframed,
-order_parked, order_skip and order_extend, and in order_pages the rounds at four and five pages and
-the relink rounds. It failed at the first round that takes a held unit to six pages::
-
-    ERROR cycle 41608: connection 12: descriptor out of order or wrong (expect line 5747)
-      expected kind 5 RAW conn 12 flags 00 len/code 2 info 00000000c2840c14
-      actual   kind 1 HEADER conn 12 flags 10 len/code 48 info 582c2f06c2840c14
-
-The header was delivered framed, followed by a DATA chunk of its PDU, where the interface
-specification gives three RAW packets of 2 bytes and the rest of the stream as RAW. Coverage and
-mutants stopped with an error on the same run and descriptor, before any mutant was tried. ``make
-context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion fired, and
-passed the other eleven runs with 555 connection context writes. ``make bench-pi SIGNOFF_CORES=2``
-on the RTL of ``make pi-rtl``, with the bench patch applied unchanged, passed eleven runs and failed
-``+test=split +then=order`` at cycle 53847 on the same expect line. Each of these stands in
-``signoff/pending``.
-
-Each group of rounds was also run alone on the same RTL, from case files that the same generator
-wrote to the build folder with empty cases in place of the four earlier ones, as the order run of a
-bench built from the same sources.
+Three throughput figures miss their goal of 1000 beats per 1000 cycles. Each is counted with the
+segment buffer full (section Rate with the segment buffer full), and ``make bench`` read the same
+figures on commits 1482cf5 and 5f32e01.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 10 60
 
-   * - Skips of the steps
-     - Result
-   * - 63, all three rounds
-     - pass
-   * - 63 and 62, all three rounds
-     - pass
-   * - 63 and 0, all three rounds
-     - pass
-   * - relink rounds
-     - pass
-   * - 63 and 63, walked on
-     - fail, a HEADER of connection 12 where its first RAW piece was expected (cycle 5001)
-   * - 63 and 63, stored in the slot
-     - fail, the same (cycle 5148)
-   * - 63 and 63, written back
-     - fail, the same (cycle 5248)
-   * - 63, 63 and 63, each of the three rounds
-     - fail, ``barrier: nothing moved on the host side for 6000 cycles, 6 commands without a
-       completion``. All three engines stopped before the first RAW piece, and five descriptors of
-       each of connections 12, 14 and 16 never arrived.
-
-A copy of the RTL in the build folder, not kept, in which ``overflow_end`` takes four or more held
-pages instead of exactly four (the change that row R44 proposes), passed the whole order run and
-each group of rounds alone. The RTL of commit e006b2d, which fixes rows R44 to R46, was copied into
-the build folder with this testbench and case files and not kept. There all twelve runs passed
-with the figures unchanged, and so did each group of rounds alone and the twelve runs with the
-context spacing assertion bound in (768 connection context writes, no assertion fired). ``make
-mutants SIGNOFF_CORES=2`` on that copy passed coverage (98.0% of lines, 96.7% of branches) and
-mutants (26 of 30, 19 of 20 in control logic, survivors 6, 8, 19 and 21 and control survivor 97),
-and failed only the pending rows of the bench, coverage and mutants, which have nothing left to
-cover there. ``make bench-pi SIGNOFF_CORES=2`` on the same copy passed all twelve runs and failed
-only its pending row in the same way.
-
-With the fix of design review R43 merged, the case order_extend passes. The rest of this section
-describes the RTL before that fix.
-
-``make bench SIGNOFF_CORES=2`` on commit 5bdbcd1, with ``ENGINES`` = 3 on a shared machine, passed
-the design check and eleven of the twelve runs. The bench check took 189 s, and the twelve runs took
-31.9 s together (``rtl_simulation_s``), with the order run stopped early by its errors. The figures
-were unchanged (ingress and single connection 1000, shared thread 995, header PDUs 287, turnaround
-3). The order run passed its own case, order_unframed, order_parked and order_skip, and failed in
-order_extend, which is the test for row R43 of the design review and stays in until the RTL is
-fixed::
-
-    ERROR cycle 25166: connection 12: descriptor out of order or wrong (expect line 274)
-      expected kind 1 HEADER conn 12 flags 10 len/code 48 info 44d20b5cd9766506
-      actual   kind 1 HEADER conn 12 flags 11 len/code 48 info 44d20b5cd9766506
-
-The first round of skip 40, without a store, was delivered whole on all three engines. In the
-second round the re-read header of connection 12 carried flag 12 for a failed header digest, and the
-rest of the segment went out as one RAW packet of 444 bytes where a DATA chunk of 101 bytes was
-expected. Connection 14 failed the same way, with other header bytes, and connection 16, with 4
-held bytes, gave a RAW packet of 44 bytes and no HEADER. The testbench stops after five errors.
-Nothing hung.
-
-Each connection, skip and round was also run alone on the same RTL, from case files that the same
-generator wrote to the build folder, as the errors run (``+test=errors +cases=DIR``) of the bench
-that ``make bench`` built. All 15 rounds without a store passed, and all 15 with a store failed at
-the re-read header. In the rounds with a store and skips of 1,000 bytes (connections 12, 14 and 16)
-and 300 bytes (14 and 16), the page check at the end of the case also failed, with ``ingress
-stalled: ing_tready low for 20000 cycles with a beat offered`` at the second walkable segment, so
-those runs left at least three pages in use after the connection was unframed. The five rounds
-without a store and the page check, run together, passed in 41 us of simulated time. The whole case
-is expected to take about 70 us once the RTL is fixed, which adds about 1 s to the order run.
-
-The mutants, coverage and context spacing checks need every run to pass, so they fail as well
-until the fix lands, and so does CI. On the same commit ``make mutants SIGNOFF_CORES=2`` stopped
-coverage and mutants with an error on the order run, at the same cycle and descriptor, in 6 min
-40 s. ``make context-spacing SIGNOFF_CORES=2`` failed the order run the same way, with no assertion
-fired, and passed the other eleven runs with 555 connection context writes. ``make bench-pi
-SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` passed eleven of its twelve runs (33.4 s together)
-and failed ``+test=split +then=order`` in order_extend with the same descriptor, at cycle 37405. Each
-of these stands in ``signoff/pending`` with its figures.
-
-The case order_skip (row R37) passes since the fix of the walker. ``make bench SIGNOFF_CORES=2`` on
-commit 16f5959, before order_extend, passed all twelve runs (32.5 s together), and the
-pending row of the order run then had nothing left to cover. The thresholds at which the engine
-stopped before the fix are in the run record RTL changes after the freeze (section Review row R37).
-
-On commit 3b6cf20, before the case order_skip, ``make mutants SIGNOFF_CORES=4`` on the RTL with the fix of
-design review R36 and the walker's placement decision from copies passed the design check, all
-twelve runs (33.5 s together, ``rtl_simulation_s``), coverage (97.8% of lines, 96.3% of branches)
-and mutants (26 of 30, 19 of 20 in control logic, with survivors 6, 8, 19 and 21 and control
-survivor 97). ``make context-spacing SIGNOFF_CORES=4`` passed all twelve runs (558 connection
-context writes), and ``make bench-pi SIGNOFF_CORES=4`` on the RTL of ``make pi-rtl`` passed its
-twelve runs.
-
-On commit 73b219f, before the fix, the order run failed in its last case, order_parked, with
-``ERROR cycle 13975: connection 12: descriptor out of order or wrong (expect line 98)``, a RAW
-packet of 240 bytes from byte 1460 where the 700 bytes of entry 0 from byte 1000 were expected.
-The thread control looked through the park table as soon as the gap filler was queued, with the
-framed flag from before its walk, so entry 0 was walked with its overlap skipped and the wholly old
-entry 1 was discarded. Each of the case's three parts, run alone from case files in the build
-folder, failed the same way. The later cases split_resume, order_unframed and overflow_hold failed
-on the RTL of commit 3e48ead and pass since the fixes of rows R30 to R32 (run record RTL changes
-after the freeze, section Review rows R30 to R33).
-
-The cases sustained, capacity and reset_hold fail on commit 5d4a0c9 and stay in until the RTL is
-fixed. Each is the last case of its run, so the backpressure, overflow and reset runs fail with
-them. ``make bench SIGNOFF_CORES=2`` passed the design check and nine runs and failed these three,
-with the runs taking 40 s together::
-
-    run.test=backpressure, case sustained
-    rate with the segment buffer full: 19744 beats in 20000 cycles, 987.2 per 1000, worst 979 in 1000 cycles
-    ERROR cycle 49333: sustained rate: 19744 beats taken in 20000 cycles with the segment buffer full, below one per cycle
-
-    run.test=overflow, case capacity
-    ingress stalled: ing_tready low for 3000 cycles with a beat offered
-    ERROR cycle 61436: connection 12: 4 expected descriptors never arrived, the first is kind 5 RAW conn 12 flags 00 len/code 2 info 000000002a1648cd (expect line 78)
-
-    run.test=reset, case reset_hold
-    ERROR cycle 11376: reset_hold: host_desc_tdata changed when rst_n fell, from 004542ebad8d700058000053 to 000000000000000000000000 (bits 004542ebad8d700058000053)
-    ERROR cycle 11376: reset_hold: the data beat changed when rst_n fell, keep ffff to 0000, last 0 to 0, data 1a9b70fe4a646abc6ae515eb0391335e to 00000000000000000000000000000000
-
-In capacity the holds of connections 12, 14 and 16 were not counted, no RAW packet of them came, and
-the 1,460-byte segment of connection 12 was never taken. The same stop also left the CONN_INIT
-completions of 7 and 9 missing. In reset_hold both valids fell, and the payload of both channels was
-cleared in the same instant. The figures of that run were ``ingress_beats_per_kcycle`` 990,
-``single_connection_beats_per_kcycle`` 995, ``shared_thread_beats_per_kcycle`` 995,
-``header_pdus_per_kcycle`` 287 and ``context_turnaround_cycles`` 3. ``make bench-pi
-SIGNOFF_CORES=2`` on the RTL of ``make pi-rtl`` failed the same three cases at the same lines, in
-``+test=errors +then=backpressure`` (cycle 67316), ``+test=overflow`` and ``+test=reset
-+then=pi_reset,pi_cut``, passed the other nine runs, and read ``ingress_beats_per_kcycle`` and
-``pi_ingress_beats_per_kcycle`` 989, with the runs taking 44 s together.
-
-reset_hold passed on a copy of the RTL in the build folder, not committed, whose port output and
-skid registers in ``pta_place_port`` keep their value in reset, together with the rest of the reset
-run and the page audit. No fix of the capacity or rate faults was at hand, so those two cases have
-been seen to fail but not to pass.
-
-On commit ebed823, with the read scheduler's priorities and starts beside the line grant (unit
-descriptions, section Read scheduler), ``make bench SIGNOFF_CORES=2`` passed the design check and
-all twelve runs (42 s together). sustained read 20,000 beats in 20,000 cycles, 1000.0 per 1000,
-lowest span 1000, where its parent commit read 987.2. The figures were ``ingress_beats_per_kcycle``
-998 (15,980 beats in 16,000 cycles, lowest span 992), ``single_connection_beats_per_kcycle`` 995,
-``shared_thread_beats_per_kcycle`` 995, ``header_pdus_per_kcycle`` 285 (287 on the parent commit)
-and ``context_turnaround_cycles`` 3. ``make bench-pi SIGNOFF_CORES=2`` on the RTL of ``make
-pi-rtl`` passed its twelve runs (82 s together), sustained at 1000.0, and read
-``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` 995.
-A probe bench in the build folder, not committed, ran the workload's connection set with 20
-segments each behind a full buffer on the same RTL. It read 998.0 per 1000 over 20,000 cycles, and
-no line was read in 41 of those cycles. In all 41 engine 0, which carries six of the 16
-connections, had no read credit and engine 2 had no waiting request, and engine 1 had none in 39.
+   * - Figure
+     - Value
+     - Cause
+   * - ``ingress_beats_per_kcycle``, workload run
+     - 998
+     - With the workload's connections, six on engine 0 and five on each of engines 1 and 2, no
+       line is read in about 2 of 1,000 cycles. A probe bench outside the repository, with those
+       connections and 20 segments each, found 41 such cycles in 20,000. In all of them engine 0 had
+       no read credit and engine 2 no waiting request, and engine 1 had none in 39. The case
+       sustained takes a beat in every cycle.
+   * - ``single_connection_beats_per_kcycle``, first part of the single run
+     - 995
+     - Each PDU start costs the walk two passes, as in the row below, and with one connection no
+       other engine takes those read cycles (520 lines in 522 cycles).
+   * - ``shared_thread_beats_per_kcycle``, second part of the single run
+     - 995
+     - Connections 0 and 6 alternate segments on thread 0. No context access and no store cycle
+       remain between segments that end inside data, and a Data-In of the task in hand does not
+       wait for its lookup. A pass walks one region, so the line that holds the data digest and the
+       first BHS bytes and the line that holds the BHS digest and the first data bytes each take two
+       passes. A 92-beat segment therefore takes 92 cycles, and one with a PDU start 94. A pass
+       across a region end would need a second CRC32C unit in each engine and an output queue that
+       closes one packet and opens the next in the same cycle (run record RTL changes after the
+       freeze).
 
 Known weaknesses
 ----------------
@@ -2272,9 +2078,10 @@ None is covered by a run yet, except where the item says so.
   stores the hold and re-reads it, gave a wrong header, and the connection went unframed. The
   re-read followed the page chain through the skipped bytes (design review R43). The walker now
   relinks the last held page to the first walked byte. The order run's case order_extend covers it;
-  it failed on the RTL before the fix (section Known misses of the base revision). Its page check sees a leak of three pages or more, and the page audit that
-  follows it one page, but neither sees a page freed twice while it is free. Whether the other connection's segment comes before the rest of the
-  stream is the only timing that the case varies. The case order_pages makes two and three partly
+  it failed on the RTL before the fix. Its page check sees a leak of three pages or more, and the
+  page audit that follows it one page, but neither sees a page freed twice while it is free.
+  Whether the other connection's segment comes before the rest of the stream is the only timing
+  that the case varies. The case order_pages makes two and three partly
   old segments add to one held unit (R44), with pieces of 2 bytes only.
 * The page audit sees only pages that stay in use. A page freed twice, or freed while its data are
   still to be read, leaves the count unchanged. Its fills are counted and not delivered, so the audit
@@ -2284,26 +2091,16 @@ None is covered by a run yet, except where the item says so.
   is not specified. A case that left held or parked data would fail it. Resets that a case file or
   a directed sequence makes itself (in the reset and bist runs, and the one behind the overflow case)
   do not go through the audit, so pages lost ahead of them are not seen.
-* The held pages of a connection that a thread walks in back-to-back segments are counted against
-  the cap only when the walk ends, and not at all when a later segment of the run completes the
-  header. The interface specification (section Capacity) now states this and leaves it free,
-  because it depends on whether the next segment arrives before the walk ends. The case capacity
-  makes parks of two threads meet holds of three others at the cap, and the engines turn to no
-  other record, so that section counts none of the holds and the next segments cannot be taken.
-  The case expects each hold to take the fallback, as the reference model counts a hold when the
-  walk of its segment ends. That expected output rests on the model until section Capacity says
-  when such holds are counted. A design that keeps some of the holds framed and still takes every
-  segment would fail the case, whose output would then have to list both outcomes.
+* Held bytes that a later segment of the same connection takes up before the walk stops are never
+  counted against the cap, and whether that segment comes in time is free (interface
+  specification, section Capacity and the unframed fallback). In the case capacity every hold is
+  the last record of its engine, so it is counted once its segment is walked and takes the
+  fallback. The expected output comes from the reference model, which counts a hold when the walk
+  of its segment ends. The two rules agree because the next segments follow 300 idle cycles later,
+  and the case does not vary that time.
 * The read scheduler copies table writes into the rows that it has fetched ahead. No run makes
   such a write change a row that is used afterwards.
-* Two connections of one thread that alternate segments of the workload traffic reach 995 beats
-  per 1000 cycles with the segment buffer full (``shared_thread_beats_per_kcycle``), against the
-  goal of 1000. No context access and no store cycle remain between segments that end inside data,
-  and a Data-In of the task in hand does not wait for its lookup, but each PDU start costs the walk
-  two passes, one for each line that holds a region end and the next region's start. One
-  connection measured the same way, with the buffer full, also reaches 995, and so does the single
-  run's own figure.
-* The specification now says when a hold is counted and what happens when parks or holds of two
+* The specification says when a hold is counted and what happens when parks or holds of two
   threads meet at the cap (section Capacity, and three rows of Requests that meet). The order of
   two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet.
   In the case capacity the holds come after the parks of the other threads have settled, so no run
@@ -2322,10 +2119,10 @@ None is covered by a run yet, except where the item says so.
   decision at the cap meet the walk of an earlier part, as it did before the barriers, when engine
   0 was still walking the RAW output of connection 0 from the part before. Such an overlap is
   legal, and its outcomes are not listed by the model.
-* In the race of the overflow case, seed 1 unframes connection 3. Over 24 seeds only connections 5
-  (14 seeds) and 3 (10 seeds) were seen as the victim. The outcomes with 1, 2 or 4 are accepted but
-  no run produces them, and the outcome matching was seen to fail only on a copy of the case with
-  the block of outcome 2 altered.
+* In the race of the overflow case, seed 1 unframes connection 5. Over 24 seeds of an earlier RTL
+  only connections 5 (14 seeds) and 3 (10 seeds) were seen as the victim. The outcomes with 1, 2
+  or 4 are accepted but no run produces them, and the outcome matching was seen to fail only on a
+  copy of the case with the block of outcome 2 altered.
 * The switch of connection 112 in the config run rests on the old thread answering the marker
   within the 90 cycles that the next record takes. The threads are settled before it, and it held
   on 24 seeds of random stalls.
@@ -2349,14 +2146,14 @@ None is covered by a run yet, except where the item says so.
   off. No run measures the turnaround between chunks of one task with protection on, which the
   interface specification (section Throughput with protection information) also bounds, or the
   cycle that the checker spends on a record whose last beat leaves bytes in its carry register.
-* The mutants of ``pta_pi`` are drawn over the whole design, so only three of 50 fall in the code
-  that the drop adds. The four faults put by hand into the checker and its neighbours were each
-  caught, but no draw of the checker alone has been run.
+* The mutants of ``pta_pi`` are drawn over the whole design, so few fall in the code that the drop
+  adds (three of 50 in the draw on the first drop). The four faults put by hand into the checker
+  and its neighbours were each caught, but no draw of the checker alone has been run.
 
 The checks made against the mutants have these limits.
 
-* The mutants check meets its bar of 26 of 30 exactly, so one more survivor in another draw fails
-  it. None of the five survivors can be caught at the ports.
+* On commit 1482cf5 the mutants check passed with one mutant to spare (27 of 30 against 26), so two
+  more survivors in another draw fail it. None of its four survivors can be caught at the ports.
 * The release check and the reservation sweep rest on the unit descriptions. The interface
   specification alone gives only the 520-cycle limit for the release and leaves the order of two
   parks at the cap free, so a design with another synchronizer depth or another reservation order
