@@ -1309,13 +1309,12 @@ Results of pta_pi
 The results below come from the RTL drop of ``eco/pi`` as ``make pi-rtl`` applies it, the
 testbench patch of ``eco/pi/tb`` and ``ENGINES`` = 3, on a shared machine. On commit 1482cf5
 (section State), the design check and all twelve runs of ``signoff/pta_pi.toml`` passed on the
-patched RTL, and coverage came to 98.49% of lines and 97.58% of branches. The
-walker's edge mask and the checker of the second size cut (run record First synthesis of pta_pi,
-section Second size cut) came later. On commit 5f32e01, which has both, ``make bench-pi
-SIGNOFF_CORES=2`` passed the design check and all twelve runs with the figures and counts of the
-table below, and mutants have not been run there. The lock check has nothing to compare in a
-checkout without the lock and reports N/A. The netlist runs, the goals and every check after
-synthesis were not run.
+patched RTL, and coverage came to 98.49% of lines and 97.58% of branches. The walker's edge mask
+and the checker of the second size cut (run record First synthesis of pta_pi, section Second size
+cut) came later. On commit 5f32e01, which has both, ``make bench-pi SIGNOFF_CORES=2`` passed the
+design check and all twelve runs with the figures and counts of the table below. Mutants have not
+been run there. The lock check has nothing to compare in a checkout without the lock and reports
+N/A. The netlist runs, the goals and every check after synthesis were not run.
 
 .. list-table::
    :header-rows: 1
@@ -1395,7 +1394,7 @@ Known misses of pta_pi:
   is the block's and not the configuration's, because the window opens 1,000 cycles after the
   host is released, long after the last command.
 * ``single_connection_beats_per_kcycle`` and ``shared_thread_beats_per_kcycle`` read 995 against
-  their goals of 1000, for the cause given in the base revision.
+  their goals of 1000, for the cause given in section Known misses of the base revision.
 * The latency row of the final revision with protection on (interface specification, section
   Latencies) is not measured. The turnaround run keeps protection off, and the testbench finds the
   segment of a PLACED chunk from its host address as if host and wire bytes were one to one, which
@@ -1776,8 +1775,8 @@ and ``make mutants`` took 1,510 s. The netlist runs were not run.
 The walker's edge mask (commit 71d4473 and after) has passed ``make bench``, ``make bench-pi`` and
 ``make context-spacing``, but ``make mutants`` has not been run on it. On commit 5f32e01 ``make
 bench SIGNOFF_CORES=2`` passed the design check and all twelve runs with the same figures, and the
-notes of the overflow, backpressure and reset rows come from that run. On commit fadf063 ``make
-context-spacing SIGNOFF_CORES=2`` passed the twelve runs and the power-up run, with 1,070
+notes of the overflow, backpressure and reset rows come from that run. ``make context-spacing
+SIGNOFF_CORES=2`` on the same commit passed the twelve runs and the power-up run, with 1,070
 connection context writes granted.
 
 .. list-table::
@@ -1942,9 +1941,9 @@ specification defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run passes with all its cases. The cases below test faults that the RTL no longer has. Each
-passes in ``make bench`` and ``make bench-pi`` on commit 5f32e01, and the power-up run passes in
-``make context-spacing`` on commit fadf063, which has the same RTL and testbench.
+Every run passes with all its cases. The cases below test faults that the RTL no longer has. On
+commit 5f32e01 each passes in ``make bench`` and ``make bench-pi``, and the power-up run in ``make
+context-spacing``.
 
 .. list-table::
    :header-rows: 1
@@ -1994,7 +1993,7 @@ passes in ``make bench`` and ``make bench-pi`` on commit 5f32e01, and the power-
      - The payload of both host channels holds when ``rst_n`` falls under an offered descriptor
        (section Reset under an offered descriptor)
    * - power_up
-     - power-up run
+     - power_up
      - No assertion of the design fires after a power-up from random register contents (section
        Context write spacing)
 
