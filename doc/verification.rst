@@ -2036,10 +2036,16 @@ Known weaknesses
 These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
 None is covered by a run yet, except where the item says so.
 
-* The power-up run draws its register contents from one seed. With some seeds a unit's reset stage
-  starts at 1 while the synchronizer output starts at 0, so the simulator sees no falling edge and
-  the stage is cleared only at the first clock edge. An assertion can then fire in that first cycle,
-  which a level-sensitive reset in silicon would not allow. Seed 1 gives no failure in that cycle.
+* The power-up run draws its register contents from one seed. A unit's reset stage that starts at
+  0 gives the simulator no falling edge of the unit's reset, and one that starts at 1 falls only at
+  the first clock edge. A register behind a clock gate that stays closed in reset then keeps its
+  random value, which a level-sensitive reset in silicon would clear, and an assertion can fire in
+  the first cycle or long after the release. On commit 5f32e01 seed 1 passes, and so do seeds 4, 5
+  and 8. Seeds 2, 3 and 6 fire the free list's assertion that no page is released while free at
+  about 4.5 us, after the sweep, and seed 7 fires it in the first cycle. With seed 2 a probe showed
+  the pages coming from the read scheduler's walk free. A scratch copy of the testbench that holds
+  ``test_mode`` high while ``rst_n`` falls at 1 ns, so that every unit sees a falling reset edge,
+  passed seeds 1 to 8.
 * After the walk makes a connection unframed in mid-walk (digest error or fifth held page), the
   thread control treats the connection as framed until the context is written back, so an
   out-of-order segment in that window would be parked instead of delivered RAW. The case
