@@ -9,12 +9,12 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
 patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
-build/pi/rtl (8,646 logic cells more than the base on the current RTL, against 2,500 planned,
+build/pi/rtl (6,944 logic cells more than the base on the current RTL, against 2,500 planned,
 runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
-testbench (eco/pi/tb) passes all twelve runs on that RTL (`make bench-pi`, commit ebed823), while its
+testbench (eco/pi/tb) passes all twelve runs on that RTL (`make bench-pi`, commit 5f32e01), while its
 ingress figure, counted with the segment buffer full, reads 995 against the goal of 1000, and its
-synthesis gives 99,431 logic cells against at most 99,000 (doc/verification.rst, Results of pta_pi).
+synthesis gives 97,675 logic cells against at most 99,000 (doc/verification.rst, Results of pta_pi).
 It is not implemented.
 
 ![Placement of run 37: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
@@ -48,7 +48,12 @@ cells cloned at their split point, serial rebuffer chains removed and a timing r
 route: -0.371 ns at global route with no overflow and no router violation, but -3.786 ns once
 routed, because the chain removal had taken the repeaters off long wires, and -1.003 ns (TNS -73.0 ns)
 after the routed repair (runs/route-eighth.rst). Its sign-off groups without DRC, LVS, rtl and
-gate simulation passed 17 checks, with slack and electrical open.
+gate simulation passed 17 checks, with slack and electrical open. The mends of the faults at the
+ports (framing and digest errors at segment edges, holds that are not yet counted, a segment exactly
+2^31 ahead, the host payload registers in an asynchronous reset, the read scheduler with the
+segment buffer full, and the walker assertion after power-up) changed the RTL after run 48. Runs 50
+to 52 built it as the mends landed, with the electrical repair behind the chain removal at global
+route (runs/route-ninth.rst).
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
@@ -70,14 +75,14 @@ the fanout split before placement. The sign-off rows come from run 12's full sig
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 (977 before commit efc7ab2, 806 on the frozen RTL) | bench, commit d0d87ba |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 (287 before commit ebed823) | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 (2 before commit aa4371d) | bench |
-| Testbench | every run passes | 11 of 12 runs: the errors run fails in the rounds of framing_edges with BHS bytes 0 to 4 in three to five segments (commit 2db61e3); 12 of 12 before them, with the cases order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | bench, commits 2db61e3, cd161cf and a1d5cd2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | mutants, commits cd161cf and a1d5cd2 |
-| Coverage | 90% of lines and branches | 98.0% lines, 96.8% branches | coverage, commits cd161cf and a1d5cd2 |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,217 logic cells and 20,999 flip-flops with the walker restructure (run 46); 88,936 at commit cd161cf; 94,802 before the size cut (runs 40 and 41) | sign-off size, run 46 and commit cd161cf |
+| Testbench | every run passes | 12 of 12 runs, with the cases of the port faults (framing_edges, digest_edges, window_edge, capacity, sustained, reset_hold, and the power-up run of `make context-spacing`), order_skip (R37), order_extend (R43), order_pages (R44) and skip_release, and the page audit at the end of every run | mutants, commit 3ae98ad |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | mutants, commit 3ae98ad |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.1% branches | coverage, commit 3ae98ad |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,731 logic cells with the mends of the port faults (commit fadf063, whose RTL is that of 3ae98ad); 90,378 without the walker's edge mask (run 51); 90,217 before the mends (run 46); 94,802 before the size cut (runs 40 and 41) | sign-off size, commit fadf063 and runs 51 and 46 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (58% after the placement repair, 62% after the tree) | floorplan check and stages, run 17 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass, macro pairs at the core's ends, 16 chains of 1,152 to 1,153 | floorplan check, run 17 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.366 ns, TNS -29.9 ns on the current RTL with shared cells cloned (run 48); -0.162 ns, TNS -0.38 ns on the RTL of c5f4c72 (run 37) | placement repair, runs 48 and 37 |
-| Setup after the clock tree and its repair | met | -0.106 ns, TNS -0.16 ns, hold +0.051 ns (run 41); -0.510 ns, TNS -13.8 ns on the current RTL (run 48) | tree repair, runs 41 and 48 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -0.410 ns, TNS -69.6 ns on the current RTL (run 52); -0.366 ns, TNS -29.9 ns on the RTL before the port-fault mends, with shared cells cloned (run 48); -0.162 ns, TNS -0.38 ns on the RTL of c5f4c72 (run 37) | placement repair, runs 52, 48 and 37 |
+| Setup after the clock tree and its repair | met | -0.106 ns, TNS -0.16 ns, hold +0.051 ns (run 41); -0.394 ns, TNS -14.0 ns on the current RTL (run 52); -0.510 ns, TNS -13.8 ns before the port-fault mends (run 48) | tree repair, runs 41, 52 and 48 |
 | Setup at global route | met | -0.371 ns, TNS -3.5 ns after the repair at global route (run 48, current RTL); run 41 -0.783 ns without repair | global route, runs 48 and 41 |
 | Hold | met at slow and fast | +0.051 ns after the tree; every hold item of the sign-off passes after the routed repair | tree repair and sign-off slack, run 41 |
 | Global route overflow | none | none, 17.76 m of wire | global route, run 41 |
@@ -135,16 +140,15 @@ engine-interface.rst the last RTL change).
   framed, and a third such segment stopped the engines), and the page list holds its release while
   a relink waits. The order run's case order_pages covers R44 and fails on the RTL before the fix;
   its relink rounds cannot show the R45 fault from the ports (verification plan, Known weaknesses).
-- Size: the sign-off's size check passes with 90,217 logic cells on the current RTL (run 48; 88,936
-  at commit cd161cf before the walker restructure) against at most 91,500, and
-  about 30,500 planned, with three engines, the fewest allowed (85,696 on the frozen RTL, 94,802
-  before the cut). The page table, the thread map, the engine port stages of the placement unit and
-  the head of each engine's output queue are read through the kit's four-way multiplexer, which
-  synthesis never chooses itself (runs/rtl-closure.rst, section Size cut). The synthesized cell
-  area grew by 1.1%. The final revision's synthesis gives 98,869 logic cells against at most
-  99,000 in its limits (102,083 before the size cut of its checker), so its size check passes with
-  a margin smaller than the mapping's scatter (runs/pi-first-synthesis.rst, section Size cut of
-  the checker).
+- Size: the sign-off's size check passes with 90,731 logic cells on the current RTL (commit
+  fadf063) against at most 91,500, and about 30,500 planned, with three engines, the fewest allowed
+  (90,217 before the port-fault mends, 85,696 on the frozen RTL, 94,802 before the cut). The page
+  table, the thread map, the engine port stages of the placement unit and the head of each engine's
+  output queue are read through the kit's four-way multiplexer, which synthesis never chooses
+  itself (runs/rtl-closure.rst, section Size cut). The final revision's synthesis gives 97,675
+  logic cells against at most 99,000 in its limits, after a second size cut of its checker
+  (99,650 before it, runs/pi-first-synthesis.rst). That cut has not been placed, and an unplaced
+  timing report shows one select net of its byte funnel on 249 pins.
 - Placement of the current RTL (commit cd161cf, size cut and fixes of R44 and R45): -8.509 ns after
   the placement repair at four threads (run 45), because buffers that the timing-driven placement
   adds inside an engine's logic join no region and were kept up to 1 mm away. With those buffers
@@ -176,7 +180,7 @@ engine-interface.rst the last RTL change).
   fixes of review rows R30 to R32 and R36, and the walker's placement decision from copies bring the
   netlist to 92,311 logic cells and 20,065 flip-flops (commit c5f4c72, runs/rtl-closure.rst). Run 34
   built it through the tree and a first look at global route.
-- Mutants: the bar over all modules is met with no margin (26 of 30), and four survivors remain
+- Mutants: the bar over all modules is met with one mutant to spare (27 of 30), and four survivors remain
   (doc/verification.rst).
 - RTL check: the sign-off's rtl check passes on run 41's routed netlist (RTL of commit e937d4e),
   with 7 of 21,077 registers resting on 64 random runs of 20,000 cycles rather than a proof. It has
@@ -193,12 +197,6 @@ engine-interface.rst the last RTL change).
   the round with buffers lost it (-1.202 ns).
 - Not done: a sign-off of the current RTL's layout, a record of the sign-off figures
   (runs/signoff.csv), and the final revision's implementation.
-- Framing errors across segment edges: when BHS bytes 0 to 4 lie in three segments or more, the
-  bytes held from the segments ahead of the one that holds byte 4 go out as one RAW packet, where
-  the interface specification gives one packet per segment. framing_edges fails in the errors run of
-  both revisions until the walker is mended (verification plan, section Known misses of the base
-  revision).
-
 Each open check stands in signoff/pending with its figure.
 
 ## Tools
