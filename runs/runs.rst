@@ -457,13 +457,49 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0
      - 0 router violations; sign-off DRC not run
      - 65% of the core after the repair
+   * - 49
+     - 5d4a0c9 (RTL and flow), four threads
+     - global route with its repair
+     - -0.316 at global route (-0.366 placed, -0.510 after the tree)
+     - -2.7
+     - +0.051
+     - 0
+     - not run
+     - 65% of the core at global route
+   * - 50
+     - 184f080 (RTL with the framing, digest, hold-count and payload-register mends), eight threads
+     - global route; stopped in detailed routing
+     - -0.511 at global route (-0.540 placed, -0.285 after the tree)
+     - -2.5
+     - +0.049
+     - 0
+     - not run
+     - 65% of the core at global route
+   * - 51
+     - 1482cf5 (RTL with the read scheduler's mend, without the walker's edge mask), flow of 184f080, eight threads, route twelve
+     - detailed route, routed repair
+     - -2.095 routed (-0.472 at global route, -0.630 after the tree, -0.634 placed)
+     - -691.2 routed (-27.9 at global route)
+     - +0.023 routed
+     - 0
+     - 0 router violations
+     - 65% of the core at global route
+   * - 52
+     - 3ae98ad (RTL of every port-fault mend), flow of 184f080, four threads to the placement, then two
+     - global route with its repair
+     - -0.901 at global route (-0.410 placed, -0.394 after the tree)
+     - -5.9
+     - +0.050
+     - 0
+     - not run
+     - 65% of the core at global route
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 52 in route-ninth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
