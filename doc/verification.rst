@@ -1443,13 +1443,12 @@ Results of pta_pi
 ~~~~~~~~~~~~~~~~~
 
 The results below come from the RTL drop of ``eco/pi`` as ``make pi-rtl`` applies it, the
-testbench patch of ``eco/pi/tb`` and ``ENGINES`` = 3, on a shared machine. On commit 1482cf5
-(section State), the design check and all twelve runs of ``signoff/pta_pi.toml`` passed on the
-patched RTL, and coverage came to 98.49% of lines and 97.58% of branches. The walker's edge mask
-and the checker of the second size cut (run record First synthesis of pta_pi, section Second size
-cut) came later. On commit 5f32e01, which has both, ``make bench-pi SIGNOFF_CORES=2`` passed the
-design check and all twelve runs with the figures and counts of the table below. Mutants have not
-been run there. The lock check has nothing to compare in a checkout without the lock and reports
+testbench patch of ``eco/pi/tb`` and ``ENGINES`` = 3, on a shared machine. On commit 27f7857, which
+has the walker's edge mask and the checker of the second size cut (run record First synthesis of
+pta_pi, section Second size cut), ``signoff run signoff/pta_pi.toml --only
+lock,design,bench,coverage,mutants`` passed the design check and all twelve runs with the figures
+and counts of the table below, and coverage came to 98.50% of lines (3,217 of 3,266) and 97.62% of
+branches (1,392 of 1,426). The lock check has nothing to compare in a checkout without the lock and reports
 N/A. The netlist runs, the goals and every check after synthesis were not run.
 
 .. list-table::
@@ -1495,9 +1494,9 @@ N/A. The netlist runs, the goals and every check after synthesis were not run.
 
 The chunk and report counts equal those that the stand-in gave (section Checks seen to fail).
 
-On commit 1482cf5, 28 of the 30 mutants drawn over all modules were caught, against 26 needed,
+On commit 27f7857, 28 of the 30 mutants drawn over all modules were caught, against 26 needed,
 and 19 of the 20 in control logic, against 14 needed. The survivors were mutants 8 and 21 and
-control mutant 96.
+control mutant 96, the same kinds as the base revision's survivors 6 and 20 and control mutant 96.
 
 Because so few mutants fall in the checker, four faults were put by hand into copies of the
 patched RTL, one for each internal change that the unit descriptions describe, and the bench was
@@ -1877,7 +1876,7 @@ State
        folders.
    * - Final revision: testbench and sign-off configuration
      - Written, with twelve runs (section Runs of the final revision), all of which pass. Coverage
-       and mutants were last run on commit 1482cf5 (section Results of pta_pi). The ingress, single
+       and mutants pass on commit 27f7857 (section Results of pta_pi). The ingress, single
        connection and shared thread figures miss their goals (section Known misses of pta_pi).
    * - Testbench
      - Written, with all twelve runs, which pass. The ingress, single connection and shared thread
