@@ -12,7 +12,8 @@ patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of th
 build/pi/rtl (6,944 logic cells more than the base on the current RTL, against 2,500 planned,
 runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
-testbench (eco/pi/tb) passes all twelve runs on that RTL (`make bench-pi`, commit 5f32e01), while its
+testbench (eco/pi/tb) passes all twelve runs on that RTL, and `signoff run signoff/pta_pi.toml`
+passes design, bench, coverage and mutants (commit 27f7857), while its
 ingress figure, counted with the segment buffer full, reads 995 against the goal of 1000, and its
 synthesis gives 97,675 logic cells against at most 99,000 (doc/verification.rst, Results of pta_pi).
 It is not implemented.
