@@ -578,8 +578,8 @@ the connection. A PDU whose DataSegmentLength is zero still gets flag 15 when it
 fails.
 
 A TotalAHSLength above 4 is a framing error. The connection becomes unframed from the first byte of
-that BHS, and no HEADER is emitted for it. The error is acted on once BHS bytes 0 to 7 have been
-walked. Before that the bytes are held at a segment edge like those of any header.
+that BHS, and no HEADER is emitted for it. The error is acted on once BHS byte 4 has been walked.
+Before that the bytes are held at a segment edge like those of any header.
 
 Data-In placement
 ~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ PARK_ENTRIES = 4
 HELD_PAGES_MAX = 4
 AHS_MAX_BYTES = 16
 BHS_BYTES = 48
-FRAMING_CHECK_BYTES = 8
+FRAMING_CHECK_BYTES = 5
 DIGEST_BYTES = 4
 CONNECTIONS = 256
 SEQ_MASK = 0xFFFFFFFF
@@ -774,7 +774,7 @@ class Model:
             self.add_to_unit(state, seq + i, data[i:i + take])
             i += take
 
-            # A framing error acts as soon as BHS bytes 0 to 7 are in, also when they end the segment, so
+            # A framing error acts as soon as BHS bytes 0 to 4 are in, also when they end the segment, so
             # the held bytes go out as RAW without waiting for the rest of the BHS.
             if state.header_length == 0 and state.unit_length() >= FRAMING_CHECK_BYTES \
                     and state.unit()[4] * 4 > AHS_MAX_BYTES:
