@@ -71,6 +71,12 @@ of 20% on slew and capacitance (commit 184f080):
      - stopped in routing
      - -2.095 / -691.2
      - not routed
+   * - After the first routed repair
+     - -2.765 / -86.0
+     - not routed
+     - stopped in routing
+     - -1.805 / -220.7
+     - not routed
 
 Every global route kept no overflow (17.1 to 17.3 m of wire). Hold after the tree was +0.050 ns in
 each run.
@@ -142,8 +148,13 @@ of 2.51 ns, so the electrical repair behind the chain removal left a miss there.
 selects of each engine still go through such chains (run 50: ``framer.thread`` through 15 buffers,
 3.8 ns).
 
+The first round of the routed repair (``flow/eco.tcl``) buffered 163 nets over a limit (130
+buffers), resized 1,115 cells for setup and added 42 hold buffers. After the nets were routed again
+and extracted, run 51 read -1.805 ns (TNS -220.7 ns) and hold +0.051 ns. The second round was
+stopped when the session ended.
+
 Not done
 --------
 
-Run 52 was not routed. Run 51's routed repair is described in the run table. No sign-off ran on
-runs 49 to 52.
+Run 52 was not routed, and run 51's second round of repair did not finish. No sign-off ran on runs
+49 to 52.

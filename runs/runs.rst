@@ -477,10 +477,10 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 65% of the core at global route
    * - 51
      - 1482cf5 (RTL with the read scheduler's mend, without the walker's edge mask), flow of 184f080, eight threads, route twelve
-     - detailed route, routed repair
-     - -2.095 routed (-0.472 at global route, -0.630 after the tree, -0.634 placed)
-     - -691.2 routed (-27.9 at global route)
-     - +0.023 routed
+     - detailed route, first round of the routed repair (second round stopped)
+     - -1.805 after the first round (-2.095 routed, -0.472 at global route, -0.630 after the tree, -0.634 placed)
+     - -220.7 (-691.2 routed, -27.9 at global route)
+     - +0.051
      - 0
      - 0 router violations
      - 65% of the core at global route

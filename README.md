@@ -54,7 +54,11 @@ ports (framing and digest errors at segment edges, holds that are not yet counte
 2^31 ahead, the host payload registers in an asynchronous reset, the read scheduler with the
 segment buffer full, and the walker assertion after power-up) changed the RTL after run 48. Runs 50
 to 52 built it as the mends landed, with the electrical repair behind the chain removal at global
-route (runs/route-ninth.rst).
+route (runs/route-ninth.rst). Run 51 (all the mends but the walker's edge mask) routed with no
+router violation but read -2.095 ns with the routed database's parasitics against -0.472 ns at
+global route, and -1.805 ns (TNS -220.7 ns) after one round of routed repair, because the extracted
+wire of its worst nets is 1.4 to 2.6 times the estimate. Run 52 (the current RTL) reached global
+route at -0.901 ns. The layout does not yet carry the current RTL, and no sign-off has run on it.
 
 The RTL was frozen at commit 97f43a1, and four changes with their reasons followed it, then the fixes of review rows R30 to R33 and R36 (runs/rtl-closure.rst). The 50% rule gives its netlist a core of 4,808.6 x 1,202.0
 um (318 rows of 10,018 sites, 4.00:1) in a die of 4,827.8 x 1,224.7 um, and `flow/floorplan.tcl`
