@@ -18,6 +18,7 @@ help:
 	@echo "                 then a power-up run from random register contents"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
 	@echo "make synth floorplan place   the implementation flow through placement"
+	@echo "make rc-fit      fit of wire capacitance per layer against the extraction of a routed database"
 	@echo "make views       LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final database in build/flow/views"
 	@echo "make ci          what CI runs"
 	@echo "make pi-rtl      build/pi/rtl: the frozen rtl with the pta_pi patch of eco/pi applied"

@@ -4,7 +4,7 @@ read_db $flow_dir/6_1_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/pta_func.sdc
 set_dont_use [concat $dont_use sg13g2_buf_1]
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 set block [ord::get_db_block]

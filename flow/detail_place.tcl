@@ -4,7 +4,7 @@ source flow/libraries.tcl
 read_db $flow_dir/5_2_scan.odb
 read_constraints constraints/pta_func.sdc
 set_dont_use $dont_use
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # buffers of the timing-driven placement

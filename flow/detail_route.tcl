@@ -3,7 +3,7 @@ source flow/libraries.tcl
 read_db $flow_dir/7_1_groute.odb
 set ::clock_tree_built 1
 read_constraints constraints/pta_func.sdc
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # fill

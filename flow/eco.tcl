@@ -8,7 +8,7 @@ read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_constraints constraints/pta_func.sdc
 set_dont_use [concat $dont_use sg13g2_buf_1]
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3

@@ -9,7 +9,7 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) openroad -exit -no_
 ROUTE_CORES ?= 12
 OPENROAD_ROUTE = FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(ROUTE_CORES) openroad -exit -no_splash -threads $(ROUTE_CORES)
 
-.PHONY: synth floorplan place cts route eco gds views signoff picture layout-picture check-floorplan check-floorplan-fault flow-early FORCE
+.PHONY: synth floorplan place cts route eco gds views signoff picture layout-picture rc-fit check-floorplan check-floorplan-fault flow-early FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/4_pdn.odb
@@ -221,6 +221,12 @@ picture: $(FLOW_DIR)/5_place.def
 # picture of the streamed layout, committed as runs/layout.png
 layout-picture: $(FLOW_DIR)/route/pta_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< runs/layout.png --width 1000
+
+# capacitance of routed wire per layer, fitted against the extraction of a
+# routed database (the values of set_flow_rc in flow/libraries.tcl)
+rc-fit: $(FLOW_DIR)/7_2_droute.odb $(FLOW_DIR)/eco/routed_slow.spef
+	RC_ODB=$< RC_LENGTHS=$(FLOW_DIR)/reports/rc_lengths.txt $(OPENROAD_STAGE) flow/rc_fit/sample.tcl > $(FLOW_DIR)/logs/rc_fit.log 2>&1
+	$(PYTHON) flow/rc_fit/fit.py $(FLOW_DIR)/reports/rc_lengths.txt $(FLOW_DIR)/eco/routed_slow.spef
 
 # floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/4_pdn.def

@@ -4,7 +4,7 @@ read_db $flow_dir/6_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/pta_func.sdc
 set_dont_use $dont_use
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # antenna cells at the macro edges
@@ -120,7 +120,15 @@ if {$::env(GROUTE_ITERATIONS) eq ""} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  remove_buffer_chains -slew_margin 20 -cap_margin 20
+  # The nets that a chain's removal joins have no global route yet, so the
+  # electrical repair behind it first routes them (run 52 left an o21ai_1 at
+  # 3.55 ns of slew on such a net, 0.238 pF).
+  global_route -start_incremental
+  remove_chain_buffers
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_chains.rpt
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement

@@ -30,6 +30,36 @@ proc read_constraints {file} {
   }
 }
 
+# wire parasitics for estimates
+# The platform's layer values (setRC.tcl) are a correlation of small designs.
+# Against the kit's extraction rules on run 51's routed database (515 sampled
+# nets, flow/rc_fit), the typical capacitance per micron of routed wire is
+# 0.141, 0.200, 0.182 and 0.208 fF on Metal2 to Metal5, where the platform
+# has 0.169, 0.183, 0.166 and 0.086, and 0.190 fF over all layers, where the
+# platform estimates 0.173 before routing. Resistance agreed within 4%. Metal5
+# at under half of its extracted value let repair leave long nets on it that
+# broke the capacitance limit once extracted (run 51: 77 misses, none at
+# global route). The estimates therefore take the fitted values, scaled for
+# each corner as write_corner_spefs scales the extraction (1.12 slow, 0.88
+# fast); resistance stays the platform's.
+set fitted_capacitance {Metal2 1.41e-4 Metal3 2.00e-4 Metal4 1.82e-4 Metal5 2.08e-4}
+set fitted_wire_capacitance 1.90e-4
+proc set_flow_rc {} {
+  global platform_dir fitted_capacitance fitted_wire_capacitance
+  source $platform_dir/setRC.tcl
+  set resistance {Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 6.31424E-04 Metal5 6.84051E-04}
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    dict for {layer capacitance} $fitted_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance [dict get $resistance $layer] \
+        -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach kind {-signal -clock} {
+      set_wire_rc -corner $corner $kind -resistance 2.07259E-03 \
+        -capacitance [expr {$fitted_wire_capacitance * $factor}]
+    }
+  }
+}
+
 # kept out of repair, as in synthesis
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -83,8 +113,9 @@ proc keep_port_buffers {} {
 # Buffers of such a chain (a rebuffer cell driving only another one) are
 # removed once four or more follow each other. Some chains are repeaters of a
 # long wire, and run 48 lost them with the rest (6.5 ns of slew on the routed
-# database), so the electrical repair runs again behind the removal.
-proc remove_buffer_chains {args} {
+# database), so the electrical repair runs again behind the removal
+# (remove_buffer_chains), or behind a global route of the joined nets.
+proc remove_chain_buffers {} {
   set block [ord::get_db_block]
   set follower [dict create]
   foreach inst [$block getInsts] {
@@ -120,7 +151,64 @@ proc remove_buffer_chains {args} {
   # remove_buffers with no names would remove every buffer
   if {[llength $names]} {
     remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+proc remove_buffer_chains {args} {
+  if {[remove_chain_buffers]} {
     repair_design {*}$args
+  }
+}
+
+# deep fanout trees of the buffering before placement
+# repair_design -pre_placement splits a net by fanout before the cells have
+# places, and orders the loads by required time: each buffer drives seven
+# loads and the next buffer. On run 52 such trees reached 19 levels (engine
+# 0's slot select), 76 trees had five levels or more, and once placed the
+# loads at their far end were the worst paths (engine 1's slot select, 14
+# buffers, 3.7 ns). Every tree of depth levels or more is removed after
+# placement, so that the electrical repair builds it again from where its
+# loads stand.
+proc gain_depth {inst} {
+  set depth 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match gain* [[$iterm getInst] getName]]} {
+      set depth [expr {max($depth, 1 + [gain_depth [$iterm getInst]])}]
+    }
+  }
+  return $depth
+}
+proc gain_members {inst} {
+  set members [list [$inst getName]]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match gain* [[$iterm getInst] getName]]} {
+      lappend members {*}[gain_members [$iterm getInst]]
+    }
+  }
+  return $members
+}
+proc remove_gain_trees {depth} {
+  set names {}
+  set trees 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match gain* [$inst getName]]} {
+      continue
+    }
+    set root 1
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match gain* [[$iterm getInst] getName]]} {
+        set root 0
+      }
+    }
+    if {$root && [gain_depth $inst] >= $depth} {
+      lappend names {*}[gain_members $inst]
+      incr trees
+    }
+  }
+  puts "fanout trees of $depth levels or more removed: $trees, [llength $names] buffers"
+  # remove_buffers with no names would remove every buffer
+  if {[llength $names]} {
+    remove_buffers {*}$names
   }
 }
 

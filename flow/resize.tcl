@@ -6,7 +6,7 @@ source flow/libraries.tcl
 # fanout are repaired in a stage of its own before timing is judged.
 read_db $flow_dir/5_place.odb
 read_constraints constraints/pta_func.sdc
-source $platform_dir/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # The smallest buffer drives a net across a unit at about 1 ns a stage, and
@@ -33,6 +33,7 @@ keep_synchronizer
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 keep_port_buffers
 
+remove_gain_trees 4
 estimate_parasitics -placement
 repair_design
 read_constraints constraints/pta_func.sdc
