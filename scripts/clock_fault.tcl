@@ -13,7 +13,7 @@ while {$register eq "NULL"} {
     }
     if {[$inst findITerm CLK] ne "NULL"} {
       set register $inst
-    } elseif {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set next [[$inst findITerm X] getNet]
     }
   }
