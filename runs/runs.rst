@@ -485,21 +485,30 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0 router violations
      - 65% of the core at global route
    * - 52
-     - 3ae98ad (RTL of every port-fault mend), flow of 184f080, four threads to the placement, then two
-     - global route with its repair
-     - -0.901 at global route (-0.410 placed, -0.394 after the tree)
-     - -5.9
-     - +0.050
+     - 3ae98ad (RTL of every port-fault mend), flow of 184f080, four threads to the placement, then two, route eight
+     - detailed route, not repaired
+     - -3.443 routed and extracted (-0.901 at global route, -0.394 after the tree, -0.410 placed, all on the platform's layer values)
+     - -1,160.7 (-5.9 at global route)
+     - +0.015
      - 0
-     - not run
+     - 0 router violations
      - 65% of the core at global route
+   * - 53
+     - 3ae98ad (RTL), flow of 4ecec2f (fitted wire capacitance, deep fanout trees rebuilt), four threads to the placement, six for the tree, eight after it, route twelve
+     - detailed route, two rounds of the routed repair, GDS
+     - -1.328 after the second round (-1.707 after the first, -1.799 routed, -1.802 at global route, -1.233 after the tree, -1.614 placed, all on the fitted values)
+     - -402.2 (-393.0 after the first round, -823.1 routed, -1,101.9 at global route)
+     - +0.052
+     - 0
+     - 0 router violations; sign-off DRC, LVS, routing and antenna pass
+     - 66% of the core at global route
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 52 in route-ninth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
