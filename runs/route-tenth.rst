@@ -215,7 +215,10 @@ undecided, around 55 registers of the RTL and 43 of the netlist without a partne
 control's ``settle_return`` and a few of the read scheduler's and placement unit's. These are state
 and one-hot select registers that synthesis recodes or merges. Whether any of the differences is
 real was not traced; the final netlist passes gate simulation on the twelve runs and is proved equal
-to the synthesized netlist.
+to the synthesized netlist. A fresh synthesis of the current RTL (``make synth`` into a folder of its
+own) gives a netlist byte for byte equal to the one that runs 52 and 53 were built from, so the
+layout is that of the current RTL's synthesis, and the open question lies between the RTL and its
+synthesis.
 
 The routed checks of the project (``make scan-shift xcheck clock-report check-floorplan-routed``
 with the final database, and their twins) pass, and each twin fails as it must. The clock report's

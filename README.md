@@ -102,7 +102,7 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
   ``take_select``, ``header_select``, ``task_state`` and ``walk_state`` and the thread control's
   ``settle_return``, which synthesis recodes or merges. Whether any difference is real was not
   traced. The final netlist passes all twelve runs of gate simulation and is proved equal to the
-  synthesized netlist, and the check last passed on run 41 (RTL of commit e937d4e, before the
+  synthesized netlist, which is byte for byte a fresh synthesis of the current RTL, and the check last passed on run 41 (RTL of commit e937d4e, before the
   walker's one-hot selects).
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
   waited 64 cycles, then both ready inputs high): the workload run reads 998 ingress beats per
