@@ -212,9 +212,10 @@ Hold passes at every corner (+0.052 ns), and power reads 133.05 mW. The rtl chec
 lists 2,528 registers whose inputs could not be matched, 283 with a differing next state and 9
 undecided, around 55 registers of the RTL and 43 of the netlist without a partner: the walkers'
 ``take_select``, ``task_state``, ``walk_state``, ``header_select`` and ``held_page``, the thread
-control's ``settle_return`` and a few of the read scheduler's and placement unit's. These are state
-and one-hot select registers that synthesis recodes or merges. Whether any of the differences is
-real was not traced; the final netlist passes gate simulation on the twelve runs and is proved equal
+control's ``settle_return`` and a few of the read scheduler's and placement unit's, state and
+one-hot select registers. ``take_select`` and ``header_select`` keep their names in the synthesized
+netlist, so why the check pairs them with nothing was not found, nor whether any of the differences
+is real; the final netlist passes gate simulation on the twelve runs and is proved equal
 to the synthesized netlist. A fresh synthesis of the current RTL (``make synth`` into a folder of its
 own) gives a netlist byte for byte equal to the one that runs 52 and 53 were built from, so the
 layout is that of the current RTL's synthesis, and the open question lies between the RTL and its

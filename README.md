@@ -100,10 +100,11 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
   (2,528 whose inputs could not be matched, 283 with a differing next state, 9 undecided). Around
   them stand 55 registers of the RTL and 43 of the netlist without a partner, chiefly the walkers'
   ``take_select``, ``header_select``, ``task_state`` and ``walk_state`` and the thread control's
-  ``settle_return``, which synthesis recodes or merges. Whether any difference is real was not
-  traced. The final netlist passes all twelve runs of gate simulation and is proved equal to the
-  synthesized netlist, which is byte for byte a fresh synthesis of the current RTL, and the check last passed on run 41 (RTL of commit e937d4e, before the
-  walker's one-hot selects).
+  ``settle_return``. Both select registers keep their names in the synthesized netlist, so why the
+  check pairs them with nothing was not found, nor whether any difference is real. The final
+  netlist passes all twelve runs of gate simulation and is proved equal to the synthesized
+  netlist, which is byte for byte a fresh synthesis of the current RTL. The check last passed on
+  run 41 (RTL of commit e937d4e, before the walker's one-hot selects).
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
   waited 64 cycles, then both ready inputs high): the workload run reads 998 ingress beats per
   1000 cycles against the goal of 1000, because engine 0 carries six of the workload's connections
