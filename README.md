@@ -162,8 +162,8 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
 the flow run side by side. The test command is `make ci`. It passed on commit fa829b0 in 1,300 s,
-and `make -j2 ci NUM_CORES=2 SIGNOFF_CORES=2` passed here from an empty build/ on commit d54a052:
-design, bench, coverage and mutants, the floorplan check and its rotated-macro twin, and the early
+and `make -j2 ci NUM_CORES=2 SIGNOFF_CORES=2` passed here from an empty build/ with HOME unset on
+commit 9a03e3a (the flow of run 53, 24 minutes): design, bench, coverage and mutants, the floorplan check and its rotated-macro twin, and the early
 run's constraints. The flow beyond placement is outside CI, since a routed run takes about four
 hours on this machine (run 53).
 
