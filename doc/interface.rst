@@ -395,7 +395,7 @@ The global registers are 32 bits wide and are reached with REG_WRITE and REG_REA
 
 ``UNFRAMED_COUNT`` counts each change of a connection from framed to unframed that the block makes
 itself, for one of five causes: park or hold overflow, a held unit that would need a fifth page, a
-framing error, a header digest error and an over-long segment. An event on a connection that is unframed already changes nothing and is not
+framing error, a header digest error and an over-long segment. An event on a connection that is unframed already is not
 counted, and neither is the context sweep after reset. Events in one cycle from several engines are all counted. A REG_READ returns the value that
 includes all events counted before the cycle in which the command is applied, and an event in that
 same cycle may or may not be included. In the base revision the two protection-information
