@@ -122,6 +122,7 @@ module pta #(
   logic [ENGINES-1:0] unframe_event;
   logic [ENGINES-1:0] host_engine;
   logic [ENGINES-1:0] next_engine;
+  logic host_start;
   logic [ENGINES-1:0] task_applied;
 
   // reset and test
@@ -195,7 +196,8 @@ module pta #(
     .mk_done(mk_done),
     .mk_busy(mk_busy),
     .host_engine(host_engine),
-    .next_engine(next_engine)
+    .next_engine(next_engine),
+    .host_start(host_start)
   );
 
   pta_segbuf segbuf (
@@ -319,6 +321,7 @@ module pta #(
     .host_desc_tready(host_desc_tready),
     .host_engine(host_engine),
     .next_engine(next_engine),
+    .host_start(host_start),
     .task_applied(task_applied)
   );
 

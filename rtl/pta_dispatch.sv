@@ -38,7 +38,8 @@ module pta_dispatch #(
   input  logic [ENGINES-1:0]                  mk_done,
   input  logic [ENGINES-1:0]                  mk_busy,
   input  logic [ENGINES-1:0]                  host_engine,
-  input  logic [ENGINES-1:0]                  next_engine
+  input  logic [ENGINES-1:0]                  next_engine,
+  input  logic                                host_start
 );
 
   import pta_pkg::*;
@@ -764,6 +765,7 @@ module pta_dispatch #(
     .block(blocked),
     .host_engine(host_engine),
     .next_engine(next_engine),
+    .host_start(host_start),
     .rq_valid(rq_valid),
     .rq_ready(rq_ready),
     .rq(rq),

@@ -7,6 +7,7 @@ module pta_dispatch_sched #(
   input  logic                                block,
   input  logic [ENGINES-1:0]                  host_engine,
   input  logic [ENGINES-1:0]                  next_engine,
+  input  logic                                host_start,
   input  logic [ENGINES-1:0]                  rq_valid,
   output logic [ENGINES-1:0]                  rq_ready,
   input  pta_pkg::read_req_t [ENGINES-1:0]    rq,
@@ -159,7 +160,9 @@ module pta_dispatch_sched #(
   assign rq_ready = ~waiting;
 
   // The engine whose packet is on the host stream is served first until its walk ends a request,
-  // then the engine that the placement unit turns to next. Both hints come through one register.
+  // then the engine that the placement unit turns to next. A packet start keeps the engine first again,
+  // because the host stream stays with an engine that has the only packet ready. Both engine hints come
+  // through one register, and the packet start is registered in the placement unit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       favour <= '0;
@@ -168,7 +171,7 @@ module pta_dispatch_sched #(
     end else begin
       favour <= host_engine;
       upcoming <= next_engine;
-      spent <= favour & host_engine & (spent | (grant & issues & walk_ends));
+      spent <= favour & host_engine & ((spent & ~{ENGINES{host_start}}) | (grant & issues & walk_ends));
     end
   end
 

@@ -29,6 +29,7 @@ module pta_place #(
   input  logic host_desc_tready,
   output logic [ENGINES-1:0] host_engine,
   output logic [ENGINES-1:0] next_engine,
+  output logic host_start,
   output logic [ENGINES-1:0] task_applied
 );
 
@@ -174,12 +175,14 @@ module pta_place #(
       grant <= ENGINES'(1);
       grant_index <= '0;
       in_packet <= 1'b0;
+      host_start <= 1'b0;
     end else begin
       grant <= grant_next;
       grant_index <= grant_index_next;
       if (take) begin
         in_packet <= ~beat.last;
       end
+      host_start <= take & ~in_packet & beat_has_data;
     end
   end
 
