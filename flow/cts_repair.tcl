@@ -21,7 +21,6 @@ keep_synchronizer
 keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin 0.4 -repair_tns 10
-remove_buffer_chains
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

@@ -65,9 +65,8 @@ global_route -start_incremental
 # swapped either, because a swap on an unchanged cell would leave its wires
 # on the wrong pins.
 # Only nets over a slew or capacitance limit get buffers, with no margin.
-# Their new nets are timed as ideal here too, but run 48 reached the routed
-# database with 6.5 ns of slew on nets whose repeaters the chain removal had
-# taken out, which no resizing can mend.
+# Their new nets are timed as ideal here too, but no resizing mends a net
+# far over its slew limit (run 48 reached the routed database with 6.5 ns).
 report_check_types -max_slew -max_capacitance -violators
 repair_design
 report_check_types -max_slew -max_capacitance -violators

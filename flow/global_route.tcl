@@ -120,13 +120,11 @@ if {$::env(GROUTE_ITERATIONS) eq ""} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  # The nets that a chain's removal joins have no global route yet, so the
-  # electrical repair behind it first routes them (run 52 left an o21ai_1 at
-  # 3.55 ns of slew on such a net, 0.238 pF).
+  # The nets that the timing repair changes have no global route yet, so the
+  # electrical repair behind it first routes them.
   global_route -start_incremental
-  remove_chain_buffers
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_chains.rpt
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_timing.rpt
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -hold -hold_margin 0.05

@@ -106,60 +106,6 @@ proc keep_port_buffers {} {
   }
 }
 
-# serial chains of the setup repair
-# repair_timing can string buffers one after another on a path that it then
-# fails to mend: run 47's repair after the tree left 30 rebuffer cells in
-# series, 3.5 ns, in front of the context arbiter's task address registers.
-# Buffers of such a chain (a rebuffer cell driving only another one) are
-# removed once four or more follow each other. Some chains are repeaters of a
-# long wire, and run 48 lost them with the rest (6.5 ns of slew on the routed
-# database), so the electrical repair runs again behind the removal
-# (remove_buffer_chains), or behind a global route of the joined nets.
-proc remove_chain_buffers {} {
-  set block [ord::get_db_block]
-  set follower [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-        dict set follower [[$iterm getInst] getName] [$inst getName]
-      }
-    }
-  }
-  set chains {}
-  set members [dict values $follower]
-  dict for {head next} $follower {
-    if {$head in $members} {
-      continue
-    }
-    set chain [list $head]
-    while {[dict exists $follower [lindex $chain end]]} {
-      lappend chain [dict get $follower [lindex $chain end]]
-    }
-    if {[llength $chain] >= 5} {
-      lappend chains $chain
-    }
-  }
-  set names [concat {*}$chains]
-  puts "serial rebuffer chains removed: [llength $chains], [llength $names] buffers"
-  # remove_buffers with no names would remove every buffer
-  if {[llength $names]} {
-    remove_buffers {*}$names
-  }
-  return [llength $names]
-}
-proc remove_buffer_chains {args} {
-  if {[remove_chain_buffers]} {
-    repair_design {*}$args
-  }
-}
-
 # deep fanout trees of the buffering before placement
 # repair_design -pre_placement splits a net by fanout before the cells have
 # places, and orders the loads by required time: each buffer drives seven

@@ -48,7 +48,6 @@ report_tns -max -digits 3
 # moves, so that the stage's time stays bounded while placed timing is still
 # far from the clock. What it leaves is the RTL's to fix.
 repair_timing -setup -repair_tns 0 -max_iterations 400
-remove_buffer_chains
 detailed_placement
 check_placement
 estimate_parasitics -placement
