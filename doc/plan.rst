@@ -482,29 +482,91 @@ Read bus with the buffer full
 Once the segment buffer is full, a beat is taken only as pages are freed behind the lines read, so
 the ingress runs at the rate of the read bus. Every line written is read once, which leaves the read
 bus no spare cycle. A cycle in which no line is granted is lost, and a line can be granted only to
-an engine with a credit. An engine whose record is not on the host stream fills its six-line input
-FIFO and its output queue and then takes no line until its record reaches the host stream. In steady
-state the lines therefore go to the engine on the host stream, and every cycle in which that engine
-does not deliver a host beat must find a credit in another engine.
+an engine with a credit and a request. An engine whose record is not on the host stream fills its
+six-line input FIFO and its output queue and then takes no line until its record reaches the host
+stream.
 
-The engine on the host stream does not deliver in these cycles:
+The read scheduler serves the engine on the host stream first until its walk ends its request, and
+then the engine that the placement unit turns to next. A packet start on the host stream makes its
+engine first again, because the placement unit stays with an engine whose packet is the only one
+ready, and that engine's next request then feeds the host stream. A record without bytes keeps the
+grant with its engine. An idle engine starts its request beside another engine's line grant, so no
+read cycle goes to a start, except where the request must be linked to the engine's previous one.
 
-* the two passes at each PDU start (see Context turnaround), two cycles per PDU,
-* the cycles after an engine change on the host stream until the new engine's first word is ready,
-* the beats of a record without bytes.
+When the host stream leaves an engine, that engine still holds about eleven lines of its packet: in
+flight from the buffer, in its input FIFO, in its output queue and in the port stages. Until they
+have left, the read bus can serve only the other engines, up to the room in their input FIFOs and
+output queues. Work on three engines gives that room. With work on only two engines at a time, the
+engine turned to next usually holds part of its packet already, and read cycles are lost at the
+engine change and while the credits of the new host engine come back. This happens wherever
+connections are bound unevenly, since the engine with the larger share holds back the segments of
+the others in the buffer. With one connection, or with every connection on one thread, no other
+engine covers the two passes at each PDU start, and a PDU that is not placed adds the cycles in
+which its header record is formed ahead of its data.
 
-The read scheduler serves the engine on the host stream first only until its walk ends its request,
-and then the engine that the placement unit grants next. That engine therefore holds lines in its
-input FIFO and its record at the head of its output queue when the grant moves, so an engine change
-costs no cycle. A record without bytes keeps the grant with its engine. An idle engine starts its
-request beside another engine's line grant, so no read cycle goes to a start, except where the
-request must be linked to the engine's previous one. What is left is the two passes per PDU,
-against the five cycles per PDU that the host stream can spare (515 of 520 beats). While they last,
-the scheduler grants lines to the engine that follows, which has room.
+The table gives the rates with the buffer full, 8 KB Data-In with both digests and 1,460-byte
+segments of each connection in turn, counted over 20,000 cycles that begin 6,000 cycles after the
+host is released (runs/throughput-uneven.rst). Connections are on the reset thread map.
 
-With one connection, or with every connection on one engine, no other engine has work during the
-two passes. Those read cycles are lost, and the rate is 520 lines in 522 cycles, about 996 beats per
-1,000 cycles with 8 KB data PDUs.
+.. list-table::
+   :header-rows: 1
+
+   * - Connections
+     - Beats per 1,000 cycles, ``ENGINES`` = 3
+     - ``ENGINES`` = 5
+     - Cause of the loss
+   * - 0 to 15, 0 to 3, 0 to 4, 0 to 9, one per engine, two per thread
+     - 1000
+     - 999.9 (0 to 15)
+     -
+   * - 1 to 4
+     - 995.9
+     - 989.4
+     - work on two engines at a time
+   * - 0 to 7
+     - 993.7
+     - 999.7
+     - work on two engines at a time
+   * - 0, 2, 4, 6
+     - 996.6
+     -
+     - work on two engines at a time
+   * - 95, 120, 140, 105
+     - 996.4
+     -
+     - work on two engines at a time
+   * - 127, 225, 5, 12, 165, 20, 119
+     - 996.9
+     -
+     - work on two engines at a time
+   * - 72, 221, 230, 86, 128, 214
+     -
+     - 993.9
+     - work on two engines at a time
+   * - 0 to 15, not placed
+     - 999.0
+     - 997.6
+     - header records
+   * - 3 alone
+     - 995.7
+     -
+     - two passes per PDU
+   * - c and c + ``THREADS`` alternating
+     - 993.6
+     - 993.6
+     - two passes per PDU, context turnaround at a header cut by a segment edge
+   * - c and c + ``THREADS`` alternating, not placed
+     - 986.7
+     - 986.7
+     - two passes and the header record per PDU
+   * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
+     - 997.0
+     -
+     - work on two engines at a time
+
+So the requirement of one beat per cycle is met where every engine has work. In the other sets
+measured it is missed by up to 14 beats per 1,000 cycles with ``ENGINES`` = 3. Neither a hint of the engine that has the next packet ready nor
+a seventh FIFO line removes the loss (runs/throughput-uneven.rst).
 
 Header rate
 ~~~~~~~~~~~
