@@ -316,6 +316,14 @@ def case_sustained():
     return case
 
 
+def case_uneven():
+    # connections 1 to 4 on the reset map give engines 0, 1 and 2 one, two and one connection, and the
+    # same length of traffic as sustained
+    case = Case("uneven", 123)
+    data_in_traffic(case, [1, 2, 3, 4], 80, 64, 0xFFFFF)
+    return case
+
+
 def case_capacity():
     # Connection 7 parks 92 pages on thread 1 and connection 9 four on thread 3, which reaches the cap.
     # Connections 12, 14 and 16 (threads 0, 2 and 4, one on each engine) then hold a BHS over four pages,
@@ -2395,6 +2403,7 @@ CASES = {
     "digest_edges": case_digest_edges,
     "window_edge": case_window_edge,
     "sustained": case_sustained,
+    "uneven": case_uneven,
     "capacity": case_capacity,
     "reset_hold": case_reset_hold,
 }
