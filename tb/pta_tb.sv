@@ -32,6 +32,7 @@ module pta_tb;
   localparam int SINGLE_WINDOW_CYCLES = 4000;
   localparam int SUSTAINED_SETTLE_CYCLES = 6000;
   localparam int SUSTAINED_WINDOW_CYCLES = 20000;
+  localparam int UNEVEN_BEATS_MIN = 995;
   localparam int RATE_SPAN_CYCLES = 1000;
   localparam int CAPACITY_STALL_LIMIT = 3000;
   localparam int RESET_HOLD_WAIT_CYCLES = 6000;
@@ -1467,6 +1468,7 @@ module pta_tb;
     drive_all();
     drain();
     print_figures("shared");
+    run_after("uneven");
   endtask
 
   // random host stalls
@@ -2386,6 +2388,26 @@ module pta_tb;
     drain();
   endtask
 
+  // uneven binding
+  // Connections 1 to 4 leave two connections on engine 1 and one on each of the others, so the read bus often
+  // has work on two engines only. It must still take at least UNEVEN_BEATS_MIN beats per 1000 cycles.
+  task automatic run_uneven();
+    longint beats;
+
+    current_case = "uneven";
+    load_case("uneven");
+    measure_full_rate(SUSTAINED_SETTLE_CYCLES, SUSTAINED_WINDOW_CYCLES, beats);
+    if (beats >= 0) begin
+      $display("FIGURE uneven_beats_per_kcycle %0d", beats * 1000 / SUSTAINED_WINDOW_CYCLES);
+      if (beats * 1000 < longint'(UNEVEN_BEATS_MIN) * SUSTAINED_WINDOW_CYCLES) begin
+        fail($sformatf("uneven rate: %0d beats taken in %0d cycles with the segment buffer full, below %0d per 1000",
+          beats, SUSTAINED_WINDOW_CYCLES, UNEVEN_BEATS_MIN));
+      end
+    end
+    drive_all();
+    drain();
+  endtask
+
   // holds at the cap
   // The holds wait with no later record of their engines, so a stalled ingress is the failure to look for,
   // and a short limit ends the run early.
@@ -2454,6 +2476,7 @@ module pta_tb;
     $display("case %s", name);
     case (name)
       "sustained": run_sustained();
+      "uneven": run_uneven();
       "capacity": run_capacity();
       "reset_hold": run_reset_hold();
       default: fatal($sformatf("unknown case %s", name));
@@ -2555,6 +2578,7 @@ module pta_tb;
         stop_stalls();
       end
       "single": run_single();
+      "uneven": run_uneven();
       "overflow": begin
         run_overflow();
         run_after("capacity");

@@ -452,6 +452,7 @@
         stop_stalls();
       end
       "single": run_single();
+      "uneven": run_uneven();
       "overflow": begin
         run_overflow();
         run_after("capacity");
