@@ -126,7 +126,8 @@ directed sequence. The split run reads three more cases, each after a reset (``s
 ``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and ``window_edge``), the
 errors run reads ``skip_release`` and ``framing_edges``, and the overflow run ends with the case
 ``overflow_hold`` after a reset, without random stalls, and then ``capacity``. The backpressure run
-ends with the case ``sustained`` and the reset run with ``reset_hold``, each after a reset. Each
+ends with the case ``sustained``, the single run with ``uneven`` and the reset run with
+``reset_hold``, each after a reset. ``+test=uneven`` runs that case alone. Each
 later case prints its name when it starts. Every run ends with the page audit (section Page audit). The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -153,9 +154,12 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        buffer is full. After a reset, the same traffic on connections 0 and 6, which share thread 0,
        in 14 segments each sent alternately. ``host_tready`` is held low from the start of that
        part until the ingress has stalled for 100 cycles, so that the segment buffer is full when
-       the rate is counted.
+       the rate is counted. Then uneven, connections 1 to 4 with all Data-In placed, behind a full
+       segment buffer.
      - ``FIGURE single_connection_beats_per_kcycle``, then packets against their descriptors and
-       ``FIGURE shared_thread_beats_per_kcycle``
+       ``FIGURE shared_thread_beats_per_kcycle``. In uneven, packets against their descriptors and
+       ``FIGURE uneven_beats_per_kcycle``, with a floor on the rate (section Rate with the segment
+       buffer full).
    * - headers
      - 52-byte header-only PDUs on 16 connections bound evenly, header digests on
      - ``FIGURE header_pdus_per_kcycle``
@@ -1021,13 +1025,13 @@ Rate with the segment buffer full
 
 The segment buffer takes about six 1,460-byte segments at the ingress rate whatever the threads
 do, so a rate counted from the first segment beat hides a thread that is slower than the ingress.
-The workload run, the first part of the single run, the case sustained and the protected workload
-of ``pta_pi`` therefore count behind a full buffer. ``host_tready`` is held low from the start of
-the case until a segment beat has been offered for 64 cycles without being taken. Both host ready
-inputs are then held high, and after a settling time the accepted beats are counted over a fixed
-window. A beat must be offered in every cycle of the window, and the run fails when the case ends
-inside it. Each run prints the count, the rate to one decimal place and the lowest count of the
-1,000-cycle spans of the window.
+The workload run, the first part of the single run, the cases sustained and uneven and the
+protected workload of ``pta_pi`` therefore count behind a full buffer. ``host_tready`` is held low
+from the start of the case until a segment beat has been offered for 64 cycles without being
+taken. Both host ready inputs are then held high, and after a settling time the accepted beats are
+counted over a fixed window. A beat must be offered in every cycle of the window, and the run fails
+when the case ends inside it. Each run prints the count, the rate to one decimal place and the
+lowest count of the 1,000-cycle spans of the window.
 
 Both checks of the measurement were seen to fail on copies of the workload case in the build
 folder, not committed, run as ``+test=workload +cases=DIR``. A copy cut to 12,000 beats failed with
@@ -1054,6 +1058,10 @@ beats failed with ``the case ended before the segment buffer filled``.
      - 6,000
      - 20,000
      - Fails below 20,000 beats
+   * - uneven (29,440)
+     - 6,000
+     - 20,000
+     - ``FIGURE uneven_beats_per_kcycle``, fails below 19,900 beats
    * - pi/workload of ``pta_pi`` (19,136)
      - 1,000
      - 16,000
@@ -1064,6 +1072,18 @@ map binds 3, 3, 3, 3, 2 and 2 to threads 0 to 5. Every connection has both diges
 of 1 MB, and all its 8 KB Data-In PDUs are placed. Each sends 20 segments of 1,460 bytes, one
 segment of each connection in turn. The requirement of one beat per cycle allows no lost cycle in
 the window, so the case fails unless all 20,000 cycles take a beat.
+
+The case uneven sends the same traffic on connections 1 to 4, 80 segments each, so that the reset
+map puts one connection on engine 0, two on engine 1 and one on engine 2. With the buffer full the
+engine with the larger share holds back the segments of the others, and the read bus often has work
+on two engines only. Read cycles are then lost at each change of the host engine. The read
+scheduler wins most of them back because a packet start on the host stream makes its engine first
+again, and the design plan gives 995.9 beats per 1,000 cycles for this set (section Read bus with
+the buffer full). The case fails below 995 beats per 1,000 cycles, so a scheduler without that rule
+fails it. The current RTL takes 19,918 beats in the window (995.9 per 1,000 cycles), with a lowest
+1,000-cycle span of 986. On a copy in the build folder, not committed, with the RTL of commit
+c7148ee from before that rule, the single run failed with 19,552 beats (977.6) and the other eleven
+runs passed.
 
 Holds at the cap
 ~~~~~~~~~~~~~~~~
@@ -1131,6 +1151,10 @@ the prefix ``bench_``.
        part of the single run. The segment buffer is full when the window opens, so a thread that
        is slower than the ingress shows its own rate and not the rate at which the buffer fills.
      - at least 1000
+   * - ``uneven_beats_per_kcycle``
+     - Accepted ingress beats x 1000 / 20,000 cycles, counted behind a full segment buffer, in the
+       case uneven of the single run
+     - at least 995, checked by the run
    * - ``header_pdus_per_kcycle``
      - HEADER descriptors x 1000 / cycles from the first accepted beat to the last HEADER
        descriptor, in the headers run
@@ -1297,8 +1321,9 @@ lists these twelve runs.
      - ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle``, counted behind a full
        segment buffer, activity for the power check
    * - ``+test=single``
-     - single, with the shared thread part of the base run
-     - ``single_connection_beats_per_kcycle``, ``shared_thread_beats_per_kcycle``
+     - single, with the shared thread part and the case uneven of the base run
+     - ``single_connection_beats_per_kcycle``, ``shared_thread_beats_per_kcycle``,
+       ``uneven_beats_per_kcycle`` with protection off
    * - ``+test=headers``
      - headers
      - ``header_pdus_per_kcycle``
@@ -1869,7 +1894,7 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the twenty-seven cases that the runs read,
+     - Written for ``ENGINES`` = 3. Case files exist for the twenty-eight cases that the runs read,
        and the model's own tests pass.
    * - Final revision: specification, model and cases
      - Written. ``make model-check`` passes its 41 tests, and ``tests/cases/pi`` holds nine case
@@ -2241,12 +2266,13 @@ None is covered by a run yet, except where the item says so.
   two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet.
   In the case capacity the holds come after the parks of the other threads have settled, so no run
   makes a hold and a park of another thread meet in one decision.
-* The workload and single figures and the case sustained count their windows behind a full
-  buffer, each from one fill and one settling time. The windows of the workload and single runs,
-  16,000 and 4,000 cycles, are set by the length of their cases and are shorter than the 20,000
-  cycles of sustained, and the figures are printed as whole beats per 1000 cycles, so a loss below
-  one beat per 1000 cycles reads as 1000 in the figure. Only sustained fails its run on a lost
-  cycle.
+* The workload and single figures and the cases sustained and uneven count their windows behind a
+  full buffer, each from one fill and one settling time. The windows of the workload and single
+  runs, 16,000 and 4,000 cycles, are set by the length of their cases and are shorter than the
+  20,000 cycles of sustained and uneven, and the figures are printed as whole beats per 1000 cycles,
+  so a loss below one beat per 1000 cycles reads as 1000 in the figure. Only sustained fails its run
+  on a lost cycle, and uneven on a rate below 995. The margin of uneven is 18 beats in its window,
+  so a change that costs the read bus about one cycle in 1,000 fails it.
 * The case reset_hold resets the block once, a quarter period after one falling edge, and reads the
   ports in zero-delay simulation. It sees a payload register that the reset clears, but not the skew
   of the reset tree, the ingress side (``ing_tready`` falling into the TCP receive engine), or a
