@@ -2153,9 +2153,9 @@ context-spacing``.
      - No assertion of the design fires after a power-up from random register contents (section
        Context write spacing)
 
-Three throughput figures miss their goal of 1000 beats per 1000 cycles. Each is counted with the
-segment buffer full (section Rate with the segment buffer full), and ``make bench`` read the same
-figures on commits 1482cf5 and 5f32e01.
+Four throughput figures miss the requirement of 1000 beats per 1000 cycles. Each is counted with
+the segment buffer full (section Rate with the segment buffer full). ``make bench`` read the first
+three on commits 1482cf5 and 5f32e01, and all four with the RTL of commit 373a147.
 
 .. list-table::
    :header-rows: 1
@@ -2185,6 +2185,12 @@ figures on commits 1482cf5 and 5f32e01.
        across a region end would need a second CRC32C unit in each engine and an output queue that
        closes one packet and opens the next in the same cycle (run record RTL changes after the
        freeze).
+   * - ``uneven_beats_per_kcycle``, case uneven of the single run
+     - 995
+     - Connections 1 to 4 leave work on two engines at a time. The engine that the host stream
+       leaves still holds about eleven lines of its packet, and the engine turned to next has room
+       for only some of them. The design plan, section Read bus with the buffer full, gives this
+       loss for other connection sets too.
 
 Known weaknesses
 ----------------
