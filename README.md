@@ -58,9 +58,10 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 998 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit ebed823 |
-| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7), two passes at each PDU start | bench, commit ebed823 |
-| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 | bench, commit d0d87ba |
+| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 998 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit 373a147 |
+| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 995.9 for connections 1 to 4 (case uneven, which fails below 995; 977.6 before the read scheduler's mend); 993.7 to 1000.0 for the other sets of the design plan's table with three engines, 989.4 to 999.9 with five | bench, commit 373a147; runs/throughput-uneven.rst |
+| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7), two passes at each PDU start | bench, commit 373a147 |
+| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed | bench, commit 373a147; runs/throughput-uneven.rst |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 | bench |
 | Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run, and the power-up run of `make context-spacing` | mutants, commit 3ae98ad |
@@ -106,13 +107,21 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
   netlist, which is byte for byte a fresh synthesis of the current RTL. The check last passed on
   run 41 (RTL of commit e937d4e, before the walker's one-hot selects).
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
-  waited 64 cycles, then both ready inputs high): the workload run reads 998 ingress beats per
-  1000 cycles against the goal of 1000, because engine 0 carries six of the workload's connections
-  and in about 2 of 1,000 cycles has no read credit while the other engines have no waiting
-  request. One connection, and two connections of one thread alternating, reach 995, because each
-  PDU start costs two passes of the walker and no other engine has work in those cycles (design
-  plan, Throughput). The case sustained (connections 0 to 15, both digests, placed 8 KB Data-In)
-  takes a beat in every cycle. The final revision's protected workload reads 995.
+  waited 64 cycles, then both ready inputs high). Only connection sets that give every engine work
+  take a beat in every cycle: the case sustained (connections 0 to 15) and, in the design plan's
+  table, 0 to 3, 0 to 4, 0 to 9, one connection per engine and two per thread. Where only two
+  engines have work at a time, the engine that the host stream leaves still holds about eleven lines
+  of its packet and the engine turned to next has room for only some of them, so read cycles are
+  lost at engine changes: connections 1 to 4 read 995.9 (989.4 with five engines), 0 to 7 993.7,
+  and the workload run 998. The read scheduler's mend of commit 373a147 (a packet start makes the
+  host engine first again) raised connections 1 to 4 from 977.6, and three further attempts (a
+  next-engine hint from the beats ready, a seventh input FIFO line, that line kept for the engine
+  turned to next) did not reach 1000 (runs/throughput-uneven.rst). One connection reads 995, and two
+  connections of one thread 995 in the single run and 993.6 over 20,000 cycles, 986.7 when no
+  Data-In is placed, because each PDU start costs the walker two passes that no other engine covers
+  and a PDU that is not placed forms its header record ahead of its data (design plan, Throughput).
+  The final revision's protected workload reads 995, and connections 0 to 15 with protection on
+  997.0 over 20,000 cycles.
 - Size: 90,731 logic cells against at most 91,500 (about 30,500 planned), with three engines, the
   fewest allowed. The final revision's synthesis gives 97,675 against at most 99,000, after a size
   cut of its checker that has not been placed (runs/pi-first-synthesis.rst).
