@@ -502,13 +502,31 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0
      - 0 router violations; sign-off DRC, LVS, routing and antenna pass
      - 66% of the core at global route
+   * - 54
+     - 373a147 (RTL of the read scheduler's mend), flow of 4ecec2f, threads as run 53
+     - global route, stopped
+     - -3.943 after the tree (-3.698 placed); the chain removal cost 1.6 ns at the placement and 1.7 ns at the tree
+     - -2,791.8 after the tree (-3,408.6 placed)
+     - +0.050
+     -
+     -
+     - 65% of the core after the tree
+   * - 55
+     - 373a147 (RTL), flow of a2830c3 (no chain removal), threads as run 53
+     - detailed route, two rounds of the routed repair, GDS
+     - -3.397 after the second round (-3.401 after the first, -3.340 routed, -3.234 at global route, -2.353 after the tree, -2.264 placed)
+     - -1,853.6 (-1,844.8 after the first round, -2,609.4 routed, -2,927.5 at global route)
+     - +0.051
+     - 0
+     - 0 router violations; sign-off DRC, LVS, routing and antenna pass
+     - 65% of the core at global route
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 54 and 55 in route-eleventh.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's

@@ -9,13 +9,13 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
 patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
-build/pi/rtl (6,944 logic cells more than the base on the current RTL, against 2,500 planned,
+build/pi/rtl (6,718 logic cells more than the base on the current RTL, against 2,500 planned,
 runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
 testbench (eco/pi/tb) passes all twelve runs on that RTL. `signoff run signoff/pta_pi.toml` in
 full on the current RTL passes lock, design, size, bench, coverage and mutants, and gate
 simulation passes its twelve runs on the synthesized netlist, while its ingress figure, counted
-with the segment buffer full, reads 995 against the goal of 1000, and its synthesis gives 97,675
+with the segment buffer full, reads 995 against the goal of 1000, and its synthesis gives 97,461
 logic cells against at most 99,000 (doc/verification.rst, Results of pta_pi). It is not
 implemented, so every check that needs a layout stands open in signoff/pending.
 
@@ -23,19 +23,21 @@ implemented, so every check that needs a layout stands open in signoff/pending.
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 53 after its routed repair (`make layout-picture`).
+routed layers of run 55 after its routed repair (`make layout-picture`).
 
-The design is not signed off. The current RTL (commit 3ae98ad, with the mends of the faults at the
-ports: framing and digest errors at segment edges, holds that are not yet counted, a segment
-exactly 2^31 ahead, the host payload registers in an asynchronous reset, the read scheduler with
-the segment buffer full, and the walker assertion after power-up) is laid out by run 53 with the
-flow of commit 4ecec2f. Its full sign-off ended with SIGNOFF FAIL. 25 checks pass, among them
-equiv, gatesim, routing, antenna, drc, lvs, grid, power and ir, and every hold item is met. Setup
-misses by 1.328 ns at the slow corner (857 endpoints, 402.2 ns in all, almost all in the engines'
-walkers), 7 pins miss the slew limit and 9 the capacitance limit, the throughput goals stay at 998
-and 995, and runs/signoff.csv has no row. The rtl check fails, with 2,811 of 21,051 registers of
-the final netlist not shown equal to the RTL (section What is open). The run records are in runs/
-(runs.rst has the table of every run, route-tenth.rst runs 52 and 53). Run 53 is a new run of the flow on the mended RTL, not an ECO of an earlier layout, so no ECO or metal-change script of an earlier layout is kept.
+The design is not signed off. The current RTL (commit 373a147, the read scheduler's mend for
+unevenly bound connections on top of the mends of the faults at the ports) is laid out by run 55
+with the flow of commit a2830c3, which no longer removes the timing repair's buffer chains. Its full
+sign-off ended with SIGNOFF OPEN: 25 checks pass, among them equiv, gatesim, routing, antenna,
+drc, lvs, grid, power and ir, every hold item is met, and rtl, slack, electrical, goals and record
+stand open in signoff/pending. Setup misses by 3.397 ns at the slow corner (1,635
+endpoints, 1,854 ns in all, almost all in the engines' walkers), and run 55 reads 2.07 ns worse
+than run 53 on the RTL before the mend, whose placement its own repair had left 0.46 ns better
+(runs/route-eleventh.rst). No pin misses the slew limit and 3 miss the capacitance limit, the throughput goals stay at 998
+and 995, and runs/signoff.csv has no row. The rtl check does not show 2,789 of 21,050 registers of
+the final netlist equal to the RTL (section What is open). The run records are in runs/ (runs.rst has the table of every run, route-eleventh.rst runs 54
+and 55, throughput-uneven.rst the mend). Run 55 is a new run of the flow on the mended RTL, not an
+ECO of an earlier layout, so no ECO or metal-change script of an earlier layout is kept.
 
 The estimates before routing now take wire capacitance fitted to the kit's extraction rules on a
 routed database (`make rc-fit`). The platform's layer values put Metal5 at less than half of its
@@ -51,10 +53,10 @@ review or a failing test (runs/rtl-closure.rst). The 50% rule gives its netlist 
 
 ## Targets and results
 
-Layout figures are from run 53, which built the RTL of commit 3ae98ad with the flow of commit
-4ecec2f (runs/route-tenth.rst), and the sign-off rows from its full sign-off, unless the source
+Layout figures are from run 55, which built the RTL of commit 373a147 with the flow of commit
+a2830c3 (runs/route-eleventh.rst), and the sign-off rows from its full sign-off, unless the source
 names another run. The bench, mutants and coverage figures come from `make mutants` (`signoff run
-signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
+signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (RTL of 373a147).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,48 +66,54 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed | bench, commit 373a147; runs/throughput-uneven.rst |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 | bench |
-| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run, and the power-up run of `make context-spacing` | mutants, commit 3ae98ad |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | mutants, commit 3ae98ad |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.1% branches | coverage, commit 3ae98ad |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,731 logic cells | sign-off size, commit fadf063 (RTL of 3ae98ad) |
-| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (62% after the placement repair, 66% at global route) | floorplan check, run 17; stages, run 53 |
-| Macros, pins, halos, chains, layers | as the plan places them | all pass on the routed layout: macro pairs at the core's ends, no cell within 40 um of a macro, 16 chains of 1,314 to 1,315 flip-flops; its twin (a turned macro, a second load on the synchronizer) fails as it must | routed floorplan check, run 53 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -1.614 ns, TNS -1,982.4 ns | placement repair, run 53 |
-| Setup after the clock tree and its repair | met | -1.233 ns, TNS -1,112.3 ns, hold +0.050 ns | tree repair, run 53 |
-| Setup at global route | met | -1.802 ns, TNS -1,101.9 ns after its repair (-2.693 ns before) | global route, run 53 |
-| Global route overflow | none | none, 17.25 m of wire | global route, run 53 |
-| Detailed routing | no violations | 0 after the router's passes and three antenna rounds (3,991 s at twelve threads); the sign-off routing check passes | detailed route and sign-off routing check, run 53 |
-| Setup and hold, extracted | met in both modes at every corner | setup -1.328 ns at the slow corner in func (857 of 44,080 endpoints, 402.2 ns in all; -1.799 ns routed before the repair); every hold item passes (+0.052 ns) | sign-off slack, run 53 |
-| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer; 7 pins over slew and 9 over capacitance at the slow corner | sign-off electrical check, run 53 |
-| DRC and LVS | none | both pass (the kit's main rules; its extra rules are left out above 10,000 cells as at a release, and density is not checked) | sign-off drc and lvs, run 53 |
-| Antennas | none | none | sign-off antenna check, run 53 |
-| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass; 133.05 mW in the workload | sign-off, run 53 |
-| RTL against the final netlist | every register proved | fails: 2,811 of 21,051 registers not shown equal (2,528 unmatched, 283 differing, 9 undecided), around 98 registers without a partner, chiefly the walkers' state and select registers; the final netlist passes gate simulation and is proved equal to the synthesized one | sign-off rtl check, run 53 |
+| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run, and the power-up run of `make context-spacing` | sign-off of run 55, RTL of 373a147 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off of run 55, RTL of 373a147 |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.1% branches | sign-off of run 55, RTL of 373a147 |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,743 logic cells | sign-off size, run 55 (RTL of 373a147) |
+| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (62% after the placement repair, 66% at global route) | floorplan check, run 17; stages, run 55 |
+| Macros, pins, halos, chains, layers | as the plan places them | all pass on the routed layout: macro pairs at the core's ends, no cell within 40 um of a macro, 16 chains of 1,314 to 1,315 flip-flops; its twin (a turned macro, a second load on the synchronizer) fails as it must | routed floorplan check, run 55 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -2.264 ns, TNS -3,041.7 ns | placement repair, run 55 |
+| Setup after the clock tree and its repair | met | -2.353 ns, TNS -1,999.9 ns, hold +0.050 ns | tree repair, run 55 |
+| Setup at global route | met | -3.234 ns, TNS -2,927.5 ns after its repair (-4.409 ns before) | global route, run 55 |
+| Global route overflow | none | none, 17.29 m of wire | global route, run 55 |
+| Detailed routing | no violations | 0 after the router's passes and its antenna rounds (3,180 s at twelve threads); the sign-off routing check passes | detailed route and sign-off routing check, run 55 |
+| Setup and hold, extracted | met in both modes at every corner | setup -3.397 ns at the slow corner in func (1,635 of 44,129 endpoints, 1,854 ns in all; -3.340 ns routed before the repair); every hold item passes (+0.051 ns) | sign-off slack, run 55 |
+| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer; no pin over slew, 3 over capacitance at the slow corner | sign-off electrical check, run 55 |
+| DRC and LVS | none | both pass (the kit's main rules; its extra rules are left out above 10,000 cells as at a release, and density is not checked) | sign-off drc and lvs, run 55 |
+| Antennas | none | none | sign-off antenna check, run 55 |
+| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass; 132.86 mW in the workload, static drop 12.1 mV at worst | sign-off, run 55 |
+| RTL against the final netlist | every register proved | open: 2,789 of 21,050 registers not shown equal, around 96 registers without a partner, chiefly the walkers' state and select registers; the final netlist passes gate simulation and is proved equal to the synthesized one | sign-off rtl check, run 55 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes | `make flow-early`, commit d54a052 (placement of that commit's CI build) |
-| Scan shift, four-state reset | pass | pass on the routed netlist: 16 chains shifted (3,961 cycles), and a reset in traffic with 0 unknown or wrong outputs over 2,372 cycles; each twin fails as it must | `make scan-shift xcheck`, run 53 |
-| Clock report | skew at most 0.4 ns | 0.256 ns at the slow corner, 0.155 ns at the fast corner, every check passing on the routed layout; its twin fails as it must | `make clock-report`, run 53 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; rtl fails; slack, electrical, goals and record open | `signoff run signoff/pta.toml`, run 53 |
+| Scan shift, four-state reset | pass | pass on the routed netlist: 16 chains shifted (3,961 cycles), and a reset in traffic with 0 unknown or wrong outputs over 2,372 cycles; each twin fails as it must | `make scan-shift xcheck`, run 55 |
+| Clock report | skew at most 0.4 ns | 0.261 ns at the slow corner, 0.152 ns at the fast corner, every check passing on the routed layout; its twin fails as it must | `make clock-report`, run 55 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl, slack, electrical, goals and record open | `signoff run signoff/pta.toml`, run 55 |
 
 ## What is open
 
-- Timing after routing, the main open item. Run 53 reads -1.328 ns at the slow corner in func after two rounds of routed repair (857 of 44,080 endpoints, 402.2 ns in all), and the flow's own extraction gives the same figure. The estimates before routing had read
-  about 1.3 ns better than the extraction until the fitted wire capacitance came in (runs 51 and
-  52), so the repair before routing worked on paths it took for met. With the fitted values the
-  placement repair leaves -1.614 ns, the tree repair -1.233 ns and the repair at global route
-  -1.802 ns, worst in each engine's walker: the CRC family (``walk.remaining`` to
-  ``walk.digest_miss``, about 40 cells) and the output queue's entries to ``walk.held_page``. The
-  routed repair resizes cells and buffers only nets over a limit, since the nets that it changes
-  are timed as ideal wires inside its session (runs/route-seventh.rst).
-- Slew and capacitance: run 53 keeps 7 pins over the slew limit and 9 over the capacitance limit at the slow corner, worst on a four-way multiplexer of engine 0's output queue (473 fF against 300) that drives a gate 730 um away, which neither repair buffered, and on ``ctxarb.cc_rdata[55]`` (763 fF against 600). Every port has its own buffer.
-- RTL check: on run 53's final netlist 2,811 of 21,051 registers are not shown equal to the RTL
-  (2,528 whose inputs could not be matched, 283 with a differing next state, 9 undecided). Around
-  them stand 55 registers of the RTL and 43 of the netlist without a partner, chiefly the walkers'
-  ``take_select``, ``header_select``, ``task_state`` and ``walk_state`` and the thread control's
-  ``settle_return``. Both select registers keep their names in the synthesized netlist, so why the
+- Timing after routing, the main open item. Run 55 reads -3.397 ns at the slow corner in func
+  after two rounds of routed repair (1,635 of 44,129 endpoints, 1,854 ns in all), and the flow's
+  own extraction gives the same figure. Its placement repair leaves -2.264 ns, the tree repair
+  -2.353 ns and the repair at global route -3.234 ns, worst in engine 0's walker
+  (``walk.header_select`` to ``walk.list_count``), where gates at placed sizes drive 0.08 to
+  0.16 pF of wire at 1.1 to 1.4 ns of slew. Run 53, on the RTL before the read scheduler's mend,
+  reached -1.328 ns from a placement that its repair had left at -1.614 ns; the mend's own
+  registers meet setup by 1.5 ns or more, so the difference lies in where the placement put the
+  walker. The removal of the timing repair's buffer chains, which cost 0.2 to 1.7 ns at every stage
+  that removed anything (runs 53 and 54), is gone since commit a2830c3. The routed repair resizes
+  cells and buffers only nets over a limit, since the nets that it changes are timed as ideal wires
+  inside its session (runs/route-seventh.rst, runs/route-eleventh.rst).
+- Slew and capacitance: run 55 has no pin over the slew limit and 3 over the capacitance limit at
+  the slow corner, worst engine 0's ``walk.out.open_head[38]`` (385.9 fF against 300) and a
+  placement buffer (373.5 fF). Every port has its own buffer.
+- RTL check: on run 55's final netlist 2,789 of 21,050 registers are not shown equal to the RTL,
+  first ``dispatch.link_block`` and ``dispatch.relink_entry``. Around them stand 54 registers of
+  the RTL and 42 of the netlist without a partner, chiefly the walkers' ``take_select``,
+  ``header_select``, ``task_state``, ``walk_state`` and ``held_page`` and the thread control's
+  ``settle_return``. The select registers keep their names in the synthesized netlist, so why the
   check pairs them with nothing was not found, nor whether any difference is real. The final
-  netlist passes all twelve runs of gate simulation and is proved equal to the synthesized
-  netlist, which is byte for byte a fresh synthesis of the current RTL. The check last passed on
-  run 41 (RTL of commit e937d4e, before the walker's one-hot selects).
+  netlist passes all twelve runs of gate simulation at both corners and is proved equal to the
+  synthesized netlist of the current RTL. The check last passed on run 41 (RTL of commit e937d4e,
+  before the walker's one-hot selects).
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
   waited 64 cycles, then both ready inputs high). Only connection sets that give every engine work
   take a beat in every cycle: the case sustained (connections 0 to 15) and, in the design plan's
@@ -122,8 +130,8 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 3ae98ad.
   and a PDU that is not placed forms its header record ahead of its data (design plan, Throughput).
   The final revision's protected workload reads 995, and connections 0 to 15 with protection on
   997.0 over 20,000 cycles.
-- Size: 90,731 logic cells against at most 91,500 (about 30,500 planned), with three engines, the
-  fewest allowed. The final revision's synthesis gives 97,675 against at most 99,000, after a size
+- Size: 90,743 logic cells against at most 91,500 (about 30,500 planned), with three engines, the
+  fewest allowed. The final revision's synthesis gives 97,461 against at most 99,000, after a size
   cut of its checker that has not been placed (runs/pi-first-synthesis.rst).
 - The final revision is not implemented. `signoff run signoff/pta_pi.toml` in full on the current
   RTL passes lock, design, size, bench, coverage and mutants, and gate simulation passes its twelve
@@ -172,9 +180,10 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
 the flow run side by side. The test command is `make ci`. It passed on commit fa829b0 in 1,300 s,
 and `make -j2 ci NUM_CORES=2 SIGNOFF_CORES=2` passed here from an empty build/ with HOME unset on
-commit 9a03e3a (the flow of run 53, 24 minutes): design, bench, coverage and mutants, the floorplan check and its rotated-macro twin, and the early
-run's constraints. The flow beyond placement is outside CI, since a routed run takes about four
-hours on this machine (run 53).
+commit 2cba7d0 (the RTL of 373a147 with the case uneven, the flow of run 55, 32 minutes beside a
+detailed route): design, bench, coverage and mutants, the context spacing runs, the floorplan check
+and its rotated-macro twin, and the early run's constraints. The flow beyond placement is outside
+CI, since a routed run takes about four hours on this machine (run 55).
 
 ## Layout
 
