@@ -618,7 +618,9 @@ lookup. The walk then takes 92 cycles per 92-beat segment and 94 where a PDU sta
 extra cycles are the passes of the lines that hold the end of one region and the start of the
 next, the data digest and the BHS, and the BHS digest and the data, since a pass walks one region.
 They hold the steady rate of such a thread just below one beat per cycle, at about 995 beats per
-1,000 cycles with 8 KB data PDUs, and the segment buffer hides them for a few segments only.
+1,000 cycles with 8 KB data PDUs, and the segment buffer hides them for a few segments only. Over
+20,000 cycles the rate is lower (table in section Read bus with the buffer full), because a BHS cut
+by a segment edge adds a wait for the re-read of its held part.
 
 
 Revisions
