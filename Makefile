@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: help cases model-check bench bench-pi mutants context-spacing ci engines
+.PHONY: help cases model-check bench bench-pi mutants context-spacing ci engines rates
 
 help:
 	@echo "make cases       regenerate tests/cases (base) and tests/cases/pi (pta_pi) from the reference model"
@@ -17,6 +17,8 @@ help:
 	@echo "make context-spacing  the bench runs with assertions on and the context write spacing assertion bound in,"
 	@echo "                 then a power-up run from random register contents"
 	@echo "make engines     synthesize ENGINES = 3, 4 and 5 and count their cells"
+	@echo "make rates       the rates of the connection sets of tests/cases/rates.txt with the segment buffer full,"
+	@echo "                 on bench builds for ENGINES = 3 and 5 and for pta_pi (outside CI)"
 	@echo "make synth floorplan place   the implementation flow through placement"
 	@echo "make rc-fit      fit of wire capacitance per layer against the extraction of a routed database"
 	@echo "make views       LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final database in build/flow/views"
@@ -91,6 +93,32 @@ context-spacing:
 	done; \
 	if [ $$total -eq 0 ]; then echo "no run made a connection context write"; status=1; fi; \
 	exit $$status
+
+# rates with the segment buffer full
+# BENCH_ENGINES sets ENGINES in the bench and in the design. The builds run one after another, so that
+# no more than RATES_JOBS compile jobs run at once.
+RATES_DIR := build/rates
+RATES_JOBS := 4
+RATES_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --top-module pta_tb \
+  -j $(RATES_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.NOTPARALLEL: rates
+
+rates: $(RATES_DIR)/e3/bench $(RATES_DIR)/e5/bench $(RATES_DIR)/pi/bench
+	$(PYTHON) scripts/rates.py tests/cases/rates.txt --out $(RATES_DIR) --jobs $(RATES_JOBS) --bench $^
+
+$(RATES_DIR)/e%/bench: $(wildcard rtl/*.sv) tb/pta_tb.sv designs/pta.json
+	@mkdir -p $(RATES_DIR)/e$*
+	$(RATES_VERILATOR) -DBENCH_ENGINES=$* --Mdir $(RATES_DIR)/e$*/obj -o bench $(SPACING_MODELS) $(SPACING_RTL) tb/pta_tb.sv \
+	  > $(RATES_DIR)/e$*/build.log 2>&1 || (tail -20 $(RATES_DIR)/e$*/build.log; exit 1)
+	cp $(RATES_DIR)/e$*/obj/bench $@
+
+$(RATES_DIR)/pi/bench: build/pi/rtl.applied $(PI_BENCH)
+	@mkdir -p $(RATES_DIR)/pi
+	$(RATES_VERILATOR) -I$(dir $(PI_BENCH)) --Mdir $(RATES_DIR)/pi/obj -o bench $(SPACING_MODELS) $(PI_RTL) $(PI_BENCH) \
+	  > $(RATES_DIR)/pi/build.log 2>&1 || (tail -20 $(RATES_DIR)/pi/build.log; exit 1)
+	cp $(RATES_DIR)/pi/obj/bench $@
 
 # what CI runs
 ci: mutants context-spacing place check-floorplan check-floorplan-fault flow-early

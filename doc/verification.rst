@@ -26,7 +26,8 @@ marker passes the second record stage and the thread queue and the engine's answ
 before the decision (the unit descriptions, section Rebind of pta_dispatch), so no decision comes
 sooner than four cycles. ``model/gen_cases.py`` builds the stimulus of each run for ``ENGINES`` = 3,
 and for each run it writes one case folder ``tests/cases/NAME/`` with two files. The single run
-reads a second case folder, ``shared``, after its own.
+reads a second case folder, ``shared``, after its own. The rates of section Rates of connection sets
+run the same model with ten threads for ``ENGINES`` = 5.
 ``model/test_model.py`` checks the model itself.
 
 Random host stalls stretch the time a thread takes by hundreds of cycles, so a margin in cycles does
@@ -119,15 +120,17 @@ Testbench runs
 The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Each run prints
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Eleven runs read their case files from
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
-overflow and config runs stall both host channels at random under their cases, the single, reset and
-overflow runs follow their cases with a second case or directed sequences, and the bist run is a
-directed sequence. The split run reads three more cases, each after a reset (``split_resume``,
+overflow and config runs stall both host channels at random under their cases, the single, reset,
+overflow and backpressure runs follow their cases with more cases or directed sequences, and the
+bist run is a directed sequence. The split run reads three more cases, each after a reset (``split_resume``,
 ``split_continue`` and ``digest_edges``), the order run reads six (``order_unframed``,
 ``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and ``window_edge``), the
 errors run reads ``skip_release`` and ``framing_edges``, and the overflow run ends with the case
 ``overflow_hold`` after a reset, without random stalls, and then ``capacity``. The backpressure run
-ends with the case ``sustained``, the single run with ``uneven`` and the reset run with
-``reset_hold``, each after a reset. ``+test=uneven`` runs that case alone. Each
+ends with the rate cases ``sustained``, ``uneven``, ``shared_placed`` and ``shared_unplaced``, and
+the reset run with ``reset_hold``, each after a reset. The rate cases stand in a run that prints no
+figure, because a run that fails gives the sign-off report none of its figures. ``+test=uneven``,
+``+test=shared_placed`` and ``+test=shared_unplaced`` each run that case alone. Each
 later case prints its name when it starts. Every run ends with the page audit (section Page audit). The random stalls are laid
 over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
 in the sign-off runs. Directed sequences form their expected output from the interface specification
@@ -154,12 +157,9 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        buffer is full. After a reset, the same traffic on connections 0 and 6, which share thread 0,
        in 14 segments each sent alternately. ``host_tready`` is held low from the start of that
        part until the ingress has stalled for 100 cycles, so that the segment buffer is full when
-       the rate is counted. Then uneven, connections 1 to 4 with all Data-In placed, behind a full
-       segment buffer.
+       the rate is counted.
      - ``FIGURE single_connection_beats_per_kcycle``, then packets against their descriptors and
-       ``FIGURE shared_thread_beats_per_kcycle``. In uneven, packets against their descriptors and
-       ``FIGURE uneven_beats_per_kcycle``, with a floor on the rate (section Rate with the segment
-       buffer full).
+       ``FIGURE shared_thread_beats_per_kcycle``
    * - headers
      - 52-byte header-only PDUs on 16 connections bound evenly, header digests on
      - ``FIGURE header_pdus_per_kcycle``
@@ -245,10 +245,13 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
    * - backpressure
      - The workload traffic with 5 segments per connection, three segments moved behind their
        successors, both host channels stalled at random (stalls of 250 to 400 cycles among them).
-       Then sustained, connections 0 to 15 with all Data-In placed, behind a full segment buffer.
+       Then the rate cases behind a full segment buffer: sustained, connections 0 to 15, uneven,
+       connections 1 to 4, both with all Data-In placed, and shared_placed and shared_unplaced,
+       connections 0 and 6 alternating on thread 0 with every Data-In placed and with none placed.
      - No fallback, ingress stalls without loss, descriptor not offered ahead of the last beat of
-       its packet. In sustained, one accepted beat in every cycle of the window (section Rate with
-       the segment buffer full).
+       its packet. In the rate cases, packets against their descriptors and the rate of section Rate
+       with the segment buffer full: one accepted beat in every cycle of the window in sustained and
+       uneven, and at least 995 per 1,000 cycles in shared_placed and shared_unplaced.
    * - reset
      - A connection reset while its BHS is held, then other connections, a Data-In for a task
        written before the reset and the held connection's next segment. Reset in mid-segment and
@@ -1025,11 +1028,11 @@ Rate with the segment buffer full
 
 The segment buffer takes about six 1,460-byte segments at the ingress rate whatever the threads
 do, so a rate counted from the first segment beat hides a thread that is slower than the ingress.
-The workload run, the first part of the single run, the cases sustained and uneven and the
-protected workload of ``pta_pi`` therefore count behind a full buffer. ``host_tready`` is held low
-from the start of the case until a segment beat has been offered for 64 cycles without being
-taken. Both host ready inputs are then held high, and after a settling time the accepted beats are
-counted over a fixed window. A beat must be offered in every cycle of the window, and the run fails
+The workload run, the first part of the single run, the rate cases of the backpressure run, the sets
+of ``make rates`` and the protected workload of ``pta_pi`` therefore count behind a full buffer.
+``host_tready`` is held low from the start of the case until a segment beat has been offered for 64
+cycles without being taken. Both host ready inputs are then held high, and after a settling time
+the accepted beats are counted over a fixed window. A beat must be offered in every cycle of the window, and the run fails
 when the case ends inside it. Each run prints the count, the rate to one decimal place and the
 lowest count of the 1,000-cycle spans of the window.
 
@@ -1061,7 +1064,16 @@ beats failed with ``the case ended before the segment buffer filled``.
    * - uneven (29,440)
      - 6,000
      - 20,000
-     - ``FIGURE uneven_beats_per_kcycle``, fails below 19,900 beats
+     - ``FIGURE uneven_beats_per_kcycle``, fails below 20,000 beats
+   * - shared_placed and shared_unplaced (29,440 each)
+     - 6,000
+     - 20,000
+     - ``FIGURE shared_placed_beats_per_kcycle`` and ``FIGURE shared_unplaced_beats_per_kcycle``,
+       each fails below 19,900 beats
+   * - rate, each set of ``make rates``
+     - 6,000
+     - 20,000
+     - ``FIGURE rate_beats_per_kcycle``, fails below the set's minimum
    * - pi/workload of ``pta_pi`` (19,136)
      - 1,000
      - 16,000
@@ -1073,17 +1085,67 @@ of 1 MB, and all its 8 KB Data-In PDUs are placed. Each sends 20 segments of 1,4
 segment of each connection in turn. The requirement of one beat per cycle allows no lost cycle in
 the window, so the case fails unless all 20,000 cycles take a beat.
 
-The case uneven sends the same traffic on connections 1 to 4, 80 segments each, so that the reset
-map puts one connection on engine 0, two on engine 1 and one on engine 2. With the buffer full the
-engine with the larger share holds back the segments of the others, and the read bus often has work
-on two engines only. Read cycles are then lost at each change of the host engine. The read
-scheduler wins most of them back because a packet start on the host stream makes its engine first
-again, and the design plan gives 995.9 beats per 1,000 cycles for this set (section Read bus with
-the buffer full). The case fails below 995 beats per 1,000 cycles, so a scheduler without that rule
-fails it. The current RTL takes 19,918 beats in the window (995.9 per 1,000 cycles), with a lowest
-1,000-cycle span of 986. On a copy in the build folder, not committed, with the RTL of commit
-c7148ee from before that rule, the single run failed with 19,552 beats (977.6) and the other eleven
-runs passed.
+The cases uneven, shared_placed and shared_unplaced and the sets of ``make rates`` send the traffic
+of the requirement in the same way, from the model's ``rate_traffic``. Each connection gets CONN_INIT
+with both digests and, if its Data-In is placed, a TASK_WRITE of a task of its own (task 64 + c,
+valid, tag check 0x42, buffer length 0xFFFFF). Its 8 KB Data-In PDUs have consecutive buffer
+offsets and are sent in 1,460-byte segments, one segment of each connection in turn in the order of
+the set. A set of N connections sends 320 / N segments per connection, rounded up, so that a beat is
+on offer throughout the window. A Data-In that is not placed has no TASK_WRITE, so its task is
+invalid after the sweep and each PDU goes to the host as a HEADER packet and DATA chunks.
+
+The case uneven uses connections 1 to 4, of which the reset map puts one on engine 0, two on engine
+1 and one on engine 2. With the buffer full the engine with the larger share holds back the segments
+of the others, so the read bus often has work on two engines only (design plan, section Read bus
+with the buffer full). The requirement of one beat per cycle holds for every set with connections on
+more than one engine, so uneven, like sustained, fails unless all 20,000 cycles take a beat.
+
+The cases shared_placed and shared_unplaced alternate connections 0 and 6, 160 segments each, on
+thread 0, with every Data-In placed and with none placed. The design plan, section Context
+turnaround, allows such a thread about 995 beats per 1,000 cycles, because each PDU start costs the
+walk two passes. Both cases therefore fail below 995 per 1,000 cycles. They count over the window
+of uneven, 20,000 cycles after a settling time of 6,000, where the shared thread part of the single
+run counts only over its 14 segments per connection.
+
+Rates of connection sets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rates`` runs the connection sets of ``tests/cases/rates.txt`` through the testbench, outside
+CI. Each line gives the design, the connections in the order of their segments, whether their
+Data-In is placed, and the minimum in accepted beats per 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Sets
+     - Minimum (beats per 1,000 cycles)
+   * - Connections on more than one engine, placed or not, with ``ENGINES`` = 3 and 5
+     - 1000
+   * - ``pta_pi``, ``PI_CONTROL`` = 0xF, connections 0 to 15, Data-In of 16 blocks (8,320 bytes)
+     - 1000
+   * - Two connections of one thread alternating (c and c + ``THREADS``), placed or not
+     - 995
+   * - Connection 3 alone
+     - 995, a floor and not a requirement
+
+The target builds three copies of the testbench with Verilator in ``build/rates``, one after
+another with at most four compile jobs: the base RTL with ``ENGINES`` = 3, the base RTL with
+``ENGINES`` = 5, and the RTL and testbench of ``pta_pi`` as ``make pi-rtl`` and ``make bench-pi``
+patch them (section Final revision). The define ``BENCH_ENGINES`` sets ``ENGINES`` in the testbench
+and, with a defparam, in the design. The sign-off build leaves it undefined, so the sign-off
+testbench overrides no parameter of the design and rtl/ stays as it is.
+
+``scripts/rates.py`` generates a case for each set with the reference model, for the thread count
+of its design, into ``build/rates/setNN/rate`` (not committed), and runs ``+test=rate`` on the copy
+of its design with ``+cases=build/rates/setNN`` and ``+rate_min`` set to its minimum, four runs at
+a time. The run loads the case rate and counts as uneven does. It fails below its minimum and on
+any output that differs from the case. The protected set writes ``PI_APP_TAG`` and ``PI_CONTROL``
+300 cycles ahead of its traffic, and each task gets a TASK_PI_WRITE of its seed after its
+TASK_WRITE. The script prints one row per set with the rate to one decimal place, the lowest
+1,000-cycle span of the window, the minimum and PASS or FAIL, and ends with ``RATES PASS`` or
+``RATES FAIL``. It exits with an error when any set is below its minimum or its run fails for
+another reason.
 
 Holds at the cap
 ~~~~~~~~~~~~~~~~
@@ -1153,7 +1215,10 @@ the prefix ``bench_``.
      - at least 1000
    * - ``uneven_beats_per_kcycle``
      - Accepted ingress beats x 1000 / 20,000 cycles, counted behind a full segment buffer, in the
-       case uneven of the single run
+       case uneven of the backpressure run
+     - at least 1000, checked by the run
+   * - ``shared_placed_beats_per_kcycle``, ``shared_unplaced_beats_per_kcycle``
+     - The same, in the cases shared_placed and shared_unplaced of the backpressure run
      - at least 995, checked by the run
    * - ``header_pdus_per_kcycle``
      - HEADER descriptors x 1000 / cycles from the first accepted beat to the last HEADER
@@ -1321,9 +1386,9 @@ lists these twelve runs.
      - ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle``, counted behind a full
        segment buffer, activity for the power check
    * - ``+test=single``
-     - single, with the shared thread part and the case uneven of the base run
-     - ``single_connection_beats_per_kcycle``, ``shared_thread_beats_per_kcycle``,
-       ``uneven_beats_per_kcycle`` with protection off
+     - single, with the shared thread part of the base run
+     - ``single_connection_beats_per_kcycle`` and ``shared_thread_beats_per_kcycle`` with
+       protection off
    * - ``+test=headers``
      - headers
      - ``header_pdus_per_kcycle``
@@ -1340,8 +1405,9 @@ lists these twelve runs.
      - pi/config
      - Opcodes 0x22 and 0x23 and the two registers with protection off
    * - ``+test=errors +then=backpressure``
-     - errors, then backpressure with sustained
-     - The workload traffic with protection off, and the sustained rate with protection off
+     - errors, then backpressure with the rate cases
+     - The workload traffic with protection off, the rates of sustained, uneven, shared_placed and
+       shared_unplaced with protection off, and their figures
    * - ``+test=reset +then=pi_reset,pi_cut``
      - reset with reset_hold, then pi/reset, then pi_cut
      - A reset in mid-block, and one that cuts a protected chunk on the host port, each followed
@@ -1634,6 +1700,11 @@ Project scripts
        unless that cycle held the same write still waiting for its grant, in all twelve runs on the
        RTL (``make context-spacing``, which also checks the assertions of the RTL)
      - CI
+   * - Rates of connection sets
+     - The rate with the segment buffer full of each set of ``tests/cases/rates.txt`` against its
+       minimum, with ``ENGINES`` = 3 and 5 and on ``pta_pi`` (``make rates``, section Rates of
+       connection sets)
+     - outside CI
 
 The block is flat, so timing across a hierarchy needs no separate script.
 
@@ -2097,8 +2168,10 @@ specification defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run passes with all its cases. The cases below test faults that the RTL no longer has. On
-commit 5f32e01 each passes in ``make bench`` and ``make bench-pi``, and the power-up run in ``make
+Every run passes with all its cases, except the backpressure run, whose cases uneven,
+shared_placed and shared_unplaced are below their minimums on the current RTL (section Rate with
+the segment buffer full). The cases below test faults that the RTL no longer has. On commit 5f32e01
+each passes in ``make bench`` and ``make bench-pi``, and the power-up run in ``make
 context-spacing``.
 
 .. list-table::
@@ -2185,7 +2258,7 @@ three on commits 1482cf5 and 5f32e01, and all four with the RTL of commit 373a14
        across a region end would need a second CRC32C unit in each engine and an output queue that
        closes one packet and opens the next in the same cycle (run record RTL changes after the
        freeze).
-   * - ``uneven_beats_per_kcycle``, case uneven of the single run
+   * - ``uneven_beats_per_kcycle``, case uneven of the backpressure run
      - 995
      - Connections 1 to 4 leave work on two engines at a time. The engine that the host stream
        leaves still holds about eleven lines of its packet, and the engine turned to next has room
@@ -2272,13 +2345,15 @@ None is covered by a run yet, except where the item says so.
   two threads at the cap is free. Only the overflow run's reservation sweep makes two parks meet.
   In the case capacity the holds come after the parks of the other threads have settled, so no run
   makes a hold and a park of another thread meet in one decision.
-* The workload and single figures and the cases sustained and uneven count their windows behind a
-  full buffer, each from one fill and one settling time. The windows of the workload and single
-  runs, 16,000 and 4,000 cycles, are set by the length of their cases and are shorter than the
-  20,000 cycles of sustained and uneven, and the figures are printed as whole beats per 1000 cycles,
-  so a loss below one beat per 1000 cycles reads as 1000 in the figure. Only sustained fails its run
-  on a lost cycle, and uneven on a rate below 995. The margin of uneven is 18 beats in its window,
-  so a change that costs the read bus about one cycle in 1,000 fails it.
+* The workload and single figures and the rate cases count their windows behind a full buffer,
+  each from one fill and one settling time. The windows of the workload and single runs, 16,000 and
+  4,000 cycles, are set by the length of their cases and are shorter than the 20,000 cycles of the
+  rate cases, and the figures are printed as whole beats per 1000 cycles, so a loss below one beat
+  per 1000 cycles reads as 1000 in the figure. Of the sign-off runs only sustained and uneven fail
+  on a lost cycle, and the two shared cases below 995 per 1,000 cycles.
+* The other connection sets, ``ENGINES`` = 5 and the protected traffic are measured only by ``make
+  rates``, outside CI, so a change that lowers their rate is seen only when that target is run.
+  Every set uses the reset thread map.
 * The case reset_hold resets the block once, a quarter period after one falling edge, and reads the
   ports in zero-delay simulation. It sees a payload register that the reset clears, but not the skew
   of the reset tree, the ingress side (``ing_tready`` falling into the TCP receive engine), or a

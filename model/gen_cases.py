@@ -174,10 +174,12 @@ class Flow:
         return iscsi.conn_init(self.case.tag(), self.conn, start, self.stream.header_digest,
                                self.stream.data_digest)
 
-    def bind_task(self, task, length=0xFFFFF, base=None):
+    def bind_task(self, task, length=0xFFFFF, base=None, tag_check=None):
         rng = self.case.random
         self.task = task
-        self.tag_check = rng.getrandbits(8)
+        # drawn even when given, so that the other cases keep their stimulus
+        drawn = rng.getrandbits(8)
+        self.tag_check = drawn if tag_check is None else tag_check
         self.base = rng.getrandbits(36) << 12 if base is None else base
         return iscsi.task_write(self.case.tag(), self.conn, task, True, self.tag_check, self.base, length)
 
@@ -316,11 +318,56 @@ def case_sustained():
     return case
 
 
+# Rate cases count 20,000 cycles 6,000 cycles after the buffer fills, so 320 segments of 92 beats keep a
+# beat on offer throughout.
+RATE_SEGMENTS = 320
+RATE_TAG_CHECK = 0x42
+RATE_TASK_LENGTH = 0xFFFFF
+
+
+def rate_segments(conns):
+    return -(-RATE_SEGMENTS // len(conns))
+
+
+def rate_traffic(case, conns, placed=True):
+    # A connection whose Data-In is not placed gets no TASK_WRITE, so its task stays invalid after the sweep.
+    rng = case.random
+    words = []
+    lists = {}
+    segments = rate_segments(conns)
+    pdu_count = -(-segments * SEGMENT_BYTES // 8248)
+    for conn in conns:
+        flow = Flow(case, conn, rng.getrandbits(32))
+        words.append(flow.init())
+        if placed:
+            words.append(flow.bind_task(64 + conn, RATE_TASK_LENGTH, tag_check=RATE_TAG_CHECK))
+        else:
+            flow.task = 64 + conn
+            flow.tag_check = RATE_TAG_CHECK
+        for index in range(pdu_count):
+            flow.data_in(8192, final=index % 2 == 1)
+        lists[conn] = flow.stream.fixed()[:segments]
+    case.config(*words)
+    interleave(case, lists)
+
+
 def case_uneven():
-    # connections 1 to 4 on the reset map give engines 0, 1 and 2 one, two and one connection, and the
-    # same length of traffic as sustained
+    # connections 1 to 4 on the reset map give engines 0, 1 and 2 one, two and one connection
     case = Case("uneven", 123)
-    data_in_traffic(case, [1, 2, 3, 4], 80, 64, 0xFFFFF)
+    rate_traffic(case, [1, 2, 3, 4])
+    return case
+
+
+def case_shared_placed():
+    # connections 0 and 6 alternate on thread 0 over the window of uneven
+    case = Case("shared_placed", 124)
+    rate_traffic(case, [0, 6])
+    return case
+
+
+def case_shared_unplaced():
+    case = Case("shared_unplaced", 125)
+    rate_traffic(case, [0, 6], placed=False)
     return case
 
 
@@ -2404,6 +2451,8 @@ CASES = {
     "window_edge": case_window_edge,
     "sustained": case_sustained,
     "uneven": case_uneven,
+    "shared_placed": case_shared_placed,
+    "shared_unplaced": case_shared_unplaced,
     "capacity": case_capacity,
     "reset_hold": case_reset_hold,
 }
@@ -2446,6 +2495,14 @@ def write_memh(path, lines):
             handle.write(line + "\n")
 
 
+def write_case(folder, case, outputs):
+    folder.mkdir(parents=True, exist_ok=True)
+    expect = expect_lines(outputs)
+    write_memh(folder / "ingress.memh", [ingress_line(beat) for beat in case.beats])
+    write_memh(folder / "expect.memh", expect)
+    return len(expect) - len(outputs)
+
+
 # status bit 1 tells a switch (0) from a refusal (2)
 EITHER_REBIND_STATUS = 1 << 21
 UNFRAMED_SEQ_BITS = 0xFFFFFFFF << 32
@@ -2464,8 +2521,8 @@ def signature(out):
     return (out.descriptor(), out.payload, out.free, out.ignore)
 
 
-def run_variant(case, ranks, pi=False):
-    model = Model(THREADS, ranks, pi=pi)
+def run_variant(case, ranks, pi=False, threads=THREADS):
+    model = Model(threads, ranks, pi=pi)
     outputs = model.run(case.beats)
     problems = model.fragile_decisions(either_tags=case.either_tags)
     for out in outputs:
@@ -2545,14 +2602,14 @@ def merge_variants(variants):
     return merged, problems
 
 
-def build(case, pi=False):
+def build(case, pi=False, threads=THREADS):
     problems = []
     variants = []
     first_model = None
     seen = set()
     for ranks in race_orders(case):
         try:
-            model, outputs, found = run_variant(case, ranks, pi)
+            model, outputs, found = run_variant(case, ranks, pi, threads)
         except RaceOrderError:
             continue
         # the order between connections is free, so outcomes are told apart by each connection's output
@@ -2603,12 +2660,7 @@ def main():
             for problem in problems:
                 print(f"{name}: {problem}")
             continue
-        folder = out / name
-        folder.mkdir(parents=True, exist_ok=True)
-        expect = expect_lines(outputs)
-        write_memh(folder / "ingress.memh", [ingress_line(beat) for beat in case.beats])
-        write_memh(folder / "expect.memh", expect)
-        host_beats = len(expect) - len(outputs)
+        host_beats = write_case(out / name, case, outputs)
         total += len(case.beats)
         print(f"{name:12s} ingress beats {len(case.beats):6d}  descriptors {len(outputs):6d}  "
               f"host beats {host_beats:6d}")

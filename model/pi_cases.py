@@ -32,12 +32,14 @@ def expected_flags(errors, control):
 
 class ProtectedTask:
 
-    def __init__(self, case, conn, task, blocks, app_tag, errors=None, seed=None, base=None):
+    def __init__(self, case, conn, task, blocks, app_tag, errors=None, seed=None, base=None, tag_check=None):
         rng = case.random
         self.case = case
         self.conn = conn
         self.task = task
-        self.tag_check = rng.getrandbits(8)
+        # drawn even when given, so that the other cases keep their stimulus
+        drawn = rng.getrandbits(8)
+        self.tag_check = drawn if tag_check is None else tag_check
         self.base = rng.getrandbits(36) << 12 if base is None else base
         self.seed = rng.getrandbits(32) if seed is None else seed
         self.errors = errors or {}
@@ -531,6 +533,28 @@ def case_workload():
     case.config(*words)
     interleave(case, lists)
     return case
+
+
+def rate_traffic(case, conns):
+    # the rate traffic of the base with 16 blocks in each Data-In and every check on
+    rng = case.random
+    app_tag = rng.getrandbits(16)
+    set_registers(case, PI_ALL, app_tag, SETTLE_CYCLES)
+    words = []
+    lists = {}
+    segments = gen_cases.rate_segments(conns)
+    blocks = 16 * -(-segments * SEGMENT_BYTES // (16 * BLOCK_BYTES))
+    for conn in conns:
+        flow = Flow(case, conn, rng.getrandbits(32))
+        task = ProtectedTask(case, conn, 64 + conn, blocks, app_tag, tag_check=gen_cases.RATE_TAG_CHECK)
+        words += [flow.init()] + task.words(gen_cases.RATE_TASK_LENGTH)
+        final = False
+        while task.left():
+            flow.add(task.pdu(16 * BLOCK_BYTES, final=final))
+            final = not final
+        lists[conn] = flow.stream.fixed()[:segments]
+    case.config(*words)
+    interleave(case, lists)
 
 
 def case_config():

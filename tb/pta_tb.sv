@@ -5,7 +5,14 @@ module pta_tb;
 
   import pta_pkg::*;
 
+  // The rates build defines BENCH_ENGINES and sets the design's ENGINES to match. The sign-off build
+  // leaves it undefined, so the design keeps its own default.
+`ifdef BENCH_ENGINES
+  localparam int ENGINES = `BENCH_ENGINES;
+  defparam dut.ENGINES = ENGINES;
+`else
   localparam int ENGINES = 3;
+`endif
   localparam int THREADS = 2 * ENGINES;
   localparam int ERROR_LIMIT = 5;
   localparam int RESET_CYCLES = 10;
@@ -32,7 +39,8 @@ module pta_tb;
   localparam int SINGLE_WINDOW_CYCLES = 4000;
   localparam int SUSTAINED_SETTLE_CYCLES = 6000;
   localparam int SUSTAINED_WINDOW_CYCLES = 20000;
-  localparam int UNEVEN_BEATS_MIN = 995;
+  localparam int RATE_BEATS_MIN = 1000;
+  localparam int SHARED_BEATS_MIN = 995;
   localparam int RATE_SPAN_CYCLES = 1000;
   localparam int CAPACITY_STALL_LIMIT = 3000;
   localparam int RESET_HOLD_WAIT_CYCLES = 6000;
@@ -1468,7 +1476,6 @@ module pta_tb;
     drive_all();
     drain();
     print_figures("shared");
-    run_after("uneven");
   endtask
 
   // random host stalls
@@ -2388,24 +2395,44 @@ module pta_tb;
     drain();
   endtask
 
-  // uneven binding
-  // Connections 1 to 4 leave two connections on engine 1 and one on each of the others, so the read bus often
-  // has work on two engines only. It must still take at least UNEVEN_BEATS_MIN beats per 1000 cycles.
-  task automatic run_uneven();
+  // rate cases
+  // uneven binds connections 1 to 4 as one, two and one to engines 0 to 2, so the read bus often has work on
+  // two engines only. shared_placed and shared_unplaced alternate connections 0 and 6 on thread 0. The rates
+  // target runs each of its sets as the case rate from a folder of its own, with the minimum in +rate_min.
+  task automatic run_rate(string name, int minimum);
     longint beats;
 
-    current_case = "uneven";
-    load_case("uneven");
+    current_case = name;
+    load_case(name);
     measure_full_rate(SUSTAINED_SETTLE_CYCLES, SUSTAINED_WINDOW_CYCLES, beats);
     if (beats >= 0) begin
-      $display("FIGURE uneven_beats_per_kcycle %0d", beats * 1000 / SUSTAINED_WINDOW_CYCLES);
-      if (beats * 1000 < longint'(UNEVEN_BEATS_MIN) * SUSTAINED_WINDOW_CYCLES) begin
-        fail($sformatf("uneven rate: %0d beats taken in %0d cycles with the segment buffer full, below %0d per 1000",
-          beats, SUSTAINED_WINDOW_CYCLES, UNEVEN_BEATS_MIN));
+      $display("FIGURE %s_beats_per_kcycle %0d", name, beats * 1000 / SUSTAINED_WINDOW_CYCLES);
+      if (beats * 1000 < longint'(minimum) * SUSTAINED_WINDOW_CYCLES) begin
+        fail($sformatf("%s rate: %0d beats taken in %0d cycles with the segment buffer full, below %0d per 1000",
+          name, beats, SUSTAINED_WINDOW_CYCLES, minimum));
       end
     end
     drive_all();
     drain();
+  endtask
+
+  function automatic int rate_minimum(string name);
+    int minimum;
+
+    case (name)
+      "shared_placed", "shared_unplaced": return SHARED_BEATS_MIN;
+      "rate": return $value$plusargs("rate_min=%d", minimum) ? minimum : RATE_BEATS_MIN;
+      default: return RATE_BEATS_MIN;
+    endcase
+  endfunction
+
+  // The rate cases end the backpressure run, which prints no figure, so that a case below its minimum
+  // does not take the figures of the single run out of the sign-off report.
+  task automatic run_rate_cases();
+    run_after("sustained");
+    run_after("uneven");
+    run_after("shared_placed");
+    run_after("shared_unplaced");
   endtask
 
   // holds at the cap
@@ -2476,7 +2503,7 @@ module pta_tb;
     $display("case %s", name);
     case (name)
       "sustained": run_sustained();
-      "uneven": run_uneven();
+      "uneven", "shared_placed", "shared_unplaced": run_rate(name, rate_minimum(name));
       "capacity": run_capacity();
       "reset_hold": run_reset_hold();
       default: fatal($sformatf("unknown case %s", name));
@@ -2578,14 +2605,14 @@ module pta_tb;
         stop_stalls();
       end
       "single": run_single();
-      "uneven": run_uneven();
+      "uneven", "shared_placed", "shared_unplaced", "rate": run_rate(test_name, rate_minimum(test_name));
       "overflow": begin
         run_overflow();
         run_after("capacity");
       end
       "backpressure": begin
         run_backpressure();
-        run_after("sustained");
+        run_rate_cases();
       end
       "reset": begin
         run_reset();

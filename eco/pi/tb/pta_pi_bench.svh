@@ -452,14 +452,14 @@
         stop_stalls();
       end
       "single": run_single();
-      "uneven": run_uneven();
+      "uneven", "shared_placed", "shared_unplaced", "rate": run_rate(name, rate_minimum(name));
       "overflow": begin
         run_overflow();
         run_after("capacity");
       end
       "backpressure": begin
         run_backpressure();
-        run_after("sustained");
+        run_rate_cases();
       end
       "reset": begin
         run_reset();

@@ -61,7 +61,7 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 998 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit 373a147 |
-| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 995.9 for connections 1 to 4 (case uneven, which fails below 995; 977.6 before the read scheduler's mend); 993.7 to 1000.0 for the other sets of the design plan's table with three engines, 989.4 to 999.9 with five | bench, commit 373a147; runs/throughput-uneven.rst |
+| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 995.9 for connections 1 to 4 (case uneven, which fails below 1000; 977.6 before the read scheduler's mend); 993.7 to 1000.0 for the other sets of the design plan's table with three engines, 989.4 to 999.9 with five | bench, commit 373a147; runs/throughput-uneven.rst |
 | One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7), two passes at each PDU start | bench, commit 373a147 |
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed | bench, commit 373a147; runs/throughput-uneven.rst |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
