@@ -342,6 +342,13 @@ multiplexer behind the queue flip-flops. A beat that ends a record needs only ro
 stage, so the thread map stays off the ingress handshake. While the second stage waits for a full
 queue, the first stage and then the next beat that ends a record wait too, whatever their thread.
 
+Each record leaves the second stage with a four-bit arrival number, which counts the records in
+ingress order. For each engine the dispatcher keeps the start page and arrival number of the last
+two records that the engine took. When the read scheduler starts a line walk whose start page is
+one of them, that arrival number becomes the engine's ``engine_arrival``. A walk that starts on
+another page, such as the re-read of a held header, keeps the number before it. The placement unit
+orders the host stream by these numbers (section pta_place).
+
 The dispatcher registers ``block`` before it uses it. Beats and grants therefore stop one cycle
 after ``block`` rises, in the cycle in which the macros' BIST enable rises, and resume one cycle
 after it falls.
@@ -430,8 +437,7 @@ starts with six credits, spends one per line and gets one back with each ``line_
 goes in this order of priority:
 
 #. the engine whose record is on the host stream (``host_engine``), until its walk ends a request,
-#. the engine after it in round-robin order (``next_engine``), which the placement unit grants next
-   when that engine has a record ready,
+#. the engine that the placement unit would grant next (``next_engine``),
 #. the other engines, round robin.
 
 Once the walk of the host engine has ended a request, the record on the host stream usually needs no
@@ -439,6 +445,9 @@ further line, and serving the next engine fills that engine's input FIFO before 
 the host stream. The host engine still takes every cycle that the next engine cannot use. Both hints come from the placement
 unit through one register, and the first two priorities do not move the round-robin pointer. The
 line address and its tag leave the scheduler from flip-flops.
+The scheduler also registers each start of a line walk on a request, and reports it with the
+request's start page in the next cycle, while the request is still held, for the arrival numbers of
+the engines.
 
 When the next segment of a connection with held bytes is walked, its engine reads the held bytes and
 then the new segment as two consecutive line requests. The chain of a held unit therefore runs from
@@ -543,7 +552,11 @@ the completions given at once.
    * - ``host_engine``, ``next_engine``
      - in
      - placement
-     - One-hot engine granted on the host stream, and the engine after it in round-robin order
+     - One-hot engine granted on the host stream, and the engine that it grants next
+   * - ``engine_arrival``
+     - out
+     - placement
+     - Per engine, the arrival number of the record that its line walk reads
    * - ``block``
      - in
      - arbiter, BIST port
@@ -920,8 +933,12 @@ pta_place
 
 The placement unit merges the engine streams and the completions of the configuration unit onto the
 two host channels. It grants one engine at a time and moves the grant only at a record boundary,
-round robin among the engines that have a record ready, so a packet is never interleaved with
-another. A record whose last beat carries no bytes, such as a descriptor-only record, leaves the
+so a packet is never interleaved with another. At a packet end it grants the engine, among the
+others with a record ready, whose line walk reads the earliest record in arrival order
+(``engine_arrival``), and engines of equal arrival in turn. The host stream therefore follows the
+ingress from one engine to the next, and the segment buffer holds a stretch of the ingress in which
+each engine finds its next segment when its walk ends. Arrival numbers are four bits wide and are
+compared modulo 16; where three of them compare in a circle, the ready engines are taken in turn. A record whose last beat carries no bytes, such as a descriptor-only record, leaves the
 grant with its engine while that engine has another record ready. A beat is taken from the granted
 engine when the host data port and the descriptor FIFO both have room, no RESTART or configuration
 completion waits, and no task command is in progress. ``ob_ready`` therefore does not depend on the
@@ -939,8 +956,9 @@ from its data lanes. The FIFO holds two descriptors and is filled in this order 
 priority: RESTART after each reset, completions of the configuration unit, the completion of a task
 command, and engine records.
 
-``host_engine`` is the grant, and ``next_engine`` the engine after it in round-robin order, so that
-the read scheduler can feed the engine on the host stream and the one that follows it.
+``host_engine`` is the grant, and ``next_engine`` the engine that a packet end would grant now, or the
+engine after the grant in turn while no other engine has a record ready, so that the read scheduler
+can feed the engine on the host stream and the one that follows it.
 
 Each host channel leaves through a port stage of an output register and a skid register. The stage
 takes a word while its skid register is empty, so the ready seen inside the unit is a flip-flop.
@@ -1003,7 +1021,11 @@ which keeps the partial CRC16 and the error flags of each task in its task conte
    * - ``host_engine``, ``next_engine``
      - out
      - dispatcher
-     - One-hot grant, and the engine after it in round-robin order
+     - One-hot grant, and the engine that it grants next
+   * - ``engine_arrival``
+     - in
+     - dispatcher
+     - Per engine, the arrival number of the record that its line walk reads
    * - ``task_applied``
      - out
      - engines
@@ -1037,7 +1059,7 @@ timing of the base revision.
 For each PLACED record the checker works as follows.
 
 #. The head of the record carries the task position p of its first byte and the task index. The
-   checker looks one record ahead at the head that the round robin will grant next, divides its p
+   checker looks one record ahead at the head that the placement unit will grant next, divides its p
    by 520 into the block b and the byte r in one cycle, and registers the result with the task
    index and p. A protected head is taken only when this registered result names its own task and
    position.

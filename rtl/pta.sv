@@ -123,6 +123,7 @@ module pta #(
   logic [ENGINES-1:0] host_engine;
   logic [ENGINES-1:0] next_engine;
   logic host_start;
+  logic [ENGINES-1:0][ARRIVAL_BITS-1:0] engine_arrival;
   logic [ENGINES-1:0] task_applied;
 
   // reset and test
@@ -197,7 +198,8 @@ module pta #(
     .mk_busy(mk_busy),
     .host_engine(host_engine),
     .next_engine(next_engine),
-    .host_start(host_start)
+    .host_start(host_start),
+    .engine_arrival(engine_arrival)
   );
 
   pta_segbuf segbuf (
@@ -322,6 +324,7 @@ module pta #(
     .host_engine(host_engine),
     .next_engine(next_engine),
     .host_start(host_start),
+    .engine_arrival(engine_arrival),
     .task_applied(task_applied)
   );
 

@@ -39,7 +39,8 @@ module pta_dispatch #(
   input  logic [ENGINES-1:0]                  mk_busy,
   input  logic [ENGINES-1:0]                  host_engine,
   input  logic [ENGINES-1:0]                  next_engine,
-  input  logic                                host_start
+  input  logic                                host_start,
+  output logic [ENGINES-1:0][pta_pkg::ARRIVAL_BITS-1:0] engine_arrival
 );
 
   import pta_pkg::*;
@@ -656,8 +657,21 @@ module pta_dispatch #(
       routed_select <= '0;
     end else begin
       routed_rec <= stage_rec;
+      routed_rec.arrival <= arrival;
       routed_select <= owner_select;
     end
+  end
+
+  // record arrival order, for the host stream
+  logic [ARRIVAL_BITS-1:0] arrival;
+  logic [ENGINES-1:0] walk_started;
+  page_t [ENGINES-1:0] walk_start_page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      arrival <= '0;
+    else if (stage_moves)
+      arrival <= arrival + 1'b1;
   end
 
   logic [THREADS-1:0] queue_valid;
@@ -694,6 +708,37 @@ module pta_dispatch #(
     assign q_thread[e] = queue_valid[2*e + int'(turn)] ? turn : !turn;
     assign q_valid[e] = queue_valid[2*e +: 2] != 2'b00;
     assign q_rec[e] = queue_head[2*e + int'(q_thread[e])];
+
+    // The engine's walk runs behind the records it takes, and a held header is read again by a
+    // walk of its own. The arrival of a walk is therefore found by its start page among the last two
+    // records taken, and a walk that starts elsewhere keeps the arrival before it.
+    page_t [1:0] taken_page;
+    logic [1:0][ARRIVAL_BITS-1:0] taken_arrival;
+    logic taken_slot;
+    seg_rec_t popped;
+
+    assign popped = queue_head[2*e + int'(q_pop[2*e + 1])];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken_page <= '0;
+        taken_arrival <= '0;
+        taken_slot <= 1'b0;
+      end else if (q_pop[2*e +: 2] != 2'b00) begin
+        taken_page[taken_slot] <= popped.head;
+        taken_arrival[taken_slot] <= popped.arrival;
+        taken_slot <= !taken_slot;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        engine_arrival[e] <= '0;
+      else if (walk_started[e] && walk_start_page[e] == taken_page[0])
+        engine_arrival[e] <= taken_arrival[0];
+      else if (walk_started[e] && walk_start_page[e] == taken_page[1])
+        engine_arrival[e] <= taken_arrival[1];
+    end
   end
 
   // pages
@@ -792,7 +837,9 @@ module pta_dispatch #(
     .walk_free_page(walk_free_page),
     .buf_rd_en(buf_rd_en),
     .buf_rd_addr(buf_rd_addr),
-    .buf_rd_tag(buf_rd_tag)
+    .buf_rd_tag(buf_rd_tag),
+    .walk_started(walk_started),
+    .walk_start_page(walk_start_page)
   );
 
 endmodule

@@ -34,7 +34,9 @@ module pta_dispatch_sched #(
   output pta_pkg::page_t                      walk_free_page,
   output logic                                buf_rd_en,
   output logic [8:0]                          buf_rd_addr,
-  output pta_pkg::line_tag_t                  buf_rd_tag
+  output pta_pkg::line_tag_t                  buf_rd_tag,
+  output logic [ENGINES-1:0]                  walk_started,
+  output pta_pkg::page_t [ENGINES-1:0]        walk_start_page
 );
 
   import pta_pkg::*;
@@ -273,6 +275,19 @@ module pta_dispatch_sched #(
 
   assign line_eligible = eligible & ~starts;
   assign loads = grant | starts;
+
+  // A taken request stays in place for a cycle after its walk starts, so its start page is
+  // reported beside the registered start.
+  for (genvar e = 0; e < ENGINES; e++) begin : start_report
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        walk_started[e] <= 1'b0;
+      else
+        walk_started[e] <= loads[e] && step[e].promote && waiting[e];
+    end
+
+    assign walk_start_page[e] = request[e].start.page;
+  end
 
   // host engine first, then the next one, then round robin
   always_comb begin

@@ -15,6 +15,7 @@ package pta_pkg;
 
   // pipeline depths
   localparam int ENGINE_FIFO_LINES = 6;
+  localparam int ARRIVAL_BITS = 4;
   localparam int SEGBUF_LATENCY = 3;
   localparam int CTX_LATENCY = 3;
   localparam int SWEEP_CYCLES = 512;
@@ -94,6 +95,7 @@ package pta_pkg;
     logic [31:0] seq;
     logic [10:0] bytes;
     page_t head;
+    logic [ARRIVAL_BITS-1:0] arrival;
   } seg_rec_t;
 
   // walk (or discard) bytes starting at a buffer pointer, following the page chain

@@ -30,6 +30,7 @@ module pta_place #(
   output logic [ENGINES-1:0] host_engine,
   output logic [ENGINES-1:0] next_engine,
   output logic host_start,
+  input  logic [ENGINES-1:0][pta_pkg::ARRIVAL_BITS-1:0] engine_arrival,
   output logic [ENGINES-1:0] task_applied
 );
 
@@ -156,16 +157,59 @@ module pta_place #(
     end
   end
 
+  // The host stream takes the engines in the arrival order of the records they walk, so that the
+  // segment buffer holds a stretch of the ingress and each engine finds its next segment there when
+  // its walk ends. Engines of the same arrival go in turn.
+  logic [ENGINES-1:0][ENGINES-1:0] arrived_before;
+
+  always_comb begin
+    for (int i = 0; i < ENGINES; i++) begin
+      for (int j = 0; j < ENGINES; j++) begin
+        logic [ARRIVAL_BITS-1:0] distance;
+        distance = engine_arrival[j] - engine_arrival[i];
+        arrived_before[i][j] = distance[ARRIVAL_BITS-1];
+      end
+    end
+  end
+
+  function automatic logic [ENGINES-1:0] first_arrival(input logic [ENGINES-1:0] ready,
+                                                       input logic [INDEX_BITS-1:0] last,
+                                                       input logic [ENGINES-1:0][ENGINES-1:0] earlier);
+    logic [ENGINES-1:0] first;
+    logic [ENGINES-1:0] pick;
+
+    for (int i = 0; i < ENGINES; i++) begin
+      first[i] = ready[i] && !(|(ready & earlier[i]));
+    end
+
+    // Arrivals are compared modulo their range, so three of them far apart can each be later than
+    // another. The ready engines then go in turn, so that one is always chosen.
+    if (first == '0) begin
+      first = ready;
+    end
+    pick = '0;
+    for (int offset = ENGINES; offset >= 1; offset--) begin
+      logic [INDEX_BITS-1:0] candidate;
+      candidate = INDEX_BITS'((int'(last) + offset) % ENGINES);
+      if (first[candidate]) begin
+        pick = '0;
+        pick[candidate] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  logic [ENGINES-1:0] chosen;
+
+  assign chosen = first_arrival(candidates, grant_index, arrived_before);
+
   always_comb begin
     grant_next = grant;
     grant_index_next = grant_index;
-    for (int offset = ENGINES; offset >= 1; offset--) begin
-      logic [INDEX_BITS-1:0] candidate;
-      candidate = INDEX_BITS'((int'(grant_index) + offset) % ENGINES);
-      if (candidates[candidate]) begin
-        grant_next = '0;
-        grant_next[candidate] = 1'b1;
-        grant_index_next = candidate;
+    for (int i = 0; i < ENGINES; i++) begin
+      if (chosen[i]) begin
+        grant_next = chosen;
+        grant_index_next = INDEX_BITS'(i);
       end
     end
   end
@@ -204,8 +248,13 @@ module pta_place #(
   end
 
   // read scheduler hints
+  // The next engine is the one that a packet end would choose now, or the next in turn when no
+  // other engine has a beat ready.
+  logic [ENGINES-1:0] next_choice;
+
   assign host_engine = grant;
-  assign next_engine = {grant[ENGINES-2:0], grant[ENGINES-1]};
+  assign next_choice = first_arrival(engine_valid & ~grant, grant_index, arrived_before);
+  assign next_engine = (next_choice != '0) ? next_choice : {grant[ENGINES-2:0], grant[ENGINES-1]};
 
   // packet length
   assign packet_length = packet_bytes + 12'(beat.count);

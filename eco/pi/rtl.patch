@@ -11,7 +11,7 @@ diff -ruN a/rtl/pta.sv b/rtl/pta.sv
  
    logic buf_wr_en;
    logic [8:0] buf_wr_addr;
-@@ -300,6 +303,9 @@
+@@ -306,6 +309,9 @@
      .cf_valid(cf_valid),
      .cf_ready(cf_ready),
      .cf_desc(cf_desc),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/pta.sv b/rtl/pta.sv
      .pl_req(pl_req),
      .pl_we(pl_we),
      .pl_addr(pl_addr),
-@@ -335,7 +341,10 @@
+@@ -344,7 +350,10 @@
      .unframe_event(unframe_event),
      .cf_valid(cf_valid),
      .cf_ready(cf_ready),
@@ -151,7 +151,7 @@ diff -ruN a/rtl/pta_config.sv b/rtl/pta_config.sv
 diff -ruN a/rtl/pta_dispatch.sv b/rtl/pta_dispatch.sv
 --- a/rtl/pta_dispatch.sv
 +++ b/rtl/pta_dispatch.sv
-@@ -174,7 +174,8 @@
+@@ -177,7 +177,8 @@
    assign cmd_tag = in_beat.data[15:8];
    assign cmd_conn = in_beat.data[23:16];
    assign cmd_thread = in_beat.data[27:24];
@@ -164,7 +164,7 @@ diff -ruN a/rtl/pta_dispatch.sv b/rtl/pta_dispatch.sv
 diff -ruN a/rtl/pta_framer.sv b/rtl/pta_framer.sv
 --- a/rtl/pta_framer.sv
 +++ b/rtl/pta_framer.sv
-@@ -502,7 +502,7 @@
+@@ -503,7 +503,7 @@
      case (command_opcode)
        OP_CONN_INIT: ;
        OP_CONN_READ: completion.info = {25'd0, parked_count, held_now, context_now[34:33], unframed_now, expected};
@@ -260,7 +260,7 @@ diff -ruN a/rtl/pta_framer_out.sv b/rtl/pta_framer_out.sv
 diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
 --- a/rtl/pta_framer_walk.sv
 +++ b/rtl/pta_framer_walk.sv
-@@ -373,6 +373,7 @@
+@@ -374,6 +374,7 @@
    logic [3:0] packet_kind;
    logic [31:0] packet_seq;
    logic [23:0] packet_where;
@@ -268,7 +268,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
  
    // pages waiting to be freed, and pages of the header in progress
    logic [PAGE_LIST_DEPTH-1:0][6:0] list_page;
-@@ -441,6 +442,8 @@
+@@ -442,6 +443,8 @@
      .close(close),
      .record(record),
      .desc(out_desc),
@@ -277,7 +277,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
      .raw_switch(framing_error),
      .late_header(late_header),
      .late_data(late_data),
-@@ -698,7 +701,6 @@
+@@ -707,7 +710,6 @@
    logic [3:0] open_kind;
    logic [3:0] packet_kind_now;
    logic [31:0] packet_seq_now;
@@ -288,7 +288,7 @@ diff -ruN a/rtl/pta_framer_walk.sv b/rtl/pta_framer_walk.sv
 diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
 --- a/rtl/pta_pkg.sv
 +++ b/rtl/pta_pkg.sv
-@@ -38,6 +38,8 @@
+@@ -39,6 +39,8 @@
    localparam logic [7:0] OP_CONN_REBIND = 8'h12;
    localparam logic [7:0] OP_TASK_WRITE = 8'h20;
    localparam logic [7:0] OP_TASK_READ = 8'h21;
@@ -297,7 +297,7 @@ diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
  
    // completion status codes
    localparam logic [11:0] CPL_OK = 12'd0;
-@@ -55,6 +57,16 @@
+@@ -56,6 +58,16 @@
    localparam int FLAG_TASK_ERROR = 2;
    localparam int FLAG_PDU_END = 3;
    localparam int FLAG_FINAL = 4;
@@ -314,7 +314,7 @@ diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
  
    // iscsi
    localparam logic [5:0] OPCODE_DATA_IN = 6'h25;
-@@ -62,6 +74,9 @@
+@@ -63,6 +75,9 @@
  
    // task context bits below the protection-information fields
    localparam int TASK_FIELD_BITS = 77;
@@ -324,7 +324,7 @@ diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
  
    typedef logic [6:0] page_t;
  
-@@ -147,10 +162,11 @@
+@@ -149,10 +164,11 @@
      logic [3:0] kind;
    } desc_t;
  
@@ -339,7 +339,7 @@ diff -ruN a/rtl/pta_pkg.sv b/rtl/pta_pkg.sv
      logic [29:0] info;
      logic [7:0] conn;
      logic [3:0] kind;
-@@ -161,6 +177,9 @@
+@@ -163,6 +179,9 @@
      logic [7:0] flags;
    } desc_tail_t;
  
@@ -371,7 +371,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    output logic [127:0] host_tdata,
    output logic [15:0] host_tkeep,
    output logic host_tlast,
-@@ -41,10 +42,11 @@
+@@ -44,10 +45,11 @@
      desc_t desc;
    } desc_entry_t;
  
@@ -384,7 +384,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      TASK_COMPLETE
    } task_state_e;
  
-@@ -60,7 +62,10 @@
+@@ -63,7 +65,10 @@
    out_beat_t beat;
    desc_head_t beat_head;
    desc_tail_t beat_tail;
@@ -395,7 +395,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    desc_t packet_desc;
    logic beat_has_data;
    logic beat_is_task;
-@@ -81,21 +86,49 @@
+@@ -84,21 +89,49 @@
    logic fifo_room;
    logic desc_push_allowed;
    logic desc_port_ready;
@@ -449,7 +449,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    // engine return registers
    // The engines' output streams cross the band, so each one lands in a register
    // stage here whose ready is a flop, and no engine's queue logic sees this unit's grant.
-@@ -132,14 +165,22 @@
+@@ -135,14 +168,22 @@
    end
  
    assign beat_head = beat.desc;
@@ -475,32 +475,18 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    assign engine_ready = take_allowed ? grant : '0;
    assign take = |(engine_valid & engine_ready);
  
-@@ -167,6 +208,37 @@
+@@ -214,6 +255,23 @@
      end
    end
  
-+  // the record head that the round robin grants next, for the checker to prepare
-+  function automatic logic [ENGINES-1:0] round_robin(input logic [ENGINES-1:0] mask, input logic [INDEX_BITS-1:0] last);
-+    logic [ENGINES-1:0] pick;
-+    pick = '0;
-+    for (int offset = ENGINES; offset >= 1; offset--) begin
-+      logic [INDEX_BITS-1:0] candidate;
-+      candidate = INDEX_BITS'((int'(last) + offset) % ENGINES);
-+      if (mask[candidate]) begin
-+        pick = '0;
-+        pick[candidate] = 1'b1;
-+      end
-+    end
-+    return pick;
-+  endfunction
-+
++  // the record head that is granted next, for the checker to prepare
 +  always_comb begin
 +    if (in_packet)
-+      peek_pick = round_robin(engine_valid & ~grant, grant_index);
++      peek_pick = first_arrival(engine_valid & ~grant, grant_index, arrived_before);
 +    else if (|(engine_valid & grant))
 +      peek_pick = grant;
 +    else
-+      peek_pick = round_robin(engine_valid, grant_index);
++      peek_pick = first_arrival(engine_valid, grant_index, arrived_before);
 +    peek_valid = |peek_pick;
 +    peek_head = '0;
 +    for (int i = 0; i < ENGINES; i++) begin
@@ -513,7 +499,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        grant <= ENGINES'(1);
-@@ -220,7 +292,14 @@
+@@ -274,7 +332,14 @@
      end
    end
  
@@ -529,7 +515,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    pta_place_port #(
      .WIDTH(128 + 16 + 1)
-@@ -229,7 +308,7 @@
+@@ -283,7 +348,7 @@
      .rst_n(rst_n),
      .scan_en(scan_en),
      .push(data_push),
@@ -538,7 +524,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
      .push_ready(data_ready),
      .out_valid(host_tvalid),
      .out_data({host_tdata, host_tkeep, host_tlast}),
-@@ -241,46 +320,64 @@
+@@ -295,46 +360,64 @@
      if (!rst_n) begin
        sent_packets <= '0;
      end else if (host_tvalid & host_tready & host_tlast) begin
@@ -610,7 +596,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
            end
          end
          default: begin
-@@ -293,19 +390,24 @@
+@@ -347,19 +430,24 @@
    end
  
    // The source engine holds its task lookups until this pulse, so a later lookup
@@ -641,7 +627,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
  
    always_comb begin
      completion = '0;
-@@ -313,30 +415,42 @@
+@@ -367,30 +455,42 @@
      completion.conn = task_conn;
      completion.flags = task_tag;
      completion.length = CPL_OK;
@@ -689,7 +675,7 @@ diff -ruN a/rtl/pta_place.sv b/rtl/pta_place.sv
        fifo_push_entry.has_packet = beat_has_data;
        fifo_push_entry.desc = beat.data[95:0];
        if (beat_has_data) begin
-@@ -377,10 +491,53 @@
+@@ -431,10 +531,53 @@
      if (!rst_n) begin
        released_packets <= '0;
      end else if (fifo_pop & fifo_head.has_packet) begin
