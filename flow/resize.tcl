@@ -35,7 +35,15 @@ keep_port_buffers
 
 remove_gain_trees 4
 estimate_parasitics -placement
+
+# Several cells come in one drive strength only (o21ai_1, nand4_1, xnor2_1),
+# and on run 56 the walker's deepest paths drove 0.1 pF of wire through them
+# at 1.8 to 2.1 ns of slew, inside the Liberty limit of 2.5 ns, so neither
+# repair buffered them. The electrical repair therefore aims at 0.8 ns, and the
+# limit goes back to the Liberty's default behind it.
+set_max_transition 0.8 [current_design]
 repair_design
+set_max_transition 2.5074 [current_design]
 read_constraints constraints/pta_func.sdc
 detailed_placement
 estimate_parasitics -placement
