@@ -487,7 +487,7 @@ six-line input FIFO and its output queue and then takes no line until its record
 stream.
 
 The read scheduler serves the engine on the host stream first until its walk ends its request, and
-then the engine that the placement unit turns to next. A packet start on the host stream makes its
+then the engine that the placement unit grants next. A packet start on the host stream makes its
 engine first again, because the placement unit stays with an engine whose packet is the only one
 ready, and that engine's next request then feeds the host stream. A record without bytes keeps the
 grant with its engine. An idle engine starts its request beside another engine's line grant, so no
@@ -495,18 +495,19 @@ read cycle goes to a start, except where the request must be linked to the engin
 
 When the host stream leaves an engine, that engine still holds about eleven lines of its packet: in
 flight from the buffer, in its input FIFO, in its output queue and in the port stages. Until they
-have left, the read bus can serve only the other engines, up to the room in their input FIFOs and
-output queues. Work on three engines gives that room. With work on only two engines at a time, the
-engine turned to next usually holds part of its packet already, and read cycles are lost at the
-engine change and while the credits of the new host engine come back. This happens wherever
-connections are bound unevenly, since the engine with the larger share holds back the segments of
-the others in the buffer. With one connection, or with every connection on one thread, no other
-engine covers the two passes at each PDU start, and a PDU that is not placed adds the cycles in
-which its header record is formed ahead of its data.
+have left, the read bus can serve only that engine's next request or the other engines, up to the
+room in their input FIFOs and output queues. The engine that the host stream leaves must therefore
+find its next segment in the buffer when its walk ends. The placement unit grants the engines in the
+arrival order of the records that they walk, so the buffer holds a stretch of the ingress about five
+segments long, and an engine whose segments are at most four apart in the ingress finds the next
+one there. An engine whose next segment lies further on has none, and read cycles are lost at its
+engine change where only one other engine holds work and its input FIFO and output queue have less
+room than the lines in flight.
 
 The table gives the rates with the buffer full, 8 KB Data-In with both digests and 1,460-byte
 segments of each connection in turn, counted over 20,000 cycles that begin 6,000 cycles after the
-host is released (runs/throughput-uneven.rst). Connections are on the reset thread map.
+host is released. Connections are on the reset thread map. The figures come from ``make rates`` on
+the RTL of this revision (runs/throughput-uneven.rst).
 
 .. list-table::
    :header-rows: 1
@@ -515,58 +516,64 @@ host is released (runs/throughput-uneven.rst). Connections are on the reset thre
      - Beats per 1,000 cycles, ``ENGINES`` = 3
      - ``ENGINES`` = 5
      - Cause of the loss
-   * - 0 to 15, 0 to 3, 0 to 4, 0 to 9, one per engine, two per thread
-     - 1000
-     - 999.9 (0 to 15)
-     -
    * - 1 to 4
-     - 995.9
-     - 989.4
-     - work on two engines at a time
-   * - 0 to 7
-     - 993.7
-     - 999.7
-     - work on two engines at a time
-   * - 0, 2, 4, 6
-     - 996.6
+     - 1000.0
+     - 1000.0
      -
-     - work on two engines at a time
-   * - 95, 120, 140, 105
-     - 996.4
+   * - 0 to 15, 0 to 3, 0 to 9, 56 209 154 234
+     - 1000.0
      -
-     - work on two engines at a time
-   * - 127, 225, 5, 12, 165, 20, 119
-     - 996.9
      -
-     - work on two engines at a time
-   * - 72, 221, 230, 86, 128, 214
+   * - 72 221 230 86 128 214, 10 173 15 76 38 199 84 22 136 203
      -
-     - 993.9
-     - work on two engines at a time
-   * - 0 to 15, not placed
-     - 999.0
+     - 1000.0
+     -
+   * - 0 to 4
+     - 999.9
+     -
+     - engine change with work on two engines
+   * - 0 6 1 7 2 8 3 9 4 10 5 11
+     - 999.8
+     -
+     - engine change with work on two engines
+   * - two sets of 16 and one of 7 connections (``tests/cases/rates.txt``)
+     - 999.7 to 999.8
+     -
+     - engine change with work on two engines
+   * - 95 120 140 105
      - 997.6
+     -
+     - engine change with work on two engines
+   * - 0 to 7
+     - 994.7
+     - 999.9
+     - engine change with work on two engines, descriptor-only records at the change
+   * - 0 to 15, not placed
+     - 998.6
+     - 999.6
      - header records
    * - 3 alone
      - 995.7
      -
      - two passes per PDU
-   * - c and c + ``THREADS`` alternating
+   * - 0 and 6 (0 and 10) alternating
      - 993.6
      - 993.6
      - two passes per PDU, context turnaround at a header cut by a segment edge
-   * - c and c + ``THREADS`` alternating, not placed
+   * - 0 and 6 (0 and 10) alternating, not placed
      - 986.7
      - 986.7
-     - two passes and the header record per PDU
+     - two passes and a task lookup per PDU
    * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
-     - 997.0
+     - 999.9
      -
-     - work on two engines at a time
+     - engine change with work on two engines
 
-So the requirement of one beat per cycle is met where every engine has work. In the other sets
-measured it is missed by up to 14 beats per 1,000 cycles with ``ENGINES`` = 3. Neither a hint of the engine that has the next packet ready nor
-a seventh FIFO line removes the loss (runs/throughput-uneven.rst).
+The requirement of one beat per cycle is therefore met for eight of the nineteen sets on more than
+one engine, ``pta_pi`` included, and missed by up to 5.3 beats per 1,000 cycles in the others.
+
+Two connections of one thread, and one connection alone, lose their cycles in the walk, because no
+other engine covers them (section Context turnaround).
 
 Header rate
 ~~~~~~~~~~~
@@ -613,14 +620,16 @@ the measured figure is in runs/.
 Two connections that alternate 1,460-byte segments on one thread cost the walk no cycle at a change
 of connection when the segment before ends inside the data of a PDU, because the next segment
 starts behind its last line while its context is stored a cycle later. A Data-In BHS of the task
-in hand finds that task read again near the end of the PDU before it, so it does not wait for its
-lookup. The walk then takes 92 cycles per 92-beat segment and 94 where a PDU starts. The two
+in hand finds that task read again near the end of the placed PDU before it, so it does not wait for
+its lookup. A Data-In that is not placed has no such read, and its BHS stops at byte 44 for a task
+lookup of four cycles. The walk then takes 92 cycles per 92-beat segment and 94 where a PDU starts. The two
 extra cycles are the passes of the lines that hold the end of one region and the start of the
 next, the data digest and the BHS, and the BHS digest and the data, since a pass walks one region.
 They hold the steady rate of such a thread just below one beat per cycle, at about 995 beats per
 1,000 cycles with 8 KB data PDUs, and the segment buffer hides them for a few segments only. Over
 20,000 cycles the rate is lower (table in section Read bus with the buffer full), because a BHS cut
-by a segment edge adds a wait for the re-read of its held part.
+by a segment edge is read again only after the walk of the other connection has stored its context
+and its hold is counted, which leaves the walk idle for about 19 cycles.
 
 
 Revisions

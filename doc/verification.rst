@@ -1613,12 +1613,12 @@ before the beat without bytes was added and were not run again.
 
 Known misses of pta_pi:
 
-* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 995 against goals of
+* ``ingress_beats_per_kcycle`` and ``pi_ingress_beats_per_kcycle`` read 999 against goals of
   1000, in the locked limits and in the configuration, counted behind a full segment buffer in
-  the protected workload. The base workload reads 998 the same way (section Known misses of the
-  base revision), and the protected workload has not been probed for a loss of its own. The loss
-  is the block's and not the configuration's, because the window opens 1,000 cycles after the
-  host is released, long after the last command.
+  the protected workload (RTL of commit 8810493; 995 before). The base workload reads 1000 the
+  same way. Connections 0 to 15 with protection on read 999.9 over 20,000 cycles in ``make rates``,
+  and the loss is the base revision's at engine changes (section Known misses of the base
+  revision). The window opens 1,000 cycles after the host is released, long after the last command.
 * ``single_connection_beats_per_kcycle`` and ``shared_thread_beats_per_kcycle`` read 995 against
   their goals of 1000, for the cause given in section Known misses of the base revision.
 * The latency row of the final revision with protection on (interface specification, section
@@ -2168,9 +2168,9 @@ specification defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run passes with all its cases, except the backpressure run, whose cases uneven,
-shared_placed and shared_unplaced are below their minimums on the current RTL (section Rate with
-the segment buffer full). The cases below test faults that the RTL no longer has. On commit 5f32e01
+Every run passes with all its cases, except the backpressure run, whose cases shared_placed and
+shared_unplaced are below their minimum on the current RTL, commit 8810493 (section Rate with the
+segment buffer full). The case uneven failed on commit 373a147 and passes since commit 8810493. The cases below test faults that the RTL no longer has. On commit 5f32e01
 each passes in ``make bench`` and ``make bench-pi``, and the power-up run in ``make
 context-spacing``.
 
@@ -2226,9 +2226,10 @@ context-spacing``.
      - No assertion of the design fires after a power-up from random register contents (section
        Context write spacing)
 
-Four throughput figures miss the requirement of 1000 beats per 1000 cycles. Each is counted with
-the segment buffer full (section Rate with the segment buffer full). ``make bench`` read the first
-three on commits 1482cf5 and 5f32e01, and all four with the RTL of commit 373a147.
+Three throughput figures of the runs miss the requirement of 1000 beats per 1000 cycles, and so do
+eleven sets of ``make rates``. Each is counted with the segment buffer full (section Rate with the
+segment buffer full), on the RTL of commit 8810493. The workload run reads 1000 since that commit
+(998 before).
 
 .. list-table::
    :header-rows: 1
@@ -2237,13 +2238,6 @@ three on commits 1482cf5 and 5f32e01, and all four with the RTL of commit 373a14
    * - Figure
      - Value
      - Cause
-   * - ``ingress_beats_per_kcycle``, workload run
-     - 998
-     - With the workload's connections, six on engine 0 and five on each of engines 1 and 2, no
-       line is read in about 2 of 1,000 cycles. A probe bench outside the repository, with those
-       connections and 20 segments each, found 41 such cycles in 20,000. In all of them engine 0 had
-       no read credit and engine 2 no waiting request, and engine 1 had none in 39. The case
-       sustained takes a beat in every cycle.
    * - ``single_connection_beats_per_kcycle``, first part of the single run
      - 995
      - Each PDU start costs the walk two passes, as in the row below, and with one connection no
@@ -2258,18 +2252,27 @@ three on commits 1482cf5 and 5f32e01, and all four with the RTL of commit 373a14
        across a region end would need a second CRC32C unit in each engine and an output queue that
        closes one packet and opens the next in the same cycle (run record RTL changes after the
        freeze).
-   * - ``uneven_beats_per_kcycle``, case uneven of the backpressure run
-     - 995
-     - Connections 1 to 4 leave work on two engines at a time. The engine that the host stream
-       leaves still holds about eleven lines of its packet, and the engine turned to next has room
-       for only some of them. The design plan, section Read bus with the buffer full, gives this
-       loss for other connection sets too.
+   * - ``shared_placed_beats_per_kcycle`` and ``shared_unplaced_beats_per_kcycle``, backpressure run
+     - 993 and 986
+     - The same thread over 20,000 cycles. A BHS cut by a segment edge is read again only after the
+       walk of the other connection has stored its context, and a Data-In that is not placed waits
+       at byte 44 for its task lookup (runs/throughput-uneven.rst).
+   * - ``rate_beats_per_kcycle``, eleven sets of ``make rates``
+     - 994.7 to 999.9
+     - An engine whose next segment lies more than about four segments on in the ingress has none
+       when its walk ends, and where only one other engine holds work, that engine has room for
+       fewer lines than are in flight (design plan, section Read bus with the buffer full).
 
 Known weaknesses
 ----------------
 
 These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
 None is covered by a run yet, except where the item says so.
+
+* No case mixes placed and not placed Data-In on one thread. A change of the walk's early task read,
+  tried on a copy of the RTL and not kept, gave wrong PLACED addresses on connections 0 and 6 with
+  Data-In at buffer offsets 0, 8,192 and 16,384 of one 16 KB task, and every run of the testbench
+  passed it (runs/throughput-uneven.rst).
 
 * The power-up run draws its register contents from one seed. A unit's reset stage that starts at
   0 gives the simulator no falling edge of the unit's reset, and one that starts at 1 falls only at

@@ -161,14 +161,189 @@ The bench figures of make bench after the mend are unchanged: workload 998, sing
 thread 995, header PDUs 285, context turnaround 3 cycles; make bench-pi gives 995 for the protected
 workload.
 
+Host stream in arrival order
+----------------------------
+
+After the mend of commit 373a147, the trace of connections 1 to 4 showed the remaining lost cycles
+at the walk end of engine 0 or 2 with only engine 1 holding work::
+
+   cycle  walks  waiting  credits e2 e1 e0  pages used  thread queues 5..0   ingress
+   2297   e1     e1          6  0  6        128         00 00 01 01 00 00    connection 4
+   2302   e1     e1          6  0  6        128         00 00 01 01 00 00    connection 4
+
+Engine 1 held its walk, a waiting request and a record in each of its two thread queues, four
+segments that filled the buffer, while the ingress waited with the segment of connection 4. The host
+stream went round robin over the engines with a record ready, so engine 1, with half of the
+connections, got a third of it whenever all three had a record, and its backlog grew until the other
+engines found no next segment at their walk ends.
+
+Commit 8810493 numbers the records in arrival order (four bits), gives each engine the number of
+the record that its line walk reads, and lets the placement unit grant, at a packet end, the ready
+engine with the earliest number, and name it as ``next_engine`` for the read scheduler.
+
+Variants measured on the way (connections 1 to 4 and 0 to 15, ``ENGINES`` = 3, unless stated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Rule
+     - 1 to 4
+     - 0 to 15
+   * - Round robin (commit 373a147)
+     - 995.9
+     - 1000.0
+   * - Engine with more records in its thread queues first
+     - 995.1
+     - 1000.0
+   * - The same, staying with the engine while it has the most
+     - 988.9
+     - 1000.0
+   * - Number of the last record that the engine took, staying allowed
+     - 994.7
+     - 991.2
+   * - Number of the record that the line walk reads, staying allowed
+     - 999.0
+     - 993.8
+   * - The same, no staying, ``next_engine`` still the next in turn
+     - 1000.0
+     - 998.2
+   * - The same with ``next_engine`` from the same choice (kept)
+     - 1000.0
+     - 1000.0
+   * - Kept rule with a seventh input FIFO line
+     - 1000.0
+     - 1000.0 (0 to 7: 995.9)
+   * - Kept rule with a descriptor FIFO of three
+     - 1000.0
+     - 1000.0 (0 to 7: 995.2)
+
+The seventh line and the deeper descriptor FIFO were not kept: neither brings connections 0 to 7 near
+one beat per cycle, and the line costs about 1,800 cells. A first version with four-bit numbers and no
+fallback stalled the host stream for good on connections 247, 189, 251, 144, 158, 167, 117 and on 0
+to 15 not placed: three engines' numbers compared in a circle, so no engine was chosen. The kept
+rule takes the engines in turn then.
+
+Synthesis of the kept RTL (run 56) gives 91,370 logic cells against 90,751 for run 55, within the
+limit of 91,500.
+
+Rates after the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make rates`` on commit 8810493 (beats per 1,000 cycles, lowest 1,000-cycle span in brackets),
+against the RTL of commit 373a147 measured the same way before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Set (``tests/cases/rates.txt``)
+     - 373a147
+     - 8810493
+   * - E3 1 to 4
+     - 995.9 (986)
+     - 1000.0
+   * - E5 1 to 4
+     - 989.4 (980)
+     - 1000.0
+   * - E3 0 to 7
+     - 993.7 (988)
+     - 994.7 (983)
+   * - E5 0 to 7
+     - 999.7 (998)
+     - 999.9 (999)
+   * - E3 56 209 154 234
+     - 994.8 (986)
+     - 1000.0
+   * - E3 95 120 140 105
+     - 996.4 (993)
+     - 997.6 (995)
+   * - E3 23 212 ... 109 (16)
+     - 997.4 (990)
+     - 999.7 (997)
+   * - E3 231 251 ... 115 (16)
+     - 998.6 (993)
+     - 999.8 (997)
+   * - E3 247 189 251 144 158 167 117
+     - 994.3 (990)
+     - 999.8 (997)
+   * - E5 72 221 230 86 128 214
+     - 993.9 (990)
+     - 1000.0
+   * - E5 10 173 ... 203 (10)
+     - 991.4 (985)
+     - 1000.0
+   * - E3 0 to 15 not placed
+     - 999.0 (994)
+     - 998.6 (987)
+   * - E5 0 to 15 not placed
+     - 997.6 (989)
+     - 999.6 (997)
+   * - E3 0 to 15, 0 to 3, 0 to 9
+     - 1000.0
+     - 1000.0
+   * - E3 0 6 1 7 2 8 3 9 4 10 5 11
+     - 1000.0
+     - 999.8 (997)
+   * - E3 0 to 4
+     - 1000.0
+     - 999.9 (999)
+   * - E3 0 and 6, placed and not placed
+     - 993.6 (969), 986.7 (955)
+     - unchanged
+   * - E5 0 and 10, placed and not placed
+     - 993.6 (969), 986.7 (955)
+     - unchanged
+   * - E3 3 alone
+     - 995.7 (993)
+     - 995.7 (993)
+   * - ``pta_pi``, 0 to 15 protected
+     - 997.0 (985)
+     - 999.9 (998)
+
+Three sets that took a beat in every cycle lose up to 0.4 beats per 1,000 cycles now. make bench:
+the case uneven reads 1000 and passes, the workload run 1000 (998 before), single and shared thread
+995; make bench-pi: 999 for both protected figures (995 before).
+
+Where the loss remains
+~~~~~~~~~~~~~~~~~~~~~~
+
+A trace of connections 0 to 7 (engine 0 holds four of the eight connections) shows the lost cycles
+at the walk end of engine 2, whose next segment lies six segments on in the ingress. Only engine 0
+holds work then; it takes six to nine lines and runs out of credits until the host stream reaches it,
+and where its first record is a descriptor-only Data-In record the host stream stands for two more
+cycles. The lines that the engine turned to next can take at an engine change are fewer than those
+in flight, which only more line storage per engine would cover. Not mended.
+
+Two connections of one thread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trace of the walk of engine 0 (connections 0 and 6) found two causes:
+
+* A BHS cut by a segment edge: the record of the other connection, which holds that header, waits
+  in the thread control until the walk before it has stored its context and its hold is counted, and
+  only then are its held lines queued and read. The walk is idle for about 19 cycles, and the BHS
+  then stops at byte 44 for a task lookup, because the early read went with the walk before.
+* A Data-In that is not placed: the early task read is made only for placed PDUs, so every BHS stops
+  at byte 44 for a lookup of four cycles.
+
+A change of the thread control and the walk was tried on a copy: the held unit and the segment are
+queued at once and only the return of the held pages waits, and the early read is also made for PDUs
+that are not placed, with a task index kept per context slot. Connections 0 and 6 then read 995.3
+(985) placed and 995.1 (982) not placed, one connection 995.7, and the bench passed. Synthesized
+together with the host-order change it gives 91,998 logic cells, above the limit of 91,500 (1.5
+times the 61,000 planned cells); its first part alone gives 995.3 placed, 988.3 not placed and
+91,750 cells. It was not taken, and the two cases shared_placed and shared_unplaced fail.
+
+A first version of the early read gave wrong PLACED addresses on a mix of placed and not placed
+Data-In of connections 0 and 6 against one 16 KB task, and the project testbench passed it. The
+testbench has no case that mixes placed and not placed Data-In on one thread (doc/verification.rst,
+known weaknesses).
+
 Not done
 --------
 
-* The sets of one thread (two connections alternating, placed or not) lose their cycles in the walk
-  at a PDU start and at a header cut by a segment edge (a 16-cycle gap before a 20-byte re-read of
-  the held header), not in the read scheduler. Their figures stay below the 995 of the design plan,
-  section Context turnaround, when counted over 20,000 cycles. Not traced further.
-* The protected workload of ``pta_pi`` (connections 0 to 15) loses its cycles with engine 2 idle
-  and engines 0 and 1 without credit, the second pattern above. Not traced further.
-* Neither the trace nor the copies used for the sets other than connections 1 to 4 are in the
-  repository.
+* Connections 0 to 7, 95 120 140 105, three sets that lose less than a beat per 1,000 cycles, and 0
+  to 15 not placed stay below one beat per cycle.
+* Two connections of one thread stay below 995 (see above).
+* Neither the traces nor the copies used for the variants are in the repository.

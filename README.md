@@ -60,10 +60,10 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 998 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit 373a147 |
-| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 995.9 for connections 1 to 4 (case uneven, which fails below 1000; 977.6 before the read scheduler's mend); 993.7 to 1000.0 for the other sets of the design plan's table with three engines, 989.4 to 999.9 with five | bench, commit 373a147; runs/throughput-uneven.rst |
-| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7), two passes at each PDU start | bench, commit 373a147 |
-| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed | bench, commit 373a147; runs/throughput-uneven.rst |
+| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 1000 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit 8810493 |
+| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 8 of the 19 sets of `make rates` take a beat in every cycle, among them connections 1 to 4 (case uneven, 995.9 on commit 373a147); the others read 994.7 (connections 0 to 7) to 999.9, and 0 to 15 with no Data-In placed 998.6 | `make rates`, commit 8810493; runs/throughput-uneven.rst |
+| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7 over 20,000 cycles), two passes at each PDU start | bench and `make rates`, commit 8810493 |
+| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed, so the cases shared_placed and shared_unplaced fail (at least 995) | bench, commit 8810493; runs/throughput-uneven.rst |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 | bench |
 | Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run, and the power-up run of `make context-spacing` | sign-off of run 55, RTL of 373a147 |
@@ -115,21 +115,20 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (
   synthesized netlist of the current RTL. The check last passed on run 41 (RTL of commit e937d4e,
   before the walker's one-hot selects).
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
-  waited 64 cycles, then both ready inputs high). Only connection sets that give every engine work
-  take a beat in every cycle: the case sustained (connections 0 to 15) and, in the design plan's
-  table, 0 to 3, 0 to 4, 0 to 9, one connection per engine and two per thread. Where only two
-  engines have work at a time, the engine that the host stream leaves still holds about eleven lines
-  of its packet and the engine turned to next has room for only some of them, so read cycles are
-  lost at engine changes: connections 1 to 4 read 995.9 (989.4 with five engines), 0 to 7 993.7,
-  and the workload run 998. The read scheduler's mend of commit 373a147 (a packet start makes the
-  host engine first again) raised connections 1 to 4 from 977.6, and three further attempts (a
-  next-engine hint from the beats ready, a seventh input FIFO line, that line kept for the engine
-  turned to next) did not reach 1000 (runs/throughput-uneven.rst). One connection reads 995, and two
-  connections of one thread 995 in the single run and 993.6 over 20,000 cycles, 986.7 when no
-  Data-In is placed, because each PDU start costs the walker two passes that no other engine covers
-  and a PDU that is not placed forms its header record ahead of its data (design plan, Throughput).
-  The final revision's protected workload reads 995, and connections 0 to 15 with protection on
-  997.0 over 20,000 cycles.
+  waited 64 cycles, then both ready inputs high). The placement unit takes the engines in the
+  arrival order of their records (commit 8810493), so each engine finds its next segment in the
+  buffer when its walk ends. The workload run, the cases sustained and uneven and 8 of the 19 sets
+  of `make rates` with connections on more than one engine take a beat in every cycle. The others
+  lose read cycles where an engine's next segment lies more than about four segments on and only one
+  other engine holds work: connections 0 to 7 read 994.7, 95 120 140 105 997.6, four sets 999.7 to
+  999.9 (three of them took every cycle before the change), and 0 to 15 with no Data-In placed
+  998.6 (runs/throughput-uneven.rst). One connection reads 995, and two connections of one thread
+  993.6 over 20,000 cycles and 986.7 when no Data-In is placed, so the testbench's cases
+  shared_placed and shared_unplaced fail: a header cut by a segment edge waits for the walk before it
+  to store, and a Data-In that is not placed waits for its task lookup. A change of the thread
+  control and the walk that reached 995.3 and 995.1 was not taken, because with the arrival order it
+  synthesizes to 91,998 logic cells against at most 91,500. The final revision reads 999 in its
+  protected workload and 999.9 for connections 0 to 15 with protection on.
 - Size: 90,743 logic cells against at most 91,500 (about 30,500 planned), with three engines, the
   fewest allowed. The final revision's synthesis gives 97,461 against at most 99,000, after a size
   cut of its checker that has not been placed (runs/pi-first-synthesis.rst).
