@@ -14,9 +14,11 @@ runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent a
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
 testbench (eco/pi/tb) passes all twelve runs on that RTL. `signoff run signoff/pta_pi.toml` in
 full on the current RTL passes lock, design, size, bench, coverage and mutants, and gate
-simulation passes its twelve runs on the synthesized netlist, while its ingress figure, counted
-with the segment buffer full, reads 995 against the goal of 1000, and its synthesis gives 97,461
-logic cells against at most 99,000 (doc/verification.rst, Results of pta_pi). It is not
+simulation passes its twelve runs on the synthesized netlist (RTL of commit 373a147). On the RTL of
+commit 8810493 its testbench fails only the two rate cases of one thread, as the base does, its
+ingress figure, counted with the segment buffer full, reads 999 against the goal of 1000, and its
+synthesis gives 98,064 logic cells against at most 99,000 (doc/verification.rst, Results of
+pta_pi). It is not
 implemented, so every check that needs a layout stands open in signoff/pending.
 
 ![Placement of run 37: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
@@ -129,9 +131,10 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (
   control and the walk that reached 995.3 and 995.1 was not taken, because with the arrival order it
   synthesizes to 91,998 logic cells against at most 91,500. The final revision reads 999 in its
   protected workload and 999.9 for connections 0 to 15 with protection on.
-- Size: 90,743 logic cells against at most 91,500 (about 30,500 planned), with three engines, the
-  fewest allowed. The final revision's synthesis gives 97,461 against at most 99,000, after a size
-  cut of its checker that has not been placed (runs/pi-first-synthesis.rst).
+- Size: the synthesis of commit 8810493 gives 91,370 logic cells against at most 91,500 (about
+  30,500 planned), with three engines, the fewest allowed; the arrival order added 619. The final
+  revision's synthesis gives 98,064 against at most 99,000, after a size cut of its checker that
+  has not been placed (runs/pi-first-synthesis.rst).
 - The final revision is not implemented. `signoff run signoff/pta_pi.toml` in full on the current
   RTL passes lock, design, size, bench, coverage and mutants, and gate simulation passes its twelve
   runs on the synthesized netlist; every check that needs a layout stands in signoff/pending.
