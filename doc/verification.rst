@@ -2269,6 +2269,9 @@ Known weaknesses
 These were found by reasoning, by probes outside the twelve runs, or while the runs were written.
 None is covered by a run yet, except where the item says so.
 
+* The arrival numbers of the host stream's order change only performance. A mutant that holds bit 2
+  of one engine's stored arrival number at 0 survives the runs, because no case checks the order
+  of the host stream or a rate that it changes within the sign-off's runs.
 * No case mixes placed and not placed Data-In on one thread. A change of the walk's early task read,
   tried on a copy of the RTL and not kept, gave wrong PLACED addresses on connections 0 and 6 with
   Data-In at buffer offsets 0, 8,192 and 16,384 of one 16 KB task, and every run of the testbench

@@ -520,13 +520,31 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0
      - 0 router violations; sign-off DRC, LVS, routing and antenna pass
      - 65% of the core at global route
+   * - 56
+     - 8810493 (RTL of the host stream's arrival order), flow of a2830c3, threads as run 53
+     - global route, stopped
+     - -5.262 after the tree (-5.303 placed): weak gates on long wires left by the placement repair
+     - -7,337.4 after the tree (-6,537.9 placed)
+     - +0.050
+     -
+     -
+     - 63% of the core after the placement
+   * - 57
+     - 8810493 (RTL), flow of cbe221e (placed electrical repair aims at 0.8 ns of slew), run 56's placement, threads as run 53
+     - detailed route, two rounds of the routed repair, GDS
+     - -3.343 after the second round (-3.348 after the first, -3.459 routed, -2.934 at global route, -2.420 after the tree, -2.363 placed)
+     - -1,950.5 (-1,965.7 after the first round, -2,110.6 routed, -2,241.8 at global route)
+     - +0.050
+     - 0
+     - 0 router violations; sign-off DRC, LVS, routing and antenna in section Sign-off of route-twelfth.rst
+     - 69% of the core at global route
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 54 and 55 in route-eleventh.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 54 and 55 in route-eleventh.rst, runs 56 and 57 in route-twelfth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's

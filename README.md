@@ -25,21 +25,21 @@ implemented, so every check that needs a layout stands open in signoff/pending.
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
 cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
-routed layers of run 55 after its routed repair (`make layout-picture`).
+routed layers of run 57 after its routed repair (`make layout-picture`).
 
-The design is not signed off. The current RTL (commit 373a147, the read scheduler's mend for
-unevenly bound connections on top of the mends of the faults at the ports) is laid out by run 55
-with the flow of commit a2830c3, which no longer removes the timing repair's buffer chains. Its full
-sign-off ended with SIGNOFF OPEN: 25 checks pass, among them equiv, gatesim, routing, antenna,
-drc, lvs, grid, power and ir, every hold item is met, and rtl, slack, electrical, goals and record
-stand open in signoff/pending. Setup misses by 3.397 ns at the slow corner (1,635
-endpoints, 1,854 ns in all, almost all in the engines' walkers), and run 55 reads 2.07 ns worse
-than run 53 on the RTL before the mend, whose placement its own repair had left 0.46 ns better
-(runs/route-eleventh.rst). No pin misses the slew limit and 3 miss the capacitance limit, the throughput goals stay at 998
-and 995, and runs/signoff.csv has no row. The rtl check does not show 2,789 of 21,050 registers of
-the final netlist equal to the RTL (section What is open). The run records are in runs/ (runs.rst has the table of every run, route-eleventh.rst runs 54
-and 55, throughput-uneven.rst the mend). Run 55 is a new run of the flow on the mended RTL, not an
-ECO of an earlier layout, so no ECO or metal-change script of an earlier layout is kept.
+The design is not signed off. The current RTL (commit 8810493, in which the placement unit takes
+the engines in the arrival order of their records) is laid out by run 57 with the flow of commit
+cbe221e, whose placed electrical repair aims at 0.8 ns of slew. Its full sign-off ended with
+25 checks passed before landing, among them equiv, gatesim (24 of 24), routing, antenna, drc,
+lvs, grid, power, ir, mutants and coverage, every hold item is met, and slack and electrical stand
+open in signoff/pending; the rtl, goals, record and other closing checks had not finished when this
+revision landed, so their results on run 57 are not known here.Setup misses by 3.343 ns at the slow corner (1,911 endpoints, 1,950 ns in all,
+almost all in the engines' walkers), 2.02 ns worse than run 53 on the RTL before the last two
+mends, and 0.05 ns better than run 55 (runs/route-twelfth.rst). No pin misses the slew limit and 1
+misses the capacitance limit, and runs/signoff.csv has no row. The run records are in runs/
+(runs.rst has the table of every run, route-twelfth.rst runs 56 and 57, throughput-uneven.rst the
+changes for the ingress rate). Run 57 is a new run of the flow on the current RTL, not an ECO of an
+earlier layout, so no ECO or metal-change script of an earlier layout is kept.
 
 The estimates before routing now take wire capacitance fitted to the kit's extraction rules on a
 routed database (`make rc-fit`). The platform's layer values put Metal5 at less than half of its
@@ -55,10 +55,9 @@ review or a failing test (runs/rtl-closure.rst). The 50% rule gives its netlist 
 
 ## Targets and results
 
-Layout figures are from run 55, which built the RTL of commit 373a147 with the flow of commit
-a2830c3 (runs/route-eleventh.rst), and the sign-off rows from its full sign-off, unless the source
-names another run. The bench, mutants and coverage figures come from `make mutants` (`signoff run
-signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (RTL of 373a147).
+Layout figures are from run 57, which built the RTL of commit 8810493 with the flow of commit
+cbe221e (runs/route-twelfth.rst), and the sign-off rows from its full sign-off, unless the source
+names another run. The bench, mutants and coverage figures come from the same sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -68,54 +67,52 @@ signoff/pta.toml --only lock,design,bench,mutants,coverage`) on commit 2cba7d0 (
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed, so the cases shared_placed and shared_unplaced fail (at least 995) | bench, commit 8810493; runs/throughput-uneven.rst |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
 | Context turnaround | at most 6 cycles | 3 | bench |
-| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run, and the power-up run of `make context-spacing` | sign-off of run 55, RTL of 373a147 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off of run 55, RTL of 373a147 |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.1% branches | sign-off of run 55, RTL of 373a147 |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,743 logic cells | sign-off size, run 55 (RTL of 373a147) |
-| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (62% after the placement repair, 66% at global route) | floorplan check, run 17; stages, run 55 |
-| Macros, pins, halos, chains, layers | as the plan places them | all pass on the routed layout: macro pairs at the core's ends, no cell within 40 um of a macro, 16 chains of 1,314 to 1,315 flip-flops; its twin (a turned macro, a second load on the synchronizer) fails as it must | routed floorplan check, run 55 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -2.264 ns, TNS -3,041.7 ns | placement repair, run 55 |
-| Setup after the clock tree and its repair | met | -2.353 ns, TNS -1,999.9 ns, hold +0.050 ns | tree repair, run 55 |
-| Setup at global route | met | -3.234 ns, TNS -2,927.5 ns after its repair (-4.409 ns before) | global route, run 55 |
-| Global route overflow | none | none, 17.29 m of wire | global route, run 55 |
-| Detailed routing | no violations | 0 after the router's passes and its antenna rounds (3,180 s at twelve threads); the sign-off routing check passes | detailed route and sign-off routing check, run 55 |
-| Setup and hold, extracted | met in both modes at every corner | setup -3.397 ns at the slow corner in func (1,635 of 44,129 endpoints, 1,854 ns in all; -3.340 ns routed before the repair); every hold item passes (+0.051 ns) | sign-off slack, run 55 |
-| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer; no pin over slew, 3 over capacitance at the slow corner | sign-off electrical check, run 55 |
-| DRC and LVS | none | both pass (the kit's main rules; its extra rules are left out above 10,000 cells as at a release, and density is not checked) | sign-off drc and lvs, run 55 |
-| Antennas | none | none | sign-off antenna check, run 55 |
-| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass; 132.86 mW in the workload, static drop 12.1 mV at worst | sign-off, run 55 |
-| RTL against the final netlist | every register proved | open: 2,789 of 21,050 registers not shown equal, around 96 registers without a partner, chiefly the walkers' state and select registers; the final netlist passes gate simulation and is proved equal to the synthesized one | sign-off rtl check, run 55 |
+| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run; the cases shared_placed and shared_unplaced, run alone, fail | sign-off of run 57, RTL of 8810493 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (`make mutants` on commit 0c47073; one survivor in the new arrival numbers, dispatch.taken_arrival bit 2 stuck at 0) | sign-off of run 57, RTL of 8810493 |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.2% branches | `make mutants`, commit 0c47073 |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 91,370 (synthesis count) logic cells | sign-off size, run 57 (RTL of 8810493) |
+| Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (65% after the placement repair, 69% at global route) | floorplan check, run 17; stages, run 57 |
+| Macros, pins, halos, chains, layers | as the plan places them | all pass on the routed layout: macro pairs at the core's ends, no cell within 40 um of a macro, 16 chains of 1,323 to 1,324 flip-flops; its twin (a turned macro, a second load on the synchronizer) fails as it must | routed floorplan check, run 57 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -2.363 ns, TNS -1,922.9 ns | placement repair, run 57 |
+| Setup after the clock tree and its repair | met | -2.420 ns, TNS -1,850.9 ns, hold +0.050 ns | tree repair, run 57 |
+| Setup at global route | met | -2.934 ns, TNS -2,241.8 ns after its repair (-3.800 ns before) | global route, run 57 |
+| Global route overflow | none | none, 17.83 m of wire | global route, run 57 |
+| Detailed routing | no violations | 0 after the router's passes and its antenna rounds (2,887 s at twelve threads); the sign-off routing check passes | detailed route and sign-off routing check, run 57 |
+| Setup and hold, extracted | met in both modes at every corner | setup -3.343 ns at the slow corner in func (1,911 of 44,379 endpoints, 1,950 ns in all; -3.459 ns routed before the repair); every hold item passes (+0.050 ns in the flow) | sign-off slack, run 57 |
+| Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer; no pin over slew, 1 over capacitance (engine 0's `walk.out.read_lane[18]` multiplexer, 346.8 fF against 300 at the slow corner) | sign-off electrical check, run 57 |
+| DRC and LVS | none | both pass (the kit's main rules; its extra rules are left out above 10,000 cells as at a release, and density is not checked) | sign-off drc and lvs, run 57 |
+| Antennas | none | none | sign-off antenna check, run 57 |
+| Equivalence, gate simulation, crossings, grid, IR drop, power | pass | pass | sign-off, run 57 |
+| RTL against the final netlist | every register proved | not finished on run 57 when this revision landed; on run 55 open: 2,789 of 21,050 registers not shown equal | sign-off rtl, run 55 |
 | Constraints and taps | `signoff run --early` | sdc passes with the port budgets of both modes | `make flow-early`, commit d54a052 (placement of that commit's CI build) |
-| Scan shift, four-state reset | pass | pass on the routed netlist: 16 chains shifted (3,961 cycles), and a reset in traffic with 0 unknown or wrong outputs over 2,372 cycles; each twin fails as it must | `make scan-shift xcheck`, run 55 |
-| Clock report | skew at most 0.4 ns | 0.261 ns at the slow corner, 0.152 ns at the fast corner, every check passing on the routed layout; its twin fails as it must | `make clock-report`, run 55 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; rtl, slack, electrical, goals and record open | `signoff run signoff/pta.toml`, run 55 |
+| Scan shift, four-state reset | pass | pass on the routed netlist: 16 chains of 1,323 to 1,324 flip-flops shifted (3,988 cycles), and a reset in traffic with 0 unknown or wrong outputs over 2,372 cycles; each twin fails as it must | `make scan-shift xcheck`, run 57 |
+| Clock report | skew at most 0.4 ns | 0.264 ns at the slow corner, 0.150 ns at the fast corner, every check passing on the routed layout; its twin fails as it must | `make clock-report`, run 57 |
+| Full sign-off | SIGNOFF PASS | not finished at landing: 25 checks pass, slack and electrical open, rtl, goals and record not yet reported | `signoff run signoff/pta.toml`, run 57 |
 
 ## What is open
 
-- Timing after routing, the main open item. Run 55 reads -3.397 ns at the slow corner in func
-  after two rounds of routed repair (1,635 of 44,129 endpoints, 1,854 ns in all), and the flow's
-  own extraction gives the same figure. Its placement repair leaves -2.264 ns, the tree repair
-  -2.353 ns and the repair at global route -3.234 ns, worst in engine 0's walker
-  (``walk.header_select`` to ``walk.list_count``), where gates at placed sizes drive 0.08 to
-  0.16 pF of wire at 1.1 to 1.4 ns of slew. Run 53, on the RTL before the read scheduler's mend,
-  reached -1.328 ns from a placement that its repair had left at -1.614 ns; the mend's own
-  registers meet setup by 1.5 ns or more, so the difference lies in where the placement put the
-  walker. The removal of the timing repair's buffer chains, which cost 0.2 to 1.7 ns at every stage
-  that removed anything (runs 53 and 54), is gone since commit a2830c3. The routed repair resizes
-  cells and buffers only nets over a limit, since the nets that it changes are timed as ideal wires
-  inside its session (runs/route-seventh.rst, runs/route-eleventh.rst).
-- Slew and capacitance: run 55 has no pin over the slew limit and 3 over the capacitance limit at
-  the slow corner, worst engine 0's ``walk.out.open_head[38]`` (385.9 fF against 300) and a
-  placement buffer (373.5 fF). Every port has its own buffer.
-- RTL check: on run 55's final netlist 2,789 of 21,050 registers are not shown equal to the RTL,
-  first ``dispatch.link_block`` and ``dispatch.relink_entry``. Around them stand 54 registers of
-  the RTL and 42 of the netlist without a partner, chiefly the walkers' ``take_select``,
-  ``header_select``, ``task_state``, ``walk_state`` and ``held_page`` and the thread control's
-  ``settle_return``. The select registers keep their names in the synthesized netlist, so why the
-  check pairs them with nothing was not found, nor whether any difference is real. The final
-  netlist passes all twelve runs of gate simulation at both corners and is proved equal to the
-  synthesized netlist of the current RTL. The check last passed on run 41 (RTL of commit e937d4e,
-  before the walker's one-hot selects).
+- Timing after routing, the main open item. Run 57 reads -3.343 ns at the slow corner in func
+  after two rounds of routed repair (1,911 of 44,379 endpoints, 1,950 ns in all). Its placement
+  repair leaves -2.363 ns, the tree repair -2.420 ns and the repair at global route -2.934 ns, worst
+  in engine 0's walker (``walk.header_select`` to ``walk.list_count``), about 11 ns of logic whose
+  cells are no longer slow one by one. Run 53, on the RTL before the last two mends, reached -1.328
+  ns; runs 55 and 56 on later RTL placed that cone worse (-2.264 and -5.303 ns after their placement
+  repairs), so the slack moves by ns with where the placement puts it. Since commit cbe221e the placed
+  electrical repair aims at 0.8 ns of slew, which buffers the single-strength gates on long wires
+  that run 56 left (-5.303 -> -2.363 ns on the same placement). The cure left is a pipeline stage in
+  the walk's header decision, which is not made (runs/route-twelfth.rst).
+- Slew and capacitance: run 57 has no pin over the slew limit and 1 over the capacitance limit,
+  engine 0's ``walk.out.read_lane[18]`` multiplexer (346.8 fF against 300 at the slow corner). Every
+  port has its own buffer.
+- RTL check: its run on run 57 had not finished when this revision landed. On run 55's final
+  netlist 2,789 of 21,050 registers were not shown equal to the RTL, first ``dispatch.link_block``
+  and ``dispatch.relink_entry``, with 54 registers of the RTL and 42 of the netlist without a
+  partner, chiefly the walkers' ``take_select``, ``header_select``, ``task_state``, ``walk_state``
+  and ``held_page`` and the thread control's ``settle_return``. Why the check pairs them with
+  nothing was not found, nor whether any difference is real. Run 57's final netlist passes all
+  twelve runs of gate simulation at both corners and equiv. The check last passed on run 41.
+- Mutants: one survivor lies in the new arrival numbers (``dispatch.taken_arrival`` bit 2 stuck at
+  0), which change only the order of the host stream; no case yet tells that order apart.
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
   waited 64 cycles, then both ready inputs high). The placement unit takes the engines in the
   arrival order of their records (commit 8810493), so each engine finds its next segment in the
