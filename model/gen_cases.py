@@ -439,6 +439,21 @@ def case_headers():
     return case
 
 
+# placed Data-In of 16 data bytes on one connection, every one of the same task
+SHORT_PLACED_PDUS = 400
+SHORT_PLACED_BYTES = 16
+
+
+def case_short_placed():
+    case = Case("short_placed", 131)
+    flow = Flow(case, 3, case.random.getrandbits(32))
+    case.config(flow.init(), flow.bind_task(67))
+    for _ in range(SHORT_PLACED_PDUS):
+        flow.data_in(SHORT_PLACED_BYTES)
+    flow.send_pieces(flow.stream.fixed())
+    return case
+
+
 def case_turnaround():
     case = Case("turnaround", 104)
     flow = Flow(case, 6, case.random.getrandbits(32))
@@ -1795,6 +1810,26 @@ def case_config(pi_control=3):
     case.wait(300)
 
     rebind_record_stages(case)
+
+    # A task write between two segments of a placed Data-In while both host channels stall. The first chunk
+    # fits in the engine's output queue, so the walk reaches the second segment while the write still waits
+    # behind that chunk in the placement unit. The second chunk is placed from the new base.
+    parted = Flow(case, 52, rng.getrandbits(32))
+    case.config(parted.init(), parted.bind_task(140, 0x10000))
+    parted_old_base = parted.base
+    parted_edges = parted.data_in(300)
+    parted.nop_in(40)
+    case.settle()
+    case.stall_host()
+    parted.send(0, parted_edges["data"] + 32)
+    parted_new_base = rng.getrandbits(36) << 12
+    case.config(iscsi.task_write(case.tag(), 52, 140, True, parted.tag_check, parted_new_base, 0x10000))
+    parted.send(parted_edges["data"] + 32, parted.end())
+    case.release_host(300)
+    case.check("chunk behind a task write under a stalled host placed from the new base",
+               lambda outputs: [out.info & ADDRESS_MASK for out in outputs if out.kind == KIND_PLACED and out.conn == 52]
+               == [parted_old_base, parted_new_base + 32])
+    case.wait(300)
     return case
 
 
@@ -2429,6 +2464,7 @@ CASES = {
     "single": case_single,
     "shared": case_shared,
     "headers": case_headers,
+    "short_placed": case_short_placed,
     "turnaround": case_turnaround,
     "split": case_split,
     "split_resume": case_split_resume,

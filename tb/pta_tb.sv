@@ -41,6 +41,7 @@ module pta_tb;
   localparam int SUSTAINED_WINDOW_CYCLES = 20000;
   localparam int RATE_BEATS_MIN = 1000;
   localparam int SHARED_BEATS_MIN = 995;
+  localparam int SHORT_PLACED_PDUS_MIN = 125;
   localparam int RATE_SPAN_CYCLES = 1000;
   localparam int CAPACITY_STALL_LIMIT = 3000;
   localparam int RESET_HOLD_WAIT_CYCLES = 6000;
@@ -248,6 +249,8 @@ module pta_tb;
   // host figures
   longint header_count;
   longint last_header_cycle;
+  longint data_in_count;
+  longint last_data_in_cycle;
   int chunk_segment[256];
   longint chunk_end_cycle[256];
   bit chunk_was_last[256];
@@ -1091,6 +1094,8 @@ module pta_tb;
       note_placed(conn, desc[79:32], packet);
     end else if (kind == KIND_DATAIN) begin
       locate_data_in(conn, desc[95:64], desc[63:32]);
+      data_in_count++;
+      last_data_in_cycle = cycle;
     end else if (has_packet) begin
       chunk_was_last[conn] = 1'b0;
     end
@@ -1361,6 +1366,13 @@ module pta_tb;
       "shared": print_rate("shared_thread_beats_per_kcycle", beats_to_last_segment - beats_before_steady,
         steady_first_cycle, last_segment_cycle);
       "headers": print_rate("header_pdus_per_kcycle", header_count, first_accept_cycle, last_header_cycle);
+      "short_placed": begin
+        print_rate("short_placed_pdus_per_kcycle", data_in_count, first_accept_cycle, last_data_in_cycle);
+        if (data_in_count * 1000 < longint'(SHORT_PLACED_PDUS_MIN) * (last_data_in_cycle - first_accept_cycle + 1)) begin
+          fail($sformatf("short_placed: %0d placed Data-In in %0d cycles, below %0d per 1000", data_in_count,
+            last_data_in_cycle - first_accept_cycle + 1, SHORT_PLACED_PDUS_MIN));
+        end
+      end
       "turnaround": begin
         if (turnaround_pairs == 0) begin
           fail("figure context_turnaround_cycles could not be measured: no back-to-back segment pair");
@@ -1386,6 +1398,7 @@ module pta_tb;
   // a case that a run reads after its own, behind a reset
   function automatic string later_case(string name);
     case (name)
+      "headers": return "short_placed";
       "split": return "split_resume";
       "split_resume": return "split_continue";
       "split_continue": return "digest_edges";
@@ -1444,6 +1457,9 @@ module pta_tb;
     beats_before_segments = 0;
     beats_to_last_segment = 0;
     segment_starts = 0;
+    first_accept_cycle = -1;
+    data_in_count = 0;
+    last_data_in_cycle = -1;
   endtask
 
   // single run
@@ -2536,6 +2552,8 @@ module pta_tb;
     beats_before_steady = 0;
     header_count = 0;
     last_header_cycle = -1;
+    data_in_count = 0;
+    last_data_in_cycle = -1;
     turnaround_max = 0;
     turnaround_pairs = 0;
     driving = 1'b0;
