@@ -590,6 +590,12 @@ ceil(N / E) <= ceil(N / 3) <= N / 2 in that range. One connection alone gets 0.1
 must therefore bind connections evenly over engines. The reset map (connection c on thread
 c mod ``THREADS``) does so for consecutive connection numbers.
 
+A placed Data-In of 16 data bytes is also framed within 8 cycles when it names the task of the
+Data-In before it on its connection. Its BHS then takes the task context from the read that the
+walker made near the end of the previous PDU (unit descriptions, section pta_framer), and that read
+still counts when it is in flight as the BHS begins. A Data-In of another task stops at byte 44 for
+its lookup.
+
 A 52-byte header-only PDU (BHS and header digest) fills 3.25 ingress beats, so 1,460-byte segments
 of them carry 28.1 PDUs in 92 beats, or 0.305 PDUs per cycle. With 16 connections bound evenly the
 ingress rather than the engines limits the rate for any E from 3 to 5. Each PDU costs three host

@@ -708,15 +708,16 @@ which it reads when it parses a Data-In BHS and again for each later segment of 
 segment that continues the walk of its connection keeps the address it has.
 
 A Data-In BHS stops the walk at byte 44 until the placement decision can be made, because the
-decision needs the buffer offset in bytes 40 to 43 and the task context named by the initiator
-task tag in bytes 16 to 19. A lookup made once the tag has been walked takes about six cycles,
-while bytes 20 to 43 take two or three passes. Within the last 128 bytes of a placed PDU the walker
+decision needs the buffer offset in bytes 40 to 43 and the task context named by the initiator task
+tag in bytes 16 to 19. A lookup made once the tag has been walked takes about six cycles, while
+bytes 20 to 43 take two or three passes. Within the last 128 bytes of a placed PDU the walker
 therefore reads the context of that PDU's task again, and the next BHS of the connection takes its
 valid bit, tag check and buffer length from that read when its tag names the same task. Its base
-address is the one in hand. Any job start and the end of the BHS drop the early read, so a task
-command of the connection, which is a job of its own, is seen by every BHS walked after it. A BHS
-that names another task is looked up as before. The decision is taken in the pass that ends the
-BHS when the task context is in by then, and otherwise registered once it is.
+address is the one in hand. A read still in flight when the next BHS begins is completed and kept
+for it, because behind a short data segment it often is. Any job start and the end of the BHS drop
+the early read, so a task command of the connection, which is a job of its own, is seen by every BHS
+walked after it. A BHS that names another task is looked up as before. The decision is taken in the
+pass that ends the BHS when the task context is in by then, and otherwise registered once it is.
 
 The header fields reach that pass through the output queue's entry select, so the walker keeps its
 own copies of the buffer offset, the data length and tag bits 0 to 16 for the decision. The offset is

@@ -122,24 +122,25 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset,
 overflow and backpressure runs follow their cases with more cases or directed sequences, and the
-bist run is a directed sequence. The split run reads three more cases, each after a reset (``split_resume``,
-``split_continue`` and ``digest_edges``), the order run reads six (``order_unframed``,
-``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and ``window_edge``), the
-errors run reads ``skip_release`` and ``framing_edges``, and the overflow run ends with the case
-``overflow_hold`` after a reset, without random stalls, and then ``capacity``. The backpressure run
-ends with the rate cases ``sustained`` and ``uneven``, and the reset run with ``reset_hold``, each
-after a reset. The rate cases stand in a run that prints no figure, because a run that fails gives
-the sign-off report none of its figures. ``+test=uneven``, ``+test=shared_placed`` and
-``+test=shared_unplaced`` each run that case alone. The cases shared_placed and shared_unplaced fail
-on the current RTL and run only alone and in ``make rates``, because a failing run leaves the
-sign-off's coverage and mutants without a result. Each
-later case prints its name when it starts. Every run ends with the page audit (section Page audit). The random stalls are laid
-over the case's own ready controls, so a host stall of the case still holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1
-in the sign-off runs. Directed sequences form their expected output from the interface specification
-itself, and the release check and the reservation sweep also from the unit descriptions (sections
-Reset release and Reservations at the cap). Unless a run or a case says otherwise, ``host_tready``
-and ``host_desc_tready`` are held high, and connections are bound evenly (16 connections give 3, 3,
-3, 2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the engines).
+bist run is a directed sequence. The split run reads three more cases, each after a reset
+(``split_resume``, ``split_continue`` and ``digest_edges``), the order run reads six
+(``order_unframed``, ``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and
+``window_edge``), the errors run reads ``skip_release`` and ``framing_edges``, the headers run reads
+``short_placed``, and the overflow run ends with the case ``overflow_hold`` after a reset, without
+random stalls, and then ``capacity``. The backpressure run ends with the rate cases ``sustained``
+and ``uneven``, and the reset run with ``reset_hold``, each after a reset. The rate cases stand in a
+run that prints no figure, because a run that fails gives the sign-off report none of its figures.
+``+test=uneven``, ``+test=shared_placed`` and ``+test=shared_unplaced`` each run that case alone.
+The cases shared_placed and shared_unplaced fail on the current RTL and run only alone and in ``make
+rates``, because a failing run leaves the sign-off's coverage and mutants without a result. Each
+later case prints its name when it starts. Every run ends with the page audit (section Page audit).
+The random stalls are laid over the case's own ready controls, so a host stall of the case still
+holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1 in the sign-off
+runs. Directed sequences form their expected output from the interface specification itself, and the
+release check and the reservation sweep also from the unit descriptions (sections Reset release and
+Reservations at the cap). Unless a run or a case says otherwise, ``host_tready`` and
+``host_desc_tready`` are held high, and connections are bound evenly (16 connections give 3, 3, 3,
+2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the engines).
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +164,8 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
      - ``FIGURE single_connection_beats_per_kcycle``, then packets against their descriptors and
        ``FIGURE shared_thread_beats_per_kcycle``
    * - headers
-     - 52-byte header-only PDUs on 16 connections bound evenly, header digests on
+     - 52-byte header-only PDUs on 16 connections bound evenly, header digests on. Then
+       short_placed (below).
      - ``FIGURE header_pdus_per_kcycle``
    * - turnaround
      - Back-to-back segments of one connection, and alternating connections
@@ -227,10 +229,15 @@ and ``host_desc_tready`` are held high, and connections are bound evenly (16 con
        a BHS and behind a placed chunk that ``host_tready`` stalls. Last, a task write and a Data-In
        behind it on connection 20, while both host channels stall and eight CONN_INIT completions of
        the other engines fill the descriptor path. Then the rebinds of the record stages (below).
+       After them, a task write between two segments of a placed Data-In on connection 52 while both
+       host channels stall. The first segment carries the BHS and 32 data bytes, a chunk that fits
+       the engine's output queue, so the walk reaches the second segment while the write still
+       waits behind that chunk in the placement unit.
      - Completions and status codes, command order per connection, rebind outcomes, parked
        segments of other connections kept by CONN_INIT, task write order, base address of each
        chunk, a task lookup that waits for the task write ahead of it, the thread that owns each
-       connection after a rebind
+       connection after a rebind, and the chunk of connection 52 behind the write placed from the
+       new base address
    * - errors
      - Header and data digest errors, an AHS above 16 bytes, Data-In with an invalid task, a wrong
        tag and a range beyond the buffer, bad opcodes and registers, three over-long segments back
@@ -1185,6 +1192,50 @@ values. The simulation clears all flip-flops in one instant, so a payload bit th
 changes together with valid and fails the case. After the release the testbench expects RESTART,
 the completion of an ID read and a RAW segment of connection 5, which the sweep left unframed.
 
+Task reads of the walker
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases show the walker's task context reads at the ports. In short_placed, connection 3 sends
+400 placed Data-In of 16 data bytes, all of task 67, in 1,460-byte segments with both digests. Each
+BHS must find its task in the read made near the end of the PDU before it, which is often still in
+flight when the BHS begins (design plan, section Header rate). A walk that drops that read stops
+every BHS at byte 44 for a lookup, and the rate falls below the case's minimum of 125 PDUs per
+1,000 cycles.
+
+The last part of the config case sends the BHS and the first 32 data bytes of a placed Data-In of
+connection 52, a TASK_WRITE of its task with a new base address, and the rest of the PDU, while both
+host channels stall. The first chunk fits the engine's output queue, so the walk takes the second
+segment while the task command still waits behind that chunk in the placement unit. The base
+address read for the second segment must wait until the command is applied (unit descriptions,
+section pta_framer), and its chunk must start at the new base plus 32.
+
+Each case was seen to fail with the testbench and cases of commit 5f9772e on a copy of the RTL with
+one line of ``pta_framer_walk`` changed, built as the sign-off builds the testbench. The other ten
+runs passed on both copies, and with the testbench and cases of commit 27c5066 all twelve did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result with these cases
+   * - The first pass of a BHS sets ``task_state`` to TASK_IDLE unless it is TASK_DONE, instead
+       of only from TASK_DONE
+     - An early read in flight at the BHS is dropped. The headers run fails in short_placed with
+       92 PDUs per 1,000 cycles (400 in 4,321 cycles), against 140 without the change.
+   * - ``need_base_lookup`` with ``||`` in place of the ``&&`` after ``!unframed``
+     - A base read is asked for whenever the lookup is idle, without waiting for task commands,
+       and it holds off the early read. The headers run fails in short_placed with 86 PDUs per
+       1,000 cycles, and the config run fails at connection 52 with a PLACED descriptor whose
+       address is the old base plus 32 (info ``008cdb7ff5c54020`` where ``008c45f710b60020`` is
+       expected).
+
+With these cases, ``make mutants`` on commit 5f9772e passed all twelve runs and read 98.27% of lines
+and 97.33% of branches, with 26 of 30 mutants and 19 of 20 in control logic caught. Gate simulation
+(``signoff run signoff/pta.toml --only gatesim``) passed the twelve runs on the synthesized netlist
+of that commit from all four starts. No final netlist was simulated, because no routed database of
+that RTL was at hand. ``make context-spacing`` passed its twelve runs and the power-up run.
+
 
 Figures
 -------
@@ -1224,6 +1275,10 @@ the prefix ``bench_``.
      - HEADER descriptors x 1000 / cycles from the first accepted beat to the last HEADER
        descriptor, in the headers run
      - at least 250
+   * - ``short_placed_pdus_per_kcycle``
+     - DATAIN descriptors x 1000 / cycles from the first accepted beat to the last DATAIN
+       descriptor, in the case short_placed of the headers run
+     - at least 125 (one PDU in 8 cycles, design plan section Header rate), checked by the case
    * - ``context_turnaround_cycles``
      - Largest gap in cycles between the last host beat of the chunk of segment k and the first
        host beat of the chunk of segment k + 1 of the same connection, where segment k + 1 was

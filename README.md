@@ -66,10 +66,11 @@ names another run. The bench, mutants and coverage figures come from the same si
 | One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7 over 20,000 cycles), two passes at each PDU start | bench and `make rates`, commit 8810493 |
 | Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed, so the cases shared_placed and shared_unplaced fail (at least 995) | bench, commit 8810493; runs/throughput-uneven.rst |
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
+| Placed Data-In of 16 data bytes, one connection and task | at least 125 per 1000 cycles (one in 8 cycles, design plan) | 140 | bench (case short_placed), commit 5f9772e |
 | Context turnaround | at most 6 cycles | 3 | bench |
-| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run; the cases shared_placed and shared_unplaced, run alone, fail | sign-off of run 57, RTL of 8810493 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (`make mutants` on commit 0c47073; one survivor in the new arrival numbers, dispatch.taken_arrival bit 2 stuck at 0) | sign-off of run 57, RTL of 8810493 |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.2% branches | `make mutants`, commit 0c47073 |
+| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run; the cases shared_placed and shared_unplaced, run alone, fail | sign-off of run 57, RTL of 8810493; `make mutants`, commit 5f9772e |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (`make mutants` on commit 5f9772e; one survivor in the arrival numbers, dispatch.taken_arrival bit 2 stuck at 0) | `make mutants`, commit 5f9772e; sign-off of run 57, RTL of 8810493 |
+| Coverage | 90% of lines and branches | 98.3% lines, 97.3% branches | `make mutants`, commit 5f9772e |
 | Size | about 30,500 cells; at most 91,500 in the sign-off limits | 91,370 (synthesis count) logic cells | sign-off size, run 57 (RTL of 8810493) |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (65% after the placement repair, 69% at global route) | floorplan check, run 17; stages, run 57 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass on the routed layout: macro pairs at the core's ends, no cell within 40 um of a macro, 16 chains of 1,323 to 1,324 flip-flops; its twin (a turned macro, a second load on the synchronizer) fails as it must | routed floorplan check, run 57 |
