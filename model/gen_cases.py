@@ -8,8 +8,8 @@ from pathlib import Path
 import crc32c
 import iscsi
 from pta_model import (CONTROL_BARRIER, CONTROL_HOST_BOTH_STALL, CONTROL_HOST_DATA_STALL, CONTROL_HOST_DELAYED,
-                       CONTROL_HOST_RELEASE, CONTROL_RESET, FLAG_DATA_DIGEST, FLAG_HEADER_DIGEST, KIND_COMPLETION,
-                       KIND_DATA, KIND_END, KIND_HEADER, KIND_PLACED, KIND_RAW, KIND_RESTART, PAGE_BYTES, STATUS_OK,
+                       CONTROL_HOST_RELEASE, CONTROL_RESET, FLAG_DATA_DIGEST, FLAG_HEADER_DIGEST, FLAG_TASK_ERROR,
+                       KIND_COMPLETION, KIND_DATA, KIND_DATAIN, KIND_END, KIND_HEADER, KIND_PLACED, KIND_RAW, KIND_RESTART, PAGE_BYTES, STATUS_OK,
                        STATUS_REFUSED, Model, HELD_PAGES_MAX, LINE_BYTES, RESERVE_CAP_PAGES, RaceOrderError,
                        config_beats, pages_of, segment_beats)
 
@@ -368,6 +368,93 @@ def case_shared_placed():
 def case_shared_unplaced():
     case = Case("shared_unplaced", 125)
     rate_traffic(case, [0, 6], placed=False)
+    return case
+
+
+def case_eight_placed():
+    # connections 0 to 7 on the reset map give engine 0 four connections and engines 1 and 2 two each
+    case = Case("eight_placed", 126)
+    rate_traffic(case, list(range(8)))
+    return case
+
+
+def case_sixteen_unplaced():
+    # the connections of sustained, every Data-In a HEADER packet and DATA chunks
+    case = Case("sixteen_unplaced", 127)
+    rate_traffic(case, list(range(16)), placed=False)
+    return case
+
+
+# Connections 0 and 6 share thread 0 and one task of 16 KB. Task 73 is written invalid and task 74 is
+# never written. Each Data-In is (task, tag check, buffer offset, data bytes).
+MIXED_TASK = 72
+MIXED_INVALID_TASK = 73
+MIXED_UNWRITTEN_TASK = 74
+MIXED_TASK_LENGTH = 0x4000
+MIXED_TAG_CHECK = 0x42
+MIXED_PDUS = {
+    0: [(MIXED_TASK, MIXED_TAG_CHECK, 0, 8192),
+        (MIXED_INVALID_TASK, MIXED_TAG_CHECK, 0, 300),
+        (MIXED_TASK, MIXED_TAG_CHECK, 16384, 8192),
+        (MIXED_UNWRITTEN_TASK, MIXED_TAG_CHECK, 0, 500),
+        (MIXED_TASK, MIXED_TAG_CHECK, 8192, 8192),
+        (MIXED_TASK, MIXED_TAG_CHECK, 16184, 200)],
+    6: [(MIXED_UNWRITTEN_TASK, MIXED_TAG_CHECK, 0, 300),
+        (MIXED_TASK, MIXED_TAG_CHECK, 8192, 8192),
+        (MIXED_TASK, MIXED_TAG_CHECK, 16185, 200),
+        (MIXED_TASK, MIXED_TAG_CHECK ^ 0x01, 0, 8192),
+        (MIXED_INVALID_TASK, MIXED_TAG_CHECK, 4096, 8192),
+        (MIXED_TASK, MIXED_TAG_CHECK, 100, 300)],
+}
+
+# (placed, not placed) on each connection
+MIXED_PLACED = {0: (3, 3), 6: (2, 4)}
+
+# segment edges after a PDU start, inside the BHS or its digest
+MIXED_CUTS = {0: (30, 18, 42, 1, 47, 50), 6: (17, 44, 6, 40, 49, 20)}
+
+# The host is released 200 cycles after the first beat of this segment is offered. The segments ahead of
+# it take 117 of the 128 pages, so that beat is always offered, and the buffer fills behind it.
+MIXED_RELEASE_SEGMENT = 7
+
+
+def case_shared_mixed():
+    # Placed and not placed Data-In alternate on one thread, one segment of each connection in turn, with
+    # the buffer full of queued segments when the host is released.
+    case = Case("shared_mixed", 128)
+    rng = case.random
+    base = rng.getrandbits(36) << 12
+    words = []
+    lists = {}
+    for conn, pdus in MIXED_PDUS.items():
+        flow = Flow(case, conn, rng.getrandbits(32))
+        words.append(flow.init())
+        cuts = []
+        for (task, tag_check, offset, length), cut in zip(pdus, MIXED_CUTS[conn]):
+            itt = iscsi.make_itt(task, tag_check, rng.getrandbits(15))
+            start = flow.add(iscsi.data_in(itt, offset, rng.randbytes(length)))["start"]
+            cuts.append(start + cut)
+        lists[conn] = flow.stream.cut(cuts)
+    words.append(iscsi.task_write(case.tag(), 0, MIXED_TASK, True, MIXED_TAG_CHECK, base, MIXED_TASK_LENGTH))
+    words.append(iscsi.task_write(case.tag(), 6, MIXED_INVALID_TASK, False, MIXED_TAG_CHECK, base,
+                                  MIXED_TASK_LENGTH))
+    case.config(*words)
+    case.barrier()
+    case.stall_host()
+    order = [(conn, piece) for pair in itertools.zip_longest(*lists.values()) for conn, piece in zip(lists, pair)
+             if piece is not None]
+    for index, (conn, piece) in enumerate(order):
+        if index == MIXED_RELEASE_SEGMENT:
+            case.release_host_behind_next()
+        case.segment(conn, *piece)
+
+    def mixed(outputs):
+        counts = {conn: (sum(out.kind == KIND_DATAIN and out.conn == conn for out in outputs),
+                         sum(out.kind == KIND_HEADER and out.conn == conn and bool(out.flags & FLAG_TASK_ERROR)
+                             for out in outputs))
+                  for conn in MIXED_PDUS}
+        return counts == MIXED_PLACED
+    case.check("Data-In placed and not placed on both connections", mixed)
     return case
 
 
@@ -2489,6 +2576,9 @@ CASES = {
     "uneven": case_uneven,
     "shared_placed": case_shared_placed,
     "shared_unplaced": case_shared_unplaced,
+    "eight_placed": case_eight_placed,
+    "sixteen_unplaced": case_sixteen_unplaced,
+    "shared_mixed": case_shared_mixed,
     "capacity": case_capacity,
     "reset_hold": case_reset_hold,
 }
