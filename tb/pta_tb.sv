@@ -1402,6 +1402,7 @@ module pta_tb;
       "split": return "split_resume";
       "split_resume": return "split_continue";
       "split_continue": return "digest_edges";
+      "digest_edges": return "shared_mixed";
       "order": return "order_unframed";
       "order_unframed": return "order_parked";
       "order_parked": return "order_skip";
@@ -2413,8 +2414,10 @@ module pta_tb;
 
   // rate cases
   // uneven binds connections 1 to 4 as one, two and one to engines 0 to 2, so the read bus often has work on
-  // two engines only. shared_placed and shared_unplaced alternate connections 0 and 6 on thread 0. The rates
-  // target runs each of its sets as the case rate from a folder of its own, with the minimum in +rate_min.
+  // two engines only. shared_placed and shared_unplaced alternate connections 0 and 6 on thread 0.
+  // eight_placed sends connections 0 to 7, four of them on engine 0, and sixteen_unplaced the connections
+  // of sustained with no Data-In placed. The rates target runs each of its sets as the case rate from a
+  // folder of its own, with the minimum in +rate_min.
   task automatic run_rate(string name, int minimum);
     longint beats;
 
@@ -2443,12 +2446,15 @@ module pta_tb;
   endfunction
 
   // The rate cases end the backpressure run, which prints no figure, so that a case below its minimum
-  // does not take the figures of the single run out of the sign-off report.
-  // shared_placed and shared_unplaced run only alone (+test=NAME) and in make rates, because they fail on
-  // the current RTL and a failing run would leave coverage and mutants without a result
+  // does not take the figures of the single run out of the sign-off report. shared_placed,
+  // shared_unplaced, eight_placed and sixteen_unplaced fail on the current RTL and run only alone
+  // (+test=NAME) until they pass, because a failing run leaves coverage and mutants without a result.
+  string backpressure_rate_cases[$] = '{"sustained", "uneven"};
+
   task automatic run_rate_cases();
-    run_after("sustained");
-    run_after("uneven");
+    foreach (backpressure_rate_cases[index]) begin
+      run_after(backpressure_rate_cases[index]);
+    end
   endtask
 
   // holds at the cap
@@ -2519,7 +2525,8 @@ module pta_tb;
     $display("case %s", name);
     case (name)
       "sustained": run_sustained();
-      "uneven", "shared_placed", "shared_unplaced": run_rate(name, rate_minimum(name));
+      "uneven", "shared_placed", "shared_unplaced", "eight_placed", "sixteen_unplaced": run_rate(name,
+        rate_minimum(name));
       "capacity": run_capacity();
       "reset_hold": run_reset_hold();
       default: fatal($sformatf("unknown case %s", name));
@@ -2623,7 +2630,8 @@ module pta_tb;
         stop_stalls();
       end
       "single": run_single();
-      "uneven", "shared_placed", "shared_unplaced", "rate": run_rate(test_name, rate_minimum(test_name));
+      "uneven", "shared_placed", "shared_unplaced", "eight_placed", "sixteen_unplaced", "rate": run_rate(test_name,
+        rate_minimum(test_name));
       "overflow": begin
         run_overflow();
         run_after("capacity");

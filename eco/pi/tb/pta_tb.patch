@@ -1,6 +1,6 @@
 --- a/tb/pta_tb.sv
 +++ b/tb/pta_tb.sv
-@@ -423,7 +423,7 @@
+@@ -426,7 +426,7 @@
      item.line = 0;
      item.free = 1'b0;
      item.epoch = 0;
@@ -9,7 +9,7 @@
        beat = '0;
        for (int lane = 0; lane < 16 && offset + lane < count; lane++) begin
          beat.data[8 * lane +: 8] = build_bytes[first + offset + lane];
-@@ -1256,7 +1256,7 @@
+@@ -1261,7 +1261,7 @@
        if (host_tvalid === 1'b1 && host_tready === 1'b1) begin
          last_activity = cycle;
          beat = {host_tlast, host_tkeep, host_tdata};
@@ -18,7 +18,7 @@
            fail($sformatf("host_tkeep %04h is not packed from lane 0 (tlast %0d)", host_tkeep, host_tlast));
          end
          if (!open_packet) begin
-@@ -2596,36 +2596,14 @@
+@@ -2621,37 +2621,14 @@
      repeat (test_name == "power_up" ? POWER_UP_RESET_CYCLES : RESET_CYCLES) @(negedge clk);
      rst_n = 1'b1;
  
@@ -31,7 +31,8 @@
 -        stop_stalls();
 -      end
 -      "single": run_single();
--      "uneven", "shared_placed", "shared_unplaced", "rate": run_rate(test_name, rate_minimum(test_name));
+-      "uneven", "shared_placed", "shared_unplaced", "eight_placed", "sixteen_unplaced", "rate": run_rate(test_name,
+-        rate_minimum(test_name));
 -      "overflow": begin
 -        run_overflow();
 -        run_after("capacity");
