@@ -122,25 +122,27 @@ The testbench ``tb/pta_tb.sv`` selects a run with the plusarg ``+test=NAME``. Ea
 tests/cases/. The backpressure run adds a reordering and random host stalls to its case, the
 overflow and config runs stall both host channels at random under their cases, the single, reset,
 overflow and backpressure runs follow their cases with more cases or directed sequences, and the
-bist run is a directed sequence. The split run reads three more cases, each after a reset
-(``split_resume``, ``split_continue`` and ``digest_edges``), the order run reads six
-(``order_unframed``, ``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and
+bist run is a directed sequence. The split run reads four more cases, each after a reset
+(``split_resume``, ``split_continue``, ``digest_edges`` and ``shared_mixed``), the order run reads
+six (``order_unframed``, ``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and
 ``window_edge``), the errors run reads ``skip_release`` and ``framing_edges``, the headers run reads
 ``short_placed``, and the overflow run ends with the case ``overflow_hold`` after a reset, without
 random stalls, and then ``capacity``. The backpressure run ends with the rate cases ``sustained``
 and ``uneven``, and the reset run with ``reset_hold``, each after a reset. The rate cases stand in a
 run that prints no figure, because a run that fails gives the sign-off report none of its figures.
-``+test=uneven``, ``+test=shared_placed`` and ``+test=shared_unplaced`` each run that case alone.
-The cases shared_placed and shared_unplaced fail on the current RTL and run only alone and in ``make
-rates``, because a failing run leaves the sign-off's coverage and mutants without a result. Each
-later case prints its name when it starts. Every run ends with the page audit (section Page audit).
-The random stalls are laid over the case's own ready controls, so a host stall of the case still
-holds while they run. Each run takes its seed from the plusarg ``+seed``, which is 1 in the sign-off
-runs. Directed sequences form their expected output from the interface specification itself, and the
-release check and the reservation sweep also from the unit descriptions (sections Reset release and
-Reservations at the cap). Unless a run or a case says otherwise, ``host_tready`` and
-``host_desc_tready`` are held high, and connections are bound evenly (16 connections give 3, 3, 3,
-2, 3 and 2 connections on threads 0 to 5, so 6, 5 and 5 on the engines).
+The backpressure run takes them from the list ``backpressure_rate_cases`` of the testbench.
+``+test=NAME`` runs the rate case NAME alone, for uneven, shared_placed, shared_unplaced,
+eight_placed and sixteen_unplaced. The last four fail on the current RTL and run only alone, and as
+connection sets in ``make rates``, because a failing run leaves the sign-off's coverage and mutants
+without a result. A rate case joins the list once it passes. Each later case prints its name when it
+starts. Every run ends with the page audit (section Page audit). The random stalls are laid over the
+case's own ready controls, so a host stall of the case still holds while they run. Each run takes
+its seed from the plusarg ``+seed``, which is 1 in the sign-off runs. Directed sequences form their
+expected output from the interface specification itself, and the release check and the reservation
+sweep also from the unit descriptions (sections Reset release and Reservations at the cap). Unless a
+run or a case says otherwise, ``host_tready`` and ``host_desc_tready`` are held high, and
+connections are bound evenly (16 connections give 3, 3, 3, 2, 3 and 2 connections on threads 0 to 5,
+so 6, 5 and 5 on the engines).
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +177,12 @@ Reservations at the cap). Unless a run or a case says otherwise, ``host_tready``
        10, 20 and 18 bytes, a BHS that starts 40 bytes before the end of a 1,420-byte segment, a
        68-byte header unit held on four pages and one that needs a fifth. Each of the last three
        is sent once with the parts back to back or apart and once with a segment of another
-       connection of the same thread after each part. Then split_resume, split_continue and
-       digest_edges (below).
+       connection of the same thread after each part. Then split_resume, split_continue,
+       digest_edges and shared_mixed (below).
      - Headers delivered whole, held pages chained and freed, unframed fallback at five pages with
        one RAW packet per segment. A segment queued to continue a live walk starts on that walk
-       and its held header, on every engine.
+       and its held header, on every engine. In shared_mixed, the placement decision and host
+       address of every Data-In of two connections of one thread.
    * - order
      - Out-of-order segments, gap fills, partial and whole overlaps of walked and parked data, a
        retransmission of 1000 to 2459 over a parked 2000 to 3459 when 1000 is expected, sequence
@@ -1077,6 +1080,11 @@ beats failed with ``the case ended before the segment buffer filled``.
      - 20,000
      - ``FIGURE shared_placed_beats_per_kcycle`` and ``FIGURE shared_unplaced_beats_per_kcycle``,
        each fails below 19,900 beats
+   * - eight_placed and sixteen_unplaced (29,440 each)
+     - 6,000
+     - 20,000
+     - ``FIGURE eight_placed_beats_per_kcycle`` and ``FIGURE sixteen_unplaced_beats_per_kcycle``,
+       each fails below 20,000 beats
    * - rate, each set of ``make rates``
      - 6,000
      - 20,000
@@ -1092,20 +1100,27 @@ of 1 MB, and all its 8 KB Data-In PDUs are placed. Each sends 20 segments of 1,4
 segment of each connection in turn. The requirement of one beat per cycle allows no lost cycle in
 the window, so the case fails unless all 20,000 cycles take a beat.
 
-The cases uneven, shared_placed and shared_unplaced and the sets of ``make rates`` send the traffic
-of the requirement in the same way, from the model's ``rate_traffic``. Each connection gets CONN_INIT
-with both digests and, if its Data-In is placed, a TASK_WRITE of a task of its own (task 64 + c,
-valid, tag check 0x42, buffer length 0xFFFFF). Its 8 KB Data-In PDUs have consecutive buffer
-offsets and are sent in 1,460-byte segments, one segment of each connection in turn in the order of
-the set. A set of N connections sends 320 / N segments per connection, rounded up, so that a beat is
-on offer throughout the window. A Data-In that is not placed has no TASK_WRITE, so its task is
-invalid after the sweep and each PDU goes to the host as a HEADER packet and DATA chunks.
+The cases uneven, shared_placed, shared_unplaced, eight_placed and sixteen_unplaced and the sets of
+``make rates`` send the traffic of the requirement in the same way, from the model's
+``rate_traffic``. Each connection gets CONN_INIT with both digests and, if its Data-In is placed, a
+TASK_WRITE of a task of its own (task 64 + c, valid, tag check 0x42, buffer length 0xFFFFF). Its
+8 KB Data-In PDUs have consecutive buffer offsets and are sent in 1,460-byte segments, one segment of
+each connection in turn in the order of the set. A set of N connections sends 320 / N segments per
+connection, rounded up, so that a beat is on offer throughout the window. A Data-In that is not
+placed has no TASK_WRITE, so its task is invalid after the sweep and each PDU goes to the host as a
+HEADER packet and DATA chunks.
 
 The case uneven uses connections 1 to 4, of which the reset map puts one on engine 0, two on engine
 1 and one on engine 2. With the buffer full the engine with the larger share holds back the segments
 of the others, so the read bus often has work on two engines only (design plan, section Read bus
 with the buffer full). The requirement of one beat per cycle holds for every set with connections on
 more than one engine, so uneven, like sustained, fails unless all 20,000 cycles take a beat.
+
+The case eight_placed uses connections 0 to 7, of which the reset map puts four on engine 0 and two
+on each of engines 1 and 2, with every Data-In placed. The case sixteen_unplaced sends connections 0
+to 15 as sustained does, but without TASK_WRITE, so every Data-In goes to the host as a HEADER
+packet and DATA chunks. Both have connections on every engine and fail unless all 20,000 cycles take
+a beat. Each rate case takes about 31,000 cycles, which the sign-off build simulates in about 3.7 s.
 
 The cases shared_placed and shared_unplaced alternate connections 0 and 6, 160 segments each, on
 thread 0, with every Data-In placed and with none placed. The design plan, section Context
@@ -1236,6 +1251,103 @@ and 97.33% of branches, with 26 of 30 mutants and 19 of 20 in control logic caug
 of that commit from all four starts. No final netlist was simulated, because no routed database of
 that RTL was at hand. ``make context-spacing`` passed its twelve runs and the power-up run.
 
+Placed and not placed Data-In on one thread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case shared_mixed, the last of the split run, sends Data-In on connections 0 and 6, which share
+thread 0, one segment of each in turn, so that the thread changes connection at every segment edge
+and the Data-In whose BHS it parses next is often of the other kind. Both connections have header
+and data digests. Task 72 is written valid on connection 0 with a buffer length of 16,384 bytes and
+tag check 0x42, task 73 is written invalid on connection 6, and task 74 is never written, so it is
+invalid after the sweep. A barrier lets both completions arrive before the first segment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 16 28
+
+   * - Connection
+     - Task, tag check
+     - Buffer offset
+     - Data bytes
+     - Result
+   * - 0
+     - 72, 0x42
+     - 0
+     - 8,192
+     - placed
+   * - 0
+     - 73, 0x42
+     - 0
+     - 300
+     - not placed, task invalid
+   * - 0
+     - 72, 0x42
+     - 16,384
+     - 8,192
+     - not placed, past the buffer
+   * - 0
+     - 74, 0x42
+     - 0
+     - 500
+     - not placed, task never written
+   * - 0
+     - 72, 0x42
+     - 8,192
+     - 8,192
+     - placed, up to the last byte
+   * - 0
+     - 72, 0x42
+     - 16,184
+     - 200
+     - placed, up to the last byte
+   * - 6
+     - 74, 0x42
+     - 0
+     - 300
+     - not placed, task never written
+   * - 6
+     - 72, 0x42
+     - 8,192
+     - 8,192
+     - placed
+   * - 6
+     - 72, 0x42
+     - 16,185
+     - 200
+     - not placed, one byte past the buffer
+   * - 6
+     - 72, 0x43
+     - 0
+     - 8,192
+     - not placed, tag check
+   * - 6
+     - 73, 0x42
+     - 4,096
+     - 8,192
+     - not placed, task invalid
+   * - 6
+     - 72, 0x42
+     - 100
+     - 300
+     - placed
+
+A segment edge cuts each PDU inside its BHS or header digest, at bytes 30, 18, 42, 1, 47 and 50 of
+the PDUs of connection 0 and bytes 17, 44, 6, 40, 49 and 20 of those of connection 6, and the bytes
+between two such edges are sent in segments of 1,460 bytes and a shorter last one. Both host
+channels are stalled from the first segment until 200 cycles after the first beat of the eighth
+segment is offered. The seven segments before it take 117 of the 128 pages, so that beat is always
+offered, and thread 0 has segments of both connections queued when the host is released. The
+expected output comes from the reference model, whose own check asks for three DATAIN descriptors
+and three HEADER descriptors with flag 14 on connection 0 and two and four on connection 6. The
+testbench compares every descriptor and packet, so a wrong placement decision or host address fails
+the run.
+
+The case passes on the current RTL in ``make bench`` and ``make bench-pi``. It was seen to fail on
+two copies of the case files in the build folder, not committed, each with one expected descriptor
+changed and run as ``+test=split +cases=DIR``. With bit 4 of the host address of connection 0's
+first PLACED chunk at buffer offset 8,192 inverted, the run failed with ``descriptor out of order or
+wrong`` at that chunk, and with flag 14 cleared on connection 6's first HEADER, at that header.
+
 
 Figures
 -------
@@ -1271,6 +1383,9 @@ the prefix ``bench_``.
    * - ``shared_placed_beats_per_kcycle``, ``shared_unplaced_beats_per_kcycle``
      - The same, in the cases shared_placed and shared_unplaced, each run alone
      - at least 995, checked by the case
+   * - ``eight_placed_beats_per_kcycle``, ``sixteen_unplaced_beats_per_kcycle``
+     - The same, in the cases eight_placed and sixteen_unplaced, each run alone
+     - at least 1000, checked by the case
    * - ``header_pdus_per_kcycle``
      - HEADER descriptors x 1000 / cycles from the first accepted beat to the last HEADER
        descriptor, in the headers run
@@ -2020,8 +2135,8 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the twenty-eight cases that the runs read,
-       and the model's own tests pass.
+     - Written for ``ENGINES`` = 3. Case files exist for the thirty cases that the runs read and
+       the four rate cases that run alone, and the model's own tests pass.
    * - Final revision: specification, model and cases
      - Written. ``make model-check`` passes its 41 tests, and ``tests/cases/pi`` holds nine case
        folders.
@@ -2223,11 +2338,15 @@ specification defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run passes with all its cases on the RTL of commit 8810493. The cases shared_placed and
-shared_unplaced, run alone, are below their minimum (section Rate with the segment buffer full). The
-case uneven failed on commit 373a147 and passes since commit 8810493. The cases below test faults that the RTL no longer has. On commit 5f32e01
-each passes in ``make bench`` and ``make bench-pi``, and the power-up run in ``make
-context-spacing``.
+Every run passes with all its cases on the RTL of commit 8810493. The rate cases shared_placed,
+shared_unplaced, eight_placed and sixteen_unplaced, run alone, are below their minimum (section Rate
+with the segment buffer full). Added to ``backpressure_rate_cases`` on a scratch copy of the
+testbench, they made the backpressure run fail in exactly these four cases while the other eleven
+runs passed (``signoff run signoff/pta.toml --only lock,design,bench``). That run then took 23.7 s
+and the twelve runs 58 s in all, against 40 s, so they do not fit the sign-off's time as they stand.
+The case uneven failed on commit 373a147 and passes since commit 8810493. The cases below test
+faults that the RTL no longer has. On commit 5f32e01 each passes in ``make bench`` and ``make
+bench-pi``, and the power-up run in ``make context-spacing``.
 
 .. list-table::
    :header-rows: 1
@@ -2281,10 +2400,10 @@ context-spacing``.
      - No assertion of the design fires after a power-up from random register contents (section
        Context write spacing)
 
-Three throughput figures of the runs miss the requirement of 1000 beats per 1000 cycles, and so do
-eleven sets of ``make rates``. Each is counted with the segment buffer full (section Rate with the
-segment buffer full), on the RTL of commit 8810493. The workload run reads 1000 since that commit
-(998 before).
+Two throughput figures of the runs miss the requirement of 1000 beats per 1000 cycles, and so do the
+four rate cases that run alone and eleven sets of ``make rates``. Each is counted with the segment
+buffer full (section Rate with the segment buffer full), on the RTL of commit 8810493. The workload
+run reads 1000 since that commit (998 before).
 
 .. list-table::
    :header-rows: 1
@@ -2312,6 +2431,11 @@ segment buffer full), on the RTL of commit 8810493. The workload run reads 1000 
      - The same thread over 20,000 cycles. A BHS cut by a segment edge is read again only after the
        walk of the other connection has stored its context, and a Data-In that is not placed waits
        at byte 44 for its task lookup (runs/throughput-uneven.rst).
+   * - ``eight_placed_beats_per_kcycle`` and ``sixteen_unplaced_beats_per_kcycle``, cases run alone
+     - 994 and 998
+     - 19,894 and 19,972 beats in 20,000 cycles, lowest 1,000-cycle spans 983 and 987. The sets 0 to
+       7 placed and 0 to 15 not placed of ``make rates`` read the same, with the cause of the row
+       below.
    * - ``rate_beats_per_kcycle``, eleven sets of ``make rates``
      - 994.7 to 999.9
      - An engine whose next segment lies more than about four segments on in the ingress has none
@@ -2327,10 +2451,13 @@ None is covered by a run yet, except where the item says so.
 * The arrival numbers of the host stream's order change only performance. A mutant that holds bit 2
   of one engine's stored arrival number at 0 survives the runs, because no case checks the order
   of the host stream or a rate that it changes within the sign-off's runs.
-* No case mixes placed and not placed Data-In on one thread. A change of the walk's early task read,
-  tried on a copy of the RTL and not kept, gave wrong PLACED addresses on connections 0 and 6 with
-  Data-In at buffer offsets 0, 8,192 and 16,384 of one 16 KB task, and every run of the testbench
-  passed it (runs/throughput-uneven.rst).
+* A change of the walk's early task read, tried on a copy of the RTL and not kept, gave wrong PLACED
+  addresses on connections 0 and 6 with Data-In at buffer offsets 0, 8,192 and 16,384 of one 16 KB
+  task, and every run of the testbench passed it (runs/throughput-uneven.rst). The case shared_mixed
+  of the split run now mixes placed and not placed Data-In on thread 0 in that way (section Placed
+  and not placed Data-In on one thread). That copy of the RTL was not kept, so whether the case
+  catches the change is not known. The case runs with one timing, set by its host stall, and on
+  thread 0 only.
 
 * The power-up run draws its register contents from one seed. A unit's reset stage that starts at
   0 gives the simulator no falling edge of the unit's reset, and one that starts at 1 falls only at
@@ -2411,7 +2538,8 @@ None is covered by a run yet, except where the item says so.
   4,000 cycles, are set by the length of their cases and are shorter than the 20,000 cycles of the
   rate cases, and the figures are printed as whole beats per 1000 cycles, so a loss below one beat
   per 1000 cycles reads as 1000 in the figure. Of the sign-off runs only sustained and uneven fail
-  on a lost cycle, and the two shared cases below 995 per 1,000 cycles.
+  on a lost cycle. Of the cases run alone, eight_placed and sixteen_unplaced fail on a lost cycle,
+  and the two shared cases below 995 per 1,000 cycles.
 * The other connection sets, ``ENGINES`` = 5 and the protected traffic are measured only by ``make
   rates``, outside CI, so a change that lowers their rate is seen only when that target is run.
   Every set uses the reset thread map.

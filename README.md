@@ -68,7 +68,7 @@ names another run. The bench, mutants and coverage figures come from the same si
 | Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
 | Placed Data-In of 16 data bytes, one connection and task | at least 125 per 1000 cycles (one in 8 cycles, design plan) | 140 | bench (case short_placed), commit 5f9772e |
 | Context turnaround | at most 6 cycles | 3 | bench |
-| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run; the cases shared_placed and shared_unplaced, run alone, fail | sign-off of run 57, RTL of 8810493; `make mutants`, commit 5f9772e |
+| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run and the case shared_mixed in the split run; the rate cases shared_placed, shared_unplaced, eight_placed (994.7) and sixteen_unplaced (998.6), run alone, fail | sign-off of run 57, RTL of 8810493; `make bench` with shared_mixed on the same RTL; `make mutants`, commit 5f9772e |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (`make mutants` on commit 5f9772e; one survivor in the arrival numbers, dispatch.taken_arrival bit 2 stuck at 0) | `make mutants`, commit 5f9772e; sign-off of run 57, RTL of 8810493 |
 | Coverage | 90% of lines and branches | 98.3% lines, 97.3% branches | `make mutants`, commit 5f9772e |
 | Size | about 30,500 cells; at most 91,500 in the sign-off limits | 91,370 (synthesis count) logic cells | sign-off size, run 57 (RTL of 8810493) |
