@@ -9,9 +9,9 @@ import crc32c
 import iscsi
 from pta_model import (CONTROL_BARRIER, CONTROL_HOST_BOTH_STALL, CONTROL_HOST_DATA_STALL, CONTROL_HOST_DELAYED,
                        CONTROL_HOST_RELEASE, CONTROL_RESET, FLAG_DATA_DIGEST, FLAG_HEADER_DIGEST, FLAG_TASK_ERROR,
-                       KIND_COMPLETION, KIND_DATA, KIND_DATAIN, KIND_END, KIND_HEADER, KIND_PLACED, KIND_RAW, KIND_RESTART, PAGE_BYTES, STATUS_OK,
-                       STATUS_REFUSED, Model, HELD_PAGES_MAX, LINE_BYTES, RESERVE_CAP_PAGES, RaceOrderError,
-                       config_beats, pages_of, segment_beats)
+                       KIND_COMPLETION, KIND_DATA, KIND_DATAIN, KIND_END, KIND_HEADER, KIND_PLACED, KIND_RAW,
+                       KIND_RESTART, PAGE_BYTES, STATUS_OK, STATUS_REFUSED, Model, HELD_PAGES_MAX, LINE_BYTES,
+                       RESERVE_CAP_PAGES, RaceOrderError, config_beats, pages_of, segment_beats)
 
 THREADS = 6
 SEGMENT_BYTES = 1460
@@ -414,13 +414,13 @@ MIXED_PLACED = {0: (3, 3), 6: (2, 4)}
 MIXED_CUTS = {0: (30, 18, 42, 1, 47, 50), 6: (17, 44, 6, 40, 49, 20)}
 
 # The host is released 200 cycles after the first beat of this segment is offered. The segments ahead of
-# it take 117 of the 128 pages, so that beat is always offered, and the buffer fills behind it.
+# it take 117 of the 128 pages, so that beat is always offered.
 MIXED_RELEASE_SEGMENT = 7
 
 
 def case_shared_mixed():
     # Placed and not placed Data-In alternate on one thread, one segment of each connection in turn, with
-    # the buffer full of queued segments when the host is released.
+    # segments of both connections queued when the host is released.
     case = Case("shared_mixed", 128)
     rng = case.random
     base = rng.getrandbits(36) << 12
