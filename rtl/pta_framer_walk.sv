@@ -474,16 +474,42 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [31:0] header_offset;
   logic header_data_in;
 
-  // The first entry is also kept decoded, because the header length fields feed the next pass limits.
+  // The first eight header bytes are also kept in registers of their own, written with the lanes of the
+  // header entry as the output queue writes them, so the length fields reach the pass decision from
+  // flip-flops. A header opens in a free entry, which the queue writes whole in that pass.
   logic [3:0] header_select;
+  logic header_open;
+  logic [7:0] first_lane_write;
   logic [63:0] first_word;
+
+  assign header_open = pass_go && append && append_new && !raw_mode && !in_data;
+
+  always_comb begin
+    first_lane_write = '0;
+    for (int entry = 0; entry < 4; entry++)
+      first_lane_write |= header_select[entry] ? out_lane_write[entry][7:0] : '0;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : first_lane
+    logic lane_clk;
+    logic [7:0] value;
+
+    pta_clock_gate gate (
+      .clk(clk),
+      .enable(first_lane_write[lane] || header_open),
+      .scan_en(scan_en),
+      .gclk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk)
+      value <= out_lane_data[8*lane +: 8];
+
+    assign first_word[8*lane +: 8] = value;
+  end
 
   always_comb begin
     second_entry = 2'(header_slot[1:0] + 2'd1);
     third_entry = 2'(header_slot[1:0] + 2'd2);
-    first_word = '0;
-    for (int entry = 0; entry < 4; entry++)
-      first_word |= header_select[entry] ? out_storage[entry][63:0] : '0;
     header_opcode = first_word[5:0];
     header_final = first_word[15];
     header_ahs = first_word[39:32];
@@ -680,7 +706,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic skipped;
   logic skip_ended;
   logic relink_clk;
-  logic release_all;
   logic drop_pending;
   logic framing_error;
   logic framing_bad;
@@ -1054,7 +1079,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     // A partly old segment can add two pages to a held unit, so the end of its last page can find five
     // held pages as well as four.
     overflow_end = header_page && segment_end && pending_pages >= 3'(HELD_PAGES_MAX);
-    release_all = (pass_go && header_end) || framing_error;
     drop_pending = (finish_go && header_partial) || reread;
     list_pop = list_count != 3'd0 && list_release[0] && !skip_free_pending && !relink_pending;
     skip_free = pass_go && line_done && head_page_end && skip_direct;
@@ -1079,6 +1103,58 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign page_free = list_pop || skip_free_pending;
   assign page_free_number = skip_free_pending ? skip_free_page : list_page[0];
 
+  // The count, the held count and the release flags of the list are formed for a cycle with a pass and
+  // for one without, and pass_go selects between them. A command line never meets a pass.
+  logic [2:0] count_popped;
+  logic [PAGE_LIST_DEPTH-1:0][6:0] page_after;
+  logic [PAGE_LIST_DEPTH-1:0] release_popped;
+  logic [1:0][2:0] count_after;
+  logic [1:0][2:0] pending_after;
+  logic [1:0][PAGE_LIST_DEPTH-1:0] release_after;
+
+  always_comb begin
+    count_popped = list_count - 3'(list_pop);
+    page_after = list_page;
+    release_popped = list_release;
+    if (list_pop) begin
+      for (int i = 0; i < PAGE_LIST_DEPTH - 1; i++) begin
+        page_after[i] = list_page[i+1];
+        release_popped[i] = list_release[i+1];
+      end
+      release_popped[PAGE_LIST_DEPTH-1] = 1'b0;
+    end
+    if (page_push && !skip_free)
+      page_after[count_popped] = head_page;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      logic push;
+      logic held;
+      logic release_pages;
+      if (pass == 0) begin
+        push = command_wait && command_done;
+        held = 1'b0;
+        release_pages = framing_error;
+      end else begin
+        push = line_done && head_page_end && !skip_direct;
+        held = !unframed && !skipping && !in_data && !header_end;
+        release_pages = header_end || framing_error;
+      end
+      count_after[pass] = count_popped + 3'(push);
+      pending_after[pass] = pending_pages + 3'(push && held);
+      release_after[pass] = release_popped;
+      if (push)
+        release_after[pass][count_popped] = !held;
+      if (release_pages) begin
+        release_after[pass] = '1;
+        pending_after[pass] = '0;
+      end
+      if (drop_pending) begin
+        count_after[pass] = count_after[pass] - pending_after[pass];
+        pending_after[pass] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_page <= '0;
@@ -1086,41 +1162,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       list_count <= '0;
       pending_pages <= '0;
     end else begin
-      logic [PAGE_LIST_DEPTH-1:0][6:0] next_page;
-      logic [PAGE_LIST_DEPTH-1:0] next_release;
-      logic [2:0] next_count;
-      logic [2:0] next_pending;
-      next_page = list_page;
-      next_release = list_release;
-      next_count = list_count;
-      next_pending = pending_pages;
-      if (list_pop) begin
-        for (int i = 0; i < PAGE_LIST_DEPTH - 1; i++) begin
-          next_page[i] = list_page[i+1];
-          next_release[i] = list_release[i+1];
-        end
-        next_release[PAGE_LIST_DEPTH-1] = 1'b0;
-        next_count = next_count - 3'd1;
-      end
-      if (page_push && !skip_free) begin
-        next_page[next_count] = head_page;
-        next_release[next_count] = page_push_release;
-        next_count = next_count + 3'd1;
-        if (!page_push_release)
-          next_pending = next_pending + 3'd1;
-      end
-      if (release_all) begin
-        next_release = '1;
-        next_pending = '0;
-      end
-      if (drop_pending) begin
-        next_count = next_count - next_pending;
-        next_pending = '0;
-      end
-      list_page <= next_page;
-      list_release <= next_release;
-      list_count <= next_count;
-      pending_pages <= next_pending;
+      list_page <= page_after;
+      list_release <= pass_go ? release_after[1] : release_after[0];
+      list_count <= pass_go ? count_after[1] : count_after[0];
+      pending_pages <= pass_go ? pending_after[1] : pending_after[0];
     end
   end
 
@@ -1689,7 +1734,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
               packet_open <= 1'b1;
               if (append_new) begin
                 packet_kind <= open_kind;
-                if (!raw_mode && !in_data) begin
+                if (header_open) begin
                   header_slot <= out_write;
                   header_select <= 4'b0001 << out_write[1:0];
                 end
@@ -1941,6 +1986,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assert property (@(posedge clk) disable iff (!rst_n) $onehot(take_select));
   assert property (@(posedge clk) disable iff (!rst_n) take_available |-> take_select == 4'b0001 << queue_index[take_index]);
   assert property (@(posedge clk) disable iff (!rst_n) header_select == 4'b0001 << header_slot[1:0]);
+
+  // copy of the header's first eight bytes, once the header has bytes
+  assert property (@(posedge clk) disable iff (!rst_n) header_count != 7'd0 |-> first_word == out_storage[header_slot[1:0]][63:0]);
 
   // whole residue compare
   logic digest_failed;
