@@ -719,16 +719,21 @@ the early read, so a task command of the connection, which is a job of its own, 
 walked after it. A BHS that names another task is looked up as before. The decision is taken in the
 pass that ends the BHS when the task context is in by then, and otherwise registered once it is.
 
-The header fields reach that pass through the output queue's entry select, so the walker keeps its
-own copies of the buffer offset, the data length and tag bits 0 to 16 for the decision. The offset is
-copied from the lanes as the queue writes them, because the pass that ends the BHS can directly follow
-the pass that walked bytes 40 to 43. The length and the tag are walked at least two passes before
-byte 44 and are copied from the queue a cycle later. The offset plus the length is compared with the
-buffer lengths of the early read and of the lookup at once, each in carry-save form with a single
-carry chain, and the early read's tag match selects the result. The request for a lookup is decided
-from byte 20 on, before the copied tag is valid, so it compares the tag in the queue. An assertion in
-the engine checks that the copies match the queue in every cycle in which a Data-In BHS has reached
-byte 44, which covers every cycle in which the decision can be taken.
+The walker reads no BHS field through the output queue's entry select. Bytes 0 to 7 (opcode, final
+flag, AHS length and data segment length) and bytes 16 to 19 (the initiator task tag) are kept in
+registers of the walker that take the lanes of their queue entries as the queue writes them. A BHS
+opens in a free entry, which the queue writes whole in the pass that opens it, so the copy of bytes 0
+to 7 matches the queue from that pass on. The tag copy follows the next entry and matches from byte
+20 on, which is when the lookup request is first decided. The buffer offset is copied in the same way
+from the lanes of the third entry, because the pass that ends the BHS can directly follow the pass
+that walked bytes 40 to 43, and the DATAIN descriptor and the first position of a placed PDU take
+the offset from that copy. The data length and tag bits 0 to 16 are walked at least two passes
+before byte 44 and are copied once more for the decision, a cycle later. The offset plus the length
+is compared with the buffer lengths of the early read and of the lookup at once, each in carry-save
+form with a single carry chain, and the early read's tag match selects the result. Assertions in
+the engine check the copies against the queue: bytes 0 to 7 while the BHS has bytes, the tag from
+byte 20 on, and the decision's copies in every cycle in which a Data-In BHS has reached byte 44,
+which covers every cycle in which the decision can be taken.
 
 Pass timing
 ~~~~~~~~~~~
@@ -748,10 +753,11 @@ late decisions of a cycle enter the limits last in the same way.
 * A pass that makes the header length known takes the rest of its line, since the limit is 17
   while the length is unknown. Its header count is formed from ``line_available``, not from the
   pass's own byte count.
-* The context slot of the head job and the output queue entry of the BHS in progress are kept
-  decoded in registers (``take_select`` and ``header_select``), so the context fields of a job start
-  and the header length fields are AND-OR selects of flip-flops. The next ``take_select`` is decoded
-  for both outcomes of ``take_job``, which selects last.
+* The context slot of the head job is kept decoded in a register (``take_select``), so the context
+  fields of a job start are AND-OR selects of flip-flops. The next ``take_select`` is decoded for
+  both outcomes of ``take_job``, which selects last. The output queue entry of the BHS in progress
+  is kept decoded as well (``header_select``), and it enables the lanes of the BHS copies, so the
+  length fields and the framing check start from flip-flops.
 * The upper 27 bits of the sequence number keep their successor in a register, which a carry of
   the low five bits selects one cycle after the pass. A job start loads the upper bits into that
   register too, and their successor is formed in the next cycle, before a carry of the first pass

@@ -464,7 +464,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign may_write = walk_running && job_active && head_valid;
 
   // header fields from the output queue
-  logic [1:0] second_entry;
   logic [1:0] third_entry;
   logic [5:0] header_opcode;
   logic header_final;
@@ -474,20 +473,28 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [31:0] header_offset;
   logic header_data_in;
 
-  // The first eight header bytes are also kept in registers of their own, written with the lanes of the
-  // header entry as the output queue writes them, so the length fields reach the pass decision from
-  // flip-flops. A header opens in a free entry, which the queue writes whole in that pass.
+  // The first eight header bytes and the tag are also kept in registers of their own, written with the
+  // lanes of their entries as the output queue writes them, so the length fields and the tag reach the
+  // pass decision and the lookup from flip-flops. A header opens in a free entry, which the queue writes
+  // whole in that pass. The tag copy follows the entry after it and holds the tag from byte 20 on.
   logic [3:0] header_select;
+  logic [3:0] second_select;
   logic header_open;
   logic [7:0] first_lane_write;
+  logic [3:0] tag_lane_write;
   logic [63:0] first_word;
+  logic [31:0] tag_word;
 
   assign header_open = pass_go && append && append_new && !raw_mode && !in_data;
+  assign second_select = {header_select[2:0], header_select[3]};
 
   always_comb begin
     first_lane_write = '0;
-    for (int entry = 0; entry < 4; entry++)
+    tag_lane_write = '0;
+    for (int entry = 0; entry < 4; entry++) begin
       first_lane_write |= header_select[entry] ? out_lane_write[entry][7:0] : '0;
+      tag_lane_write |= second_select[entry] ? out_lane_write[entry][3:0] : '0;
+    end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : first_lane
@@ -507,15 +514,30 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     assign first_word[8*lane +: 8] = value;
   end
 
+  for (genvar lane = 0; lane < 4; lane++) begin : tag_lane
+    logic lane_clk;
+    logic [7:0] value;
+
+    pta_clock_gate gate (
+      .clk(clk),
+      .enable(tag_lane_write[lane]),
+      .scan_en(scan_en),
+      .gclk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk)
+      value <= out_lane_data[8*lane +: 8];
+
+    assign tag_word[8*lane +: 8] = value;
+  end
+
   always_comb begin
-    second_entry = 2'(header_slot[1:0] + 2'd1);
     third_entry = 2'(header_slot[1:0] + 2'd2);
     header_opcode = first_word[5:0];
     header_final = first_word[15];
     header_ahs = first_word[39:32];
     header_dsl = {first_word[47:40], first_word[55:48], first_word[63:56]};
-    header_itt = {out_storage[second_entry][7:0], out_storage[second_entry][15:8], out_storage[second_entry][23:16], out_storage[second_entry][31:24]};
-    header_offset = {out_storage[third_entry][71:64], out_storage[third_entry][79:72], out_storage[third_entry][87:80], out_storage[third_entry][95:88]};
+    header_itt = {tag_word[7:0], tag_word[15:8], tag_word[23:16], tag_word[31:24]};
     header_data_in = header_opcode == OPCODE_DATA_IN;
   end
 
@@ -539,6 +561,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     placement_length <= header_dsl;
     placement_tag <= header_itt[16:0];
   end
+
+  // the offset is used only for a placed Data-In, so its descriptor and first position take the copy too
+  assign header_offset = placement_offset;
 
   // byte counts are clamped to 17, which stands for more than a line
   function automatic logic [4:0] clamp_line(input logic [24:0] value);
@@ -706,6 +731,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic skipped;
   logic skip_ended;
   logic relink_clk;
+  logic release_all;
   logic drop_pending;
   logic framing_error;
   logic framing_bad;
@@ -1079,6 +1105,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     // A partly old segment can add two pages to a held unit, so the end of its last page can find five
     // held pages as well as four.
     overflow_end = header_page && segment_end && pending_pages >= 3'(HELD_PAGES_MAX);
+    release_all = (pass_go && header_end) || framing_error;
     drop_pending = (finish_go && header_partial) || reread;
     list_pop = list_count != 3'd0 && list_release[0] && !skip_free_pending && !relink_pending;
     skip_free = pass_go && line_done && head_page_end && skip_direct;
@@ -1103,58 +1130,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign page_free = list_pop || skip_free_pending;
   assign page_free_number = skip_free_pending ? skip_free_page : list_page[0];
 
-  // The count, the held count and the release flags of the list are formed for a cycle with a pass and
-  // for one without, and pass_go selects between them. A command line never meets a pass.
-  logic [2:0] count_popped;
-  logic [PAGE_LIST_DEPTH-1:0][6:0] page_after;
-  logic [PAGE_LIST_DEPTH-1:0] release_popped;
-  logic [1:0][2:0] count_after;
-  logic [1:0][2:0] pending_after;
-  logic [1:0][PAGE_LIST_DEPTH-1:0] release_after;
-
-  always_comb begin
-    count_popped = list_count - 3'(list_pop);
-    page_after = list_page;
-    release_popped = list_release;
-    if (list_pop) begin
-      for (int i = 0; i < PAGE_LIST_DEPTH - 1; i++) begin
-        page_after[i] = list_page[i+1];
-        release_popped[i] = list_release[i+1];
-      end
-      release_popped[PAGE_LIST_DEPTH-1] = 1'b0;
-    end
-    if (page_push && !skip_free)
-      page_after[count_popped] = head_page;
-
-    for (int pass = 0; pass < 2; pass++) begin
-      logic push;
-      logic held;
-      logic release_pages;
-      if (pass == 0) begin
-        push = command_wait && command_done;
-        held = 1'b0;
-        release_pages = framing_error;
-      end else begin
-        push = line_done && head_page_end && !skip_direct;
-        held = !unframed && !skipping && !in_data && !header_end;
-        release_pages = header_end || framing_error;
-      end
-      count_after[pass] = count_popped + 3'(push);
-      pending_after[pass] = pending_pages + 3'(push && held);
-      release_after[pass] = release_popped;
-      if (push)
-        release_after[pass][count_popped] = !held;
-      if (release_pages) begin
-        release_after[pass] = '1;
-        pending_after[pass] = '0;
-      end
-      if (drop_pending) begin
-        count_after[pass] = count_after[pass] - pending_after[pass];
-        pending_after[pass] = '0;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_page <= '0;
@@ -1162,10 +1137,41 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       list_count <= '0;
       pending_pages <= '0;
     end else begin
-      list_page <= page_after;
-      list_release <= pass_go ? release_after[1] : release_after[0];
-      list_count <= pass_go ? count_after[1] : count_after[0];
-      pending_pages <= pass_go ? pending_after[1] : pending_after[0];
+      logic [PAGE_LIST_DEPTH-1:0][6:0] next_page;
+      logic [PAGE_LIST_DEPTH-1:0] next_release;
+      logic [2:0] next_count;
+      logic [2:0] next_pending;
+      next_page = list_page;
+      next_release = list_release;
+      next_count = list_count;
+      next_pending = pending_pages;
+      if (list_pop) begin
+        for (int i = 0; i < PAGE_LIST_DEPTH - 1; i++) begin
+          next_page[i] = list_page[i+1];
+          next_release[i] = list_release[i+1];
+        end
+        next_release[PAGE_LIST_DEPTH-1] = 1'b0;
+        next_count = next_count - 3'd1;
+      end
+      if (page_push && !skip_free) begin
+        next_page[next_count] = head_page;
+        next_release[next_count] = page_push_release;
+        next_count = next_count + 3'd1;
+        if (!page_push_release)
+          next_pending = next_pending + 3'd1;
+      end
+      if (release_all) begin
+        next_release = '1;
+        next_pending = '0;
+      end
+      if (drop_pending) begin
+        next_count = next_count - next_pending;
+        next_pending = '0;
+      end
+      list_page <= next_page;
+      list_release <= next_release;
+      list_count <= next_count;
+      pending_pages <= next_pending;
     end
   end
 
@@ -1989,6 +1995,18 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
 
   // copy of the header's first eight bytes, once the header has bytes
   assert property (@(posedge clk) disable iff (!rst_n) header_count != 7'd0 |-> first_word == out_storage[header_slot[1:0]][63:0]);
+
+  // copy of the buffer offset, which also stands for header_offset, once a Data-In header has reached byte 44
+  logic [31:0] offset_entry;
+
+  assign offset_entry = out_storage[third_entry][95:64];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   data_in && offset_ready |-> placement_offset == {offset_entry[7:0], offset_entry[15:8], offset_entry[23:16], offset_entry[31:24]});
+
+  // copy of the tag, once the header has reached byte 20
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !unframed && !in_data && header_count >= 7'd20 |-> tag_word == out_storage[2'(header_slot[1:0] + 2'd1)][31:0]);
 
   // whole residue compare
   logic digest_failed;
