@@ -464,7 +464,6 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assign may_write = walk_running && job_active && head_valid;
 
   // header fields from the output queue
-  logic [1:0] second_entry;
   logic [1:0] third_entry;
   logic [5:0] header_opcode;
   logic header_final;
@@ -474,22 +473,71 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic [31:0] header_offset;
   logic header_data_in;
 
-  // The first entry is also kept decoded, because the header length fields feed the next pass limits.
+  // The first eight header bytes and the tag are also kept in registers of their own, written with the
+  // lanes of their entries as the output queue writes them, so the length fields and the tag reach the
+  // pass decision and the lookup from flip-flops. A header opens in a free entry, which the queue writes
+  // whole in that pass. The tag copy follows the entry after it and holds the tag from byte 20 on.
   logic [3:0] header_select;
+  logic [3:0] second_select;
+  logic header_open;
+  logic [7:0] first_lane_write;
+  logic [3:0] tag_lane_write;
   logic [63:0] first_word;
+  logic [31:0] tag_word;
+
+  assign header_open = pass_go && append && append_new && !raw_mode && !in_data;
+  assign second_select = {header_select[2:0], header_select[3]};
 
   always_comb begin
-    second_entry = 2'(header_slot[1:0] + 2'd1);
+    first_lane_write = '0;
+    tag_lane_write = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      first_lane_write |= header_select[entry] ? out_lane_write[entry][7:0] : '0;
+      tag_lane_write |= second_select[entry] ? out_lane_write[entry][3:0] : '0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : first_lane
+    logic lane_clk;
+    logic [7:0] value;
+
+    pta_clock_gate gate (
+      .clk(clk),
+      .enable(first_lane_write[lane] || header_open),
+      .scan_en(scan_en),
+      .gclk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk)
+      value <= out_lane_data[8*lane +: 8];
+
+    assign first_word[8*lane +: 8] = value;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : tag_lane
+    logic lane_clk;
+    logic [7:0] value;
+
+    pta_clock_gate gate (
+      .clk(clk),
+      .enable(tag_lane_write[lane]),
+      .scan_en(scan_en),
+      .gclk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk)
+      value <= out_lane_data[8*lane +: 8];
+
+    assign tag_word[8*lane +: 8] = value;
+  end
+
+  always_comb begin
     third_entry = 2'(header_slot[1:0] + 2'd2);
-    first_word = '0;
-    for (int entry = 0; entry < 4; entry++)
-      first_word |= header_select[entry] ? out_storage[entry][63:0] : '0;
     header_opcode = first_word[5:0];
     header_final = first_word[15];
     header_ahs = first_word[39:32];
     header_dsl = {first_word[47:40], first_word[55:48], first_word[63:56]};
-    header_itt = {out_storage[second_entry][7:0], out_storage[second_entry][15:8], out_storage[second_entry][23:16], out_storage[second_entry][31:24]};
-    header_offset = {out_storage[third_entry][71:64], out_storage[third_entry][79:72], out_storage[third_entry][87:80], out_storage[third_entry][95:88]};
+    header_itt = {tag_word[7:0], tag_word[15:8], tag_word[23:16], tag_word[31:24]};
     header_data_in = header_opcode == OPCODE_DATA_IN;
   end
 
@@ -513,6 +561,9 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
     placement_length <= header_dsl;
     placement_tag <= header_itt[16:0];
   end
+
+  // the offset is used only for a placed Data-In, so its descriptor and first position take the copy too
+  assign header_offset = placement_offset;
 
   // byte counts are clamped to 17, which stands for more than a line
   function automatic logic [4:0] clamp_line(input logic [24:0] value);
@@ -1689,7 +1740,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
               packet_open <= 1'b1;
               if (append_new) begin
                 packet_kind <= open_kind;
-                if (!raw_mode && !in_data) begin
+                if (header_open) begin
                   header_slot <= out_write;
                   header_select <= 4'b0001 << out_write[1:0];
                 end
@@ -1941,6 +1992,21 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   assert property (@(posedge clk) disable iff (!rst_n) $onehot(take_select));
   assert property (@(posedge clk) disable iff (!rst_n) take_available |-> take_select == 4'b0001 << queue_index[take_index]);
   assert property (@(posedge clk) disable iff (!rst_n) header_select == 4'b0001 << header_slot[1:0]);
+
+  // copy of the header's first eight bytes, once the header has bytes
+  assert property (@(posedge clk) disable iff (!rst_n) header_count != 7'd0 |-> first_word == out_storage[header_slot[1:0]][63:0]);
+
+  // copy of the buffer offset, which also stands for header_offset, once a Data-In header has reached byte 44
+  logic [31:0] offset_entry;
+
+  assign offset_entry = out_storage[third_entry][95:64];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   data_in && offset_ready |-> placement_offset == {offset_entry[7:0], offset_entry[15:8], offset_entry[23:16], offset_entry[31:24]});
+
+  // copy of the tag, once the header has reached byte 20
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !unframed && !in_data && header_count >= 7'd20 |-> tag_word == out_storage[2'(header_slot[1:0] + 2'd1)][31:0]);
 
   // whole residue compare
   logic digest_failed;
