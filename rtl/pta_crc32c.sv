@@ -64,7 +64,12 @@ module pta_crc32c (
     end
 
     // state bytes that find no message byte
-    shifted_state = (length < 5'd4) ? crc_in >> (8 * int'(length)) : 32'h0;
+    case (length)
+      5'd1: shifted_state = crc_in >> 8;
+      5'd2: shifted_state = crc_in >> 16;
+      5'd3: shifted_state = crc_in >> 24;
+      default: shifted_state = 32'h0;
+    endcase
 
     for (int k = 0; k < 32; k++)
       product[k] = ^(message & MATRIX[k]);
