@@ -48,6 +48,10 @@ module pta_crc32c (
   logic [4:0] length;
   logic [127:0] state_lanes;
   logic [127:0] message;
+  logic [31:0][3:0] pair_low;
+  logic [31:0][3:0] pair_high;
+  logic [31:0][15:0] nibble_sum;
+  logic [31:0][31:0] terms;
   logic [31:0] shifted_state;
   logic [31:0] product;
   logic [31:0] residue_difference;
@@ -70,9 +74,23 @@ module pta_crc32c (
       5'd3: shifted_state = crc_in >> 24;
       default: shifted_state = 32'h0;
     endcase
+  end
 
-    for (int k = 0; k < 32; k++)
-      product[k] = ^(message & MATRIX[k]);
+  // Each row of the matrix is summed as one xor term per four-bit group of the message, and the sums
+  // of every subset of a group are formed once for all rows.
+  always_comb begin
+    for (int group = 0; group < 32; group++) begin
+      pair_low[group] = {^message[4*group +: 2], message[4*group +: 2], 1'b0};
+      pair_high[group] = {^message[4*group+2 +: 2], message[4*group+2 +: 2], 1'b0};
+      for (int subset = 0; subset < 16; subset++)
+        nibble_sum[group][subset] = pair_low[group][subset % 4] ^ pair_high[group][subset / 4];
+    end
+
+    for (int k = 0; k < 32; k++) begin
+      for (int group = 0; group < 32; group++)
+        terms[k][group] = nibble_sum[group][MATRIX[k][4*group +: 4]];
+      product[k] = ^terms[k];
+    end
   end
 
   // a region end always covers a byte, so the check leaves out the select for an empty pass
