@@ -21,10 +21,16 @@ module pta_bist (
   logic write_port;
   logic read_port;
   logic [7:0] select_decoded;
-  logic [7:0] read_select_macro;
-  logic [7:0] read_select_capture;
+  logic [2:0] select_index;
   logic read_macro;
   logic read_capture;
+  logic hit_macro;
+  logic hit_capture;
+  logic [2:0] index_macro;
+  logic [2:0] index_capture;
+  logic [31:0] segbuf_word;
+  logic [31:0] ctx_low_word;
+  logic [31:0] ctx_high_word;
   logic [63:0] read_word;
 
   // port registers
@@ -71,32 +77,61 @@ module pta_bist (
   end
 
   // read select delay line
+  // The macro number travels encoded, since the captured word is picked by four-way muxes.
+  always_comb begin
+    select_index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (bist.select[i]) begin
+        select_index = select_index | 3'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_macro <= 1'b0;
-      read_select_macro <= '0;
+      hit_macro <= 1'b0;
+      index_macro <= '0;
       read_capture <= 1'b0;
-      read_select_capture <= '0;
+      hit_capture <= 1'b0;
+      index_capture <= '0;
     end else begin
       read_macro <= bist.rd;
-      read_select_macro <= bist.select;
+      hit_macro <= |bist.select;
+      index_macro <= select_index;
       read_capture <= read_macro;
-      read_select_capture <= read_select_macro;
+      hit_capture <= hit_macro;
+      index_capture <= index_macro;
     end
   end
 
   // captured word of the read macro
+  for (genvar b = 0; b < 32; b++) begin : word_mux
+    pta_mux4 segbuf_mux (
+      .data({segbuf_q[96 + b], segbuf_q[64 + b], segbuf_q[32 + b], segbuf_q[b]}),
+      .select(index_capture[1:0]),
+      .value(segbuf_word[b])
+    );
+
+    pta_mux4 ctx_low_mux (
+      .data({ctx_q[192 + b], ctx_q[128 + b], ctx_q[64 + b], ctx_q[b]}),
+      .select(index_capture[1:0]),
+      .value(ctx_low_word[b])
+    );
+
+    pta_mux4 ctx_high_mux (
+      .data({ctx_q[224 + b], ctx_q[160 + b], ctx_q[96 + b], ctx_q[32 + b]}),
+      .select(index_capture[1:0]),
+      .value(ctx_high_word[b])
+    );
+  end
+
+  // selects 8 to 15 read zero
   always_comb begin
     read_word = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (read_select_capture[i]) begin
-        read_word[31:0] = read_word[31:0] | segbuf_q[32*i +: 32];
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      if (read_select_capture[4 + i]) begin
-        read_word = read_word | ctx_q[64*i +: 64];
-      end
+    if (hit_capture) begin
+      read_word[31:0] = index_capture[2] ? ctx_low_word : segbuf_word;
+      read_word[63:32] = index_capture[2] ? ctx_high_word : 32'd0;
     end
   end
 
