@@ -247,7 +247,6 @@ module pta_ctxarb #(
       task_enable <= 1'b0;
       task_write <= 1'b0;
       task_address <= '0;
-      task_wdata <= '0;
     end else begin
       conn_enable <= (|cc_gnt) | (sweep_step & ~sweep_index[8]);
       conn_write <= (|(cc_gnt & conn_held_we)) | sweep_step;
@@ -256,8 +255,26 @@ module pta_ctxarb #(
       task_enable <= (|tk_gnt) | pl_gnt | sweep_step;
       task_write <= (pl_gnt & pl_we) | sweep_step;
       task_address <= task_address_next;
-      task_wdata <= pl_gnt ? pl_wdata : 128'd0;
     end
+  end
+
+  // The task write data loads only on a placement grant. The sweep that follows every reset
+  // writes zeros, which the register then still holds, because no placement grant can come
+  // before the sweep ends.
+  logic wdata_clk;
+
+  pta_clock_gate wdata_gate (
+    .clk(clk),
+    .enable(pl_gnt),
+    .scan_en(scan_en),
+    .gclk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n)
+      task_wdata <= '0;
+    else
+      task_wdata <= pl_wdata;
   end
 
   // read return, with task_granted as the first stage of the task reads
