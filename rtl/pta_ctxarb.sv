@@ -277,6 +277,9 @@ module pta_ctxarb #(
       task_wdata <= pl_wdata;
   end
 
+  // a sweep write finds the data register at zero
+  assert property (@(posedge clk) disable iff (!rst_n) sweep_step |-> !pl_gnt && task_wdata == '0);
+
   // read return, with task_granted as the first stage of the task reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
