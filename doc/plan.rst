@@ -487,27 +487,39 @@ six-line input FIFO and its output queue and then takes no line until its record
 stream.
 
 The read scheduler serves the engine on the host stream first until its walk ends its request, and
-then the engine that the placement unit grants next. A packet start on the host stream makes its
+then the engine that the placement unit names next. That is the engine whose line walk reads the
+earliest record in arrival order among those with a beat ready or with lines still to read, so an
+engine whose segment comes next in the ingress is filled before its first beat reaches the
+placement unit. A packet start on the host stream makes its
 engine first again, because the placement unit stays with an engine whose packet is the only one
 ready, and that engine's next request then feeds the host stream. A record without bytes keeps the
 grant with its engine. An idle engine starts its request beside another engine's line grant, so no
 read cycle goes to a start, except where the request must be linked to the engine's previous one.
 
-When the host stream leaves an engine, that engine still holds about eleven lines of its packet: in
-flight from the buffer, in its input FIFO, in its output queue and in the port stages. Until they
-have left, the read bus can serve only that engine's next request or the other engines, up to the
-room in their input FIFOs and output queues. The engine that the host stream leaves must therefore
-find its next segment in the buffer when its walk ends. The placement unit grants the engines in the
-arrival order of the records that they walk, so the buffer holds a stretch of the ingress about five
-segments long, and an engine whose segments are at most four apart in the ingress finds the next
-one there. An engine whose next segment lies further on has none, and read cycles are lost at its
-engine change where only one other engine holds work and its input FIFO and output queue have less
-room than the lines in flight.
+When the walk of the host engine ends its request, that engine still holds seven to nine lines of
+its packet: in flight from the buffer, in its input FIFO, in its output queue and in its port stage.
+Until they have left, the read bus can serve only that engine's next request or the other engines,
+up to the room in their input FIFOs, output queues and port stages. The engine that the host stream
+leaves must therefore find its next segment in the buffer when its walk ends. The placement unit
+grants the engines in the arrival order of the records that they walk, so the buffer holds a
+stretch of the ingress about five segments long, and an engine whose segments are at most four
+apart in the ingress finds the next one there.
+
+An engine whose next segment lies further on has none. Where only one other engine holds work, that
+engine must take every line until the host stream reaches it and then for three more cycles, which
+its first credit needs to return through its port stage, output queue and input FIFO. It has room
+for twelve lines at most, less the lines of its packet that it took in cycles that the host engine
+could not use. The cycles lost are the lines held by the host engine, plus three, less the room
+of the next engine. Connections 0 to 7 with ``ENGINES`` = 3 show
+it at the walk end of engine 2, whose next segment lies six segments on while engine 0 holds the
+four segments between. A walk that stops at a PDU start (section Context turnaround) loses cycles
+in the same way when no other engine holds work, which is the loss of the sets with several
+connections on one thread.
 
 The table gives the rates with the buffer full, 8 KB Data-In with both digests and 1,460-byte
 segments of each connection in turn, counted over 20,000 cycles that begin 6,000 cycles after the
 host is released. Connections are on the reset thread map. The figures come from ``make rates`` on
-the RTL of this revision (runs/throughput-uneven.rst).
+the RTL of this revision.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +532,7 @@ the RTL of this revision (runs/throughput-uneven.rst).
      - 1000.0
      - 1000.0
      -
-   * - 0 to 15, 0 to 3, 0 to 9, 56 209 154 234
+   * - 0 to 15, 0 to 3, 0 to 4, 0 to 9, 56 209 154 234, 247 189 251 144 158 167 117
      - 1000.0
      -
      -
@@ -528,30 +540,26 @@ the RTL of this revision (runs/throughput-uneven.rst).
      -
      - 1000.0
      -
-   * - 0 to 4
+   * - 0 6 1 7 2 8 3 9 4 10 5 11
      - 999.9
      -
      - engine change with work on two engines
-   * - 0 6 1 7 2 8 3 9 4 10 5 11
-     - 999.8
-     -
-     - engine change with work on two engines
-   * - two sets of 16 and one of 7 connections (``tests/cases/rates.txt``)
-     - 999.7 to 999.8
+   * - two sets of 16 connections (``tests/cases/rates.txt``)
+     - 999.8 and 999.9
      -
      - engine change with work on two engines
    * - 95 120 140 105
-     - 997.6
+     - 998.9
      -
      - engine change with work on two engines
    * - 0 to 7
-     - 994.7
-     - 999.9
-     - engine change with work on two engines, descriptor-only records at the change
+     - 999.1
+     - 1000.0
+     - engine change with work on two engines
    * - 0 to 15, not placed
-     - 998.6
-     - 999.6
-     - header records
+     - 998.8
+     - 999.4
+     - header records, engine change with work on two engines
    * - 3 alone
      - 995.7
      -
@@ -565,12 +573,12 @@ the RTL of this revision (runs/throughput-uneven.rst).
      - 986.7
      - two passes and a task lookup per PDU
    * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
-     - 999.9
+     - 999.6
      -
      - engine change with work on two engines
 
-The requirement of one beat per cycle is therefore met for eight of the nineteen sets on more than
-one engine, ``pta_pi`` included, and missed by up to 5.3 beats per 1,000 cycles in the others.
+The requirement of one beat per cycle is therefore met for eleven of the nineteen sets on more than
+one engine, and missed by up to 1.2 beats per 1,000 cycles in the others.
 
 Two connections of one thread, and one connection alone, lose their cycles in the walk, because no
 other engine covers them (section Context turnaround).

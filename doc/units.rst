@@ -344,10 +344,12 @@ queue, the first stage and then the next beat that ends a record wait too, whate
 
 Each record leaves the second stage with a four-bit arrival number, which counts the records in
 ingress order. For each engine the dispatcher keeps the start page and arrival number of the last
-two records that the engine took. When the read scheduler starts a line walk whose start page is
-one of them, that arrival number becomes the engine's ``engine_arrival``. A walk that starts on
-another page, such as the re-read of a held header, keeps the number before it. The placement unit
-orders the host stream by these numbers (section pta_place).
+four records that the engine took, because the thread control and the walker's job queue take up to
+three records beyond the one whose lines are read. When the read scheduler starts a line walk whose
+start page is one of them, the arrival number of the newest record with that page becomes the
+engine's ``engine_arrival``. A walk that starts on another page, such as the re-read of a held
+header, keeps the number before it. The placement unit orders the host stream by these numbers
+(section pta_place).
 
 The dispatcher registers ``block`` before it uses it. Beats and grants therefore stop one cycle
 after ``block`` rises, in the cycle in which the macros' BIST enable rises, and resume one cycle
@@ -444,6 +446,8 @@ Once the walk of the host engine has ended a request, the record on the host str
 further line, and serving the next engine fills that engine's input FIFO before its record reaches
 the host stream. The host engine still takes every cycle that the next engine cannot use. Both hints come from the placement
 unit through one register, and the first two priorities do not move the round-robin pointer. The
+scheduler reports each engine with a line walk or a waiting request as ``engine_busy``, so that the
+placement unit can name an engine as next before any of its beats has arrived. The
 line address and its tag leave the scheduler from flip-flops.
 The scheduler also registers each start of a line walk on a request, and reports it with the
 request's start page in the next cycle, while the request is still held, for the arrival numbers of
@@ -557,6 +561,10 @@ the completions given at once.
      - out
      - placement
      - Per engine, the arrival number of the record that its line walk reads
+   * - ``engine_busy``
+     - out
+     - placement
+     - Per engine, a line walk or a waiting request in the read scheduler
    * - ``block``
      - in
      - arbiter, BIST port
@@ -957,9 +965,11 @@ from its data lanes. The FIFO holds two descriptors and is filled in this order 
 priority: RESTART after each reset, completions of the configuration unit, the completion of a task
 command, and engine records.
 
-``host_engine`` is the grant, and ``next_engine`` the engine that a packet end would grant now, or the
-engine after the grant in turn while no other engine has a record ready, so that the read scheduler
-can feed the engine on the host stream and the one that follows it.
+``host_engine`` is the grant. ``next_engine`` is the engine other than the grant, among those with a
+record ready or with lines still to read (``engine_busy``), whose line walk reads the earliest record
+in arrival order, or the engine after the grant in turn while there is none. The read scheduler can
+therefore feed the engine on the host stream and fill the one that follows it before that engine
+has a beat ready.
 
 Each host channel leaves through a port stage of an output register and a skid register. The stage
 takes a word while its skid register is empty, so the ready seen inside the unit is a flip-flop.
@@ -1027,6 +1037,10 @@ which keeps the partial CRC16 and the error flags of each task in its task conte
      - in
      - dispatcher
      - Per engine, the arrival number of the record that its line walk reads
+   * - ``engine_busy``
+     - in
+     - dispatcher
+     - Per engine, a line walk or a waiting request in the read scheduler
    * - ``task_applied``
      - out
      - engines

@@ -124,6 +124,7 @@ module pta #(
   logic [ENGINES-1:0] next_engine;
   logic host_start;
   logic [ENGINES-1:0][ARRIVAL_BITS-1:0] engine_arrival;
+  logic [ENGINES-1:0] engine_busy;
   logic [ENGINES-1:0] task_applied;
 
   // reset and test
@@ -199,7 +200,8 @@ module pta #(
     .host_engine(host_engine),
     .next_engine(next_engine),
     .host_start(host_start),
-    .engine_arrival(engine_arrival)
+    .engine_arrival(engine_arrival),
+    .engine_busy(engine_busy)
   );
 
   pta_segbuf segbuf (
@@ -325,6 +327,7 @@ module pta #(
     .next_engine(next_engine),
     .host_start(host_start),
     .engine_arrival(engine_arrival),
+    .engine_busy(engine_busy),
     .task_applied(task_applied)
   );
 

@@ -40,7 +40,8 @@ module pta_dispatch #(
   input  logic [ENGINES-1:0]                  host_engine,
   input  logic [ENGINES-1:0]                  next_engine,
   input  logic                                host_start,
-  output logic [ENGINES-1:0][pta_pkg::ARRIVAL_BITS-1:0] engine_arrival
+  output logic [ENGINES-1:0][pta_pkg::ARRIVAL_BITS-1:0] engine_arrival,
+  output logic [ENGINES-1:0]                  engine_busy
 );
 
   import pta_pkg::*;
@@ -710,34 +711,43 @@ module pta_dispatch #(
     assign q_rec[e] = queue_head[2*e + int'(q_thread[e])];
 
     // The engine's walk runs behind the records it takes, and a held header is read again by a
-    // walk of its own. The arrival of a walk is therefore found by its start page among the last two
-    // records taken, and a walk that starts elsewhere keeps the arrival before it.
-    page_t [1:0] taken_page;
-    logic [1:0][ARRIVAL_BITS-1:0] taken_arrival;
-    logic taken_slot;
+    // walk of its own. The arrival of a walk is therefore found by its start page among the records
+    // taken, and a walk that starts elsewhere keeps the arrival before it. The thread control and the
+    // walker's job queue take up to three records beyond the one being walked, so four are kept, and
+    // the newest match wins because a freed page can come round again.
+    localparam int TAKEN_RECORDS = 4;
+
+    page_t [TAKEN_RECORDS-1:0] taken_page;
+    logic [TAKEN_RECORDS-1:0][ARRIVAL_BITS-1:0] taken_arrival;
+    logic taken_clk;
     seg_rec_t popped;
 
     assign popped = queue_head[2*e + int'(q_pop[2*e + 1])];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    pta_clock_gate taken_gate (
+      .clk(clk),
+      .enable(q_pop[2*e +: 2] != 2'b00),
+      .scan_en(scan_en),
+      .gclk(taken_clk)
+    );
+
+    always_ff @(posedge taken_clk or negedge rst_n) begin
       if (!rst_n) begin
         taken_page <= '0;
         taken_arrival <= '0;
-        taken_slot <= 1'b0;
-      end else if (q_pop[2*e +: 2] != 2'b00) begin
-        taken_page[taken_slot] <= popped.head;
-        taken_arrival[taken_slot] <= popped.arrival;
-        taken_slot <= !taken_slot;
+      end else begin
+        taken_page <= {taken_page[TAKEN_RECORDS-2:0], popped.head};
+        taken_arrival <= {taken_arrival[TAKEN_RECORDS-2:0], popped.arrival};
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         engine_arrival[e] <= '0;
-      else if (walk_started[e] && walk_start_page[e] == taken_page[0])
-        engine_arrival[e] <= taken_arrival[0];
-      else if (walk_started[e] && walk_start_page[e] == taken_page[1])
-        engine_arrival[e] <= taken_arrival[1];
+      else if (walk_started[e])
+        for (int i = TAKEN_RECORDS - 1; i >= 0; i--)
+          if (walk_start_page[e] == taken_page[i])
+            engine_arrival[e] <= taken_arrival[i];
     end
   end
 
@@ -839,7 +849,8 @@ module pta_dispatch #(
     .buf_rd_addr(buf_rd_addr),
     .buf_rd_tag(buf_rd_tag),
     .walk_started(walk_started),
-    .walk_start_page(walk_start_page)
+    .walk_start_page(walk_start_page),
+    .engine_busy(engine_busy)
   );
 
 endmodule

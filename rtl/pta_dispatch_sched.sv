@@ -36,7 +36,8 @@ module pta_dispatch_sched #(
   output logic [8:0]                          buf_rd_addr,
   output pta_pkg::line_tag_t                  buf_rd_tag,
   output logic [ENGINES-1:0]                  walk_started,
-  output pta_pkg::page_t [ENGINES-1:0]        walk_start_page
+  output pta_pkg::page_t [ENGINES-1:0]        walk_start_page,
+  output logic [ENGINES-1:0]                  engine_busy
 );
 
   import pta_pkg::*;
@@ -287,6 +288,7 @@ module pta_dispatch_sched #(
     end
 
     assign walk_start_page[e] = request[e].start.page;
+    assign engine_busy[e] = walk[e].active || waiting[e];
   end
 
   // host engine first, then the next one, then round robin

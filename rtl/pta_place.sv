@@ -31,6 +31,7 @@ module pta_place #(
   output logic [ENGINES-1:0] next_engine,
   output logic host_start,
   input  logic [ENGINES-1:0][pta_pkg::ARRIVAL_BITS-1:0] engine_arrival,
+  input  logic [ENGINES-1:0] engine_busy,
   output logic [ENGINES-1:0] task_applied
 );
 
@@ -248,12 +249,13 @@ module pta_place #(
   end
 
   // read scheduler hints
-  // The next engine is the one that a packet end would choose now, or the next in turn when no
-  // other engine has a beat ready.
+  // The next engine is the earliest in arrival order among the others with a beat ready or a line
+  // walk or request in the scheduler, so that an engine whose lines are still to be read is filled
+  // before its record reaches the host stream. Without one it is the next in turn.
   logic [ENGINES-1:0] next_choice;
 
   assign host_engine = grant;
-  assign next_choice = first_arrival(engine_valid & ~grant, grant_index, arrived_before);
+  assign next_choice = first_arrival((engine_valid | engine_busy) & ~grant, grant_index, arrived_before);
   assign next_engine = (next_choice != '0) ? next_choice : {grant[ENGINES-2:0], grant[ENGINES-1]};
 
   // packet length
