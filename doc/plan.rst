@@ -509,12 +509,15 @@ An engine whose next segment lies further on has none. Where only one other engi
 engine must take every line until the host stream reaches it and then for three more cycles, which
 its first credit needs to return through its port stage, output queue and input FIFO. It has room
 for twelve lines at most, less the lines of its packet that it took in cycles that the host engine
-could not use. The cycles lost are the lines held by the host engine, plus three, less the room
-of the next engine. Connections 0 to 7 with ``ENGINES`` = 3 show
-it at the walk end of engine 2, whose next segment lies six segments on while engine 0 holds the
-four segments between. A walk that stops at a PDU start (section Context turnaround) loses cycles
-in the same way when no other engine holds work, which is the loss of the sets with several
-connections on one thread.
+could not use. The cycles lost are the lines held by the host engine, plus three, less the room of
+the next engine. Connections 0 to 7 with ``ENGINES`` = 3 show it at the walk end of engine 2, whose
+next segment lies six segments on while engine 0 holds the four segments between.
+
+Where the host stream changes engine every few cycles, as with the three-beat header records of
+PDUs that are not placed, every engine with work can be full, and a change then costs up to three
+cycles. A walk that stops at a PDU start (section Context turnaround) loses cycles in the same way
+when no other engine holds work, which is the loss of the sets with several connections on one
+thread.
 
 The table gives the rates with the buffer full, 8 KB Data-In with both digests and 1,460-byte
 segments of each connection in turn, counted over 20,000 cycles that begin 6,000 cycles after the
@@ -559,7 +562,7 @@ the RTL of this revision.
    * - 0 to 15, not placed
      - 998.8
      - 999.4
-     - header records, engine change with work on two engines
+     - header records, engine changes with every engine full
    * - 3 alone
      - 995.7
      -
