@@ -373,6 +373,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
   logic start_reserve;
   logic [6:0] give_back_pages;
   logic [6:0] give_back_add;
+  logic [2:0] deferred_pages;
+  logic [1:0] deferred_index;
+  logic defer_held;
+  logic deferred_return;
 
   always_comb begin
     control_reserve = state == PARK_RESERVE || state == HOLD_RESERVE;
@@ -405,10 +409,11 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         reserve_busy <= 1'b1;
       if (resv_ack)
         reserve_busy <= 1'b0;
+      // a deferred return comes only in PICK or FINISH, where no job gives pages back
       if (page_op.give_back)
-        give_back_pages <= give_back_add;
+        give_back_pages <= deferred_return ? 7'(deferred_pages) : give_back_add;
       else
-        give_back_pages <= give_back_pages + give_back_add;
+        give_back_pages <= give_back_pages + (deferred_return ? 7'(deferred_pages) : give_back_add);
     end
   end
 
@@ -433,7 +438,7 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
         job_ends = context_now[119:117];
 
         // a hold that is still owed was never counted, so its pages leave without a give-back
-        if (job_ready && !(settle && !victim_other) && !owed[hand])
+        if (job_ready && !(settle && !victim_other) && !owed[hand] && !defer_held)
           give_back_add = 7'(context_now[116:114]);
       end
       PUSH_SEGMENT: begin
@@ -543,6 +548,10 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
                      |-> walk.list_release[i] == (3'(i) < walk.list_count - walk.pending_pages));
   end
 
+  // a deferred give-back is never overwritten
+  assert property (@(posedge clk) disable iff (!rst_n) state == PUSH_HELD && job_ready && defer_held && !owed[hand]
+                   |-> deferred_pages == 3'd0);
+
   // one page free per cycle on page_op
   assert property (@(posedge clk) disable iff (!rst_n) !(walk.list_pop && walk.skip_free_pending));
 
@@ -584,10 +593,15 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
 
     // A record taken while the other slot's walk has not stored its context may neither reserve nor give back
     // pages, because a hold that the walk leaves is counted first. It waits for that walk when it parks or its
-    // connection has held or parked pages, so no such connection can be a victim of the hold.
+    // connection has parked pages, so no such connection can be a victim of the hold. The held unit of a
+    // segment is queued at once, and its pages are given back in PICK or FINISH once that walk has stored
+    // its context and its hold has been counted.
     spare_busy = slot_busy[{thread, !slot}] || owed[{thread, !slot}];
-    early_hazard = spare_busy && (held_now || parked_count != 3'd0
-                                  || (record.kind == REC_SEGMENT && !unframed_now && segment_ahead));
+    early_hazard = spare_busy && ((held_now && (record.kind != REC_SEGMENT || deferred_pages != 3'd0))
+                                  || parked_count != 3'd0 || (record.kind == REC_SEGMENT && !unframed_now && segment_ahead));
+    defer_held = spare_busy && !victim_mode;
+    deferred_return = (state == PICK || state == FINISH) && deferred_pages != 3'd0 && !slot_busy[deferred_index]
+                      && !owed[deferred_index] && !settle;
 
     // held units to count, thread 0 first and slot 0 first, since the order of different connections is free
     owed_threads = {owed[3] || owed[2], owed[1] || owed[0]};
@@ -797,12 +811,21 @@ module pta_framer #(parameter int ENGINE_ID = 0) (
       mk_busy <= 1'b0;
       control_unframe <= 1'b0;
       control_unframe_wait <= 1'b0;
+      deferred_pages <= '0;
+      deferred_index <= '0;
     end else begin
       q_pop <= '0;
       mk_done <= 1'b0;
       control_unframe <= 1'b0;
       discard_index <= match_index;
       control_unframe_wait <= (control_unframe || control_unframe_wait) && walk_unframe;
+
+      if (deferred_return)
+        deferred_pages <= '0;
+      if (state == PUSH_HELD && job_ready && !(settle && !victim_other) && !owed[hand] && defer_held) begin
+        deferred_pages <= context_now[116:114];
+        deferred_index <= {thread, !slot};
+      end
 
       if (context_store)
         context_dirty[context_store_index] <= 1'b1;

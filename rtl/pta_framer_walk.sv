@@ -407,7 +407,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   logic early_hit;
   logic [19:0] early_length;
   logic [8:0] early_tag;
+  logic early_placed;
   logic early_clk;
+  logic [1:0][8:0] slot_task;
+  logic task_loaded;
   logic lookup_done;
   logic decision_known;
   logic decision_now;
@@ -1185,12 +1188,14 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                               && tasks_unapplied == 3'd0;
   assign need_base_lookup = task_state == TASK_IDLE && live && !unframed && in_data && placed && !base_valid && tasks_unapplied == 3'd0;
 
-  // The task of a placed PDU is read again within its last 128 bytes, because the next header of the
-  // connection mostly names the same task, and a lookup made once its tag arrives would stop the walk at byte
-  // 44. The read is not made on the job's last line, where it would hold off the next job's start.
+  // The task of a PDU is read again within its last 128 bytes, because the next header of the connection
+  // mostly names the same task, and a lookup made once its tag arrives would stop the walk at byte 44. The
+  // read is not made on the job's last line, where it would hold off the next job's start. The context of a
+  // PDU that is not placed keeps no task index, so its walk reads the task named by the last header with data
+  // in its slot number. A wrong guess only misses, because the hit compares the tag with the index read.
   assign need_early_lookup = (task_state == TASK_IDLE || (task_state == TASK_DONE && !task_for_header))
                              && !need_header_lookup && !need_base_lookup && !early_valid && walk_running && live
-                             && !unframed && in_data && placed && base_valid && out_left[23:7] == 17'd0
+                             && !unframed && in_data && (base_valid || !placed) && out_left[23:7] == 17'd0
                              && !(head_valid && head_last) && tasks_unapplied == 3'd0;
 
   // The base address of a placed PDU that the next job continues is read while the current walk runs, so that
@@ -1243,6 +1248,25 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
   always_ff @(posedge early_clk) begin
     early_length <= tk_rdata[67:48];
     early_tag <= tk_rdata[76:68];
+    early_placed <= placed;
+  end
+
+  // task guesses by slot number, shared by the two threads
+  for (genvar s = 0; s < 2; s++) begin : task_guess
+    logic guess_clk;
+    logic [8:0] guess;
+
+    pta_clock_gate guess_gate (
+      .clk(clk),
+      .enable(task_loaded && live_slot == 1'(s)),
+      .scan_en(scan_en),
+      .gclk(guess_clk)
+    );
+
+    always_ff @(posedge guess_clk)
+      guess <= task_index;
+
+    assign slot_task[s] = guess;
   end
 
   pta_clock_gate packet_gate (
@@ -1575,6 +1599,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       task_early <= 1'b0;
       ahead_valid <= 1'b0;
       early_valid <= 1'b0;
+      task_loaded <= 1'b0;
       held_page <= '0;
       digest_miss <= '0;
       header_checked <= 1'b0;
@@ -1590,6 +1615,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
       remaining_out <= 5'd17;
     end else begin
       unframe_event <= 1'b0;
+      task_loaded <= 1'b0;
       if (seq_pending)
         seq_high <= seq_high_next;
       if (seq_pending || seq_next_due)
@@ -1720,7 +1746,10 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
                   position <= placed_now ? 24'(header_offset[19:0]) : 24'd0;
                   placed <= placed_now;
                   task_index <= header_itt[8:0];
-                  base_valid <= placed_now;
+                  task_loaded <= 1'b1;
+
+                  // the base in hand belongs to the task only when the early read was made in a placed PDU
+                  base_valid <= placed_now && (early_placed || !early_hit);
                 end
               end
             end else if (!skipping && !unframed) begin
@@ -1842,7 +1871,7 @@ module pta_framer_walk #(parameter int ENGINE_ID = 0) (
           region_fresh <= load_flags[36:35] == 2'd0;
           placed <= load_value[94] && load_flags[36:35] == 2'd1;
           pad_bytes <= load_value[96:95];
-          task_index <= load_value[105:97];
+          task_index <= (load_value[94] && load_flags[36:35] == 2'd1) ? load_value[105:97] : slot_task[take_slot[0]];
           position <= (load_value[94] && load_flags[36:35] == 2'd1) ? 24'(load_value[125:106]) : load_value[120:97];
           base_valid <= ahead_valid;
           packet_open <= 1'b0;
