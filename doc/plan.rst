@@ -557,13 +557,13 @@ the RTL of this revision (runs/throughput-uneven.rst).
      -
      - two passes per PDU
    * - 0 and 6 (0 and 10) alternating
-     - 993.6
-     - 993.6
-     - two passes per PDU, context turnaround at a header cut by a segment edge
+     - 995.3
+     - 995.3
+     - two passes per PDU, a task lookup at a header cut by a segment edge
    * - 0 and 6 (0 and 10) alternating, not placed
-     - 986.7
-     - 986.7
-     - two passes and a task lookup per PDU
+     - 995.1
+     - 995.1
+     - two passes per PDU, a task lookup at a header cut by a segment edge
    * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
      - 999.9
      -
@@ -625,18 +625,20 @@ the measured figure is in runs/.
 
 Two connections that alternate 1,460-byte segments on one thread cost the walk no cycle at a change
 of connection when the segment before ends inside the data of a PDU, because the next segment
-starts behind its last line while its context is stored a cycle later. A Data-In BHS of the task
-in hand finds that task read again near the end of the placed PDU before it, so it does not wait for
-its lookup. A Data-In that is not placed has no such read, and its BHS stops at byte 44 for a task
-lookup of four cycles. The walk then takes 92 cycles per 92-beat segment and 94 where a PDU starts. The two
-extra cycles are the passes of the lines that hold the end of one region and the start of the
-next, the data digest and the BHS, and the BHS digest and the data, since a pass walks one region.
-They hold the steady rate of such a thread just below one beat per cycle, at about 995 beats per
-1,000 cycles with 8 KB data PDUs, and the segment buffer hides them for a few segments only. Over
-20,000 cycles the rate is lower (table in section Read bus with the buffer full), because a BHS cut
-by a segment edge is read again only after the walk of the other connection has stored its context
-and its hold is counted, which leaves the walk idle for about 19 cycles.
+starts behind its last line while its context is stored a cycle later. A segment whose connection
+holds the start of a BHS begins with that held unit. The thread control queues the held unit and the
+segment while the walk of the other connection goes on, so the held unit starts in the cycle in which
+that walk stores its context. Only the return of the held pages waits for that store and for the
+count of any hold that it leaves.
 
+A Data-In BHS finds the task of the PDU before it read again near the end of that PDU, placed or
+not, so it does not wait for its lookup. A BHS cut by a segment edge is the exception, because the
+job start of its held unit drops that read, and it stops at byte 44 for a lookup of about four
+cycles. The walk then takes 92 cycles per 92-beat segment and 94 where a PDU starts. The two extra
+cycles are the passes of the lines that hold the end of one region and the start of the next, the
+data digest and the BHS, and the BHS digest and the data, since a pass walks one region. They hold
+such a thread just above 995 beats per 1,000 cycles with 8 KB data PDUs, as they do one connection
+alone (table in section Read bus with the buffer full).
 
 Revisions
 ---------

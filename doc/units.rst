@@ -684,8 +684,8 @@ and their pages stay uncounted unless the run ends with them still held. The con
 hold as owed and counts its pages against the cap in PICK, before it takes a record, or in FINISH,
 before it serves a record of the same thread. Thread 0 and slot 0 are served first when several
 holds wait, because they belong to different connections, whose order is free. A record that was already waiting for the
-thread starts again after that decision, and a record taken before the store waits for it when it
-would reserve or give back pages (see Context slots). When a reservation is refused, the control adds up the parked pages of each connection in
+thread starts again after that decision, and a record taken before the store waits for it or defers
+its page returns until then (see Context slots). When a reservation is refused, the control adds up the parked pages of each connection in
 the thread's park table, one entry per cycle. The connection that asked also counts the pages of its
 new segment, or for a hold the held pages of its last segment. The connection with the most pages
 becomes unframed, and a tie goes to the connection that asked and then to the lowest table index.
@@ -710,11 +710,16 @@ segment that continues the walk of its connection keeps the address it has.
 A Data-In BHS stops the walk at byte 44 until the placement decision can be made, because the
 decision needs the buffer offset in bytes 40 to 43 and the task context named by the initiator task
 tag in bytes 16 to 19. A lookup made once the tag has been walked takes about six cycles, while
-bytes 20 to 43 take two or three passes. Within the last 128 bytes of a placed PDU the walker
-therefore reads the context of that PDU's task again, and the next BHS of the connection takes its
-valid bit, tag check and buffer length from that read when its tag names the same task. Its base
-address is the one in hand. A read still in flight when the next BHS begins is completed and kept
-for it, because behind a short data segment it often is. Any job start and the end of the BHS drop
+bytes 20 to 43 take two or three passes. Within the last 128 bytes of a PDU the walker therefore
+reads the context of that PDU's task again, and the next BHS of the connection takes its valid bit,
+tag check and buffer length from that read when its tag names the task that was read. The context of
+a PDU that is not placed keeps no task index, so a walk that starts inside such a PDU reads the task
+named by the last header with data that the walker ended in the same slot number. The walker keeps
+one such index for slot 0 and one for slot 1, shared by its two threads, and a guess that names
+another task only misses. The base address of a placed PDU is the one in hand when the read was made
+inside a placed PDU. Otherwise it is read after the BHS, as for a later segment of a placed PDU. A
+read still in flight when the next BHS begins is completed and kept for it, because behind a short
+data segment it often is. Any job start and the end of the BHS drop
 the early read, so a task command of the connection, which is a job of its own, is seen by every BHS
 walked after it. A BHS that names another task is looked up as before. The decision is taken in the
 pass that ends the BHS when the task context is in by then, and otherwise registered once it is.
@@ -805,10 +810,14 @@ only when no job of its slot is queued, sent or not.
 
 A record that is taken before the walk of the other slot has stored its context would be handled
 ahead of any hold that walk leaves. It therefore waits for that walk, and for the count of its
-hold, when it parks or when its connection has held bytes or parked segments, since each of these
-reserves pages or gives them back. Every hold of a thread is thus counted before the later parks
-and page returns of that thread, and the connection of an early record cannot be chosen as the
-victim of that hold.
+hold, when it parks or when its connection has parked segments, since these reserve pages or give
+them back. A command waits the same way when its connection has held bytes. A segment whose
+connection has held bytes does not wait. Its held unit and the segment are queued at once, and the
+return of the held pages is deferred until the other walk has stored its context and its hold has
+been counted, in PICK or FINISH. One return can be deferred at a time, so a second such segment
+waits for the walk as before. Every hold of a thread is thus counted before the later parks and
+page returns of that thread. The connection of an early record cannot be chosen as the victim of
+that hold, because a victim has parked segments or is the connection that asked.
 
 After a segment of a framed connection with parked segments is queued, the look-through of the park
 table waits in SCAN_WAIT until the walk has stored its context, and asks a live walk to store. The
