@@ -2446,10 +2446,10 @@ module pta_tb;
   endfunction
 
   // The rate cases end the backpressure run, which prints no figure, so that a case below its minimum
-  // does not take the figures of the single run out of the sign-off report. shared_placed,
-  // shared_unplaced, eight_placed and sixteen_unplaced fail on the current RTL and run only alone
-  // (+test=NAME) until they pass, because a failing run leaves coverage and mutants without a result.
-  string backpressure_rate_cases[$] = '{"sustained", "uneven"};
+  // does not take the figures of the single run out of the sign-off report. eight_placed and
+  // sixteen_unplaced fail on the current RTL and run only alone (+test=NAME) until they pass, because a
+  // failing run leaves coverage and mutants without a result.
+  string backpressure_rate_cases[$] = '{"sustained", "uneven", "shared_placed", "shared_unplaced"};
 
   task automatic run_rate_cases();
     foreach (backpressure_rate_cases[index]) begin
