@@ -510,7 +510,9 @@ engine must take every line until the host stream reaches it and then for three 
 its first credit needs to return through its port stage, output queue and input FIFO. It has room
 for twelve lines at most, less the lines of its packet that it took in cycles that the host engine
 could not use. The cycles lost are the lines held by the host engine, plus three, less the room of
-the next engine. Connections 0 to 7 with ``ENGINES`` = 3 show it at the walk end of engine 2, whose
+the next engine. That room is often only the six lines of its input FIFO, because the lines that it
+took while the host engine paused at a PDU start stay in its output queue and port stage until the
+host stream reaches it. Connections 0 to 7 with ``ENGINES`` = 3 show it at the walk end of engine 2, whose
 next segment lies six segments on while engine 0 holds the four segments between.
 
 Where the host stream changes engine every few cycles, as with the three-beat header records of
@@ -535,7 +537,8 @@ the RTL of this revision.
      - 1000.0
      - 1000.0
      -
-   * - 0 to 15, 0 to 3, 0 to 4, 0 to 9, 56 209 154 234, 247 189 251 144 158 167 117
+   * - 0 to 15, 0 to 3, 0 to 4, 0 to 9, 56 209 154 234, 95 120 140 105,
+       247 189 251 144 158 167 117
      - 1000.0
      -
      -
@@ -548,40 +551,36 @@ the RTL of this revision.
      -
      - engine change with work on two engines
    * - two sets of 16 connections (``tests/cases/rates.txt``)
-     - 999.8 and 999.9
+     - 999.95 and 999.95
      -
-     - engine change with work on two engines
-   * - 95 120 140 105
-     - 998.9
-     -
-     - engine change with work on two engines
+     - walk end with work on one other engine
    * - 0 to 7
-     - 999.1
+     - 999.35
      - 1000.0
-     - engine change with work on two engines
+     - walk end with work on one other engine
    * - 0 to 15, not placed
-     - 998.8
-     - 999.4
+     - 998.85
+     - 999.45
      - header records, engine changes with every engine full
    * - 3 alone
      - 995.7
      -
      - two passes per PDU
    * - 0 and 6 (0 and 10) alternating
-     - 993.6
-     - 993.6
+     - 993.65
+     - 993.65
      - two passes per PDU, context turnaround at a header cut by a segment edge
    * - 0 and 6 (0 and 10) alternating, not placed
-     - 986.7
-     - 986.7
+     - 986.75
+     - 986.75
      - two passes and a task lookup per PDU
    * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
-     - 999.6
+     - 999.65
      -
      - engine change with work on two engines
 
-The requirement of one beat per cycle is therefore met for eleven of the nineteen sets on more than
-one engine, and missed by up to 1.2 beats per 1,000 cycles in the others.
+The requirement of one beat per cycle is therefore met for twelve of the nineteen sets on more than
+one engine, and missed by up to 1.15 beats per 1,000 cycles in the others.
 
 Two connections of one thread, and one connection alone, lose their cycles in the walk, because no
 other engine covers them (section Context turnaround).

@@ -967,9 +967,12 @@ only at record boundaries. The descriptor enters the descriptor FIFO with the la
 that head and the tail of the last beat, with the length field set to the bytes taken, and leaves
 the FIFO only after that last beat has been transferred on the host data channel. A head transfer
 of count 0 passes nothing to the host. A record without a packet becomes a descriptor only, taken
-from its data lanes. The FIFO holds two descriptors and is filled in this order of
+from its data lanes. The FIFO holds three descriptors and is filled in this order of
 priority: RESTART after each reset, completions of the configuration unit, the completion of a task
-command, and engine records.
+command, and engine records. The third entry is needed because a descriptor leaves the FIFO two cycles
+after the last beat of its packet is taken at the earliest, and every take needs a free entry. With
+two entries, a descriptor-only record that follows a packet end would stop the host stream for a
+cycle.
 
 ``host_engine`` is the grant. ``next_engine`` is the engine other than the grant, among those with a
 record ready or with lines still to read (``engine_busy``), whose line walk reads the earliest record

@@ -38,7 +38,7 @@ module pta_place #(
   import pta_pkg::*;
 
   localparam int INDEX_BITS = $clog2(ENGINES);
-  localparam int DESC_FIFO_DEPTH = 2;
+  localparam int DESC_FIFO_DEPTH = 3;
 
   typedef struct packed {
     logic has_packet;
