@@ -551,36 +551,36 @@ the RTL of this revision.
      -
      - engine change with work on two engines
    * - two sets of 16 connections (``tests/cases/rates.txt``)
-     - 999.95 and 999.95
+     - 999.9 and 999.9
      -
      - walk end with work on one other engine
    * - 0 to 7
-     - 999.35
+     - 999.3
      - 1000.0
      - walk end with work on one other engine
    * - 0 to 15, not placed
-     - 998.85
-     - 999.45
+     - 998.8
+     - 999.4
      - header records, engine changes with every engine full
    * - 3 alone
      - 995.7
      -
      - two passes per PDU
    * - 0 and 6 (0 and 10) alternating
-     - 993.65
-     - 993.65
+     - 993.6
+     - 993.6
      - two passes per PDU, context turnaround at a header cut by a segment edge
    * - 0 and 6 (0 and 10) alternating, not placed
-     - 986.75
-     - 986.75
+     - 986.7
+     - 986.7
      - two passes and a task lookup per PDU
    * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
-     - 999.65
+     - 999.6
      -
      - engine change with work on two engines
 
 The requirement of one beat per cycle is therefore met for twelve of the nineteen sets on more than
-one engine, and missed by up to 1.15 beats per 1,000 cycles in the others.
+one engine, and missed by up to 1.2 beats per 1,000 cycles in the others.
 
 Two connections of one thread, and one connection alone, lose their cycles in the walk, because no
 other engine covers them (section Context turnaround).
