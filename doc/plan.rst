@@ -538,30 +538,48 @@ the RTL of this revision.
      - 1000.0
      -
    * - 0 to 15, 0 to 3, 0 to 4, 0 to 9, 56 209 154 234, 95 120 140 105,
-       247 189 251 144 158 167 117
+       247 189 251 144 158 167 117, 234 129 125 27 34 106, 127 225 5 12 165 20 119
      - 1000.0
      -
      -
-   * - 72 221 230 86 128 214, 10 173 15 76 38 199 84 22 136 203
+   * - 0 to 4, 0 to 7, 72 221 230 86 128 214, 10 173 15 76 38 199 84 22 136 203, 241 180 137
+       63 78 39 56 189 233 65 129 225 22 27 45 170
      -
      - 1000.0
      -
-   * - 0 6 1 7 2 8 3 9 4 10 5 11
+   * - 0 6 1 7 2 8 3 9 4 10 5 11 (``ENGINES`` = 5: 0 10 1 11 to 9 19)
      - 999.9
-     -
-     - engine change with work on two engines
+     - 999.9
+     - walk end with work on one other engine
    * - two sets of 16 connections (``tests/cases/rates.txt``)
      - 999.9 and 999.9
      -
      - walk end with work on one other engine
+   * - 190 33 24 97 99 130 28 90 160 250 155
+     -
+     - 999.9
+     - walk end with work on one other engine
    * - 0 to 7
      - 999.3
-     - 1000.0
+     -
      - walk end with work on one other engine
+   * - 156 171 178 129 177 11 161 130 28 90 160 250 155, 139 8 131 118 132 255 23 107 145 96 18
+       129 156 13 61 223
+     - 998.8 and 998.8
+     -
+     - walk end with work on one other engine
+   * - 97 8 173 46 82 53
+     - 996.2
+     -
+     - walk end with work on one other engine, pauses at PDU starts on shared threads
    * - 0 to 15, not placed
      - 998.8
      - 999.4
      - header records, engine changes with every engine full
+   * - 97 8 173 46 82 53, not placed
+     - 992.5
+     -
+     - header records, pauses at PDU starts on shared threads
    * - 3 alone
      - 995.7
      -
@@ -577,10 +595,11 @@ the RTL of this revision.
    * - ``pta_pi``, ``PI_CONTROL`` = 0xF, 0 to 15, 16-block Data-In
      - 999.6
      -
-     - engine change with work on two engines
+     - walk end with work on one other engine
 
-The requirement of one beat per cycle is therefore met for twelve of the nineteen sets on more than
-one engine, and missed by up to 1.2 beats per 1,000 cycles in the others.
+The requirement of one beat per cycle is therefore met for sixteen of the twenty-eight sets on more
+than one engine, and missed by up to 7.5 beats per 1,000 cycles in the others. Every set that misses
+it has two or more connections on one thread or sends header records.
 
 Two connections of one thread, and one connection alone, lose their cycles in the walk, because no
 other engine covers them (section Context turnaround).

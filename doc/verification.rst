@@ -127,14 +127,15 @@ bist run is a directed sequence. The split run reads four more cases, each after
 six (``order_unframed``, ``order_parked``, ``order_skip``, ``order_extend``, ``order_pages`` and
 ``window_edge``), the errors run reads ``skip_release`` and ``framing_edges``, the headers run reads
 ``short_placed``, and the overflow run ends with the case ``overflow_hold`` after a reset, without
-random stalls, and then ``capacity``. The backpressure run ends with the rate cases ``sustained``
-and ``uneven``, and the reset run with ``reset_hold``, each after a reset. The rate cases stand in a
+random stalls, and then ``capacity``. The backpressure run ends with the rate cases ``sustained``,
+``uneven``, ``shared_placed`` and ``shared_unplaced``, and the reset run with ``reset_hold``, each
+after a reset. The rate cases stand in a
 run that prints no figure, because a run that fails gives the sign-off report none of its figures.
 The backpressure run takes them from the list ``backpressure_rate_cases`` of the testbench.
 ``+test=NAME`` runs the rate case NAME alone, for uneven, shared_placed, shared_unplaced,
-eight_placed and sixteen_unplaced. The last four fail on the current RTL and run only alone, and as
-connection sets in ``make rates``, because a failing run leaves the sign-off's coverage and mutants
-without a result. A rate case joins the list once it passes. Each later case prints its name when it
+eight_placed and sixteen_unplaced. eight_placed and sixteen_unplaced fail on the current RTL and run
+only alone, and as connection sets in ``make rates``, because a failing run leaves the sign-off's
+coverage and mutants without a result. A rate case joins the list once it passes. Each later case prints its name when it
 starts. Every run ends with the page audit (section Page audit). The random stalls are laid over the
 case's own ready controls, so a host stall of the case still holds while they run. Each run takes
 its seed from the plusarg ``+seed``, which is 1 in the sign-off runs. Directed sequences form their
@@ -1381,7 +1382,7 @@ the prefix ``bench_``.
        case uneven of the backpressure run
      - at least 1000, checked by the run
    * - ``shared_placed_beats_per_kcycle``, ``shared_unplaced_beats_per_kcycle``
-     - The same, in the cases shared_placed and shared_unplaced, each run alone
+     - The same, in the cases shared_placed and shared_unplaced of the backpressure run
      - at least 995, checked by the case
    * - ``eight_placed_beats_per_kcycle``, ``sixteen_unplaced_beats_per_kcycle``
      - The same, in the cases eight_placed and sixteen_unplaced, each run alone
@@ -1948,6 +1949,15 @@ without assertions, so they run only in ``make context-spacing``, where a failed
    * - ``seq_next_due``
      - Never set with ``seq_pending``
      - In every cycle
+   * - Copy of BHS bytes 0 to 7
+     - The first eight bytes of the header entry of the output queue
+     - While the BHS has bytes
+   * - Copy of BHS bytes 16 to 19 (initiator task tag)
+     - The tag bytes of the entry after the header entry
+     - From byte 20 of the BHS on
+   * - ``placement_offset``, copy of bytes 40 to 43
+     - The buffer offset in the third entry
+     - From byte 44 of a Data-In BHS on
 
 Each assertion was seen to fire on a copy of the RTL in the build folder, not committed, whose bench
 was built as ``make context-spacing`` builds it. A plusarg of the copy selects one fault, and all
@@ -1998,6 +2008,21 @@ failed.
    * - ``digest_miss`` loads in every cycle, not only at a check
      - ``digest_bad``
      - all twelve, at 126 ns
+   * - The copy of bytes 0 to 7 loads without the enable of an open header
+     - copy of bytes 0 to 7
+     - headers and workload (the other runs were not read)
+   * - The tag copy follows the wrong entry
+     - tag copy
+     - headers and workload (the other runs were not read)
+   * - The offset copy skips pass cycles
+     - ``placement_offset``
+     - headers and workload (the other runs were not read)
+
+The context arbiter asserts that every sweep write finds its task write data register at zero with
+no placement grant beside it, since that register loads only on placement grants and the sweep
+writes whatever it holds. On a copy of ``pta_ctxarb`` whose register resets to all ones, built as
+``make context-spacing`` builds the bench, the reset run stopped at 12,673 ns with the assertion
+failed.
    * - The CRC32C unit reads its residue table one entry off
      - ``digest_bad``
      - all but bist, first in reset at 5,065 ns
@@ -2135,8 +2160,8 @@ State
    * - Item
      - State at this revision
    * - Reference model and case generator
-     - Written for ``ENGINES`` = 3. Case files exist for the thirty cases that the runs read and
-       the four rate cases that run alone, and the model's own tests pass.
+     - Written for ``ENGINES`` = 3. Case files exist for the thirty-two cases that the runs read and
+       the two rate cases that run alone, and the model's own tests pass.
    * - Final revision: specification, model and cases
      - Written. ``make model-check`` passes its 41 tests, and ``tests/cases/pi`` holds nine case
        folders.
@@ -2294,7 +2319,11 @@ list's hold passed the design and bench checks, and one for the walker copy that
 free failed the order and errors runs at the page audit.
 
 The survivors on commit 3ae98ad were mutants 6, 18 and 20 and control mutant 96, as on commit
-1482cf5 before the edge mask. Each is of a
+1482cf5 before the edge mask. ``make mutants SIGNOFF_CORES=4`` on commit e4917a7 caught 27 of 30 and
+19 of 20 in control logic, with 98.29% of lines and 97.36% of branches covered. Its survivors were
+mutants 7, 19 and 20 and control mutant 96, of the same kinds as 6, 18, 20 and 96 below. The
+survivor of commit 8810493 in the arrival numbers (``taken_arrival`` bit 2 stuck at 0) is no longer
+drawn, because the record history that holds it was rewritten for the ingress rate. Each is of a
 kind in the table below, and none changes anything at the ports within what the interface
 specification defines.
 
@@ -2338,13 +2367,15 @@ specification defines.
 Known misses of the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run passes with all its cases on the RTL of commit 8810493. The rate cases shared_placed,
-shared_unplaced, eight_placed and sixteen_unplaced, run alone, are below their minimum (section Rate
-with the segment buffer full). Added to ``backpressure_rate_cases`` on a scratch copy of the
-testbench, they made the backpressure run fail in exactly these four cases while the other eleven
-runs passed (``signoff run signoff/pta.toml --only lock,design,bench``). That run then took 23.7 s
-and the twelve runs 58 s in all, against 40 s, so they do not fit the sign-off's time as they stand.
-The case uneven failed on commit 373a147 and passes since commit 8810493. The cases below test
+Every run passes with all its cases on the RTL of commit e4917a7, the cases shared_placed and
+shared_unplaced of the backpressure run included (995 and 995). The rate cases eight_placed and
+sixteen_unplaced, run alone, are below their minimum (999.3 and 998.8, section Rate with the segment
+buffer full). On the RTL of commit 8810493 all four failed, and added to
+``backpressure_rate_cases`` on a scratch copy of the testbench they made the backpressure run fail
+in exactly these four cases while the other eleven runs passed. With the two shared cases in, the
+twelve runs take 44 to 55 s in all in ``make bench`` and ``make mutants`` beside other jobs, above
+the 40 s that the sign-off advises, and eight_placed and sixteen_unplaced would add about 7 s. The
+case uneven failed on commit 373a147 and passes since commit 8810493. The cases below test
 faults that the RTL no longer has. On commit 5f32e01 each passes in ``make bench`` and ``make
 bench-pi``, and the power-up run in ``make context-spacing``.
 
@@ -2400,10 +2431,10 @@ bench-pi``, and the power-up run in ``make context-spacing``.
      - No assertion of the design fires after a power-up from random register contents (section
        Context write spacing)
 
-Two throughput figures of the runs miss the requirement of 1000 beats per 1000 cycles, and so do the
-four rate cases that run alone and eleven sets of ``make rates``. Each is counted with the segment
-buffer full (section Rate with the segment buffer full), on the RTL of commit 8810493. The workload
-run reads 1000 since that commit (998 before).
+Four throughput figures of the runs miss the requirement of 1000 beats per 1000 cycles, and so do
+the two rate cases that run alone and twelve sets of ``make rates`` with connections on more than
+one engine. Each is counted with the segment buffer full (section Rate with the segment buffer full),
+on the RTL of commit e4917a7. The workload run reads 1000 since commit 8810493 (998 before).
 
 .. list-table::
    :header-rows: 1
@@ -2426,21 +2457,23 @@ run reads 1000 since that commit (998 before).
        across a region end would need a second CRC32C unit in each engine and an output queue that
        closes one packet and opens the next in the same cycle (run record RTL changes after the
        freeze).
-   * - ``shared_placed_beats_per_kcycle`` and ``shared_unplaced_beats_per_kcycle``, cases run alone
-     - 993 and 986
-     - The same thread over 20,000 cycles. A BHS cut by a segment edge is read again only after the
-       walk of the other connection has stored its context, and a Data-In that is not placed waits
-       at byte 44 for its task lookup (runs/throughput-uneven.rst).
+   * - ``shared_placed_beats_per_kcycle`` and ``shared_unplaced_beats_per_kcycle``, backpressure run
+     - 995 and 995
+     - The same thread over 20,000 cycles (995.3 and 995.1 in ``make rates``). They pass their
+       minimum of 995 and miss the requirement by the two passes at each PDU start.
    * - ``eight_placed_beats_per_kcycle`` and ``sixteen_unplaced_beats_per_kcycle``, cases run alone
-     - 994 and 998
-     - 19,894 and 19,972 beats in 20,000 cycles, lowest 1,000-cycle spans 983 and 987. The sets 0 to
-       7 placed and 0 to 15 not placed of ``make rates`` read the same, with the cause of the row
-       below.
-   * - ``rate_beats_per_kcycle``, eleven sets of ``make rates``
-     - 994.7 to 999.9
-     - An engine whose next segment lies more than about four segments on in the ingress has none
-       when its walk ends, and where only one other engine holds work, that engine has room for
-       fewer lines than are in flight (design plan, section Read bus with the buffer full).
+     - 999 and 998
+     - 19,987 and 19,977 beats in 20,000 cycles, lowest 1,000-cycle spans 993 and 991, so both cases
+       fail. The sets 0 to 7 placed and 0 to 15 not placed of ``make rates`` read the same, with the
+       causes of the row below.
+   * - ``rate_beats_per_kcycle``, twelve sets of ``make rates`` on more than one engine
+     - 992.5 to 999.9
+     - Every such set has two or more connections on one thread or sends header records. At the walk
+       end of the engine on the host stream only one other engine holds work, and it has room for
+       fewer lines than are in flight, because it took lines into its output queue while the host
+       engine paused at a PDU start. With header records the host stream changes engine every few
+       beats while every engine with work is full (design plan, section Read bus with the buffer
+       full).
 
 Known weaknesses
 ----------------
@@ -2538,8 +2571,8 @@ None is covered by a run yet, except where the item says so.
   4,000 cycles, are set by the length of their cases and are shorter than the 20,000 cycles of the
   rate cases, and the figures are printed as whole beats per 1000 cycles, so a loss below one beat
   per 1000 cycles reads as 1000 in the figure. Of the sign-off runs only sustained and uneven fail
-  on a lost cycle. Of the cases run alone, eight_placed and sixteen_unplaced fail on a lost cycle,
-  and the two shared cases below 995 per 1,000 cycles.
+  on a lost cycle, and shared_placed and shared_unplaced below 995 per 1,000 cycles. Of the cases run
+  alone, eight_placed and sixteen_unplaced fail on a lost cycle.
 * The other connection sets, ``ENGINES`` = 5 and the protected traffic are measured only by ``make
   rates``, outside CI, so a change that lowers their rate is seen only when that target is run.
   Every set uses the reset thread map.

@@ -347,3 +347,166 @@ Not done
   to 15 not placed stay below one beat per cycle.
 * Two connections of one thread stay below 995 (see above).
 * Neither the traces nor the copies used for the variants are in the repository.
+
+
+Walk arrival, busy engines, descriptor FIFO and the shared thread
+=================================================================
+
+The sets of ``tests/cases/rates.txt`` were extended by the connection sets that had been measured
+only outside ``make rates`` (six random sets with ``ENGINES`` = 3, two with 5, 0 to 4 and ten pairs
+with 5) and one random set with no Data-In placed, 34 sets in all. On the RTL of commit aa64472
+(that of 8810493) 9 of them reached their minimum.
+
+Causes traced
+-------------
+
+A probe bound into a copy of the testbench, outside the repository, printed the grant, the hints,
+the credits and the fill of every engine's input FIFO, output queue and return port in each cycle.
+The cycles without a line granted matched the lost beats (106 in 0 to 7 with ``ENGINES`` = 3).
+
+* The arrival number of engine 0 in 0 to 7 stayed at 8 from cycle 1 to cycle 14,781, because the
+  start page of its walk was seldom among the last two records that it took. The thread control
+  and the walker's job queue hold up to three records beyond the one whose lines are read.
+* At cycle 531 the walk of engine 1 ended and ``next_engine`` named engine 2, which had no work,
+  because only engines with a beat ready at the placement unit could be named. Engine 0, whose
+  segment came next, got every other line and reached the host stream with about four lines.
+* A descriptor-only record after a packet end filled the two-entry descriptor FIFO, because a
+  packet's descriptor stays there until its last beat has left the host data port, and the host
+  stream stood for a cycle (cycles 1,948 to 1,950 of 95 120 140 105). The lines that the read bus
+  granted meanwhile were lost again at the next walk end.
+* Two connections of one thread: a segment whose connection had held bytes waited in the thread
+  control until the walk of the other slot had stored its context (runs of 19 and 14 idle cycles
+  in shared_placed), and a Data-In that is not placed stopped at byte 44 for its task lookup.
+
+Mends
+-----
+
+* Commit cfc7342: the dispatcher keeps the last four records that each engine took, and the newest
+  one with the walk's start page gives the arrival number. The read scheduler reports each engine
+  with a line walk or a waiting request (``engine_busy``), and the placement unit names as
+  ``next_engine`` the earliest engine in arrival order among those with a beat ready or busy.
+* Commit dbb8bec: the descriptor FIFO of the placement unit holds three entries.
+* Commit b289185: a segment whose connection has held bytes is queued at once with its held unit,
+  and only the return of the held pages waits for the other slot's walk. The early task read is
+  also made for Data-In that are not placed, with the task index of the last header with data of
+  each slot number as its guess. When such a read leads to a placed decision, the base address is
+  read again after the BHS. An earlier form of this read, which used the base in hand, gave wrong
+  PLACED addresses on a mix of placed and not placed Data-In. The case shared_mixed, in the split
+  run since commit 5db7c2c, sends such a mix, and with the reread removed two of six scratch cases
+  of that mix failed with ``descriptor out of order or wrong``.
+
+Variants measured and not kept: a history of four records without a clock gate (91,960 logic
+cells), a history of three (below the depth of the queues), the oldest match instead of the newest
+(1 to 4 998.0), and for the shared thread one task index for both slots (E5 0 to 15 not placed
+999.5 against 999.6, for 303 cells less).
+
+Rates
+-----
+
+``make rates`` (beats per 1,000 cycles, lowest 1,000-cycle span in brackets), before on commit
+aa64472 and after on commit e4917a7, which holds the three mends, the walker's header copies
+(runs/header-copies.rst) and the cell savings of that revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Set
+     - aa64472
+     - e4917a7
+   * - E3 1 to 4, 0 to 3, 0 to 9, 0 to 15, 56 209 154 234; E5 1 to 4, 72 221 ..., 10 173 ...
+     - 1000.0
+     - 1000.0
+   * - E3 0 to 7
+     - 994.7 (983)
+     - 999.3 (993)
+   * - E5 0 to 7
+     - 999.9 (999)
+     - 1000.0
+   * - E3 95 120 140 105
+     - 997.6 (995)
+     - 1000.0
+   * - E3 23 212 ... (16), 231 251 ... (16)
+     - 999.7 (997), 999.8 (997)
+     - 999.9 (999), 999.9 (999)
+   * - E3 247 189 251 144 158 167 117
+     - 999.8 (997)
+     - 1000.0
+   * - E3 97 8 173 46 82 53
+     - 995.5 (989)
+     - 996.2 (986)
+   * - E3 234 129 125 27 34 106
+     - 995.7 (992)
+     - 1000.0
+   * - E3 156 171 ... (13)
+     - 996.4 (988)
+     - 998.8 (994)
+   * - E3 139 8 ... (16)
+     - 997.1 (989)
+     - 998.8 (992)
+   * - E3 127 225 5 12 165 20 119
+     - 999.5 (995)
+     - 1000.0
+   * - E5 190 33 ... (11)
+     - 997.6 (989)
+     - 999.9 (999)
+   * - E5 241 180 ... (16), E5 0 to 4
+     - 999.9 (999), 999.9 (999)
+     - 1000.0, 1000.0
+   * - E5 0 10 1 11 ... 9 19
+     - 999.8 (997)
+     - 999.9 (999)
+   * - E3 97 8 173 46 82 53, not placed
+     - 988.9 (972)
+     - 992.5 (979)
+   * - E3 0 to 15, not placed
+     - 998.6 (987)
+     - 998.8 (991)
+   * - E5 0 to 15, not placed
+     - 999.6 (997)
+     - 999.4 (996)
+   * - E3 0 6 1 7 ... 5 11
+     - 999.8 (997)
+     - 999.9 (998)
+   * - E3 0 to 4
+     - 999.9 (999)
+     - 1000.0
+   * - E3 0 and 6, E5 0 and 10, placed
+     - 993.6 (969)
+     - 995.3 (985)
+   * - E3 0 and 6, E5 0 and 10, not placed
+     - 986.7 (955)
+     - 995.1 (982)
+   * - E3 3 alone
+     - 995.7 (993)
+     - 995.7 (993)
+   * - ``pta_pi`` 0 to 15, protection on
+     - 999.9 (998)
+     - 999.6 (997)
+
+21 of the 34 sets reach their minimum, against 9. Of the 28 sets with connections on more than one
+engine, 16 take a beat in every counted cycle, against 8. E5 0 to 15 not placed and the protected
+set of ``pta_pi`` lose 0.2 and 0.3 beats per 1,000 cycles; which of the mends moves them was not
+measured. The bench cases shared_placed and shared_unplaced read 995 and 995 and now stand in the
+backpressure run. eight_placed (0 to 7) and sixteen_unplaced (0 to 15 not placed) still fail and
+run alone.
+
+What is left
+------------
+
+Every set below 1000 has two or more connections on one thread, or sends header records. The trace
+shows the same walk end as before: the engine on the host stream holds eight or nine lines, only one
+other engine holds work, and that engine has taken six lines into its output queue and return port
+while the host engine paused at a PDU start, so it has room only for the six lines of its input FIFO
+and waits three cycles for its first credit once the host stream reaches it. The cycles lost are the
+lines held by the host engine, plus three, less the room of the next engine. A shorter pause of the
+walk at a PDU start or about three more lines of room per engine would cover it. A seventh input
+FIFO line costs about 1,800 logic cells for three engines and a third return port entry about 1,000,
+against the 650 left under the limit of 91,500 after this change. With header records (0 to 15 not
+placed) the host stream changes engine every few beats while every engine with work is full, and a
+change then loses up to three cycles.
+
+Not done: E3 0 to 7 (eight_placed), 0 to 15 not placed (sixteen_unplaced), the two 16-sets, 97 8
+173 46 82 53 placed and not placed, 156 171 ..., 139 8 ..., E5 190 33 ..., E5 0 to 15 not placed,
+the pairs of E3 and E5, and the protected set stay below one beat per cycle. The probe, the traces
+and the scratch cases are not in the repository.
