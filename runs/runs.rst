@@ -538,15 +538,24 @@ and from run 8 on the design area (cells and macros) as the last stage reports i
      - 0
      - 0 router violations; sign-off DRC, LVS, routing and antenna in section Sign-off of route-twelfth.rst
      - 69% of the core at global route
+   * - 58
+     - e4917a7 (RTL with the walker's header copies, the ingress rate mends and the cell savings), flow of cbe221e, threads as run 57
+     - global route, stopped
+     - -2.686 at global route after its repair and antenna rounds (-1.118 after the setup repair, -1.542 before it, -1.146 after the tree, -1.131 placed)
+     - -352.2 (-492.5 placed)
+     - +0.051
+     - 0
+     - not run
+     - 69% of the core at global route
 
 Run 0 placed the netlist of the first synthesis, before the framing engine and the dispatcher were
 cut down. Its repair was stopped, so its timing is unrepaired and says nothing. Run 1 and its
 fixes are described in placement-first.rst, runs 2 and 4 in placement-regions.rst, runs 5 to 7 and
 the studies before them in placement-repair.rst, run 8 in tree-first.rst, run 9 in
 route-first.rst, run 10 and its placement trials in route-second.rst, runs 11 to 14 and their trials in
-route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 54 and 55 in route-eleventh.rst, runs 56 and 57 in route-twelfth.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
+route-third.rst, runs 15 to 17 in route-fourth.rst, runs 18 to 25 in route-fifth.rst, runs 27 to 39 in route-sixth.rst, runs 41, 42, 45 and 46 in route-seventh.rst, runs 47 and 48 and the trials 41s and 48a to 48d in route-eighth.rst, runs 49 to 51 in route-ninth.rst, runs 52 and 53 in route-tenth.rst, runs 54 and 55 in route-eleventh.rst, runs 56 and 57 in route-twelfth.rst, run 58 and the placement trials of its walker change in header-copies.rst, runs 43 and 44 in rtl-closure.rst (section Size cut), the engine interface narrowing of run 12's RTL in engine-interface.rst, the
 clock tree built by script on run 12's placement in tree-structure.rst, and the engine count in
 engines.rst. Run 9b's slack is the sign-off's, with
 parasitics extracted from a layout that still has shorts, and its DRC column counts the router's
 own violations, since the sign-off DRC did not report. Run 3 was stopped in placement when run 4's RTL landed. The picture
-placement.png shows run 10 before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).
+placement.png shows run 58 before its placement repair (``make picture``, drawn by ``scripts/layout_picture.py``).

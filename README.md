@@ -9,37 +9,42 @@ address. It is one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros, i
 the base revision `pta` with three framing engines. The final revision `pta_pi`, with T10
 protection information, is specified and modelled, with its cases in tests/cases/pi. Its RTL is a
 patch and two new modules in eco/pi, which `make pi-rtl` applies to a copy of the RTL in
-build/pi/rtl (6,718 logic cells more than the base on the current RTL, against 2,500 planned,
+build/pi/rtl (6,541 logic cells more than the base on the RTL of commit e4917a7, against 2,500 planned,
 runs/pi-first-synthesis.rst). A chunk that holds only protection bytes is sent as one
 beat without bytes, so that every placed descriptor keeps one packet (design review R34). Its
 testbench (eco/pi/tb) passes all twelve runs on that RTL. `signoff run signoff/pta_pi.toml` in
 full on the current RTL passes lock, design, size, bench, coverage and mutants, and gate
 simulation passes its twelve runs on the synthesized netlist (RTL of commit 373a147). On the RTL of
-commit 8810493 its testbench fails only the two rate cases of one thread, as the base does, its
-ingress figure, counted with the segment buffer full, reads 999 against the goal of 1000, and its
-synthesis gives 98,064 logic cells against at most 99,000 (doc/verification.rst, Results of
-pta_pi). It is not
-implemented, so every check that needs a layout stands open in signoff/pending.
+commit e4917a7 its testbench passes all twelve runs (`make bench-pi`), its ingress figure, counted
+with the segment buffer full, reads 999 against the goal of 1000, and its synthesis gives 97,392
+logic cells against at most 99,000 (`make pi-synth`). It is not implemented, so every check that
+needs a layout stands open in signoff/pending.
 
-![Placement of run 37: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
+![Placement of run 58: segment buffer macros north, context macros south, both at the core's ends, flip-flops coloured by unit](runs/placement.png)
 
 Flip-flops are coloured by unit (engines 0 to 2 red, orange and olive, dispatcher blue, ingress
-cyan, placement unit green, context arbiter purple) and logic is grey. runs/layout.png shows the
+cyan, placement unit green, context arbiter purple) and logic is grey (`make picture` on run 58). runs/layout.png shows the
 routed layers of run 57 after its routed repair (`make layout-picture`).
 
-The design is not signed off. The current RTL (commit 8810493, in which the placement unit takes
-the engines in the arrival order of their records) is laid out by run 57 with the flow of commit
-cbe221e, whose placed electrical repair aims at 0.8 ns of slew. Its full sign-off ended with
-25 checks passed before landing, among them equiv, gatesim (24 of 24), routing, antenna, drc,
-lvs, grid, power, ir, mutants and coverage, every hold item is met, and slack and electrical stand
-open in signoff/pending; the rtl, goals, record and other closing checks had not finished when this
-revision landed, so their results on run 57 are not known here.Setup misses by 3.343 ns at the slow corner (1,911 endpoints, 1,950 ns in all,
-almost all in the engines' walkers), 2.02 ns worse than run 53 on the RTL before the last two
-mends, and 0.05 ns better than run 55 (runs/route-twelfth.rst). No pin misses the slew limit and 1
-misses the capacitance limit, and runs/signoff.csv has no row. The run records are in runs/
-(runs.rst has the table of every run, route-twelfth.rst runs 56 and 57, throughput-uneven.rst the
-changes for the ingress rate). Run 57 is a new run of the flow on the current RTL, not an ECO of an
-earlier layout, so no ECO or metal-change script of an earlier layout is kept.
+The design is not signed off. The last routed layout, run 57, carries the RTL of commit 8810493
+with the flow of commit cbe221e. Its full sign-off ended with 25 checks passed before landing,
+among them equiv, gatesim (24 of 24), routing, antenna, drc, lvs, grid, power, ir, mutants and
+coverage, every hold item is met, and slack (-3.343 ns) and electrical (one pin over the
+capacitance limit) stand open in signoff/pending. The rtl, goals, record and other closing checks
+had not finished, so their results on run 57 are not known here (runs/route-twelfth.rst).
+
+The current RTL (commit e4917a7) is not routed yet. It keeps the walker's header fields in
+registers of their own, so that the header decision no longer reads the output queue through its
+entry select (runs/header-copies.rst). It mends part of the ingress rate with the buffer full: the
+arrival number of an engine's walk is found among its last four records, the next engine is named
+among the engines with lines still to read, the descriptor FIFO holds three entries, and a segment
+with held bytes no longer waits for the other slot's walk (runs/throughput-uneven.rst). Cells were
+saved in the CRC32C, the BIST port and the context arbiter. Run 58 builds it with the flow of run
+57 and reads -1.131 ns after the placement and -2.686 ns after global route and its antenna
+rounds, against -2.363 and -2.934 ns for run 57, with no overflow. Its detailed route waits for the rest of the rate mend, so that the
+block is laid out once for it. No ECO or metal-change script of an earlier layout is kept, because
+every layout so far is a new run of the flow. The run records are in runs/ (runs.rst has the table
+of every run).
 
 The estimates before routing now take wire capacitance fitted to the kit's extraction rules on a
 routed database (`make rc-fit`). The platform's layer values put Metal5 at less than half of its
@@ -55,29 +60,30 @@ review or a failing test (runs/rtl-closure.rst). The 50% rule gives its netlist 
 
 ## Targets and results
 
-Layout figures are from run 57, which built the RTL of commit 8810493 with the flow of commit
-cbe221e (runs/route-twelfth.rst), and the sign-off rows from its full sign-off, unless the source
-names another run. The bench, mutants and coverage figures come from the same sign-off.
+Layout figures after global route are from run 57, which built the RTL of commit 8810493 with
+the flow of commit cbe221e (runs/route-twelfth.rst), and the sign-off rows from its full sign-off,
+unless the source names another run. Figures up to global route are given for run 58 on the
+current RTL as well. Bench, rate, mutant, coverage and size figures are from commit e4917a7.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 1000 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit 8810493 |
-| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 8 of the 19 sets of `make rates` take a beat in every cycle, among them connections 1 to 4 (case uneven, 995.9 on commit 373a147); the others read 994.7 (connections 0 to 7) to 999.9, and 0 to 15 with no Data-In placed 998.6 | `make rates`, commit 8810493; runs/throughput-uneven.rst |
-| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7 over 20,000 cycles), two passes at each PDU start | bench and `make rates`, commit 8810493 |
-| Two connections alternating on one thread | at least 1000 beats per 1000 cycles | 995 in the single run; over 20,000 cycles 993.6 with every Data-In placed and 986.7 with none placed, so the cases shared_placed and shared_unplaced fail (at least 995) | bench, commit 8810493; runs/throughput-uneven.rst |
-| Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 285 | bench, commit ebed823 |
-| Placed Data-In of 16 data bytes, one connection and task | at least 125 per 1000 cycles (one in 8 cycles, design plan) | 140 | bench (case short_placed), commit 5f9772e |
+| Ingress throughput, 16 connections | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 1000 in the workload run; the case sustained, connections 0 to 15 with both digests and placed 8 KB Data-In, 1000.0 | bench, commit e4917a7 |
+| Ingress throughput, other connection sets | at least 1000 beats per 1000 cycles, with connections on more than one engine | 16 of the 28 sets of `make rates` on more than one engine take a beat in every cycle, among them connections 1 to 4 (case uneven) and 95 120 140 105; the others read 992.5 (a random set with no Data-In placed) to 999.9, among them connections 0 to 7 at 999.3 and 0 to 15 not placed at 998.8, so the cases eight_placed and sixteen_unplaced fail; every set below 1000 has two or more connections on one thread or sends header records | `make rates` and bench, commit e4917a7; runs/throughput-uneven.rst |
+| One connection | at least 1000 beats per 1000 cycles, counted with the segment buffer full | 995 (995.7 over 20,000 cycles), two passes at each PDU start | bench and `make rates`, commit e4917a7 |
+| Two connections alternating on one thread | at least 1000 beats per 1000 cycles; at least 995 as the design plan allows | 995 in the single run; over 20,000 cycles 995.3 with every Data-In placed and 995.1 with none placed, so the cases shared_placed and shared_unplaced pass in the backpressure run | bench and `make rates`, commit e4917a7 |
+| Header-only PDUs, 16 connections | at least 250 per 1000 cycles | 286 | bench, commit e4917a7 |
+| Placed Data-In of 16 data bytes, one connection and task | at least 125 per 1000 cycles (one in 8 cycles, design plan) | 140 | bench (case short_placed), commit e4917a7 |
 | Context turnaround | at most 6 cycles | 3 | bench |
-| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run and the case shared_mixed in the split run; the rate cases shared_placed, shared_unplaced, eight_placed (994.7) and sixteen_unplaced (998.6), run alone, fail | sign-off of run 57, RTL of 8810493; `make bench` with shared_mixed on the same RTL; `make mutants`, commit 5f9772e |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 (`make mutants` on commit 5f9772e; one survivor in the arrival numbers, dispatch.taken_arrival bit 2 stuck at 0) | `make mutants`, commit 5f9772e; sign-off of run 57, RTL of 8810493 |
-| Coverage | 90% of lines and branches | 98.3% lines, 97.3% branches | `make mutants`, commit 5f9772e |
-| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 91,370 (synthesis count) logic cells | sign-off size, run 57 (RTL of 8810493) |
+| Testbench | every run passes | 12 of 12 runs, with the page audit at the end of every run, the case shared_mixed in the split run and shared_placed and shared_unplaced in the backpressure run; the rate cases eight_placed (999.3) and sixteen_unplaced (998.8), run alone, fail; the runs take 44 to 55 s in all beside other jobs, above the 40 s that the sign-off advises | `make bench` and `make mutants`, commit e4917a7 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20; the survivors are of the kinds that the verification plan describes | `make mutants`, commit e4917a7 |
+| Coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | `make mutants`, commit e4917a7 |
+| Size | about 30,500 cells; at most 91,500 in the sign-off limits | 90,851 (synthesis count) logic cells; 91,370 on the RTL of run 57 | synthesis of run 58, commit e4917a7 |
 | Outline | 4:1 at 50% utilization | 4,808.6 x 1,202.0 um, 4.00:1, 50.0% (65% after the placement repair, 69% at global route) | floorplan check, run 17; stages, run 57 |
 | Macros, pins, halos, chains, layers | as the plan places them | all pass on the routed layout: macro pairs at the core's ends, no cell within 40 um of a macro, 16 chains of 1,323 to 1,324 flip-flops; its twin (a turned macro, a second load on the synchronizer) fails as it must | routed floorplan check, run 57 |
-| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -2.363 ns, TNS -1,922.9 ns | placement repair, run 57 |
-| Setup after the clock tree and its repair | met | -2.420 ns, TNS -1,850.9 ns, hold +0.050 ns | tree repair, run 57 |
-| Setup at global route | met | -2.934 ns, TNS -2,241.8 ns after its repair (-3.800 ns before) | global route, run 57 |
-| Global route overflow | none | none, 17.83 m of wire | global route, run 57 |
+| Setup at the slow corner, 8.695 ns, after placement | slack no worse than -0.43 ns | -2.363 ns, TNS -1,922.9 ns; run 58 -1.131 ns, TNS -492.5 ns | placement repair, runs 57 and 58 |
+| Setup after the clock tree and its repair | met | -2.420 ns, TNS -1,850.9 ns, hold +0.050 ns; run 58 -1.146 ns, TNS -138.8 ns, hold +0.050 ns | tree repair, runs 57 and 58 |
+| Setup at global route | met | -2.934 ns, TNS -2,241.8 ns after its repair (-3.800 ns before); run 58 -2.686 ns, TNS -352.2 ns after its repair and antenna rounds (-1.542 ns before, -1.118 ns after the setup repair alone) | global route, runs 57 and 58 |
+| Global route overflow | none | none, 17.83 m of wire; run 58 none, 17.77 m | global route, runs 57 and 58 |
 | Detailed routing | no violations | 0 after the router's passes and its antenna rounds (2,887 s at twelve threads); the sign-off routing check passes | detailed route and sign-off routing check, run 57 |
 | Setup and hold, extracted | met in both modes at every corner | setup -3.343 ns at the slow corner in func (1,911 of 44,379 endpoints, 1,950 ns in all; -3.459 ns routed before the repair); every hold item passes (+0.050 ns in the flow) | sign-off slack, run 57 |
 | Slew and capacitance | within the Liberty limits, a buffer at each port | every port has its own buffer; no pin over slew, 1 over capacitance (engine 0's `walk.out.read_lane[18]` multiplexer, 346.8 fF against 300 at the slow corner) | sign-off electrical check, run 57 |
@@ -92,16 +98,15 @@ names another run. The bench, mutants and coverage figures come from the same si
 
 ## What is open
 
-- Timing after routing, the main open item. Run 57 reads -3.343 ns at the slow corner in func
-  after two rounds of routed repair (1,911 of 44,379 endpoints, 1,950 ns in all). Its placement
-  repair leaves -2.363 ns, the tree repair -2.420 ns and the repair at global route -2.934 ns, worst
-  in engine 0's walker (``walk.header_select`` to ``walk.list_count``), about 11 ns of logic whose
-  cells are no longer slow one by one. Run 53, on the RTL before the last two mends, reached -1.328
-  ns; runs 55 and 56 on later RTL placed that cone worse (-2.264 and -5.303 ns after their placement
-  repairs), so the slack moves by ns with where the placement puts it. Since commit cbe221e the placed
-  electrical repair aims at 0.8 ns of slew, which buffers the single-strength gates on long wires
-  that run 56 left (-5.303 -> -2.363 ns on the same placement). The cure left is a pipeline stage in
-  the walk's header decision, which is not made (runs/route-twelfth.rst).
+- Timing after routing. Run 57 (RTL of 8810493) reads -3.343 ns at the slow corner in func after
+  two rounds of routed repair (1,911 of 44,379 endpoints, 1,950 ns in all), worst in engine 0's
+  walker (``walk.header_select`` to ``walk.list_count``). The current RTL keeps the BHS fields in
+  registers of their own, and run 58 places it at -1.131 ns (run 57: -2.363 ns, run 53: -1.614
+  ns), with the worst endpoints in the walker's CRC32C and store registers and the thread
+  control's skip count, each about -1.1 ns. At global route the setup repair reaches -1.118 ns and
+  the antenna rounds behind it leave -2.686 ns, worst from the output queue's fill through the
+  pass decision to ``walk.list_count``, 10.1 ns through 35 cells, which only a register in front
+  of the pass decision would shorten (runs/header-copies.rst). Run 58 is not routed.
 - Slew and capacitance: run 57 has no pin over the slew limit and 1 over the capacitance limit,
   engine 0's ``walk.out.read_lane[18]`` multiplexer (346.8 fF against 300 at the slow corner). Every
   port has its own buffer.
@@ -112,35 +117,32 @@ names another run. The bench, mutants and coverage figures come from the same si
   and ``held_page`` and the thread control's ``settle_return``. Why the check pairs them with
   nothing was not found, nor whether any difference is real. Run 57's final netlist passes all
   twelve runs of gate simulation at both corners and equiv. The check last passed on run 41.
-- Mutants: one survivor lies in the new arrival numbers (``dispatch.taken_arrival`` bit 2 stuck at
-  0), which change only the order of the host stream; no case yet tells that order apart.
 - Throughput, counted with the segment buffer full (host ready held low until a segment beat has
-  waited 64 cycles, then both ready inputs high). The placement unit takes the engines in the
-  arrival order of their records (commit 8810493), so each engine finds its next segment in the
-  buffer when its walk ends. The workload run, the cases sustained and uneven and 8 of the 19 sets
-  of `make rates` with connections on more than one engine take a beat in every cycle. The others
-  lose read cycles where an engine's next segment lies more than about four segments on and only one
-  other engine holds work: connections 0 to 7 read 994.7, 95 120 140 105 997.6, four sets 999.7 to
-  999.9 (three of them took every cycle before the change), and 0 to 15 with no Data-In placed
-  998.6 (runs/throughput-uneven.rst). One connection reads 995, and two connections of one thread
-  993.6 over 20,000 cycles and 986.7 when no Data-In is placed, so the testbench's cases
-  shared_placed and shared_unplaced fail: a header cut by a segment edge waits for the walk before it
-  to store, and a Data-In that is not placed waits for its task lookup. A change of the thread
-  control and the walk that reached 995.3 and 995.1 was not taken, because with the arrival order it
-  synthesizes to 91,998 logic cells against at most 91,500. The final revision reads 999 in its
-  protected workload and 999.9 for connections 0 to 15 with protection on.
-- Size: the synthesis of commit 8810493 gives 91,370 logic cells against at most 91,500 (about
-  30,500 planned), with three engines, the fewest allowed; the arrival order added 619. The final
-  revision's synthesis gives 98,064 against at most 99,000, after a size cut of its checker that
-  has not been placed (runs/pi-first-synthesis.rst).
-- The final revision is not implemented. `signoff run signoff/pta_pi.toml` in full on the current
-  RTL passes lock, design, size, bench, coverage and mutants, and gate simulation passes its twelve
+  waited 64 cycles, then both ready inputs high). The workload run, the cases sustained and uneven
+  and 16 of the 28 sets of `make rates` with connections on more than one engine take a beat in
+  every cycle. The others lose cycles at the walk end of the engine on the host stream, where only
+  one other engine holds work and that engine has room for fewer lines than are in flight, because
+  it filled its output queue while the host engine paused at a PDU start, or where header records
+  make the host stream change engine every few beats. Connections 0 to 7 read 999.3 and 0 to 15 with
+  no Data-In placed 998.8, so the cases eight_placed and sixteen_unplaced fail and run alone, and the
+  lowest set reads 992.5 (runs/throughput-uneven.rst). About three more lines of room per engine or
+  a shorter pause of the walk at a PDU start would cover it; a seventh input FIFO line costs about
+  1,800 logic cells against 649 left under the limit. One connection reads 995 and two connections of
+  one thread 995.3 and 995.1 over 20,000 cycles, at the 995 that the design plan allows them and
+  below the requirement, because each PDU start costs the walk two passes. The final revision reads
+  999 in its protected workload and 999.6 for connections 0 to 15 with protection on.
+- Size: the synthesis of commit e4917a7 gives 90,851 logic cells against at most 91,500 (about
+  30,500 planned), with three engines, the fewest allowed. The final revision's synthesis gives
+  97,392 logic cells against at most 99,000 (`make pi-synth`).
+- The final revision is not implemented. `signoff run signoff/pta_pi.toml` in full on the RTL of
+  commit 373a147 passed lock, design, size, bench, coverage and mutants, and gate simulation passes its twelve
   runs on the synthesized netlist; every check that needs a layout stands in signoff/pending.
 - DRC: density is not checked, since the block has no fill of its own, and the kit's extra rules
   are left out above 10,000 cells as at a release.
 - Hand-off views: `make views` has run on a copy of a detailed-routed database, not on a final one.
-- Mutants: 27 of 30 over all modules and 19 of 20 in control logic, with the survivors described in
-  the verification plan, whose Known weaknesses section lists what no run covers.
+- Mutants: 27 of 30 over all modules and 19 of 20 in control logic on commit e4917a7, with the
+  survivors described in the verification plan, whose Known weaknesses section lists what no run
+  covers.
 - Record: runs/signoff.csv has no row, since no layout has passed the sign-off.
 
 Each open check stands in signoff/pending with its figure.
@@ -178,11 +180,10 @@ KLayout with its Python module (`$PYTHON_EXE`), Python 3, and rumur for `make mo
 | `make ci` | what CI runs: mutants, the flow through placement, the floorplan check and its fault case, and the early run |
 
 CI runs `.ci/run`, which installs what it needs and calls `make -j2 ci`, so that the mutants and
-the flow run side by side. The test command is `make ci`. It passed on commit fa829b0 in 1,300 s,
+the flow run side by side. The test command is `make ci`. It passed on commit aa64472 in 2,110 s,
 and `make -j2 ci NUM_CORES=2 SIGNOFF_CORES=2` passed here from an empty build/ with HOME unset on
-commit 2cba7d0 (the RTL of 373a147 with the case uneven, the flow of run 55, 32 minutes beside a
-detailed route): design, bench, coverage and mutants, the context spacing runs, the floorplan check
-and its rotated-macro twin, and the early run's constraints. The flow beyond placement is outside
+commit e4917a7 in 2,286 s beside a flow run: design, bench, coverage and mutants, the context
+spacing runs, the floorplan check and its rotated-macro twin, and the early run's constraints. The flow beyond placement is outside
 CI, since a routed run takes about four hours on this machine (run 55).
 
 ## Layout
